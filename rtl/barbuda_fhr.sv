@@ -285,6 +285,8 @@ module barbuda_fhr (
   logic [13:0]      agg_rows_to_marker;
   logic             aligned;
   logic             realign;
+  logic             perf_pair_wait;
+  logic             perf_pair_take;
 
   fhr_deskew u_deskew (
     .clk_core           (clk_core),
@@ -301,7 +303,9 @@ module barbuda_fhr (
     .agg_pair           (agg_pair),
     .agg_rows_to_marker (agg_rows_to_marker),
     .aligned            (aligned),
-    .realign            (realign)
+    .realign            (realign),
+    .perf_pair_wait     (perf_pair_wait),
+    .perf_pair_take     (perf_pair_take)
   );
 
   // RELAY PIPELINE
@@ -415,6 +419,8 @@ module barbuda_fhr (
   logic             ev_write_dropped;
   logic             ev_symbol_muted;
   logic             grid_ready;
+  logic             perf_prb_wait;
+  logic             perf_prb_take;
 
   fhr_extract u_extract (
     .clk_core         (clk_core),
@@ -440,7 +446,9 @@ module barbuda_fhr (
     .ev_section_late  (ev_section_late),
     .ev_write_dropped (ev_write_dropped),
     .ev_symbol_muted  (ev_symbol_muted),
-    .grid_ready       (grid_ready)
+    .grid_ready       (grid_ready),
+    .perf_prb_wait    (perf_prb_wait),
+    .perf_prb_take    (perf_prb_take)
   );
 
   assign m_axis0_tdata  = m_axis_tdata[0];
@@ -496,7 +504,11 @@ module barbuda_fhr (
     .ev_realign       (realign),
     .ev_tx_restart    (ev_tx_restart),
     .ev_frame_cut     (ev_frame_cut),
-    .ev_symbol_muted  (ev_symbol_muted)
+    .ev_symbol_muted  (ev_symbol_muted),
+    .perf_pair_wait   (perf_pair_wait),
+    .perf_pair_take   (perf_pair_take),
+    .perf_prb_wait    (perf_prb_wait),
+    .perf_prb_take    (perf_prb_take)
   );
 
 endmodule
