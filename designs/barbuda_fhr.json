@@ -1,41 +1,133 @@
 {
   "top": "barbuda_fhr",
-  "files": ["rtl/*.sv"],
+  "files": [
+    "rtl/fhr_lane_pkg.sv",
+    "rtl/barbuda_fhr.sv",
+    "rtl/fhr_[a-k]*.sv",
+    "rtl/fhr_lane.sv",
+    "rtl/fhr_lane_[a-o]*.sv",
+    "rtl/fhr_lane_[q-z]*.sv",
+    "rtl/fhr_[m-z]*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "rx_clk0", "period_ns": 3.1026, "target_ns": 3.1026},
-    {"port": "rx_clk1", "period_ns": 3.1026, "target_ns": 3.1026},
-    {"port": "rx_clk2", "period_ns": 3.1026, "target_ns": 3.1026},
-    {"port": "rx_clk3", "period_ns": 3.1026, "target_ns": 3.1026},
-    {"port": "tx_clk", "period_ns": 3.1029, "target_ns": 3.1029},
-    {"port": "clk_smp", "period_ns": 4.069, "target_ns": 4.069},
-    {"port": "clk_reg", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk0",
+      "period_ns": 3.1026,
+      "target_ns": 3.1026
+    },
+    {
+      "port": "rx_clk1",
+      "period_ns": 3.1026,
+      "target_ns": 3.1026
+    },
+    {
+      "port": "rx_clk2",
+      "period_ns": 3.1026,
+      "target_ns": 3.1026
+    },
+    {
+      "port": "rx_clk3",
+      "period_ns": 3.1026,
+      "target_ns": 3.1026
+    },
+    {
+      "port": "tx_clk",
+      "period_ns": 3.1029,
+      "target_ns": 3.1029
+    },
+    {
+      "port": "clk_smp",
+      "period_ns": 4.069,
+      "target_ns": 4.069
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rx_rst0_n", "active": "low", "sync": false},
-    {"port": "rx_rst1_n", "active": "low", "sync": false},
-    {"port": "rx_rst2_n", "active": "low", "sync": false},
-    {"port": "rx_rst3_n", "active": "low", "sync": false},
-    {"port": "tx_rst_n", "active": "low", "sync": false},
-    {"port": "smp_rst_n", "active": "low", "sync": false},
-    {"port": "reg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "rx_rst0_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst1_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst2_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst3_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "smp_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "barbuda_fhr_tb",
-    "files": ["tb/*.sv"],
+    "files": [
+      "tb/fhr_tb_pkg.sv",
+      "tb/barbuda_fhr_tb.sv",
+      "tb/fhr_tb_[a-o]*.sv",
+      "tb/fhr_tb_[q-z]*.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/fhr_model.py",
-  "macros": ["fakeram7_256x34", "fakeram_256x128"],
+  "macros": [
+    "fakeram7_256x34",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/barbuda_fhr/config.mk", "sdc": ["constraints/barbuda_fhr.func.sdc"]},
+  "flow": {
+    "config": "flow/barbuda_fhr/config.mk",
+    "sdc": [
+      "constraints/barbuda_fhr.func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,141 @@
+// Header rewrite: MAC addresses from the registers, eAxC ID from the matching table entry.
+module fhr_relay_rewrite (
+  input  logic             clk_core,
+  input  logic             core_rst_n,
+  input  logic [47:0]      cfg_dest_mac,
+  input  logic [47:0]      cfg_src_mac,
+  // stage 3
+  input  logic             s3_valid,
+  input  logic [1:0][65:0] s3_block,
+  input  logic [1:0]       s3_fstart,
+  input  logic [1:0]       s3_block0,
+  input  logic [1:0]       s3_block1,
+  input  logic [127:0]     s3_word,
+  input  logic             s3_header,
+  input  logic             s3_iq,
+  input  logic             s3_vlan,
+  input  logic             s3_slot,
+  input  logic [15:0]      s3_eaxc_id,
+  output logic [127:0]     rewrite_word,     // s3_word with the new MAC addresses
+  // stage 4
+  input  logic             s4_hit,
+  input  logic [15:0]      s4_forward,
+  input  logic             s4_local,
+  input  logic [1:0]       s4_antenna,
+  output logic [31:0]      eaxc_crc,         // CRC term of the eAxC change, added in the running CRC
+  output logic             s4_frame_local,   // the pair belongs to a frame with a local entry
+  output logic [1:0]       s4_frame_antenna,
+  // stage 5
+  output logic [1:0][65:0] s5_block
+);
+
+  // MAC ADDRESSES
+  logic [63:0]      block0_bytes;     // frame bytes 0-7 in payload order
+  logic [31:0]      block1_bytes;     // frame bytes 8-11
+  logic [1:0][65:0] mac_block;
+
+  assign block0_bytes = {cfg_src_mac[39:32], cfg_src_mac[47:40], cfg_dest_mac[7:0], cfg_dest_mac[15:8],
+                         cfg_dest_mac[23:16], cfg_dest_mac[31:24], cfg_dest_mac[39:32], cfg_dest_mac[47:40]};
+  assign block1_bytes = {cfg_src_mac[7:0], cfg_src_mac[15:8], cfg_src_mac[23:16], cfg_src_mac[31:24]};
+
+  for (genvar j = 0; j < 2; j++) begin : g_mac
+    always_comb begin
+      mac_block[j]                = s3_block[j];
+      rewrite_word[64 * j +: 64]  = s3_word[64 * j +: 64];
+      if (s3_block0[j]) begin
+        mac_block[j][65:2]         = block0_bytes;
+        rewrite_word[64 * j +: 64] = block0_bytes;
+      end
+      if (s3_block1[j]) begin
+        mac_block[j][33:2]         = block1_bytes;
+        rewrite_word[64 * j +: 32] = block1_bytes;
+      end
+    end
+  end
+
+  // STAGE 4
+  logic [1:0][65:0] s4_block;
+  logic             s4_header;
+  logic             s4_iq;
+  logic             s4_vlan;
+  logic             s4_slot;
+  logic [15:0]      s4_eaxc_id;
+  logic [1:0]       s4_fstart;
+  logic             s4_valid;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      s4_valid  <= 1'b0;
+      s4_header <= 1'b0;
+    end else begin
+      s4_valid  <= s3_valid;
+      s4_header <= s3_valid && s3_header;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    s4_block   <= mac_block;
+    s4_iq      <= s3_iq;
+    s4_vlan    <= s3_vlan;
+    s4_slot    <= s3_slot;
+    s4_eaxc_id <= s3_eaxc_id;
+    s4_fstart  <= s3_fstart;
+  end
+
+  // eAxC ID
+  logic             change;
+  logic [15:0]      difference;
+  logic [127:0]     difference_word;
+  logic [6:0]       difference_at;
+  logic [1:0][65:0] eaxc_block;
+  logic             frame_local;
+  logic [1:0]       frame_antenna;
+
+  assign change     = s4_header && s4_iq && s4_hit;
+  assign difference = change ? (s4_eaxc_id ^ s4_forward) : 16'd0;
+
+  assign difference_at   = {s4_slot, s4_vlan, 5'b10000};
+  assign difference_word = {112'd0, difference[7:0], difference[15:8]} << difference_at;
+
+  fhr_relay_crc #(.BYTES(16)) u_eaxc_crc (
+    .crc_in  (32'd0),
+    .data    (difference_word),
+    .crc_out (eaxc_crc)
+  );
+
+  for (genvar j = 0; j < 2; j++) begin : g_eaxc
+    always_comb begin
+      eaxc_block[j] = s4_block[j];
+      if (change && s4_slot == 1'(j)) begin
+        if (s4_vlan) begin
+          eaxc_block[j][65:50] = {s4_forward[7:0], s4_forward[15:8]};
+        end else begin
+          eaxc_block[j][33:18] = {s4_forward[7:0], s4_forward[15:8]};
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      frame_local   <= 1'b0;
+      frame_antenna <= '0;
+    end else if (s4_valid) begin
+      if (s4_header) begin
+        frame_local   <= s4_iq && s4_hit && s4_local;
+        frame_antenna <= s4_antenna;
+      end else if (s4_fstart[0] || s4_fstart[1]) begin
+        frame_local <= 1'b0;
+      end
+    end
+  end
+
+  assign s4_frame_local   = s4_header ? (s4_iq && s4_hit && s4_local) : frame_local;
+  assign s4_frame_antenna = s4_header ? s4_antenna : frame_antenna;
+
+  // STAGE 5
+  always_ff @(posedge clk_core) begin
+    s5_block <= eaxc_block;
+  end
+
+endmodule
