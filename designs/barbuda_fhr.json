@@ -98,9 +98,12 @@
     "top": "barbuda_fhr_tb",
     "files": [
       "tb/fhr_tb_pkg.sv",
-      "tb/barbuda_fhr_tb.sv",
-      "tb/fhr_tb_[a-o]*.sv",
-      "tb/fhr_tb_[q-z]*.sv"
+      "tb/fhr_tb_clock.sv",
+      "tb/fhr_tb_north.sv",
+      "tb/fhr_tb_south.sv",
+      "tb/fhr_tb_axis.sv",
+      "tb/fhr_tb_reg.sv",
+      "tb/barbuda_fhr_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -109,7 +112,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=skew +seed=1",
+      "+test=skew +seed=2",
+      "+test=resets",
+      "+test=registers",
+      "+test=relock",
+      "+test=txstart",
+      "+test=grid",
+      "+test=handshake",
+      "+test=markers"
     ]
   },
   "spec": "doc/plan.rst",

@@ -58,9 +58,12 @@
       "rtl/fhr_regs*.sv",
       "rtl/fhr_sram_*.sv",
       "tb/fhr_tb_pkg.sv",
-      "tb/barbuda_fhr_tb.sv",
-      "tb/fhr_tb_[a-o]*.sv",
-      "tb/fhr_tb_[q-z]*.sv"
+      "tb/fhr_tb_clock.sv",
+      "tb/fhr_tb_north.sv",
+      "tb/fhr_tb_south.sv",
+      "tb/fhr_tb_axis.sv",
+      "tb/fhr_tb_reg.sv",
+      "tb/barbuda_fhr_tb.sv"
     ],
     "inc": [],
     "data": [

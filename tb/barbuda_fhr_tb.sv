@@ -1,0 +1,1445 @@
+`timescale 1ns/1ps
+
+module barbuda_fhr_tb;
+  import fhr_tb_pkg::*;
+
+  // REGISTER MAP
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_SCRATCH = 12'h001;
+  localparam logic [11:0] REG_AM_INTERVAL = 12'h002;
+  localparam logic [11:0] REG_DEST_MAC_HI = 12'h004;
+  localparam logic [11:0] REG_DEST_MAC_LO = 12'h005;
+  localparam logic [11:0] REG_SRC_MAC_HI = 12'h006;
+  localparam logic [11:0] REG_SRC_MAC_LO = 12'h007;
+  localparam logic [11:0] REG_WIN_OPEN = 12'h008;
+  localparam logic [11:0] REG_WIN_CLOSE = 12'h009;
+  localparam logic [11:0] REG_STATUS = 12'h010;
+  localparam logic [11:0] REG_BLOCK_LOCK = 12'h011;
+  localparam logic [11:0] REG_AM_LOCK = 12'h012;
+  localparam logic [11:0] REG_BIP_ERRORS = 12'h020;
+  localparam logic [11:0] REG_FRAMES = 12'h040;
+  localparam logic [11:0] REG_FCS_ERRORS = 12'h041;
+  localparam logic [11:0] REG_FRAMES_LOCAL = 12'h042;
+  localparam logic [11:0] REG_SECTIONS_LATE = 12'h043;
+  localparam logic [11:0] REG_WRITES_DROPPED = 12'h044;
+  localparam logic [11:0] REG_IDLES_INSERTED = 12'h045;
+  localparam logic [11:0] REG_IDLES_DELETED = 12'h046;
+  localparam logic [11:0] REG_REALIGNS = 12'h047;
+  localparam logic [11:0] REG_TX_RESTARTS = 12'h048;
+  localparam logic [11:0] REG_FRAMES_CUT = 12'h049;
+  localparam logic [11:0] REG_SYMBOLS_MUTED = 12'h04A;
+  localparam logic [11:0] REG_EAXC = 12'h100;
+  localparam logic [31:0] ID_VALUE = 32'h4648_0001;
+
+  localparam int RESET_CORE = 0;
+  localparam int RESET_TX = 5;
+  localparam int RESET_SMP = 6;
+  localparam int RESET_REG = 7;
+  localparam logic [7:0] RESET_ALL = 8'hFF;
+  localparam logic [7:0] RESET_RX = 8'h1E;
+
+  // CLOCKS
+  logic clk_core;
+  logic clk_smp;
+  logic clk_reg;
+  logic tx_clk;
+  logic rx_clk0;
+  logic rx_clk1;
+  logic rx_clk2;
+  logic rx_clk3;
+
+  fhr_tb_clock u_clock_core (.clk(clk_core));
+  fhr_tb_clock u_clock_smp (.clk(clk_smp));
+  fhr_tb_clock u_clock_reg (.clk(clk_reg));
+  fhr_tb_clock u_clock_tx (.clk(tx_clk));
+  fhr_tb_clock u_clock_rx0 (.clk(rx_clk0));
+  fhr_tb_clock u_clock_rx1 (.clk(rx_clk1));
+  fhr_tb_clock u_clock_rx2 (.clk(rx_clk2));
+  fhr_tb_clock u_clock_rx3 (.clk(rx_clk3));
+
+  real core_period = 1.0;
+  real rx_period = 3.1026;
+  real tx_period = 3.1029;
+  real smp_period = 4.069;
+  real reg_period = 20.0;
+  real rx_phase [4];
+
+  // RESETS AND STATIC INPUTS
+  logic core_rst_n = 1'b0;
+  logic smp_rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+  logic tx_rst_n = 1'b0;
+  logic rx_rst0_n = 1'b0;
+  logic rx_rst1_n = 1'b0;
+  logic rx_rst2_n = 1'b0;
+  logic rx_rst3_n = 1'b0;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  // PORT SIGNALS
+  logic [79:0] rx_data0;
+  logic [79:0] rx_data1;
+  logic [79:0] rx_data2;
+  logic [79:0] rx_data3;
+  logic [79:0] tx_data0;
+  logic [79:0] tx_data1;
+  logic [79:0] tx_data2;
+  logic [79:0] tx_data3;
+  logic reg_req;
+  logic reg_we;
+  logic [11:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic [31:0] m_axis0_tdata;
+  logic [31:0] m_axis1_tdata;
+  logic [31:0] m_axis2_tdata;
+  logic [31:0] m_axis3_tdata;
+  logic m_axis0_tvalid;
+  logic m_axis1_tvalid;
+  logic m_axis2_tvalid;
+  logic m_axis3_tvalid;
+  logic m_axis0_tlast;
+  logic m_axis1_tlast;
+  logic m_axis2_tlast;
+  logic m_axis3_tlast;
+  logic m_axis0_tready;
+  logic m_axis1_tready;
+  logic m_axis2_tready;
+  logic m_axis3_tready;
+
+  // DESIGN
+  barbuda_fhr dut (
+    .clk_core      (clk_core),
+    .core_rst_n    (core_rst_n),
+    .clk_smp       (clk_smp),
+    .smp_rst_n     (smp_rst_n),
+    .clk_reg       (clk_reg),
+    .reg_rst_n     (reg_rst_n),
+    .rx_clk0       (rx_clk0),
+    .rx_clk1       (rx_clk1),
+    .rx_clk2       (rx_clk2),
+    .rx_clk3       (rx_clk3),
+    .rx_rst0_n     (rx_rst0_n),
+    .rx_rst1_n     (rx_rst1_n),
+    .rx_rst2_n     (rx_rst2_n),
+    .rx_rst3_n     (rx_rst3_n),
+    .rx_data0      (rx_data0),
+    .rx_data1      (rx_data1),
+    .rx_data2      (rx_data2),
+    .rx_data3      (rx_data3),
+    .tx_clk        (tx_clk),
+    .tx_rst_n      (tx_rst_n),
+    .tx_data0      (tx_data0),
+    .tx_data1      (tx_data1),
+    .tx_data2      (tx_data2),
+    .tx_data3      (tx_data3),
+    .reg_req       (reg_req),
+    .reg_we        (reg_we),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .m_axis0_tdata (m_axis0_tdata),
+    .m_axis0_tvalid(m_axis0_tvalid),
+    .m_axis0_tlast (m_axis0_tlast),
+    .m_axis0_tready(m_axis0_tready),
+    .m_axis1_tdata (m_axis1_tdata),
+    .m_axis1_tvalid(m_axis1_tvalid),
+    .m_axis1_tlast (m_axis1_tlast),
+    .m_axis1_tready(m_axis1_tready),
+    .m_axis2_tdata (m_axis2_tdata),
+    .m_axis2_tvalid(m_axis2_tvalid),
+    .m_axis2_tlast (m_axis2_tlast),
+    .m_axis2_tready(m_axis2_tready),
+    .m_axis3_tdata (m_axis3_tdata),
+    .m_axis3_tvalid(m_axis3_tvalid),
+    .m_axis3_tlast (m_axis3_tlast),
+    .m_axis3_tready(m_axis3_tready),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // MODELS
+  fhr_tb_north u_north (
+    .rx_clk0 (rx_clk0),
+    .rx_clk1 (rx_clk1),
+    .rx_clk2 (rx_clk2),
+    .rx_clk3 (rx_clk3),
+    .rx_data0(rx_data0),
+    .rx_data1(rx_data1),
+    .rx_data2(rx_data2),
+    .rx_data3(rx_data3)
+  );
+
+  fhr_tb_south u_south (
+    .tx_clk  (tx_clk),
+    .tx_data0(tx_data0),
+    .tx_data1(tx_data1),
+    .tx_data2(tx_data2),
+    .tx_data3(tx_data3)
+  );
+
+  fhr_tb_axis #(.ANTENNA(0)) u_axis0 (
+    .clk_smp  (clk_smp),
+    .smp_rst_n(smp_rst_n),
+    .tdata    (m_axis0_tdata),
+    .tvalid   (m_axis0_tvalid),
+    .tlast    (m_axis0_tlast),
+    .tready   (m_axis0_tready)
+  );
+
+  fhr_tb_axis #(.ANTENNA(1)) u_axis1 (
+    .clk_smp  (clk_smp),
+    .smp_rst_n(smp_rst_n),
+    .tdata    (m_axis1_tdata),
+    .tvalid   (m_axis1_tvalid),
+    .tlast    (m_axis1_tlast),
+    .tready   (m_axis1_tready)
+  );
+
+  fhr_tb_axis #(.ANTENNA(2)) u_axis2 (
+    .clk_smp  (clk_smp),
+    .smp_rst_n(smp_rst_n),
+    .tdata    (m_axis2_tdata),
+    .tvalid   (m_axis2_tvalid),
+    .tlast    (m_axis2_tlast),
+    .tready   (m_axis2_tready)
+  );
+
+  fhr_tb_axis #(.ANTENNA(3)) u_axis3 (
+    .clk_smp  (clk_smp),
+    .smp_rst_n(smp_rst_n),
+    .tdata    (m_axis3_tdata),
+    .tvalid   (m_axis3_tvalid),
+    .tlast    (m_axis3_tlast),
+    .tready   (m_axis3_tready)
+  );
+
+  fhr_tb_reg u_reg (
+    .clk_reg  (clk_reg),
+    .reg_rst_n(reg_rst_n),
+    .reg_req  (reg_req),
+    .reg_we   (reg_we),
+    .reg_addr (reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack  (reg_ack),
+    .reg_rdata(reg_rdata)
+  );
+
+  // CYCLE COUNTERS
+  longint core_cycles;
+  longint smp_cycles;
+
+  always @(posedge clk_core)
+    core_cycles++;
+
+  always @(posedge clk_smp)
+    smp_cycles++;
+
+  // RUN STATE
+  string test_name;
+  int seed = 1;
+  int next_serial = 1;
+  int traffic_frames = 0;
+  int frames_local_sent;
+  int frames_bad_sent;
+  int prbs_local_sent;
+  longint local_blocks_sent;
+  bit traffic_run = 1'b0;
+  bit traffic_local = 1'b0;
+  int traffic_bad_percent = 0;
+  int traffic_max_prbs = 24;
+  longint smp_release_cycle;
+  int ami = 255;
+  int win_open = 0;
+  int win_close = 74;
+
+  // CONFIGURATION
+  function automatic void choose_config();
+    cfg_dest_mac = {8'h02, 40'($urandom) ^ 40'hA5_5A_00_11_22};
+    cfg_src_mac = {8'h06, 40'($urandom) ^ 40'h3C_C3_44_55_66};
+    eaxc_valid = '0;
+    eaxc_local = '0;
+    for (int i = 0; i < 16; i++) begin
+      eaxc_match[i] = '0;
+      eaxc_antenna[i] = '0;
+      eaxc_forward[i] = '0;
+    end
+    for (int a = 0; a < 4; a++) begin
+      eaxc_valid[a] = 1'b1;
+      eaxc_match[a] = 16'h1000 + 16'(a);
+      eaxc_local[a] = 1'b1;
+      eaxc_antenna[a] = 2'(a);
+      eaxc_forward[a] = 16'h2000 + 16'(a);
+    end
+    for (int i = 4; i < 8; i++) begin
+      eaxc_valid[i] = 1'b1;
+      eaxc_match[i] = 16'h3000 + 16'(i);
+      eaxc_forward[i] = 16'h4000 + 16'(i);
+    end
+    // Same ID as entry 4 at a higher index, and an invalid entry
+    eaxc_valid[8] = 1'b1;
+    eaxc_match[8] = 16'h3004;
+    eaxc_forward[8] = 16'h5555;
+    eaxc_match[9] = 16'h6000;
+    eaxc_forward[9] = 16'h6666;
+    am_interval = ami;
+  endfunction
+
+  task automatic write_table();
+    for (int i = 0; i < 16; i++) begin
+      u_reg.write(REG_EAXC + 12'(2 * i), {eaxc_valid[i], 15'h0, eaxc_match[i]});
+      u_reg.write(REG_EAXC + 12'(2 * i + 1), {eaxc_local[i], 13'h0, eaxc_antenna[i], eaxc_forward[i]});
+    end
+  endtask
+
+  task automatic write_config();
+    u_reg.write(REG_AM_INTERVAL, 32'(am_interval));
+    u_reg.write(REG_DEST_MAC_HI, {16'h0, cfg_dest_mac[47:32]});
+    u_reg.write(REG_DEST_MAC_LO, cfg_dest_mac[31:0]);
+    u_reg.write(REG_SRC_MAC_HI, {16'h0, cfg_src_mac[47:32]});
+    u_reg.write(REG_SRC_MAC_LO, cfg_src_mac[31:0]);
+    write_table();
+  endtask
+
+  // RESETS
+  real reset_min [8];
+
+  function automatic void drive_resets(logic [7:0] mask, logic value);
+    if (mask[0]) core_rst_n = value;
+    if (mask[1]) rx_rst0_n = value;
+    if (mask[2]) rx_rst1_n = value;
+    if (mask[3]) rx_rst2_n = value;
+    if (mask[4]) rx_rst3_n = value;
+    if (mask[5]) tx_rst_n = value;
+    if (mask[6]) smp_rst_n = value;
+    if (mask[7]) reg_rst_n = value;
+  endfunction
+
+  function automatic real reset_length(logic [7:0] mask);
+    real length;
+    length = 0.0;
+    for (int i = 0; i < 8; i++)
+      if (mask[i] && reset_min[i] > length)
+        length = reset_min[i];
+    return length;
+  endfunction
+
+  // Padding allowed after a reset
+  function automatic void grid_disturbed();
+    for (int a = 0; a < 4; a++) begin
+      lenient_packet[4096 * (packets_started[a] - 1) + a] = 1'b1;
+      lenient_packet[4096 * packets_started[a] + a] = 1'b1;
+      lenient_packet[4096 * (packets_started[a] + 1) + a] = 1'b1;
+      expected_grid.delete(4096 * packets_started[a] + a);
+      expected_grid.delete(4096 * (packets_started[a] + 1) + a);
+    end
+  endfunction
+
+  // Port checks during reset
+  task automatic reset_monitors(logic [7:0] mask, real length);
+    fork
+      if (mask[RESET_CORE] || mask[RESET_REG]) begin
+        repeat (2) @(posedge clk_reg);
+        if (!core_rst_n || !reg_rst_n) begin
+          u_reg.ack_low_check = 1'b1;
+          wait (core_rst_n && reg_rst_n);
+          u_reg.ack_low_check = 1'b0;
+        end
+      end
+      if (mask[RESET_SMP]) begin
+        repeat (2) @(posedge clk_smp);
+        u_axis0.in_reset_check = !smp_rst_n;
+        u_axis1.in_reset_check = !smp_rst_n;
+        u_axis2.in_reset_check = !smp_rst_n;
+        u_axis3.in_reset_check = !smp_rst_n;
+        wait (smp_rst_n);
+        u_axis0.in_reset_check = 1'b0;
+        u_axis1.in_reset_check = 1'b0;
+        u_axis2.in_reset_check = 1'b0;
+        u_axis3.in_reset_check = 1'b0;
+      end
+      if (mask[RESET_TX] && length >= 30.0 * tx_period) begin
+        repeat (12) @(posedge tx_clk);
+        if (!tx_rst_n) begin
+          u_south.idle_watch = 1'b1;
+          wait (tx_rst_n);
+          u_south.idle_watch = 1'b0;
+          u_south.idle_check();
+        end
+      end
+    join
+  endtask
+
+  // Reset pulse at minimum length
+  task automatic reset_pulse(logic [7:0] mask, real length = 0.0);
+    if (length == 0.0)
+      length = reset_length(mask);
+    disturb_begin();
+    if (mask[RESET_CORE] || mask[RESET_SMP])
+      grid_disturbed();
+    if (mask[RESET_CORE] || mask[RESET_REG])
+      u_reg.reset_seen = 1'b1;
+    drive_resets(mask, 1'b0);
+    fork
+      reset_monitors(mask, length);
+    join_none
+    #(length);
+    drive_resets(mask, 1'b1);
+    if (mask[RESET_SMP])
+      smp_release_cycle = smp_cycles;
+    #(0.001);
+  endtask
+
+  // BRING-UP
+  task automatic wait_aligned(real limit_ns);
+    logic [31:0] status;
+    realtime start;
+    start = $realtime;
+    do begin
+      #(500.0);
+      u_reg.read(REG_STATUS, status);
+    end while ((status[1:0] != 2'b11 || !u_south.aligned) && $realtime - start < limit_ns);
+    if (status[1:0] != 2'b11)
+      fail($sformatf("link not up after %0.0f ns, STATUS %08h", limit_ns, status));
+    else if (!u_south.aligned)
+      fail("south receiver model did not align");
+  endtask
+
+  task automatic bring_up();
+    #(50.0 + 50.0 * ($urandom % 100) / 100.0);
+    core_rst_n = 1'b1;
+    #(reset_min[RESET_REG]);
+    reg_rst_n = 1'b1;
+    repeat (4) @(posedge clk_reg);
+    u_reg.check(REG_ID, ID_VALUE, "ID");
+
+    // The symbol timer starts first, so that the first strobe comes early in the run
+    u_reg.write(REG_WIN_OPEN, 32'(win_open));
+    u_reg.write(REG_WIN_CLOSE, 32'(win_close));
+    smp_rst_n = 1'b1;
+    smp_release_cycle = smp_cycles;
+    write_config();
+    drive_resets(RESET_RX | 8'(1 << RESET_TX), 1'b1);
+    wait_aligned(200000.0);
+    #(2000.0);
+    u_south.checking = 1'b1;
+    u_axis0.checking = 1'b1;
+    u_axis1.checking = 1'b1;
+    u_axis2.checking = 1'b1;
+    u_axis3.checking = 1'b1;
+  endtask
+
+  // After core_rst_n the registers hold their reset values again: reload them with rx and tx held
+  task automatic restore_config();
+    drive_resets(RESET_RX | 8'(1 << RESET_TX), 1'b0);
+    repeat (4) @(posedge clk_reg);
+    write_config();
+    #(reset_length(RESET_RX | 8'(1 << RESET_TX)));
+    drive_resets(RESET_RX | 8'(1 << RESET_TX), 1'b1);
+  endtask
+
+  // TRAFFIC
+  function automatic fhr_section random_section(int prbs_max);
+    fhr_section section;
+    int count;
+    int start;
+    section = new();
+    count = $urandom_range(1, prbs_max);
+    start = $urandom_range(0, SYMBOL_PRBS - count);
+    section.section_id = $urandom_range(0, 4095);
+    section.randomize_data(start, count);
+    return section;
+  endfunction
+
+  function automatic fhr_frame traffic_frame(int kind, bit bad);
+    fhr_section sections [$];
+    fhr_frame frame;
+    logic [15:0] eaxc;
+    bit vlan;
+    int serial;
+
+    serial = next_serial;
+    next_serial = next_serial == 65535 ? 1 : next_serial + 1;
+    vlan = $urandom_range(0, 9) < 3;
+    case (kind)
+      0: eaxc = 16'h3004 + 16'($urandom_range(0, 3));
+      1: eaxc = $urandom_range(0, 1) ? 16'h6000 : 16'h7000 + 16'($urandom_range(0, 255));
+      3: eaxc = 16'h1000 + 16'($urandom_range(0, 3));
+      default: eaxc = 16'h0;
+    endcase
+    if (kind == 2)
+      return plain_frame(serial, vlan, $urandom_range(64, 600), bad);
+    for (int s = $urandom_range(1, 2); s > 0; s--)
+      sections.push_back(random_section(traffic_max_prbs));
+    return ecpri_frame(serial, vlan, eaxc, kind == 4 ? 2 : 0, sections, bad);
+  endfunction
+
+  // Any frame that writes no grid: forwarded, unmatched, not eCPRI, or eCPRI of another message type
+  function automatic int relay_kind();
+    int kinds [4] = '{0, 1, 2, 4};
+    return kinds[$urandom_range(0, 3)];
+  endfunction
+
+  // Safe time for local frames
+  function automatic bit local_safe();
+    longint since;
+    if (packets_started[0] == 0)
+      return smp_cycles - smp_release_cycle < 8896 - 1500;
+    since = smp_cycles - last_packet_cycle[0];
+    return since > 300 && since < 8768 - 1500;
+  endfunction
+
+  task automatic send_frame(fhr_frame frame);
+    expect_frame(frame);
+    if (frame.is_local) begin
+      grid_write(frame, packets_started[frame.antenna]);
+      frames_local_sent++;
+      if (!frame.bad_fcs)
+        foreach (frame.sections[s])
+          prbs_local_sent += frame.sections[s].prbs;
+      local_blocks_sent += frame.bytes.size() / 8 + 2;
+    end
+    if (frame.bad_fcs)
+      frames_bad_sent++;
+    traffic_frames++;
+    u_north.send(frame);
+  endtask
+
+  task automatic pace(int depth);
+    while (u_north.backlog() >= depth)
+      @(posedge rx_clk0);
+  endtask
+
+  task automatic send_local(int antenna, fhr_section sections [$], bit bad);
+    fhr_frame frame;
+    frame = ecpri_frame(next_serial, $urandom_range(0, 1), 16'h1000 + 16'(antenna), 0, sections, bad);
+    next_serial++;
+    send_frame(frame);
+  endtask
+
+  task automatic traffic_loop();
+    int kind;
+    bit bad;
+    forever begin
+      wait (traffic_run);
+      pace(2);
+      if (!traffic_run)
+        continue;
+      kind = $urandom_range(0, 9);
+      bad = $urandom_range(0, 99) < traffic_bad_percent;
+      if (kind >= 6 && traffic_local && local_safe())
+        send_frame(traffic_frame(3, bad));
+      else
+        send_frame(traffic_frame(relay_kind(), bad));
+    end
+  endtask
+
+  initial begin
+    wait (test_name.len() > 0);
+    traffic_loop();
+  end
+
+  task automatic drain(real limit_ns);
+    realtime start;
+    start = $realtime;
+    while ((u_north.backlog() > 0 || scoreboard.size() > 0) && $realtime - start < limit_ns)
+      #(100.0);
+    #(500.0);
+  endtask
+
+  task automatic wait_packets(int antenna, int count);
+    int target;
+    target = packets_started[antenna] + count;
+    while (packets_started[antenna] < target)
+      @(posedge clk_smp);
+  endtask
+
+  task automatic read_counter(logic [11:0] address, output int value);
+    logic [31:0] data;
+    u_reg.read(address, data);
+    value = data;
+  endtask
+
+  // Next strobe on clk_smp
+  function automatic longint next_strobe_cycle(int antenna);
+    int symbol;
+    longint length;
+    symbol = packets_started[antenna] % 14;
+    length = symbol == 0 ? 8896 : 8768;
+    return last_packet_cycle[antenna] + length;
+  endfunction
+
+  // FINAL CHECKS
+  task automatic final_checks();
+    fhr_frame frame;
+    foreach (scoreboard[serial]) begin
+      frame = scoreboard[serial];
+      u_south.frames_lost++;
+      if (!disturbed(frame.queued_time, $realtime))
+        fail($sformatf("frame %0d never left the south port", serial));
+    end
+  endtask
+
+  task automatic finish_run();
+    final_checks();
+    $display("FIGURE cycles %0d", core_cycles);
+    $display("summary: %0d frames sent, %0d checked, %0d bad as expected, %0d lost, %0d cut, %0d errors",
+             traffic_frames, u_south.frames_checked, u_south.frames_bad_expected, u_south.frames_lost,
+             u_south.frames_cut, errors);
+    $display("summary: packets checked per antenna %0d %0d %0d %0d, %0d padded", packets_checked[0],
+             packets_checked[1], packets_checked[2], packets_checked[3],
+             u_axis0.packets_padded + u_axis1.packets_padded + u_axis2.packets_padded + u_axis3.packets_padded);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // TEST SETTINGS
+  int ppm = 97;
+  int skew_bits = 0;
+
+  task automatic configure_test();
+    int value;
+    ami = 255;
+    case (test_name)
+      "latency": ami = 511;
+      "skew", "relock": begin
+        ppm = (seed % 2 == 1) ? 100 : -100;
+        skew_bits = 940;
+      end
+      "markers": ami = 127;
+      "grid": win_close = 500;
+      default: ;
+    endcase
+    if ($value$plusargs("ppm=%d", value))
+      ppm = value;
+    if ($value$plusargs("ami=%d", value))
+      ami = value;
+    rx_period = tx_period / (1.0 + ppm * 1.0e-6);
+    choose_config();
+    apply_skew();
+  endtask
+
+  // Lane skew
+  int lane_delay_bits [LANES];
+
+  function automatic void apply_skew();
+    int order [LANES];
+    int swap;
+    int pick;
+    for (int lane = 0; lane < LANES; lane++)
+      order[lane] = lane;
+    for (int lane = LANES - 1; lane > 0; lane--) begin
+      pick = $urandom_range(0, lane);
+      swap = order[lane];
+      order[lane] = order[pick];
+      order[pick] = swap;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (skew_bits == 0)
+        lane_delay_bits[lane] = 0;
+      else if (lane == order[0])
+        lane_delay_bits[lane] = 0;
+      else if (lane == order[1])
+        lane_delay_bits[lane] = skew_bits;
+      else
+        lane_delay_bits[lane] = $urandom_range(0, skew_bits);
+      u_north.slip_bits[lane] = lane_delay_bits[lane];
+    end
+    if (skew_bits > 0) begin
+      u_north.phys_delay[1] = 2;
+      u_north.phys_delay[3] = 3;
+    end
+  endfunction
+
+  // Skew at the north pins
+  function automatic real applied_skew_ns();
+    real lane_time;
+    real earliest;
+    real latest;
+    int lane;
+    earliest = 1.0e9;
+    latest = -1.0e9;
+    for (int position = 0; position < LANES; position++) begin
+      lane = u_north.lane_map[position];
+      lane_time = lane_delay_bits[lane] * rx_period / 16.0 + u_north.phys_delay[position / 5] * rx_period / 80.0 +
+                  rx_phase[position / 5];
+      if (lane_time < earliest)
+        earliest = lane_time;
+      if (lane_time > latest)
+        latest = lane_time;
+    end
+    return latest - earliest;
+  endfunction
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "skew": test_skew();
+      "resets": test_resets();
+      "registers": test_registers();
+      "relock": test_relock();
+      "txstart": test_txstart();
+      "grid": test_grid();
+      "handshake": test_handshake();
+      "markers": test_markers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    int symbols;
+    longint cycles_start;
+    longint rows_start;
+    longint frame_rows_start;
+    int inserted;
+    int deleted;
+    int frames;
+    int value;
+    real end_to_end;
+    real local_cycles;
+
+    symbols = 1;
+    void'($value$plusargs("symbols=%d", symbols));
+    u_axis0.ready_percent = 95;
+    u_axis1.ready_percent = 90;
+    u_axis2.ready_percent = 80;
+    u_axis3.ready_percent = 97;
+    u_north.gap_min = 1;
+    u_north.gap_max = 1;
+    traffic_max_prbs = 40;
+    traffic_bad_percent = 2;
+    bring_up();
+    u_reg.write(REG_IDLES_INSERTED, 0);
+    u_reg.write(REG_IDLES_DELETED, 0);
+
+    cycles_start = core_cycles;
+    rows_start = u_south.data_rows;
+    frame_rows_start = u_south.frame_rows;
+    traffic_local = 1'b1;
+    traffic_run = 1'b1;
+    wait_packets(0, symbols);
+    repeat (1400) @(posedge clk_smp);
+    traffic_run = 1'b0;
+    drain(20000.0);
+    read_counter(REG_IDLES_INSERTED, inserted);
+    read_counter(REG_IDLES_DELETED, deleted);
+    read_counter(REG_FRAMES, frames);
+    if (frames < traffic_frames && traffic_frames < 65535)
+      fail($sformatf("FRAMES reads %0d after %0d frames", frames, traffic_frames));
+    read_counter(REG_FCS_ERRORS, value);
+    if (value != frames_bad_sent)
+      fail($sformatf("FCS_ERRORS reads %0d, %0d bad frames were sent", value, frames_bad_sent));
+    read_counter(REG_TX_RESTARTS, value);
+    if (value != 0)
+      fail($sformatf("TX_RESTARTS reads %0d", value));
+    read_counter(REG_REALIGNS, value);
+    if (value != 0)
+      fail($sformatf("REALIGNS reads %0d", value));
+
+    // Rates over the traffic phase
+    end_to_end = 1000.0 * LANES * (u_south.data_rows - rows_start) / real'(core_cycles - cycles_start);
+    $display("workload: %0d frames, %0d local, %0d PRBs, %0d idles inserted, %0d deleted, %0d packets checked",
+             traffic_frames, frames_local_sent, prbs_local_sent, inserted, deleted, packets_checked[0]);
+    $display("FIGURE end_to_end_blocks_per_kcycle %0.1f", end_to_end);
+    $display("FIGURE line_rate_blocks_per_kcycle %0.1f", 1000.0 * 80.0 * 4.0 / 66.0 / tx_period * core_period);
+    $display("FIGURE relay_blocks_per_kcycle %0.1f",
+             1000.0 * (LANES * (u_south.data_rows - rows_start) + deleted - inserted) /
+             real'(core_cycles - cycles_start));
+    local_cycles = local_blocks_sent * 66.0 * rx_period / (80.0 * 4.0) / core_period;
+    if (local_cycles > 0.0)
+      $display("FIGURE prb_per_kcycle %0.1f", 1000.0 * prbs_local_sent / local_cycles);
+    if (u_axis0.packets_nonzero + u_axis1.packets_nonzero + u_axis2.packets_nonzero + u_axis3.packets_nonzero == 0)
+      fail("no packet with grid data was checked");
+  endtask
+
+  // LATENCY
+  task automatic test_latency();
+    int frames;
+    int inserted;
+    int deleted;
+    int positions;
+    frames = 240;
+    void'($value$plusargs("frames=%d", frames));
+    u_north.gap_min = 1;
+    u_north.gap_max = 23;
+    u_north.step_start_lane = 1'b1;
+    traffic_max_prbs = 3;
+    bring_up();
+    u_south.measure_latency = 1'b1;
+    for (int i = 0; i < frames; i++) begin
+      pace(1);
+      send_frame(traffic_frame(i % 3 == 2 ? 2 : i % 2, 1'b0));
+    end
+    drain(20000.0);
+    read_counter(REG_IDLES_INSERTED, inserted);
+    read_counter(REG_IDLES_DELETED, deleted);
+    positions = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      positions += u_south.lane_position_seen[lane];
+    $display("latency: %0d frames without a marker round, %0d with, %0d start positions, %0d idles inserted, %0d deleted",
+             u_south.latency_samples, u_south.latency_marker_samples, positions, inserted, deleted);
+    for (int lane = 0; lane < LANES; lane++)
+      $display("latency: start block on lane %2d, worst %0.3f ns", lane, u_south.lane_position_worst[lane]);
+    if (positions < LANES)
+      fail($sformatf("start blocks met only %0d of the 20 lane positions", positions));
+    if (inserted == 0 || deleted == 0)
+      $display("note: no idle %s seen in the latency run", inserted == 0 ? "insertion" : "deletion");
+    $display("FIGURE relay_latency_ps %0d", longint'(u_south.latency_worst * 1000.0));
+    if (u_south.latency_marker_samples > 0)
+      $display("FIGURE marker_round_latency_ps %0d", longint'(u_south.latency_marker_worst * 1000.0));
+    else
+      fail("no frame met a marker round");
+  endtask
+
+  // SKEW
+  task automatic test_skew();
+    int frames;
+    int value;
+    int restarts;
+    int realigns;
+    int overflows;
+    frames = 210;
+    void'($value$plusargs("frames=%d", frames));
+    u_north.gap_min = 1;
+    u_north.gap_max = 2;
+    traffic_bad_percent = 0;
+    bring_up();
+    for (int i = 0; i < frames; i++) begin
+      pace(2);
+      send_frame(traffic_frame(relay_kind(), 1'b0));
+    end
+    drain(20000.0);
+    final_checks();
+    read_counter(REG_FCS_ERRORS, value);
+    read_counter(REG_TX_RESTARTS, restarts);
+    read_counter(REG_REALIGNS, realigns);
+    if (value != 0)
+      fail($sformatf("FCS_ERRORS reads %0d", value));
+    overflows = u_south.frames_lost + u_south.duplicates + u_south.frames_cut + u_south.realigns +
+                u_south.sync_losses + u_south.idle_restarts + restarts + realigns;
+    $display("FIGURE skew_lane_skew_ps %0d", longint'(applied_skew_ns() * 1000.0));
+    $display("FIGURE skew_port_offset_ppm %0d", ppm < 0 ? -ppm : ppm);
+    $display("FIGURE skew_fcs_errors %0d", u_south.fcs_errors + value);
+    $display("FIGURE skew_fifo_overflows %0d", overflows);
+    $display("FIGURE skew_frames %0d", u_south.frames_checked);
+    if (applied_skew_ns() < 180.0)
+      fail("applied skew below 180 ns");
+    if (u_south.frames_checked < 200)
+      fail($sformatf("only %0d frames checked", u_south.frames_checked));
+    if (overflows != 0)
+      fail($sformatf("%0d losses, restarts or realignments in the skew run", overflows));
+  endtask
+
+  // RESETS
+  task automatic recover(bit core);
+    traffic_run = 1'b0;
+    if (core)
+      restore_config();
+    wait_aligned(100000.0);
+    #(500.0);
+    disturb_finish();
+    traffic_run = 1'b1;
+    #(800.0);
+  endtask
+
+  // Access after a reset
+  task automatic first_access(logic [7:0] mask);
+    logic [31:0] data;
+    if (mask[RESET_REG] || mask[RESET_CORE]) begin
+      u_reg.check(REG_ID, ID_VALUE, "ID after reset");
+    end else begin
+      u_reg.read(REG_SCRATCH, data);
+    end
+  endtask
+
+  task automatic test_resets();
+    logic [7:0] mask;
+    logic [31:0] data;
+    logic [31:0] value;
+
+    bring_up();
+    traffic_run = 1'b1;
+    #(2000.0);
+
+    // Each reset alone
+    for (int which = 0; which < 8; which++) begin
+      mask = 8'(1 << which);
+      #(($urandom % 1000) * 1.0);
+      fork
+        reset_pulse(mask);
+        begin
+          wait (!(&{core_rst_n, reg_rst_n, rx_rst0_n, rx_rst1_n, rx_rst2_n, rx_rst3_n, tx_rst_n, smp_rst_n}));
+          wait (&{core_rst_n, reg_rst_n, rx_rst0_n, rx_rst1_n, rx_rst2_n, rx_rst3_n, tx_rst_n, smp_rst_n});
+          first_access(mask);
+        end
+      join
+      recover(which == RESET_CORE);
+    end
+
+    // All together
+    #(($urandom % 1000) * 1.0);
+    reset_pulse(RESET_ALL);
+    recover(1'b1);
+    #(3000.0);
+    traffic_run = 1'b0;
+    drain(20000.0);
+    check_counters_clean();
+  endtask
+
+  task automatic check_counters_clean();
+    logic [31:0] data;
+    for (int i = 0; i < LANES; i++) begin
+      u_reg.read(REG_BIP_ERRORS + 12'(i), data);
+      if (data != 0)
+        fail($sformatf("BIP_ERRORS[%0d] reads %0d", i, data));
+    end
+  endtask
+
+  // REGISTERS
+  task automatic check_rw(logic [11:0] address, logic [31:0] mask_bits, string name);
+    logic [31:0] pattern;
+    for (int i = 0; i < 2; i++) begin
+      pattern = i == 0 ? 32'hFFFF_FFFF : $urandom;
+      u_reg.write(address, pattern);
+      u_reg.check(address, pattern & mask_bits, name);
+    end
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [11:0] unmapped [$];
+    int value;
+    int frames_before;
+    int local_before;
+    fhr_frame frame;
+    fhr_section sections [$];
+
+    // Reset values
+    #(100.0);
+    core_rst_n = 1'b1;
+    #(reset_min[RESET_REG]);
+    reg_rst_n = 1'b1;
+    repeat (4) @(posedge clk_reg);
+    u_reg.check(REG_ID, ID_VALUE, "ID");
+    u_reg.check(REG_SCRATCH, 32'h0, "SCRATCH reset");
+    u_reg.check(REG_AM_INTERVAL, 32'd16383, "AM_INTERVAL reset");
+    u_reg.check(REG_DEST_MAC_HI, 32'h0, "DEST_MAC_HI reset");
+    u_reg.check(REG_DEST_MAC_LO, 32'h0, "DEST_MAC_LO reset");
+    u_reg.check(REG_SRC_MAC_HI, 32'h0, "SRC_MAC_HI reset");
+    u_reg.check(REG_SRC_MAC_LO, 32'h0, "SRC_MAC_LO reset");
+    u_reg.check(REG_WIN_OPEN, 32'h0, "WIN_OPEN reset");
+    u_reg.check(REG_WIN_CLOSE, 32'd74, "WIN_CLOSE reset");
+    u_reg.read(REG_STATUS, data);
+    if (data[1:0] != 2'b00 || data[31:3] != 0)
+      fail($sformatf("STATUS reads %08h with rx and tx in reset", data));
+    u_reg.check(REG_BLOCK_LOCK, 32'h0, "BLOCK_LOCK reset");
+    u_reg.check(REG_AM_LOCK, 32'h0, "AM_LOCK reset");
+    for (int i = 0; i < LANES; i++)
+      u_reg.check(REG_BIP_ERRORS + 12'(i), 32'h0, "BIP_ERRORS reset");
+    for (logic [11:0] address = REG_FRAMES; address <= REG_SYMBOLS_MUTED; address++)
+      u_reg.check(address, 32'h0, "counter reset");
+    for (int i = 0; i < 32; i++)
+      u_reg.check(REG_EAXC + 12'(i), 32'h0, "eAxC table reset");
+
+    check_rw(REG_SCRATCH, 32'hFFFF_FFFF, "SCRATCH");
+    check_rw(REG_AM_INTERVAL, 32'h0000_3FFF, "AM_INTERVAL");
+    check_rw(REG_DEST_MAC_HI, 32'h0000_FFFF, "DEST_MAC_HI");
+    check_rw(REG_DEST_MAC_LO, 32'hFFFF_FFFF, "DEST_MAC_LO");
+    check_rw(REG_SRC_MAC_HI, 32'h0000_FFFF, "SRC_MAC_HI");
+    check_rw(REG_SRC_MAC_LO, 32'hFFFF_FFFF, "SRC_MAC_LO");
+    check_rw(REG_WIN_OPEN, 32'h0000_3FFF, "WIN_OPEN");
+    check_rw(REG_WIN_CLOSE, 32'h0000_3FFF, "WIN_CLOSE");
+    for (int i = 0; i < 32; i++)
+      u_reg.write(REG_EAXC + 12'(i), i % 3 == 0 ? 32'hFFFF_FFFF : $urandom);
+    for (int i = 0; i < 32; i++) begin
+      u_reg.read(REG_EAXC + 12'(i), data);
+      if (i % 3 == 0 && data != (i % 2 == 0 ? 32'h8000_FFFF : 32'h8003_FFFF))
+        fail($sformatf("eAxC table word %0d reads %08h after writing all ones", i, data));
+      if (i % 2 == 0 && data[30:16] != 0 || i % 2 == 1 && data[30:18] != 0)
+        fail($sformatf("eAxC table word %0d reads %08h, unused bits set", i, data));
+    end
+
+    // Read-only registers ignore writes
+    u_reg.write(REG_ID, 32'h0);
+    u_reg.check(REG_ID, ID_VALUE, "ID after a write");
+    u_reg.write(REG_BLOCK_LOCK, 32'hFFFF_FFFF);
+    u_reg.check(REG_BLOCK_LOCK, 32'h0, "BLOCK_LOCK after a write");
+    u_reg.write(REG_AM_LOCK, 32'hFFFF_FFFF);
+    u_reg.check(REG_AM_LOCK, 32'h0, "AM_LOCK after a write");
+    u_reg.write(REG_STATUS, 32'hFFFF_FFFF);
+    u_reg.read(REG_STATUS, data);
+    if (data[1:0] != 2'b00)
+      fail($sformatf("STATUS reads %08h after a write", data));
+
+    // Unmapped addresses
+    u_reg.write(REG_SCRATCH, 32'h600D_F00D);
+    unmapped = '{12'h003, 12'h00A, 12'h00F, 12'h013, 12'h01F, 12'h034, 12'h03F, 12'h04B, 12'h0FF, 12'h120,
+                 12'h200, 12'h7FF, 12'hFFF};
+    foreach (unmapped[i]) begin
+      u_reg.write(unmapped[i], 32'hFFFF_FFFF);
+      u_reg.check(unmapped[i], 32'h0, "unmapped address");
+    end
+    u_reg.check(REG_SCRATCH, 32'h600D_F00D, "SCRATCH after writes to unmapped addresses");
+
+    // Link up
+    write_config();
+    u_reg.write(REG_WIN_OPEN, 32'(win_open));
+    u_reg.write(REG_WIN_CLOSE, 32'(win_close));
+    drive_resets(RESET_RX | 8'(1 << RESET_TX) | 8'(1 << RESET_SMP), 1'b1);
+    smp_release_cycle = smp_cycles;
+    wait_aligned(200000.0);
+    #(2000.0);
+    u_south.checking = 1'b1;
+    u_reg.check(REG_BLOCK_LOCK, 32'h000F_FFFF, "BLOCK_LOCK when aligned");
+    u_reg.check(REG_AM_LOCK, 32'h000F_FFFF, "AM_LOCK when aligned");
+    u_reg.read(REG_STATUS, data);
+    if (data[1:0] != 2'b11)
+      fail($sformatf("STATUS reads %08h when aligned", data));
+
+    // Counters and clear on write
+    for (logic [11:0] address = REG_FRAMES; address <= REG_SYMBOLS_MUTED; address++)
+      u_reg.write(address, 32'h1234);
+    read_counter(REG_FRAMES, frames_before);
+    for (int i = 0; i < 30; i++) begin
+      pace(2);
+      send_frame(traffic_frame(i % 5 == 3 ? 4 : i % 5, i % 6 == 5));
+    end
+    drain(20000.0);
+    read_counter(REG_FRAMES, value);
+    if (value != frames_before + 30)
+      fail($sformatf("FRAMES went from %0d to %0d over 30 frames", frames_before, value));
+    read_counter(REG_FCS_ERRORS, value);
+    if (value != 5)
+      fail($sformatf("FCS_ERRORS reads %0d after 5 bad frames", value));
+    u_reg.write(REG_FRAMES, 32'hFFFF_FFFF);
+    u_reg.check(REG_FRAMES, 32'h0, "FRAMES after a write");
+    u_reg.write(REG_FCS_ERRORS, 32'h0);
+    u_reg.check(REG_FCS_ERRORS, 32'h0, "FCS_ERRORS after a write");
+    read_counter(REG_FRAMES_LOCAL, local_before);
+    sections.delete();
+    sections.push_back(random_section(4));
+    send_local(2, sections, 1'b0);
+    drain(20000.0);
+    read_counter(REG_FRAMES_LOCAL, value);
+    if (value != local_before + 1)
+      fail($sformatf("FRAMES_LOCAL went from %0d to %0d over one local frame", local_before, value));
+    check_counters_clean();
+
+    // Table and MAC changes
+    cfg_dest_mac = 48'h0A_0B_0C_0D_0E_0F;
+    cfg_src_mac = 48'h10_20_30_40_50_60;
+    eaxc_forward[4] = 16'hBEEF;
+    eaxc_valid[5] = 1'b0;
+    eaxc_valid[9] = 1'b1;
+    u_reg.write(REG_DEST_MAC_HI, {16'h0, cfg_dest_mac[47:32]});
+    u_reg.write(REG_DEST_MAC_LO, cfg_dest_mac[31:0]);
+    u_reg.write(REG_SRC_MAC_HI, {16'h0, cfg_src_mac[47:32]});
+    u_reg.write(REG_SRC_MAC_LO, cfg_src_mac[31:0]);
+    u_reg.write(REG_EAXC + 12'd9, {1'b0, 15'h0, eaxc_forward[4]});
+    u_reg.write(REG_EAXC + 12'd10, {1'b0, 15'h0, eaxc_match[5]});
+    u_reg.write(REG_EAXC + 12'd18, {1'b1, 15'h0, eaxc_match[9]});
+    #(200.0);
+    for (int i = 0; i < 16; i++) begin
+      sections.delete();
+      sections.push_back(random_section(2));
+      frame = ecpri_frame(next_serial, i % 2, i < 4 ? 16'h3004 : (i < 8 ? 16'h3005 : (i < 12 ? 16'h6000 : 16'h3006)),
+                          0, sections, 1'b0);
+      next_serial++;
+      pace(2);
+      send_frame(frame);
+    end
+    drain(20000.0);
+  endtask
+
+  // RELOCK
+  task automatic test_relock();
+    int lane;
+    int physical;
+    int value;
+    bring_up();
+    traffic_run = 1'b1;
+    #(3000.0);
+
+    // Bit slip on one lane
+    lane = 3;
+    disturb_begin();
+    u_north.slip_bits[lane] += 1;
+    #(2000.0);
+    traffic_run = 1'b0;
+    wait_aligned(100000.0);
+    disturb_finish();
+    traffic_run = 1'b1;
+    #(4000.0);
+    read_counter(REG_REALIGNS, value);
+    if (value == 0)
+      fail("REALIGNS did not count the lost lane");
+
+    // Lane reset, first marker late
+    for (int position = 0; position < LANES; position++)
+      if (u_north.lane_map[position] == lane)
+        physical = position / 5;
+    disturb_begin();
+    traffic_run = 1'b0;
+    drive_resets(8'(1 << (1 + physical)), 1'b0);
+    #(reset_min[1 + physical]);
+    drive_resets(8'(1 << (1 + physical)), 1'b1);
+    wait (u_north.rows_since_marker == 0);
+    #(200.0);
+    u_north.corrupt_markers[lane] = 1;
+    wait_aligned(100000.0);
+    disturb_finish();
+    traffic_run = 1'b1;
+    #(4000.0);
+    traffic_run = 1'b0;
+    drain(20000.0);
+    if (u_south.frames_checked < 50)
+      fail($sformatf("only %0d frames checked", u_south.frames_checked));
+  endtask
+
+  // TRANSMIT START
+  task automatic test_txstart();
+    int value;
+    bring_up();
+    traffic_run = 1'b1;
+    #(2000.0);
+    for (int trial = 0; trial < 4; trial++) begin
+      #(($urandom % 2000) * 1.0 + 0.137 * trial);
+      reset_pulse(8'(1 << RESET_TX), reset_min[RESET_TX] + 3.1 * trial);
+      wait_aligned(50000.0);
+      #(1000.0);
+      disturb_finish();
+      #(3000.0);
+    end
+    traffic_run = 1'b0;
+    drain(20000.0);
+    read_counter(REG_TX_RESTARTS, value);
+    if (value != 0)
+      fail($sformatf("TX_RESTARTS reads %0d", value));
+    if (u_south.frames_checked < 100)
+      fail($sformatf("only %0d frames checked", u_south.frames_checked));
+  endtask
+
+  // GRID
+  function automatic void full_grid(ref fhr_section sections [$]);
+    fhr_section section;
+    sections.delete();
+    section = new();
+    section.section_id = 1;
+    section.randomize_data(0, 53);
+    sections.push_back(section);
+    section = new();
+    section.section_id = 2;
+    section.randomize_data(53, 53);
+    sections.push_back(section);
+  endfunction
+
+  task automatic send_sections(int antenna, fhr_section sections [$], bit bad);
+    pace(1);
+    send_local(antenna, sections, bad);
+  endtask
+
+  task automatic test_grid();
+    fhr_section sections [$];
+    fhr_section section;
+    longint strobe;
+    int late;
+    int muted;
+    int dropped;
+    int index;
+
+    bring_up();
+    u_axis1.spacing_check = 1'b0;
+    u_axis2.spacing_check = 1'b0;
+
+    // Symbol 0 writes
+    sections.delete();
+    section = new();
+    section.section_id = 7;
+    section.randomize_data(10, 40);
+    sections.push_back(section);
+    send_sections(0, sections, 1'b0);
+    full_grid(sections);
+    send_sections(1, sections, 1'b0);
+    full_grid(sections);
+    send_sections(2, sections, 1'b0);
+    sections.delete();
+    sections.push_back(random_section(20));
+    send_sections(3, sections, 1'b0);
+    sections.delete();
+    sections.push_back(random_section(10));
+    send_sections(3, sections, 1'b1);
+    drain(20000.0);
+
+    // Stall, late and straddling sections
+    wait_packets(0, 1);
+    u_axis1.stop_at_element = 400;
+    strobe = next_strobe_cycle(0);
+    while (smp_cycles < strobe - win_close - 40)
+      @(posedge clk_smp);
+    full_grid(sections);
+    void'(sections.pop_back());
+    send_sections(0, sections, 1'b1);
+    lenient_packet[4096 * packets_started[0] + 0] = 1'b1;
+    while (smp_cycles < strobe - win_close / 2)
+      @(posedge clk_smp);
+    sections.delete();
+    sections.push_back(random_section(3));
+    index = packets_started[0];
+    send_sections(0, sections, 1'b0);
+    expected_grid.delete(4096 * index);
+    grid_of(0, index).muted = 1'b1;
+
+    // Writes into the cleared buffer
+    wait_packets(0, 1);
+    lenient_packet[4096 * (packets_started[1] - 1) + 1] = 1'b1;
+    repeat (500) @(posedge clk_smp);
+    u_axis1.ready_hold = 1'b0;
+    repeat (1500) @(posedge clk_smp);
+    sections.delete();
+    section = new();
+    section.section_id = 9;
+    section.randomize_data(30, 3);
+    sections.push_back(section);
+    send_sections(1, sections, 1'b0);
+    full_grid(sections);
+    send_sections(2, sections, 1'b0);
+    drain(20000.0);
+    read_counter(REG_SECTIONS_LATE, late);
+    read_counter(REG_SYMBOLS_MUTED, muted);
+    read_counter(REG_WRITES_DROPPED, dropped);
+    $display("grid: %0d sections late, %0d symbols muted, %0d writes dropped", late, muted, dropped);
+    if (late == 0)
+      fail("SECTIONS_LATE did not count the section sent after the window closed");
+    if (muted == 0)
+      fail("SYMBOLS_MUTED did not count the bad local frame");
+
+    // Core reset during a stall
+    wait_packets(0, 1);
+    u_axis2.stop_at_element = 600;
+    repeat (1000) @(posedge clk_smp);
+    reset_pulse(8'(1 << RESET_CORE));
+    lenient_packet[4096 * (packets_started[2] - 1) + 2] = 1'b1;
+    repeat (200) @(posedge clk_smp);
+    u_axis2.ready_hold = 1'b0;
+    repeat (1000) @(posedge clk_smp);
+    for (int a = 0; a < 4; a++)
+      if (packets_checked[a] < 3)
+        fail($sformatf("antenna %0d: only %0d whole packets", a, packets_checked[a]));
+    $display("grid: packets with data checked per antenna: %0d %0d %0d %0d", u_axis0.packets_nonzero,
+             u_axis1.packets_nonzero, u_axis2.packets_nonzero, u_axis3.packets_nonzero);
+  endtask
+
+  // HANDSHAKE
+  task automatic test_handshake();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [7:0] mask;
+
+    // Link held in reset
+    #(100.0);
+    core_rst_n = 1'b1;
+    #(reset_min[RESET_REG]);
+    reg_rst_n = 1'b1;
+    smp_rst_n = 1'b1;
+    smp_release_cycle = smp_cycles;
+    u_axis0.checking = 1'b1;
+    u_axis1.checking = 1'b1;
+    u_axis2.checking = 1'b1;
+    u_axis3.checking = 1'b1;
+    repeat (4) @(posedge clk_reg);
+    u_reg.check(REG_ID, ID_VALUE, "ID");
+
+    // smp_rst_n during an access
+    value = $urandom;
+    fork
+      u_reg.write(REG_SCRATCH, value);
+      begin
+        wait (reg_req);
+        #(13.0);
+        reset_pulse(8'(1 << RESET_SMP));
+        disturb_finish();
+      end
+    join
+    u_reg.check(REG_SCRATCH, value, "SCRATCH after smp_rst_n");
+
+    // smp_rst_n during a readout gives no strobe
+    wait_packets(0, 1);
+    repeat (301) @(posedge clk_smp);
+    fork
+      reset_pulse(8'(1 << RESET_SMP));
+      begin
+        wait (!smp_rst_n);
+        wait (smp_rst_n);
+        u_reg.check(REG_ID, ID_VALUE, "ID in the first cycle after smp_rst_n");
+      end
+    join
+    disturb_finish();
+
+    // Resets over a register write
+    for (int trial = 0; trial < 41; trial++) begin
+      mask = trial < 34 ? 8'(1 << RESET_CORE) : 8'(1 << RESET_REG);
+      value = $urandom | 32'h1;
+      fork
+        u_reg.write(REG_SCRATCH, value);
+        begin
+          wait (reg_req);
+          #(trial < 34 ? 3.0 * trial + 0.5 : 20.0 * (trial - 34) + 5.0);
+          reset_pulse(mask);
+          disturb_finish();
+        end
+      join
+      u_reg.read(REG_SCRATCH, data);
+      if (data != value && data != 0)
+        fail($sformatf("SCRATCH reads %08h after a reset met its write of %08h", data, value));
+    end
+
+    // A finished write must not come back after core_rst_n, nor an extra one after reg_rst_n
+    for (int trial = 0; trial < 4; trial++) begin
+      value = $urandom | 32'h1;
+      u_reg.write(REG_SCRATCH, value);
+      repeat (trial) u_reg.read(REG_ID, data);
+      #(100.0);
+      reset_pulse(8'(1 << RESET_CORE));
+      disturb_finish();
+      u_reg.check(REG_SCRATCH, 32'h0, "SCRATCH after core_rst_n (replayed write)");
+      u_reg.write(REG_SCRATCH, value);
+      u_reg.write(REG_DEST_MAC_LO, ~value);
+      repeat (trial) u_reg.read(REG_ID, data);
+      #(100.0);
+      reset_pulse(8'(1 << RESET_REG));
+      disturb_finish();
+      u_reg.check(REG_SCRATCH, value, "SCRATCH after reg_rst_n");
+      u_reg.check(REG_DEST_MAC_LO, ~value, "DEST_MAC_LO after reg_rst_n");
+    end
+
+    // core_rst_n during a readout pads the packet, at another phase of a readout word
+    wait_packets(0, 1);
+    repeat (303) @(posedge clk_smp);
+    fork
+      reset_pulse(8'(1 << RESET_CORE));
+      begin
+        wait (!core_rst_n);
+        wait (core_rst_n);
+        u_reg.check(REG_ID, ID_VALUE, "ID in the first cycle after core_rst_n");
+      end
+    join
+    disturb_finish();
+    repeat (1400) @(posedge clk_smp);
+    for (int a = 0; a < 4; a++)
+      if (packets_checked[a] < 1)
+        fail($sformatf("antenna %0d: no whole packet", a));
+  endtask
+
+  // MARKERS
+  task automatic test_markers();
+    int frames;
+    int value;
+    int spanning;
+    frames = 100;
+    void'($value$plusargs("frames=%d", frames));
+    u_north.gap_min = 1;
+    u_north.gap_max = 2;
+    traffic_max_prbs = 50;
+    bring_up();
+    spanning = 0;
+    for (int i = 0; i < frames; i++) begin
+      pace(2);
+      send_frame(traffic_frame(i % 4 == 3 ? 2 : 0, 1'b0));
+    end
+    drain(20000.0);
+    read_counter(REG_TX_RESTARTS, value);
+    if (value != 0)
+      fail($sformatf("TX_RESTARTS reads %0d: the transmit FIFOs ran dry", value));
+    if (u_south.idle_restarts != 0)
+      fail("the south port went back to the idle pattern");
+    $display("markers: %0d frames spanning a north marker, %0d meeting a south marker round, %0d checked",
+             u_north.frames_spanning_marker, u_south.frames_met_marker, u_south.frames_checked);
+    if (u_north.frames_spanning_marker < 10 || u_south.frames_met_marker < 10)
+      fail("too few frames met a marker round");
+  endtask
+
+  // MAIN
+  initial begin
+    real period;
+    int watchdog_us;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    if ($value$plusargs("period_ns=%f", period))
+      core_period = period;
+
+    reset_min[RESET_CORE] = 64.0;
+    for (int i = 1; i <= 4; i++)
+      reset_min[i] = 32.0 * 3.1029 * 1.0001 + 0.1;
+    reset_min[RESET_TX] = 32.0 * tx_period + 0.1;
+    reset_min[RESET_SMP] = 32.0 * smp_period + 0.1;
+    reset_min[RESET_REG] = 32.0 * reg_period + 0.1;
+
+    watchdog_us = 3000;
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        $display("watchdog: run %s still busy at %0d us", test_name, watchdog_us);
+        $display("watchdog: south aligned %0d, %0d rows, %0d marker rounds, %0d frames checked, %0d stream errors",
+                 u_south.aligned, u_south.data_rows, u_south.marker_rounds, u_south.frames_checked,
+                 u_south.stream_errors);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    configure_test();
+    start_clocks();
+    run_test();
+    finish_run();
+  end
+
+  task automatic start_clocks();
+    u_clock_core.period_ns = core_period;
+    u_clock_smp.period_ns = smp_period;
+    u_clock_reg.period_ns = reg_period;
+    u_clock_tx.period_ns = tx_period;
+    u_clock_rx0.period_ns = rx_period;
+    u_clock_rx1.period_ns = rx_period;
+    u_clock_rx2.period_ns = rx_period;
+    u_clock_rx3.period_ns = rx_period;
+    u_clock_core.start_ns = 0.1 + core_period * ($urandom % 1000) / 1000.0;
+    u_clock_smp.start_ns = 0.1 + smp_period * ($urandom % 1000) / 1000.0;
+    u_clock_reg.start_ns = 0.1 + reg_period * ($urandom % 1000) / 1000.0;
+    u_clock_tx.start_ns = 0.1 + tx_period * ($urandom % 1000) / 1000.0;
+    for (int n = 0; n < 4; n++)
+      rx_phase[n] = 0.1 + rx_period * ($urandom % 1000) / 1000.0;
+    u_clock_rx0.start_ns = rx_phase[0];
+    u_clock_rx1.start_ns = rx_phase[1];
+    u_clock_rx2.start_ns = rx_phase[2];
+    u_clock_rx3.start_ns = rx_phase[3];
+    u_south.tx_period = tx_period;
+    u_clock_core.armed = 1'b1;
+    u_clock_smp.armed = 1'b1;
+    u_clock_reg.armed = 1'b1;
+
+    // The handshake run keeps the link in reset, and its clocks stopped to save simulation time
+    if (test_name != "handshake") begin
+      u_clock_tx.armed = 1'b1;
+      u_clock_rx0.armed = 1'b1;
+      u_clock_rx1.armed = 1'b1;
+      u_clock_rx2.armed = 1'b1;
+      u_clock_rx3.armed = 1'b1;
+    end
+  endtask
+
+endmodule

@@ -1,0 +1,222 @@
+`timescale 1ns/1ps
+
+module fhr_tb_north (
+  input  logic        rx_clk0,
+  input  logic        rx_clk1,
+  input  logic        rx_clk2,
+  input  logic        rx_clk3,
+  output logic [79:0] rx_data0,
+  output logic [79:0] rx_data1,
+  output logic [79:0] rx_data2,
+  output logic [79:0] rx_data3
+);
+  import fhr_tb_pkg::*;
+
+  // SETTINGS
+  int lane_map [LANES];             // PCS lane sent on physical lane N, slot s at 5N+s
+  int phys_delay [4];               // bits of the 80-bit stream, below 80
+  int slip_bits [LANES];            // zero bits still to insert on a PCS lane
+  int corrupt_markers [LANES];      // markers still to spoil on a PCS lane
+  int gap_min = 1;
+  int gap_max = 3;
+  bit hold = 1'b0;                  // send idles only
+  bit step_start_lane = 1'b0;       // start each frame on the lane after the last one, plus 7
+  int start_lane_next;
+
+  // TRAFFIC
+  fhr_frame frames [$];
+  logic [65:0] frame_pending [$];
+  int pending_serial = -1;
+  int gap_left;
+  scrambler scram = new();
+
+  // Marker rounds, counters
+  int rows_since_marker;
+  logic [7:0] lane_bip [LANES];
+  longint rows_sent;
+  longint data_blocks_sent;
+  longint frame_blocks_sent;
+  int frames_sent;
+  int frames_spanning_marker;
+
+  // PER-LANE STREAMS
+  localparam int RING = 64;
+  logic [65:0] lane_ring [LANES][RING];
+  int lane_tag_ring [LANES][RING];
+  int lane_head [LANES];
+  int lane_fill [LANES];
+  logic [255:0] lane_buffer [LANES];
+  int lane_count [LANES];
+  int start_position [LANES * 8];  // start blocks still in a lane's bit buffer
+  int start_serial [LANES * 8];
+  int start_count [LANES];
+  logic [79:0] previous_word [4];
+
+  initial begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_map[lane] = (7 * lane + 3) % LANES;
+      slip_bits[lane] = 0;
+      corrupt_markers[lane] = 0;
+      lane_bip[lane] = '0;
+      lane_buffer[lane] = '0;
+      lane_count[lane] = 0;
+      lane_head[lane] = 0;
+      lane_fill[lane] = 0;
+      start_count[lane] = 0;
+    end
+    for (int n = 0; n < 4; n++) begin
+      phys_delay[n] = 0;
+      previous_word[n] = '0;
+    end
+    rx_data0 = '0;
+    rx_data1 = '0;
+    rx_data2 = '0;
+    rx_data3 = '0;
+  end
+
+  task automatic send(fhr_frame frame);
+    frames.push_back(frame);
+  endtask
+
+  function automatic int backlog();
+    return frames.size() + (frame_pending.size() > 0 ? 1 : 0);
+  endfunction
+
+  // AGGREGATE STREAM
+  function automatic logic [65:0] next_block(input int lane, output int tag);
+    fhr_frame frame;
+    tag = -1;
+    if (frame_pending.size() == 0) begin
+      if (gap_left > 0 || hold || frames.size() == 0 || step_start_lane && lane != start_lane_next) begin
+        if (gap_left > 0)
+          gap_left--;
+        return IDLE_BLOCK;
+      end
+      frame = frames.pop_front();
+      frame_blocks(frame, frame_pending);
+      tag = frame.serial;
+      frame.queued_time = $realtime;
+      gap_left = $urandom_range(gap_min, gap_max);
+      start_lane_next = (lane + 7) % LANES;
+      frames_sent++;
+    end
+    frame_blocks_sent++;
+    return frame_pending.pop_front();
+  endfunction
+
+  function automatic void make_row();
+    logic [65:0] block;
+    int tag;
+    if (rows_since_marker == am_interval) begin
+      if (frame_pending.size() > 0)
+        frames_spanning_marker++;
+      north_marker_times.push_back($realtime);
+      if (north_marker_times.size() > 64)
+        void'(north_marker_times.pop_front());
+      for (int row_lane = 0; row_lane < LANES; row_lane++) begin
+        block = marker_block(row_lane, lane_bip[row_lane]);
+        lane_bip[row_lane] = BIP_COUNTS_MARKER ? block_bip(block) : 8'h00;
+        if (corrupt_markers[row_lane] > 0) begin
+          corrupt_markers[row_lane]--;
+          block[9:2] = ~block[9:2];
+        end
+        lane_push(row_lane, block, -1);
+      end
+      rows_since_marker = 0;
+    end else begin
+      for (int row_lane = 0; row_lane < LANES; row_lane++) begin
+        block = next_block(row_lane, tag);
+        block[65:2] = scram.scramble(block[65:2]);
+        lane_bip[row_lane] ^= block_bip(block);
+        lane_push(row_lane, block, tag);
+        if (tag >= 0 && scoreboard.exists(tag))
+          scoreboard[tag].start_lane = row_lane;
+      end
+      rows_since_marker++;
+      data_blocks_sent += LANES;
+    end
+    rows_sent++;
+  endfunction
+
+  function automatic void lane_push(int lane, logic [65:0] block, int tag);
+    int slot;
+    slot = (lane_head[lane] + lane_fill[lane]) % RING;
+    lane_ring[lane][slot] = block;
+    lane_tag_ring[lane][slot] = tag;
+    lane_fill[lane]++;
+  endfunction
+
+  // 16 bits of one PCS lane, first in time in bit 0
+  function automatic logic [15:0] lane_bits(int lane);
+    logic [15:0] bits;
+    logic [65:0] block;
+    int tag;
+    int count;
+    while (lane_count[lane] < 16) begin
+      if (slip_bits[lane] > 0) begin
+        count = slip_bits[lane] > 64 ? 64 : slip_bits[lane];
+        lane_count[lane] += count;
+        slip_bits[lane] -= count;
+      end else begin
+        if (lane_fill[lane] == 0)
+          make_row();
+        block = lane_ring[lane][lane_head[lane]];
+        tag = lane_tag_ring[lane][lane_head[lane]];
+        lane_head[lane] = (lane_head[lane] + 1) % RING;
+        lane_fill[lane]--;
+        lane_buffer[lane] = lane_buffer[lane] | (256'(block) << lane_count[lane]);
+        if (tag >= 0) begin
+          start_position[lane * 8 + start_count[lane]] = lane_count[lane];
+          start_serial[lane * 8 + start_count[lane]] = tag;
+          start_count[lane]++;
+        end
+        lane_count[lane] += 66;
+      end
+    end
+    bits = lane_buffer[lane][15:0];
+    lane_buffer[lane] = lane_buffer[lane] >> 16;
+    lane_count[lane] -= 16;
+    for (int i = 0; i < start_count[lane]; i++) begin
+      start_position[lane * 8 + i] -= 16;
+      if (start_position[lane * 8 + i] < 0) begin
+        if (scoreboard.exists(start_serial[lane * 8 + i]))
+          scoreboard[start_serial[lane * 8 + i]].north_time = $realtime;
+        for (int j = i; j < start_count[lane] - 1; j++) begin
+          start_position[lane * 8 + j] = start_position[lane * 8 + j + 1];
+          start_serial[lane * 8 + j] = start_serial[lane * 8 + j + 1];
+        end
+        start_count[lane]--;
+        i--;
+      end
+    end
+    return bits;
+  endfunction
+
+  function automatic logic [79:0] lane_word(int physical);
+    logic [79:0] word;
+    logic [159:0] joined;
+    logic [15:0] bits;
+    for (int slot = 0; slot < 5; slot++) begin
+      bits = lane_bits(lane_map[5 * physical + slot]);
+      for (int i = 0; i < 16; i++)
+        word[5 * i + slot] = bits[i];
+    end
+    joined = {word, previous_word[physical]};
+    previous_word[physical] = word;
+    return joined[80 - phys_delay[physical] +: 80];
+  endfunction
+
+  // PHYSICAL LANES
+  always @(posedge rx_clk0)
+    rx_data0 <= lane_word(0);
+
+  always @(posedge rx_clk1)
+    rx_data1 <= lane_word(1);
+
+  always @(posedge rx_clk2)
+    rx_data2 <= lane_word(2);
+
+  always @(posedge rx_clk3)
+    rx_data3 <= lane_word(3);
+
+endmodule

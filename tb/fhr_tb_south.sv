@@ -1,0 +1,569 @@
+`timescale 1ns/1ps
+
+module fhr_tb_south (
+  input  logic        tx_clk,
+  input  logic [79:0] tx_data0,
+  input  logic [79:0] tx_data1,
+  input  logic [79:0] tx_data2,
+  input  logic [79:0] tx_data3
+);
+  import fhr_tb_pkg::*;
+
+  localparam byte KIND_DATA = 0;
+  localparam byte KIND_MARKER = 1;
+  localparam byte KIND_START = 2;
+
+  bit checking = 1'b0;              // compare frames and report stream errors
+  realtime tx_period = 3.1029;
+
+  // RESULTS
+  int frames_checked;
+  int frames_bad_expected;
+  int frames_lost;
+  int frames_cut;
+  int fcs_errors;
+  int duplicates;
+  int stream_errors;
+  int traced;
+  int parse_lane;
+  int bip_errors;
+  int realigns;
+  int sync_losses;
+  int idle_restarts;
+  longint data_rows;
+  longint frame_rows;
+  longint marker_rounds;
+  int frames_met_marker;
+  realtime latency_worst = 0.0;
+  realtime latency_marker_worst = 0.0;
+  int latency_samples;
+  int latency_marker_samples;
+  bit lane_position_seen [LANES];
+  realtime lane_position_worst [LANES];
+  bit measure_latency = 1'b0;
+
+  // SLOTS
+  logic [255:0] slot_buffer [LANES];
+  int slot_count [LANES];
+  longint slot_position [LANES];    // stream position of slot_buffer bit 0
+  bit slot_locked [LANES];
+  int slot_good [LANES];
+  int slot_window [LANES];
+  int slot_bad [LANES];
+  int slot_lane [LANES];
+  bit slot_idle [LANES];
+  logic [7:0] slot_bip [LANES];
+  bit slot_bip_valid [LANES];
+  realtime word_time [256];
+  longint words;
+
+  // LOGICAL LANES
+  localparam int RING = 512;
+  logic [65:0] ring_block [LANES][RING];
+  byte ring_kind [LANES][RING];
+  realtime ring_time [LANES][RING];
+  int ring_head [LANES];
+  int ring_fill [LANES];
+  bit aligned;
+  int rows_since_marker;
+  int grace_rows;
+  scrambler descram = new();
+
+  // FRAME PARSER
+  bit in_frame;
+  byte unsigned frame_bytes [$];
+  realtime frame_time;
+
+  // Raw bits kept while the transmit reset is checked
+  bit idle_watch = 1'b0;
+  logic [2047:0] idle_bits [LANES];
+  int idle_count [LANES];
+
+  initial begin
+    for (int slot = 0; slot < LANES; slot++) begin
+      slot_buffer[slot] = '0;
+      slot_count[slot] = 0;
+      slot_position[slot] = 0;
+      slot_locked[slot] = 1'b0;
+      slot_good[slot] = 0;
+      slot_lane[slot] = 4 * (slot % 5) + slot / 5;
+      slot_idle[slot] = 1'b0;
+      slot_bip_valid[slot] = 1'b0;
+      idle_count[slot] = 0;
+      idle_bits[slot] = '0;
+      ring_head[slot] = 0;
+      ring_fill[slot] = 0;
+    end
+  end
+
+  function automatic void stream_error(string message);
+    stream_errors++;
+    if (checking)
+      traced++;
+    if ($test$plusargs("trace_south") && (stream_errors < 40 || checking && traced < 40))
+      $display("[%0t] south trace: %s (row %0d after marker, lane %0d, in frame %0d, %0d bytes)", $time, message,
+               rows_since_marker, parse_lane, in_frame, frame_bytes.size());
+    if (checking && !disturbed($realtime, $realtime))
+      fail($sformatf("south: %s", message));
+  endfunction
+
+  // FRAME CHECK
+  function automatic void frame_done(bit error_end);
+    int serial;
+    int lost;
+    fhr_frame frame;
+    int expected_length;
+    bit match;
+    realtime latency;
+    bit near_marker;
+
+    serial = get_serial(frame_bytes);
+    if (!checking)
+      return;
+    if (serial < 0 || !scoreboard.exists(serial)) begin
+      if (serial >= 0 && serial_seen.exists(serial)) begin
+        duplicates++;
+        fail($sformatf("south: frame %0d received twice", serial));
+      end else if (error_end || !fcs_good(frame_bytes)) begin
+        frames_cut++;
+        if (!disturbed(frame_time - 2000.0, $realtime))
+          fail($sformatf("south: damaged frame of %0d bytes with unknown serial", frame_bytes.size()));
+      end else begin
+        fail($sformatf("south: unexpected frame, serial %0d, %0d bytes", serial, frame_bytes.size()));
+      end
+      return;
+    end
+
+    // Lost frames
+    lost = 0;
+    while (scoreboard_order.size() > 0 && scoreboard_order[0] != serial) begin
+      frame = scoreboard[scoreboard_order[0]];
+      frames_lost++;
+      if ($test$plusargs("trace_south") && frames_lost < 400)
+        $display("[%0t] south trace: frame %0d lost, sent at %0.0f ns", $time, frame.serial, frame.queued_time);
+      if (!disturbed(frame.queued_time, $realtime))
+        fail($sformatf("south: frame %0d lost", frame.serial));
+      scoreboard.delete(frame.serial);
+      serial_seen[frame.serial] = 1'b1;
+      void'(scoreboard_order.pop_front());
+    end
+    frame = scoreboard[serial];
+    scoreboard.delete(serial);
+    serial_seen[serial] = 1'b1;
+    if (scoreboard_order.size() > 0)
+      void'(scoreboard_order.pop_front());
+
+    if (frame.bad_fcs) begin
+      // The error block takes the place of the terminate block and of the bytes it held
+      expected_length = frame.expected.size() - frame.expected.size() % 8;
+      match = error_end && frame_bytes.size() == expected_length;
+      for (int i = 0; match && i < expected_length; i++)
+        match = frame_bytes[i] == frame.expected[i];
+      if (match)
+        frames_bad_expected++;
+      else if (!disturbed(frame.queued_time, $realtime))
+        fail($sformatf("south: frame %0d with a bad FCS not ended by an error block as expected (%0d bytes, error end %0d)",
+                       serial, frame_bytes.size(), error_end));
+      return;
+    end
+
+    if (error_end) begin
+      frames_cut++;
+      if (!disturbed(frame.queued_time, $realtime))
+        fail($sformatf("south: frame %0d ended by an error block", serial));
+      return;
+    end
+
+    match = frame_bytes.size() == frame.expected.size();
+    for (int i = 0; match && i < frame_bytes.size(); i++)
+      match = frame_bytes[i] == frame.expected[i];
+    if (!match) begin
+      if (fcs_good(frame_bytes)) begin
+        fail($sformatf("south: frame %0d differs from the expected rewrite but has a good FCS", serial));
+      end else begin
+        fcs_errors++;
+        if (!disturbed(frame.queued_time, $realtime))
+          fail($sformatf("south: frame %0d has a bad FCS (%0d bytes, %0d expected)", serial,
+                         frame_bytes.size(), frame.expected.size()));
+      end
+      return;
+    end
+    frames_checked++;
+
+    // Start-block latency
+    if (measure_latency && frame.north_time > 0.0) begin
+      latency = frame_time - frame.north_time;
+      // The transmit path holds a round in reserve for 64 rows before a north marker, and gives the
+      // rounds of a south marker back only in later gaps, so both count as meeting a marker round.
+      near_marker = marker_near(north_marker_times, frame.north_time - 100.0, frame.north_time + 66 * 12.8) ||
+                    marker_near(south_marker_times, frame.north_time - 1000.0, frame_time);
+      if (near_marker) begin
+        latency_marker_samples++;
+        if (latency > latency_marker_worst)
+          latency_marker_worst = latency;
+      end else begin
+        latency_samples++;
+        if (frame.start_lane >= 0) begin
+          lane_position_seen[frame.start_lane] = 1'b1;
+          if (latency > lane_position_worst[frame.start_lane])
+            lane_position_worst[frame.start_lane] = latency;
+        end
+        if (latency > latency_worst)
+          latency_worst = latency;
+      end
+    end
+  endfunction
+
+  function automatic void frame_cut(string reason);
+    if (in_frame) begin
+      in_frame = 1'b0;
+      frame_done(1'b1);
+      stream_error($sformatf("frame interrupted by %s", reason));
+    end
+  endfunction
+
+  // Frame parser
+  function automatic void parse_block(logic [65:0] block, realtime time_first);
+    logic [7:0] kind;
+    int count;
+    if (block[1:0] == 2'b10) begin
+      if (in_frame) begin
+        for (int k = 0; k < 8; k++)
+          frame_bytes.push_back(block[2 + 8 * k +: 8]);
+      end else if (grace_rows == 0) begin
+        stream_error("data block outside a frame");
+      end
+      return;
+    end
+    if (block[1:0] != 2'b01) begin
+      frame_cut("a bad sync header");
+      if (grace_rows == 0)
+        stream_error("bad sync header after reorder");
+      return;
+    end
+    kind = block[9:2];
+    if (kind == 8'h78) begin
+      frame_cut("a start block");
+      if (block[65:10] != 56'hD5_55_55_55_55_55_55)
+        stream_error("start block with a bad preamble");
+      in_frame = 1'b1;
+      frame_bytes.delete();
+      frame_time = time_first;
+      return;
+    end
+    count = terminate_count(kind);
+    if (count >= 0) begin
+      if (in_frame) begin
+        for (int k = 0; k < count; k++)
+          frame_bytes.push_back(block[10 + 8 * k +: 8]);
+        in_frame = 1'b0;
+        frame_done(1'b0);
+      end else if (grace_rows == 0) begin
+        stream_error("terminate block outside a frame");
+      end
+      return;
+    end
+    if (kind == 8'h1E) begin
+      if (block[65:10] == '0) begin
+        frame_cut("an idle block");
+      end else if (in_frame) begin
+        in_frame = 1'b0;
+        frame_done(1'b1);
+      end
+      return;
+    end
+    frame_cut("an unknown control block");
+    if (grace_rows == 0)
+      stream_error($sformatf("unknown block type %02h", kind));
+  endfunction
+
+  // DESKEW AND REORDER
+  function automatic byte head_kind(int lane);
+    return ring_kind[lane][ring_head[lane]];
+  endfunction
+
+  function automatic void drop(int lane);
+    ring_head[lane] = (ring_head[lane] + 1) % RING;
+    ring_fill[lane]--;
+  endfunction
+
+  function automatic void realign(string reason);
+    if (aligned && checking) begin
+      realigns++;
+      stream_error($sformatf("south lanes lost alignment: %s", reason));
+    end
+    aligned = 1'b0;
+    frame_cut("realignment");
+  endfunction
+
+  function automatic void reorder();
+    byte anchor;
+    bit ready;
+    int markers;
+    logic [65:0] block;
+    realtime time_first;
+
+    if (!aligned) begin
+      ready = 1'b1;
+      anchor = -1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        while (ring_fill[lane] > 0 && head_kind(lane) == KIND_DATA)
+          drop(lane);
+        if (ring_fill[lane] == 0)
+          ready = 1'b0;
+        else if (anchor < 0)
+          anchor = head_kind(lane);
+        else if (anchor != head_kind(lane))
+          ready = 1'b0;
+      end
+      if (!ready) begin
+        // A marker anywhere outranks a start seen on some lanes only
+        for (int lane = 0; lane < LANES; lane++)
+          if (ring_fill[lane] > 0 && head_kind(lane) == KIND_MARKER)
+            anchor = KIND_MARKER;
+        if (anchor == KIND_MARKER)
+          for (int lane = 0; lane < LANES; lane++)
+            if (ring_fill[lane] > 0 && head_kind(lane) == KIND_START)
+              drop(lane);
+        return;
+      end
+      for (int lane = 0; lane < LANES; lane++)
+        drop(lane);
+      aligned = 1'b1;
+      rows_since_marker = 0;
+      in_frame = 1'b0;
+      if (anchor == KIND_START) begin
+        descram.state = '0;
+        grace_rows = 1;
+      end else begin
+        grace_rows = 2;
+      end
+    end
+
+    forever begin
+      for (int lane = 0; lane < LANES; lane++)
+        if (ring_fill[lane] == 0)
+          return;
+      markers = 0;
+      for (int lane = 0; lane < LANES; lane++)
+        if (head_kind(lane) != KIND_DATA)
+          markers++;
+      if (markers == LANES) begin
+        for (int lane = 0; lane < LANES; lane++)
+          if (head_kind(lane) != KIND_MARKER)
+            markers = 0;
+        if (markers == 0) begin
+          realign("start of transmission on a subset of lanes");
+          return;
+        end
+        if (rows_since_marker != am_interval)
+          stream_error($sformatf("marker round after %0d rows", rows_since_marker));
+        south_marker_times.push_back(ring_time[0][ring_head[0]]);
+        if (south_marker_times.size() > 64)
+          void'(south_marker_times.pop_front());
+        marker_rounds++;
+        if (in_frame)
+          frames_met_marker++;
+        rows_since_marker = 0;
+        for (int lane = 0; lane < LANES; lane++)
+          drop(lane);
+        continue;
+      end
+      if (markers != 0) begin
+        realign("marker or start on only some lanes");
+        return;
+      end
+      if (rows_since_marker == am_interval)
+        stream_error("marker round missing");
+      for (int lane = 0; lane < LANES; lane++) begin
+        block = ring_block[lane][ring_head[lane]];
+        time_first = ring_time[lane][ring_head[lane]];
+        drop(lane);
+        parse_lane = lane;
+        block[65:2] = descram.descramble(block[65:2]);
+        if (in_frame || block[1:0] == 2'b10 || block[9:2] == 8'h78)
+          frame_rows++;
+        parse_block(block, time_first);
+      end
+      data_rows++;
+      rows_since_marker++;
+      if (grace_rows > 0)
+        grace_rows--;
+    end
+  endfunction
+
+  // BLOCK LOCK AND MARKERS PER SLOT
+  function automatic void push_lane(int lane, logic [65:0] block, byte kind, realtime time_first);
+    int slot;
+    if (ring_fill[lane] == RING) begin
+      stream_error($sformatf("lane %0d backlog overflow in the receiver model", lane));
+      drop(lane);
+    end
+    slot = (ring_head[lane] + ring_fill[lane]) % RING;
+    ring_block[lane][slot] = block;
+    ring_kind[lane][slot] = kind;
+    ring_time[lane][slot] = time_first;
+    ring_fill[lane]++;
+  endfunction
+
+  function automatic void slot_block(int slot, logic [65:0] block, realtime time_first);
+    int lane;
+    int found;
+
+    lane = slot_lane[slot];
+
+    // Idle pattern
+    if (block == IDLE_BLOCK) begin
+      if (!slot_idle[slot] && checking)
+        idle_restarts++;
+      slot_idle[slot] = 1'b1;
+      slot_bip_valid[slot] = 1'b0;
+      ring_fill[lane] = 0;
+      if (aligned)
+        realign("idle pattern");
+      return;
+    end
+    if (slot_idle[slot]) begin
+      slot_idle[slot] = 1'b0;
+      slot_bip[slot] = '0;
+      slot_bip_valid[slot] = 1'b1;
+      push_lane(lane, block, KIND_START, time_first);
+      push_lane(lane, block, KIND_DATA, time_first);
+      slot_bip[slot] ^= block_bip(block);
+      return;
+    end
+
+    found = marker_lane(block);
+    if (found >= 0) begin
+      if (found != lane) begin
+        stream_error($sformatf("slot %0d carries lane %0d, expected lane %0d", slot, found, lane));
+        slot_lane[slot] = found;
+        lane = found;
+      end
+      if (slot_bip_valid[slot] && block[33:26] != slot_bip[slot]) begin
+        bip_errors++;
+        stream_error($sformatf("BIP mismatch on lane %0d", lane));
+      end
+      slot_bip[slot] = BIP_COUNTS_MARKER ? block_bip(block) : 8'h00;
+      slot_bip_valid[slot] = 1'b1;
+      push_lane(lane, block, KIND_MARKER, time_first);
+      return;
+    end
+    slot_bip[slot] ^= block_bip(block);
+    push_lane(lane, block, KIND_DATA, time_first);
+  endfunction
+
+  function automatic void slot_bits(int slot, logic [15:0] bits);
+    logic [65:0] block;
+    bit header_good;
+    realtime time_first;
+    int shift;
+
+    slot_buffer[slot] = slot_buffer[slot] | (256'(bits) << slot_count[slot]);
+    slot_count[slot] += 16;
+    while (slot_count[slot] >= 66) begin
+      block = slot_buffer[slot][65:0];
+      header_good = block[0] ^ block[1];
+
+      // The idle pattern jumps to a new block phase when tx_rst_n is released. Follow the jump at
+      // once, since the 64 headers of a normal relock would miss the start that comes soon after.
+      if (slot_locked[slot] && slot_idle[slot] && block != IDLE_BLOCK) begin
+        if (slot_count[slot] < 132)
+          break;
+        shift = 0;
+        for (int k = 1; k < 66 && shift == 0; k++)
+          if (slot_buffer[slot][k +: 66] == IDLE_BLOCK)
+            shift = k;
+        if (shift > 0) begin
+          slot_buffer[slot] = slot_buffer[slot] >> shift;
+          slot_count[slot] -= shift;
+          slot_position[slot] += shift;
+          continue;
+        end
+      end
+
+      if (!slot_locked[slot] && !header_good) begin
+        slot_good[slot] = 0;
+        slot_buffer[slot] = slot_buffer[slot] >> 1;
+        slot_count[slot] -= 1;
+        slot_position[slot] += 1;
+        continue;
+      end
+      time_first = word_time[(slot_position[slot] / 16) % 256];
+      slot_buffer[slot] = slot_buffer[slot] >> 66;
+      slot_count[slot] -= 66;
+      slot_position[slot] += 66;
+      if (!slot_locked[slot]) begin
+        slot_good[slot]++;
+        if (slot_good[slot] == 64) begin
+          slot_locked[slot] = 1'b1;
+          slot_window[slot] = 0;
+          slot_bad[slot] = 0;
+        end
+        continue;
+      end
+      slot_window[slot]++;
+      if (!header_good) begin
+        slot_bad[slot]++;
+        if (slot_bad[slot] == 16) begin
+          slot_locked[slot] = 1'b0;
+          slot_good[slot] = 0;
+          if (checking)
+            sync_losses++;
+          stream_error($sformatf("slot %0d lost block lock", slot));
+          continue;
+        end
+      end
+      if (slot_window[slot] == 64) begin
+        slot_window[slot] = 0;
+        slot_bad[slot] = 0;
+      end
+      slot_block(slot, block, time_first);
+    end
+  endfunction
+
+  // Idle pattern during tx_rst_n
+  function automatic void idle_check();
+    bit found;
+    bit good;
+    for (int slot = 0; slot < LANES; slot++) begin
+      found = 1'b0;
+      for (int phase = 0; phase < 66 && !found; phase++) begin
+        good = 1'b1;
+        for (int i = 0; i < idle_count[slot] && good; i++)
+          good = idle_bits[slot][i] == IDLE_BLOCK[(i + phase) % 66];
+        found = good;
+      end
+      if (!found)
+        fail($sformatf("south: slot %0d did not send the idle pattern while tx_rst_n was asserted", slot));
+      idle_count[slot] = 0;
+      idle_bits[slot] = '0;
+    end
+  endfunction
+
+  // RECEIVE
+  logic [79:0] word [4];
+
+  always @(posedge tx_clk) begin
+    word[0] = tx_data0;
+    word[1] = tx_data1;
+    word[2] = tx_data2;
+    word[3] = tx_data3;
+    word_time[words % 256] = $realtime - tx_period;
+    for (int physical = 0; physical < 4; physical++)
+      for (int slot = 0; slot < 5; slot++) begin
+        logic [15:0] bits;
+        for (int i = 0; i < 16; i++)
+          bits[i] = word[physical][5 * i + slot];
+        if (idle_watch && idle_count[5 * physical + slot] < 2048 - 16) begin
+          idle_bits[5 * physical + slot] = idle_bits[5 * physical + slot] |
+                                           (2048'(bits) << idle_count[5 * physical + slot]);
+          idle_count[5 * physical + slot] += 16;
+        end
+        slot_bits(5 * physical + slot, bits);
+      end
+    words++;
+    reorder();
+  end
+
+endmodule
