@@ -8,9 +8,19 @@ THREADS     ?= 8
 TOP_CONFIG  := signoff/barbuda_fhr.toml
 LANE_CONFIG := signoff/fhr_lane.toml
 
-.PHONY: all ci check-lock bench mutants model model-check early sim-models signoff clean
+.PHONY: all ci ci-function ci-flow bench mutants unit model model-check sim-models
 
 all: ci
+
+# CONTINUOUS INTEGRATION
+# The function checks and the flow run side by side.
+ci:
+	$(MAKE) -j2 ci-function ci-flow
+
+ci-function: model-check unit
+	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench,mutants
+
+ci-flow: lane-place lane-check-miss lane-early top-early
 
 # FUNCTION
 sim-models:
@@ -28,4 +38,15 @@ model:
 model-check:
 	$(PYTHON) model/fhr_model.py --check
 
+unit:
+	scripts/run_unit.sh
+
 include flow/flow.mk
+
+# EARLY SIGN-OFF
+# The partition is judged on its placed database, the top on its synthesized netlist.
+lane-early: lane-place
+	$(SIGNOFF) run $(LANE_CONFIG) --early $(LANE_RESULTS)/3_place.odb
+
+top-early: top-synth
+	$(SIGNOFF) run $(TOP_CONFIG) --early $(TOP_RESULTS)/1_synth.v

@@ -120,6 +120,7 @@ module barbuda_fhr (
   );
 
   // LANE PARTITIONS
+  // Scan chains: lane N's rx_clk chain on bit N, clk_core chain on 4+N, tx_clk chain on 8+N
   logic [3:0]        lane_rx_clk;
   logic [3:0]        lane_rx_rst_n;
   logic [3:0][79:0]  lane_rx_data;
@@ -175,8 +176,8 @@ module barbuda_fhr (
     .cfg_lane_index  (2'd0),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[2:0]),
-    .scan_out        (scan_out[2:0])
+    .scan_in         ({scan_in[8], scan_in[4], scan_in[0]}),
+    .scan_out        ({scan_out[8], scan_out[4], scan_out[0]})
   );
 
   fhr_lane u_lane1 (
@@ -207,8 +208,8 @@ module barbuda_fhr (
     .cfg_lane_index  (2'd1),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[5:3]),
-    .scan_out        (scan_out[5:3])
+    .scan_in         ({scan_in[9], scan_in[5], scan_in[1]}),
+    .scan_out        ({scan_out[9], scan_out[5], scan_out[1]})
   );
 
   fhr_lane u_lane2 (
@@ -239,8 +240,8 @@ module barbuda_fhr (
     .cfg_lane_index  (2'd2),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[8:6]),
-    .scan_out        (scan_out[8:6])
+    .scan_in         ({scan_in[10], scan_in[6], scan_in[2]}),
+    .scan_out        ({scan_out[10], scan_out[6], scan_out[2]})
   );
 
   fhr_lane u_lane3 (
@@ -271,8 +272,8 @@ module barbuda_fhr (
     .cfg_lane_index  (2'd3),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[11:9]),
-    .scan_out        (scan_out[11:9])
+    .scan_in         ({scan_in[11], scan_in[7], scan_in[3]}),
+    .scan_out        ({scan_out[11], scan_out[7], scan_out[3]})
   );
 
   // Top chains are stitched by the flow

@@ -1,6 +1,6 @@
 // Lane partition carrying the five PCS lane slots of one physical lane each way.
 module fhr_lane #(
-  parameter int FIFO_DEPTH = 6
+  parameter int FIFO_DEPTH = 4              // receive elastic FIFO, per PCS lane
 ) (
   input  logic        rx_clk,
   input  logic        rx_rst_n,
@@ -32,6 +32,10 @@ module fhr_lane #(
   input  logic [2:0]  scan_in,
   output logic [2:0]  scan_out
 );
+
+  // The transmit FIFOs hold the rate adapter's fill target plus the north-marker
+  // reserve and one south marker round, so their depth does not follow FIFO_DEPTH.
+  localparam int TX_FIFO_DEPTH = 6;
 
   // Chains are stitched by the flow
   assign scan_out = '0;
@@ -205,7 +209,7 @@ module fhr_lane #(
     logic        empty;
     logic        read;
 
-    fhr_async_fifo #(.WIDTH(66), .DEPTH(FIFO_DEPTH)) u_fifo (
+    fhr_async_fifo #(.WIDTH(66), .DEPTH(TX_FIFO_DEPTH)) u_fifo (
       .scan_mode (scan_mode),
       .wr_clk    (clk_core),
       .wr_rst_n  (core_rst_n),

@@ -19,3 +19,9 @@ name = "fakeram7_256x34"
 
 [[macro]]
 name = "fakeram_256x128"
+
+[[macro]]
+name = "fhr_lane"
+lef = "build/flow/fhr_lane/views/fhr_lane.lef"
+gds = "build/flow/fhr_lane/results/asap7/fhr_lane/base/6_final.gds"
+lib = { slow = "build/flow/fhr_lane/views/fhr_lane_slow.lib", fast = "build/flow/fhr_lane/views/fhr_lane_fast.lib" }

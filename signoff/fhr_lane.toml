@@ -13,3 +13,81 @@ sdc = ["constraints/fhr_lane.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/fhr_lane.shift.sdc"]
+
+# PORT BUDGETS OF THE PARTITION
+# West ports follow the lane budget of the specification. East ports share each clk_core cycle
+# with the top: 0.4 ns here, the rest in the top's deskew and distribution registers.
+[[timing.port]]
+name = "scan_in[1]"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_out[1]"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 1.24]
+output_ns = [0.0, 1.24]
+
+[[timing.port]]
+name = "rx_data*"
+modes = ["func"]
+input_ns = [0.0, 1.24]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "tx_data*"
+modes = ["func"]
+output_ns = [0.0, 1.24]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "tx_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "txb_start"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "txs_underflow"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "txb_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "rx*"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 6.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 6.0

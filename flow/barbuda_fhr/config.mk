@@ -1,0 +1,63 @@
+export DESIGN_NAME = barbuda_fhr
+export DESIGN_NICKNAME = barbuda_fhr
+export PLATFORM = asap7
+
+# SOURCES
+# The partitions are hardened, so slang reads only the port list of fhr_lane (LANE_PORTS, cut
+# from its RTL by flow.mk) and the module becomes a black box through its Liberty view. Its full
+# RTL as a black box fails elaboration, because slang passes the body's genvars on as parameters.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SLANG_ARGS = --no-implicit-memories
+export VERILOG_FILES = $(filter-out $(FHR_ROOT)/rtl/fhr_lane%.sv,$(sort $(wildcard $(FHR_ROOT)/rtl/*.sv))) \
+                       $(LANE_PORTS)
+export SDC_FILE = $(FHR_ROOT)/constraints/barbuda_fhr.func.sdc
+export FHR_SDC = $(SDC_FILE)
+
+# MACROS
+SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_LEFS = $(SRAM_LEFS) $(LANE_VIEWS)/fhr_lane.lef
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(LANE_VIEWS)/fhr_lane_slow.lib
+
+# SYNTHESIS
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+
+# CORNERS
+# The SRAMs have a typical view only, which both corners read. Each corner reads its own lane view.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_VIEWS)/fhr_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_VIEWS)/fhr_lane_fast.lib
+
+# FLOORPLAN
+# Four partitions of 82.35 um, two 6 um channels, the 40 um keep-out with 2.7 um of clearance on
+# each side and 1.08 um margins give 388.96 um, rounded up to 1,441 rows. The width is two thirds
+# of the height, on the site grid.
+export DIE_AREA = 0 0 259.2 389.07
+export CORE_AREA = 1.08 1.08 258.12 387.99
+export FOOTPRINT_TCL = $(FHR_ROOT)/flow/barbuda_fhr/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FHR_ROOT)/flow/lib/floorplan_hook.tcl
+export PDN_TCL = $(FHR_ROOT)/flow/barbuda_fhr/pdn.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export LAYER_PARASITICS_FILE = $(FHR_ROOT)/flow/lib/rc.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FHR_ROOT)/flow/lib/stitch_hook.tcl
+export FHR_SCAN_CHAINS = 12 clk_core 13 clk_smp 14 clk_reg 15 tx_clk
+export POST_DETAIL_PLACE_TCL = $(FHR_ROOT)/flow/lib/place_hook.tcl
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FHR_ROOT)/flow/barbuda_fhr/sram_clocks.tcl
+export POST_CTS_TCL = $(FHR_ROOT)/flow/barbuda_fhr/clock.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 50
+export SETUP_SLACK_MARGIN = 0
+export SKIP_REPORT_METRICS = 1

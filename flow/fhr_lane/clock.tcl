@@ -1,0 +1,3 @@
+source $::env(FHR_ROOT)/flow/lib/repair.tcl
+
+fhr_repair_after_tree

@@ -1,0 +1,57 @@
+export DESIGN_NAME = fhr_lane
+export DESIGN_NICKNAME = fhr_lane
+export PLATFORM = asap7
+
+# SOURCES
+FHR_RTL ?= $(FHR_ROOT)/rtl
+export SYNTH_HDL_FRONTEND = slang
+# Every memory is an SRAM behind its wrapper. Without this, slang turns the FIFO entry arrays
+# into memories with unclocked write ports, which Yosys cannot map.
+export SYNTH_SLANG_ARGS = --no-implicit-memories
+export VERILOG_FILES = $(sort $(wildcard $(FHR_RTL)/fhr_lane*.sv)) \
+                       $(FHR_RTL)/fhr_async_fifo.sv \
+                       $(FHR_ROOT)/rtl/fhr_sync.sv \
+                       $(FHR_ROOT)/rtl/fhr_reset_sync.sv \
+                       $(FHR_ROOT)/rtl/fhr_clock_gate.sv
+export VERILOG_TOP_PARAMS = FIFO_DEPTH $(FIFO_DEPTH)
+export SDC_FILE = $(FHR_ROOT)/constraints/fhr_lane.func.sdc
+export FHR_SDC = $(SDC_FILE)
+
+# SYNTHESIS
+# LVT comes first, so flops and clock buffers are LVT. SLVT is taken only by repair.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+# First synthesis at FIFO_DEPTH 6: 3,931 um2 with 6,184 flops, 4,381 um2 once they take scan.
+# Times 1.2 for the tree and repair, at 58%, that is 9,065 um2 of core: 113.4 x 80.19 um.
+export DIE_AREA = 0 0 115.56 82.35
+export CORE_AREA = 1.08 1.08 114.48 81.27
+export FOOTPRINT_TCL = $(FHR_ROOT)/flow/fhr_lane/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FHR_ROOT)/flow/lib/floorplan_hook.tcl
+export PDN_TCL = $(FHR_ROOT)/flow/fhr_lane/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export LAYER_PARASITICS_FILE = $(FHR_ROOT)/flow/lib/rc.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.66
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FHR_ROOT)/flow/lib/stitch_hook.tcl
+export FHR_SCAN_CHAINS = 0 rx_clk 1 clk_core 2 tx_clk
+export POST_DETAIL_PLACE_TCL = $(FHR_ROOT)/flow/lib/place_hook.tcl
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FHR_ROOT)/flow/fhr_lane/clock.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,77 @@
+FHR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+# BUILD FOLDERS AND SETTINGS
+LANE_BUILD ?= $(FHR_ROOT)/build/flow/fhr_lane
+TOP_BUILD ?= $(FHR_ROOT)/build/flow/barbuda_fhr
+NUM_CORES ?= 8
+FIFO_DEPTH ?= 4
+FLOW_VARIANT ?= base
+
+# The platform sets DONT_USE_CELLS itself, so ours must come from the command line.
+# DFFHQx4 has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+       FHR_ROOT=$(FHR_ROOT) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(FLOW_VARIANT) \
+       FIFO_DEPTH=$(FIFO_DEPTH) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+LANE_ORFS = $(ORFS) DESIGN_CONFIG=$(FHR_ROOT)/flow/fhr_lane/config.mk WORK_HOME=$(LANE_BUILD)
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(FHR_ROOT)/flow/barbuda_fhr/config.mk WORK_HOME=$(TOP_BUILD) \
+           LANE_VIEWS=$(LANE_BUILD)/views LANE_PORTS=$(TOP_BUILD)/fhr_lane_ports.sv
+
+LANE_RESULTS = $(LANE_BUILD)/results/asap7/fhr_lane/$(FLOW_VARIANT)
+TOP_RESULTS = $(TOP_BUILD)/results/asap7/barbuda_fhr/$(FLOW_VARIANT)
+
+.PHONY: lane-synth lane-floorplan lane-place lane-abstract lane-check lane-check-miss
+.PHONY: top-synth top-floorplan top-place
+
+# LANE PARTITION
+lane-synth:
+	$(LANE_ORFS) synth
+
+lane-floorplan: lane-synth
+	$(LANE_ORFS) floorplan
+
+# CI stops here: the ORFS hooks fail the run on SDC warnings, check_setup, check_placement and
+# check_power_grid, and the floorplan check holds the result to the plan.
+LANE_CHECK = cd $(FHR_ROOT) && openroad -exit -no_init -python scripts/check_floorplan.py \
+             --odb $(LANE_RESULTS)/3_place.odb --level fhr_lane
+
+lane-place: lane-floorplan
+	$(LANE_ORFS) place
+	$(LANE_CHECK)
+
+# Slow and fast views are written in separate sessions, so that neither carries the other's
+# clock-to-output times.
+lane-abstract: lane-place
+	mkdir -p $(LANE_BUILD)/views
+	for corner in slow fast; do \
+	  libs=$$($(LANE_ORFS) print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES | sed -n 's/^[A-Z_]*: //p'); \
+	  FHR_ROOT=$(FHR_ROOT) FHR_CORNER=$$corner FHR_LIBS="$$libs" FHR_DESIGN=fhr_lane \
+	  FHR_ODB=$(LANE_RESULTS)/3_place.odb FHR_SDC=$(FHR_ROOT)/constraints/fhr_lane.func.sdc \
+	  FHR_VIEWS=$(LANE_BUILD)/views PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  openroad -exit -no_init -threads $(NUM_CORES) $(FHR_ROOT)/flow/lib/abstract.tcl \
+	    > $(LANE_BUILD)/views/abstract_$$corner.log 2>&1 || exit 1; \
+	done
+
+lane-check:
+	$(LANE_CHECK)
+
+# The floorplan check must be seen to fail: here it is held to a utilization of 10%, and this
+# target passes only when the check reports the miss.
+lane-check-miss:
+	! ( $(LANE_CHECK) --expect max_utilization_pct=10 )
+
+# TOP LEVEL
+top-synth: lane-abstract
+	mkdir -p $(TOP_BUILD)
+	awk -f $(FHR_ROOT)/flow/barbuda_fhr/lane_ports.awk $(FHR_ROOT)/rtl/fhr_lane.sv > $(TOP_BUILD)/fhr_lane_ports.sv
+	$(TOP_ORFS) synth
+
+top-floorplan: top-synth
+	$(TOP_ORFS) floorplan
+
+top-place: top-floorplan
+	$(TOP_ORFS) place
+	cd $(FHR_ROOT) && openroad -exit -no_init -python scripts/check_floorplan.py \
+	  --odb $(TOP_RESULTS)/3_place.odb --level barbuda_fhr
+

@@ -1,0 +1,27 @@
+# TIMING AFTER THE TREE
+# The port budgets count from the mean arrival at the registers, so the SDC is read again once
+# the tree exists and every input and output delay gets its reference pin.
+proc fhr_repair_after_tree {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(FHR_SDC)
+  estimate_parasitics -placement
+  repair_timing_helper
+
+  # Functional mode holds scan_en low, which hides the chain paths. Their hold is repaired with
+  # the scan controls at their shift values, then the functional values are restored.
+  foreach value {1 0} {
+    unset_case_analysis [get_ports scan_mode]
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis $value [get_ports scan_mode]
+    set_case_analysis $value [get_ports scan_en]
+    if {$value} {
+      repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    }
+  }
+
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+  report_worst_slack -max
+  report_worst_slack -min
+}
