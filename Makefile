@@ -49,4 +49,4 @@ lane-early: lane-place
 	$(SIGNOFF) run $(LANE_CONFIG) --early $(LANE_RESULTS)/3_place.odb
 
 top-early: top-synth
-	$(SIGNOFF) run $(TOP_CONFIG) --early $(TOP_RESULTS)/1_synth.v
+	$(SIGNOFF) run $(TOP_CONFIG) --early $(TOP_RESULTS)/1_2_yosys.v

@@ -40,11 +40,11 @@ lane-place: lane-floorplan
 	$(LANE_ORFS) place
 	$(LANE_CHECK)
 
-# Slow and fast views are written in separate sessions, so that neither carries the other's
+# Slow, typical and fast views are written in separate sessions, so that neither carries the other's
 # clock-to-output times.
 lane-abstract: lane-place
 	mkdir -p $(LANE_BUILD)/views
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  libs=$$($(LANE_ORFS) print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES | sed -n 's/^[A-Z_]*: //p'); \
 	  FHR_ROOT=$(FHR_ROOT) FHR_CORNER=$$corner FHR_LIBS="$$libs" FHR_DESIGN=fhr_lane \
 	  FHR_ODB=$(LANE_RESULTS)/3_place.odb FHR_SDC=$(FHR_ROOT)/constraints/fhr_lane.func.sdc \

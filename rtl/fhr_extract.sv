@@ -28,8 +28,8 @@ module fhr_extract (
   output logic             ev_write_dropped,
   output logic             ev_symbol_muted,
   output logic             grid_ready,
-  output logic             perf_prb_wait,     // a PRB waits at the decompressor input
-  output logic             perf_prb_take      // and the decompressor took it
+  output logic             perf_prb_wait,     // a PRB waits at the decompressor input or is in it
+  output logic             perf_prb_take      // the decompressor took a PRB
 );
 
   localparam int FIFO_DEPTH = 4;
@@ -85,6 +85,7 @@ module fhr_extract (
   // PRB ALIGNER
   logic         prb_take;
   logic         prb_ready;
+  logic         decompress_busy;
   logic [223:0] prb_data;
   logic [1:0]   prb_antenna;
   logic [6:0]   prb_number;
@@ -134,6 +135,7 @@ module fhr_extract (
     .prb_number  (prb_number),
     .prb_buffer  (prb_buffer),
     .prb_take    (prb_take),
+    .busy        (decompress_busy),
     .out_valid   (half_valid),
     .out_half    (half_second),
     .out_element (half_element),
@@ -267,13 +269,15 @@ module fhr_extract (
   end
 
   // THROUGHPUT COUNTS
+  // A PRB counts as waiting from its arrival at the decompressor input until its second half
+  // leaves, so the count measures capacity (two cycles a PRB) and not the aligner's supply.
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       perf_prb_wait <= 1'b0;
       perf_prb_take <= 1'b0;
     end else begin
-      perf_prb_wait <= prb_ready;
-      perf_prb_take <= prb_ready & prb_take;
+      perf_prb_wait <= prb_ready | decompress_busy;
+      perf_prb_take <= prb_take;
     end
   end
 

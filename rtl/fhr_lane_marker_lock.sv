@@ -58,7 +58,7 @@ module fhr_lane_marker_lock
     end else if (block_valid) begin
       if (at_marker) begin
         count  <= '0;
-        parity <= '0;
+        parity <= block_parity(block);
         mark   <= 1'b1;
         if (am_lock) begin
           if (marker_good) begin
@@ -80,7 +80,7 @@ module fhr_lane_marker_lock
         if (is_marker) begin
           candidate <= 1'b1;
           count     <= '0;
-          parity    <= '0;
+          parity    <= block_parity(block);
         end
       end else begin
         count  <= count + 14'd1;

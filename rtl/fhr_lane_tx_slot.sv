@@ -66,7 +66,7 @@ module fhr_lane_tx_slot
         live <= 1'b1;
         if (marker_due) begin
           count  <= '0;
-          parity <= '0;
+          parity <= block_parity(block);
         end else begin
           count  <= count + 14'd1;
           parity <= parity ^ block_parity(block);

@@ -2,7 +2,7 @@ include = "signoff/fhr_lane.limits.toml"
 design = "designs/fhr_lane.json"
 
 [files]
-synth = "build/flow/fhr_lane/results/asap7/fhr_lane/base/1_synth.v"
+synth = "build/flow/fhr_lane/results/asap7/fhr_lane/base/1_2_yosys.v"
 odb = "build/flow/fhr_lane/results/asap7/fhr_lane/base/6_final.odb"
 gds = "build/flow/fhr_lane/results/asap7/fhr_lane/base/6_final.gds"
 

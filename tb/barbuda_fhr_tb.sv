@@ -28,6 +28,10 @@ module barbuda_fhr_tb;
   localparam logic [11:0] REG_TX_RESTARTS = 12'h048;
   localparam logic [11:0] REG_FRAMES_CUT = 12'h049;
   localparam logic [11:0] REG_SYMBOLS_MUTED = 12'h04A;
+  localparam logic [11:0] REG_PERF_PAIR_WAIT = 12'h050;
+  localparam logic [11:0] REG_PERF_PAIR_BLOCKS = 12'h051;
+  localparam logic [11:0] REG_PERF_PRB_WAIT = 12'h052;
+  localparam logic [11:0] REG_PERF_PRB_TAKEN = 12'h053;
   localparam logic [11:0] REG_EAXC = 12'h100;
   localparam logic [31:0] ID_VALUE = 32'h4648_0001;
 
@@ -249,6 +253,7 @@ module barbuda_fhr_tb;
   int frames_local_sent;
   int frames_bad_sent;
   int prbs_local_sent;
+  int prbs_all_local;
   longint local_blocks_sent;
   bit traffic_run = 1'b0;
   bit traffic_local = 1'b0;
@@ -291,20 +296,31 @@ module barbuda_fhr_tb;
     am_interval = ami;
   endfunction
 
-  task automatic write_table();
+  // Words still at their reset value are skipped when the table has just been reset
+  task automatic write_table(bit from_reset);
+    logic [31:0] match_word;
+    logic [31:0] action_word;
     for (int i = 0; i < 16; i++) begin
-      u_reg.write(REG_EAXC + 12'(2 * i), {eaxc_valid[i], 15'h0, eaxc_match[i]});
-      u_reg.write(REG_EAXC + 12'(2 * i + 1), {eaxc_local[i], 13'h0, eaxc_antenna[i], eaxc_forward[i]});
+      match_word = {eaxc_valid[i], 15'h0, eaxc_match[i]};
+      action_word = {eaxc_local[i], 13'h0, eaxc_antenna[i], eaxc_forward[i]};
+      if (!from_reset || match_word != 0)
+        u_reg.write(REG_EAXC + 12'(2 * i), match_word);
+      if (!from_reset || action_word != 0)
+        u_reg.write(REG_EAXC + 12'(2 * i + 1), action_word);
     end
   endtask
 
-  task automatic write_config();
-    u_reg.write(REG_AM_INTERVAL, 32'(am_interval));
+  task automatic write_relay_config(bit from_reset);
     u_reg.write(REG_DEST_MAC_HI, {16'h0, cfg_dest_mac[47:32]});
     u_reg.write(REG_DEST_MAC_LO, cfg_dest_mac[31:0]);
     u_reg.write(REG_SRC_MAC_HI, {16'h0, cfg_src_mac[47:32]});
     u_reg.write(REG_SRC_MAC_LO, cfg_src_mac[31:0]);
-    write_table();
+    write_table(from_reset);
+  endtask
+
+  task automatic write_config();
+    u_reg.write(REG_AM_INTERVAL, 32'(am_interval));
+    write_relay_config(1'b0);
   endtask
 
   // RESETS
@@ -402,7 +418,7 @@ module barbuda_fhr_tb;
     realtime start;
     start = $realtime;
     do begin
-      #(500.0);
+      #(300.0);
       u_reg.read(REG_STATUS, status);
     end while ((status[1:0] != 2'b11 || !u_south.aligned) && $realtime - start < limit_ns);
     if (status[1:0] != 2'b11)
@@ -424,10 +440,13 @@ module barbuda_fhr_tb;
     u_reg.write(REG_WIN_CLOSE, 32'(win_close));
     smp_rst_n = 1'b1;
     smp_release_cycle = smp_cycles;
-    write_config();
+
+    // Only AM_INTERVAL must be written with rx and tx in reset, so the rest goes in while the lanes lock
+    u_reg.write(REG_AM_INTERVAL, 32'(am_interval));
     drive_resets(RESET_RX | 8'(1 << RESET_TX), 1'b1);
+    write_relay_config(1'b1);
     wait_aligned(200000.0);
-    #(2000.0);
+    #(1000.0);
     u_south.checking = 1'b1;
     u_axis0.checking = 1'b1;
     u_axis1.checking = 1'b1;
@@ -439,9 +458,10 @@ module barbuda_fhr_tb;
   task automatic restore_config();
     drive_resets(RESET_RX | 8'(1 << RESET_TX), 1'b0);
     repeat (4) @(posedge clk_reg);
-    write_config();
+    u_reg.write(REG_AM_INTERVAL, 32'(am_interval));
     #(reset_length(RESET_RX | 8'(1 << RESET_TX)));
     drive_resets(RESET_RX | 8'(1 << RESET_TX), 1'b1);
+    write_relay_config(1'b1);
   endtask
 
   // TRAFFIC
@@ -500,9 +520,11 @@ module barbuda_fhr_tb;
     if (frame.is_local) begin
       grid_write(frame, packets_started[frame.antenna]);
       frames_local_sent++;
-      if (!frame.bad_fcs)
-        foreach (frame.sections[s])
+      foreach (frame.sections[s]) begin
+        prbs_all_local += frame.sections[s].prbs;
+        if (!frame.bad_fcs)
           prbs_local_sent += frame.sections[s].prbs;
+      end
       local_blocks_sent += frame.bytes.size() / 8 + 2;
     end
     if (frame.bad_fcs)
@@ -660,24 +682,53 @@ module barbuda_fhr_tb;
     end
   endfunction
 
-  // Skew at the north pins
+  // LANE PLACEMENT
+  function automatic int lane_position(int lane);
+    for (int position = 0; position < LANES; position++)
+      if (u_north.lane_map[position] == lane)
+        return position;
+    return 0;
+  endfunction
+
+  function automatic int lane_partition(int lane);
+    return lane_position(lane) / 5;
+  endfunction
+
+  // Bit of a PCS lane in BLOCK_LOCK and AM_LOCK. A delay of the physical lane moves its slots.
+  function automatic int lane_status_bit(int lane);
+    int physical;
+    physical = lane_partition(lane);
+    return 5 * physical + (lane_position(lane) % 5 + u_north.phys_delay[physical]) % 5;
+  endfunction
+
+  // Delay of a PCS lane at the north pins
+  function automatic real lane_time_ns(int lane);
+    int physical;
+    physical = lane_partition(lane);
+    return lane_delay_bits[lane] * rx_period / 16.0 + u_north.phys_delay[physical] * rx_period / 80.0 +
+           rx_phase[physical];
+  endfunction
+
+  function automatic int latest_lane(logic [3:0] partitions);
+    int found;
+    found = -1;
+    for (int lane = 0; lane < LANES; lane++)
+      if (partitions[lane_partition(lane)] && (found < 0 || lane_time_ns(lane) > lane_time_ns(found)))
+        found = lane;
+    return found;
+  endfunction
+
+  function automatic int earliest_lane(logic [3:0] partitions);
+    int found;
+    found = -1;
+    for (int lane = 0; lane < LANES; lane++)
+      if (partitions[lane_partition(lane)] && (found < 0 || lane_time_ns(lane) < lane_time_ns(found)))
+        found = lane;
+    return found;
+  endfunction
+
   function automatic real applied_skew_ns();
-    real lane_time;
-    real earliest;
-    real latest;
-    int lane;
-    earliest = 1.0e9;
-    latest = -1.0e9;
-    for (int position = 0; position < LANES; position++) begin
-      lane = u_north.lane_map[position];
-      lane_time = lane_delay_bits[lane] * rx_period / 16.0 + u_north.phys_delay[position / 5] * rx_period / 80.0 +
-                  rx_phase[position / 5];
-      if (lane_time < earliest)
-        earliest = lane_time;
-      if (lane_time > latest)
-        latest = lane_time;
-    end
-    return latest - earliest;
+    return lane_time_ns(latest_lane(4'hF)) - lane_time_ns(earliest_lane(4'hF));
   endfunction
 
   task automatic run_test();
@@ -706,6 +757,11 @@ module barbuda_fhr_tb;
     int deleted;
     int frames;
     int value;
+    int pair_wait;
+    int pair_blocks;
+    int prb_wait;
+    int prb_taken;
+    int prbs_before;
     real end_to_end;
     real local_cycles;
 
@@ -722,10 +778,24 @@ module barbuda_fhr_tb;
     bring_up();
     u_reg.write(REG_IDLES_INSERTED, 0);
     u_reg.write(REG_IDLES_DELETED, 0);
+    u_reg.write(REG_PERF_PAIR_WAIT, 0);
+    u_reg.write(REG_PERF_PAIR_BLOCKS, 0);
+    u_reg.write(REG_PERF_PRB_WAIT, 0);
+    u_reg.write(REG_PERF_PRB_TAKEN, 0);
 
     cycles_start = core_cycles;
     rows_start = u_south.data_rows;
     frame_rows_start = u_south.frame_rows;
+
+    // Local frames back to back, so that PRBs queue at the decompressor
+    prbs_before = prbs_all_local;
+    for (int i = 0; i < 12 && local_safe(); i++) begin
+      pace(2);
+      send_frame(traffic_frame(3, 1'b0));
+    end
+    if (prbs_all_local - prbs_before < 100)
+      fail($sformatf("only %0d PRBs in the local burst", prbs_all_local - prbs_before));
+
     traffic_local = 1'b1;
     traffic_run = 1'b1;
     wait_packets(0, symbols);
@@ -747,18 +817,39 @@ module barbuda_fhr_tb;
     if (value != 0)
       fail($sformatf("REALIGNS reads %0d", value));
 
+    // Capacity counters
+    read_counter(REG_PERF_PAIR_WAIT, pair_wait);
+    read_counter(REG_PERF_PAIR_BLOCKS, pair_blocks);
+    read_counter(REG_PERF_PRB_WAIT, prb_wait);
+    read_counter(REG_PERF_PRB_TAKEN, prb_taken);
+    $display("workload: PERF_PAIR_WAIT %0d, PERF_PAIR_BLOCKS %0d, PERF_PRB_WAIT %0d, PERF_PRB_TAKEN %0d",
+             pair_wait, pair_blocks, prb_wait, prb_taken);
+    if (pair_wait == 0 || pair_blocks == 0 || prb_wait == 0 || prb_taken == 0)
+      fail("a capacity counter reads 0, so nothing was measured");
+    else if (pair_wait < 1000 || prb_wait < 1000)
+      fail("fewer than 1000 waiting cycles, too few for a capacity figure");
+    if (pair_blocks > 2 * pair_wait)
+      fail("PERF_PAIR_BLOCKS counts more than two blocks per waiting cycle");
+    if (prb_taken > prb_wait || prb_taken > prbs_all_local)
+      fail($sformatf("PERF_PRB_TAKEN reads %0d, more than its waiting cycles or the %0d local PRBs sent",
+                     prb_taken, prbs_all_local));
+
     // Rates over the traffic phase
     end_to_end = 1000.0 * LANES * (u_south.data_rows - rows_start) / real'(core_cycles - cycles_start);
     $display("workload: %0d frames, %0d local, %0d PRBs, %0d idles inserted, %0d deleted, %0d packets checked",
              traffic_frames, frames_local_sent, prbs_local_sent, inserted, deleted, packets_checked[0]);
     $display("FIGURE end_to_end_blocks_per_kcycle %0.1f", end_to_end);
     $display("FIGURE line_rate_blocks_per_kcycle %0.1f", 1000.0 * 80.0 * 4.0 / 66.0 / tx_period * core_period);
-    $display("FIGURE relay_blocks_per_kcycle %0.1f",
-             1000.0 * (LANES * (u_south.data_rows - rows_start) + deleted - inserted) /
-             real'(core_cycles - cycles_start));
+    if (pair_wait > 0)
+      $display("FIGURE relay_blocks_per_kcycle %0.1f", 1000.0 * pair_blocks / real'(pair_wait));
+    if (prb_wait > 0)
+      $display("FIGURE prb_per_kcycle %0.1f", 1000.0 * prb_taken / real'(prb_wait));
+
+    // Port-level rates, bounded by the line rate
     local_cycles = local_blocks_sent * 66.0 * rx_period / (80.0 * 4.0) / core_period;
-    if (local_cycles > 0.0)
-      $display("FIGURE prb_per_kcycle %0.1f", 1000.0 * prbs_local_sent / local_cycles);
+    $display("workload: %0.1f blocks relayed per 1000 cycles at the ports, %0.1f PRBs per 1000 cycles of local line time",
+             1000.0 * (LANES * (u_south.data_rows - rows_start) + deleted - inserted) / real'(core_cycles - cycles_start),
+             local_cycles > 0.0 ? 1000.0 * prbs_local_sent / local_cycles : 0.0);
     if (u_axis0.packets_nonzero + u_axis1.packets_nonzero + u_axis2.packets_nonzero + u_axis3.packets_nonzero == 0)
       fail("no packet with grid data was checked");
   endtask
@@ -891,7 +982,7 @@ module barbuda_fhr_tb;
     #(($urandom % 1000) * 1.0);
     reset_pulse(RESET_ALL);
     recover(1'b1);
-    #(3000.0);
+    #(2000.0);
     traffic_run = 1'b0;
     drain(20000.0);
     check_counters_clean();
@@ -949,6 +1040,8 @@ module barbuda_fhr_tb;
       u_reg.check(REG_BIP_ERRORS + 12'(i), 32'h0, "BIP_ERRORS reset");
     for (logic [11:0] address = REG_FRAMES; address <= REG_SYMBOLS_MUTED; address++)
       u_reg.check(address, 32'h0, "counter reset");
+    for (logic [11:0] address = REG_PERF_PAIR_WAIT; address <= REG_PERF_PRB_TAKEN; address++)
+      u_reg.check(address, 32'h0, "capacity counter reset");
     for (int i = 0; i < 32; i++)
       u_reg.check(REG_EAXC + 12'(i), 32'h0, "eAxC table reset");
 
@@ -993,6 +1086,7 @@ module barbuda_fhr_tb;
     u_reg.check(REG_SCRATCH, 32'h600D_F00D, "SCRATCH after writes to unmapped addresses");
 
     // Link up
+    link_clocks(1'b1);
     write_config();
     u_reg.write(REG_WIN_OPEN, 32'(win_open));
     u_reg.write(REG_WIN_CLOSE, 32'(win_close));
@@ -1069,7 +1163,7 @@ module barbuda_fhr_tb;
     int value;
     bring_up();
     traffic_run = 1'b1;
-    #(3000.0);
+    #(2000.0);
 
     // Bit slip on one lane
     lane = 3;
@@ -1101,10 +1195,121 @@ module barbuda_fhr_tb;
     disturb_finish();
     traffic_run = 1'b1;
     #(4000.0);
+    deskew_cases();
     traffic_run = 1'b0;
     drain(20000.0);
-    if (u_south.frames_checked < 50)
+    if (u_south.frames_checked < 150)
       fail($sformatf("only %0d frames checked", u_south.frames_checked));
+  endtask
+
+  // DESKEW CASES
+  bit poll_stop;
+
+  task automatic partition_reset(int partition);
+    drive_resets(8'(1 << (1 + partition)), 1'b0);
+    #(reset_min[1 + partition]);
+    drive_resets(8'(1 << (1 + partition)), 1'b1);
+  endtask
+
+  // STATUS.aligned must stay low until poll_stop is set
+  task automatic poll_unaligned(string what);
+    logic [31:0] status;
+    #(100.0);
+    while (!poll_stop) begin
+      u_reg.read(REG_STATUS, status);
+      if (status[0])
+        fail($sformatf("STATUS.aligned set %s", what));
+    end
+  endtask
+
+  task automatic check_realigns(int expected, string what);
+    int value;
+    logic [31:0] status;
+    read_counter(REG_REALIGNS, value);
+    if (value != expected)
+      fail($sformatf("REALIGNS reads %0d %s, expected %0d", value, what, expected));
+    u_reg.read(REG_STATUS, status);
+    if (!status[0])
+      fail($sformatf("STATUS.aligned low %s", what));
+  endtask
+
+  task automatic deskew_cases();
+    int late;
+    int early;
+    int first;
+    int second;
+    int dead;
+    int dead_late;
+    int marker;
+    logic [31:0] lock;
+    real interval_ns;
+
+    interval_ns = (am_interval + 1) * 66.0 * rx_period / 16.0;
+    traffic_run = 1'b0;
+    drain(20000.0);
+    u_reg.write(REG_REALIGNS, 0);
+
+    // Lanes for each case, from the applied skew
+    late = latest_lane(4'hF);
+    early = earliest_lane(4'hF);
+    first = lane_partition(late);
+    second = lane_partition(latest_lane(4'hF & ~(4'(1) << first)));
+    dead = lane_partition(early);
+    dead_late = latest_lane(4'(1) << dead);
+    $display("deskew: latest lane %0d (partition %0d), earliest lane %0d (partition %0d), skew %0.1f ns", late,
+             first, early, dead, applied_skew_ns());
+
+    // A partition drops its lock just as the last lane of another gains it. The reset lands 24 ns after
+    // the confirming marker starts to leave, which is within a few cycles of that lane's lock reaching the core.
+    marker = u_north.markers_sent[late];
+    wait (u_north.markers_sent[late] > marker);
+    marker = u_north.markers_sent[late];
+    disturb_begin();
+    poll_stop = 1'b0;
+    fork
+      poll_unaligned("before every lane has relocked");
+      begin
+        partition_reset(first);
+        wait (u_north.markers_sent[late] >= marker + 2);
+        #(24.0);
+        partition_reset(second);
+
+        // Two or more lanes lose lock once they have recorded the first marker set after all lanes lock
+        wait (u_north.markers_sent[early] >= marker + 5);
+        #(80.0);
+        partition_reset(dead);
+        wait (u_north.markers_sent[dead_late] >= marker + 7);
+        poll_stop = 1'b1;
+      end
+    join
+    wait_aligned(4.0 * interval_ns);
+    disturb_finish();
+    traffic_run = 1'b1;
+    #(2000.0 + interval_ns);
+    check_realigns(1, "after lock losses while the lanes relocked");
+
+    // Review case R3: the earliest lane loses block lock before marker k and relocks on marker k+1,
+    // while the latest lane still holds marker k
+    wait (u_north.rows_since_marker == am_interval - 40);
+    disturb_begin();
+    u_north.spoil_headers[early] = 40;
+    marker = u_north.markers_sent[early] + 1;
+    wait (u_north.markers_sent[early] >= marker);
+    u_reg.read(REG_AM_LOCK, lock);
+    if (lock[lane_status_bit(early)])
+      fail($sformatf("AM_LOCK reads %05h after 40 bad sync headers on lane %0d", lock, early));
+    poll_stop = 1'b0;
+    fork
+      poll_unaligned("while one lane is relocking");
+      begin
+        wait (u_north.markers_sent[early] >= marker + 2);
+        poll_stop = 1'b1;
+      end
+    join
+    wait_aligned(3.0 * interval_ns);
+    disturb_finish();
+    #(2000.0 + interval_ns);
+    check_realigns(2, "after one lane relocked one marker later");
   endtask
 
   // TRANSMIT START
@@ -1144,6 +1349,22 @@ module barbuda_fhr_tb;
     sections.push_back(section);
   endfunction
 
+  // The link is held in reset with its clocks stopped while a case needs no traffic
+  task automatic link_stop();
+    disturb_begin();
+    drive_resets(RESET_RX | 8'(1 << RESET_TX), 1'b0);
+    #(reset_length(RESET_RX | 8'(1 << RESET_TX)));
+    link_clocks(1'b0);
+  endtask
+
+  task automatic link_start();
+    link_clocks(1'b1);
+    #(reset_length(RESET_RX | 8'(1 << RESET_TX)));
+    drive_resets(RESET_RX | 8'(1 << RESET_TX), 1'b1);
+    wait_aligned(100000.0);
+    disturb_finish();
+  endtask
+
   task automatic send_sections(int antenna, fhr_section sections [$], bit bad);
     pace(1);
     send_local(antenna, sections, bad);
@@ -1180,11 +1401,15 @@ module barbuda_fhr_tb;
     sections.push_back(random_section(10));
     send_sections(3, sections, 1'b1);
     drain(20000.0);
+    link_stop();
 
     // Stall, late and straddling sections
     wait_packets(0, 1);
     u_axis1.stop_at_element = 400;
     strobe = next_strobe_cycle(0);
+    while (smp_cycles < strobe - 4500)
+      @(posedge clk_smp);
+    link_start();
     while (smp_cycles < strobe - win_close - 40)
       @(posedge clk_smp);
     full_grid(sections);
@@ -1223,6 +1448,9 @@ module barbuda_fhr_tb;
       fail("SECTIONS_LATE did not count the section sent after the window closed");
     if (muted == 0)
       fail("SYMBOLS_MUTED did not count the bad local frame");
+
+    // The last case needs no link
+    link_stop();
 
     // Core reset during a stall
     wait_packets(0, 1);
@@ -1433,13 +1661,17 @@ module barbuda_fhr_tb;
     u_clock_reg.armed = 1'b1;
 
     // The handshake run keeps the link in reset, and its clocks stopped to save simulation time
-    if (test_name != "handshake") begin
-      u_clock_tx.armed = 1'b1;
-      u_clock_rx0.armed = 1'b1;
-      u_clock_rx1.armed = 1'b1;
-      u_clock_rx2.armed = 1'b1;
-      u_clock_rx3.armed = 1'b1;
-    end
+    if (test_name != "handshake" && test_name != "registers")
+      link_clocks(1'b1);
   endtask
+
+  // Link clocks stop only while rx and tx are held in reset
+  function automatic void link_clocks(bit run);
+    u_clock_tx.armed = run;
+    u_clock_rx0.armed = run;
+    u_clock_rx1.armed = run;
+    u_clock_rx2.armed = run;
+    u_clock_rx3.armed = run;
+  endfunction
 
 endmodule

@@ -17,6 +17,7 @@ module fhr_tb_north (
   int phys_delay [4];               // bits of the 80-bit stream, below 80
   int slip_bits [LANES];            // zero bits still to insert on a PCS lane
   int corrupt_markers [LANES];      // markers still to spoil on a PCS lane
+  int spoil_headers [LANES];        // data blocks still to send with a bad sync header
   int gap_min = 1;
   int gap_max = 3;
   bit hold = 1'b0;                  // send idles only
@@ -38,6 +39,7 @@ module fhr_tb_north (
   longint frame_blocks_sent;
   int frames_sent;
   int frames_spanning_marker;
+  int markers_sent [LANES];         // markers whose first bit has left on each PCS lane
 
   // PER-LANE STREAMS
   localparam int RING = 64;
@@ -57,6 +59,8 @@ module fhr_tb_north (
       lane_map[lane] = (7 * lane + 3) % LANES;
       slip_bits[lane] = 0;
       corrupt_markers[lane] = 0;
+      spoil_headers[lane] = 0;
+      markers_sent[lane] = 0;
       lane_bip[lane] = '0;
       lane_buffer[lane] = '0;
       lane_count[lane] = 0;
@@ -93,6 +97,9 @@ module fhr_tb_north (
         return IDLE_BLOCK;
       end
       frame = frames.pop_front();
+
+      // A frame within 66 rows before a north marker, or 8 rows after one, meets the transmit reserve
+      frame.north_marker_near = am_interval - rows_since_marker <= 66 || rows_since_marker < 8;
       frame_blocks(frame, frame_pending);
       tag = frame.serial;
       frame.queued_time = $realtime;
@@ -110,9 +117,6 @@ module fhr_tb_north (
     if (rows_since_marker == am_interval) begin
       if (frame_pending.size() > 0)
         frames_spanning_marker++;
-      north_marker_times.push_back($realtime);
-      if (north_marker_times.size() > 64)
-        void'(north_marker_times.pop_front());
       for (int row_lane = 0; row_lane < LANES; row_lane++) begin
         block = marker_block(row_lane, lane_bip[row_lane]);
         lane_bip[row_lane] = BIP_COUNTS_MARKER ? block_bip(block) : 8'h00;
@@ -120,13 +124,17 @@ module fhr_tb_north (
           corrupt_markers[row_lane]--;
           block[9:2] = ~block[9:2];
         end
-        lane_push(row_lane, block, -1);
+        lane_push(row_lane, block, -2);
       end
       rows_since_marker = 0;
     end else begin
       for (int row_lane = 0; row_lane < LANES; row_lane++) begin
         block = next_block(row_lane, tag);
         block[65:2] = scram.scramble(block[65:2]);
+        if (spoil_headers[row_lane] > 0) begin
+          spoil_headers[row_lane]--;
+          block[1:0] = 2'b11;
+        end
         lane_bip[row_lane] ^= block_bip(block);
         lane_push(row_lane, block, tag);
         if (tag >= 0 && scoreboard.exists(tag))
@@ -165,6 +173,8 @@ module fhr_tb_north (
         lane_head[lane] = (lane_head[lane] + 1) % RING;
         lane_fill[lane]--;
         lane_buffer[lane] = lane_buffer[lane] | (256'(block) << lane_count[lane]);
+        if (tag == -2)
+          markers_sent[lane]++;
         if (tag >= 0) begin
           start_position[lane * 8 + start_count[lane]] = lane_count[lane];
           start_serial[lane * 8 + start_count[lane]] = tag;

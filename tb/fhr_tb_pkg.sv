@@ -18,9 +18,9 @@ package fhr_tb_pkg;
     24'hFD6C99, 24'hB99155, 24'h5CB9B2, 24'h1AF8BD, 24'h83C7CA,
     24'h3536CD, 24'hC4314C, 24'hADD6B7, 24'h5F662A, 24'hC0F0E5};
 
-  // The BIP of a marker period covers the blocks after the previous marker and not the marker
-  // itself. Set this to 1 to fold the previous marker in as clause 82 does.
-  localparam bit BIP_COUNTS_MARKER = 1'b0;
+  // The BIP of a marker period covers the previous marker and the blocks after it, as in
+  // clause 82. Setting this to 0 leaves the previous marker out.
+  localparam bit BIP_COUNTS_MARKER = 1'b1;
 
   // RUN CONFIGURATION
   logic [47:0] cfg_dest_mac;
@@ -413,7 +413,6 @@ package fhr_tb_pkg;
   fhr_frame scoreboard [int];       // frames sent north and not yet seen south, by serial
   int scoreboard_order [$];
   bit serial_seen [int];
-  realtime north_marker_times [$];
   realtime south_marker_times [$];
 
   function automatic void expect_frame(fhr_frame frame);

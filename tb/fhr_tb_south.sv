@@ -195,7 +195,7 @@ module fhr_tb_south (
       latency = frame_time - frame.north_time;
       // The transmit path holds a round in reserve for 64 rows before a north marker, and gives the
       // rounds of a south marker back only in later gaps, so both count as meeting a marker round.
-      near_marker = marker_near(north_marker_times, frame.north_time - 100.0, frame.north_time + 66 * 12.8) ||
+      near_marker = frame.north_marker_near ||
                     marker_near(south_marker_times, frame.north_time - 1000.0, frame_time);
       if (near_marker) begin
         latency_marker_samples++;

@@ -29,6 +29,9 @@ export SYNTH_HIERARCHICAL = 0
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The typical view serves sign-off's typical corner; the platform lists its Liberty for one Vt only.
+export TYPICAL_LIB_FILES = $(foreach vt,L R SL,$(subst PLACEHOLDER,$(vt),$(TC_NLDM_LIB_FILES_T))) \
+                           $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
 # First synthesis at FIFO_DEPTH 6: 3,931 um2 with 6,184 flops, 4,381 um2 once they take scan.

@@ -116,7 +116,7 @@ module fhr_lane_tb;
       if (s == MIXED_SLOT && rx_markers[s] <= 10 && rx_markers[s] % 2 == 1) block = marker(0, rx_parity[s]);
       if (s == LOSS_SLOT && (rx_markers[s] inside {[30:32]} || rx_markers[s] inside {[50:53]}))
         block = marker(0, rx_parity[s]);
-      rx_parity[s] = '0;
+      rx_parity[s] = parity_of(block);
       rx_until_marker[s] = INTERVAL;
       rx_after_marker[s] = 1;
     end else begin
@@ -253,7 +253,7 @@ module fhr_lane_tb;
             fail($sformatf("tx slot %0d: marker %0d is %h, expected %h", s, markers, block, marker(lane, parity)));
           markers++;
           count = 0;
-          parity = '0;
+          parity = parity_of(block);
         end else begin
           if (block !== tx_expect[s][sent]) begin
             fail($sformatf("tx slot %0d: block %0d is %h, expected %h", s, sent, block, tx_expect[s][sent]));
