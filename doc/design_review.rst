@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the requirements and the
+plan. They worked concrete cases through it and reported faults only where they could show a
+failing case. Every row below is fixed in the plan and in the specification. R10 and R11 are
+two further cases, of the grid readout and the AXI outputs under reset.
+
+Bench runs are named by their plusarg (``+test=NAME``). The runs and their figures are listed
+in the specification, section Verification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 32 20
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - With no lane skew the 20 blocks of a round arrive together. Each deskew pair writes its
+       five blocks and then reads them, the reorder gives two a cycle, and a transmit side
+       that reads all lanes in lock-step waits for the last block of the round. The latency
+       comes to 83 ns, and 93 ns once an inserted idle shifts the round boundary, against
+       80 ns.
+     - serious
+     - A block that reaches a lane already at its read point is also written straight into
+       the read-ahead queue. The transmit lanes start their blocks at a fixed stagger in
+       reorder order (13/5 bit per lane, 49 bits for lane 19). The relay pipeline is held to
+       10 core cycles and the budget is taken for the last lane.
+     - ``latency``: start blocks on every lane position, after insertions and deletions
+       (``relay_latency_ps``, 79,078 on the integrated RTL)
+   * - R2
+     - A start block that meets a south marker round leaves one round (12.8 ns) late. The
+       removed north marker leaves a one-round hole in the input, usually inside a long frame,
+       and the TX FIFOs run empty during it.
+     - serious
+     - The rate adapter raises its fill target by one round for the 64 rows before the next
+       north marker, whose position is known from the deskew, so the first gap there inserts a
+       round of idles. A marker round is counted as contention and its latency is reported
+       separately.
+     - ``latency`` and ``markers`` (short ``AM_INTERVAL``, frames across a north marker,
+       frames meeting a south round, no underflow). ``markers`` fails at present, see the
+       specification, section Results
+   * - R3
+     - With lane 12 180 ns late, lane 3 loses block lock and regains marker lock on marker
+       k+1 while lane 12 still holds marker k from 16,383 blocks earlier. Lane 12 is then read
+       from the wrong row, every frame fails its FCS and nothing recovers.
+     - serious
+     - Alignment is taken on one marker set recorded after all 20 lanes hold lock. Every later
+       set must fall in one read row, and a mismatch or a lost lock realigns the whole port.
+     - ``relock``: a lane loses lock and relocks in traffic at 180 ns skew, and a lane finds
+       its first marker one interval late. Both end with good frames.
+   * - R4
+     - After power-up or ``tx_rst_n``, a tx_clk read instant sees lanes 0 to 13 of a row but
+       not lanes 14 to 19. Those lanes stay one row behind for good with their markers in
+       step, so the far end cannot detect it and every frame is scrambled.
+     - serious
+     - One start signal for all 20 slots, raised only after a whole first row is written.
+       Distribution restarts at lane 0 after the TX FIFOs are cleared, and an underflow in
+       any slot restarts all 20.
+     - ``txstart``: ``tx_rst_n`` alone in traffic and start from several clock phases,
+       checked by the south receiver model
+   * - R5
+     - After an odd number of register accesses, ``core_rst_n`` alone clears the core half
+       of the toggle handshake. The port acknowledges while the file is in reset and the core
+       replays the last request later. ``reg_rst_n`` alone makes a phantom access, and
+       ``smp_rst_n`` alone a phantom strobe that swaps the grid in mid-symbol.
+     - serious
+     - Both halves of every toggle crossing are cleared while either reset is asserted, no
+       request is captured while the core is in reset, and every minimum reset length covers
+       the round trip.
+     - ``resets``, ``handshake`` and ``registers``: each reset alone during an access and
+       during a symbol, an access in the first cycle after each reset
+   * - R6
+     - The grid macros power up with random contents, so the first strobe plays 1,272 random
+       elements per antenna and unsent PRBs of the other buffer play random data.
+     - serious
+     - All 16 grid macros are swept to zero after ``core_rst_n`` (256 addresses in parallel).
+       Grid writes and the first swap wait for the sweep.
+     - ``grid``: zeros wherever no PRB was sent, after every reset, repeated in gate-level
+       simulation from random memory contents
+   * - R7
+     - Four lanes at 25.78125 Gb/s carry 1.5625 blocks per ns, so a sustained workload can
+       show at most 1,562 relay blocks and 446 PRBs per 1,000 cycles, against 2,000 and 500.
+     - serious
+     - Both figures are defined as capacity, counted only over cycles in which work waits,
+       with the end-to-end rate printed beside them.
+     - ``workload`` (``relay_blocks_per_kcycle``, ``prb_per_kcycle``)
+   * - R8
+     - A 106-PRB section takes 212 ns to decompress. If its first PRB is written 100 ns before
+       the strobe, about 56 PRBs land after the swap in the buffer being played and cleared,
+       and its FCS is known too late to mute the symbol.
+     - moderate
+     - The window closes about 300 ns before the strobe (``WIN_CLOSE`` reset value 74 clk_smp
+       cycles), and a write that would land after its buffer swapped is dropped and counted
+       in ``WRITES_DROPPED``.
+     - ``grid``: a section across the strobe with a bad FCS
+   * - R9
+     - A partition has about 5,600 flops. Scan replacement adds about 410 um2 and routing
+       repair adds 8 to 24%, so the first 92 x 73 um core would be 64% full or more against
+       58%.
+     - moderate
+     - The core is sized from the post-scan area times 1.2 (planned 111 x 80 um). Recomputed
+       from the first synthesis it is 113.40 x 80.19 um, and the die 259.2 x 389.07 um.
+     - floorplan check in CI on placed utilization, first placement recorded in the run table
+   * - R10
+     - ``core_rst_n`` alone, in the middle of an AXI packet, while the iFFT keeps running.
+       If the AXI register and element counter were reset with the core, the packet would
+       stop short of 1,272 elements without ``tlast`` and the iFFT would lose symbol
+       alignment.
+     - serious
+     - The AXI output register and element counter are on ``smp_rst_n`` only. A beat waiting
+       with ``tvalid`` high is held until it is accepted, and the open packet is padded with
+       zero elements to its 1,272nd element with ``tlast``. A new packet starts only with the
+       first word of a symbol read after a strobe.
+     - ``grid``: ``core_rst_n`` while an antenna waits in mid-packet, every packet checked for
+       1,272 beats
+   * - R11
+     - The buffers swap while the previous readout has not finished and has not cleared its
+       words (``tready`` held low), so stale PRBs play in a later symbol. ``smp_rst_n`` alone
+       in mid-readout leaves the core-side reader half-way through a buffer.
+     - serious
+     - At window close an unfinished readout is abandoned and its remaining words are cleared
+       before the swap, both banks together, within 164 core cycles of the close, which
+       ``WIN_CLOSE`` of 42 or more covers. After ``smp_rst_n`` the core-side reader
+       is restarted as well, with no resume in mid-symbol.
+     - ``grid`` (``tready`` held low across the strobe) and ``handshake`` (``smp_rst_n`` and
+       ``core_rst_n`` during a readout)

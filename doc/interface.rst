@@ -1,0 +1,830 @@
+Interface
+=========
+
+This is what barbuda-fhr shows at its ports and registers. The north port's four lanes enter on
+``rx_data0`` to ``rx_data3``, the south port's leave on ``tx_data0`` to ``tx_data3``, the host
+reaches the registers through a request and acknowledge port on clk_reg, and each antenna's
+symbols leave on its own AXI4-Stream output on clk_smp.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 8 14 40
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 1000 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset
+   * - ``rx_clk0`` to ``rx_clk3``
+     - in
+     - 1
+     -
+     - recovered clock of north lane N, 322.27 MHz
+   * - ``rx_rst0_n`` to ``rx_rst3_n``
+     - in
+     - 1
+     - async
+     - receive reset of lane N
+   * - ``rx_data0`` to ``rx_data3``
+     - in
+     - 80
+     - rx_clkN
+     - north lane N, bit 0 first in time
+   * - ``tx_clk``
+     - in
+     - 1
+     -
+     - transmit clock of the south lanes, 322.27 MHz
+   * - ``tx_rst_n``
+     - in
+     - 1
+     - async
+     - transmit reset
+   * - ``tx_data0`` to ``tx_data3``
+     - out
+     - 80
+     - tx_clk
+     - south lane N, bit 0 first in time
+   * - ``clk_smp``
+     - in
+     - 1
+     -
+     - sample clock, 245.76 MHz
+   * - ``smp_rst_n``
+     - in
+     - 1
+     - async
+     - sample-side reset
+   * - ``clk_reg``
+     - in
+     - 1
+     -
+     - register port clock, 50 MHz
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - register port reset
+   * - ``reg_req``
+     - in
+     - 1
+     - clk_reg
+     - request
+   * - ``reg_we``
+     - in
+     - 1
+     - clk_reg
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 12
+     - clk_reg
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - clk_reg
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - clk_reg
+     - acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - clk_reg
+     - read data, valid while ``reg_ack`` is high after a read
+   * - ``m_axisA_tdata`` (A = 0 to 3)
+     - out
+     - 32
+     - clk_smp
+     - grid element of antenna A, ``{Q[15:0], I[15:0]}``
+   * - ``m_axisA_tvalid``
+     - out
+     - 1
+     - clk_smp
+     - beat valid
+   * - ``m_axisA_tlast``
+     - out
+     - 1
+     - clk_smp
+     - last element of a symbol
+   * - ``m_axisA_tready``
+     - in
+     - 1
+     - clk_smp
+     - the iFFT takes the beat
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - test mode: resets from the pins, clock gates on
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - per chain
+     - scan chains 0 to 15
+
+Scan chains, one clock domain each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - chain
+     - level
+     - clock
+   * - 0 to 3
+     - ``u_lane0`` to ``u_lane3``
+     - rx_clkN
+   * - 4 to 7
+     - ``u_lane0`` to ``u_lane3``
+     - clk_core
+   * - 8 to 11
+     - ``u_lane0`` to ``u_lane3``
+     - tx_clk
+   * - 12, 13, 14, 15
+     - top
+     - clk_core, clk_smp, clk_reg, tx_clk
+
+Partition ports
+---------------
+
+``fhr_lane`` has one parameter, ``FIFO_DEPTH`` (default 6), the depth of each receive FIFO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 12 48
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``rx_clk``
+     - in
+     - 1
+     -
+     - recovered lane clock (west)
+   * - ``rx_rst_n``
+     - in
+     - 1
+     - async
+     - receive reset, synchronised inside
+   * - ``rx_data``
+     - in
+     - 80
+     - rx_clk
+     - north lane
+   * - ``tx_data``
+     - out
+     - 80
+     - tx_clk
+     - south lane
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock (east)
+   * - ``core_rst_n``
+     - in
+     - 1
+     - clk_core
+     - synchronous core reset from the top's pipeline
+   * - ``tx_clk``
+     - in
+     - 1
+     -
+     - transmit clock
+   * - ``tx_rst_n``
+     - in
+     - 1
+     - tx_clk
+     - synchronous transmit reset, same edge in all four partitions
+   * - ``rxb_data``
+     - out
+     - 66
+     - clk_core
+     - received block
+   * - ``rxb_lane``
+     - out
+     - 5
+     - clk_core
+     - logical PCS lane of the block, 0 to 19
+   * - ``rxb_mark``
+     - out
+     - 1
+     - clk_core
+     - first block after a removed marker on this lane
+   * - ``rxb_valid``
+     - out
+     - 1
+     - clk_core
+     - block valid, at most one a cycle, always taken
+   * - ``txb_data``
+     - in
+     - 66
+     - clk_core
+     - block to send, scrambled
+   * - ``txb_slot``
+     - in
+     - 3
+     - clk_core
+     - slot 0 to 4
+   * - ``txb_valid``
+     - in
+     - 1
+     - clk_core
+     - write the block into the slot's TX FIFO
+   * - ``txb_level``
+     - out
+     - 20
+     - clk_core
+     - core-side fill of slot s's TX FIFO in ``[4s+3:4s]``
+   * - ``txb_ready``
+     - out
+     - 1
+     - clk_core
+     - TX FIFOs usable (transmit side out of reset, seen on clk_core)
+   * - ``txb_start``
+     - in
+     - 1
+     - tx_clk
+     - start reading, same edge in all four partitions
+   * - ``txs_underflow``
+     - out
+     - 1
+     - tx_clk
+     - registered pulse: a started slot found its FIFO empty
+   * - ``rxs_block_lock``
+     - out
+     - 5
+     - clk_core
+     - block lock per slot
+   * - ``rxs_am_lock``
+     - out
+     - 5
+     - clk_core
+     - marker lock per slot
+   * - ``rxs_lane_id``
+     - out
+     - 25
+     - clk_core
+     - logical lane of slot s in ``[5s+4:5s]``, valid with ``rxs_am_lock[s]``
+   * - ``rxs_bip_error``
+     - out
+     - 5
+     - clk_core
+     - one-cycle pulse per marker with a BIP mismatch, per slot
+   * - ``cfg_am_interval``
+     - in
+     - 14
+     - static
+     - data blocks between markers
+   * - ``cfg_lane_index``
+     - in
+     - 2
+     - static
+     - tied to N for ``u_laneN``
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1
+     -
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 3
+     -
+     - chains on rx_clk (0), clk_core (1) and tx_clk (2)
+
+Partition timing
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - step
+     - cycles
+   * - pin word holding a block's last bit to the RX FIFO write
+     - 2 rx_clk
+   * - RX FIFO write to the block being readable on clk_core
+     - 3 clk_core edges, plus up to one cycle of phase
+   * - readable to ``rxb_valid``
+     - 2 clk_core, plus up to 4 behind other slots
+   * - ``txb_valid`` sampled to the TX FIFO write, and ``txb_level`` counting it
+     - 1 clk_core
+   * - TX FIFO write to the block being readable on tx_clk
+     - 3 tx_clk edges, plus up to one cycle of phase
+   * - slot read to its first bit on ``tx_data``
+     - 1 tx_clk
+   * - tx_clk read to ``txb_level`` dropping
+     - 4 clk_core edges
+   * - receive state to ``rxs_block_lock``, ``rxs_am_lock``, ``rxs_lane_id``
+     - 2 to 3 clk_core
+   * - marker with a BIP mismatch to ``rxs_bip_error``
+     - 3 to 4 clk_core
+
+The arbiter grants the first non-empty RX FIFO after the slot it granted last and leaves the
+slot being read out of the next grant, so one slot gives at most one block every other cycle.
+``txb_level`` counts a read four cycles late, so it overestimates by at most one block per slot.
+A write to a full TX FIFO is dropped without a flag, and the top must keep the fill below
+``FIFO_DEPTH``. ``txb_ready`` is low while ``core_rst_n`` or the transmit reset (as seen on
+clk_core) is asserted, and rises 2 cycles after the transmit reset release reaches clk_core, so
+the first write after it is always taken. ``rxs_lane_id`` changes only while marker lock is low,
+so it is stable when the lock is seen. No BIP pulse is given in reset or in the two cycles after
+the receive reset is released.
+
+Lane formats
+------------
+
+Each lane carries 80-bit words, bit 0 first in time. Bit i of the word belongs to slot i mod 5
+and is bit i div 5 of that slot's 16-bit word, whose bit 0 is first in time. A slot carries one
+PCS lane.
+
+A block is 66 bits, ``blk[65:0]``, with the sync header in ``blk[1:0]`` and ``blk[0]`` first in
+time. A data block has ``blk[1:0] = 2'b10`` and a control block ``2'b01``. Payload byte k is
+``blk[2+8k +: 8]``, bit 0 first in time. The block type of a control block is payload byte 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - block type
+     - use
+   * - 0x1E
+     - eight 7-bit control characters: idle 0x00, error 0x1E
+   * - 0x78
+     - start, bytes 1 to 7 = 0x55 0x55 0x55 0x55 0x55 0x55 0xD5
+   * - 0x87, 0x99, 0xAA, 0xB4, 0xCC, 0xD2, 0xE1, 0xFF
+     - terminate with 0 to 7 data bytes in bytes 1 to 7
+
+The first DA byte of a frame is payload byte 0 of the block after the start block. The payload
+is scrambled with 1 + x^39 + x^58, bit by bit in time order. Sync headers and markers are not
+scrambled.
+
+Aggregate block n is carried on PCS lane n mod 20. After every ``AM_INTERVAL`` data blocks each
+PCS lane carries an alignment marker, on all 20 lanes in the same round. A marker is a control
+block with payload ``{M0, M1, M2, BIP3, ~M0, ~M1, ~M2, ~BIP3}``, where M0 to M2 are the
+lane's codes of clause 82 (table 82-2) and BIP3 is the even parity (BIP-8) over every bit of
+the lane's data blocks since the previous marker, sync headers included, without that marker.
+Note that clause 82 counts the previous marker in, so a standard far end counts BIP errors on
+the south markers, and ``BIP_ERRORS`` counts them on a standard north port.
+
+A receive slot takes a block as a marker when its header is ``2'b01``, bytes 4 to 6 are the
+complement of bytes 0 to 2, and bytes 0 to 2 are one lane's codes. Once locked, it removes the
+block at every expected marker position whether it is a marker or not, and compares BIP3 only
+at a good marker of its own lane.
+
+On transmit PCS lane L is sent by partition L mod 4 on slot L div 4, and its blocks start
+floor(13L/5) bits after those of lane 0. Lane 0's boundaries fall on bit 0 of the word
+presented from the tx_clk edge after the first edge at which the synchronised transmit reset is
+seen high. While ``tx_rst_n`` is asserted, and until the transmit path has started, every slot
+sends the idle pattern: an unscrambled control block of type 0x1E with eight idle characters
+(``{56'h0, 8'h1E, 2'b01}``). During the reset the pattern keeps the old block phase, and it
+moves to the new phase once at release. A started slot that finds its FIFO empty sends the
+idle pattern in that position and counts it as a data block. On receive a slot's logical lane
+is taken from its markers, in any order.
+
+Frame format
+------------
+
+Frames are Ethernet with at most one VLAN tag (0x8100). An eCPRI IQ-data frame has EtherType
+0xAEFE, revision 1, C bit 0 and message type 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - field
+     - bytes (no VLAN)
+     - content
+   * - DA, SA
+     - 0-5, 6-11
+     - rewritten from ``DEST_MAC`` and ``SRC_MAC``
+   * - EtherType
+     - 12-13
+     - 0xAEFE
+   * - eCPRI common header
+     - 14-17
+     - revision 1 in bits 7:4 of byte 14, message type in byte 15, payload size in 16-17
+   * - eAxC ID (ecpriPcid)
+     - 18-19
+     - big endian, looked up and rewritten
+   * - ecpriSeqid
+     - 20-21
+     - kept
+   * - U-plane application header
+     - 22-25
+     - kept
+   * - sections
+     - from 26
+     - to the end of the eCPRI payload
+   * - FCS
+     - last 4
+     - CRC-32 of 802.3, regenerated
+
+With a VLAN tag every offset from the EtherType on moves up by 4.
+
+A section header is 6 bytes: sectionId (12 bits), rb, symInc and startPrbu (10 bits) in 3
+bytes, numPrbu (0 means 106), udCompHdr (iqWidth 9 in the upper nibble, compMeth 1 for BFP in
+the lower) and a reserved byte. Then follow numPrbu PRBs of 28 bytes. Byte 0 of a PRB holds the
+exponent in bits 3:0, and bytes 1 to 27 hold 24 signed 9-bit mantissas I0 Q0 I1 Q1 ... I11
+Q11, packed MSB first.
+
+Decompression and grid
+----------------------
+
+An element is saturate16(sign_extend(mantissa) << exponent), and the grid stores it as
+``{Q[15:0], I[15:0]}``. Subcarrier k of PRB p is element 12p + k of the symbol. A symbol is
+106 PRBs, 1,272 elements or 318 words of four elements. Element 4w + j sits in bits
+``[32j +: 32]`` of word w, and word w goes to bank w mod 2 at address w div 2 of the buffer
+being written.
+
+Alignment
+---------
+
+``STATUS[0]`` (aligned) rises when all 20 receive slots hold marker lock with different lane
+numbers and the last lane has recorded its marker of one set, within 512 core cycles of the
+first (6 cycles per block of ``AM_INTERVAL`` when that is 85 or less). The accepted lane skew is
+therefore about 512 ns. Alignment is lost, and ``REALIGNS`` counts once, when a slot loses
+marker lock, a marker comes early or late on any lane, or a lane's region overflows. It is
+regained within one marker interval plus the skew. A slipped or repeated block that keeps lock
+is found at that lane's next marker, and frames in between fail their FCS.
+
+Relay rules
+-----------
+
+- Every frame leaves with DA and SA from the MAC registers, and always with a regenerated FCS.
+- An eCPRI IQ-data frame whose eAxC ID matches a valid entry leaves with that entry's forward
+  eAxC ID. The lowest matching index wins. If the entry is local, the frame's sections are also
+  written into the antenna's grid.
+- Every other frame keeps its eAxC ID and payload.
+- Blocks leave in the order they came, with idles added or removed only between frames.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 46 18
+
+   * - block received
+     - block sent
+     - counters
+   * - start outside a frame
+     - unchanged, opens a frame
+     -
+   * - data inside a frame
+     - rewritten bytes and FCS bytes replaced
+     -
+   * - terminate, FCS good
+     - FCS bytes replaced
+     - ``FRAMES``
+   * - terminate, FCS bad or frame under 64 bytes
+     - error block, and the FCS bytes in earlier blocks carry the inverted FCS
+     - ``FRAMES``, ``FCS_ERRORS``
+   * - any other block inside a frame (error, idle, ordered set, start, bad sync header)
+     - error block, frame closed
+     - ``FRAMES``, ``FRAMES_CUT``
+   * - alignment lost with a frame open
+     - an error block and an idle block are inserted after the frame's last pair
+     - ``FRAMES``, ``FRAMES_CUT``
+   * - data, terminate or bad block outside a frame
+     - error block
+     -
+   * - idle or other control block outside a frame
+     - unchanged
+     -
+
+``FRAMES_LOCAL`` counts with ``FRAMES`` for every frame whose eAxC ID matched a valid local
+entry. A start inside a frame closes the open frame as cut, and the new frame's data blocks
+leave as error blocks. A section that runs past the eCPRI payload end is cut there. The relay
+takes frames of any length, but section positions are tracked only up to 16,376 bytes.
+
+Register port
+-------------
+
+The port uses a four-phase handshake on clk_reg:
+
+1. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable.
+2. The block raises ``reg_ack`` when the access is done on clk_core. After a read,
+   ``reg_rdata`` is valid while ``reg_ack`` is high.
+3. The host drops ``reg_req``.
+4. The block drops ``reg_ack``. Only then may the host start the next request.
+
+The inputs must stay stable from the rise of ``reg_req`` until ``reg_ack`` rises. ``reg_ack``
+rises 3 to 4 clk_reg cycles after ``reg_req`` (60 to 80 ns), and falls on the first clk_reg
+edge after ``reg_req`` drops. A write takes effect before
+``reg_ack`` rises, so a read issued after it returns the new value. A read takes its value 2
+core cycles after the request reaches clk_core. For a write, ``reg_rdata`` returns the previous
+contents of the address (for a counter, its value before the clear).
+
+``reg_addr`` is a word address and every register is 32 bits wide. Unused bits read 0 and
+ignore writes. An unmapped address reads 0 and ignores writes, and the access is still
+acknowledged. A counter is 16-bit and saturating in bits 15:0, and a counter32 is the same over
+32 bits. Any write clears a counter whatever the data. An event is counted one core cycle after
+its pulse, and a throughput event two cycles after the cycle it counts.
+
+While the clk_core or clk_reg logic is in reset no request is captured and ``reg_ack`` stays
+low. A request in flight is abandoned on both sides.
+
+- After ``core_rst_n`` alone every register is at its reset value. If ``reg_req`` is still
+  high, the request is captured again once both sides are out of reset and completes once, so
+  a write made before the reset is made again.
+- After ``reg_rst_n`` alone the registers are unchanged. A request still held is captured
+  again and completes once, so a write can be performed twice.
+- The port side leaves reset two clk_reg edges after the reset port rises. A request raised
+  in the first clk_reg cycle after either reset is captured then and completes.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 10 40 14
+
+   * - address
+     - name
+     - access
+     - fields
+     - reset
+   * - 0x000
+     - ID
+     - RO
+     - [31:0]
+     - 0x46480001
+   * - 0x001
+     - SCRATCH
+     - RW
+     - [31:0]
+     - 0
+   * - 0x002
+     - AM_INTERVAL
+     - RW
+     - [13:0] data blocks between markers. Write only while every rx and tx reset is
+       asserted. Must be at least 2 x (lane skew in blocks + 2)
+     - 16,383
+   * - 0x004
+     - DEST_MAC_HI
+     - RW
+     - [15:0] MAC bits 47:32, the first byte on the wire in bits 15:8
+     - 0
+   * - 0x005
+     - DEST_MAC_LO
+     - RW
+     - [31:0] MAC bits 31:0
+     - 0
+   * - 0x006
+     - SRC_MAC_HI
+     - RW
+     - as DEST_MAC_HI
+     - 0
+   * - 0x007
+     - SRC_MAC_LO
+     - RW
+     - as DEST_MAC_LO
+     - 0
+   * - 0x008
+     - WIN_OPEN
+     - RW
+     - [13:0] clk_smp cycles from a strobe to the window opening. Write only while
+       ``smp_rst_n`` is asserted
+     - 0
+   * - 0x009
+     - WIN_CLOSE
+     - RW
+     - [13:0] clk_smp cycles from the window closing to the next strobe. Same rule
+     - 74
+   * - 0x010
+     - STATUS
+     - RO
+     - [0] aligned, [1] transmit started, [2] grid ready (zero sweep done)
+     - 0
+   * - 0x011
+     - BLOCK_LOCK
+     - RO
+     - [19:0] bit 5N + S for partition N, slot S
+     - 0
+   * - 0x012
+     - AM_LOCK
+     - RO
+     - [19:0] same numbering
+     - 0
+   * - 0x020 + 5N + S
+     - BIP_ERRORS
+     - counter
+     - markers with a BIP mismatch on partition N, slot S (0x020 to 0x033)
+     - 0
+   * - 0x040
+     - FRAMES
+     - counter
+     - frames relayed, good, bad and cut
+     - 0
+   * - 0x041
+     - FCS_ERRORS
+     - counter
+     - frames received with a bad FCS or shorter than 64 bytes
+     - 0
+   * - 0x042
+     - FRAMES_LOCAL
+     - counter
+     - frames whose eAxC ID matched a valid local entry
+     - 0
+   * - 0x043
+     - SECTIONS_LATE
+     - counter
+     - local sections outside the window, relayed but not written
+     - 0
+   * - 0x044
+     - WRITES_DROPPED
+     - counter
+     - PRBs whose write would land after their buffer swapped, and sections cut short by an
+       overrun of the decompressor input
+     - 0
+   * - 0x045
+     - IDLES_INSERTED
+     - counter
+     - idle blocks inserted, 2 for each inserted pair, including idles sent before the
+       start and while waiting for a frame boundary
+     - 0
+   * - 0x046
+     - IDLES_DELETED
+     - counter
+     - idle blocks deleted
+     - 0
+   * - 0x047
+     - REALIGNS
+     - counter
+     - alignment losses
+     - 0
+   * - 0x048
+     - TX_RESTARTS
+     - counter
+     - transmit restarts that no reset caused (underflows). The count is masked while
+       ``core_rst_n`` or ``tx_rst_n`` is asserted and for 31 core cycles after
+     - 0
+   * - 0x049
+     - FRAMES_CUT
+     - counter
+     - frames cut short by an unexpected block or a loss of alignment
+     - 0
+   * - 0x04A
+     - SYMBOLS_MUTED
+     - counter
+     - antenna symbols muted for a bad frame
+     - 0
+   * - 0x050
+     - PERF_PAIR_WAIT
+     - counter32
+     - cycles in which both blocks of the next lane pair waited in the read-ahead queues
+     - 0
+   * - 0x051
+     - PERF_PAIR_BLOCKS
+     - counter32
+     - blocks that left the reorder in those cycles, two per pair
+     - 0
+   * - 0x052
+     - PERF_PRB_WAIT
+     - counter32
+     - cycles in which a PRB waited at the decompressor input or was being decompressed
+     - 0
+   * - 0x053
+     - PERF_PRB_TAKEN
+     - counter32
+     - PRBs taken by the decompressor
+     - 0
+   * - 0x100 + 2i
+     - EAXC_MATCH[i]
+     - RW
+     - [31] valid, [15:0] received eAxC ID (i = 0 to 15)
+     - 0
+   * - 0x101 + 2i
+     - EAXC_ACTION[i]
+     - RW
+     - [31] local, [17:16] antenna, [15:0] forward eAxC ID
+     - 0
+
+Symbol timing and window
+------------------------
+
+The symbol timer counts 8,896 clk_smp cycles for symbol 0 of each slot and 8,768 for symbols 1
+to 13 (122,880 cycles, 0.5 ms, a slot). After ``smp_rst_n`` is released the timer starts symbol
+0 at once without a strobe, so the first strobe comes 8,896 cycles after the release. A strobe
+reaches clk_core 3 to 4 core cycles after the clk_smp edge that ends the symbol.
+
+The write window opens ``WIN_OPEN`` clk_smp cycles after a strobe and closes ``WIN_CLOSE``
+cycles before the next one. A value of 0 is taken as 1, and the sum of the two must stay below
+8,768, or the window never opens in symbols 1 to 13. A local section is accepted when the
+window is open and the zero sweep is done in the cycle its first PRB byte arrives. A section
+that is not accepted is still relayed, writes nothing and counts once in ``SECTIONS_LATE``.
+
+``WIN_CLOSE`` must be at least 42 (171 ns). Below that, the clear of an abandoned readout can
+be cut off by the swap, and the words it did not reach play in the next symbol of that buffer.
+The reset value of 74 (301 ns) also leaves time for a 106-PRB section accepted just before the
+close to be written, and for its FCS to mute the symbol.
+
+PRB p of an accepted section is written as PRB ``startPrbu`` + p of the symbol. PRBs beyond
+``numPrbu`` or beyond PRB 105 are dropped and not counted. The input buffer holds four PRBs. A
+section that overruns it loses its remaining PRBs and counts once in ``WRITES_DROPPED``. The
+first grid write of a PRB comes 9 core cycles after its last byte arrives, when nothing is
+queued.
+
+AXI4-Stream outputs
+-------------------
+
+Each antenna plays one packet per symbol: 1,272 beats, element 0 first, with ``tlast`` on the
+1,272nd. A beat is one element ``{Q, I}``. The outputs follow AXI4-Stream: once ``tvalid`` is
+high, ``tdata`` and ``tlast`` hold until ``tready`` takes the beat.
+
+At each strobe after the zero sweep the buffers swap, and the buffer just written is played.
+The first element leaves about 6 core cycles plus 4 clk_smp cycles after the strobe reaches
+clk_core. ``tvalid`` can drop inside a packet only if the readout FIFO runs empty, which does
+not happen at the nominal clocks. Before the first swap after a reset no packet is played.
+
+A frame with a bad FCS that had an accepted section for antenna A mutes A's symbol: the
+symbol plays as a packet of 1,272 zero elements, and ``SYMBOLS_MUTED`` counts once per antenna
+and symbol. The mute applies only while the frame's buffer is still being written. A bad frame
+that ends after its buffer has swapped does not mute it.
+
+Two rules keep the packet count right across resets and late readers:
+
+- The AXI output register and the element counter are on clk_smp and are cleared by
+  ``smp_rst_n`` only. If the core side is reset in mid-packet, a beat already waiting is held
+  until it is taken, and the packet is padded with zero elements to its 1,272nd element with
+  ``tlast``. A new packet starts only with the first word of a symbol read after a strobe.
+- At window close a readout that has not finished is abandoned. Its packet is padded in the
+  same way, and its remaining words are cleared before the swap (within 164 core cycles), so
+  the next symbol's unsent PRBs play as zeros. After ``smp_rst_n`` the core-side reader is
+  restarted as well, and nothing resumes in mid-symbol.
+
+The open packet is padded when an abandoned readout reaches the output, when the first word of
+a new symbol reaches it while a packet is open, or while clk_core is in reset. Padding runs at
+one element a beat and follows ``tready`` like data. With ``tready`` held low across a strobe,
+the stalled packet ends with the words already queued and then zeros, and the next symbol
+follows as a whole packet once ``tready`` rises.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - requests
+     - outcome
+   * - counter write and counter event in one cycle
+     - the counter is cleared and the event counted, so it reads 1 (2 for
+       ``IDLES_INSERTED``). No event is lost
+   * - counter read and event in one cycle
+     - the read returns the count at its sampling cycle, which may or may not hold an event
+       pulsed just before. The order is free
+   * - event at 0xFFFF
+     - the counter stays at 0xFFFF
+   * - two events of one counter in one cycle
+     - cannot happen: each counter has one source, and two deleted idles in one cycle are
+       reported one a cycle
+   * - eAxC table write during a lookup
+     - the match is compared one cycle before the action is chosen, so a frame met by the
+       write can pair the old match with the new action. To change an entry in traffic,
+       clear its valid bit first, then write the action, then the match with valid set
+   * - MAC register write during a frame
+     - both addresses of a frame are rewritten in one cycle from the registers as they are
+       then. A frame that passes between the writes of the HI and LO halves leaves with half
+       of each
+   * - grid write and readout clear on one bank
+     - cannot meet: writes go to one buffer and the reader to the other. A write that would
+       land after its buffer swapped is dropped and counted in ``WRITES_DROPPED``
+   * - two sections on one PRB in one symbol
+     - the later section wins
+   * - local section during the zero sweep
+     - not accepted, counted in ``SECTIONS_LATE``
+   * - swap while a readout is unfinished
+     - the readout is abandoned at window close, its packet padded and its words cleared
+       before the swap, given ``WIN_CLOSE`` of at least 42
+   * - dropped PRB and input overrun in one cycle
+     - one count in ``WRITES_DROPPED``
+   * - two bad frames for one antenna and symbol
+     - one count in ``SYMBOLS_MUTED``
+   * - write and read on one deskew pair
+     - the write wins the port, and the read waits a cycle in the read-ahead queue
+   * - underflow in several slots at once
+     - one restart of the transmit path, counted once in ``TX_RESTARTS``
+   * - ``AM_INTERVAL``, ``WIN_OPEN`` or ``WIN_CLOSE`` written while their consumer runs
+     - accepted, but the behaviour is undefined until the consumer is next reset

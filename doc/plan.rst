@@ -1,0 +1,1196 @@
+barbuda-fhr specification
+=========================
+
+barbuda-fhr is the fronthaul relay and local-extract engine of a cascaded O-RAN radio unit. It
+receives the shared-cell downlink on the north 100GBASE-R port (four 25.78125 Gb/s lanes, 80
+bits per lane from the SerDes) and relays every frame cut-through to the south port, with the
+destination and source MAC addresses and the eAxC ID rewritten and the FCS regenerated. Idles
+are added or dropped to absorb up to 100 ppm between the two ports. U-plane sections addressed
+to the unit's own four antennas are also decompressed (block floating point, 9-bit mantissas)
+into a symbol grid, which is played to the iFFT on four 32-bit AXI4-Stream outputs.
+
+The block is built on ASAP7 with clk_core at 1.0 GHz. It has about 114,000 cells and 24 SRAMs.
+Port and register behaviour is in the interface description, which a verifier can work from
+alone.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 22 30 16
+
+   * - level
+     - module
+     - instances
+     - cells (estimate)
+     - signal layers
+   * - top
+     - ``barbuda_fhr``
+     - 1
+     - 18,000 own, 8 deskew and 16 grid SRAMs
+     - M1 to M7
+   * - lane partition
+     - ``fhr_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 24,000
+     - M1 to M6
+
+M8 and M9 carry power only. The partition is hardened once and placed four times. Its size
+moves mostly with ``FIFO_DEPTH``, the depth of its five RX and five TX FIFOs (planned 6, 4 to 8
+accepted). Throughput and latency do not depend on it, but the TX FIFOs need more than 4 (see
+Rate adapter). The partition's own synthesis (Yosys, before scan, buffering and clock tree)
+gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - ``FIFO_DEPTH``
+     - cells
+     - flops
+   * - 4
+     - 18,703
+     - 4,811
+   * - 6
+     - 22,520
+     - 6,201
+   * - 8
+     - 24,310
+     - 7,561
+
+Each FIFO entry is clocked through its own clock gate instead of a load enable, which saved
+about 8,000 cells against a first version with enables.
+
+The top's own cells are larger than planned. The unit syntheses give about 21,300 cells for the
+deskew (3,239 flops, 1,600 of them in the read-ahead queues) and about 20,000 generic gates for
+the extract (5,600 flops, 2,080 bits of them in the readout FIFOs), against 18,000 for the whole
+top. The top may therefore reach 50,000 cells or more, above the ceiling of 36,000 in its
+limits. The figure is settled by the top's first synthesis, and the floorplan has room for it.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 14 36
+
+   * - clock
+     - frequency
+     - SDC period (ns)
+     - drives
+   * - ``clk_core``
+     - 1000 MHz
+     - 1.000
+     - top and all partitions
+   * - ``rx_clk0`` to ``rx_clk3``
+     - 322.27 MHz, within 100 ppm
+     - 3.1026
+     - its own partition only
+   * - ``tx_clk``
+     - 322.27 MHz
+     - 3.1029
+     - all partitions and the top's transmit control
+   * - ``clk_smp``
+     - 245.76 MHz
+     - 4.0690
+     - symbol timer, readout FIFO read side, AXI outputs
+   * - ``clk_reg``
+     - 50 MHz
+     - 20.000
+     - register port
+
+The rx_clk period is taken at the fast end of its tolerance. All clocks are asynchronous to each
+other. The modes are ``func`` and ``shift``. In ``shift`` all clock ports run at 100 MHz from
+the tester, with ``scan_mode`` and ``scan_en`` high.
+
+Setup uncertainty is 3% of each period and hold uncertainty 10 ps. Crossings are bounded with
+``set_max_delay -ignore_clock_latency`` of at most 1.0 ns and ``set_false_path -hold``, not
+cut with clock groups, so that the bound stays checked.
+
+The clock tree targets are measured flat across the hierarchy. clk_core and tx_clk have 100 ps
+of skew and 595 ps of insertion delay, and rx_clk has 80 ps and 350 ps. We split the clk_core
+insertion delay as at most 320 ps from the top pin to a partition pin and at most 250 ps inside
+the partition, and the top's own registers are balanced to the sum.
+
+Resets
+------
+
+Every reset port is asynchronous. It is synchronised once in its own domain by
+``fhr_reset_sync`` (assert at once, release on the second edge), and each functional flop
+behind it has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. The
+core reset is distributed to the partitions through pipeline flops, and the transmit reset
+reaches all four partitions on the same tx_clk edge.
+
+Each FIFO and toggle handshake between two domains brings each side's reset into the other
+side through its own ``fhr_reset_sync``, so both halves are cleared and held empty while either
+reset is asserted. No port accepts a transfer while the logic behind it is in reset:
+``reg_ack`` stays low, ``m_axis*_tvalid`` stays low except for the padding described below,
+and ``tx_data*`` sends the idle pattern.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 52 20
+
+   * - reset
+     - domain
+     - what it does alone
+     - minimum length
+   * - ``core_rst_n``
+     - clk_core
+     - Clears the deskew, relay, transmit distribution, extract and register file, the core
+       halves of all RX, TX and readout FIFOs, and through them the far halves. The
+       register contents return to their reset values. Frames in flight are lost. The
+       transmit path drops its start, so the transmit control restarts the south lanes
+       (not counted). The grid is swept to zero and plays again from the first swap after
+       the sweep. The AXI outputs pad their open packet with zeros, since they see the core
+       reset through a synchronizer.
+     - 64 ns
+   * - ``rx_rstN_n``
+     - rx_clkN
+     - Clears lane N's receive half and its five RX FIFOs. The lanes of the partition lose
+       lock, so the deskew realigns the port (``REALIGNS``) and a frame in flight is cut.
+     - 32 rx_clk cycles
+   * - ``tx_rst_n``
+     - tx_clk
+     - Clears the four transmit halves and the TX FIFOs. ``tx_data*`` send idles at the old
+       block phase. After release the lanes stay in reset 8 more tx_clk cycles and until the
+       core side has seen the FIFOs cleared, and then start again from lane 0 (not counted
+       in ``TX_RESTARTS``).
+     - 32 tx_clk cycles
+   * - ``smp_rst_n``
+     - clk_smp
+     - Clears the symbol timer, the readout FIFOs (both halves) and the AXI outputs. The
+       window is forced closed on clk_core, so each reader abandons its readout, clears the
+       rest of its buffer and waits for the next swap. No strobe reaches clk_core, and the
+       strobe toggle is cleared only after clk_core has seen the reset, so the clear is
+       never taken for a strobe.
+     - 32 clk_smp cycles
+   * - ``reg_rst_n``
+     - clk_reg
+     - Clears both halves of the register port handshake. The register contents are kept. A
+       request in flight is dropped and, if ``reg_req`` is still high, captured again, so a
+       write can be performed twice.
+     - 32 clk_reg cycles
+
+A minimum length must clear the near side and then let the cleared pointer or toggle pass the
+far side's synchronizer before the far side leaves reset, so that nothing stale crosses after
+release. The units need:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - reset
+     - longest need
+     - figure
+   * - ``core_rst_n``
+     - register port: one clk_reg cycle until the port side clears its request toggle, then
+       three clk_core edges while the cleared toggle crosses
+     - 1 clk_reg + 3 clk_core cycles, 23 ns
+   * - ``rx_rstN_n``
+     - RX FIFOs: one rx_clk edge, then three clk_core edges
+     - 4 rx_clk cycles
+   * - ``tx_rst_n``
+     - TX FIFOs: one tx_clk edge, then three clk_core edges
+     - 4 tx_clk cycles
+   * - ``smp_rst_n``
+     - readout FIFOs and the strobe toggle
+     - 4 clk_smp cycles
+   * - ``reg_rst_n``
+     - register port: the top's synchronizer then holds the port for two clk_reg edges
+     - 1 clk_reg cycle
+
+The specified lengths are 64 ns for ``core_rst_n`` against its need of 23 ns, and 32 cycles
+of their own clock for the others against at most 4. The reset tests run at exactly those
+lengths.
+
+Data path
+---------
+
+The relay carries two 66-bit blocks a core cycle. The line delivers 1.5625 blocks per ns, so
+the relay runs at 78% of its capacity with no stalls. The extract decompresses one PRB every
+two core cycles.
+
+Lane partition, receive half
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 80-bit word is split by bit position modulo 5 into five 16-bit PCS lane slots. Each slot
+gathers its words into an 81-bit store and cuts a block whenever 66 bits are held, so blocks
+leave in a 4-4-4-4-4-4-4-5 pattern of rx_clk cycles.
+
+- Block lock. While searching, a bad sync header slips the gearbox by one bit. 64 good headers
+  in a row give lock. While locked, the 16th bad header in a window of 64 drops it, and losing
+  block lock drops marker lock at once.
+- Marker lock. A marker is a control block whose bytes 4 to 6 are the complement of bytes 0
+  to 2, which hold one lane's codes. The first marker sets a candidate lane, and the same lane's
+  marker exactly ``cfg_am_interval`` data blocks later gives lock. While locked, the block at
+  every expected position is removed, good or not, so the count never shifts, and the fourth
+  failing marker in a row drops lock.
+- BIP. The running parity covers the data blocks since the previous marker position, sync
+  headers included, and is compared with BIP3 of each good marker of the locked lane.
+
+While it holds marker lock, each slot writes its data blocks into its own asynchronous FIFO,
+``FIFO_DEPTH`` entries of ``{mark, lane[4:0], block[65:0]}``. The first block after a marker
+position carries mark = 1. On clk_core a round-robin arbiter passes at most one block a cycle
+from the five FIFOs to the top. It grants the first non-empty FIFO after the slot granted last,
+registers the grant and reads that FIFO in the next cycle. The slot being read is left out of
+the next grant, so one slot is read at most every other cycle. At line rate the five slots
+fill at most 39% of the cycles, so no RX FIFO fills. The top takes all blocks, so there is no
+ready.
+
+Note that the BIP differs from clause 82, which counts the previous marker into BIP3. A
+standard far end will therefore count BIP errors on our markers, and ``BIP_ERRORS`` will count
+them on a standard north port. The testbench holds the same choice in one constant
+(``BIP_COUNTS_MARKER``), so both must change together if clause 82 is to be followed.
+
+Lane partition, transmit half
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slot has a 66-bit FIFO written from clk_core and read on tx_clk. ``txb_*`` are
+registered at the partition boundary and written into the FIFO at the next edge. Until
+``txb_start`` rises the slot sends the idle pattern and reads nothing. From then on it reads a
+block every 66 bits, inserts a marker with its BIP-8 after every ``cfg_am_interval`` data
+blocks, and runs a 66-to-16 gearbox. The five slots are interleaved bit by bit into
+``tx_data``.
+
+Lane 0's block boundaries are fixed by the first tx_clk edge E at which ``tx_rst_n`` is sampled
+high. They fall on bit 0 of the word presented from edge E+1 and every 66 bits after it. Every
+partition sees the same E. The transmit gearboxes have no reset, so while ``tx_rst_n`` is
+asserted the idle pattern continues at the old block phase, and at E all slots move to their
+new phase once. The far end sees a slip and regains block lock on the idles within 64 blocks.
+After power-up ``tx_data`` is unknown in a four-state simulation until E.
+
+PCS lane L (slot L div 4 of partition L mod 4) starts its blocks floor(13L/5) bits after lane
+0, which is 2.6 bits or about 0.5 ns a lane and 49 bits (9.5 ns) for lane 19. This is the rate
+at which the reorder releases lanes, two every core cycle, so no lane waits for a whole round.
+The south lane skew that results is under one block time. Markers are counted from
+``txb_start``, so all 20 lanes send them in the same round. A slot that finds its FIFO empty
+at a read instant sends the idle pattern in that position, counts it as a data block and
+raises ``txs_underflow``, and the top restarts the whole transmit path.
+
+Top
+~~~
+
+The units are listed in pipeline order with their latency in clk_core cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - unit
+     - function
+     - latency (cycles)
+   * - ``fhr_deskew``
+     - deskew write into the lane's SRAM pair, alignment on one marker set, read-ahead
+       queues and reorder, two logical lanes (2k, 2k+1) a cycle
+     - 3 for a lane at its read point (write-through), 5 through the SRAM
+   * - ``fhr_relay``
+     - descramble, delineation, FCS check, parse, eAxC lookup, rewrite, FCS regeneration
+     - 7
+   * - ``fhr_txpath``
+     - rate adaptation, north-marker reserve, scramble, distribution to the partitions
+     - 2
+   * - ``fhr_extract``
+     - PRB aligner, BFP decompressor, grid write, zero sweep, readout, readout FIFOs, AXI
+     - beside the relay, 9 from a PRB's last byte to its first grid write
+   * - ``fhr_symbol_timer``
+     - symbol strobe and timing window on clk_smp
+     -
+   * - ``fhr_regs``
+     - register port on clk_reg, register file on clk_core
+     -
+
+Deskew. Lane N's blocks are written into its SRAM pair (two 256x34 macros used as one 256 x 68
+word). Each PCS slot owns 51 words, which hold 653 ns of skew against the 180 ns required. A
+write always wins the pair's single port, and a read is issued in a cycle without a write when
+the queue has room. At line rate a pair does five writes and five reads in each 12.8 ns round,
+78% of its port. A block whose lane is already at its read point, with no word of it waiting,
+is also written straight into the read-ahead queue, so a round without skew does not wait for
+an SRAM write and read. Write-through is not taken in a cycle in which a read returns, because
+the queue takes one entry a cycle. That block is read from the SRAM instead.
+
+Alignment. The deskew waits until all 20 slots hold marker lock with 20 different lane numbers
+(WAIT_LOCK), and then arms. Each lane writes its first marked block at the start of its region
+and records it (ARMED), and reading starts at row 0 when the last lane has recorded (ALIGNED).
+Row r of every lane sits at offset r mod 51 of its region. The first recorded marker opens an
+acquisition window of 512 core cycles (40 block times, well above the 180 ns of skew). If the
+last lane has not recorded within it, recording starts again on the next set, so that alignment
+is never taken on two sets. For an ``AM_INTERVAL`` of 85 or less the window is 6 cycles per
+block of the interval, so it stays under half an interval. Every lane then checks that its
+markers come every ``cfg_am_interval`` blocks, and each later set must fall in one read row. The
+port returns to WAIT_LOCK when:
+
+- a slot loses marker lock,
+- a marked block comes early or an unmarked block comes where the marker is due,
+- a block arrives for a region that is full, or for a lane that matches none of its partition's
+  slots,
+- the acquisition window ends before the last lane has recorded (while armed).
+
+In ALIGNED this gives a one-cycle ``realign`` pulse and ``aligned`` falls in the same cycle.
+Realignment takes up to one marker interval plus the skew. The window limits the accepted skew
+to about 40 block times (512 ns), and the 51-word regions (653 ns) hold that skew plus the
+blocks waiting for the reorder. ``AM_INTERVAL`` must be at least twice the skew in blocks plus
+4, or two marker sets can fall inside the window.
+
+Reorder. Each pair feeds a read-ahead queue of 6 entries, one round's share plus one. The
+reorder takes logical lanes 2k and 2k+1 each cycle from the queue heads, so it delivers two
+blocks a cycle even when both lanes sit in one pair. The partition's RX FIFO and status
+synchronizer must deliver within one block time (12.8 ns), which the alignment relies on.
+
+Relay. The relay is a fixed pipeline of seven stages, one pair out for every pair in:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - stage
+     - work
+   * - 1
+     - descramble 128 payload bits (the state advances only on pairs taken), block types
+   * - 2
+     - delineation, frame block index, wait for the next pair where needed
+   * - 3
+     - bytes under the FCS placed for the CRC, received FCS, header fields, eAxC compare
+   * - 4
+     - MAC rewrite, CRC data terms, lowest matching entry and its action, section positions
+   * - 5
+     - running CRCs (check and regeneration), eAxC rewrite, first half of the last-pair step
+   * - 6
+     - second half of the last-pair step
+   * - 7
+     - FCS compare, FCS insertion, error blocks, output register, event pulses
+
+Stages 3 to 7 hold the rewrite and the FCS regeneration, 5 cycles. Each CRC takes 16 bytes a
+cycle. The bytes under the FCS in a pair are placed at the top of a 16-byte word with zeros
+below, so one XOR network serves any count. The forward eAxC ID is known only in stage 4, so
+the CRC term of the eAxC change is registered and added to the regeneration CRC a cycle later,
+which by linearity gives the same result and keeps the lookup out of the CRC loop. A start block
+always takes exactly 7 cycles. A pair inside a frame whose second block is a data block waits
+in stage 2 for the next pair, because that pair may open with a terminate whose FCS starts in
+the waiting pair. Gaps in ``agg_valid`` after such a pair add to its latency, but never to a
+start block's.
+
+The frame rules are in the interface description. In short, a frame received with a bad FCS or
+shorter than 64 bytes leaves with the inverted FCS and an error block in place of its terminate
+block, and a frame cut short by an unexpected block or a realignment ends with an error block.
+After a realignment inside a frame the relay inserts one pair, an error block and an idle
+block. The descrambler starts from zero after reset, so the first 58 payload bits are wrong,
+which in practice falls inside idles.
+
+Section bytes of local frames leave on ``lx_*`` through an 8-entry queue, at most 16 bytes a
+beat and one section a beat. Sections of one PRB back to back with no gaps in the input would
+make more beats than cycles and the queue would drop entries. With the 22% of idle input
+cycles at line rate, the unit testbench sees no loss with 4 to 12 one-PRB sections per frame,
+and sections of two PRBs or more keep up at any rate. The frame block index saturates at 2,047
+blocks (16,376 bytes).
+
+Rate adaptation and distribution. ``fhr_txpath`` has two stages (adapt, then scramble and
+distribute). It deletes single idle blocks or inserts pairs of idle blocks in the gaps to hold
+the TX FIFOs at their fill target, scrambles the stream, and writes aggregate block n to
+transmit PCS lane n mod 20. Lanes 2k and 2k+1 are always in different partitions, so each
+partition takes at most one block a cycle. Pairs that arrive while idles are inserted wait in
+a queue of 8 pairs, and each waiting pair adds a cycle of latency until the queue drains.
+
+Start and restart. While any ``txb_ready`` is low nothing is written and the lane counter is
+held at 0. When all four are high, writing starts at lane 0 at a frame boundary, with idle pairs
+inserted while it waits, so the south port starts on idles even without north traffic.
+``tx_start_core`` rises one cycle after lane 19 of the first row is presented to the partitions,
+and the transmit control passes it through its synchronizer to ``txb_start``, so the whole first
+row is readable on tx_clk before any slot starts. The transmit control restarts the lanes on an
+underflow in any slot and when the start falls while the lanes run, which happens only on
+``core_rst_n``. ``TX_RESTARTS`` counts a restart only if no reset caused it. The count is masked
+while ``core_rst_n`` or ``tx_rst_n`` is asserted and for 31 core cycles after, which covers the
+underflows that a core reset causes by clearing the TX FIFOs. A restart holds the lane reset for
+at least 8 tx_clk cycles and until the core side has dropped its start after seeing the FIFOs
+cleared, so the lanes never start on a partial row. Each restart moves the south block phase, so
+the far end relocks.
+
+Local extract. The relay passes the PRB bytes of local sections, up to 16 a cycle. They are
+packed into 28-byte PRBs in a buffer of four PRBs and decompressed six resource elements a
+cycle, one PRB every two cycles. An element is saturate16(sign_extend(mantissa) << exponent),
+and four elements make a 128-bit grid word. PRB n of the symbol fills words 3n to 3n + 2.
+
+At line rate the relay delivers at most 12.5 section bytes a cycle on average, against the 14
+a cycle that the decompressor takes, so the buffer only absorbs bursts. From empty it takes 36
+cycles of full 16-byte beats (about 21 PRBs) to overrun. An overrun drops the rest of the
+section and counts in ``WRITES_DROPPED``.
+
+A section is accepted if the window is open and the zero sweep is done when its first byte
+arrives. Otherwise it is relayed but not written, and counted in ``SECTIONS_LATE``. Each PRB
+carries the buffer that was being written when its section was accepted, and a write whose
+buffer has swapped away is dropped and counted in ``WRITES_DROPPED``. A frame with a bad FCS
+that had an accepted section mutes that antenna's symbol (``SYMBOLS_MUTED``), as long as its
+buffer has not yet swapped.
+
+Grid and readout. Each antenna has buffer A (banks 0 and 1) and buffer B (banks 2 and 3). Word
+w of a symbol goes to bank w mod 2 at address w div 2, so a symbol is 318 words, 159 a bank.
+At each strobe the buffers swap. The first swap after ``core_rst_n`` waits until the zero sweep
+of all 16 macros (256 addresses in parallel, 256 cycles) is done. A core-side reader streams
+the finished buffer, word 0 to 317, into the antenna's readout FIFO (``fhr_async_fifo``, 130
+bits, 4 deep) and writes zero to each address in the cycle after reading it, so PRBs that are
+not sent play as zeros. A word takes at least 5 core cycles, so a symbol is read in about
+1.6 us, well inside the 5.2 us that the AXI output needs to play it. Two tag bits mark the
+first word of a symbol and an abandoned readout. A muted symbol is read and cleared as usual
+but pushed as zero words.
+
+When the window closes, a reader that has not pushed all 318 words abandons the symbol. It
+finishes the word in hand, pushes the abandon tag and writes zero to both banks from its
+current address to address 158. This ends at most 164 core cycles after the close, which is
+before the swap when ``WIN_CLOSE`` is at least 42 clk_smp cycles (171 ns). The AXI output pads
+the open packet with zeros to its 1,272nd element.
+
+Symbol timer. The timer counts 8,896 clk_smp cycles for symbol 0 of each slot and 8,768 for
+symbols 1 to 13, 122,880 cycles per 0.5 ms slot. The strobe toggles a flop that is crossed
+by ``fhr_sync`` and edge-detected on clk_core. The window for grid writes opens ``WIN_OPEN``
+cycles after a strobe and closes ``WIN_CLOSE`` cycles before the next one, a value of 0 being
+taken as 1 so that no window edge falls on the strobe edge. The reset value of 74 cycles
+(301 ns) covers the longest section (106 PRBs, 212 ns), the decompressor backlog and the
+frame's FCS.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 10 54
+
+   * - use
+     - macro
+     - count
+     - organisation
+   * - deskew
+     - ``fakeram7_256x34``
+     - 8
+     - four pairs of 256 x 68, one per lane, 51 words per PCS slot
+   * - grid
+     - ``fakeram_256x128``
+     - 16
+     - 4 antennas x 2 buffers x 2 banks, 159 words used of 256
+
+Both macros are single-port with one access a cycle and have a typical-only Liberty model.
+Each timing figure that rests on them is an estimate and carries a 10% derate. Each sits
+behind a wrapper (``fhr_sram_256x34``, ``fhr_sram_256x128``) whose read data is valid only in
+the cycle after an enabled read.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 22 36
+
+   * - crossing
+     - count
+     - scheme
+   * - RX FIFO pointers, rx_clk and clk_core
+     - 20 + 20, partitions
+     - Gray, two-flop synchronizers, one chain per bit
+   * - TX FIFO pointers, clk_core and tx_clk
+     - 20 + 20, partitions
+     - Gray, two-flop synchronizers
+   * - readout FIFO pointers, clk_core and clk_smp
+     - 4 + 4, top
+     - Gray, two-flop synchronizers
+   * - lane status and BIP errors
+     - per slot
+     - synchronised levels and toggle events
+   * - register handshake, symbol strobe
+     - 2
+     - toggle handshakes
+   * - ``tx_start_core`` into tx_clk
+     - 1
+     - level through one synchronizer in the top
+   * - ``cfg_am_interval``, window offsets
+     - static
+     - written only while the consumer is in reset
+
+Each Gray bus keeps its bits within 150 ps of each other, and its crossing path is at most
+1.0 ns. Both are measured from routed parasitics by the project's crossing report.
+
+Latency budget
+--------------
+
+The relay latency runs from the first bit of a frame's start block at the north pins to the
+first bit of the same block at the south pins, with no lane skew and no contention. It must be
+at most 80 ns. The start block can sit on any of the 20 lanes and follow any number of inserted
+or deleted idles, so we take the worst lane, which is the last in the reorder and stagger order.
+The table re-derives the plan's budget from the pipeline that was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 22 16 16
+
+   * - segment
+     - cycles
+     - plan (ns)
+     - pipeline (ns)
+   * - block on its PCS lane, to the pin word holding its last bit
+     - up to 5 rx_clk
+     - 15.9
+     - 15.5
+   * - input register and gearbox store, RX FIFO write
+     - 2 rx_clk
+     - 6.2
+     - 6.2
+   * - RX FIFO synchronizer and empty flag, clock phase
+     - 3 + 1 clk_core
+     - 3.0
+     - 4.0
+   * - lane arbiter and partition boundary
+     - 2, up to 6 behind other slots
+     - 5.0
+     - 2.0 to 6.0
+   * - deskew input register, write-through, read-ahead queue, reorder output
+     - 3 clk_core
+     -
+     - 3.0
+   * - ``fhr_relay``
+     - 7 clk_core
+     - 7.0
+     - 7.0
+   * - ``fhr_txpath`` to the lane's read: 2 stages, partition boundary, TX FIFO write and
+       synchronizer, fill target, stagger of lane 19 (49 bits)
+     - 2 clk_core, then measured
+     - 28.8
+     - 32.0 (20.0 on the best lane)
+   * - output register to the first bit on ``tx_data``
+     - 1 tx_clk
+     - 6.2
+     - 3.1
+   * - total
+     -
+     - 72.1
+     - 72.8 to 76.8
+   * - margin
+     -
+     - 7.9
+     - 3.2 to 7.2
+
+The transmit figure comes from the transmit path's unit testbench, which uses the real FIFO and
+a partition model with one input register, with no reserve held and no south marker round
+pending, and most frames took 24 to 30 ns. The deskew figure is the shortest latency from
+``rxb_valid`` to ``agg_valid`` in the deskew unit testbench, that of a lane at its read point.
+At zero skew the worst block waits 17 cycles there, mostly for the lanes before it in its row,
+which leave the reorder two a cycle. The transmit stagger follows the same order, so that wait
+is largely inside the stagger row, but we have not shown that it is entirely. The high total
+stacks all worst cases, including an arbiter wait of four cycles on the first lane of a row.
+
+The latency run on the integrated RTL measured ``relay_latency_ps`` = 79,078 over 240 frames on
+all 20 lane positions, which is 2.3 ns above the high total and leaves 0.9 ns against the
+80 ns bound. We have not yet split the difference between the segments. The likely
+places are the part of the deskew's row-order wait that the stagger does not hide and the
+arbiter wait. Any further cycle on this path breaks the bound. Frames that met a marker round
+took up to 91.2 ns (``marker_round_latency_ps`` = 91,182).
+
+The relay pipeline holds descramble, FCS check, parse, lookup, rewrite, FCS regeneration, rate
+adaptation and scramble in 9 of the 10 cycles allowed, 7 in ``fhr_relay`` (rewrite and FCS
+regeneration in 5 of them) and 2 in ``fhr_txpath``.
+
+A frame that meets a south marker round waits one round (12.8 ns). So does a start block sent
+while the north-marker reserve is held, in the 64 rows before each north marker. We count both
+as contention, and the latency run reports their figure separately.
+
+Rate adapter
+~~~~~~~~~~~~
+
+The offset between the ports is at most 100 ppm of 20 x 16,384 blocks, about 33 blocks in each
+marker interval, which the adapter absorbs in the gaps. It holds a fill estimate F, the
+registered sum of the 20 ``txb_level`` values, plus the blocks emitted in the last 6 cycles
+that the levels cannot show yet, plus 2 for every queued pair. The insert decision uses F of
+the previous cycle, so it does not see its own last pair.
+
+- A pair of idles is inserted in a gap when F is below the target minus 3.
+- When the minimum of F over 16 cycles exceeds the target plus 3 by E blocks, the next E full
+  idle blocks (``rel_idle``) are deleted. Any deletion restarts the window, and nothing is
+  deleted before the start.
+
+F counts a block from the cycle it leaves the adapter, but a read only about 9 core cycles
+after the slot takes it, so in steady flow F is about 14 blocks above the true fill. The target
+is derived at the line rate of 1.5625 blocks per ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - item
+     - time (ns)
+     - blocks
+   * - adapter to FIFO write (two stages, partition input register)
+     - 3.0
+     - 4.7
+   * - FIFO write to readable on tx_clk (two synchronizer flops, empty register)
+     - 9.3
+     - 14.5
+   * - a slot takes its block up to one tx_clk cycle before the block starts
+     - 3.1
+     - 4.8
+   * - true fill needed at the lowest point
+     - 15.4
+     - 24
+   * - reads not yet seen by F
+     -
+     - 14
+   * - F needed at the lowest point
+     -
+     - 38
+
+The unit testbench underflows with the insert threshold at 38 and runs clean from 39. We add 6
+blocks (3.8 ns) of margin, so the insert threshold is 45 and the target 48. Each block of
+target costs 0.64 ns of latency. A TX FIFO then holds about 1.5 blocks in steady flow, 2.5
+with the reserve and 3.5 just after a south marker round met during the reserve, so a
+``FIFO_DEPTH`` of 6 has room and 4 would be tight. If the path from ``txb_*`` to the FIFO gains
+or loses a register, the 6-cycle history and the target must follow it.
+
+A south marker round stops the reads for one round and raises the fill by 20, which the adapter
+then deletes in the following gaps.
+
+North-marker reserve
+~~~~~~~~~~~~~~~~~~~~
+
+Removing a north marker round leaves a hole of 20 blocks (12.8 ns) in the relay stream, usually
+inside a frame, where no idle may be inserted. The deskew gives the rows left to the next hole
+(``agg_rows_to_marker``). From 64 rows before it the target is raised by 20, so the first gap in
+that window inserts a round of idles, and the hole then uses the reserve up.
+
+- 64 rows are 1,280 blocks, so any frame of up to about 10,000 bytes leaves a gap inside the
+  window.
+- One gap yields at least 16 blocks of reserve from the queue of 8 pairs, plus 2 for every
+  cycle without an arriving pair, and the rest comes from the next gap. A reserve short by 4
+  blocks uses 2.6 ns of the fill margin.
+- A frame longer than the window that spans a hole underflows the FIFOs and causes a counted
+  restart.
+- With ``AM_INTERVAL`` below 64 the reserve is held all the time, and all frames meet a
+  marker round.
+
+Floorplan
+---------
+
+All figures here are estimates until the first placement, when it is checked again.
+Utilization is measured on the final placement, scan and repair included.
+
+Partition size. The plan sized the partition from estimates, and the first synthesis at
+``FIFO_DEPTH`` 6 has since replaced them. Scan replacement is counted before the margin of 1.2
+for the clock tree and repair, because the first plan that left it out came out 64% full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - step
+     - plan
+     - first synthesis
+   * - flops
+     - 5,600
+     - 6,184
+   * - cell area before scan (um2)
+     - 3,900
+     - 3,931
+   * - after scan replacement (um2)
+     - 4,300
+     - 4,381
+   * - times 1.2 for the clock tree and repair (um2)
+     - 5,160
+     - 5,257
+   * - core at 58% (um2)
+     - 8,900
+     - 9,065
+   * - core (um)
+     - 111 x 80
+     - 113.40 x 80.19
+   * - partition outline with 1.08 um margins (um)
+     -
+     - 115.56 x 82.35
+
+Die height. The west column sets the height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - height (um)
+   * - margins, north and south (2 x 1.08)
+     - 2.16
+   * - four partitions (4 x 82.35)
+     - 329.40
+   * - two channels, lanes 0 to 1 and 2 to 3 (2 x 6)
+     - 12.00
+   * - keep-out with 2.7 um clearance on each side
+     - 45.40
+   * - total, rounded up to 1,441 rows of 0.27 um
+     - 389.07
+
+Die width. With height to width 3:2 the width is 259.2 um on the site grid (4,800 sites of
+0.054 um). From west to east:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - width (um)
+   * - west margin
+     - 1.08
+   * - partition column
+     - 115.56
+   * - deskew channel (write logic, read-ahead queues)
+     - 8.00
+   * - deskew SRAM column (``fakeram7_256x34``, 8.93 x 42)
+     - 8.93
+   * - relay band (reorder, relay, distribution)
+     - 11.67
+   * - grid: four 16.72 um columns, two 14 um channels, 8 um between the pairs
+     - 102.88
+   * - east margin (readout FIFOs, AXI registers) and core margin
+     - 11.08
+   * - die width
+     - 259.20
+
+The relay band is narrow, so the placer spreads the relay logic into the deskew and grid
+channels beside it. There is room. The die is 100,800 um2, and after the partitions, the 24
+macros and the keep-out about 36,000 um2 remain for the top's own cells, which are about
+2,900 um2 before scan. The top is placed at a density of 0.60 and the partition at 0.66.
+
+Placement:
+
+- The partitions stand against the west core edge in lane order from north to south, lanes 0
+  and 1 above the keep-out and lanes 2 and 3 below it. The channels between them are 6 um,
+  against 12 um allowed. The gap that holds the keep-out is not a channel between partitions.
+- The keep-out is 30 um wide and 40 um high, centred on the mid-height of the west edge. It
+  holds no rows, cells, signal wires or straps, and carries a blockage on all routing and cut
+  layers. Rows that cross its height start again 1 um east of it.
+- Each deskew pair stands east of its own partition, centred on it, the two macros stacked in
+  R0 with their pins to the west, facing the partition. A pair is 84 um high against the
+  partition's 82.35 um, so 4.35 um remain between the pairs of lanes 0 and 1 and of lanes 2
+  and 3.
+- The grid is one column of four ``fakeram_256x128`` per antenna, 4 x 84 um with 3 um gaps
+  (345 um), centred in height. Antennas 0 and 2 are mirrored (MY) so that their pins face east
+  into the 14 um channel they share with antennas 1 and 3 (R0). Each channel holds the grid
+  write and read-and-clear logic of its two antennas. Macros keep a 2 um halo.
+- West pins: each lane port is level with the partition pin it feeds. ``tx_clk`` and
+  ``tx_rst_n`` enter just south of the keep-out, so the tx_clk root stands east of it, at the
+  middle of the lane column.
+- North pins: clocks, resets, register port and scan ports, east of the lane column.
+- East pins: the AXI4-Stream ports in antenna order from north to south, each in its own
+  quarter of the edge beside its readout.
+
+The top routes over the SRAMs on M5 to M7, since their obstructions stop at M4. The reorder
+crossing and the grid write buses are the two loads on the central tracks. We keep them on
+different layers and check the congestion map at the first placement.
+
+Power
+-----
+
+Both levels have M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch, and the partition's
+supply pins are its M6 straps. The top adds M7 straps at 10.8 um, which join its own grid and
+the partitions' M6 pins to an M8 and M9 mesh at 21.6 um over the whole block. The SRAMs' M4
+supply pins are joined by the M5 straps that cross them. The keep-out has no straps.
+
+Static IR drop is at most 3% per rail in total. Because the drops of the two levels add, it is
+split as 1.5% inside a partition and 1.5% in the top. The analysis counts 2.0 mW for each
+256x128 and 0.8 mW for each 256x34 macro, 38.4 mW in all, and the workload run gives the
+activity for the cells. The SRAM figures are estimates.
+
+Test
+----
+
+The flow inserts the scan chains. After global placement an odb script replaces each
+``DFFHQNx1`` to ``x3`` with the ``SDFH`` flop of the same drive and threshold and stitches the
+chains, one clock domain per chain and none across domains. The reset
+synchronizer flops stay out of the chains. With ``scan_mode`` high all reset synchronizers
+pass their raw reset through and all clock gates are enabled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - chains
+     - level
+     - clock
+   * - 0 to 3
+     - lane N
+     - rx_clkN
+   * - 4 to 7
+     - lane N
+     - clk_core
+   * - 8 to 11
+     - lane N
+     - tx_clk
+   * - 12
+     - top
+     - clk_core
+   * - 13
+     - top
+     - clk_smp
+   * - 14
+     - top
+     - clk_reg
+   * - 15
+     - top
+     - tx_clk
+
+The RTL ties all ``scan_out`` ports low. The project's shift simulation checks all chains.
+SLVT cells are at most 32% of all cells.
+
+Verification
+------------
+
+The specification and the reference model were written from the plan alongside the RTL, and
+the specification took in what each unit decided. The top-level testbench is self-checking and
+written from the specification and the interface description by a different author from the
+RTL. The partition is tested where it stands, by the top's bench.
+
+Bench runs
+~~~~~~~~~~
+
+The bench drives the block at its ports only. A north transmitter builds, encodes, scrambles
+and distributes frames onto the 20 lanes with markers and BIP3, a south receiver model locks,
+deskews and descrambles the south port and compares every frame with its expected rewrite, an
+AXI sink per antenna checks every packet against a grid model, and a register host runs the
+handshake. Every frame carries a serial number, so a lost, repeated or cut frame is an error
+unless the bench disturbed the link on purpose. Every clock starts at a random phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - what it does
+   * - ``workload``
+     - line-rate traffic with local sections, random ``tready`` and 2% bad FCS, throughput
+       figures and the activity for power
+   * - ``latency``
+     - 240 light frames with gaps of 1 to 23 idles, ``AM_INTERVAL`` 511, no skew, each start
+       block 7 lane positions after the last, so all 20 positions are met
+   * - ``skew``
+     - 180 ns of lane skew with slot rotation, +100 ppm (seed 1) and -100 ppm (seed 2), 210
+       frames each
+   * - ``resets``
+     - each reset alone at its minimum length in traffic with an access in the first clk_reg
+       cycle after it, then all resets together, each followed by recovery to checked traffic
+   * - ``registers``
+     - reset values, masks, read-only and unmapped addresses, counters and their clearing,
+       table and MAC changes seen on the relay
+   * - ``relock``
+     - 180 ns skew, a one-bit slip on one lane in traffic, then that lane's partition reset
+       with its first marker spoiled so that it locks one interval late
+   * - ``txstart``
+     - ``tx_rst_n`` alone four times in traffic at random phases
+   * - ``grid``
+     - four symbols: zeros after reset, partial and full grids, a muted antenna, ``tready``
+       held low from element 400 across the strobe (R11), a late section and a bad section
+       across the window close (R8), ``core_rst_n`` while an antenna waits at element 600
+       (R10)
+   * - ``handshake``
+     - ``core_rst_n`` swept over a register write in 3 ns steps and ``reg_rst_n`` in clk_reg
+       steps, ``smp_rst_n`` during an access, ``smp_rst_n`` and ``core_rst_n`` during a
+       readout at two phases of a word, with the link held in reset
+   * - ``markers``
+     - ``AM_INTERVAL`` 127, 100 frames of up to 50 PRBs across north markers and meeting
+       south rounds, no underflow
+
+Results
+~~~~~~~
+
+The bench was run on the integrated RTL under Verilator. All runs together take 33 to 37 s.
+We report the results as the bench's author gave them and have not repeated them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - run
+     - result
+     - simulated time
+   * - ``workload``
+     - pass, 426 frames, 115 local, 3,505 PRBs
+     - 45 us
+   * - ``latency``
+     - pass, ``relay_latency_ps`` 79,078, ``marker_round_latency_ps`` 91,182
+     - 31 us
+   * - ``skew`` (seeds 1 and 2)
+     - pass, skew 180,703 and 183,004 ps, 0 FCS errors, 0 overflows, 210 frames each
+     - 29 us each
+   * - ``resets``
+     - pass
+     - 100 us
+   * - ``registers``
+     - pass
+     - 52 us
+   * - ``relock``
+     - pass
+     - 58 us
+   * - ``txstart``
+     - pass
+     - 42 us
+   * - ``grid``
+     - pass, 1 section late, 2 symbols muted
+     - 118 us
+   * - ``handshake``
+     - pass
+     - 82 us
+   * - ``markers``
+     - fails
+     - 20 us
+
+The ``markers`` run fails and stays in as a listed miss. With ``AM_INTERVAL`` 127 the south
+receiver model decodes a few lanes wrongly for several rows after the first south marker round,
+and the ``skew`` run fails the same way at 150 while passing from 191 up. The trace points to
+the bench's receiver model, not to the RTL. Before the start the slots send the unscrambled idle
+pattern, which has a valid sync header at bit offsets 0, 2, 6 and 65 of every block, so the
+model's block lock settles at a false offset. The scrambled data after the start breaks that
+lock, and the lanes relock 1.2 to 2.2 us later. The first marker round, 1.63 us after the start
+at this interval, is then seen by some lanes and not others, and the model aligns on markers of
+two rounds, which is case R3 inside the model. A copy of the model that refused marker sets more
+than 1 us apart passed both runs, although the ``markers`` run still stops on its own coverage
+check with 100 frames. At the default interval the first round comes about 210 us after the
+start, so the case cannot occur there. The fix belongs in the bench.
+
+The workload run prints the throughput figures at the ports (1,556 blocks and 417 PRBs per
+1,000 cycles), which are bounded by the line rate and cannot reach the capacity bounds. The
+capacity figures must be taken from the throughput counters, and the run does not read them
+yet.
+
+The bench does not cover counter saturation at 65,535, a start from a random state (left to
+gate-level simulation), every clk_smp phase of a readout word (two are met) or the scan ports.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 44 16
+
+   * - figure
+     - run
+     - meaning
+     - bound
+   * - ``relay_blocks_per_kcycle``
+     - workload
+     - blocks leaving the reorder per 1,000 core cycles, counted over the cycles in which the
+       next two lanes' blocks both wait in the read-ahead queues (1,000 x PERF_PAIR_BLOCKS /
+       PERF_PAIR_WAIT)
+     - at least 2,000
+   * - ``prb_per_kcycle``
+     - workload
+     - PRBs decompressed per 1,000 core cycles, counted over the cycles in which a PRB waits
+       at the decompressor input, including the cycles that the PRB then spends in the
+       decompressor (1,000 x PERF_PRB_TAKEN / PERF_PRB_WAIT)
+     - at least 500
+   * - ``relay_latency_ps``
+     - latency
+     - worst start-block latency over all lane positions, after insertions and deletions,
+       no marker round met
+     - at most 80,000
+   * - ``skew_lane_skew_ps``, ``skew_port_offset_ppm``
+     - skew
+     - the skew and port offset applied
+     - at least 180,000 and 100
+   * - ``skew_fcs_errors``, ``skew_fifo_overflows``
+     - skew
+     - FCS errors at the south receiver model, FIFO overflows anywhere
+     - 0
+   * - ``skew_frames``
+     - skew
+     - frames relayed and checked
+     - at least 200
+
+The ports cannot show the two capacities, because the north port never delivers more than
+1,562 blocks or 446 PRBs per 1,000 cycles. The four throughput counters in the register map
+count the waiting cycles and the work done in them, and the workload run reads them at its
+end. It also prints the end-to-end rate at the south pins (``end_to_end_blocks_per_kcycle``)
+against the line rate (``line_rate_blocks_per_kcycle``, 1,562 at nominal clocks), and the
+latency run prints ``marker_round_latency_ps`` for frames that met a marker round. A frame
+counts as having met one when a north marker round falls from 100 ns before its start block to
+66 rows after it, or a south marker round from 1 us before it to its departure.
+
+Model checking
+~~~~~~~~~~~~~~
+
+The lane alignment and the deskew and reorder order were model-checked in Murphi before their
+RTL was written. ``make model`` builds both models with rumur, compiles them with ``-O2
+-mcx16`` and fails on an error or on a run longer than 300 s. It runs outside CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 14 16
+
+   * - model
+     - size
+     - states
+     - result
+   * - ``fhr_align.m``
+     - 3 lanes, a marker every 6 data blocks, skew up to 2 blocks, 3 buffer words per lane,
+       window of 3 block times, lock loss, relock, a missed first marker, one slipped block
+       per lane
+     - 2,133,120
+     - no error, both liveness properties hold (29 s)
+   * - ``fhr_reorder.m``
+     - 4 lanes in 2 pairs (all three placements), 3 SRAM words per lane, 3 queue entries per
+       pair, skew up to 2 blocks, at most 2 writes back to back
+     - 478,704
+     - no error (13 s)
+
+``fhr_align.m`` models the messages. Each lane has its lock state, a one-block channel for the
+RX FIFO and arbiter and a status message for the synchronised marker lock, and the aligner
+waits for lock, arms and aligns. It checks that alignment is taken on one marker set, that
+rows are read only when every lane is recorded and seen locked, that each row holds the same
+block index on all lanes, in order, and that a slipped block is caught at that lane's next
+marker. From any state alignment is reached again (liveness). A block from a lane not seen
+locked, and a lock change that repeats the state already seen, are errors.
+
+``fhr_reorder.m`` is a cycle model, one rule a core cycle. Each pair has its SRAM words with an
+ownership bit, pointers and fill per lane, the read cursor, the read-data register, the
+write-through register and the read-ahead queue. It checks lane order and row data, no write
+to an owned word and no read of an unowned one, no overflow, at most one queue write per pair a
+cycle, and that the reorder never waits more than 3 cycles once both of its blocks have been
+written into the top.
+
+``fhr_align.m`` leaves out the block contents (a block is its index modulo two marker sets),
+the BIP, more than one slip per lane per alignment, repeated blocks, and any rate difference
+between lanes, since all lanes come from one transmitter. ``fhr_reorder.m`` starts aligned and
+leaves out markers, restarts and pairs of more than two lanes.
+
+What the models decided:
+
+- Alignment cannot be judged by marker counts alone, because a lane that records marker k+1
+  while the others record k looks healthy for ever. The first recorded marker opens an
+  acquisition window counted in core cycles, and if the last lane has not recorded within it,
+  recording starts again on the next set. A window of 5 block times in the model let a second
+  set in. 3 passes.
+- A window counted by one lane's own buffer fill is not enough.
+- The partition's status synchronizer and RX FIFO must deliver within one block time (12.8 ns).
+  We take this as an assumption on the partition, whose latency is a few cycles.
+- Each lane checks that its markers come every ``cfg_am_interval`` blocks after the recorded
+  one. Without that check a slipped block is read out misaligned.
+- A read-ahead queue of one entry deadlocks when lanes 2k and 2k+1 share a pair. Two entries
+  let the reorder wait 4 cycles, three entries 3, and more give no better bound. The RTL uses
+  one round's share plus one, 6 entries.
+- The buffer must hold the skew plus the rows between the slowest lane and the reorder.
+- Write-through may not enter the queue in a cycle in which a read returns. Without that rule
+  the model overflowed the queue.
+- Write-through does not change the worst-case wait. It saves two cycles of latency and one
+  port access when a lane is at its read point.
+
+Each counterexample is a bench case:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 44 16
+
+   * - counterexample
+     - bench case
+     - run
+   * - stale status at arming
+     - 180 ns skew, one lane loses lock as the last lane gains it. No alignment on mixed sets,
+       then good frames
+     - ``relock``
+   * - dead lanes inside the window
+     - two lanes lose lock right after the first markers are recorded. No alignment until all
+       relock
+     - ``relock``
+   * - lanes that record and then deliver nothing
+     - one partition delivers nothing for longer than the window while keeping lock. The
+       window restarts
+     - ``relock``
+   * - slip without lock loss
+     - one block of one lane dropped. ``realign`` at that lane's next marker, FCS errors only
+       between the slip and that marker
+     - ``relock``
+   * - two lanes of one step in one pair behind a write burst
+     - lanes 0 and 1 of one partition a few blocks behind the rest. Order kept, one pair a
+       cycle whenever both blocks wait
+     - ``skew``
+   * - write-through in the cycle a read returns
+     - random traffic with skew, order and data checked
+     - ``skew``
+   * - review case R3, and a first marker one interval late
+     - realignment, then good frames
+     - ``relock``
+
+Reference model
+~~~~~~~~~~~~~~~
+
+``model/fhr_model.py`` models the relay (64b/66b encoding, scrambling, rewrite, FCS
+regeneration, bad-FCS handling), CRC-32 and the decompression into the grid, in the Python
+standard library only. It writes a directed case into ``tests/cases``: register writes,
+twelve north frames (with and without VLAN, matching, shadowed, invalid and missing table
+entries, local sections on all four antennas with several sections per frame and saturating
+exponents, two non-eCPRI frames and one bad FCS), the expected south frames, the expected grid
+and the expected counters. The case is meant for the ``registers`` run. Its formats are
+described beside the files.
+
+``python3 model/fhr_model.py --check`` recomputes the vectors and fails when the committed
+ones differ. Its self-tests cover the CRC-32 check value, the scrambler impulse response,
+decompression saturation and the block-level relay against the byte-level one. The model
+leaves out the timing window, dropped writes, muting, cut frames and rate adaptation.
+
+Unit testbenches
+~~~~~~~~~~~~~~~~
+
+Each unit has a smoke testbench of its own in ``tests/unit``, run under Verilator by its
+author. They do not replace the top-level bench, which must cover what they leave out. The
+results below are as their authors reported them. Of these we ran only ``fhr_deskew_tb``
+again, which passed (5 alignments, 3 realigns, latency from ``rxb_valid`` to ``agg_valid`` 3 to
+155 cycles).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - testbench
+     - covers
+     - leaves to the top-level bench
+   * - ``fhr_lane_tb``
+     - block and marker lock from random offsets, lane ids, a BIP fault, marker lock loss and
+       return, transmit order, markers, BIP3, stagger, underflow, ``tx_rst_n`` and
+       ``rx_rst_n`` alone in traffic
+     - ``core_rst_n`` in traffic, resets at their minimum from a random state, block lock
+       loss from bad headers, other lane indexes, scan mode
+   * - ``fhr_async_fifo_tb``
+     - random traffic at depths 4 to 8, both clock ratios, each reset alone
+     -
+   * - ``fhr_deskew_tb``
+     - 20 lanes placed at random on four streams with up to 180 ns of skew: every pair's lane,
+       row and step, a stalled partition in the first acquisition, lock loss and relock, a
+       slipped and a repeated block, reset, the 3-cycle write-through, one pair a cycle when
+       both blocks wait
+     - the counterexample cases of the Murphi models, with real partitions
+   * - ``fhr_relay_tb``
+     - frames with and without VLAN, matching and local or not, 1 to 4 sections, bad FCS,
+       cuts by an error block and by realignment, every output byte, the 7-cycle start
+       latency, ``lx_*``, events
+     - runt frames, frames over 16,376 bytes, table changes during a frame, reset in
+       traffic, ``realign`` while ``aligned`` stays high
+   * - ``fhr_txpath_tb``
+     - start, idles only, 100 ppm both ways, long frames, north silence, ``core_rst_n`` at
+       4 and 64 ns, ``tx_rst_n`` at random phases from 2 to 40 cycles, one underflow
+       restart, against 20 modelled lanes
+     - the real transmit slots, BIP and marker contents
+   * - ``fhr_extract_tb``
+     - ten symbols against a reference grid: saturation, PRB limits, late sections, muting,
+       ``tready`` stalls and the hold rule, a section across the strobe, an overrun, each
+       reset alone and together
+     - a bad frame ending after its swap, ``WIN_CLOSE`` below 42, resets below the specified
+       lengths
+   * - ``fhr_regs_tb``
+     - reset values, the reference model's register writes, counters and saturation, an
+       event in every cycle across a clear, each reset during an access, an access in the
+       first cycle after each reset
+     - gate-level clock gates, resets at their exact minimum
+
+Two faults survive the extract testbench: the window opening one clk_smp cycle late, and a
+strobe toggle that is never cleared, which shows only as X in a four-state simulation. The
+``grid`` and ``resets`` runs must catch them, and the four-state simulation after reset is the
+place for the second. The transmit control waits for the synchronised start to fall before it
+releases the lanes, although its 8-cycle hold already covers that round trip at the planned
+clock rates. The wait is kept as a guard for other clock ratios and is a likely surviving
+mutant.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off runs the bench on the RTL and the netlists, with mutants from the first landing whose
+bench passes and coverage from RTL freeze. A surviving mutant gets a better test, not a
+waiver.
