@@ -9,7 +9,7 @@ module fhr_extract_decompress (
   input  logic [6:0]        prb_number,
   input  logic              prb_buffer,
   output logic              prb_take,
-  output logic              busy,         // a PRB is held for its second half
+  output logic              busy,         // the first half of a PRB is out, its second half is due
   // half PRB out: elements 0..5 or 6..11
   output logic              out_valid,
   output logic              out_half,
@@ -29,7 +29,7 @@ module fhr_extract_decompress (
   logic         buffer;
 
   assign prb_take = prb_ready && (!loaded || half);
-  assign busy     = loaded;
+  assign busy     = loaded && !half;
 
   always_ff @(posedge clk) begin
     if (prb_take) begin
