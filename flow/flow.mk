@@ -75,3 +75,13 @@ top-place: top-floorplan
 	cd $(FHR_ROOT) && openroad -exit -no_init -python scripts/check_floorplan.py \
 	  --odb $(TOP_RESULTS)/3_place.odb --level barbuda_fhr
 
+
+# PLACEMENT REPORTS
+# Slack by clock at both corners, areas and a picture, for the run table.
+lane-report:
+	$(LANE_ORFS) run RUN_SCRIPT=$(FHR_ROOT)/flow/lib/report_place.tcl \
+	  FHR_REPORT=$(LANE_BUILD)/place_report.txt FHR_PICTURE=$(LANE_BUILD)/place.png QT_QPA_PLATFORM=offscreen
+
+top-report:
+	$(TOP_ORFS) run RUN_SCRIPT=$(FHR_ROOT)/flow/lib/report_place.tcl \
+	  FHR_REPORT=$(TOP_BUILD)/place_report.txt FHR_PICTURE=$(TOP_BUILD)/place.png QT_QPA_PLATFORM=offscreen
