@@ -693,7 +693,8 @@ Registers
    * - 0x050
      - PERF_PAIR_WAIT
      - counter32
-     - cycles in which both blocks of the next lane pair waited in the read-ahead queues
+     - cycles, while aligned, in which both blocks of the next lane pair waited in the
+       read-ahead queues
      - 0
    * - 0x051
      - PERF_PAIR_BLOCKS

@@ -968,9 +968,9 @@ Figures
      - bound
    * - ``relay_blocks_per_kcycle``
      - workload
-     - blocks leaving the reorder per 1,000 core cycles, counted over the cycles in which the
-       next two lanes' blocks both wait in the read-ahead queues (1,000 x PERF_PAIR_BLOCKS /
-       PERF_PAIR_WAIT)
+     - blocks leaving the reorder per 1,000 core cycles, counted over the cycles, while the
+       port is aligned, in which the next two lanes' blocks both wait in the read-ahead queues
+       (1,000 x PERF_PAIR_BLOCKS / PERF_PAIR_WAIT)
      - at least 2,000
    * - ``prb_per_kcycle``
      - workload

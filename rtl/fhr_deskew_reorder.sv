@@ -14,7 +14,7 @@ module fhr_deskew_reorder (
   output logic             agg_valid,
   output logic [3:0]       agg_pair,
   output logic [13:0]      agg_rows_to_marker,
-  output logic             perf_pair_wait,   // both blocks of the next pair wait in the queues
+  output logic             perf_pair_wait,   // reading, and both blocks of the next pair wait in the queues
   output logic             perf_pair_take    // and the pair left in that cycle
 );
 
@@ -108,7 +108,8 @@ module fhr_deskew_reorder (
       perf_pair_take     <= 1'b0;
     end else begin
       agg_valid      <= ready;
-      perf_pair_wait <= waiting;
+      // Outside alignment no pair is due, so blocks waiting then do not count
+      perf_pair_wait <= reading & waiting;
       perf_pair_take <= waiting & ready;
       if (ready) begin
         agg_pair           <= step;
