@@ -25,6 +25,13 @@ foreach corner {slow fast} {
   }
 }
 
+# TOTALS
+foreach corner {slow fast} {
+  set setup_tns [total_negative_slack -corner $corner -max]
+  set hold_tns [total_negative_slack -corner $corner -min]
+  puts $report [format "%-5s tns setup %.1f ps  hold %.1f ps" $corner $setup_tns $hold_tns]
+}
+
 # AREA AND CELLS
 set block [ord::get_db_block]
 set cells 0
