@@ -260,7 +260,7 @@ module barbuda_fhr_tb;
   int traffic_bad_percent = 0;
   int traffic_max_prbs = 24;
   longint smp_release_cycle;
-  int ami = 255;
+  int ami = 127;
   int win_open = 0;
   int win_close = 74;
 
@@ -614,6 +614,8 @@ module barbuda_fhr_tb;
     $display("summary: %0d frames sent, %0d checked, %0d bad as expected, %0d lost, %0d cut, %0d errors",
              traffic_frames, u_south.frames_checked, u_south.frames_bad_expected, u_south.frames_lost,
              u_south.frames_cut, errors);
+    $display("summary: south model aligned %0d times on a transmit start and %0d times on a marker set, %0d sets refused",
+             u_south.aligned_on_start, u_south.aligned_on_markers, u_south.sets_refused);
     $display("summary: packets checked per antenna %0d %0d %0d %0d, %0d padded", packets_checked[0],
              packets_checked[1], packets_checked[2], packets_checked[3],
              u_axis0.packets_padded + u_axis1.packets_padded + u_axis2.packets_padded + u_axis3.packets_padded);
@@ -630,14 +632,13 @@ module barbuda_fhr_tb;
 
   task automatic configure_test();
     int value;
-    ami = 255;
+    ami = 127;
     case (test_name)
       "latency": ami = 511;
       "skew", "relock": begin
         ppm = (seed % 2 == 1) ? 100 : -100;
         skew_bits = 940;
       end
-      "markers": ami = 127;
       "grid": win_close = 500;
       default: ;
     endcase
@@ -817,11 +818,11 @@ module barbuda_fhr_tb;
     if (value != 0)
       fail($sformatf("REALIGNS reads %0d", value));
 
-    // Capacity counters
-    read_counter(REG_PERF_PAIR_WAIT, pair_wait);
+    // Capacity counters. The link keeps relaying idles, so each count is read before its waiting cycles.
     read_counter(REG_PERF_PAIR_BLOCKS, pair_blocks);
-    read_counter(REG_PERF_PRB_WAIT, prb_wait);
+    read_counter(REG_PERF_PAIR_WAIT, pair_wait);
     read_counter(REG_PERF_PRB_TAKEN, prb_taken);
+    read_counter(REG_PERF_PRB_WAIT, prb_wait);
     $display("workload: PERF_PAIR_WAIT %0d, PERF_PAIR_BLOCKS %0d, PERF_PRB_WAIT %0d, PERF_PRB_TAKEN %0d",
              pair_wait, pair_blocks, prb_wait, prb_taken);
     if (pair_wait == 0 || pair_blocks == 0 || prb_wait == 0 || prb_taken == 0)
@@ -830,8 +831,8 @@ module barbuda_fhr_tb;
       fail("fewer than 1000 waiting cycles, too few for a capacity figure");
     if (pair_blocks > 2 * pair_wait)
       fail("PERF_PAIR_BLOCKS counts more than two blocks per waiting cycle");
-    if (prb_taken > prb_wait || prb_taken > prbs_all_local)
-      fail($sformatf("PERF_PRB_TAKEN reads %0d, more than its waiting cycles or the %0d local PRBs sent",
+    if (2 * prb_taken > prb_wait || prb_taken > prbs_all_local)
+      fail($sformatf("PERF_PRB_TAKEN reads %0d, more than half its waiting cycles or the %0d local PRBs sent",
                      prb_taken, prbs_all_local));
 
     // Rates over the traffic phase
@@ -1053,6 +1054,12 @@ module barbuda_fhr_tb;
     check_rw(REG_SRC_MAC_LO, 32'hFFFF_FFFF, "SRC_MAC_LO");
     check_rw(REG_WIN_OPEN, 32'h0000_3FFF, "WIN_OPEN");
     check_rw(REG_WIN_CLOSE, 32'h0000_3FFF, "WIN_CLOSE");
+
+    // The symbol timer starts here, so that the packet with the reference grid plays soon after link-up
+    u_reg.write(REG_WIN_OPEN, 32'(win_open));
+    u_reg.write(REG_WIN_CLOSE, 32'(win_close));
+    smp_rst_n = 1'b1;
+    smp_release_cycle = smp_cycles;
     for (int i = 0; i < 32; i++)
       u_reg.write(REG_EAXC + 12'(i), i % 3 == 0 ? 32'hFFFF_FFFF : $urandom);
     for (int i = 0; i < 32; i++) begin
@@ -1087,19 +1094,24 @@ module barbuda_fhr_tb;
 
     // Link up
     link_clocks(1'b1);
-    write_config();
-    u_reg.write(REG_WIN_OPEN, 32'(win_open));
-    u_reg.write(REG_WIN_CLOSE, 32'(win_close));
-    drive_resets(RESET_RX | 8'(1 << RESET_TX) | 8'(1 << RESET_SMP), 1'b1);
-    smp_release_cycle = smp_cycles;
+    u_reg.write(REG_AM_INTERVAL, 32'(am_interval));
+    drive_resets(RESET_RX | 8'(1 << RESET_TX), 1'b1);
     wait_aligned(200000.0);
     #(2000.0);
     u_south.checking = 1'b1;
+    u_axis0.checking = 1'b1;
+    u_axis1.checking = 1'b1;
+    u_axis2.checking = 1'b1;
+    u_axis3.checking = 1'b1;
     u_reg.check(REG_BLOCK_LOCK, 32'h000F_FFFF, "BLOCK_LOCK when aligned");
     u_reg.check(REG_AM_LOCK, 32'h000F_FFFF, "AM_LOCK when aligned");
     u_reg.read(REG_STATUS, data);
     if (data[1:0] != 2'b11)
       fail($sformatf("STATUS reads %08h when aligned", data));
+
+    // Reference model case, then the bench's own table
+    send_vectors();
+    write_relay_config(1'b0);
 
     // Counters and clear on write
     for (logic [11:0] address = REG_FRAMES; address <= REG_SYMBOLS_MUTED; address++)
@@ -1123,6 +1135,8 @@ module barbuda_fhr_tb;
     read_counter(REG_FRAMES_LOCAL, local_before);
     sections.delete();
     sections.push_back(random_section(4));
+    while (!local_safe())
+      @(posedge clk_smp);
     send_local(2, sections, 1'b0);
     drain(20000.0);
     read_counter(REG_FRAMES_LOCAL, value);
@@ -1154,6 +1168,134 @@ module barbuda_fhr_tb;
       send_frame(frame);
     end
     drain(20000.0);
+    wait_vector_grid();
+  endtask
+
+  // REFERENCE MODEL VECTORS
+  logic [31:0] vector_regs [64];
+  logic [7:0] vector_in [8192];
+  logic [7:0] vector_out [8192];
+  logic [31:0] vector_grid [4 * GRID_ELEMENTS];
+  logic [31:0] vector_counters [64];
+  int vector_packet [4];
+
+  // Frames of a vector file, from a 2-byte length to the length 0 at the end
+  function automatic int vector_frame(const ref logic [7:0] memory [8192], inout int index,
+                                      ref byte unsigned data [$]);
+    int length;
+    data.delete();
+    if (index + 2 > 8192)
+      return 0;
+    length = {memory[index], memory[index + 1]};
+    if (length == 0 || index + 2 + length > 8192)
+      return 0;
+    for (int i = 0; i < length; i++)
+      data.push_back(memory[index + 2 + i]);
+    index += 2 + length;
+    return length;
+  endfunction
+
+  // Table words that the case leaves out go back to their reset value first, since the mask checks filled them
+  task automatic send_vectors();
+    fhr_frame frames [$];
+    fhr_frame frame;
+    fhr_grid grid;
+    byte unsigned data [$];
+    int index_in;
+    int index_out;
+    int value;
+    int last;
+    bit listed [32];
+    realtime start;
+
+    $readmemh("tests/cases/model_regs.hex", vector_regs);
+    $readmemh("tests/cases/model_frames_in.hex", vector_in);
+    $readmemh("tests/cases/model_frames_out.hex", vector_out);
+    $readmemh("tests/cases/model_grid.hex", vector_grid);
+    $readmemh("tests/cases/model_counters.hex", vector_counters);
+
+    // Register writes
+    last = -1;
+    for (int i = 0; i < 32 && last < 0; i++)
+      if (vector_regs[2 * i] == 32'hFFF)
+        last = i;
+      else if (vector_regs[2 * i] >= REG_EAXC && vector_regs[2 * i] < REG_EAXC + 32)
+        listed[vector_regs[2 * i] - REG_EAXC] = 1'b1;
+    if (last <= 0)
+      fail("model_regs.hex holds no writes or no end mark");
+    for (int i = 0; i < 32; i++)
+      if (!listed[i])
+        u_reg.write(REG_EAXC + 12'(i), 32'h0);
+    for (int i = 0; i < last; i++)
+      u_reg.write(12'(vector_regs[2 * i]), vector_regs[2 * i + 1]);
+
+    // Frames in and out
+    index_in = 0;
+    index_out = 0;
+    while (vector_frame(vector_in, index_in, data) > 0) begin
+      frame = new();
+      frame.serial = frames.size();
+      frame.bytes = data;
+      if (vector_frame(vector_out, index_out, data) == 0)
+        break;
+      frame.expected = data;
+      frames.push_back(frame);
+    end
+    if (frames.size() < 12 || vector_frame(vector_out, index_out, data) != 0)
+      fail($sformatf("model_frames_in.hex and model_frames_out.hex do not hold the same 12 or more frames (%0d read)",
+                     frames.size()));
+
+    // All local sections in one window, expected in the packet after the swap
+    while (!local_safe())
+      @(posedge clk_smp);
+    for (int a = 0; a < 4; a++) begin
+      vector_packet[a] = packets_started[a];
+      grid = grid_of(a, vector_packet[a]);
+      grid.written = 1'b1;
+      for (int e = 0; e < GRID_ELEMENTS; e++)
+        grid.element[e] = vector_grid[a * GRID_ELEMENTS + e];
+    end
+    foreach (frames[i]) begin
+      pace(2);
+      u_south.vector_frames.push_back(frames[i]);
+      u_north.send(frames[i]);
+    end
+    start = $realtime;
+    while ((u_north.backlog() > 0 || u_south.vector_frames.size() > 0) && $realtime - start < 20000.0)
+      #(100.0);
+    if (u_south.vector_frames.size() > 0)
+      fail($sformatf("%0d vector frames never left the south port", u_south.vector_frames.size()));
+    u_south.vector_frames.delete();
+    #(500.0);
+
+    // Counters from reset
+    last = -1;
+    for (int i = 0; i < 32 && last < 0; i++)
+      if (vector_counters[2 * i] == 32'hFFF) begin
+        last = i;
+      end else begin
+        read_counter(12'(vector_counters[2 * i]), value);
+        if (value != vector_counters[2 * i + 1])
+          fail($sformatf("counter %03h reads %0d after the vector frames, model_counters.hex gives %0d",
+                         vector_counters[2 * i], value, vector_counters[2 * i + 1]));
+      end
+    if (last <= 0)
+      fail("model_counters.hex holds no counters or no end mark");
+    $display("[%0t] registers: %0d vector frames checked at the south port, grid expected in packets %0d %0d %0d %0d",
+             $time, u_south.vector_checked, vector_packet[0], vector_packet[1], vector_packet[2], vector_packet[3]);
+    if (u_south.vector_checked != frames.size())
+      fail($sformatf("only %0d of %0d vector frames matched", u_south.vector_checked, frames.size()));
+  endtask
+
+  task automatic wait_vector_grid();
+    realtime start;
+    start = $realtime;
+    for (int a = 0; a < 4; a++)
+      while (packets_checked[a] <= vector_packet[a] && $realtime - start < 60000.0)
+        @(posedge clk_smp);
+    for (int a = 0; a < 4; a++)
+      if (packets_checked[a] <= vector_packet[a])
+        fail($sformatf("antenna %0d: the packet with the vector grid never played", a));
   endtask
 
   // RELOCK
@@ -1574,7 +1716,7 @@ module barbuda_fhr_tb;
     int frames;
     int value;
     int spanning;
-    frames = 100;
+    frames = 300;
     void'($value$plusargs("frames=%d", frames));
     u_north.gap_min = 1;
     u_north.gap_max = 2;

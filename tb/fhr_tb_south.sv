@@ -15,6 +15,7 @@ module fhr_tb_south (
 
   bit checking = 1'b0;              // compare frames and report stream errors
   realtime tx_period = 3.1029;
+  realtime skew_limit = 180.0;      // widest marker set accepted for alignment, in ns
 
   // RESULTS
   int frames_checked;
@@ -54,6 +55,10 @@ module fhr_tb_south (
   bit slot_idle [LANES];
   logic [7:0] slot_bip [LANES];
   bit slot_bip_valid [LANES];
+  bit slot_am_lock [LANES];
+  int slot_am_count [LANES];        // blocks since the last marker position, -1 before a first marker
+  int slot_am_code [LANES];
+  int slot_am_miss [LANES];
   realtime word_time [256];
   longint words;
 
@@ -61,6 +66,7 @@ module fhr_tb_south (
   localparam int RING = 512;
   logic [65:0] ring_block [LANES][RING];
   byte ring_kind [LANES][RING];
+  bit ring_locked [LANES][RING];    // marker lock held on the lane when the block arrived
   realtime ring_time [LANES][RING];
   int ring_head [LANES];
   int ring_fill [LANES];
@@ -68,6 +74,13 @@ module fhr_tb_south (
   int rows_since_marker;
   int grace_rows;
   scrambler descram = new();
+  int sets_refused;
+  int aligned_on_start;
+  int aligned_on_markers;
+
+  // REFERENCE VECTORS
+  fhr_frame vector_frames [$];      // compared in order, ahead of the scoreboard
+  int vector_checked;
 
   // FRAME PARSER
   bit in_frame;
@@ -89,6 +102,9 @@ module fhr_tb_south (
       slot_lane[slot] = 4 * (slot % 5) + slot / 5;
       slot_idle[slot] = 1'b0;
       slot_bip_valid[slot] = 1'b0;
+      slot_am_lock[slot] = 1'b0;
+      slot_am_count[slot] = -1;
+      slot_am_miss[slot] = 0;
       idle_count[slot] = 0;
       idle_bits[slot] = '0;
       ring_head[slot] = 0;
@@ -120,6 +136,10 @@ module fhr_tb_south (
     serial = get_serial(frame_bytes);
     if (!checking)
       return;
+    if (vector_frames.size() > 0) begin
+      vector_done(error_end);
+      return;
+    end
     if (serial < 0 || !scoreboard.exists(serial)) begin
       if (serial >= 0 && serial_seen.exists(serial)) begin
         duplicates++;
@@ -214,6 +234,23 @@ module fhr_tb_south (
     end
   endfunction
 
+  // A vector frame with a bad received FCS keeps a length that is a multiple of 8, so every byte is listed
+  function automatic void vector_done(bit error_end);
+    fhr_frame frame;
+    bit bad;
+    bit match;
+    frame = vector_frames.pop_front();
+    bad = !fcs_good(frame.expected);
+    match = error_end == bad && frame_bytes.size() == frame.expected.size();
+    for (int i = 0; match && i < frame_bytes.size(); i++)
+      match = frame_bytes[i] == frame.expected[i];
+    if (match)
+      vector_checked++;
+    else
+      fail($sformatf("south: vector frame %0d differs from model_frames_out (%0d bytes, %0d expected, error end %0d)",
+                     frame.serial, frame_bytes.size(), frame.expected.size(), error_end));
+  endfunction
+
   function automatic void frame_cut(string reason);
     if (in_frame) begin
       in_frame = 1'b0;
@@ -282,6 +319,24 @@ module fhr_tb_south (
     return ring_kind[lane][ring_head[lane]];
   endfunction
 
+  function automatic realtime head_time(int lane);
+    return ring_time[lane][ring_head[lane]];
+  endfunction
+
+  function automatic realtime set_spread();
+    realtime earliest;
+    realtime latest;
+    earliest = head_time(0);
+    latest = head_time(0);
+    for (int lane = 1; lane < LANES; lane++) begin
+      if (head_time(lane) < earliest)
+        earliest = head_time(lane);
+      if (head_time(lane) > latest)
+        latest = head_time(lane);
+    end
+    return latest - earliest;
+  endfunction
+
   function automatic void drop(int lane);
     ring_head[lane] = (ring_head[lane] + 1) % RING;
     ring_fill[lane]--;
@@ -302,40 +357,69 @@ module fhr_tb_south (
     int markers;
     logic [65:0] block;
     realtime time_first;
+    realtime latest;
 
     if (!aligned) begin
+      // Markers count only where the lane holds marker lock
       ready = 1'b1;
-      anchor = -1;
       for (int lane = 0; lane < LANES; lane++) begin
-        while (ring_fill[lane] > 0 && head_kind(lane) == KIND_DATA)
+        while (ring_fill[lane] > 0 && (head_kind(lane) == KIND_DATA ||
+               head_kind(lane) == KIND_MARKER && !ring_locked[lane][ring_head[lane]]))
           drop(lane);
         if (ring_fill[lane] == 0)
           ready = 1'b0;
-        else if (anchor < 0)
-          anchor = head_kind(lane);
-        else if (anchor != head_kind(lane))
-          ready = 1'b0;
       end
+
+      // A marker or start older than the widest set accepted has no partner still to come
       if (!ready) begin
-        // A marker anywhere outranks a start seen on some lanes only
         for (int lane = 0; lane < LANES; lane++)
-          if (ring_fill[lane] > 0 && head_kind(lane) == KIND_MARKER)
-            anchor = KIND_MARKER;
-        if (anchor == KIND_MARKER)
-          for (int lane = 0; lane < LANES; lane++)
-            if (ring_fill[lane] > 0 && head_kind(lane) == KIND_START)
-              drop(lane);
+          if (ring_fill[lane] > 0 && $realtime - head_time(lane) > skew_limit + 2.0 * 66.0 * tx_period / 16.0)
+            drop(lane);
         return;
       end
+
+      // A marker anywhere outranks a start seen on some lanes only
+      anchor = head_kind(0);
+      for (int lane = 1; lane < LANES; lane++)
+        if (head_kind(lane) != anchor)
+          anchor = KIND_MARKER;
+      for (int lane = 0; lane < LANES; lane++)
+        if (head_kind(lane) != anchor) begin
+          drop(lane);
+          ready = 1'b0;
+        end
+      if (!ready)
+        return;
+
+      // One set only: refuse a set wider than the limit and drop its early heads
+      latest = head_time(0);
+      for (int lane = 1; lane < LANES; lane++)
+        if (head_time(lane) > latest)
+          latest = head_time(lane);
+      for (int lane = 0; lane < LANES; lane++)
+        if (latest - head_time(lane) > skew_limit) begin
+          drop(lane);
+          ready = 1'b0;
+        end
+      if (!ready) begin
+        sets_refused++;
+        if ($test$plusargs("trace_south"))
+          $display("[%0t] south trace: %s set refused, heads up to %0.1f ns apart", $time,
+                   anchor == KIND_MARKER ? "marker" : "start", set_spread());
+        return;
+      end
+
       for (int lane = 0; lane < LANES; lane++)
         drop(lane);
       aligned = 1'b1;
       rows_since_marker = 0;
       in_frame = 1'b0;
       if (anchor == KIND_START) begin
+        aligned_on_start++;
         descram.state = '0;
         grace_rows = 1;
       end else begin
+        aligned_on_markers++;
         grace_rows = 2;
       end
     end
@@ -354,6 +438,10 @@ module fhr_tb_south (
             markers = 0;
         if (markers == 0) begin
           realign("start of transmission on a subset of lanes");
+          return;
+        end
+        if (set_spread() > skew_limit) begin
+          realign($sformatf("marker round spread over %0.1f ns", set_spread()));
           return;
         end
         if (rows_since_marker != am_interval)
@@ -393,7 +481,8 @@ module fhr_tb_south (
   endfunction
 
   // BLOCK LOCK AND MARKERS PER SLOT
-  function automatic void push_lane(int lane, logic [65:0] block, byte kind, realtime time_first);
+  function automatic void push_lane(int lane, logic [65:0] block, byte kind, realtime time_first,
+                                    bit locked = 1'b0);
     int slot;
     if (ring_fill[lane] == RING) begin
       stream_error($sformatf("lane %0d backlog overflow in the receiver model", lane));
@@ -402,8 +491,42 @@ module fhr_tb_south (
     slot = (ring_head[lane] + ring_fill[lane]) % RING;
     ring_block[lane][slot] = block;
     ring_kind[lane][slot] = kind;
+    ring_locked[lane][slot] = locked;
     ring_time[lane][slot] = time_first;
     ring_fill[lane]++;
+  endfunction
+
+  // MARKER LOCK PER SLOT
+  function automatic void marker_unlock(int slot);
+    slot_am_lock[slot] = 1'b0;
+    slot_am_count[slot] = -1;
+    slot_am_miss[slot] = 0;
+  endfunction
+
+  // A marker with the same code one interval after the last gives lock, and four bad ones in a row lose it
+  function automatic void marker_position(int slot, int found);
+    if (slot_am_count[slot] == am_interval) begin
+      if (found >= 0 && found == slot_am_code[slot]) begin
+        slot_am_lock[slot] = 1'b1;
+        slot_am_miss[slot] = 0;
+      end else if (slot_am_lock[slot]) begin
+        slot_am_miss[slot]++;
+        if (slot_am_miss[slot] == 4) begin
+          marker_unlock(slot);
+          if (aligned)
+            realign($sformatf("slot %0d lost marker lock", slot));
+          stream_error($sformatf("slot %0d lost marker lock", slot));
+        end
+      end
+      slot_am_count[slot] = 0;
+      if (found >= 0 && !slot_am_lock[slot])
+        slot_am_code[slot] = found;
+    end else if (found >= 0 && !slot_am_lock[slot]) begin
+      slot_am_count[slot] = 0;
+      slot_am_code[slot] = found;
+    end else if (slot_am_count[slot] >= 0) begin
+      slot_am_count[slot]++;
+    end
   endfunction
 
   function automatic void slot_block(int slot, logic [65:0] block, realtime time_first);
@@ -418,6 +541,7 @@ module fhr_tb_south (
         idle_restarts++;
       slot_idle[slot] = 1'b1;
       slot_bip_valid[slot] = 1'b0;
+      marker_unlock(slot);
       ring_fill[lane] = 0;
       if (aligned)
         realign("idle pattern");
@@ -434,6 +558,7 @@ module fhr_tb_south (
     end
 
     found = marker_lane(block);
+    marker_position(slot, found);
     if (found >= 0) begin
       if (found != lane) begin
         stream_error($sformatf("slot %0d carries lane %0d, expected lane %0d", slot, found, lane));
@@ -446,11 +571,21 @@ module fhr_tb_south (
       end
       slot_bip[slot] = BIP_COUNTS_MARKER ? block_bip(block) : 8'h00;
       slot_bip_valid[slot] = 1'b1;
-      push_lane(lane, block, KIND_MARKER, time_first);
+      push_lane(lane, block, KIND_MARKER, time_first, slot_am_lock[slot]);
       return;
     end
     slot_bip[slot] ^= block_bip(block);
     push_lane(lane, block, KIND_DATA, time_first);
+  endfunction
+
+  // Bits to skip to the next idle block when a block is the idle pattern at another phase, else 0
+  function automatic int idle_rotation(logic [65:0] block);
+    if ($countones(block) != 5 || block == IDLE_BLOCK)
+      return 0;
+    for (int r = 1; r < 66; r++)
+      if (block == ((IDLE_BLOCK >> r) | (IDLE_BLOCK << (66 - r))))
+        return 66 - r;
+    return 0;
   endfunction
 
   function automatic void slot_bits(int slot, logic [15:0] bits);
@@ -482,6 +617,16 @@ module fhr_tb_south (
         end
       end
 
+      // The idle pattern shows good sync headers at bit offsets 0, 2, 6 and 65. Move to its own block
+      // phase, because a lock at another offset misses the start of transmission.
+      shift = idle_rotation(block);
+      if (shift > 0) begin
+        slot_buffer[slot] = slot_buffer[slot] >> shift;
+        slot_count[slot] -= shift;
+        slot_position[slot] += shift;
+        continue;
+      end
+
       if (!slot_locked[slot] && !header_good) begin
         slot_good[slot] = 0;
         slot_buffer[slot] = slot_buffer[slot] >> 1;
@@ -510,6 +655,9 @@ module fhr_tb_south (
           slot_good[slot] = 0;
           if (checking)
             sync_losses++;
+          marker_unlock(slot);
+          if (aligned)
+            realign($sformatf("slot %0d lost block lock", slot));
           stream_error($sformatf("slot %0d lost block lock", slot));
           continue;
         end
