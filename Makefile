@@ -17,10 +17,17 @@ all: ci
 ci:
 	$(MAKE) -j2 ci-function ci-flow
 
-ci-function: model-check unit
+ci-function:
+	$(MAKE) -j1 model-check
+	$(MAKE) -j1 unit
 	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench,mutants
 
-ci-flow: lane-place lane-check-miss lane-early top-early
+# The flow steps share their build folders, so they run one after another.
+ci-flow:
+	$(MAKE) -j1 lane-place
+	$(MAKE) -j1 lane-check-miss
+	$(MAKE) -j1 lane-early
+	$(MAKE) -j1 top-early
 
 # FUNCTION
 sim-models:

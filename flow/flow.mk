@@ -57,9 +57,11 @@ lane-check:
 	$(LANE_CHECK)
 
 # The floorplan check must be seen to fail: here it is held to a utilization of 10%, and this
-# target passes only when the check reports the miss.
-lane-check-miss:
-	! ( $(LANE_CHECK) --expect max_utilization_pct=10 )
+# target passes only when the check reports that miss and its failure.
+lane-check-miss: lane-place
+	( $(LANE_CHECK) --expect max_utilization_pct=10 || true ) | tee $(LANE_BUILD)/check_miss.log
+	grep -q "^MISS  utilization" $(LANE_BUILD)/check_miss.log
+	grep -q "FLOORPLAN CHECK FAILED" $(LANE_BUILD)/check_miss.log
 
 # TOP LEVEL
 top-synth: lane-abstract
