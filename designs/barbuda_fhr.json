@@ -129,7 +129,8 @@
   "model": "model/fhr_model.py",
   "macros": [
     "fakeram7_256x34",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "fhr_lane"
   ],
   "platform": "asap7",
   "flow": {
