@@ -103,7 +103,8 @@ in the specification, section Verification.
        58%.
      - moderate
      - The core is sized from the post-scan area times 1.2 (planned 111 x 80 um). Recomputed
-       from the first synthesis it is 113.40 x 80.19 um, and the die 259.2 x 389.07 um.
+       from the first synthesis at ``FIFO_DEPTH`` 4 it is 105.19 x 80.19 um, and the die
+       259.2 x 389.07 um.
      - floorplan check in CI on placed utilization, first placement recorded in the run table
    * - R10
      - ``core_rst_n`` alone, in the middle of an AXI packet, while the iFFT keeps running.

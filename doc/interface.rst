@@ -169,7 +169,8 @@ Scan chains, one clock domain each:
 Partition ports
 ---------------
 
-``fhr_lane`` has one parameter, ``FIFO_DEPTH`` (default 6), the depth of each receive FIFO.
+``fhr_lane`` has one parameter, ``FIFO_DEPTH`` (default 4), the depth of each receive FIFO. The
+transmit FIFOs have six entries.
 
 .. list-table::
    :header-rows: 1
@@ -348,7 +349,7 @@ The arbiter grants the first non-empty RX FIFO after the slot it granted last an
 slot being read out of the next grant, so one slot gives at most one block every other cycle.
 ``txb_level`` counts a read four cycles late, so it overestimates by at most one block per slot.
 A write to a full TX FIFO is dropped without a flag, and the top must keep the fill below
-``FIFO_DEPTH``. ``txb_ready`` is low while ``core_rst_n`` or the transmit reset (as seen on
+six entries. ``txb_ready`` is low while ``core_rst_n`` or the transmit reset (as seen on
 clk_core) is asserted, and rises 2 cycles after the transmit reset release reaches clk_core, so
 the first write after it is always taken. ``rxs_lane_id`` changes only while marker lock is low,
 so it is stable when the lock is seen. No BIP pulse is given in reset or in the two cycles after
@@ -711,6 +712,12 @@ Registers
      - counter32
      - PRBs taken by the decompressor
      - 0
+   * - 0x054
+     - PERF_CONTROL
+     - RW
+     - [0] enable: the four PERF counters count only while it is set, so that software can stop
+       them together and read a consistent set
+     - 1
    * - 0x100 + 2i
      - EAXC_MATCH[i]
      - RW

@@ -37,10 +37,10 @@ Levels
      - M1 to M6
 
 M8 and M9 carry power only. The partition is hardened once and placed four times. Its size
-moves mostly with ``FIFO_DEPTH``, the depth of its five RX and five TX FIFOs (planned 6, 4 to 8
-accepted). Throughput and latency do not depend on it, but the TX FIFOs need more than 4 (see
-Rate adapter). The partition's own synthesis (Yosys, before scan, buffering and clock tree)
-gives:
+moves mostly with ``FIFO_DEPTH``, the depth of its five receive elastic FIFOs (4 to 8 accepted).
+Throughput and latency do not depend on it. The five TX FIFOs keep six entries of their own,
+because they hold the rate adapter's fill target (see Rate adapter). The flow's first synthesis
+(Yosys with ABC at the slow corner, before scan, buffering and clock tree) gives:
 
 .. list-table::
    :header-rows: 1
@@ -48,25 +48,28 @@ gives:
 
    * - ``FIFO_DEPTH``
      - cells
-     - flops
+     - area (um2)
    * - 4
-     - 18,703
-     - 4,811
+     - 27,155
+     - 3,658
    * - 6
-     - 22,520
-     - 6,201
+     - 28,677
+     - 3,957
    * - 8
-     - 24,310
-     - 7,561
+     - 31,180
+     - 4,263
+
+We set ``FIFO_DEPTH`` to 4, nearest the estimate of 24,000 cells. A receive FIFO is written
+once every 12.8 ns and read within a few core cycles, so it never holds more than two blocks.
 
 Each FIFO entry is clocked through its own clock gate instead of a load enable, which saved
 about 8,000 cells against a first version with enables.
 
-The top's own cells are larger than planned. The unit syntheses give about 21,300 cells for the
-deskew (3,239 flops, 1,600 of them in the read-ahead queues) and about 20,000 generic gates for
-the extract (5,600 flops, 2,080 bits of them in the readout FIFOs), against 18,000 for the whole
-top. The top may therefore reach 50,000 cells or more, above the ceiling of 36,000 in its
-limits. The figure is settled by the top's first synthesis, and the floorplan has room for it.
+The top's own cells are far above the plan. The top synthesizes to 94,780 cells (about 86,800
+without buffers) against the estimate of 18,000 and a ceiling of 1.5 x 36,000 in its limits. The
+relay (about 4,400 flops), deskew (3,239 flops, 1,600 of them in the read-ahead queues) and
+extract (5,600 flops, 2,080 bits of them in the readout FIFOs) units carry most of it. This is an
+open item.
 
 Clocks and modes
 ----------------
@@ -639,7 +642,7 @@ The unit testbench underflows with the insert threshold at 38 and runs clean fro
 blocks (3.8 ns) of margin, so the insert threshold is 45 and the target 48. Each block of
 target costs 0.64 ns of latency. A TX FIFO then holds about 1.5 blocks in steady flow, 2.5
 with the reserve and 3.5 just after a south marker round met during the reserve, so a
-``FIFO_DEPTH`` of 6 has room and 4 would be tight. If the path from ``txb_*`` to the FIFO gains
+TX FIFO depth of 6 has room and 4 would be tight. If the path from ``txb_*`` to the FIFO gains
 or loses a register, the 6-cycle history and the target must follow it.
 
 A south marker round stops the reads for one round and raises the fill by 20, which the adapter
@@ -670,7 +673,8 @@ All figures here are estimates until the first placement, when it is checked aga
 Utilization is measured on the final placement, scan and repair included.
 
 Partition size. The plan sized the partition from estimates, and the first synthesis at
-``FIFO_DEPTH`` 6 has since replaced them. Scan replacement is counted before the margin of 1.2
+``FIFO_DEPTH`` 4 has since replaced them. The scan share is taken from the first synthesis at
+depth 6 (4,381 against 3,931 um2, 11.4%). Scan replacement is counted before the margin of 1.2
 for the clock tree and repair, because the first plan that left it out came out 64% full.
 
 .. list-table::
@@ -680,27 +684,24 @@ for the clock tree and repair, because the first plan that left it out came out 
    * - step
      - plan
      - first synthesis
-   * - flops
-     - 5,600
-     - 6,184
    * - cell area before scan (um2)
      - 3,900
-     - 3,931
+     - 3,658
    * - after scan replacement (um2)
      - 4,300
-     - 4,381
+     - 4,077
    * - times 1.2 for the clock tree and repair (um2)
      - 5,160
-     - 5,257
+     - 4,892
    * - core at 58% (um2)
      - 8,900
-     - 9,065
-   * - core (um)
+     - 8,435
+   * - core (um), height set by the west column
      - 111 x 80
-     - 113.40 x 80.19
+     - 105.19 x 80.19
    * - partition outline with 1.08 um margins (um)
      -
-     - 115.56 x 82.35
+     - 107.35 x 82.35
 
 Die height. The west column sets the height.
 
@@ -733,13 +734,13 @@ Die width. With height to width 3:2 the width is 259.2 um on the site grid (4,80
    * - west margin
      - 1.08
    * - partition column
-     - 115.56
+     - 107.35
    * - deskew channel (write logic, read-ahead queues)
      - 8.00
    * - deskew SRAM column (``fakeram7_256x34``, 8.93 x 42)
      - 8.93
    * - relay band (reorder, relay, distribution)
-     - 11.67
+     - 19.88
    * - grid: four 16.72 um columns, two 14 um channels, 8 um between the pairs
      - 102.88
    * - east margin (readout FIFOs, AXI registers) and core margin

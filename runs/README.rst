@@ -1,0 +1,71 @@
+Runs
+====
+
+Flow runs are judged at placement so far, with ideal clocks and wires estimated from the
+placement; slack is at the slow corner for setup and the fast corner for hold. Overflow and DRC
+counts come only with global and detailed routing, which no run has reached yet. Each run that
+decided something has a record here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 20 14 14 8 6 12
+
+   * - run
+     - stage reached
+     - worst setup slack (ps)
+     - setup TNS (ps)
+     - hold slack (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - place-1
+     - fhr_lane placed, ``FIFO_DEPTH`` 6
+     - +196.7 (clk_core)
+     - 0
+     - -2.2
+     - not run
+     - not run
+     - 4,354
+   * - place-1
+     - barbuda_fhr placed
+     - -46.6 (clk_core)
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+   * - place-2
+     - fhr_lane placed, ``FIFO_DEPTH`` 4, core resized
+     - +177.3 (clk_core)
+     - 0
+     - -2.2 (TNS -42.6)
+     - not run
+     - not run
+     - 3,889
+   * - place-2
+     - barbuda_fhr placed
+     - -60.4 (clk_smp), -30.5 (clk_core)
+     - -422.9
+     - -10.4 (TNS -144.3)
+     - not run
+     - not run
+     - 13,596
+
+Hold is shown before the clock tree, which repairs it. Testbench runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - run
+     - what ran
+     - result
+   * - bench-1
+     - ``signoff run --only lock,design,bench`` on the first integrated RTL
+     - 10 of 11 runs pass; ``+test=markers`` failed on the testbench's own receiver model
+   * - bench-2
+     - ``signoff run --only lock,design,bench,mutants`` from a clean clone, as CI runs it
+     - 11 of 11 runs pass; mutants 24 of 30 and 15 of 20 caught (the first bar is missed)
+
+Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `bench-1 <bench-1.rst>`_,
+`bench-2 <bench-2.rst>`_.

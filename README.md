@@ -17,7 +17,7 @@ GDS and the sign-off run are the next work.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| relay throughput, `relay_blocks_per_kcycle` | at least 2,000 | 1,999.9 (see open items) | bench-2, workload |
+| relay throughput, `relay_blocks_per_kcycle` | at least 2,000 | 2,000.0 | bench-2, workload |
 | decompression, `prb_per_kcycle` | at least 500 | 500.0 | bench-2, workload |
 | relay latency, `relay_latency_ps` | at most 80,000 | 80,013 (miss) | bench-2, latency |
 | skew run: lane skew, port offset | 180 ns, 100 ppm | 180.7 ns, 100 ppm | bench-2, skew seed 1 |
@@ -32,14 +32,13 @@ GDS and the sign-off run are the next work.
 
 ## Open items
 
-- The relay latency reads 80,013 ps in the latency run and up to 82.2 ns with other seeds, on
-  lanes 17 to 19. An idle pair that the rate adapter inserts while data arrives delays the next
-  start block. It is listed in `signoff/pending`.
+- The relay latency reads 80,013 ps in the latency run and up to 82.3 ns with other seeds, on
+  lanes 17 to 19. Start blocks that an inserted or deleted idle moves into the next south row wait
+  through the stagger's end-of-row gap (about 2.8 ns, one tx_clk step), and the rate adapter's
+  fill estimate jitters by a few blocks. Listed in `signoff/pending`.
 - The top synthesizes to 94,780 cells (about 86,800 without buffers), far above the plan's
   estimate of 18,000 and the limit's 1.5 x 36,000. The relay, deskew and extract units each hold
   3,000 to 5,600 flops of pipeline and buffering. Listed in `signoff/pending`.
-- `relay_blocks_per_kcycle` reads 1,999.9 against at least 2,000, because the first pair after the
-  counters are cleared waits one cycle.
 - Clock trees, routing, GDS, the crossing report, flat timing, IR drop and the full sign-off run
   have not been run.
 
