@@ -171,6 +171,7 @@ module fhr_regs (
   logic        write_src_lo;
   logic        write_win_open;
   logic        write_win_close;
+  logic        write_perf_control;
   logic [19:0] clear_bip;
   logic [10:0] clear_event;
   logic [3:0]  clear_perf;
@@ -189,6 +190,7 @@ module fhr_regs (
       write_src_lo      <= 1'b0;
       write_win_open    <= 1'b0;
       write_win_close   <= 1'b0;
+      write_perf_control <= 1'b0;
       clear_bip         <= '0;
       clear_event       <= '0;
       clear_perf        <= '0;
@@ -203,6 +205,7 @@ module fhr_regs (
       write_src_lo      <= write_enable && (command_addr == 12'h007);
       write_win_open    <= write_enable && (command_addr == 12'h008);
       write_win_close   <= write_enable && (command_addr == 12'h009);
+      write_perf_control <= write_enable && (command_addr == 12'h054);
       for (int k = 0; k < 20; k++) begin
         clear_bip[k] <= write_enable && (command_addr == 12'h020 + 12'(k));
       end
@@ -357,14 +360,25 @@ module fhr_regs (
 
   // THROUGHPUT COUNTERS
   // PERF_PAIR_BLOCKS counts two blocks for every pair taken while waiting
+  // The four counters run together while PERF_CONTROL[0] is set, so a stopped set can be read
+  // one register at a time and still give a consistent ratio.
+  logic              perf_enable;
   logic [3:0]        perf_event;
   logic [3:0][31:0]  perf_count;
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
+      perf_enable <= 1'b1;
+    end else if (write_perf_control) begin
+      perf_enable <= command_wdata[0];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
       perf_event <= '0;
     end else begin
-      perf_event <= {perf_prb_take, perf_prb_wait, perf_pair_take, perf_pair_wait};
+      perf_event <= {perf_prb_take, perf_prb_wait, perf_pair_take, perf_pair_wait} & {4{perf_enable}};
     end
   end
 
@@ -422,6 +436,10 @@ module fhr_regs (
 
     if ((command_addr[11:4] == 8'h05) && (command_addr[3:2] == 2'd0)) begin
       event_value <= perf_count[command_addr[1:0]];
+    end
+
+    if (command_addr == 12'h054) begin
+      event_value <= {31'd0, perf_enable};
     end
 
     if (command_addr[11:5] == 7'h08) begin

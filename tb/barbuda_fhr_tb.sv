@@ -32,6 +32,7 @@ module barbuda_fhr_tb;
   localparam logic [11:0] REG_PERF_PAIR_BLOCKS = 12'h051;
   localparam logic [11:0] REG_PERF_PRB_WAIT = 12'h052;
   localparam logic [11:0] REG_PERF_PRB_TAKEN = 12'h053;
+  localparam logic [11:0] REG_PERF_CONTROL = 12'h054;
   localparam logic [11:0] REG_EAXC = 12'h100;
   localparam logic [31:0] ID_VALUE = 32'h4648_0001;
 
@@ -762,6 +763,7 @@ module barbuda_fhr_tb;
     int pair_blocks;
     int prb_wait;
     int prb_taken;
+    int pair_wait_later;
     int prbs_before;
     real end_to_end;
     real local_cycles;
@@ -779,10 +781,14 @@ module barbuda_fhr_tb;
     bring_up();
     u_reg.write(REG_IDLES_INSERTED, 0);
     u_reg.write(REG_IDLES_DELETED, 0);
+
+    // Stop and clear the capacity counters
+    u_reg.write(REG_PERF_CONTROL, 0);
     u_reg.write(REG_PERF_PAIR_WAIT, 0);
     u_reg.write(REG_PERF_PAIR_BLOCKS, 0);
     u_reg.write(REG_PERF_PRB_WAIT, 0);
     u_reg.write(REG_PERF_PRB_TAKEN, 0);
+    u_reg.write(REG_PERF_CONTROL, 1);
 
     cycles_start = core_cycles;
     rows_start = u_south.data_rows;
@@ -803,6 +809,7 @@ module barbuda_fhr_tb;
     repeat (1400) @(posedge clk_smp);
     traffic_run = 1'b0;
     drain(20000.0);
+    u_reg.write(REG_PERF_CONTROL, 0);
     read_counter(REG_IDLES_INSERTED, inserted);
     read_counter(REG_IDLES_DELETED, deleted);
     read_counter(REG_FRAMES, frames);
@@ -818,11 +825,11 @@ module barbuda_fhr_tb;
     if (value != 0)
       fail($sformatf("REALIGNS reads %0d", value));
 
-    // Capacity counters. The link keeps relaying idles, so each count is read before its waiting cycles.
-    read_counter(REG_PERF_PAIR_BLOCKS, pair_blocks);
+    // Capacity counters
     read_counter(REG_PERF_PAIR_WAIT, pair_wait);
-    read_counter(REG_PERF_PRB_TAKEN, prb_taken);
+    read_counter(REG_PERF_PAIR_BLOCKS, pair_blocks);
     read_counter(REG_PERF_PRB_WAIT, prb_wait);
+    read_counter(REG_PERF_PRB_TAKEN, prb_taken);
     $display("workload: PERF_PAIR_WAIT %0d, PERF_PAIR_BLOCKS %0d, PERF_PRB_WAIT %0d, PERF_PRB_TAKEN %0d",
              pair_wait, pair_blocks, prb_wait, prb_taken);
     if (pair_wait == 0 || pair_blocks == 0 || prb_wait == 0 || prb_taken == 0)
@@ -834,6 +841,12 @@ module barbuda_fhr_tb;
     if (2 * prb_taken > prb_wait || prb_taken > prbs_all_local)
       fail($sformatf("PERF_PRB_TAKEN reads %0d, more than half its waiting cycles or the %0d local PRBs sent",
                      prb_taken, prbs_all_local));
+
+    // The link still relays idles, so a stopped PERF_PAIR_WAIT must hold still
+    #(3000.0);
+    read_counter(REG_PERF_PAIR_WAIT, pair_wait_later);
+    if (pair_wait_later != pair_wait)
+      fail($sformatf("PERF_PAIR_WAIT moved from %0d to %0d with PERF_CONTROL at 0", pair_wait, pair_wait_later));
 
     // Rates over the traffic phase
     end_to_end = 1000.0 * LANES * (u_south.data_rows - rows_start) / real'(core_cycles - cycles_start);
@@ -1043,6 +1056,7 @@ module barbuda_fhr_tb;
       u_reg.check(address, 32'h0, "counter reset");
     for (logic [11:0] address = REG_PERF_PAIR_WAIT; address <= REG_PERF_PRB_TAKEN; address++)
       u_reg.check(address, 32'h0, "capacity counter reset");
+    u_reg.check(REG_PERF_CONTROL, 32'h1, "PERF_CONTROL reset");
     for (int i = 0; i < 32; i++)
       u_reg.check(REG_EAXC + 12'(i), 32'h0, "eAxC table reset");
 
@@ -1054,6 +1068,10 @@ module barbuda_fhr_tb;
     check_rw(REG_SRC_MAC_LO, 32'hFFFF_FFFF, "SRC_MAC_LO");
     check_rw(REG_WIN_OPEN, 32'h0000_3FFF, "WIN_OPEN");
     check_rw(REG_WIN_CLOSE, 32'h0000_3FFF, "WIN_CLOSE");
+    check_rw(REG_PERF_CONTROL, 32'h0000_0001, "PERF_CONTROL");
+    u_reg.write(REG_PERF_CONTROL, 32'h0);
+    u_reg.check(REG_PERF_CONTROL, 32'h0, "PERF_CONTROL cleared");
+    u_reg.write(REG_PERF_CONTROL, 32'h1);
 
     // The symbol timer starts here, so that the packet with the reference grid plays soon after link-up
     u_reg.write(REG_WIN_OPEN, 32'(win_open));
@@ -1084,7 +1102,7 @@ module barbuda_fhr_tb;
 
     // Unmapped addresses
     u_reg.write(REG_SCRATCH, 32'h600D_F00D);
-    unmapped = '{12'h003, 12'h00A, 12'h00F, 12'h013, 12'h01F, 12'h034, 12'h03F, 12'h04B, 12'h0FF, 12'h120,
+    unmapped = '{12'h003, 12'h00A, 12'h00F, 12'h013, 12'h01F, 12'h034, 12'h03F, 12'h04B, 12'h055, 12'h0FF, 12'h120,
                  12'h200, 12'h7FF, 12'hFFF};
     foreach (unmapped[i]) begin
       u_reg.write(unmapped[i], 32'hFFFF_FFFF);
