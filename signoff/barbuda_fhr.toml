@@ -25,3 +25,93 @@ name = "fhr_lane"
 lef = "build/flow/fhr_lane/views/fhr_lane.lef"
 gds = "build/flow/fhr_lane/results/asap7/fhr_lane/base/6_final.gds"
 lib = { slow = "build/flow/fhr_lane/views/fhr_lane_slow.lib", typical = "build/flow/fhr_lane/views/fhr_lane_typical.lib", fast = "build/flow/fhr_lane/views/fhr_lane_fast.lib" }
+
+# SCAN PORTS IN FUNCTIONAL MODE
+# The chain ends keep the budget of their clock's interface: clk_core chains (4 to 7 and 12)
+# 0.4 ns, clk_smp 2.0 ns, clk_reg 10 ns, the lane and tx_clk chains 1.24 ns.
+
+[[timing.port]]
+name = "scan_in[4]"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_out[4]"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_in[5]"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_out[5]"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_in[6]"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_out[6]"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_in[7]"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_out[7]"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_in[12]"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_out[12]"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_in[13]"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out[13]"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_in[14]"
+modes = ["func"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_out[14]"
+modes = ["func"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 1.24]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 1.24]
+
+# SECOND BENCH: BIP reports, long marker intervals, cut and bad frames, PRB layouts
+[[extra_bench]]
+top = "barbuda_fhr_check_tb"
+files = ["tb/fhr_tb_pkg.sv", "tb/fhr_tb_clock.sv", "tb/fhr_tb_north.sv", "tb/fhr_tb_south.sv", "tb/fhr_tb_axis.sv", "tb/fhr_tb_reg.sv", "tb/barbuda_fhr_check_tb.sv"]
+plusargs = ["+test=bip", "+test=interval"]
