@@ -65,7 +65,7 @@ Hold is shown before the clock tree, which repairs it. Testbench runs:
      - 10 of 11 runs pass; ``+test=markers`` failed on the testbench's own receiver model
    * - bench-2
      - ``signoff run --only lock,design,bench,mutants`` from a clean clone, as CI runs it
-     - 11 of 11 runs pass; mutants 24 of 30 and 15 of 20 caught (the first bar is missed)
+     - 11 of 11 runs pass, and both runs of the second bench; mutants 27 of 30 and 17 of 20 caught (24 of 30 before the second bench)
 
 Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `bench-1 <bench-1.rst>`_,
 `bench-2 <bench-2.rst>`_.

@@ -20,7 +20,10 @@ skew_fifo_overflows                0           0
 skew_frames                        210         at least 200
 =================================  ==========  ==============
 
-The first clean-clone run, before the second bench, caught 24 of 30 mutants over all modules
+With both benches the mutant check passes: 27 of 30 mutants over all modules caught (18 by a
+failing run, 9 by a hang) and 17 of 20 in control logic. By the main bench alone the first bar
+reads 80%, which is what binds at a release. The first clean-clone run, before the second bench,
+caught 24 of 30 mutants over all modules
 (85% needed) and 15 of 20 in control logic. The survivors were a marker-interval count bit that
 no interval under 512 reaches, the BIP error report, the FCS error path in the second block of a
 pair, a PRB aligner offset, a descrambler control bit and counter saturation. The second bench

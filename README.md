@@ -39,6 +39,9 @@ GDS and the sign-off run are the next work.
 - The top synthesizes to 94,780 cells (about 86,800 without buffers), far above the plan's
   estimate of 18,000 and the limit's 1.5 x 36,000. The relay, deskew and extract units each hold
   3,000 to 5,600 flops of pipeline and buffering. Listed in `signoff/pending`.
+- The mutant bar is met with both benches (27 of 30, 17 of 20); the main bench alone catches 80%
+  of the first draw, below the 85% that binds at a release. A PRB aligner offset cannot be
+  reached from the ports, and counter saturation needs more simulated time than the bench allows.
 - Clock trees, routing, GDS, the crossing report, flat timing, IR drop and the full sign-off run
   have not been run.
 
@@ -50,7 +53,7 @@ in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys with slang, Verilator 5
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: reference model check, unit tests, `signoff run` of lock, design, bench and mutants, `fhr_lane` through placement with the floorplan check, and the early sign-off of both levels |
+| `make ci` | the test command: reference model check, unit tests, `signoff run` of lock, design, bench and mutants (both benches), `fhr_lane` through placement with the floorplan check, and the early sign-off of both levels |
 | `make model` | the Murphi models of alignment and reorder |
 | `make unit` | the unit smoke tests under `tests/unit` |
 | `make lane-place`, `make top-place` | the flow through placement at each level |
