@@ -556,7 +556,12 @@ The table re-derives the plan's budget from the pipeline that was built.
        synchronizer, fill target, stagger of lane 19 (49 bits)
      - 2 clk_core, then measured
      - 28.8
-     - 32.0 (20.0 on the best lane)
+     - 28.8 (16.8 on the best lane)
+   * - end-of-row gap of the stagger, for a start block that an inserted or deleted idle has
+       moved into the next south row
+     - 14 bits
+     -
+     - 2.7
    * - output register to the first bit on ``tx_data``
      - 1 tx_clk
      - 6.2
@@ -564,27 +569,64 @@ The table re-derives the plan's budget from the pipeline that was built.
    * - total
      -
      - 72.1
-     - 72.8 to 76.8
+     - 72.3 to 76.3
    * - margin
      -
      - 7.9
-     - 3.2 to 7.2
+     - 3.7 to 7.7
 
-The transmit figure comes from the transmit path's unit testbench, which uses the real FIFO and
-a partition model with one input register, with no reserve held and no south marker round
-pending, and most frames took 24 to 30 ns. The deskew figure is the shortest latency from
-``rxb_valid`` to ``agg_valid`` in the deskew unit testbench, that of a lane at its read point.
-At zero skew the worst block waits 17 cycles there, mostly for the lanes before it in its row,
-which leave the reorder two a cycle. The transmit stagger follows the same order, so that wait
-is largely inside the stagger row, but we have not shown that it is entirely. The high total
-stacks all worst cases, including an arbiter wait of four cycles on the first lane of a row.
+The transmit figure comes from the transmit path's unit testbench at the former fill target of
+48 (32.0 ns), which uses the real FIFO and a partition model with one input register, with no
+reserve held and no south marker round pending. We subtract 5 blocks of target at 0.64 ns each
+for the target of 43 and have not measured it again in the unit testbench. The deskew figure is
+the shortest latency from ``rxb_valid`` to ``agg_valid`` in the deskew unit testbench, that of a
+lane at its read point. At zero skew the worst block waits 17 cycles there, mostly for the lanes
+before it in its row, which leave the reorder two a cycle. The transmit stagger follows the same
+order, so that wait is largely inside the stagger row, but we have not shown that it is
+entirely. The high total stacks all worst cases, including an arbiter wait of four cycles on the
+first lane of a row.
 
-The latency run on the integrated RTL measured ``relay_latency_ps`` = 79,078 over 240 frames on
-all 20 lane positions, which is 2.3 ns above the high total and leaves 0.9 ns against the
-80 ns bound. We have not yet split the difference between the segments. The likely
-places are the part of the deskew's row-order wait that the stagger does not hide and the
-arbiter wait. Any further cycle on this path breaks the bound. Frames that met a marker round
-took up to 91.2 ns (``marker_round_latency_ps`` = 91,182).
+The end-of-row gap arises because the stagger places the 20 lanes 2.6 bits apart over 49 bits
+of the 66-bit row, so lane 0 of the next row follows lane 19 after 17 bits. The north rows
+reach the adapter two lanes a cycle in the same order, so a block keeps its latency as long
+as it stays in its row. Each inserted pair or deleted idle shifts the aggregate position of
+every later block, and the blocks that this pushes past lane 19 are read in the next south row
+and wait through the gap. With any shift that is not a multiple of 20 some lane positions
+pay it, so the worst lane carries it. The gap is fixed by the partition, so we hold it in the
+budget rather than remove it.
+
+The latency run on the integrated RTL gives these figures (240 frames, start blocks on all 20
+lane positions):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - seed
+     - 1
+     - 2
+     - 3
+   * - ``relay_latency_ps``, fill target 48 in blocks
+     - 80,013
+     - 79,923
+     - 82,271
+   * - ``relay_latency_ps``, fill target 43 in line time
+     - 78,212
+     - 77,130
+     - 78,743
+   * - ``marker_round_latency_ps``, fill target 43
+     - 86,094
+     - 85,866
+     - 88,353
+
+The worst frames sit on lanes 17 to 19 after a shift into the next row, and the worst figures
+come in steps of about one tx_clk cycle, because the end-of-row gap and the slot's read
+instant both move in whole tx_clk cycles. The worst measured figure is 2.4 ns above the high
+total. We have not split that difference between the segments. The likely places are the part
+of the deskew's row-order wait that the stagger does not hide and the band of 6 blocks between
+the adapter's insert and delete thresholds, since in the latency run the north port is the
+faster one and the fill sits near the delete threshold. Any further cycle on this path costs
+most of the 1.3 ns that is left.
 
 The relay pipeline holds descramble, FCS check, parse, lookup, rewrite, FCS regeneration, rate
 adaptation and scramble in 9 of the 10 cycles allowed, 7 in ``fhr_relay`` (rewrite and FCS
@@ -600,13 +642,28 @@ Rate adapter
 The offset between the ports is at most 100 ppm of 20 x 16,384 blocks, about 33 blocks in each
 marker interval, which the adapter absorbs in the gaps. It holds a fill estimate F, the
 registered sum of the 20 ``txb_level`` values, plus the blocks emitted in the last 6 cycles
-that the levels cannot show yet, plus 2 for every queued pair. The insert decision uses F of
-the previous cycle, so it does not see its own last pair.
+that the levels cannot show yet, plus 2 for every queued pair.
 
-- A pair of idles is inserted in a gap when F is below the target minus 3.
-- When the minimum of F over 16 cycles exceeds the target plus 3 by E blocks, the next E full
-  idle blocks (``rel_idle``) are deleted. Any deletion restarts the window, and nothing is
-  deleted before the start.
+F counts blocks, but the south lanes do not read at an even rate, because of the end-of-row
+gap of the stagger. The same count can therefore stand for different amounts of line time,
+depending on the lane that the next input block will take (``lane_next`` plus 2 for every
+queued pair). The target ``FILL_TARGET`` is given in line time, in blocks of 3.3 bits, and two
+tables of 20 entries convert it for each lane into the block count whose reads span that time.
+One table is for the target and one for the target minus 3.
+
+- A pair of idles is inserted in a gap when F is below the table value of the target minus 3.
+  The decision is registered, and it adds the blocks emitted in the cycle that it is made, so
+  an insert stops on the pair that reaches the threshold instead of one pair later.
+- When F stays more than 3 blocks above the target's table value over 16 cycles, by at least
+  E blocks, the next E full idle blocks (``rel_idle``) are deleted. Any deletion restarts the
+  window, and nothing is deleted before the start.
+- The north-marker reserve adds 20 blocks to both table values, which is exactly one row of
+  line time.
+
+At ``FILL_TARGET`` 43 the target runs from 41 blocks for lane 0 to 44 for lanes 3 to 19, and
+the insert threshold is 40 blocks for every lane. Note that a count of 40 is two whole rows,
+which spans the same line time from any lane, so the tables change the insert threshold only
+for targets that are not near a multiple of 20 blocks.
 
 F counts a block from the cycle it leaves the adapter, but a read only about 9 core cycles
 after the slot takes it, so in steady flow F is about 14 blocks above the true fill. The target
@@ -638,12 +695,51 @@ is derived at the line rate of 1.5625 blocks per ns:
      -
      - 38
 
-The unit testbench underflows with the insert threshold at 38 and runs clean from 39. We add 6
-blocks (3.8 ns) of margin, so the insert threshold is 45 and the target 48. Each block of
-target costs 0.64 ns of latency. A TX FIFO then holds about 1.5 blocks in steady flow, 2.5
-with the reserve and 3.5 just after a south marker round met during the reserve, so a
-TX FIFO depth of 6 has room and 4 would be tight. If the path from ``txb_*`` to the FIFO gains
-or loses a register, the 6-cycle history and the target must follow it.
+We found the underflow threshold by sweeping ``FILL_TARGET`` in the transmit path unit
+testbench (``-GFILL_TARGET``) and in the bench's skew runs at +100 and -100 ppm, with the
+tables and the registered insert decision as built:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - ``FILL_TARGET``
+     - unit testbench
+     - skew run, +100 ppm
+     - skew run, -100 ppm
+   * - 40
+     - 59 underflows
+     - 150 losses and restarts
+     - 75 losses and restarts
+   * - 41
+     - 27 underflows
+     - 66 losses and restarts
+     - 67 losses and restarts
+   * - 42
+     - clean
+     - clean
+     - clean
+   * - 43
+     - clean
+     - clean
+     - clean
+   * - 44
+     - clean
+     - clean
+     - clean
+
+The unit testbench fails first with no relay stream at all, while the path runs on inserted
+idles only (its start-up and traffic pause). With relay traffic it stays clean down to 38. The
+first clean value, 42, agrees with the 38 blocks of F derived above, since its insert
+threshold is 39 blocks for lanes 0 to 18 and 40 for lane 19.
+
+We set ``FILL_TARGET`` to 43, 2 blocks (1.3 ns) above the last failing value. This is less than
+the 6 blocks (3.8 ns) that the former target of 48 held, which gave 80.0 to 82.3 ns in the
+latency run. At 44 the latency run gave 79.6, 77.2 and 78.7 ns on seeds 1 to 3. Each block of
+target costs 0.64 ns of latency. A TX FIFO then holds about 1.3 blocks in steady flow, 2.3 with
+the reserve and 3.3 just after a south marker round met during the reserve, so a TX FIFO depth
+of 6 has room. If the path from ``txb_*`` to the FIFO gains or loses a register, the 6-cycle
+history and the target must follow it.
 
 A south marker round stops the reads for one round and raises the fill by 20, which the adapter
 then deletes in the following gaps.

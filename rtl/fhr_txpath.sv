@@ -1,6 +1,6 @@
 // Transmit path: idle rate adaptation, north-marker reserve, scrambler and lane distribution.
 module fhr_txpath #(
-  parameter int FILL_TARGET  = 48,    // fill estimate held by the adapter, in blocks
+  parameter int FILL_TARGET  = 43,    // line time held in the FIFOs, in blocks of 3.3 bits
   parameter int RESERVE_ROWS = 64     // rows before a north marker hole that hold the reserve
 ) (
   input  logic             clk_core,
@@ -37,6 +37,31 @@ module fhr_txpath #(
   function automatic logic is_start(input logic [9:0] block);
     return (block[1:0] == 2'b01) && (block[9:2] == 8'h78);
   endfunction
+
+  // Bit position of aggregate block n in the south stream, with the lane stagger
+  function automatic int south_bit(input int n);
+    return (n / ROUND) * 66 + ((n % ROUND) * 13) / 5;
+  endfunction
+
+  // Blocks that must be in flight ahead of a block for lane j, so that the reads
+  // before it span the given number of blocks of line time
+  function automatic logic [ROUND-1:0][6:0] need_table(input int blocks);
+    logic [ROUND-1:0][6:0] table_out;
+    int                    m;
+    for (int j = 0; j < ROUND; j++) begin
+      table_out[j] = '0;
+      m = 8 * ROUND + j;
+      for (int back = 0; back < 128; back++) begin
+        if (20 * (south_bit(m) - south_bit(m - back)) < 66 * blocks) begin
+          table_out[j] = table_out[j] + 7'd1;
+        end
+      end
+    end
+    return table_out;
+  endfunction
+
+  localparam logic [ROUND-1:0][6:0] NEED     = need_table(FILL_TARGET);
+  localparam logic [ROUND-1:0][6:0] NEED_LOW = need_table(FILL_TARGET - HYSTERESIS);
 
   // PARTITION READY
   logic ready;
@@ -80,6 +105,8 @@ module fhr_txpath #(
   logic [3:0]           history_sum;
   logic [9:0]           fill_estimate;
   logic [3:0]           queue_count;
+  logic [4:0]           lane_next;
+  logic [1:0]           emit_count;
   logic [1:0]           a_count;
 
   always_ff @(posedge clk_core) begin
@@ -115,21 +142,42 @@ module fhr_txpath #(
   end
 
   // ADAPTER TARGETS
-  logic [9:0] target;
-  logic       fill_low;
-  logic [3:0] window_count;
-  logic [9:0] window_min;
-  logic [5:0] excess;
-  logic [1:0] deleted;
+  // The end-of-row gap of the stagger makes the same block count worth more or less
+  // line time, so the thresholds are looked up for the lane of the next input block.
+  logic [5:0]  lane_sum;
+  logic [4:0]  lane_input;
+  logic [9:0]  target;
+  logic [9:0]  target_low;
+  logic [9:0]  target_last;
+  logic        fill_low;
+  logic [3:0]  window_count;
+  logic signed [10:0] margin;
+  logic signed [10:0] window_min;
+  logic [5:0]  excess;
+  logic [1:0]  deleted;
 
-  assign target = 10'(FILL_TARGET) + (reserve ? 10'(ROUND) : 10'd0);
+  assign lane_sum   = 6'(lane_next) + {1'b0, queue_count, 1'b0};
+  assign lane_input = (lane_sum >= 6'(ROUND)) ? 5'(lane_sum - 6'(ROUND)) : 5'(lane_sum);
+  assign target     = 10'(NEED[lane_input]) + (reserve ? 10'(ROUND) : 10'd0);
+  assign target_low = 10'(NEED_LOW[lane_input]) + (reserve ? 10'(ROUND) : 10'd0);
+  assign margin     = signed'(11'(fill_estimate)) - signed'(11'(target_last));
+
+  // The blocks emitted in this cycle count towards the next decision, so an insert
+  // stops on the pair that reaches the threshold. All three sums are compared ahead
+  // of emit_count because it settles late in the cycle.
+  logic [2:0] below;
+
+  assign below[0] = (fill_next < target_low);
+  assign below[1] = (fill_next + 10'd1 < target_low);
+  assign below[2] = (fill_next + 10'd2 < target_low);
 
   always_ff @(posedge clk_core) begin
     if (!ready) begin
       fill_low <= 1'b0;
     end else begin
-      fill_low <= (fill_next < target - 10'(HYSTERESIS));
+      fill_low <= below[emit_count];
     end
+    target_last <= target;
   end
 
   // Excess is measured over a clean window: any deletion restarts it, so a
@@ -137,21 +185,21 @@ module fhr_txpath #(
   always_ff @(posedge clk_core) begin
     if (!tx_start_core || target_change) begin
       window_count <= '0;
-      window_min   <= '1;
+      window_min   <= 11'sd1023;
       excess       <= '0;
     end else if (deleted != 2'd0) begin
       window_count <= '0;
-      window_min   <= '1;
+      window_min   <= 11'sd1023;
       excess       <= excess - 6'(deleted);
     end else begin
       window_count <= window_count + 4'd1;
       if (window_count == 4'd15) begin
-        window_min <= '1;
-        if (window_min > target + 10'(HYSTERESIS)) begin
-          excess <= (window_min - target > 10'd63) ? 6'd63 : 6'(window_min - target);
+        window_min <= 11'sd1023;
+        if (window_min > 11'sd3) begin
+          excess <= (window_min > 11'sd63) ? 6'd63 : 6'(window_min);
         end
-      end else if (fill_estimate < window_min) begin
-        window_min <= fill_estimate;
+      end else if (margin < window_min) begin
+        window_min <= margin;
       end
     end
   end
@@ -196,7 +244,6 @@ module fhr_txpath #(
   logic             waiting;        // drop input until a frame boundary
   logic             in_gap;         // the last pair left no frame open
   logic             row_pending;
-  logic [4:0]       lane_next;
   logic             from_queue;
   logic             source_valid;
   logic [ENTRY-1:0] source;
@@ -206,7 +253,6 @@ module fhr_txpath #(
   logic             insert;
   logic             take_pair;
   logic [1:0]       keep;
-  logic [1:0]       emit_count;
   logic             boundary;
   logic             drop_pair;
   logic             adapting;

@@ -1,6 +1,8 @@
 // Relay traffic through fhr_txpath and fhr_tx_control into modelled transmit lanes.
 `timescale 1ns/1ps
-module fhr_txpath_tb;
+module fhr_txpath_tb #(
+  parameter int FILL_TARGET = 43      // swept with -G to find the underflow threshold
+);
 
   int errors = 0;
 
@@ -41,7 +43,7 @@ module fhr_txpath_tb;
   logic             lane_txb_start;
   logic             ev_tx_restart;
 
-  fhr_txpath dut (
+  fhr_txpath #(.FILL_TARGET(FILL_TARGET)) dut (
     .clk_core, .core_rst_n,
     .rel_data, .rel_valid, .rel_idle, .rel_in_frame, .rel_rows_to_marker,
     .txb_level, .txb_ready, .txb_data, .txb_slot, .txb_valid,
