@@ -20,7 +20,8 @@ ci:
 ci-function:
 	$(MAKE) -j1 model-check
 	$(MAKE) -j1 unit
-	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench,mutants
+	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run $(LANE_CONFIG) --only lock,design,coverage
 
 # The flow steps share their build folders, so they run one after another.
 ci-flow:
@@ -38,6 +39,22 @@ bench:
 
 mutants:
 	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench,mutants
+
+# One run of a bench outside signoff, e.g. make bench-run BENCH=barbuda_fhr_check_tb TEST=long
+.PHONY: bench-run
+BENCH ?= barbuda_fhr_tb
+TEST  ?= workload
+RUN_DIR := build/bench-run/$(BENCH)
+
+bench-run:
+	scripts/sim_models.sh $(RUN_DIR)/models.sv
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	  --top-module $(BENCH) --Mdir $(RUN_DIR) -o bench $(RUN_DIR)/models.sv \
+	  rtl/fhr_lane_pkg.sv $(filter-out rtl/fhr_lane_pkg.sv,$(wildcard rtl/*.sv)) \
+	  tb/fhr_tb_pkg.sv $(filter-out tb/fhr_tb_pkg.sv tb/barbuda_fhr%,$(wildcard tb/*.sv)) tb/$(BENCH).sv \
+	  > $(RUN_DIR).build.log 2>&1
+	$(RUN_DIR)/bench +test=$(TEST) | tee $(RUN_DIR).$(TEST).log
+	grep -q "^BENCH PASS" $(RUN_DIR).$(TEST).log
 
 model:
 	scripts/run_models.sh

@@ -72,7 +72,9 @@
     "instance": "dut.u_lane0",
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=relock",
+      "+test=resets"
     ]
   },
   "spec": "doc/plan.rst",

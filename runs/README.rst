@@ -66,6 +66,9 @@ Hold is shown before the clock tree, which repairs it. Testbench runs:
    * - bench-2
      - ``signoff run --only lock,design,bench,mutants`` from a clean clone, as CI runs it
      - 11 of 11 runs pass, and both runs of the second bench; mutants 27 of 30 and 17 of 20 caught (24 of 30 before the second bench)
+   * - coverage-1
+     - ``signoff run --only lock,design,coverage`` on both levels, then the function checks as CI runs them
+     - top 99.89% of lines and 99.63% of branches (99.35% and 98.04% before), partition 100% and 100% (95.41% and 91.74%); frames over 16,376 bytes with a short terminate fail their FCS (listed in signoff/pending)
 
 Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `bench-1 <bench-1.rst>`_,
-`bench-2 <bench-2.rst>`_.
+`bench-2 <bench-2.rst>`_, `coverage-1 <coverage-1.rst>`_.

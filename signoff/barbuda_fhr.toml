@@ -110,8 +110,26 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 1.24]
 
-# SECOND BENCH: BIP reports, long marker intervals, cut and bad frames, PRB layouts
+# SECOND BENCH: BIP reports, long marker intervals, cut and bad frames, PRB layouts, runt and
+# long frames, PRBs past the symbol and the slot boundary
 [[extra_bench]]
 top = "barbuda_fhr_check_tb"
 files = ["tb/fhr_tb_pkg.sv", "tb/fhr_tb_clock.sv", "tb/fhr_tb_north.sv", "tb/fhr_tb_south.sv", "tb/fhr_tb_axis.sv", "tb/fhr_tb_reg.sv", "tb/barbuda_fhr_check_tb.sv"]
-plusargs = ["+test=bip", "+test=interval"]
+plusargs = ["+test=bip", "+test=interval", "+test=frames", "+test=slot"]
+
+# COVERAGE EXCLUSIONS
+# Branch arms that no input at the ports can reach
+[[coverage.exclude]]
+module = "fhr_async_fifo"
+text = ["rd_level <= (rd_fill == 4'd0) ? 4'd0 : rd_fill - 4'd1;"]
+reason = "rd_empty and rd_fill are registered from the same synchronized write pointer, so a read, which needs rd_empty low, always finds rd_fill at 1 or more"
+
+[[coverage.exclude]]
+module = "fhr_extract_prb_align"
+text = ["remaining <= sec_sop ? sec_limit_less : remaining - 7'd1;"]
+reason = "a PRB completes on the first beat of a section only if that beat holds 28 bytes, and lx_count is at most 16"
+
+[[coverage.exclude]]
+module = "fhr_relay_delineate"
+text = ["idx_after = fdata[0] ? idx_plus2 : idx_plus1;"]
+reason = "this arm needs fdata[1] without fstart[0], and fdata[1] needs the frame open after block 0, so block 0 is a data block of the frame and fdata[0] is always set"

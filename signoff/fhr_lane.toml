@@ -14,6 +14,13 @@ sdc = ["constraints/fhr_lane.func.sdc"]
 name = "shift"
 sdc = ["constraints/fhr_lane.shift.sdc"]
 
+# The top's bench around the partition holds these macros
+[[macro]]
+name = "fakeram7_256x34"
+
+[[macro]]
+name = "fakeram_256x128"
+
 # PORT BUDGETS OF THE PARTITION
 # West ports follow the lane budget of the specification. East ports share each clk_core cycle
 # with the top: 0.4 ns here, the rest in the top's deskew and distribution registers.
@@ -91,3 +98,10 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 6.0
+
+# COVERAGE EXCLUSIONS
+# Branch arms that no input at the ports can reach
+[[coverage.exclude]]
+module = "fhr_async_fifo"
+text = ["rd_level <= (rd_fill == 4'd0) ? 4'd0 : rd_fill - 4'd1;"]
+reason = "rd_empty and rd_fill are registered from the same synchronized write pointer, so a read, which needs rd_empty low, always finds rd_fill at 1 or more"

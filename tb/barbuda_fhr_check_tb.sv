@@ -604,7 +604,11 @@ module barbuda_fhr_check_tb;
 
   task automatic configure_test();
     int value;
-    ami = test_name == "interval" ? 700 : 127;
+    case (test_name)
+      "interval": ami = 700;
+      "frames", "long": ami = 300;
+      default: ami = 127;
+    endcase
     if ($value$plusargs("ami=%d", value))
       ami = value;
     rx_period = tx_period / (1.0 + ppm * 1.0e-6);
@@ -634,6 +638,9 @@ module barbuda_fhr_check_tb;
     case (test_name)
       "bip": test_bip();
       "interval": test_interval();
+      "frames": test_frames();
+      "long": test_long();
+      "slot": test_slot();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -902,6 +909,203 @@ module barbuda_fhr_check_tb;
       fail("too few south marker rounds");
   endtask
 
+  // RUNT FRAMES
+  // Too short to carry a serial, so they are compared in order like the reference vectors. The
+  // expected bytes are those of the data blocks, with the inverted FCS where it falls in them.
+  function automatic fhr_frame runt_frame(int length);
+    fhr_frame frame;
+    int kept;
+    frame = new();
+    frame.serial = length;
+    for (int i = 0; i < length - 4; i++)
+      frame.bytes.push_back(8'($urandom));
+    if (length >= 14) begin
+      frame.bytes[12] = 8'h08;
+      frame.bytes[13] = 8'h00;
+    end
+    if (length >= 4) begin
+      append_fcs(frame.bytes, 1'b0);
+      for (int i = 0; i < length - 4; i++)
+        frame.expected.push_back(i < 6 ? cfg_dest_mac[47 - 8 * i -: 8] :
+                                 i < 12 ? cfg_src_mac[47 - 8 * (i - 6) -: 8] : frame.bytes[i]);
+      append_fcs(frame.expected, 1'b1);
+    end else begin
+      for (int i = 0; i < length; i++)
+        frame.bytes.push_back(8'($urandom));
+    end
+    kept = length - length % 8;
+    while (frame.expected.size() > kept)
+      void'(frame.expected.pop_back());
+    return frame;
+  endfunction
+
+  task automatic send_runts();
+    int lengths [$];
+    fhr_frame frame;
+    realtime start;
+    int frames_before;
+    int errors_before;
+    int value;
+
+    lengths = '{0, 1, 2, 3, 4, 5, 6, 7, 12, 20, 36, 40, 60, 63, 7, 6, 5, 4, 3, 2, 1, 0};
+    read_counter(REG_FRAMES, frames_before);
+    read_counter(REG_FCS_ERRORS, errors_before);
+    foreach (lengths[i]) begin
+      frame = runt_frame(lengths[i]);
+      pace(2);
+      u_south.vector_frames.push_back(frame);
+      u_north.send(frame);
+    end
+    start = $realtime;
+    while ((u_north.backlog() > 0 || u_south.vector_frames.size() > 0) && $realtime - start < 20000.0)
+      #(100.0);
+    if (u_south.vector_frames.size() > 0)
+      fail($sformatf("%0d runt frames never left the south port", u_south.vector_frames.size()));
+    u_south.vector_frames.delete();
+    #(500.0);
+    read_counter(REG_FRAMES, value);
+    if (value != frames_before + lengths.size())
+      fail($sformatf("FRAMES went from %0d to %0d over %0d runt frames", frames_before, value, lengths.size()));
+    read_counter(REG_FCS_ERRORS, value);
+    if (value != errors_before + lengths.size())
+      fail($sformatf("FCS_ERRORS went from %0d to %0d over %0d runt frames", errors_before, value, lengths.size()));
+    $display("frames: %0d runt frames ended by an error block", u_south.vector_checked);
+  endtask
+
+  // LONG FRAMES
+  // Each one starts just after a north marker and ends well before the reserve window of the next,
+  // since a frame that spans a marker hole underflows the transmit FIFOs. Every other frame has a bad FCS.
+  task automatic long_frames(int lengths [$]);
+    fhr_frame frame;
+    int checked;
+    int errors_before;
+    int cut_before;
+    int value;
+    foreach (lengths[i]) begin
+      checked = u_south.frames_checked + u_south.frames_bad_expected;
+      read_counter(REG_FCS_ERRORS, errors_before);
+      read_counter(REG_FRAMES_CUT, cut_before);
+      wait (u_north.rows_since_marker == 2);
+      frame = plain_frame(next_serial, i % 2, lengths[i], i % 2 == 1);
+      next_serial++;
+      send_frame(frame);
+      drain(20000.0);
+      if (terminate_half(frame) == 0)
+        $display("long: frame of %0d bytes, start lane %0d, terminate first in a pair", lengths[i], frame.start_lane);
+      else
+        $display("long: frame of %0d bytes, start lane %0d, terminate second in a pair", lengths[i], frame.start_lane);
+      if (u_south.frames_checked + u_south.frames_bad_expected != checked + 1)
+        fail($sformatf("frame of %0d bytes not relayed as expected", lengths[i]));
+      read_counter(REG_FCS_ERRORS, value);
+      if (value != errors_before + i % 2)
+        fail($sformatf("FCS_ERRORS went from %0d to %0d over a frame of %0d bytes", errors_before, value,
+                       lengths[i]));
+      read_counter(REG_FRAMES_CUT, value);
+      if (value != cut_before)
+        fail($sformatf("FRAMES_CUT went from %0d to %0d over a frame of %0d bytes", cut_before, value,
+                       lengths[i]));
+    end
+  endtask
+
+  // A terminate with under four bytes ends the frame's CRC a pair early. After 2,047 blocks the
+  // frame's block index has saturated, and every such length must still be relayed intact.
+  task automatic test_long();
+    bring_up();
+    long_frames('{17000, 17003, 17001, 17002, 16600, 16603, 16801, 16802});
+  endtask
+
+  // FRAMES AT THE LIMITS
+  task automatic test_frames();
+    fhr_frame frame;
+    fhr_section sections [$];
+    fhr_section section;
+    int packet;
+    int value;
+
+    bring_up();
+    send_runts();
+
+    // Frames over 16,376 bytes whose terminate block holds four bytes or more
+    long_frames('{17004, 17007});
+
+    // Sections that run past PRB 105 or start beyond it write only PRBs 0 to 105
+    sections.delete();
+    section = new();
+    section.section_id = 21;
+    section.randomize_data(98, 12);
+    sections.push_back(section);
+    section = new();
+    section.section_id = 22;
+    section.randomize_data(600, 2);
+    sections.push_back(section);
+    section = new();
+    section.section_id = 23;
+    section.randomize_data(106, 1);
+    sections.push_back(section);
+    while (!local_safe())
+      @(posedge clk_smp);
+    packet = packets_started[1];
+    frame = ecpri_frame(next_serial, 1'b0, 16'h1001, 0, sections, 1'b0);
+    next_serial++;
+    send_frame(frame);
+    drain(20000.0);
+    while (packets_checked[1] <= packet)
+      @(posedge clk_smp);
+    read_counter(REG_WRITES_DROPPED, value);
+    if (value != 0)
+      fail($sformatf("WRITES_DROPPED reads %0d after PRBs beyond the symbol", value));
+    read_counter(REG_SECTIONS_LATE, value);
+    if (value != 0)
+      fail($sformatf("SECTIONS_LATE reads %0d after PRBs beyond the symbol", value));
+  endtask
+
+  // SLOT BOUNDARY
+  // Symbol 0 of each slot is 8,896 clk_smp cycles and the others 8,768. The core is held in reset
+  // with its clock stopped for most of the first slot, which only the timer needs, and is started
+  // in time to play the packets after strobes 14 and 15. Their start cycles hold the length of
+  // every symbol up to the first of the next slot.
+  function automatic longint strobe_cycle(int strobe);
+    longint cycle;
+    cycle = 0;
+    for (int i = 0; i < strobe; i++)
+      cycle += i % 14 == 0 ? 8896 : 8768;
+    return cycle;
+  endfunction
+
+  task automatic test_slot();
+    longint offset;
+    int strobe;
+
+    link_clocks(1'b0);
+    #(100.0);
+    smp_rst_n = 1'b1;
+    smp_release_cycle = smp_cycles;
+    u_clock_core.armed = 1'b0;
+    while (smp_cycles - smp_release_cycle < strobe_cycle(14) - 2000)
+      @(posedge clk_smp);
+    u_clock_core.armed = 1'b1;
+    #(reset_min[RESET_CORE]);
+    core_rst_n = 1'b1;
+    u_axis0.checking = 1'b1;
+    u_axis1.checking = 1'b1;
+    u_axis2.checking = 1'b1;
+    u_axis3.checking = 1'b1;
+
+    // Each packet must start just after its strobe
+    for (int packet = 0; packet < 2; packet++) begin
+      wait (packets_started[0] > packet);
+      offset = last_packet_cycle[0] - u_axis0.release_cycle;
+      strobe = 14 + packet;
+      $display("slot: packet %0d starts %0d clk_smp cycles after strobe %0d", packet,
+               offset - strobe_cycle(strobe), strobe);
+      if (offset < strobe_cycle(strobe) || offset > strobe_cycle(strobe) + 40)
+        fail($sformatf("packet %0d starts at clk_smp cycle %0d, strobe %0d is at %0d", packet, offset, strobe,
+                       strobe_cycle(strobe)));
+    end
+    while (packets_checked[0] < 2)
+      @(posedge clk_smp);
+  endtask
+
   // MAIN
   initial begin
     real period;
@@ -921,7 +1125,7 @@ module barbuda_fhr_check_tb;
     reset_min[RESET_SMP] = 32.0 * smp_period + 0.1;
     reset_min[RESET_REG] = 32.0 * reg_period + 0.1;
 
-    watchdog_us = 400;
+    watchdog_us = test_name == "slot" ? 700 : 400;
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
     fork
       begin

@@ -973,6 +973,7 @@ module barbuda_fhr_tb;
     logic [31:0] data;
     logic [31:0] value;
 
+    scan_bypass();
     bring_up();
     traffic_run = 1'b1;
     #(2000.0);
@@ -1009,6 +1010,43 @@ module barbuda_fhr_tb;
       if (data != 0)
         fail($sformatf("BIP_ERRORS[%0d] reads %0d", i, data));
     end
+  endtask
+
+  // SCAN MODE
+  // With scan_mode high every reset synchronizer passes its raw port. The register port then
+  // leaves core_rst_n two clk_reg edges sooner, which shows in the first access after the release.
+  // The rest of the path is the same in both modes, since clk_reg is a whole number of core periods.
+  task automatic first_access_latency(bit scan, output realtime latency);
+    realtime release_time;
+    scan_mode = scan;
+    core_rst_n = 1'b0;
+    #(reset_min[RESET_CORE] + 100.0);
+    @(posedge clk_reg);
+    #(1.0);
+    core_rst_n = 1'b1;
+    release_time = $realtime;
+    fork
+      u_reg.check(REG_ID, ID_VALUE, scan ? "ID in scan mode" : "ID");
+      begin
+        @(posedge reg_ack);
+        latency = $realtime - release_time;
+      end
+    join
+  endtask
+
+  task automatic scan_bypass();
+    realtime functional;
+    realtime bypassed;
+    #(reset_min[RESET_REG]);
+    reg_rst_n = 1'b1;
+    repeat (4) @(posedge clk_reg);
+    first_access_latency(1'b0, functional);
+    first_access_latency(1'b1, bypassed);
+    scan_mode = 1'b0;
+    $display("resets: first access answered %0.1f ns after core_rst_n, %0.1f ns in scan mode", functional,
+             bypassed);
+    if (functional - bypassed < 0.99 * 2.0 * reg_period || functional - bypassed > 1.01 * 2.0 * reg_period)
+      fail("scan mode does not bypass the reset synchronizers of the register port by two clk_reg edges");
   endtask
 
   // REGISTERS
@@ -1356,10 +1394,78 @@ module barbuda_fhr_tb;
     traffic_run = 1'b1;
     #(4000.0);
     deskew_cases();
+    marker_cases();
     traffic_run = 1'b0;
     drain(20000.0);
     if (u_south.frames_checked < 150)
       fail($sformatf("only %0d frames checked", u_south.frames_checked));
+  endtask
+
+  // MARKER LOCK
+  task automatic wait_marker(int lane, int count);
+    wait (u_north.markers_sent[lane] >= count);
+    #(500.0);
+  endtask
+
+  task automatic check_am_lock(int lane, bit expected, string what);
+    logic [31:0] lock;
+    u_reg.read(REG_AM_LOCK, lock);
+    if (lock[lane_status_bit(lane)] != expected)
+      fail($sformatf("AM_LOCK reads %05h %s on lane %0d", lock, what, lane));
+  endtask
+
+  // A spoiled marker is still removed by its position. Its bits also spoil the BIP carried by the
+  // next marker, since BIP3 covers the previous marker.
+  task automatic marker_cases();
+    int lane;
+    int marker;
+    int realigns;
+    int value;
+    logic [11:0] bip_address;
+
+    lane = u_north.lane_map[11];
+    bip_address = REG_BIP_ERRORS + 12'(lane_status_bit(lane));
+    traffic_run = 1'b1;
+    #(2000.0);
+    read_counter(REG_REALIGNS, realigns);
+    u_reg.write(bip_address, 0);
+
+    // Three bad markers in a row keep the lock
+    marker = u_north.markers_sent[lane];
+    wait_marker(lane, marker + 1);
+    u_north.corrupt_markers[lane] = 3;
+    wait_marker(lane, marker + 4);
+    check_am_lock(lane, 1'b1, "after three bad markers");
+    wait_marker(lane, marker + 5);
+    check_am_lock(lane, 1'b1, "after three bad markers and a good one");
+    read_counter(REG_REALIGNS, value);
+    if (value != realigns)
+      fail($sformatf("REALIGNS went from %0d to %0d over three bad markers", realigns, value));
+    read_counter(bip_address, value);
+    if (value != 1)
+      fail($sformatf("BIP_ERRORS reads %0d after the marker that followed three bad ones, expected 1", value));
+
+    // The fourth loses it. The next marker is taken as a candidate, and a bad one after it drops
+    // the candidate, so the lock returns only on the fourth marker after the loss.
+    marker = u_north.markers_sent[lane];
+    disturb_begin();
+    u_north.corrupt_markers[lane] = 4;
+    wait_marker(lane, marker + 4);
+    check_am_lock(lane, 1'b0, "after four bad markers");
+    wait_marker(lane, marker + 5);
+    u_north.corrupt_markers[lane] = 1;
+    wait_marker(lane, marker + 7);
+    check_am_lock(lane, 1'b0, "after a candidate marker was followed by a bad one");
+    wait_marker(lane, marker + 8);
+    check_am_lock(lane, 1'b1, "after two good markers");
+    traffic_run = 1'b0;
+    wait_aligned(100000.0);
+    disturb_finish();
+    traffic_run = 1'b1;
+    #(2000.0);
+    read_counter(REG_REALIGNS, value);
+    if (value != realigns + 1)
+      fail($sformatf("REALIGNS went from %0d to %0d over a marker lock loss", realigns, value));
   endtask
 
   // DESKEW CASES

@@ -468,8 +468,9 @@ package fhr_tb_pkg;
       grid.muted = 1'b1;
       return;
     end
+    // PRBs past the end of the symbol are dropped
     foreach (frame.sections[s])
-      for (int p = 0; p < frame.sections[s].prbs; p++) begin
+      for (int p = 0; p < frame.sections[s].prbs && frame.sections[s].start_prb + p < SYMBOL_PRBS; p++) begin
         values = frame.sections[s].mantissa[p];
         for (int r = 0; r < 12; r++) begin
           element = 12 * (frame.sections[s].start_prb + p) + r;
