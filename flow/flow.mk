@@ -21,8 +21,14 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(FHR_ROOT)/flow/barbuda_fhr/config.mk WORK_HOM
 LANE_RESULTS = $(LANE_BUILD)/results/asap7/fhr_lane/$(FLOW_VARIANT)
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/barbuda_fhr/$(FLOW_VARIANT)
 
-.PHONY: lane-synth lane-floorplan lane-place lane-abstract lane-check lane-check-miss
-.PHONY: top-synth top-floorplan top-place
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-abstract
+.PHONY: lane-check lane-check-miss
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
+
+# The top is normally built on the routed partition's views. CI and early trials take them from
+# the placed partition instead (LANE_ABSTRACT_STAGE=place).
+LANE_ABSTRACT_STAGE ?= final
+LANE_ABSTRACT_ODB = $(LANE_RESULTS)/$(if $(filter place,$(LANE_ABSTRACT_STAGE)),3_place,6_final).odb
 
 # LANE PARTITION
 lane-synth:
@@ -40,14 +46,23 @@ lane-place: lane-floorplan
 	$(LANE_ORFS) place
 	$(LANE_CHECK)
 
+lane-cts: lane-place
+	$(LANE_ORFS) cts
+
+lane-route: lane-cts
+	$(LANE_ORFS) route
+
+lane-final: lane-route
+	$(LANE_ORFS) finish
+
 # Slow, typical and fast views are written in separate sessions, so that neither carries the other's
 # clock-to-output times.
-lane-abstract: lane-place
+lane-abstract: lane-$(LANE_ABSTRACT_STAGE)
 	mkdir -p $(LANE_BUILD)/views
 	for corner in slow typical fast; do \
 	  libs=$$($(LANE_ORFS) print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES | sed -n 's/^[A-Z_]*: //p'); \
 	  FHR_ROOT=$(FHR_ROOT) FHR_CORNER=$$corner FHR_LIBS="$$libs" FHR_DESIGN=fhr_lane \
-	  FHR_ODB=$(LANE_RESULTS)/3_place.odb FHR_SDC=$(FHR_ROOT)/constraints/fhr_lane.func.sdc \
+	  FHR_ODB=$(LANE_ABSTRACT_ODB) FHR_SDC=$(FHR_ROOT)/constraints/fhr_lane.func.sdc \
 	  FHR_VIEWS=$(LANE_BUILD)/views PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  openroad -exit -no_init -threads $(NUM_CORES) $(FHR_ROOT)/flow/lib/abstract.tcl \
 	    > $(LANE_BUILD)/views/abstract_$$corner.log 2>&1 || exit 1; \
@@ -66,7 +81,9 @@ lane-check-miss: lane-place
 # TOP LEVEL
 top-synth: lane-abstract
 	mkdir -p $(TOP_BUILD)
-	awk -f $(FHR_ROOT)/flow/barbuda_fhr/lane_ports.awk $(FHR_ROOT)/rtl/fhr_lane.sv > $(TOP_BUILD)/fhr_lane_ports.sv
+	awk -f $(FHR_ROOT)/flow/barbuda_fhr/lane_ports.awk $(FHR_ROOT)/rtl/fhr_lane.sv > $(TOP_BUILD)/fhr_lane_ports.new
+	cmp -s $(TOP_BUILD)/fhr_lane_ports.new $(TOP_BUILD)/fhr_lane_ports.sv || \
+	  mv $(TOP_BUILD)/fhr_lane_ports.new $(TOP_BUILD)/fhr_lane_ports.sv
 	$(TOP_ORFS) synth
 
 top-floorplan: top-synth
@@ -76,6 +93,15 @@ top-place: top-floorplan
 	$(TOP_ORFS) place
 	cd $(FHR_ROOT) && openroad -exit -no_init -python scripts/check_floorplan.py \
 	  --odb $(TOP_RESULTS)/3_place.odb --level barbuda_fhr
+
+top-cts: top-place
+	$(TOP_ORFS) cts
+
+top-route: top-cts
+	$(TOP_ORFS) route
+
+top-final: top-route
+	$(TOP_ORFS) finish
 
 
 # PLACEMENT REPORTS
@@ -87,3 +113,20 @@ lane-report:
 top-report:
 	$(TOP_ORFS) run RUN_SCRIPT=$(FHR_ROOT)/flow/lib/report_place.tcl \
 	  FHR_REPORT=$(TOP_BUILD)/place_report.txt FHR_PICTURE=$(TOP_BUILD)/place.png QT_QPA_PLATFORM=offscreen
+
+# FINAL REPORTS
+# Slack by clock from the extracted parasitics, one corner a session, and a picture of the layout.
+define final_report
+	for corner in slow fast; do \
+	  libs=$$($(1) print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES | sed -n 's/^[A-Z_]*: //p'); \
+	  $(1) run RUN_SCRIPT=$(FHR_ROOT)/flow/lib/report_final.tcl FHR_CORNER=$$corner FHR_LIBS="$$libs" \
+	    FHR_REPORT=$(2)/final_report_$$corner.txt FHR_PICTURE=$(2)/final.png QT_QPA_PLATFORM=offscreen; \
+	  grep -q "^cells" $(2)/final_report_$$corner.txt || exit 1; \
+	done
+endef
+
+lane-final-report:
+	$(call final_report,$(LANE_ORFS),$(LANE_BUILD))
+
+top-final-report:
+	$(call final_report,$(TOP_ORFS),$(TOP_BUILD))

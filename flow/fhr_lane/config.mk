@@ -48,6 +48,8 @@ export LAYER_PARASITICS_FILE = $(FHR_ROOT)/flow/lib/rc.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.66
+export PRE_RESIZE_TCL = $(FHR_ROOT)/flow/lib/resize_hook.tcl
+export POST_RESIZE_TCL = $(FHR_ROOT)/flow/lib/resize_done_hook.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FHR_ROOT)/flow/lib/stitch_hook.tcl
 export FHR_SCAN_CHAINS = 0 rx_clk 1 clk_core 2 tx_clk
 export POST_DETAIL_PLACE_TCL = $(FHR_ROOT)/flow/lib/place_hook.tcl
@@ -55,7 +57,9 @@ export POST_DETAIL_PLACE_TCL = $(FHR_ROOT)/flow/lib/place_hook.tcl
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FHR_ROOT)/flow/fhr_lane/clock.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# SLVT tree buffers: LVT ones gave the partition 274 ps of clk_core insertion against its
+# 250 ps share, SLVT 242 ps, with the same 20 ps of skew at the placement estimate.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1

@@ -16,8 +16,27 @@ read_db $::env(FHR_ODB)
 # driver into every arc.
 set ::fhr_abstract_views 1
 source $::env(FHR_ROOT)/flow/lib/rc.tcl
+
+# PARASITICS
+# A routed partition is extracted and timed through its tree. A placed one is estimated with
+# ideal clocks, for early trials of the top.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(FHR_SDC)
-estimate_parasitics -placement
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 # VIEWS
