@@ -20,6 +20,8 @@ ci:
 ci-function:
 	$(MAKE) -j1 model-check
 	$(MAKE) -j1 unit
+	$(MAKE) -j1 own-timing-selftest
+	$(MAKE) -j1 own-layout-selftest
 	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench,coverage,mutants
 	$(SIGNOFF) run $(LANE_CONFIG) --only lock,design,coverage
 
@@ -66,6 +68,8 @@ unit:
 	scripts/run_unit.sh
 
 include flow/flow.mk
+include scripts/own_timing.mk
+include scripts/own_layout.mk
 
 # EARLY SIGN-OFF
 # The partition is judged on its placed database, the top on its synthesized netlist.

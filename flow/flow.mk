@@ -21,14 +21,18 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(FHR_ROOT)/flow/barbuda_fhr/config.mk WORK_HOM
 LANE_RESULTS = $(LANE_BUILD)/results/asap7/fhr_lane/$(FLOW_VARIANT)
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/barbuda_fhr/$(FLOW_VARIANT)
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-abstract
-.PHONY: lane-check lane-check-miss
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
+# The signed-off results are those of the closing ECO (below)
+LANE_FINAL = $(LANE_BUILD)/results/asap7/fhr_lane/eco
+TOP_FINAL = $(TOP_BUILD)/results/asap7/barbuda_fhr/eco
 
-# The top is normally built on the routed partition's views. CI and early trials take them from
-# the placed partition instead (LANE_ABSTRACT_STAGE=place).
-LANE_ABSTRACT_STAGE ?= final
-LANE_ABSTRACT_ODB = $(LANE_RESULTS)/$(if $(filter place,$(LANE_ABSTRACT_STAGE)),3_place,6_final).odb
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-eco lane-abstract
+.PHONY: lane-check lane-check-miss
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco
+
+# The top is normally built on the views of the partition after its closing ECO. CI and early
+# trials take them from the placed partition instead (LANE_ABSTRACT_STAGE=place).
+LANE_ABSTRACT_STAGE ?= eco
+LANE_ABSTRACT_ODB = $(if $(filter place,$(LANE_ABSTRACT_STAGE)),$(LANE_RESULTS)/3_place.odb,$(LANE_FINAL)/6_final.odb)
 
 # LANE PARTITION
 lane-synth:
@@ -119,7 +123,7 @@ top-report:
 define final_report
 	for corner in slow fast; do \
 	  libs=$$($(1) print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES | sed -n 's/^[A-Z_]*: //p'); \
-	  $(1) run RUN_SCRIPT=$(FHR_ROOT)/flow/lib/report_final.tcl FHR_CORNER=$$corner FHR_LIBS="$$libs" \
+	  $(1) FLOW_VARIANT=eco run RUN_SCRIPT=$(FHR_ROOT)/flow/lib/report_final.tcl FHR_CORNER=$$corner FHR_LIBS="$$libs" \
 	    FHR_REPORT=$(2)/final_report_$$corner.txt FHR_PICTURE=$(2)/final.png QT_QPA_PLATFORM=offscreen; \
 	  grep -q "^cells" $(2)/final_report_$$corner.txt || exit 1; \
 	done
@@ -130,3 +134,25 @@ lane-final-report:
 
 top-final-report:
 	$(call final_report,$(TOP_ORFS),$(TOP_BUILD))
+
+# CLOSING ECO
+# Threshold swaps on the routed database, against its extracted parasitics, as a variant of
+# its own whose 6_1_fill.odb the stock final steps then take to 6_final and GDS.
+FHR_ECO_ARGS = FLOW_VARIANT=eco FHR_ECO_MAX_SLEW=290 FHR_ECO_HOLD_MARGIN=6
+
+define eco
+	mkdir -p $(2)
+	rm -f $(2)/6_1_fill.odb
+	cp $(3)/6_final.odb $(2)/6_0_eco_start.odb
+	cp $(3)/6_final.sdc $(2)/6_0_eco_start.sdc
+	$(1) $(FHR_ECO_ARGS) run RUN_SCRIPT=$(FHR_ROOT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -s $(2)/6_1_fill.odb
+	cp $(2)/6_1_fill.sdc $(2)/6_final.sdc
+	$(1) $(FHR_ECO_ARGS) do-6_report do-gds
+endef
+
+lane-eco: lane-final
+	$(call eco,$(LANE_ORFS),$(LANE_FINAL),$(LANE_RESULTS))
+
+top-eco: top-final
+	$(call eco,$(TOP_ORFS),$(TOP_FINAL),$(TOP_RESULTS))

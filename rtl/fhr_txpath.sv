@@ -45,23 +45,24 @@ module fhr_txpath #(
 
   // Blocks that must be in flight ahead of a block for lane j, so that the reads
   // before it span the given number of blocks of line time
-  function automatic logic [ROUND-1:0][6:0] need_table(input int blocks);
-    logic [ROUND-1:0][6:0] table_out;
+  function automatic logic [7*ROUND-1:0] need_table(input int blocks);
+    logic [7*ROUND-1:0] table_out;
     int                    m;
     for (int j = 0; j < ROUND; j++) begin
-      table_out[j] = '0;
+      table_out[7*j +: 7] = '0;
       m = 8 * ROUND + j;
       for (int back = 0; back < 128; back++) begin
         if (20 * (south_bit(m) - south_bit(m - back)) < 66 * blocks) begin
-          table_out[j] = table_out[j] + 7'd1;
+          table_out[7*j +: 7] = table_out[7*j +: 7] + 7'd1;
         end
       end
     end
     return table_out;
   endfunction
 
-  localparam logic [ROUND-1:0][6:0] NEED     = need_table(FILL_TARGET);
-  localparam logic [ROUND-1:0][6:0] NEED_LOW = need_table(FILL_TARGET - HYSTERESIS);
+  // Flat rather than packed by lane, which Icarus does not take in a parameter
+  localparam logic [7*ROUND-1:0] NEED     = need_table(FILL_TARGET);
+  localparam logic [7*ROUND-1:0] NEED_LOW = need_table(FILL_TARGET - HYSTERESIS);
 
   // PARTITION READY
   logic ready;
@@ -158,8 +159,8 @@ module fhr_txpath #(
 
   assign lane_sum   = 6'(lane_next) + {1'b0, queue_count, 1'b0};
   assign lane_input = (lane_sum >= 6'(ROUND)) ? 5'(lane_sum - 6'(ROUND)) : 5'(lane_sum);
-  assign target     = 10'(NEED[lane_input]) + (reserve ? 10'(ROUND) : 10'd0);
-  assign target_low = 10'(NEED_LOW[lane_input]) + (reserve ? 10'(ROUND) : 10'd0);
+  assign target     = 10'(NEED[7*lane_input +: 7]) + (reserve ? 10'(ROUND) : 10'd0);
+  assign target_low = 10'(NEED_LOW[7*lane_input +: 7]) + (reserve ? 10'(ROUND) : 10'd0);
   assign margin     = signed'(11'(fill_estimate)) - signed'(11'(target_last));
 
   // The blocks emitted in this cycle count towards the next decision, so an insert

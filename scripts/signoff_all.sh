@@ -33,7 +33,7 @@ verdict() {
 
 # LAYOUT
 step lane-layout make lane-abstract NUM_CORES="$threads"
-step top-layout make top-final NUM_CORES="$threads"
+step top-layout make top-eco NUM_CORES="$threads"
 
 # SIGN-OFF COMMAND
 step signoff-fhr_lane verdict signoff/fhr_lane.toml

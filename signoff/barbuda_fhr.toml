@@ -3,8 +3,8 @@ design = "designs/barbuda_fhr.json"
 
 [files]
 synth = "build/flow/barbuda_fhr/results/asap7/barbuda_fhr/base/1_2_yosys.v"
-odb = "build/flow/barbuda_fhr/results/asap7/barbuda_fhr/base/6_final.odb"
-gds = "build/flow/barbuda_fhr/results/asap7/barbuda_fhr/base/6_final.gds"
+odb = "build/flow/barbuda_fhr/results/asap7/barbuda_fhr/eco/6_final.odb"
+gds = "build/flow/barbuda_fhr/results/asap7/barbuda_fhr/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -23,7 +23,7 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fhr_lane"
 lef = "build/flow/fhr_lane/views/fhr_lane.lef"
-gds = "build/flow/fhr_lane/results/asap7/fhr_lane/base/6_final.gds"
+gds = "build/flow/fhr_lane/results/asap7/fhr_lane/eco/6_final.gds"
 lib = { slow = "build/flow/fhr_lane/views/fhr_lane_slow.lib", typical = "build/flow/fhr_lane/views/fhr_lane_typical.lib", fast = "build/flow/fhr_lane/views/fhr_lane_fast.lib" }
 
 # SCAN PORTS IN FUNCTIONAL MODE
@@ -133,3 +133,12 @@ reason = "a PRB completes on the first beat of a section only if that beat holds
 module = "fhr_relay_delineate"
 text = ["idx_after = fdata[0] ? idx_plus2 : idx_plus1;"]
 reason = "this arm needs fdata[1] without fstart[0], and fdata[1] needs the frame open after block 0, so block 0 is a data block of the frame and fdata[0] is always set"
+
+# SCAN
+# The flow swaps every flop for a scan flop and stitches the chains after synthesis. The RTL
+# reads no scan_in and ties scan_out low.
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched in the layout flow, after synthesis"

@@ -3,8 +3,8 @@ design = "designs/fhr_lane.json"
 
 [files]
 synth = "build/flow/fhr_lane/results/asap7/fhr_lane/base/1_2_yosys.v"
-odb = "build/flow/fhr_lane/results/asap7/fhr_lane/base/6_final.odb"
-gds = "build/flow/fhr_lane/results/asap7/fhr_lane/base/6_final.gds"
+odb = "build/flow/fhr_lane/results/asap7/fhr_lane/eco/6_final.odb"
+gds = "build/flow/fhr_lane/results/asap7/fhr_lane/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -105,3 +105,39 @@ load_ff = 6.0
 module = "fhr_async_fifo"
 text = ["rd_level <= (rd_fill == 4'd0) ? 4'd0 : rd_fill - 4'd1;"]
 reason = "rd_empty and rd_fill are registered from the same synchronized write pointer, so a read, which needs rd_empty low, always finds rd_fill at 1 or more"
+
+# SCAN
+# The flow swaps every flop for a scan flop and stitches the chains after synthesis. The RTL
+# reads no scan_in and ties scan_out low.
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched in the layout flow, after synthesis"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_rx[*].u_fifo.rd_gray", "g_rx[*].u_fifo.wr_gray", "g_tx[*].u_fifo.rd_gray", "g_tx[*].u_fifo.wr_gray"]
+reason = "Gray-coded FIFO pointers, one two-flop synchronizer a bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_rx[*].u_slot.u_block_lock.locked", "g_rx[*].u_slot.u_marker_lock.am_lock", "g_rx[*].u_slot.u_marker_lock.lane", "g_rx[*].u_slot.u_marker_lock.bip_toggle"]
+reason = "lock levels and the lane number change at most once a marker interval and are read as status; BIP errors cross as a toggle and are counted on clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_rx[*].u_fifo.g_entry[*].entry", "g_tx[*].u_fifo.g_entry[*].entry"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n", "tx_rst_n", "core_rst_n", "u_rx_reset.sync_n"]
+modes = ["func"]
+reason = "asserted at once and released through a reset synchronizer in each domain that it clears"
+
+[[crossing]]
+scheme = "static"
+from = ["cfg_am_interval", "cfg_lane_index"]
+reason = "written by the register file only while the partition's receive side is held in reset"

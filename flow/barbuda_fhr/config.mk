@@ -62,6 +62,8 @@ export POST_CTS_TCL = $(FHR_ROOT)/flow/barbuda_fhr/clock.tcl
 # SLVT tree buffers: LVT ones gave the partition 274 ps of clk_core insertion against its
 # 250 ps share, SLVT 242 ps, with the same 20 ps of skew at the placement estimate.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
-export HOLD_SLACK_MARGIN = 50
+# Hold is repaired with 15 ps to spare: flat timing reads a partition's hold 4 to 6 ps worse than
+# its own view, and the SRAM inputs carry their own 50 ps hold in Liberty.
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1

@@ -8,12 +8,15 @@ proc fhr_repair_after_tree {} {
   repair_timing_helper
 
   # Functional mode holds scan_en low, which hides the chain paths. Their hold is repaired with
-  # the scan controls at their shift values, then the functional values are restored.
+  # scan_en high and scan_mode left free, because a clock gate whose SE is held high passes no
+  # edge in the timer and its registers would go unrepaired. Then functional mode is restored.
   foreach value {1 0} {
     unset_case_analysis [get_ports scan_mode]
     unset_case_analysis [get_ports scan_en]
-    set_case_analysis $value [get_ports scan_mode]
     set_case_analysis $value [get_ports scan_en]
+    if {!$value} {
+      set_case_analysis 0 [get_ports scan_mode]
+    }
     if {$value} {
       repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
     }

@@ -1,0 +1,82 @@
+source [file join [file dirname [info script]] flat_session.tcl]
+
+# Rising arrival at every register and macro clock pin that the clock reaches, in ps from its
+# port, without derates. Clock gates are part of the tree, not sinks.
+proc sink_arrivals {clock} {
+  set sinks {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {[string match "ICG*" [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    dict set sinks [get_full_name $pin] [get_property $pin arrival_max_rise]
+  }
+  foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram*"] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] ne "clk"} {
+        continue
+      }
+      if {[lsearch -exact [lmap seen [get_property $pin clocks] {get_name $seen}] $clock] >= 0} {
+        dict set sinks [get_full_name $pin] [get_property $pin arrival_max_rise]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc spread {sinks} {
+  set times [dict values $sinks]
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+set status [catch {
+  load_design
+  set corner $::env(FHR_CORNER)
+  set scope flat
+  if {[info exists ::env(FHR_SCOPE)]} {
+    set scope $::env(FHR_SCOPE)
+  }
+  set instances {}
+  if {[info exists ::env(FHR_PARTITION_INSTANCES)]} {
+    set instances $::env(FHR_PARTITION_INSTANCES)
+  }
+
+  # The targets describe the tree itself, so the SDC's derates are taken off.
+  unset_timing_derate
+  captured {report_worst_slack -max}
+
+  # FHR_CLOCK_LIMITS holds clock, skew limit and insertion limit in ps, per clock.
+  foreach {clock skew_limit insertion_limit} [setting FHR_CLOCK_LIMITS] {
+    set sinks [sink_arrivals $clock]
+    if {![dict size $sinks]} {
+      record MISS "$scope/sinks/$corner/$clock" "none" "limit > 0"
+      continue
+    }
+    lassign [spread $sinks] earliest latest
+    judge "$scope/insertion/$corner/$clock" $latest "<=" $insertion_limit ps
+    judge "$scope/skew/$corner/$clock" [expr {$latest - $earliest}] "<=" $skew_limit ps
+    note [format "%s: %d sinks, earliest %.1f ps, latest %.1f ps" $clock [dict size $sinks] $earliest $latest]
+
+    # Where the spread comes from: each partition copy and the top's own sinks
+    if {[llength $instances]} {
+      set groups [dict create]
+      dict for {pin time} $sinks {
+        set owner top
+        foreach instance $instances {
+          if {[string match "$instance/*" $pin]} {
+            set owner $instance
+          }
+        }
+        dict set groups $owner $pin $time
+      }
+      dict for {owner members} $groups {
+        lassign [spread $members] first last
+        record INFO "$scope/spread/$corner/$clock/$owner" [format "%.1f ps" [expr {$last - $first}]] \
+          [format "%d sinks, %.1f to %.1f ps" [dict size $members] $first $last]
+      }
+    }
+    set order [lsort -real -stride 2 -index 1 $sinks]
+    note "  earliest: [lrange $order 0 1]"
+    note "  latest:   [lrange $order end-1 end]"
+  }
+} message]
+finish $status $message

@@ -1,0 +1,72 @@
+OWN_LAYOUT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+OWN_LAYOUT_BUILD ?= $(OWN_LAYOUT_ROOT)/build/own2
+OWN_LAYOUT_CASES := $(OWN_LAYOUT_ROOT)/tests/cases
+SIGNOFF_REPORTS ?= $(OWN_LAYOUT_ROOT)/build/signoff
+
+OWN_FIGURES = openroad -exit -no_init -python $(OWN_LAYOUT_ROOT)/scripts/layout_figures.py
+OWN_IR = python3 $(OWN_LAYOUT_ROOT)/scripts/ir_sum.py
+OWN_XCHECK = python3 $(OWN_LAYOUT_ROOT)/scripts/xcheck.py
+OWN_SCAN = python3 $(OWN_LAYOUT_ROOT)/scripts/scan_shift.py
+
+.PHONY: own-layout own-floorplan own-ir own-xcheck own-scan own-layout-selftest
+
+# CHECKS ON THE FINAL LAYOUTS
+# Each writes its report to the build folder and fails on any miss or missing input.
+own-layout:
+	status=0; \
+	for target in own-floorplan own-ir own-xcheck own-scan; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+own-floorplan:
+	mkdir -p $(OWN_LAYOUT_BUILD)
+	$(OWN_FIGURES) --lane $(LANE_FINAL)/6_final.odb --top $(TOP_FINAL)/6_final.odb \
+	  --report $(OWN_LAYOUT_BUILD)/floorplan.txt
+
+own-ir:
+	mkdir -p $(OWN_LAYOUT_BUILD)
+	$(OWN_IR) --lane $(SIGNOFF_REPORTS)/fhr_lane/report.json --top $(SIGNOFF_REPORTS)/barbuda_fhr/report.json \
+	  --report $(OWN_LAYOUT_BUILD)/ir.txt
+
+own-xcheck:
+	mkdir -p $(OWN_LAYOUT_BUILD)
+	$(OWN_XCHECK) --build $(OWN_LAYOUT_BUILD)/xcheck --report $(OWN_LAYOUT_BUILD)/xcheck.txt
+
+# Both levels run even when the first fails, so that both reports are written.
+own-scan:
+	mkdir -p $(OWN_LAYOUT_BUILD)
+	status=0; \
+	$(OWN_SCAN) --top fhr_lane --netlist $(LANE_FINAL)/6_final.v \
+	  --build $(OWN_LAYOUT_BUILD)/scan --report $(OWN_LAYOUT_BUILD)/scan_fhr_lane.txt || status=1; \
+	$(OWN_SCAN) --top barbuda_fhr --netlist $(TOP_FINAL)/6_final.v --netlist $(LANE_FINAL)/6_final.v \
+	  --build $(OWN_LAYOUT_BUILD)/scan --report $(OWN_LAYOUT_BUILD)/scan_barbuda_fhr.txt || status=1; \
+	exit $$status
+
+# SELF-TESTS
+# Each script is run on a bad input from tests/cases (the x-check on a run without reset), and
+# the target passes only when the script fails and reports the planted misses.
+OWN_SELFTEST = $(OWN_LAYOUT_BUILD)/selftest
+
+own-layout-selftest:
+	mkdir -p $(OWN_SELFTEST)
+	! $(OWN_FIGURES) --lane $(OWN_LAYOUT_CASES)/layout_lane_bad.def --top $(OWN_LAYOUT_CASES)/layout_top_bad.def \
+	  --lef $(OWN_LAYOUT_CASES)/layout_fhr_lane.lef --report $(OWN_SELFTEST)/floorplan.txt > $(OWN_SELFTEST)/floorplan.log 2>&1
+	grep -q "^MISS  utilization fhr_lane: .* = 72.5% (at most 58%)" $(OWN_SELFTEST)/floorplan.txt
+	grep -q "^MISS  channel u_lane0 to u_lane1: 14.00 um" $(OWN_SELFTEST)/floorplan.txt
+	grep -q "^PASS  channel u_lane2 to u_lane3: 6.00 um" $(OWN_SELFTEST)/floorplan.txt
+	grep -q "^MISS  SLVT fhr_lane: 4 of 9 cells" $(OWN_SELFTEST)/floorplan.txt
+	grep -q "^MISS  SLVT whole chip with 4 partitions: 16 of 39 cells" $(OWN_SELFTEST)/floorplan.txt
+	! $(OWN_IR) --lane $(OWN_LAYOUT_CASES)/ir_lane_report.json --top $(OWN_LAYOUT_CASES)/ir_top_report.json \
+	  --report $(OWN_SELFTEST)/ir.txt > $(OWN_SELFTEST)/ir.log 2>&1
+	grep -q "^MISS  ir VDD: 1.4% in fhr_lane + 1.7% in barbuda_fhr = 3.1% (at most 3%)" $(OWN_SELFTEST)/ir.txt
+	grep -q "^MISS  barbuda_fhr VSS: no drop" $(OWN_SELFTEST)/ir.txt
+	! $(OWN_XCHECK) --plusarg skip_reset --cycles 200 --build $(OWN_SELFTEST)/xcheck \
+	  --report $(OWN_SELFTEST)/xcheck.txt > $(OWN_SELFTEST)/xcheck.log 2>&1
+	grep -q "^MISS  reg_ack (control)" $(OWN_SELFTEST)/xcheck.txt
+	! $(OWN_SCAN) --top scan_case --netlist $(OWN_LAYOUT_CASES)/scan_case_bad.v --chains "0:clk_a 1:clk_b" \
+	  --margin 64 --build $(OWN_SELFTEST)/scan --report $(OWN_SELFTEST)/scan.txt > $(OWN_SELFTEST)/scan.log 2>&1
+	grep -q "^PASS  chain 0 (scan_case clk_a): 3 flops" $(OWN_SELFTEST)/scan.txt
+	grep -q "^MISS  chain 1 (scan_case clk_b): scan_out repeats scan_in after 3 cycles, inverted, expected 4" \
+	  $(OWN_SELFTEST)/scan.txt
+	@echo "OWN LAYOUT SELF-TEST PASSED: every script failed on its bad input"
