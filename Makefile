@@ -8,7 +8,7 @@ THREADS     ?= 8
 TOP_CONFIG  := signoff/barbuda_fhr.toml
 LANE_CONFIG := signoff/fhr_lane.toml
 
-.PHONY: all ci ci-function ci-flow bench mutants unit model model-check sim-models
+.PHONY: all ci ci-function ci-flow bench mutants unit model model-check sim-models signoff
 
 all: ci
 
@@ -30,7 +30,7 @@ ci-flow:
 	$(MAKE) -j1 lane-place
 	$(MAKE) -j1 lane-check-miss
 	$(MAKE) -j1 lane-early
-	$(MAKE) -j1 top-early
+	$(MAKE) -j1 top-early LANE_ABSTRACT_STAGE=place
 
 # FUNCTION
 sim-models:
@@ -78,3 +78,9 @@ lane-early: lane-place
 
 top-early: top-synth
 	$(SIGNOFF) run $(TOP_CONFIG) --early $(TOP_RESULTS)/1_2_yosys.v
+
+# SIGN-OFF
+# Both levels from the checkout to GDS, the sign-off command on each and the project's own
+# checks. Every step runs after a miss too, and the target fails on any miss.
+signoff:
+	THREADS=$(THREADS) scripts/signoff_all.sh

@@ -1,10 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had only the requirements and the
-plan. They worked concrete cases through it and reported faults only where they could show a
-failing case. Every row below is fixed in the plan and in the specification. R10 and R11 are
-two further cases, of the grid readout and the AXI outputs under reset.
+The findings below came from a review of the plan, which worked concrete cases through it
+before any design work began. Each was fixed in the plan and in the specification. R10 and R11 are
+two further cases, of the AXI outputs and the grid readout under reset.
 
 Bench runs are named by their plusarg (``+test=NAME``). The runs and their figures are listed
 in the specification, section Verification.
@@ -29,8 +28,8 @@ in the specification, section Verification.
        the read-ahead queue. The transmit lanes start their blocks at a fixed stagger in
        reorder order (13/5 bit per lane, 49 bits for lane 19). The relay pipeline is held to
        10 core cycles and the budget is taken for the last lane.
-     - ``latency``: start blocks on every lane position, after insertions and deletions
-       (``relay_latency_ps``, 79,078 on the integrated RTL)
+     - ``latency``: start blocks on every lane position, after insertions and deletions.
+       ``relay_latency_ps`` 78,212 in bench-3
    * - R2
      - A start block that meets a south marker round leaves one round (12.8 ns) late. The
        removed north marker leaves a one-round hole in the input, usually inside a long frame,
@@ -40,9 +39,9 @@ in the specification, section Verification.
        north marker, whose position is known from the deskew, so the first gap there inserts a
        round of idles. A marker round is counted as contention and its latency is reported
        separately.
-     - ``latency`` and ``markers`` (short ``AM_INTERVAL``, frames across a north marker,
-       frames meeting a south round, no underflow). ``markers`` fails at present, see the
-       specification, section Results
+     - ``latency`` (``marker_round_latency_ps`` 86,094 in bench-3) and ``markers``
+       (``AM_INTERVAL`` 127, frames across a north marker and frames meeting a south round,
+       no transmit restart). ``markers`` passes in bench-3 with 14 and 13 such frames
    * - R3
      - With lane 12 180 ns late, lane 3 loses block lock and regains marker lock on marker
        k+1 while lane 12 still holds marker k from 16,383 blocks earlier. Lane 12 is then read
@@ -79,15 +78,17 @@ in the specification, section Verification.
      - serious
      - All 16 grid macros are swept to zero after ``core_rst_n`` (256 addresses in parallel).
        Grid writes and the first swap wait for the sweep.
-     - ``grid``: zeros wherever no PRB was sent, after every reset, repeated in gate-level
-       simulation from random memory contents
+     - ``grid``: zeros wherever no PRB was sent, after every reset. The sign-off command's
+       gatesim check repeats the runs on the netlists with random memory contents, gatesim
+       result recorded in the run table
    * - R7
      - Four lanes at 25.78125 Gb/s carry 1.5625 blocks per ns, so a sustained workload can
        show at most 1,562 relay blocks and 446 PRBs per 1,000 cycles, against 2,000 and 500.
      - serious
      - Both figures are defined as capacity, counted only over cycles in which work waits,
        with the end-to-end rate printed beside them.
-     - ``workload`` (``relay_blocks_per_kcycle``, ``prb_per_kcycle``)
+     - ``workload``, from the PERF counters: ``relay_blocks_per_kcycle`` 2,000.0 and
+       ``prb_per_kcycle`` 500.0 in bench-3
    * - R8
      - A 106-PRB section takes 212 ns to decompress. If its first PRB is written 100 ns before
        the strobe, about 56 PRBs land after the swap in the buffer being played and cleared,
@@ -96,7 +97,9 @@ in the specification, section Verification.
      - The window closes about 300 ns before the strobe (``WIN_CLOSE`` reset value 74 clk_smp
        cycles), and a write that would land after its buffer swapped is dropped and counted
        in ``WRITES_DROPPED``.
-     - ``grid``: a section across the strobe with a bad FCS
+     - ``grid``: a bad section across the window close mutes its symbol, and a late section
+       counts in ``SECTIONS_LATE``. No write is dropped in that run, so ``WRITES_DROPPED`` is
+       shown only by the extract unit testbench
    * - R9
      - A partition has about 5,600 flops. Scan replacement adds about 410 um2 and routing
        repair adds 8 to 24%, so the first 92 x 73 um core would be 64% full or more against
@@ -105,7 +108,8 @@ in the specification, section Verification.
      - The core is sized from the post-scan area times 1.2 (planned 111 x 80 um). Recomputed
        from the first synthesis at ``FIFO_DEPTH`` 4 it is 105.19 x 80.19 um, and the die
        259.2 x 389.07 um.
-     - floorplan check in CI on placed utilization, first placement recorded in the run table
+     - floorplan check in CI on placed utilization. The routed partition fills 49.6% of its
+       core in route-1
    * - R10
      - ``core_rst_n`` alone, in the middle of an AXI packet, while the iFFT keeps running.
        If the AXI register and element counter were reset with the core, the packet would

@@ -230,8 +230,9 @@ leave in a 4-4-4-4-4-4-4-5 pattern of rx_clk cycles.
   marker exactly ``cfg_am_interval`` data blocks later gives lock. While locked, the block at
   every expected position is removed, good or not, so the count never shifts, and the fourth
   failing marker in a row drops lock.
-- BIP. The running parity covers the data blocks since the previous marker position, sync
-  headers included, and is compared with BIP3 of each good marker of the locked lane.
+- BIP. The running parity covers the previous marker and the data blocks since it, sync
+  headers included, as clause 82 counts it, and is compared with BIP3 of each good marker of
+  the locked lane.
 
 While it holds marker lock, each slot writes its data blocks into its own asynchronous FIFO,
 ``FIFO_DEPTH`` entries of ``{mark, lane[4:0], block[65:0]}``. The first block after a marker
@@ -242,10 +243,8 @@ the next grant, so one slot is read at most every other cycle. At line rate the 
 fill at most 39% of the cycles, so no RX FIFO fills. The top takes all blocks, so there is no
 ready.
 
-Note that the BIP differs from clause 82, which counts the previous marker into BIP3. A
-standard far end will therefore count BIP errors on our markers, and ``BIP_ERRORS`` will count
-them on a standard north port. The testbench holds the same choice in one constant
-(``BIP_COUNTS_MARKER``), so both must change together if clause 82 is to be followed.
+The testbench computes BIP3 the same way, with the previous marker counted in
+(``BIP_COUNTS_MARKER`` = 1).
 
 Lane partition, transmit half
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -936,17 +935,21 @@ Verification
 The specification and the reference model were written from the plan alongside the RTL, and
 the specification took in what each unit decided. The top-level testbench is self-checking and
 written from the specification and the interface description by a different author from the
-RTL. The partition is tested where it stands, by the top's bench.
+RTL. A second bench of the top (``barbuda_fhr_check_tb``) shares its models and adds cases at
+the limits. The partition is tested where it stands, by the top's benches.
 
 Bench runs
 ~~~~~~~~~~
 
-The bench drives the block at its ports only. A north transmitter builds, encodes, scrambles
+The benches drive the block at its ports only. A north transmitter builds, encodes, scrambles
 and distributes frames onto the 20 lanes with markers and BIP3, a south receiver model locks,
 deskews and descrambles the south port and compares every frame with its expected rewrite, an
 AXI sink per antenna checks every packet against a grid model, and a register host runs the
 handshake. Every frame carries a serial number, so a lost, repeated or cut frame is an error
-unless the bench disturbed the link on purpose. Every clock starts at a random phase.
+unless the bench disturbed the link on purpose. Every clock starts at a random phase, drawn
+from the run's seed (1 unless given). ``AM_INTERVAL`` is 127 unless a run sets it.
+
+The main bench (``barbuda_fhr_tb``) has these runs:
 
 .. list-table::
    :header-rows: 1
@@ -955,8 +958,10 @@ unless the bench disturbed the link on purpose. Every clock starts at a random p
    * - run
      - what it does
    * - ``workload``
-     - line-rate traffic with local sections, random ``tready`` and 2% bad FCS, throughput
-       figures and the activity for power
+     - line-rate traffic with local sections, random ``tready`` and 2% bad FCS. The four PERF
+       counters are stopped with ``PERF_CONTROL`` and read at the end for the capacity
+       figures, and a stopped counter must hold still. The run also gives the activity for
+       power
    * - ``latency``
      - 240 light frames with gaps of 1 to 23 idles, ``AM_INTERVAL`` 511, no skew, each start
        block 7 lane positions after the last, so all 20 positions are met
@@ -964,14 +969,19 @@ unless the bench disturbed the link on purpose. Every clock starts at a random p
      - 180 ns of lane skew with slot rotation, +100 ppm (seed 1) and -100 ppm (seed 2), 210
        frames each
    * - ``resets``
-     - each reset alone at its minimum length in traffic with an access in the first clk_reg
-       cycle after it, then all resets together, each followed by recovery to checked traffic
+     - the first register access after ``core_rst_n`` with and without ``scan_mode``, which
+       must save exactly two clk_reg edges, then each reset alone at its minimum length in
+       traffic with an access in the first clk_reg cycle after it, then all resets together,
+       each followed by recovery to checked traffic
    * - ``registers``
      - reset values, masks, read-only and unmapped addresses, counters and their clearing,
-       table and MAC changes seen on the relay
+       table and MAC changes seen on the relay, and the reference model's directed case
    * - ``relock``
      - 180 ns skew, a one-bit slip on one lane in traffic, then that lane's partition reset
-       with its first marker spoiled so that it locks one interval late
+       with its first marker spoiled so that it locks one interval late. Then the deskew
+       cases of the Murphi counterexamples, review case R3, and marker lock on one lane:
+       three bad markers keep the lock, four lose it, and a bad marker after the first good
+       one drops the candidate
    * - ``txstart``
      - ``tx_rst_n`` alone four times in traffic at random phases
    * - ``grid``
@@ -984,14 +994,45 @@ unless the bench disturbed the link on purpose. Every clock starts at a random p
        steps, ``smp_rst_n`` during an access, ``smp_rst_n`` and ``core_rst_n`` during a
        readout at two phases of a word, with the link held in reset
    * - ``markers``
-     - ``AM_INTERVAL`` 127, 100 frames of up to 50 PRBs across north markers and meeting
-       south rounds, no underflow
+     - 300 frames of up to 50 PRBs, of which at least 10 must span a north marker and 10 meet
+       a south marker round, with no transmit restart
+
+The second bench has these runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - what it does
+   * - ``bip``
+     - BIP errors injected on four PCS lanes (1 to 4 each) and counted per lane in
+       ``BIP_ERRORS``, frames with a bad FCS and frames closed early by an error or idle
+       block with their terminate in either half of a lane pair, local sections at every
+       even PRB offset of the relay word, and frames cut by a reset of partitions 0 and 3
+   * - ``interval``
+     - the same traffic at ``AM_INTERVAL`` 700, a frame cut on partition 1, and at least 4
+       south marker rounds
+   * - ``frames``
+     - 22 runt frames of 0 to 63 bytes against their expected bytes and counters, frames of
+       17,004 and 17,007 bytes, and sections that run past PRB 105 or start beyond it
+   * - ``slot``
+     - the core held in reset with its clock stopped for most of a slot. The packets after
+       strobes 14 and 15 must then start within 40 clk_smp cycles of them, which checks the
+       length of every symbol up to the first of the next slot
+   * - ``long``
+     - frames of 16,600 to 17,003 bytes whose terminate block holds 0 to 3 bytes, every other
+       one with a bad FCS. It is not in the sign-off configuration and is run with ``make
+       bench-run BENCH=barbuda_fhr_check_tb TEST=long``
 
 Results
 ~~~~~~~
 
-The bench was run on the integrated RTL under Verilator. All runs together take 33 to 37 s.
-We report the results as the bench's author gave them and have not repeated them.
+The results below are from run bench-3 under Verilator, on the frozen RTL. The sign-off
+command ran the main bench. Its bench check leaves the second bench to coverage and mutants,
+so we ran the second bench's runs ourselves with the build of ``make bench-run``, and again
+under the sign-off command's coverage check. The eleven runs of the main bench take 39.9 s of
+simulation together.
 
 .. list-table::
    :header-rows: 1
@@ -1001,106 +1042,172 @@ We report the results as the bench's author gave them and have not repeated them
      - result
      - simulated time
    * - ``workload``
-     - pass, 426 frames, 115 local, 3,505 PRBs
-     - 45 us
+     - pass, 524 frames, 182 local, 5,642 PRBs
+     - 48 us
    * - ``latency``
-     - pass, ``relay_latency_ps`` 79,078, ``marker_round_latency_ps`` 91,182
-     - 31 us
+     - pass, ``relay_latency_ps`` 78,212, ``marker_round_latency_ps`` 86,094
+     - 23 us
    * - ``skew`` (seeds 1 and 2)
      - pass, skew 180,703 and 183,004 ps, 0 FCS errors, 0 overflows, 210 frames each
-     - 29 us each
+     - 20 us each
    * - ``resets``
-     - pass
-     - 100 us
+     - pass, first access 119.0 ns after ``core_rst_n``, 79.0 ns in scan mode
+     - 59 us
    * - ``registers``
-     - pass
-     - 52 us
+     - pass, 12 frames of the directed case checked
+     - 58 us
    * - ``relock``
      - pass
-     - 58 us
+     - 90 us
    * - ``txstart``
      - pass
-     - 42 us
+     - 30 us
    * - ``grid``
-     - pass, 1 section late, 2 symbols muted
+     - pass, 1 section late, 2 symbols muted, 0 writes dropped
      - 118 us
    * - ``handshake``
      - pass
      - 82 us
    * - ``markers``
-     - fails
-     - 20 us
+     - pass, 300 frames checked, 14 across a north marker, 13 meeting a south round
+     - 29 us
+   * - ``bip`` (second bench)
+     - pass, 10 BIP errors counted, 40 bad and 40 closed frames, 2 frames cut
+     - 65 us
+   * - ``interval`` (second bench)
+     - pass, 7 south marker rounds at 700 rows
+     - 68 us
+   * - ``frames`` (second bench)
+     - pass, 22 runt frames, frames of 17,004 and 17,007 bytes
+     - 43 us
+   * - ``slot`` (second bench)
+     - pass, both packets start 7 clk_smp cycles after their strobes
+     - 542 us
+   * - ``long`` (second bench)
+     - fails, 3 of the 4 good frames (16,600, 17,000 and 17,001 bytes)
+     - 41 us
 
-The ``markers`` run fails and stays in as a listed miss. With ``AM_INTERVAL`` 127 the south
-receiver model decodes a few lanes wrongly for several rows after the first south marker round,
-and the ``skew`` run fails the same way at 150 while passing from 191 up. The trace points to
-the bench's receiver model, not to the RTL. Before the start the slots send the unscrambled idle
-pattern, which has a valid sync header at bit offsets 0, 2, 6 and 65 of every block, so the
-model's block lock settles at a false offset. The scrambled data after the start breaks that
-lock, and the lanes relock 1.2 to 2.2 us later. The first marker round, 1.63 us after the start
-at this interval, is then seen by some lanes and not others, and the model aligns on markers of
-two rounds, which is case R3 inside the model. A copy of the model that refused marker sets more
-than 1 us apart passed both runs, although the ``markers`` run still stops on its own coverage
-check with 100 frames. At the default interval the first round comes about 210 us after the
-start, so the case cannot occur there. The fix belongs in the bench.
+The ``markers`` run passes. It failed in bench-1 because the south receiver model took block
+lock at a false offset on the unscrambled idles before the start, relocked lane by lane once
+scrambled data began and then aligned on markers of two rounds, which is case R3 inside the
+model. The model now counts a marker only on a lane with marker lock, drops markers older than
+the largest accepted skew, refuses a wider set and realigns on a lost lock. In bench-3 the
+model aligned once, on the transmit start, refused no marker set, and ``TX_RESTARTS`` stayed
+at 0.
 
-The workload run prints the throughput figures at the ports (1,556 blocks and 417 PRBs per
-1,000 cycles), which are bounded by the line rate and cannot reach the capacity bounds. The
-capacity figures must be taken from the throughput counters, and the run does not read them
-yet.
+The workload run stops the four PERF counters, reads them and checks that they hold still
+while the link keeps relaying idles. In bench-3 it read 28,378 for ``PERF_PAIR_WAIT``, 56,756
+for ``PERF_PAIR_BLOCKS``, 11,422 for ``PERF_PRB_WAIT`` and 5,711 for ``PERF_PRB_TAKEN``. At the
+ports the same run saw 1,550.2 blocks and 415.9 PRBs per 1,000 cycles, which the line rate
+bounds.
 
-The bench does not cover counter saturation at 65,535, a start from a random state (left to
-gate-level simulation), every clk_smp phase of a readout word (two are met) or the scan ports.
+The ``long`` run is a known miss and stays on the pending list. A good frame over 16,376 bytes
+whose terminate block holds under 4 bytes and comes first in a lane pair leaves with an
+inverted FCS and an error block, and counts in ``FCS_ERRORS``. The frame block index
+saturates at 2,047, so the terminate index wraps to 0 and the frame is taken for a runt. The
+good frame of 16,801 bytes, whose terminate is second in its pair, passes. In bench-3 the run
+ended with 9 errors:
+
+::
+
+    [13045000] ERROR south: frame 1 ended by an error block
+    long: frame of 17000 bytes, start lane 0, terminate first in a pair
+    [13572000] ERROR frame of 17000 bytes not relayed as expected
+    [13679000] ERROR FCS_ERRORS went from 0 to 1 over a frame of 17000 bytes
+
+We repeated two runs by hand in bench-3 with other settings. The ``latency`` run gives
+``relay_latency_ps`` 77,130 with seed 2 and 78,743 with seed 3. The ``skew`` run (seed 1,
++100 ppm) fails at ``AM_INTERVAL`` 128 and 150, which the specification allows for 180 ns of
+skew. In both the south port falls back to the idle pattern, which the transmit path sends only
+while it restarts, and frames are lost. It passes at 127, 140, 160, 191 and 250, and at 150
+with seed 2. The cause has not been found, and no run of the configuration uses these
+intervals.
+
+The runs in the sign-off configuration do not cover:
+
+- a start from a random state, which is left to gate-level simulation
+- every clk_smp phase of a readout word (two are met)
+- the scan chains, which the flow stitches and the project's shift simulation checks
+- a saturated counter read at the top (``IDLES_INSERTED`` passes 65,535 in the ``relock``
+  run, but no run reads it there), and a counter cleared in the cycle of its event
+- a grid write dropped after its buffer swapped (``WRITES_DROPPED`` stays at 0 in the
+  ``grid`` run), which only the extract unit testbench shows
+- in the transmit path, the saturation of the measured excess fill and a start block in the
+  second half of a pair while the path waits after a restart
+- frames over 16,376 bytes whose terminate block holds under 4 bytes, which only the pending
+  ``long`` run sends, and 180 ns of skew at ``AM_INTERVAL`` 128 or 150. Both fail as above
 
 Figures
 ~~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 12 44 16
+   :widths: 26 10 38 14 12
 
    * - figure
      - run
      - meaning
      - bound
+     - bench-3
    * - ``relay_blocks_per_kcycle``
      - workload
      - blocks leaving the reorder per 1,000 core cycles, counted over the cycles, while the
        port is aligned, in which the next two lanes' blocks both wait in the read-ahead queues
        (1,000 x PERF_PAIR_BLOCKS / PERF_PAIR_WAIT)
      - at least 2,000
+     - 2,000.0
    * - ``prb_per_kcycle``
      - workload
      - PRBs decompressed per 1,000 core cycles, counted over the cycles in which a PRB waits
        at the decompressor input, including the cycles that the PRB then spends in the
        decompressor (1,000 x PERF_PRB_TAKEN / PERF_PRB_WAIT)
      - at least 500
+     - 500.0
+   * - ``end_to_end_blocks_per_kcycle``
+     - workload
+     - blocks at the south pins per 1,000 core cycles over the traffic phase
+     - reported
+     - 1,550.1
+   * - ``line_rate_blocks_per_kcycle``
+     - workload
+     - the line rate at the applied clocks
+     - reported
+     - 1,562.6
    * - ``relay_latency_ps``
      - latency
      - worst start-block latency over all lane positions, after insertions and deletions,
        no marker round met
      - at most 80,000
+     - 78,212
+   * - ``marker_round_latency_ps``
+     - latency
+     - worst start-block latency of the frames that met a marker round
+     - reported
+     - 86,094
    * - ``skew_lane_skew_ps``, ``skew_port_offset_ppm``
      - skew
      - the skew and port offset applied
      - at least 180,000 and 100
+     - 180,703 (seed 1), 183,004 (seed 2), 100
    * - ``skew_fcs_errors``, ``skew_fifo_overflows``
      - skew
      - FCS errors at the south receiver model, FIFO overflows anywhere
      - 0
+     - 0 and 0
    * - ``skew_frames``
      - skew
      - frames relayed and checked
      - at least 200
+     - 210
 
 The ports cannot show the two capacities, because the north port never delivers more than
 1,562 blocks or 446 PRBs per 1,000 cycles. The four throughput counters in the register map
-count the waiting cycles and the work done in them, and the workload run reads them at its
-end. It also prints the end-to-end rate at the south pins (``end_to_end_blocks_per_kcycle``)
-against the line rate (``line_rate_blocks_per_kcycle``, 1,562 at nominal clocks), and the
-latency run prints ``marker_round_latency_ps`` for frames that met a marker round. A frame
-counts as having met one when a north marker round falls from 100 ns before its start block to
-66 rows after it, or a south marker round from 1 us before it to its departure.
+count the waiting cycles and the work done in them. Both capacities sit exactly at their
+bounds, because the reorder takes two blocks a cycle and the decompressor one PRB every two
+cycles. A frame counts as having met a marker round when a north marker round falls from
+100 ns before its start block to 66 rows after it, or a south marker round from 1 us before it
+to its departure. In bench-3, 148 frames of the latency run met no marker round and 92 met
+one.
 
 Model checking
 ~~~~~~~~~~~~~~
@@ -1288,6 +1395,30 @@ mutant.
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-Sign-off runs the bench on the RTL and the netlists, with mutants from the first landing whose
-bench passes and coverage from RTL freeze. A surviving mutant gets a better test, not a
-waiver.
+Sign-off runs the main bench on the RTL and, in its gatesim check, on the netlists. Coverage
+and mutants use both benches. A surviving mutant gets a better test, not a waiver.
+
+Run coverage-1 measured the following, with three branch arms that no input at the ports can
+reach excluded in the sign-off configurations, each with its reason:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - level
+     - lines
+     - branches
+   * - barbuda_fhr
+     - 99.89% (1,844 of 1,846)
+     - 99.63% (810 of 813)
+   * - fhr_lane
+     - 100% (283 of 283)
+     - 100% (107 of 107)
+
+By the main bench alone the top reads 99.7% of lines and 99.0% of branches, which is what
+binds at a release.
+
+With both benches the mutant check catches 27 of 30 mutants over all modules and 17 of 20 in
+control logic (bench-2, and again in coverage-1), against bars of 26 and 14. Note that the
+second bench does not count at a release. By the main bench alone the first figure read 24 of
+30 (80%) in bench-2, below its bar, and it has not been measured since.

@@ -27,7 +27,7 @@ TOP_FINAL = $(TOP_BUILD)/results/asap7/barbuda_fhr/eco
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-eco lane-abstract
 .PHONY: lane-check lane-check-miss
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco handoff
 
 # The top is normally built on the views of the partition after its closing ECO. CI and early
 # trials take them from the placed partition instead (LANE_ABSTRACT_STAGE=place).
@@ -62,7 +62,12 @@ lane-final: lane-route
 # Slow, typical and fast views are written in separate sessions, so that neither carries the other's
 # clock-to-output times.
 lane-abstract: lane-$(LANE_ABSTRACT_STAGE)
+	$(MAKE) --no-print-directory $(LANE_BUILD)/views/$(LANE_ABSTRACT_STAGE).done
+
+# A stamp for each source stage, so that views are written again only when their database changes
+$(LANE_BUILD)/views/%.done: $(LANE_ABSTRACT_ODB)
 	mkdir -p $(LANE_BUILD)/views
+	rm -f $(LANE_BUILD)/views/*.done
 	for corner in slow typical fast; do \
 	  libs=$$($(LANE_ORFS) print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES | sed -n 's/^[A-Z_]*: //p'); \
 	  FHR_ROOT=$(FHR_ROOT) FHR_CORNER=$$corner FHR_LIBS="$$libs" FHR_DESIGN=fhr_lane \
@@ -71,6 +76,7 @@ lane-abstract: lane-$(LANE_ABSTRACT_STAGE)
 	  openroad -exit -no_init -threads $(NUM_CORES) $(FHR_ROOT)/flow/lib/abstract.tcl \
 	    > $(LANE_BUILD)/views/abstract_$$corner.log 2>&1 || exit 1; \
 	done
+	touch $@
 
 lane-check:
 	$(LANE_CHECK)
@@ -152,7 +158,28 @@ define eco
 endef
 
 lane-eco: lane-final
+	$(MAKE) --no-print-directory $(LANE_FINAL)/6_final.gds
+
+$(LANE_FINAL)/6_final.gds: $(LANE_RESULTS)/6_final.odb
 	$(call eco,$(LANE_ORFS),$(LANE_FINAL),$(LANE_RESULTS))
 
 top-eco: top-final
+	$(MAKE) --no-print-directory $(TOP_FINAL)/6_final.gds
+
+$(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)/6_final.odb
 	$(call eco,$(TOP_ORFS),$(TOP_FINAL),$(TOP_RESULTS))
+
+# HAND-OFF VIEWS
+# The partition's LEF and Liberty for each corner, and both levels' GDS, netlist and parasitics
+HANDOFF = $(FHR_ROOT)/build/handoff
+
+handoff: lane-abstract top-eco
+	mkdir -p $(HANDOFF)
+	cp $(LANE_BUILD)/views/fhr_lane.lef $(LANE_BUILD)/views/fhr_lane_*.lib $(HANDOFF)/
+	for level in fhr_lane:$(LANE_FINAL) barbuda_fhr:$(TOP_FINAL); do \
+	  name=$${level%%:*}; results=$${level#*:}; \
+	  cp $$results/6_final.gds $(HANDOFF)/$$name.gds; \
+	  cp $$results/6_final.v $(HANDOFF)/$$name.v; \
+	  cp $$results/6_final.spef $(HANDOFF)/$$name.spef; \
+	done
+	cp $(FHR_ROOT)/constraints/*.sdc $(HANDOFF)/

@@ -69,6 +69,9 @@ Hold is shown before the clock tree, which repairs it. Testbench runs:
    * - coverage-1
      - ``signoff run --only lock,design,coverage`` on both levels, then the function checks as CI runs them
      - top 99.89% of lines and 99.63% of branches (99.35% and 98.04% before), partition 100% and 100% (95.41% and 91.74%); frames over 16,376 bytes with a short terminate fail their FCS (listed in signoff/pending)
+   * - bench-3
+     - ``signoff run --only lock,design,bench`` on the frozen RTL, the second bench by hand and under ``--only lock,design,coverage``
+     - 11 of 11 runs pass, and the four configured runs of the second bench. ``relay_latency_ps`` 78,212 and ``marker_round_latency_ps`` 86,094. The ``long`` run still fails, and the skew run fails at ``AM_INTERVAL`` 128 and 150 (seed 1)
 
 Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `bench-1 <bench-1.rst>`_,
-`bench-2 <bench-2.rst>`_, `coverage-1 <coverage-1.rst>`_.
+`bench-2 <bench-2.rst>`_, `coverage-1 <coverage-1.rst>`_, `bench-3 <bench-3.rst>`_.

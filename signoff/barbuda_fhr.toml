@@ -142,3 +142,76 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched in the layout flow, after synthesis"
+
+# CROSSINGS
+# Crossings inside the partitions are judged at their own level.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_extract.g_antenna[*].u_fifo.rd_gray", "u_extract.g_antenna[*].u_fifo.wr_gray"]
+reason = "Gray-coded readout FIFO pointers, one two-flop synchronizer a bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.answer_toggle", "u_regs.request_toggle", "u_symbol_timer.toggle", "u_tx_control.restart_toggle"]
+reason = "toggle handshakes: one bit changes per event, and the far side waits for it before the next"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_symbol_timer.window", "u_txpath.tx_start_core"]
+reason = "single-bit levels that stay for many cycles of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.file_value", "u_regs.hold_we", "u_regs.hold_wdata", "u_regs.hold_addr"]
+reason = "register access words, held until the toggle handshake has crossed and captured on its arrival"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_extract.g_antenna[*].u_fifo.g_entry[*].entry"]
+reason = "readout FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from = ["tx_rst_n"]
+to = ["u_tx_control.u_tx_rst_at_core.meta_n", "u_tx_control.u_tx_rst_at_core.sync_n", "u_tx_control.u_tx_rst_sync.meta_n", "u_tx_control.u_tx_rst_sync.sync_n"]
+modes = ["func"]
+reason = "asserted at once and released through a reset synchronizer in each domain that it clears"
+
+[[crossing]]
+scheme = "reset"
+from = ["smp_rst_n"]
+to = ["u_smp_rst_sync.meta_n", "u_smp_rst_sync.sync_n"]
+modes = ["func"]
+reason = "asserted at once and released through the clk_smp reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_rst_sync.meta_n", "u_reg_rst_sync.sync_n"]
+modes = ["func"]
+reason = "asserted at once and released through the clk_reg reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_rst_sync.meta_n", "u_core_rst_sync.sync_n"]
+modes = ["func"]
+reason = "asserted at once and released through the clk_core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["top_core_rst_n", "u_reg_rst_sync.sync_n", "u_smp_rst_sync.sync_n"]
+modes = ["func"]
+reason = "each synchronized reset clears both halves of its toggle handshakes, through the other side's reset synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["u_regs.cfg_win_close", "u_regs.cfg_win_open", "u_regs.cfg_am_interval"]
+reason = "window offsets and the marker interval are written only while the timer or the partitions' receive side are held in reset"
+
+[[crossing]]
+scheme = "other"
+from = ["u_tx_control.lane_tx_rst_n", "rx_rst*_n", "lane_core_rst_n[0]"]
+to = ["u_lane*.tx_rst_n", "u_lane*.rx_rst_n", "u_lane*.core_rst_n"]
+modes = ["func"]
+reason = "partition resets: each partition releases them through its own reset synchronizers, which its own crossing check judges"

@@ -133,9 +133,30 @@ reason = "FIFO words, read only once the synchronized write pointer shows them w
 
 [[crossing]]
 scheme = "reset"
-from = ["rx_rst_n", "tx_rst_n", "core_rst_n", "u_rx_reset.sync_n"]
+from = ["rx_rst_n"]
+to = ["u_rx_reset.meta_n", "u_rx_reset.sync_n"]
 modes = ["func"]
-reason = "asserted at once and released through a reset synchronizer in each domain that it clears"
+reason = "the SerDes reset is asserted at once and released through the receive side's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["tx_rst_n"]
+to = ["g_tx[*].u_fifo.u_rd_rst_at_wr.sync_n", "u_tx_reset_core.meta_n"]
+modes = ["func"]
+reason = "the transmit reset reaches the core side of each TX FIFO only through a reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["g_rx[*].u_fifo.u_rd_rst_at_wr.meta_n", "g_rx[*].u_fifo.u_rd_rst_at_wr.sync_n", "g_tx[*].u_fifo.u_wr_rst_at_rd.meta_n", "g_tx[*].u_fifo.u_wr_rst_at_rd.sync_n"]
+modes = ["func"]
+reason = "the core reset reaches the lane-clock side of each FIFO only through a reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rx_reset.sync_n"]
+modes = ["func"]
+reason = "the synchronized receive reset clears the core side of the RX FIFOs through their own reset synchronizers"
 
 [[crossing]]
 scheme = "static"

@@ -1,7 +1,11 @@
 source $::env(FHR_ROOT)/flow/lib/repair.tcl
 
 # SRAM CLOCK PINS
-# Each SRAM takes the leaf net of the nearest flop that the tree grew from its old clock net.
+# Each SRAM is clocked from the tree of the nearest flop that the tree grew from its old clock
+# net, up to FHR_SRAM_CLOCK_LEVELS buffers above that flop's leaf. The SRAM inputs need 50 ps of hold,
+# and clocked with the flops they would take about five hold buffers each, more than the rows
+# beside the pins can hold. Clocked early they need none. Their inputs lose the same time on
+# setup, which their short paths from registers can spare, and their outputs gain it.
 proc fhr_tree_source {net sources} {
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     if {[lsearch -exact $sources $net] >= 0} {
@@ -34,6 +38,43 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# Up the tree from a leaf, while the next driver stands within reach of the SRAM's pin, so that
+# no long wire is added to an upper net
+proc fhr_tree_up {net levels sources ram} {
+  lassign [$ram getLocation] ram_x ram_y
+  set reach [expr {$::env(FHR_SRAM_CLOCK_REACH) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set above [[$driver findITerm A] getNet]
+    if {[lsearch -exact $sources $above] >= 0} {
+      break
+    }
+    set upper ""
+    foreach iterm [$above getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set upper [$iterm getInst]
+      }
+    }
+    if {$upper eq ""} {
+      break
+    }
+    lassign [$upper getLocation] x y
+    if {abs($x - $ram_x) + abs($y - $ram_y) > $reach} {
+      break
+    }
+    set net $above
+  }
+  return $net
+}
+
 foreach {ram old_net} $::fhr_sram_clocks {
   lassign [$ram getLocation] ram_x ram_y
   set best ""
@@ -46,7 +87,28 @@ foreach {ram old_net} $::fhr_sram_clocks {
       set best_distance $distance
     }
   }
-  [$ram findITerm clk] connect [[$best findITerm CLK] getNet]
+  set leaf [[$best findITerm CLK] getNet]
+  [$ram findITerm clk] connect [fhr_tree_up $leaf $::env(FHR_SRAM_CLOCK_LEVELS) $sources $ram]
+}
+
+# Hold misses before repair, by the kind of endpoint
+set ::clock_tree_built 1
+read_sdc $::env(FHR_SDC)
+estimate_parasitics -placement
+foreach {ram old_net} $::fhr_sram_clocks {
+  set pin [get_pins [$ram getName]/clk]
+  puts "sram clock [$ram getName] arrival [format %.1f [get_property $pin arrival_max_rise]] ps"
+}
+set kinds [dict create]
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  set cell [get_cells -quiet -of_objects $pin]
+  set kind [expr {$cell eq "" ? "port" : [get_property [get_lib_cells -of_objects $cell] name]}]
+  regsub {_ASAP7_75t_.*} $kind {} kind
+  dict incr kinds $kind
+}
+dict for {kind count} $kinds {
+  puts "hold misses before repair: $count at $kind"
 }
 
 fhr_repair_after_tree

@@ -59,6 +59,8 @@ export POST_DETAIL_PLACE_TCL = $(FHR_ROOT)/flow/lib/place_hook.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FHR_ROOT)/flow/barbuda_fhr/sram_clocks.tcl
 export POST_CTS_TCL = $(FHR_ROOT)/flow/barbuda_fhr/clock.tcl
+export FHR_SRAM_CLOCK_LEVELS = 6
+export FHR_SRAM_CLOCK_REACH = 40
 # SLVT tree buffers: LVT ones gave the partition 274 ps of clk_core insertion against its
 # 250 ps share, SLVT 242 ps, with the same 20 ps of skew at the placement estimate.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL

@@ -130,8 +130,10 @@ proc fhr_chain_order {insts} {
   return $chain
 }
 
+# First stages of the synchronizers are named meta or meta_n, with a bit index in a bus, and
+# synthesis appends the flop type (u_sync.meta$_DFF_P_)
 proc fhr_first_stage {inst} {
-  return [regexp {\.meta\\?\[} [$inst getName]]
+  return [regexp {\.meta(_n)?(\\?\[[0-9]+\\?\])?(\$|$)} [$inst getName]]
 }
 
 # STITCHING
