@@ -2,10 +2,10 @@ source $::env(FHR_ROOT)/flow/lib/repair.tcl
 
 # SRAM CLOCK PINS
 # Each SRAM is clocked from the tree of the nearest flop that the tree grew from its old clock
-# net, up to FHR_SRAM_CLOCK_LEVELS buffers above that flop's leaf. The SRAM inputs need 50 ps of hold,
-# and clocked with the flops they would take about five hold buffers each, more than the rows
-# beside the pins can hold. Clocked early they need none. Their inputs lose the same time on
-# setup, which their short paths from registers can spare, and their outputs gain it.
+# net, up to FHR_SRAM_CLOCK_LEVELS buffers above that flop's leaf while the upper driver stands
+# within FHR_SRAM_CLOCK_REACH um. The SRAM inputs need 50 ps of hold, and an earlier clock saves
+# hold buffers there. In practice the upper drivers mostly stand further off, so most SRAMs stay
+# on a leaf and their inputs take hold buffers.
 proc fhr_tree_source {net sources} {
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     if {[lsearch -exact $sources $net] >= 0} {
@@ -110,5 +110,6 @@ foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1
 dict for {kind count} $kinds {
   puts "hold misses before repair: $count at $kind"
 }
+orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
 fhr_repair_after_tree

@@ -22,7 +22,11 @@ proc fhr_repair_after_tree {} {
     }
   }
 
-  detailed_placement
+  # Hold buffers crowd the SRAM pin edges, so they may move further than the default allows
+  if {[catch {detailed_placement -max_displacement {200 40}} message]} {
+    orfs_write_db $::env(RESULTS_DIR)/4_1_error.odb
+    error $message
+  }
   check_placement -verbose
   estimate_parasitics -placement
   report_worst_slack -max
