@@ -151,6 +151,7 @@ define eco
 	rm -f $(2)/6_1_fill.odb
 	cp $(3)/6_final.odb $(2)/6_0_eco_start.odb
 	cp $(3)/6_final.sdc $(2)/6_0_eco_start.sdc
+	cp $(3)/6_final.spef $(2)/6_0_eco_start.spef
 	$(1) $(FHR_ECO_ARGS) run RUN_SCRIPT=$(FHR_ROOT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -s $(2)/6_1_fill.odb
 	cp $(2)/6_1_fill.sdc $(2)/6_final.sdc

@@ -59,6 +59,7 @@ export POST_DETAIL_PLACE_TCL = $(FHR_ROOT)/flow/lib/place_hook.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FHR_ROOT)/flow/barbuda_fhr/sram_clocks.tcl
 export POST_CTS_TCL = $(FHR_ROOT)/flow/barbuda_fhr/clock.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FHR_ROOT)/flow/barbuda_fhr/route_hook.tcl
 export FHR_SRAM_CLOCK_LEVELS = 6
 export FHR_SRAM_CLOCK_REACH = 40
 # SLVT tree buffers: LVT ones gave the partition 274 ps of clk_core insertion against its

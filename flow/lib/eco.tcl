@@ -1,15 +1,14 @@
 # Closing ECO on the routed database. Cells are swapped between threshold flavors, which share
 # footprint and pins, so no wire moves: a stronger flavor where a net's slew is over its limit,
-# a slower one along a path that misses hold. Parasitics are extracted from the routing.
+# a slower one along a path that misses hold.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco_start.odb 6_0_eco_start.sdc
 set ::clock_tree_built 1
 read_sdc $::env(FHR_SDC)
 
 # PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_0_eco_start.spef
+# The routing does not change, so the final step's extraction serves. Extracting here would
+# drop the router's patch wires from the database that this session writes.
 read_spef $::env(RESULTS_DIR)/6_0_eco_start.spef
 
 proc fhr_swap {inst flavor} {
