@@ -37,8 +37,12 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [get_ports rx_data*]
+# The hand-off views are written without driving cells, because the timing model would count
+# the driver into every arc. fhr_abstract_views is set only by that step.
+if {![info exists ::fhr_abstract_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [get_ports rx_data*]
+}
 set_load 6.0 [all_outputs]
 set_load 4.0 [get_ports tx_data*]
 

@@ -74,7 +74,10 @@
     "plusargs": [
       "+test=workload",
       "+test=relock",
-      "+test=resets"
+      "+test=resets",
+      "+test=txstart",
+      "+test=registers",
+      "+test=skew +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -184,7 +184,30 @@ in the interface description.
 Hand-off views
 --------------
 
-The make flow is to build, for the top and for the partition, GDS, LEF, Liberty timing models,
-the Verilog netlist, SPEF and the SDC of both modes from the routed databases. The Makefile
-has no target for them yet. Timing figures in the
-Liberty models will rest on the typical-only SRAM model and are estimates.
+``make handoff`` builds both levels to GDS and collects the views in ``build/handoff``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - contents
+   * - ``barbuda_fhr.gds``, ``fhr_lane.gds``
+     - final layouts after the closing ECO; the top's GDS holds the partition four times
+   * - ``barbuda_fhr.v``, ``fhr_lane.v``
+     - final netlists, without physical-only cells
+   * - ``barbuda_fhr.spef``, ``fhr_lane.spef``
+     - parasitics extracted from the routing, one rule set for every corner
+   * - ``barbuda_fhr.lef``, ``fhr_lane.lef``
+     - abstracts with every routing layer that the level uses blocked over its area
+   * - ``barbuda_fhr_slow.lib``, ``barbuda_fhr_fast.lib``
+     - timing models of the top, from the extracted parasitics through the built trees
+   * - ``fhr_lane_slow.lib``, ``fhr_lane_typical.lib``, ``fhr_lane_fast.lib``
+     - timing models of the partition, which the top's own flow reads
+   * - ``*.func.sdc``, ``*.shift.sdc``
+     - constraints of both modes at both levels
+
+Each timing model is written in a session of its own with only its corner loaded, from the
+functional SDC without driving cells, because a driving cell would be counted into every arc.
+The SRAMs have a typical view only, so every figure in the top's models that passes through an
+SRAM is an estimate.

@@ -171,11 +171,21 @@ $(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)/6_final.odb
 	$(call eco,$(TOP_ORFS),$(TOP_FINAL),$(TOP_RESULTS))
 
 # HAND-OFF VIEWS
-# The partition's LEF and Liberty for each corner, and both levels' GDS, netlist and parasitics
+# LEF and Liberty of both levels (the top's at the slow and fast corners, which its SRAMs and
+# partitions have views for), and both levels' GDS, netlist and parasitics
 HANDOFF = $(FHR_ROOT)/build/handoff
 
 handoff: lane-abstract top-eco
-	mkdir -p $(HANDOFF)
+	mkdir -p $(HANDOFF)/top
+	for corner in slow fast; do \
+	  libs=$$($(TOP_ORFS) print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES | sed -n 's/^[A-Z_]*: //p'); \
+	  FHR_ROOT=$(FHR_ROOT) FHR_CORNER=$$corner FHR_LIBS="$$libs" FHR_DESIGN=barbuda_fhr \
+	  FHR_ODB=$(TOP_FINAL)/6_final.odb FHR_SDC=$(FHR_ROOT)/constraints/barbuda_fhr.func.sdc \
+	  FHR_VIEWS=$(HANDOFF)/top PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  openroad -exit -no_init -threads $(NUM_CORES) $(FHR_ROOT)/flow/lib/abstract.tcl \
+	    > $(HANDOFF)/top/abstract_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(HANDOFF)/top/barbuda_fhr.lef $(HANDOFF)/top/barbuda_fhr_*.lib $(HANDOFF)/
 	cp $(LANE_BUILD)/views/fhr_lane.lef $(LANE_BUILD)/views/fhr_lane_*.lib $(HANDOFF)/
 	for level in fhr_lane:$(LANE_FINAL) barbuda_fhr:$(TOP_FINAL); do \
 	  name=$${level%%:*}; results=$${level#*:}; \

@@ -1,10 +1,9 @@
 Runs
 ====
 
-Flow runs are judged at placement so far, with ideal clocks and wires estimated from the
-placement; slack is at the slow corner for setup and the fast corner for hold. Overflow and DRC
-counts come only with global and detailed routing, which no run has reached yet. Each run that
-decided something has a record here.
+Placed runs are judged with ideal clocks and wires estimated from the placement, routed runs
+with parasitics extracted from the routing and the trees built. Setup is at the slow corner and
+hold at the fast corner. Each run that decided something has a record here.
 
 .. list-table::
    :header-rows: 1
@@ -50,8 +49,25 @@ decided something has a record here.
      - not run
      - not run
      - 13,596
+   * - route-1
+     - fhr_lane routed, GDS, closing ECO
+     - +179.4 (clk_core)
+     - 0
+     - +8.4
+     - 0
+     - 0 (router), sign-off DRC clean
+     - 4,184
+   * - route-1
+     - barbuda_fhr tree built, global route
+     - +0.9 after the tree (clk_core)
+     - 0 after the tree
+     - +10.0 after the tree
+     - 0
+     - detailed route still running
+     - not recorded
 
-Hold is shown before the clock tree, which repairs it. Testbench runs:
+Hold is shown before the clock tree for the placed runs, which the tree step repairs.
+Testbench runs:
 
 .. list-table::
    :header-rows: 1
@@ -73,5 +89,6 @@ Hold is shown before the clock tree, which repairs it. Testbench runs:
      - ``signoff run --only lock,design,bench`` on the frozen RTL, the second bench by hand and under ``--only lock,design,coverage``
      - 11 of 11 runs pass, and the four configured runs of the second bench. ``relay_latency_ps`` 78,212 and ``marker_round_latency_ps`` 86,094. The ``long`` run still fails, and the skew run fails at ``AM_INTERVAL`` 128 and 150 (seed 1)
 
-Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `bench-1 <bench-1.rst>`_,
+Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `route-1 <route-1.rst>`_,
+`signoff-1 <signoff-1.rst>`_, `bench-1 <bench-1.rst>`_,
 `bench-2 <bench-2.rst>`_, `coverage-1 <coverage-1.rst>`_, `bench-3 <bench-3.rst>`_.

@@ -112,7 +112,7 @@ def main():
         if not names:
             miss(f"{port}: not sampled by the bench")
     for name, (kind, samples, unknown, first) in results.items():
-        rule = "X or Z in no sample while qualified" if kind == "qualified" else "X or Z in no sample"
+        rule = "at most 0 while qualified" if kind == "qualified" else "at most 0"
         text = f"{name} ({kind}): {unknown} of {samples} samples unknown ({rule})"
         if unknown:
             miss(text + f", first at {first / 1000:.3f} ns")

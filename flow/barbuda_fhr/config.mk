@@ -60,6 +60,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FHR_ROOT)/flow/barbuda_fhr/sram_clocks.tcl
 export POST_CTS_TCL = $(FHR_ROOT)/flow/barbuda_fhr/clock.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FHR_ROOT)/flow/barbuda_fhr/route_hook.tcl
+
+# GLOBAL ROUTE
+# No repair here: hold repair after the global route ran for over 15 minutes on the west port
+# pins, which the top times from the clock port (its partitions' registers are not counted in
+# the mean arrival) and whose nets are kept from repair. The tree's repair and the closing ECO
+# serve instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 export FHR_SRAM_CLOCK_LEVELS = 6
 export FHR_SRAM_CLOCK_REACH = 40
 # SLVT tree buffers: LVT ones gave the partition 274 ps of clk_core insertion against its

@@ -8,67 +8,97 @@ four antennas into a symbol grid that four AXI4-Stream outputs play to the iFFT.
 ASAP7 with clk_core at 1.0 GHz, four recovered lane clocks, 24 SRAMs, a top level `barbuda_fhr`
 and one lane partition `fhr_lane` placed four times.
 
-![Top level after placement, run place-2](runs/place-2/barbuda_fhr.png)
+![Lane partition after routing, run route-1](runs/route-1/fhr_lane.png)
 
-The design is **not signed off**. It has reached placement at both levels; clock trees, routing,
-GDS and the sign-off run are the next work.
+The design is **not signed off**. The lane partition is routed to GDS and its full sign-off run
+is recorded in runs/signoff-1.rst. The top level has its clock tree and global route; its
+detailed route, GDS and sign-off run are the next work (runs/route-1.rst).
+
+The RTL is frozen. Later RTL changes need a reason from a report, a review finding or a failing
+test, and each is recorded in runs/.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| relay throughput, `relay_blocks_per_kcycle` | at least 2,000 | 2,000.0 | bench-2, workload |
-| decompression, `prb_per_kcycle` | at least 500 | 500.0 | bench-2, workload |
-| relay latency, `relay_latency_ps` | at most 80,000 | 80,013 (miss) | bench-2, latency |
-| skew run: lane skew, port offset | 180 ns, 100 ppm | 180.7 ns, 100 ppm | bench-2, skew seed 1 |
-| skew run: FCS errors, FIFO overflows, frames | 0, 0, at least 200 | 0, 0, 210 | bench-2, skew seed 1 |
-| setup WNS at SS, placed, ideal clocks (fhr_lane) | within 5% of each period | clk_core +177 ps, rx_clk +320 ps, tx_clk +221 ps | place-2 |
-| setup WNS at SS, placed, ideal clocks (top) | within 5% of each period | clk_core -30.5 ps, clk_smp -60.4 ps, others positive | place-2 |
-| partition cells (estimate 24,000) | | 27,155 at first synthesis, `FIFO_DEPTH` 4 | place-2 |
+| relay throughput, `relay_blocks_per_kcycle` | at least 2,000 | 2,000.0 | bench-3, workload |
+| decompression, `prb_per_kcycle` | at least 500 | 500.0 | bench-3, workload |
+| relay latency, `relay_latency_ps` | at most 80,000 | 78,212 (seeds 2 and 3: 77,130 and 78,743) | bench-3, latency |
+| skew run: lane skew, port offset | 180 ns, 100 ppm | 180.7 ns, 100 ppm | bench-3, skew seed 1 |
+| skew run: FCS errors, FIFO overflows, frames | 0, 0, at least 200 | 0, 0, 210 | bench-3, skew seed 1 |
+| coverage, lines and branches | at least 90% | top 99.9% and 99.6%, partition 100% and 100% | coverage-1 |
+| mutants caught | 85% of 30, 70% of 20 | top 27 of 30, 17 of 20 | bench-2, coverage-1 |
+| fhr_lane setup and hold, routed, SS and FF | not negative | worst setup +179.4 ps (clk_core), worst hold +8.4 ps (tx_clk, FF) | route-1 |
+| fhr_lane clk_core insertion and skew inside the partition | at most 250 ps, skew 100 ps | 209.2 ps and 24.4 ps at SS, from its port | route-1 |
+| fhr_lane Gray bus crossings, alone | bit skew at most 150 ps, path at most 1.0 ns | 2.9 to 35.3 ps, 89.9 to 136.4 ps, 20 buses, SS | route-1 |
+| partition utilization | 58% final | 49.6% of the 8,435 um2 core | route-1 |
+| channels between partitions | at most 12 um | 6.21 and 5.92 um | route-1 |
+| SLVT share | at most 32% | partition 22.4% (first pass of route-1), top 9.3% at placement, chip 16.2% | route-1, place |
 | top cells (estimate 18,000, limit 36,000) | at most 54,000 logic cells | 94,780 (miss) | place-2 |
-| partition utilization | 58% final | 46.5% placed, before the tree | place-2 |
-| SLVT share | at most 32% | 17.2% partition, 8.8% top | place-1 |
-| clock skew and insertion, IR drop, Gray bus skew, DRC, LVS | see the specification | not run yet | |
+| top setup and hold, flat timing, flat clock skew and insertion, crossings of the four copies, IR drop summed per rail | see the specification | not run yet: the top's detailed route was still running | |
 
 ## Open items
 
-- The relay latency reads 80,013 ps in the latency run and up to 82.3 ns with other seeds, on
-  lanes 17 to 19. Start blocks that an inserted or deleted idle moves into the next south row wait
-  through the stagger's end-of-row gap (about 2.8 ns, one tx_clk step), and the rate adapter's
-  fill estimate jitters by a few blocks. Listed in `signoff/pending`.
+Each miss stands in `signoff/pending` with its figure.
+
 - The top synthesizes to 94,780 cells (about 86,800 without buffers), far above the plan's
   estimate of 18,000 and the limit's 1.5 x 36,000. The relay, deskew and extract units each hold
-  3,000 to 5,600 flops of pipeline and buffering. Listed in `signoff/pending`.
-- The mutant bar is met with both benches (27 of 30, 17 of 20); the main bench alone catches 80%
-  of the first draw, below the 85% that binds at a release. A PRB aligner offset cannot be
-  reached from the ports, and counter saturation needs more simulated time than the bench allows.
-- Clock trees, routing, GDS, the crossing report, flat timing, IR drop and the full sign-off run
-  have not been run.
+  3,000 to 5,600 flops of pipeline and buffering, so the limit appears to misstate what the
+  function needs.
+- Frames over 16,376 bytes whose terminate block holds under 4 bytes fail their FCS, because the
+  terminate index wraps once the frame block index has saturated (`relay_long_frames`).
+- The four-state simulation finds `tx_data0` to `tx_data3` unknown through reset and for 25
+  samples after it, because the transmit gearbox has no reset (`xcheck_tx_data`).
+- The skew run fails at marker intervals of 128 and 150 blocks, which are allowed in tests only,
+  and has not been analysed (`skew_short_interval`).
+- The rate adapter's fill target of 43 blocks is 2 blocks above the last value that underflows,
+  against the 6 blocks that the plan held.
+- At the top, the sign-off command's mean clock arrival leaves out the partitions' registers, so
+  the `rx_data*` and `tx_data*` budgets count from the clock ports there, and the flow's hold
+  repair read about -120 ps at the partitions' `rx_data` pins. The partition meets hold on the
+  same ports at its own level. The flat timing script times these paths through the partition's
+  netlist.
+- The top's clk_core tree spreads its register arrivals over 171 ps at SS after the tree
+  (567 to 738 ps), against 100 ps of skew and 595 ps of insertion.
 
 ## Use
 
 The project needs the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts
-in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys with slang, Verilator 5 and Python 3.
-`make model` also needs the Debian package rumur.
+in `$FLOW_HOME` with the ASAP7 platform, OpenROAD and OpenSTA, Yosys with slang, Verilator 5,
+Icarus Verilog and Python 3. `make model` also needs the Debian package rumur.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: reference model check, unit tests, `signoff run` of lock, design, bench and mutants (both benches), `fhr_lane` through placement with the floorplan check, and the early sign-off of both levels |
-| `make model` | the Murphi models of alignment and reorder |
-| `make unit` | the unit smoke tests under `tests/unit` |
-| `make lane-place`, `make top-place` | the flow through placement at each level |
-| `make lane-report`, `make top-report` | slack by clock, areas and the placement picture |
+| `make ci` | the test command: reference model check, unit tests, self-tests of the own checks, `signoff run` of lock, design, bench, coverage and mutants, partition coverage, `fhr_lane` through placement with the floorplan check, and the early sign-off of both levels |
+| `make signoff` | both levels from the checkout to GDS with their closing ECOs, `signoff run` on each, and the own checks below; fails on any miss, open items included |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make lane-abstract`, `make top-eco` | each level to GDS through its closing ECO |
+| `make lane-final-report`, `make top-final-report` | slack by clock from the extracted parasitics, one corner a session, areas and a layout picture |
+| `make model`, `make unit` | the Murphi models of alignment and reorder; the unit smoke tests |
 
-`build/` holds every result and is never committed.
+The project's own checks, each with a self-test on a bad input in CI:
+
+| target | what it checks |
+|---|---|
+| `make own-sta` | flat setup and hold across the hierarchy, both modes, SS and FF, both netlists with their SPEF |
+| `make own-clocks` | clock skew and insertion of clk_core, tx_clk and rx_clk0 to rx_clk3, flat from the top's ports, and inside the partition |
+| `make own-crossings` | bit skew and path delay of every Gray bus, 80 in the partitions and 8 in the top |
+| `make own-floorplan` | partition utilization, channels between partitions, SLVT share |
+| `make own-ir` | the IR drop of both levels added per rail, from the sign-off reports |
+| `make own-xcheck` | a four-state Icarus simulation: no control output unknown after reset |
+| `make own-scan` | a shift simulation through every scan chain at both levels |
+
+The SDC sets no clock-path slew limit, so no clock slew script is needed. `build/` holds every
+result and is never committed.
 
 ## Where things are
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbenches |
 | `model/` | the Python reference model and the Murphi models |
-| `tests/` | unit tests and the reference model's vectors |
+| `tests/` | unit tests, the four-state bench, the reference model's vectors and the own checks' bad inputs |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the Tcl flow library and the per-block setup, floorplan, power grid and clock files |
 | `scripts/` | the project's own checks and helpers |
