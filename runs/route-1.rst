@@ -93,3 +93,20 @@ when this record was written.
 Not run at the top: the detailed route to its end, GDS, the closing ECO, the sign-off run, flat
 timing, the flat clock and crossing reports, the floorplan figures on the final database and
 the IR sum.
+
+Own checks on the partition
+---------------------------
+
+The partition alone was timed from its own ports on the final netlist and SPEF
+(``runs/route-1/fhr_lane_clock_slow.txt``, ``fhr_lane_crossings_slow.txt``), and its chains
+were shifted in simulation (``fhr_lane_scan.txt``):
+
+- clk_core insertion 209.2 ps and skew 24.4 ps at SS, against 250 ps and 100 ps,
+- all 20 Gray buses found, with crossing paths of 89.9 to 136.4 ps and bit skews of 2.9 to
+  35.3 ps at SS, against 1.0 ns and 150 ps,
+- chains of 2,340 (rx_clk), 2,460 (clk_core) and 666 (tx_clk) flops, each repeating its input
+  after its length.
+
+The four-state simulation of the top RTL (``make own-xcheck``) finds every control output known
+after reset, and ``tx_data0`` to ``tx_data3`` unknown for 25 samples after it, from 656 ns, until
+the partition's transmit gearbox has been rephased. Its ``fill`` and ``store`` have no reset.

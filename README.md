@@ -31,6 +31,8 @@ test, and each is recorded in runs/.
 | fhr_lane setup and hold, routed, SS and FF | not negative | worst setup +179.4 ps (clk_core), worst hold +8.4 ps (tx_clk, FF) | route-1 |
 | fhr_lane clk_core insertion and skew inside the partition | at most 250 ps, skew 100 ps | 209.2 ps and 24.4 ps at SS, from its port | route-1 |
 | fhr_lane Gray bus crossings, alone | bit skew at most 150 ps, path at most 1.0 ns | 2.9 to 35.3 ps, 89.9 to 136.4 ps, 20 buses, SS | route-1 |
+| fhr_lane scan shift, final netlist | every chain | 3 chains pass: 2,340, 2,460 and 666 flops | route-1 |
+| four-state simulation of the top RTL | no control output unknown after reset | controls pass; `tx_data0` to `tx_data3` unknown for 25 samples after reset (miss) | route-1 |
 | partition utilization | 58% final | 49.6% of the 8,435 um2 core | route-1 |
 | channels between partitions | at most 12 um | 6.21 and 5.92 um | route-1 |
 | SLVT share | at most 32% | partition 22.4% (first pass of route-1), top 9.3% at placement, chip 16.2% | route-1, place |
