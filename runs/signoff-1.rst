@@ -5,7 +5,7 @@ signoff-1: the partition's full sign-off run
 check in both modes and at every corner. 25 checks passed and one failed; frozen, macros,
 antenna, rebuilt, levels, goals and faults had nothing to judge. The run wrote its figures to
 ``runs/signoff.csv``. The verdict was SIGNOFF FAIL, on gatesim alone, which now stands in the
-pending list, so the next run of the same database will read SIGNOFF OPEN.
+pending list. No run has been made since with that row in place.
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +16,7 @@ pending list, so the next run of the same database will read SIGNOFF OPEN.
    * - slack
      - setup +168.5 ps (SS, func), hold +8.4 ps (FF), both modes at SS, TT and FF
    * - clocks
-     - insertion 196 ps at SS on rx_clk, skew 22.6 ps, clock-pin slew 20.9 ps at TT, port
+     - mean clock latency 196 ps at SS (rx_clk), skew 22.6 ps, clock-pin slew 20.9 ps at TT, port
        skew 12.5 ps
    * - electrical, sdc, constrained, exceptions, corners, parasitics
      - pass
