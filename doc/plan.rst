@@ -798,6 +798,13 @@ for the clock tree and repair, because the first plan that left it out came out 
      -
      - 107.35 x 82.35
 
+The routed partition of run route-1 holds 4,184 um2 of cells, 49.6% of its core, so the margin
+of 1.2 was more than the tree and repair took. At 58% the core would be 7,214 um2. With the
+height kept at 80.19 um, which the west column and the pin edge set, the core is 89.96 um wide
+and the partition 92.12 um (1,706 sites with its margins). The die then narrows by 15.23 um to
+243.97 x 389.07 um (94,922 um2). The layout keeps the outline above until the top has been
+signed off once.
+
 Die height. The west column sets the height.
 
 .. list-table::
