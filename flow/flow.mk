@@ -16,7 +16,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        FIFO_DEPTH=$(FIFO_DEPTH) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 LANE_ORFS = $(ORFS) DESIGN_CONFIG=$(FHR_ROOT)/flow/fhr_lane/config.mk WORK_HOME=$(LANE_BUILD)
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(FHR_ROOT)/flow/barbuda_fhr/config.mk WORK_HOME=$(TOP_BUILD) \
-           LANE_VIEWS=$(LANE_BUILD)/views LANE_PORTS=$(TOP_BUILD)/fhr_lane_ports.sv
+           LANE_VIEWS=$(LANE_BUILD)/views LANE_PORTS=$(TOP_BUILD)/fhr_lane_ports.sv \
+           LANE_GDS=$(LANE_FINAL)/6_final.gds
 
 LANE_RESULTS = $(LANE_BUILD)/results/asap7/fhr_lane/$(FLOW_VARIANT)
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/barbuda_fhr/$(FLOW_VARIANT)

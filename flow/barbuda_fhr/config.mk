@@ -18,6 +18,8 @@ SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(PLATFORM_DIR)/lef/fakeram_
 SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export ADDITIONAL_LEFS = $(SRAM_LEFS) $(LANE_VIEWS)/fhr_lane.lef
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(LANE_VIEWS)/fhr_lane_slow.lib
+# The partition's layout is merged into the top's GDS
+export ADDITIONAL_GDS = $(LANE_GDS)
 
 # SYNTHESIS
 export ASAP7_USE_VT = LVT RVT SLVT
