@@ -58,12 +58,12 @@ hold at the fast corner. Each run that decided something has a record here.
      - 0 (router), sign-off DRC clean
      - 4,184
    * - route-1
-     - barbuda_fhr tree built, global route
+     - barbuda_fhr routed, GDS (no closing ECO)
      - +0.9 after the tree (clk_core)
      - 0 after the tree
      - +10.0 after the tree
      - 0
-     - detailed route still running
+     - 4 (router, M4 spacing at the deskew SRAM pins)
      - not recorded
 
 Hold is shown before the clock tree for the placed runs, which the tree step repairs.

@@ -87,12 +87,21 @@ partition twice, where the top has only M7. They are now removed before the glob
 their nets kept from repair, so each port wire runs straight into the partition. The global
 route then had no overflow (1,456,812 um of wire, 115,303 nets). Its hold repair then ran for
 over 15 minutes on the partitions' ``rx_data`` pins (-120 ps), which it cannot mend on the kept
-nets, and was stopped; the global route now skips repair. The detailed route was still running
-when this record was written.
+nets, and was stopped; the global route now skips repair. The detailed route took 82 minutes
+at ten threads (11.3 hours of CPU, 27 GB at its peak), from 33,885 violations after the first
+pass to 3,979 after the second and 4 from the sixth on, which the remaining passes did not
+mend. The four are metal spacing on M4 at x = 116.42 um, one at the pin edge of each deskew SRAM
+pair. The final step then wrote the database, the extraction and a GDS merged with the
+partition's, which first failed because the merge was not given the partition's GDS.
 
-Not run at the top: the detailed route to its end, GDS, the closing ECO, the sign-off run, flat
-timing, the flat clock and crossing reports, the floorplan figures on the final database and
-the IR sum.
+The flow's own drop analysis, fed over the top straps, read 9.49% on VDD and 8.56% on VSS at
+the worst point, against 1.5% for the top. That analysis is not the sign-off's, which feeds the
+grid at the bumps, but it points at the grid as the next thing to check.
+
+.. image:: route-1/barbuda_fhr.png
+
+Not run at the top: the closing ECO, the sign-off run, the crossing report of the four copies,
+the floorplan figures on the final database and the IR sum.
 
 Own checks on the partition
 ---------------------------
