@@ -8,11 +8,12 @@ four antennas into a symbol grid that four AXI4-Stream outputs play to the iFFT.
 ASAP7 with clk_core at 1.0 GHz, four recovered lane clocks, 24 SRAMs, a top level `barbuda_fhr`
 and one lane partition `fhr_lane` placed four times.
 
-![Lane partition after routing, run route-1](runs/route-1/fhr_lane.png)
+![Top level after routing, run route-1](runs/route-1/barbuda_fhr.png)
 
-The design is **not signed off**. The lane partition is routed to GDS and its full sign-off run
-is recorded in runs/signoff-1.rst. The top level has its clock tree and global route; its
-detailed route, GDS and sign-off run are the next work (runs/route-1.rst).
+The design is **not signed off**. The lane partition is routed to GDS and has had a full
+sign-off run, in which every check but gatesim passed (runs/signoff-1.rst). The top level is
+routed to GDS with four router faults left; its closing ECO and sign-off run are the next work
+(runs/route-1.rst).
 
 The RTL is frozen. Later RTL changes need a reason from a report, a review finding or a failing
 test, and each is recorded in runs/.
@@ -28,6 +29,8 @@ test, and each is recorded in runs/.
 | skew run: FCS errors, FIFO overflows, frames | 0, 0, at least 200 | 0, 0, 210 | bench-3, skew seed 1 |
 | coverage, lines and branches | at least 90% | top 99.9% and 99.6%, partition 100% and 100% | coverage-1 |
 | mutants caught | 85% of 30, 70% of 20 | top 27 of 30, 17 of 20 | bench-2, coverage-1 |
+| fhr_lane full sign-off run | SIGNOFF PASS | 25 checks pass, gatesim fails (registers run); setup +168.5 ps, hold +8.4 ps, DRC and LVS clean | signoff-1 |
+| fhr_lane static IR drop | at most 1.5% | 0.24% (1.69 mV) | signoff-1 |
 | fhr_lane setup and hold, routed, SS and FF | not negative | worst setup +179.4 ps (clk_core), worst hold +8.4 ps (tx_clk, FF) | route-1 |
 | fhr_lane clk_core insertion and skew inside the partition | at most 250 ps, skew 100 ps | 209.2 ps and 24.4 ps at SS, from its port | route-1 |
 | fhr_lane Gray bus crossings, alone | bit skew at most 150 ps, path at most 1.0 ns | 2.9 to 35.3 ps, 89.9 to 136.4 ps, 20 buses, SS | route-1 |
@@ -37,7 +40,8 @@ test, and each is recorded in runs/.
 | channels between partitions | at most 12 um | 6.21 and 5.92 um | route-1 |
 | SLVT share | at most 32% | partition 22.4% (first pass of route-1), top 9.3% at placement, chip 16.2% | route-1, place |
 | top cells (estimate 18,000, limit 36,000) | at most 54,000 logic cells | 94,780 (miss) | place-2 |
-| top setup and hold, flat timing, flat clock skew and insertion, crossings of the four copies, IR drop summed per rail | see the specification | not run yet: the top's detailed route was still running | |
+| top detailed route | no violation | 4 M4 spacing faults at the deskew SRAM pins | route-1 |
+| top sign-off run, crossings of the four copies, IR drop summed per rail | see the specification | not run yet | |
 
 ## Open items
 
@@ -62,6 +66,10 @@ Each miss stands in `signoff/pending` with its figure.
   netlist.
 - The top's clk_core tree spreads its register arrivals over 171 ps at SS after the tree
   (567 to 738 ps), against 100 ps of skew and 595 ps of insertion.
+- The partition's gatesim fails the registers run: BLOCK_LOCK and AM_LOCK read nonzero after
+  reset on the netlists and 0 on RTL, cause not found (`fhr_lane:gatesim`).
+- The flow's own drop analysis of the routed top read 9.49% on VDD at the worst point, fed over
+  its straps, against the top's 1.5%; the sign-off IR check has not run at the top.
 
 ## Use
 
