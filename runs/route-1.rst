@@ -119,3 +119,46 @@ were shifted in simulation (``fhr_lane_scan.txt``):
 The four-state simulation of the top RTL (``make own-xcheck``) finds every control output known
 after reset, and ``tx_data0`` to ``tx_data3`` unknown for 25 samples after it, from 656 ns, until
 the partition's transmit gearbox has been rephased. Its ``fill`` and ``store`` have no reset.
+
+Flat checks of the routed top
+-----------------------------
+
+``make own-sta own-clocks`` timed both final netlists together, the partition's SPEF under each
+of the four copies, before the top's closing ECO (``runs/route-1/flat_sta.txt`` and
+``flat_clocks.txt``). Both fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - SS
+     - FF
+   * - clk_core setup, hold (ps)
+     - -151.9 (``grid_ready`` into a grid SRAM), +1.8
+     - +220.7, -10.7
+   * - tx_clk setup, hold (ps)
+     - -70.5 (``lane_tx_rst_n`` into the partitions' reset synchronizers), +32.1
+     - +336.1, -7.6
+   * - rx_clk3 setup (ps)
+     - -16.0
+     - +393.0
+   * - rx_clk0 to rx_clk3 hold, functional mode (ps)
+     - -176.8, on ``rx_rstN_n`` into the partitions' reset synchronizers
+     - -114.4
+   * - clk_core insertion, skew (ps)
+     - 701.0, 235.7 (limits 595 and 100)
+     - 486.7, 176.6
+   * - tx_clk insertion, skew (ps)
+     - 342.1, 106.0 (limits 595 and 100)
+     - 242.3, 91.3
+   * - rx_clk0 to rx_clk3 insertion, skew (ps)
+     - 211.4, 22.5 (limits 350 and 80)
+     - 127.0, 15.3
+
+The ``rx_data`` inputs meet hold in the flat view, so the -120 ps that the top's own flow read
+at the partitions' pins comes from the top counting those budgets from the clock port. The
+``rx_rstN_n`` hold misses are on asynchronous reset ports whose bound the partition's own SDC
+sets, which the flat session may not carry; that is not yet checked. The clk_core tree of the
+top is the largest open item: its insertion and skew are both over their targets by more than
+100 ps, and its setup miss into the SRAMs follows from the late SRAM clocks.
