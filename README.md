@@ -41,6 +41,9 @@ test, and each is recorded in runs/.
 | SLVT share | at most 32% | partition 22.4% (first pass of route-1), top 9.3% at placement, chip 16.2% | route-1, place |
 | top cells (estimate 18,000, limit 36,000) | at most 54,000 logic cells | 94,780 (miss) | place-2 |
 | top detailed route | no violation | 4 M4 spacing faults at the deskew SRAM pins | route-1 |
+| flat setup and hold, both netlists, SS and FF | not negative | clk_core setup -151.9 ps (SS), hold -10.7 ps (FF); rx_rstN_n hold -176.8 ps (miss) | route-1 |
+| flat clk_core insertion and skew | at most 595 ps and 100 ps | 701.0 ps and 235.7 ps at SS (miss) | route-1 |
+| flat tx_clk, rx_clk insertion and skew | 595 and 100 ps, 350 and 80 ps | tx_clk 342.1 and 106.0 ps (miss), rx_clk 211.4 and 22.5 ps, SS | route-1 |
 | top sign-off run, crossings of the four copies, IR drop summed per rail | see the specification | not run yet | |
 
 ## Open items
@@ -64,8 +67,9 @@ Each miss stands in `signoff/pending` with its figure.
   repair read about -120 ps at the partitions' `rx_data` pins. The partition meets hold on the
   same ports at its own level. The flat timing script times these paths through the partition's
   netlist.
-- The top's clk_core tree spreads its register arrivals over 171 ps at SS after the tree
-  (567 to 738 ps), against 100 ps of skew and 595 ps of insertion.
+- The top's clk_core tree misses its targets: flat insertion 701 ps and skew 236 ps at SS
+  against 595 and 100 ps, and the late SRAM clocks give a setup miss of -151.9 ps into the
+  grid SRAMs (`own-sta`, `own-clocks`).
 - The partition's gatesim fails the registers run: BLOCK_LOCK and AM_LOCK read nonzero after
   reset on the netlists and 0 on RTL, cause not found (`fhr_lane:gatesim`).
 - The flow's own drop analysis of the routed top read 9.49% on VDD at the worst point, fed over
