@@ -15,6 +15,8 @@ module fhr_lane_status (
 );
 
   logic       rx_rst_core_n;
+  logic [4:0] block_lock_seen;
+  logic [4:0] am_lock_seen;
   logic [4:0] toggle_seen;
   logic [4:0] toggle_last;
 
@@ -23,13 +25,13 @@ module fhr_lane_status (
     fhr_sync #(.WIDTH(1)) u_block_lock (
       .clk (clk_core),
       .d   (block_lock[b]),
-      .q   (rxs_block_lock[b])
+      .q   (block_lock_seen[b])
     );
 
     fhr_sync #(.WIDTH(1)) u_am_lock (
       .clk (clk_core),
       .d   (am_lock[b]),
-      .q   (rxs_am_lock[b])
+      .q   (am_lock_seen[b])
     );
 
     fhr_sync #(.WIDTH(1)) u_bip (
@@ -56,6 +58,11 @@ module fhr_lane_status (
     .scan_mode  (scan_mode),
     .rst_sync_n (rx_rst_core_n)
   );
+
+  // The lock levels read 0 while the receive reset is seen here, because the lock flops clear
+  // only on rx_clk edges and a recovered clock can be stopped for the whole reset.
+  assign rxs_block_lock = rx_rst_core_n ? block_lock_seen : '0;
+  assign rxs_am_lock    = rx_rst_core_n ? am_lock_seen : '0;
 
   always_ff @(posedge clk_core) begin
     toggle_last <= toggle_seen;

@@ -37,31 +37,36 @@ module fhr_tx_control #(
   logic       underflow;
   logic [3:0] hold_count;
   logic       restart_toggle;
+  logic       lane_reset_held_n;
 
   always_ff @(posedge tx_clk) begin
     if (!tx_rst_sync_n) begin
       underflow      <= 1'b0;
       hold_count     <= 4'(HOLD_CYCLES);
-      lane_tx_rst_n  <= 1'b0;
+      lane_reset_held_n <= 1'b0;
       lane_txb_start <= 1'b0;
       restart_toggle <= 1'b0;
     end else begin
       underflow <= |txs_underflow;
       if (lane_txb_start && (underflow || !start_sync)) begin
         hold_count     <= 4'(HOLD_CYCLES);
-        lane_tx_rst_n  <= 1'b0;
+        lane_reset_held_n <= 1'b0;
         lane_txb_start <= 1'b0;
         restart_toggle <= !restart_toggle;
       end else if (hold_count != 4'd0) begin
         hold_count <= hold_count - 4'd1;
       end else begin
         if (!start_sync) begin
-          lane_tx_rst_n <= 1'b1;
+          lane_reset_held_n <= 1'b1;
         end
-        lane_txb_start <= lane_tx_rst_n && start_sync;
+        lane_txb_start <= lane_reset_held_n && start_sync;
       end
     end
   end
+
+  // The lane reset follows the port reset at once, because its flop clears only on tx_clk
+  // edges and tx_clk can be stopped while tx_rst_n is asserted.
+  assign lane_tx_rst_n = lane_reset_held_n && tx_rst_sync_n;
 
   // RESTART EVENT TO CLK_CORE
   // The seen copy has no reset and follows the toggle, so a reset on either side

@@ -70,14 +70,17 @@ module barbuda_fhr_tb;
   real rx_phase [4];
 
   // RESETS AND STATIC INPUTS
-  logic core_rst_n = 1'b0;
-  logic smp_rst_n = 1'b0;
-  logic reg_rst_n = 1'b0;
-  logic tx_rst_n = 1'b0;
-  logic rx_rst0_n = 1'b0;
-  logic rx_rst1_n = 1'b0;
-  logic rx_rst2_n = 1'b0;
-  logic rx_rst3_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic smp_rst_n = 1'b1;
+  logic reg_rst_n = 1'b1;
+  logic tx_rst_n = 1'b1;
+  logic rx_rst0_n = 1'b1;
+  logic rx_rst1_n = 1'b1;
+  logic rx_rst2_n = 1'b1;
+  logic rx_rst3_n = 1'b1;
+  // Every reset falls just after time 0, so that the RTL reset synchronizers see the
+  // power-on edge that an asynchronous clear needs in simulation.
+  initial #0.001 {core_rst_n, smp_rst_n, reg_rst_n, tx_rst_n, rx_rst0_n, rx_rst1_n, rx_rst2_n, rx_rst3_n} = '0;
   logic scan_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [15:0] scan_in = '0;
