@@ -105,8 +105,10 @@ top-place: top-floorplan
 	cd $(FHR_ROOT) && openroad -exit -no_init -python scripts/check_floorplan.py \
 	  --odb $(TOP_RESULTS)/3_place.odb --level barbuda_fhr
 
+# The SRAM and clock gate clock pins are hung on the tree in a session of its own (clock.tcl)
 top-cts: top-place
 	$(TOP_ORFS) cts
+	$(TOP_ORFS) run RUN_SCRIPT=$(FHR_ROOT)/flow/barbuda_fhr/clock.tcl RUN_LOG_NAME_STEM=4_2_tree
 
 top-route: top-cts
 	$(TOP_ORFS) route

@@ -59,18 +59,9 @@ export POST_DETAIL_PLACE_TCL = $(FHR_ROOT)/flow/lib/place_hook.tcl
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(FHR_ROOT)/flow/barbuda_fhr/sram_clocks.tcl
-export POST_CTS_TCL = $(FHR_ROOT)/flow/barbuda_fhr/clock.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FHR_ROOT)/flow/barbuda_fhr/route_hook.tcl
-
-# GLOBAL ROUTE
-# No repair here: hold repair after the global route ran for over 15 minutes on the west port
-# pins, which the top times from the clock port (its partitions' registers are not counted in
-# the mean arrival) and whose nets are kept from repair. The tree's repair and the closing ECO
-# serve instead.
-export SKIP_INCREMENTAL_REPAIR = 1
-export FHR_SRAM_CLOCK_LEVELS = 6
-export FHR_SRAM_CLOCK_REACH = 40
+export PRE_CTS_TCL = $(FHR_ROOT)/flow/barbuda_fhr/cts_hook.tcl
+export FHR_CLOCK_PIN_REACH = 40
+export FHR_SRAM_CLOCK_LEAD = 20
 # SLVT tree buffers: LVT ones gave the partition 274 ps of clk_core insertion against its
 # 250 ps share, SLVT 242 ps, with the same 20 ps of skew at the placement estimate.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL

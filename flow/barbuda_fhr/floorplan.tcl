@@ -83,19 +83,23 @@ foreach lane $lanes y $lane_y {
 
 # DESKEW PAIRS
 # Each pair of 256x34 SRAMs stands east of its partition, centred on it, with its pins (west
-# side in R0) facing the partition. The 8 um channel takes the deskew write logic.
+# side in R0) facing the partition. The 8 um channel takes the deskew write logic. The two
+# SRAMs of a pair stand 1.08 um apart, because the upper one's lowest pin sat at the lower one's
+# edge and its wire broke the M4 spacing to that SRAM's obstruction.
 set deskew_channel 8.0
+set deskew_gap 1.08
 set deskew_x [snap [expr {$lane_x + $lane_width + $deskew_channel}] $site_width $core_left]
 foreach ram [macros_of fakeram7_256x34] {
   regexp {g_pair\\?\[(\d)} [$ram getName] -> pair
   set height [expr {[[$ram getMaster] getHeight] / double($dbu)}]
   set lane_middle [expr {[lindex $lane_y $pair] + $lane_height / 2.0}]
-  set pair_bottom [expr {min(max($lane_middle - $height, $core_bottom), $core_top - 2 * $height)}]
+  set pair_height [expr {2 * $height + $deskew_gap}]
+  set pair_bottom [expr {min(max($lane_middle - $pair_height / 2.0, $core_bottom), $core_top - $pair_height)}]
   set pair_bottom [expr {$core_bottom + floor(($pair_bottom - $core_bottom) / $row_height) * $row_height}]
   if {[string match *u_sram_low* [$ram getName]]} {
     set y $pair_bottom
   } else {
-    set y [expr {$pair_bottom + $height}]
+    set y [expr {$pair_bottom + $height + $deskew_gap}]
   }
   place_macro -macro_name [$ram getName] -location [list $deskew_x $y] -orientation R0
 }

@@ -1,20 +1,22 @@
 # WEST PORTS
-# The lane ports run straight into their partitions, which leave no room beside them and let the
-# top cross them only on M7. Buffers on these nets stand east of the partitions, and their wires
-# overflowed the global route crossing the partitions twice. They are removed and the nets kept
-# from repair, so each port wire ends at the partition's own input or output buffer.
+# The lane ports sit at the partitions' west pins, 1 um away across the strip outside the core,
+# where no cell can stand. A buffer on these nets can only stand east of the partitions, and
+# their wires then overflowed the global route going round them. The buffers are removed and
+# the nets kept from repair, so each port wire ends at the partition's own input or output
+# buffer. The top reads these budgets from the clock port, since the partitions' registers are
+# not counted in the mean arrival, and its hold figures there are not the flat ones.
 set block [ord::get_db_block]
-set port_nets {}
 set buffers {}
+set port_nets {}
 foreach bterm [$block getBTerms] {
   if {![regexp {^(rx_clk|rx_rst|rx_data|tx_data)\d} [$bterm getName]]} {
     continue
   }
+  lappend port_nets $bterm
   set visit [list [$bterm getNet]]
   while {[llength $visit] > 0} {
     set net [lindex $visit 0]
     set visit [lrange $visit 1 end]
-    lappend port_nets $net
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [lsearch -exact $buffers [$inst getName]] >= 0} {
@@ -33,9 +35,6 @@ utl::info FLW 930 "[llength $buffers] buffers on the west port nets"
 if {[llength $buffers] > 0} {
   remove_buffers {*}$buffers
 }
-
-foreach bterm [$block getBTerms] {
-  if {[regexp {^(rx_clk|rx_rst|rx_data|tx_data)\d} [$bterm getName]]} {
-    set_dont_touch [get_nets [[$bterm getNet] getName]]
-  }
+foreach bterm $port_nets {
+  set_dont_touch [get_nets [[$bterm getNet] getName]]
 }
