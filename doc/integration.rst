@@ -55,6 +55,9 @@ held for at least its minimum length in the specification (section Resets). Note
 minimum length of ``core_rst_n`` is set by the slow ``clk_reg`` side of the register
 handshake, not by clk_core.
 
+``tx_clk`` and ``rx_clk0`` to ``rx_clk3`` may be stopped while their resets are asserted.
+BLOCK_LOCK and AM_LOCK then read 0, and the partitions' transmit side is held in reset.
+
 Every restart of the transmit path (``tx_rst_n``, ``core_rst_n`` or an underflow) moves the
 south block phase once, so the next unit in the chain loses block lock and realigns. The
 south lanes carry idles meanwhile.

@@ -125,6 +125,12 @@ behind it has a synchronous reset, because no ASAP7 scan flop has an asynchronou
 core reset is distributed to the partitions through pipeline flops, and the transmit reset
 reaches all four partitions on the same tx_clk edge.
 
+A recovered or transmit clock may be stopped for the whole of its reset, so a flop with a
+synchronous reset on that clock keeps its power-up value until the clock starts. Two outputs
+therefore follow their reset without a clock edge: the lane transmit reset is the tx_clk flop
+gated with the synchronized ``tx_rst_n``, and the lock levels that ``fhr_lane_status`` brings
+into clk_core read 0 while the receive reset is seen there.
+
 Each FIFO and toggle handshake between two domains brings each side's reset into the other
 side through its own ``fhr_reset_sync``, so both halves are cleared and held empty while either
 reset is asserted. No port accepts a transfer while the logic behind it is in reset:
