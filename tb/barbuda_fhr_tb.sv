@@ -1070,6 +1070,7 @@ module barbuda_fhr_tb;
     int local_before;
     fhr_frame frame;
     fhr_section sections [$];
+    realtime released;
 
     // Reset values
     #(100.0);
@@ -1155,6 +1156,16 @@ module barbuda_fhr_tb;
     link_clocks(1'b1);
     u_reg.write(REG_AM_INTERVAL, 32'(am_interval));
     drive_resets(RESET_RX | 8'(1 << RESET_TX), 1'b1);
+    released = $realtime;
+
+    // No lane can lock within 64 blocks of the release, so the lock registers must read 0 once the
+    // receive reset has passed both synchronizers
+    #(20.0);
+    u_reg.check(REG_BLOCK_LOCK, 32'h0, "BLOCK_LOCK before lock");
+    u_reg.check(REG_AM_LOCK, 32'h0, "AM_LOCK before lock");
+    if ($realtime - released > 64.0 * 66.0 * rx_period / 16.0)
+      fail($sformatf("lock reads took %0.1f ns after the release, too long to be sure of the result",
+                     $realtime - released));
     wait_aligned(200000.0);
     #(2000.0);
     u_south.checking = 1'b1;
@@ -1398,6 +1409,7 @@ module barbuda_fhr_tb;
     #(4000.0);
     deskew_cases();
     marker_cases();
+    header_cases();
     traffic_run = 1'b0;
     drain(20000.0);
     if (u_south.frames_checked < 150)
@@ -1469,6 +1481,60 @@ module barbuda_fhr_tb;
     read_counter(REG_REALIGNS, value);
     if (value != realigns + 1)
       fail($sformatf("REALIGNS went from %0d to %0d over a marker lock loss", realigns, value));
+  endtask
+
+  // SYNC HEADER CASES
+  // Every lane gets the same bad headers, so each slot of each partition meets the case.
+  task automatic header_cases();
+    int realigns;
+    int value;
+    bit pattern_left;
+    logic [31:0] lock;
+    realtime burst_end;
+    real block_ns;
+
+    block_ns = 66.0 * rx_period / 16.0;
+    traffic_run = 1'b0;
+    drain(20000.0);
+    read_counter(REG_REALIGNS, realigns);
+
+    // 15 bad headers in every 64 keep the lock
+    disturb_begin();
+    for (int lane = 0; lane < LANES; lane++)
+      u_north.header_pattern[lane] = 5 * 64;
+    do begin
+      u_reg.read(REG_BLOCK_LOCK, lock);
+      if (lock != 32'h000F_FFFF)
+        fail($sformatf("BLOCK_LOCK reads %05h with 15 bad sync headers in every 64", lock));
+      pattern_left = 1'b0;
+      for (int lane = 0; lane < LANES; lane++)
+        if (u_north.header_pattern[lane] > 0)
+          pattern_left = 1'b1;
+    end while (pattern_left);
+    #(20.0 * block_ns);
+    u_reg.check(REG_BLOCK_LOCK, 32'h000F_FFFF, "BLOCK_LOCK after 15 bad sync headers in every 64");
+    u_reg.check(REG_AM_LOCK, 32'h000F_FFFF, "AM_LOCK after 15 bad sync headers in every 64");
+    check_realigns(realigns, "after 15 bad sync headers in every 64");
+
+    // A long burst drops block and marker lock on every lane. The reads must finish within
+    // 64 blocks of the burst, because a lane can lock again after 64 good headers.
+    for (int lane = 0; lane < LANES; lane++)
+      u_north.spoil_headers[lane] = 60;
+    for (int lane = 0; lane < LANES; lane++)
+      wait (u_north.spoil_headers[lane] == 0);
+    burst_end = $realtime;
+    u_reg.check(REG_BLOCK_LOCK, 32'h0, "BLOCK_LOCK after 60 bad sync headers");
+    u_reg.check(REG_AM_LOCK, 32'h0, "AM_LOCK after 60 bad sync headers");
+    if ($realtime - burst_end > 60.0 * block_ns)
+      fail($sformatf("lock reads took %0.1f ns after the burst, too long to be sure of the result",
+                     $realtime - burst_end));
+    wait_aligned(100000.0);
+    disturb_finish();
+    traffic_run = 1'b1;
+    #(2000.0);
+    read_counter(REG_REALIGNS, value);
+    if (value != realigns + 1)
+      fail($sformatf("REALIGNS went from %0d to %0d over a burst of bad sync headers", realigns, value));
   endtask
 
   // DESKEW CASES

@@ -18,6 +18,7 @@ module fhr_tb_north (
   int slip_bits [LANES];            // zero bits still to insert on a PCS lane
   int corrupt_markers [LANES];      // markers still to spoil on a PCS lane
   int spoil_headers [LANES];        // data blocks still to send with a bad sync header
+  int header_pattern [LANES];       // blocks still to send with 15 bad sync headers in every 64
   int gap_min = 1;
   int gap_max = 3;
   bit hold = 1'b0;                  // send idles only
@@ -60,6 +61,7 @@ module fhr_tb_north (
       slip_bits[lane] = 0;
       corrupt_markers[lane] = 0;
       spoil_headers[lane] = 0;
+      header_pattern[lane] = 0;
       markers_sent[lane] = 0;
       lane_bip[lane] = '0;
       lane_buffer[lane] = '0;
@@ -125,6 +127,8 @@ module fhr_tb_north (
           block[9:2] = ~block[9:2];
         end
         lane_push(row_lane, block, -2);
+        if (header_pattern[row_lane] > 0)
+          header_pattern[row_lane]--;
       end
       rows_since_marker = 0;
     end else begin
@@ -134,6 +138,11 @@ module fhr_tb_north (
         if (spoil_headers[row_lane] > 0) begin
           spoil_headers[row_lane]--;
           block[1:0] = 2'b11;
+        end
+        if (header_pattern[row_lane] > 0) begin
+          if (header_pattern[row_lane] % 64 < 15)
+            block[1:0] = 2'b11;
+          header_pattern[row_lane]--;
         end
         lane_bip[row_lane] ^= block_bip(block);
         lane_push(row_lane, block, tag);

@@ -588,6 +588,20 @@ module fhr_tb_south (
     return 0;
   endfunction
 
+  // The bits in front of a new idle phase are the head of an idle block at the old phase and the
+  // tail of one at the new phase
+  function automatic bit idle_junction(logic [131:0] bits, int length);
+    bit good;
+    for (int split = 0; split <= length; split++) begin
+      good = 1'b1;
+      for (int i = 0; i < length && good; i++)
+        good = bits[i] == (i < split ? IDLE_BLOCK[i] : IDLE_BLOCK[66 - length + i]);
+      if (good)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   function automatic void slot_bits(int slot, logic [15:0] bits);
     logic [65:0] block;
     bit header_good;
@@ -610,6 +624,9 @@ module fhr_tb_south (
           if (slot_buffer[slot][k +: 66] == IDLE_BLOCK)
             shift = k;
         if (shift > 0) begin
+          if (!idle_junction(slot_buffer[slot][131:0], shift))
+            fail($sformatf("south: slot %0d sent %0d bits in front of the new idle phase that are not idle", slot,
+                           shift));
           slot_buffer[slot] = slot_buffer[slot] >> shift;
           slot_count[slot] -= shift;
           slot_position[slot] += shift;
