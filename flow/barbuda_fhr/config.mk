@@ -60,6 +60,7 @@ export POST_DETAIL_PLACE_TCL = $(FHR_ROOT)/flow/lib/place_hook.tcl
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FHR_ROOT)/flow/barbuda_fhr/cts_hook.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FHR_ROOT)/flow/barbuda_fhr/route_hook.tcl
 export FHR_CLOCK_PIN_REACH = 40
 export FHR_SRAM_CLOCK_LEAD = 20
 # SLVT tree buffers: LVT ones gave the partition 274 ps of clk_core insertion against its
