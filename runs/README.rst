@@ -90,5 +90,5 @@ Testbench runs:
      - 11 of 11 runs pass, and the four configured runs of the second bench. ``relay_latency_ps`` 78,212 and ``marker_round_latency_ps`` 86,094. The ``long`` run still fails, and the skew run fails at ``AM_INTERVAL`` 128 and 150 (seed 1)
 
 Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `route-1 <route-1.rst>`_,
-`signoff-1 <signoff-1.rst>`_, `bench-1 <bench-1.rst>`_,
+`signoff-1 <signoff-1.rst>`_, `signoff-2 <signoff-2.rst>`_, `route-2 <route-2.rst>`_, `bench-1 <bench-1.rst>`_,
 `bench-2 <bench-2.rst>`_, `coverage-1 <coverage-1.rst>`_, `bench-3 <bench-3.rst>`_.

@@ -1,4 +1,29 @@
 name,figure,value
+barbuda_fhr,bench_cycles,48162
+barbuda_fhr,bench_end_to_end_blocks_per_kcycle,1550.1
+barbuda_fhr,bench_line_rate_blocks_per_kcycle,1562.6
+barbuda_fhr,bench_marker_round_latency_ps,86094
+barbuda_fhr,bench_prb_per_kcycle,500
+barbuda_fhr,bench_relay_blocks_per_kcycle,2000
+barbuda_fhr,bench_relay_latency_ps,78212
+barbuda_fhr,bench_skew_fcs_errors,0
+barbuda_fhr,bench_skew_fifo_overflows,0
+barbuda_fhr,bench_skew_frames,210
+barbuda_fhr,bench_skew_lane_skew_ps,180703
+barbuda_fhr,bench_skew_port_offset_ppm,100
+barbuda_fhr,cell_area_um2,15423.9
+barbuda_fhr,core_area_um2,99451.3
+barbuda_fhr,die_area_um2,100847
+barbuda_fhr,excepted_endpoints,2278
+barbuda_fhr,exceptions,28
+barbuda_fhr,hold_slack_ns,-0.120042
+barbuda_fhr,max_delays_ns,1
+barbuda_fhr,period_ns,1
+barbuda_fhr,power_mw,180.846
+barbuda_fhr,setup_slack_ns,-0.093265
+barbuda_fhr,synth_cells,94930
+barbuda_fhr,timed_endpoints,75117
+barbuda_fhr,wire_length_um,1.25891e+06
 fhr_lane,bench_cycles,48162
 fhr_lane,bench_end_to_end_blocks_per_kcycle,1550.1
 fhr_lane,bench_line_rate_blocks_per_kcycle,1562.6
@@ -9,16 +34,16 @@ fhr_lane,bench_skew_fifo_overflows,0
 fhr_lane,bench_skew_frames,210
 fhr_lane,bench_skew_lane_skew_ps,180703
 fhr_lane,bench_skew_port_offset_ppm,100
-fhr_lane,cell_area_um2,4183.86
+fhr_lane,cell_area_um2,4222.73
 fhr_lane,core_area_um2,8435.35
 fhr_lane,die_area_um2,8840.44
 fhr_lane,excepted_endpoints,5994
 fhr_lane,exceptions,31
-fhr_lane,hold_slack_ns,0.0084
+fhr_lane,hold_slack_ns,0.003893
 fhr_lane,max_delays_ns,1
 fhr_lane,period_ns,1
-fhr_lane,power_mw,5.09829
-fhr_lane,setup_slack_ns,0.168465
-fhr_lane,synth_cells,26358
+fhr_lane,power_mw,5.1017
+fhr_lane,setup_slack_ns,0.168473
+fhr_lane,synth_cells,26841
 fhr_lane,timed_endpoints,22419
-fhr_lane,wire_length_um,138731
+fhr_lane,wire_length_um,139536
