@@ -40,8 +40,8 @@ foreach inst [list $source $root] {
   $inst setLocation $middle_x $middle_y
   $inst setPlacementStatus PLACED
 }
-set source_net [odb::dbNet_create $block fhr_gate_source]
-set root_net [odb::dbNet_create $block fhr_gate_root]
+set source_net [odb::dbNet_create $block fhr_gate_source_net]
+set root_net [odb::dbNet_create $block fhr_gate_root_net]
 [$source findITerm Y] connect $source_net
 [$root findITerm A] connect $source_net
 [$root findITerm Y] connect $root_net

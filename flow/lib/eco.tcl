@@ -91,5 +91,16 @@ report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max
 report_worst_slack -min
 
+# NET NAMES
+# A net named like an instance makes its SPEF nodes (name:N) read as that instance's pins, so
+# such a net is renamed before the final extraction.
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    puts "ECO: net $name renamed ${name}_net"
+  }
+}
+
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
