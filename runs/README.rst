@@ -65,6 +65,22 @@ hold at the fast corner. Each run that decided something has a record here.
      - 0
      - 4 (router, M4 spacing at the deskew SRAM pins)
      - not recorded
+   * - route-2
+     - fhr_lane routed, GDS, closing ECO, signed off
+     - +168.5 (sign-off)
+     - 0
+     - +3.9 (sign-off)
+     - 0
+     - 0
+     - 4,223
+   * - route-2
+     - barbuda_fhr routed, GDS, closing ECO
+     - -26.7 (clk_core, sign-off)
+     - -1,174.5
+     - -114.3 at SS on the partitions' rx_data pins, -7.5 elsewhere at FF (sign-off)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 15,016
 
 Hold is shown before the clock tree for the placed runs, which the tree step repairs.
 Testbench runs:
@@ -90,5 +106,6 @@ Testbench runs:
      - 11 of 11 runs pass, and the four configured runs of the second bench. ``relay_latency_ps`` 78,212 and ``marker_round_latency_ps`` 86,094. The ``long`` run still fails, and the skew run fails at ``AM_INTERVAL`` 128 and 150 (seed 1)
 
 Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `route-1 <route-1.rst>`_,
-`signoff-1 <signoff-1.rst>`_, `signoff-2 <signoff-2.rst>`_, `route-2 <route-2.rst>`_, `bench-1 <bench-1.rst>`_,
+`signoff-1 <signoff-1.rst>`_, `signoff-2 <signoff-2.rst>`_, `route-2 <route-2.rst>`_,
+`signoff-3 <signoff-3.rst>`_, `bench-1 <bench-1.rst>`_,
 `bench-2 <bench-2.rst>`_, `coverage-1 <coverage-1.rst>`_, `bench-3 <bench-3.rst>`_.

@@ -62,6 +62,7 @@ $(OWN_DIR)/barbuda_fhr.v $(OWN_DIR)/barbuda_fhr.spef &: $(OWN_BUILD)/libs_slow.t
 	openroad -exit -no_init $(OWN_SCRIPTS)/level_parasitics.tcl > $(OWN_DIR)/barbuda_fhr_parasitics.log 2>&1
 
 $(OWN_FLAT_SPEF): $(OWN_LANE_SPEF) $(OWN_TOP_SPEF)
+	mkdir -p $(OWN_DIR)
 	python3 $(OWN_SCRIPTS)/stitch_spef.py --top $(OWN_TOP_SPEF) --partition $(OWN_LANE_SPEF) \
 	  --instances $(OWN_INSTANCES) --output $@
 

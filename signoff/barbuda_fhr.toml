@@ -211,7 +211,7 @@ reason = "window offsets and the marker interval are written only while the time
 
 [[crossing]]
 scheme = "other"
-from = ["u_tx_control.lane_tx_rst_n", "rx_rst*_n", "lane_core_rst_n[0]"]
+from = ["u_tx_control.lane_reset_held_n", "u_tx_control.u_tx_rst_sync.sync_n", "rx_rst*_n", "lane_core_rst_n[0]"]
 to = ["u_lane*.tx_rst_n", "u_lane*.rx_rst_n", "u_lane*.core_rst_n"]
 modes = ["func"]
 reason = "partition resets: each partition releases them through its own reset synchronizers, which its own crossing check judges"

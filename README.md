@@ -8,15 +8,18 @@ four antennas into a symbol grid that four AXI4-Stream outputs play to the iFFT.
 ASAP7 with clk_core at 1.0 GHz, four recovered lane clocks, 24 SRAMs, a top level `barbuda_fhr`
 and one lane partition `fhr_lane` placed four times.
 
-![Top level after routing, run route-1](runs/route-1/barbuda_fhr.png)
+![Top level after routing, run route-2](runs/route-2/barbuda_fhr.png)
 
-The design is **not signed off**. The lane partition is routed to GDS and has had a full
-sign-off run, in which every check but gatesim passed (runs/signoff-1.rst). The top level is
-routed to GDS with four router faults left; its closing ECO and sign-off run are the next work
-(runs/route-1.rst).
+The design is **not signed off**. The lane partition `fhr_lane` is signed off: its full run on
+route-2 gave SIGNOFF PASS (runs/route-2.rst). The top level is routed to GDS with no router
+violation and has had a full sign-off run on route-2, which failed on setup (-26.7 ps in
+functional mode, -143.1 ps in shift mode), slew, two clock items, the rtl check and one stale
+crossing entry, with hold and port buffering on the west ports failing where the command cannot
+see into the partitions (runs/signoff-3.rst). Each miss stands in `signoff/pending`.
 
 The RTL is frozen. Later RTL changes need a reason from a report, a review finding or a failing
-test, and each is recorded in runs/.
+test, and each is recorded in runs/. Two have been made since the freeze, for the gatesim
+failures of signoff-1 and signoff-2 (runs/route-2.rst).
 
 ## Targets and measured results
 
@@ -28,23 +31,23 @@ test, and each is recorded in runs/.
 | skew run: lane skew, port offset | 180 ns, 100 ppm | 180.7 ns, 100 ppm | bench-3, skew seed 1 |
 | skew run: FCS errors, FIFO overflows, frames | 0, 0, at least 200 | 0, 0, 210 | bench-3, skew seed 1 |
 | coverage, lines and branches | at least 90% | top 99.9% and 99.6%, partition 100% and 100% | coverage-1 |
-| mutants caught | 85% of 30, 70% of 20 | top 27 of 30, 17 of 20 | bench-2, coverage-1 |
-| fhr_lane full sign-off run | SIGNOFF PASS | 25 checks pass, gatesim fails (registers run); setup +168.5 ps, hold +8.4 ps, DRC and LVS clean | signoff-1 |
-| fhr_lane static IR drop | at most 1.5% | 0.24% (1.69 mV) | signoff-1 |
+| mutants caught | 85% of 30, 70% of 20 | top 27 of 30, 17 of 20 (bench-2, coverage-1); partition 29 of 30, 16 of 20 | route-2 |
+| fhr_lane full sign-off run | SIGNOFF PASS | SIGNOFF PASS, 26 checks; setup +168.5 ps, hold +3.9 ps, DRC and LVS clean | route-2 |
+| fhr_lane static IR drop | at most 1.5% | 0.27% (1.92 mV), 5.10 mW | route-2 |
 | fhr_lane setup and hold, routed, SS and FF | not negative | worst setup +179.4 ps (clk_core), worst hold +8.4 ps (tx_clk, FF) | route-1 |
 | fhr_lane clk_core insertion and skew inside the partition | at most 250 ps, skew 100 ps | 209.2 ps and 24.4 ps at SS, from its port | route-1 |
 | fhr_lane Gray bus crossings, alone | bit skew at most 150 ps, path at most 1.0 ns | 2.9 to 35.3 ps, 89.9 to 136.4 ps, 20 buses, SS | route-1 |
-| fhr_lane scan shift, final netlist | every chain | 3 chains pass: 2,340, 2,460 and 666 flops | route-1 |
+| scan shift, final netlists | every chain | every chain of both levels passes | route-2 |
 | four-state simulation of the top RTL | no control output unknown after reset | controls pass; `tx_data0` to `tx_data3` unknown for 25 samples after reset (miss) | route-1 |
-| partition utilization | 58% final | 49.6% of the 8,435 um2 core | route-1 |
+| partition utilization | 58% final | 50.5% of the 8,435 um2 core | route-2 |
 | channels between partitions | at most 12 um | 6.21 and 5.92 um | route-1 |
-| SLVT share | at most 32% | partition 22.4% (first pass of route-1), top 9.3% at placement, chip 16.2% | route-1, place |
-| top cells (estimate 18,000, limit 36,000) | at most 54,000 logic cells | 94,780 (miss) | place-2 |
-| top detailed route | no violation | 4 M4 spacing faults at the deskew SRAM pins | route-1 |
-| flat setup and hold, both netlists, SS and FF | not negative | clk_core setup -151.9 ps (SS), hold -10.7 ps (FF); rx_rstN_n hold -176.8 ps (miss) | route-1 |
-| flat clk_core insertion and skew | at most 595 ps and 100 ps | 701.0 ps and 235.7 ps at SS (miss) | route-1 |
-| flat tx_clk, rx_clk insertion and skew | 595 and 100 ps, 350 and 80 ps | tx_clk 342.1 and 106.0 ps (miss), rx_clk 211.4 and 22.5 ps, SS | route-1 |
-| top sign-off run, crossings of the four copies, IR drop summed per rail | see the specification | not run yet | |
+| SLVT share | at most 32% | partition 21.8%, top 9.7%, chip 15.8% | route-2 |
+| top cells (estimate 18,000, limit 36,000) | at most 54,000 logic cells | 86,893 at sign-off (miss) | signoff-3 |
+| top detailed route | no violation | 0 violations | route-2 |
+| flat setup and hold, both netlists, SS and FF | not negative | func: clk_core setup -26.7 ps (SS), hold clk_core -34.1, tx_clk -53.6, clk_smp -14.7 ps (FF); shift: clk_smp setup -143.1, clk_reg -20.7, rx_clk3 -8.8 ps (SS) (miss) | route-2 |
+| flat clk_core insertion and skew | at most 595 ps and 100 ps | 578.1 ps and 215.9 ps at SS (skew miss) | route-2 |
+| flat tx_clk, rx_clk insertion and skew | 595 and 100 ps, 350 and 80 ps | tx_clk 402.3 and 166.7 ps (skew miss), rx_clk 202.3 and 27.6 ps, SS | route-2 |
+| Gray bus crossings, flat, 80 partition and 8 top buses | bit skew at most 150 ps, path at most 1.0 ns | 87 pass; antenna 1 readout `wr_gray` bit skew 187.4 ps (miss) | route-2 |
 
 ## Open items
 
@@ -62,18 +65,31 @@ Each miss stands in `signoff/pending` with its figure.
   and has not been analysed (`skew_short_interval`).
 - The rate adapter's fill target of 43 blocks is 2 blocks above the last value that underflows,
   against the 6 blocks that the plan held.
-- At the top, the sign-off command's mean clock arrival leaves out the partitions' registers, so
-  the `rx_data*` and `tx_data*` budgets count from the clock ports there, and the flow's hold
-  repair read about -120 ps at the partitions' `rx_data` pins. The partition meets hold on the
-  same ports at its own level. The flat timing script times these paths through the partition's
-  netlist.
-- The top's clk_core tree misses its targets: flat insertion 701 ps and skew 236 ps at SS
-  against 595 and 100 ps, and the late SRAM clocks give a setup miss of -151.9 ps into the
-  grid SRAMs (`own-sta`, `own-clocks`).
-- The partition's gatesim fails the registers run: BLOCK_LOCK and AM_LOCK read nonzero after
-  reset on the netlists and 0 on RTL, cause not found (`fhr_lane:gatesim`).
-- The flow's own drop analysis of the routed top read 9.49% on VDD at the worst point, fed over
-  its straps, against the top's 1.5%; the sign-off IR check has not run at the top.
+- Sign-off tool limits, each a 'tool:' row in `signoff/pending`: at the top the command's mean
+  clock arrival leaves out the partitions' registers, so the `rx_data*` budgets count from the
+  clock ports and hold reads -114.3 ps at SS on exactly the 320 `rx_data` pins; each partition's
+  own run meets hold on those ports, and `make own-sta` times them flat (rx_clk hold +6.0 ps at
+  FF). The command also takes the partitions' pins for logic and so finds the 644 west ports
+  unbuffered; no cell can stand between a west port and its partition pin, and each partition
+  buffers its own ports, which its own run checks.
+- The top misses setup by -26.7 ps in functional mode (`u_txpath` queue, 125 endpoints) and by
+  -143.1 ps in shift mode (the core reset into the readout FIFOs through the scan reset bypass),
+  56 pins break the 320 ps slew limit (359 ps worst), and at FF 9 readout FIFO and AXI output
+  flops miss hold by up to 7.5 ps. The closing ECO swaps thresholds for slew and hold only, and
+  no setup round has been run.
+- The top's clock trees miss their skew targets: flat clk_core skew 215.9 ps and tx_clk skew
+  166.7 ps at SS. The clock gates' stand-in tree came out 411 ps deep, so their registers arrive
+  97 ps after the register tree's median. Flat hold misses into the partitions (tx_clk -53.6 ps,
+  clk_core -34.1 ps at FF) show that the partition view's clock latency differs from the flat
+  one, not analysed yet (`own-sta`, `own-clocks`).
+- The rtl check finds 38 registers of the top whose next state differs from the RTL
+  (`u_regs.file_value`, `u_regs.group[1]`, the PRB aligner's `slot_buffer` and the decompressor's
+  `buffer`), on a fresh synthesis too; not analysed.
+- One Gray bus, antenna 1's readout FIFO write pointer, has 187.4 ps of bit skew against 150 ps
+  (`own-crossings`).
+- The partition's mutants leave one survivor in the 'all' draw, a reset synchronizer stage stuck
+  at 1 that only releases one RX FIFO's read side a clk_core edge early, which no port-level
+  test is known to see.
 
 ## Use
 
