@@ -146,16 +146,37 @@ top-final-report:
 
 # CLOSING ECO
 # Threshold swaps on the routed database, against its extracted parasitics, as a variant of
-# its own whose 6_1_fill.odb the stock final steps then take to 6_final and GDS.
-FHR_ECO_ARGS = FLOW_VARIANT=eco FHR_ECO_MAX_SLEW=290 FHR_ECO_HOLD_MARGIN=6
+# its own whose 6_1_fill.odb the stock final steps then take to 6_final and GDS. At the top,
+# swaps for shift-mode setup come first (eco_shift.tcl), each step with a database of its own.
+# FHR_TOP_ECO_ROUTE=1 puts a routed ECO ahead of them (eco_route.tcl): buffers at the
+# partitions' clock pins, two clock tree edits, repair of slew, setup and hold with new cells,
+# and the router on the changed nets. It has not yet run to its end (runs/eco-1.rst), so it is
+# off by default.
+FHR_TOP_ECO_ROUTE ?= 0
+TOP_ECO_BASE = $(if $(filter 1,$(FHR_TOP_ECO_ROUTE)),6_0_eco_routed,6_0_eco_start)
 
-define eco
+FHR_ECO_ARGS = FLOW_VARIANT=eco FHR_ECO_MAX_SLEW=290 FHR_ECO_HOLD_MARGIN=6 FHR_ECO_SETUP_MARGIN=5
+FHR_ECO_ROUTE_ARGS = FLOW_VARIANT=eco FHR_ECO_SLEW_MARGIN=15 FHR_ECO_SETUP_MARGIN=15 \
+                     FHR_ECO_HOLD_MARGIN=12 FHR_ECO_SINK_REACH=25 FHR_ECO_PORT_SKEW=35 \
+                     FHR_ECO_PARTITION=fhr_lane FHR_ECO_PIN_REACH=20 \
+                     FHR_ECO_PIN_BUFFER=BUFx12_ASAP7_75t_SL FHR_ECO_PIN_OFFSET=1 \
+                     FHR_ECO_SECOND_ROUND=40 FHR_ECO_NEIGHBOUR=1 \
+                     FHR_ECO_TIMING_TCL=$(FHR_ROOT)/flow/barbuda_fhr/route_hook.tcl
+FHR_ECO_SHIFT_ARGS = FLOW_VARIANT=eco FHR_ECO_SETUP_MARGIN=5 FHR_ECO_HOLD_MARGIN=6 \
+                     FHR_ECO_SHIFT_SDC=$(FHR_ROOT)/constraints/barbuda_fhr.shift.sdc
+
+# eco_start ORFS FINAL RESULTS: the routed database and its extraction, copied in
+define eco_start
 	mkdir -p $(2)
-	rm -f $(2)/6_1_fill.odb
 	cp $(3)/6_final.odb $(2)/6_0_eco_start.odb
 	cp $(3)/6_final.sdc $(2)/6_0_eco_start.sdc
 	cp $(3)/6_final.spef $(2)/6_0_eco_start.spef
-	$(1) $(FHR_ECO_ARGS) run RUN_SCRIPT=$(FHR_ROOT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+endef
+
+# eco_swaps ORFS FINAL INPUT: threshold swaps on INPUT.odb, then the final report and GDS
+define eco_swaps
+	rm -f $(2)/6_1_fill.odb
+	$(1) $(FHR_ECO_ARGS) FHR_ECO_INPUT=$(3) run RUN_SCRIPT=$(FHR_ROOT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -s $(2)/6_1_fill.odb
 	cp $(2)/6_1_fill.sdc $(2)/6_final.sdc
 	$(1) $(FHR_ECO_ARGS) do-6_report do-gds
@@ -165,13 +186,28 @@ lane-eco: lane-final
 	$(MAKE) --no-print-directory $(LANE_FINAL)/6_final.gds
 
 $(LANE_FINAL)/6_final.gds: $(LANE_RESULTS)/6_final.odb
-	$(call eco,$(LANE_ORFS),$(LANE_FINAL),$(LANE_RESULTS))
+	$(call eco_start,$(LANE_ORFS),$(LANE_FINAL),$(LANE_RESULTS))
+	$(call eco_swaps,$(LANE_ORFS),$(LANE_FINAL),6_0_eco_start)
 
 top-eco: top-final
 	$(MAKE) --no-print-directory $(TOP_FINAL)/6_final.gds
 
-$(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)/6_final.odb
-	$(call eco,$(TOP_ORFS),$(TOP_FINAL),$(TOP_RESULTS))
+$(TOP_FINAL)/6_0_eco_start.odb: $(TOP_RESULTS)/6_final.odb
+	$(call eco_start,$(TOP_ORFS),$(TOP_FINAL),$(TOP_RESULTS))
+
+$(TOP_FINAL)/6_0_eco_routed.odb: $(TOP_FINAL)/6_0_eco_start.odb
+	rm -f $@
+	$(TOP_ORFS) $(FHR_ECO_ROUTE_ARGS) run RUN_SCRIPT=$(FHR_ROOT)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
+	test -s $@
+
+$(TOP_FINAL)/6_0_eco_shift.odb: $(TOP_FINAL)/$(TOP_ECO_BASE).odb
+	rm -f $@
+	$(TOP_ORFS) $(FHR_ECO_SHIFT_ARGS) FHR_ECO_INPUT=$(TOP_ECO_BASE) \
+	  run RUN_SCRIPT=$(FHR_ROOT)/flow/lib/eco_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_shift
+	test -s $@
+
+$(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/6_0_eco_shift.odb
+	$(call eco_swaps,$(TOP_ORFS),$(TOP_FINAL),6_0_eco_shift)
 
 # HAND-OFF VIEWS
 # LEF and Liberty of both levels (the top's at the slow and fast corners, which its SRAMs and

@@ -1,28 +1,62 @@
 # Closing ECO on the routed database. Cells are swapped between threshold flavors, which share
-# footprint and pins, so no wire moves: a stronger flavor where a net's slew is over its limit,
-# a slower one along a path that misses hold.
+# footprint and pins, so no wire moves: a stronger flavor where a net's slew is over its limit
+# or along a path that misses setup, a slower one along a path that misses hold. At the top it
+# follows the routed ECO (eco_route.tcl), whose database and extraction it starts from.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_eco_start.odb 6_0_eco_start.sdc
+set start $::env(FHR_ECO_INPUT)
+load_design $start.odb $start.sdc
 set ::clock_tree_built 1
 read_sdc $::env(FHR_SDC)
 
 # PARASITICS
-# The routing does not change, so the final step's extraction serves. Extracting here would
-# drop the router's patch wires from the database that this session writes.
-read_spef $::env(RESULTS_DIR)/6_0_eco_start.spef
+# The routing does not change, so the last extraction serves. Extracting here would drop the
+# router's patch wires from the database that this session writes.
+read_spef $::env(RESULTS_DIR)/$start.spef
 
-proc fhr_swap {inst flavor} {
-  set master [$inst getMaster]
-  set name [$master getName]
+proc fhr_swap {cell flavor} {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst eq "NULL" || [$inst isBlock]} {
+    return 0
+  }
+  set name [[$inst getMaster] getName]
+  if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $name]} {
+    return 0
+  }
   if {![regsub {_ASAP7_75t_(L|R|SL)$} $name "_ASAP7_75t_$flavor" target] || $target eq $name} {
     return 0
   }
   if {[get_lib_cells -quiet */$target] eq ""} {
     return 0
   }
-  replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$target] 0]
+  replace_cell $cell [lindex [get_lib_cells */$target] 0]
   puts "ECO: [$inst getName] $name -> $target"
   return 1
+}
+
+# The cells along each path, gathered before any swap, since a swap or a question for hold
+# slack leaves the paths stale. With a margin, a cell whose hold slack is under it is left out.
+proc fhr_path_cells {paths {hold_margin ""}} {
+  set pins {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      lappend pins [get_property $point pin]
+    }
+  }
+  set cells {}
+  foreach pin [lsort -unique $pins] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} {
+      continue
+    }
+    if {$hold_margin ne ""} {
+      set hold_slack [get_property $pin slack_min]
+      if {$hold_slack ne "" && $hold_slack < $hold_margin} {
+        continue
+      }
+    }
+    lappend cells $cell
+  }
+  return [lsort -unique $cells]
 }
 
 proc fhr_report {label} {
@@ -49,13 +83,29 @@ foreach line [split $slew_report "\n"] {
     continue
   }
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
-    if {$inst ne "NULL"} {
-      fhr_swap $inst SL
-    }
+    fhr_swap [get_cells -of_objects $driver] SL
   }
 }
 fhr_report "after slew"
+
+# SETUP
+# Combinational cells on each path that misses setup by less than the margin take the SLVT
+# flavor, unless a hold path through the cell has less than the hold margin, one round at a time
+for {set round 0} {$round < 4} {incr round} {
+  set paths [find_timing_paths -path_delay max -slack_max $::env(FHR_ECO_SETUP_MARGIN) \
+               -group_path_count 400 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set swapped 0
+  foreach cell [fhr_path_cells $paths [expr {$::env(FHR_ECO_HOLD_MARGIN) + 10}]] {
+    incr swapped [fhr_swap $cell SL]
+  }
+  fhr_report "setup round $round ($swapped swaps)"
+  if {$swapped == 0} {
+    break
+  }
+}
 
 # HOLD
 # Combinational cells on each path within the margin take the RVT flavor, one round at a time
@@ -66,20 +116,8 @@ for {set round 0} {$round < 4} {incr round} {
     break
   }
   set swapped 0
-  foreach path $paths {
-    foreach point [get_property $path points] {
-      set cell [get_cells -quiet -of_objects [get_property $point pin]]
-      if {$cell eq ""} {
-        continue
-      }
-      set inst [$block findInst [get_full_name $cell]]
-      if {$inst eq "NULL" || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$inst getMaster] getName]]} {
-        continue
-      }
-      if {[fhr_swap $inst R]} {
-        incr swapped
-      }
-    }
+  foreach cell [fhr_path_cells $paths] {
+    incr swapped [fhr_swap $cell R]
   }
   fhr_report "hold round $round ($swapped swaps)"
   if {$swapped == 0} {
