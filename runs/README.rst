@@ -81,6 +81,14 @@ hold at the fast corner. Each run that decided something has a record here.
      - 0
      - 0 (router and sign-off DRC)
      - 15,016
+   * - eco-1
+     - barbuda_fhr route-2 with shift and setup swaps, signoff-4
+     - +13.1 (clk_core, sign-off); shift passes
+     - 0
+     - -114.3 at SS on the partitions' rx_data pins, -14.7 elsewhere at FF (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 15,016
 
 Hold is shown before the clock tree for the placed runs, which the tree step repairs.
 Testbench runs:
@@ -107,5 +115,6 @@ Testbench runs:
 
 Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `route-1 <route-1.rst>`_,
 `signoff-1 <signoff-1.rst>`_, `signoff-2 <signoff-2.rst>`_, `route-2 <route-2.rst>`_,
-`signoff-3 <signoff-3.rst>`_, `bench-1 <bench-1.rst>`_,
+`signoff-3 <signoff-3.rst>`_, `eco-1 <eco-1.rst>`_, `signoff-4 <signoff-4.rst>`_,
+`bench-1 <bench-1.rst>`_,
 `bench-2 <bench-2.rst>`_, `coverage-1 <coverage-1.rst>`_, `bench-3 <bench-3.rst>`_.

@@ -19,8 +19,8 @@ barbuda_fhr,exceptions,28
 barbuda_fhr,hold_slack_ns,-0.114321
 barbuda_fhr,max_delays_ns,1
 barbuda_fhr,period_ns,1
-barbuda_fhr,power_mw,180.266
-barbuda_fhr,setup_slack_ns,-0.143133
+barbuda_fhr,power_mw,180.28
+barbuda_fhr,setup_slack_ns,0.013104
 barbuda_fhr,synth_cells,94898
 barbuda_fhr,timed_endpoints,75117
 barbuda_fhr,wire_length_um,1.23653e+06

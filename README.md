@@ -8,14 +8,15 @@ four antennas into a symbol grid that four AXI4-Stream outputs play to the iFFT.
 ASAP7 with clk_core at 1.0 GHz, four recovered lane clocks, 24 SRAMs, a top level `barbuda_fhr`
 and one lane partition `fhr_lane` placed four times.
 
-![Top level after routing, run route-2](runs/route-2/barbuda_fhr.png)
+![Top level after its closing ECO, run eco-1](runs/eco-1/barbuda_fhr.png)
 
 The design is **not signed off**. The lane partition `fhr_lane` is signed off: its full run on
-route-2 gave SIGNOFF PASS (runs/route-2.rst). The top level is routed to GDS with no router
-violation and has had a full sign-off run on route-2, which failed on setup (-26.7 ps in
-functional mode, -143.1 ps in shift mode), slew, two clock items, the rtl check and one stale
-crossing entry, with hold and port buffering on the west ports failing where the command cannot
-see into the partitions (runs/signoff-3.rst). Each miss stands in `signoff/pending`.
+route-2 gave SIGNOFF PASS (runs/route-2.rst). The top level is routed to GDS and its latest full
+sign-off run (signoff-4, after the closing ECO eco-1) meets setup in both modes (+13.1 ps) and
+passes DRC, LVS, IR, gatesim, crossings and mutants. It fails on hold at FF (-14.7 ps at nine
+endpoints, besides the west ports), slew, clock-pin slew and port skew, which need the routed ECO
+that has not yet run to its end, on the rtl check, whose cause is found and needs a new
+synthesis, and on the size limit (runs/signoff-4.rst). Each miss stands in `signoff/pending`.
 
 The RTL is frozen. Later RTL changes need a reason from a report, a review finding or a failing
 test, and each is recorded in runs/. Two have been made since the freeze, for the gatesim
@@ -41,13 +42,15 @@ failures of signoff-1 and signoff-2 (runs/route-2.rst).
 | four-state simulation of the top RTL | no control output unknown after reset | controls pass; `tx_data0` to `tx_data3` unknown for 25 samples after reset (miss) | route-1 |
 | partition utilization | 58% final | 50.5% of the 8,435 um2 core | route-2 |
 | channels between partitions | at most 12 um | 6.21 and 5.92 um | route-1 |
-| SLVT share | at most 32% | partition 21.8%, top 9.7%, chip 15.8% | route-2 |
-| top cells (estimate 18,000, limit 36,000) | at most 54,000 logic cells | 86,893 at sign-off (miss) | signoff-3 |
+| SLVT share | at most 32% | partition 21.8%, top 10.2%, chip 16.1% | eco-1 |
+| top cells (estimate 18,000, limit 36,000) | at most 54,000 logic cells | 86,893 at sign-off (miss) | signoff-4 |
 | top detailed route | no violation | 0 violations | route-2 |
-| flat setup and hold, both netlists, SS and FF | not negative | func: clk_core setup -26.7 ps (SS), hold clk_core -34.1, tx_clk -53.6, clk_smp -14.7 ps (FF); shift: clk_smp setup -143.1, clk_reg -20.7, rx_clk3 -8.8 ps (SS) (miss) | route-2 |
-| flat clk_core insertion and skew | at most 595 ps and 100 ps | 578.1 ps and 215.9 ps at SS (skew miss) | route-2 |
+| top setup at sign-off, func and shift | not negative | +13.1 ps (func SS); shift passes | signoff-4 |
+| top hold at sign-off, FF | not negative | -14.7 ps at nine endpoints, besides the 320 `rx_data` pins of the 'tool:' row (miss) | signoff-4 |
+| flat setup and hold, both netlists, SS and FF | not negative | func: setup passes (SS); hold clk_core -34.1, tx_clk -53.6, clk_smp -14.7 ps (FF); shift: rx_clk3 setup -8.8 ps (SS) (miss) | eco-1 |
+| flat clk_core insertion and skew | at most 595 ps and 100 ps | 578.1 ps and 215.9 ps at SS (skew miss) | eco-1 |
 | flat tx_clk, rx_clk insertion and skew | 595 and 100 ps, 350 and 80 ps | tx_clk 402.3 and 166.7 ps (skew miss), rx_clk 202.3 and 27.6 ps, SS | route-2 |
-| Gray bus crossings, flat, 80 partition and 8 top buses | bit skew at most 150 ps, path at most 1.0 ns | 87 pass; antenna 1 readout `wr_gray` bit skew 187.4 ps (miss) | route-2 |
+| Gray bus crossings, flat, 80 partition and 8 top buses | bit skew at most 150 ps, path at most 1.0 ns | 87 pass; antenna 1 readout `wr_gray` bit skew 187.4 ps (miss) | eco-1 |
 
 ## Open items
 
@@ -61,30 +64,39 @@ Each miss stands in `signoff/pending` with its figure.
   terminate index wraps once the frame block index has saturated (`relay_long_frames`).
 - The four-state simulation finds `tx_data0` to `tx_data3` unknown through reset and for 25
   samples after it, because the transmit gearbox has no reset (`xcheck_tx_data`).
-- The skew run fails at marker intervals of 128 and 150 blocks, which are allowed in tests only,
-  and has not been analysed (`skew_short_interval`).
+- The skew run fails at some marker intervals (128, 129, 145, 149 to 151 and 170 with seed 1),
+  which are allowed in tests only. The cause is a bug in the transmit path's idle rate adapter:
+  a surplus window that shows no surplus leaves the last surplus standing, so idles are deleted
+  that the FIFOs cannot spare, a transmit FIFO underflows and the transmit path restarts
+  (`skew_short_interval`). A one-line fix passed 60 skew runs on a trial copy of the RTL and
+  waits for the next synthesis of the top, as does the fix of `relay_long_frames`.
 - The rate adapter's fill target of 43 blocks is 2 blocks above the last value that underflows,
   against the 6 blocks that the plan held.
-- Sign-off tool limits, each a 'tool:' row in `signoff/pending`: at the top the command's mean
-  clock arrival leaves out the partitions' registers, so the `rx_data*` budgets count from the
-  clock ports and hold reads -114.3 ps at SS on exactly the 320 `rx_data` pins; each partition's
-  own run meets hold on those ports, and `make own-sta` times them flat (rx_clk hold +6.0 ps at
-  FF). The command also takes the partitions' pins for logic and so finds the 644 west ports
-  unbuffered; no cell can stand between a west port and its partition pin, and each partition
-  buffers its own ports, which its own run checks.
-- The top misses setup by -26.7 ps in functional mode (`u_txpath` queue, 125 endpoints) and by
-  -143.1 ps in shift mode (the core reset into the readout FIFOs through the scan reset bypass),
-  56 pins break the 320 ps slew limit (359 ps worst), and at FF 9 readout FIFO and AXI output
-  flops miss hold by up to 7.5 ps. The closing ECO swaps thresholds for slew and hold only, and
-  no setup round has been run.
+- Sign-off tool limits, each a 'tool:' row in `signoff/pending`, tried again with signoff 1.6d:
+  at the top the command's mean clock arrival leaves out the partitions' registers, so the
+  `rx_data*` budgets count from the clock ports and hold reads -114.3 ps at SS on exactly the 320
+  `rx_data` pins; each partition's own run meets hold on those ports, and `make own-sta` times
+  them flat. The command also takes the partitions' pins for logic and so finds the 644 west
+  ports unbuffered; no cell can stand between a west port and its partition pin, and each
+  partition buffers its own ports, which its own run checks.
+- At FF nine endpoints miss hold by up to 14.7 ps (clk_smp output and readout FIFO flops, one on
+  a scan input, and `u_lane0/txb_start`), 56 pins break the 320 ps slew limit at SS on nets of 65
+  to 95 loads far from their drivers, one AXI output flop sits on an upper clock tree net (143.4
+  ps of clock slew at TT), and the last flop of scan chain 12 arrives 54.3 ps after the clk_core
+  mean behind a late clock gate. Each needs new cells. The routed ECO (`eco_route.tcl`,
+  `FHR_TOP_ECO_ROUTE=1`) makes those edits, but its router stopped twice on DRT-1231 and was
+  once killed for memory, so it is off by default (runs/eco-1.rst).
 - The top's clock trees miss their skew targets: flat clk_core skew 215.9 ps and tx_clk skew
   166.7 ps at SS. The clock gates' stand-in tree came out 411 ps deep, so their registers arrive
-  97 ps after the register tree's median. Flat hold misses into the partitions (tx_clk -53.6 ps,
-  clk_core -34.1 ps at FF) show that the partition view's clock latency differs from the flat
-  one, not analysed yet (`own-sta`, `own-clocks`).
-- The rtl check finds 38 registers of the top whose next state differs from the RTL
-  (`u_regs.file_value`, `u_regs.group[1]`, the PRB aligner's `slot_buffer` and the decompressor's
-  `buffer`), on a fresh synthesis too; not analysed.
+  97 ps after the register tree's median. The flat hold misses into the partitions (tx_clk -53.6
+  ps, clk_core -34.1 ps at FF) come from the top's clock wires into them: one buffer drives the
+  tx_clk or clk_core pins of two partitions up to 149 um away, with 238 ps of slew at FF, while
+  the partition's view counts a fixed internal latency. The routed ECO gives each such pin a
+  buffer of its own.
+- The rtl check finds 38 registers of the top whose next state differs from the RTL. None is a
+  functional difference: synthesis recodes `u_regs.group` one-hot and packs the PRB aligner's
+  `slot_buffer` in reverse, so the check pairs registers of the same name but other meaning.
+  Two attributes fix it at the next synthesis.
 - One Gray bus, antenna 1's readout FIFO write pointer, has 187.4 ps of bit skew against 150 ps
   (`own-crossings`).
 - The partition's mutants leave one survivor in the 'all' draw, a reset synchronizer stage stuck
