@@ -661,7 +661,10 @@ One table is for the target and one for the target minus 3.
   an insert stops on the pair that reaches the threshold instead of one pair later.
 - When F stays more than 3 blocks above the target's table value over 16 cycles, by at least
   E blocks, the next E full idle blocks (``rel_idle``) are deleted. Any deletion restarts the
-  window, and nothing is deleted before the start.
+  window, and nothing is deleted before the start. Every full window sets E afresh, and to 0
+  when F stays within 3 blocks of the target. A window that closes as the reserve ends can
+  show a false surplus, because the hole takes about 20 cycles to reach F, and the next window
+  drops it.
 - The north-marker reserve adds 20 blocks to both table values, which is exactly one row of
   line time.
 

@@ -244,6 +244,8 @@ module fhr_extract_prb_align (
   // Tag of each completed slot
   logic [1:0] slot_antenna [SLOTS];
   logic [6:0] slot_prb [SLOTS];
+  // Mapped as a memory, so flop slot_buffer[k] holds slot k as in the RTL
+  (* ram_style = "logic" *)
   logic       slot_buffer [SLOTS];
 
   always_ff @(posedge clk) begin

@@ -398,6 +398,8 @@ module fhr_regs (
   logic [31:0] bip_value;
   logic [31:0] event_value;
   logic [31:0] eaxc_value;
+  // Kept binary because a one-hot recode would reuse the bit names with other meanings
+  (* fsm_encoding = "none" *)
   logic [1:0]  group;
   logic [31:0] file_value;
 

@@ -161,7 +161,7 @@ module fhr_relay_delineate (
   logic [4:0]      covered;
   logic            pair_end;
   logic            pair_first;
-  logic [10:0]     term_idx;
+  logic            runt;
 
   assign next_short = s1_valid && s1_term[0] && !s1_term_k[0][2];
   assign next_k     = s1_term_k[0];
@@ -192,13 +192,16 @@ module fhr_relay_delineate (
                       (s2_fterm[0] && (s2_term_k[0][2] || !end_done));
   assign pair_first = (s2_fdata[0] && s2_idx[0] == 11'd0) || (s2_fdata[1] && s2_idx[1] == 11'd0);
 
+  // A frame with fewer than 8 data blocks ahead of its terminate is a runt. A terminate in
+  // the next pair follows block s2_idx[1], so that index is compared against 7 rather than
+  // incremented, which would wrap to 0 once the index saturates at 2,047.
   always_comb begin
     if (s2_fdata[1] && next_short) begin
-      term_idx = s2_idx[1] + 11'd1;
+      runt = s2_idx[1] < 11'd7;
     end else if (s2_fterm[1]) begin
-      term_idx = s2_idx[1];
+      runt = s2_idx[1] < 11'd8;
     end else begin
-      term_idx = s2_idx[0];
+      runt = s2_idx[0] < 11'd8;
     end
   end
 
@@ -296,7 +299,7 @@ module fhr_relay_delineate (
     s3_open       <= s2_open;
     s3_first      <= pair_first;
     s3_end        <= pair_end;
-    s3_runt       <= term_idx < 11'd8;
+    s3_runt       <= runt;
     s3_cover      <= covered;
     s3_word       <= shifted[127:0];
     s3_view       <= view;

@@ -182,7 +182,9 @@ module fhr_txpath #(
   end
 
   // Excess is measured over a clean window: any deletion restarts it, so a
-  // window never counts a level from before its own deletions.
+  // window never counts a level from before its own deletions. Every full window
+  // replaces the excess, because a window that closes as the reserve falls can show
+  // a surplus that the marker hole, still on its way to the levels, takes back.
   always_ff @(posedge clk_core) begin
     if (!tx_start_core || target_change) begin
       window_count <= '0;
@@ -198,6 +200,8 @@ module fhr_txpath #(
         window_min <= 11'sd1023;
         if (window_min > 11'sd3) begin
           excess <= (window_min > 11'sd63) ? 6'd63 : 6'(window_min);
+        end else begin
+          excess <= '0;
         end
       end else if (margin < window_min) begin
         window_min <= margin;

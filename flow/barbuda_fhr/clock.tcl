@@ -172,6 +172,11 @@ foreach {pin root} $::fhr_late_sinks {
 }
 global_connect
 
+# TREE EDITS
+# Buffers at the partitions' clock pins, and two fixes of the tree builder's result; the
+# correction below then sees the trees as they stay.
+source $::env(FHR_ROOT)/flow/barbuda_fhr/tree_edits.tcl
+
 # CORRECTION
 # The added loads and branch wires make the first choice late. The target of each sink that
 # misses by more than 5 ps moves by most of the miss, and the sink moves with it where another

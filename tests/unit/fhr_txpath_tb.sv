@@ -356,6 +356,31 @@ module fhr_txpath_tb #(
     if (|txs_underflow) underflows++;
   end
 
+  // ADAPTER WINDOW
+  // A full window without a deletion sets the excess from its own minimum margin, or
+  // clears it when the margin is 3 blocks or less, whatever earlier windows showed.
+  bit window_closed = 0;
+  int window_margin = 0;
+  int window_expect = 0;
+  int windows_cleared = 0;
+
+  always @(posedge clk_core) begin
+    if (window_closed && int'(dut.excess) != window_expect) begin
+      $display("ERROR: excess %0d after a window with minimum margin %0d at %0t", dut.excess, window_margin,
+               $realtime);
+      errors++;
+    end
+    window_closed = dut.tx_start_core && !dut.target_change && dut.deleted == 2'd0 &&
+                    dut.window_count == 4'd15;
+    if (window_closed) begin
+      window_margin = int'(dut.window_min);
+      window_expect = (window_margin > 63) ? 63 : (window_margin > 3) ? window_margin : 0;
+      if (window_expect == 0 && dut.excess != 6'd0) begin
+        windows_cleared++;
+      end
+    end
+  end
+
   // SCENARIOS
   task automatic expect_clean(input string name, input int frames_before);
     if (underflows != 0 || restarts != 0) begin
@@ -494,6 +519,11 @@ module fhr_txpath_tb #(
 
     $display("%0d frames checked, %0d rows, worst start latency %0.1f ns", frames_checked, row,
              worst_latency);
+    $display("%0d windows without surplus closed on a standing excess", windows_cleared);
+    if (windows_cleared == 0) begin
+      $display("ERROR: no window without surplus closed on a standing excess");
+      errors++;
+    end
     foreach (latency_bin[b]) $display("start latency %0d to %0d ns: %0d frames", 2 * b, 2 * b + 2, latency_bin[b]);
     if (errors == 0) begin
       $display("TEST PASS fhr_txpath_tb");

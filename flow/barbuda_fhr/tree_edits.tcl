@@ -1,0 +1,270 @@
+# Edits of the built clock trees, sourced by clock.tcl once the SRAMs and the stand-in gate root
+# hang on the register tree and before timing repair, which legalises the new buffers.
+#
+# The first routed top (route-2, with its closing ECO eco-1) showed three kinds of clock defect
+# that the tree builder leaves:
+# - partition clock pins at the end of long top wires: one BUFx16f drove the tx_clk pins of two
+#   partitions up to 149 um away, with 238 ps of slew at the pins at FF, which the partitions'
+#   timing views, with their fixed internal latency, don't count; flat timing then missed hold
+#   into the partitions by up to 54 ps;
+# - a register clock pin left on an upper tree net, 67 um from its driver (clock-pin slew
+#   143 ps against 60 ps);
+# - a port register behind a clock gate that hangs below balancing delay buffers (port skew
+#   54 ps against 50 ps).
+# Settings: FHR_PIN_REACH (um), FHR_PIN_BUFFER, FHR_PIN_OFFSET (um), FHR_SINK_REACH (um) and
+# FHR_PORT_SKEW_SHARE.
+
+set ::fhr_edit_units [$block getDbUnitsPerMicron]
+
+proc fhr_is_buffer {inst} {
+  return [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]
+}
+
+proc fhr_is_register {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+proc fhr_distance_um {a b} {
+  lassign [fhr_iterm_xy $a] ax ay
+  lassign [fhr_iterm_xy $b] bx by
+  return [expr {double(abs($ax - $bx) + abs($ay - $by)) / $::fhr_edit_units}]
+}
+
+# Leaf nets below a clock net: nets whose loads are all register clock pins, tree buffers with
+# no load (the tree's dummy loads) aside
+proc fhr_leaf_nets {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set below {}
+    set registers 0
+    set others 0
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[fhr_is_register $inst]} {
+        incr registers
+      } elseif {[fhr_is_buffer $inst]} {
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
+          lappend below [$output getNet]
+        }
+      } else {
+        incr others
+      }
+    }
+    lappend pending {*}$below
+    if {$current ne $net && $registers && ![llength $below] && !$others} {
+      lappend leaves $current
+    }
+  }
+  return $leaves
+}
+
+# PARTITION CLOCK PINS
+# A partition clock pin further than the reach from its net's driver gets a buffer of its own,
+# just outside the partition's edge beside the pin, so that the long top wire ends at a buffer
+# input and the partition's pin sees that buffer's slew.
+set pin_reach $::env(FHR_PIN_REACH)
+set pin_buffer [[ord::get_db] findMaster $::env(FHR_PIN_BUFFER)]
+set offset [expr {round($::env(FHR_PIN_OFFSET) * $::fhr_edit_units)}]
+set ::fhr_pin_buffers 0
+foreach inst [$block getInsts] {
+  if {![$inst isBlock] || [string match fakeram* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [fhr_driver $net]
+    if {$driver eq "" || [fhr_distance_um $driver $iterm] <= $pin_reach} {
+      continue
+    }
+    set name "clkbuf_pin_[$inst getName]_[[$iterm getMTerm] getName]"
+    set buffer [odb::dbInst_create $block $pin_buffer $name]
+    set branch [odb::dbNet_create $block ${name}_net]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    $iterm disconnect
+    $iterm connect $branch
+    # Beside the partition's edge that is nearest the pin
+    lassign [fhr_iterm_xy $iterm] px py
+    set sides [list \
+      [expr {$px - [$box xMin]}] [expr {[$box xMin] - $offset - [$pin_buffer getWidth]}] \
+      [expr {[$box xMax] - $px}] [expr {[$box xMax] + $offset}]]
+    set x [expr {[lindex $sides 0] <= [lindex $sides 2] ? [lindex $sides 1] : [lindex $sides 3]}]
+    $buffer setLocation $x [expr {$py - [$pin_buffer getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    incr ::fhr_pin_buffers
+    puts [format "tree edit: %s/%s gets %s; the pin stood %.1f um from %s" [$inst getName] \
+            [[$iterm getMTerm] getName] $name [fhr_distance_um $driver $iterm] [[$driver getInst] getName]]
+  }
+}
+global_connect
+puts "tree edit: $::fhr_pin_buffers partition clock pin buffers"
+
+# CLOCK SINKS ON UPPER NETS
+# A register clock pin on a tree builder's net (clkbuf_*) that also drives tree buffers, further
+# than the reach from its driver, moves to the nearest leaf net below that net.
+set sink_reach $::env(FHR_SINK_REACH)
+set ::fhr_sink_moves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [fhr_driver $net]
+  if {$driver eq "" || ![fhr_is_buffer [$driver getInst]] ||
+      ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set far {}
+  set drives_buffers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[fhr_is_buffer $inst]} {
+      incr drives_buffers
+    } elseif {[fhr_is_register $inst] && [fhr_distance_um $driver $iterm] > $sink_reach} {
+      lappend far $iterm
+    }
+  }
+  if {!$drives_buffers || ![llength $far]} {
+    continue
+  }
+  set leaves [fhr_leaf_nets $net]
+  foreach iterm $far {
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+      set distance [fhr_distance_um [fhr_driver $leaf] $iterm]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    set from [$net getName]
+    set distance [fhr_distance_um $driver $iterm]
+    $iterm disconnect
+    $iterm connect $best
+    incr ::fhr_sink_moves
+    puts [format "tree edit: clock pin %s/%s moves from %s (%.1f um) to %s (%.1f um)" \
+            [[$iterm getInst] getName] [[$iterm getMTerm] getName] $from $distance [$best getName] $best_distance]
+  }
+}
+puts "tree edit: $::fhr_sink_moves register clock pins moved off upper tree nets"
+
+# PORT REGISTERS BEHIND LATE CLOCK GATES
+# Sign-off holds registers on port paths within 5% of the period or 30 ps, the larger, of their
+# clock's mean arrival. A register that arrives later than a share of that (FHR_PORT_SKEW_SHARE)
+# at the slow corner, behind a clock gate whose clock pin hangs below balancing delay buffers,
+# gets its gate moved up past as many of them as bring it back within the share.
+fhr_refresh
+
+# The timer's pin of a database pin (whose name escapes the brackets, as get_pins reads them)
+proc fhr_sta_pin {iterm} {
+  return [get_pins [$iterm getName]]
+}
+
+set port_regs {}
+foreach path [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 1000000 \
+                -endpoint_path_count 20 -unique_paths_to_endpoint] {
+  lappend port_regs [get_property $path startpoint]
+}
+foreach path [find_timing_paths -path_delay max -from [all_inputs -no_clocks] -group_path_count 1000000 \
+                -endpoint_path_count 1] {
+  lappend port_regs [get_property $path endpoint]
+}
+set port_insts [dict create]
+foreach pin $port_regs {
+  set cell [get_cells -quiet -of_objects $pin]
+  if {$cell eq ""} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst ne "NULL" && [fhr_is_register $inst]} {
+    dict set port_insts [$inst getName] $inst
+  }
+}
+puts "tree edit: [dict size $port_insts] registers on port paths"
+set moved_gates {}
+set means [dict create]
+dict for {name inst} $port_insts {
+  set clk_pin [fhr_sta_pin [$inst findITerm CLK]]
+  foreach clock [get_property $clk_pin clocks] {
+    set clock_name [get_name $clock]
+    if {![dict exists $means $clock_name]} {
+      dict set means $clock_name [mean_clock_arrival $clock_name slow]
+    }
+    set mean [dict get $means $clock_name]
+    set margin [expr {$::env(FHR_PORT_SKEW_SHARE) * max(0.05 * [get_property $clock period], 30.0)}]
+    set arrival [get_property $clk_pin arrival_max_rise]
+    set excess [expr {$arrival - $mean - $margin}]
+    if {$excess <= 0} {
+      continue
+    }
+    # The gate that drives this register's clock, through tree buffers
+    set net [[$inst findITerm CLK] getNet]
+    set gate ""
+    while {$net ne "NULL"} {
+      set driver [fhr_driver $net]
+      if {$driver eq ""} {
+        break
+      }
+      if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gate [$driver getInst]
+        break
+      }
+      if {![fhr_is_buffer [$driver getInst]]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$gate eq "" || [$gate getName] in $moved_gates} {
+      puts [format "tree edit: port register %s arrives %.1f ps after the mean of %s, with no gate to move" \
+              $name [expr {$arrival - $mean}] $clock_name]
+      continue
+    }
+    set gate_clk [$gate findITerm CLK]
+    set gate_arrival [get_property [fhr_sta_pin $gate_clk] arrival_max_rise]
+    set target ""
+    set net [$gate_clk getNet]
+    while {1} {
+      set driver [fhr_driver $net]
+      if {$driver eq "" || ![string match delaybuf_* [[$driver getInst] getName]]} {
+        break
+      }
+      set upper [[[$driver getInst] findITerm A] getNet]
+      set upper_arrival [get_property [fhr_sta_pin [[$driver getInst] findITerm A]] arrival_max_rise]
+      set target $upper
+      if {$gate_arrival - $upper_arrival >= $excess} {
+        break
+      }
+      set net $upper
+    }
+    if {$target eq ""} {
+      puts [format "tree edit: port register %s arrives %.1f ps after the mean of %s behind %s, with no delay buffer to pass" \
+              $name [expr {$arrival - $mean}] $clock_name [$gate getName]]
+      continue
+    }
+    set from [[$gate_clk getNet] getName]
+    $gate_clk disconnect
+    $gate_clk connect $target
+    lappend moved_gates [$gate getName]
+    puts [format "tree edit: port register %s arrives %.1f ps after the mean of %s; %s/CLK moves from %s to %s" \
+            $name [expr {$arrival - $mean}] $clock_name [$gate getName] $from [$target getName]]
+  }
+}
+puts "tree edit: [llength $moved_gates] clock gates moved up their branch"
