@@ -8,7 +8,7 @@ THREADS     ?= 8
 TOP_CONFIG  := signoff/barbuda_fhr.toml
 LANE_CONFIG := signoff/fhr_lane.toml
 
-.PHONY: all ci ci-function ci-flow bench mutants unit model model-check sim-models signoff
+.PHONY: all ci ci-function ci-flow bench mutants unit sweep model model-check sim-models signoff
 
 all: ci
 
@@ -20,6 +20,7 @@ ci:
 ci-function:
 	$(MAKE) -j1 model-check
 	$(MAKE) -j1 unit
+	$(MAKE) -j1 sweep
 	$(MAKE) -j1 own-timing-selftest
 	$(MAKE) -j1 own-layout-selftest
 	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench,coverage,mutants
@@ -57,6 +58,10 @@ bench-run:
 	  > $(RUN_DIR).build.log 2>&1
 	$(RUN_DIR)/bench +test=$(TEST) | tee $(RUN_DIR).$(TEST).log
 	grep -q "^BENCH PASS" $(RUN_DIR).$(TEST).log
+
+# The skew run over 20 marker intervals and three seeds, and the long-frame run
+sweep:
+	scripts/bench_sweep.sh
 
 model:
 	scripts/run_models.sh

@@ -1986,6 +1986,16 @@ module barbuda_fhr_tb;
     u_clock_tx.start_ns = 0.1 + tx_period * ($urandom % 1000) / 1000.0;
     for (int n = 0; n < 4; n++)
       rx_phase[n] = 0.1 + rx_period * ($urandom % 1000) / 1000.0;
+    // The lane slips and the clock phases are drawn apart, and the phases can leave the skew just
+    // under 180 ns (179.5 ns at seed 3): the latest lane then slips a bit further at a time
+    // until the skew reaches 180 ns
+    if (skew_bits > 0)
+      while (applied_skew_ns() < 180.0) begin
+        int latest;
+        latest = latest_lane(4'hF);
+        lane_delay_bits[latest]++;
+        u_north.slip_bits[latest] = lane_delay_bits[latest];
+      end
     u_clock_rx0.start_ns = rx_phase[0];
     u_clock_rx1.start_ns = rx_phase[1];
     u_clock_rx2.start_ns = rx_phase[2];

@@ -27,12 +27,20 @@ foreach inst [$block getInsts] {
 
 close $listing
 
-# Stand-in root for the clock gates, at the middle of the core. The clock is defined on a source
-# buffer ahead of it, because the tree builder may clone the root, and a clone of a root with
-# the clock on its own output would carry none.
+# Stand-in root for the clock gates, FHR_GATE_ROOT_SHIFT of the way from the middle of the core
+# to the gates' clock port. The clock is defined on a source buffer ahead of it, because the
+# tree builder may clone the root, and a clone of a root with the clock on its own output would
+# carry none.
 set core [$block getCoreArea]
 set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set shift [expr {[info exists ::env(FHR_GATE_ROOT_SHIFT)] ? $::env(FHR_GATE_ROOT_SHIFT) : 0.0}]
+if {$shift > 0} {
+  set port [$block findBTerm $::env(FHR_GATE_CLOCK)]
+  lassign [$port getFirstPinLocation] found port_x port_y
+  set middle_x [expr {round($middle_x + $shift * ($port_x - $middle_x))}]
+  set middle_y [expr {round($middle_y + $shift * ($port_y - $middle_y))}]
+}
 set buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 set source [odb::dbInst_create $block $buffer fhr_gate_source]
 set root [odb::dbInst_create $block $buffer fhr_gate_root]

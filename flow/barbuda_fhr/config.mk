@@ -62,6 +62,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FHR_ROOT)/flow/barbuda_fhr/cts_hook.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FHR_ROOT)/flow/barbuda_fhr/route_hook.tcl
 export FHR_CLOCK_PIN_REACH = 40
+# The stand-in root of the clock gates' tree stands this share of the way from the core's middle
+# to the clk_core port (clock_pins.tcl)
+export FHR_GATE_CLOCK = clk_core
+export FHR_GATE_ROOT_SHIFT ?= 0
 export FHR_SRAM_CLOCK_LEAD = 20
 # Tree edits after the tree (tree_edits.tcl): a partition clock pin further than 20 um from its
 # driver gets a BUFx12 beside it, a register clock pin 25 um from an upper tree net's driver moves

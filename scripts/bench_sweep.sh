@@ -1,0 +1,46 @@
+#!/bin/bash
+# Runs of the system benches beyond the sign-off bench's twelve: the skew run over 20 marker
+# intervals and three seeds, and the second bench's long-frame run. Each run passes when it
+# prints BENCH PASS and no BENCH FAIL and ends without error; the script fails on any other
+# run, and on a bench that does not build.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+out=build/sweep
+mkdir -p "$out"
+scripts/sim_models.sh "$out/models.sv"
+rtl=(rtl/fhr_lane_pkg.sv $(ls rtl/*.sv | grep -v fhr_lane_pkg))
+tb=(tb/fhr_tb_pkg.sv $(ls tb/fhr_tb_*.sv | grep -v fhr_tb_pkg))
+status=0
+
+build() {
+  if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+        --top-module "$1" --Mdir "$out/$1" -o bench "$out/models.sv" "${rtl[@]}" "${tb[@]}" \
+        "tb/$1.sv" >"$out/$1.build.log" 2>&1; then
+    echo "FAIL $1 (build, see $out/$1.build.log)"
+    exit 1
+  fi
+}
+
+run() {
+  local bench=$1 name=$2
+  shift 2
+  local log="$out/$bench.$name.log"
+  if "$out/$bench/bench" "$@" >"$log" 2>&1 && grep -q "^BENCH PASS" "$log" && ! grep -q "BENCH FAIL" "$log"; then
+    echo "PASS $bench $name"
+  else
+    echo "FAIL $bench $name (see $log)"
+    status=1
+  fi
+}
+
+build barbuda_fhr_tb
+build barbuda_fhr_check_tb
+# The intervals that failed before the rate adapter's fix (128, 129, 145, 149 to 151, 170) and
+# others from 90 to 511
+for ami in 90 100 120 127 128 129 140 145 149 150 151 160 170 200 255 300 350 400 450 511; do
+  for seed in 1 2 3; do
+    run barbuda_fhr_tb "skew,ami=$ami,seed=$seed" +test=skew +ami=$ami +seed=$seed
+  done
+done
+run barbuda_fhr_check_tb long +test=long
+exit $status

@@ -111,12 +111,13 @@ Icarus Verilog and Python 3. `make model` also needs the Debian package rumur.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: reference model check, unit tests, self-tests of the own checks, `signoff run` of lock, design, bench, coverage and mutants, partition coverage, `fhr_lane` through placement with the floorplan check, and the early sign-off of both levels |
+| `make ci` | the test command: reference model check, unit tests, the bench sweep, self-tests of the own checks, `signoff run` of lock, design, bench, coverage and mutants, partition coverage, `fhr_lane` through placement with the floorplan check, and the early sign-off of both levels |
 | `make signoff` | both levels from the checkout to GDS with their closing ECOs, `signoff run` on each, and the own checks below; fails on any miss, open items included |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/handoff` |
 | `make lane-abstract`, `make top-eco` | each level to GDS through its closing ECO |
 | `make lane-final-report`, `make top-final-report` | slack by clock from the extracted parasitics, one corner a session, areas and a layout picture |
 | `make model`, `make unit` | the Murphi models of alignment and reorder; the unit smoke tests |
+| `make sweep` | the skew run at 20 marker intervals from 90 to 511 with seeds 1 to 3, and the second bench's long-frame run (61 runs) |
 
 The project's own checks, each with a self-test on a bad input in CI:
 
