@@ -408,6 +408,48 @@ module barbuda_fhr_check_tb;
     #(0.001);
   endtask
 
+  // MARKER LOCK PAST A MARKER OF ANOTHER LANE
+  // The rx resets are released just after a marker round, so every slot has block lock well before
+  // the next round, which sets its candidate lane. A marker of another lane 8 rows later must not
+  // move the candidate, so the round after that gives lock on every slot, seen 1 us later.
+  bit decoy_check = 1'b0;
+
+  task automatic wait_round();
+    int round;
+    round = u_north.rounds_made;
+    while (u_north.rounds_made == round)
+      @(posedge rx_clk0);
+  endtask
+
+  // The symbol timer starts with the candidate round, so that the link is up early in the first symbol
+  task automatic decoy_bring_up();
+    int value;
+    u_reg.write(REG_WIN_OPEN, 32'(win_open));
+    u_reg.write(REG_WIN_CLOSE, 32'(win_close));
+    u_reg.write(REG_AM_INTERVAL, 32'(am_interval));
+    fork
+      write_relay_config(1'b1);
+      begin
+        wait_round();
+        drive_resets(RESET_RX | 8'(1 << RESET_TX), 1'b1);
+        u_north.decoy_round = u_north.rounds_made + 1;
+        while (u_north.rounds_made < u_north.decoy_round)
+          @(posedge rx_clk0);
+        smp_rst_n = 1'b1;
+        smp_release_cycle = smp_cycles;
+        while (u_north.rounds_made == u_north.decoy_round)
+          @(posedge rx_clk0);
+      end
+    join
+    #(1000.0);
+    read_counter(REG_AM_LOCK, value);
+    if (value != 32'h000F_FFFF)
+      fail($sformatf("AM_LOCK reads %05h one interval after the candidate markers, with a marker of another lane between",
+                     value));
+    else
+      $display("interval: marker lock on all slots one interval after the candidate, past a marker of another lane");
+  endtask
+
   // BRING-UP
   task automatic wait_aligned(real limit_ns);
     logic [31:0] status;
@@ -431,16 +473,20 @@ module barbuda_fhr_check_tb;
     repeat (4) @(posedge clk_reg);
     u_reg.check(REG_ID, ID_VALUE, "ID");
 
-    // The symbol timer starts first, so that the first strobe comes early in the run
-    u_reg.write(REG_WIN_OPEN, 32'(win_open));
-    u_reg.write(REG_WIN_CLOSE, 32'(win_close));
-    smp_rst_n = 1'b1;
-    smp_release_cycle = smp_cycles;
+    if (decoy_check) begin
+      decoy_bring_up();
+    end else begin
+      // The symbol timer starts first, so that the first strobe comes early in the run
+      u_reg.write(REG_WIN_OPEN, 32'(win_open));
+      u_reg.write(REG_WIN_CLOSE, 32'(win_close));
+      smp_rst_n = 1'b1;
+      smp_release_cycle = smp_cycles;
 
-    // Only AM_INTERVAL must be written with rx and tx in reset, so the rest goes in while the lanes lock
-    u_reg.write(REG_AM_INTERVAL, 32'(am_interval));
-    drive_resets(RESET_RX | 8'(1 << RESET_TX), 1'b1);
-    write_relay_config(1'b1);
+      // Only AM_INTERVAL must be written with rx and tx in reset, so the rest goes in while the lanes lock
+      u_reg.write(REG_AM_INTERVAL, 32'(am_interval));
+      drive_resets(RESET_RX | 8'(1 << RESET_TX), 1'b1);
+      write_relay_config(1'b1);
+    end
     wait_aligned(200000.0);
     #(1000.0);
     u_south.checking = 1'b1;
@@ -589,6 +635,7 @@ module barbuda_fhr_check_tb;
              u_south.frames_cut, errors);
     $display("summary: south model aligned %0d times on a transmit start and %0d times on a marker set, %0d sets refused",
              u_south.aligned_on_start, u_south.aligned_on_markers, u_south.sets_refused);
+    $display("summary: %0d lane starts checked against the transmit stagger", u_south.stagger_checked);
     $display("summary: packets checked per antenna %0d %0d %0d %0d, %0d padded", packets_checked[0],
              packets_checked[1], packets_checked[2], packets_checked[3],
              u_axis0.packets_padded + u_axis1.packets_padded + u_axis2.packets_padded + u_axis3.packets_padded);
@@ -605,7 +652,10 @@ module barbuda_fhr_check_tb;
   task automatic configure_test();
     int value;
     case (test_name)
-      "interval": ami = 700;
+      "interval": begin
+        ami = 700;
+        decoy_check = 1'b1;
+      end
       "frames", "long": ami = 300;
       default: ami = 127;
     endcase

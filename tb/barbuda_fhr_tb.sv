@@ -620,6 +620,7 @@ module barbuda_fhr_tb;
              u_south.frames_cut, errors);
     $display("summary: south model aligned %0d times on a transmit start and %0d times on a marker set, %0d sets refused",
              u_south.aligned_on_start, u_south.aligned_on_markers, u_south.sets_refused);
+    $display("summary: %0d lane starts checked against the transmit stagger", u_south.stagger_checked);
     $display("summary: packets checked per antenna %0d %0d %0d %0d, %0d padded", packets_checked[0],
              packets_checked[1], packets_checked[2], packets_checked[3],
              u_axis0.packets_padded + u_axis1.packets_padded + u_axis2.packets_padded + u_axis3.packets_padded);

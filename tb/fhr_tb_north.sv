@@ -23,6 +23,7 @@ module fhr_tb_north (
   int gap_max = 3;
   bit hold = 1'b0;                  // send idles only
   bit step_start_lane = 1'b0;       // start each frame on the lane after the last one, plus 7
+  int decoy_round = -1;             // marker round followed, 8 rows on, by another lane's marker on every lane
   int start_lane_next;
 
   // TRAFFIC
@@ -41,6 +42,7 @@ module fhr_tb_north (
   int frames_sent;
   int frames_spanning_marker;
   int markers_sent [LANES];         // markers whose first bit has left on each PCS lane
+  int rounds_made = 0;
 
   // PER-LANE STREAMS
   localparam int RING = 64;
@@ -131,6 +133,16 @@ module fhr_tb_north (
           header_pattern[row_lane]--;
       end
       rows_since_marker = 0;
+      rounds_made++;
+    end else if (rounds_made == decoy_round && rows_since_marker == 8) begin
+      // Markers out of place take a whole row, so no frame loses a block
+      for (int row_lane = 0; row_lane < LANES; row_lane++) begin
+        block = marker_block((row_lane + 1) % LANES, 8'h00);
+        lane_bip[row_lane] ^= block_bip(block);
+        lane_push(row_lane, block, -1);
+      end
+      rows_since_marker++;
+      data_blocks_sent += LANES;
     end else begin
       for (int row_lane = 0; row_lane < LANES; row_lane++) begin
         block = next_block(row_lane, tag);

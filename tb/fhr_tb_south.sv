@@ -59,6 +59,8 @@ module fhr_tb_south (
   int slot_am_count [LANES];        // blocks since the last marker position, -1 before a first marker
   int slot_am_code [LANES];
   int slot_am_miss [LANES];
+  longint start_position_lane0 = -1;  // stream position of the last start block on lane 0
+  int stagger_checked = 0;
   realtime word_time [256];
   longint words;
 
@@ -529,6 +531,26 @@ module fhr_tb_south (
     end
   endfunction
 
+  // Every slot leaves tx reset on the same word, and lane L starts its blocks floor(13L/5) bits
+  // after lane 0, in the same round. A lane 0 start more than a block back belongs to an earlier
+  // start, so it is not compared.
+  function automatic void start_stagger(int lane, longint position);
+    longint offset;
+    int expected;
+    if (lane == 0) begin
+      start_position_lane0 = position;
+      return;
+    end
+    offset = position - start_position_lane0;
+    if (start_position_lane0 < 0 || offset < 0 || offset >= 66)
+      return;
+    expected = (13 * lane) / 5;
+    stagger_checked++;
+    if (offset != longint'(expected))
+      fail($sformatf("south: lane %0d starts its blocks %0d bits after lane 0, expected %0d", lane, offset,
+                     expected));
+  endfunction
+
   function automatic void slot_block(int slot, logic [65:0] block, realtime time_first);
     int lane;
     int found;
@@ -549,6 +571,7 @@ module fhr_tb_south (
     end
     if (slot_idle[slot]) begin
       slot_idle[slot] = 1'b0;
+      start_stagger(lane, slot_position[slot]);
       slot_bip[slot] = '0;
       slot_bip_valid[slot] = 1'b1;
       push_lane(lane, block, KIND_START, time_first);
