@@ -108,6 +108,9 @@ top-place: top-floorplan
 # The SRAM and clock gate clock pins are hung on the tree in a session of its own (clock.tcl)
 top-cts: top-place
 	$(TOP_ORFS) cts
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/4_2_tree.odb
+
+$(TOP_RESULTS)/4_2_tree.odb: $(TOP_RESULTS)/4_1_cts.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(FHR_ROOT)/flow/barbuda_fhr/clock.tcl RUN_LOG_NAME_STEM=4_2_tree
 
 top-route: top-cts
@@ -150,8 +153,8 @@ top-final-report:
 # swaps for shift-mode setup come first (eco_shift.tcl), each step with a database of its own.
 # FHR_TOP_ECO_ROUTE=1 puts a routed ECO ahead of them (eco_route.tcl): buffers at the
 # partitions' clock pins, two clock tree edits, repair of slew, setup and hold with new cells,
-# and the router on the changed nets. It has not yet run to its end (runs/eco-1.rst), so it is
-# off by default.
+# and the router on the changed nets. It never ran to its end (runs/eco-1.rst), and the tree
+# step now makes its clock edits (tree_edits.tcl), so it is off by default.
 FHR_TOP_ECO_ROUTE ?= 0
 TOP_ECO_BASE = $(if $(filter 1,$(FHR_TOP_ECO_ROUTE)),6_0_eco_routed,6_0_eco_start)
 
@@ -162,6 +165,10 @@ FHR_ECO_ROUTE_ARGS = FLOW_VARIANT=eco FHR_ECO_SLEW_MARGIN=15 FHR_ECO_SETUP_MARGI
                      FHR_ECO_PIN_BUFFER=BUFx12_ASAP7_75t_SL FHR_ECO_PIN_OFFSET=1 \
                      FHR_ECO_SECOND_ROUND=40 FHR_ECO_NEIGHBOUR=1 \
                      FHR_ECO_TIMING_TCL=$(FHR_ROOT)/flow/barbuda_fhr/route_hook.tcl
+FHR_ECO_FIX_ARGS = FLOW_VARIANT=eco FHR_ECO_INPUT=6_0_eco_swapped FHR_ECO_SPEF=6_0_eco_shift.spef \
+                   FHR_ECO_DRC_REPORT=$(TOP_BUILD)/reports/asap7/barbuda_fhr/$(FLOW_VARIANT)/5_route_drc.rpt \
+                   FHR_ECO_SINK_REACH=25 FHR_ECO_SINK_BUFFER=BUFx4_ASAP7_75t_SL FHR_ECO_SLEW_MARGIN=5 FHR_ECO_HOLD_MARGIN=5 FHR_ECO_NEIGHBOUR=1 \
+                   FHR_ECO_TIMING_TCL=$(FHR_ROOT)/flow/barbuda_fhr/route_hook.tcl
 FHR_ECO_SHIFT_ARGS = FLOW_VARIANT=eco FHR_ECO_SETUP_MARGIN=5 FHR_ECO_HOLD_MARGIN=6 \
                      FHR_ECO_SHIFT_SDC=$(FHR_ROOT)/constraints/barbuda_fhr.shift.sdc
 
@@ -206,8 +213,30 @@ $(TOP_FINAL)/6_0_eco_shift.odb: $(TOP_FINAL)/$(TOP_ECO_BASE).odb
 	  run RUN_SCRIPT=$(FHR_ROOT)/flow/lib/eco_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_shift
 	test -s $@
 
-$(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/6_0_eco_shift.odb
-	$(call eco_swaps,$(TOP_ORFS),$(TOP_FINAL),6_0_eco_shift)
+# At the top the swaps can be followed by a routed fix-up (eco_fix.tcl): the nets of the router's
+# last violations, register clock pins far from their leaf buffer, and slew. On route-3 its router
+# stopped twice on DRT-1231 and was stopped after 85 minutes (runs/route-3.rst), so it is off
+# by default.
+$(TOP_FINAL)/6_0_eco_swapped.odb: $(TOP_FINAL)/6_0_eco_shift.odb
+	rm -f $@
+	$(TOP_ORFS) $(FHR_ECO_ARGS) FHR_ECO_INPUT=6_0_eco_shift FHR_ECO_OUTPUT=6_0_eco_swapped \
+	  run RUN_SCRIPT=$(FHR_ROOT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -s $@
+
+# FHR_TOP_ECO_FIX=0 leaves the fix-up out, and the swapped database goes to the final steps
+FHR_TOP_ECO_FIX ?= 0
+
+$(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/6_0_eco_swapped.odb
+	rm -f $(TOP_FINAL)/6_1_fill.odb
+ifeq ($(FHR_TOP_ECO_FIX),1)
+	$(TOP_ORFS) $(FHR_ECO_FIX_ARGS) run RUN_SCRIPT=$(FHR_ROOT)/flow/lib/eco_fix.tcl RUN_LOG_NAME_STEM=6_0_eco_fix
+else
+	cp $(TOP_FINAL)/6_0_eco_swapped.odb $(TOP_FINAL)/6_1_fill.odb
+	cp $(TOP_FINAL)/6_0_eco_swapped.sdc $(TOP_FINAL)/6_1_fill.sdc
+endif
+	test -s $(TOP_FINAL)/6_1_fill.odb
+	cp $(TOP_FINAL)/6_1_fill.sdc $(TOP_FINAL)/6_final.sdc
+	$(TOP_ORFS) $(FHR_ECO_ARGS) do-6_report do-gds
 
 # HAND-OFF VIEWS
 # LEF and Liberty of both levels (the top's at the slow and fast corners, which its SRAMs and

@@ -89,6 +89,14 @@ hold at the fast corner. Each run that decided something has a record here.
      - 0
      - 0 (sign-off DRC)
      - 15,016
+   * - route-3
+     - barbuda_fhr from synthesis again, routed, GDS, swaps (eco-2), signoff-5
+     - +9.2 (clk_core, sign-off); shift +89.6
+     - 0
+     - -114.3 at SS on the partitions' rx_data pins only (sign-off)
+     - 0
+     - 1 (router, M6 short at a partition pin); sign-off DRC clean
+     - 15,105
 
 Hold is shown before the clock tree for the placed runs, which the tree step repairs.
 Testbench runs:
@@ -112,9 +120,13 @@ Testbench runs:
    * - bench-3
      - ``signoff run --only lock,design,bench`` on the frozen RTL, the second bench by hand and under ``--only lock,design,coverage``
      - 11 of 11 runs pass, and the four configured runs of the second bench. ``relay_latency_ps`` 78,212 and ``marker_round_latency_ps`` 86,094. The ``long`` run still fails, and the skew run fails at ``AM_INTERVAL`` 128 and 150 (seed 1)
+   * - bench-4
+     - the RTL fixes of route-3: ``make unit``, ``make sweep``, ``signoff run --only lock,design,bench,coverage,mutants`` and ``--only lock,design,bench,gatesim`` with the new bench checks
+     - 7 of 7 unit benches; 61 of 61 sweep runs (skew at 20 intervals and three seeds, and the long run); bench 21 of 21, coverage 99.9% and 99.6%, gatesim 22 of 22; mutants 27 of 30 and 20 of 20, after two new bench checks caught two of the five survivors (route-3.rst). ``relay_latency_ps`` unchanged at 78,212
 
 Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `route-1 <route-1.rst>`_,
 `signoff-1 <signoff-1.rst>`_, `signoff-2 <signoff-2.rst>`_, `route-2 <route-2.rst>`_,
 `signoff-3 <signoff-3.rst>`_, `eco-1 <eco-1.rst>`_, `signoff-4 <signoff-4.rst>`_,
+`route-3 <route-3.rst>`_ (with eco-2, signoff-5 and bench-4),
 `bench-1 <bench-1.rst>`_,
 `bench-2 <bench-2.rst>`_, `coverage-1 <coverage-1.rst>`_, `bench-3 <bench-3.rst>`_.

@@ -1,7 +1,7 @@
 # Closing ECO on the routed database. Cells are swapped between threshold flavors, which share
 # footprint and pins, so no wire moves: a stronger flavor where a net's slew is over its limit
 # or along a path that misses setup, a slower one along a path that misses hold. At the top it
-# follows the routed ECO (eco_route.tcl), whose database and extraction it starts from.
+# follows the shift-mode swaps (eco_shift.tcl), whose database and extraction it starts from.
 source $::env(SCRIPTS_DIR)/load.tcl
 set start $::env(FHR_ECO_INPUT)
 load_design $start.odb $start.sdc
@@ -140,5 +140,6 @@ foreach net [$block getNets] {
   }
 }
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+set output [expr {[info exists ::env(FHR_ECO_OUTPUT)] ? $::env(FHR_ECO_OUTPUT) : "6_1_fill"}]
+orfs_write_db $::env(RESULTS_DIR)/$output.odb
+orfs_write_sdc $::env(RESULTS_DIR)/$output.sdc

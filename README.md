@@ -8,19 +8,22 @@ four antennas into a symbol grid that four AXI4-Stream outputs play to the iFFT.
 ASAP7 with clk_core at 1.0 GHz, four recovered lane clocks, 24 SRAMs, a top level `barbuda_fhr`
 and one lane partition `fhr_lane` placed four times.
 
-![Top level after its closing ECO, run eco-1](runs/eco-1/barbuda_fhr.png)
+![Top level after its closing swaps, run route-3](runs/route-3/barbuda_fhr.png)
 
-The design is **not signed off**. The lane partition `fhr_lane` is signed off: its full run on
-route-2 gave SIGNOFF PASS (runs/route-2.rst). The top level is routed to GDS and its latest full
-sign-off run (signoff-4, after the closing ECO eco-1) meets setup in both modes (+13.1 ps) and
-passes DRC, LVS, IR, gatesim, crossings and mutants. It fails on hold at FF (-14.7 ps at nine
-endpoints, besides the west ports), slew, clock-pin slew and port skew, which need the routed ECO
-that has not yet run to its end, on the rtl check, whose cause is found and needs a new
-synthesis, and on the size limit (runs/signoff-4.rst). Each miss stands in `signoff/pending`.
+The design is **not signed off**. The lane partition `fhr_lane` is signed off: its full run
+gave SIGNOFF PASS on route-2's layout, and again after the last RTL change (runs/route-3.rst).
+The top level was rebuilt from synthesis in route-3 with three RTL fixes and clock tree edits.
+Its full sign-off run (signoff-5, on the layout after the closing swaps eco-2) meets setup in
+both modes (+9.2 ps), meets hold everywhere but on the 320 `rx_data` pins of a 'tool:' row, and
+passes rtl, DRC, LVS, IR, gatesim, crossings and mutants. It misses on two pins of slew (322.6
+ps against 320 ps), one clock pin's slew (86.0 ps against 60 ps), one router short at a
+partition pin and the size limit. Each miss stands in `signoff/pending`. The routed fix-up that
+mends the first three did not finish its routing in this run.
 
 The RTL is frozen. Later RTL changes need a reason from a report, a review finding or a failing
-test, and each is recorded in runs/. Two have been made since the freeze, for the gatesim
-failures of signoff-1 and signoff-2 (runs/route-2.rst).
+test, and each is recorded in runs/. Five have been made since the freeze: two for the gatesim
+failures of signoff-1 and signoff-2 (runs/route-2.rst), and three for the failing skew and long
+runs and the rtl check (runs/route-3.rst).
 
 ## Targets and measured results
 
@@ -30,10 +33,11 @@ failures of signoff-1 and signoff-2 (runs/route-2.rst).
 | decompression, `prb_per_kcycle` | at least 500 | 500.0 | bench-3, workload |
 | relay latency, `relay_latency_ps` | at most 80,000 | 78,212 (seeds 2 and 3: 77,130 and 78,743) | bench-3, latency |
 | skew run: lane skew, port offset | 180 ns, 100 ppm | 180.7 ns, 100 ppm | bench-3, skew seed 1 |
+| skew run over marker intervals 90 to 511, seeds 1 to 3, and the long-frame run | every run passes | 61 of 61 pass | route-3, `make sweep` |
 | skew run: FCS errors, FIFO overflows, frames | 0, 0, at least 200 | 0, 0, 210 | bench-3, skew seed 1 |
 | coverage, lines and branches | at least 90% | top 99.9% and 99.6%, partition 100% and 100% | coverage-1 |
-| mutants caught | 85% of 30, 70% of 20 | top 27 of 30, 17 of 20 (bench-2, coverage-1); partition 29 of 30, 16 of 20 | route-2 |
-| fhr_lane full sign-off run | SIGNOFF PASS | SIGNOFF PASS, 26 checks; setup +168.5 ps, hold +3.9 ps, DRC and LVS clean | route-2 |
+| mutants caught | 85% of 30, 70% of 20 | top 27 of 30, 20 of 20; partition 29 of 30, 16 of 20 | route-3 (top), route-2 (partition) |
+| fhr_lane full sign-off run | SIGNOFF PASS | SIGNOFF PASS, 26 checks; setup +168.5 ps, hold +3.9 ps, DRC and LVS clean | route-2, again in route-3 |
 | fhr_lane static IR drop | at most 1.5% | 0.27% (1.92 mV), 5.10 mW | route-2 |
 | fhr_lane setup and hold, routed, SS and FF | not negative | worst setup +179.4 ps (clk_core), worst hold +8.4 ps (tx_clk, FF) | route-1 |
 | fhr_lane clk_core insertion and skew inside the partition | at most 250 ps, skew 100 ps | 209.2 ps and 24.4 ps at SS, from its port | route-1 |
@@ -42,66 +46,64 @@ failures of signoff-1 and signoff-2 (runs/route-2.rst).
 | four-state simulation of the top RTL | no control output unknown after reset | controls pass; `tx_data0` to `tx_data3` unknown for 25 samples after reset (miss) | route-1 |
 | partition utilization | 58% final | 50.5% of the 8,435 um2 core | route-2 |
 | channels between partitions | at most 12 um | 6.21 and 5.92 um | route-1 |
-| SLVT share | at most 32% | partition 21.8%, top 10.2%, chip 16.1% | eco-1 |
-| top cells (estimate 18,000, limit 36,000) | at most 54,000 logic cells | 86,893 at sign-off (miss) | signoff-4 |
-| top detailed route | no violation | 0 violations | route-2 |
-| top setup at sign-off, func and shift | not negative | +13.1 ps (func SS); shift passes | signoff-4 |
-| top hold at sign-off, FF | not negative | -14.7 ps at nine endpoints, besides the 320 `rx_data` pins of the 'tool:' row (miss) | signoff-4 |
-| flat setup and hold, both netlists, SS and FF | not negative | func: setup passes (SS); hold clk_core -34.1, tx_clk -53.6, clk_smp -14.7 ps (FF); shift: rx_clk3 setup -8.8 ps (SS) (miss) | eco-1 |
-| flat clk_core insertion and skew | at most 595 ps and 100 ps | 578.1 ps and 215.9 ps at SS (skew miss) | eco-1 |
-| flat tx_clk, rx_clk insertion and skew | 595 and 100 ps, 350 and 80 ps | tx_clk 402.3 and 166.7 ps (skew miss), rx_clk 202.3 and 27.6 ps, SS | route-2 |
-| Gray bus crossings, flat, 80 partition and 8 top buses | bit skew at most 150 ps, path at most 1.0 ns | 87 pass; antenna 1 readout `wr_gray` bit skew 187.4 ps (miss) | eco-1 |
+| SLVT share | at most 32% | partition 21.8%, top 11.0%, chip 16.5% | route-3 |
+| top cells (estimate 18,000, limit 36,000) | at most 54,000 logic cells | 86,978 at sign-off (miss) | signoff-5 |
+| top detailed route | no violation | 1 violation, an M6 short at a partition pin (miss); sign-off DRC and LVS pass | route-3 |
+| top setup at sign-off, func and shift | not negative | +9.2 ps (func SS), +89.6 ps (shift SS) | signoff-5 |
+| top hold at sign-off, FF | not negative | met at every endpoint but the 320 `rx_data` pins of the 'tool:' row | signoff-5 |
+| top slew and clock-pin slew at sign-off | 320 ps; 60 ps at TT | 2 pins at 322.6 ps; one clock pin at 86.0 ps (misses) | signoff-5 |
+| top static IR drop, both levels added | at most 3% | VDD 1.53%, VSS 1.42% (top 1.25%) | route-3 |
+| flat setup and hold, both netlists, SS and FF | not negative | clk_core hold -16.1 ps (FF, 33 paths into `u_lane3`) and setup -15.3 ps (SS, one path from `scan_in[6]`) (misses); every other clock passes in both modes | route-3 |
+| flat clk_core insertion and skew | at most 595 ps and 100 ps | 575.4 ps and 220.6 ps at SS (skew miss) | route-3 |
+| flat tx_clk, rx_clk insertion and skew | 595 and 100 ps, 350 and 80 ps | tx_clk 370.7 and 140.0 ps (skew miss), rx_clk 202.3 and 27.6 ps, SS | route-3 |
+| Gray bus crossings, flat, 80 partition and 8 top buses | bit skew at most 150 ps, path at most 1.0 ns | all 88 pass at SS and FF | route-3 |
 
 ## Open items
 
 Each miss stands in `signoff/pending` with its figure.
 
-- The top synthesizes to 94,780 cells (about 86,800 without buffers), far above the plan's
+- The top synthesizes to 94,910 cells (86,978 without buffers and ties), far above the plan's
   estimate of 18,000 and the limit's 1.5 x 36,000. The relay, deskew and extract units each hold
   3,000 to 5,600 flops of pipeline and buffering, so the limit appears to misstate what the
   function needs.
-- Frames over 16,376 bytes whose terminate block holds under 4 bytes fail their FCS, because the
-  terminate index wraps once the frame block index has saturated (`relay_long_frames`).
+- Two pins break the 320 ps slew limit by 2.6 ps, on a scan net whose SDFHx1 driver stands 50
+  um from its loads, and one AXI output flop stands 128 um from its clk_smp leaf buffer (86.0 ps
+  of clock slew at TT). The router left one short on M6 where a net leaves `u_lane2`'s east pin,
+  which DRC and LVS pass on the GDS. The routed fix-up (`eco_fix.tcl`, `FHR_TOP_ECO_FIX=1`) makes
+  the edits for all three, but its router stopped twice on DRT-1231 and was stopped after 85
+  minutes, so it is off by default (runs/route-3.rst).
 - The four-state simulation finds `tx_data0` to `tx_data3` unknown through reset and for 25
   samples after it, because the transmit gearbox has no reset (`xcheck_tx_data`).
-- The skew run fails at some marker intervals (128, 129, 145, 149 to 151 and 170 with seed 1),
-  which are allowed in tests only. The cause is a bug in the transmit path's idle rate adapter:
-  a surplus window that shows no surplus leaves the last surplus standing, so idles are deleted
-  that the FIFOs cannot spare, a transmit FIFO underflows and the transmit path restarts
-  (`skew_short_interval`). A one-line fix passed 60 skew runs on a trial copy of the RTL and
-  waits for the next synthesis of the top, as does the fix of `relay_long_frames`.
 - The rate adapter's fill target of 43 blocks is 2 blocks above the last value that underflows,
   against the 6 blocks that the plan held.
 - Sign-off tool limits, each a 'tool:' row in `signoff/pending`, tried again with signoff 1.6d:
   at the top the command's mean clock arrival leaves out the partitions' registers, so the
   `rx_data*` budgets count from the clock ports and hold reads -114.3 ps at SS on exactly the 320
-  `rx_data` pins; each partition's own run meets hold on those ports, and `make own-sta` times
-  them flat. The command also takes the partitions' pins for logic and so finds the 644 west
-  ports unbuffered; no cell can stand between a west port and its partition pin, and each
-  partition buffers its own ports, which its own run checks.
-- At FF nine endpoints miss hold by up to 14.7 ps (clk_smp output and readout FIFO flops, one on
-  a scan input, and `u_lane0/txb_start`), 56 pins break the 320 ps slew limit at SS on nets of 65
-  to 95 loads far from their drivers, one AXI output flop sits on an upper clock tree net (143.4
-  ps of clock slew at TT), and the last flop of scan chain 12 arrives 54.3 ps after the clk_core
-  mean behind a late clock gate. Each needs new cells. The routed ECO (`eco_route.tcl`,
-  `FHR_TOP_ECO_ROUTE=1`) makes those edits, but its router stopped twice on DRT-1231 and was
-  once killed for memory, so it is off by default (runs/eco-1.rst).
-- The top's clock trees miss their skew targets: flat clk_core skew 215.9 ps and tx_clk skew
-  166.7 ps at SS. The clock gates' stand-in tree came out 411 ps deep, so their registers arrive
-  97 ps after the register tree's median. The flat hold misses into the partitions (tx_clk -53.6
-  ps, clk_core -34.1 ps at FF) come from the top's clock wires into them: one buffer drives the
-  tx_clk or clk_core pins of two partitions up to 149 um away, with 238 ps of slew at FF, while
-  the partition's view counts a fixed internal latency. The routed ECO gives each such pin a
-  buffer of its own.
-- The rtl check finds 38 registers of the top whose next state differs from the RTL. None is a
-  functional difference: synthesis recodes `u_regs.group` one-hot and packs the PRB aligner's
-  `slot_buffer` in reverse, so the check pairs registers of the same name but other meaning.
-  Two attributes fix it at the next synthesis.
-- One Gray bus, antenna 1's readout FIFO write pointer, has 187.4 ps of bit skew against 150 ps
-  (`own-crossings`).
+  `rx_data` pins, which are the only hold misses at every corner; each partition's own run meets
+  hold on those ports, and `make own-sta` times them flat (rx_clk hold +6.0 ps at FF). The
+  command also takes the partitions' pins for logic and so finds the 644 west ports unbuffered;
+  no cell can stand between a west port and its partition pin, and each partition buffers its
+  own ports, which its own run checks.
+- Flat timing misses clk_core hold by 16.1 ps at FF on 33 paths from the transmit path into
+  `u_lane3`, and setup by 15.3 ps at SS on one path from `scan_in[6]` into `u_lane2`. The flow
+  met both through the partition's view, so the flat clock into the partitions reads about 30 ps
+  later than the view's. The buffers that the tree step now puts at the partitions' clock pins
+  took tx_clk hold from -53.6 to +7.7 ps, but the wire ahead of them is still up to 146 um long.
+- The top's clock trees miss their skew targets: flat clk_core skew 220.6 ps and tx_clk skew
+  140.0 ps at SS. The SRAM clock pins are hung early on purpose, the clock gates' registers come
+  about 100 ps after the register tree's median (the stand-in gate tree is over 400 ps deep), and
+  the top's 12 tx_clk flops arrive 75 ps before the partitions' first ones.
+- Three mutants of the top survive both benches. Each was argued from the RTL, without a formal
+  proof, to be invisible at the ports: a PRB aligner lane-11 write that lands only on ring
+  bytes written again before they are read, a descrambler control bit read only where the
+  injected error block already cuts the frame, and a reset value of the parser's `header_pos`
+  that is always overwritten before it is read.
 - The partition's mutants leave one survivor in the 'all' draw, a reset synchronizer stage stuck
   at 1 that only releases one RX FIFO's read side a clk_core edge early, which no port-level
   test is known to see.
+- The second bench's interval run now takes about 5 s, and the benches' 15 runs took 42 to 44 s
+  together on a loaded machine, against the 40 s that the sign-off command asks for; its bench
+  check passes.
 
 ## Use
 
