@@ -113,7 +113,12 @@ run, signoff-5 (``signoff run signoff/barbuda_fhr.toml -j 11 --record``, 28 minu
      - pass; mutants 90% and 90%
 
 The items for rtl and port skew failed only because their pending rows had nothing left under
-them, and those rows have gone.
+them, and those rows have gone. Levels failed because the partition's report predated the RTL
+change. After the partition's new run and the new pending rows, ``signoff run
+signoff/barbuda_fhr.toml --only lock,levels,slack,electrical,clocks,routing,rtl,size --out
+build/signoff/check6 -j 8`` (``route-3/signoff-5-recheck.txt``) gave lock, rtl and levels PASS
+and every other item OPEN under its pending row, with no FAIL. The checks that it left out did
+not change, since the layout is the same.
 
 Routed fix-up, not finished
 ---------------------------
@@ -173,9 +178,9 @@ The flat clk_core hold misses run into ``u_lane3``, whose clock pin buffer stand
 the wire, or a tree built to the pins, should shorten it. The flow met these paths through the
 partition's view with 15 ps of margin.
 
-Not done in this run: the routed fix-up (above); a new full sign-off run after removing the
-stale rows, of which only lock, size, electrical, slack, rtl, clocks, routing and levels were run
-again (``signoff run ... --only``); a stand-in gate root away from the core's middle.
+Not done in this run: the routed fix-up (above); a second full sign-off run after the partition's
+new run and the new pending rows, for which the run with ``--only`` above stands; a stand-in gate
+root away from the core's middle.
 
 Bench (bench-4)
 ---------------

@@ -17,7 +17,10 @@ Its full sign-off run (signoff-5, on the layout after the closing swaps eco-2) m
 both modes (+9.2 ps), meets hold everywhere but on the 320 `rx_data` pins of a 'tool:' row, and
 passes rtl, DRC, LVS, IR, gatesim, crossings and mutants. It misses on two pins of slew (322.6
 ps against 320 ps), one clock pin's slew (86.0 ps against 60 ps), one router short at a
-partition pin and the size limit. Each miss stands in `signoff/pending`. The routed fix-up that
+partition pin and the size limit. It also failed levels, since the partition's report
+predated the RTL change, and on two pending rows with nothing left under them; after the
+partition's new run and the new rows, a run of the affected checks leaves every miss open under
+its row in `signoff/pending`. The routed fix-up that
 mends the first three did not finish its routing in this run.
 
 The RTL is frozen. Later RTL changes need a reason from a report, a review finding or a failing
