@@ -2,7 +2,7 @@ route-3: the top again, with the RTL fixes and the tree edits
 =============================================================
 
 Route-3 takes the top from synthesis to GDS again, with ``make top-eco NUM_CORES=12`` (the
-closing steps at ``NUM_CORES=8``). The partition is route-2's, unchanged. Its full sign-off run
+routed fix-up, which did not finish, at ``NUM_CORES=8``). The partition is route-2's, unchanged. Its full sign-off run
 was repeated on the same layout, because the top's RTL files count among its inputs, and gave
 SIGNOFF PASS with 26 checks (5.10 mW).
 
