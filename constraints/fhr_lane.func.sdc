@@ -38,10 +38,27 @@ set_load 4.0 [get_ports tx_data*]
 
 source /opt/signoff/sdc.tcl
 
+# HAND-OFF MARGINS
+# The partition's own flow sets FHR_HANDOFF_MARGINS and holds three interface paths to more
+# than the budgets below; sign-off and the views read this file without it.
+# - rx_data hold counts from the rx_clk port's edge, not from the registers' mean arrival, so
+#   that the view asks for no hold time at the rx_data pins. The top has no rx_clk register of
+#   its own and counts the same budget from the port.
+# - The clk_core inputs keep 30 ps more hold, and scan_in[1] 30 ps more setup: flat timing
+#   through both netlists read the partition's clock up to about 30 ps later than its view.
+set handoff [expr {[info exists ::env(FHR_HANDOFF_MARGINS)] && $::env(FHR_HANDOFF_MARGINS)}]
+set core_margin [expr {$handoff ? 30.0 : 0.0}]
+
 # RX_CLK INTERFACE, WEST EDGE
 set rx_outside [at_mean_arrival rx_clk]
-set_input_delay {*}$rx_outside -max 1240.0 [get_ports rx_data*]
-set_input_delay {*}$rx_outside -min 0.0 [get_ports rx_data*]
+if {$handoff} {
+  # Both bounds from the port: the late one adds the partition's 250 ps insertion budget
+  set_input_delay -clock rx_clk -max 1490.0 [get_ports rx_data*]
+  set_input_delay -clock rx_clk -min 0.0 [get_ports rx_data*]
+} else {
+  set_input_delay {*}$rx_outside -max 1240.0 [get_ports rx_data*]
+  set_input_delay {*}$rx_outside -min 0.0 [get_ports rx_data*]
+}
 
 # TX_CLK INTERFACE, WEST EDGE
 set tx_outside [at_mean_arrival tx_clk]
@@ -63,7 +80,7 @@ set core_outside [at_mean_arrival clk_core]
 set core_inputs [get_ports {core_rst_n txb_data* txb_slot* txb_valid}]
 set core_outputs [get_ports {rxb_* txb_level* txb_ready rxs_*}]
 set_input_delay {*}$core_outside -max 400.0 $core_inputs
-set_input_delay {*}$core_outside -min 0.0 $core_inputs
+set_input_delay {*}$core_outside -min [expr {-$core_margin}] $core_inputs
 set_output_delay {*}$core_outside -max 400.0 $core_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_outputs
 
@@ -109,8 +126,8 @@ set_input_delay {*}$rx_outside -max 1240.0 [get_ports {scan_in[0]}]
 set_input_delay {*}$rx_outside -min 0.0 [get_ports {scan_in[0]}]
 set_output_delay {*}$rx_outside -max 1240.0 [get_ports {scan_out[0]}]
 set_output_delay {*}$rx_outside -min 0.0 [get_ports {scan_out[0]}]
-set_input_delay {*}$core_outside -max 400.0 [get_ports {scan_in[1]}]
-set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[1]}]
+set_input_delay {*}$core_outside -max [expr {400.0 + $core_margin}] [get_ports {scan_in[1]}]
+set_input_delay {*}$core_outside -min [expr {-$core_margin}] [get_ports {scan_in[1]}]
 set_output_delay {*}$core_outside -max 400.0 [get_ports {scan_out[1]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[1]}]
 set_input_delay {*}$tx_outside -max 1240.0 [get_ports {scan_in[2]}]

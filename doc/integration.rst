@@ -214,3 +214,9 @@ Each timing model is written in a session of its own with only its corner loaded
 functional SDC without driving cells, because a driving cell would be counted into every arc.
 The SRAMs have a typical view only, so every figure in the top's models that passes through an
 SRAM is an estimate.
+
+The partition's flow pads its ``rx_data`` inputs until their hold counts from the ``rx_clk`` pin
+rather than from its registers' mean clock arrival, and keeps 30 ps more hold on its clk_core
+inputs than their budgets ask. Its views therefore ask for no hold time at the ``rx_data`` pins
+(-88 ps at the fast corner, route-4), so the top meets the 1.24 ns receive budget however far
+the partition's own tree places its registers after the pin.

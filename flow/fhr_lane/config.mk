@@ -16,6 +16,9 @@ export VERILOG_FILES = $(sort $(wildcard $(FHR_RTL)/fhr_lane*.sv)) \
 export VERILOG_TOP_PARAMS = FIFO_DEPTH $(FIFO_DEPTH)
 export SDC_FILE = $(FHR_ROOT)/constraints/fhr_lane.func.sdc
 export FHR_SDC = $(SDC_FILE)
+# The flow holds three interface paths to more than the budgets (the SDC's hand-off margins):
+# rx_data hold from the rx_clk port, and 30 ps on the clk_core inputs
+export FHR_HANDOFF_MARGINS = 1
 
 # SYNTHESIS
 # LVT comes first, so flops and clock buffers are LVT. SLVT is taken only by repair.
