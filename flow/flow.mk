@@ -167,7 +167,7 @@ FHR_ECO_ROUTE_ARGS = FLOW_VARIANT=eco FHR_ECO_SLEW_MARGIN=15 FHR_ECO_SETUP_MARGI
                      FHR_ECO_TIMING_TCL=$(FHR_ROOT)/flow/barbuda_fhr/route_hook.tcl
 FHR_ECO_FIX_ARGS = FLOW_VARIANT=eco FHR_ECO_INPUT=6_0_eco_swapped FHR_ECO_SPEF=6_0_eco_shift.spef \
                    FHR_ECO_DRC_REPORT=$(TOP_BUILD)/reports/asap7/barbuda_fhr/$(FLOW_VARIANT)/5_route_drc.rpt \
-                   FHR_ECO_SINK_REACH=25 FHR_ECO_SINK_BUFFER=BUFx4_ASAP7_75t_SL FHR_ECO_SLEW_MARGIN=5 FHR_ECO_HOLD_MARGIN=5 FHR_ECO_NEIGHBOUR=1 \
+                   FHR_ECO_HOLD_MARGIN=5 FHR_ECO_NEIGHBOUR=1 \
                    FHR_ECO_TIMING_TCL=$(FHR_ROOT)/flow/barbuda_fhr/route_hook.tcl
 FHR_ECO_SHIFT_ARGS = FLOW_VARIANT=eco FHR_ECO_SETUP_MARGIN=5 FHR_ECO_HOLD_MARGIN=6 \
                      FHR_ECO_SHIFT_SDC=$(FHR_ROOT)/constraints/barbuda_fhr.shift.sdc
@@ -214,9 +214,9 @@ $(TOP_FINAL)/6_0_eco_shift.odb: $(TOP_FINAL)/$(TOP_ECO_BASE).odb
 	test -s $@
 
 # At the top the swaps can be followed by a routed fix-up (eco_fix.tcl): the nets of the router's
-# last violations, register clock pins far from their leaf buffer, and slew. On route-3 its router
-# stopped twice on DRT-1231 and was stopped after 85 minutes (runs/route-3.rst), so it is off
-# by default.
+# last violations and hold repair. Its router stopped on DRT-1231 at flop SE and SI pins that it
+# had not touched, twice on route-3 and twice on route-4, each restart costing about 45 minutes
+# (runs/route-4.rst), so it is off by default.
 $(TOP_FINAL)/6_0_eco_swapped.odb: $(TOP_FINAL)/6_0_eco_shift.odb
 	rm -f $@
 	$(TOP_ORFS) $(FHR_ECO_ARGS) FHR_ECO_INPUT=6_0_eco_shift FHR_ECO_OUTPUT=6_0_eco_swapped \

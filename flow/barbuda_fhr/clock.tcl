@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 4_cts.odb 4_cts.sdc
+# The tree builder's own database, since this step writes 4_cts.odb and may run again
+load_design 4_1_cts.odb 4_cts.sdc
 source $::env(FHR_ROOT)/flow/lib/repair.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 

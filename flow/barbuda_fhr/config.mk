@@ -69,9 +69,11 @@ export FHR_GATE_ROOT_SHIFT ?= 0
 export FHR_SRAM_CLOCK_LEAD = 20
 # Tree edits after the tree (tree_edits.tcl): a partition clock pin further than 20 um from its
 # driver gets a BUFx12 beside it, a register clock pin 25 um from an upper tree net's driver moves
-# to a leaf net, and a port register later than 70% of the port skew limit after its clock's
-# mean gets its clock gate moved up past delay buffers.
+# to a leaf net, registers more than 60 um from their leaf buffer get a leaf buffer of their own,
+# and a port register later than 70% of the port skew limit after its clock's mean gets its clock
+# gate moved up past delay buffers.
 export FHR_PIN_REACH = 20
+export FHR_LEAF_REACH = 60
 export FHR_PIN_BUFFER = BUFx12_ASAP7_75t_SL
 export FHR_PIN_OFFSET = 1
 export FHR_SINK_REACH = 25
@@ -82,8 +84,9 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 # Hold is repaired with 15 ps to spare: flat timing reads a partition's hold 4 to 6 ps worse than
 # its own view, and the SRAM inputs carry their own 50 ps hold in Liberty.
 export HOLD_SLACK_MARGIN = 15
-# Slew is repaired to 15% under the limit: the closing ECO of the first routed top found 56 pins
-# over the 320 ps limit on high-fanout nets whose wires the estimates before routing read short.
-export SLEW_MARGIN = 15
+# Slew is repaired to 20% under the limit: the closing ECO of the first routed top found 56 pins
+# over the 320 ps limit on high-fanout nets whose wires the estimates before routing read short,
+# and route-3, repaired to 15% under it, still had one scan net at 322.6 ps after routing.
+export SLEW_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1

@@ -11,8 +11,8 @@
 #   143 ps against 60 ps);
 # - a port register behind a clock gate that hangs below balancing delay buffers (port skew
 #   54 ps against 50 ps).
-# Settings: FHR_PIN_REACH (um), FHR_PIN_BUFFER, FHR_PIN_OFFSET (um), FHR_SINK_REACH (um) and
-# FHR_PORT_SKEW_SHARE.
+# Settings: FHR_PIN_REACH (um), FHR_PIN_BUFFER, FHR_PIN_OFFSET (um), FHR_SINK_REACH (um),
+# FHR_LEAF_REACH (um) and FHR_PORT_SKEW_SHARE.
 
 set ::fhr_edit_units [$block getDbUnitsPerMicron]
 
@@ -165,6 +165,65 @@ foreach net [$block getNets] {
   }
 }
 puts "tree edit: $::fhr_sink_moves register clock pins moved off upper tree nets"
+
+# REGISTERS FAR FROM THEIR LEAF BUFFER
+# The tree builder can cluster registers along a long edge: on route-3 one clk_smp port register
+# stood 128 um from its leaf buffer, with 86 ps of slew at its clock pin at TT against 60 ps.
+# Register clock pins further than the reach (FHR_LEAF_REACH) from a leaf buffer move to a new
+# buffer of the same cell, placed at their mean position and fed from the leaf buffer's own
+# input net, so that they keep the same number of tree stages.
+set leaf_reach $::env(FHR_LEAF_REACH)
+set ::fhr_leaf_splits 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [fhr_driver $net]
+  if {$driver eq "" || ![fhr_is_buffer [$driver getInst]]} {
+    continue
+  }
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [fhr_is_register [$iterm getInst]] &&
+        [fhr_distance_um $driver $iterm] > $leaf_reach} {
+      lappend far $iterm
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set leaf [$driver getInst]
+  set upper [[$leaf findITerm A] getNet]
+  if {$upper eq "NULL"} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $far {
+    lassign [fhr_iterm_xy $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set master [$leaf getMaster]
+  set name "clkbuf_far_[incr ::fhr_leaf_splits]_[$net getName]"
+  set buffer [odb::dbInst_create $block $master $name]
+  set branch [odb::dbNet_create $block ${name}_net]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $upper
+  [$buffer findITerm Y] connect $branch
+  foreach iterm $far {
+    puts [format "tree edit: clock pin %s/%s, %.1f um from %s, moves to %s" [[$iterm getInst] getName] \
+            [[$iterm getMTerm] getName] [fhr_distance_um $driver $iterm] [$leaf getName] $name]
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  set count [llength $far]
+  $buffer setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] \
+                      [expr {$sum_y / $count - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+}
+global_connect
+puts "tree edit: $::fhr_leaf_splits leaf buffers added for registers far from theirs"
 
 # PORT REGISTERS BEHIND LATE CLOCK GATES
 # Sign-off holds registers on port paths within 5% of the period or 30 ps, the larger, of their

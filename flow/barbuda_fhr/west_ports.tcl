@@ -3,8 +3,7 @@
 # where no cell can stand. A buffer on these nets can only stand east of the partitions, and
 # their wires then overflowed the global route going round them. The buffers are removed and
 # the nets kept from repair, so each port wire ends at the partition's own input or output
-# buffer. The top reads these budgets from the clock port, since the partitions' registers are
-# not counted in the mean arrival, and its hold figures there are not the flat ones.
+# buffer.
 set block [ord::get_db_block]
 set buffers {}
 set port_nets {}

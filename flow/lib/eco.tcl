@@ -13,13 +13,15 @@ read_sdc $::env(FHR_SDC)
 # router's patch wires from the database that this session writes.
 read_spef $::env(RESULTS_DIR)/$start.spef
 
-proc fhr_swap {cell flavor} {
+# Registers are swapped only where asked: a scan flop's QN drives its net alone, and only
+# its flavor can strengthen that driver without moving a wire.
+proc fhr_swap {cell flavor {registers 0}} {
   set inst [sta::sta_to_db_inst $cell]
   if {$inst eq "NULL" || [$inst isBlock]} {
     return 0
   }
   set name [[$inst getMaster] getName]
-  if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $name]} {
+  if {[regexp {^(DHL|DLL|ICG)} $name] || (!$registers && [regexp {^(SDF|DFF)} $name])} {
     return 0
   }
   if {![regsub {_ASAP7_75t_(L|R|SL)$} $name "_ASAP7_75t_$flavor" target] || $target eq $name} {
@@ -67,8 +69,8 @@ fhr_report before
 set block [ord::get_db_block]
 
 # SLEW
-# Drivers of nets whose slew comes within the margin of the limit take the SLVT flavor. The
-# margin is applied as a tighter limit for this step only.
+# Drivers of nets whose slew comes within the margin of the limit take the SLVT flavor, flops
+# too. The margin is applied as a tighter limit for this step only.
 set_max_transition $::env(FHR_ECO_MAX_SLEW) [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators
@@ -83,7 +85,7 @@ foreach line [split $slew_report "\n"] {
     continue
   }
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-    fhr_swap [get_cells -of_objects $driver] SL
+    fhr_swap [get_cells -of_objects $driver] SL 1
   }
 }
 fhr_report "after slew"
@@ -108,7 +110,19 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 # HOLD
-# Combinational cells on each path within the margin take the RVT flavor, one round at a time
+# Cells on each path within the margin take the RVT flavor, one round at a time. The launching
+# flop counts too, since a path from a flop's QN straight to a partition pin has no other cell.
+# A cell whose outputs have less setup slack than twice the setup margin is left out.
+proc fhr_setup_slack {cell} {
+  set worst ""
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
 for {set round 0} {$round < 4} {incr round} {
   set paths [find_timing_paths -path_delay min -slack_max $::env(FHR_ECO_HOLD_MARGIN) \
                -group_path_count 200 -endpoint_path_count 1]
@@ -117,7 +131,11 @@ for {set round 0} {$round < 4} {incr round} {
   }
   set swapped 0
   foreach cell [fhr_path_cells $paths] {
-    incr swapped [fhr_swap $cell R]
+    set slack [fhr_setup_slack $cell]
+    if {$slack ne "" && $slack < 2 * $::env(FHR_ECO_SETUP_MARGIN)} {
+      continue
+    }
+    incr swapped [fhr_swap $cell R 1]
   }
   fhr_report "hold round $round ($swapped swaps)"
   if {$swapped == 0} {

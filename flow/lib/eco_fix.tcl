@@ -1,6 +1,7 @@
 # Routed fix-up of the top after the threshold swaps, for the few misses that need new wires:
-# nets that the router left with a violation, register clock pins far from their leaf buffer,
-# and slew. Each edit is small, so one round of the router on the changed nets serves.
+# nets that the router left with a violation and, where their settings are given, register clock
+# pins far from their leaf buffer (FHR_ECO_SINK_REACH) and slew (FHR_ECO_SLEW_MARGIN). Each edit
+# is small, so one round of the router on the changed nets serves.
 source $::env(SCRIPTS_DIR)/load.tcl
 set start $::env(FHR_ECO_INPUT)
 load_design $start.odb $start.sdc
@@ -61,79 +62,83 @@ puts "ECO: [llength $rerouted] nets with router violations lose their wires: [jo
 # FAR CLOCK SINKS
 # A register clock pin further than the reach from its tree buffer moves to the nearest leaf net
 # of the same tree, or gets a buffer of its own where its own net's buffer is the nearest. The tree builder names the nets clknet_leaf_N_ROOT and clknet_L_N__leaf_ROOT.
-set leaves [dict create]
-foreach net [$block getNets] {
-  if {[regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> root] && [fhr_driver $net] ne ""} {
-    dict lappend leaves $root $net
+if {[info exists ::env(FHR_ECO_SINK_REACH)]} {
+  set leaves [dict create]
+  foreach net [$block getNets] {
+    if {[regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> root] && [fhr_driver $net] ne ""} {
+      dict lappend leaves $root $net
+    }
   }
-}
-set reach [expr {$::env(FHR_ECO_SINK_REACH) * $units}]
-set sink_buffer [[ord::get_db] findMaster $::env(FHR_ECO_SINK_BUFFER)]
-set moved 0
-set buffered 0
-foreach net [$block getNets] {
-  if {![regexp {^clknet_(?:leaf_\d+|\d+_\d+__leaf)_(.+)$} [$net getName] -> root] || ![dict exists $leaves $root]} {
-    continue
-  }
-  set driver [fhr_driver $net]
-  if {$driver eq ""} {
-    continue
-  }
-  lassign [fhr_xy $driver] dx dy
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || ![fhr_is_register [$iterm getInst]]} {
+  set reach [expr {$::env(FHR_ECO_SINK_REACH) * $units}]
+  set sink_buffer [[ord::get_db] findMaster $::env(FHR_ECO_SINK_BUFFER)]
+  set moved 0
+  set buffered 0
+  foreach net [$block getNets] {
+    if {![regexp {^clknet_(?:leaf_\d+|\d+_\d+__leaf)_(.+)$} [$net getName] -> root] || ![dict exists $leaves $root]} {
       continue
     }
-    lassign [fhr_xy $iterm] x y
-    if {abs($x - $dx) + abs($y - $dy) <= $reach} {
+    set driver [fhr_driver $net]
+    if {$driver eq ""} {
       continue
     }
-    set best ""
-    set best_distance 0
-    foreach leaf [dict get $leaves $root] {
-      lassign [fhr_xy [fhr_driver $leaf]] lx ly
-      set distance [expr {abs($x - $lx) + abs($y - $ly)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
+    lassign [fhr_xy $driver] dx dy
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![fhr_is_register [$iterm getInst]]} {
+        continue
       }
-    }
-    if {$best eq ""} {
-      continue
-    }
-    set distance [expr {double(abs($x - $dx) + abs($y - $dy)) / $units}]
-    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    if {$best ne $net} {
-      $iterm disconnect
-      $iterm connect $best
-      incr moved
-      puts [format "ECO: clock pin %s moves from %s (%.1f um) to %s (%.1f um)" $name [$net getName] \
-              $distance [$best getName] [expr {double($best_distance) / $units}]]
-      continue
-    }
+      lassign [fhr_xy $iterm] x y
+      if {abs($x - $dx) + abs($y - $dy) <= $reach} {
+        continue
+      }
+      set best ""
+      set best_distance 0
+      foreach leaf [dict get $leaves $root] {
+        lassign [fhr_xy [fhr_driver $leaf]] lx ly
+        set distance [expr {abs($x - $lx) + abs($y - $ly)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} {
+        continue
+      }
+      set distance [expr {double(abs($x - $dx) + abs($y - $dy)) / $units}]
+      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      if {$best ne $net} {
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
+        puts [format "ECO: clock pin %s moves from %s (%.1f um) to %s (%.1f um)" $name [$net getName] \
+                $distance [$best getName] [expr {double($best_distance) / $units}]]
+        continue
+      }
 
-    # No leaf buffer stands nearer, so a clock buffer halfway along the wire splits it
-    incr buffered
-    set buffer [odb::dbInst_create $block $sink_buffer clkbuf_eco_sink_$buffered]
-    set branch [odb::dbNet_create $block clknet_eco_sink_$buffered]
-    $branch setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $branch
-    $iterm disconnect
-    $iterm connect $branch
-    $buffer setLocation [expr {($x + $dx) / 2}] [expr {($y + $dy) / 2}]
-    $buffer setPlacementStatus PLACED
-    puts [format "ECO: clock pin %s, %.1f um from %s with no nearer leaf, gets %s halfway" $name $distance \
-            [[$driver getInst] getName] [$buffer getName]]
+      # No leaf buffer stands nearer, so a clock buffer halfway along the wire splits it
+      incr buffered
+      set buffer [odb::dbInst_create $block $sink_buffer clkbuf_eco_sink_$buffered]
+      set branch [odb::dbNet_create $block clknet_eco_sink_$buffered]
+      $branch setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $branch
+      $iterm disconnect
+      $iterm connect $branch
+      $buffer setLocation [expr {($x + $dx) / 2}] [expr {($y + $dy) / 2}]
+      $buffer setPlacementStatus PLACED
+      puts [format "ECO: clock pin %s, %.1f um from %s with no nearer leaf, gets %s halfway" $name $distance \
+              [[$driver getInst] getName] [$buffer getName]]
+    }
   }
+  global_connect
+  puts "ECO: $moved register clock pins moved to a nearer leaf net, $buffered given a buffer of their own"
 }
-global_connect
-puts "ECO: $moved register clock pins moved to a nearer leaf net, $buffered given a buffer of their own"
 
 # REPAIR
 fhr_report "after the edits"
-repair_design -slew_margin $::env(FHR_ECO_SLEW_MARGIN) -cap_margin $::env(FHR_ECO_SLEW_MARGIN)
-fhr_report "after repair_design"
+if {[info exists ::env(FHR_ECO_SLEW_MARGIN)]} {
+  repair_design -slew_margin $::env(FHR_ECO_SLEW_MARGIN) -cap_margin $::env(FHR_ECO_SLEW_MARGIN)
+  fhr_report "after repair_design"
+}
 if {[worst_slack -max] < 0} {
   repair_timing -setup -setup_margin 0 -repair_tns 100
   fhr_report "after setup repair"
