@@ -223,7 +223,8 @@ $(TOP_FINAL)/6_0_eco_swapped.odb: $(TOP_FINAL)/6_0_eco_shift.odb
 	  run RUN_SCRIPT=$(FHR_ROOT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -s $@
 
-# FHR_TOP_ECO_FIX=0 leaves the fix-up out, and the swapped database goes to the final steps
+# FHR_TOP_ECO_FIX=0 leaves the fix-up out, and the swapped database goes to the final steps. The
+# layout is then read again against the partition's current LEF (relef.tcl).
 FHR_TOP_ECO_FIX ?= 0
 
 $(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/6_0_eco_swapped.odb
@@ -235,6 +236,10 @@ else
 	cp $(TOP_FINAL)/6_0_eco_swapped.sdc $(TOP_FINAL)/6_1_fill.sdc
 endif
 	test -s $(TOP_FINAL)/6_1_fill.odb
+	$(TOP_ORFS) FLOW_VARIANT=eco FHR_RELEF_STAGE=6_1_fill FHR_RELEF_STEP=def \
+	  run RUN_SCRIPT=$(FHR_ROOT)/flow/lib/relef.tcl RUN_LOG_NAME_STEM=6_0_relef_def
+	$(TOP_ORFS) FLOW_VARIANT=eco FHR_RELEF_STAGE=6_1_fill FHR_RELEF_STEP=db \
+	  run RUN_SCRIPT=$(FHR_ROOT)/flow/lib/relef.tcl RUN_LOG_NAME_STEM=6_0_relef_db
 	cp $(TOP_FINAL)/6_1_fill.sdc $(TOP_FINAL)/6_final.sdc
 	$(TOP_ORFS) $(FHR_ECO_ARGS) do-6_report do-gds
 
