@@ -97,6 +97,15 @@ hold at the fast corner. Each run that decided something has a record here.
      - 0
      - 1 (router, M6 short at a partition pin); sign-off DRC clean
      - 15,105
+   * - route-4
+     - fhr_lane from synthesis with hand-off margins, signed off; barbuda_fhr from the tree step,
+       routed, swaps (eco-3), signoff-7
+     - fhr_lane +135.0 (sign-off); barbuda_fhr +9.0 (clk_core, sign-off)
+     - 0
+     - fhr_lane +4.0, barbuda_fhr +4.6 (sign-off, every corner)
+     - 0
+     - 1 (router, M6 short at a partition pin); sign-off DRC clean
+     - fhr_lane 4,298, barbuda_fhr 15,106
 
 Hold is shown before the clock tree for the placed runs, which the tree step repairs.
 Testbench runs:
@@ -128,5 +137,6 @@ Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `route-1 <route-1.r
 `signoff-1 <signoff-1.rst>`_, `signoff-2 <signoff-2.rst>`_, `route-2 <route-2.rst>`_,
 `signoff-3 <signoff-3.rst>`_, `eco-1 <eco-1.rst>`_, `signoff-4 <signoff-4.rst>`_,
 `route-3 <route-3.rst>`_ (with eco-2, signoff-5 and bench-4),
+`route-4 <route-4.rst>`_ (with eco-3, signoff-6 and signoff-7),
 `bench-1 <bench-1.rst>`_,
 `bench-2 <bench-2.rst>`_, `coverage-1 <coverage-1.rst>`_, `bench-3 <bench-3.rst>`_.

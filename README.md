@@ -8,20 +8,20 @@ four antennas into a symbol grid that four AXI4-Stream outputs play to the iFFT.
 ASAP7 with clk_core at 1.0 GHz, four recovered lane clocks, 24 SRAMs, a top level `barbuda_fhr`
 and one lane partition `fhr_lane` placed four times.
 
-![Top level after its closing swaps, run route-3](runs/route-3/barbuda_fhr.png)
+![Top level after its closing swaps, run route-4](runs/route-4/barbuda_fhr.png)
 
 The design is **not signed off**. The lane partition `fhr_lane` is signed off: its full run
-gave SIGNOFF PASS on route-2's layout, and again after the last RTL change (runs/route-3.rst).
-The top level was rebuilt from synthesis in route-3 with three RTL fixes and clock tree edits.
-Its full sign-off run (signoff-5, on the layout after the closing swaps eco-2) meets setup in
-both modes (+9.2 ps), meets hold everywhere but on the 320 `rx_data` pins of a 'tool:' row, and
-passes rtl, DRC, LVS, IR, gatesim, crossings and mutants. It misses on two pins of slew (322.6
-ps against 320 ps), one clock pin's slew (86.0 ps against 60 ps), one router short at a
-partition pin and the size limit. It also failed levels, since the partition's report
-predated the RTL change, and on two pending rows with nothing left under them; after the
-partition's new run and the new rows, a run of the affected checks leaves every miss open under
-its row in `signoff/pending`. The routed fix-up that
-mends the first three did not finish its routing in this run.
+gave SIGNOFF PASS on route-4's layout (runs/route-4.rst). The top level was taken again from
+its tree step in route-4 and closed on the partition's new views, which ask for no hold time at
+the receive pins.
+Its full sign-off run (signoff-7, on the layout after the closing swaps eco-3) passes 26
+checks. Setup and hold are met in both modes at every corner, slew and clock-pin slew pass, and
+rtl, DRC, LVS, IR, power, gatesim, crossings and mutants pass. It failed routing on seven
+markers where three top nets stand within spacing of the partition's new abstract, which blocks
+36 nm more at its north edge than the one that the top was routed against. Those now have rows
+in `signoff/pending`, and a run of the affected checks (check-8) leaves every miss open under
+its row: these markers, one router short at a partition pin (DRC and LVS pass on the GDS), the
+size limit, and the sign-off tool's view of the west ports as unbuffered.
 
 The RTL is frozen. Later RTL changes need a reason from a report, a review finding or a failing
 test, and each is recorded in runs/. Five have been made since the freeze: two for the gatesim
@@ -39,27 +39,28 @@ runs and the rtl check (runs/route-3.rst).
 | skew run over marker intervals 90 to 511, seeds 1 to 3, and the long-frame run | every run passes | 61 of 61 pass | route-3, `make sweep` |
 | skew run: FCS errors, FIFO overflows, frames | 0, 0, at least 200 | 0, 0, 210 | bench-3, skew seed 1 |
 | coverage, lines and branches | at least 90% | top 99.9% and 99.6%, partition 100% and 100% | coverage-1 |
-| mutants caught | 85% of 30, 70% of 20 | top 27 of 30, 20 of 20; partition 29 of 30, 16 of 20 | route-3 (top), route-2 (partition) |
-| fhr_lane full sign-off run | SIGNOFF PASS | SIGNOFF PASS, 26 checks; setup +168.5 ps, hold +3.9 ps, DRC and LVS clean | route-2, again in route-3 |
-| fhr_lane static IR drop | at most 1.5% | 0.27% (1.92 mV), 5.10 mW | route-2 |
+| mutants caught | 85% of 30, 70% of 20 | top 27 of 30, 20 of 20; partition 29 of 30, 16 of 20 | signoff-7 (top), route-4 (partition) |
+| fhr_lane full sign-off run | SIGNOFF PASS | SIGNOFF PASS, 26 checks; setup +135.0 ps, hold +4.0 ps, DRC and LVS clean | route-4 |
+| fhr_lane static IR drop | at most 1.5% | 0.27% (1.92 mV), 5.21 mW | route-4 |
 | fhr_lane setup and hold, routed, SS and FF | not negative | worst setup +179.4 ps (clk_core), worst hold +8.4 ps (tx_clk, FF) | route-1 |
 | fhr_lane clk_core insertion and skew inside the partition | at most 250 ps, skew 100 ps | 209.2 ps and 24.4 ps at SS, from its port | route-1 |
 | fhr_lane Gray bus crossings, alone | bit skew at most 150 ps, path at most 1.0 ns | 2.9 to 35.3 ps, 89.9 to 136.4 ps, 20 buses, SS | route-1 |
-| scan shift, final netlists | every chain | every chain of both levels passes | route-2 |
+| scan shift, final netlists | every chain | every chain of both levels passes | route-4 |
 | four-state simulation of the top RTL | no control output unknown after reset | controls pass; `tx_data0` to `tx_data3` unknown for 25 samples after reset (miss) | route-1 |
-| partition utilization | 58% final | 50.5% of the 8,435 um2 core | route-2 |
+| partition utilization | 58% final | 51.4% of the 8,435 um2 core | route-4 |
 | channels between partitions | at most 12 um | 6.21 and 5.92 um | route-1 |
-| SLVT share | at most 32% | partition 21.8%, top 11.0%, chip 16.5% | route-3 |
-| top cells (estimate 18,000, limit 36,000) | at most 54,000 logic cells | 86,978 at sign-off (miss) | signoff-5 |
-| top detailed route | no violation | 1 violation, an M6 short at a partition pin (miss); sign-off DRC and LVS pass | route-3 |
-| top setup at sign-off, func and shift | not negative | +9.2 ps (func SS), +89.6 ps (shift SS) | signoff-5 |
-| top hold at sign-off, FF | not negative | met at every endpoint but the 320 `rx_data` pins of the 'tool:' row | signoff-5 |
-| top slew and clock-pin slew at sign-off | 320 ps; 60 ps at TT | 2 pins at 322.6 ps; one clock pin at 86.0 ps (misses) | signoff-5 |
-| top static IR drop, both levels added | at most 3% | VDD 1.53%, VSS 1.42% (top 1.25%) | route-3 |
-| flat setup and hold, both netlists, SS and FF | not negative | clk_core hold -16.1 ps (FF, 33 paths into `u_lane3`) and setup -15.3 ps (SS, one path from `scan_in[6]`) (misses); every other clock passes in both modes | route-3 |
-| flat clk_core insertion and skew | at most 595 ps and 100 ps | 575.4 ps and 220.6 ps at SS (skew miss) | route-3 |
-| flat tx_clk, rx_clk insertion and skew | 595 and 100 ps, 350 and 80 ps | tx_clk 370.7 and 140.0 ps (skew miss), rx_clk 202.3 and 27.6 ps, SS | route-3 |
-| Gray bus crossings, flat, 80 partition and 8 top buses | bit skew at most 150 ps, path at most 1.0 ns | all 88 pass at SS and FF | route-3 |
+| SLVT share | at most 32% | partition 21.1%, top 10.9%, chip 16.1% | route-4 |
+| top cells (estimate 18,000, limit 36,000) | at most 54,000 logic cells | 86,978 at sign-off (miss) | signoff-7 |
+| top detailed route | no violation | 1 violation, an M6 short at a partition pin (miss); sign-off DRC and LVS pass | route-4 |
+| top routing against the partition's current abstract | no violation | 7 markers, three nets within spacing of `u_lane2`'s north edge (miss); DRC passes | signoff-7 |
+| top setup at sign-off, func and shift | not negative | +9.0 ps (func SS), +114.2 ps (shift SS) | signoff-7 |
+| top hold at sign-off, every corner | not negative | +29.6 ps SS, +18.9 ps TT, +4.6 ps FF | signoff-7 |
+| top slew and clock-pin slew at sign-off | 320 ps; 60 ps at TT | pass; worst clock-pin slew 23.8 ps at TT | signoff-7 |
+| top static IR drop, both levels added | at most 3% | VDD 1.52%, VSS 1.43% (top 1.25%) | route-4 |
+| flat setup and hold, both netlists, SS and FF | not negative | every hold passes (clk_core +4.6 ps at FF); clk_core setup -13.6 ps (SS, one functional-mode path from `scan_in[6]`) (miss); shift mode passes | route-4 |
+| flat clk_core insertion and skew | at most 595 ps and 100 ps | 572.9 ps and 216.3 ps at SS (skew miss) | route-4 |
+| flat tx_clk, rx_clk insertion and skew | 595 and 100 ps, 350 and 80 ps | tx_clk 383.8 and 153.5 ps (skew miss), rx_clk 203.9 and 28.9 ps, SS | route-4 |
+| Gray bus crossings, flat, 80 partition and 8 top buses | bit skew at most 150 ps, path at most 1.0 ns | all 88 pass at SS and FF (worst 79.0 ps and 166.2 ps) | route-4 |
 
 ## Open items
 
@@ -69,31 +70,35 @@ Each miss stands in `signoff/pending` with its figure.
   estimate of 18,000 and the limit's 1.5 x 36,000. The relay, deskew and extract units each hold
   3,000 to 5,600 flops of pipeline and buffering, so the limit appears to misstate what the
   function needs.
-- Two pins break the 320 ps slew limit by 2.6 ps, on a scan net whose SDFHx1 driver stands 50
-  um from its loads, and one AXI output flop stands 128 um from its clk_smp leaf buffer (86.0 ps
-  of clock slew at TT). The router left one short on M6 where a net leaves `u_lane2`'s east pin,
-  which DRC and LVS pass on the GDS. The routed fix-up (`eco_fix.tcl`, `FHR_TOP_ECO_FIX=1`) makes
-  the edits for all three, but its router stopped twice on DRT-1231 and was stopped after 85
-  minutes, so it is off by default (runs/route-3.rst).
+- The router leaves one short on M6 where a net reaches `u_lane2`'s east pin column: it stacks
+  vias on the M4 pin at the partition's edge, and the M6 enclosure reaches 0.09 um into the
+  partition's M6 obstruction. DRC and LVS pass on the GDS. Route-3 and route-4 both left it,
+  on different nets of the same column. The routed fix-up (`eco_fix.tcl`, `FHR_TOP_ECO_FIX=1`)
+  routes the net again with M6 blocked there, but its router stopped on DRT-1231 at untouched
+  flop pins twice in each route and restarts cost about 45 minutes, so it is off by default
+  (runs/route-4.rst).
 - The four-state simulation finds `tx_data0` to `tx_data3` unknown through reset and for 25
   samples after it, because the transmit gearbox has no reset (`xcheck_tx_data`).
 - The rate adapter's fill target of 43 blocks is 2 blocks above the last value that underflows,
   against the 6 blocks that the plan held.
-- Sign-off tool limits, each a 'tool:' row in `signoff/pending`, tried again with signoff 1.6d:
-  at the top the command's mean clock arrival leaves out the partitions' registers, so the
-  `rx_data*` budgets count from the clock ports and hold reads -114.3 ps at SS on exactly the 320
-  `rx_data` pins, which are the only hold misses at every corner; each partition's own run meets
-  hold on those ports, and `make own-sta` times them flat (rx_clk hold +6.0 ps at FF). The
-  command also takes the partitions' pins for logic and so finds the 644 west ports unbuffered;
-  no cell can stand between a west port and its partition pin, and each partition buffers its
-  own ports, which its own run checks.
-- Flat timing misses clk_core hold by 16.1 ps at FF on 33 paths from the transmit path into
-  `u_lane3`, and setup by 15.3 ps at SS on one path from `scan_in[6]` into `u_lane2`. The flow
-  met both through the partition's view, so the flat clock into the partitions reads about 30 ps
-  later than the view's. The buffers that the tree step now puts at the partitions' clock pins
-  took tx_clk hold from -53.6 to +7.7 ps, but the wire ahead of them is still up to 146 um long.
-- The top's clock trees miss their skew targets: flat clk_core skew 220.6 ps and tx_clk skew
-  140.0 ps at SS. The SRAM clock pins are hung early on purpose, the clock gates' registers come
+- Sign-off tool limit, a 'tool:' row in `signoff/pending`, tried again with signoff 1.6d: the
+  command takes the partitions' pins for logic and so finds the 644 west ports unbuffered. No
+  cell can stand between a west port and its partition pin, and each partition buffers its own
+  ports, which its own run checks. The earlier 'tool:' rows for hold at the `rx_data` pins are
+  gone: the partition's flow now pads those inputs until its views ask for no hold time at the
+  pins (1,022 hold buffers in each partition), so the top meets the budgets that the command
+  counts from the rx_clk ports.
+- Flat timing misses clk_core setup by 13.6 ps at SS on one functional-mode path from
+  `scan_in[6]` to a chain end in `u_lane2`. Flat timing counts the port's budget from the flat
+  mean arrival, 44 ps later than the top's own, and the path crosses about 270 ps of top wire
+  and buffers. Every flat hold now passes.
+- The top drives some partition inputs with slow edges that no limit judges, since the
+  partition's views set no slew limit on their pins: up to 648 ps at `u_lane3`'s `scan_in[0]`
+  and 407 ps at its `tx_rst_n` (flow extraction, SS). The views' checks at those pins are
+  scalars, so the top's own timing does not see the slower port buffers behind them. Flat
+  timing does, and passes every path through them but the `scan_in[6]` one above.
+- The top's clock trees miss their skew targets: flat clk_core skew 216.3 ps and tx_clk skew
+  153.5 ps at SS. The SRAM clock pins are hung early on purpose, the clock gates' registers come
   about 100 ps after the register tree's median (the stand-in gate tree is over 400 ps deep), and
   the top's 12 tx_clk flops arrive 75 ps before the partitions' first ones.
 - Three mutants of the top survive both benches. Each was argued from the RTL, without a formal
