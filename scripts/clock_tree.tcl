@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] flat_session.tcl]
 # Rising arrival at every register and macro clock pin that the clock reaches, in ps from its
 # port, without derates. Clock gates are part of the tree, not sinks.
 proc sink_arrivals {clock} {
+  set ::macro_sinks {}
   set sinks {}
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     if {[string match "ICG*" [get_property [get_cells -of_objects $pin] ref_name]]} {
@@ -17,6 +18,7 @@ proc sink_arrivals {clock} {
       }
       if {[lsearch -exact [lmap seen [get_property $pin clocks] {get_name $seen}] $clock] >= 0} {
         dict set sinks [get_full_name $pin] [get_property $pin arrival_max_rise]
+        lappend ::macro_sinks [get_full_name $pin]
       }
     }
   }
@@ -56,11 +58,12 @@ set status [catch {
     judge "$scope/skew/$corner/$clock" [expr {$latest - $earliest}] "<=" $skew_limit ps
     note [format "%s: %d sinks, earliest %.1f ps, latest %.1f ps" $clock [dict size $sinks] $earliest $latest]
 
-    # Where the spread comes from: each partition copy and the top's own sinks
+    # Where the spread comes from: each partition copy, the top's SRAM clock pins and the top's
+    # own registers
     if {[llength $instances]} {
       set groups [dict create]
       dict for {pin time} $sinks {
-        set owner top
+        set owner [expr {$pin in $::macro_sinks ? "top_sram" : "top"}]
         foreach instance $instances {
           if {[string match "$instance/*" $pin]} {
             set owner $instance

@@ -12,6 +12,9 @@ export VERILOG_FILES = $(filter-out $(FHR_ROOT)/rtl/fhr_lane%.sv,$(sort $(wildca
                        $(LANE_PORTS)
 export SDC_FILE = $(FHR_ROOT)/constraints/barbuda_fhr.func.sdc
 export FHR_SDC = $(SDC_FILE)
+# The flow times the clk_core scan inputs with 45 ps more setup than their budget (the SDC's
+# SCAN PORTS); sign-off and the views read the SDC without this.
+export FHR_FLOW_MARGINS = 1
 
 # MACROS
 SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
@@ -60,7 +63,11 @@ export POST_DETAIL_PLACE_TCL = $(FHR_ROOT)/flow/lib/place_hook.tcl
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FHR_ROOT)/flow/barbuda_fhr/cts_hook.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FHR_ROOT)/flow/barbuda_fhr/route_hook.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FHR_ROOT)/flow/barbuda_fhr/grt_hook.tcl
+# M5 and M6 are kept clear this far outside the partitions' east and west edges from global to
+# the end of detailed routing (edge_strips.tcl)
+export FHR_EDGE_STRIP = 0.3
+export POST_DETAIL_ROUTE_TCL = $(FHR_ROOT)/flow/barbuda_fhr/drt_hook.tcl
 export FHR_CLOCK_PIN_REACH = 40
 # The stand-in root of the clock gates' tree stands this share of the way from the core's middle
 # to the clk_core port (clock_pins.tcl)
@@ -78,6 +85,12 @@ export FHR_PIN_BUFFER = BUFx12_ASAP7_75t_SL
 export FHR_PIN_OFFSET = 1
 export FHR_SINK_REACH = 25
 export FHR_PORT_SKEW_SHARE = 0.7
+# The partitions' tx_clk pins are balanced to the latest of them, and the top's tx_clk registers
+# to that plus the partition's own tx_clk insertion as flat timing reads it at the slow corner
+# (96 to 107 ps from the pin to its registers on route-4, against its own run's mean of 143.8 ps,
+# which counts its port's driving cell), with SLVT buffers like the tree's (tree_edits.tcl).
+export FHR_PARTITION_LATENCY = tx_clk 100
+export FHR_BALANCE_BUFFER = BUFx4_ASAP7_75t_SL
 # SLVT tree buffers: LVT ones gave the partition 274 ps of clk_core insertion against its
 # 250 ps share, SLVT 242 ps, with the same 20 ps of skew at the placement estimate.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL

@@ -327,3 +327,132 @@ dict for {name inst} $port_insts {
   }
 }
 puts "tree edit: [llength $moved_gates] clock gates moved up their branch"
+
+# PARTITION CLOCK BALANCE
+# For each clock of FHR_PARTITION_LATENCY (clock, then the partition's insertion from its pin to
+# its registers in ps at the slow corner), the partitions' clock pins are delayed to the latest
+# of them, and the top's own registers of that clock to that pin arrival plus the partition's
+# insertion, with buffers of FHR_BALANCE_BUFFER. The tree builder balances the top's registers
+# against the partitions' pins and leaves out the partitions' insertion: on route-4, flat timing
+# read the top's 12 tx_clk registers at 230 ps and the partitions' ones at 307 to 384 ps (tx_clk
+# skew 153.5 ps against 100 ps). The routed top read the partitions' tx_clk pins at 211 to
+# 277 ps, where the estimate here had read 233 to 247 ps, so the balance of the pins holds only
+# as far as the estimate does.
+set balance_buffer [[ord::get_db] findMaster $::env(FHR_BALANCE_BUFFER)]
+set ::fhr_balance_tolerance 8.0
+set ::fhr_balance_buffers 0
+
+proc fhr_has_clock {iterm clock} {
+  return [expr {[lsearch -exact [lmap seen [get_property [fhr_sta_pin $iterm] clocks] {get_name $seen}] $clock] >= 0}]
+}
+
+# One buffer of the master between CUT's net and CUT, at the net driver's place
+proc fhr_insert_before {cut master stem} {
+  set block [ord::get_db_block]
+  set net [$cut getNet]
+  set driver [fhr_driver $net]
+  set name "clkbuf_bal_[incr ::fhr_balance_buffers]_$stem"
+  set buffer [odb::dbInst_create $block $master $name]
+  set branch [odb::dbNet_create $block ${name}_net]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  $cut disconnect
+  $cut connect $branch
+  lassign [[$driver getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# Buffers ahead of CUT until the median arrival of SINKS reaches TARGET (ps), at most 16. The
+# first buffer gives the delay of one, the rest are added together, and a last one if short.
+proc fhr_delay_to {cut sinks target master stem} {
+  fhr_refresh
+  set before [fhr_median $sinks]
+  set now $before
+  set added 0
+  if {$now < $target - $::fhr_balance_tolerance} {
+    fhr_insert_before $cut $master $stem
+    incr added
+    fhr_refresh
+    set now [fhr_median $sinks]
+    set step [expr {max($now - $before, 1.0)}]
+    set more [expr {min(round(($target - $now) / $step), 16 - $added)}]
+    for {set i 0} {$i < $more} {incr i} {
+      fhr_insert_before $cut $master $stem
+      incr added
+    }
+    fhr_refresh
+    set now [fhr_median $sinks]
+    while {$now < $target - $::fhr_balance_tolerance && $added < 16} {
+      fhr_insert_before $cut $master $stem
+      incr added
+      fhr_refresh
+      set now [fhr_median $sinks]
+    }
+  }
+  puts [format "tree edit: %s: %d buffers, %.1f ps to %.1f ps against %.1f ps" \
+          $stem $added $before $now $target]
+}
+
+foreach {clock latency} $::env(FHR_PARTITION_LATENCY) {
+  fhr_refresh
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![$inst isBlock] || [string match fakeram* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isInputSignal] && [$net getSigType] eq "CLOCK" &&
+          [fhr_has_clock $iterm $clock]} {
+        lappend pins $iterm
+      }
+    }
+  }
+  if {![llength $pins]} {
+    error "partition clock balance: no partition pin of $clock"
+  }
+  set latest [tcl::mathfunc::max {*}[lmap pin $pins {fhr_arrival $pin}]]
+  foreach pin $pins {
+    regsub -all {[^A-Za-z0-9_]} "[[$pin getInst] getName]_[[$pin getMTerm] getName]" _ stem
+    fhr_delay_to $pin [list $pin] $latest $balance_buffer $stem
+  }
+  fhr_refresh
+  set latest [tcl::mathfunc::max {*}[lmap pin $pins {fhr_arrival $pin}]]
+  set target [expr {$latest + $latency}]
+
+  # The top's registers, by the net that clocks them: a leaf net that clocks only registers is
+  # delayed at its driver's input, any other register at its own clock pin.
+  set by_net [dict create]
+  foreach clk_pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set iterm [sta::sta_to_db_pin $clk_pin]
+    if {$iterm eq "NULL" || ![fhr_is_register [$iterm getInst]]} {
+      continue
+    }
+    dict lappend by_net [[$iterm getNet] getName] $iterm
+  }
+  puts [format "tree edit: %s: partition pins up to %.1f ps, top registers wanted at %.1f ps" \
+          $clock $latest $target]
+  dict for {net_name sinks} $by_net {
+    set net [$block findNet $net_name]
+    set driver [fhr_driver $net]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver ne "" && [fhr_is_buffer [$driver getInst]] && [llength $loads] == [llength $sinks]} {
+      regsub -all {[^A-Za-z0-9_]} $net_name _ stem
+      fhr_delay_to [[$driver getInst] findITerm A] $sinks $target $balance_buffer $stem
+    } else {
+      foreach sink $sinks {
+        regsub -all {[^A-Za-z0-9_]} [[$sink getInst] getName] _ stem
+        fhr_delay_to $sink [list $sink] $target $balance_buffer $stem
+      }
+    }
+  }
+}
+global_connect
+puts "tree edit: $::fhr_balance_buffers partition clock balance buffers"
