@@ -63,11 +63,7 @@ export POST_DETAIL_PLACE_TCL = $(FHR_ROOT)/flow/lib/place_hook.tcl
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FHR_ROOT)/flow/barbuda_fhr/cts_hook.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FHR_ROOT)/flow/barbuda_fhr/grt_hook.tcl
-# M5 and M6 are kept clear this far outside the partitions' east and west edges from global to
-# the end of detailed routing (edge_strips.tcl)
-export FHR_EDGE_STRIP = 0.3
-export POST_DETAIL_ROUTE_TCL = $(FHR_ROOT)/flow/barbuda_fhr/drt_hook.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FHR_ROOT)/flow/barbuda_fhr/route_hook.tcl
 export FHR_CLOCK_PIN_REACH = 40
 # The stand-in root of the clock gates' tree stands this share of the way from the core's middle
 # to the clk_core port (clock_pins.tcl)
