@@ -106,6 +106,15 @@ hold at the fast corner. Each run that decided something has a record here.
      - 0
      - 1 (router, M6 short at a partition pin); sign-off DRC clean
      - fhr_lane 4,298, barbuda_fhr 15,106
+   * - route-5
+     - barbuda_fhr from synthesis on route-4's partition views, tx_clk balanced in the tree
+       step, routed, swaps, signoff-8
+     - barbuda_fhr +8.6 (clk_core, sign-off)
+     - 0
+     - barbuda_fhr +5.7 (sign-off, every corner)
+     - 0
+     - 0 (router); sign-off routing and DRC clean
+     - barbuda_fhr 15,250
 
 Hold is shown before the clock tree for the placed runs, which the tree step repairs.
 Testbench runs:
@@ -138,5 +147,6 @@ Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `route-1 <route-1.r
 `signoff-3 <signoff-3.rst>`_, `eco-1 <eco-1.rst>`_, `signoff-4 <signoff-4.rst>`_,
 `route-3 <route-3.rst>`_ (with eco-2, signoff-5 and bench-4),
 `route-4 <route-4.rst>`_ (with eco-3, signoff-6 and signoff-7),
+`route-5 <route-5.rst>`_ (with signoff-8 and check-9),
 `bench-1 <bench-1.rst>`_,
 `bench-2 <bench-2.rst>`_, `coverage-1 <coverage-1.rst>`_, `bench-3 <bench-3.rst>`_.

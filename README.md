@@ -8,20 +8,18 @@ four antennas into a symbol grid that four AXI4-Stream outputs play to the iFFT.
 ASAP7 with clk_core at 1.0 GHz, four recovered lane clocks, 24 SRAMs, a top level `barbuda_fhr`
 and one lane partition `fhr_lane` placed four times.
 
-![Top level after its closing swaps, run route-4](runs/route-4/barbuda_fhr.png)
+![Top level after its closing swaps, run route-5](runs/route-5/barbuda_fhr.png)
 
 The design is **not signed off**. The lane partition `fhr_lane` is signed off: its full run
-gave SIGNOFF PASS on route-4's layout (runs/route-4.rst). The top level was taken again from
-its tree step in route-4 and closed on the partition's new views, which ask for no hold time at
-the receive pins.
-Its full sign-off run (signoff-7, on the layout after the closing swaps eco-3) passes 26
-checks. Setup and hold are met in both modes at every corner, slew and clock-pin slew pass, and
-rtl, DRC, LVS, IR, power, gatesim, crossings and mutants pass. It failed routing on seven
-markers where three top nets stand within spacing of the partition's new abstract, which blocks
-36 nm more at its north edge than the one that the top was routed against. Those now have rows
-in `signoff/pending`, and a run of the affected checks (check-8) leaves every miss open under
-its row: these markers, one router short at a partition pin (DRC and LVS pass on the GDS), the
-size limit, and the sign-off tool's view of the west ports as unbuffered.
+gave SIGNOFF PASS on route-4's layout (runs/route-4.rst). The top level was built again from
+synthesis on the partition's route-4 views in route-5 (runs/route-5.rst), and routed with no
+violation against the partition's current abstract. Its full sign-off run (signoff-8) passes 27
+checks: setup and hold in both modes at every corner, routing, clocks, rtl, DRC, LVS, IR, power,
+gatesim, crossings, levels and mutants. It fails electrical on two pins whose slew is 6.5 and
+8.6 ps over the 320 ps limit at SS, which now have rows in `signoff/pending`; with those rows a
+run of the affected checks (check-9) leaves only open items: these two pins, the size limit,
+and the sign-off tool's view of the west ports as unbuffered. Flat timing through both levels'
+netlists passes every setup and hold check in both modes.
 
 The RTL is frozen. Later RTL changes need a reason from a report, a review finding or a failing
 test, and each is recorded in runs/. Five have been made since the freeze: two for the gatesim
@@ -39,28 +37,28 @@ runs and the rtl check (runs/route-3.rst).
 | skew run over marker intervals 90 to 511, seeds 1 to 3, and the long-frame run | every run passes | 61 of 61 pass | route-3, `make sweep` |
 | skew run: FCS errors, FIFO overflows, frames | 0, 0, at least 200 | 0, 0, 210 | bench-3, skew seed 1 |
 | coverage, lines and branches | at least 90% | top 99.9% and 99.6%, partition 100% and 100% | coverage-1 |
-| mutants caught | 85% of 30, 70% of 20 | top 27 of 30, 20 of 20; partition 29 of 30, 16 of 20 | signoff-7 (top), route-4 (partition) |
+| mutants caught | 85% of 30, 70% of 20 | top 27 of 30, 20 of 20; partition 29 of 30, 16 of 20 | signoff-8 (top), route-4 (partition) |
 | fhr_lane full sign-off run | SIGNOFF PASS | SIGNOFF PASS, 26 checks; setup +135.0 ps, hold +4.0 ps, DRC and LVS clean | route-4 |
 | fhr_lane static IR drop | at most 1.5% | 0.27% (1.92 mV), 5.21 mW | route-4 |
 | fhr_lane setup and hold, routed, SS and FF | not negative | worst setup +179.4 ps (clk_core), worst hold +8.4 ps (tx_clk, FF) | route-1 |
 | fhr_lane clk_core insertion and skew inside the partition | at most 250 ps, skew 100 ps | 209.2 ps and 24.4 ps at SS, from its port | route-1 |
 | fhr_lane Gray bus crossings, alone | bit skew at most 150 ps, path at most 1.0 ns | 2.9 to 35.3 ps, 89.9 to 136.4 ps, 20 buses, SS | route-1 |
-| scan shift, final netlists | every chain | every chain of both levels passes | route-4 |
+| scan shift, final netlists | every chain | every chain of both levels passes | route-5 |
 | four-state simulation of the top RTL | no control output unknown after reset | controls pass; `tx_data0` to `tx_data3` unknown for 25 samples after reset (miss) | route-1 |
 | partition utilization | 58% final | 51.4% of the 8,435 um2 core | route-4 |
 | channels between partitions | at most 12 um | 6.21 and 5.92 um | route-1 |
-| SLVT share | at most 32% | partition 21.1%, top 10.9%, chip 16.1% | route-4 |
-| top cells (estimate 18,000, limit 36,000) | at most 54,000 logic cells | 86,978 at sign-off (miss) | signoff-7 |
-| top detailed route | no violation | 1 violation, an M6 short at a partition pin (miss); sign-off DRC and LVS pass | route-4 |
-| top routing against the partition's current abstract | no violation | 7 markers, three nets within spacing of `u_lane2`'s north edge (miss); DRC passes | signoff-7 |
-| top setup at sign-off, func and shift | not negative | +9.0 ps (func SS), +114.2 ps (shift SS) | signoff-7 |
-| top hold at sign-off, every corner | not negative | +29.6 ps SS, +18.9 ps TT, +4.6 ps FF | signoff-7 |
-| top slew and clock-pin slew at sign-off | 320 ps; 60 ps at TT | pass; worst clock-pin slew 23.8 ps at TT | signoff-7 |
-| top static IR drop, both levels added | at most 3% | VDD 1.52%, VSS 1.43% (top 1.25%) | route-4 |
-| flat setup and hold, both netlists, SS and FF | not negative | every hold passes (clk_core +4.6 ps at FF); clk_core setup -13.6 ps (SS, one functional-mode path from `scan_in[6]`) (miss); shift mode passes | route-4 |
-| flat clk_core insertion and skew | at most 595 ps and 100 ps | 572.9 ps and 216.3 ps at SS (skew miss) | route-4 |
-| flat tx_clk, rx_clk insertion and skew | 595 and 100 ps, 350 and 80 ps | tx_clk 383.8 and 153.5 ps (skew miss), rx_clk 203.9 and 28.9 ps, SS | route-4 |
-| Gray bus crossings, flat, 80 partition and 8 top buses | bit skew at most 150 ps, path at most 1.0 ns | all 88 pass at SS and FF (worst 79.0 ps and 166.2 ps) | route-4 |
+| SLVT share | at most 32% | partition 21.1%, top 11.7%, chip 16.5% | route-5 |
+| top cells (estimate 18,000, limit 36,000) | at most 54,000 logic cells | 86,978 at sign-off (miss) | signoff-8 |
+| top detailed route | no violation | 0 violations, 60 min at 12 threads | route-5 |
+| top routing at sign-off, against the partition's current abstract | no marker | pass, no marker | signoff-8 |
+| top setup at sign-off, func and shift | not negative | +8.6 ps (func SS), +76.1 ps (shift SS) | signoff-8 |
+| top hold at sign-off, every corner | not negative | +26.1 ps SS, +16.7 ps TT, +5.7 ps FF | signoff-8 |
+| top slew and clock-pin slew at sign-off | 320 ps; 60 ps at TT | two pins at 328.6 and 326.5 ps at SS (miss); worst clock-pin slew 35.7 ps at TT | signoff-8 |
+| top static IR drop, both levels added | at most 3% | VDD 1.55%, VSS 1.68% (top 1.27% and 1.42%) | route-5 |
+| flat setup and hold, both netlists, SS and FF | not negative | every check passes in both modes: clk_core setup +8.6 ps (SS), hold +5.7 ps (FF) | route-5 |
+| flat clk_core insertion and skew | at most 595 ps and 100 ps | 589.0 ps and 166.6 ps at SS (skew miss) | route-5 |
+| flat tx_clk, rx_clk insertion and skew | 595 and 100 ps, 350 and 80 ps | tx_clk 363.6 and 68.2 ps, rx_clk 203.9 and 28.9 ps, SS | route-5 |
+| Gray bus crossings, flat, 80 partition and 8 top buses | bit skew at most 150 ps, path at most 1.0 ns | all 88 pass at SS and FF (worst 61.4 ps and 163.8 ps) | route-5 |
 
 ## Open items
 
@@ -70,37 +68,43 @@ Each miss stands in `signoff/pending` with its figure.
   estimate of 18,000 and the limit's 1.5 x 36,000. The relay, deskew and extract units each hold
   3,000 to 5,600 flops of pipeline and buffering, so the limit appears to misstate what the
   function needs.
-- The router leaves one short on M6 where a net reaches `u_lane2`'s east pin column: it stacks
-  vias on the M4 pin at the partition's edge, and the M6 enclosure reaches 0.09 um into the
-  partition's M6 obstruction. DRC and LVS pass on the GDS. Route-3 and route-4 both left it,
-  on different nets of the same column. The routed fix-up (`eco_fix.tcl`, `FHR_TOP_ECO_FIX=1`)
-  routes the net again with M6 blocked there, but its router stopped on DRT-1231 at untouched
-  flop pins twice in each route and restarts cost about 45 minutes, so it is off by default
-  (runs/route-4.rst).
+- Two nets of the top read slew over the 320 ps limit at SS: `_118293_/B` at 328.6 ps and
+  `_123323_/B` at 326.5 ps (signoff-8). Each has one load and a placement buffer as driver that
+  global-route repair, holding slew 20% under the limit, had left alone; the closing swaps took
+  both drivers to SLVT (357.1 and 335.1 ps before). A larger driver or a repeater needs a routed
+  ECO, not yet run (runs/route-5.rst).
+- Route-3 and route-4 each left one router short on M6 at a pin of `u_lane2`'s east edge, where
+  the router stacked vias on the M4 pin at the partition's edge. Route-5 routed with no
+  violation, with no change made for it, so whether it comes back on another placement is open.
+  Routing obstructions on M5 and M6 beside the partitions' edges made it worse (12 to 13
+  violations, runs/route-5.rst) and were taken out.
 - The four-state simulation finds `tx_data0` to `tx_data3` unknown through reset and for 25
   samples after it, because the transmit gearbox has no reset (`xcheck_tx_data`).
 - The rate adapter's fill target of 43 blocks is 2 blocks above the last value that underflows,
   against the 6 blocks that the plan held.
-- Sign-off tool limit, a 'tool:' row in `signoff/pending`, tried again with signoff 1.6d: the
-  command takes the partitions' pins for logic and so finds the 644 west ports unbuffered. No
+- Sign-off tool limit, a 'tool:' row in `signoff/pending`, tried again with signoff 1.6d in
+  signoff-8: the command takes the partitions' pins for logic and so finds the 644 west ports
+  unbuffered. No
   cell can stand between a west port and its partition pin, and each partition buffers its own
   ports, which its own run checks. The earlier 'tool:' rows for hold at the `rx_data` pins are
   gone: the partition's flow now pads those inputs until its views ask for no hold time at the
   pins (1,022 hold buffers in each partition), so the top meets the budgets that the command
   counts from the rx_clk ports.
-- Flat timing misses clk_core setup by 13.6 ps at SS on one functional-mode path from
-  `scan_in[6]` to a chain end in `u_lane2`. Flat timing counts the port's budget from the flat
-  mean arrival, 44 ps later than the top's own, and the path crosses about 270 ps of top wire
-  and buffers. Every flat hold now passes.
 - The top drives some partition inputs with slow edges that no limit judges, since the
-  partition's views set no slew limit on their pins: up to 648 ps at `u_lane3`'s `scan_in[0]`
-  and 407 ps at its `tx_rst_n` (flow extraction, SS). The views' checks at those pins are
-  scalars, so the top's own timing does not see the slower port buffers behind them. Flat
-  timing does, and passes every path through them but the `scan_in[6]` one above.
-- The top's clock trees miss their skew targets: flat clk_core skew 216.3 ps and tx_clk skew
-  153.5 ps at SS. The SRAM clock pins are hung early on purpose, the clock gates' registers come
-  about 100 ps after the register tree's median (the stand-in gate tree is over 400 ps deep), and
-  the top's 12 tx_clk flops arrive 75 ps before the partitions' first ones.
+  partition's views set no slew limit on their pins: up to 800 ps at `u_lane3`'s `tx_rst_n`
+  and 776 ps at its `scan_mode` (route-5, the closing swaps' session, SS). The views' checks at
+  those pins are scalars, so the top's own timing does not see the slower port buffers behind
+  them. Flat timing does, and passes every path through them.
+- The top's clk_core tree misses its skew target flat: 166.6 ps at SS (127.0 ps at FF) against
+  100 ps. The top's own registers spread 128 ps, the clock gates' registers coming late behind
+  the stand-in gate tree, and its SRAM clock pins 154 ps, since the tree step's hooks miss their
+  targets by up to 100 ps; the partitions' registers stand within 42 ps of each other. tx_clk
+  (68.2 ps) and rx_clk (28.9 ps) pass since route-5, whose tree step balances tx_clk between
+  the partitions and the top.
+- The top's flow times the clk_core scan inputs 45 ps beyond their budget (`FHR_FLOW_MARGINS`),
+  because flat timing counts the budget from a mean clk_core arrival that includes the
+  partitions' registers. The partitions' `scan_in[1]` pins stand at their south-east corners,
+  up to about 380 um from the north edge where the plan puts the scan ports.
 - Three mutants of the top survive both benches. Each was argued from the RTL, without a formal
   proof, to be invisible at the ports: a PRB aligner lane-11 write that lands only on ring
   bytes written again before they are read, a descrambler control bit read only where the
