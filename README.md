@@ -158,7 +158,7 @@ result and is never committed.
 | `tests/` | unit tests, the four-state bench, the reference model's vectors and the own checks' bad inputs |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the Tcl flow library and the per-block setup, floorplan, power grid and clock files |
-| `scripts/` | the project's own checks and helpers |
+| `scripts/` | the project's own checks and utility scripts |
 | `signoff/` | limits, sign-off configurations and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | the run table and the records of deciding runs |
