@@ -146,7 +146,9 @@ The project's own checks, each with a self-test on a bad input in CI:
 | `make own-scan` | a shift simulation through every scan chain at both levels |
 
 The SDC sets no clock-path slew limit, so no clock slew script is needed. `build/` holds every
-result and is never committed.
+result and is never committed. Placement and routing repeat exactly only at the thread count
+that a run used: the recorded partition (route-4) ran at `NUM_CORES=6` and the recorded top
+(route-5) at 12, while `make signoff` builds both at one count (`THREADS`, 8 unless set).
 
 ## Where things are
 
