@@ -19,8 +19,9 @@ tx_clk balance (``tree_edits.tcl``, ``FHR_PARTITION_LATENCY``, ``FHR_BALANCE_BUF
    and the top's at 230 ps, a skew of 153.5 ps against 100 ps. The tree step now delays each
    partition's tx_clk pin to the latest of them and the top's tx_clk registers to that arrival
    plus 100 ps, with SLVT BUFx4 buffers, measured with the step's placement estimate. The
-   partition's own sign-off run reads a mean tx_clk arrival of 143.8 ps, which counts its
-   port's driving cell; the 100 ps is what flat timing read from the pin.
+   partition's own sign-off run reads a mean tx_clk arrival of 143.8 ps from its port; the
+   100 ps is what flat timing read from the pin, driven by the top's pin buffer. The cause of
+   the difference was not traced.
 
    The estimate does not hold for the long wires into the partitions' clock pin buffers: route-4's
    tree step had read the four tx_clk pins at 233 to 247 ps, and the routed top at 211 to 277 ps.

@@ -83,8 +83,8 @@ export FHR_SINK_REACH = 25
 export FHR_PORT_SKEW_SHARE = 0.7
 # The partitions' tx_clk pins are balanced to the latest of them, and the top's tx_clk registers
 # to that plus the partition's own tx_clk insertion as flat timing reads it at the slow corner
-# (96 to 107 ps from the pin to its registers on route-4, against its own run's mean of 143.8 ps,
-# which counts its port's driving cell), with SLVT buffers like the tree's (tree_edits.tcl).
+# (96 to 107 ps from the pin to its registers on route-4, against the mean of 143.8 ps from the
+# port that its own sign-off run reads), with SLVT buffers like the tree's (tree_edits.tcl).
 export FHR_PARTITION_LATENCY = tx_clk 100
 export FHR_BALANCE_BUFFER = BUFx4_ASAP7_75t_SL
 # SLVT tree buffers: LVT ones gave the partition 274 ps of clk_core insertion against its
