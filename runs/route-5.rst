@@ -43,9 +43,9 @@ Edge strips, tried and taken out
    obstruction (the one short of route-3 and route-4). With them the router reached three of
    ``u_lane2``'s east pins (``net9905``, ``txb_data[196]``, ``rxs_lane_id[64]``) with via stacks
    inside the partition, and held 12 to 13 violations (shorts on M4 to M6 with the partition's
-   obstruction, spacing to the strips) in its last 24 reports, up to its 35th iteration. It was stopped after
-   55 minutes (``route-5/edge_strips_drc.txt``), the strips were taken out of the flow, and the
-   top was routed again from global routing.
+   obstruction, spacing to the strips) in its last 24 reports, up to its 35th iteration. It was
+   stopped after 55 minutes (``route-5/edge_strips_drc.txt``), the strips were taken out of the
+   flow, and the top was routed again from global routing.
 
 Implementation
 --------------
