@@ -135,7 +135,7 @@ Each FIFO and toggle handshake between two domains brings each side's reset into
 side through its own ``fhr_reset_sync``, so both halves are cleared and held empty while either
 reset is asserted. No port accepts a transfer while the logic behind it is in reset:
 ``reg_ack`` stays low, ``m_axis*_tvalid`` stays low except for the padding described below,
-and ``tx_data*`` sends the idle pattern.
+and ``tx_data*`` sends zeros in the transmit reset and the idle pattern in the core reset.
 
 .. list-table::
    :header-rows: 1
@@ -162,10 +162,11 @@ and ``tx_data*`` sends the idle pattern.
      - 32 rx_clk cycles
    * - ``tx_rst_n``
      - tx_clk
-     - Clears the four transmit halves and the TX FIFOs. ``tx_data*`` send idles at the old
-       block phase. After release the lanes stay in reset 8 more tx_clk cycles and until the
-       core side has seen the FIFOs cleared, and then start again from lane 0 (not counted
-       in ``TX_RESTARTS``).
+     - Clears the four transmit halves and the TX FIFOs. After release the lanes stay in
+       reset 8 more tx_clk cycles and until the core side has seen the FIFOs cleared, and then
+       start again from lane 0 (not counted in ``TX_RESTARTS``). ``tx_data*`` send zeros until
+       the second tx_clk edge after the lanes leave reset, and then the idle pattern at the new
+       block phase.
      - 32 tx_clk cycles
    * - ``smp_rst_n``
      - clk_smp
@@ -264,10 +265,11 @@ blocks, and runs a 66-to-16 gearbox. The five slots are interleaved bit by bit i
 
 Lane 0's block boundaries are fixed by the first tx_clk edge E at which ``tx_rst_n`` is sampled
 high. They fall on bit 0 of the word presented from edge E+1 and every 66 bits after it. Every
-partition sees the same E. The transmit gearboxes have no reset, so while ``tx_rst_n`` is
-asserted the idle pattern continues at the old block phase, and at E all slots move to their
-new phase once. The far end sees a slip and regains block lock on the idles within 64 blocks.
-After power-up ``tx_data`` is unknown in a four-state simulation until E.
+partition sees the same E. While ``tx_rst_n`` is asserted, and at edge E, each gearbox is
+loaded with the start of the new phase and ``tx_data`` is cleared, so the lane sends zeros from
+the first tx_clk edge in reset until E+1 and then the idle pattern at its new phase. The far end
+loses block lock on the zeros and regains it on the idles within 64 blocks. A four-state
+simulation sees ``tx_data`` defined from the first tx_clk edge at which the reset is seen.
 
 PCS lane L (slot L div 4 of partition L mod 4) starts its blocks floor(13L/5) bits after lane
 0, which is 2.6 bits or about 0.5 ns a lane and 49 bits (9.5 ns) for lane 19. This is the rate

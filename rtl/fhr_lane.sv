@@ -186,7 +186,8 @@ module fhr_lane #(
     tx_reset_last <= tx_reset;
   end
 
-  assign rephase = tx_reset_last && !tx_reset;
+  // The gearboxes hold the new block phase through the reset and the first edge after it
+  assign rephase = tx_reset || tx_reset_last;
 
   always_ff @(posedge tx_clk) begin
     if (tx_reset) begin
@@ -250,10 +251,15 @@ module fhr_lane #(
     end
   end
 
+  // Zeros while the gearboxes hold their phase, so the lane is defined from the first edge in reset
   always_ff @(posedge tx_clk) begin
-    for (int j = 0; j < 16; j++) begin
-      for (int s = 0; s < 5; s++) begin
-        tx_data[5 * j + s] <= tx_word[s][j];
+    if (rephase) begin
+      tx_data <= '0;
+    end else begin
+      for (int j = 0; j < 16; j++) begin
+        for (int s = 0; s < 5; s++) begin
+          tx_data[5 * j + s] <= tx_word[s][j];
+        end
       end
     end
   end

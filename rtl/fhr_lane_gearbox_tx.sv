@@ -3,7 +3,7 @@ module fhr_lane_gearbox_tx
   import fhr_lane_pkg::*;
 (
   input  logic        clk,
-  input  logic        rephase,       // restart with a block boundary stagger bits into the next word
+  input  logic        rephase,       // hold a block boundary stagger bits into the next word
   input  logic [5:0]  stagger,
   input  logic [65:0] block,         // taken in a cycle with load high
   output logic        load,
@@ -29,8 +29,6 @@ module fhr_lane_gearbox_tx
     end
   end
 
-  // The store runs through reset on idle blocks, so the line carries the idle pattern.
-  // It is brought to a known phase only when the reset ends.
   always_ff @(posedge clk) begin
     if (rephase) begin
       store <= tail;

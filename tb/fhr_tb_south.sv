@@ -142,14 +142,15 @@ module fhr_tb_south (
       vector_done(error_end);
       return;
     end
+    // A damaged frame's serial is not trusted, since a transmit reset zeros the rest of its bytes
     if (serial < 0 || !scoreboard.exists(serial)) begin
-      if (serial >= 0 && serial_seen.exists(serial)) begin
-        duplicates++;
-        fail($sformatf("south: frame %0d received twice", serial));
-      end else if (error_end || !fcs_good(frame_bytes)) begin
+      if (error_end || !fcs_good(frame_bytes)) begin
         frames_cut++;
         if (!disturbed(frame_time - 2000.0, $realtime))
           fail($sformatf("south: damaged frame of %0d bytes with unknown serial", frame_bytes.size()));
+      end else if (serial >= 0 && serial_seen.exists(serial)) begin
+        duplicates++;
+        fail($sformatf("south: frame %0d received twice", serial));
       end else begin
         fail($sformatf("south: unexpected frame, serial %0d, %0d bytes", serial, frame_bytes.size()));
       end
@@ -611,20 +612,6 @@ module fhr_tb_south (
     return 0;
   endfunction
 
-  // The bits in front of a new idle phase are the head of an idle block at the old phase and the
-  // tail of one at the new phase
-  function automatic bit idle_junction(logic [131:0] bits, int length);
-    bit good;
-    for (int split = 0; split <= length; split++) begin
-      good = 1'b1;
-      for (int i = 0; i < length && good; i++)
-        good = bits[i] == (i < split ? IDLE_BLOCK[i] : IDLE_BLOCK[66 - length + i]);
-      if (good)
-        return 1'b1;
-    end
-    return 1'b0;
-  endfunction
-
   function automatic void slot_bits(int slot, logic [15:0] bits);
     logic [65:0] block;
     bit header_good;
@@ -637,24 +624,29 @@ module fhr_tb_south (
       block = slot_buffer[slot][65:0];
       header_good = block[0] ^ block[1];
 
-      // The idle pattern jumps to a new block phase when tx_rst_n is released. Follow the jump at
-      // once, since the 64 headers of a normal relock would miss the start that comes soon after.
-      if (slot_locked[slot] && slot_idle[slot] && block != IDLE_BLOCK) begin
+      // The lane sends zeros while tx_rst_n is held, and then the idle pattern at its new block
+      // phase. The first set bit after the zeros is the sync header of an idle block, since an
+      // idle block ends in 56 zeros and no lane's stagger is longer. The lane keeps its lock,
+      // because the 64 headers of a normal relock would miss the start that comes soon after.
+      if (block == '0) begin
         if (slot_count[slot] < 132)
           break;
-        shift = 0;
-        for (int k = 1; k < 66 && shift == 0; k++)
-          if (slot_buffer[slot][k +: 66] == IDLE_BLOCK)
+        shift = 66;
+        for (int k = 131; k >= 66; k--)
+          if (slot_buffer[slot][k])
             shift = k;
-        if (shift > 0) begin
-          if (!idle_junction(slot_buffer[slot][131:0], shift))
-            fail($sformatf("south: slot %0d sent %0d bits in front of the new idle phase that are not idle", slot,
-                           shift));
-          slot_buffer[slot] = slot_buffer[slot] >> shift;
-          slot_count[slot] -= shift;
-          slot_position[slot] += shift;
-          continue;
-        end
+        if (!slot_idle[slot] && checking)
+          idle_restarts++;
+        slot_idle[slot] = 1'b1;
+        slot_bip_valid[slot] = 1'b0;
+        marker_unlock(slot);
+        ring_fill[slot_lane[slot]] = 0;
+        if (aligned)
+          realign("transmit reset");
+        slot_buffer[slot] = slot_buffer[slot] >> shift;
+        slot_count[slot] -= shift;
+        slot_position[slot] += shift;
+        continue;
       end
 
       // The idle pattern shows good sync headers at bit offsets 0, 2, 6 and 65. Move to its own block
@@ -710,20 +702,13 @@ module fhr_tb_south (
     end
   endfunction
 
-  // Idle pattern during tx_rst_n
+  // Zeros during tx_rst_n
   function automatic void idle_check();
-    bit found;
-    bit good;
     for (int slot = 0; slot < LANES; slot++) begin
-      found = 1'b0;
-      for (int phase = 0; phase < 66 && !found; phase++) begin
-        good = 1'b1;
-        for (int i = 0; i < idle_count[slot] && good; i++)
-          good = idle_bits[slot][i] == IDLE_BLOCK[(i + phase) % 66];
-        found = good;
-      end
-      if (!found)
-        fail($sformatf("south: slot %0d did not send the idle pattern while tx_rst_n was asserted", slot));
+      if (idle_count[slot] == 0)
+        fail($sformatf("south: slot %0d was not watched while tx_rst_n was asserted", slot));
+      else if (idle_bits[slot] != '0)
+        fail($sformatf("south: slot %0d did not send zeros while tx_rst_n was asserted", slot));
       idle_count[slot] = 0;
       idle_bits[slot] = '0;
     end

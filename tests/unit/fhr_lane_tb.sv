@@ -289,16 +289,9 @@ module fhr_lane_tb;
         for (int j = 0; j < 16; j++) reset_words[s][w][j] = tx_data[5 * j + s];
     end
     tx_rst_n <= 1;
-    for (int s = 0; s < 5; s++) begin
-      bit found = 0;
-      for (int phase = 0; phase < 66 && !found; phase++) begin
-        bit good = 1;
-        for (int i = 0; i < 24 * 16; i++)
-          if (reset_words[s][i / 16][i % 16] != IDLE[(i + phase) % 66]) good = 0;
-        found = good;
-      end
-      if (!found) fail($sformatf("tx slot %0d: no idle pattern during tx_rst_n", s));
-    end
+    for (int s = 0; s < 5; s++)
+      for (int w = 0; w < 24; w++)
+        if (reset_words[s][w] != '0) fail($sformatf("tx slot %0d: no zeros during tx_rst_n", s));
   endtask
 
   task automatic receive_reset();
