@@ -17,10 +17,20 @@ proc clock_names {pin} {
   return [lsort [lmap clock [get_property $pin clocks] {get_name $clock}]]
 }
 
+# The first stages of a bus as one name, with the bit index as *, or the names themselves where
+# they differ in more than the index
+proc first_stage {cells} {
+  set names [lsort -unique [lmap cell $cells {
+    regsub {(g_(wr|rd)_gray_sync)\[\d+\]} [string map {\\ ""} [get_full_name $cell]] {\1[*]}
+  }]]
+  return [join $names " "]
+}
+
 set status [catch {
   load_design
   set corner $::env(FHR_CORNER)
-  set binding [expr {$corner eq $::env(FHR_BINDING_CORNER)}]
+  set data [open [setting FHR_CROSSING_DATA] w]
+  puts $data [join {bus launch capture first_stage bits delay_ps skew_ps} \t]
   set instances {}
   if {[info exists ::env(FHR_PARTITION_INSTANCES)]} {
     set instances $::env(FHR_PARTITION_INSTANCES)
@@ -66,7 +76,8 @@ set status [catch {
   # DELAY AND BIT SKEW
   # The delay runs from the launching register's clock pin to the synchronizer's D pin, on the
   # late path with the SDC's derates. A bit arrives at the launch clock's arrival at that pin
-  # plus the delay, so the bit skew counts clock tree differences too.
+  # plus the delay, so the bit skew counts clock tree differences too. Every corner is judged,
+  # and every bus gets a row in the data file, with - for what could not be measured.
   foreach bus [lsort [dict keys $buses]] {
     set bits [dict get $buses $bus]
     set worst_delay 0.0
@@ -93,25 +104,26 @@ set status [catch {
       lappend arrivals $arrival
       note [format "%s\[%s\]: from %s, delay %.1f ps, arrival %.1f ps" $bus $bit [lindex $starts 0] $delay $arrival]
     }
-    if {[llength $arrivals] < 2} {
-      record MISS "bits/$corner/$bus" [llength $arrivals] "limit at least 2 bits"
-      continue
-    }
     set launch_clocks [lsort -unique $launch_clocks]
     set capture_clocks [lsort -unique $capture_clocks]
+    set row [list $bus [join $launch_clocks ,] [join $capture_clocks ,] [first_stage [dict values $bits]] \
+      [dict size $bits]]
+    if {[llength $arrivals] != [dict size $bits] || [llength $arrivals] < 2} {
+      record MISS "bits/$corner/$bus" "[llength $arrivals] of [dict size $bits]" "limit every bit, at least 2"
+      puts $data [join [list {*}$row - -] \t]
+      continue
+    }
     if {[llength $launch_clocks] != 1 || [llength $capture_clocks] != 1 || $launch_clocks eq $capture_clocks} {
       record MISS "clocks/$corner/$bus" "$launch_clocks>$capture_clocks" "limit one clock to another"
+      puts $data [join [list {*}$row - -] \t]
       continue
     }
     set skew [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+    puts $data [join [list {*}$row [format %.1f $worst_delay] [format %.1f $skew]] \t]
     set title "$bus ($launch_clocks to $capture_clocks, [llength $arrivals] bits)"
-    if {$binding} {
-      judge "delay/$corner/$title" $worst_delay "<=" $delay_limit ps
-      judge "skew/$corner/$title" $skew "<=" $skew_limit ps
-    } else {
-      record INFO "delay/$corner/$title" [format "%.1f ps" $worst_delay] "limit <= $delay_limit ps at $::env(FHR_BINDING_CORNER)"
-      record INFO "skew/$corner/$title" [format "%.1f ps" $skew] "limit <= $skew_limit ps at $::env(FHR_BINDING_CORNER)"
-    }
+    judge "delay/$corner/$title" $worst_delay "<=" $delay_limit ps
+    judge "skew/$corner/$title" $skew "<=" $skew_limit ps
   }
+  close $data
 } message]
 finish $status $message

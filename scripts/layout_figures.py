@@ -5,8 +5,10 @@ import sys
 
 import odb
 
+# The partition is held to its 58% utilization target within one point either way.
 LIMITS = {
-    "max_utilization_pct": 58.0,
+    "min_utilization_pct": 57.0,
+    "max_utilization_pct": 59.0,
     "max_channel_um": 12.0,
     "max_slvt_pct": 32.0,
 }
@@ -87,7 +89,7 @@ def share(part, whole):
 
 
 # PARTITION UTILIZATION
-def check_utilization(block, limit):
+def check_utilization(block, low, high):
     core = block.getCoreArea()
     dbu = block.getDbUnitsPerMicron()
     core_area = core.dx() * core.dy() / dbu / dbu
@@ -96,9 +98,9 @@ def check_utilization(block, limit):
         judge(False, f"utilization {block.getName()}: core {core_area:.1f} um2, cells {cell_area:.1f} um2, nothing to measure")
         return
     utilization = share(cell_area, core_area)
-    judge(utilization <= limit,
+    judge(low <= utilization <= high,
           f"utilization {block.getName()}: {cell_area:,.1f} um2 of cells and taps over a core of {core_area:,.1f} um2 "
-          f"= {utilization:.1f}% (at most {limit:g}%)")
+          f"= {utilization:.2f}% ({low:g}% to {high:g}%)")
 
 
 # CHANNELS BETWEEN PARTITIONS
@@ -157,7 +159,7 @@ def main():
     try:
         lane = load(args.lane, args.lef)
         top = load(args.top, args.lef) if args.top else None
-        check_utilization(lane, limits["max_utilization_pct"])
+        check_utilization(lane, limits["min_utilization_pct"], limits["max_utilization_pct"])
         copies = 0
         if top is not None:
             copies = check_channels(top, lane.getName(), limits["max_channel_um"])

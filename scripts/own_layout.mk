@@ -7,14 +7,15 @@ OWN_FIGURES = openroad -exit -no_init -python $(OWN_LAYOUT_ROOT)/scripts/layout_
 OWN_IR = python3 $(OWN_LAYOUT_ROOT)/scripts/ir_sum.py
 OWN_XCHECK = python3 $(OWN_LAYOUT_ROOT)/scripts/xcheck.py
 OWN_SCAN = python3 $(OWN_LAYOUT_ROOT)/scripts/scan_shift.py
+OWN_PORTS = openroad -exit -no_init -python $(OWN_LAYOUT_ROOT)/scripts/port_nets.py
 
-.PHONY: own-layout own-floorplan own-ir own-xcheck own-scan own-layout-selftest
+.PHONY: own-layout own-floorplan own-ports own-ir own-xcheck own-scan own-layout-selftest
 
 # CHECKS ON THE FINAL LAYOUTS
 # Each writes its report to the build folder and fails on any miss or missing input.
 own-layout:
 	status=0; \
-	for target in own-floorplan own-ir own-xcheck own-scan; do \
+	for target in own-floorplan own-ports own-ir own-xcheck own-scan; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
@@ -23,6 +24,13 @@ own-floorplan:
 	mkdir -p $(OWN_LAYOUT_BUILD)
 	$(OWN_FIGURES) --lane $(LANE_FINAL)/6_final.odb --top $(TOP_FINAL)/6_final.odb \
 	  --report $(OWN_LAYOUT_BUILD)/floorplan.txt
+
+# Every west port but tx_clk and tx_rst_n goes straight to its partition pin: four lanes of
+# rx_clk, rx_rst_n, 80 rx_data and 80 tx_data bits.
+own-ports:
+	mkdir -p $(OWN_LAYOUT_BUILD)
+	$(OWN_PORTS) --top $(TOP_FINAL)/6_final.odb --lane-report $(SIGNOFF_REPORTS)/fhr_lane/report.json \
+	  --lane-layout $(LANE_FINAL)/6_final.odb --ports 648 --report $(OWN_LAYOUT_BUILD)/ports.txt
 
 own-ir:
 	mkdir -p $(OWN_LAYOUT_BUILD)
@@ -52,11 +60,25 @@ own-layout-selftest:
 	mkdir -p $(OWN_SELFTEST)
 	! $(OWN_FIGURES) --lane $(OWN_LAYOUT_CASES)/layout_lane_bad.def --top $(OWN_LAYOUT_CASES)/layout_top_bad.def \
 	  --lef $(OWN_LAYOUT_CASES)/layout_fhr_lane.lef --report $(OWN_SELFTEST)/floorplan.txt > $(OWN_SELFTEST)/floorplan.log 2>&1
-	grep -q "^MISS  utilization fhr_lane: .* = 72.5% (at most 58%)" $(OWN_SELFTEST)/floorplan.txt
+	grep -q "^MISS  utilization fhr_lane: .* = 72.50% (57% to 59%)" $(OWN_SELFTEST)/floorplan.txt
 	grep -q "^MISS  channel u_lane0 to u_lane1: 14.00 um" $(OWN_SELFTEST)/floorplan.txt
 	grep -q "^PASS  channel u_lane2 to u_lane3: 6.00 um" $(OWN_SELFTEST)/floorplan.txt
 	grep -q "^MISS  SLVT fhr_lane: 4 of 9 cells" $(OWN_SELFTEST)/floorplan.txt
 	grep -q "^MISS  SLVT whole chip with 4 partitions: 16 of 39 cells" $(OWN_SELFTEST)/floorplan.txt
+	! $(OWN_FIGURES) --lane $(OWN_LAYOUT_CASES)/layout_lane_low.def \
+	  --report $(OWN_SELFTEST)/floorplan_low.txt > $(OWN_SELFTEST)/floorplan_low.log 2>&1
+	grep -q "^MISS  utilization fhr_lane: .* = 42.50% (57% to 59%)" $(OWN_SELFTEST)/floorplan_low.txt
+	! $(OWN_PORTS) --top $(OWN_LAYOUT_CASES)/ports_top_bad.def --lef $(OWN_LAYOUT_CASES)/ports_fhr_lane.lef \
+	  --lane-report $(OWN_LAYOUT_CASES)/ports_lane_report.json --lane-layout $(OWN_LAYOUT_CASES)/layout_lane_bad.def \
+	  --ports 7 --report $(OWN_SELFTEST)/ports.txt > $(OWN_SELFTEST)/ports.log 2>&1
+	grep -q "^PASS  port rx_data0\[0\]: u_lane0/rx_data\[0\] (fhr_lane) alone, 1.01 um" $(OWN_SELFTEST)/ports.txt
+	grep -q "^MISS  port rx_data0\[1\]: 0 partition pins; cells port_buffer/A" $(OWN_SELFTEST)/ports.txt
+	grep -q "^MISS  port rx_data0\[2\]: cells second_load/A" $(OWN_SELFTEST)/ports.txt
+	grep -q "^MISS  port rx_data0\[3\]: wire 10.98 um (at most 3 um)" $(OWN_SELFTEST)/ports.txt
+	grep -q "^MISS  port rx_data0\[4\]: meets u_lane0/rx_data\[5\]" $(OWN_SELFTEST)/ports.txt
+	grep -q "^MISS  port rx_clk0: no routed wire" $(OWN_SELFTEST)/ports.txt
+	grep -q "^MISS  fhr_lane port_buffers in its own sign-off run: fail" $(OWN_SELFTEST)/ports.txt
+	grep -q "^MISS  fhr_lane sign-off run made on .*layout_lane_bad.def" $(OWN_SELFTEST)/ports.txt
 	! $(OWN_IR) --lane $(OWN_LAYOUT_CASES)/ir_lane_report.json --top $(OWN_LAYOUT_CASES)/ir_top_report.json \
 	  --report $(OWN_SELFTEST)/ir.txt > $(OWN_SELFTEST)/ir.log 2>&1
 	grep -q "^MISS  ir VDD: 1.4% in fhr_lane + 1.7% in barbuda_fhr = 3.1% (at most 3%)" $(OWN_SELFTEST)/ir.txt

@@ -123,17 +123,27 @@ own-clocks: $(OWN_INPUTS)
 
 # CROSSINGS
 # 20 Gray buses in each partition copy (five RX and five TX FIFOs, a pointer each way) and 8 in
-# the top (four readout FIFOs). The slow corner binds.
-OWN_CROSSINGS = FHR_BINDING_CORNER=slow FHR_CROSSING_DELAY_PS=1000 FHR_CROSSING_SKEW_PS=150 \
+# the top (four readout FIFOs), judged at both corners. Each session also writes its figures
+# per bus, and crossing_table.py joins the corners into one table and a summary.
+OWN_CROSSING_SKEW_PS = 150
+OWN_CROSSING_DELAY_PS = 1000
+OWN_CROSSINGS = FHR_CROSSING_DELAY_PS=$(OWN_CROSSING_DELAY_PS) FHR_CROSSING_SKEW_PS=$(OWN_CROSSING_SKEW_PS) \
                 FHR_BUSES_PER_PARTITION=20 FHR_BUSES_TOP=8
+OWN_CROSSING_TABLE = python3 $(OWN_SCRIPTS)/crossing_table.py \
+                     --skew-ps $(OWN_CROSSING_SKEW_PS) --delay-ps $(OWN_CROSSING_DELAY_PS)
 
 own-crossings: $(OWN_INPUTS)
 	mkdir -p $(OWN_REPORTS)
-	rm -f $(OWN_REPORTS)/crossings_*
-	$(call run_session,crossings,crossings.tcl,func,slow,$(FHR_ROOT)/constraints/barbuda_fhr.func.sdc $(OWN_SCRIPTS)/flat_partition.sdc,$(OWN_FLAT) $(OWN_CROSSINGS)) \
-	$(call run_session,crossings,crossings.tcl,func,fast,$(FHR_ROOT)/constraints/barbuda_fhr.func.sdc $(OWN_SCRIPTS)/flat_partition.sdc,$(OWN_FLAT) $(OWN_CROSSINGS)) \
+	rm -f $(OWN_REPORTS)/crossings_* $(OWN_DIR)/crossing_*
+	$(call run_session,crossings,crossings.tcl,func,slow,$(FHR_ROOT)/constraints/barbuda_fhr.func.sdc $(OWN_SCRIPTS)/flat_partition.sdc,$(OWN_FLAT) $(OWN_CROSSINGS) FHR_CROSSING_DATA=$(OWN_REPORTS)/crossings_func_slow.tsv) \
+	$(call run_session,crossings,crossings.tcl,func,fast,$(FHR_ROOT)/constraints/barbuda_fhr.func.sdc $(OWN_SCRIPTS)/flat_partition.sdc,$(OWN_FLAT) $(OWN_CROSSINGS) FHR_CROSSING_DATA=$(OWN_REPORTS)/crossings_func_fast.tsv) \
 	wait
+	$(OWN_CROSSING_TABLE) --buses 88 \
+	  --corner SS=$(OWN_REPORTS)/crossings_func_slow.tsv --corner FF=$(OWN_REPORTS)/crossings_func_fast.tsv \
+	  --table $(OWN_DIR)/crossing_table.txt --summary $(OWN_DIR)/crossing_summary.txt; \
+	echo $$? > $(OWN_DIR)/crossing_table.status
 	$(call summarize,crossings,2)
+	test "$$(cat $(OWN_DIR)/crossing_table.status)" = 0
 
 own-timing: own-sta own-clocks own-crossings
 
@@ -153,7 +163,7 @@ OWN_CASE_FLAT = FHR_TOP=case_top FHR_NETLISTS="$(OWN_CASE)/case_part.v $(OWN_CAS
 OWN_CASE_CLOCKS = FHR_CLOCK_LIMITS="clk_b 100 595 clk_a0 80 350 clk_a1 80 350"
 OWN_CASE_PARTITION = FHR_TOP=case_part FHR_NETLISTS=$(OWN_CASE)/case_part.v FHR_SDC=$(OWN_CASE)/case_part.sdc \
                      FHR_SCOPE=partition FHR_CLOCK_LIMITS="clk_a 80 150"
-OWN_CASE_CROSSINGS = FHR_BINDING_CORNER=slow FHR_CROSSING_DELAY_PS=1000 FHR_CROSSING_SKEW_PS=150 \
+OWN_CASE_CROSSINGS = FHR_CROSSING_DELAY_PS=$(OWN_CROSSING_DELAY_PS) FHR_CROSSING_SKEW_PS=$(OWN_CROSSING_SKEW_PS) \
                      FHR_BUSES_PER_PARTITION=2 FHR_BUSES_TOP=1
 
 own-timing-selftest: $(OWN_BUILD)/libs_slow.txt
@@ -168,15 +178,23 @@ own-timing-selftest: $(OWN_BUILD)/libs_slow.txt
 	$(call selftest_run,$(OWN_CASE_FLAT) FHR_CHECK=flat_sta FHR_SPEF=$(OWN_TEST)/good.spef,sta_good,flat_sta.tcl)
 	$(call selftest_run,$(OWN_CASE_FLAT) FHR_CHECK=clock_tree FHR_SPEF=$(OWN_TEST)/good.spef $(OWN_CASE_CLOCKS),clocks_good,clock_tree.tcl)
 	$(call selftest_run,$(OWN_CASE_PARTITION) FHR_CHECK=clock_tree FHR_SPEF=$(OWN_CASE)/case_part.spef,partition_good,clock_tree.tcl)
-	$(call selftest_run,$(OWN_CASE_FLAT) FHR_CHECK=crossings FHR_SPEF=$(OWN_TEST)/good.spef $(OWN_CASE_CROSSINGS),crossings_good,crossings.tcl)
+	$(call selftest_run,$(OWN_CASE_FLAT) FHR_CHECK=crossings FHR_SPEF=$(OWN_TEST)/good.spef $(OWN_CASE_CROSSINGS) FHR_CROSSING_DATA=$(OWN_TEST)/crossings_good.tsv,crossings_good,crossings.tcl)
+	$(OWN_CROSSING_TABLE) --buses 5 --corner SS=$(OWN_TEST)/crossings_good.tsv --table $(OWN_TEST)/crossing_table_good.txt \
+	  --summary $(OWN_TEST)/crossing_summary_good.txt > $(OWN_TEST)/crossing_table_good.log 2>&1
 	! $(call selftest_run,$(OWN_CASE_FLAT) FHR_CHECK=flat_sta FHR_SPEF=$(OWN_TEST)/bad.spef,sta_bad,flat_sta.tcl)
 	! $(call selftest_run,$(OWN_CASE_FLAT) FHR_CHECK=clock_tree FHR_SPEF=$(OWN_TEST)/bad.spef $(OWN_CASE_CLOCKS),clocks_bad,clock_tree.tcl)
 	! $(call selftest_run,$(OWN_CASE_PARTITION) FHR_CHECK=clock_tree FHR_SPEF=$(OWN_CASE)/case_part_bad.spef,partition_bad,clock_tree.tcl)
-	! $(call selftest_run,$(OWN_CASE_FLAT) FHR_CHECK=crossings FHR_SPEF=$(OWN_TEST)/bad.spef $(OWN_CASE_CROSSINGS),crossings_bad,crossings.tcl)
+	! $(call selftest_run,$(OWN_CASE_FLAT) FHR_CHECK=crossings FHR_SPEF=$(OWN_TEST)/bad.spef $(OWN_CASE_CROSSINGS) FHR_CROSSING_DATA=$(OWN_TEST)/crossings_bad.tsv,crossings_bad,crossings.tcl)
+	! $(OWN_CROSSING_TABLE) --buses 5 --corner SS=$(OWN_TEST)/crossings_bad.tsv --table $(OWN_TEST)/crossing_table_bad.txt \
+	  --summary $(OWN_TEST)/crossing_summary_bad.txt > $(OWN_TEST)/crossing_table_bad.log 2>&1
 	grep -q "^MISS  setup/func/slow/clk_b " $(OWN_TEST)/sta_bad.txt
 	grep -q "^MISS  flat/skew/slow/clk_a0 " $(OWN_TEST)/clocks_bad.txt
 	grep -q "^MISS  partition/insertion/slow/clk_a " $(OWN_TEST)/partition_bad.txt
 	grep -q "^MISS  delay/slow/u_part0/u_fifo.wr_gray " $(OWN_TEST)/crossings_bad.txt
 	grep -q "^MISS  skew/slow/u_part1/u_fifo.wr_gray " $(OWN_TEST)/crossings_bad.txt
 	grep -q "FAILED" $(OWN_TEST)/crossings_bad.txt
+	grep -q "^u_part0/u_fifo.wr_gray .* MISS  *u_part0/u_fifo.g_wr_gray_sync\[\*\].u_sync.meta" $(OWN_TEST)/crossing_table_bad.txt
+	grep -q "^MISS  u_part0/u_fifo.wr_gray (clk_a0 to clk_b): skew .* ps at SS" $(OWN_TEST)/crossing_summary_bad.txt
+	grep -q "^MISS  u_part1/u_fifo.wr_gray (clk_a1 to clk_b): path .* ps at SS" $(OWN_TEST)/crossing_summary_bad.txt
+	grep -q "^CROSSING REPORT FAILED" $(OWN_TEST)/crossing_summary_bad.txt
 	@echo "own-timing-selftest: every check passed the good case and reported its miss on the bad one"
