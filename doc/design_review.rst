@@ -5,8 +5,12 @@ The findings below came from a review of the plan, which worked concrete cases t
 before any design work began. Each was fixed in the plan and in the specification. R10 and R11 are
 two further cases, of the AXI outputs and the grid readout under reset.
 
-Bench runs are named by their plusarg (``+test=NAME``). The runs and their figures are listed
-in the specification, section Verification.
+Bench runs are named by their plusarg (``+test=NAME``) and belong to the main bench unless the
+second bench or a unit testbench is named. The runs are listed in the specification, section
+Verification. The main bench's eleven runs passed in signoff-8, and again on both netlists in
+its gatesim check, from three random starts and from all ones. The seven unit testbenches passed
+under ``make unit`` in bench-4. The last column gives what each run checks, as read in the
+benches, and says where no run covers a part of the fix.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +32,9 @@ in the specification, section Verification.
        the read-ahead queue. The transmit lanes start their blocks at a fixed stagger in
        reorder order (13/5 bit per lane, 49 bits for lane 19). The relay pipeline is held to
        10 core cycles and the budget is taken for the last lane.
-     - ``latency``: start blocks on every lane position, after insertions and deletions.
-       ``relay_latency_ps`` 78,212 in bench-3
+     - ``latency``: start blocks on all 20 lane positions, after idle insertions and deletions
+       (18,564 and 61 in signoff-8), with every lane's start checked against the stagger by the
+       south receiver model. ``relay_latency_ps`` 78,212 in signoff-8
    * - R2
      - A start block that meets a south marker round leaves one round (12.8 ns) late. The
        removed north marker leaves a one-round hole in the input, usually inside a long frame,
@@ -39,9 +44,10 @@ in the specification, section Verification.
        north marker, whose position is known from the deskew, so the first gap there inserts a
        round of idles. A marker round is counted as contention and its latency is reported
        separately.
-     - ``latency`` (``marker_round_latency_ps`` 86,094 in bench-3) and ``markers``
-       (``AM_INTERVAL`` 127, frames across a north marker and frames meeting a south round,
-       no transmit restart). ``markers`` passes in bench-3 with 14 and 13 such frames
+     - ``latency`` (``marker_round_latency_ps`` 86,094 in signoff-8) and ``markers``
+       (``AM_INTERVAL`` 127, at least 10 frames across a north marker and 10 meeting a south
+       round, ``TX_RESTARTS`` at 0 and no fall back to the idle pattern). ``markers`` had 14 and
+       13 such frames in signoff-8
    * - R3
      - With lane 12 180 ns late, lane 3 loses block lock and regains marker lock on marker
        k+1 while lane 12 still holds marker k from 16,383 blocks earlier. Lane 12 is then read
@@ -49,8 +55,11 @@ in the specification, section Verification.
      - serious
      - Alignment is taken on one marker set recorded after all 20 lanes hold lock. Every later
        set must fall in one read row, and a mismatch or a lost lock realigns the whole port.
-     - ``relock``: a lane loses lock and relocks in traffic at 180 ns skew, and a lane finds
-       its first marker one interval late. Both end with good frames.
+     - ``relock``: at 180 ns skew, a one-bit slip on one lane, then that lane's partition
+       reset with its first marker spoiled so that it locks one interval late, then this case
+       itself (the earliest lane relocks one marker later while the latest holds the old
+       one). ``STATUS[0]`` is polled low until every lane has relocked, ``REALIGNS`` is
+       checked, and frames after each case are checked
    * - R4
      - After power-up or ``tx_rst_n``, a tx_clk read instant sees lanes 0 to 13 of a row but
        not lanes 14 to 19. Those lanes stay one row behind for good with their markers in
@@ -59,8 +68,11 @@ in the specification, section Verification.
      - One start signal for all 20 slots, raised only after a whole first row is written.
        Distribution restarts at lane 0 after the TX FIFOs are cleared, and an underflow in
        any slot restarts all 20.
-     - ``txstart``: ``tx_rst_n`` alone in traffic and start from several clock phases,
-       checked by the south receiver model
+     - ``txstart``: ``tx_rst_n`` alone four times in traffic at random phases and lengths. The
+       south receiver model checks the lane order and data of five starts (95 lane starts
+       against the stagger in signoff-8), and ``TX_RESTARTS`` must stay at 0. No top-level
+       run checks an underflow restart. ``fhr_txpath_tb`` (a stalled frame gives one counted
+       restart) and ``fhr_lane_tb`` (underflow once the feed stops) cover it
    * - R5
      - After an odd number of register accesses, ``core_rst_n`` alone clears the core half
        of the toggle handshake. The port acknowledges while the file is in reset and the core
@@ -70,25 +82,30 @@ in the specification, section Verification.
      - Both halves of every toggle crossing are cleared while either reset is asserted, no
        request is captured while the core is in reset, and every minimum reset length covers
        the round trip.
-     - ``resets``, ``handshake`` and ``registers``: each reset alone during an access and
-       during a symbol, an access in the first cycle after each reset
+     - ``resets``: each reset alone at its minimum length in traffic, an access in the first
+       clk_reg cycle after each, then all together. ``handshake``: ``core_rst_n`` swept over a
+       register write in 3 ns steps and ``reg_rst_n`` in 20 ns steps, with no replayed or
+       phantom write, ``smp_rst_n`` during an access, and ``smp_rst_n`` and ``core_rst_n``
+       during a readout, where the packet spacing check catches a phantom strobe.
+       ``fhr_regs_tb`` repeats the register cases on the unit. The ``resets`` run checks no
+       whole AXI4-Stream packet (0 in signoff-8)
    * - R6
      - The grid macros power up with random contents, so the first strobe plays 1,272 random
        elements per antenna and unsent PRBs of the other buffer play random data.
      - serious
      - All 16 grid macros are swept to zero after ``core_rst_n`` (256 addresses in parallel).
        Grid writes and the first swap wait for the sweep.
-     - ``grid``: zeros wherever no PRB was sent, after every reset. The sign-off command's
-       gatesim check repeats the runs on the netlists with random memory contents, gatesim
-       result recorded in the run table
+     - ``grid``: every packet is compared with the grid model, which holds zeros wherever no
+       PRB was sent. Gatesim repeats every run on both netlists with memories filled at
+       random, and passed 22 of 22 in signoff-8
    * - R7
      - Four lanes at 25.78125 Gb/s carry 1.5625 blocks per ns, so a sustained workload can
        show at most 1,562 relay blocks and 446 PRBs per 1,000 cycles, against 2,000 and 500.
      - serious
      - Both figures are defined as capacity, counted only over cycles in which work waits,
        with the end-to-end rate printed beside them.
-     - ``workload``, from the PERF counters: ``relay_blocks_per_kcycle`` 2,000.0 and
-       ``prb_per_kcycle`` 500.0 in bench-3
+     - ``workload``, from the PERF counters, stopped with ``PERF_CONTROL`` and checked to hold
+       still: ``relay_blocks_per_kcycle`` 2,000.0 and ``prb_per_kcycle`` 500.0 in signoff-8
    * - R8
      - A 106-PRB section takes 212 ns to decompress. If its first PRB is written 100 ns before
        the strobe, about 56 PRBs land after the swap in the buffer being played and cleared,
@@ -97,9 +114,10 @@ in the specification, section Verification.
      - The window closes about 300 ns before the strobe (``WIN_CLOSE`` reset value 74 clk_smp
        cycles), and a write that would land after its buffer swapped is dropped and counted
        in ``WRITES_DROPPED``.
-     - ``grid``: a bad section across the window close mutes its symbol, and a late section
-       counts in ``SECTIONS_LATE``. No write is dropped in that run, so ``WRITES_DROPPED`` is
-       shown only by the extract unit testbench
+     - ``grid``: a bad section just before the window close mutes its symbol, and a section
+       after the close counts in ``SECTIONS_LATE`` (1 late, 2 muted in signoff-8). No write is
+       dropped in that run (0), so a write after the swap and ``WRITES_DROPPED`` are shown only
+       by ``fhr_extract_tb``. No run ends a bad frame in the cycle after a swap
    * - R9
      - A partition has about 5,600 flops. Scan replacement adds about 410 um2 and routing
        repair adds 8 to 24%, so the first 92 x 73 um core would be 64% full or more against
@@ -108,8 +126,8 @@ in the specification, section Verification.
      - The core is sized from the post-scan area times 1.2 (planned 111 x 80 um). Recomputed
        from the first synthesis at ``FIFO_DEPTH`` 4 it is 105.19 x 80.19 um, and the die
        259.2 x 389.07 um.
-     - floorplan check in CI on placed utilization. The routed partition fills 49.6% of its
-       core in route-1
+     - the floorplan check in CI on the placed partition, and the own floorplan check on the
+       final layout: 51.4% of the 8,435 um2 core (route-5, on route-4's partition)
    * - R10
      - ``core_rst_n`` alone, in the middle of an AXI packet, while the iFFT keeps running.
        If the AXI register and element counter were reset with the core, the packet would
@@ -120,8 +138,9 @@ in the specification, section Verification.
        with ``tvalid`` high is held until it is accepted, and the open packet is padded with
        zero elements to its 1,272nd element with ``tlast``. A new packet starts only with the
        first word of a symbol read after a strobe.
-     - ``grid``: ``core_rst_n`` while an antenna waits in mid-packet, every packet checked for
-       1,272 beats
+     - ``grid``: ``core_rst_n`` while antenna 2 waits at element 600 with ``tready`` low. The
+       AXI4-Stream checker holds every packet to 1,272 beats with ``tlast`` on the last, and
+       every beat to the hold rule. ``handshake`` adds ``core_rst_n`` during a readout
    * - R11
      - The buffers swap while the previous readout has not finished and has not cleared its
        words (``tready`` held low), so stale PRBs play in a later symbol. ``smp_rst_n`` alone
@@ -131,5 +150,7 @@ in the specification, section Verification.
        before the swap, both banks together, within 164 core cycles of the close, which
        ``WIN_CLOSE`` of 42 or more covers. After ``smp_rst_n`` the core-side reader
        is restarted as well, with no resume in mid-symbol.
-     - ``grid`` (``tready`` held low across the strobe) and ``handshake`` (``smp_rst_n`` and
-       ``core_rst_n`` during a readout)
+     - ``grid`` (``tready`` held low from element 400 across the strobe) and ``handshake``
+       (``smp_rst_n`` and ``core_rst_n`` during a readout, at two phases of a word).
+       ``fhr_extract_tb`` adds a stall across the strobe on the unit. No top-level run sets
+       ``WIN_CLOSE`` below 42

@@ -2,94 +2,386 @@ Integration notes
 =================
 
 barbuda-fhr is a hard macro of 259.2 x 389.07 um with its long edge to the west, where it abuts
-the SerDes quad of the fronthaul ports. It relays the north 100GBASE-R port to the south port and
-plays its own antennas' symbols to the iFFT on the east edge. The radio-unit SoC carries one
-instance. Port and register behaviour is given in the interface description, and every figure
-below that is not repeated here is in the specification.
+the SerDes quad of the fronthaul ports. It relays the north 100GBASE-R port to the south port
+and plays its own antennas' symbols to the iFFT on the east edge. The radio-unit SoC carries
+one instance. Port and register behaviour is in the interface description, and the design
+itself in the specification.
+
+Figures from the layout come from route-5 and its sign-off run signoff-8, each with its run
+named, and will change with the final build. Coordinates are in um from the block's south-west
+corner.
+
+Pins and edges
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 30 14
+
+   * - edge
+     - ports
+     - place (route-5)
+     - layer
+   * - west
+     - ``rx_clkN``, ``rx_rstN_n``, ``rx_dataN[79:0]``, ``tx_dataN[79:0]`` for lanes 0 to 3
+     - each lane level with its partition, table below
+     - M4
+   * - west
+     - ``tx_clk``, ``tx_rst_n``
+     - y 173.68 and 172.91, just south of the keep-out
+     - M4
+   * - north
+     - ``clk_reg``, ``reg_rst_n``, ``reg_*``, ``clk_core``, ``core_rst_n``, ``clk_smp``,
+       ``smp_rst_n``, ``scan_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - x 111.0 to 256.6, in that order from west to east
+     - M5
+   * - east
+     - ``m_axis0_*`` to ``m_axis3_*``
+     - one quarter of the edge each, antenna 0 at the north
+     - M4
+   * - top
+     - ``VDD``, ``VSS``
+     - 14 shapes each, section Power
+     - M9
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - lane
+     - partition (y)
+     - ``tx_dataN`` (y)
+     - ``rx_dataN`` (y)
+     - ``rx_clkN``, ``rx_rstN_n`` (y)
+   * - 0
+     - 305.66 to 388.01
+     - 306.92 to 346.57
+     - 347.10 to 385.79
+     - 386.27, 386.75
+   * - 1
+     - 217.10 to 299.45
+     - 218.36 to 258.01
+     - 258.54 to 297.23
+     - 297.71, 298.19
+   * - 2
+     - 89.38 to 171.73
+     - 90.64 to 130.28
+     - 130.81 to 169.50
+     - 169.98, 170.46
+   * - 3
+     - 1.10 to 83.45
+     - 2.36 to 42.01
+     - 42.54 to 81.23
+     - 81.71, 82.19
+
+Each west pin is placed level with the partition pin that it feeds, so the wire inside the
+block runs straight east across the 1.08 um margin. No cell stands between a west port and its
+partition, and each partition buffers its own ports.
+
+Keep-out
+--------
+
+The keep-out is 30 um wide and 40 um high, at x 0 to 30 and y 174.535 to 214.535, between
+lanes 1 and 2. It is left for the SerDes quad's shared transmit PLL and its clean supply, which
+the SoC brings in. Inside it the block has no cells, rows, signal wires or supply shapes, and
+an obstruction on every routing and cut layer. The two westmost pairs of M9 supply stripes stop
+1 um short of its north and south edges. The floorplan check holds the placed top to this, and
+the route-5 final layout has no supply shape inside it. The block's supply must not be joined
+to the keep-out's.
+
+Port timing
+-----------
+
+The port budgets below are the time left outside the block, in the functional mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 14 24 24
+
+   * - ports
+     - clock
+     - input, max and min (ns)
+     - output, max and min (ns)
+   * - ``rx_dataN``
+     - rx_clkN
+     - 1.24, 0
+     -
+   * - ``tx_dataN``
+     - tx_clk
+     -
+     - 1.24, 0
+   * - ``m_axisA_tdata``, ``tvalid``, ``tlast`` and ``m_axisA_tready``
+     - clk_smp
+     - 2.0, 0 (``tready``)
+     - 2.0, 0
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - clk_reg
+     - 10, 0
+     - 10, 0
+   * - ``scan_in``, ``scan_out`` 0 to 3 and 8 to 11, 15
+     - rx_clkN, tx_clk
+     - 1.24, 0
+     - 1.24, 0
+   * - ``scan_in``, ``scan_out`` 4 to 7 and 12
+     - clk_core
+     - 0.4, 0
+     - 0.4, 0
+   * - ``scan_in``, ``scan_out`` 13 and 14
+     - clk_smp, clk_reg
+     - 2.0 and 10, 0
+     - 2.0 and 10, 0
+
+In scan shift every clock port runs at 100 MHz from the tester, and every data port, the west
+lanes, the AXI4-Stream, register and scan ports, has 3.0 ns in and out against its own clock.
+The resets are asynchronous and have no budget. Each is timed from its port to its
+synchronizers within 1 ns. ``scan_mode`` and ``scan_en`` are held at 0 in operation.
+
+In the functional mode the constraints drive every input with a ``BUFx2_ASAP7_75t_R``
+(``rx_data*`` with a ``BUFx4``) and load every output with 6 fF (``tx_data*`` with 4 fF). A
+larger load or a weaker driver must be timed again with the block's views.
+
+Budget reference. The sign-off command counts each budget from the mean clock arrival at the
+top's own registers of that clock, through the register nearest that mean, at each corner. The
+partitions' registers are left out of the mean. The top has no rx_clk register, so the
+``rx_data*`` budgets count from the ``rx_clkN`` port edge itself. An SoC register at the far
+end of a port path that is clocked at this reference sees exactly the budget, and any
+difference in clock arrival moves time from one side of the path to the other. The minimum of
+0 means that an input may change no earlier than the reference arrival. The mean arrivals of
+signoff-8 are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 16 36
+
+   * - clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - farthest port register from the mean, SS
+   * - clk_core
+     - 495.1
+     - 383.7
+     - 324.3
+     - 42.1 ps (limit 50 ps)
+   * - tx_clk
+     - 293.4
+     - 225.1
+     - 187.8
+     - 0.3 ps
+   * - clk_smp
+     - 322.3
+     - 256.1
+     - 221.0
+     - 33.2 ps
+   * - clk_reg
+     - 95.1
+     - 69.0
+     - 55.0
+     - 1.3 ps
+   * - rx_clk0 to rx_clk3
+     - 0
+     - 0
+     - 0
+     - no top register
+
+The ``tx_data*`` ports are driven by the partitions' registers,
+which flat timing of route-5 places at 330.4 to 363.6 ps at SS, 34 to 67 ps after the top's
+own. The partitions' views ask for no hold time at ``rx_data`` (-88 ps at FF, route-4), because
+the partition's flow pads those inputs against the ``rx_clk`` pin, so ``rx_data*`` may change at
+the ``rx_clkN`` port edge.
+
+Worst slack at the ports, signoff-8, functional mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - ports
+     - setup, SS (ps)
+     - hold, FF (ps)
+   * - ``rx_data*`` in
+     - +1,473.7
+     - +34.9
+   * - ``tx_data*`` out
+     - +1,618.6
+     - +43.8
+   * - ``m_axis*_tready`` in
+     - +1,077.2
+     - +21.9
+   * - ``m_axis*`` out
+     - +1,462.4
+     - +47.8
+   * - ``reg_*`` in
+     - +8,934.8
+     - +9.8
+   * - ``reg_ack``, ``reg_rdata`` out
+     - +9,221.2
+     - +46.5
+   * - ``scan_in`` in
+     - +89.2
+     - +15.1
+   * - ``scan_out`` out
+     - +101.0
+     - +71.4
+
+Shift mode met setup and hold at every corner in the same run (worst setup +76.1 ps at SS).
 
 Clocks
 ------
 
-All five clock groups are asynchronous to each other, and the block assumes no phase or
-frequency relation between them beyond their tolerances.
+All clocks are asynchronous to each other, and the block assumes no phase or frequency relation
+between them beyond the rules below. Setup uncertainty is 3% of each period and hold
+uncertainty 10 ps, so jitter must stay inside those.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 34 18 26
+   :widths: 14 18 12 56
 
    * - port
-     - source
-     - edge
-     - note
+     - frequency
+     - SDC period (ns)
+     - rule
    * - ``clk_core``
-     - SoC PLL, 1000 MHz
-     - north
-     - feeds the top and all four partitions
+     - 1000 MHz
+     - 1.000
+     - SoC PLL, at most 1000 MHz. The relay's capacity, the rate adapter's fill target and
+       the latency budget are derived at this frequency. Runs through every reset and
+       whenever any part of the block is out of reset
    * - ``rx_clk0`` to ``rx_clk3``
-     - recovered clock of SerDes lane N, 322.27 MHz within 100 ppm
-     - west, at lane N
-     - must run whenever ``rx_rstN_n`` is released
+     - 322.27 MHz
+     - 3.1026
+     - recovered by SerDes lane N from the one far-end transmitter, within 100 ppm of
+       ``tx_clk``. The period covers +100 ppm. May stop while ``rx_rstN_n`` is asserted
    * - ``tx_clk``
-     - SerDes transmit PLL, 322.27 MHz
-     - west, just south of the keep-out
-     - the same clock that the quad uses to serialize ``tx_data0`` to ``tx_data3``
+     - 322.27 MHz
+     - 3.1029
+     - the quad's transmit PLL, the clock with which it serializes ``tx_data*``. The period
+       covers about 40 ppm above the nominal 322.265625 MHz, and a faster clock is not signed
+       off. May stop while ``tx_rst_n`` is asserted
    * - ``clk_smp``
-     - RF sample PLL, 245.76 MHz
-     - north
-     - must be the iFFT's own AXI4-Stream clock
+     - 245.76 MHz
+     - 4.0690
+     - the RF sample clock itself, because symbols are counted in its cycles, and the iFFT's
+       AXI4-Stream clock. Runs through every ``core_rst_n`` and ``smp_rst_n``
    * - ``clk_reg``
-     - system controller, 50 MHz
-     - north
-     - register port only
+     - 50 MHz
+     - 20.000
+     - system controller, register port only. Runs through every ``core_rst_n`` and
+       ``reg_rst_n``
 
-The clock trees inside the block are balanced to an insertion delay of 595 ps for ``clk_core``
-and ``tx_clk`` and 350 ps for ``rx_clk*``. The SoC balances its own registers on these clocks
-against those figures. In scan shift every clock port is driven by the tester at 100 MHz.
+The skew run tests 180 ns of skew between the north lanes, and the alignment accepts about
+512 ns, with ``AM_INTERVAL`` at least 2 x (skew in blocks + 2).
+The rate adapter absorbs up to 100 ppm between the north and south ports, which the skew run
+tests both ways.
+
+The clock trees are balanced inside the block. Flat timing of route-5 through both levels'
+netlists reads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - clock
+     - insertion, SS and FF (ps)
+     - skew, SS and FF (ps)
+     - target (ps)
+   * - ``clk_core``
+     - 589.0, 398.0
+     - 166.6, 127.0 (miss)
+     - 595, skew 100
+   * - ``tx_clk``
+     - 363.6, 255.1
+     - 68.2, 66.2
+     - 595, skew 100
+   * - ``rx_clkN``
+     - 203.9, 122.5
+     - 28.9, 17.0
+     - 350, skew 80
 
 Resets
 ------
 
-Every reset port is asynchronous, active low, and synchronised inside the block, so the SoC
-can drive them from any domain. They can be asserted and released in any order. Each must be
-held for at least its minimum length in the specification (section Resets). Note that the
-minimum length of ``core_rst_n`` is set by the slow ``clk_reg`` side of the register
-handshake, not by clk_core.
+Every reset port is active low, asynchronous and synchronised inside the block, so the SoC can
+drive it from any domain. The resets can be asserted and released in any order. Each must be
+held for its minimum length in cycles of a running clock, with the clocks in the table running.
 
-``tx_clk`` and ``rx_clk0`` to ``rx_clk3`` may be stopped while their resets are asserted.
-BLOCK_LOCK and AM_LOCK then read 0, and the partitions' transmit side is held in reset.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 22 48
+
+   * - reset
+     - minimum length
+     - clocks that must run
+     - what it does alone
+   * - ``core_rst_n``
+     - 64 ns
+     - clk_core, clk_reg, clk_smp, and the lane clocks whose resets are released
+     - resets the register file, relay, grid and the core halves of every crossing. Frames in
+       flight are lost and the south lanes restart. The grid is swept and an open packet is
+       padded to its end
+   * - ``rx_rstN_n``
+     - 32 rx_clk cycles
+     - clk_core
+     - clears lane N's receive half. The port realigns and a frame in flight is cut
+   * - ``tx_rst_n``
+     - 32 tx_clk cycles
+     - clk_core
+     - clears the transmit halves. The south lanes send zeros, then idles at a new phase, and
+       restart
+   * - ``smp_rst_n``
+     - 32 clk_smp cycles
+     - clk_smp, clk_core
+     - resets the symbol timer and the AXI4-Stream outputs. An open packet ends without
+       ``tlast`` and the timer starts again at symbol 0
+   * - ``reg_rst_n``
+     - 32 clk_reg cycles
+     - clk_reg, clk_core
+     - resets the register port handshake. The register contents are kept
+
+The interface description, section Resets, gives each of these at the ports. The 64 ns of
+``core_rst_n`` cover one clk_reg cycle and three clk_core cycles, so a clk_reg slower than
+50 MHz needs a longer core reset. The lengths of ``rx_rstN_n`` and ``tx_rst_n`` may be counted
+at the nominal period while their clocks are stopped. With ``scan_mode`` high every synchronizer
+passes its reset port straight through.
+
+``rx_clkN`` and ``tx_clk`` may be stopped while their own resets are asserted, and must run
+again before the reset is released. While they are stopped the lane's bits of ``BLOCK_LOCK``
+and ``AM_LOCK`` read 0 and ``tx_data*`` hold their last word. A ``tx_clk`` that starts more
+than about 30 ns after ``tx_rst_n`` rises can add one count to ``TX_RESTARTS`` that no
+underflow caused. Assert ``rx_rstN_n`` when SerDes lane N loses its recovered clock. A
+recovered clock that stops or wanders while its reset is released was not simulated.
 
 Every restart of the transmit path (``tx_rst_n``, ``core_rst_n`` or an underflow) moves the
-south block phase once, so the next unit in the chain loses block lock and realigns. The
-south lanes carry idles meanwhile.
+south block phase once, so the next unit in the chain loses block lock and realigns. The south
+lanes carry zeros through the partitions' transmit reset (12 tx_clk cycles after ``tx_rst_n``
+rises) and then the idle pattern until the first row of data is written.
 
-A reset of one domain alone is safe in traffic. The relay drops or cuts the frames in flight
-and the AXI outputs finish their open packet, as the specification describes. We suggest this
-order at power-up:
+We suggest this order at power-up:
 
-1. Assert every reset and start every clock.
-2. Release ``reg_rst_n`` and ``core_rst_n``, wait for the grid zero sweep (``STATUS[2]``), and
+1. Assert every reset and start every clock. The lane clocks may start later, before their
+   resets are released.
+2. Release ``core_rst_n`` and ``reg_rst_n``, wait for the grid zero sweep (``STATUS[2]``), and
    write ``AM_INTERVAL`` if it is not the default.
-3. Write ``WIN_OPEN`` and ``WIN_CLOSE`` if needed, then release ``smp_rst_n``.
+3. Write ``WIN_OPEN`` and ``WIN_CLOSE`` if needed, then release ``smp_rst_n``. The first strobe
+   comes 8,896 clk_smp cycles (36.2 us) later.
 4. Write the MAC addresses and the eAxC table.
 5. Release ``rx_rst0_n`` to ``rx_rst3_n`` and ``tx_rst_n``, and wait for ``STATUS[0]``
    (aligned) and ``STATUS[1]`` (transmit started).
 
-South port compliance
----------------------
+South port
+----------
 
-The markers carry a BIP3 over the data blocks since the previous marker, without that marker,
-where clause 82 counts the previous marker in. A standard 100GBASE-R receiver on the south port
-will count BIP errors on every marker, and ``BIP_ERRORS`` counts them for a standard north
-transmitter. The BIP does not affect lock or data. Between two barbuda-fhr units the counts
-are clean.
+The south lanes carry 100GBASE-R PCS lanes with clause 82 markers. Their BIP3 counts the
+previous marker in, as clause 82 does, and the receive slots check it the same way, so the
+BIP of a standard neighbour checks clean at both ports.
 
-The south lanes leave with a skew of at most 49 bits (9.5 ns) from the transmit stagger, well
-inside what a 100GBASE-R receiver deskews.
+The lanes leave with a skew of at most 49 bits (9.5 ns) from the transmit stagger, well inside
+what a 100GBASE-R receiver deskews.
 
-Before the transmit path starts, the south lanes carry the unscrambled idle pattern, which has a
-valid sync header at bit offsets 0, 2, 6 and 65 of every block. A clause 82 receiver at the next
-unit can lock at a false offset on it, and then loses block lock once when scrambled data
-begins.
+During a transmit reset the lanes carry zeros, whose sync headers are invalid. Before the
+transmit path starts they carry the unscrambled idle pattern, which has a valid sync header at
+bit offsets 0, 2, 6 and 65 of every block. A clause 82 receiver at the next unit can lock at a
+false offset on it, and then loses block lock once when scrambled data begins.
 
 Static configuration
 --------------------
@@ -99,90 +391,119 @@ written while every ``rx_rstN_n`` and ``tx_rst_n`` is asserted. Keep the default
 the product. Short intervals serve tests only.
 
 ``WIN_OPEN`` and ``WIN_CLOSE`` are read by the symbol timer on clk_smp and may only be written
-while ``smp_rst_n`` is asserted. A write at any other time is accepted by the register file, but the
-result is undefined until the next reset of the consumer.
+while ``smp_rst_n`` is asserted. ``WIN_CLOSE`` must be at least 42 and ``WIN_OPEN`` plus
+``WIN_CLOSE`` below 8,768. The reset values (0 and 74) meet both. A write at any other time is
+accepted by the register file, but the result is undefined until the next reset of the
+consumer.
 
-The MAC address and eAxC table registers can be written in traffic. A frame is rewritten with
-the values that hold when its header is parsed, so a frame that passes between the two writes
-of a 48-bit MAC address leaves with half of each. To avoid this, change the addresses only
-while the north port carries no frames, or accept one mixed frame. An eAxC entry is changed in
-traffic by clearing its valid bit first, then writing the action, then the match with the valid
-bit set.
-
-``WIN_CLOSE`` must be at least 42 and ``WIN_OPEN`` plus ``WIN_CLOSE`` below 8,768. The reset
-values (0 and 74) meet both.
-
-Floorplan and pins
-------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 52 30
-
-   * - edge
-     - ports
-     - note
-   * - west
-     - ``rx_clkN``, ``rx_rstN_n``, ``rx_dataN[79:0]``, ``tx_dataN[79:0]`` for lanes 0 to 3
-     - each group at its own partition, lanes 0 and 1 north of the keep-out, 2 and 3 south
-   * - west
-     - ``tx_clk``, ``tx_rst_n``
-     - just south of the keep-out
-   * - north
-     - ``clk_core``, ``core_rst_n``, ``clk_smp``, ``smp_rst_n``, ``clk_reg``, ``reg_rst_n``,
-       ``reg_*``, ``scan_*``
-     -
-   * - east
-     - ``m_axis0_*`` to ``m_axis3_*``
-     - in antenna order from north to south
-
-The keep-out is 30 um wide and 40 um high, on the west edge at mid-height between lanes 1 and 2.
-It holds no cells, signal wires or supply straps of the block and is left for the transmit PLL
-of the SerDes quad and its clean supply. The SoC must route nothing of its own over it on M1
-to M9 either.
-
-The block routes signals on M1 to M7. M8 and M9 carry its power mesh, which the SoC joins at the
-block boundary.
-
-Port budgets
-------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 40
-
-   * - ports
-     - clock
-     - budget outside the block
-   * - ``rx_data*`` in, ``tx_data*`` out
-     - lane clocks
-     - 1.24 ns
-   * - ``m_axis*_tdata``, ``tvalid``, ``tlast`` out, ``tready`` in
-     - ``clk_smp``
-     - 2.0 ns
-   * - ``reg_*``
-     - ``clk_reg``
-     - 10 ns
-   * - every port in scan shift
-     - tester clock, 10 ns
-     - 3.0 ns
+The MAC address and eAxC table registers can be written in traffic, with the outcomes in the
+interface description, section Where requests meet. An eAxC entry is changed in traffic by
+clearing its valid bit first, then writing the action, then the match with the valid bit set.
+A 48-bit MAC address changed in traffic leaves the frames that pass between its two writes
+with half of each value, so change it while the north port carries no frames, or accept those
+frames.
 
 Power
 -----
 
-The block has one supply pair (VDD, VSS). The static IR drop inside the block is at most 1.5%
-of the supply in each partition and 1.5% in the top, so 3% in total per rail at the block's
-M9 pins. The SoC's own drop comes on top of that. The SRAM power used in the analysis is 2.0 mW
-for each of the 16 grid macros and 0.8 mW for each of the 8 deskew macros, 38.4 mW in all. These
-are estimates from a typical-only SRAM model.
+The block has one supply pair, VDD and VSS, at 0.7 V nominal. Its pins are vertical M9
+stripes, 1.6 um wide on a 21.6 um pitch, 14 for each net: VDD at x 6.68 to 244.28 and VSS
+2.4 um west of each. They run the full height of the core, except that the two westmost pairs
+stop short of the keep-out (route-5). The SoC joins them from above. Inside, an M8 and M9 mesh
+joins the top's own grid through M7, and the partitions' M6 supply pins.
+
+Static IR drop inside the block is held to 3% per rail. The drops of the two levels add, so
+the budget is split as 1.5% inside a partition and 1.5% in the top. The analysis takes ideal
+supplies at the M9 pins, so the SoC's own drop up to those pins comes on top of these
+figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 14 30
+
+   * - level
+     - share
+     - VDD
+     - VSS
+     - run
+   * - lane partition
+     - 1.5%
+     - 0.274%
+     - 0.263%
+     - route-4, the partition's own sign-off run
+   * - top
+     - 1.5%
+     - 1.274%
+     - 1.417%
+     - signoff-8
+   * - both levels added
+     - 3%
+     - 1.549%
+     - 1.680%
+     - route-5, own IR check
+
+The power is 181.4 mW at TT on the workload's activity (signoff-8), with each partition at the
+5.21 mW of its own run. It is an estimate, as below.
+
+SRAM models
+-----------
+
+The 8 deskew (``fakeram7_256x34``) and 16 grid (``fakeram_256x128``) macros are the kit's
+fakeram models, with a typical-only timing view and no layout of their own. Every path that
+passes through them is timed at the slow and fast corners with 10% derate each way, so its
+slack is an estimate. Their power is taken as 2.0 mW for each 256x128 and 0.8 mW for each
+256x34 macro (38.4 mW in all), so the power and the IR drop figures are estimates too. DRC and
+LVS take them as their LEF pins (signoff-8).
 
 Scan
 ----
 
-The block has 16 scan chains, one clock domain each. With ``scan_mode`` high every reset
+The flow inserts 16 scan chains, one clock domain each. With ``scan_mode`` high every reset
 synchronizer passes its reset port straight through and every clock gate is enabled, so the
-tester controls resets and clocks directly. ``scan_en`` selects shift. The chain numbering is
-in the interface description.
+tester controls resets and clocks directly. ``scan_en`` selects shift. The reset synchronizer
+flops stay out of the chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 20 36
+
+   * - chain
+     - level
+     - clock
+     - flops (route-5)
+   * - 0 to 3
+     - ``u_lane0`` to ``u_lane3``
+     - rx_clkN
+     - 2,340 each
+   * - 4 to 7
+     - ``u_lane0`` to ``u_lane3``
+     - clk_core
+     - 2,460 each
+   * - 8 to 11
+     - ``u_lane0`` to ``u_lane3``
+     - tx_clk
+     - 666 each
+   * - 12
+     - top
+     - clk_core
+     - 16,497, returns its data inverted
+   * - 13
+     - top
+     - clk_smp
+     - 288
+   * - 14
+     - top
+     - clk_reg
+     - 82
+   * - 15
+     - top
+     - tx_clk
+     - 10
+
+The project's shift simulation passes every chain of the route-5 netlists at 100 MHz with
+``scan_mode`` and ``scan_en`` high and every reset released. Chain 12 sets the shift length
+(16,497 cycles, 165 us). No capture patterns were generated, and the equivalence checks compare
+the netlists only with both scan controls at 0.
 
 Hand-off views
 --------------
@@ -196,7 +517,7 @@ Hand-off views
    * - file
      - contents
    * - ``barbuda_fhr.gds``, ``fhr_lane.gds``
-     - final layouts after the closing ECO; the top's GDS holds the partition four times
+     - final layouts after the closing ECO. The top's GDS holds the partition four times
    * - ``barbuda_fhr.v``, ``fhr_lane.v``
      - final netlists, without physical-only cells
    * - ``barbuda_fhr.spef``, ``fhr_lane.spef``
@@ -210,13 +531,35 @@ Hand-off views
    * - ``*.func.sdc``, ``*.shift.sdc``
      - constraints of both modes at both levels
 
-Each timing model is written in a session of its own with only its corner loaded, from the
+Each timing model is written by a separate OpenROAD run with only its corner loaded, from the
 functional SDC without driving cells, because a driving cell would be counted into every arc.
-The SRAMs have a typical view only, so every figure in the top's models that passes through an
-SRAM is an estimate.
+Every figure in the top's models that passes through an SRAM is an estimate.
 
-The partition's flow pads its ``rx_data`` inputs until their hold counts from the ``rx_clk`` pin
-rather than from its registers' mean clock arrival, and keeps 30 ps more hold on its clk_core
-inputs than their budgets ask. Its views therefore ask for no hold time at the ``rx_data`` pins
-(-88 ps at the fast corner, route-4), so the top meets the 1.24 ns receive budget however far
-the partition's own tree places its registers after the pin.
+Open items
+----------
+
+The design is not signed off. What is open for the integrator:
+
+- signoff-8 failed on two nets of the top whose slew reads 328.6 and 326.5 ps at SS against
+  320 ps. A routed ECO for them has not been run.
+- signoff-8 left its size check open, with 86,978 cells against the 54,000 that the limits
+  then allowed. The limits have since been corrected to the top's synthesized size, and no
+  run has judged the block against them yet.
+- The flat clk_core skew misses its target, 166.6 ps at SS against 100 ps (route-5). Flat
+  setup and hold pass in both modes.
+- The south lanes' zeros during the transmit reset are an RTL change after route-5, whose
+  lanes sent the idle pattern at the old block phase through the reset and were unknown in a
+  four-state simulation until the reset ended. No layout or sign-off run includes the change
+  yet.
+- No run record shows ``make handoff`` on the route-5 layout, so the top's LEF and Liberty
+  views have not been built or checked. The abstract blocks every used layer over the block's area,
+  and whether it leaves the keep-out open to the SoC has not been checked.
+- The partitions' views carry no slew limit on their pins, so the top drives some partition
+  inputs with slow edges that no limit judges (up to 800 ps at ``u_lane3``'s ``tx_rst_n``,
+  route-5). Flat timing sees them and passes.
+- Two RTL faults are open: a bad frame whose end reaches the extract in the cycle after a swap
+  mutes the next symbol of that antenna instead of none, and the read data of a write that
+  clears a counter misses an event counted in the cycle before the clear. The interface
+  description gives the intended behaviour.
+- The relay latency is 78.2 ns in the latency run of signoff-8 against 80 ns, and the rate adapter's fill
+  target stands 2 blocks above the last value that underflows.

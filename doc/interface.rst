@@ -4,7 +4,8 @@ Interface
 This is what barbuda-fhr shows at its ports and registers. The north port's four lanes enter on
 ``rx_data0`` to ``rx_data3``, the south port's leave on ``tx_data0`` to ``tx_data3``, the host
 reaches the registers through a request and acknowledge port on clk_reg, and each antenna's
-symbols leave on its own AXI4-Stream output on clk_smp.
+symbols leave on its own AXI4-Stream output on clk_smp. Clock frequencies, port budgets and the
+floorplan are in the integration notes.
 
 Top ports
 ---------
@@ -107,7 +108,7 @@ Top ports
      - out
      - 32
      - clk_reg
-     - read data, valid while ``reg_ack`` is high after a read
+     - data of the last completed access, loaded as ``reg_ack`` rises
    * - ``m_axisA_tdata`` (A = 0 to 3)
      - out
      - 32
@@ -131,13 +132,13 @@ Top ports
    * - ``scan_mode``
      - in
      - 1
-     -
-     - test mode: resets from the pins, clock gates on
+     - static
+     - test mode: resets from the pins, clock gates on. Held at 0 in operation
    * - ``scan_en``
      - in
      - 1
-     -
-     - shift enable
+     - static
+     - shift enable. Held at 0 in operation
    * - ``scan_in``, ``scan_out``
      - in, out
      - 16
@@ -200,7 +201,7 @@ transmit FIFOs have six entries.
      - out
      - 80
      - tx_clk
-     - south lane
+     - south lane. Zero while ``tx_rst_n`` is low and for one edge after it
    * - ``clk_core``
      - in
      - 1
@@ -220,7 +221,8 @@ transmit FIFOs have six entries.
      - in
      - 1
      - tx_clk
-     - synchronous transmit reset, same edge in all four partitions
+     - transmit reset, asserted at once and released on a tx_clk edge, the same edge in all
+       four partitions
    * - ``rxb_data``
      - out
      - 66
@@ -355,6 +357,63 @@ the first write after it is always taken. ``rxs_lane_id`` changes only while mar
 so it is stable when the lock is seen. No BIP pulse is given in reset or in the two cycles after
 the receive reset is released.
 
+Resets
+------
+
+Every reset port is active low and asynchronous. It is asserted at once into a synchronizer in
+its own domain, which releases on the second edge of that domain's clock after the port rises.
+``core_rst_n`` then passes one more register to the top's logic and two more to the
+partitions. The resets can be asserted and released in any order. No port accepts a transfer
+while the logic behind it is in reset: ``reg_ack`` stays low, ``m_axis*_tvalid`` stays low
+except for the padding described under AXI4-Stream outputs, and ``tx_data*`` send zeros and
+then the idle pattern. Each crossing between two domains is held empty on both sides while
+either side is in reset, so nothing stale crosses after a release.
+
+Each reset must be held for its minimum length below, counted in cycles of a running clock.
+``rx_clkN`` and ``tx_clk`` may be stopped during their own resets, and the lengths of those
+resets are then counted at the nominal period. The reset tests run at exactly these lengths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 58 28
+
+   * - reset
+     - what it does alone at the ports
+     - minimum length
+   * - ``core_rst_n``
+     - Every register returns to its reset value and ``STATUS`` reads 0. Frames in flight are
+       lost. The south lanes go through a transmit restart that is not counted. The grid is
+       swept to zero (``STATUS[2]`` rises about 256 core cycles after the release) and plays
+       again from the first swap after the sweep. An open AXI4-Stream packet is padded with
+       zeros to its end.
+     - 64 ns
+   * - ``rx_rstN_n``
+     - Lane N's five receive slots and RX FIFOs are cleared. Its five bits in ``BLOCK_LOCK``
+       and in ``AM_LOCK`` read 0 while the reset is seen on clk_core. The port loses alignment
+       (``REALIGNS``), a frame in flight is cut (``FRAMES_CUT``), and alignment returns after
+       the lane relocks.
+     - 32 rx_clk cycles
+   * - ``tx_rst_n``
+     - The four transmit halves and their TX FIFOs are cleared and the frames in them are lost.
+       ``tx_data*`` behave as under Lane formats. The transmit path starts again from lane 0
+       without a count in ``TX_RESTARTS``, and ``STATUS[1]`` is low until it has.
+     - 32 tx_clk cycles
+   * - ``smp_rst_n``
+     - The symbol timer, the readout FIFOs and the AXI4-Stream outputs are cleared.
+       ``m_axis*_tvalid`` fall at the first clk_smp edge, and an open packet ends without
+       ``tlast``. The window is held closed on clk_core, so local sections count in
+       ``SECTIONS_LATE``, and each reader abandons its readout and clears its buffer. No
+       strobe is given. The timer starts symbol 0 at the release.
+     - 32 clk_smp cycles
+   * - ``reg_rst_n``
+     - Both halves of the register port handshake are cleared and the register contents are
+       kept. A request in flight is dropped and, if ``reg_req`` is still high, captured again.
+     - 32 clk_reg cycles
+
+``core_rst_n`` reaches the register port through a clk_reg synchronizer, so its 64 ns cover one
+clk_reg cycle plus three clk_core cycles with room. With ``scan_mode`` high every synchronizer
+passes its reset port straight through.
+
 Lane formats
 ------------
 
@@ -386,25 +445,35 @@ scrambled.
 Aggregate block n is carried on PCS lane n mod 20. After every ``AM_INTERVAL`` data blocks each
 PCS lane carries an alignment marker, on all 20 lanes in the same round. A marker is a control
 block with payload ``{M0, M1, M2, BIP3, ~M0, ~M1, ~M2, ~BIP3}``, where M0 to M2 are the
-lane's codes of clause 82 (table 82-2) and BIP3 is the even parity (BIP-8) over every bit of
-the lane's data blocks since the previous marker, sync headers included, without that marker.
-Note that clause 82 counts the previous marker in, so a standard far end counts BIP errors on
-the south markers, and ``BIP_ERRORS`` counts them on a standard north port.
+lane's codes of clause 82 (table 82-2). BIP3 is the even parity (BIP-8, bit assignment of table
+82-4) over every bit of the lane from the previous marker, included, up to this marker, as
+clause 82 counts it.
 
 A receive slot takes a block as a marker when its header is ``2'b01``, bytes 4 to 6 are the
 complement of bytes 0 to 2, and bytes 0 to 2 are one lane's codes. Once locked, it removes the
 block at every expected marker position whether it is a marker or not, and compares BIP3 only
-at a good marker of its own lane.
+at a good marker of its own lane. On receive a slot's logical lane is taken from its markers,
+in any order.
 
 On transmit PCS lane L is sent by partition L mod 4 on slot L div 4, and its blocks start
-floor(13L/5) bits after those of lane 0. Lane 0's boundaries fall on bit 0 of the word
-presented from the tx_clk edge after the first edge at which the synchronised transmit reset is
-seen high. While ``tx_rst_n`` is asserted, and until the transmit path has started, every slot
-sends the idle pattern: an unscrambled control block of type 0x1E with eight idle characters
-(``{56'h0, 8'h1E, 2'b01}``). During the reset the pattern keeps the old block phase, and it
-moves to the new phase once at release. A started slot that finds its FIFO empty sends the
-idle pattern in that position and counts it as a data block. On receive a slot's logical lane
-is taken from its markers, in any order.
+floor(13L/5) bits after those of lane 0. The south lanes follow the transmit reset of the
+partitions, which is asserted while ``tx_rst_n`` is low and during every restart of the
+transmit path:
+
+- The words presented from the first tx_clk edge at which the partitions sample their
+  transmit reset asserted, up to and including the word from the edge E at which they first
+  sample it released, are all zeros. While tx_clk is stopped the lanes hold their last word.
+- After ``tx_rst_n`` alone the partitions' reset ends on the 11th tx_clk edge after
+  ``tx_rst_n`` rises (two edges of synchronizer, a hold of eight and one to end it), so E is
+  the 12th. A restart holds the reset for at least eight tx_clk cycles and until the core
+  side has dropped its start.
+- From edge E+1 every slot sends the idle pattern, an unscrambled control block of type 0x1E
+  with eight idle characters (``{56'h0, 8'h1E, 2'b01}``), at the new block phase. Lane 0's
+  boundaries fall on bit 0 of the word presented from edge E+1 and every 66 bits after it.
+- The idle pattern continues until the transmit path has written a whole first row, and the
+  data then begins on all 20 lanes in the same round, markers counted from there.
+- A started slot that finds its FIFO empty sends the idle pattern in that position, counts it
+  as a data block, and the transmit path restarts.
 
 Frame format
 ------------
@@ -526,16 +595,20 @@ The port uses a four-phase handshake on clk_reg:
 
 1. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable.
 2. The block raises ``reg_ack`` when the access is done on clk_core. After a read,
-   ``reg_rdata`` is valid while ``reg_ack`` is high.
+   ``reg_rdata`` holds the value.
 3. The host drops ``reg_req``.
 4. The block drops ``reg_ack``. Only then may the host start the next request.
 
-The inputs must stay stable from the rise of ``reg_req`` until ``reg_ack`` rises. ``reg_ack``
-rises 3 to 4 clk_reg cycles after ``reg_req`` (60 to 80 ns), and falls on the first clk_reg
-edge after ``reg_req`` drops. A write takes effect before
-``reg_ack`` rises, so a read issued after it returns the new value. A read takes its value 2
-core cycles after the request reaches clk_core. For a write, ``reg_rdata`` returns the previous
-contents of the address (for a counter, its value before the clear).
+The request fields are taken at the first clk_reg edge that samples ``reg_req`` high, and must
+stay stable until ``reg_ack`` rises. ``reg_ack`` rises on the third clk_reg edge after that one,
+3 to 4 clk_reg cycles after ``reg_req`` (60 to 80 ns), and falls on the first clk_reg edge after
+``reg_req`` drops. A write takes effect before ``reg_ack`` rises, so a read issued after it
+returns the new value. A read takes its value 2 core cycles after the request reaches clk_core.
+``reg_rdata`` keeps the data of the last completed access until the next one completes.
+
+For a write, ``reg_rdata`` returns the contents of the address as they were just before the
+write took effect. For a counter that is its count up to the clear, so the read data of a
+clearing write and the count left after it together hold every event.
 
 ``reg_addr`` is a word address and every register is 32 bits wide. Unused bits read 0 and
 ignore writes. An unmapped address reads 0 and ignores writes, and the access is still
@@ -544,15 +617,17 @@ acknowledged. A counter is 16-bit and saturating in bits 15:0, and a counter32 i
 its pulse, and a throughput event two cycles after the cycle it counts.
 
 While the clk_core or clk_reg logic is in reset no request is captured and ``reg_ack`` stays
-low. A request in flight is abandoned on both sides.
+low. A ``reg_ack`` that was high falls at the first clk_reg edge after the reset reaches the
+port side. A request in flight is abandoned on both sides.
 
 - After ``core_rst_n`` alone every register is at its reset value. If ``reg_req`` is still
   high, the request is captured again once both sides are out of reset and completes once, so
   a write made before the reset is made again.
 - After ``reg_rst_n`` alone the registers are unchanged. A request still held is captured
   again and completes once, so a write can be performed twice.
-- The port side leaves reset two clk_reg edges after the reset port rises. A request raised
-  in the first clk_reg cycle after either reset is captured then and completes.
+- The port side leaves reset two clk_reg edges after its reset port rises, or after the core
+  reset has reached clk_reg. A request raised in the first clk_reg cycle after either reset is
+  captured then and completes.
 
 Registers
 ---------
@@ -733,9 +808,10 @@ Symbol timing and window
 ------------------------
 
 The symbol timer counts 8,896 clk_smp cycles for symbol 0 of each slot and 8,768 for symbols 1
-to 13 (122,880 cycles, 0.5 ms, a slot). After ``smp_rst_n`` is released the timer starts symbol
-0 at once without a strobe, so the first strobe comes 8,896 cycles after the release. A strobe
-reaches clk_core 3 to 4 core cycles after the clk_smp edge that ends the symbol.
+to 13 (122,880 cycles, 0.5 ms, a slot). It starts symbol 0 without a strobe when its reset is
+released, on the second clk_smp edge after ``smp_rst_n`` rises, so the first strobe comes
+8,896 cycles after that edge. A strobe reaches clk_core 3 to 4 core cycles after the clk_smp
+edge that ends the symbol.
 
 The write window opens ``WIN_OPEN`` clk_smp cycles after a strobe and closes ``WIN_CLOSE``
 cycles before the next one. A value of 0 is taken as 1, and the sum of the two must stay below
@@ -759,7 +835,8 @@ AXI4-Stream outputs
 
 Each antenna plays one packet per symbol: 1,272 beats, element 0 first, with ``tlast`` on the
 1,272nd. A beat is one element ``{Q, I}``. The outputs follow AXI4-Stream: once ``tvalid`` is
-high, ``tdata`` and ``tlast`` hold until ``tready`` takes the beat.
+high, ``tdata`` and ``tlast`` hold until ``tready`` takes the beat. The only exception is
+``smp_rst_n``, the reset of this interface, which drops ``tvalid`` at the first clk_smp edge.
 
 At each strobe after the zero sweep the buffers swap, and the buffer just written is played.
 The first element leaves about 6 core cycles plus 4 clk_smp cycles after the strobe reaches
@@ -769,7 +846,7 @@ not happen at the nominal clocks. Before the first swap after a reset no packet 
 A frame with a bad FCS that had an accepted section for antenna A mutes A's symbol: the
 symbol plays as a packet of 1,272 zero elements, and ``SYMBOLS_MUTED`` counts once per antenna
 and symbol. The mute applies only while the frame's buffer is still being written. A bad frame
-that ends after its buffer has swapped does not mute it.
+that ends after its buffer has swapped mutes nothing.
 
 Two rules keep the packet count right across resets and late readers:
 
@@ -791,48 +868,170 @@ follows as a whole packet once ``tready`` rises.
 Where requests meet
 -------------------
 
+Wherever two requests can meet on one address or resource the outcome is given below, or the
+order is stated to be free. A row that says "cannot meet" names the rule that keeps them apart.
+
+Register port and file
+~~~~~~~~~~~~~~~~~~~~~~
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 32 68
 
    * - requests
      - outcome
-   * - counter write and counter event in one cycle
-     - the counter is cleared and the event counted, so it reads 1 (2 for
-       ``IDLES_INSERTED``). No event is lost
+   * - a new request while ``reg_ack`` is high
+     - not taken until ``reg_ack`` has fallen. Accesses never overlap
+   * - a read of a register and a change of its value in one cycle
+     - the order is free. The read returns the value at its sampling edge. Each bit of
+       ``BLOCK_LOCK`` and ``AM_LOCK`` crosses from rx_clk on its own, so bits that change
+       together on rx_clk can be read a cycle apart
    * - counter read and event in one cycle
-     - the read returns the count at its sampling cycle, which may or may not hold an event
-       pulsed just before. The order is free
-   * - event at 0xFFFF
-     - the counter stays at 0xFFFF
+     - the order is free. The read returns the count at its sampling edge, which may or may not
+       hold an event pulsed just before
+   * - counter write and counter event in one cycle
+     - the counter is cleared and the event counted, so it reads 1 (2 for ``IDLES_INSERTED``
+       and ``PERF_PAIR_BLOCKS``)
+   * - counter write and events in the cycles around it
+     - every event is either in the write's ``reg_rdata`` or in the count left after the
+       clear, never in both and never in neither
+   * - event at the saturated value
+     - the counter stays at its maximum
    * - two events of one counter in one cycle
-     - cannot happen: each counter has one source, and two deleted idles in one cycle are
+     - cannot happen. Each counter has one source, and two deleted idles in one cycle are
        reported one a cycle
-   * - eAxC table write during a lookup
-     - the match is compared one cycle before the action is chosen, so a frame met by the
-       write can pair the old match with the new action. To change an entry in traffic,
-       clear its valid bit first, then write the action, then the match with valid set
-   * - MAC register write during a frame
-     - both addresses of a frame are rewritten in one cycle from the registers as they are
-       then. A frame that passes between the writes of the HI and LO halves leaves with half
-       of each
-   * - grid write and readout clear on one bank
-     - cannot meet: writes go to one buffer and the reader to the other. A write that would
-       land after its buffer swapped is dropped and counted in ``WRITES_DROPPED``
-   * - two sections on one PRB in one symbol
-     - the later section wins
+   * - ``PERF_CONTROL`` write while the PERF counters run
+     - the four counters start or stop on the same clk_core edge, so a stopped set is
+       consistent
+   * - write to a read-only or unmapped address
+     - ignored and acknowledged
+
+Configuration during traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - requests
+     - outcome
+   * - MAC register write while frames pass
+     - each of the four MAC registers reaches a frame whole, old or new. DA and SA bytes 0 and
+       1 are taken when the frame's first block after the start passes the rewrite stage, SA
+       bytes 2 to 5 when the next block does, which can be a later cycle. Once a frame leaves
+       with a register's new value, every later frame does. A frame that passes between the
+       writes of the HI and LO halves leaves with half of each
+   * - eAxC table write while frames pass
+     - a frame compares the match words one cycle before it takes the action words of the
+       winning entry, and keeps that result for the whole frame (rewrite, FCS, local sections
+       and their antenna). Between two writes to one entry a frame can pair the new half of
+       one with the old half of the other. To change an entry in traffic, clear its valid bit,
+       write the action, then write the match with valid set. Every frame then sees the entry
+       wholly old, absent or wholly new, and while it is absent the frame is relayed as for no
+       match unless another valid entry matches
+   * - ``AM_INTERVAL`` written while any rx or tx reset is released
+     - accepted, but the behaviour of the lanes and of alignment is undefined until every
+       receive and transmit half has been reset since the write
+   * - ``WIN_OPEN`` or ``WIN_CLOSE`` written while ``smp_rst_n`` is released
+     - accepted, but the window is undefined until the next ``smp_rst_n``
+
+Grid, window and readout
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - requests
+     - outcome
+   * - local section and a window edge
+     - decided once, in the cycle the section's first PRB byte arrives. An accepted section
+       writes all its PRBs, also after the close. A section that is not accepted writes
+       nothing and counts in ``SECTIONS_LATE``
    * - local section during the zero sweep
      - not accepted, counted in ``SECTIONS_LATE``
-   * - swap while a readout is unfinished
-     - the readout is abandoned at window close, its packet padded and its words cleared
-       before the swap, given ``WIN_CLOSE`` of at least 42
-   * - dropped PRB and input overrun in one cycle
-     - one count in ``WRITES_DROPPED``
+   * - PRB write and the swap of its buffer
+     - a write that would land after the swap is dropped. A PRB whose last write is dropped
+       counts once in ``WRITES_DROPPED``, and any part of it written before the swap plays
+   * - two sections on one PRB in one symbol
+     - the later section wins
+   * - grid write and readout clear on one bank
+     - cannot meet. Writes go to one buffer and the reader to the other, and the zero sweep
+       holds both off
+   * - bad frame end and the swap
+     - a bad frame mutes antenna A's symbol if its end reaches the extract no later than the
+       swap cycle of the buffer it wrote for A. Ending later it mutes nothing. It never mutes
+       a symbol that it did not write
    * - two bad frames for one antenna and symbol
      - one count in ``SYMBOLS_MUTED``
-   * - write and read on one deskew pair
-     - the write wins the port, and the read waits a cycle in the read-ahead queue
+   * - dropped PRB and input overrun in one cycle
+     - one count in ``WRITES_DROPPED``
+   * - readout unfinished at window close
+     - the reader finishes the word in hand, pushes the abandon tag and clears both banks from
+       its current address to address 158, within 164 core cycles of the close. The packet is
+       padded to its 1,272nd element
+   * - readout or clear unfinished at the swap
+     - possible only with ``WIN_CLOSE`` below 42 or no window close in the symbol. The clear is
+       cut off, the words it did not reach play in the next symbol of that buffer, and the
+       new readout starts at word 0
+   * - ``tready`` low across a strobe
+     - the stalled packet ends with the words already queued and then zeros, and the next
+       symbol follows as a whole packet
+   * - beat waiting when ``core_rst_n`` is asserted
+     - held until taken, and the packet is padded to its end
+   * - beat waiting when ``smp_rst_n`` is asserted
+     - withdrawn at the first clk_smp edge, with no ``tlast``
+   * - symbol strobe and ``smp_rst_n``
+     - no strobe reaches clk_core from the first clk_smp edge of the reset, and the clear of
+       the strobe toggle is never taken for one
+
+Transmit
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - requests
+     - outcome
    * - underflow in several slots at once
      - one restart of the transmit path, counted once in ``TX_RESTARTS``
-   * - ``AM_INTERVAL``, ``WIN_OPEN`` or ``WIN_CLOSE`` written while their consumer runs
-     - accepted, but the behaviour is undefined until the consumer is next reset
+   * - underflow caused by ``core_rst_n`` or ``tx_rst_n``
+     - not counted. The count is masked while either reset is seen on clk_core and for 31
+       core cycles after
+   * - restart and frames in flight
+     - the frames in the TX FIFOs are lost and the frame on the wire is cut by the zeros.
+       Writing starts again at lane 0 at the next frame boundary of the relay stream, so no
+       frame leaves without its start
+   * - write and read on one deskew pair
+     - the write wins the port and the read waits a cycle. No block is lost or reordered
+
+Resets during transfers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - requests
+     - outcome
+   * - ``core_rst_n`` or ``reg_rst_n`` during a register access
+     - the access is abandoned and ``reg_ack`` does not rise for it. If ``reg_req`` is still
+       high when both sides are out of reset it is performed again and acknowledged once
+   * - ``smp_rst_n``, ``rx_rstN_n`` or ``tx_rst_n`` during a register access
+     - no effect on the access
+   * - register access in the first clk_reg cycle after any reset
+     - completes once
+   * - ``rx_rstN_n`` during a frame
+     - the frame is cut as for a loss of alignment (``FRAMES_CUT``, ``REALIGNS``)
+   * - ``tx_rst_n`` or ``core_rst_n`` during a frame
+     - as a restart above. ``core_rst_n`` also loses the frames inside the relay
+   * - ``core_rst_n`` during a readout
+     - the open packet is padded to its end and the next packet is the first symbol after
+       the sweep
+   * - ``smp_rst_n`` during a readout
+     - the open packet ends without ``tlast``. The readers clear their buffers, and the next
+       packet is the first symbol after the first strobe
+   * - ``smp_rst_n`` while sections are written
+     - the window is closed during the reset, so sections then are late. Accepted sections
+       finish into the buffer being written, which plays after the first strobe
