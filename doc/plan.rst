@@ -135,7 +135,7 @@ Each FIFO and toggle handshake between two domains brings each side's reset into
 side through its own ``fhr_reset_sync``, so both halves are cleared and held empty while either
 reset is asserted. No port accepts a transfer while the logic behind it is in reset:
 ``reg_ack`` stays low, ``m_axis*_tvalid`` stays low except for the padding described below,
-and ``tx_data*`` sends zeros in the transmit reset and the idle pattern in the core reset.
+and ``tx_data*`` sends zeros while the transmit path is held in reset.
 
 .. list-table::
    :header-rows: 1
@@ -431,7 +431,10 @@ arrives. Otherwise it is relayed but not written, and counted in ``SECTIONS_LATE
 carries the buffer that was being written when its section was accepted, and a write whose
 buffer has swapped away is dropped and counted in ``WRITES_DROPPED``. A frame with a bad FCS
 that had an accepted section mutes that antenna's symbol (``SYMBOLS_MUTED``), as long as its
-buffer has not yet swapped.
+mute request reaches the grid control no later than the swap cycle of that buffer. The request
+comes three cycles after the frame end on ``lx_frame_end``. A request in the cycle after a swap
+was formed against the buffer that has just swapped out, so it is dropped, and a bad frame that
+ends later mutes nothing.
 
 Grid and readout. Each antenna has buffer A (banks 0 and 1) and buffer B (banks 2 and 3). Word
 w of a symbol goes to bank w mod 2 at address w div 2, so a symbol is 318 words, 159 a bank.
@@ -1391,15 +1394,17 @@ again, which passed (5 alignments, 3 realigns, latency from ``rxb_valid`` to ``a
        restart, against 20 modelled lanes
      - the real transmit slots, BIP and marker contents
    * - ``fhr_extract_tb``
-     - ten symbols against a reference grid: saturation, PRB limits, late sections, muting,
-       ``tready`` stalls and the hold rule, a section across the strobe, an overrun, each
-       reset alone and together
-     - a bad frame ending after its swap, ``WIN_CLOSE`` below 42, resets below the specified
-       lengths
+     - twelve symbols against a reference grid: saturation, PRB limits, late sections, muting,
+       ``tready`` stalls and the hold rule, a section across the strobe, an overrun, a bad
+       frame whose mute request comes in the cycle after its swap, each reset alone and
+       together
+     - a bad frame whose mute request comes two or more cycles after its swap, ``WIN_CLOSE``
+       below 42, resets below the specified lengths
    * - ``fhr_regs_tb``
      - reset values, the reference model's register writes, counters and saturation, an
-       event in every cycle across a clear, each reset during an access, an access in the
-       first cycle after each reset
+       event in every cycle across a clear (the write's read data and the count it leaves
+       together hold every event), each reset during an access, an access in the first cycle
+       after each reset
      - gate-level clock gates, resets at their exact minimum
 
 Two faults survive the extract testbench: the window opening one clk_smp cycle late, and a

@@ -55,13 +55,26 @@ module fhr_extract_grid_control (
   assign win_close = win_open_last && !win_open;
 
   // MUTE
-  // A request in the swap cycle still belongs to the buffer that is swapping out.
+  // A request in the swap cycle still belongs to the buffer that is swapping out. A request in
+  // the cycle after was formed against that buffer too, which has already gone to readout, so it
+  // is dropped rather than applied to the new buffer.
+  logic       swap_last;
   logic [3:0] mute;
+  logic [3:0] mute_valid;
   logic [3:0] mute_new;
   logic [3:0] mute_count;
 
-  assign mute_finished = mute | mute_request;
-  assign mute_new      = mute_request & ~mute;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      swap_last <= 1'b0;
+    end else begin
+      swap_last <= swap;
+    end
+  end
+
+  assign mute_valid    = swap_last ? 4'b0000 : mute_request;
+  assign mute_finished = mute | mute_valid;
+  assign mute_new      = mute_valid & ~mute;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -69,7 +82,7 @@ module fhr_extract_grid_control (
     end else if (swap) begin
       mute <= '0;
     end else begin
-      mute <= mute | mute_request;
+      mute <= mute | mute_valid;
     end
   end
 

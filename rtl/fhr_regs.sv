@@ -180,6 +180,20 @@ module fhr_regs (
 
   assign write_enable = command_valid && command_we;
 
+  // Counter clears are decoded without a register, so that a counter clears on the edge at
+  // which the read mux samples it and no event falls between the two.
+  always_comb begin
+    for (int k = 0; k < 20; k++) begin
+      clear_bip[k] = write_enable && (command_addr == 12'h020 + 12'(k));
+    end
+    for (int k = 0; k < 11; k++) begin
+      clear_event[k] = write_enable && (command_addr == 12'h040 + 12'(k));
+    end
+    for (int k = 0; k < 4; k++) begin
+      clear_perf[k] = write_enable && (command_addr == 12'h050 + 12'(k));
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (file_clear) begin
       write_scratch     <= 1'b0;
@@ -191,9 +205,6 @@ module fhr_regs (
       write_win_open    <= 1'b0;
       write_win_close   <= 1'b0;
       write_perf_control <= 1'b0;
-      clear_bip         <= '0;
-      clear_event       <= '0;
-      clear_perf        <= '0;
       write_match       <= '0;
       write_action      <= '0;
     end else begin
@@ -206,15 +217,6 @@ module fhr_regs (
       write_win_open    <= write_enable && (command_addr == 12'h008);
       write_win_close   <= write_enable && (command_addr == 12'h009);
       write_perf_control <= write_enable && (command_addr == 12'h054);
-      for (int k = 0; k < 20; k++) begin
-        clear_bip[k] <= write_enable && (command_addr == 12'h020 + 12'(k));
-      end
-      for (int k = 0; k < 11; k++) begin
-        clear_event[k] <= write_enable && (command_addr == 12'h040 + 12'(k));
-      end
-      for (int k = 0; k < 4; k++) begin
-        clear_perf[k] <= write_enable && (command_addr == 12'h050 + 12'(k));
-      end
       for (int i = 0; i < 16; i++) begin
         write_match[i]  <= write_enable && (command_addr == 12'h100 + 12'(2 * i));
         write_action[i] <= write_enable && (command_addr == 12'h101 + 12'(2 * i));

@@ -376,6 +376,7 @@ module fhr_extract_tb;
   // SEQUENCE
   initial begin
     int dropped_before;
+    int muted_before;
     int seed;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     clear_model();
@@ -537,6 +538,39 @@ module fhr_extract_tb;
       errors++;
     end
     wait_swap();
+
+    // A bad frame end on lx_frame_end two cycles ahead of the swap cycle. Its mute request
+    // comes in the cycle after the swap, too late for the symbol it wrote, so it mutes nothing.
+    // The end is timed from the strobe toggle in the clk_core synchronizer.
+    wait (win_open);
+    wait_ns(100);
+    send_section(2, 20, 3, 3, 0, 0, 0);
+    muted_before = count_muted;
+    do @(negedge clk_core); while (u_timer.u_sync.meta[0] == u_timer.synced[0]);
+    lx_frame_end = 1'b1;
+    lx_frame_bad = 1'b1;
+    @(negedge clk_core);
+    lx_frame_end = 1'b0;
+    lx_frame_bad = 1'b0;
+    for (int a = 0; a < 4; a++) frame_wrote[a] = 1'b0;
+    wait (dut.u_prb_align.sec_frame_end);
+    @(negedge clk_core);
+    if (!dut.u_grid_control.swap) begin
+      $display("ERROR bad frame end missed the swap cycle");
+      errors++;
+    end
+
+    // Antenna 2 is written again in the next symbol, which must play unmuted
+    wait (win_open);
+    wait_ns(100);
+    send_section(2, 20, 3, 3, 0, 0, 0);
+    end_frame(1'b0);
+    wait_swap();
+    wait_ns(50);
+    if (count_muted != muted_before) begin
+      $display("ERROR bad frame ending after its swap muted %0d symbols", count_muted - muted_before);
+      errors++;
+    end
     wait_ns(12000);
 
     // RESULTS
@@ -590,7 +624,7 @@ module fhr_extract_tb;
   end
 
   initial begin
-    #400_000_000;
+    #500_000_000;
     $display("BENCH FAIL (watchdog)");
     $finish;
   end

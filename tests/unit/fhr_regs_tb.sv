@@ -223,6 +223,7 @@ module fhr_regs_tb;
 
   // TEST
   logic [31:0] value;
+  logic [31:0] count_after;
   int acks_before;
 
   initial begin
@@ -329,6 +330,21 @@ module fhr_regs_tb;
       errors++;
     end
     check_reg(12'h046, 32'(reference_deleted));
+
+    // Read data of a clearing write and the count it leaves, with an event every cycle
+    write_reg(12'h046, 32'h0);
+    fork
+      begin
+        repeat (20) @(posedge clk_reg);
+        access(1, 12'h046, 32'h0, value);
+      end
+      pulse(6, 3000);
+    join
+    access(0, 12'h046, 32'h0, count_after);
+    if (value + count_after != 32'd3000) begin
+      $display("ERROR clearing write read %0d and left %0d of 3000 events", value, count_after);
+      errors++;
+    end
 
     // Saturation
     pulse(9, 70000);
