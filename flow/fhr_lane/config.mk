@@ -37,11 +37,11 @@ export TYPICAL_LIB_FILES = $(foreach vt,L R SL,$(subst PLACEHOLDER,$(vt),$(TC_NL
                            $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# First synthesis at FIFO_DEPTH 4: 3,658 um2. Scan adds 11.4% (4,381 against 3,931 um2 at depth 6),
-# giving 4,077 um2. Times 1.2 for the tree and repair, at 58%, that is 8,435 um2 of core. The
-# height of 80.19 um (297 rows) follows the west column, so the core is 105.19 x 80.19 um.
-export DIE_AREA = 0 0 107.352 82.35
-export CORE_AREA = 1.08 1.08 106.272 81.27
+# Route-4 held 4,332 um2 of cells and taps in a core of 8,435 um2 (51.4%). At the specification's
+# 58% that is 7,470 um2. The height of 80.19 um (297 rows) follows the west column, so the core
+# is 93.312 x 80.19 um (1,728 sites), 7,483 um2.
+export DIE_AREA = 0 0 95.472 82.35
+export CORE_AREA = 1.08 1.08 94.392 81.27
 export FOOTPRINT_TCL = $(FHR_ROOT)/flow/fhr_lane/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FHR_ROOT)/flow/lib/floorplan_hook.tcl
 export PDN_TCL = $(FHR_ROOT)/flow/fhr_lane/pdn.tcl
