@@ -131,20 +131,14 @@ set_false_path -hold -to [get_pins u_lane*/cfg_am_interval*]
 # SCAN PORTS
 # The scan ports are idle in functional operation. Each chain end takes the budget of the
 # interface of its clock, so that the ends stay timed. Shift mode times them at 3 ns.
-#
-# The top's own flow sets FHR_FLOW_MARGINS and times the clk_core scan inputs 45 ps later than
-# their budget; sign-off and the views read this file without it. The budget counts from the
-# top's own registers' mean clk_core arrival, and flat timing through both netlists counts it from
-# the mean of all registers, partitions' included, which came 44 ps later on route-4 (runs/route-4.rst).
-set flow_margin [expr {[info exists ::env(FHR_FLOW_MARGINS)] && $::env(FHR_FLOW_MARGINS) ? 45.0 : 0.0}]
 set core_outside [at_mean_arrival clk_core]
-foreach {bits outside budget margin} [list \
-    {0} [at_mean_arrival rx_clk0] 1240.0 0.0 {1} [at_mean_arrival rx_clk1] 1240.0 0.0 \
-    {2} [at_mean_arrival rx_clk2] 1240.0 0.0 {3} [at_mean_arrival rx_clk3] 1240.0 0.0 \
-    {4 5 6 7 12} $core_outside 400.0 $flow_margin {8 9 10 11 15} $tx_outside 1240.0 0.0 \
-    {13} $smp_outside 2000.0 0.0 {14} $reg_outside 10000.0 0.0] {
+foreach {bits outside budget} [list \
+    {0} [at_mean_arrival rx_clk0] 1240.0 {1} [at_mean_arrival rx_clk1] 1240.0 \
+    {2} [at_mean_arrival rx_clk2] 1240.0 {3} [at_mean_arrival rx_clk3] 1240.0 \
+    {4 5 6 7 12} $core_outside 400.0 {8 9 10 11 15} $tx_outside 1240.0 \
+    {13} $smp_outside 2000.0 {14} $reg_outside 10000.0] {
   foreach bit $bits {
-    set_input_delay {*}$outside -max [expr {$budget + $margin}] [get_ports "scan_in\[$bit\]"]
+    set_input_delay {*}$outside -max $budget [get_ports "scan_in\[$bit\]"]
     set_input_delay {*}$outside -min 0.0 [get_ports "scan_in\[$bit\]"]
     set_output_delay {*}$outside -max $budget [get_ports "scan_out\[$bit\]"]
     set_output_delay {*}$outside -min 0.0 [get_ports "scan_out\[$bit\]"]

@@ -167,7 +167,7 @@ FHR_ECO_ROUTE_ARGS = FLOW_VARIANT=eco FHR_ECO_SLEW_MARGIN=15 FHR_ECO_SETUP_MARGI
                      FHR_ECO_TIMING_TCL=$(FHR_ROOT)/flow/barbuda_fhr/route_hook.tcl
 FHR_ECO_FIX_ARGS = FLOW_VARIANT=eco FHR_ECO_INPUT=6_0_eco_swapped FHR_ECO_SPEF=6_0_eco_shift.spef \
                    FHR_ECO_DRC_REPORT=$(TOP_BUILD)/reports/asap7/barbuda_fhr/$(FLOW_VARIANT)/5_route_drc.rpt \
-                   FHR_ECO_HOLD_MARGIN=5 FHR_ECO_NEIGHBOUR=1 \
+                   FHR_ECO_HOLD_MARGIN=5 FHR_ECO_NEIGHBOUR=1 FHR_ECO_SLEW_MARGIN=2 \
                    FHR_ECO_TIMING_TCL=$(FHR_ROOT)/flow/barbuda_fhr/route_hook.tcl
 FHR_ECO_SHIFT_ARGS = FLOW_VARIANT=eco FHR_ECO_SETUP_MARGIN=5 FHR_ECO_HOLD_MARGIN=6 \
                      FHR_ECO_SHIFT_SDC=$(FHR_ROOT)/constraints/barbuda_fhr.shift.sdc
@@ -213,10 +213,12 @@ $(TOP_FINAL)/6_0_eco_shift.odb: $(TOP_FINAL)/$(TOP_ECO_BASE).odb
 	  run RUN_SCRIPT=$(FHR_ROOT)/flow/lib/eco_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_shift
 	test -s $@
 
-# At the top the swaps can be followed by a routed fix-up (eco_fix.tcl): the nets of the router's
-# last violations and hold repair. Its router stopped on DRT-1231 at flop SE and SI pins that it
-# had not touched, twice on route-3 and twice on route-4, each restart costing about 45 minutes
-# (runs/route-4.rst), so it is off by default.
+# At the top the swaps are followed by a routed fix-up (eco_fix.tcl) for what they leave: the nets
+# of the router's last violations, slew and capacitance over the limit less 2%, setup and hold.
+# New or resized cells are legalised alone and only the nets around them are routed again, so
+# with nothing to fix it routes nothing. On route-3 and route-4 its router stopped on DRT-1231 at
+# flop SE and SI pins next to its edits, so the nets of cells within 1 um lose their wires too,
+# and a pin without access takes its net's wires off before the router runs again.
 $(TOP_FINAL)/6_0_eco_swapped.odb: $(TOP_FINAL)/6_0_eco_shift.odb
 	rm -f $@
 	$(TOP_ORFS) $(FHR_ECO_ARGS) FHR_ECO_INPUT=6_0_eco_shift FHR_ECO_OUTPUT=6_0_eco_swapped \
@@ -225,7 +227,7 @@ $(TOP_FINAL)/6_0_eco_swapped.odb: $(TOP_FINAL)/6_0_eco_shift.odb
 
 # FHR_TOP_ECO_FIX=0 leaves the fix-up out, and the swapped database goes to the final steps. The
 # layout is then read again against the partition's current LEF (relef.tcl).
-FHR_TOP_ECO_FIX ?= 0
+FHR_TOP_ECO_FIX ?= 1
 
 $(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/6_0_eco_swapped.odb
 	rm -f $(TOP_FINAL)/6_1_fill.odb

@@ -63,23 +63,31 @@ proc fhr_tree {root} {
   return [list $nets $sinks]
 }
 
+proc fhr_manhattan {a b} {
+  lassign [fhr_iterm_xy $a] ax ay
+  lassign [fhr_iterm_xy $b] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
 proc fhr_median {iterms} {
   set times [lsort -real [lmap iterm $iterms {fhr_arrival $iterm}]]
   return [lindex $times [expr {[llength $times] / 2}]]
 }
 
 # The tree net whose driver stands within reach of the pin and whose arrival comes closest to
-# the target. The reach grows only where no tree net stands within it, so that no long branch
-# is added to an upper net.
+# the target. Where none within reach comes within FHR_CLOCK_HOOK_TOLERANCE ps of it, the reach
+# doubles up to FHR_CLOCK_HOOK_REACH um, since the upper nets that arrive early enough are few
+# and far apart. The correction below counts the longer branch in.
 proc fhr_best_net {pin nets target {full {}} {reach_um ""}} {
   lassign [fhr_iterm_xy $pin] pin_x pin_y
   if {$reach_um eq ""} {
     set reach_um $::env(FHR_CLOCK_PIN_REACH)
   }
   set reach [expr {$reach_um * $::fhr_units}]
+  set limit [expr {max($reach, $::env(FHR_CLOCK_HOOK_REACH) * $::fhr_units)}]
   set best ""
-  while {$best eq ""} {
-    set best_error 0
+  set best_error 0
+  while {1} {
     foreach {net output} $nets {
       lassign [[$output getInst] getLocation] x y
       if {abs($x - $pin_x) + abs($y - $pin_y) > $reach || [dict exists $full $net]} {
@@ -91,9 +99,31 @@ proc fhr_best_net {pin nets target {full {}} {reach_um ""}} {
         set best_error $error
       }
     }
+    if {$best ne "" && ($best_error <= $::env(FHR_CLOCK_HOOK_TOLERANCE) || $reach >= $limit)} {
+      return $best
+    }
     set reach [expr {$reach * 2}]
   }
-  return $best
+}
+
+# A hook's buffer stands beside the pin, or beside the net's driver where that is further than
+# the reach, so that a long branch hangs on a strong buffer of its own and loads the upper net
+# with one input pin only. Long branches on the upper nets themselves slowed the whole register
+# tree by 150 ps in a trial.
+proc fhr_hook {hook net pin} {
+  set buffer [$hook getInst]
+  set driver [fhr_driver $net]
+  set far [expr {[fhr_manhattan $driver $pin] > $::env(FHR_CLOCK_PIN_REACH) * $::fhr_units}]
+  set master [lindex $::env(CTS_BUF_LIST) [expr {$far ? 0 : "end"}]]
+  if {[[$buffer getMaster] getName] ne $master} {
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+  }
+  lassign [fhr_iterm_xy [expr {$far ? $driver : $pin}]] x y
+  $buffer setLocation $x $y
+  if {[$hook getNet] ne "NULL"} {
+    $hook disconnect
+  }
+  $hook connect $net
 }
 
 proc fhr_refresh {} {
@@ -115,42 +145,80 @@ foreach root $roots {
 }
 
 # CLOCK GATES
-# The stand-in tree is balanced, so its source is hung as one sink where the gated registers meet
-# the median of the register tree. Its latency is read from the stand-in clock first. The source
-# stands at the middle of the core, where only the upper nets of the register tree arrive early
-# enough, so any of them may serve.
+# The tree builder grew each gate's branch below a stand-in root. Every gate now leaves that root
+# and hangs on the register tree, through a buffer of its own, at the arrival that puts
+# its registers at the register tree's median. The stand-in tree is then taken out.
+set ::fhr_gate_registers [dict create]
+set hooks {}
 set gate_source [$block findInst fhr_gate_source]
-set ::fhr_gate_sinks {}
-foreach {pin root} $::fhr_late_sinks {
-  if {[string match ICG* [[[$pin getInst] getMaster] getName]]} {
-    lappend ::fhr_gate_sinks {*}[lindex [fhr_tree [[[$pin getInst] findITerm GCLK] getNet]] 1]
-    set gate_clock $root
+if {$gate_source ne "NULL"} {
+  set gates {}
+  foreach {pin root} $::fhr_late_sinks {
+    if {![string match ICG* [[[$pin getInst] getMaster] getName]]} {
+      continue
+    }
+    set registers [lindex [fhr_tree [[[$pin getInst] findITerm GCLK] getNet]] 1]
+    dict set ::fhr_gate_registers [[$pin getInst] getName] $registers
+    lappend gates $pin $root [expr {[fhr_median $registers] - [fhr_arrival $pin]}]
+  }
+  delete_clock [get_clocks fhr_gate_source]
+
+  foreach {pin root behind} $gates {
+    $pin disconnect
+  }
+  set stand_in [list [[$gate_source findITerm Y] getNet]]
+  foreach {net output} [lindex [fhr_tree [lindex $stand_in 0]] 0] {
+    lappend stand_in $net
+  }
+  set removed [dict create]
+  foreach net $stand_in {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$inst isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
+        dict set removed [$inst getName] $inst
+      }
+    }
+  }
+  foreach net $stand_in {
+    odb::dbNet_destroy $net
+  }
+  dict for {name inst} $removed {
+    odb::dbInst_destroy $inst
+  }
+  puts "clock gates: stand-in tree of [dict size $removed] cells removed"
+
+  set gate_buffer [lindex $::env(CTS_BUF_LIST) end]
+  foreach {pin root behind} $gates {
+    lassign [dict get $trees $root] nets reference
+    set inst [$pin getInst]
+    regsub -all {[^A-Za-z0-9_]} [$inst getName] _ stem
+    lassign [$inst getLocation] x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $gate_buffer] clkbuf_gate_$stem]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block clk_gate_$stem]
+    $branch setSigType CLOCK
+    set target [expr {$reference - $behind - 20.0}]
+    [$buffer findITerm Y] connect $branch
+    $pin connect $branch
+    fhr_hook [$buffer findITerm A] [fhr_best_net $pin $nets $target] $pin
+    lappend hooks $pin [$buffer findITerm A] $root $reference $target
+    puts [format "clock gate %s: %d registers %.1f ps behind its clock pin" [$inst getName] \
+            [llength [dict get $::fhr_gate_registers [$inst getName]]] $behind]
   }
 }
 
 proc fhr_measure {pin} {
-  if {[[$pin getInst] getName] eq "fhr_gate_source"} {
-    return [fhr_median $::fhr_gate_sinks]
+  set name [[$pin getInst] getName]
+  if {[dict exists $::fhr_gate_registers $name]} {
+    return [fhr_median [dict get $::fhr_gate_registers $name]]
   }
   return [fhr_arrival $pin]
 }
 
-set hooks {}
-if {$gate_source ne "NULL"} {
-  set behind [fhr_median $::fhr_gate_sinks]
-  delete_clock [get_clocks fhr_gate_source]
-  lassign [dict get $trees $gate_clock] nets reference
-  set hook [$gate_source findITerm A]
-  set target [expr {$reference - $behind - 20.0}]
-  $hook connect [fhr_best_net $hook $nets $target {} 1000]
-  lappend hooks $hook $hook $gate_clock $reference $target
-  puts [format "clock gates: %d gated registers %.1f ps behind the stand-in source" \
-          [llength $::fhr_gate_sinks] $behind]
-}
-
 # SRAMS
-# Each SRAM clock pin takes a buffer of its own beside it, so that the branch to it loads no
-# upper net, and is wanted FHR_SRAM_CLOCK_LEAD ps ahead of the register tree's median. The lead
+# Each SRAM clock pin takes a buffer of its own, so that the branch to it loads no upper net,
+# and is wanted FHR_SRAM_CLOCK_LEAD ps ahead of the register tree's median. The lead
 # lowers the 50 ps of hold that the SRAM inputs need, at the cost of setup into the SRAM.
 set sram_buffer [lindex $::env(CTS_BUF_LIST) end]
 foreach {pin root} $::fhr_late_sinks {
@@ -165,9 +233,9 @@ foreach {pin root} $::fhr_late_sinks {
     set branch [odb::dbNet_create $block clk_sram_$stem]
     $branch setSigType CLOCK
     set target [expr {$wanted - 20.0}]
-    [$buffer findITerm A] connect [fhr_best_net $pin $nets $target]
     [$buffer findITerm Y] connect $branch
     $pin connect $branch
+    fhr_hook [$buffer findITerm A] [fhr_best_net $pin $nets $target] $pin
     lappend hooks $pin [$buffer findITerm A] $root $wanted $target
   }
 }
@@ -196,11 +264,9 @@ for {set round 0} {$round < 6} {incr round} {
       set target [expr {$target - 0.7 * $miss}]
       lassign [dict get $trees $root] nets reference
       set full [dict filter $taken value 2]
-      set reach [expr {$hook eq $pin ? 1000 : ""}]
-      set best [fhr_best_net $pin $nets $target $full $reach]
+      set best [fhr_best_net $pin $nets $target $full]
       if {$best ne [$hook getNet]} {
-        $hook disconnect
-        $hook connect $best
+        fhr_hook $hook $best $pin
         dict incr taken $best
         incr moved
       }
@@ -217,12 +283,18 @@ for {set round 0} {$round < 6} {incr round} {
 # ARRIVALS AND HOLD BEFORE REPAIR
 fhr_refresh
 foreach {pin hook root wanted target} $hooks {
-  puts [format "clock pin %s: %.1f ps against %.1f ps" [[$pin getInst] getName] [fhr_measure $pin] $wanted]
+  set driver [fhr_driver [$hook getNet]]
+  puts [format "clock pin %s: %.1f ps against %.1f ps, on %s at %.1f ps, %.1f um away" \
+          [[$pin getInst] getName] [fhr_measure $pin] $wanted [[$hook getNet] getName] \
+          [fhr_arrival $driver] [expr {[fhr_manhattan $driver $pin] / double($::fhr_units)}]]
 }
 foreach root $roots {
   set sinks {}
-  foreach sink [concat [lindex [fhr_tree $root] 1] $::fhr_gate_sinks] {
-    if {![string match ICG* [[[$sink getInst] getMaster] getName]]} {
+  foreach sink [lindex [fhr_tree $root] 1] {
+    set name [[$sink getInst] getName]
+    if {[dict exists $::fhr_gate_registers $name]} {
+      lappend sinks {*}[dict get $::fhr_gate_registers $name]
+    } else {
       lappend sinks $sink
     }
   }

@@ -12,10 +12,6 @@ export VERILOG_FILES = $(filter-out $(FHR_ROOT)/rtl/fhr_lane%.sv,$(sort $(wildca
                        $(LANE_PORTS)
 export SDC_FILE = $(FHR_ROOT)/constraints/barbuda_fhr.func.sdc
 export FHR_SDC = $(SDC_FILE)
-# The flow times the clk_core scan inputs with 45 ps more setup than their budget (the SDC's
-# SCAN PORTS); sign-off and the views read the SDC without this.
-export FHR_FLOW_MARGINS = 1
-
 # MACROS
 SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
@@ -65,6 +61,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FHR_ROOT)/flow/barbuda_fhr/cts_hook.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FHR_ROOT)/flow/barbuda_fhr/route_hook.tcl
 export FHR_CLOCK_PIN_REACH = 40
+# A hook further than 10 ps from its target looks further out, up to 320 um (clock.tcl). At 40 um
+# alone, the gates' hooks found no net early enough and their registers came up to 160 ps late.
+export FHR_CLOCK_HOOK_TOLERANCE = 10
+export FHR_CLOCK_HOOK_REACH = 320
 # The stand-in root of the clock gates' tree stands this share of the way from the core's middle
 # to the clk_core port (clock_pins.tcl)
 export FHR_GATE_CLOCK = clk_core
@@ -97,5 +97,9 @@ export HOLD_SLACK_MARGIN = 15
 # over the 320 ps limit on high-fanout nets whose wires the estimates before routing read short,
 # and route-3, repaired to 15% under it, still had one scan net at 322.6 ps after routing.
 export SLEW_MARGIN = 20
+# Wires over 100 um are split whatever their estimate (flow/lib/repair.tcl). Route-5's two slew
+# misses were single-load wires of 140 um from BUFx2, routed at 357 and 335 ps at SS; at 100 um
+# the same driver comes to about 255 ps, 80% of the limit.
+export FHR_MAX_WIRE_LENGTH = 100
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1

@@ -1,3 +1,5 @@
+source $::env(FHR_ROOT)/flow/lib/repair.tcl
+
 # WEST PORT HOLD
 # The top reads the partitions' input budgets from the clock port, because the mean arrival that
 # they count from leaves out the partitions' registers. The partition's flow pads its rx_data

@@ -32,3 +32,23 @@ proc fhr_repair_after_tree {} {
   report_worst_slack -max
   report_worst_slack -min
 }
+
+# LONG WIRES
+# Where FHR_MAX_WIRE_LENGTH is set, repair_design also splits every wire longer than that many
+# microns, whatever its estimated slew. Route-5's estimates before routing read two single-load
+# wires of 140 um well under the slew limit, and the routed ones were 357 and 335 ps at SS. Run
+# from the hooks ahead of both repair_design calls, since the stock helper takes no wire length.
+if {[info exists ::env(FHR_MAX_WIRE_LENGTH)] && [info procs repair_design_helper] ne ""} {
+  proc repair_design_helper {} {
+    set arguments [list -verbose -max_wire_length $::env(FHR_MAX_WIRE_LENGTH)]
+    foreach {variable option} {CAP_MARGIN -cap_margin SLEW_MARGIN -slew_margin} {
+      if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+        lappend arguments $option $::env($variable)
+      }
+    }
+    if {[info exists ::env(MATCH_CELL_FOOTPRINT)] && $::env(MATCH_CELL_FOOTPRINT)} {
+      lappend arguments -match_cell_footprint
+    }
+    log_cmd repair_design {*}$arguments
+  }
+}

@@ -13,3 +13,5 @@ foreach port {scan_en scan_mode} {
     -buffer_name ${port}_port_buffer
   unset_case_analysis [get_ports $port]
 }
+
+source $::env(FHR_ROOT)/flow/lib/repair.tcl
