@@ -6,6 +6,7 @@ SIGNOFF_REPORTS ?= $(OWN_LAYOUT_ROOT)/build/signoff
 OWN_FIGURES = openroad -exit -no_init -python $(OWN_LAYOUT_ROOT)/scripts/layout_figures.py
 OWN_IR = python3 $(OWN_LAYOUT_ROOT)/scripts/ir_sum.py
 OWN_XCHECK = python3 $(OWN_LAYOUT_ROOT)/scripts/xcheck.py
+OWN_XCHECK_NETLIST = python3 $(OWN_LAYOUT_ROOT)/scripts/xcheck_netlist.py
 OWN_SCAN = python3 $(OWN_LAYOUT_ROOT)/scripts/scan_shift.py
 OWN_PORTS = openroad -exit -no_init -python $(OWN_LAYOUT_ROOT)/scripts/port_nets.py
 
@@ -37,9 +38,14 @@ own-ir:
 	$(OWN_IR) --lane $(SIGNOFF_REPORTS)/fhr_lane/report.json --top $(SIGNOFF_REPORTS)/barbuda_fhr/report.json \
 	  --report $(OWN_LAYOUT_BUILD)/ir.txt
 
+# The top's RTL, then the partition's final netlist, which runs even when the first fails.
 own-xcheck:
 	mkdir -p $(OWN_LAYOUT_BUILD)
-	$(OWN_XCHECK) --build $(OWN_LAYOUT_BUILD)/xcheck --report $(OWN_LAYOUT_BUILD)/xcheck.txt
+	status=0; \
+	$(OWN_XCHECK) --build $(OWN_LAYOUT_BUILD)/xcheck --report $(OWN_LAYOUT_BUILD)/xcheck.txt || status=1; \
+	$(OWN_XCHECK_NETLIST) --netlist $(LANE_FINAL)/6_final.v --build $(OWN_LAYOUT_BUILD)/xcheck_fhr_lane \
+	  --report $(OWN_LAYOUT_BUILD)/xcheck_fhr_lane.txt || status=1; \
+	exit $$status
 
 # Both levels run even when the first fails, so that both reports are written.
 own-scan:
@@ -86,6 +92,19 @@ own-layout-selftest:
 	! $(OWN_XCHECK) --plusarg skip_reset --cycles 200 --build $(OWN_SELFTEST)/xcheck \
 	  --report $(OWN_SELFTEST)/xcheck.txt > $(OWN_SELFTEST)/xcheck.log 2>&1
 	grep -q "^MISS  reg_ack (control)" $(OWN_SELFTEST)/xcheck.txt
+	! $(OWN_XCHECK_NETLIST) --netlist $(OWN_LAYOUT_CASES)/xcheck_lane_bad.v --lane-index 0 --cycles 400 \
+	  --build $(OWN_SELFTEST)/xcheck_lane_bad --report $(OWN_SELFTEST)/xcheck_lane_bad.txt \
+	  > $(OWN_SELFTEST)/xcheck_lane_bad.log 2>&1
+	grep -q "^MISS  lane 0 tx_data (line) in reset, tx_clk edges 1 to 32 after assertion: 32 of 32 samples unknown" \
+	  $(OWN_SELFTEST)/xcheck_lane_bad.txt
+	grep -q "^MISS  lane 0 txb_ready (control)" $(OWN_SELFTEST)/xcheck_lane_bad.txt
+	grep -q "^PASS  lane 0 rxb_valid (control)" $(OWN_SELFTEST)/xcheck_lane_bad.txt
+	! $(OWN_XCHECK_NETLIST) --netlist $(OWN_LAYOUT_CASES)/xcheck_lane_late.v --lane-index 0 --cycles 400 \
+	  --build $(OWN_SELFTEST)/xcheck_lane_late --report $(OWN_SELFTEST)/xcheck_lane_late.txt \
+	  > $(OWN_SELFTEST)/xcheck_lane_late.log 2>&1
+	grep -q "^MISS  lane 0 tx_data (line) in reset, tx_clk edges 1 to 32 after assertion: 1 of 32 samples unknown (at most 0), first at edge 1, last at edge 1" \
+	  $(OWN_SELFTEST)/xcheck_lane_late.txt
+	grep -q "^PASS  lane 0 tx_data (line) after release" $(OWN_SELFTEST)/xcheck_lane_late.txt
 	! $(OWN_SCAN) --top scan_case --netlist $(OWN_LAYOUT_CASES)/scan_case_bad.v --chains "0:clk_a 1:clk_b" \
 	  --margin 64 --build $(OWN_SELFTEST)/scan --report $(OWN_SELFTEST)/scan.txt > $(OWN_SELFTEST)/scan.log 2>&1
 	grep -q "^PASS  chain 0 (scan_case clk_a): 3 flops" $(OWN_SELFTEST)/scan.txt
