@@ -13,6 +13,7 @@ LIBRARY_GROUPS = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
 FLAVOURS = ("RVT", "LVT", "SLVT")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule"}
+NOT_JUDGED = {"scan_out": "a scan chain end, defined in shift mode only"}
 PORT = re.compile(r"XCHECK_PORT\s+(\S+)\s+(control|qualified)\s+(\d+)\s+(\d+)\s+(-?\d+)$")
 LINE = re.compile(r"XCHECK_LINE\s+(\S+)\s+(reset|release)\s+(-?\d+)\s+(-?\d+)\s+(\d+)\s+(\d+)\s+(-?\d+)\s+(-?\d+)$")
 
@@ -240,12 +241,16 @@ def main():
     except Exception as error:
         miss(f"could not run: {error}")
 
-    # Every output of the netlist must be sampled by the bench, and nothing else
+    # Every output of the netlist must be sampled by the bench, and nothing else. scan_out is
+    # left out: in functional operation it follows the last flop of its chain (the
+    # specification, section Test), and the shift simulation judges it.
     if results:
         first = next(iter(results.values()))
         sampled = set(first["ports"]) | {name for name, _ in first["line"]}
         for port in outputs:
-            if not any(name == port or name.startswith(port + "[") for name in sampled):
+            if port in NOT_JUDGED:
+                say(f"NOTE  {port}: not judged, {NOT_JUDGED[port]}")
+            elif not any(name == port or name.startswith(port + "[") for name in sampled):
                 miss(f"{port}: not sampled by the bench")
         for name in sorted(sampled):
             if name.split("[")[0] not in outputs:

@@ -141,7 +141,7 @@ reason = "the SerDes reset is asserted at once and released through the receive 
 [[crossing]]
 scheme = "reset"
 from = ["tx_rst_n"]
-to = ["g_tx[*].u_fifo.u_rd_rst_at_wr.sync_n", "u_tx_reset_core.meta_n"]
+to = ["g_tx[*].u_fifo.u_rd_rst_at_wr.meta_n", "g_tx[*].u_fifo.u_rd_rst_at_wr.sync_n"]
 modes = ["func"]
 reason = "the transmit reset reaches the core side of each TX FIFO only through a reset synchronizer"
 
