@@ -23,6 +23,7 @@ ci-function:
 	$(MAKE) -j1 sweep
 	$(MAKE) -j1 own-timing-selftest
 	$(MAKE) -j1 own-layout-selftest
+	$(MAKE) -j1 static-selftest
 	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench,coverage,mutants
 	$(SIGNOFF) run $(LANE_CONFIG) --only lock,design,coverage
 
@@ -47,6 +48,7 @@ mutants:
 .PHONY: bench-run
 BENCH ?= barbuda_fhr_tb
 TEST  ?= workload
+BENCH_ARGS ?=
 RUN_DIR := build/bench-run/$(BENCH)
 
 bench-run:
@@ -56,12 +58,29 @@ bench-run:
 	  rtl/fhr_lane_pkg.sv $(filter-out rtl/fhr_lane_pkg.sv,$(wildcard rtl/*.sv)) \
 	  tb/fhr_tb_pkg.sv $(filter-out tb/fhr_tb_pkg.sv tb/barbuda_fhr%,$(wildcard tb/*.sv)) tb/$(BENCH).sv \
 	  > $(RUN_DIR).build.log 2>&1
-	$(RUN_DIR)/bench +test=$(TEST) | tee $(RUN_DIR).$(TEST).log
+	$(RUN_DIR)/bench +test=$(TEST) $(BENCH_ARGS) | tee $(RUN_DIR).$(TEST).log
 	grep -q "^BENCH PASS" $(RUN_DIR).$(TEST).log
 
 # The skew run over 20 marker intervals and three seeds, and the long-frame run
 sweep:
 	scripts/bench_sweep.sh
+
+# STATIC CROSSINGS AND RATE ADAPTER
+# The sign-off runs print a static value that changes under a running consumer; these two runs
+# fail on it. The rate adapter's fill margin is measured at its corners.
+.PHONY: own-static own-rate-margin static-selftest
+own-static:
+	status=0; \
+	for test in resets grid; do \
+	  $(MAKE) --no-print-directory bench-run RUN_DIR=build/own-static TEST=$$test BENCH_ARGS=+static || status=1; \
+	done; \
+	exit $$status
+
+own-rate-margin:
+	scripts/rate_margin.sh
+
+static-selftest:
+	scripts/static_selftest.sh
 
 model:
 	scripts/run_models.sh

@@ -103,6 +103,7 @@
       "tb/fhr_tb_south.sv",
       "tb/fhr_tb_axis.sv",
       "tb/fhr_tb_reg.sv",
+      "tb/fhr_tb_static.sv",
       "tb/barbuda_fhr_tb.sv"
     ],
     "inc": [],

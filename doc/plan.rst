@@ -519,9 +519,20 @@ Crossings
    * - ``tx_start_core`` into tx_clk
      - 1
      - level through one synchronizer in the top
-   * - ``cfg_am_interval``, window offsets
+   * - ``cfg_am_interval`` into each partition's rx_clk and tx_clk sides, ``cfg_win_open``
+       and ``cfg_win_close`` into the symbol timer
      - static
-     - written only while the consumer is in reset
+     - changed only while the consumer is held in reset. The testbench checks it from the
+       ports at every consumer edge (``tb/fhr_tb_static.sv``). ``core_rst_n`` alone breaks
+       it, since it returns the registers to their reset values under running consumers, and
+       the ``resets`` and ``grid`` runs fail on it
+   * - lane transmit reset (``lane_reset_held_n`` gated with the synchronized ``tx_rst_n``)
+       into each partition's clk_core side
+     - 4
+     - reset synchronizers, asserted at once. Each pulse must last at least 4 tx_clk edges and
+       end while ``txb_ready`` is low and ``txb_level`` is 0. The project's own bench runs check
+       this inside the partitions (``tb/fhr_tb_lane_reset.sv``), which the sign-off bench
+       cannot do
 
 Each Gray bus keeps its bits within 150 ps of each other, and its crossing path is at most
 1.0 ns. Both are measured from routed parasitics by the project's crossing report.
@@ -751,16 +762,159 @@ idles only (its start-up and traffic pause). With relay traffic it stays clean d
 first clean value, 42, agrees with the 38 blocks of F derived above, since its insert
 threshold is 39 blocks for lanes 0 to 18 and 40 for lane 19.
 
-We set ``FILL_TARGET`` to 43, 2 blocks (1.3 ns) above the last failing value. This is less than
-the 6 blocks (3.8 ns) that the former target of 48 held, which gave 80.0 to 82.3 ns in the
-latency run. At 44 the latency run gave 79.6, 77.2 and 78.7 ns on seeds 1 to 3. Each block of
-target costs 0.64 ns of latency. A TX FIFO then holds about 1.3 blocks in steady flow, 2.3 with
-the reserve and 3.3 just after a south marker round met during the reserve, so a TX FIFO depth
-of 6 has room. If the path from ``txb_*`` to the FIFO gains or loses a register, the 6-cycle
-history and the target must follow it.
+We set ``FILL_TARGET`` to 43, 2 blocks (1.3 ns) above the last failing value. Each block of
+target costs about 0.64 ns of latency. A TX FIFO then holds about 1.3 blocks in steady flow, 2.3
+with the reserve and 3.3 just after a south marker round met during the reserve, so a TX FIFO
+depth of 6 has room. If the path from ``txb_*`` to the FIFO gains or loses a register, the
+6-cycle history and the target must follow it.
 
 A south marker round stops the reads for one round and raises the fill by 20, which the adapter
 then deletes in the following gaps.
+
+Fill margin. We measure the margin as the slack of the tightest TX FIFO read. A block written on
+clk_core is readable by its slot three tx_clk edges after the first tx_clk edge that follows the
+write (two synchronizer flops and the empty register). The time from the write to that first
+edge is the read's slack. In blocks of line time (1.5625 a nanosecond) it is the fill that the
+adapter could lose before the read underflows. With ``+margin`` the bench times every read
+(``tb/fhr_tb_margin.sv``) and prints the smallest slack of three kinds of read:
+
+- relay, once relay pairs have reached the adapter for 100 ns without a pause of 16 cycles,
+- idle, while the south lanes run on inserted idles alone (start-up, or the north port down),
+- start, in the first 200 ns after a transmit start.
+
+The simulation has ideal clocks and no wire delay, so the slack must cover what the layout adds
+to the write pointer's crossing. With the relay stream it must also cover the drift over a
+frame longer than any run sends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 14 14 14
+
+   * - item
+     - ns
+     - blocks
+     - kinds
+   * - clk_core at the write pointer, latest, less tx_clk at its synchronizer, earliest, with
+       5% OCV (549.5 and 330.4 ps at SS, flat clocks of route-5)
+     - 0.263
+     - 0.41
+     - all
+   * - longest Gray pointer path of any bus in route-5's crossing report
+     - 0.164
+     - 0.26
+     - all
+   * - setup of the first synchronizer flop (DFFHQNx1 at SS)
+     - 0.025
+     - 0.04
+     - all
+   * - tx_clk setup uncertainty, 3% of its period
+     - 0.093
+     - 0.15
+     - all
+   * - needed at every read
+     - 0.545
+     - 0.85
+     -
+   * - drift at -100 ppm over a 16,376-byte frame, in which no idle can be inserted (the runs
+       send at most 10,000 bytes)
+     - 0.131
+     - 0.21
+     - relay
+   * - needed with the relay stream
+     - 0.676
+     - 1.06
+     -
+
+The other effects are inside the runs, and ``scripts/rate_margin.sh`` picks the corners that
+bring them out. It prints PASS or MISS for each corner and fails on a miss.
+
+- Port offset. At -100 ppm the fill settles at the insert threshold, so those runs last 90 us
+  or more, long enough to fall there from the delete threshold. At +100 ppm the adapter deletes
+  after every south marker round.
+- Marker insertion. When the reserve ends, the first full window can still see the hole as a
+  surplus and delete up to 6 idle blocks, so the lowest reads with the relay stream come with
+  minimum frames at +100 ppm. The shortest interval, 34 for 180 ns of skew, holds the reserve
+  all the time, and 64 switches it every interval. The 10,000-byte frames leave one gap in most
+  reserve windows.
+- Lane skew. At 477 ns the deskew delivers some rows in bursts, with pauses of up to 7 cycles
+  inside a frame, where the adapter cannot insert.
+- Stagger gap. The tightest reads fall on the lanes at the end of a row. The phase of the
+  12.8 ns row against the core cycle repeats every 512 ns (40 rows), so every run meets the
+  worst phase many times.
+
+The slack moves in whole core cycles. In the skew and latency runs of seeds 1 to 3, targets 42
+and 43 both leave 0.515 ns (0.80 blocks) on inserted idles, 44 leaves 1.515 ns and 45 leaves
+2.515 ns, while 41 leaves 0.02 blocks and underflows in the skew runs.
+
+These are the corners at ``FILL_TARGET`` 43 on the RTL as it stands, with the smallest slack in
+blocks for each kind of read, as ``scripts/rate_margin.sh`` printed them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 24
+
+   * - corner (skew run unless named)
+     - start
+     - idle
+     - relay
+     - result
+   * - +100 ppm, 180 ns, AM_INTERVAL 127
+     - 1.03
+     - 0.80
+     - 2.50
+     - MISS, idle
+   * - -100 ppm
+     - 0.84
+     - 0.81
+     - 7.28
+     - MISS, start and idle
+   * - 477 ns of skew, +100 and -100 ppm
+     - 0.88, 0.89
+     - 0.80, 0.81
+     - 4.77, 4.76
+     - MISS, idle
+   * - AM_INTERVAL 34, +100 and -100 ppm
+     - 0.83, 0.85
+     - 0.83, 0.81
+     - 12.63, 11.00
+     - MISS, idle, and start at +100 ppm
+   * - AM_INTERVAL 64, +100 and -100 ppm
+     - 0.88, 0.86
+     - 0.81, 0.80
+     - 7.49, 8.46
+     - MISS, idle
+   * - 64-byte frames back to back, +100 and -100 ppm
+     - 0.92, 0.85
+     - 0.80, 0.81
+     - 2.33, 5.61
+     - MISS, idle
+   * - 10,000-byte frames back to back, +100 and -100 ppm
+     - 0.82, 0.81
+     - 0.80, 0.81
+     - 7.91, 5.35
+     - MISS, start and idle
+   * - 10,000-byte frames, 477 ns of skew, -100 ppm
+     - 0.69
+     - 0.80
+     - 0.04
+     - MISS, 24 underflows
+   * - latency run, seeds 1 to 3
+     - 0.88 to 1.02
+     - 0.80
+     - 6.88 to 10.37
+     - MISS, idle (78.2, 77.1 and 78.7 ns)
+
+With the relay stream the margin holds at every corner of the required 180 ns of skew, the
+lowest being 2.33 blocks against the 1.06 needed. On inserted idles, and after a transmit
+start, it is 0.80 blocks (0.515 ns) against 0.85. The target cannot simply move: at 44 the idle
+slack rises to 2.37 blocks, but the latency run exceeds 80 ns on 3 of 30 seeds (81.4, 80.8 and
+80.1 ns), against at most 79.6 ns at 43.
+
+At the largest skew that alignment accepts the relay stream is short. With 10,000-byte frames
+at -100 ppm and 477 ns of skew, seed 16 underflows 24 times, with 138 losses and restarts.
+Seed 17 of the same run and 9,600-byte frames on seed 16 pass, with 2.19 and 1.60 blocks left.
+At 291 ns the same case passes with 4.58 blocks. The 180 ns that the specification requires is
+met, and the accepted skew beyond it is not yet safe for long frames.
 
 North-marker reserve
 ~~~~~~~~~~~~~~~~~~~~

@@ -40,7 +40,8 @@ step signoff-fhr_lane verdict signoff/fhr_lane.toml
 step signoff-barbuda_fhr verdict signoff/barbuda_fhr.toml
 
 # OWN CHECKS
-for check in own-sta own-clocks own-crossings own-floorplan own-ports own-ir own-xcheck own-scan; do
+for check in own-sta own-clocks own-crossings own-floorplan own-ports own-ir own-xcheck own-scan \
+             own-static own-rate-margin reset-sweep; do
   step "$check" make "$check"
 done
 

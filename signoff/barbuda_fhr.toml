@@ -207,7 +207,7 @@ reason = "each synchronized reset clears both halves of its toggle handshakes, t
 [[crossing]]
 scheme = "static"
 from = ["u_regs.cfg_win_close", "u_regs.cfg_win_open", "u_regs.cfg_am_interval"]
-reason = "window offsets and the marker interval are written only while the timer or the partitions' receive side are held in reset"
+reason = "window offsets and the marker interval are written by the host only while the timer or the partitions' receive side are held in reset; the core reset alone also returns them to their reset values while those run, which make own-static shows and signoff/pending lists"
 
 [[crossing]]
 scheme = "other"

@@ -239,6 +239,9 @@ module barbuda_fhr_tb;
     .reg_rdata(reg_rdata)
   );
 
+  // Static crossing checks on the port signals
+  fhr_tb_static u_static (.*);
+
   // CYCLE COUNTERS
   longint core_cycles;
   longint smp_cycles;
@@ -651,6 +654,8 @@ module barbuda_fhr_tb;
       ppm = value;
     if ($value$plusargs("ami=%d", value))
       ami = value;
+    if ($value$plusargs("skew_bits=%d", value))
+      skew_bits = value;
     rx_period = tx_period / (1.0 + ppm * 1.0e-6);
     choose_config();
     apply_skew();
@@ -918,15 +923,24 @@ module barbuda_fhr_tb;
     int restarts;
     int realigns;
     int overflows;
+    int frame_bytes;
     frames = 210;
+    frame_bytes = 0;
     void'($value$plusargs("frames=%d", frames));
+    void'($value$plusargs("frame_bytes=%d", frame_bytes));
     u_north.gap_min = 1;
-    u_north.gap_max = 2;
+    u_north.gap_max = frame_bytes > 0 ? 1 : 2;
     traffic_bad_percent = 0;
     bring_up();
     for (int i = 0; i < frames; i++) begin
       pace(2);
-      send_frame(traffic_frame(relay_kind(), 1'b0));
+      // Plain frames of one length, back to back, with +frame_bytes
+      if (frame_bytes > 0) begin
+        send_frame(plain_frame(next_serial, 1'b0, frame_bytes, 1'b0));
+        next_serial++;
+      end else begin
+        send_frame(traffic_frame(relay_kind(), 1'b0));
+      end
     end
     drain(20000.0);
     final_checks();
