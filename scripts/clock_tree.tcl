@@ -25,6 +25,39 @@ proc sink_arrivals {clock} {
   return $sinks
 }
 
+# A register is gated when its clock net, followed back through tree buffers, comes from a gate
+proc gated {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  for {set depth 0} {$depth < 16 && $net ne ""} {incr depth} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} {
+      return 0
+    }
+    set cell [get_property [get_cells -of_objects $driver] ref_name]
+    if {[string match "ICG*" $cell]} {
+      return 1
+    }
+    if {![regexp {^(BUF|INV|CKINV)} $cell]} {
+      return 0
+    }
+    set net [get_nets -quiet -of_objects [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
+  }
+  return 0
+}
+
+# Sink counts in bins of 10 ps, as a text histogram
+proc histogram {times} {
+  set bins [dict create]
+  foreach time $times {
+    dict incr bins [expr {10 * int(floor($time / 10.0))}]
+  }
+  set text {}
+  foreach bin [lsort -integer [dict keys $bins]] {
+    lappend text "$bin:[dict get $bins $bin]"
+  }
+  return [join $text " "]
+}
+
 proc spread {sinks} {
   set times [dict values $sinks]
   return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
@@ -69,12 +102,16 @@ set status [catch {
             set owner $instance
           }
         }
+        if {$owner eq "top" && [gated [get_pins $pin]]} {
+          set owner top_gated
+        }
         dict set groups $owner $pin $time
       }
       dict for {owner members} $groups {
         lassign [spread $members] first last
         record INFO "$scope/spread/$corner/$clock/$owner" [format "%.1f ps" [expr {$last - $first}]] \
           [format "%d sinks, %.1f to %.1f ps" [dict size $members] $first $last]
+        note "  histogram $clock $owner (10 ps bins, start:count): [histogram [dict values $members]]"
       }
     }
     set order [lsort -real -stride 2 -index 1 $sinks]
