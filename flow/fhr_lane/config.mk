@@ -64,5 +64,8 @@ export POST_CTS_TCL = $(FHR_ROOT)/flow/fhr_lane/clock.tcl
 # 250 ps share, SLVT 242 ps, with the same 20 ps of skew at the placement estimate.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN = 10
+# Slew is repaired to 20% under the limit, as at the top: the first 58% layout read a placement
+# buffer's net of 118 loads under the limit before routing and at 322 ps at FF after it.
+export SLEW_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
