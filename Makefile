@@ -24,6 +24,8 @@ ci-function:
 	$(MAKE) -j1 own-timing-selftest
 	$(MAKE) -j1 own-layout-selftest
 	$(MAKE) -j1 static-selftest
+	$(MAKE) -j1 reset-sweep-selftest
+	$(MAKE) -j1 reset-sweep
 	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench,coverage,mutants
 	$(SIGNOFF) run $(LANE_CONFIG) --only lock,design,coverage
 
@@ -94,6 +96,7 @@ unit:
 include flow/flow.mk
 include scripts/own_timing.mk
 include scripts/own_layout.mk
+include scripts/reset_sweep.mk
 
 # EARLY SIGN-OFF
 # The partition is judged on its placed database, the top on its synthesized netlist.
