@@ -34,16 +34,16 @@ fhr_lane,bench_skew_fifo_overflows,0
 fhr_lane,bench_skew_frames,210
 fhr_lane,bench_skew_lane_skew_ps,180703
 fhr_lane,bench_skew_port_offset_ppm,100
-fhr_lane,cell_area_um2,4297.67
-fhr_lane,core_area_um2,8435.35
-fhr_lane,die_area_um2,8840.44
+fhr_lane,cell_area_um2,4350.76
+fhr_lane,core_area_um2,7482.69
+fhr_lane,die_area_um2,7862.12
 fhr_lane,excepted_endpoints,5994
 fhr_lane,exceptions,31
-fhr_lane,hold_slack_ns,0.003996
+fhr_lane,hold_slack_ns,0.008062
 fhr_lane,max_delays_ns,1
 fhr_lane,period_ns,1
-fhr_lane,power_mw,5.21212
-fhr_lane,setup_slack_ns,0.135011
-fhr_lane,synth_cells,26841
+fhr_lane,power_mw,5.30324
+fhr_lane,setup_slack_ns,0.136335
+fhr_lane,synth_cells,27323
 fhr_lane,timed_endpoints,22419
-fhr_lane,wire_length_um,140364
+fhr_lane,wire_length_um,143394
