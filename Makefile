@@ -25,6 +25,7 @@ ci-function:
 	$(MAKE) -j1 own-layout-selftest
 	$(MAKE) -j1 static-selftest
 	$(MAKE) -j1 reset-sweep-selftest
+	$(MAKE) -j1 handoff-check-selftest
 	$(MAKE) -j1 reset-sweep
 	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench,coverage,mutants
 	$(SIGNOFF) run $(LANE_CONFIG) --only lock,design,coverage

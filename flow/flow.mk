@@ -246,13 +246,30 @@ endif
 	$(TOP_ORFS) $(FHR_ECO_ARGS) do-6_report do-gds
 
 # HAND-OFF VIEWS
-# LEF and Liberty of both levels (the top's at the slow and fast corners, which its SRAMs and
-# partitions have views for), and both levels' GDS, netlist and parasitics
-HANDOFF = $(FHR_ROOT)/build/handoff
+# The views are taken from the sign-off build of each level (LANE_BUILD, TOP_BUILD), which is
+# never built again here, so a missing result fails the target. The partition's LEF and Liberty
+# are those that its flow wrote from its final database, and the top's are written here at the
+# two corners of its flow. The flow extracts one RC set for every corner, so each level has one
+# SPEF. The top's GDS already holds the partition's layout, merged in by the flow's last step.
+HANDOFF ?= $(FHR_ROOT)/build/handoff
+HANDOFF_LANE_CORNERS = slow typical fast
+HANDOFF_TOP_CORNERS = slow fast
+HANDOFF_MODES = func shift
+HANDOFF_RESULTS = $(foreach results,$(LANE_FINAL) $(TOP_FINAL),$(addprefix $(results)/6_final.,gds v spef)) \
+                  $(TOP_FINAL)/6_final.odb $(LANE_BUILD)/views/fhr_lane.lef \
+                  $(foreach corner,$(HANDOFF_LANE_CORNERS),$(LANE_BUILD)/views/fhr_lane_$(corner).lib)
 
-handoff: lane-abstract top-eco
+.PHONY: handoff-check handoff-flat handoff-loads handoff-check-selftest
+
+handoff:
+	for file in $(HANDOFF_RESULTS); do \
+	  test -s $$file || { echo "handoff: $$file is missing"; exit 1; }; \
+	done
+	test $(LANE_BUILD)/views/eco.done -nt $(LANE_FINAL)/6_final.odb || \
+	  { echo "handoff: the partition's views are older than its final database"; exit 1; }
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/top
-	for corner in slow fast; do \
+	for corner in $(HANDOFF_TOP_CORNERS); do \
 	  libs=$$($(TOP_ORFS) print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES | sed -n 's/^[A-Z_]*: //p'); \
 	  FHR_ROOT=$(FHR_ROOT) FHR_CORNER=$$corner FHR_LIBS="$$libs" FHR_DESIGN=barbuda_fhr \
 	  FHR_ODB=$(TOP_FINAL)/6_final.odb FHR_SDC=$(FHR_ROOT)/constraints/barbuda_fhr.func.sdc \
@@ -269,3 +286,149 @@ handoff: lane-abstract top-eco
 	  cp $$results/6_final.spef $(HANDOFF)/$$name.spef; \
 	done
 	cp $(FHR_ROOT)/constraints/*.sdc $(HANDOFF)/
+	printf 'fhr_lane %s\nbarbuda_fhr %s\n' $(LANE_FINAL) $(TOP_FINAL) > $(HANDOFF)/sources.txt
+	cd $(HANDOFF) && md5sum *.gds *.lef *.lib *.v *.spef *.sdc > MD5SUMS
+
+# HAND-OFF CHECK
+# Each view is loaded once by the tool that would read it. OpenROAD reads the LEF and links the
+# netlist, and holds the abstract's and each Liberty view's pins to the netlist's ports. KLayout
+# reads the GDS, and the partition cell in the top's GDS must equal the partition's own GDS.
+# OpenSTA reads each level's netlist, SPEF and SDC in both modes at every corner of its views, the
+# top with the partition's Liberty. The rule for every session, in handoff_check.py: it fails on
+# an error, on a warning that a cell, pin, port, net or instance was not found, and on any driver
+# with loads that the SPEF leaves unannotated in whole or in part.
+# The top's worst slack per clock on the partition's views is then tabled against flat timing
+# through both netlists (own-sta), and only a load error fails that step. The flat sessions take
+# turns on a lock, beside the others, to stay at two threads.
+HANDOFF_CHECK = $(HANDOFF)/check
+HANDOFF_OWN = OWN_BUILD=$(HANDOFF_CHECK)/flat OWN_STAGE=final
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
+HANDOFF_TOOL = $(HANDOFF_PYTHON) $(FHR_ROOT)/scripts/handoff_check.py
+HANDOFF_SRAM_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x34.lef \
+                    $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+HANDOFF_SESSIONS = lef_fhr_lane lef_barbuda_fhr gds \
+                   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_LANE_CORNERS),sta_fhr_lane_$(mode)_$(corner))) \
+                   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_TOP_CORNERS),sta_barbuda_fhr_$(mode)_$(corner)))
+
+# handoff_session FOLDER NAME COMMAND: its log and exit status beside its report in FOLDER/check
+define handoff_session
+$(3) > $(1)/check/$(2).log 2>&1; echo $$? > $(1)/check/$(2).status
+endef
+
+# handoff_lef FOLDER LEVEL CORNERS LIBS LEFS: abstract, netlist and Liberty views of one level
+define handoff_lef
+$(call handoff_session,$(1),lef_$(2),FHR_DESIGN=$(2) FHR_LIBS="$(4)" FHR_LEFS="$(5)" \
+  FHR_LEF=$(1)/$(2).lef FHR_NETLIST=$(1)/$(2).v FHR_VIEWS="$(foreach corner,$(3),$(1)/$(2)_$(corner).lib)" \
+  FHR_REPORT=$(1)/check/lef_$(2).txt openroad -exit -no_init -threads 1 $(FHR_ROOT)/scripts/handoff_lef.tcl)
+endef
+
+# handoff_sta FOLDER LEVEL MODE CORNER LIBS: one level's netlist, SPEF and SDC, timed by flat_sta.tcl
+define handoff_sta
+$(call handoff_session,$(1),sta_$(2)_$(3)_$(4),FHR_CHECK=sta_$(2) FHR_MODE=$(3) FHR_CORNER=$(4) FHR_TOP=$(2) \
+  FHR_NETLISTS=$(1)/$(2).v FHR_SPEF=$(1)/$(2).spef FHR_SDC=$(1)/$(2).$(3).sdc FHR_LIBS="$(5)" \
+  FHR_REPORT=$(1)/check/sta_$(2)_$(3)_$(4).txt sta -no_init -no_splash -exit $(FHR_ROOT)/scripts/flat_sta.tcl)
+endef
+
+handoff-check:
+	printf 'fhr_lane %s\nbarbuda_fhr %s\n' $(LANE_FINAL) $(TOP_FINAL) | cmp - $(HANDOFF)/sources.txt
+	cd $(HANDOFF) && md5sum --check --quiet MD5SUMS
+	rm -rf $(HANDOFF_CHECK)
+	mkdir -p $(HANDOFF_CHECK)
+	$(MAKE) --no-print-directory $(HANDOFF_OWN) \
+	  $(foreach corner,$(HANDOFF_LANE_CORNERS),$(HANDOFF_CHECK)/flat/libs_$(corner).txt)
+	$(LANE_ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed -n 's/^[A-Z_]*: //p' \
+	  > $(HANDOFF_CHECK)/lefs.txt
+	$(MAKE) --no-print-directory -j2 handoff-flat handoff-loads
+	status=0; \
+	$(HANDOFF_TOOL) timing --views $(HANDOFF_CHECK) --flat $(HANDOFF_CHECK)/flat/final/reports \
+	  --modes $(HANDOFF_MODES) --corners $(HANDOFF_TOP_CORNERS) \
+	  --source top=$(TOP_FINAL) --source partition=$(LANE_FINAL) \
+	  --table $(HANDOFF)/timing_views_flat.txt > $(HANDOFF_CHECK)/timing.log 2>&1 || status=1; \
+	$(HANDOFF_TOOL) judge --dir $(HANDOFF_CHECK) $(addprefix --session ,$(HANDOFF_SESSIONS)) \
+	  --summary $(HANDOFF)/check.txt || status=1; \
+	exit $$status
+
+# A slack miss fails own-sta, which is no load error, so its status is left to the table.
+handoff-flat:
+	-$(MAKE) --no-print-directory own-sta $(HANDOFF_OWN) \
+	  OWN_STA="flock $(HANDOFF_CHECK)/flat.lock sta -no_init -no_splash -exit" > $(HANDOFF_CHECK)/flat.log 2>&1
+
+handoff-loads:
+	libs() { echo $$(cat $(HANDOFF_CHECK)/flat/libs_$$1.txt) $$2; }; \
+	lefs="$$(cat $(HANDOFF_CHECK)/lefs.txt) $(HANDOFF_SRAM_LEFS)"; \
+	$(call handoff_lef,$(HANDOFF),fhr_lane,$(HANDOFF_LANE_CORNERS),$$(libs slow),$$lefs); \
+	$(call handoff_lef,$(HANDOFF),barbuda_fhr,$(HANDOFF_TOP_CORNERS),$$(libs slow $(HANDOFF)/fhr_lane_slow.lib),$$lefs $(HANDOFF)/fhr_lane.lef); \
+	$(call handoff_session,$(HANDOFF),gds,$(HANDOFF_TOOL) gds \
+	  --layout fhr_lane=$(HANDOFF)/fhr_lane.gds --layout barbuda_fhr=$(HANDOFF)/barbuda_fhr.gds \
+	  --lef fhr_lane=$(HANDOFF)/fhr_lane.lef --lef barbuda_fhr=$(HANDOFF)/barbuda_fhr.lef \
+	  --merged barbuda_fhr:fhr_lane:4 --allow-empty 'fakeram.*' --report $(HANDOFF_CHECK)/gds.txt); \
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_LANE_CORNERS); do \
+	    $(call handoff_sta,$(HANDOFF),fhr_lane,$${mode},$${corner},$$(libs $$corner)); \
+	  done; \
+	  for corner in $(HANDOFF_TOP_CORNERS); do \
+	    $(call handoff_sta,$(HANDOFF),barbuda_fhr,$${mode},$${corner},$$(libs $$corner $(HANDOFF)/fhr_lane_$$corner.lib)); \
+	  done; \
+	done
+
+# SELF-TEST
+# A small partition (case_part, the netlist, SPEF and SDC of tests/cases/own_timing) placed twice
+# in a small top, with its views in tests/cases/handoff. The good case must pass, and each bad
+# case must fail with its own misses: bad_layout has a LEF without one pin and with another
+# turned round, and a top layout whose partition cell differs from the partition's own and holds
+# an empty cell; bad_timing has a netlist cell of no library, a SPEF without one net and an SDC
+# naming a port that does not exist.
+HANDOFF_CASE = $(FHR_ROOT)/tests/cases/handoff
+HANDOFF_TEST = $(FHR_ROOT)/build/handoff_selftest
+
+handoff-check-selftest:
+	rm -rf $(HANDOFF_TEST)
+	mkdir -p $(HANDOFF_TEST)
+	$(MAKE) --no-print-directory $(OWN_BUILD)/libs_slow.txt
+	$(LANE_ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed -n 's/^[A-Z_]*: //p' \
+	  > $(HANDOFF_TEST)/lefs.txt
+	libs="$$(cat $(OWN_BUILD)/libs_slow.txt)"; \
+	lefs="$$(cat $(HANDOFF_TEST)/lefs.txt)"; \
+	for case in good bad_layout bad_timing; do \
+	  folder=$(HANDOFF_TEST)/$$case; \
+	  lef=case_part.lef; top=case_top.cif; \
+	  netlist=$(OWN_CASE)/case_part.v; spef=$(OWN_CASE)/case_part.spef; sdc=$(OWN_CASE)/case_part.sdc; \
+	  if [ $$case = bad_layout ]; then lef=case_part_bad.lef; top=case_top_bad.cif; fi; \
+	  if [ $$case = bad_timing ]; then \
+	    netlist=$(HANDOFF_CASE)/case_part_bad.v; spef=$(HANDOFF_CASE)/case_part_unannotated.spef; \
+	    sdc=$(HANDOFF_CASE)/case_part_bad.sdc; \
+	  fi; \
+	  mkdir -p $$folder/check; \
+	  cp $(HANDOFF_CASE)/$$lef $$folder/case_part.lef; \
+	  cp $(HANDOFF_CASE)/case_part_slow.lib $$folder/; \
+	  cp $$netlist $$folder/case_part.v; \
+	  cp $$spef $$folder/case_part.spef; \
+	  cp $$sdc $$folder/case_part.func.sdc; \
+	  $(call handoff_lef,$$folder,case_part,slow,$$libs,$$lefs); \
+	  $(call handoff_session,$$folder,gds,$(HANDOFF_TOOL) gds \
+	    --layout case_part=$(HANDOFF_CASE)/case_part.cif --layout case_top=$(HANDOFF_CASE)/$$top \
+	    --lef case_part=$$folder/case_part.lef --merged case_top:case_part:2 --report $$folder/check/gds.txt); \
+	  $(call handoff_sta,$$folder,case_part,func,slow,$$libs); \
+	  if [ $$case = good ]; then \
+	    cp $$folder/check/sta_case_part_func_slow.txt $$folder/check/flat_sta_func_slow.txt; \
+	  fi; \
+	  $(HANDOFF_TOOL) timing --level case_part --views $$folder/check --flat $(HANDOFF_TEST)/good/check \
+	    --modes func --corners slow --table $$folder/timing.txt > $$folder/timing.log 2>&1; \
+	  echo $$? > $$folder/timing.status; \
+	  $(HANDOFF_TOOL) judge --dir $$folder/check --session lef_case_part --session gds \
+	    --session sta_case_part_func_slow --summary $$folder/check.txt > $$folder/judge.log 2>&1; \
+	  echo $$? > $$folder/judge.status; \
+	done
+	grep -qx 0 $(HANDOFF_TEST)/good/timing.status
+	grep -qx 0 $(HANDOFF_TEST)/good/judge.status
+	grep -qx 1 $(HANDOFF_TEST)/bad_layout/judge.status
+	grep -qx 1 $(HANDOFF_TEST)/bad_timing/judge.status
+	grep -qx 1 $(HANDOFF_TEST)/bad_timing/timing.status
+	grep -q "^MISS  lef/pins_against_netlist .* missing 1, extra 0, direction 1" $(HANDOFF_TEST)/bad_layout/check/lef_case_part.txt
+	grep -q "^MISS  case_top/case_part/same_as_partition_gds" $(HANDOFF_TEST)/bad_layout/check/gds.txt
+	grep -q "^MISS  case_top/empty_cells  *SRAMX" $(HANDOFF_TEST)/bad_layout/check/gds.txt
+	grep -q "^MISS  sta_case_part_func_slow/items .*parasitics/drivers_not_annotated" $(HANDOFF_TEST)/bad_timing/check.txt
+	grep -q "^MISS  sta_case_part_func_slow/objects_not_found .*module BUFx2_ASAP7_75t_Q not found" $(HANDOFF_TEST)/bad_timing/check.txt
+	grep -q "^MISS  sta_case_part_func_slow/objects_not_found .*port 'd_late' not found" $(HANDOFF_TEST)/bad_timing/check.txt
+	grep -q "^LOAD ERRORS" $(HANDOFF_TEST)/bad_timing/timing.txt
+	@echo "handoff-check-selftest: the good case passed and each bad case reported its own misses"
