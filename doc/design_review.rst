@@ -7,10 +7,10 @@ two further cases, of the AXI outputs and the grid readout under reset.
 
 Bench runs are named by their plusarg (``+test=NAME``) and belong to the main bench unless the
 second bench or a unit testbench is named. The runs are listed in the specification, section
-Verification. The main bench's eleven runs passed in signoff-8, and again on both netlists in
-its gatesim check, from three random starts and from all ones. The seven unit testbenches passed
-under ``make unit`` in bench-4. The last column gives what each run checks, as read in the
-benches, and says where no run covers a part of the fix.
+Verification. The main bench's eleven runs passed in signoff-11, on the RTL of route-6, and
+again on both netlists in its gatesim check. The seven unit testbenches passed under
+``make unit`` in bench-4. The last column gives what each run checks, as read in the benches,
+and says where no run covers a part of the fix.
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +33,8 @@ benches, and says where no run covers a part of the fix.
        reorder order (13/5 bit per lane, 49 bits for lane 19). The relay pipeline is held to
        10 core cycles and the budget is taken for the last lane.
      - ``latency``: start blocks on all 20 lane positions, after idle insertions and deletions
-       (18,564 and 61 in signoff-8), with every lane's start checked against the stagger by the
-       south receiver model. ``relay_latency_ps`` 78,212 in signoff-8
+       (18,564 and 61 in signoff-11), with every lane's start checked against the stagger by the
+       south receiver model. ``relay_latency_ps`` 78,212 in signoff-11
    * - R2
      - A start block that meets a south marker round leaves one round (12.8 ns) late. The
        removed north marker leaves a one-round hole in the input, usually inside a long frame,
@@ -44,10 +44,13 @@ benches, and says where no run covers a part of the fix.
        north marker, whose position is known from the deskew, so the first gap there inserts a
        round of idles. A marker round is counted as contention and its latency is reported
        separately.
-     - ``latency`` (``marker_round_latency_ps`` 86,094 in signoff-8) and ``markers``
+     - ``latency`` (``marker_round_latency_ps`` 86,094 in signoff-11) and ``markers``
        (``AM_INTERVAL`` 127, at least 10 frames across a north marker and 10 meeting a south
        round, ``TX_RESTARTS`` at 0 and no fall back to the idle pattern). ``markers`` had 14 and
-       13 such frames in signoff-8
+       13 such frames in signoff-11. ``make own-rate-margin`` measures the adapter's read
+       margin at 16 corners of interval, frame length, skew and port offset. In its last run
+       all 16 missed the 0.85-block bar on idle reads (0.80 to 0.81 blocks), and the longest
+       frames at 480 ns of skew and -100 ppm underflowed 24 times
    * - R3
      - With lane 12 180 ns late, lane 3 loses block lock and regains marker lock on marker
        k+1 while lane 12 still holds marker k from 16,383 blocks earlier. Lane 12 is then read
@@ -70,7 +73,7 @@ benches, and says where no run covers a part of the fix.
        any slot restarts all 20.
      - ``txstart``: ``tx_rst_n`` alone four times in traffic at random phases and lengths. The
        south receiver model checks the lane order and data of five starts (95 lane starts
-       against the stagger in signoff-8), and ``TX_RESTARTS`` must stay at 0. No top-level
+       against the stagger in signoff-11), and ``TX_RESTARTS`` must stay at 0. No top-level
        run checks an underflow restart. ``fhr_txpath_tb`` (a stalled frame gives one counted
        restart) and ``fhr_lane_tb`` (underflow once the feed stops) cover it
    * - R5
@@ -88,7 +91,15 @@ benches, and says where no run covers a part of the fix.
        phantom write, ``smp_rst_n`` during an access, and ``smp_rst_n`` and ``core_rst_n``
        during a readout, where the packet spacing check catches a phantom strobe.
        ``fhr_regs_tb`` repeats the register cases on the unit. The ``resets`` run checks no
-       whole AXI4-Stream packet (0 in signoff-8)
+       whole AXI4-Stream packet (0 in signoff-11). ``make reset-sweep`` (in CI) applies every
+       reset at its minimum length, alone and together, from random flop and SRAM contents and
+       in each cycle of one transfer of every crossing, with an access in the first cycle after
+       each reset, and passes 491 cases on the RTL of route-6. ``make reset-sweep-gates``
+       runs the same cases on the final netlists, and had not finished for route-6.
+       ``make own-static`` runs ``resets`` and ``grid`` with a check that fails when a static
+       register changes under a running consumer, and both fail on route-6's RTL.
+       ``core_rst_n`` alone returns ``AM_INTERVAL`` (127 to 16,383) and ``WIN_CLOSE`` (500 to
+       74) to their reset values while lane 0's receive side and the symbol timer run
    * - R6
      - The grid macros power up with random contents, so the first strobe plays 1,272 random
        elements per antenna and unsent PRBs of the other buffer play random data.
@@ -97,7 +108,9 @@ benches, and says where no run covers a part of the fix.
        Grid writes and the first swap wait for the sweep.
      - ``grid``: every packet is compared with the grid model, which holds zeros wherever no
        PRB was sent. Gatesim repeats every run on both netlists with memories filled at
-       random, and passed 22 of 22 in signoff-8
+       random, and passed 22 of 22 in signoff-11. ``make own-xcheck`` runs the top's RTL and
+       the partition's final netlist of route-6 in four states, and passes. The top's run
+       qualified no AXI beat, so it does not show the swept contents in the played data
    * - R7
      - Four lanes at 25.78125 Gb/s carry 1.5625 blocks per ns, so a sustained workload can
        show at most 1,562 relay blocks and 446 PRBs per 1,000 cycles, against 2,000 and 500.
@@ -105,7 +118,7 @@ benches, and says where no run covers a part of the fix.
      - Both figures are defined as capacity, counted only over cycles in which work waits,
        with the end-to-end rate printed beside them.
      - ``workload``, from the PERF counters, stopped with ``PERF_CONTROL`` and checked to hold
-       still: ``relay_blocks_per_kcycle`` 2,000.0 and ``prb_per_kcycle`` 500.0 in signoff-8
+       still: ``relay_blocks_per_kcycle`` 2,000.0 and ``prb_per_kcycle`` 500.0 in signoff-11
    * - R8
      - A 106-PRB section takes 212 ns to decompress. If its first PRB is written 100 ns before
        the strobe, about 56 PRBs land after the swap in the buffer being played and cleared,
@@ -115,19 +128,20 @@ benches, and says where no run covers a part of the fix.
        cycles), and a write that would land after its buffer swapped is dropped and counted
        in ``WRITES_DROPPED``.
      - ``grid``: a bad section just before the window close mutes its symbol, and a section
-       after the close counts in ``SECTIONS_LATE`` (1 late, 2 muted in signoff-8). No write is
+       after the close counts in ``SECTIONS_LATE`` (1 late, 2 muted in signoff-11). No write is
        dropped in that run (0), so a write after the swap and ``WRITES_DROPPED`` are shown only
-       by ``fhr_extract_tb``. No run ends a bad frame in the cycle after a swap
+       by ``fhr_extract_tb``, which also ends a bad frame in the cycle after a swap
    * - R9
      - A partition has about 5,600 flops. Scan replacement adds about 410 um2 and routing
        repair adds 8 to 24%, so the first 92 x 73 um core would be 64% full or more against
        58%.
      - moderate
      - The core is sized from the post-scan area times 1.2 (planned 111 x 80 um). Recomputed
-       from the first synthesis at ``FIFO_DEPTH`` 4 it is 105.19 x 80.19 um, and the die
-       259.2 x 389.07 um.
+       from the first synthesis at ``FIFO_DEPTH`` 4 it was 105.19 x 80.19 um. Route-6 sized it
+       to 58%, 93.312 x 80.19 um, and the die stays 259.2 x 389.07 um.
      - the floorplan check in CI on the placed partition, and the own floorplan check on the
-       final layout: 51.4% of the 8,435 um2 core (route-5, on route-4's partition)
+       final layout, which holds utilization to 57% to 59%: 58.55% of the 7,482.7 um2 core
+       (route-6)
    * - R10
      - ``core_rst_n`` alone, in the middle of an AXI packet, while the iFFT keeps running.
        If the AXI register and element counter were reset with the core, the packet would

@@ -7,8 +7,9 @@ and plays its own antennas' symbols to the iFFT on the east edge. The radio-unit
 one instance. Port and register behaviour is in the interface description, and the design
 itself in the specification.
 
-Figures from the layout come from route-5 and its sign-off run signoff-8, each with its run
-named, and will change with the final build. Coordinates are in um from the block's south-west
+Figures from the layout come from route-6, which built both levels again, and from its two
+sign-off runs, signoff-10 for the partition and signoff-11 for the top. A figure that route-6 did
+not measure again keeps the run that made it. Coordinates are in um from the block's south-west
 corner.
 
 Pins and edges
@@ -20,7 +21,7 @@ Pins and edges
 
    * - edge
      - ports
-     - place (route-5)
+     - place (route-6)
      - layer
    * - west
      - ``rx_clkN``, ``rx_rstN_n``, ``rx_dataN[79:0]``, ``tx_dataN[79:0]`` for lanes 0 to 3
@@ -33,7 +34,7 @@ Pins and edges
    * - north
      - ``clk_reg``, ``reg_rst_n``, ``reg_*``, ``clk_core``, ``core_rst_n``, ``clk_smp``,
        ``smp_rst_n``, ``scan_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
-     - x 111.0 to 256.6, in that order from west to east
+     - x 99.2 to 256.5, in that order from west to east
      - M5
    * - east
      - ``m_axis0_*`` to ``m_axis3_*``
@@ -86,8 +87,9 @@ lanes 1 and 2. It is left for the SerDes quad's shared transmit PLL and its clea
 the SoC brings in. Inside it the block has no cells, rows, signal wires or supply shapes, and
 an obstruction on every routing and cut layer. The two westmost pairs of M9 supply stripes stop
 1 um short of its north and south edges. The floorplan check holds the placed top to this, and
-the route-5 final layout has no supply shape inside it. The block's supply must not be joined
-to the keep-out's.
+the route-5 final layout has no supply shape inside it. Route-6 builds the top's grid with the
+same script on the same die, and its final layout was not checked for this again. The block's
+supply must not be joined to the keep-out's.
 
 Port timing
 -----------
@@ -147,7 +149,7 @@ partitions' registers are left out of the mean. The top has no rx_clk register, 
 end of a port path that is clocked at this reference sees exactly the budget, and any
 difference in clock arrival moves time from one side of the path to the other. The minimum of
 0 means that an input may change no earlier than the reference arrival. The mean arrivals of
-signoff-8 are:
+signoff-11 are:
 
 .. list-table::
    :header-rows: 1
@@ -159,38 +161,43 @@ signoff-8 are:
      - FF (ps)
      - farthest port register from the mean, SS
    * - clk_core
-     - 495.1
-     - 383.7
-     - 324.3
-     - 42.1 ps (limit 50 ps)
+     - 442.4
+     - 339.2
+     - 284.1
+     - 53.3 ps, limit 50 ps (miss)
    * - tx_clk
-     - 293.4
-     - 225.1
-     - 187.8
-     - 0.3 ps
+     - 283.3
+     - 218.9
+     - 183.6
+     - pass
    * - clk_smp
-     - 322.3
-     - 256.1
-     - 221.0
-     - 33.2 ps
+     - 309.3
+     - 240.7
+     - 204.5
+     - pass
    * - clk_reg
-     - 95.1
-     - 69.0
-     - 55.0
-     - 1.3 ps
+     - 83.5
+     - 61.4
+     - 49.5
+     - pass
    * - rx_clk0 to rx_clk3
      - 0
      - 0
      - 0
      - no top register
 
-The ``tx_data*`` ports are driven by the partitions' registers,
-which flat timing of route-5 places at 330.4 to 363.6 ps at SS, 34 to 67 ps after the top's
-own. The partitions' views ask for no hold time at ``rx_data`` (-88 ps at FF, route-4), because
+The clk_core miss is ``u_extract.g_antenna[0].u_fifo.g_entry[0].entry[6]``, which drives
+``scan_out[12]`` and is clocked 389.1 ps at SS, 53.3 ps before the mean. It is one of the two
+clk_core port registers. signoff-11 prints the distance only where it fails, so the other clocks
+are marked as passing.
+
+The ``tx_data*`` ports are driven by the partitions' registers, which flat timing of route-6
+places at 305.9 to 337.6 ps at SS, 19 to 52 ps after the top's own (286.0 to 287.4 ps). The
+partitions' views ask for no hold time at ``rx_data`` (-60 ps at FF at worst, route-6), because
 the partition's flow pads those inputs against the ``rx_clk`` pin, so ``rx_data*`` may change at
 the ``rx_clkN`` port edge.
 
-Worst slack at the ports, signoff-8, functional mode:
+Worst slack at the ports, signoff-11, functional mode:
 
 .. list-table::
    :header-rows: 1
@@ -200,31 +207,33 @@ Worst slack at the ports, signoff-8, functional mode:
      - setup, SS (ps)
      - hold, FF (ps)
    * - ``rx_data*`` in
-     - +1,473.7
-     - +34.9
+     - +1,452.1
+     - +45.8
    * - ``tx_data*`` out
-     - +1,618.6
-     - +43.8
+     - +1,647.4
+     - +39.1
    * - ``m_axis*_tready`` in
-     - +1,077.2
-     - +21.9
+     - +1,319.5
+     - +8.1
    * - ``m_axis*`` out
-     - +1,462.4
-     - +47.8
+     - +1,653.5
+     - +30.1
    * - ``reg_*`` in
-     - +8,934.8
-     - +9.8
+     - +8,975.7
+     - +13.5
    * - ``reg_ack``, ``reg_rdata`` out
-     - +9,221.2
-     - +46.5
+     - +9,186.2
+     - +45.7
    * - ``scan_in`` in
-     - +89.2
-     - +15.1
+     - -12.5 (miss)
+     - +13.4
    * - ``scan_out`` out
-     - +101.0
-     - +71.4
+     - +74.2
+     - +40.7
 
-Shift mode met setup and hold at every corner in the same run (worst setup +76.1 ps at SS).
+The ``scan_in`` miss is ``scan_in[7]`` into ``u_lane3/scan_in[1]``, the only endpoint of 36,980
+that misses setup in signoff-11. Shift mode met setup and hold at every corner in the same run
+(worst setup +136.0 ps at SS).
 
 Clocks
 ------
@@ -274,7 +283,7 @@ The skew run tests 180 ns of skew between the north lanes, and the alignment acc
 The rate adapter absorbs up to 100 ppm between the north and south ports, which the skew run
 tests both ways.
 
-The clock trees are balanced inside the block. Flat timing of route-5 through both levels'
+The clock trees are balanced inside the block. Flat timing of route-6 through both levels'
 netlists reads:
 
 .. list-table::
@@ -286,17 +295,22 @@ netlists reads:
      - skew, SS and FF (ps)
      - target (ps)
    * - ``clk_core``
-     - 589.0, 398.0
-     - 166.6, 127.0 (miss)
+     - 534.4, 343.8
+     - 256.6, 133.0 (miss)
      - 595, skew 100
    * - ``tx_clk``
-     - 363.6, 255.1
-     - 68.2, 66.2
+     - 337.6, 228.7
+     - 51.6, 43.7
      - 595, skew 100
    * - ``rx_clkN``
-     - 203.9, 122.5
-     - 28.9, 17.0
+     - 205.4, 123.1
+     - 19.7, 12.8
      - 350, skew 80
+
+At SS the top's clk_core registers spread from 420.2 to 517.9 ps, its clock-gated registers from
+358.6 to 534.4 ps and its SRAM clock pins from 277.9 to 516.4 ps, while each partition's
+registers lie within 21.3 ps. signoff-11 also fails on the clock-pin slew at TT, 64.6 ps against
+60 ps at 15 of 16,861 pins (worst at ``u_extract.g_antenna[0].u_fifo.g_entry[3].entry[24]``).
 
 Resets
 ------
@@ -409,8 +423,9 @@ Power
 The block has one supply pair, VDD and VSS, at 0.7 V nominal. Its pins are vertical M9
 stripes, 1.6 um wide on a 21.6 um pitch, 14 for each net: VDD at x 6.68 to 244.28 and VSS
 2.4 um west of each. They run the full height of the core, except that the two westmost pairs
-stop short of the keep-out (route-5). The SoC joins them from above. Inside, an M8 and M9 mesh
-joins the top's own grid through M7, and the partitions' M6 supply pins.
+stop short of the keep-out (route-5, and signoff-11 reads the same 14 shapes of each net). The
+SoC joins them from above. Inside, an M8 and M9 mesh joins the top's own grid through M7, and
+the partitions' M6 supply pins.
 
 Static IR drop inside the block is held to 3% per rail. The drops of the two levels add, so
 the budget is split as 1.5% inside a partition and 1.5% in the top. The analysis takes ideal
@@ -428,22 +443,25 @@ figures.
      - run
    * - lane partition
      - 1.5%
-     - 0.274%
-     - 0.263%
-     - route-4, the partition's own sign-off run
+     - 0.217%
+     - 0.204%
+     - signoff-10
    * - top
      - 1.5%
-     - 1.274%
-     - 1.417%
-     - signoff-8
+     - 1.562% (miss)
+     - 1.502% (miss)
+     - signoff-11
    * - both levels added
      - 3%
-     - 1.549%
-     - 1.680%
-     - route-5, own IR check
+     - 1.779%
+     - 1.706%
+     - route-6, own IR check
 
-The power is 181.4 mW at TT on the workload's activity (signoff-8), with each partition at the
-5.21 mW of its own run. It is an estimate, as below.
+The top's worst drops in signoff-11 are at (178.5, 307.0) on VDD and (178.3, 307.3) on VSS,
+beside the clock buffers of antenna 3's grid SRAMs.
+
+The power is 180.8 mW at TT on the workload's activity (signoff-11), with each partition at the
+5.30 mW of its own run (signoff-10). It is an estimate, as below.
 
 SRAM models
 -----------
@@ -453,7 +471,7 @@ fakeram models, with a typical-only timing view and no layout of their own. Ever
 passes through them is timed at the slow and fast corners with 10% derate each way, so its
 slack is an estimate. Their power is taken as 2.0 mW for each 256x128 and 0.8 mW for each
 256x34 macro (38.4 mW in all), so the power and the IR drop figures are estimates too. DRC and
-LVS take them as their LEF pins (signoff-8).
+LVS take them as their LEF pins (signoff-11).
 
 Scan
 ----
@@ -470,7 +488,7 @@ flops stay out of the chains.
    * - chain
      - level
      - clock
-     - flops (route-5)
+     - flops (route-6)
    * - 0 to 3
      - ``u_lane0`` to ``u_lane3``
      - rx_clkN
@@ -486,7 +504,7 @@ flops stay out of the chains.
    * - 12
      - top
      - clk_core
-     - 16,497, returns its data inverted
+     - 16,463, returns its data inverted
    * - 13
      - top
      - clk_smp
@@ -500,15 +518,17 @@ flops stay out of the chains.
      - tx_clk
      - 10
 
-The project's shift simulation passes every chain of the route-5 netlists at 100 MHz with
+The project's shift simulation passes every chain of the route-6 netlists at 100 MHz with
 ``scan_mode`` and ``scan_en`` high and every reset released. Chain 12 sets the shift length
-(16,497 cycles, 165 us). No capture patterns were generated, and the equivalence checks compare
-the netlists only with both scan controls at 0.
+(16,463 cycles, 164.6 us). No capture patterns were generated, and the equivalence checks
+compare the netlists only with both scan controls at 0.
 
 Hand-off views
 --------------
 
-``make handoff`` builds both levels to GDS and collects the views in ``build/handoff``:
+``make handoff`` builds no layout. It takes the final files of both levels, which the flow must
+have built, writes the top's abstract and timing models from its final database, and collects
+the views in ``build/handoff``:
 
 .. list-table::
    :header-rows: 1
@@ -535,31 +555,35 @@ Each timing model is written by a separate OpenROAD run with only its corner loa
 functional SDC without driving cells, because a driving cell would be counted into every arc.
 Every figure in the top's models that passes through an SRAM is an estimate.
 
+The hand-off SDCs source ``/opt/signoff/sdc.tcl`` from the sign-off command, which places each
+port budget at the mean clock arrival (section Port timing). An integrator needs that file or
+an equivalent that defines the same reference before the SDCs can be read.
+
+``make handoff-check`` tables the top's worst slack per clock on the partition's views against
+flat timing through both netlists. No hand-off was built from route-6. On route-5's top with
+route-4's partition, functional clk_core setup at SS read +8.6 ps both ways, but in the shift
+mode clk_core setup read +697.9 ps on the views against +84.7 ps flat, so only flat timing
+covers that path.
+
 Open items
 ----------
 
 The design is not signed off. What is open for the integrator:
 
-- signoff-8 failed on two nets of the top whose slew reads 328.6 and 326.5 ps at SS against
-  320 ps. A routed ECO for them has not been run.
-- signoff-8 left its size check open, with 86,978 cells against the 54,000 that the limits
-  then allowed. The limits have since been corrected to the top's synthesized size, and no
-  run has judged the block against them yet.
-- The flat clk_core skew misses its target, 166.6 ps at SS against 100 ps (route-5). Flat
-  setup and hold pass in both modes.
-- The south lanes' zeros during the transmit reset are an RTL change after route-5, whose
-  lanes sent the idle pattern at the old block phase through the reset and were unknown in a
-  four-state simulation until the reset ended. No layout or sign-off run includes the change
-  yet.
-- No run record shows ``make handoff`` on the route-5 layout, so the top's LEF and Liberty
-  views have not been built or checked. The abstract blocks every used layer over the block's area,
-  and whether it leaves the keep-out open to the SoC has not been checked.
-- The partitions' views carry no slew limit on their pins, so the top drives some partition
-  inputs with slow edges that no limit judges (up to 800 ps at ``u_lane3``'s ``tx_rst_n``,
-  route-5). Flat timing sees them and passes.
-- Two RTL faults are open: a bad frame whose end reaches the extract in the cycle after a swap
-  mutes the next symbol of that antenna instead of none, and the read data of a write that
-  clears a counter misses an event counted in the cycle before the clear. The interface
-  description gives the intended behaviour.
-- The relay latency is 78.2 ns in the latency run of signoff-8 against 80 ns, and the rate adapter's fill
-  target stands 2 blocks above the last value that underflows.
+- signoff-11 ended in SIGNOFF FAIL with 24 checks passed. It failed on setup, -12.5 ps at SS
+  from ``scan_in[7]`` into ``u_lane3/scan_in[1]``, on the clk_core port skew (53.3 ps against
+  50 ps), on the clock-pin slew at TT (64.6 ps against 60 ps) and on IR drop (VDD 1.56%,
+  VSS 1.50%, against 1.5%). Its size and electrical checks also failed on three pending rows
+  for route-5's misses, size and slew, under which nothing fails now, and the rows were taken
+  out after the run. Electrical further fails on the row for buffers at the west ports, a limit
+  of the tool, for which ``make own-ports`` stands in. It finds each of the 648 west ports
+  1.01 um from its partition pin, with no cell between.
+- Flat timing of route-6 misses clk_core setup at SS in the functional mode, -36.9 ps from
+  ``scan_in[7]`` into ``u_lane3`` and -9.7 ps from ``u_lane3`` to ``scan_out[7]``. Every other
+  setup and hold check passes in both modes.
+- The flat clk_core skew misses its target, 256.6 ps at SS against 100 ps (route-6).
+- No hand-off was built from route-6, so its views have not been loaded or compared with flat
+  timing. The abstract blocks every used layer over the block's area, and whether it leaves the
+  keep-out open to the SoC has not been checked.
+- The relay latency is 78.2 ns in the latency run of signoff-11 against 80 ns, and the rate
+  adapter's fill target stands 2 blocks above the last value that underflows.

@@ -121,6 +121,34 @@ of skew and 595 ps of insertion delay, and rx_clk has 80 ps and 350 ps. We split
 insertion delay as at most 320 ps from the top pin to a partition pin and at most 250 ps inside
 the partition, and the top's own registers are balanced to the sum.
 
+The final layout of route-6 reads, flat through both netlists (own clock report):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - clock
+     - insertion, SS and FF (ps)
+     - skew, SS and FF (ps)
+     - target (ps)
+   * - ``clk_core``
+     - 534.4, 343.8
+     - 256.6, 133.0 (miss)
+     - 595, skew 100
+   * - ``tx_clk``
+     - 337.6, 228.7
+     - 51.6, 43.7
+     - 595, skew 100
+   * - ``rx_clkN``
+     - 205.4, 123.1
+     - 19.7, 12.8
+     - 350, skew 80
+
+Inside the partition clk_core takes 213.4 ps at SS with 20.2 ps of skew, so about 270 to 300 ps
+lie between the top pin and the partition pins. The clk_core skew lies in the top's own sinks.
+At SS its registers spread from 420.2 to 517.9 ps, its clock-gated registers from 358.6 to
+534.4 ps and its SRAM clock pins from 277.9 to 516.4 ps.
+
 Resets
 ------
 
@@ -971,12 +999,15 @@ for the clock tree and repair, because the first plan that left it out came out 
      -
      - 107.35 x 82.35
 
-The routed partition of run route-1 holds 4,184 um2 of cells, 49.6% of its core, so the margin
-of 1.2 was more than the tree and repair took. At 58% the core would be 7,214 um2. With the
-height kept at 80.19 um, which the west column and the pin edge set, the core is 89.96 um wide
-and the partition 92.12 um (1,706 sites with its margins). The die then narrows by 15.23 um to
-243.97 x 389.07 um (94,922 um2). The layout keeps the outline above until the top has been
-signed off once.
+The routed partition of run route-1 held 4,184 um2 of cells, 49.6% of its core, and route-4
+held 4,332.4 um2 (51.4%), so the margin of 1.2 was more than the tree and repair took. Route-6
+resized the partition to 58%. The height stays at 80.19 um, which the west column and the pin
+edge set, and the core is 93.312 x 80.19 um (7,482.7 um2, 1,728 sites wide). With its margins
+the partition is 95.472 x 82.35 um, 11.88 um narrower than the outline above. The own floorplan
+check of route-6 reads 4,381.1 um2 of cells and taps in that core, 58.55%, against 57% to 59%.
+The die keeps its 259.2 x 389.07 um, and the relay band takes the width that the partition gave
+up, because the deskew column follows the partition while the grid stays against the east
+edge.
 
 Die height. The west column sets the height.
 
@@ -1008,14 +1039,14 @@ Die width. With height to width 3:2 the width is 259.2 um on the site grid (4,80
      - width (um)
    * - west margin
      - 1.08
-   * - partition column
-     - 107.35
+   * - partition column (route-6)
+     - 95.47
    * - deskew channel (write logic, read-ahead queues)
      - 8.00
    * - deskew SRAM column (``fakeram7_256x34``, 8.93 x 42)
      - 8.93
    * - relay band (reorder, relay, distribution)
-     - 19.88
+     - 31.76
    * - grid: four 16.72 um columns, two 14 um channels, 8 um between the pairs
      - 102.88
    * - east margin (readout FIFOs, AXI registers) and core margin
@@ -1023,16 +1054,18 @@ Die width. With height to width 3:2 the width is 259.2 um on the site grid (4,80
    * - die width
      - 259.20
 
-The relay band is narrow, so the placer spreads the relay logic into the deskew and grid
-channels beside it. There is room. The die is 100,800 um2, and after the partitions, the 24
-macros and the keep-out about 36,000 um2 remain for the top's own cells, which are about
+The placer spreads the relay logic into the deskew and grid channels beside the relay band.
+There is room. The die is 100,800 um2, and after the partitions of route-6, the 24 macros and
+the keep-out about 40,000 um2 remain for the top's own cells, which are about
 2,900 um2 before scan. The top is placed at a density of 0.60 and the partition at 0.66.
 
 Placement:
 
 - The partitions stand against the west core edge in lane order from north to south, lanes 0
-  and 1 above the keep-out and lanes 2 and 3 below it. The channels between them are 6 um,
-  against 12 um allowed. The gap that holds the keep-out is not a channel between partitions.
+  and 1 above the keep-out and lanes 2 and 3 below it. The channels between them are planned at
+  6 um, against 12 um allowed. After snapping to the rows the own floorplan check of route-6
+  reads 6.21 um between lanes 0 and 1 and 5.92 um between lanes 2 and 3. The gap that holds
+  the keep-out is not a channel between partitions.
 - The keep-out is 30 um wide and 40 um high, centred on the mid-height of the west edge. It
   holds no rows, cells, signal wires or straps, and carries a blockage on all routing and cut
   layers. Rows that cross its height start again 1 um east of it.
@@ -1211,11 +1244,11 @@ The second bench has these runs:
 Results
 ~~~~~~~
 
-The results below are from run bench-3 under Verilator, on the frozen RTL. The sign-off
-command ran the main bench. Its bench check leaves the second bench to coverage and mutants,
-so we ran the second bench's runs ourselves with the build of ``make bench-run``, and again
-under the sign-off command's coverage check. The eleven runs of the main bench take 39.9 s of
-simulation together.
+The main bench's results below are from the bench check of signoff-11, which ran its eleven
+runs under Verilator on the RTL of route-6 in 33.6 s of wall time together. That check leaves
+the second bench to coverage and mutants, so its runs are from bench-3 on the frozen RTL, where
+we ran them ourselves with the build of ``make bench-run``, and again under the sign-off
+command's coverage check. The ``long`` run is from bench-4, after the fixes of route-3.
 
 .. list-table::
    :header-rows: 1
@@ -1241,7 +1274,7 @@ simulation together.
      - 58 us
    * - ``relock``
      - pass
-     - 90 us
+     - 107 us
    * - ``txstart``
      - pass
      - 30 us
@@ -1267,48 +1300,42 @@ simulation together.
      - pass, both packets start 7 clk_smp cycles after their strobes
      - 542 us
    * - ``long`` (second bench)
-     - fails, 3 of the 4 good frames (16,600, 17,000 and 17,001 bytes)
-     - 41 us
+     - pass in ``make sweep`` (bench-4). Failed in bench-3 on 3 of the 4 good frames
+     - not recorded
 
 The ``markers`` run passes. It failed in bench-1 because the south receiver model took block
 lock at a false offset on the unscrambled idles before the start, relocked lane by lane once
 scrambled data began and then aligned on markers of two rounds, which is case R3 inside the
 model. The model now counts a marker only on a lane with marker lock, drops markers older than
-the largest accepted skew, refuses a wider set and realigns on a lost lock. In bench-3 the
-model aligned once, on the transmit start, refused no marker set, and ``TX_RESTARTS`` stayed
-at 0.
+the largest accepted skew, refuses a wider set and realigns on a lost lock. In signoff-11 the
+model aligned once, on the transmit start, and refused no marker set.
 
 The workload run stops the four PERF counters, reads them and checks that they hold still
-while the link keeps relaying idles. In bench-3 it read 28,378 for ``PERF_PAIR_WAIT``, 56,756
-for ``PERF_PAIR_BLOCKS``, 11,422 for ``PERF_PRB_WAIT`` and 5,711 for ``PERF_PRB_TAKEN``. At the
-ports the same run saw 1,550.2 blocks and 415.9 PRBs per 1,000 cycles, which the line rate
-bounds.
+while the link keeps relaying idles. In signoff-11 it read 28,378 for ``PERF_PAIR_WAIT``,
+56,756 for ``PERF_PAIR_BLOCKS``, 11,422 for ``PERF_PRB_WAIT`` and 5,711 for ``PERF_PRB_TAKEN``,
+as in bench-3. At the ports the same run saw 1,550.1 blocks per 1,000 cycles (bench-3 also
+gave 415.9 PRBs), which the line rate bounds.
 
-The ``long`` run is a known miss and stays on the pending list. A good frame over 16,376 bytes
-whose terminate block holds under 4 bytes and comes first in a lane pair leaves with an
-inverted FCS and an error block, and counts in ``FCS_ERRORS``. The frame block index
-saturates at 2,047, so the terminate index wraps to 0 and the frame is taken for a runt. The
-good frame of 16,801 bytes, whose terminate is second in its pair, passes. In bench-3 the run
-ended with 9 errors:
-
-::
-
-    [13045000] ERROR south: frame 1 ended by an error block
-    long: frame of 17000 bytes, start lane 0, terminate first in a pair
-    [13572000] ERROR frame of 17000 bytes not relayed as expected
-    [13679000] ERROR FCS_ERRORS went from 0 to 1 over a frame of 17000 bytes
+In bench-3 the ``long`` run failed with 9 errors. A good frame over 16,376 bytes whose
+terminate block holds under 4 bytes and comes first in a lane pair left with an inverted FCS and
+an error block, and counted in ``FCS_ERRORS``. The frame block index saturates at 2,047, and
+the runt test incremented the last data index, which then wrapped to 0, so the frame was taken
+for a runt. Route-3 changed the runt test to compare the last data index against 7, and the run
+has passed since in ``make sweep`` (bench-4).
 
 We repeated two runs by hand in bench-3 with other settings. The ``latency`` run gives
 ``relay_latency_ps`` 77,130 with seed 2 and 78,743 with seed 3. The ``skew`` run (seed 1,
-+100 ppm) fails at ``AM_INTERVAL`` 128 and 150, which the specification allows for 180 ns of
-skew. In both the south port falls back to the idle pattern, which the transmit path sends only
-while it restarts, and frames are lost. It passes at 127, 140, 160, 191 and 250, and at 150
-with seed 2. The cause has not been found, and no run of the configuration uses these
-intervals.
++100 ppm) failed at ``AM_INTERVAL`` 128 and 150, where the south port fell back to the idle
+pattern and frames were lost. Route-3 found the cause. An idle adapter window that closed as
+the marker reserve fell left a stale excess, which deleted 8 idles, underflowed a transmit FIFO
+and restarted the transmit path, and the skew run failed the same way at 129, 145, 149 to 151
+and 170. A full window with no surplus now clears the excess. ``make sweep``, in CI since
+bench-4, runs the skew run at 20 marker intervals from 90 to 511 with seeds 1 to 3 and the
+``long`` run, and all 61 runs passed.
 
 The runs in the sign-off configuration do not cover:
 
-- a start from a random state, which is left to gate-level simulation
+- a start from a random state, which is left to gate-level simulation and ``make reset-sweep``
 - every clk_smp phase of a readout word (two are met)
 - the scan chains, which the flow stitches and the project's shift simulation checks
 - a saturated counter read at the top (``IDLES_INSERTED`` passes 65,535 in the ``relock``
@@ -1317,8 +1344,8 @@ The runs in the sign-off configuration do not cover:
   ``grid`` run), which only the extract unit testbench shows
 - in the transmit path, the saturation of the measured excess fill and a start block in the
   second half of a pair while the path waits after a restart
-- frames over 16,376 bytes whose terminate block holds under 4 bytes, which only the pending
-  ``long`` run sends, and 180 ns of skew at ``AM_INTERVAL`` 128 or 150. Both fail as above
+- frames over 16,376 bytes whose terminate block holds under 4 bytes, which only the ``long``
+  run sends, and 180 ns of skew at intervals other than 127, which ``make sweep`` runs
 
 Figures
 ~~~~~~~
@@ -1331,7 +1358,7 @@ Figures
      - run
      - meaning
      - bound
-     - bench-3
+     - signoff-11
    * - ``relay_blocks_per_kcycle``
      - workload
      - blocks leaving the reorder per 1,000 core cycles, counted over the cycles, while the
@@ -1389,7 +1416,7 @@ count the waiting cycles and the work done in them. Both capacities sit exactly 
 bounds, because the reorder takes two blocks a cycle and the decompressor one PRB every two
 cycles. A frame counts as having met a marker round when a north marker round falls from
 100 ns before its start block to 66 rows after it, or a south marker round from 1 us before it
-to its departure. In bench-3, 148 frames of the latency run met no marker round and 92 met
+to its departure. In signoff-11, 148 frames of the latency run met no marker round and 92 met
 one.
 
 Model checking

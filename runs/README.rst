@@ -115,6 +115,16 @@ hold at the fast corner. Each run that decided something has a record here.
      - 0
      - 0 (router); sign-off routing and DRC clean
      - barbuda_fhr 15,250
+   * - route-6
+     - fhr_lane from synthesis at 58%, views with limits, signoff-10 (SIGNOFF PASS);
+       barbuda_fhr from synthesis with gate hooks and long-wire splits, routed, swaps,
+       signoff-11 (SIGNOFF FAIL)
+     - fhr_lane +136.3; barbuda_fhr -12.5 (clk_core, ``scan_in[7]``, sign-off)
+     - barbuda_fhr -12.5
+     - fhr_lane +8.1, barbuda_fhr +3.9 (sign-off, every corner)
+     - 0
+     - 0 (router, both levels); sign-off routing and DRC clean
+     - fhr_lane 4,351, barbuda_fhr 15,415
 
 Hold is shown before the clock tree for the placed runs, which the tree step repairs.
 Testbench runs:
@@ -148,5 +158,6 @@ Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `route-1 <route-1.r
 `route-3 <route-3.rst>`_ (with eco-2, signoff-5 and bench-4),
 `route-4 <route-4.rst>`_ (with eco-3, signoff-6 and signoff-7),
 `route-5 <route-5.rst>`_ (with signoff-8 and check-9),
+`route-6 <route-6.rst>`_ (with signoff-10, signoff-11 and check-12),
 `bench-1 <bench-1.rst>`_,
 `bench-2 <bench-2.rst>`_, `coverage-1 <coverage-1.rst>`_, `bench-3 <bench-3.rst>`_.
