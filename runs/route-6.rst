@@ -212,7 +212,10 @@ The top's full run (signoff-11, ``signoff run signoff/barbuda_fhr.toml -j 10 --r
             fail drop/VSS: 1.5024 % (at most 1.5), 10.5 mV at clkbuf_sram_u_extract_g_antenna__3___u_grid_g_buffer__0___g_bank__1___u_sram_u_ram (178.308, 307.26)
 
 Slew passes at every corner, and size passes under the corrected limit, so the three pending
-rows for them failed as stale and were taken out after the run. The electrical check fails
+rows for them failed as stale and were taken out after the run, and each miss above got a row.
+check-12 (``signoff run signoff/barbuda_fhr.toml --only lock,size,electrical,ir,slack,clocks``,
+``route-6/check-12.txt``) then gives lock and size PASS and ir, slack, clocks and electrical
+OPEN, with no FAIL. The electrical check fails
 only on the 'tool:' row for the west ports, which make own-ports now stands in for.
 
 Own checks
@@ -238,6 +241,9 @@ Own checks
    * - own-scan
      - pass, every chain of both levels
      - pass
+   * - own-ir, both levels added
+     - pass: VDD 1.78%, VSS 1.71% (at most 3%)
+     - pass: 1.55% and 1.68%
    * - own-crossings
      - pass: 88 buses, worst bit skew 59.7 ps and path 149.4 ps at SS
      - pass: 61.4 ps and 163.8 ps
@@ -258,8 +264,8 @@ Own checks
    * - own-rate-margin
      - miss: inserted idles read 0.80 blocks of slack against 0.85 in every corner
      - not written
-   * - reset-sweep (RTL)
-     - pass, 491 cases
+   * - reset-sweep, RTL and the final netlists of both levels
+     - pass, 491 cases on each (the netlists in 976 s)
      - not written
 
 flat clk_core at SS, by group (``make own-clocks``; histograms in 10 ps bins in its report):
@@ -297,6 +303,6 @@ route-5 did. What has to change: hook branches built from a buffer at each end r
 long wire, the correction counting each hook's own measured delay and keeping each hook's best
 net, and the estimate checked against global routing before the tree is kept.
 
-Not run in route-6: the routed fix-up to its end (stopped, above), ``make reset-sweep-gates``
-to its end at the time of this record, ``make handoff`` and ``make handoff-check`` on this
-build, and one ``make signoff`` from a clean checkout.
+Not run in route-6: the routed fix-up to its end (stopped, above), ``make handoff`` and
+``make handoff-check`` on this build (they ran on route-5's pair), and one ``make signoff`` from
+a clean checkout.

@@ -17,7 +17,8 @@ views (route-6) and its full sign-off run (signoff-11) gives SIGNOFF FAIL: 24 ch
 routing, DRC, LVS, gatesim, mutants, crossings and hold at every corner among them, and it
 misses setup by 12.5 ps at `scan_in[7]`, clk_core port skew by 3.3 ps, clock-pin slew at TT
 by 4.6 ps and its IR share by 0.06%. Each miss has a row in `signoff/pending`, as does the
-sign-off tool's view of the west ports (a 'tool:' row, with `make own-ports` standing in).
+sign-off tool's view of the west ports (a 'tool:' row, with `make own-ports` standing in), and
+a run of those checks with the rows (check-12) leaves them open with no FAIL.
 Flat clk_core skew is 256.6 ps against 100 ps, worse than route-5's 166.6 ps. No `make signoff`
 from a clean checkout has been run.
 
