@@ -8,7 +8,7 @@ THREADS     ?= 8
 TOP_CONFIG  := signoff/barbuda_fhr.toml
 LANE_CONFIG := signoff/fhr_lane.toml
 
-.PHONY: all ci ci-function ci-flow bench mutants unit sweep model model-check sim-models signoff
+.PHONY: all ci ci-function ci-flow bench mutants formal unit sweep model model-check sim-models signoff
 
 all: ci
 
@@ -47,7 +47,11 @@ bench:
 mutants:
 	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench,mutants
 
-# One run of a bench outside signoff, e.g. make bench-run BENCH=barbuda_fhr_check_tb TEST=long
+# Proofs for the mutants that change no output, each with its bad case
+formal:
+	$(MAKE) -C tests/formal OUT=$(CURDIR)/build/formal
+
+# One run of a bench outside signoff, e.g. make bench-run TEST=long
 .PHONY: bench-run
 BENCH ?= barbuda_fhr_tb
 TEST  ?= workload

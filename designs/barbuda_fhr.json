@@ -122,8 +122,9 @@
       "+test=relock",
       "+test=txstart",
       "+test=grid",
-      "+test=handshake",
-      "+test=markers"
+      "+test=handshake +slot",
+      "+test=markers +bip",
+      "+test=interval +frames"
     ]
   },
   "spec": "doc/plan.rst",

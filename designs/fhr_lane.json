@@ -78,7 +78,9 @@
       "+test=resets",
       "+test=txstart",
       "+test=registers",
-      "+test=skew +seed=1"
+      "+test=skew +seed=1",
+      "+test=markers +bip",
+      "+test=interval +frames"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1151,8 +1151,7 @@ Verification
 The specification and the reference model were written from the plan alongside the RTL, and
 the specification took in what each unit decided. The top-level testbench is self-checking and
 written from the specification and the interface description by a different author from the
-RTL. A second bench of the top (``barbuda_fhr_check_tb``) shares its models and adds cases at
-the limits. The partition is tested where it stands, by the top's benches.
+RTL. The partition is tested where it stands, by the top's bench.
 
 Bench runs
 ~~~~~~~~~~
@@ -1205,41 +1204,32 @@ The main bench (``barbuda_fhr_tb``) has these runs:
        held low from element 400 across the strobe (R11), a late section and a bad section
        across the window close (R8), ``core_rst_n`` while an antenna waits at element 600
        (R10)
-   * - ``handshake``
-     - ``core_rst_n`` swept over a register write in 3 ns steps and ``reg_rst_n`` in clk_reg
-       steps, ``smp_rst_n`` during an access, ``smp_rst_n`` and ``core_rst_n`` during a
-       readout at two phases of a word, with the link held in reset
-   * - ``markers``
-     - 300 frames of up to 50 PRBs, of which at least 10 must span a north marker and 10 meet
-       a south marker round, with no transmit restart
-
-The second bench has these runs:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 84
-
-   * - run
-     - what it does
-   * - ``bip``
+   * - ``handshake +slot``
+     - first the core held in reset with its clock stopped for most of a slot, after which the
+       packets after strobes 14 and 15 must start within 40 clk_smp cycles of them, which
+       checks the length of every symbol up to the first of the next slot. Then, with the
+       link held in reset, ``core_rst_n`` swept over a register write in 3 ns steps and
+       ``reg_rst_n`` in clk_reg steps, ``smp_rst_n`` during an access, ``smp_rst_n`` and
+       ``core_rst_n`` during a readout at two phases of a word
+   * - ``markers +bip``
      - BIP errors injected on four PCS lanes (1 to 4 each) and counted per lane in
        ``BIP_ERRORS``, frames with a bad FCS and frames closed early by an error or idle
        block with their terminate in either half of a lane pair, local sections at every
-       even PRB offset of the relay word, and frames cut by a reset of partitions 0 and 3
-   * - ``interval``
-     - the same traffic at ``AM_INTERVAL`` 700, a frame cut on partition 1, and at least 4
-       south marker rounds
-   * - ``frames``
-     - 22 runt frames of 0 to 63 bytes against their expected bytes and counters, frames of
-       17,004 and 17,007 bytes, and sections that run past PRB 105 or start beyond it
-   * - ``slot``
-     - the core held in reset with its clock stopped for most of a slot. The packets after
-       strobes 14 and 15 must then start within 40 clk_smp cycles of them, which checks the
-       length of every symbol up to the first of the next slot
-   * - ``long``
-     - frames of 16,600 to 17,003 bytes whose terminate block holds 0 to 3 bytes, every other
-       one with a bad FCS. It is not in the sign-off configuration and is run with ``make
-       bench-run BENCH=barbuda_fhr_check_tb TEST=long``
+       even PRB offset of the relay word, and frames cut by a reset of partitions 0 and 3.
+       Then 300 frames of up to 50 PRBs, of which at least 10 must span a north marker and
+       10 meet a south marker round, with no transmit restart
+   * - ``interval +frames``
+     - ``AM_INTERVAL`` 520, with marker lock on every slot one interval after the candidate
+       markers past a marker of another lane, the traffic of ``bip``, a frame cut on
+       partition 1 and at least 4 south marker rounds. Then 22 runt frames of 0 to 63 bytes
+       against their expected bytes and counters, a frame closed by an idle block whose 29
+       later blocks must leave as error blocks, frames of 17,004 and 17,007 bytes, and
+       sections that run past PRB 105 or start beyond it
+
+Without its second plusarg each of the last three runs does only its own part. The ``long``
+run sends frames of 16,600 to 17,003 bytes whose terminate block holds 0 to 3 bytes, every
+other one with a bad FCS. It is not in the sign-off configuration and is run with ``make
+bench-run TEST=long``.
 
 Results
 ~~~~~~~

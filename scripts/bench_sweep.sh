@@ -1,6 +1,6 @@
 #!/bin/bash
-# Runs of the system benches beyond the sign-off bench's twelve: the skew run over 20 marker
-# intervals and three seeds, and the second bench's long-frame run. Each run passes when it
+# Runs of the system bench beyond the sign-off bench's twelve: the skew run over 20 marker
+# intervals and three seeds, and the long-frame run. Each run passes when it
 # prints BENCH PASS and no BENCH FAIL and ends without error; the script fails on any other
 # run, and on a bench that does not build.
 set -uo pipefail
@@ -34,7 +34,6 @@ run() {
 }
 
 build barbuda_fhr_tb
-build barbuda_fhr_check_tb
 # The intervals that failed before the rate adapter's fix (128, 129, 145, 149 to 151, 170) and
 # others from 90 to 511
 for ami in 90 100 120 127 128 129 140 145 149 150 151 160 170 200 255 300 350 400 450 511; do
@@ -42,5 +41,5 @@ for ami in 90 100 120 127 128 129 140 145 149 150 151 160 170 200 255 300 350 40
     run barbuda_fhr_tb "skew,ami=$ami,seed=$seed" +test=skew +ami=$ami +seed=$seed
   done
 done
-run barbuda_fhr_check_tb long +test=long
+run barbuda_fhr_tb long +test=long
 exit $status

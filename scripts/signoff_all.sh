@@ -41,7 +41,7 @@ step signoff-barbuda_fhr verdict signoff/barbuda_fhr.toml
 
 # OWN CHECKS
 for check in own-sta own-clocks own-crossings own-floorplan own-ports own-ir own-xcheck own-scan \
-             own-static own-rate-margin reset-sweep reset-sweep-gates; do
+             own-static own-rate-margin reset-sweep reset-sweep-gates formal; do
   step "$check" make "$check"
 done
 

@@ -110,13 +110,6 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 1.24]
 
-# SECOND BENCH: BIP reports, long marker intervals, cut and bad frames, PRB layouts, runt and
-# long frames, PRBs past the symbol and the slot boundary
-[[extra_bench]]
-top = "barbuda_fhr_check_tb"
-files = ["tb/fhr_tb_pkg.sv", "tb/fhr_tb_clock.sv", "tb/fhr_tb_north.sv", "tb/fhr_tb_south.sv", "tb/fhr_tb_axis.sv", "tb/fhr_tb_reg.sv", "tb/barbuda_fhr_check_tb.sv"]
-plusargs = ["+test=bip", "+test=interval", "+test=frames", "+test=slot"]
-
 # COVERAGE EXCLUSIONS
 # Branch arms that no input at the ports can reach
 [[coverage.exclude]]

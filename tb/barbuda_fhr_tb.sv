@@ -367,8 +367,11 @@ module barbuda_fhr_tb;
   // Port checks during reset
   task automatic reset_monitors(logic [7:0] mask, real length);
     fork
+      // The check is armed just after the second clk_reg edge, since the monitor samples reg_ack
+      // before that edge's own update
       if (mask[RESET_CORE] || mask[RESET_REG]) begin
         repeat (2) @(posedge clk_reg);
+        #(0.001);
         if (!core_rst_n || !reg_rst_n) begin
           u_reg.ack_low_check = 1'b1;
           wait (core_rst_n && reg_rst_n);
@@ -648,6 +651,8 @@ module barbuda_fhr_tb;
         skew_bits = 940;
       end
       "grid": win_close = 500;
+      "interval": ami = 520;
+      "long": ami = 300;
       default: ;
     endcase
     if ($value$plusargs("ppm=%d", value))
@@ -754,6 +759,8 @@ module barbuda_fhr_tb;
       "grid": test_grid();
       "handshake": test_handshake();
       "markers": test_markers();
+      "interval": test_interval();
+      "long": test_long();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -1390,7 +1397,7 @@ module barbuda_fhr_tb;
     int value;
     bring_up();
     traffic_run = 1'b1;
-    #(2000.0);
+    #(1000.0);
 
     // Bit slip on one lane
     lane = 3;
@@ -1401,7 +1408,7 @@ module barbuda_fhr_tb;
     wait_aligned(100000.0);
     disturb_finish();
     traffic_run = 1'b1;
-    #(4000.0);
+    #(1000.0);
     read_counter(REG_REALIGNS, value);
     if (value == 0)
       fail("REALIGNS did not count the lost lane");
@@ -1421,7 +1428,7 @@ module barbuda_fhr_tb;
     wait_aligned(100000.0);
     disturb_finish();
     traffic_run = 1'b1;
-    #(4000.0);
+    #(1000.0);
     deskew_cases();
     marker_cases();
     header_cases();
@@ -1456,7 +1463,7 @@ module barbuda_fhr_tb;
     lane = u_north.lane_map[11];
     bip_address = REG_BIP_ERRORS + 12'(lane_status_bit(lane));
     traffic_run = 1'b1;
-    #(2000.0);
+    #(1000.0);
     read_counter(REG_REALIGNS, realigns);
     u_reg.write(bip_address, 0);
 
@@ -1492,7 +1499,7 @@ module barbuda_fhr_tb;
     wait_aligned(100000.0);
     disturb_finish();
     traffic_run = 1'b1;
-    #(2000.0);
+    #(1000.0);
     read_counter(REG_REALIGNS, value);
     if (value != realigns + 1)
       fail($sformatf("REALIGNS went from %0d to %0d over a marker lock loss", realigns, value));
@@ -1546,7 +1553,7 @@ module barbuda_fhr_tb;
     wait_aligned(100000.0);
     disturb_finish();
     traffic_run = 1'b1;
-    #(2000.0);
+    #(1000.0);
     read_counter(REG_REALIGNS, value);
     if (value != realigns + 1)
       fail($sformatf("REALIGNS went from %0d to %0d over a burst of bad sync headers", realigns, value));
@@ -1635,7 +1642,7 @@ module barbuda_fhr_tb;
     wait_aligned(4.0 * interval_ns);
     disturb_finish();
     traffic_run = 1'b1;
-    #(2000.0 + interval_ns);
+    #(1000.0 + interval_ns);
     check_realigns(1, "after lock losses while the lanes relocked");
 
     // Review case R3: the earliest lane loses block lock before marker k and relocks on marker k+1,
@@ -1658,7 +1665,7 @@ module barbuda_fhr_tb;
     join
     wait_aligned(3.0 * interval_ns);
     disturb_finish();
-    #(2000.0 + interval_ns);
+    #(1000.0 + interval_ns);
     check_realigns(2, "after one lane relocked one marker later");
   endtask
 
@@ -1824,13 +1831,19 @@ module barbuda_fhr_tb;
     logic [31:0] value;
     logic [7:0] mask;
 
-    // Link held in reset
-    #(100.0);
-    core_rst_n = 1'b1;
-    #(reset_min[RESET_REG]);
-    reg_rst_n = 1'b1;
-    smp_rst_n = 1'b1;
-    smp_release_cycle = smp_cycles;
+    // Link held in reset. With +slot the run starts with the slot boundary cases.
+    if ($test$plusargs("slot")) begin
+      slot_cases();
+      #(reset_min[RESET_REG]);
+      reg_rst_n = 1'b1;
+    end else begin
+      #(100.0);
+      core_rst_n = 1'b1;
+      #(reset_min[RESET_REG]);
+      reg_rst_n = 1'b1;
+      smp_rst_n = 1'b1;
+      smp_release_cycle = smp_cycles;
+    end
     u_axis0.checking = 1'b1;
     u_axis1.checking = 1'b1;
     u_axis2.checking = 1'b1;
@@ -1920,32 +1933,594 @@ module barbuda_fhr_tb;
   endtask
 
   // MARKERS
+  // With +bip the BIP cases run first, and the counts below start after them
   task automatic test_markers();
     int frames;
     int value;
+    int restarts;
+    int idle_restarts;
     int spanning;
+    int met;
     frames = 300;
     void'($value$plusargs("frames=%d", frames));
+    bring_up();
+    if ($test$plusargs("bip"))
+      bip_cases();
     u_north.gap_min = 1;
     u_north.gap_max = 2;
     traffic_max_prbs = 50;
-    bring_up();
-    spanning = 0;
+    read_counter(REG_TX_RESTARTS, restarts);
+    idle_restarts = u_south.idle_restarts;
+    spanning = u_north.frames_spanning_marker;
+    met = u_south.frames_met_marker;
     for (int i = 0; i < frames; i++) begin
       pace(2);
       send_frame(traffic_frame(i % 4 == 3 ? 2 : 0, 1'b0));
     end
     drain(20000.0);
     read_counter(REG_TX_RESTARTS, value);
-    if (value != 0)
-      fail($sformatf("TX_RESTARTS reads %0d: the transmit FIFOs ran dry", value));
-    if (u_south.idle_restarts != 0)
+    if (value != restarts)
+      fail($sformatf("TX_RESTARTS went from %0d to %0d: the transmit FIFOs ran dry", restarts, value));
+    if (u_south.idle_restarts != idle_restarts)
       fail("the south port went back to the idle pattern");
+    spanning = u_north.frames_spanning_marker - spanning;
+    met = u_south.frames_met_marker - met;
     $display("markers: %0d frames spanning a north marker, %0d meeting a south marker round, %0d checked",
-             u_north.frames_spanning_marker, u_south.frames_met_marker, u_south.frames_checked);
-    if (u_north.frames_spanning_marker < 10 || u_south.frames_met_marker < 10)
+             spanning, met, u_south.frames_checked);
+    if (spanning < 10 || met < 10)
       fail("too few frames met a marker round");
   endtask
+
+  // MARKER LOCK PAST A MARKER OF ANOTHER LANE
+  // The rx resets are released just after a marker round, so every slot has block lock well before
+  // the next round, which sets its candidate lane. A marker of another lane 8 rows later must not
+  // move the candidate, so the round after that gives lock on every slot, seen 1 us later.
+  task automatic wait_round();
+    int round;
+    round = u_north.rounds_made;
+    while (u_north.rounds_made == round)
+      @(posedge rx_clk0);
+  endtask
+
+  // The symbol timer starts with the candidate round, so that the link is up early in the first symbol
+  task automatic decoy_bring_up();
+    int value;
+    #(50.0 + 50.0 * ($urandom % 100) / 100.0);
+    core_rst_n = 1'b1;
+    #(reset_min[RESET_REG]);
+    reg_rst_n = 1'b1;
+    repeat (4) @(posedge clk_reg);
+    u_reg.check(REG_ID, ID_VALUE, "ID");
+    u_reg.write(REG_WIN_OPEN, 32'(win_open));
+    u_reg.write(REG_WIN_CLOSE, 32'(win_close));
+    u_reg.write(REG_AM_INTERVAL, 32'(am_interval));
+    fork
+      write_relay_config(1'b1);
+      begin
+        wait_round();
+        drive_resets(RESET_RX | 8'(1 << RESET_TX), 1'b1);
+        u_north.decoy_round = u_north.rounds_made + 1;
+        while (u_north.rounds_made < u_north.decoy_round)
+          @(posedge rx_clk0);
+        smp_rst_n = 1'b1;
+        smp_release_cycle = smp_cycles;
+        while (u_north.rounds_made == u_north.decoy_round)
+          @(posedge rx_clk0);
+      end
+    join
+    #(1000.0);
+    read_counter(REG_AM_LOCK, value);
+    if (value != 32'h000F_FFFF)
+      fail($sformatf("AM_LOCK reads %05h one interval after the candidate markers, with a marker of another lane between",
+                     value));
+    else
+      $display("interval: marker lock on all slots one interval after the candidate, past a marker of another lane");
+    wait_aligned(200000.0);
+    #(1000.0);
+    u_south.checking = 1'b1;
+    u_axis0.checking = 1'b1;
+    u_axis1.checking = 1'b1;
+    u_axis2.checking = 1'b1;
+    u_axis3.checking = 1'b1;
+  endtask
+
+  // LOCAL SECTION LAYOUTS
+  logic [15:0] offset_seen = '0;      // PRB start offsets met, bit k for byte k
+  fhr_frame local_frames [$];
+  fhr_frame bad_frames [$];
+
+  function automatic fhr_frame layout_frame(int antenna);
+    fhr_section sections [$];
+    fhr_section section;
+    int count;
+    int serial;
+    serial = next_serial;
+    next_serial++;
+    for (int s = $urandom_range(1, 3); s > 0; s--) begin
+      section = new();
+      count = $urandom_range(0, 3) == 0 ? $urandom_range(9, 30) : $urandom_range(1, 8);
+      section.section_id = $urandom_range(0, 4095);
+      section.randomize_data($urandom_range(0, SYMBOL_PRBS - count), count);
+      sections.push_back(section);
+    end
+    return ecpri_frame(serial, $urandom_range(0, 1), 16'h1000 + 16'(antenna), 0, sections, 1'b0);
+  endfunction
+
+  // Byte offset of every PRB in the 16-byte relay word. Frame byte 0 follows the start block, so it
+  // sits in the second half of the lane pair when the start block is on an even lane.
+  function automatic void note_offsets(fhr_frame frame);
+    int position;
+    if (frame.start_lane < 0)
+      return;
+    position = (frame.start_lane % 2 == 0 ? 8 : 0) + 26 + header_offset(frame.bytes);
+    foreach (frame.sections[s]) begin
+      position += 6;
+      for (int p = 0; p < frame.sections[s].prbs; p++) begin
+        offset_seen[position % 16] = 1'b1;
+        position += PRB_BYTES;
+      end
+    end
+  endfunction
+
+  // Terminate block of a frame: even lane is the first half of a pair
+  function automatic int terminate_half(fhr_frame frame);
+    return (frame.start_lane + frame.bytes.size() / 8 + 1) % 2;
+  endfunction
+
+  // FRAMES CLOSED EARLY AT THE NORTH PORT
+  // The terminate block is swapped for an error or an idle block once the north model has started the frame.
+  // Both must close the frame with an error block at the south port.
+  // The frame length leaves the whole FCS in the terminate block, so the data blocks match the rewrite.
+  fhr_frame closed_frames [$];      // terminate block replaced
+
+  task automatic send_closed_frame();
+    fhr_frame frame;
+    int ordinal;
+    logic [65:0] closing;
+    closing = closed_frames.size() % 2 == 0 ? ERROR_BLOCK : IDLE_BLOCK;
+    frame = plain_frame(next_serial, $urandom_range(0, 1), 8 * $urandom_range(40, 90) + $urandom_range(4, 7), 1'b0);
+    next_serial++;
+    frame.bad_fcs = 1'b1;
+    ordinal = u_north.frames_sent + u_north.frames.size() + 1;
+    send_frame(frame);
+    closed_frames.push_back(frame);
+    fork
+      begin
+        while (u_north.frames_sent < ordinal)
+          @(posedge rx_clk0 or posedge rx_clk1 or posedge rx_clk2 or posedge rx_clk3);
+        #(0.01);
+        u_north.frame_pending[u_north.frame_pending.size() - 1] = closing;
+      end
+    join_none
+  endtask
+
+  // Local frames go only into the first symbol, whose packets the run waits for
+  task automatic mixed_traffic(int frames, int bad_every);
+    fhr_frame frame;
+    for (int i = 0; i < frames; i++) begin
+      pace(2);
+      if (i % 2 == 0 && local_safe() && packets_started[0] == 0) begin
+        frame = layout_frame($urandom_range(0, 3));
+        send_frame(frame);
+        local_frames.push_back(frame);
+      end else if (i % bad_every == 1) begin
+        send_closed_frame();
+      end else if (i % bad_every == bad_every - 1) begin
+        frame = traffic_frame(relay_kind(), 1'b1);
+        send_frame(frame);
+        bad_frames.push_back(frame);
+      end else begin
+        send_frame(traffic_frame(relay_kind(), 1'b0));
+      end
+    end
+    drain(20000.0);
+  endtask
+
+  task automatic check_layouts();
+    int missing;
+    for (int a = 0; a < 4; a++)
+      while (packets_checked[a] == 0)
+        @(posedge clk_smp);
+    foreach (local_frames[f])
+      note_offsets(local_frames[f]);
+    missing = 0;
+    for (int offset = 0; offset < 16; offset += 2)
+      if (!offset_seen[offset])
+        missing++;
+    $display("layouts: %0d local frames, PRB offsets seen %04h", local_frames.size(), offset_seen);
+    if (missing > 0)
+      fail($sformatf("%0d even PRB offsets of the relay word never met", missing));
+  endtask
+
+  task automatic check_bad_frames(int first_half_min, int second_half_min);
+    int halves [2];
+    int value;
+    halves = '{0, 0};
+    foreach (bad_frames[f])
+      if (bad_frames[f].start_lane >= 0)
+        halves[terminate_half(bad_frames[f])]++;
+    $display("bad frames: %0d sent, terminate in the first half %0d, in the second half %0d, %0d ended as expected",
+             bad_frames.size(), halves[0], halves[1], u_south.frames_bad_expected);
+    if (halves[0] < first_half_min || halves[1] < second_half_min)
+      fail("too few bad frames ended in one half of a lane pair");
+    halves = '{0, 0};
+    foreach (closed_frames[f])
+      if (closed_frames[f].start_lane >= 0)
+        halves[terminate_half(closed_frames[f])]++;
+    $display("closed frames: %0d sent, closing block in the first half %0d, in the second half %0d",
+             closed_frames.size(), halves[0], halves[1]);
+    if (halves[0] < 2 || halves[1] < 2)
+      fail("too few closed frames in one half of a lane pair");
+    if (u_south.frames_bad_expected != bad_frames.size() + closed_frames.size())
+      fail($sformatf("%0d of %0d bad or closed frames ended by an error block", u_south.frames_bad_expected,
+                     bad_frames.size() + closed_frames.size()));
+    read_counter(REG_FCS_ERRORS, value);
+    if (value != bad_frames.size())
+      fail($sformatf("FCS_ERRORS reads %0d, %0d bad frames sent", value, bad_frames.size()));
+  endtask
+
+  task automatic clear_counters();
+    for (int i = 0; i < LANES; i++)
+      u_reg.write(REG_BIP_ERRORS + 12'(i), 32'h0);
+    u_reg.write(REG_FCS_ERRORS, 32'h0);
+    u_reg.write(REG_FRAMES_CUT, 32'h0);
+  endtask
+
+  // FRAMES CUT BY A LANE LOSS
+  // The partition reset comes while the north model still has 120 blocks of a frame to send, which is some rows ahead of the frame inside the design
+  task automatic cut_frames(int partition);
+    int cut_before;
+    int value;
+    cut_before = u_south.frames_cut;
+    traffic_bad_percent = 0;
+    traffic_local = 1'b0;
+    traffic_max_prbs = 40;
+    u_north.gap_min = 1;
+    u_north.gap_max = 1;
+    traffic_run = 1'b1;
+    #(1000.0);
+    while (u_north.frame_pending.size() < 120)
+      @(posedge rx_clk0);
+    reset_pulse(8'(1 << (partition + 1)));
+    recover(1'b0);
+    #(1000.0);
+    traffic_run = 1'b0;
+    drain(20000.0);
+    read_counter(REG_FRAMES_CUT, value);
+    $display("cut: partition %0d reset, %0d frames ended by an error block at the south port, FRAMES_CUT %0d",
+             partition, u_south.frames_cut - cut_before, value);
+    if (u_south.frames_cut - cut_before < 1)
+      fail("no frame was cut by the partition reset");
+    // A frame closed by an error or idle block from the north port counts as cut as well
+    if (value != u_south.frames_cut + closed_frames.size())
+      fail($sformatf("FRAMES_CUT reads %0d, the south port saw %0d cut frames and %0d were sent closed early", value,
+                     u_south.frames_cut, closed_frames.size()));
+    if (u_south.fcs_errors != 0)
+      fail($sformatf("%0d frames left with a terminate block and a bad FCS", u_south.fcs_errors));
+    u_north.gap_max = 3;
+  endtask
+
+  // BIP ERRORS
+  // The north model keeps a running BIP per PCS lane. Inverting one of its bits right after a marker
+  // spoils exactly the next marker on that lane.
+  int bip_slots [4] = '{2, 6, 12, 19};
+  int bip_counts [4] = '{1, 3, 2, 4};
+
+  task automatic inject_bip(int slot, int count);
+    int lane;
+    int seen;
+    lane = u_north.lane_map[slot];
+    for (int i = 0; i < count; i++) begin
+      seen = u_north.markers_sent[lane];
+      while (u_north.markers_sent[lane] == seen)
+        @(posedge rx_clk0);
+      u_north.lane_bip[lane][i % 8] = ~u_north.lane_bip[lane][i % 8];
+    end
+    seen = u_north.markers_sent[lane];
+    while (u_north.markers_sent[lane] == seen)
+      @(posedge rx_clk0);
+  endtask
+
+  task automatic check_bip();
+    int expected [LANES];
+    int value;
+    for (int i = 0; i < LANES; i++)
+      expected[i] = 0;
+    foreach (bip_slots[k])
+      expected[lane_status_bit(u_north.lane_map[bip_slots[k]])] += bip_counts[k];
+    for (int i = 0; i < LANES; i++) begin
+      read_counter(REG_BIP_ERRORS + 12'(i), value);
+      if (value != expected[i])
+        fail($sformatf("BIP_ERRORS[%0d] reads %0d, %0d errors injected", i, value, expected[i]));
+    end
+    $display("bip: %0d errors injected on slots %0d %0d %0d %0d", bip_counts.sum(), bip_slots[0], bip_slots[1],
+             bip_slots[2], bip_slots[3]);
+  endtask
+
+  // BIP errors in mixed traffic, then frames cut on partitions 0 and 3. The layouts are checked last,
+  // once the first symbol has played.
+  task automatic bip_cases();
+    int value;
+    for (int i = 0; i < LANES; i++) begin
+      read_counter(REG_BIP_ERRORS + 12'(i), value);
+      if (value != 0)
+        $display("bip: BIP_ERRORS[%0d] reads %0d after link-up, cleared", i, value);
+    end
+    read_counter(REG_AM_LOCK, value);
+    if (value != 32'h000F_FFFF)
+      fail($sformatf("AM_LOCK reads %05h", value));
+    clear_counters();
+    fork
+      inject_bip(bip_slots[0], bip_counts[0]);
+      inject_bip(bip_slots[1], bip_counts[1]);
+      inject_bip(bip_slots[2], bip_counts[2]);
+      inject_bip(bip_slots[3], bip_counts[3]);
+      mixed_traffic(160, 4);
+    join
+    #(2000.0);
+    check_bip();
+    check_bad_frames(5, 5);
+    cut_frames(0);
+    cut_frames(3);
+    check_layouts();
+  endtask
+
+  // MARKER INTERVAL ABOVE 511
+  task automatic test_interval();
+    decoy_bring_up();
+    clear_counters();
+    mixed_traffic(200, 5);
+    check_bad_frames(5, 5);
+    cut_frames(1);
+    check_layouts();
+    $display("interval: %0d south marker rounds at %0d rows", u_south.marker_rounds, am_interval);
+    if (u_south.marker_rounds < 4)
+      fail("too few south marker rounds");
+    if ($test$plusargs("frames"))
+      frame_cases();
+  endtask
+
+  // RUNT FRAMES
+  // Too short to carry a serial, so they are compared in order like the reference vectors. The
+  // expected bytes are those of the data blocks, with the inverted FCS where it falls in them.
+  function automatic fhr_frame runt_frame(int length);
+    fhr_frame frame;
+    int kept;
+    frame = new();
+    frame.serial = length;
+    for (int i = 0; i < length - 4; i++)
+      frame.bytes.push_back(8'($urandom));
+    if (length >= 14) begin
+      frame.bytes[12] = 8'h08;
+      frame.bytes[13] = 8'h00;
+    end
+    if (length >= 4) begin
+      append_fcs(frame.bytes, 1'b0);
+      for (int i = 0; i < length - 4; i++)
+        frame.expected.push_back(i < 6 ? cfg_dest_mac[47 - 8 * i -: 8] :
+                                 i < 12 ? cfg_src_mac[47 - 8 * (i - 6) -: 8] : frame.bytes[i]);
+      append_fcs(frame.expected, 1'b1);
+    end else begin
+      for (int i = 0; i < length; i++)
+        frame.bytes.push_back(8'($urandom));
+    end
+    kept = length - length % 8;
+    while (frame.expected.size() > kept)
+      void'(frame.expected.pop_back());
+    return frame;
+  endfunction
+
+  task automatic send_runts();
+    int lengths [$];
+    fhr_frame frame;
+    realtime start;
+    int frames_before;
+    int errors_before;
+    int value;
+
+    lengths = '{0, 1, 2, 3, 4, 5, 6, 7, 12, 20, 36, 40, 60, 63, 7, 6, 5, 4, 3, 2, 1, 0};
+    read_counter(REG_FRAMES, frames_before);
+    read_counter(REG_FCS_ERRORS, errors_before);
+    foreach (lengths[i]) begin
+      frame = runt_frame(lengths[i]);
+      pace(2);
+      u_south.vector_frames.push_back(frame);
+      u_north.send(frame);
+    end
+    start = $realtime;
+    while ((u_north.backlog() > 0 || u_south.vector_frames.size() > 0) && $realtime - start < 20000.0)
+      #(100.0);
+    if (u_south.vector_frames.size() > 0)
+      fail($sformatf("%0d runt frames never left the south port", u_south.vector_frames.size()));
+    u_south.vector_frames.delete();
+    #(500.0);
+    read_counter(REG_FRAMES, value);
+    if (value != frames_before + lengths.size())
+      fail($sformatf("FRAMES went from %0d to %0d over %0d runt frames", frames_before, value, lengths.size()));
+    read_counter(REG_FCS_ERRORS, value);
+    if (value != errors_before + lengths.size())
+      fail($sformatf("FCS_ERRORS went from %0d to %0d over %0d runt frames", errors_before, value, lengths.size()));
+    $display("frames: %0d runt frames ended by an error block", u_south.vector_checked);
+  endtask
+
+  // FRAME CLOSED BY AN IDLE BLOCK
+  // An idle block takes the place of a data block 30 blocks before the end of a frame. The frame must
+  // leave ended by an error block, and every later data or terminate block, which then arrives outside
+  // a frame, must leave as an error block too.
+  task automatic stray_blocks();
+    fhr_frame frame;
+    int ordinal;
+    int cut_before;
+    int value;
+    realtime start;
+    read_counter(REG_FRAMES_CUT, cut_before);
+    frame = plain_frame(next_serial, 1'b0, 8 * 60 + 5, 1'b0);
+    next_serial++;
+    make_expected(frame);
+    ordinal = u_north.frames_sent + u_north.frames.size() + 1;
+    u_south.vector_frames.push_back(frame);
+    u_north.send(frame);
+    while (u_north.frames_sent < ordinal)
+      @(posedge rx_clk0 or posedge rx_clk1 or posedge rx_clk2 or posedge rx_clk3);
+    #(0.01);
+    u_north.frame_pending[u_north.frame_pending.size() - 30] = IDLE_BLOCK;
+    while (frame.expected.size() > 8 * 31)
+      void'(frame.expected.pop_back());
+    start = $realtime;
+    while ((u_north.backlog() > 0 || u_south.vector_frames.size() > 0) && $realtime - start < 20000.0)
+      #(100.0);
+    if (u_south.vector_frames.size() > 0)
+      fail("the frame closed by an idle block never left the south port");
+    u_south.vector_frames.delete();
+    #(500.0);
+    read_counter(REG_FRAMES_CUT, value);
+    if (value != cut_before + 1)
+      fail($sformatf("FRAMES_CUT went from %0d to %0d over a frame closed by an idle block", cut_before, value));
+    $display("frames: a frame closed by an idle block, 29 blocks after it outside a frame");
+  endtask
+
+  // LONG FRAMES
+  // Each one starts just after a north marker and ends well before the reserve window of the next,
+  // since a frame that spans a marker hole underflows the transmit FIFOs. Every other frame has a bad FCS.
+  task automatic long_frames(int lengths [$]);
+    fhr_frame frame;
+    int checked;
+    int errors_before;
+    int cut_before;
+    int value;
+    foreach (lengths[i]) begin
+      checked = u_south.frames_checked + u_south.frames_bad_expected;
+      read_counter(REG_FCS_ERRORS, errors_before);
+      read_counter(REG_FRAMES_CUT, cut_before);
+      wait (u_north.rows_since_marker == 2);
+      frame = plain_frame(next_serial, i % 2, lengths[i], i % 2 == 1);
+      next_serial++;
+      send_frame(frame);
+      drain(20000.0);
+      if (terminate_half(frame) == 0)
+        $display("long: frame of %0d bytes, start lane %0d, terminate first in a pair", lengths[i], frame.start_lane);
+      else
+        $display("long: frame of %0d bytes, start lane %0d, terminate second in a pair", lengths[i], frame.start_lane);
+      if (u_south.frames_checked + u_south.frames_bad_expected != checked + 1)
+        fail($sformatf("frame of %0d bytes not relayed as expected", lengths[i]));
+      read_counter(REG_FCS_ERRORS, value);
+      if (value != errors_before + i % 2)
+        fail($sformatf("FCS_ERRORS went from %0d to %0d over a frame of %0d bytes", errors_before, value,
+                       lengths[i]));
+      read_counter(REG_FRAMES_CUT, value);
+      if (value != cut_before)
+        fail($sformatf("FRAMES_CUT went from %0d to %0d over a frame of %0d bytes", cut_before, value,
+                       lengths[i]));
+    end
+  endtask
+
+  // A terminate with under four bytes ends the frame's CRC a pair early. After 2,047 blocks the
+  // frame's block index has saturated, and every such length must still be relayed intact.
+  task automatic test_long();
+    bring_up();
+    long_frames('{17000, 17003, 17001, 17002, 16600, 16603, 16801, 16802});
+  endtask
+
+  // FRAMES AT THE LIMITS
+  // Runt frames, a frame closed in mid-frame, frames over 16,376 bytes whose terminate block holds
+  // four bytes or more, and sections that run past PRB 105 or start beyond it, which write only
+  // PRBs 0 to 105
+  task automatic frame_cases();
+    fhr_frame frame;
+    fhr_section sections [$];
+    fhr_section section;
+    int packet;
+    int late;
+    int dropped;
+    int value;
+
+    // The sections go first, so that their packet plays while the other frames are relayed
+    read_counter(REG_SECTIONS_LATE, late);
+    read_counter(REG_WRITES_DROPPED, dropped);
+    sections.delete();
+    section = new();
+    section.section_id = 21;
+    section.randomize_data(98, 12);
+    sections.push_back(section);
+    section = new();
+    section.section_id = 22;
+    section.randomize_data(600, 2);
+    sections.push_back(section);
+    section = new();
+    section.section_id = 23;
+    section.randomize_data(106, 1);
+    sections.push_back(section);
+    while (!local_safe())
+      @(posedge clk_smp);
+    packet = packets_started[1];
+    frame = ecpri_frame(next_serial, 1'b0, 16'h1001, 0, sections, 1'b0);
+    next_serial++;
+    send_frame(frame);
+    drain(20000.0);
+
+    send_runts();
+    stray_blocks();
+    long_frames('{17004, 17007});
+
+    while (packets_checked[1] <= packet)
+      @(posedge clk_smp);
+    read_counter(REG_WRITES_DROPPED, value);
+    if (value != dropped)
+      fail($sformatf("WRITES_DROPPED went from %0d to %0d over PRBs beyond the symbol", dropped, value));
+    read_counter(REG_SECTIONS_LATE, value);
+    if (value != late)
+      fail($sformatf("SECTIONS_LATE went from %0d to %0d over PRBs beyond the symbol", late, value));
+  endtask
+
+  // SLOT BOUNDARY
+  // Symbol 0 of each slot is 8,896 clk_smp cycles and the others 8,768. The core is held in reset
+  // with its clock stopped for most of the first slot, which only the timer needs, and is started
+  // in time to play the packets after strobes 14 and 15. Their start cycles hold the length of
+  // every symbol up to the first of the next slot. clk_reg stops too, since the register port
+  // stays in reset.
+  function automatic longint strobe_cycle(int strobe);
+    longint cycle;
+    cycle = 0;
+    for (int i = 0; i < strobe; i++)
+      cycle += i % 14 == 0 ? 8896 : 8768;
+    return cycle;
+  endfunction
+
+  task automatic slot_cases();
+    longint offset;
+    int strobe;
+
+    #(100.0);
+    smp_rst_n = 1'b1;
+    smp_release_cycle = smp_cycles;
+    u_clock_core.armed = 1'b0;
+    u_clock_reg.armed = 1'b0;
+    while (smp_cycles - smp_release_cycle < strobe_cycle(14) - 1000)
+      @(posedge clk_smp);
+    u_clock_core.armed = 1'b1;
+    u_clock_reg.armed = 1'b1;
+    #(reset_min[RESET_CORE]);
+    core_rst_n = 1'b1;
+    u_axis0.checking = 1'b1;
+    u_axis1.checking = 1'b1;
+    u_axis2.checking = 1'b1;
+    u_axis3.checking = 1'b1;
+
+    // Each packet must start just after its strobe
+    for (int packet = 0; packet < 2; packet++) begin
+      wait (packets_started[0] > packet);
+      offset = last_packet_cycle[0] - u_axis0.release_cycle;
+      strobe = 14 + packet;
+      $display("slot: packet %0d starts %0d clk_smp cycles after strobe %0d", packet,
+               offset - strobe_cycle(strobe), strobe);
+      if (offset < strobe_cycle(strobe) || offset > strobe_cycle(strobe) + 40)
+        fail($sformatf("packet %0d starts at clk_smp cycle %0d, strobe %0d is at %0d", packet, offset, strobe,
+                       strobe_cycle(strobe)));
+    end
+    while (packets_checked[0] < 2)
+      @(posedge clk_smp);
+  endtask
+
 
   // MAIN
   initial begin

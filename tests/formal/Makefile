@@ -1,0 +1,23 @@
+OUT ?= ../../build/formal
+PDR_SECONDS ?= 1800
+MITERS := parse_header_pos prb_lane11
+CLOCKED_MITERS := rx_reset_sync
+
+.PHONY: all relay_count $(MITERS) $(CLOCKED_MITERS)
+all: $(MITERS) $(CLOCKED_MITERS) relay_count
+
+# MUTANTS AGAINST THE RTL
+# Each mutant must give a proof, and its bad case in tests/cases a counterexample
+$(MITERS):
+	./prove.sh $@ $@_mutant.ys proved $(OUT) $(PDR_SECONDS)
+	./prove.sh $@ ../cases/formal_$@_visible.ys fails $(OUT) $(PDR_SECONDS)
+
+# Designs with two clocks are compared at each step of a global clock
+$(CLOCKED_MITERS):
+	./prove.sh $@ $@_mutant.ys proved $(OUT) $(PDR_SECONDS) miter_clocks.ys
+	./prove.sh $@ ../cases/formal_$@_visible.ys fails $(OUT) $(PDR_SECONDS) miter_clocks.ys
+
+# BOUND ASSUMED BY prb_lane11
+relay_count:
+	mkdir -p $(OUT)
+	sby -f --prefix $(OUT)/relay_count relay_count.sby proof selftest

@@ -1,0 +1,1 @@
+connect -port mutant_0 ALOAD 1'1

@@ -42,7 +42,7 @@ Layout figures are route-6's: the partition built from commit 3d90d89 and the to
 | skew run: lane skew, port offset | 180 ns, 100 ppm | 180.7 ns, 100 ppm | signoff-11, skew seed 1 |
 | skew run: FCS errors, FIFO overflows, frames | 0, 0, at least 200 | 0, 0, 210 on RTL; the gate-level runs of the final netlists pass (22 of 22) | signoff-11, bench and gatesim |
 | coverage, lines and branches | at least 90% | top 99.9% and 99.6%, partition 100% and 100% | signoff-11, signoff-10 |
-| mutants caught | 85% of 30, 70% of 20 | top 90% and 100%, partition 93.3% and 75% | signoff-11, signoff-10 |
+| mutants caught | 85% of 30, 70% of 20 | main bench alone: top 93.3% and 100%, partition 93.3% and 80% (signoff-11 with the second bench: 90% and 100%) | main bench runs of this landing; signoff-11 |
 | fhr_lane full sign-off run | SIGNOFF PASS | SIGNOFF PASS, 26 checks; setup +136.3 ps, hold +8.1 ps | signoff-10 |
 | barbuda_fhr full sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 24 checks pass (miss) | signoff-11 |
 | partition utilization | 58%, accepted 57% to 59% | 58.55% | route-6, own-floorplan |
@@ -101,13 +101,19 @@ Each miss stands in `signoff/pending` with its figure and cause.
   finds the 644 west ports unbuffered. `make own-ports` stands in: each west port's net joins
   only the port and its partition pin, 1.01 um of wire, and the partition's own run passes
   port_buffers.
-- Three mutants of the top survived a draw of the benches in the past and were argued from
-  the RTL, without a proof, to be invisible at the ports (a PRB aligner lane-11 write, a
-  descrambler control bit, the parser's `header_pos` reset value); the partition's reset
-  synchronizer stage that releases one RX FIFO's read side an edge early is another. signoff-11
-  caught 27 of 30 and 20 of 20, signoff-10 28 of 30 and 15 of 20.
-- The second bench still runs beside the main one, so at `--release`, where only the main
-  bench counts, the top's bar of 26 of 30 has not been shown.
+- The benches are one main bench now: the second bench's runs ride on three of its runs as
+  second plusargs. With it alone the top's mutants are caught 28 of 30 and 20 of 20, the
+  partition's 28 of 30 and 16 of 20 (runs on the RTL of this landing, not a `--release` run,
+  which refuses `--only`). A new test (`stray_blocks`) catches the descrambler control-bit
+  mutant. `make formal` proves the parser's `header_pos` reset value and the PRB aligner's
+  lane-11 write invisible at the outputs (the latter with a proved bound of 16 on `lx_count`),
+  and the partition's RX FIFO synchronizer stage under the minimum reset lengths. The
+  partition's `meta_n` stage stuck at 1 stays an undecided proof. Two partition survivors
+  come from route-6's transmit change (`tx_reset` stuck at 0 in `rephase`, gearbox
+  `tail[22]` inverted) and two more (`candidate` in the marker lock, `wr_take` in a FIFO's
+  write pointer) have not been traced.
+- The bench runs take 42 s together on a quiet machine, against the 40 s that the bench check
+  asks for; its bench check passes with a note.
 - `make own-rate-margin` has no self-test on a bad input of its own.
 - The hand-off SDCs source the sign-off command's `/opt/signoff/sdc.tcl`, and `make handoff`
   and `make handoff-check` have not been run on route-6 (they were on route-5).
@@ -127,7 +133,7 @@ Icarus Verilog and Python 3. `make model` also needs the Debian package rumur.
 | `make lane-abstract`, `make top-eco` | each level to GDS through its closing ECO |
 | `make lane-final-report`, `make top-final-report` | slack by clock from the extracted parasitics, one corner a session, areas and a layout picture |
 | `make model`, `make unit` | the Murphi models of alignment and reorder; the unit smoke tests |
-| `make sweep` | the skew run at 20 marker intervals from 90 to 511 with seeds 1 to 3, and the second bench's long-frame run (61 runs) |
+| `make sweep` | the skew run at 20 marker intervals from 90 to 511 with seeds 1 to 3, and the main bench's long-frame run (61 runs) |
 
 The project's own checks, each with a self-test on a bad input in CI:
 
@@ -143,6 +149,7 @@ The project's own checks, each with a self-test on a bad input in CI:
 | `make own-scan` | a shift simulation through every scan chain at both levels |
 | `make own-static` | two bench runs that fail when a value excepted as static changes while its consumer runs |
 | `make own-rate-margin` | the rate adapter's TX FIFO read slack at its corners, and the latency at the same fill target |
+| `make formal` | equivalence proofs that three surviving mutants change no output, with bad cases that must give a counterexample (about 18 minutes, in `make signoff`, not in CI) |
 | `make reset-sweep`, `make reset-sweep-gates` | every reset at its minimum length, alone and together, from random starts and in each cycle of a transfer of every crossing, on RTL (in CI) and on the final netlists |
 
 The SDC sets no clock-path slew limit, so no clock slew script is needed. `build/` holds every
