@@ -116,8 +116,12 @@ foreach lane {0 1 2 3} {
 }
 set_max_delay 1000.0 -ignore_clock_latency -from [get_ports {rx_rst0_n rx_rst1_n rx_rst2_n rx_rst3_n}]
 
+# The receive resets also reach a clk_core reset synchronizer each in the top, which holds the
+# static configuration. Removal there is not checked, as for the other reset ports.
+set_false_path -hold -from [get_ports {rx_rst0_n rx_rst1_n rx_rst2_n rx_rst3_n}] -to [get_clocks clk_core]
+
 # STATIC CONFIGURATION
-# cfg_am_interval is written only while the receive and transmit halves are in reset, and its
+# cfg_am_interval changes only while the receive and transmit resets are asserted, and its
 # partition pins have no clock. It is bounded at those pins like an asynchronous input, with no
 # hold check.
 set_max_delay 1000.0 -ignore_clock_latency -to [get_pins u_lane*/cfg_am_interval*]

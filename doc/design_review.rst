@@ -9,7 +9,7 @@ Bench runs are named by their plusarg (``+test=NAME``) and belong to the main be
 second bench or a unit testbench is named. The runs are listed in the specification, section
 Verification. The main bench's eleven runs passed in signoff-11, on the RTL of route-6, and
 again on both netlists in its gatesim check. The seven unit testbenches passed under
-``make unit`` in bench-4. The last column gives what each run checks, as read in the benches,
+``make unit`` in bench-5. The last column gives what each run checks, as read in the benches,
 and says where no run covers a part of the fix.
 
 .. list-table::
@@ -48,9 +48,11 @@ and says where no run covers a part of the fix.
        (``AM_INTERVAL`` 127, at least 10 frames across a north marker and 10 meeting a south
        round, ``TX_RESTARTS`` at 0 and no fall back to the idle pattern). ``markers`` had 14 and
        13 such frames in signoff-11. ``make own-rate-margin`` measures the adapter's read
-       margin at 16 corners of interval, frame length, skew and port offset. In its last run
-       all 16 missed the 0.85-block bar on idle reads (0.80 to 0.81 blocks), and the longest
-       frames at 480 ns of skew and -100 ppm underflowed 24 times
+       margin at 16 corners of interval, frame length, skew and port offset. On route-6's RTL
+       all 16 missed the 0.85-block bar on idle reads (0.80 to 0.83 blocks). With the insert
+       threshold raised while no relay pair arrives, 15 pass in bench-5 with at least 2.33
+       blocks, and the longest frames at 477 ns of skew and -100 ppm, beyond the 180 ns
+       required, still underflow 24 times
    * - R3
      - With lane 12 180 ns late, lane 3 loses block lock and regains marker lock on marker
        k+1 while lane 12 still holds marker k from 16,383 blocks earlier. Lane 12 is then read
@@ -96,10 +98,13 @@ and says where no run covers a part of the fix.
        in each cycle of one transfer of every crossing, with an access in the first cycle after
        each reset, and passes 491 cases on the RTL of route-6. ``make reset-sweep-gates``
        runs the same cases on the final netlists, and had not finished for route-6.
-       ``make own-static`` runs ``resets`` and ``grid`` with a check that fails when a static
-       register changes under a running consumer, and both fail on route-6's RTL.
-       ``core_rst_n`` alone returns ``AM_INTERVAL`` (127 to 16,383) and ``WIN_CLOSE`` (500 to
-       74) to their reset values while lane 0's receive side and the symbol timer run
+       ``make own-static`` runs ``resets`` and ``grid`` with a check that follows
+       ``AM_INTERVAL``, ``WIN_OPEN`` and ``WIN_CLOSE`` from the ports and fails on an access
+       that returns a value the register rules do not allow. On route-6's RTL ``core_rst_n``
+       alone returned ``AM_INTERVAL`` (127 to 16,383) and ``WIN_CLOSE`` (500 to 74) to their
+       reset values while lane 0's receive side and the symbol timer ran. The register file
+       now holds them while their consumers run, and both runs pass in bench-5. ``resets``,
+       ``grid`` and ``registers`` read the kept values and the ignored writes themselves
    * - R6
      - The grid macros power up with random contents, so the first strobe plays 1,272 random
        elements per antenna and unsent PRBs of the other buffer play random data.

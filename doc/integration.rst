@@ -400,15 +400,21 @@ false offset on it, and then loses block lock once when scrambled data begins.
 Static configuration
 --------------------
 
-``AM_INTERVAL`` is read by the partitions and the deskew without a synchronizer. It may only be
-written while every ``rx_rstN_n`` and ``tx_rst_n`` is asserted. Keep the default of 16,383 in
-the product. Short intervals serve tests only.
+``AM_INTERVAL`` is read by the partitions and the deskew without a synchronizer, so the register
+block changes it only in clk_core cycles in which every ``rx_rstN_n`` and ``tx_rst_n`` is seen
+asserted, each through a clk_core reset synchronizer of its own. Write it while all five are
+asserted. A write at any other time is acknowledged and ignored, and the register keeps its
+value. Keep the default of 16,383 in the product. Short intervals serve tests only.
 
-``WIN_OPEN`` and ``WIN_CLOSE`` are read by the symbol timer on clk_smp and may only be written
-while ``smp_rst_n`` is asserted. ``WIN_CLOSE`` must be at least 42 and ``WIN_OPEN`` plus
-``WIN_CLOSE`` below 8,768. The reset values (0 and 74) meet both. A write at any other time is
-accepted by the register file, but the result is undefined until the next reset of the
-consumer.
+``WIN_OPEN`` and ``WIN_CLOSE`` are read by the symbol timer on clk_smp, and the register block
+changes them only while ``smp_rst_n`` is seen asserted. ``WIN_CLOSE`` must be at least 42 and
+``WIN_OPEN`` plus ``WIN_CLOSE`` below 8,768. The reset values (0 and 74) meet both.
+
+``core_rst_n`` alone keeps all three registers. They return to their reset values only when
+``core_rst_n`` is asserted together with their consumers' resets. After ``core_rst_n`` alone the
+lanes keep marker lock, and the relay forwards frames with the reset MAC registers and an empty
+eAxC table until the host writes them again, so the host should hold the receive resets too if
+no frame may leave with the reset configuration.
 
 The MAC address and eAxC table registers can be written in traffic, with the outcomes in the
 interface description, section Where requests meet. An eAxC entry is changed in traffic by

@@ -381,9 +381,13 @@ resets are then counted at the nominal period. The reset tests run at exactly th
      - what it does alone at the ports
      - minimum length
    * - ``core_rst_n``
-     - Every register returns to its reset value and ``STATUS`` reads 0. Frames in flight are
-       lost. The south lanes go through a transmit restart that is not counted. The grid is
-       swept to zero (``STATUS[2]`` rises about 256 core cycles after the release) and plays
+     - Every register returns to its reset value and ``STATUS`` reads 0, except
+       ``AM_INTERVAL``, ``WIN_OPEN`` and ``WIN_CLOSE``, which keep their values unless their
+       consumers are held in reset too (see Configuration during traffic). Frames in flight are
+       lost. The lanes keep marker lock, so the port can align again on the next marker set
+       and relay frames with the reset values of the MAC registers and the eAxC table until
+       the host writes them again. The south lanes go through a transmit restart that is not
+       counted. The grid is swept to zero (``STATUS[2]`` rises about 256 core cycles after the release) and plays
        again from the first swap after the sweep. An open AXI4-Stream packet is padded with
        zeros to its end.
      - 64 ns
@@ -620,7 +624,8 @@ While the clk_core or clk_reg logic is in reset no request is captured and ``reg
 low. A ``reg_ack`` that was high falls at the first clk_reg edge after the reset reaches the
 port side. A request in flight is abandoned on both sides.
 
-- After ``core_rst_n`` alone every register is at its reset value. If ``reg_req`` is still
+- After ``core_rst_n`` alone every register is at its reset value, except the static
+  configuration of the section Configuration during traffic. If ``reg_req`` is still
   high, the request is captured again once both sides are out of reset and completes once, so
   a write made before the reset is made again.
 - After ``reg_rst_n`` alone the registers are unchanged. A request still held is captured
@@ -654,7 +659,7 @@ Registers
    * - 0x002
      - AM_INTERVAL
      - RW
-     - [13:0] data blocks between markers. Write only while every rx and tx reset is
+     - [13:0] data blocks between markers. Taken only while every rx and tx reset is
        asserted. Must be at least 2 x (lane skew in blocks + 2)
      - 16,383
    * - 0x004
@@ -680,7 +685,7 @@ Registers
    * - 0x008
      - WIN_OPEN
      - RW
-     - [13:0] clk_smp cycles from a strobe to the window opening. Write only while
+     - [13:0] clk_smp cycles from a strobe to the window opening. Taken only while
        ``smp_rst_n`` is asserted
      - 0
    * - 0x009
@@ -930,10 +935,21 @@ Configuration during traffic
        wholly old, absent or wholly new, and while it is absent the frame is relayed as for no
        match unless another valid entry matches
    * - ``AM_INTERVAL`` written while any rx or tx reset is released
-     - accepted, but the behaviour of the lanes and of alignment is undefined until every
-       receive and transmit half has been reset since the write
+     - ignored. The write is acknowledged, ``reg_rdata`` returns the old value and the
+       register keeps it, so the lanes and the alignment run on undisturbed
    * - ``WIN_OPEN`` or ``WIN_CLOSE`` written while ``smp_rst_n`` is released
-     - accepted, but the window is undefined until the next ``smp_rst_n``
+     - ignored in the same way, and the window keeps its offsets
+   * - ``core_rst_n`` while the consumers of ``AM_INTERVAL``, ``WIN_OPEN`` or ``WIN_CLOSE``
+       run
+     - the register keeps its value, and a read after the reset returns it. ``AM_INTERVAL``
+       returns to 16,383 only if every rx and tx reset is asserted in a clk_core cycle of the
+       core reset, and ``WIN_OPEN`` and ``WIN_CLOSE`` return to 0 and 74 only if
+       ``smp_rst_n`` is
+   * - write to these registers, or ``core_rst_n``, within two clk_core cycles of the release
+       of the last consumer reset
+     - taken or ignored, and a later read shows which. A consumer reset counts as asserted
+       from its port's assertion until the second clk_core edge after its release, and the
+       consumers leave reset later than that, so they never see the value change
 
 Grid, window and readout
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -182,10 +182,12 @@ and ``tx_data*`` sends zeros while the transmit path is held in reset.
      - clk_core
      - Clears the deskew, relay, transmit distribution, extract and register file, the core
        halves of all RX, TX and readout FIFOs, and through them the far halves. The
-       register contents return to their reset values. Frames in flight are lost. The
-       transmit path drops its start, so the transmit control restarts the south lanes
-       (not counted). The grid is swept to zero and plays again from the first swap after
-       the sweep. The AXI outputs pad their open packet with zeros, since they see the core
+       register contents return to their reset values, except ``AM_INTERVAL`` and the
+       window offsets while their consumers run (see Crossings). Frames in flight are lost.
+       The port aligns again on the next marker set and relays frames with the reset MAC
+       addresses and eAxC table until the host writes them again. The transmit path drops its
+       start, so the transmit control restarts the south lanes (not counted). The grid is
+       swept to zero and plays again from the first swap after the sweep. The AXI outputs pad their open packet with zeros, since they see the core
        reset through a synchronizer.
      - 64 ns
    * - ``rx_rstN_n``
@@ -550,10 +552,12 @@ Crossings
    * - ``cfg_am_interval`` into each partition's rx_clk and tx_clk sides, ``cfg_win_open``
        and ``cfg_win_close`` into the symbol timer
      - static
-     - changed only while the consumer is held in reset. The testbench checks it from the
-       ports at every consumer edge (``tb/fhr_tb_static.sv``). ``core_rst_n`` alone breaks
-       it, since it returns the registers to their reset values under running consumers, and
-       the ``resets`` and ``grid`` runs fail on it
+     - held by the register file. Each consumer reset is brought onto clk_core by its own
+       ``fhr_reset_sync``, and the file takes a write or the core reset of
+       ``cfg_am_interval`` only while every rx and tx reset is seen there, and of the window
+       offsets only while ``smp_rst_n`` is. Otherwise it keeps the value. The testbench
+       follows the values from the ports and checks every access to them
+       (``tb/fhr_tb_static.sv``)
    * - lane transmit reset (``lane_reset_held_n`` gated with the synchronized ``tx_rst_n``)
        into each partition's clk_core side
      - 4
@@ -564,6 +568,16 @@ Crossings
 
 Each Gray bus keeps its bits within 150 ps of each other, and its crossing path is at most
 1.0 ns. Both are measured from routed parasitics by the project's crossing report.
+
+Static configuration crosses without a synchronizer, so the register file holds it. It sees a
+consumer reset as asserted from the assertion of its port until the second clk_core edge after
+the release, 2 ns at most. The consumer's own synchronizer lets it run from the third edge of
+its clock after the release, at least 6.2 ns later on rx_clk (the lane transmit reset adds 8
+tx_clk cycles) and 8.1 ns on clk_smp. A value taken in the last held cycle has therefore
+settled well before its first use, with its path bounded at 1.0 ns. A write while a consumer
+runs is acknowledged and ignored, and ``core_rst_n`` alone keeps the values. A core reset in
+traffic therefore leaves the lanes' marker lock and the window as they were, and the port
+aligns again on the next marker set.
 
 Latency budget
 --------------
@@ -716,6 +730,9 @@ One table is for the target and one for the target minus 3.
   drops it.
 - The north-marker reserve adds 20 blocks to both table values, which is exactly one row of
   line time.
+- While no relay pair has reached the adapter for 16 cycles, the insert threshold is looked
+  up for one block of line time more (``IDLE_RAISE``). The raise ends with the first pair, and
+  the deletions then take the extra block back.
 
 At ``FILL_TARGET`` 43 the target runs from 41 blocks for lane 0 to 44 for lanes 3 to 19, and
 the insert threshold is 40 blocks for every lane. Note that a count of 40 is two whole rows,
@@ -870,12 +887,21 @@ bring them out. It prints PASS or MISS for each corner and fails on a miss.
   12.8 ns row against the core cycle repeats every 512 ns (40 rows), so every run meets the
   worst phase many times.
 
-The slack moves in whole core cycles. In the skew and latency runs of seeds 1 to 3, targets 42
-and 43 both leave 0.515 ns (0.80 blocks) on inserted idles, 44 leaves 1.515 ns and 45 leaves
-2.515 ns, while 41 leaves 0.02 blocks and underflows in the skew runs.
+The slack moves in whole core cycles. Without the idle raise, in the skew and latency runs of
+seeds 1 to 3, targets 42 and 43 both left 0.515 ns (0.80 blocks) on inserted idles, 44 left
+1.515 ns and 45 left 2.515 ns, while 41 left 0.02 blocks and underflowed in the skew runs. On
+inserted idles alone the tightest read comes a core cycle closer to its write than with the
+relay stream, so at 43 every corner missed the 0.85 blocks on idle reads (0.80 to 0.83), and
+five of them also on the reads after a start (0.69 to 0.84). The target could not simply move.
+At 44 the idle slack rose to 2.37 blocks, but the latency run exceeded 80 ns on 3 of 30 seeds
+(81.4, 80.8 and 80.1 ns), against at most 79.6 ns at 43.
 
-These are the corners at ``FILL_TARGET`` 43 on the RTL as it stands, with the smallest slack in
-blocks for each kind of read, as ``scripts/rate_margin.sh`` printed them:
+The adapter therefore raises the insert threshold alone, by one block of line time, once no
+relay pair has reached it for 16 cycles (``IDLE_RAISE``, ``IDLE_QUIET``). That moves the reads
+on inserted idles and after a start by one core cycle, and leaves the relay stream and the
+latency as they were. These are the corners at ``FILL_TARGET`` 43 with the raise, as
+``scripts/rate_margin.sh`` printed them in bench-5, with the smallest slack in blocks for each
+kind of read:
 
 .. list-table::
    :header-rows: 1
@@ -887,62 +913,61 @@ blocks for each kind of read, as ``scripts/rate_margin.sh`` printed them:
      - relay
      - result
    * - +100 ppm, 180 ns, AM_INTERVAL 127
-     - 1.03
-     - 0.80
+     - 2.60
+     - 2.37
      - 2.50
-     - MISS, idle
+     - PASS
    * - -100 ppm
-     - 0.84
-     - 0.81
+     - 2.41
+     - 2.37
      - 7.28
-     - MISS, start and idle
+     - PASS
    * - 477 ns of skew, +100 and -100 ppm
-     - 0.88, 0.89
-     - 0.80, 0.81
+     - 2.44, 2.46
+     - 2.37, 2.37
      - 4.77, 4.76
-     - MISS, idle
+     - PASS
    * - AM_INTERVAL 34, +100 and -100 ppm
-     - 0.83, 0.85
-     - 0.83, 0.81
+     - 2.39, 2.42
+     - 2.39, 2.37
      - 12.63, 11.00
-     - MISS, idle, and start at +100 ppm
+     - PASS
    * - AM_INTERVAL 64, +100 and -100 ppm
-     - 0.88, 0.86
-     - 0.81, 0.80
+     - 2.44, 2.42
+     - 2.37, 2.37
      - 7.49, 8.46
-     - MISS, idle
+     - PASS
    * - 64-byte frames back to back, +100 and -100 ppm
-     - 0.92, 0.85
-     - 0.80, 0.81
+     - 2.48, 2.41
+     - 2.37, 2.37
      - 2.33, 5.61
-     - MISS, idle
+     - PASS
    * - 10,000-byte frames back to back, +100 and -100 ppm
-     - 0.82, 0.81
-     - 0.80, 0.81
+     - 2.38, 2.37
+     - 2.37, 2.37
      - 7.91, 5.35
-     - MISS, start and idle
+     - PASS
    * - 10,000-byte frames, 477 ns of skew, -100 ppm
      - 0.69
-     - 0.80
+     - 0.88
      - 0.04
      - MISS, 24 underflows
    * - latency run, seeds 1 to 3
-     - 0.88 to 1.02
-     - 0.80
+     - 2.44 to 2.58
+     - 2.37
      - 6.88 to 10.37
-     - MISS, idle (78.2, 77.1 and 78.7 ns)
+     - PASS (78.2, 77.1 and 78.7 ns)
 
-With the relay stream the margin holds at every corner of the required 180 ns of skew, the
-lowest being 2.33 blocks against the 1.06 needed. On inserted idles, and after a transmit
-start, it is 0.80 blocks (0.515 ns) against 0.85. The target cannot simply move: at 44 the idle
-slack rises to 2.37 blocks, but the latency run exceeds 80 ns on 3 of 30 seeds (81.4, 80.8 and
-80.1 ns), against at most 79.6 ns at 43.
+Every corner of the required 180 ns of skew now passes. With the relay stream the lowest
+slack is 2.33 blocks against the 1.06 needed, and on inserted idles and after a start it is
+2.37 blocks against 0.85. The relay figures and the latency are the same as without the raise.
 
 At the largest skew that alignment accepts the relay stream is short. With 10,000-byte frames
-at -100 ppm and 477 ns of skew, seed 16 underflows 24 times, with 138 losses and restarts.
-Seed 17 of the same run and 9,600-byte frames on seed 16 pass, with 2.19 and 1.60 blocks left.
-At 291 ns the same case passes with 4.58 blocks. The 180 ns that the specification requires is
-met, and the accepted skew beyond it is not yet safe for long frames.
+at -100 ppm and 477 ns of skew, seed 16 underflows 24 times, with 138 losses and restarts,
+with or without the raise. Seed 17 of the same run and 9,600-byte frames on seed 16 passed
+without the raise, with 2.19 and 1.60 blocks left. At 291 ns the same case passed with 4.58
+blocks. The 180 ns that the specification requires is met, and the accepted skew beyond it is
+not yet safe for long frames.
 
 North-marker reserve
 ~~~~~~~~~~~~~~~~~~~~
@@ -1187,10 +1212,12 @@ The main bench (``barbuda_fhr_tb``) has these runs:
      - the first register access after ``core_rst_n`` with and without ``scan_mode``, which
        must save exactly two clk_reg edges, then each reset alone at its minimum length in
        traffic with an access in the first clk_reg cycle after it, then all resets together,
-       each followed by recovery to checked traffic
+       each followed by recovery to checked traffic. ``AM_INTERVAL`` must read its written value
+       after ``core_rst_n`` alone and 16,383 after all resets together
    * - ``registers``
      - reset values, masks, read-only and unmapped addresses, counters and their clearing,
-       table and MAC changes seen on the relay, and the reference model's directed case
+       table and MAC changes seen on the relay, writes to ``AM_INTERVAL`` and ``WIN_CLOSE``
+       in traffic that must be ignored, and the reference model's directed case
    * - ``relock``
      - 180 ns skew, a one-bit slip on one lane in traffic, then that lane's partition reset
        with its first marker spoiled so that it locks one interval late. Then the deskew
@@ -1203,7 +1230,7 @@ The main bench (``barbuda_fhr_tb``) has these runs:
      - four symbols: zeros after reset, partial and full grids, a muted antenna, ``tready``
        held low from element 400 across the strobe (R11), a late section and a bad section
        across the window close (R8), ``core_rst_n`` while an antenna waits at element 600
-       (R10)
+       (R10), after which ``WIN_CLOSE`` must still read 500
    * - ``handshake +slot``
      - first the core held in reset with its clock stopped for most of a slot, after which the
        packets after strobes 14 and 15 must start within 40 clk_smp cycles of them, which
@@ -1583,7 +1610,8 @@ again, which passed (5 alignments, 3 realigns, latency from ``rxb_valid`` to ``a
      - reset values, the reference model's register writes, counters and saturation, an
        event in every cycle across a clear (the write's read data and the count it leaves
        together hold every event), each reset during an access, an access in the first cycle
-       after each reset
+       after each reset, static configuration written and reset with its consumers held and
+       running
      - gate-level clock gates, resets at their exact minimum
 
 Two faults survive the extract testbench: the window opening one clk_smp cycle late, and a

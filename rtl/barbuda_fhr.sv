@@ -87,6 +87,28 @@ module barbuda_fhr (
     .rst_sync_n (reg_rst_sync_n)
   );
 
+  // CONSUMER RESETS SEEN BY THE REGISTER FILE
+  // AM_INTERVAL and the window offsets cross unsynchronized into rx_clk, tx_clk and clk_smp, so
+  // the register file changes them only while every consumer's reset port is asserted.
+  logic [5:0] consumer_rst_n;
+  logic [5:0] consumer_rst_at_core_n;
+  logic       link_held;
+  logic       timer_held;
+
+  assign consumer_rst_n = {smp_rst_n, tx_rst_n, rx_rst3_n, rx_rst2_n, rx_rst1_n, rx_rst0_n};
+
+  for (genvar n = 0; n < 6; n++) begin : g_consumer_rst
+    fhr_reset_sync u_sync (
+      .clk        (clk_core),
+      .rst_n      (consumer_rst_n[n]),
+      .scan_mode  (scan_mode),
+      .rst_sync_n (consumer_rst_at_core_n[n])
+    );
+  end
+
+  assign link_held  = consumer_rst_at_core_n[4:0] == 5'b00000;
+  assign timer_held = !consumer_rst_at_core_n[5];
+
   // Core reset to the partitions through two flops each, so that the reset
   // net inside the top and the four long branches west are timed as data.
   logic [3:0] lane_core_rst_stage_n;
@@ -473,6 +495,8 @@ module barbuda_fhr (
     .clk_core         (clk_core),
     .core_rst_n       (top_core_rst_n),
     .scan_mode        (scan_mode),
+    .link_held        (link_held),
+    .timer_held       (timer_held),
     .reg_req          (reg_req),
     .reg_we           (reg_we),
     .reg_addr         (reg_addr),

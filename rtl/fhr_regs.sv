@@ -5,6 +5,8 @@ module fhr_regs (
   input  logic              clk_core,
   input  logic              core_rst_n,         // synchronous to clk_core
   input  logic              scan_mode,
+  input  logic              link_held,          // every rx and tx reset asserted, seen on clk_core
+  input  logic              timer_held,         // smp_rst_n asserted, seen on clk_core
 
   // HOST PORT (clk_reg)
   input  logic              reg_req,
@@ -229,18 +231,12 @@ module fhr_regs (
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
-      scratch         <= '0;
-      cfg_am_interval <= 14'd16383;
-      cfg_dest_mac    <= '0;
-      cfg_src_mac     <= '0;
-      cfg_win_open    <= '0;
-      cfg_win_close   <= 14'd74;
+      scratch      <= '0;
+      cfg_dest_mac <= '0;
+      cfg_src_mac  <= '0;
     end else begin
       if (write_scratch) begin
         scratch <= command_wdata;
-      end
-      if (write_am_interval) begin
-        cfg_am_interval <= command_wdata[13:0];
       end
       if (write_dest_hi) begin
         cfg_dest_mac[47:32] <= command_wdata[15:0];
@@ -254,11 +250,34 @@ module fhr_regs (
       if (write_src_lo) begin
         cfg_src_mac[31:0] <= command_wdata;
       end
-      if (write_win_open) begin
-        cfg_win_open <= command_wdata[13:0];
+    end
+  end
+
+  // STATIC CONFIGURATION
+  // Written or reset only while the consumers are held, so a write with a consumer running is
+  // ignored and core_rst_n alone keeps the value that the consumers use.
+  always_ff @(posedge clk_core) begin
+    if (link_held) begin
+      if (!core_rst_n) begin
+        cfg_am_interval <= 14'd16383;
+      end else if (write_am_interval) begin
+        cfg_am_interval <= command_wdata[13:0];
       end
-      if (write_win_close) begin
-        cfg_win_close <= command_wdata[13:0];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (timer_held) begin
+      if (!core_rst_n) begin
+        cfg_win_open  <= '0;
+        cfg_win_close <= 14'd74;
+      end else begin
+        if (write_win_open) begin
+          cfg_win_open <= command_wdata[13:0];
+        end
+        if (write_win_close) begin
+          cfg_win_close <= command_wdata[13:0];
+        end
       end
     end
   end

@@ -29,6 +29,8 @@ module fhr_txpath #(
   localparam int QUEUE_DEPTH = 8;
   localparam int HYSTERESIS  = 3;
   localparam int HISTORY     = 6;
+  localparam int IDLE_RAISE  = 1;     // blocks of line time added while no relay pair arrives
+  localparam int IDLE_QUIET  = 16;    // cycles without a relay pair that start the raise
   localparam int ROUND       = 20;
   localparam int ENTRY       = 135;
 
@@ -61,8 +63,9 @@ module fhr_txpath #(
   endfunction
 
   // Flat rather than packed by lane, which Icarus does not take in a parameter
-  localparam logic [7*ROUND-1:0] NEED     = need_table(FILL_TARGET);
-  localparam logic [7*ROUND-1:0] NEED_LOW = need_table(FILL_TARGET - HYSTERESIS);
+  localparam logic [7*ROUND-1:0] NEED      = need_table(FILL_TARGET);
+  localparam logic [7*ROUND-1:0] NEED_LOW  = need_table(FILL_TARGET - HYSTERESIS);
+  localparam logic [7*ROUND-1:0] NEED_IDLE = need_table(FILL_TARGET - HYSTERESIS + IDLE_RAISE);
 
   // PARTITION READY
   logic ready;
@@ -74,6 +77,23 @@ module fhr_txpath #(
       ready <= &txb_ready;
     end
   end
+
+  // IDLE SUPPLY
+  // On inserted idles alone the tightest read comes a core cycle closer to its write than with
+  // the relay stream, so the insert threshold is raised while no relay pair arrives. The raise
+  // ends with the first pair, and the deletions then take the extra block back.
+  logic [4:0] quiet_cycles;
+  logic       idle_supply;
+
+  always_ff @(posedge clk_core) begin
+    if (!ready || rel_valid) begin
+      quiet_cycles <= '0;
+    end else if (quiet_cycles != 5'(IDLE_QUIET)) begin
+      quiet_cycles <= quiet_cycles + 5'd1;
+    end
+  end
+
+  assign idle_supply = (quiet_cycles == 5'(IDLE_QUIET)) && !rel_valid;
 
   // NORTH MARKER RESERVE
   logic reserve;
@@ -160,7 +180,8 @@ module fhr_txpath #(
   assign lane_sum   = 6'(lane_next) + {1'b0, queue_count, 1'b0};
   assign lane_input = (lane_sum >= 6'(ROUND)) ? 5'(lane_sum - 6'(ROUND)) : 5'(lane_sum);
   assign target     = 10'(NEED[7*lane_input +: 7]) + (reserve ? 10'(ROUND) : 10'd0);
-  assign target_low = 10'(NEED_LOW[7*lane_input +: 7]) + (reserve ? 10'(ROUND) : 10'd0);
+  assign target_low = 10'(idle_supply ? NEED_IDLE[7*lane_input +: 7] : NEED_LOW[7*lane_input +: 7]) +
+                      (reserve ? 10'(ROUND) : 10'd0);
   assign margin     = signed'(11'(fill_estimate)) - signed'(11'(target_last));
 
   // The blocks emitted in this cycle count towards the next decision, so an insert

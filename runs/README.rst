@@ -151,6 +151,16 @@ Testbench runs:
    * - bench-4
      - the RTL fixes of route-3: ``make unit``, ``make sweep``, ``signoff run --only lock,design,bench,coverage,mutants`` and ``--only lock,design,bench,gatesim`` with the new bench checks
      - 7 of 7 unit benches; 61 of 61 sweep runs (skew at 20 intervals and three seeds, and the long run); bench 21 of 21, coverage 99.9% and 99.6%, gatesim 22 of 22; mutants 27 of 30 and 20 of 20, after two new bench checks caught two of the five survivors (route-3.rst). ``relay_latency_ps`` unchanged at 78,212
+   * - bench-5
+     - the RTL changes after route-6 (static configuration held by the register file, idle
+       raise of the rate adapter): ``make unit``, ``signoff run --only
+       lock,design,bench,mutants``, ``make own-static``, ``make own-rate-margin``, ``make
+       sweep``, ``make reset-sweep`` and the four-state check of the RTL
+     - 7 of 7 unit benches; bench 22 of 22; mutants 28 of 30 and 19 of 20; own-static passes;
+       own-rate-margin 15 of 16 corners, idle slack 0.80 to 2.37 blocks; 61 of 61 sweep
+       runs; reset sweep 488 of 491, three ``core_rst_n`` cases relay frames with the reset
+       configuration (bench-5.rst); four-state 34 of 34. ``relay_latency_ps`` unchanged at
+       78,212
 
 Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `route-1 <route-1.rst>`_,
 `signoff-1 <signoff-1.rst>`_, `signoff-2 <signoff-2.rst>`_, `route-2 <route-2.rst>`_,
@@ -160,4 +170,5 @@ Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `route-1 <route-1.r
 `route-5 <route-5.rst>`_ (with signoff-8 and check-9),
 `route-6 <route-6.rst>`_ (with signoff-10, signoff-11 and check-12),
 `bench-1 <bench-1.rst>`_,
-`bench-2 <bench-2.rst>`_, `coverage-1 <coverage-1.rst>`_, `bench-3 <bench-3.rst>`_.
+`bench-2 <bench-2.rst>`_, `coverage-1 <coverage-1.rst>`_, `bench-3 <bench-3.rst>`_,
+`bench-5 <bench-5.rst>`_.

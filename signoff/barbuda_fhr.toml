@@ -198,9 +198,16 @@ modes = ["func"]
 reason = "each synchronized reset clears both halves of its toggle handshakes, through the other side's reset synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from = ["rx_rst*_n", "tx_rst_n", "smp_rst_n"]
+to = ["g_consumer_rst[*].u_sync.meta_n", "g_consumer_rst[*].u_sync.sync_n"]
+modes = ["func"]
+reason = "asserted at once and released through a clk_core reset synchronizer each, which tells the register block that the consumers of the static configuration are held"
+
+[[crossing]]
 scheme = "static"
 from = ["u_regs.cfg_win_close", "u_regs.cfg_win_open", "u_regs.cfg_am_interval"]
-reason = "window offsets and the marker interval are written by the host only while the timer or the partitions' receive side are held in reset; the core reset alone also returns them to their reset values while those run, which make own-static shows and signoff/pending lists"
+reason = "The register block writes or resets the marker interval only in clk_core cycles in which every rx and tx reset is seen asserted, and the window offsets only while smp_rst_n is, each seen through its own clk_core reset synchronizer. The hold ends two clk_core edges after the last release, before the consumers' own synchronizers let them run. make own-static checks the values from the register port."
 
 [[crossing]]
 scheme = "other"

@@ -294,8 +294,11 @@ module barbuda_fhr_reset_tb;
     held[which] = 1'b1;
     held_since[which] = $realtime;
     reg_edge_at_assert[which] = reg_cycles;
-    if (which != skip_hold || !sweeping)
+    if (which != skip_hold || !sweeping) begin
       drive_port(which, 1'b0);
+      if (which == R_CORE)
+        relay_config_reset();
+    end
   endfunction
 
   function automatic void free_reset(int which);
@@ -761,9 +764,50 @@ module barbuda_fhr_reset_tb;
   end
 
   // CONFIGURATION
+  // The host's relay configuration is kept as its register writes. The package's cfg_* and eaxc_*
+  // hold what the register file holds, and the expected rewrite is taken from them: the reset
+  // values from core_rst_n on, then each register from the end of its write.
+  logic [11:0] relay_addresses [$];
+  logic [31:0] relay_values [$];
+
+  function automatic void add_relay_write(logic [11:0] address, logic [31:0] value);
+    relay_addresses.push_back(address);
+    relay_values.push_back(value);
+  endfunction
+
   function automatic void choose_config();
-    cfg_dest_mac = {8'h02, 40'($urandom) ^ 40'hA5_5A_00_11_22};
-    cfg_src_mac = {8'h06, 40'($urandom) ^ 40'h3C_C3_44_55_66};
+    logic [47:0] dest_mac;
+    logic [47:0] src_mac;
+    dest_mac = {8'h02, 40'($urandom) ^ 40'hA5_5A_00_11_22};
+    src_mac = {8'h06, 40'($urandom) ^ 40'h3C_C3_44_55_66};
+    relay_addresses.delete();
+    relay_values.delete();
+    add_relay_write(REG_DEST_MAC_HI, {16'h0, dest_mac[47:32]});
+    add_relay_write(REG_DEST_MAC_LO, dest_mac[31:0]);
+    add_relay_write(REG_SRC_MAC_HI, {16'h0, src_mac[47:32]});
+    add_relay_write(REG_SRC_MAC_LO, src_mac[31:0]);
+    for (int a = 0; a < 4; a++) begin
+      add_relay_write(REG_EAXC + 12'(2 * a), {1'b1, 15'h0, 16'h1000 + 16'(a)});
+      add_relay_write(REG_EAXC + 12'(2 * a + 1), {1'b1, 13'h0, 2'(a), 16'h2000 + 16'(a)});
+    end
+    for (int i = 4; i < 8; i++) begin
+      add_relay_write(REG_EAXC + 12'(2 * i), {1'b1, 15'h0, 16'h3000 + 16'(i)});
+      add_relay_write(REG_EAXC + 12'(2 * i + 1), {16'h0, 16'h4000 + 16'(i)});
+    end
+  endfunction
+
+  // A frame whose start block has not yet entered the north stream has its header read after
+  // the change, so its rewrite is taken again
+  function automatic void retake_expected();
+    foreach (scoreboard[serial])
+      if (scoreboard[serial].queued_time == 0.0)
+        make_expected(scoreboard[serial]);
+  endfunction
+
+  // core_rst_n clears the MAC registers and every eAxC entry
+  function automatic void relay_config_reset();
+    cfg_dest_mac = '0;
+    cfg_src_mac = '0;
     eaxc_valid = '0;
     eaxc_local = '0;
     for (int i = 0; i < 16; i++) begin
@@ -771,28 +815,39 @@ module barbuda_fhr_reset_tb;
       eaxc_antenna[i] = '0;
       eaxc_forward[i] = '0;
     end
-    for (int a = 0; a < 4; a++) begin
-      eaxc_valid[a] = 1'b1;
-      eaxc_match[a] = 16'h1000 + 16'(a);
-      eaxc_local[a] = 1'b1;
-      eaxc_antenna[a] = 2'(a);
-      eaxc_forward[a] = 16'h2000 + 16'(a);
-    end
-    for (int i = 4; i < 8; i++) begin
-      eaxc_valid[i] = 1'b1;
-      eaxc_match[i] = 16'h3000 + 16'(i);
-      eaxc_forward[i] = 16'h4000 + 16'(i);
-    end
+    retake_expected();
   endfunction
 
+  function automatic void relay_config_written(logic [11:0] address, logic [31:0] value);
+    int entry;
+    entry = (int'(address) - int'(REG_EAXC)) / 2;
+    case (address)
+      REG_DEST_MAC_HI: cfg_dest_mac[47:32] = value[15:0];
+      REG_DEST_MAC_LO: cfg_dest_mac[31:0] = value;
+      REG_SRC_MAC_HI: cfg_src_mac[47:32] = value[15:0];
+      REG_SRC_MAC_LO: cfg_src_mac[31:0] = value;
+      default: begin
+        if (entry < 0 || entry > 15) begin
+          fail($sformatf("bench: %03h is not a relay configuration register", address));
+        end else if (address[0] == 1'b0) begin
+          eaxc_valid[entry] = value[31];
+          eaxc_match[entry] = value[15:0];
+        end else begin
+          eaxc_local[entry] = value[31];
+          eaxc_antenna[entry] = value[17:16];
+          eaxc_forward[entry] = value[15:0];
+        end
+      end
+    endcase
+    retake_expected();
+  endfunction
+
+  // The writes are made with traffic stopped and the link realigning, so no frame header is
+  // read between a write and the end of its access
   task automatic write_relay_config();
-    u_reg.write(REG_DEST_MAC_HI, {16'h0, cfg_dest_mac[47:32]});
-    u_reg.write(REG_DEST_MAC_LO, cfg_dest_mac[31:0]);
-    u_reg.write(REG_SRC_MAC_HI, {16'h0, cfg_src_mac[47:32]});
-    u_reg.write(REG_SRC_MAC_LO, cfg_src_mac[31:0]);
-    for (int i = 0; i < 8; i++) begin
-      u_reg.write(REG_EAXC + 12'(2 * i), {eaxc_valid[i], 15'h0, eaxc_match[i]});
-      u_reg.write(REG_EAXC + 12'(2 * i + 1), {eaxc_local[i], 13'h0, eaxc_antenna[i], eaxc_forward[i]});
+    foreach (relay_addresses[i]) begin
+      u_reg.write(relay_addresses[i], relay_values[i]);
+      relay_config_written(relay_addresses[i], relay_values[i]);
     end
   endtask
 

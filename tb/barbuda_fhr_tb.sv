@@ -1015,12 +1015,18 @@ module barbuda_fhr_tb;
           first_access(mask);
         end
       join
+      if (which == RESET_CORE) begin
+        u_reg.check(REG_AM_INTERVAL, 32'(am_interval), "AM_INTERVAL after core_rst_n alone");
+        u_reg.check(REG_WIN_CLOSE, 32'(win_close), "WIN_CLOSE after core_rst_n alone");
+      end
       recover(which == RESET_CORE);
     end
 
     // All together
     #(($urandom % 1000) * 1.0);
     reset_pulse(RESET_ALL);
+    u_reg.check(REG_AM_INTERVAL, 32'd16383, "AM_INTERVAL after every reset");
+    u_reg.check(REG_WIN_CLOSE, 32'd74, "WIN_CLOSE after every reset");
     recover(1'b1);
     #(2000.0);
     traffic_run = 1'b0;
@@ -1249,6 +1255,12 @@ module barbuda_fhr_tb;
     u_reg.write(REG_EAXC + 12'd9, {1'b0, 15'h0, eaxc_forward[4]});
     u_reg.write(REG_EAXC + 12'd10, {1'b0, 15'h0, eaxc_match[5]});
     u_reg.write(REG_EAXC + 12'd18, {1'b1, 15'h0, eaxc_match[9]});
+
+    // Static values written while their consumers run are ignored
+    u_reg.write(REG_AM_INTERVAL, 32'(am_interval + 1));
+    u_reg.write(REG_WIN_CLOSE, 32'(win_close + 8));
+    u_reg.check(REG_AM_INTERVAL, 32'(am_interval), "AM_INTERVAL after a write with the lanes running");
+    u_reg.check(REG_WIN_CLOSE, 32'(win_close), "WIN_CLOSE after a write with the symbol timer running");
     #(200.0);
     for (int i = 0; i < 16; i++) begin
       sections.delete();
@@ -1815,6 +1827,8 @@ module barbuda_fhr_tb;
     repeat (1000) @(posedge clk_smp);
     reset_pulse(8'(1 << RESET_CORE));
     lenient_packet[4096 * (packets_started[2] - 1) + 2] = 1'b1;
+    u_reg.check(REG_WIN_OPEN, 32'(win_open), "WIN_OPEN after core_rst_n alone");
+    u_reg.check(REG_WIN_CLOSE, 32'(win_close), "WIN_CLOSE after core_rst_n alone");
     repeat (200) @(posedge clk_smp);
     u_axis2.ready_hold = 1'b0;
     repeat (1000) @(posedge clk_smp);

@@ -123,13 +123,15 @@ module static_bad_tb;
     .reg_we    (reg_we),
     .reg_addr  (reg_addr),
     .reg_wdata (reg_wdata),
-    .reg_ack   (reg_ack)
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata)
   );
 
   // CASES
   // Each bad case breaks one rule of the static crossings and must end in BENCH FAIL with the
   // checker's message. The case "good" keeps every rule.
   string name;
+  logic [31:0] data;
 
   initial begin
     if (!$value$plusargs("case=%s", name))
@@ -164,28 +166,51 @@ module static_bad_tb;
         smp_rst_n = 1'b1;
         rx_rst_n = 4'hF;
         tx_rst_n = 1'b1;
+        #500.0;
+        u_reg.write(REG_WIN_CLOSE, 32'd120);
+        u_reg.write(REG_AM_INTERVAL, 32'd300);
+        core_rst_n = 1'b0;
+        #64.0;
+        core_rst_n = 1'b1;
+        u_reg.read(REG_WIN_CLOSE, data);
+        u_reg.read(REG_AM_INTERVAL, data);
       end
+
+      // The register file holds these values by itself, so the bad cases force its hold open
       "window": begin
         smp_rst_n = 1'b1;
         #500.0;
+        force dut.timer_held = 1'b1;
         u_reg.write(REG_WIN_CLOSE, 32'd120);
+        release dut.timer_held;
+        u_reg.read(REG_WIN_CLOSE, data);
       end
       "receive": begin
         rx_rst_n = 4'hF;
         #500.0;
+        force dut.link_held = 1'b1;
         u_reg.write(REG_AM_INTERVAL, 32'd300);
+        release dut.link_held;
+        u_reg.read(REG_AM_INTERVAL, data);
       end
       "core": begin
         smp_rst_n = 1'b1;
         #500.0;
+        force dut.timer_held = 1'b1;
         core_rst_n = 1'b0;
         #64.0;
         core_rst_n = 1'b1;
+        #20.0;
+        release dut.timer_held;
+        u_reg.read(REG_WIN_CLOSE, data);
       end
       "transmit": begin
         tx_rst_n = 1'b1;
         #500.0;
+        force dut.link_held = 1'b1;
         u_reg.write(REG_AM_INTERVAL, 32'd300);
+        release dut.link_held;
+        u_reg.read(REG_AM_INTERVAL, data);
       end
 
       // The lane transmit reset is made by the design, so these two cases force it

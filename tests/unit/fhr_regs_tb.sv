@@ -50,9 +50,11 @@ module fhr_regs_tb;
   logic [3:0][4:0]   rxs_am_lock = 0;
   logic [3:0][4:0]   rxs_bip_error = 0;
   logic [10:0]       events = 0;
+  logic              link_held = 1;
+  logic              timer_held = 1;
 
   fhr_regs dut (
-    .clk_reg, .reg_rst_n, .clk_core, .core_rst_n, .scan_mode (1'b0),
+    .clk_reg, .reg_rst_n, .clk_core, .core_rst_n, .scan_mode (1'b0), .link_held, .timer_held,
     .reg_req, .reg_we, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata,
     .cfg_am_interval, .cfg_dest_mac, .cfg_src_mac, .cfg_win_open, .cfg_win_close,
     .eaxc_valid, .eaxc_match, .eaxc_local, .eaxc_antenna, .eaxc_forward,
@@ -457,6 +459,49 @@ module fhr_regs_tb;
       repeat (20) @(posedge clk_reg);
       check_reg(12'h040, 32'd5);
     end
+
+    // Static configuration: with its consumers running a write is ignored and the core reset
+    // alone keeps the value. Each group follows its own consumers.
+    write_reg(12'h002, 32'd200);
+    write_reg(12'h008, 32'd20);
+    write_reg(12'h009, 32'd100);
+    link_held = 0;
+    timer_held = 0;
+    write_reg(12'h002, 32'd300);
+    write_reg(12'h008, 32'd30);
+    write_reg(12'h009, 32'd120);
+    check_reg(12'h002, 32'd200);
+    check_reg(12'h008, 32'd20);
+    check_reg(12'h009, 32'd100);
+    reset_core(64);
+    repeat (4) @(posedge clk_reg);
+    check_reg(12'h002, 32'd200);
+    check_reg(12'h008, 32'd20);
+    check_reg(12'h009, 32'd100);
+    if (cfg_am_interval !== 14'd200 || cfg_win_open !== 14'd20 || cfg_win_close !== 14'd100) begin
+      $display("ERROR: static outputs %0d %0d %0d after the core reset alone", cfg_am_interval,
+               cfg_win_open, cfg_win_close);
+      errors++;
+    end
+
+    timer_held = 1;
+    write_reg(12'h002, 32'd300);
+    write_reg(12'h009, 32'd120);
+    check_reg(12'h002, 32'd200);
+    check_reg(12'h009, 32'd120);
+    timer_held = 0;
+    link_held = 1;
+    write_reg(12'h002, 32'd300);
+    check_reg(12'h002, 32'd300);
+    reset_core(64);
+    repeat (4) @(posedge clk_reg);
+    check_reg(12'h002, 32'd16383);
+    check_reg(12'h009, 32'd120);
+    timer_held = 1;
+    reset_core(64);
+    repeat (4) @(posedge clk_reg);
+    check_reg(12'h008, 32'd0);
+    check_reg(12'h009, 32'd74);
 
     $display("access time: %0d to %0d clk_reg cycles from reg_req to reg_ack", fastest, slowest);
     if (errors == 0) begin
