@@ -24,6 +24,7 @@ ci-function:
 	$(MAKE) -j1 own-timing-selftest
 	$(MAKE) -j1 own-layout-selftest
 	$(MAKE) -j1 static-selftest
+	$(MAKE) -j1 rate-margin-selftest
 	$(MAKE) -j1 reset-sweep-selftest
 	$(MAKE) -j1 handoff-check-selftest
 	$(MAKE) -j1 reset-sweep
@@ -75,7 +76,7 @@ sweep:
 # STATIC CROSSINGS AND RATE ADAPTER
 # The sign-off runs print a static value that changes under a running consumer; these two runs
 # fail on it. The rate adapter's fill margin is measured at its corners.
-.PHONY: own-static own-rate-margin static-selftest
+.PHONY: own-static own-rate-margin static-selftest rate-margin-selftest
 own-static:
 	status=0; \
 	for test in resets grid; do \
@@ -85,6 +86,26 @@ own-static:
 
 own-rate-margin:
 	scripts/rate_margin.sh
+
+# The adapter without its idle raise, on a patched copy of the RTL. Two short corners must each
+# miss on the idle reads, and the script must fail.
+RATE_MARGIN_SELFTEST ?= build/rate-margin-selftest
+RATE_MARGIN_BAD_CORNERS := ppm+100,latency1
+
+rate-margin-selftest:
+	rm -rf $(RATE_MARGIN_SELFTEST)
+	mkdir -p $(RATE_MARGIN_SELFTEST)
+	cp -r rtl $(RATE_MARGIN_SELFTEST)/rtl
+	patch -d $(RATE_MARGIN_SELFTEST)/rtl -p1 --fuzz=0 --no-backup-if-mismatch --quiet \
+	  < tests/cases/rate_margin_no_raise.patch
+	! RATE_MARGIN_OUT=$(RATE_MARGIN_SELFTEST) scripts/rate_margin.sh --quick \
+	  --corners $(RATE_MARGIN_BAD_CORNERS) $(RATE_MARGIN_SELFTEST)/rtl \
+	  > $(RATE_MARGIN_SELFTEST)/selftest.log 2>&1
+	for name in $$(tr , ' ' <<< "$(RATE_MARGIN_BAD_CORNERS)"); do \
+	  grep "^MISS $$name: .*;.* idle below 0\.85" $(RATE_MARGIN_SELFTEST)/selftest.log \
+	    || { echo "not reported: idle miss at $$name"; exit 1; }; \
+	done
+	@echo "RATE MARGIN SELF-TEST PASSED: the script failed on the adapter without its idle raise"
 
 static-selftest:
 	scripts/static_selftest.sh

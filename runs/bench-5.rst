@@ -202,6 +202,41 @@ In the passing sweep frames 921, 922 and 1902 are no longer reported lost, so th
 compared with the reset configuration's rewrite and matched. The main bench does not use the
 reset testbench and was not run for this change, and neither was ``make reset-sweep-gates``.
 
+Mutant 92
+---------
+
+We applied the survivor to a scratch copy of the RTL (line 91 of ``rtl/fhr_txpath.sv`` with
+``==`` for ``!=``, so ``quiet_cycles`` stays at 0) and ran the twelve runs of the main bench on
+it and on the bench-5 RTL, with the read-slack monitor of ``make own-rate-margin`` compiled in
+and ``+margin``. Apart from the monitor's slack figures, every line that the runs print is the
+same on both, the bench's figures and idle counts included. The start-block latency of every
+frame is the same too, except in ``relock``, where 17 of 628 frames leave the south port one or
+two tx_clk cycles earlier or later. No rule of the specification is broken either way, so no
+check at the ports catches the mutant.
+
+The read slack shows it. On the bench-5 RTL the smallest slack in the twelve runs is 1.12 blocks
+(``txstart``, after a start) and 1.18 blocks on inserted idles (``resets``). With the mutant, 11
+runs read on inserted idles with 0.80 or 0.81 blocks, under the 0.85 needed, and ``handshake``
+makes no TX FIFO read. A check at 0.85 blocks would hold on the RTL and fail on the mutant, but
+the main bench cannot carry it. The sign-off command's design check refuses a bench that binds
+into the design, as a trial bind into ``fhr_txpath`` on a copy of the repository showed, and its
+mutant check simulates a flattened netlist of the top, which has no ``fhr_txpath`` for a bind to
+reach:
+
+::
+
+    fail bench/inside: 1 places where the bench reaches inside the design: tb/fhr_tb_static.sv:252 bind fhr_txpath
+
+Mutant 92 therefore stays a survivor, and the mutant check passes with 19 of 20 against its bar
+of 14. ``scripts/rate_margin.sh`` on the mutant's RTL missed at every corner, as listed under
+Results, so ``make own-rate-margin`` is the test that catches it. Its self-test in CI,
+``make rate-margin-selftest``, applies the mutant to a copy of the RTL from
+``tests/cases/rate_margin_no_raise.patch`` and passes only when the script fails with idle reads
+below 0.85 blocks at ``ppm+100`` and ``latency1`` (0.80 at both), which took 72 s with the bench
+compiled without C++ optimization (``--quick``). The main bench is unchanged, and
+``signoff run signoff/barbuda_fhr.toml --only lock,design,bench`` passes on it
+(22 of 22 items, the runs 42 s together).
+
 What failed or was not run
 --------------------------
 

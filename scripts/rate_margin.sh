@@ -1,10 +1,38 @@
 #!/bin/bash
 # Fill margin of the rate adapter at its corners, and the relay latency at the same fill target.
-# Usage: scripts/rate_margin.sh [RTL folder]. The folder is rtl unless given, so that a proposed
-# change can be run on a copy. Each corner prints PASS or MISS with the smallest TX FIFO read
-# slack of each kind of read, and the script fails on any MISS.
+# Usage: scripts/rate_margin.sh [--corners NAME,...] [--quick] [RTL folder]. The folder is rtl
+# unless given, so that a proposed change can be run on a copy. --corners runs the named corners
+# alone, and --quick compiles the bench without C++ optimization, which builds about five times
+# faster and runs about four times slower, for a run of a few corners. Each corner prints PASS or
+# MISS with the smallest TX FIFO read slack of each kind of read, and the script fails on any MISS.
 set -uo pipefail
 cd "$(dirname "$0")/.."
+selected=""
+cflags=()
+while [ $# -gt 0 ]; do
+  case $1 in
+    --corners)
+      shift
+      selected=",${1:-},"
+      [ $# -gt 0 ] && shift
+      if [ "$selected" = ",," ]; then
+        echo "MISS options: --corners needs a list of corners"
+        exit 1
+      fi
+      ;;
+    --quick)
+      cflags=(-CFLAGS -O0)
+      shift
+      ;;
+    -*)
+      echo "MISS options: unknown option $1"
+      exit 1
+      ;;
+    *)
+      break
+      ;;
+  esac
+done
 rtl_dir=${1:-rtl}
 out=${RATE_MARGIN_OUT:-build/rate-margin}
 mkdir -p "$out"
@@ -12,7 +40,7 @@ mkdir -p "$out"
 scripts/sim_models.sh "$out/models.sv"
 rtl=("$rtl_dir/fhr_lane_pkg.sv" $(ls "$rtl_dir"/*.sv | grep -v fhr_lane_pkg))
 tb=(tb/fhr_tb_pkg.sv $(ls tb/fhr_tb_*.sv | grep -v fhr_tb_pkg))
-if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 \
+if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 "${cflags[@]}" \
       --top-module barbuda_fhr_tb --Mdir "$out/obj" -o bench "$out/models.sv" "${rtl[@]}" "${tb[@]}" \
       tb/barbuda_fhr_tb.sv >"$out/build.log" 2>&1; then
   echo "MISS build (see $out/build.log)"
@@ -26,6 +54,7 @@ declare -A needed=([start]=0.85 [idle]=0.85 [relay]=1.06)
 latency_limit_ps=80000
 status=0
 smallest=""
+ran=","
 
 figure() {
   sed -n "s/^FIGURE $1 //p" "$2" | tail -n 1
@@ -38,6 +67,8 @@ below() {
 corner() {
   local name=$1
   shift
+  [ -n "$selected" ] && [[ $selected != *",$name,"* ]] && return
+  ran="$ran$name,"
   local log="$out/$name.log"
   local start=$SECONDS
   "$out/obj/bench" "$@" +margin >"$log" 2>&1
@@ -100,6 +131,14 @@ corner maxframes-skew480-100 +test=skew +seed=16 +ppm=-100 +frame_bytes=10000 +f
 corner latency1 +test=latency +seed=1
 corner latency2 +test=latency +seed=2
 corner latency3 +test=latency +seed=3
+
+# A selected corner that does not exist is a miss, not a skip
+for name in ${selected//,/ }; do
+  if [[ $ran != *",$name,"* ]]; then
+    echo "MISS $name: no such corner"
+    status=1
+  fi
+done
 
 echo "smallest margin: $smallest"
 exit $status
