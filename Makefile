@@ -3,7 +3,8 @@
 SHELL       := /bin/bash
 SIGNOFF     ?= signoff
 PYTHON      ?= python3
-THREADS     ?= 8
+THREADS     ?= 12
+SIDE_THREADS ?= 3
 
 TOP_CONFIG  := signoff/barbuda_fhr.toml
 LANE_CONFIG := signoff/fhr_lane.toml
@@ -136,4 +137,4 @@ top-early: top-synth
 # Both levels from the checkout to GDS, the sign-off command on each and the project's own
 # checks. Every step runs after a miss too, and the target fails on any miss.
 signoff:
-	THREADS=$(THREADS) scripts/signoff_all.sh
+	THREADS=$(THREADS) SIDE_THREADS=$(SIDE_THREADS) scripts/signoff_all.sh

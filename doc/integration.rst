@@ -487,6 +487,11 @@ synchronizer passes its reset port straight through and every clock gate is enab
 tester controls resets and clocks directly. ``scan_en`` selects shift. The reset synchronizer
 flops stay out of the chains.
 
+The partitions' clk_core chains (4 to 7) run through top flops on both sides of their partition,
+because the partitions' scan pins stand at their south-east corners, up to 380 um from the north
+scan ports. Each takes a tenth of the top's clk_core flops on each side, and the flops nearest
+the ports end every clk_core chain, chain 12 included.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 30 20 36
@@ -500,9 +505,9 @@ flops stay out of the chains.
      - rx_clkN
      - 2,340 each
    * - 4 to 7
-     - ``u_lane0`` to ``u_lane3``
+     - top, ``u_lane0`` to ``u_lane3``, top
      - clk_core
-     - 2,460 each
+     - 3,294 top and 2,460 partition flops each
    * - 8 to 11
      - ``u_lane0`` to ``u_lane3``
      - tx_clk
@@ -510,7 +515,7 @@ flops stay out of the chains.
    * - 12
      - top
      - clk_core
-     - 16,463, returns its data inverted
+     - 3,292
    * - 13
      - top
      - clk_smp

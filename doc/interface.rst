@@ -158,7 +158,7 @@ Scan chains, one clock domain each:
      - ``u_lane0`` to ``u_lane3``
      - rx_clkN
    * - 4 to 7
-     - ``u_lane0`` to ``u_lane3``
+     - top, then ``u_lane0`` to ``u_lane3``, then top
      - clk_core
    * - 8 to 11
      - ``u_lane0`` to ``u_lane3``

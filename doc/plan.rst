@@ -1131,7 +1131,9 @@ Test
 
 The flow inserts the scan chains. After global placement an odb script replaces each
 ``DFFHQNx1`` to ``x3`` with the ``SDFH`` flop of the same drive and threshold and stitches the
-chains, one clock domain per chain and none across domains. The reset
+chains, one clock domain per chain and none across domains. The lanes' clk_core chains pass
+through a tenth of the top's clk_core flops on each side, since the lanes' scan pins stand far
+from the north scan ports, and the flops nearest the ports end each clk_core chain. The reset
 synchronizer flops stay out of the chains. With ``scan_mode`` high all reset synchronizers
 pass their raw reset through and all clock gates are enabled.
 
@@ -1146,7 +1148,7 @@ pass their raw reset through and all clock gates are enabled.
      - lane N
      - rx_clkN
    * - 4 to 7
-     - lane N
+     - top flops, lane N, top flops
      - clk_core
    * - 8 to 11
      - lane N

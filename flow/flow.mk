@@ -225,9 +225,11 @@ $(TOP_FINAL)/6_0_eco_swapped.odb: $(TOP_FINAL)/6_0_eco_shift.odb
 	  run RUN_SCRIPT=$(FHR_ROOT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -s $@
 
-# FHR_TOP_ECO_FIX=0 leaves the fix-up out, and the swapped database goes to the final steps. The
-# layout is then read again against the partition's current LEF (relef.tcl).
-FHR_TOP_ECO_FIX ?= 1
+# The fix-up is off by default (FHR_TOP_ECO_FIX=1 runs it): on route-6 it changed one buffer, and
+# its router then worked through the whole die and still had 583 violations after an hour. The
+# swapped database goes to the final steps, and the layout is read again against the partition's
+# current LEF (relef.tcl).
+FHR_TOP_ECO_FIX ?= 0
 
 $(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/6_0_eco_swapped.odb
 	rm -f $(TOP_FINAL)/6_1_fill.odb

@@ -21,7 +21,7 @@ TARGETS = {
         "max_utilization_pct": 0.0,
         "max_routing_layer": "M7",
         "supply_pin_layer": "",
-        "chains": "12:clk_core 13:clk_smp 14:clk_reg 15:tx_clk",
+        "chains": "4:clk_core 5:clk_core 6:clk_core 7:clk_core 12:clk_core 13:clk_smp 14:clk_reg 15:tx_clk",
         "keepout_um": "30 40",
         "lane_edge_um": 2.0,
         "lane_channel_um": 12.0,
@@ -203,6 +203,17 @@ def scan_loads(net, pin):
             if iterm.getMTerm().getName() == pin and iterm.getInst().getMaster().getName().startswith("SDFH")]
 
 
+# A chain may pass through a partition, from its scan_in pin to the scan_out pin of that bit
+def lane_pass(net):
+    for current in buffered_nets(net):
+        for iterm in current.getITerms():
+            inst = iterm.getInst()
+            found = re.match(r"scan_in\[(\d+)\]$", iterm.getMTerm().getName())
+            if found and inst.isBlock():
+                return inst, inst.findITerm(f"scan_out[{found.group(1)}]").getNet()
+    return None, None
+
+
 def reached_ports(net):
     return [bterm for current in buffered_nets(net) for bterm in current.getBTerms()]
 
@@ -225,8 +236,16 @@ def check_chains(block, values):
         length = 0
         last = None
         wrong_clock = 0
+        lanes = []
         while True:
             following = scan_loads(net, "SI")
+            if not following:
+                lane, lane_out = lane_pass(net)
+                if lane is None or lane.getName() in lanes:
+                    break
+                lanes.append(lane.getName())
+                net = lane_out
+                continue
             if len(following) != 1:
                 break
             inst = following[0].getInst()
@@ -247,7 +266,8 @@ def check_chains(block, values):
         elif FIRST_STAGE.search(last.getName()):
             miss(f"chain {bit} ({root}): ends on synchronizer stage {last.getName()}")
         else:
-            passed(f"chain {bit} ({root}): {length} flops, one clock, scan_in to scan_out")
+            through = f" through {', '.join(lanes)}" if lanes else ""
+            passed(f"chain {bit} ({root}): {length} flops{through}, one clock, scan_in to scan_out")
 
     scan = [inst.getName() for inst in block.getInsts()
             if inst.getMaster().getName().startswith("SDFH") and inst.getName() not in on_chain]

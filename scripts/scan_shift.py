@@ -137,7 +137,34 @@ def expected_chains(args, modules):
                 if f"u_lane{copy}" not in copies:
                     raise CannotRun(f"instance u_lane{copy} of fhr_lane is not in {args.top}")
                 chains[LANES * chain + copy] = (f"u_lane{copy} {root}", lane_counts.get(root, 0))
+        segment_chains(args.top, pairs, own, chains)
     return chains
+
+
+# Lane segments (flow/lib/scan.tcl): each listed lane chain takes a tenth of the root's top flops
+# (rounded down) on each side plus one flop at each end, and the root's own chain keeps the rest.
+def segment_chains(level, pairs, own, chains):
+    text = (ROOT / f"flow/{level}/config.mk").read_text()
+    found = re.search(r"^\s*export\s+FHR_SCAN_SEGMENTS\s*\??=\s*(.+)$", text, re.M)
+    if not found:
+        return
+    root = re.search(r"^\s*export\s+FHR_SCAN_SEGMENT_ROOT\s*\??=\s*(\S+)", text, re.M)
+    if not root:
+        raise CannotRun(f"FHR_SCAN_SEGMENTS without FHR_SCAN_SEGMENT_ROOT in flow/{level}/config.mk")
+    root = root.group(1)
+    words = found.group(1).split()
+    segments = [(int(words[index]), words[index + 1]) for index in range(0, len(words), 3)]
+    total = own.get(root, 0)
+    share = total // 10
+    for bit, lane in segments:
+        if bit not in chains:
+            raise CannotRun(f"segment chain {bit} is no lane chain")
+        name, length = chains[bit]
+        chains[bit] = (f"{name} with {root}", length + 2 * share + 2)
+    for bit, chain_root in pairs:
+        if chain_root == root:
+            name, _ = chains[bit]
+            chains[bit] = (name, total - len(segments) * (2 * share + 2))
 
 
 def counted_domains(name, module, roots):

@@ -198,11 +198,11 @@ if {$gate_source ne "NULL"} {
     $buffer setPlacementStatus PLACED
     set branch [odb::dbNet_create $block clk_gate_$stem]
     $branch setSigType CLOCK
-    set target [expr {$reference - $behind - 20.0}]
+    set target [expr {$reference - $behind - 20.0 - $::env(FHR_CLOCK_HOOK_BIAS)}]
     [$buffer findITerm Y] connect $branch
     $pin connect $branch
     fhr_hook [$buffer findITerm A] [fhr_best_net $pin $nets $target] $pin
-    lappend hooks $pin [$buffer findITerm A] $root $reference $target
+    lappend hooks $pin [$buffer findITerm A] $root [expr {$reference - $::env(FHR_CLOCK_HOOK_BIAS)}] $target
     puts [format "clock gate %s: %d registers %.1f ps behind its clock pin" [$inst getName] \
             [llength [dict get $::fhr_gate_registers [$inst getName]]] $behind]
   }
@@ -232,6 +232,7 @@ foreach {pin root} $::fhr_late_sinks {
     $buffer setPlacementStatus PLACED
     set branch [odb::dbNet_create $block clk_sram_$stem]
     $branch setSigType CLOCK
+    set wanted [expr {$wanted - $::env(FHR_CLOCK_HOOK_BIAS)}]
     set target [expr {$wanted - 20.0}]
     [$buffer findITerm Y] connect $branch
     $pin connect $branch
@@ -280,13 +281,115 @@ for {set round 0} {$round < 6} {incr round} {
   }
 }
 
+# GLOBAL ROUTE CHECK
+# The hooks aim FHR_CLOCK_HOOK_BIAS ps early, because the placement estimate read route-6's
+# long branch wires up to 100 ps off their routed delay. A global route gives every branch its
+# layers and length, and a chain of pad buffers beside each pin then brings the pin to its
+# target on the global route's estimate: a gate's registers to the register tree's median, an
+# SRAM FHR_SRAM_CLOCK_LEAD ps ahead of it. Each round sets every chain's length from its miss
+# and the delay that a pad buffer has shown so far. A pin that arrives late keeps no pad.
+proc fhr_refresh {} {
+  estimate_parasitics -global_routing
+}
+
+global_route -congestion_iterations 30 -verbose
+fhr_refresh
+set wanted [dict create]
+foreach root $roots {
+  set sinks {}
+  foreach sink [lindex [fhr_tree $root] 1] {
+    if {![string match ICG* [[[$sink getInst] getMaster] getName]] &&
+        ![string match fakeram* [[[$sink getInst] getMaster] getName]]} {
+      lappend sinks $sink
+    }
+  }
+  dict set references $root [fhr_median $sinks]
+  puts [format "clock tree %s: median arrival %.1f ps on the global route" [$root getName] \
+          [dict get $references $root]]
+}
+foreach {pin hook root target_unused bias_unused} $hooks {
+  set reference [dict get $references $root]
+  if {[string match fakeram* [[[$pin getInst] getMaster] getName]]} {
+    set reference [expr {$reference - $::env(FHR_SRAM_CLOCK_LEAD)}]
+  }
+  dict set wanted $pin $reference
+  dict set pads $pin {}
+}
+
+set pad_master [[ord::get_db] findMaster $::env(FHR_PAD_BUFFER)]
+set ::fhr_pad_count 0
+proc fhr_pad_add {pin master} {
+  set block [ord::get_db_block]
+  set number [incr ::fhr_pad_count]
+  set buffer [odb::dbInst_create $block $master clkpad_$number]
+  set net [odb::dbNet_create $block clkpad_net_$number]
+  $net setSigType CLOCK
+  lassign [fhr_iterm_xy $pin] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [$pin getNet]
+  [$buffer findITerm Y] connect $net
+  $pin disconnect
+  $pin connect $net
+  return $buffer
+}
+
+proc fhr_pad_remove {pin buffer} {
+  set net [$pin getNet]
+  $pin disconnect
+  $pin connect [[$buffer findITerm A] getNet]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+}
+
+set pad_delay $::env(FHR_PAD_DELAY)
+for {set round 0} {$round < $::env(FHR_PAD_ROUNDS)} {incr round} {
+  set worst 0.0
+  set changed 0
+  set shown {}
+  global_route -start_incremental
+  foreach {pin hook root target_unused bias_unused} $hooks {
+    set chain [dict get $pads $pin]
+    set miss [expr {[fhr_measure $pin] - [dict get $wanted $pin]}]
+    set worst [expr {max($worst, abs($miss))}]
+    if {[llength $chain]} {
+      set first [fhr_arrival [[lindex $chain 0] findITerm A]]
+      set last [fhr_arrival [[lindex $chain end] findITerm Y]]
+      lappend shown [expr {($last - $first) / [llength $chain]}]
+    }
+    set count [expr {max(0, [llength $chain] - round($miss / $pad_delay))}]
+    while {[llength $chain] < $count} {
+      lappend chain [fhr_pad_add $pin $pad_master]
+      incr changed
+    }
+    while {[llength $chain] > $count} {
+      fhr_pad_remove $pin [lindex $chain end]
+      set chain [lrange $chain 0 end-1]
+      incr changed
+    }
+    dict set pads $pin $chain
+  }
+  global_connect
+  global_route -end_incremental
+  fhr_refresh
+  if {[llength $shown]} {
+    set pad_delay [expr {[tcl::mathop::+ {*}$shown] / [llength $shown]}]
+  }
+  puts [format "clock pads round %d: worst miss %.1f ps, %d pad buffers changed, %.1f ps a pad" \
+          $round $worst $changed $pad_delay]
+  if {$changed == 0} {
+    break
+  }
+}
+
 # ARRIVALS AND HOLD BEFORE REPAIR
 fhr_refresh
-foreach {pin hook root wanted target} $hooks {
+foreach {pin hook root wanted_unused target} $hooks {
   set driver [fhr_driver [$hook getNet]]
-  puts [format "clock pin %s: %.1f ps against %.1f ps, on %s at %.1f ps, %.1f um away" \
-          [[$pin getInst] getName] [fhr_measure $pin] $wanted [[$hook getNet] getName] \
-          [fhr_arrival $driver] [expr {[fhr_manhattan $driver $pin] / double($::fhr_units)}]]
+  puts [format "clock pin %s: %.1f ps against %.1f ps, %d pads, on %s at %.1f ps, %.1f um away" \
+          [[$pin getInst] getName] [fhr_measure $pin] [dict get $wanted $pin] \
+          [llength [dict get $pads $pin]] [[$hook getNet] getName] [fhr_arrival $driver] \
+          [expr {[fhr_manhattan $driver $pin] / double($::fhr_units)}]]
 }
 foreach root $roots {
   set sinks {}

@@ -54,6 +54,10 @@ export PRE_RESIZE_TCL = $(FHR_ROOT)/flow/lib/resize_hook.tcl
 export POST_RESIZE_TCL = $(FHR_ROOT)/flow/lib/resize_done_hook.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FHR_ROOT)/flow/lib/stitch_hook.tcl
 export FHR_SCAN_CHAINS = 12 clk_core 13 clk_smp 14 clk_reg 15 tx_clk
+# The lanes' clk_core chains pass through top flops on both sides (flow/lib/scan.tcl), since
+# their scan pins stand at the lanes' south-east corners, up to 380 um from the north ports.
+export FHR_SCAN_SEGMENTS = 4 u_lane0 1 5 u_lane1 1 6 u_lane2 1 7 u_lane3 1
+export FHR_SCAN_SEGMENT_ROOT = clk_core
 export POST_DETAIL_PLACE_TCL = $(FHR_ROOT)/flow/lib/place_hook.tcl
 
 # CLOCK TREE
@@ -65,6 +69,13 @@ export FHR_CLOCK_PIN_REACH = 40
 # alone, the gates' hooks found no net early enough and their registers came up to 160 ps late.
 export FHR_CLOCK_HOOK_TOLERANCE = 10
 export FHR_CLOCK_HOOK_REACH = 320
+# The hooks aim 30 ps early at the placement estimate, and pad buffers beside the pins bring
+# them to their targets on a global route (clock.tcl). Route-6 aimed at the target, and its
+# routed gated registers spread from 359 to 534 ps.
+export FHR_CLOCK_HOOK_BIAS = 30
+export FHR_PAD_BUFFER = BUFx2_ASAP7_75t_SL
+export FHR_PAD_DELAY = 15
+export FHR_PAD_ROUNDS = 4
 # The stand-in root of the clock gates' tree stands this share of the way from the core's middle
 # to the clk_core port (clock_pins.tcl)
 export FHR_GATE_CLOCK = clk_core

@@ -136,6 +136,119 @@ proc fhr_first_stage {inst} {
   return [regexp {\.meta(_n)?(\\?\[[0-9]+\\?\])?(\$|$)} [$inst getName]]
 }
 
+# SI of each flop in turn from the net given, and the last QN net back
+proc fhr_stitch_list {net flops} {
+  foreach inst $flops {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $net
+    set net [[$inst findITerm QN] getNet]
+  }
+  return $net
+}
+
+proc fhr_nearest {flops bterm {skip_first_stage 0}} {
+  lassign [$bterm getFirstPinLocation] found port_x port_y
+  set best ""
+  set best_distance 0
+  foreach inst $flops {
+    if {$skip_first_stage && [fhr_first_stage $inst]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# LANE SEGMENTS
+# Each chain of FHR_SCAN_SEGMENTS (bit, lane instance, lane chain) runs from its scan_in port
+# through top flops into the lane's chain, and from the lane's scan_out through more top flops
+# to its scan_out port. The lane pins stand up to 380 um from the ports, so a port never meets
+# a lane pin directly. Each segment takes a tenth of the root's flops (rounded down), a band of
+# the location order, and the flops nearest the ports end the chains, one at each end. The
+# flops left over form the root's own chain, which the caller stitches.
+proc fhr_scan_segments {flops} {
+  set block [ord::get_db_block]
+  set segment [expr {[llength $flops] / 10}]
+  set pool $flops
+  set lanes {}
+  foreach {bit lane index} $::env(FHR_SCAN_SEGMENTS) {
+    set inst [$block findInst $lane]
+    if {$inst eq "NULL"} {
+      utl::error FLW 916 "scan segment $bit: no instance $lane"
+    }
+    set lane_in [$inst findITerm "scan_in\[$index\]"]
+    lassign [fhr_iterm_location $lane_in] x y
+    lappend lanes [list $y $bit $inst $index]
+  }
+
+  # Chain ends first, so that no port waits on a distant flop. The root's own chain takes its
+  # ends here too.
+  set bits [lmap entry $lanes {lindex $entry 1}]
+  foreach {bit root} $::env(FHR_SCAN_CHAINS) {
+    if {$root eq $::env(FHR_SCAN_SEGMENT_ROOT)} {
+      set own_bit $bit
+      lappend bits $bit
+    }
+  }
+  set ends [dict create]
+  foreach bit $bits {
+    set head [fhr_nearest $pool [$block findBTerm "scan_in\[$bit\]"]]
+    set pool [lsearch -all -inline -not -exact $pool $head]
+    set tail [fhr_nearest $pool [$block findBTerm "scan_out\[$bit\]"] 1]
+    set pool [lsearch -all -inline -not -exact $pool $tail]
+    dict set ends $bit [list $head $tail]
+  }
+
+  # Bands of the location order, north to south: two for each lane from the north, with the
+  # root's own chain keeping the middle of the order
+  set order [fhr_chain_order $pool]
+  set bands {}
+  for {set band 0} {$band < 4} {incr band} {
+    lappend bands [lrange $order [expr {$band * $segment}] [expr {($band + 1) * $segment - 1}]]
+  }
+  for {set band 4} {$band > 0} {incr band -1} {
+    lappend bands [lrange $order end-[expr {$band * $segment - 1}] end-[expr {($band - 1) * $segment}]]
+  }
+  set own [concat [lrange $order [expr {4 * $segment}] end-[expr {4 * $segment}]] [dict get $ends $own_bit]]
+  set count 0
+  foreach entry [lsort -real -decreasing -index 0 $lanes] {
+    lassign $entry y bit inst index
+    lassign [dict get $ends $bit] head tail
+    set before [lindex $bands [expr {2 * $count}]]
+    set after [lindex $bands [expr {2 * $count + 1}]]
+    incr count
+
+    set scan_in [$block findBTerm "scan_in\[$bit\]"]
+    set scan_out [$block findBTerm "scan_out\[$bit\]"]
+    set lane_in [$inst findITerm "scan_in\[$index\]"]
+    set lane_out [$inst findITerm "scan_out\[$index\]"]
+
+    set net [fhr_stitch_list [$scan_in getNet] [list $head {*}$before]]
+    $lane_in disconnect
+    $lane_in connect $net
+    set net [fhr_stitch_list [$lane_out getNet] [list {*}$after $tail]]
+    $scan_out disconnect
+    $scan_out connect $net
+    utl::info FLW 917 "chain $bit: [expr {[llength $before] + 1}] top flops, [$inst getName] chain $index,\
+      [expr {[llength $after] + 1}] top flops"
+  }
+  return $own
+}
+
+proc fhr_iterm_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
 # STITCHING
 proc fhr_scan_stitch {} {
   set block [ord::get_db_block]
@@ -146,6 +259,11 @@ proc fhr_scan_stitch {} {
     }
     set root [fhr_clock_root [$inst findITerm CLK]]
     dict lappend domains $root $inst
+  }
+
+  if {[info exists ::env(FHR_SCAN_SEGMENTS)]} {
+    set root $::env(FHR_SCAN_SEGMENT_ROOT)
+    dict set domains $root [fhr_scan_segments [dict get $domains $root]]
   }
 
   foreach {bit root} $::env(FHR_SCAN_CHAINS) {
@@ -161,19 +279,26 @@ proc fhr_scan_stitch {} {
     set chain [fhr_chain_order [dict get $domains $root]]
     dict unset domains $root
 
-    # A chain must not end on the first stage of a synchronizer
-    set last [expr {[llength $chain] - 1}]
-    if {[fhr_first_stage [lindex $chain $last]]} {
-      for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
-        if {![fhr_first_stage [lindex $chain $index]]} {
-          set flop [lindex $chain $index]
-          set chain [lreplace $chain $index $index]
-          lappend chain $flop
-          break
+    # A chain must not end on the first stage of a synchronizer. With lane segments, the flops
+    # nearest the ports end each chain too.
+    if {[info exists ::env(FHR_SCAN_SEGMENTS)] && [llength $chain] > 2} {
+      set head [fhr_nearest $chain $scan_in]
+      set chain [lsearch -all -inline -not -exact $chain $head]
+      set tail [fhr_nearest $chain $scan_out 1]
+      set chain [list $head {*}[lsearch -all -inline -not -exact $chain $tail] $tail]
+    } else {
+      set last [expr {[llength $chain] - 1}]
+      if {[fhr_first_stage [lindex $chain $last]]} {
+        for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
+          if {![fhr_first_stage [lindex $chain $index]]} {
+            set flop [lindex $chain $index]
+            set chain [lreplace $chain $index $index]
+            lappend chain $flop
+            break
+          }
         }
       }
     }
-
     set previous [$scan_in getNet]
     foreach inst $chain {
       set si [$inst findITerm SI]
