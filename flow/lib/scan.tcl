@@ -232,7 +232,12 @@ proc fhr_scan_segments {flops} {
     set net [fhr_stitch_list [$scan_in getNet] [list $head {*}$before]]
     $lane_in disconnect
     $lane_in connect $net
-    set net [fhr_stitch_list [$lane_out getNet] [list {*}$after $tail]]
+    # The lane's output net was the port's and keeps its name, scan_out[N], which a Verilog
+    # netlist reads as the port's bit: route-7's netlist joined the lane pin to the port. It
+    # takes a name of its own before the port leaves it.
+    set lane_net [$lane_out getNet]
+    $lane_net rename "scan_segment_out_$bit"
+    set net [fhr_stitch_list $lane_net [list {*}$after $tail]]
     $scan_out disconnect
     $scan_out connect $net
     utl::info FLW 917 "chain $bit: [expr {[llength $before] + 1}] top flops, [$inst getName] chain $index,\
