@@ -7,8 +7,9 @@ and plays its own antennas' symbols to the iFFT on the east edge. The radio-unit
 one instance. Port and register behaviour is in the interface description, and the design
 itself in the specification.
 
-Figures from the layout come from route-6, which built both levels again, and from its two
-sign-off runs, signoff-10 for the partition and signoff-11 for the top. A figure that route-6 did
+Figures from the layout come from route-7, one ``make signoff`` from a clean checkout, and from
+its sign-off runs, signoff-13 for the partition and signoff-15 for the top. The partition of
+route-7 is route-6's again, figure for figure. A figure that route-7 did
 not measure again keeps the run that made it. Coordinates are in um from the block's south-west
 corner.
 
@@ -283,7 +284,7 @@ The skew run tests 180 ns of skew between the north lanes, and the alignment acc
 The rate adapter absorbs up to 100 ppm between the north and south ports, which the skew run
 tests both ways.
 
-The clock trees are balanced inside the block. Flat timing of route-6 through both levels'
+The clock trees are balanced inside the block. Flat timing of route-7 through both levels'
 netlists reads:
 
 .. list-table::
@@ -295,22 +296,23 @@ netlists reads:
      - skew, SS and FF (ps)
      - target (ps)
    * - ``clk_core``
-     - 534.4, 343.8
-     - 256.6, 133.0 (miss)
+     - 626.9, 458.8 (miss)
+     - 276.5, 231.3 (miss)
      - 595, skew 100
    * - ``tx_clk``
-     - 337.6, 228.7
-     - 51.6, 43.7
+     - 353.9, 240.2
+     - 55.8, 47.4
      - 595, skew 100
    * - ``rx_clkN``
      - 205.4, 123.1
      - 19.7, 12.8
      - 350, skew 80
 
-At SS the top's clk_core registers spread from 420.2 to 517.9 ps, its clock-gated registers from
-358.6 to 534.4 ps and its SRAM clock pins from 277.9 to 516.4 ps, while each partition's
-registers lie within 21.3 ps. signoff-11 also fails on the clock-pin slew at TT, 64.6 ps against
-60 ps at 15 of 16,861 pins (worst at ``u_extract.g_antenna[0].u_fifo.g_entry[3].entry[24]``).
+At SS the top's ungated clk_core registers spread from 420.5 to 471.4 ps and its SRAM clock
+pins from 403.5 to 490.1 ps, and each partition's registers lie within 21.3 ps (461.9 to
+505.7 ps over all four). Its clock-gated registers spread from 350.4 to 626.9 ps, and they
+miss hold at FF and TT against each other (signoff-15: -98.6 ps at FF, 550 endpoints). The
+clock-pin slew at TT (45.5 ps) and the port skew (18.6 ps) pass.
 
 Resets
 ------
@@ -451,23 +453,24 @@ figures.
      - 1.5%
      - 0.217%
      - 0.204%
-     - signoff-10
+     - signoff-13
    * - top
      - 1.5%
-     - 1.562% (miss)
-     - 1.502% (miss)
-     - signoff-11
+     - 2.303% (miss)
+     - 2.040% (miss)
+     - signoff-15
    * - both levels added
      - 3%
-     - 1.779%
-     - 1.706%
-     - route-6, own IR check
+     - 2.519%
+     - 2.244%
+     - route-7, own IR check
 
-The top's worst drops in signoff-11 are at (178.5, 307.0) on VDD and (178.3, 307.3) on VSS,
-beside the clock buffers of antenna 3's grid SRAMs.
+The top's worst drops in signoff-15 are at (170.0, 270.3) on VDD and (170.0, 270.0) on VSS,
+at the hook buffer of a readout FIFO entry's clock gate, one of several that stand beside one
+clock tree driver.
 
-The power is 180.8 mW at TT on the workload's activity (signoff-11), with each partition at the
-5.30 mW of its own run (signoff-10). It is an estimate, as below.
+The power is 180.7 mW at TT on the workload's activity (signoff-15), with each partition at the
+5.30 mW of its own run (signoff-13). It is an estimate, as below.
 
 SRAM models
 -----------
@@ -499,7 +502,7 @@ the ports end every clk_core chain, chain 12 included.
    * - chain
      - level
      - clock
-     - flops (route-6)
+     - flops (route-7)
    * - 0 to 3
      - ``u_lane0`` to ``u_lane3``
      - rx_clkN
@@ -529,9 +532,11 @@ the ports end every clk_core chain, chain 12 included.
      - tx_clk
      - 10
 
-The project's shift simulation passes every chain of the route-6 netlists at 100 MHz with
-``scan_mode`` and ``scan_en`` high and every reset released. Chain 12 sets the shift length
-(16,463 cycles, 164.6 us). No capture patterns were generated, and the equivalence checks
+The project's shift simulation at 100 MHz, with ``scan_mode`` and ``scan_en`` high and every
+reset released, passes every chain of the partition's netlist and chains 0 to 3 and 8 to 15 of
+the top's route-7 netlist. Chains 4 to 7 read 4,107 flops against 5,754 there, because that
+netlist joins each partition's ``scan_out[1]`` to its port (Open items); the layout's chains
+are whole. Chains 4 to 7 set the shift length: 5,754 cycles, 57.5 us. No capture patterns were generated, and the equivalence checks
 compare the netlists only with both scan controls at 0.
 
 Hand-off views
@@ -571,30 +576,36 @@ port budget at the mean clock arrival (section Port timing). An integrator needs
 an equivalent that defines the same reference before the SDCs can be read.
 
 ``make handoff-check`` tables the top's worst slack per clock on the partition's views against
-flat timing through both netlists. No hand-off was built from route-6. On route-5's top with
-route-4's partition, functional clk_core setup at SS read +8.6 ps both ways, but in the shift
-mode clk_core setup read +697.9 ps on the views against +84.7 ps flat, so only flat timing
-covers that path.
+flat timing through both netlists. On route-7, clk_core, clk_reg and clk_smp read the same
+slack both ways in both modes, and hold reads the same or more on the views but for tx_clk
+at SS (31.4 against 32.3 ps).
+The partitions' own clocks read up to 330 ps less setup slack on the views than flat (rx_clk0
+at SS: 394.1 against 724.0 ps), so the views are the safe side there. In the shift mode
+clk_core setup reads +679.3 ps on the views against +172.5 ps flat, so only flat timing covers
+that path. On route-7 the check itself fails: the top's netlist leaves 8 drivers partly
+without parasitics (the scan segment names, below).
 
 Open items
 ----------
 
 The design is not signed off. What is open for the integrator:
 
-- signoff-11 ended in SIGNOFF FAIL with 24 checks passed. It failed on setup, -12.5 ps at SS
-  from ``scan_in[7]`` into ``u_lane3/scan_in[1]``, on the clk_core port skew (53.3 ps against
-  50 ps), on the clock-pin slew at TT (64.6 ps against 60 ps) and on IR drop (VDD 1.56%,
-  VSS 1.50%, against 1.5%). Its size and electrical checks also failed on three pending rows
-  for route-5's misses, size and slew, under which nothing fails now, and the rows were taken
-  out after the run. Electrical further fails on the row for buffers at the west ports, a limit
-  of the tool, for which ``make own-ports`` stands in. It finds each of the 648 west ports
-  1.01 um from its partition pin, with no cell between.
-- Flat timing of route-6 misses clk_core setup at SS in the functional mode, -36.9 ps from
-  ``scan_in[7]`` into ``u_lane3`` and -9.7 ps from ``u_lane3`` to ``scan_out[7]``. Every other
-  setup and hold check passes in both modes.
-- The flat clk_core skew misses its target, 256.6 ps at SS against 100 ps (route-6).
-- No hand-off was built from route-6, so its views have not been loaded or compared with flat
-  timing. The abstract blocks every used layer over the block's area, and whether it leaves the
+- signoff-15 ended in SIGNOFF FAIL with 20 checks passed. The top misses hold at every corner
+  (-98.6 ps at FF, 550 endpoints, all between clock-gated registers), slew on 16 pins (the
+  clock gates' long hook branches, and ``rx_rst2_n`` and ``rx_rst3_n``) and its IR share
+  (VDD 2.30%, VSS 2.04%, against 1.5%). Setup passes at every corner and mode.
+- ``rx_rst0_n`` to ``rx_rst3_n`` also feed four top reset synchronizers, 42 to 321 um from the
+  west ports without a buffer; ``make own-ports``, which stands in for the sign-off command's
+  port_buffers at the west ports (a limit of the tool), fails on these four.
+- The top's Verilog netlist of route-7 joins each partition's ``scan_out[1]`` to the top's
+  ``scan_out[4]`` to ``scan_out[7]`` port, a name collision; the database and GDS are right. The
+  hand-off netlist and SPEF of the top are therefore not fit for use on those four nets, and
+  a shift simulation of the netlist reads chains 4 to 7 short.
+- Flat timing misses shift-mode setup by 6.7 ps at SS from ``lane_core_rst_n[0]`` into
+  ``u_lane3``'s RX FIFO, not traced.
+- The flat clk_core skew misses its target, 276.5 ps at SS against 100 ps, and insertion is
+  626.9 ps against 595 ps (route-7).
+- The abstract blocks every used layer over the block's area, and whether it leaves the
   keep-out open to the SoC has not been checked.
 - The relay latency is 78.2 ns in the latency run of signoff-11 against 80 ns, and the rate
   adapter's fill target stands 2 blocks above the last value that underflows.

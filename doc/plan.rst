@@ -121,7 +121,7 @@ of skew and 595 ps of insertion delay, and rx_clk has 80 ps and 350 ps. We split
 insertion delay as at most 320 ps from the top pin to a partition pin and at most 250 ps inside
 the partition, and the top's own registers are balanced to the sum.
 
-The final layout of route-6 reads, flat through both netlists (own clock report):
+The final layout of route-7 reads, flat through both netlists (own clock report):
 
 .. list-table::
    :header-rows: 1
@@ -132,22 +132,27 @@ The final layout of route-6 reads, flat through both netlists (own clock report)
      - skew, SS and FF (ps)
      - target (ps)
    * - ``clk_core``
-     - 534.4, 343.8
-     - 256.6, 133.0 (miss)
+     - 626.9, 458.8 (miss)
+     - 276.5, 231.3 (miss)
      - 595, skew 100
    * - ``tx_clk``
-     - 337.6, 228.7
-     - 51.6, 43.7
+     - 353.9, 240.2
+     - 55.8, 47.4
      - 595, skew 100
    * - ``rx_clkN``
      - 205.4, 123.1
      - 19.7, 12.8
      - 350, skew 80
 
-Inside the partition clk_core takes 213.4 ps at SS with 20.2 ps of skew, so about 270 to 300 ps
-lie between the top pin and the partition pins. The clk_core skew lies in the top's own sinks.
-At SS its registers spread from 420.2 to 517.9 ps, its clock-gated registers from 358.6 to
-534.4 ps and its SRAM clock pins from 277.9 to 516.4 ps.
+Inside the partition clk_core takes 213.4 ps at SS with 20.2 ps of skew, so about 250 to 290 ps
+lie between the top pin and the partition pins. The clk_core skew lies in the top's clock-gated
+registers. At SS its ungated registers spread from 420.5 to 471.4 ps, its SRAM clock pins from
+403.5 to 490.1 ps and the partitions' registers from 461.9 to 505.7 ps, 102.2 ps in all; its
+clock-gated registers spread from 350.4 to 626.9 ps, on hook branches of up to 315 um of
+single wire whose routed wire delay reached 261 ps at FF, which the tree step's global-route
+estimate did not show, and which does not scale with the corner as the cells do
+(runs/route-7.rst). The same branches give the top's hold
+misses at FF.
 
 Resets
 ------
@@ -1029,7 +1034,7 @@ held 4,332.4 um2 (51.4%), so the margin of 1.2 was more than the tree and repair
 resized the partition to 58%. The height stays at 80.19 um, which the west column and the pin
 edge set, and the core is 93.312 x 80.19 um (7,482.7 um2, 1,728 sites wide). With its margins
 the partition is 95.472 x 82.35 um, 11.88 um narrower than the outline above. The own floorplan
-check of route-6 reads 4,381.1 um2 of cells and taps in that core, 58.55%, against 57% to 59%.
+check of route-6 and route-7 reads 4,381.1 um2 of cells and taps in that core, 58.55%, against 57% to 59%.
 The die keeps its 259.2 x 389.07 um, and the relay band takes the width that the partition gave
 up, because the deskew column follows the partition while the grid stays against the east
 edge.
@@ -1064,7 +1069,7 @@ Die width. With height to width 3:2 the width is 259.2 um on the site grid (4,80
      - width (um)
    * - west margin
      - 1.08
-   * - partition column (route-6)
+   * - partition column (route-6, route-7)
      - 95.47
    * - deskew channel (write logic, read-ahead queues)
      - 8.00
@@ -1080,7 +1085,7 @@ Die width. With height to width 3:2 the width is 259.2 um on the site grid (4,80
      - 259.20
 
 The placer spreads the relay logic into the deskew and grid channels beside the relay band.
-There is room. The die is 100,800 um2, and after the partitions of route-6, the 24 macros and
+There is room. The die is 100,800 um2, and after the partitions of route-6 and route-7, the 24 macros and
 the keep-out about 40,000 um2 remain for the top's own cells, which are about
 2,900 um2 before scan. The top is placed at a density of 0.60 and the partition at 0.66.
 
@@ -1088,7 +1093,7 @@ Placement:
 
 - The partitions stand against the west core edge in lane order from north to south, lanes 0
   and 1 above the keep-out and lanes 2 and 3 below it. The channels between them are planned at
-  6 um, against 12 um allowed. After snapping to the rows the own floorplan check of route-6
+  6 um, against 12 um allowed. After snapping to the rows the own floorplan check of route-6 and route-7
   reads 6.21 um between lanes 0 and 1 and 5.92 um between lanes 2 and 3. The gap that holds
   the keep-out is not a channel between partitions.
 - The keep-out is 30 um wide and 40 um high, centred on the mid-height of the west edge. It

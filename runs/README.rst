@@ -125,6 +125,16 @@ hold at the fast corner. Each run that decided something has a record here.
      - 0
      - 0 (router, both levels); sign-off routing and DRC clean
      - fhr_lane 4,351, barbuda_fhr 15,415
+   * - route-7
+     - ``make signoff`` from a clean checkout of 2e957d0 at 12 threads: fhr_lane as route-6,
+       signoff-13 and signoff-14 (``--release``) SIGNOFF PASS; barbuda_fhr with scan segments
+       and the tree's global-route check, signoff-15 (SIGNOFF FAIL), check-16
+     - fhr_lane +136.3; barbuda_fhr +10.9 (clk_core, sign-off)
+     - 0
+     - fhr_lane +8.1; barbuda_fhr -98.6 at FF, 550 endpoints (sign-off)
+     - 0
+     - 0 (router, both levels); sign-off routing and DRC clean
+     - fhr_lane 4,351, barbuda_fhr 15,221
 
 Hold is shown before the clock tree for the placed runs, which the tree step repairs.
 Testbench runs:
@@ -169,6 +179,7 @@ Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `route-1 <route-1.r
 `route-4 <route-4.rst>`_ (with eco-3, signoff-6 and signoff-7),
 `route-5 <route-5.rst>`_ (with signoff-8 and check-9),
 `route-6 <route-6.rst>`_ (with signoff-10, signoff-11 and check-12),
+`route-7 <route-7.rst>`_ (with signoff-13 to signoff-15 and check-16),
 `bench-1 <bench-1.rst>`_,
 `bench-2 <bench-2.rst>`_, `coverage-1 <coverage-1.rst>`_, `bench-3 <bench-3.rst>`_,
 `bench-5 <bench-5.rst>`_.

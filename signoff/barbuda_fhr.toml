@@ -199,10 +199,10 @@ reason = "each synchronized reset clears both halves of its toggle handshakes, t
 
 [[crossing]]
 scheme = "reset"
-from = ["rx_rst*_n", "tx_rst_n", "smp_rst_n"]
+from = ["rx_rst*_n", "smp_rst_n"]
 to = ["g_consumer_rst[*].u_sync.meta_n", "g_consumer_rst[*].u_sync.sync_n"]
 modes = ["func"]
-reason = "asserted at once and released through a clk_core reset synchronizer each, which tells the register block that the consumers of the static configuration are held"
+reason = "asserted at once and released through a clk_core reset synchronizer each, which tells the register block that the consumers of the static configuration are held; tx_rst_n's is the same two flops as u_tx_control.u_tx_rst_at_core, which synthesis keeps in its place, under the tx_rst_n entry above"
 
 [[crossing]]
 scheme = "static"

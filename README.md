@@ -8,115 +8,111 @@ four antennas into a symbol grid that four AXI4-Stream outputs play to the iFFT.
 ASAP7 with clk_core at 1.0 GHz, four recovered lane clocks, 24 SRAMs, a top level `barbuda_fhr`
 and one lane partition `fhr_lane` placed four times.
 
-![Top level of route-6, placement: the four lane partitions on the west edge with the keep-out between lanes 1 and 2, the eight deskew SRAMs beside them and the sixteen grid SRAMs in four columns](runs/route-6/barbuda_fhr_placement.png)
+![Top level of route-7, placement: the four lane partitions on the west edge with the keep-out between lanes 1 and 2, the eight deskew SRAMs beside them and the sixteen grid SRAMs in four columns](runs/route-7/barbuda_fhr_placement.png)
 
-The design is **not signed off**. The lane partition `fhr_lane` is signed off: its full run on
-route-6's layout gave SIGNOFF PASS (signoff-10, runs/route-6.rst), at 58.55% utilization and
-with electrical limits in its timing views. The top `barbuda_fhr` was built again on those
-views (route-6) and its full sign-off run (signoff-11) gives SIGNOFF FAIL: 24 checks pass,
-routing, DRC, LVS, gatesim, mutants, crossings and hold at every corner among them, and it
-misses setup by 12.5 ps at `scan_in[7]`, clk_core port skew by 3.3 ps, clock-pin slew at TT
-by 4.6 ps and its IR share by 0.06%. Each miss has a row in `signoff/pending`, as does the
-sign-off tool's view of the west ports (a 'tool:' row, with `make own-ports` standing in), and
-a run of those checks with the rows (check-12) leaves them open with no FAIL.
-Flat clk_core skew is 256.6 ps against 100 ps, worse than route-5's 166.6 ps. No `make signoff`
-from a clean checkout has been run.
+The design is **not signed off**. Route-7 is one `make signoff` from a clean checkout of commit
+2e957d0 (12 threads, 4 h 40 min, runs/route-7.rst). In it the lane partition `fhr_lane` gives
+SIGNOFF PASS, with and without the release bars (signoff-13, signoff-14), at 58.55%
+utilization. The top `barbuda_fhr` gives SIGNOFF FAIL (signoff-15): 20 checks pass, routing,
+DRC, LVS, gatesim, bench, coverage, mutants, power and setup at every corner among them, and it
+misses hold by up to 98.6 ps at FF (550 endpoints), slew on 16 pins and its IR share (2.30%),
+all three from the clock gates' long hook branches, besides the four faults that the build
+found in changes not built before (below). The stale pending rows went, each miss has a row in
+`signoff/pending`, and check-16 runs those checks with the rows. Flat clk_core skew is
+276.5 ps against 100 ps: the third tree design to miss it, now from the gated registers alone.
+The 'tool:' row for the west ports stands, tried again with signoff 1.6d.
 
 The RTL is frozen. Later RTL changes need a reason from a report, a review finding or a failing
-test, and each is recorded in runs/. Eight have been made since the freeze: two for the gatesim
+test, and each is recorded in runs/. Ten have been made since the freeze: two for the gatesim
 failures of signoff-1 and signoff-2 (runs/route-2.rst), three for the failing skew and long
-runs and the rtl check (runs/route-3.rst), and three in route-6: the transmit lanes defined
-through their reset, a mute request dropped in the cycle after a swap, and a counter cleared on
-the edge its read samples (runs/route-6.rst).
+runs and the rtl check (runs/route-3.rst), three in route-6 (runs/route-6.rst), and two for
+`make own-static` and `make own-rate-margin` (runs/bench-5.rst), built first in route-7.
 
 ## Targets and measured results
 
-Layout figures are route-6's: the partition built from commit 3d90d89 and the top from
-1664c64 with that partition. Function figures are signoff-11's bench on the RTL of 017f3df.
+Every figure is route-7's, from commit 2e957d0 built by `make signoff`: the sign-off runs
+signoff-13 (partition) and signoff-15 (top), and the own checks of that build.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| relay throughput, `relay_blocks_per_kcycle` | at least 2,000 | 2,000.0 | signoff-11, workload |
-| decompression, `prb_per_kcycle` | at least 500 | 500.0 | signoff-11, workload |
-| relay latency, `relay_latency_ps` | at most 80,000 | 78,212 | signoff-11, latency |
-| skew run: lane skew, port offset | 180 ns, 100 ppm | 180.7 ns, 100 ppm | signoff-11, skew seed 1 |
-| skew run: FCS errors, FIFO overflows, frames | 0, 0, at least 200 | 0, 0, 210 on RTL; the gate-level runs of the final netlists pass (22 of 22) | signoff-11, bench and gatesim |
-| coverage, lines and branches | at least 90% | top 99.9% and 99.6%, partition 100% and 100% | signoff-11, signoff-10 |
-| mutants caught | 85% of 30, 70% of 20 | main bench alone: top 93.3% and 100%, partition 93.3% and 80% (signoff-11 with the second bench: 90% and 100%) | main bench runs of this landing; signoff-11 |
-| fhr_lane full sign-off run | SIGNOFF PASS | SIGNOFF PASS, 26 checks; setup +136.3 ps, hold +8.1 ps | signoff-10 |
-| barbuda_fhr full sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 24 checks pass (miss) | signoff-11 |
-| partition utilization | 58%, accepted 57% to 59% | 58.55% | route-6, own-floorplan |
-| fhr_lane static IR drop | at most 1.5% | 0.22%, 5.30 mW | signoff-10 |
-| top static IR drop | at most 1.5% (top's share) | VDD 1.56%, VSS 1.50% (miss) | signoff-11 |
-| static IR drop, both levels added | at most 3% | VDD 1.78%, VSS 1.71% | route-6, own-ir |
-| top setup at sign-off, func and shift | not negative | -12.5 ps func SS at `scan_in[7]` (miss), +136.0 ps shift SS | signoff-11 |
-| top hold at sign-off, every corner | not negative | +19.7 ps SS, +11.2 ps TT, +3.9 ps FF | signoff-11 |
-| top slew at sign-off | 320 ps | every pin within the limit at every corner | signoff-11 |
-| top clock-pin slew | 60 ps at TT | 64.6 ps at 15 gated registers (miss) | signoff-11 |
-| top port skew at port registers | 50 ps | 53.3 ps clk_core (miss) | signoff-11 |
-| top cells | at most 174,000 logic cells | 86,979 | signoff-11 |
-| die area | at most 100,900 um2 | 100,847 um2 (259.2 x 389.07 um) | signoff-11 |
-| top detailed route | no violation | 0 violations, 59 min at 12 threads | route-6 |
-| flat setup and hold, both netlists, SS and FF | not negative | clk_core setup -36.9 ps at `scan_in[7]` (miss); hold +7.1 ps FF; every other clock passes | route-6, own-sta |
-| flat clk_core insertion and skew | at most 595 ps and 100 ps | 534.4 ps and 256.6 ps at SS (skew miss) | route-6, own-clocks |
-| flat tx_clk, rx_clk insertion and skew | 595 and 100 ps, 350 and 80 ps | pass; tx_clk 43.7 ps skew at FF | route-6, own-clocks |
-| Gray bus crossings, flat, 88 buses | bit skew at most 150 ps, path at most 1.0 ns | all pass at SS and FF (worst 59.7 ps and 149.4 ps) | route-6, own-crossings |
-| channels between partitions | at most 12 um | 6.21 and 5.92 um | route-6 |
-| SLVT share | at most 32% | partition 21.9%, top 11.5%, chip 16.9% | route-6 |
-| scan shift, final netlists | every chain | every chain of both levels passes | route-6, own-scan |
-| four-state, top RTL and partition netlist | no control output unknown after reset | pass; `tx_data` defined from the first tx_clk edge in reset | route-6, own-xcheck |
-| reset sweep, RTL and final netlists | no transfer lost, no port accepting in reset | 491 of 491 cases on each | route-6, reset-sweep |
-| static crossings hold under running consumers | no change while the consumer runs | the core reset alone changes them (miss) | route-6 RTL, own-static |
-| rate adapter fill margin | 0.85 blocks at every read | 0.80 blocks on inserted idles (miss) | route-6 RTL, own-rate-margin |
+| relay throughput, `relay_blocks_per_kcycle` | at least 2,000 | 2,000.0 | signoff-15, workload |
+| decompression, `prb_per_kcycle` | at least 500 | 500.0 | signoff-15, workload |
+| relay latency, `relay_latency_ps` | at most 80,000 | 78,212 | signoff-15, latency |
+| skew run: lane skew, port offset | 180 ns, 100 ppm | 180.7 ns, 100 ppm | signoff-15, skew seed 1 |
+| skew run: FCS errors, FIFO overflows, frames | 0, 0, at least 200 | 0, 0, 210 on RTL; the gate-level runs of both final netlists pass (24 of 24) | signoff-15, bench and gatesim |
+| coverage, lines and branches | at least 90% | top 99.9% and 99.6%, partition 100% and 100% | signoff-15, signoff-13 |
+| mutants caught, main bench alone | 85% of 30, 70% of 20 | top 93.3% and 95.0%, partition 93.3% and 80.0% | signoff-15, signoff-14 |
+| fhr_lane full sign-off run | SIGNOFF PASS | SIGNOFF PASS, 26 checks; setup +136.3 ps, hold +8.1 ps; also with `--release` | signoff-13, signoff-14 |
+| barbuda_fhr full sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 20 checks pass (miss) | signoff-15 |
+| partition utilization | 58%, accepted 57% to 59% | 58.55% | route-7, own-floorplan |
+| fhr_lane static IR drop | at most 1.5% | 0.22%, 5.30 mW | signoff-13 |
+| top static IR drop | at most 1.5% (top's share) | VDD 2.30%, VSS 2.04% (miss) | signoff-15 |
+| static IR drop, both levels added | at most 3% | VDD 2.52%, VSS 2.24% | route-7, own-ir |
+| top setup at sign-off, func and shift | not negative | +10.9 ps func SS, +101.9 ps shift SS | signoff-15 |
+| top hold at sign-off, every corner | not negative | -29.4 ps SS, -72.2 ps TT, -98.6 ps FF (miss) | signoff-15 |
+| top slew at sign-off | 320 ps | 16 pins over, up to 743 ps (miss) | signoff-15 |
+| top clock-pin slew | 60 ps at TT | 45.5 ps | signoff-15 |
+| top port skew at port registers | 50 ps | 18.6 ps | signoff-15 |
+| top cells | at most 174,000 logic cells | 86,942 | signoff-15 |
+| die area | at most 100,900 um2 | 100,847 um2 (259.2 x 389.07 um) | signoff-15 |
+| top detailed route | no violation | 0 violations, 72 min at 12 threads | route-7 |
+| flat setup and hold, both netlists, SS and FF | not negative | clk_core hold -98.6 ps FF (miss); shift setup -6.7 ps SS into `u_lane3` on rx_clk3 (miss); clk_core setup +10.9 ps | route-7, own-sta |
+| flat clk_core insertion and skew | at most 595 ps and 100 ps | 626.9 ps and 276.5 ps at SS (miss); 102.2 ps without the gated registers | route-7, own-clocks |
+| flat tx_clk, rx_clk insertion and skew | 595 and 100 ps, 350 and 80 ps | pass; tx_clk 55.8 ps skew at SS | route-7, own-clocks |
+| Gray bus crossings, flat, 88 buses | bit skew at most 150 ps, path at most 1.0 ns | all within both at SS and FF (worst 69.8 ps and 162.7 ps); the check fails on 8 unannotated drivers (miss) | route-7, own-crossings |
+| channels between partitions | at most 12 um | 6.21 and 5.92 um | route-7, own-floorplan |
+| SLVT share | at most 32% | partition 21.9%, top 9.7%, chip 16.0% | route-7, own-floorplan |
+| scan shift, final netlists | every chain | chains 4 to 7 read 4,107 flops against 5,754 (miss); all others pass | route-7, own-scan |
+| four-state, top RTL and partition netlist | no control output unknown after reset | pass; `tx_data` defined from the first tx_clk edge in reset | route-7, own-xcheck |
+| reset sweep, RTL and final netlists | no transfer lost, no port accepting in reset | 491 of 491 cases on each | route-7, reset-sweep |
+| static crossings hold under running consumers | no change while the consumer runs | pass | route-7, own-static |
+| rate adapter fill margin | 0.85 blocks at every read | 15 of 16 corners; 477 ns lane skew at -100 ppm underflows (miss) | route-7, own-rate-margin |
+| west ports, own stand-in for port_buffers | each alone with its partition pin | 644 pass; `rx_rst0_n` to `rx_rst3_n` also feed top logic (miss) | route-7, own-ports |
 
 ## Open items
 
 Each miss stands in `signoff/pending` with its figure and cause.
 
-- The top's clk_core tree (route-6): each clock gate now hangs on the register tree by a hook
-  of its own and the stand-in gate tree is gone, but the hooks that reach far for an early net
-  hang a long branch on one buffer beside the upper net's driver. The routed delays of those
-  branches differ from the tree step's estimate, so flat skew is 256.6 ps (gated registers
-  358.6 to 534.4 ps, SRAM clock pins 277.9 to 516.4 ps, ungated registers 420.2 to 517.9 ps).
-  The same branches leave 15 gated registers at 64.6 ps clock-pin slew at TT, a port register
-  53.3 ps early, and a cluster of clock buffers where the top's IR drop reaches 1.56%. Next:
-  branches with a buffer at each end, a correction that keeps each hook's best net, and the
-  estimate checked against global routing.
-- Setup from `scan_in[7]` to `u_lane3/scan_in[1]` misses by 12.5 ps at sign-off and 36.9 ps
-  flat. The flow's 45 ps margin on the clk_core scan inputs was taken out, and the partitions'
-  `scan_in[1]` pins still stand at their south-east corners, about 380 um from the north scan
-  ports for `u_lane3`. The pins must be placed, or the chains ordered, nearer the ports.
-- The core reset alone returns `WIN_OPEN`, `WIN_CLOSE` and `AM_INTERVAL` to their reset values
-  while the symbol timer and the partitions' receive sides run, so the static crossing's reason
-  holds for host writes only (`make own-static`). The register block would have to hold them
-  until their consumers are in reset.
-- The rate adapter's reads on inserted idles have 0.80 blocks of slack against the 0.85 that
-  the pointer crossing needs at `FILL_TARGET` 43 (`make own-rate-margin`); a threshold raised
-  while no relay pair has arrived passed 15 of 16 corners on a trial copy of the RTL. The
-  corner at 477 ns of lane skew, beyond the 180 ns required, underflows either way.
-- The routed fix-up after the closing swaps was stopped in route-6: it changed one buffer and
-  its router ran over the whole die with 606 violations after its first iteration. The signed
-  off database is the swapped one, and no slew is over the limit in it.
+- The clock gates' hook branches (route-7). Each gate hangs on an upper net of the register
+  tree through a buffer beside that net's driver, so its branch is one wire of up to 315 um.
+  Two such branches of equal length and layers read 42 and 70 fF extracted, 111 and 261 ps of
+  wire delay at FF, which the global-route estimate that set the pad buffers did not show; and
+  wire delay does not shrink at FF as cell delay does. Gated registers spread 350.4 to
+  626.9 ps, against 403.5 to 505.7 ps for every other sink, which the SRAM pins now join.
+  The same branches give the hold misses between gated FIFO entries, the slew misses on
+  ten clock pins and the IR hot spot at a hook buffer. Next: branches buffered every 60 to
+  80 um, or gates hung on nets near them, and a routed hold repair meanwhile.
+- `rx_rst0_n` to `rx_rst3_n`: since bench-5 they also feed four top reset synchronizers and an
+  OR gate, 42 to 321 um from the west ports, whose nets the flow leaves unbuffered; two reach
+  660 ps of slew and `make own-ports` fails on all four. They need a port buffer, or the
+  synchronizers must take the reset from the partitions.
+- Scan segment net names: the top's netlist joins each partition's `scan_out[1]` to its port
+  (structure: four nets with two drivers; own-scan chains 4 to 7; 8 unannotated drivers in
+  own-sta, own-clocks, own-crossings and handoff-check). The database and GDS are right.
+  `flow/lib/scan.tcl` renames the net since commit c69047d; no layout has been built with it.
+- Shift-mode setup -6.7 ps at SS in flat timing from `lane_core_rst_n[0]` (clk_core) to
+  `u_lane3/g_rx[3].u_fifo.wr_index[3]` (rx_clk3); not traced. The top on the partition's views
+  shows no such miss.
+- The rate adapter's corner at 477 ns of lane skew, beyond the 180 ns required, underflows 24
+  times with 0.04 blocks of relay slack; the other 15 corners pass with at least 2.33 blocks.
 - Sign-off tool limit, a 'tool:' row: the command takes the partitions' pins for logic and so
-  finds the 644 west ports unbuffered. `make own-ports` stands in: each west port's net joins
-  only the port and its partition pin, 1.01 um of wire, and the partition's own run passes
-  port_buffers.
-- The benches are one main bench now: the second bench's runs ride on three of its runs as
-  second plusargs. With it alone the top's mutants are caught 28 of 30 and 20 of 20, the
-  partition's 28 of 30 and 16 of 20 (runs on the RTL of this landing, not a `--release` run,
-  which refuses `--only`). A new test (`stray_blocks`) catches the descrambler control-bit
-  mutant. `make formal` proves the parser's `header_pos` reset value and the PRB aligner's
-  lane-11 write invisible at the outputs (the latter with a proved bound of 16 on `lx_count`),
-  and the partition's RX FIFO synchronizer stage under the minimum reset lengths. The
-  partition's `meta_n` stage stuck at 1 stays an undecided proof. Two partition survivors
-  come from route-6's transmit change (`tx_reset` stuck at 0 in `rephase`, gearbox
-  `tail[22]` inverted) and two more (`candidate` in the marker lock, `wr_take` in a FIFO's
-  write pointer) have not been traced.
-- The bench runs take 42 s together on a quiet machine, against the 40 s that the bench check
-  asks for; its bench check passes with a note.
-- `make own-rate-margin` has no self-test on a bad input of its own.
-- The hand-off SDCs source the sign-off command's `/opt/signoff/sdc.tcl`, and `make handoff`
-  and `make handoff-check` have not been run on route-6 (they were on route-5).
+  finds the 644 west ports unbuffered; signoff 1.6d gives the same. `make own-ports` stands
+  in: each west port's net joins only the port and its partition pin, 1.01 um of wire, and
+  the partition's own run passes port_buffers. In route-7 the stand-in fails on the four rx
+  resets above.
+- Mutants: top survivors 11 (PRB aligner lane-11 write), 14 (parser `header_pos` reset
+  value) and 92 (the idle raise's quiet counter, which only `make own-rate-margin` catches);
+  `make formal` proves 11 and 14 invisible at the outputs. Partition survivors 0 and 9, and
+  93, 95, 98 and 106 (signoff-14): the RX FIFO synchronizer stage is proved invisible under
+  the minimum reset lengths, `meta_n` stuck at 1 stays an undecided proof, and the others
+  have not been traced.
+- The bench runs took 64 s together in signoff-15, beside the flat checks, against the 40 s
+  that the bench check asks for; it passes with a note.
+- The routed fix-up after the closing swaps (`FHR_TOP_ECO_FIX=1`) is off: on route-6 its
+  router ran over the whole die without converging. It was not run on route-7.
+- The hand-off SDCs source the sign-off command's `/opt/signoff/sdc.tcl`.
+- Release 1.0 is not made: the top is not signed off, and its hand-off netlist is wrong on the
+  four scan nets above.
 
 ## Use
 
@@ -154,8 +150,9 @@ The project's own checks, each with a self-test on a bad input in CI:
 
 The SDC sets no clock-path slew limit, so no clock slew script is needed. `build/` holds every
 result and is never committed. Placement and routing repeat exactly only at the thread count
-that a run used: the recorded partition (route-6) ran at `NUM_CORES=6` and the recorded top
-(route-6) at 12, while `make signoff` builds both at one count (`THREADS`, 8 unless set).
+that a run used: `make signoff` builds both levels at one count (`THREADS`, 12 unless set), as
+route-7 did, with the RTL checks and the partition's sign-off run beside the layout on
+`SIDE_THREADS` (3).
 
 ## Where things are
 
