@@ -47,8 +47,8 @@ Scan segments (``flow/lib/scan.tcl``, ``FHR_SCAN_SEGMENTS``)
 
 Clock gates and SRAM pins checked on a global route (``flow/barbuda_fhr/clock.tcl``)
    Route-6's gated registers spread from 359 to 534 ps routed, where the tree step's
-   placement estimate had put them within 29 ps, because the estimate read the long hook
-   branches far from their routed delay. The hooks now aim 30 ps early
+   placement estimate had put 10% to 90% of all sinks within 29 ps, because the estimate read
+   the long hook branches far from their routed delay. The hooks now aim 30 ps early
    (``FHR_CLOCK_HOOK_BIAS``). The step then routes globally, times the tree on that route, and
    hangs a chain of pad buffers (BUFx2, about 27 ps each) beside each gate and SRAM clock pin
    that arrives early, until it reaches the median of the ungated sinks (an SRAM 20 ps ahead
