@@ -18,7 +18,8 @@ DRC, LVS, gatesim, bench, coverage, mutants, power and setup at every corner amo
 misses hold by up to 98.6 ps at FF (550 endpoints), slew on 16 pins and its IR share (2.30%),
 all three from the clock gates' long hook branches, besides the four faults that the build
 found in changes not built before (below). The stale pending rows went, each miss has a row in
-`signoff/pending`, and check-16 runs those checks with the rows. Flat clk_core skew is
+`signoff/pending`, and check-16 runs those checks again with the rows: each is OPEN or PASS,
+with no FAIL. Flat clk_core skew is
 276.5 ps against 100 ps: the third tree design to miss it, now from the gated registers alone.
 The 'tool:' row for the west ports stands, tried again with signoff 1.6d.
 
