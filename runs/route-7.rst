@@ -197,16 +197,18 @@ What each is:
   flop's SI, which ``scan_en = 0`` leaves unread. The rtl check also leaves 110 registers'
   next states undecided (``u_relay.u_check.s4_data`` among them), which route-6's run settled
   by random cycles; it names no other difference than these four pins, not traced further.
-- record: the figures moved with the layout; check-16 records them.
+- record: the figures moved with the layout; check-16 wrote the new ones to runs/signoff.csv
+  for the checks that it ran (see below).
 
 check-16 (``route-7/check-16.txt``) runs the failed checks again with the new rows and the
-crossing fix, as three runs with their own folders, on the same build:
+crossing fix, as runs with their own folders, on the same build:
 ``--only lock,size,electrical,slack,clocks,ir,exceptions,constrained -j 6 --record``,
 ``--only lock,equiv,rtl,crossings,structure -j 6`` and ``--only lock,rtl -j 4``. Lock, size,
 clocks (28 of 28), crossings (15 of 15), exceptions and constrained pass; electrical, slack,
 ir, structure and equiv are OPEN under their rows, with no FAIL. The second run's rtl check
 ended in ERROR on the undecided registers, which then got their row, and the third run gives
-rtl OPEN. The first run wrote 8 figures to runs/signoff.csv.
+rtl OPEN. The first run wrote 8 figures to runs/signoff.csv, and a fourth,
+``--only lock,routing,parasitics -j 8 --record``, passes both and wrote the wire length.
 
 Own checks
 ----------

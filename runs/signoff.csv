@@ -23,7 +23,7 @@ barbuda_fhr,power_mw,180.839
 barbuda_fhr,setup_slack_ns,0.010928
 barbuda_fhr,synth_cells,94843
 barbuda_fhr,timed_endpoints,75017
-barbuda_fhr,wire_length_um,1.16812e+06
+barbuda_fhr,wire_length_um,1.09243e+06
 fhr_lane,bench_cycles,48162
 fhr_lane,bench_end_to_end_blocks_per_kcycle,1550.1
 fhr_lane,bench_line_rate_blocks_per_kcycle,1562.6
