@@ -26,12 +26,12 @@ own-floorplan:
 	$(OWN_FIGURES) --lane $(LANE_FINAL)/6_final.odb --top $(TOP_FINAL)/6_final.odb \
 	  --report $(OWN_LAYOUT_BUILD)/floorplan.txt
 
-# Every west port but tx_clk and tx_rst_n goes straight to its partition pin: four lanes of
-# rx_clk, rx_rst_n, 80 rx_data and 80 tx_data bits.
+# Every west port but tx_clk and the resets goes straight to its partition pin: four lanes of
+# rx_clk, 80 rx_data and 80 tx_data bits.
 own-ports:
 	mkdir -p $(OWN_LAYOUT_BUILD)
 	$(OWN_PORTS) --top $(TOP_FINAL)/6_final.odb --lane-report $(SIGNOFF_REPORTS)/fhr_lane/report.json \
-	  --lane-layout $(LANE_FINAL)/6_final.odb --ports 648 --report $(OWN_LAYOUT_BUILD)/ports.txt
+	  --lane-layout $(LANE_FINAL)/6_final.odb --ports 644 --report $(OWN_LAYOUT_BUILD)/ports.txt
 
 own-ir:
 	mkdir -p $(OWN_LAYOUT_BUILD)

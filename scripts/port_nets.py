@@ -14,9 +14,10 @@ import odb
 # fall between the partition's port budget and the SerDes, where no port buffer check sees it.
 MAX_WIRE_UM = 3.0
 
-# tx_clk feeds the top's clock tree and tx_rst_n its reset synchronizer, so both meet the top's
-# own cells and are left to the sign-off command.
-TOP_FED = ("tx_clk", "tx_rst_n")
+# tx_clk feeds the top's clock tree, and tx_rst_n and rx_rst0_n to rx_rst3_n the top's reset
+# synchronizers (the consumer resets that the register file watches), so these meet the top's
+# own cells through port buffers and are left to the sign-off command.
+TOP_FED = ("tx_clk", "tx_rst_n", "rx_rst0_n", "rx_rst1_n", "rx_rst2_n", "rx_rst3_n")
 
 # Lane N's ports (rx_data2[7], rx_rst2_n, rx_clk2) meet the pins of u_laneN without the lane digit
 LANE_PORT = re.compile(r"^([a-z_]+?)(\d+)(_n)?(\[\d+\])?$")

@@ -110,8 +110,78 @@ proc fhr_best_net {pin nets target {full {}} {reach_um ""}} {
 # the reach, so that a long branch hangs on a strong buffer of its own and loads the upper net
 # with one input pin only. Long branches on the upper nets themselves slowed the whole register
 # tree by 150 ps in a trial.
+#
+# A branch longer than FHR_CLOCK_REPEATER_UM gets repeaters at that spacing on the straight line
+# from the hook buffer to the pin. Route-7's branches were single wires of up to 315 um: two of
+# the same length and layers read 42 and 70 fF extracted, and 111 and 261 ps of wire delay at FF,
+# where the estimates before routing had read neither, and a wire's delay does not shrink with
+# the corner as the cells' do. Repeated, no branch wire is longer than the spacing.
+set ::fhr_repeaters [dict create]
+set ::fhr_repeater_count 0
+
+proc fhr_repeaters_remove {buffer} {
+  set name [$buffer getName]
+  if {![dict exists $::fhr_repeaters $name]} {
+    return
+  }
+  set chain [dict get $::fhr_repeaters $name]
+  set output [$buffer findITerm Y]
+  set branch [[[lindex $chain end] findITerm Y] getNet]
+  set nets [list [$output getNet]]
+  foreach repeater [lrange $chain 0 end-1] {
+    lappend nets [[$repeater findITerm Y] getNet]
+  }
+  $output disconnect
+  foreach repeater $chain {
+    odb::dbInst_destroy $repeater
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+  $output connect $branch
+  dict unset ::fhr_repeaters $name
+}
+
+proc fhr_repeaters_add {buffer pin} {
+  set block [ord::get_db_block]
+  set output [$buffer findITerm Y]
+  set branch [$output getNet]
+  lassign [$buffer getLocation] x0 y0
+  lassign [fhr_iterm_xy $pin] x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set spacing [expr {$::env(FHR_CLOCK_REPEATER_UM) * $::fhr_units}]
+  set count [expr {int(ceil(double($length) / $spacing)) - 1}]
+  if {$count < 1} {
+    return
+  }
+  set master [[ord::get_db] findMaster $::env(FHR_CLOCK_REPEATER)]
+  set chain {}
+  $output disconnect
+  set net [odb::dbNet_create $block clkrep_net_[incr ::fhr_repeater_count]]
+  $net setSigType CLOCK
+  $output connect $net
+  for {set k 1} {$k <= $count} {incr k} {
+    set repeater [odb::dbInst_create $block $master clkrep_$::fhr_repeater_count]
+    set share [expr {double($k) / ($count + 1)}]
+    $repeater setLocation [expr {round($x0 + $share * ($x1 - $x0))}] \
+      [expr {round($y0 + $share * ($y1 - $y0))}]
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $net
+    if {$k < $count} {
+      set net [odb::dbNet_create $block clkrep_net_[incr ::fhr_repeater_count]]
+      $net setSigType CLOCK
+    } else {
+      set net $branch
+    }
+    [$repeater findITerm Y] connect $net
+    lappend chain $repeater
+  }
+  dict set ::fhr_repeaters [$buffer getName] $chain
+}
+
 proc fhr_hook {hook net pin} {
   set buffer [$hook getInst]
+  fhr_repeaters_remove $buffer
   set driver [fhr_driver $net]
   set far [expr {[fhr_manhattan $driver $pin] > $::env(FHR_CLOCK_PIN_REACH) * $::fhr_units}]
   set master [lindex $::env(CTS_BUF_LIST) [expr {$far ? 0 : "end"}]]
@@ -124,6 +194,9 @@ proc fhr_hook {hook net pin} {
     $hook disconnect
   }
   $hook connect $net
+  if {$far} {
+    fhr_repeaters_add $buffer $pin
+  }
 }
 
 proc fhr_refresh {} {
@@ -287,7 +360,9 @@ for {set round 0} {$round < 6} {incr round} {
 # layers and length, and a chain of pad buffers beside each pin then brings the pin to its
 # target on the global route's estimate: a gate's registers to the register tree's median, an
 # SRAM FHR_SRAM_CLOCK_LEAD ps ahead of it. Each round sets every chain's length from its miss
-# and the delay that a pad buffer has shown so far. A pin that arrives late keeps no pad.
+# and the delay that a pad buffer has shown so far. A pin that arrives late by more than a pad
+# keeps no pad and moves its hook to an upper net that arrives earlier by its miss, in every
+# round but the last; route-7 left 23 pins late by 10 to 101 ps, since it could not move them.
 proc fhr_refresh {} {
   estimate_parasitics -global_routing
 }
@@ -346,6 +421,7 @@ set pad_delay $::env(FHR_PAD_DELAY)
 for {set round 0} {$round < $::env(FHR_PAD_ROUNDS)} {incr round} {
   set worst 0.0
   set changed 0
+  set moved 0
   set shown {}
   global_route -start_incremental
   foreach {pin hook root target_unused bias_unused} $hooks {
@@ -358,6 +434,17 @@ for {set round 0} {$round < $::env(FHR_PAD_ROUNDS)} {incr round} {
       lappend shown [expr {($last - $first) / [llength $chain]}]
     }
     set count [expr {max(0, [llength $chain] - round($miss / $pad_delay))}]
+    if {$count == 0 && [llength $chain] == 0 && $miss > $pad_delay &&
+        $round < $::env(FHR_PAD_ROUNDS) - 1} {
+      lassign [dict get $trees $root] nets reference
+      set target [expr {[fhr_arrival [fhr_driver [$hook getNet]]] - $miss}]
+      set best [fhr_best_net $pin $nets $target]
+      if {$best ne [$hook getNet]} {
+        fhr_hook $hook $best $pin
+        incr changed
+        incr moved
+      }
+    }
     while {[llength $chain] < $count} {
       lappend chain [fhr_pad_add $pin $pad_master]
       incr changed
@@ -375,8 +462,8 @@ for {set round 0} {$round < $::env(FHR_PAD_ROUNDS)} {incr round} {
   if {[llength $shown]} {
     set pad_delay [expr {[tcl::mathop::+ {*}$shown] / [llength $shown]}]
   }
-  puts [format "clock pads round %d: worst miss %.1f ps, %d pad buffers changed, %.1f ps a pad" \
-          $round $worst $changed $pad_delay]
+  puts [format "clock pads round %d: worst miss %.1f ps, %d changes (%d late pins moved), %.1f ps a pad" \
+          $round $worst $changed $moved $pad_delay]
   if {$changed == 0} {
     break
   }

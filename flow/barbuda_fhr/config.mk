@@ -73,6 +73,11 @@ export FHR_CLOCK_HOOK_REACH = 320
 # them to their targets on a global route (clock.tcl). Route-6 aimed at the target, and its
 # routed gated registers spread from 359 to 534 ps.
 export FHR_CLOCK_HOOK_BIAS = 30
+# A hook branch longer than 70 um gets a BUFx8 every 70 um (clock.tcl): route-7's unrepeated
+# branches of up to 315 um read up to 261 ps of wire delay at FF, where the estimates had less
+# than half, and gave the gated registers 276 ps of spread and the hold misses.
+export FHR_CLOCK_REPEATER_UM = 70
+export FHR_CLOCK_REPEATER = BUFx8_ASAP7_75t_SL
 export FHR_PAD_BUFFER = BUFx2_ASAP7_75t_SL
 export FHR_PAD_DELAY = 15
 export FHR_PAD_ROUNDS = 4

@@ -3,12 +3,14 @@
 # where no cell can stand. A buffer on these nets can only stand east of the partitions, and
 # their wires then overflowed the global route going round them. The buffers are removed and
 # the nets kept from repair, so each port wire ends at the partition's own input or output
-# buffer.
+# buffer. rx_rst0_n to rx_rst3_n also feed the top's consumer reset synchronizers, up to 300 um
+# east and north of their ports, and keep the port buffers and repair that the placement steps
+# gave them, as tx_rst_n does: unbuffered, route-7's reached its loads at 660 ps.
 set block [ord::get_db_block]
 set buffers {}
 set port_nets {}
 foreach bterm [$block getBTerms] {
-  if {![regexp {^(rx_clk|rx_rst|rx_data|tx_data)\d} [$bterm getName]]} {
+  if {![regexp {^(rx_clk|rx_data|tx_data)\d} [$bterm getName]]} {
     continue
   }
   lappend port_nets $bterm
