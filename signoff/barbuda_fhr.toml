@@ -130,11 +130,15 @@ reason = "this arm needs fdata[1] without fstart[0], and fdata[1] needs the fram
 # SCAN
 # The flow swaps every flop for a scan flop and stitches the chains after synthesis. The RTL
 # reads no scan_in and ties scan_out low.
+# The scan segments feed each partition's clk_core chain input (scan_in[1]) from top flops
+# instead of from scan_in[4] to scan_in[7], as the RTL wires it. Inside the partition that pin
+# reaches only the first scan flop's SI, which scan_en = 0 leaves unread, as the partition's own
+# equivalence run shows; the functional comparison holds the four pins at 0.
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "u_lane0/scan_in[1]" = 0, "u_lane1/scan_in[1]" = 0, "u_lane2/scan_in[1]" = 0, "u_lane3/scan_in[1]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched in the layout flow, after synthesis"
+reason = "scan flops are swapped in and stitched in the layout flow, after synthesis, and the partitions' clk_core chains are fed through top flops"
 
 # CROSSINGS
 # Crossings inside the partitions are judged at their own level.

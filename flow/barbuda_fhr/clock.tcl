@@ -74,10 +74,13 @@ proc fhr_median {iterms} {
   return [lindex $times [expr {[llength $times] / 2}]]
 }
 
-# The tree net whose driver stands within reach of the pin and whose arrival comes closest to
-# the target. Where none within reach comes within FHR_CLOCK_HOOK_TOLERANCE ps of it, the reach
+# The tree net whose driver stands within reach of the pin and whose arrival, with the branch
+# to the pin (FHR_CLOCK_BRANCH_DELAY ps a micron, repeaters included), comes closest to the
+# target. Where none within reach comes within FHR_CLOCK_HOOK_TOLERANCE ps of it, the reach
 # doubles up to FHR_CLOCK_HOOK_REACH um, since the upper nets that arrive early enough are few
-# and far apart. The correction below counts the longer branch in.
+# and far apart. Without the branch term, a pin that the correction below moved to a net
+# further away arrived later by that branch, and route-8's first trial ended its six rounds
+# with a worst miss of 147 ps, 55 of the 72 pins still moving.
 proc fhr_best_net {pin nets target {full {}} {reach_um ""}} {
   lassign [fhr_iterm_xy $pin] pin_x pin_y
   if {$reach_um eq ""} {
@@ -93,7 +96,8 @@ proc fhr_best_net {pin nets target {full {}} {reach_um ""}} {
       if {abs($x - $pin_x) + abs($y - $pin_y) > $reach || [dict exists $full $net]} {
         continue
       }
-      set error [expr {abs([fhr_arrival $output] - $target)}]
+      set branch [expr {$::env(FHR_CLOCK_BRANCH_DELAY) * (abs($x - $pin_x) + abs($y - $pin_y)) / double($::fhr_units)}]
+      set error [expr {abs([fhr_arrival $output] + $branch - $target)}]
       if {$best eq "" || $error < $best_error} {
         set best $net
         set best_error $error
@@ -437,7 +441,9 @@ for {set round 0} {$round < $::env(FHR_PAD_ROUNDS)} {incr round} {
     if {$count == 0 && [llength $chain] == 0 && $miss > $pad_delay &&
         $round < $::env(FHR_PAD_ROUNDS) - 1} {
       lassign [dict get $trees $root] nets reference
-      set target [expr {[fhr_arrival [fhr_driver [$hook getNet]]] - $miss}]
+      set driver [fhr_driver [$hook getNet]]
+      set target [expr {[fhr_arrival $driver] - $miss +
+                        $::env(FHR_CLOCK_BRANCH_DELAY) * [fhr_manhattan $driver $pin] / double($::fhr_units)}]
       set best [fhr_best_net $pin $nets $target]
       if {$best ne [$hook getNet]} {
         fhr_hook $hook $best $pin
