@@ -123,6 +123,54 @@ proc fhr_best_net {pin nets target {full {}} {reach_um ""}} {
 set ::fhr_repeaters [dict create]
 set ::fhr_repeater_count 0
 
+# Places where no repeater may stand: the SRAMs and partitions, and the keep-out's blockage and
+# obstructions, each with FHR_CLOCK_REPEATER_HALO um around it. A repeater on the straight line
+# that falls in one moves to the nearest point outside it. In the first trial they stood where
+# the line fell, on SRAMs among them, and the global route overflowed on M4 and M5 (267).
+set ::fhr_keepouts {}
+proc fhr_keepout_add {box} {
+  set halo [expr {round($::env(FHR_CLOCK_REPEATER_HALO) * $::fhr_units)}]
+  lappend ::fhr_keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+foreach inst [$block getInsts] {
+  if {[$inst isBlock]} {
+    fhr_keepout_add [$inst getBBox]
+  }
+}
+foreach blockage [$block getBlockages] {
+  fhr_keepout_add [$blockage getBBox]
+}
+foreach obstruction [$block getObstructions] {
+  fhr_keepout_add [$obstruction getBBox]
+}
+set ::fhr_core [$block getCoreArea]
+
+proc fhr_outside {x y} {
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set moved 0
+    foreach box $::fhr_keepouts {
+      lassign $box x0 y0 x1 y1
+      if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+        continue
+      }
+      set choices {}
+      foreach {cx cy} [list $x0 $y $x1 $y $x $y0 $x $y1] {
+        if {$cx >= [$::fhr_core xMin] && $cx <= [$::fhr_core xMax] &&
+            $cy >= [$::fhr_core yMin] && $cy <= [$::fhr_core yMax]} {
+          lappend choices [list [expr {abs($cx - $x) + abs($cy - $y)}] $cx $cy]
+        }
+      }
+      lassign [lindex [lsort -integer -index 0 $choices] 0] distance x y
+      set moved 1
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  return [list $x $y]
+}
+
 proc fhr_repeaters_remove {buffer} {
   set name [$buffer getName]
   if {![dict exists $::fhr_repeaters $name]} {
@@ -167,8 +215,8 @@ proc fhr_repeaters_add {buffer pin} {
   for {set k 1} {$k <= $count} {incr k} {
     set repeater [odb::dbInst_create $block $master clkrep_$::fhr_repeater_count]
     set share [expr {double($k) / ($count + 1)}]
-    $repeater setLocation [expr {round($x0 + $share * ($x1 - $x0))}] \
-      [expr {round($y0 + $share * ($y1 - $y0))}]
+    $repeater setLocation {*}[fhr_outside [expr {round($x0 + $share * ($x1 - $x0))}] \
+                               [expr {round($y0 + $share * ($y1 - $y0))}]]
     $repeater setPlacementStatus PLACED
     [$repeater findITerm A] connect $net
     if {$k < $count} {

@@ -78,6 +78,7 @@ export FHR_CLOCK_HOOK_BIAS = 30
 # than half, and gave the gated registers 276 ps of spread and the hold misses.
 export FHR_CLOCK_REPEATER_UM = 70
 export FHR_CLOCK_REPEATER = BUFx8_ASAP7_75t_SL
+export FHR_CLOCK_REPEATER_HALO = 3
 # The hooks choose their net by its arrival plus 0.3 ps a micron of branch: a BUFx8 stage of
 # 70 um of M5 is about 13 ps of cell and 9 ps of wire.
 export FHR_CLOCK_BRANCH_DELAY = 0.3
