@@ -52,7 +52,7 @@ and says where no run covers a part of the fix.
        all 16 missed the 0.85-block bar on idle reads (0.80 to 0.83 blocks). With the insert
        threshold raised while no relay pair arrives, 15 pass in bench-5 with at least 2.33
        blocks, and the longest frames at 477 ns of skew and -100 ppm, beyond the 180 ns
-       required, still underflow 24 times (again in route-7's ``make signoff``)
+       required, still underflow 24 times (again in route-7's ``make signoff`` and in route-8's run)
    * - R3
      - With lane 12 180 ns late, lane 3 loses block lock and regains marker lock on marker
        k+1 while lane 12 still holds marker k from 16,383 blocks earlier. Lane 12 is then read
@@ -96,14 +96,15 @@ and says where no run covers a part of the fix.
        whole AXI4-Stream packet (0 in signoff-11). ``make reset-sweep`` (in CI) applies every
        reset at its minimum length, alone and together, from random flop and SRAM contents and
        in each cycle of one transfer of every crossing, with an access in the first cycle after
-       each reset, and passes 491 cases on the RTL of route-7. ``make reset-sweep-gates``
-       runs the same cases on the final netlists of both levels, and passes 491 on route-7.
+       each reset, and passes 491 cases on the RTL of route-7 and of route-8. ``make reset-sweep-gates``
+       runs the same cases on the final netlists of both levels, and passes 491 on route-7 and on
+       route-8.
        ``make own-static`` runs ``resets`` and ``grid`` with a check that follows
        ``AM_INTERVAL``, ``WIN_OPEN`` and ``WIN_CLOSE`` from the ports and fails on an access
        that returns a value the register rules do not allow. On route-6's RTL ``core_rst_n``
        alone returned ``AM_INTERVAL`` (127 to 16,383) and ``WIN_CLOSE`` (500 to 74) to their
        reset values while lane 0's receive side and the symbol timer ran. The register file
-       now holds them while their consumers run, and both runs pass in bench-5 and in route-7. ``resets``,
+       now holds them while their consumers run, and both runs pass in bench-5, route-7 and route-8. ``resets``,
        ``grid`` and ``registers`` read the kept values and the ignored writes themselves
    * - R6
      - The grid macros power up with random contents, so the first strobe plays 1,272 random
@@ -113,8 +114,9 @@ and says where no run covers a part of the fix.
        Grid writes and the first swap wait for the sweep.
      - ``grid``: every packet is compared with the grid model, which holds zeros wherever no
        PRB was sent. Gatesim repeats every run on both netlists with memories filled at
-       random, and passed 24 of 24 in signoff-15 (route-7). ``make own-xcheck`` runs the top's RTL
-       and the partition's final netlist of route-7 in four states, and passes. The top's run
+       random, and passed 24 of 24 in signoff-15 (route-7) and signoff-19 (route-8). ``make own-xcheck``
+       runs the top's RTL and the partition's final netlist of route-7 (which route-8 reuses) in
+       four states, and passes. The top's run
        qualified no AXI beat, so it does not show the swept contents in the played data
    * - R7
      - Four lanes at 25.78125 Gb/s carry 1.5625 blocks per ns, so a sustained workload can

@@ -7,10 +7,11 @@ and plays its own antennas' symbols to the iFFT on the east edge. The radio-unit
 one instance. Port and register behaviour is in the interface description, and the design
 itself in the specification.
 
-Figures from the layout come from route-7, one ``make signoff`` from a clean checkout, and from
-its sign-off runs, signoff-13 for the partition and signoff-15 for the top. The partition of
-route-7 is route-6's again, figure for figure. A figure that route-7 did
-not measure again keeps the run that made it. Coordinates are in um from the block's south-west
+Figures from the top's layout come from route-8, the top rebuilt from placement on route-7's
+partition, and from its sign-off run signoff-19 and check-20; the partition's come from
+route-7's layout and its runs signoff-13 and signoff-18, which read the same figures. The
+hand-off views and ``make handoff-check`` below are still route-7's: they were not built again
+from route-8. A figure that a later run did not measure again keeps the run that made it. Coordinates are in um from the block's south-west
 corner.
 
 Pins and edges
@@ -284,7 +285,7 @@ The skew run tests 180 ns of skew between the north lanes, and the alignment acc
 The rate adapter absorbs up to 100 ppm between the north and south ports, which the skew run
 tests both ways.
 
-The clock trees are balanced inside the block. Flat timing of route-7 through both levels'
+The clock trees are balanced inside the block. Flat timing of route-8 through both levels'
 netlists reads:
 
 .. list-table::
@@ -296,23 +297,24 @@ netlists reads:
      - skew, SS and FF (ps)
      - target (ps)
    * - ``clk_core``
-     - 626.9, 458.8 (miss)
-     - 276.5, 231.3 (miss)
+     - 535.9, 369.7
+     - 141.1, 107.7 (miss)
      - 595, skew 100
    * - ``tx_clk``
-     - 353.9, 240.2
-     - 55.8, 47.4
+     - 338.7, 228.1
+     - 45.1, 37.2
      - 595, skew 100
    * - ``rx_clkN``
      - 205.4, 123.1
      - 19.7, 12.8
      - 350, skew 80
 
-At SS the top's ungated clk_core registers spread from 420.5 to 471.4 ps and its SRAM clock
-pins from 403.5 to 490.1 ps, and each partition's registers lie within 21.3 ps (461.9 to
-505.7 ps over all four). Its clock-gated registers spread from 350.4 to 626.9 ps, and they
-miss hold at FF and TT against each other (signoff-15: -98.6 ps at FF, 550 endpoints). The
-clock-pin slew at TT (45.5 ps) and the port skew (18.6 ps) pass.
+At SS the top's ungated clk_core registers spread from 421.5 to 473.9 ps, its clock-gated
+registers from 432.5 to 473.1 ps and its SRAM clock pins from 394.8 to 448.2 ps, and each
+partition's registers lie within 21.3 ps (478.7 to 535.9 ps over all four). The skew that
+misses lies between the top's sinks and the partitions' registers. Hold passes at every
+corner (signoff-19: +8.3 ps at FF), and the clock-pin slew at TT (47.8 ps) and the port skew
+(24.0 ps) pass.
 
 Resets
 ------
@@ -453,24 +455,20 @@ figures.
      - 1.5%
      - 0.217%
      - 0.204%
-     - signoff-13
+     - signoff-18
    * - top
      - 1.5%
-     - 2.303% (miss)
-     - 2.040% (miss)
-     - signoff-15
+     - 1.419%
+     - 1.418%
+     - signoff-19
    * - both levels added
      - 3%
-     - 2.519%
-     - 2.244%
-     - route-7, own IR check
+     - 1.635%
+     - 1.622%
+     - route-8, own IR check
 
-The top's worst drops in signoff-15 are at (170.0, 270.3) on VDD and (170.0, 270.0) on VSS,
-at the hook buffer of a readout FIFO entry's clock gate, one of several that stand beside one
-clock tree driver.
-
-The power is 180.7 mW at TT on the workload's activity (signoff-15), with each partition at the
-5.30 mW of its own run (signoff-13). It is an estimate, as below.
+The power is 181.4 mW at TT on the workload's activity (signoff-19), with each partition at the
+5.30 mW of its own run (signoff-18). It is an estimate, as below.
 
 SRAM models
 -----------
@@ -533,10 +531,9 @@ the ports end every clk_core chain, chain 12 included.
      - 10
 
 The project's shift simulation at 100 MHz, with ``scan_mode`` and ``scan_en`` high and every
-reset released, passes every chain of the partition's netlist and chains 0 to 3 and 8 to 15 of
-the top's route-7 netlist. Chains 4 to 7 read 4,107 flops against 5,754 there, because that
-netlist joins each partition's ``scan_out[1]`` to its port (Open items); the layout's chains
-are whole. Chains 4 to 7 set the shift length: 5,754 cycles, 57.5 us. No capture patterns were generated, and the equivalence checks
+reset released, passes every chain of the partition's netlist and all 16 chains of the top's
+route-8 netlist, chains 4 to 7 at 5,754 flops each (on route-7's netlist they read 4,107,
+because that netlist joined each partition's ``scan_out[1]`` to its port). Chains 4 to 7 set the shift length: 5,754 cycles, 57.5 us. No capture patterns were generated, and the equivalence checks
 compare the netlists only with both scan controls at 0.
 
 Hand-off views
@@ -590,21 +587,18 @@ Open items
 
 The design is not signed off. What is open for the integrator:
 
-- signoff-15 ended in SIGNOFF FAIL with 20 checks passed. The top misses hold at every corner
-  (-98.6 ps at FF, 550 endpoints, all between clock-gated registers), slew on 16 pins (the
-  clock gates' long hook branches, and ``rx_rst2_n`` and ``rx_rst3_n``) and its IR share
-  (VDD 2.30%, VSS 2.04%, against 1.5%). Setup passes at every corner and mode.
-- ``rx_rst0_n`` to ``rx_rst3_n`` also feed four top reset synchronizers, 42 to 321 um from the
-  west ports without a buffer; ``make own-ports``, which stands in for the sign-off command's
-  port_buffers at the west ports (a limit of the tool), fails on these four.
-- The top's Verilog netlist of route-7 joins each partition's ``scan_out[1]`` to the top's
-  ``scan_out[4]`` to ``scan_out[7]`` port, a name collision; the database and GDS are right. The
-  hand-off netlist and SPEF of the top are therefore not fit for use on those four nets, and
-  a shift simulation of the netlist reads chains 4 to 7 short.
-- Flat timing misses shift-mode setup by 6.7 ps at SS from ``lane_core_rst_n[0]`` into
-  ``u_lane3``'s RX FIFO, not traced.
-- The flat clk_core skew misses its target, 276.5 ps at SS against 100 ps, and insertion is
-  626.9 ps against 595 ps (route-7).
+- signoff-19 (route-8) ended in SIGNOFF FAIL only on 15 pending rows of route-7's misses
+  that had nothing left under them and one recorded figure (hold) that moved; every check of
+  the design passed. check-20 ran those checks again with the rows removed: each passes, and
+  electrical is OPEN on the tool's row for the west ports alone. No full run has been made
+  with the final rows.
+- The flat clk_core skew misses its target, 141.1 ps at SS against 100 ps (route-8): the
+  partitions' registers arrive up to 62 ps after the top's. Insertion passes (535.9 ps).
+- Flat timing misses shift-mode setup by 7.1 ps at SS from ``lane_core_rst_n[0]`` into
+  ``u_lane3``'s RX FIFO: synthesis merged the four partitions' core reset flops into one.
+  The path ends at D pins that ``scan_en`` high leaves unread in shift, and is live in capture.
+- The hand-off views in ``build/handoff`` and ``make handoff-check`` have not been built from
+  route-8; the route-7 netlist's scan name collision is fixed in route-8's netlist.
 - The abstract blocks every used layer over the block's area, and whether it leaves the
   keep-out open to the SoC has not been checked.
 - The relay latency is 78.2 ns in the latency run of signoff-11 against 80 ns, and the rate

@@ -121,7 +121,7 @@ of skew and 595 ps of insertion delay, and rx_clk has 80 ps and 350 ps. We split
 insertion delay as at most 320 ps from the top pin to a partition pin and at most 250 ps inside
 the partition, and the top's own registers are balanced to the sum.
 
-The final layout of route-7 reads, flat through both netlists (own clock report):
+The final layout of route-8 reads, flat through both netlists (own clock report):
 
 .. list-table::
    :header-rows: 1
@@ -132,27 +132,32 @@ The final layout of route-7 reads, flat through both netlists (own clock report)
      - skew, SS and FF (ps)
      - target (ps)
    * - ``clk_core``
-     - 626.9, 458.8 (miss)
-     - 276.5, 231.3 (miss)
+     - 535.9, 369.7
+     - 141.1, 107.7 (miss)
      - 595, skew 100
    * - ``tx_clk``
-     - 353.9, 240.2
-     - 55.8, 47.4
+     - 338.7, 228.1
+     - 45.1, 37.2
      - 595, skew 100
    * - ``rx_clkN``
      - 205.4, 123.1
      - 19.7, 12.8
      - 350, skew 80
 
-Inside the partition clk_core takes 213.4 ps at SS with 20.2 ps of skew, so about 250 to 290 ps
-lie between the top pin and the partition pins. The clk_core skew lies in the top's clock-gated
-registers. At SS its ungated registers spread from 420.5 to 471.4 ps, its SRAM clock pins from
-403.5 to 490.1 ps and the partitions' registers from 461.9 to 505.7 ps, 102.2 ps in all; its
-clock-gated registers spread from 350.4 to 626.9 ps, on hook branches of up to 315 um of
-single wire whose routed wire delay reached 261 ps at FF, which the tree step's global-route
-estimate did not show, and which does not scale with the corner as the cells do
-(runs/route-7.rst). The same branches give the top's hold
-misses at FF.
+Inside the partition clk_core takes 213.4 ps at SS with 20.2 ps of skew. At SS the top's
+ungated registers spread from 421.5 to 473.9 ps, its clock-gated registers from 432.5 to
+473.1 ps and its SRAM clock pins from 394.8 to 448.2 ps, 79.1 ps in all, and the partitions'
+registers from 478.7 to 535.9 ps: the clk_core skew lies between the top and the partitions,
+whose clock pins the tree step balanced against its global-route estimate of the top
+registers' median (510.1 ps), which the routed top registers came in under (runs/route-8.rst).
+
+Each clock gate and SRAM clock pin hangs on the register tree through a buffer of its own. A
+gate whose registers need an early clock hangs on an upper net, through a buffer beside that
+net's driver and a BUFx8 repeater every 70 um (``FHR_CLOCK_REPEATER_UM``) standing outside the
+macros and the keep-out; the net is chosen by its arrival plus 0.3 ps a micron of branch. The
+tree step then routes globally and sets chains of pad buffers beside early pins, and moves the
+hooks of late pins to earlier nets. Route-7's unrepeated branches of up to 315 um read up to
+261 ps of wire at FF and spread the gated registers over 276.5 ps.
 
 Resets
 ------

@@ -135,6 +135,16 @@ hold at the fast corner. Each run that decided something has a record here.
      - 0
      - 0 (router, both levels); sign-off routing and DRC clean
      - fhr_lane 4,351, barbuda_fhr 15,221
+   * - route-8
+     - barbuda_fhr rebuilt from placement on 2b94261 at 12 threads, on route-7's partition:
+       repeated clock-gate hooks, buffered reset ports; signoff-18 (fhr_lane, SIGNOFF PASS),
+       signoff-19 (barbuda_fhr, SIGNOFF FAIL on stale pending rows only), check-20
+     - fhr_lane +136.3; barbuda_fhr +6.0 (clk_core, sign-off)
+     - 0
+     - fhr_lane +8.1; barbuda_fhr +8.3 at FF (sign-off)
+     - 0
+     - 0 (router); sign-off routing and DRC clean
+     - fhr_lane 4,351, barbuda_fhr 15,142
 
 Hold is shown before the clock tree for the placed runs, which the tree step repairs.
 Testbench runs:
@@ -179,7 +189,8 @@ Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `route-1 <route-1.r
 `route-4 <route-4.rst>`_ (with eco-3, signoff-6 and signoff-7),
 `route-5 <route-5.rst>`_ (with signoff-8 and check-9),
 `route-6 <route-6.rst>`_ (with signoff-10, signoff-11 and check-12),
-`route-7 <route-7.rst>`_ (with signoff-13 to signoff-15 and check-16),
+`route-7 <route-7.rst>`_ (with signoff-13 to signoff-15, check-16 and check-17),
+`route-8 <route-8.rst>`_ (with signoff-18, signoff-19 and check-20),
 `bench-1 <bench-1.rst>`_,
 `bench-2 <bench-2.rst>`_, `coverage-1 <coverage-1.rst>`_, `bench-3 <bench-3.rst>`_,
 `bench-5 <bench-5.rst>`_.
