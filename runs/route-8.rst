@@ -161,7 +161,10 @@ Its figures, against signoff-15 on route-7:
 
 check-20 (``route-8/check-20.txt``) runs, in the project with the locked limits beside it and
 the stale rows removed, ``--only lock,structure,electrical,slack,ir,routing,parasitics,power,size,exceptions,constrained -j 5 --record``
-on the same layout. CHECK20_RESULT
+on the same layout. Lock, size, structure, parasitics, slack (42 of 42), power, routing, IR,
+exceptions and constrained pass, and electrical is OPEN on the 'tool:' row for the west ports
+alone (640 ports; route-7 had 644, the four ``rx_rst`` ports with them). The run is PARTIAL, as
+every ``--only`` run is. It wrote 10 figures to runs/signoff.csv, hold_slack_ns among them.
 
 No full run of the top has been made with the final pending rows.
 

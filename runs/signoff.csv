@@ -16,14 +16,14 @@ barbuda_fhr,core_area_um2,99451.3
 barbuda_fhr,die_area_um2,100847
 barbuda_fhr,excepted_endpoints,2297
 barbuda_fhr,exceptions,29
-barbuda_fhr,hold_slack_ns,-0.098624
+barbuda_fhr,hold_slack_ns,0.008335
 barbuda_fhr,max_delays_ns,1
 barbuda_fhr,period_ns,1
-barbuda_fhr,power_mw,180.839
-barbuda_fhr,setup_slack_ns,0.010928
+barbuda_fhr,power_mw,181.357
+barbuda_fhr,setup_slack_ns,0.006039
 barbuda_fhr,synth_cells,94843
 barbuda_fhr,timed_endpoints,75017
-barbuda_fhr,wire_length_um,1.09243e+06
+barbuda_fhr,wire_length_um,1.08896e+06
 fhr_lane,bench_cycles,48162
 fhr_lane,bench_end_to_end_blocks_per_kcycle,1550.1
 fhr_lane,bench_line_rate_blocks_per_kcycle,1562.6
