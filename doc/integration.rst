@@ -10,8 +10,9 @@ itself in the specification.
 Figures from the top's layout come from route-8, the top rebuilt from placement on route-7's
 partition, and from its sign-off run signoff-19 and check-20; the partition's come from
 route-7's layout and its runs signoff-13 and signoff-18, which read the same figures. The
-hand-off views and ``make handoff-check`` below are still route-7's: they were not built again
-from route-8. A figure that a later run did not measure again keeps the run that made it. Coordinates are in um from the block's south-west
+hand-off views were built again from route-8 by ``make handoff``, and ``make handoff-check``
+passes on them (route-8/handoff-check.txt); the comparison of views and flat timing below is
+route-7's unless it names route-8. A figure that a later run did not measure again keeps the run that made it. Coordinates are in um from the block's south-west
 corner.
 
 Pins and edges
@@ -597,8 +598,10 @@ The design is not signed off. What is open for the integrator:
 - Flat timing misses shift-mode setup by 7.1 ps at SS from ``lane_core_rst_n[0]`` into
   ``u_lane3``'s RX FIFO: synthesis merged the four partitions' core reset flops into one.
   The path ends at D pins that ``scan_en`` high leaves unread in shift, and is live in capture.
-- The hand-off views in ``build/handoff`` and ``make handoff-check`` have not been built from
-  route-8; the route-7 netlist's scan name collision is fixed in route-8's netlist.
+- ``make handoff`` built the views from route-8, whose netlist no longer has route-7's scan
+  name collision, and ``make handoff-check`` passes on them. On route-8 the top's clk_core hold
+  at FF reads +8.3 ps on the partition's views and +3.6 ps flat, so only flat timing gives the
+  lower figure.
 - The abstract blocks every used layer over the block's area, and whether it leaves the
   keep-out open to the SoC has not been checked.
 - The relay latency is 78.2 ns in the latency run of signoff-11 against 80 ns, and the rate

@@ -262,5 +262,13 @@ of the path to ``u_lane3`` lie in the top. The path ends at D pins that ``scan_e
 unread in shift, and is live in capture, where the shift SDC bounds the tester clocks at
 1.0 ns. The partition views that the top's flow and its sign-off run use show no such path.
 
+Hand-off
+--------
+
+``make handoff`` built every view from this build, and ``make handoff-check`` passes
+(``route-8/handoff-check.txt``; the table of the top's slack on the partition's views against
+flat timing is ``route-8/handoff-timing.txt``). clk_core hold at FF reads +8.3 ps on the views
+and +3.6 ps flat, the 4 to 6 ps that flat timing costs a partition's hold.
+
 Layout pictures: ``route-8/barbuda_fhr_placement.png`` (placement with the macros) and
 ``route-8/barbuda_fhr.png`` (routing), from ``make top-final-report`` on this build.

@@ -117,6 +117,9 @@ Each miss stands in `signoff/pending` with its figure and cause.
   +6.04 ps, as signoff-19 does. The routed fix-up (`FHR_TOP_ECO_FIX=1`) stays off and was not
   needed on route-8.
 - The hand-off SDCs source the sign-off command's `/opt/signoff/sdc.tcl`.
+- `make handoff` built the hand-off views from route-8, and `make handoff-check` passes on
+  them (runs/route-8/handoff-check.txt); the top's clk_core hold at FF reads +8.3 ps on the
+  partition's views and +3.6 ps flat.
 - Release 1.0 is not made: the top has no full sign-off run ending in SIGNOFF PASS or OPEN,
   and the own checks above miss.
 
