@@ -268,7 +268,7 @@ Hand-off
 ``make handoff`` built every view from this build, and ``make handoff-check`` passes
 (``route-8/handoff-check.txt``; the table of the top's slack on the partition's views against
 flat timing is ``route-8/handoff-timing.txt``). clk_core hold at FF reads +8.3 ps on the views
-and +3.6 ps flat, the 4 to 6 ps that flat timing costs a partition's hold.
+and +3.6 ps flat, 4.7 ps less.
 
 Layout pictures: ``route-8/barbuda_fhr_placement.png`` (placement with the macros) and
 ``route-8/barbuda_fhr.png`` (routing), from ``make top-final-report`` on this build.
