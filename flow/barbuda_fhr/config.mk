@@ -26,6 +26,8 @@ export CORNER = WC
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 0
+# The partitions' core reset flops stay apart (synth_keep.tcl)
+export SYNTH_CANONICALIZE_TCL = $(FHR_ROOT)/flow/barbuda_fhr/synth_keep.tcl
 
 # CORNERS
 # The SRAMs have a typical view only, which both corners read. Each corner reads its own lane view.
