@@ -269,6 +269,92 @@ foreach root $roots {
           [$root getName] [expr {[llength $nets] / 2}] [llength $sinks] $reference]
 }
 
+# PARTITION CLOCK PIN BUFFERS
+source $::env(FHR_ROOT)/flow/barbuda_fhr/pin_buffers.tcl
+fhr_refresh
+
+# REGISTER TREE DELAY
+# The tree builder balances the partitions' clock pins against the top's register tree without
+# the partitions' own insertion. On route-8 the partitions' registers came 478.7 to 535.9 ps and
+# the top's 421.5 to 473.9 ps (flat, SS), 62 ps apart at their medians, and the placement
+# estimate of route-8's tree step read the same: the partitions' pins at 362.4 to 377.6 ps, which
+# with their insertion is 70 ps after the top's median of 501.5 ps. Buffers (FHR_BALANCE_BUFFER)
+# now go ahead of the register tree's root, the tree builder's clkbuf_regs_0 buffer, until the
+# top's median meets the partitions' registers: the median of their pins plus
+# FHR_PARTITION_CLOCK_LATENCY. This comes before the SRAMs and gates are hung on the register
+# tree, so that they follow it, and the partitions stay as built.
+set delay_master [[ord::get_db] findMaster $::env(FHR_BALANCE_BUFFER)]
+set ::fhr_register_delay_buffers 0
+set ::fhr_pin_latency [dict create]
+foreach root $roots {
+  set partition_pins {}
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock] && ![string match fakeram* [[$inst getMaster] getName]]} {
+      set iterm [$inst findITerm $::env(FHR_PARTITION_CLOCK_PIN)]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend partition_pins $iterm
+      }
+    }
+  }
+  if {![llength $partition_pins]} {
+    error "register tree delay: no partition pin $::env(FHR_PARTITION_CLOCK_PIN)"
+  }
+  set partitions [expr {[fhr_median $partition_pins] + $::env(FHR_PARTITION_CLOCK_LATENCY)}]
+  foreach pin $partition_pins {
+    dict set ::fhr_pin_latency [[$pin getInst] getName] $::env(FHR_PARTITION_CLOCK_LATENCY)
+  }
+  set ::fhr_partition_root $root
+  set target [expr {$partitions - $::env(FHR_PARTITION_CLOCK_MARGIN)}]
+  set regs_root [$block findInst clkbuf_regs_0_[$root getName]]
+  if {$regs_root eq "NULL"} {
+    error "register tree delay: no register tree root clkbuf_regs_0_[$root getName]"
+  }
+  set cut [$regs_root findITerm A]
+  set sinks {}
+  foreach sink [lindex [fhr_tree $root] 1] {
+    if {![[$sink getInst] isBlock]} {
+      lappend sinks $sink
+    }
+  }
+  set before [fhr_median $sinks]
+  set now $before
+  set step 0.0
+  while {$now < $target - 0.5 * $step && $::fhr_register_delay_buffers < 16} {
+    set net [$cut getNet]
+    set driver [fhr_driver $net]
+    set name clkbuf_regdelay_[incr ::fhr_register_delay_buffers]
+    set buffer [odb::dbInst_create $block $delay_master $name]
+    set branch [odb::dbNet_create $block ${name}_net]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    $cut disconnect
+    $cut connect $branch
+    if {$driver eq ""} {
+      lassign [$regs_root getLocation] x y
+    } else {
+      lassign [[$driver getInst] getLocation] x y
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    fhr_refresh
+    set last $now
+    set now [fhr_median $sinks]
+    set step [expr {$now - $last}]
+  }
+  # The partitions' pin buffers' nets take no hook
+  set nets {}
+  foreach {net output} [lindex [fhr_tree $root] 0] {
+    if {![string match clkbuf_pin_* [[$output getInst] getName]]} {
+      lappend nets $net $output
+    }
+  }
+  dict set trees $root [list $nets $now]
+  puts [format "register tree delay %s: partition pins %s, their registers at %.1f ps; %d buffers ahead of %s, the top's median from %.1f to %.1f ps against %.1f ps" \
+          [$root getName] [join [lmap pin $partition_pins {format %.1f [fhr_arrival $pin]}] /] $partitions \
+          $::fhr_register_delay_buffers [$regs_root getName] $before $now $target]
+}
+
 # CLOCK GATES
 # The tree builder grew each gate's branch below a stand-in root. Every gate now leaves that root
 # and hangs on the register tree, through a buffer of its own, at the arrival that puts
@@ -333,10 +419,15 @@ if {$gate_source ne "NULL"} {
   }
 }
 
+# A gate's pin is measured by its registers' median, a partition's pin by its arrival plus the
+# partition's insertion
 proc fhr_measure {pin} {
   set name [[$pin getInst] getName]
   if {[dict exists $::fhr_gate_registers $name]} {
     return [fhr_median [dict get $::fhr_gate_registers $name]]
+  }
+  if {[dict exists $::fhr_pin_latency $name]} {
+    return [expr {[fhr_arrival $pin] + [dict get $::fhr_pin_latency $name]}]
   }
   return [fhr_arrival $pin]
 }
@@ -368,8 +459,8 @@ foreach {pin root} $::fhr_late_sinks {
 global_connect
 
 # TREE EDITS
-# Buffers at the partitions' clock pins, and two fixes of the tree builder's result; the
-# correction below then sees the trees as they stay.
+# Fixes of the tree builder's result (tree_edits.tcl); the correction below then sees the trees
+# as they stay.
 source $::env(FHR_ROOT)/flow/barbuda_fhr/tree_edits.tcl
 
 # CORRECTION
@@ -425,8 +516,7 @@ set wanted [dict create]
 foreach root $roots {
   set sinks {}
   foreach sink [lindex [fhr_tree $root] 1] {
-    if {![string match ICG* [[[$sink getInst] getMaster] getName]] &&
-        ![string match fakeram* [[[$sink getInst] getMaster] getName]]} {
+    if {![string match ICG* [[[$sink getInst] getMaster] getName]] && ![[$sink getInst] isBlock]} {
       lappend sinks $sink
     }
   }
@@ -440,6 +530,13 @@ foreach {pin hook root target_unused bias_unused} $hooks {
     set reference [expr {$reference - $::env(FHR_SRAM_CLOCK_LEAD)}]
   }
   dict set wanted $pin $reference
+  dict set pads $pin {}
+}
+# The partitions' clk_core pins take pads too, wanted where their registers meet the median: the
+# register tree delay left them early on purpose, since a pad can only delay.
+foreach pin $partition_pins {
+  lappend hooks $pin "" $::fhr_partition_root 0 0
+  dict set wanted $pin [dict get $references $::fhr_partition_root]
   dict set pads $pin {}
 }
 
@@ -486,7 +583,7 @@ for {set round 0} {$round < $::env(FHR_PAD_ROUNDS)} {incr round} {
       lappend shown [expr {($last - $first) / [llength $chain]}]
     }
     set count [expr {max(0, [llength $chain] - round($miss / $pad_delay))}]
-    if {$count == 0 && [llength $chain] == 0 && $miss > $pad_delay &&
+    if {$hook ne "" && $count == 0 && [llength $chain] == 0 && $miss > $pad_delay &&
         $round < $::env(FHR_PAD_ROUNDS) - 1} {
       lassign [dict get $trees $root] nets reference
       set driver [fhr_driver [$hook getNet]]
@@ -526,6 +623,12 @@ for {set round 0} {$round < $::env(FHR_PAD_ROUNDS)} {incr round} {
 # ARRIVALS AND HOLD BEFORE REPAIR
 fhr_refresh
 foreach {pin hook root wanted_unused target} $hooks {
+  if {$hook eq ""} {
+    puts [format "clock pin %s: %.1f ps against %.1f ps, %d pads, partition pin at %.1f ps" \
+            [[$pin getInst] getName] [fhr_measure $pin] [dict get $wanted $pin] \
+            [llength [dict get $pads $pin]] [fhr_arrival $pin]]
+    continue
+  }
   set driver [fhr_driver [$hook getNet]]
   puts [format "clock pin %s: %.1f ps against %.1f ps, %d pads, on %s at %.1f ps, %.1f um away" \
           [[$pin getInst] getName] [fhr_measure $pin] [dict get $wanted $pin] \
@@ -536,6 +639,9 @@ foreach root $roots {
   set sinks {}
   foreach sink [lindex [fhr_tree $root] 1] {
     set name [[$sink getInst] getName]
+    if {[dict exists $::fhr_pin_latency $name]} {
+      continue
+    }
     if {[dict exists $::fhr_gate_registers $name]} {
       lappend sinks {*}[dict get $::fhr_gate_registers $name]
     } else {
@@ -547,6 +653,11 @@ foreach root $roots {
   puts [format "clock tree %s: %d sinks from %.1f to %.1f ps, 10%% to 90%% from %.1f to %.1f ps" \
           [$root getName] $count [lindex $times 0] [lindex $times end] \
           [lindex $times [expr {$count / 10}]] [lindex $times [expr {$count * 9 / 10}]]]
+}
+foreach pin $partition_pins {
+  puts [format "clock partition %s: pin %.1f ps, registers at %.1f ps with %.1f ps inside" \
+          [[$pin getInst] getName] [fhr_arrival $pin] \
+          [expr {[fhr_arrival $pin] + $::env(FHR_PARTITION_CLOCK_LATENCY)}] $::env(FHR_PARTITION_CLOCK_LATENCY)]
 }
 set kinds [dict create]
 foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {

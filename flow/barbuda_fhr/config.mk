@@ -92,6 +92,16 @@ export FHR_PAD_ROUNDS = 4
 export FHR_GATE_CLOCK = clk_core
 export FHR_GATE_ROOT_SHIFT ?= 0
 export FHR_SRAM_CLOCK_LEAD = 20
+# The top's register tree is delayed until its median meets the partitions' registers
+# (clock.tcl): their clk_core pins plus their insertion at SS, route-8's partition run reading
+# 193.2 to 213.4 ps from the pin, about 204 ps at the median.
+export FHR_PARTITION_CLOCK_PIN = clk_core
+export FHR_PARTITION_CLOCK_LATENCY = 204
+# The delay aims the top's median this far ahead of the partitions' registers, and pads on the
+# global route bring the partitions' pins to it (clock.tcl). A trial that aimed at them read the
+# top's registers 45 ps after the partitions' on the global route, since the hooks, pads and
+# edits that follow load the register tree and add to it.
+export FHR_PARTITION_CLOCK_MARGIN = 20
 # Tree edits after the tree (tree_edits.tcl): a partition clock pin further than 20 um from its
 # driver gets a BUFx12 beside it, a register clock pin 25 um from an upper tree net's driver moves
 # to a leaf net, registers more than 60 um from their leaf buffer get a leaf buffer of their own,

@@ -11,10 +11,8 @@
 #   143 ps against 60 ps);
 # - a port register behind a clock gate that hangs below balancing delay buffers (port skew
 #   54 ps against 50 ps).
-# Settings: FHR_PIN_REACH (um), FHR_PIN_BUFFER, FHR_PIN_OFFSET (um), FHR_SINK_REACH (um),
+# The first is mended in pin_buffers.tcl, earlier in clock.tcl. Settings here: FHR_SINK_REACH (um),
 # FHR_LEAF_REACH (um) and FHR_PORT_SKEW_SHARE.
-
-set ::fhr_edit_units [$block getDbUnitsPerMicron]
 
 proc fhr_is_buffer {inst} {
   return [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]
@@ -22,12 +20,6 @@ proc fhr_is_buffer {inst} {
 
 proc fhr_is_register {inst} {
   return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
-}
-
-proc fhr_distance_um {a b} {
-  lassign [fhr_iterm_xy $a] ax ay
-  lassign [fhr_iterm_xy $b] bx by
-  return [expr {double(abs($ax - $bx) + abs($ay - $by)) / $::fhr_edit_units}]
 }
 
 # Leaf nets below a clock net: nets whose loads are all register clock pins, tree buffers with
@@ -66,50 +58,7 @@ proc fhr_leaf_nets {net} {
 }
 
 # PARTITION CLOCK PINS
-# A partition clock pin further than the reach from its net's driver gets a buffer of its own,
-# just outside the partition's edge beside the pin, so that the long top wire ends at a buffer
-# input and the partition's pin sees that buffer's slew.
-set pin_reach $::env(FHR_PIN_REACH)
-set pin_buffer [[ord::get_db] findMaster $::env(FHR_PIN_BUFFER)]
-set offset [expr {round($::env(FHR_PIN_OFFSET) * $::fhr_edit_units)}]
-set ::fhr_pin_buffers 0
-foreach inst [$block getInsts] {
-  if {![$inst isBlock] || [string match fakeram* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver [fhr_driver $net]
-    if {$driver eq "" || [fhr_distance_um $driver $iterm] <= $pin_reach} {
-      continue
-    }
-    set name "clkbuf_pin_[$inst getName]_[[$iterm getMTerm] getName]"
-    set buffer [odb::dbInst_create $block $pin_buffer $name]
-    set branch [odb::dbNet_create $block ${name}_net]
-    $branch setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $branch
-    $iterm disconnect
-    $iterm connect $branch
-    # Beside the partition's edge that is nearest the pin
-    lassign [fhr_iterm_xy $iterm] px py
-    set sides [list \
-      [expr {$px - [$box xMin]}] [expr {[$box xMin] - $offset - [$pin_buffer getWidth]}] \
-      [expr {[$box xMax] - $px}] [expr {[$box xMax] + $offset}]]
-    set x [expr {[lindex $sides 0] <= [lindex $sides 2] ? [lindex $sides 1] : [lindex $sides 3]}]
-    $buffer setLocation $x [expr {$py - [$pin_buffer getHeight] / 2}]
-    $buffer setPlacementStatus PLACED
-    incr ::fhr_pin_buffers
-    puts [format "tree edit: %s/%s gets %s; the pin stood %.1f um from %s" [$inst getName] \
-            [[$iterm getMTerm] getName] $name [fhr_distance_um $driver $iterm] [[$driver getInst] getName]]
-  }
-}
-global_connect
-puts "tree edit: $::fhr_pin_buffers partition clock pin buffers"
+# Their buffers come earlier, before the register tree delay (pin_buffers.tcl).
 
 # CLOCK SINKS ON UPPER NETS
 # A register clock pin on a tree builder's net (clkbuf_*) that also drives tree buffers, further
