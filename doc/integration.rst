@@ -7,12 +7,12 @@ and plays its own antennas' symbols to the iFFT on the east edge. The radio-unit
 one instance. Port and register behaviour is in the interface description, and the design
 itself in the specification.
 
-Figures from the top's layout come from route-8, the top rebuilt from placement on route-7's
-partition, and from its sign-off run signoff-19 and check-20; the partition's come from
-route-7's layout and its runs signoff-13 and signoff-18, which read the same figures. The
-hand-off views were built again from route-8 by ``make handoff``, and ``make handoff-check``
-passes on them (route-8/handoff-check.txt); the comparison of views and flat timing below is
-route-7's unless it names route-8. A figure that a later run did not measure again keeps the run that made it. Coordinates are in um from the block's south-west
+Figures from the top's layout come from route-9, the top rebuilt from its clock tree step on
+route-8's placement and route-7's partition, and from its sign-off run signoff-21; the
+partition's come from route-7's layout and its runs signoff-13 and signoff-18, which read the
+same figures. The hand-off views were built again from route-9 by ``make handoff``
+and ``make handoff-check`` passes on them (route-9/handoff-check.txt); the comparison of views and flat timing below is route-7's unless it names a
+later run. A figure that a later run did not measure again keeps the run that made it. Coordinates are in um from the block's south-west
 corner.
 
 Pins and edges
@@ -286,7 +286,7 @@ The skew run tests 180 ns of skew between the north lanes, and the alignment acc
 The rate adapter absorbs up to 100 ppm between the north and south ports, which the skew run
 tests both ways.
 
-The clock trees are balanced inside the block. Flat timing of route-8 through both levels'
+The clock trees are balanced inside the block. Flat timing of route-9 through both levels'
 netlists reads:
 
 .. list-table::
@@ -298,24 +298,23 @@ netlists reads:
      - skew, SS and FF (ps)
      - target (ps)
    * - ``clk_core``
-     - 535.9, 369.7
-     - 141.1, 107.7 (miss)
+     - 551.6, 366.4
+     - 76.6, 63.5
      - 595, skew 100
    * - ``tx_clk``
-     - 338.7, 228.1
-     - 45.1, 37.2
+     - 334.0, 224.4
+     - 40.1, 33.1
      - 595, skew 100
    * - ``rx_clkN``
      - 205.4, 123.1
      - 19.7, 12.8
      - 350, skew 80
 
-At SS the top's ungated clk_core registers spread from 421.5 to 473.9 ps, its clock-gated
-registers from 432.5 to 473.1 ps and its SRAM clock pins from 394.8 to 448.2 ps, and each
-partition's registers lie within 21.3 ps (478.7 to 535.9 ps over all four). The skew that
-misses lies between the top's sinks and the partitions' registers. Hold passes at every
-corner (signoff-19: +8.3 ps at FF), and the clock-pin slew at TT (47.8 ps) and the port skew
-(24.0 ps) pass.
+At SS the top's ungated clk_core registers spread from 494.7 to 546.6 ps, its clock-gated
+registers from 483.5 to 538.9 ps and its SRAM clock pins from 475.1 to 551.6 ps, and each
+partition's registers lie within 20.4 ps (501.1 to 530.5 ps over all four). The SoC sees the
+block's clk_core insertion of up to 551.6 ps at SS. Hold passes at every corner (signoff-21:
++7.5 ps at FF), and the clock-pin slew at TT (51.6 ps) and the port skew (30.9 ps) pass.
 
 Resets
 ------
@@ -588,20 +587,15 @@ Open items
 
 The design is not signed off. What is open for the integrator:
 
-- signoff-19 (route-8) ended in SIGNOFF FAIL only on 15 pending rows of route-7's misses
-  that had nothing left under them and one recorded figure (hold) that moved; every check of
-  the design passed. check-20 ran those checks again with the rows removed: each passes, and
-  electrical is OPEN on the tool's row for the west ports alone. No full run has been made
-  with the final rows.
-- The flat clk_core skew misses its target, 141.1 ps at SS against 100 ps (route-8): the
-  partitions' registers arrive up to 62 ps after the top's. Insertion passes (535.9 ps).
-- Flat timing misses shift-mode setup by 7.1 ps at SS from ``lane_core_rst_n[0]`` into
-  ``u_lane3``'s RX FIFO: synthesis merged the four partitions' core reset flops into one.
-  The path ends at D pins that ``scan_en`` high leaves unread in shift, and is live in capture.
-- ``make handoff`` built the views from route-8, whose netlist no longer has route-7's scan
-  name collision, and ``make handoff-check`` passes on them. On route-8 the top's clk_core hold
-  at FF reads +8.3 ps on the partition's views and +3.6 ps flat, so only flat timing gives the
-  lower figure.
+- signoff-21 (route-9) ended in SIGNOFF FAIL only on one recorded figure (setup) that moved
+  up; every check of the design passed, and electrical is OPEN on the tool's row for the west
+  ports alone. Route-9 is not a clean ``make signoff``.
+- Flat timing passes in both modes on route-9; the shift-mode path from
+  ``lane_core_rst_n[0]`` into ``u_lane3`` has +13.4 ps at SS. In route-9's synthesis one flop
+  still drives the core reset of all four partitions; the committed synthesis keeps four, and
+  has not been routed.
+- ``make handoff`` built the views from route-9, and ``make handoff-check`` passes on them.
+  The top's clk_core hold at FF reads +7.7 ps both on the partition's views and flat.
 - The abstract blocks every used layer over the block's area, and whether it leaves the
   keep-out open to the SoC has not been checked.
 - The relay latency is 78.2 ns in the latency run of signoff-11 against 80 ns, and the rate

@@ -121,7 +121,7 @@ of skew and 595 ps of insertion delay, and rx_clk has 80 ps and 350 ps. We split
 insertion delay as at most 320 ps from the top pin to a partition pin and at most 250 ps inside
 the partition, and the top's own registers are balanced to the sum.
 
-The final layout of route-8 reads, flat through both netlists (own clock report):
+The final layout of route-9 reads, flat through both netlists (own clock report):
 
 .. list-table::
    :header-rows: 1
@@ -132,12 +132,12 @@ The final layout of route-8 reads, flat through both netlists (own clock report)
      - skew, SS and FF (ps)
      - target (ps)
    * - ``clk_core``
-     - 535.9, 369.7
-     - 141.1, 107.7 (miss)
+     - 551.6, 366.4
+     - 76.6, 63.5
      - 595, skew 100
    * - ``tx_clk``
-     - 338.7, 228.1
-     - 45.1, 37.2
+     - 334.0, 224.4
+     - 40.1, 33.1
      - 595, skew 100
    * - ``rx_clkN``
      - 205.4, 123.1
@@ -145,11 +145,17 @@ The final layout of route-8 reads, flat through both netlists (own clock report)
      - 350, skew 80
 
 Inside the partition clk_core takes 213.4 ps at SS with 20.2 ps of skew. At SS the top's
-ungated registers spread from 421.5 to 473.9 ps, its clock-gated registers from 432.5 to
-473.1 ps and its SRAM clock pins from 394.8 to 448.2 ps, 79.1 ps in all, and the partitions'
-registers from 478.7 to 535.9 ps: the clk_core skew lies between the top and the partitions,
-whose clock pins the tree step balanced against its global-route estimate of the top
-registers' median (510.1 ps), which the routed top registers came in under (runs/route-8.rst).
+ungated registers spread from 494.7 to 546.6 ps, its clock-gated registers from 483.5 to
+538.9 ps, its SRAM clock pins from 475.1 to 551.6 ps, and the partitions' registers from
+501.1 to 530.5 ps (runs/route-9.rst).
+
+The tree builder balances the partitions' clock pins against the top's register tree without
+the partitions' own insertion, so on route-8 their registers came 62 ps after the top's. The
+tree step therefore delays the register tree ahead of its root (the tree builder's
+``clkbuf_regs_0_clk_core``) with BUFx4 buffers until, on the placement estimate, the top's
+median stands 20 ps ahead of the partitions' registers (their clk_core pins plus 204 ps, the
+partition's median insertion at SS), and on the global route pad buffers beside the
+partitions' clk_core pins bring their registers to the top's median.
 
 Each clock gate and SRAM clock pin hangs on the register tree through a buffer of its own. A
 gate whose registers need an early clock hangs on an upper net, through a buffer beside that

@@ -145,6 +145,17 @@ hold at the fast corner. Each run that decided something has a record here.
      - 0
      - 0 (router); sign-off routing and DRC clean
      - fhr_lane 4,351, barbuda_fhr 15,142
+   * - route-9
+     - barbuda_fhr rebuilt from its clock tree step on 9134646 (tree step at 8 threads, the rest
+       at 12), on route-8's placement and route-7's partition: the register tree delayed to meet
+       the partitions' registers, partition clock pins padded; signoff-21 (SIGNOFF FAIL on one
+       moved figure only), check-22
+     - fhr_lane +136.3; barbuda_fhr +34.3 (clk_core, sign-off)
+     - 0
+     - fhr_lane +8.1; barbuda_fhr +7.5 at FF (sign-off)
+     - 0
+     - 0 (router); sign-off routing and DRC clean
+     - fhr_lane 4,351, barbuda_fhr 15,229
 
 Hold is shown before the clock tree for the placed runs, which the tree step repairs.
 Testbench runs:
@@ -191,6 +202,7 @@ Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `route-1 <route-1.r
 `route-6 <route-6.rst>`_ (with signoff-10, signoff-11 and check-12),
 `route-7 <route-7.rst>`_ (with signoff-13 to signoff-15, check-16 and check-17),
 `route-8 <route-8.rst>`_ (with signoff-18, signoff-19 and check-20),
+`route-9 <route-9.rst>`_ (with signoff-21 and check-22),
 `bench-1 <bench-1.rst>`_,
 `bench-2 <bench-2.rst>`_, `coverage-1 <coverage-1.rst>`_, `bench-3 <bench-3.rst>`_,
 `bench-5 <bench-5.rst>`_.

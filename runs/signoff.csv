@@ -16,11 +16,11 @@ barbuda_fhr,core_area_um2,99451.3
 barbuda_fhr,die_area_um2,100847
 barbuda_fhr,excepted_endpoints,2297
 barbuda_fhr,exceptions,29
-barbuda_fhr,hold_slack_ns,0.008335
+barbuda_fhr,hold_slack_ns,0.007459
 barbuda_fhr,max_delays_ns,1
 barbuda_fhr,period_ns,1
 barbuda_fhr,power_mw,181.357
-barbuda_fhr,setup_slack_ns,0.006039
+barbuda_fhr,setup_slack_ns,0.034257
 barbuda_fhr,synth_cells,94843
 barbuda_fhr,timed_endpoints,75017
 barbuda_fhr,wire_length_um,1.08896e+06
