@@ -15,11 +15,14 @@ again from its clock tree step on commit 9134646, on route-8's placement and tre
 result, on route-7's synthesis and floorplan of the top and on route-7's partition; it is not a
 clean `make signoff`. The lane partition `fhr_lane` gives SIGNOFF PASS (signoff-18, route-7's
 layout, run again; with the release bars in signoff-14) at 58.55% utilization. The top's full
-run signoff-21 passes every check of the design, is OPEN on the 'tool:' row for the west ports alone, and ends in SIGNOFF FAIL only because one recorded figure moved up (setup, +34.3 ps against the recorded +6.0 ps); check-22 recorded the new figures, and no full run has been made with them since. The own checks pass on route-9 but one: the flat clk_core skew
-is now 76.6 ps at SS and 63.5 ps at FF against 100 ps (route-8: 141.1 ps), with insertion
-551.6 ps against 595 ps, since the tree step delays the top's register tree to meet the
-partitions' registers; the flat shift path into `u_lane3` now has +13.4 ps (route-8: -7.1 ps).
-The rate adapter's corner beyond the required lane skew still misses.
+run signoff-21 passes every check of the design, is OPEN on the 'tool:' row for the west
+ports alone, and ends in SIGNOFF FAIL only because one recorded figure moved up (setup,
++34.3 ps against the recorded +6.0 ps); check-22 recorded the new figures, and no full run has
+been made with them since. The own checks pass on route-9 but one, the rate adapter's corner
+beyond the required lane skew. The flat clk_core skew is now 76.6 ps at SS and 63.5 ps at FF
+against 100 ps (route-8: 141.1 ps), with insertion 551.6 ps against 595 ps, since the tree step
+delays the top's register tree to meet the partitions' registers; the flat shift path into
+`u_lane3` now has +13.4 ps (route-8: -7.1 ps).
 
 The RTL is frozen. Later RTL changes need a reason from a report, a review finding or a failing
 test, and each is recorded in runs/. Ten have been made since the freeze: two for the gatesim
