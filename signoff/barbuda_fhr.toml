@@ -215,7 +215,7 @@ reason = "The register block writes or resets the marker interval only in clk_co
 
 [[crossing]]
 scheme = "other"
-from = ["u_tx_control.lane_reset_held_n", "u_tx_control.u_tx_rst_sync.sync_n", "rx_rst*_n", "lane_core_rst_n[0]"]
+from = ["u_tx_control.lane_reset_held_n", "u_tx_control.u_tx_rst_sync.sync_n", "rx_rst*_n", "lane_core_rst_n[*]"]
 to = ["u_lane*.tx_rst_n", "u_lane*.rx_rst_n", "u_lane*.core_rst_n"]
 modes = ["func"]
 reason = "partition resets: each partition releases them through its own reset synchronizers, which its own crossing check judges"
