@@ -83,6 +83,13 @@ proc fhr_median {iterms} {
 # with a worst miss of 147 ps, 55 of the 72 pins still moving.
 proc fhr_best_net {pin nets target {full {}} {reach_um ""}} {
   lassign [fhr_iterm_xy $pin] pin_x pin_y
+  # A leaf buffer hangs on an upper net: its own net lies below its pin, and another leaf's net
+  # would put a second leaf stage ahead of it and load that leaf's registers with its branch
+  set own [[$pin getInst] findITerm Y]
+  if {$own ne "NULL" && [$own getNet] ne "NULL"} {
+    set full [dict merge $full $::fhr_leaf_net_set]
+    dict set full [$own getNet] own
+  }
   if {$reach_um eq ""} {
     set reach_um $::env(FHR_CLOCK_PIN_REACH)
   }
@@ -122,6 +129,7 @@ proc fhr_best_net {pin nets target {full {}} {reach_um ""}} {
 # the corner as the cells' do. Repeated, no branch wire is longer than the spacing.
 set ::fhr_repeaters [dict create]
 set ::fhr_repeater_count 0
+set ::fhr_leaf_net_set [dict create]
 
 # Places where no repeater may stand: the SRAMs and partitions, and the keep-out's blockage and
 # obstructions, each with FHR_CLOCK_REPEATER_HALO um around it. A repeater on the straight line
@@ -463,6 +471,73 @@ global_connect
 # as they stay.
 source $::env(FHR_ROOT)/flow/barbuda_fhr/tree_edits.tcl
 
+# LEAF BUFFERS FAR FROM THEIR DRIVER
+# The tree builder places its upper buffers where its topology branches, and none can stand on
+# the grid SRAMs. On route-10 the buffers above the leaves of the east margin stood west of the
+# grid columns: one BUFx8 drove seven leaf buffers 133 to 150 um away, with 196 ps of slew at
+# their inputs at SS, and 690 of the top's registers came at 560 to 631 ps flat against a median
+# of about 530 ps (clk_core skew 155.9 ps, insertion 631.0 ps). A leaf buffer further than
+# FHR_LEAF_DRIVER_REACH um from its driver now hangs on the register tree like a clock gate:
+# through a hook buffer of its own, with repeaters on a long branch, at the arrival that puts its
+# registers at the tree's median, and it joins the gates' pins in the correction and the pad
+# rounds on the global route.
+set leaf_hook_buffer [lindex $::env(CTS_BUF_LIST) end]
+set ::fhr_leaf_hooks 0
+foreach root $roots {
+  foreach leaf_net [fhr_leaf_nets $root] {
+    dict set ::fhr_leaf_net_set $leaf_net leaf
+  }
+}
+foreach root $roots {
+  lassign [dict get $trees $root] nets reference
+  foreach leaf_net [fhr_leaf_nets $root] {
+    set output [fhr_driver $leaf_net]
+    if {$output eq "" || ![fhr_is_buffer [$output getInst]]} {
+      continue
+    }
+    set leaf [$output getInst]
+    set input [$leaf findITerm A]
+    set upper [$input getNet]
+    if {$upper eq "NULL"} {
+      continue
+    }
+    set driver [fhr_driver $upper]
+    if {$driver eq ""} {
+      continue
+    }
+    set distance [fhr_distance_um $driver $input]
+    if {$distance <= $::env(FHR_LEAF_DRIVER_REACH)} {
+      continue
+    }
+    set registers {}
+    foreach iterm [$leaf_net getITerms] {
+      if {[$iterm isInputSignal] && [fhr_is_register [$iterm getInst]]} {
+        lappend registers $iterm
+      }
+    }
+    set behind [expr {[fhr_median $registers] - [fhr_arrival $input]}]
+    dict set ::fhr_gate_registers [$leaf getName] $registers
+    regsub -all {[^A-Za-z0-9_]} [$leaf getName] _ stem
+    lassign [$leaf getLocation] x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_hook_buffer] clkbuf_leafhook_$stem]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block clk_leafhook_$stem]
+    $branch setSigType CLOCK
+    $input disconnect
+    [$buffer findITerm Y] connect $branch
+    $input connect $branch
+    set target [expr {$reference - $behind - 20.0 - $::env(FHR_CLOCK_HOOK_BIAS)}]
+    fhr_hook [$buffer findITerm A] [fhr_best_net $input $nets $target] $input
+    lappend hooks $input [$buffer findITerm A] $root [expr {$reference - $::env(FHR_CLOCK_HOOK_BIAS)}] $target
+    incr ::fhr_leaf_hooks
+    puts [format "leaf hook %s: %d registers, %.1f um from %s, hung on %s" [$leaf getName] \
+            [llength $registers] $distance [[$driver getInst] getName] [[[$buffer findITerm A] getNet] getName]]
+  }
+}
+global_connect
+puts "leaf hooks: $::fhr_leaf_hooks leaf buffers further than $::env(FHR_LEAF_DRIVER_REACH) um from their driver"
+
 # CORRECTION
 # The added loads and branch wires make the first choice late. The target of each sink that
 # misses by more than 5 ps moves by most of the miss, and the sink moves with it where another
@@ -474,8 +549,12 @@ for {set round 0} {$round < 6} {incr round} {
   set worst 0.0
   set next {}
   set taken [dict create]
+  set worst_pin ""
   foreach {pin hook root wanted target} $hooks {
     set miss [expr {[fhr_measure $pin] - $wanted}]
+    if {abs($miss) > $worst} {
+      set worst_pin "[[$pin getInst] getName] ([format %+.1f $miss] ps on [[$hook getNet] getName])"
+    }
     set worst [expr {max($worst, abs($miss))}]
     if {abs($miss) > 5.0} {
       set target [expr {$target - 0.7 * $miss}]
@@ -491,7 +570,7 @@ for {set round 0} {$round < 6} {incr round} {
     lappend next $pin $hook $root $wanted $target
   }
   set hooks $next
-  puts [format "clock pin round %d: worst miss %.1f ps, %d moved" $round $worst $moved]
+  puts [format "clock pin round %d: worst miss %.1f ps, %d moved; worst %s" $round $worst $moved $worst_pin]
   if {$moved == 0} {
     break
   }

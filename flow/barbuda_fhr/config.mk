@@ -109,6 +109,9 @@ export FHR_PARTITION_CLOCK_MARGIN = 20
 # gate moved up past delay buffers.
 export FHR_PIN_REACH = 20
 export FHR_LEAF_REACH = 60
+# A leaf buffer further than 80 um from its driver hangs on the register tree through a hook
+# (clock.tcl), as a branch longer than the repeater spacing would get repeaters.
+export FHR_LEAF_DRIVER_REACH = 80
 export FHR_PIN_BUFFER = BUFx12_ASAP7_75t_SL
 export FHR_PIN_OFFSET = 1
 export FHR_SINK_REACH = 25
