@@ -7,12 +7,12 @@ and plays its own antennas' symbols to the iFFT on the east edge. The radio-unit
 one instance. Port and register behaviour is in the interface description, and the design
 itself in the specification.
 
-Figures from the top's layout come from route-9, the top rebuilt from its clock tree step on
-route-8's placement and route-7's partition, and from its sign-off run signoff-21; the
-partition's come from route-7's layout and its runs signoff-13 and signoff-18, which read the
-same figures. The hand-off views were built again from route-9 by ``make handoff``
-and ``make handoff-check`` passes on them (route-9/handoff-check.txt); the comparison of views and flat timing below is route-7's unless it names a
-later run. A figure that a later run did not measure again keeps the run that made it. Coordinates are in um from the block's south-west
+Figures from the layout come from route-10, the clean build of both levels from commit
+9a42fb8, and its sign-off runs signoff-23 and signoff-24 (partition) and signoff-25 (top);
+the partition came out as route-7's. The hand-off views were built from route-10 by
+``make handoff``, and ``make handoff-check`` passes on them; the comparison of views and flat
+timing below is route-9's where it says so. A figure that a later run did not measure again keeps the run that
+made it. Coordinates are in um from the block's south-west
 corner.
 
 Pins and edges
@@ -286,8 +286,8 @@ The skew run tests 180 ns of skew between the north lanes, and the alignment acc
 The rate adapter absorbs up to 100 ppm between the north and south ports, which the skew run
 tests both ways.
 
-The clock trees are balanced inside the block. Flat timing of route-9 through both levels'
-netlists reads:
+The clock trees are balanced inside the block, but for clk_core at the top, which misses on
+route-10. Flat timing of route-10 through both levels' netlists reads:
 
 .. list-table::
    :header-rows: 1
@@ -298,23 +298,24 @@ netlists reads:
      - skew, SS and FF (ps)
      - target (ps)
    * - ``clk_core``
-     - 551.6, 366.4
-     - 76.6, 63.5
+     - 631.0, 428.8 (miss)
+     - 155.9, 119.3 (miss)
      - 595, skew 100
    * - ``tx_clk``
-     - 334.0, 224.4
-     - 40.1, 33.1
+     - 346.5, 236.1
+     - 35.7, 34.5
      - 595, skew 100
    * - ``rx_clkN``
      - 205.4, 123.1
      - 19.7, 12.8
      - 350, skew 80
 
-At SS the top's ungated clk_core registers spread from 494.7 to 546.6 ps, its clock-gated
-registers from 483.5 to 538.9 ps and its SRAM clock pins from 475.1 to 551.6 ps, and each
-partition's registers lie within 20.4 ps (501.1 to 530.5 ps over all four). The SoC sees the
-block's clk_core insertion of up to 551.6 ps at SS. Hold passes at every corner (signoff-21:
-+7.5 ps at FF), and the clock-pin slew at TT (51.6 ps) and the port skew (30.9 ps) pass.
+At SS the top's ungated clk_core registers spread from 482.9 to 631.0 ps, its clock-gated
+registers from 495.3 to 555.5 ps and its SRAM clock pins from 484.4 to 547.4 ps, and each
+partition's registers lie within 21.3 ps (475.1 to 540.4 ps over all four, ``u_lane3`` the
+earliest). The SoC sees the block's clk_core insertion of up to 631.0 ps at SS. Hold at FF
+misses by 0.8 ps on one path in signoff-25 and passes flat (+6.8 ps); the clock-pin slew at
+TT (35.3 ps) and the port skew (22.7 ps) pass.
 
 Resets
 ------
@@ -573,30 +574,36 @@ port budget at the mean clock arrival (section Port timing). An integrator needs
 an equivalent that defines the same reference before the SDCs can be read.
 
 ``make handoff-check`` tables the top's worst slack per clock on the partition's views against
-flat timing through both netlists. On route-7, clk_core, clk_reg and clk_smp read the same
-slack both ways in both modes, and hold reads the same or more on the views but for tx_clk
-at SS (31.4 against 32.3 ps).
-The partitions' own clocks read up to 330 ps less setup slack on the views than flat (rx_clk0
-at SS: 394.1 against 724.0 ps), so the views are the safe side there. In the shift mode
-clk_core setup reads +679.3 ps on the views against +172.5 ps flat, so only flat timing covers
-that path. On route-7 the check itself fails: the top's netlist leaves 8 drivers partly
-without parasitics (the scan segment names, below).
+flat timing through both netlists. On route-9 (runs/route-9/handoff-timing.txt), clk_core,
+clk_reg and clk_smp read the same slack both ways in both modes at SS and FF, clk_core hold
++7.7 ps at FF among them. The partitions' own clocks read up to 331 ps less setup slack on the
+views than flat (rx_clk0 at SS: 401.3 against 731.9 ps), so the views are the safe side
+there, and tx_clk hold reads 7.4 ps less on the views than flat at SS (24.9 against 32.3 ps).
+In the shift mode clk_core setup reads +686.3 ps on the views against +180.2 ps flat, so only
+flat timing covers that path. On route-10 (runs/route-10/handoff-timing.txt) clk_core hold
+reads less on the views than flat, -0.8 against +6.8 ps at FF and +11.0 against +23.4 ps at
+SS, on a scan path from ``u_lane3``; the rest compares as on route-9.
 
 Open items
 ----------
 
-The design is not signed off. What is open for the integrator:
+The design is not signed off. What is open for the integrator, from route-10, the clean build
+of commit 9a42fb8:
 
-- signoff-21 (route-9) ended in SIGNOFF FAIL only on one recorded figure (setup) that moved
-  up; every check of the design passed, and electrical is OPEN on the tool's row for the west
-  ports alone. Route-9 is not a clean ``make signoff``.
-- Flat timing passes in both modes on route-9; the shift-mode path from
-  ``lane_core_rst_n[0]`` into ``u_lane3`` has +13.4 ps at SS. In route-9's synthesis one flop
-  still drives the core reset of all four partitions; the committed synthesis keeps four, and
-  has not been routed.
-- ``make handoff`` built the views from route-9, and ``make handoff-check`` passes on them.
-  The top's clk_core hold at FF reads +7.7 ps both on the partition's views and flat.
+- The top's full sign-off run (signoff-25) ends in SIGNOFF FAIL on hold at FF (-0.8 ps on one
+  scan path from ``u_lane3/scan_out[1]``), on the top's VDD drop (1.75% against its 1.5%
+  share), on the crossing entry of the partitions' resets (mended since, and passing on
+  route-10) and on one recorded count; electrical is OPEN on the tool's row for the west ports
+  alone. The partition gives SIGNOFF PASS, with the release bars too.
+- Flat clk_core skew is 155.9 ps at SS against 100 ps and insertion 631.0 ps against 595 ps
+  (own clock report): registers at the east edge hang on leaf buffers far from their driver,
+  and ``u_lane3``'s registers come 30 to 45 ps earlier than the other partitions'. Flat
+  setup and hold pass in both modes (clk_core hold +6.8 ps at FF).
+- ``make handoff`` built the views from route-10, and ``make handoff-check`` passes on them. The
+  top's clk_core hold at FF reads -0.8 ps on the partition's views and +6.8 ps flat (route-9:
+  +7.7 ps both ways), so the views are the safe side for that path.
 - The abstract blocks every used layer over the block's area, and whether it leaves the
   keep-out open to the SoC has not been checked.
-- The relay latency is 78.2 ns in the latency run of signoff-11 against 80 ns, and the rate
-  adapter's fill target stands 2 blocks above the last value that underflows.
+- The relay latency is 78.2 ns in the latency run (signoff-25) against 80 ns, and the rate
+  adapter's fill target stands 2 blocks above the last value that underflows; the corner at
+  477 ns of lane skew, beyond the 180 ns required, underflows.

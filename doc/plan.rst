@@ -121,7 +121,8 @@ of skew and 595 ps of insertion delay, and rx_clk has 80 ps and 350 ps. We split
 insertion delay as at most 320 ps from the top pin to a partition pin and at most 250 ps inside
 the partition, and the top's own registers are balanced to the sum.
 
-The final layout of route-9 reads, flat through both netlists (own clock report):
+The last layout, route-10 (the clean build of commit 9a42fb8), reads, flat through both
+netlists (own clock report):
 
 .. list-table::
    :header-rows: 1
@@ -132,12 +133,12 @@ The final layout of route-9 reads, flat through both netlists (own clock report)
      - skew, SS and FF (ps)
      - target (ps)
    * - ``clk_core``
-     - 551.6, 366.4
-     - 76.6, 63.5
+     - 631.0, 428.8 (miss)
+     - 155.9, 119.3 (miss)
      - 595, skew 100
    * - ``tx_clk``
-     - 334.0, 224.4
-     - 40.1, 33.1
+     - 346.5, 236.1
+     - 35.7, 34.5
      - 595, skew 100
    * - ``rx_clkN``
      - 205.4, 123.1
@@ -145,9 +146,13 @@ The final layout of route-9 reads, flat through both netlists (own clock report)
      - 350, skew 80
 
 Inside the partition clk_core takes 213.4 ps at SS with 20.2 ps of skew. At SS the top's
-ungated registers spread from 494.7 to 546.6 ps, its clock-gated registers from 483.5 to
-538.9 ps, its SRAM clock pins from 475.1 to 551.6 ps, and the partitions' registers from
-501.1 to 530.5 ps (runs/route-9.rst).
+ungated registers spread from 482.9 to 631.0 ps, its clock-gated registers from 495.3 to
+555.5 ps, its SRAM clock pins from 484.4 to 547.4 ps, and the partitions' registers from
+506.8 to 540.4 ps but ``u_lane3``'s from 475.1 to 496.4 ps (runs/route-10.rst). The 690 of
+the top's registers after 560 ps hang on leaf buffers at the east edge, 133 to 150 um from
+their driver, which stands west of the grid columns, since no tree buffer can stand on the
+SRAMs. Route-9, from the older synthesis, read 76.6 and 63.5 ps of skew and 551.6 ps of
+insertion.
 
 The tree builder balances the partitions' clock pins against the top's register tree without
 the partitions' own insertion, so on route-8 their registers came 62 ps after the top's. The
@@ -156,6 +161,12 @@ tree step therefore delays the register tree ahead of its root (the tree builder
 median stands 20 ps ahead of the partitions' registers (their clk_core pins plus 204 ps, the
 partition's median insertion at SS), and on the global route pad buffers beside the
 partitions' clk_core pins bring their registers to the top's median.
+
+A leaf buffer further than 80 um from its driver (``FHR_LEAF_DRIVER_REACH``) then hangs on the
+register tree as a clock gate does, through a hook buffer of its own with repeaters, at the
+arrival that puts its registers at the tree's median, and joins the gates' pins in the
+correction and the pad rounds. This follows route-10 and has been tried to the global route
+only.
 
 Each clock gate and SRAM clock pin hangs on the register tree through a buffer of its own. A
 gate whose registers need an early clock hangs on an upper net, through a buffer beside that

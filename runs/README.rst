@@ -156,6 +156,17 @@ hold at the fast corner. Each run that decided something has a record here.
      - 0
      - 0 (router); sign-off routing and DRC clean
      - fhr_lane 4,351, barbuda_fhr 15,229
+   * - route-10
+     - one clean ``make signoff`` of 9a42fb8 at 12 threads, both levels from the RTL: the
+       partition bit for bit as route-7's, signoff-23 and signoff-24 (release bars) SIGNOFF
+       PASS; the top's signoff-25 SIGNOFF FAIL on crossings (mended, check-26), hold at FF, IR
+       and record; own-clocks misses (155.9 ps skew)
+     - fhr_lane +136.3; barbuda_fhr +19.8 (clk_core, sign-off)
+     - 0
+     - fhr_lane +8.1; barbuda_fhr -0.8 at FF (sign-off)
+     - 0
+     - 0 (router); sign-off routing and DRC clean
+     - fhr_lane 4,351, barbuda_fhr 15,312
 
 Hold is shown before the clock tree for the placed runs, which the tree step repairs.
 Testbench runs:
@@ -203,6 +214,7 @@ Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `route-1 <route-1.r
 `route-7 <route-7.rst>`_ (with signoff-13 to signoff-15, check-16 and check-17),
 `route-8 <route-8.rst>`_ (with signoff-18, signoff-19 and check-20),
 `route-9 <route-9.rst>`_ (with signoff-21 and check-22),
+`route-10 <route-10.rst>`_ (with signoff-23 to signoff-25 and check-26),
 `bench-1 <bench-1.rst>`_,
 `bench-2 <bench-2.rst>`_, `coverage-1 <coverage-1.rst>`_, `bench-3 <bench-3.rst>`_,
 `bench-5 <bench-5.rst>`_.
