@@ -125,7 +125,13 @@ IR drop, VDD
    columns. Route-9's worst point, 1.42%, stood in the same channel at y = 161.7 um, among
    relay registers. Clock buffers switch every cycle, and in this layout several of them sit
    where the channel's rails are fed only from the straps between the SRAM columns. Not fixed
-   in this record.
+   in this record. A probe of the hook buffers' places: a hook whose pin stands beyond the
+   reach gets a BUFx12 beside its net's driver, so these gather at the upper nets' drivers. In
+   route-10, 4 of them stand within a 5 um square at the hot spot, beside the clock trunk's
+   ``wire23597`` at (169.2, 208.4); in the database of trial 2's tree step below, with the leaf
+   hooks, 14 stand at one point near (230, 280) and 8 at the hot spot. The leaf hooks may thus
+   raise the drop; hook buffers placed part of the way along their branches would spread them,
+   which has not been tried.
 Record
    The kept flops change the count of excepted endpoints (2,295 against 2,297). The figures
    are recorded again only once a full run gives them.
@@ -276,6 +282,7 @@ What stays open
   through), and ``u_lane3``'s early registers, partly from the pads' step, the rest not traced.
 - The hold miss at FF on ``u_lane3/scan_out[1]`` on the partition's views (flat +6.8 ps), which
   follows from ``u_lane3``'s early clock.
-- The top's VDD drop at the grid readout FIFOs' clock gates.
+- The top's VDD drop at the grid readout FIFOs' clock gates, where hook buffers gather beside
+  their nets' drivers, more of them with the leaf hooks.
 - The record figures, to be written from the next full run.
 - own-rate-margin's corner beyond the required lane skew, and the 'tool:' row.

@@ -100,7 +100,9 @@ Each miss but the record figure stands in `signoff/pending` with its figure and 
   SI), which the closing swaps cannot mend, since the path holds only two RVT buffers.
 - The top's VDD drop, 1.75% against 1.5% (route-9: 1.42%), at the clock gate buffers of the
   grid readout FIFOs that stand together in the 14 um channel between the first two grid
-  columns. Not yet fixed.
+  columns, beside the clock trunk. Not yet fixed. Hook buffers of far pins stand beside their
+  net's driver and gather there (4 at this spot in route-10), and with the leaf hooks a trial
+  tree step put 14 at one point and 8 at this spot, so the leaf hooks may raise the drop.
 - The record check: the figures are written again from the next full run.
 - The rate adapter's corner at 477 ns of lane skew, beyond the 180 ns required, underflows 24
   times with 0.04 blocks of relay slack; the other 15 corners pass with at least 2.33 blocks.
