@@ -218,6 +218,12 @@ the placement estimate no longer settles (worst miss 81.4, 117.0, 150.6, 96.6, 2
 hooked to a leaf net); the pad rounds on the global route then bring every hooked pin within
 35.7 ps. Trial 2 kept every hook off the leaf nets and came out no better.
 
+A third trial (at 6 threads, not kept) stood each far hook's buffer 15 um from its net's
+driver towards its pin instead of beside the driver, to spread the hook buffers that gather
+there (VDD drop, above). The largest group of hook buffers within 5 um fell from 14 to 8, but the
+tree on the global route read 563.2 to 684.1 ps (10% to 90%: 620.1 to 642.8 ps) and the last
+pad round's worst miss 67.2 ps, so the change was taken out again.
+
 The other own checks pass: own-sta (clk_core setup +19.8 ps at SS, hold +6.8 ps at FF; shift
 setup +206.6 ps at SS), own-crossings (88 buses, worst bit skew 85.7 ps and path 184.8 ps at SS,
 clk_smp to clk_core), own-floorplan (58.55%, channels 6.21 and 5.92 um, SLVT 21.9%, 12.7% and
