@@ -239,6 +239,42 @@ proc fhr_repeaters_add {buffer pin} {
   dict set ::fhr_repeaters [$buffer getName] $chain
 }
 
+# A far hook's buffer within FHR_HOOK_SPREAD um of another far hook's buffer steps that far at a
+# time along the straight line to its pin, at most five steps and never past half the branch,
+# and outside the places where no repeater may stand.
+set ::fhr_far_spots [dict create]
+proc fhr_spread {x y pin} {
+  set room [expr {$::env(FHR_HOOK_SPREAD) * $::fhr_units}]
+  lassign [fhr_iterm_xy $pin] px py
+  set length [expr {hypot($px - $x, $py - $y)}]
+  if {$length <= 0} {
+    return [list $x $y]
+  }
+  set x0 $x
+  set y0 $y
+  for {set step 0} {$step <= 5 && $step * $room <= $length / 2} {incr step} {
+    set share [expr {$step * $room / $length}]
+    lassign [fhr_outside [expr {round($x0 + $share * ($px - $x0))}] \
+               [expr {round($y0 + $share * ($py - $y0))}]] x y
+    set clear 1
+    dict for {name spot} $::fhr_far_spots {
+      lassign $spot sx sy
+      if {hypot($sx - $x, $sy - $y) < $room} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      if {$step} {
+        incr ::fhr_spread_count
+      }
+      return [list $x $y]
+    }
+  }
+  return [list $x $y]
+}
+set ::fhr_spread_count 0
+
 proc fhr_hook {hook net pin} {
   set buffer [$hook getInst]
   fhr_repeaters_remove $buffer
@@ -249,6 +285,11 @@ proc fhr_hook {hook net pin} {
     $buffer swapMaster [[ord::get_db] findMaster $master]
   }
   lassign [fhr_iterm_xy [expr {$far ? $driver : $pin}]] x y
+  dict unset ::fhr_far_spots [$buffer getName]
+  if {$far} {
+    lassign [fhr_spread $x $y $pin] x y
+    dict set ::fhr_far_spots [$buffer getName] [list $x $y]
+  }
   $buffer setLocation $x $y
   if {[$hook getNet] ne "NULL"} {
     $hook disconnect
@@ -537,6 +578,7 @@ foreach root $roots {
 }
 global_connect
 puts "leaf hooks: $::fhr_leaf_hooks leaf buffers further than $::env(FHR_LEAF_DRIVER_REACH) um from their driver"
+puts "far hook buffers: [dict size $::fhr_far_spots], $::fhr_spread_count placements stepped along their branch for room"
 
 # CORRECTION
 # The added loads and branch wires make the first choice late. The target of each sink that

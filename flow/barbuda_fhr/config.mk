@@ -112,6 +112,11 @@ export FHR_LEAF_REACH = 60
 # A leaf buffer further than 80 um from its driver hangs on the register tree through a hook
 # (clock.tcl), as a branch longer than the repeater spacing would get repeaters.
 export FHR_LEAF_DRIVER_REACH = 80
+# Far hooks' buffers stand beside their net's driver, and several drivers stand together beside
+# the trunks: route-10 had four BUFx12 within 5 um at (169.2, 208.4), where sign-off read the VDD
+# drop at 1.75% against 1.5%. A far hook buffer within 6 um of another steps 6 um at a time along
+# its branch until it has that room (clock.tcl), so that no two share one M5 strap interval.
+export FHR_HOOK_SPREAD = 6
 export FHR_PIN_BUFFER = BUFx12_ASAP7_75t_SL
 export FHR_PIN_OFFSET = 1
 export FHR_SINK_REACH = 25
@@ -128,6 +133,12 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 # Hold is repaired with 15 ps to spare: flat timing reads a partition's hold 4 to 6 ps worse than
 # its own view, and the SRAM inputs carry their own 50 ps hold in Liberty.
 export HOLD_SLACK_MARGIN = 15
+# Paths from the partitions' outputs get 15 ps more (flow/lib/repair.tcl): route-10's scan path
+# from u_lane3 into the extract FIFO, repaired to 15 ps, read -0.8 ps at FF in sign-off, since
+# u_lane3's clock pin came earlier against the top on the routed layout than on the estimates.
+export FHR_PARTITION_HOLD_EXTRA = 15
+export FHR_PARTITION_HOLD_SETUP = 40
+export FHR_PARTITION_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 # Slew is repaired to 20% under the limit: the closing ECO of the first routed top found 56 pins
 # over the 320 ps limit on high-fanout nets whose wires the estimates before routing read short,
 # and route-3, repaired to 15% under it, still had one scan net at 322.6 ps after routing.

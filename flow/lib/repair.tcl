@@ -1,3 +1,74 @@
+# HOLD FROM THE PARTITIONS
+# Where FHR_PARTITION_HOLD_EXTRA is set (the top), paths launched from a partition's outputs get
+# that many ps of hold beyond HOLD_SLACK_MARGIN. A partition's clock arrival moved against the
+# top's registers from the estimates to the routed layout: route-10's u_lane3 came 16 ps earlier
+# against the other partitions on the routed layout than on the global route, and its scan path
+# into the top's extract FIFO, repaired to 15 ps here, read -0.8 ps at FF in sign-off. The timer
+# repairs every endpoint to one margin, so each endpoint that such a path reaches with less than
+# the larger margin, and with setup slack of at least FHR_PARTITION_HOLD_SETUP ps, gets a buffer
+# (FHR_PARTITION_HOLD_BUFFER) ahead of its pin, a round at a time.
+proc fhr_partition_hold {} {
+  if {![info exists ::env(FHR_PARTITION_HOLD_EXTRA)]} {
+    return
+  }
+  set margin [expr {$::env(HOLD_SLACK_MARGIN) + $::env(FHR_PARTITION_HOLD_EXTRA)}]
+  set block [ord::get_db_block]
+  set outputs {}
+  foreach inst [$block getInsts] {
+    if {![$inst isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend outputs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  if {![llength $outputs]} {
+    utl::error FLW 930 "FHR_PARTITION_HOLD_EXTRA is set, but the design has no partition outputs"
+  }
+  set master $::env(FHR_PARTITION_HOLD_BUFFER)
+  set units [$block getDbUnitsPerMicron]
+  set total 0
+  for {set round 0} {$round < 4} {incr round} {
+    set paths [find_timing_paths -path_delay min -through $outputs -slack_max $margin \
+                 -group_path_count 100000 -endpoint_path_count 1]
+    set endpoints {}
+    set worst ""
+    foreach path $paths {
+      set pin [get_property $path endpoint]
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+      if {[get_cells -quiet -of_objects $pin] eq "" || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      if {$setup ne "" && $setup < $::env(FHR_PARTITION_HOLD_SETUP)} {
+        continue
+      }
+      lappend endpoints $pin
+    }
+    if {$worst ne ""} {
+      puts [format "partition hold round %d: %d endpoints under %.1f ps, worst %.1f ps, %d buffered" \
+              $round [llength $paths] $margin $worst [llength $endpoints]]
+    }
+    if {![llength $endpoints]} {
+      break
+    }
+    foreach pin [lsort -unique $endpoints] {
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [$iterm getAvgXY] ok x y
+      set net [get_nets -of_objects $pin]
+      insert_buffer -buffer_cell $master -net $net -load_pins $pin \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+      incr total
+    }
+  }
+  puts "partition hold: $total buffers on paths from the partitions' outputs"
+}
+
 # TIMING AFTER THE TREE
 # The port budgets count from the mean arrival at the registers, so the SDC is read again once
 # the tree exists and every input and output delay gets its reference pin.
@@ -20,6 +91,7 @@ proc fhr_repair_after_tree {} {
     if {$value} {
       repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
     }
+    fhr_partition_hold
   }
 
   # Hold buffers crowd the SRAM pin edges, so they may move further than the default allows
