@@ -90,6 +90,10 @@ proc fhr_best_net {pin nets target {full {}} {reach_um ""}} {
     set full [dict merge $full $::fhr_leaf_net_set]
     dict set full [$own getNet] own
   }
+  # The nets of hooked leaf buffers move with their hooks, so no pin hangs on them. In the first
+  # trials with the leaf hooks, gates hung on them moved whenever their leaf did, and the
+  # correction below never settled (worst miss 81 to 368 ps, over 110 pins moving every round).
+  set full [dict merge $full $::fhr_moving_nets]
   if {$reach_um eq ""} {
     set reach_um $::env(FHR_CLOCK_PIN_REACH)
   }
@@ -243,6 +247,7 @@ proc fhr_repeaters_add {buffer pin} {
 # time along the straight line to its pin, at most five steps and never past half the branch,
 # and outside the places where no repeater may stand.
 set ::fhr_far_spots [dict create]
+set ::fhr_moving_nets [dict create]
 proc fhr_spread {x y pin} {
   set room [expr {$::env(FHR_HOOK_SPREAD) * $::fhr_units}]
   lassign [fhr_iterm_xy $pin] px py
@@ -572,12 +577,24 @@ foreach root $roots {
     fhr_hook [$buffer findITerm A] [fhr_best_net $input $nets $target] $input
     lappend hooks $input [$buffer findITerm A] $root [expr {$reference - $::env(FHR_CLOCK_HOOK_BIAS)}] $target
     incr ::fhr_leaf_hooks
+    dict set ::fhr_moving_nets $leaf_net leaf
     puts [format "leaf hook %s: %d registers, %.1f um from %s, hung on %s" [$leaf getName] \
             [llength $registers] $distance [[$driver getInst] getName] [[[$buffer findITerm A] getNet] getName]]
   }
 }
 global_connect
 puts "leaf hooks: $::fhr_leaf_hooks leaf buffers further than $::env(FHR_LEAF_DRIVER_REACH) um from their driver"
+# Gates and SRAMs hung before the leaf hooks leave the nets of hooked leaf buffers
+set rehung 0
+foreach {pin hook root wanted target} $hooks {
+  if {[dict exists $::fhr_moving_nets [$hook getNet]]} {
+    lassign [dict get $trees $root] nets reference
+    fhr_hook $hook [fhr_best_net $pin $nets $target] $pin
+    incr rehung
+  }
+}
+global_connect
+puts "leaf hooks: $rehung clock pins left the nets of hooked leaf buffers"
 puts "far hook buffers: [dict size $::fhr_far_spots], $::fhr_spread_count placements stepped along their branch for room"
 
 # CORRECTION
