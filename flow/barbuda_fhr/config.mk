@@ -86,7 +86,11 @@ export FHR_CLOCK_REPEATER_HALO = 3
 export FHR_CLOCK_BRANCH_DELAY = 0.3
 export FHR_PAD_BUFFER = BUFx2_ASAP7_75t_SL
 export FHR_PAD_DELAY = 15
-export FHR_PAD_ROUNDS = 4
+# Up to eight pad rounds on the global route; they end once a round changes nothing. With four,
+# a trial tree step with the leaf hooks was still moving late pins when the last round came
+# (87, 38, 19, then none, since the last round moves none), and left leaf buffers 15 to 47 ps
+# late with no pad (whole tree 557.5 to 660.1 ps on the global route).
+export FHR_PAD_ROUNDS = 8
 # The stand-in root of the clock gates' tree stands this share of the way from the core's middle
 # to the clk_core port (clock_pins.tcl)
 export FHR_GATE_CLOCK = clk_core
