@@ -33,11 +33,14 @@ proc fhr_partition_hold {} {
   for {set round 0} {$round < 4} {incr round} {
     set paths [find_timing_paths -path_delay min -through $outputs -slack_max $margin \
                  -group_path_count 100000 -endpoint_path_count 1]
+    # The paths go stale once a pin's slack is asked for, so their endpoints are read first
+    set ends {}
+    foreach path $paths {
+      lappend ends [get_property $path endpoint] [get_property $path slack]
+    }
     set endpoints {}
     set worst ""
-    foreach path $paths {
-      set pin [get_property $path endpoint]
-      set slack [get_property $path slack]
+    foreach {pin slack} $ends {
       if {$worst eq "" || $slack < $worst} {
         set worst $slack
       }
@@ -52,7 +55,7 @@ proc fhr_partition_hold {} {
     }
     if {$worst ne ""} {
       puts [format "partition hold round %d: %d endpoints under %.1f ps, worst %.1f ps, %d buffered" \
-              $round [llength $paths] $margin $worst [llength $endpoints]]
+              $round [expr {[llength $ends] / 2}] $margin $worst [llength $endpoints]]
     }
     if {![llength $endpoints]} {
       break
