@@ -27,8 +27,7 @@ proc fhr_partition_hold {} {
   if {![llength $outputs]} {
     utl::error FLW 930 "FHR_PARTITION_HOLD_EXTRA is set, but the design has no partition outputs"
   }
-  set master $::env(FHR_PARTITION_HOLD_BUFFER)
-  set units [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $::env(FHR_PARTITION_HOLD_BUFFER)]
   set total 0
   for {set round 0} {$round < 4} {incr round} {
     set paths [find_timing_paths -path_delay min -through $outputs -slack_max $margin \
@@ -60,14 +59,22 @@ proc fhr_partition_hold {} {
     if {![llength $endpoints]} {
       break
     }
+    # Built in the database as the clock pads are (insert_buffer stopped on signal 11 in a trial)
     foreach pin [lsort -unique $endpoints] {
       set iterm [sta::sta_to_db_pin $pin]
       lassign [$iterm getAvgXY] ok x y
-      set net [get_nets -of_objects $pin]
-      insert_buffer -buffer_cell $master -net $net -load_pins $pin \
-        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
       incr total
+      set buffer [odb::dbInst_create $block $master fhr_phold_$total]
+      set net [odb::dbNet_create $block fhr_phold_net_$total]
+      $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect [$iterm getNet]
+      [$buffer findITerm Y] connect $net
+      $iterm disconnect
+      $iterm connect $net
     }
+    global_connect
+    estimate_parasitics -placement
   }
   puts "partition hold: $total buffers on paths from the partitions' outputs"
 }
