@@ -98,7 +98,7 @@ and says where no run covers a part of the fix.
        in each cycle of one transfer of every crossing, with an access in the first cycle after
        each reset, and passes 491 cases on the RTL of route-7 and of route-8. ``make reset-sweep-gates``
        runs the same cases on the final netlists of both levels, and passes 491 on route-7, on
-       route-8, on route-9 and on route-10.
+       route-8, on route-9, on route-10 and on route-11.
        ``make own-static`` runs ``resets`` and ``grid`` with a check that follows
        ``AM_INTERVAL``, ``WIN_OPEN`` and ``WIN_CLOSE`` from the ports and fails on an access
        that returns a value the register rules do not allow. On route-6's RTL ``core_rst_n``
@@ -114,8 +114,8 @@ and says where no run covers a part of the fix.
        Grid writes and the first swap wait for the sweep.
      - ``grid``: every packet is compared with the grid model, which holds zeros wherever no
        PRB was sent. Gatesim repeats every run on both netlists with memories filled at
-       random, and passed 24 of 24 in signoff-15 (route-7), signoff-19 (route-8), signoff-21 (route-9) and signoff-25 (route-10). ``make own-xcheck``
-       runs the top's RTL and the partition's final netlist (route-7's, which route-10 rebuilt bit for bit) in
+       random, and passed 24 of 24 in signoff-15 (route-7), signoff-19 (route-8), signoff-21 (route-9), signoff-25 (route-10) and signoff-30 (route-11). ``make own-xcheck``
+       runs the top's RTL and the partition's final netlist (route-7's, which route-10 and route-11 rebuilt bit for bit) in
        four states, and passes. The top's run
        qualified no AXI beat, so it does not show the swept contents in the played data
    * - R7

@@ -7,11 +7,12 @@ and plays its own antennas' symbols to the iFFT on the east edge. The radio-unit
 one instance. Port and register behaviour is in the interface description, and the design
 itself in the specification.
 
-Figures from the layout come from route-10, the clean build of both levels from commit
-9a42fb8, and its sign-off runs signoff-23 and signoff-24 (partition) and signoff-25 (top);
-the partition came out as route-7's. The hand-off views were built from route-10 by
-``make handoff``, and ``make handoff-check`` passes on them; the comparison of views and flat
-timing below is route-9's where it says so. A figure that a later run did not measure again keeps the run that
+Figures from the layout come from route-11, ``make signoff`` of both levels from commit
+dee4ff1 (resumed at the top's tree step; the partition and the top's placement from 4518950),
+and its sign-off runs signoff-28 and signoff-29 (partition) and signoff-30 and signoff-31
+(top); the partition came out as route-10's and route-7's. The hand-off views were built from
+route-11 by ``make handoff``; the comparison of views and flat timing below is route-9's where
+it says so. A figure that a later run did not measure again keeps the run that
 made it. Coordinates are in um from the block's south-west
 corner.
 
@@ -286,8 +287,8 @@ The skew run tests 180 ns of skew between the north lanes, and the alignment acc
 The rate adapter absorbs up to 100 ppm between the north and south ports, which the skew run
 tests both ways.
 
-The clock trees are balanced inside the block, but for clk_core at the top, which misses on
-route-10. Flat timing of route-10 through both levels' netlists reads:
+The clock trees are balanced inside the block; clk_core's insertion at the top misses by
+9.4 ps on route-11. Flat timing of route-11 through both levels' netlists reads:
 
 .. list-table::
    :header-rows: 1
@@ -298,24 +299,24 @@ route-10. Flat timing of route-10 through both levels' netlists reads:
      - skew, SS and FF (ps)
      - target (ps)
    * - ``clk_core``
-     - 631.0, 428.8 (miss)
-     - 155.9, 119.3 (miss)
+     - 604.4 (miss), 396.4
+     - 99.5, 71.3
      - 595, skew 100
    * - ``tx_clk``
-     - 346.5, 236.1
-     - 35.7, 34.5
+     - 338.6, 228.8
+     - 31.8, 27.7
      - 595, skew 100
    * - ``rx_clkN``
      - 205.4, 123.1
      - 19.7, 12.8
      - 350, skew 80
 
-At SS the top's ungated clk_core registers spread from 482.9 to 631.0 ps, its clock-gated
-registers from 495.3 to 555.5 ps and its SRAM clock pins from 484.4 to 547.4 ps, and each
-partition's registers lie within 21.3 ps (475.1 to 540.4 ps over all four, ``u_lane3`` the
-earliest). The SoC sees the block's clk_core insertion of up to 631.0 ps at SS. Hold at FF
-misses by 0.8 ps on one path in signoff-25 and passes flat (+6.8 ps); the clock-pin slew at
-TT (35.3 ps) and the port skew (22.7 ps) pass.
+At SS the top's ungated clk_core registers spread from 521.8 to 604.4 ps, its clock-gated
+registers from 516.0 to 563.4 ps and its SRAM clock pins from 505.0 to 561.3 ps, and each
+partition's registers lie within 20.4 ps (531.4 to 573.0 ps over all four). The SoC sees the
+block's clk_core insertion of up to 604.4 ps at SS. Hold at FF is +7.1 ps on the partition's
+views in signoff-30 and +7.1 ps flat; the clock-pin slew at TT (34.3 ps) and the port skew
+(24.6 ps) pass.
 
 Resets
 ------
@@ -582,28 +583,29 @@ there, and tx_clk hold reads 7.4 ps less on the views than flat at SS (24.9 agai
 In the shift mode clk_core setup reads +686.3 ps on the views against +180.2 ps flat, so only
 flat timing covers that path. On route-10 (runs/route-10/handoff-timing.txt) clk_core hold
 reads less on the views than flat, -0.8 against +6.8 ps at FF and +11.0 against +23.4 ps at
-SS, on a scan path from ``u_lane3``; the rest compares as on route-9.
+SS, on a scan path from ``u_lane3``; the rest compares as on route-9. On route-11
+(runs/route-11/handoff-timing.txt) clk_core reads the same both ways again (hold +7.1 ps at FF,
++28.5 ps at SS), and the rest compares as on route-10.
 
 Open items
 ----------
 
-The design is not signed off. What is open for the integrator, from route-10, the clean build
-of commit 9a42fb8:
+The design is not signed off. What is open for the integrator, from route-11:
 
-- The top's full sign-off run (signoff-25) ends in SIGNOFF FAIL on hold at FF (-0.8 ps on one
-  scan path from ``u_lane3/scan_out[1]``), on the top's VDD drop (1.75% against its 1.5%
-  share), on the crossing entry of the partitions' resets (mended since, and passing on
-  route-10) and on one recorded count; electrical is OPEN on the tool's row for the west ports
-  alone. The partition gives SIGNOFF PASS, with the release bars too.
-- Flat clk_core skew is 155.9 ps at SS against 100 ps and insertion 631.0 ps against 595 ps
-  (own clock report): registers at the east edge hang on leaf buffers far from their driver,
-  and ``u_lane3``'s registers come 30 to 45 ps earlier than the other partitions'. Flat
-  setup and hold pass in both modes (clk_core hold +6.8 ps at FF).
-- ``make handoff`` built the views from route-10, and ``make handoff-check`` passes on them. The
-  top's clk_core hold at FF reads -0.8 ps on the partition's views and +6.8 ps flat (route-9:
-  +7.7 ps both ways), so the views are the safe side for that path.
+- The top's run of ``make signoff`` (signoff-30) passes every check of the design and fails
+  only on pending rows that route-11 made stale and on one recorded count; electrical is OPEN
+  on the tool's row for the west ports alone. With those rows out, signoff-31 ends in SIGNOFF OPEN with the tool's row alone open.
+  The partition gives
+  SIGNOFF PASS, with the release bars too.
+- Flat clk_core insertion is 604.4 ps at SS against 595 ps (own clock report); the skew, 99.5 ps
+  at SS and 71.3 ps at FF, is within 100 ps. Flat setup and hold pass in both modes (clk_core
+  hold +7.1 ps at FF).
+- ``make handoff`` built the views from route-11, and ``make handoff-check`` passes on them
+  (runs/route-11/handoff-check.txt). The top's clk_core reads the same slack on the
+  partition's views as flat in both modes at SS and FF (hold +7.1 ps at FF, setup +15.3 ps at
+  SS; route-10: -0.8 against +6.8 ps).
 - The abstract blocks every used layer over the block's area, and whether it leaves the
   keep-out open to the SoC has not been checked.
-- The relay latency is 78.2 ns in the latency run (signoff-25) against 80 ns, and the rate
+- The relay latency is 78.2 ns in the latency run (signoff-30) against 80 ns, and the rate
   adapter's fill target stands 2 blocks above the last value that underflows; the corner at
   477 ns of lane skew, beyond the 180 ns required, underflows.

@@ -121,8 +121,8 @@ of skew and 595 ps of insertion delay, and rx_clk has 80 ps and 350 ps. We split
 insertion delay as at most 320 ps from the top pin to a partition pin and at most 250 ps inside
 the partition, and the top's own registers are balanced to the sum.
 
-The last layout, route-10 (the clean build of commit 9a42fb8), reads, flat through both
-netlists (own clock report):
+The last layout, route-11 (``make signoff`` of commit dee4ff1, resumed at the top's tree step),
+reads, flat through both netlists (own clock report):
 
 .. list-table::
    :header-rows: 1
@@ -133,12 +133,12 @@ netlists (own clock report):
      - skew, SS and FF (ps)
      - target (ps)
    * - ``clk_core``
-     - 631.0, 428.8 (miss)
-     - 155.9, 119.3 (miss)
+     - 604.4 (miss), 396.4
+     - 99.5, 71.3
      - 595, skew 100
    * - ``tx_clk``
-     - 346.5, 236.1
-     - 35.7, 34.5
+     - 338.6, 228.8
+     - 31.8, 27.7
      - 595, skew 100
    * - ``rx_clkN``
      - 205.4, 123.1
@@ -146,13 +146,12 @@ netlists (own clock report):
      - 350, skew 80
 
 Inside the partition clk_core takes 213.4 ps at SS with 20.2 ps of skew. At SS the top's
-ungated registers spread from 482.9 to 631.0 ps, its clock-gated registers from 495.3 to
-555.5 ps, its SRAM clock pins from 484.4 to 547.4 ps, and the partitions' registers from
-506.8 to 540.4 ps but ``u_lane3``'s from 475.1 to 496.4 ps (runs/route-10.rst). The 690 of
-the top's registers after 560 ps hang on leaf buffers at the east edge, 133 to 150 um from
-their driver, which stands west of the grid columns, since no tree buffer can stand on the
-SRAMs. Route-9, from the older synthesis, read 76.6 and 63.5 ps of skew and 551.6 ps of
-insertion.
+ungated registers spread from 521.8 to 604.4 ps, its clock-gated registers from 516.0 to
+563.4 ps, its SRAM clock pins from 505.0 to 561.3 ps, and the partitions' registers from 531.4
+to 573.0 ps (runs/route-11.rst). 74 of the top's registers come after 600 ps; they have not
+been traced. Route-10 read 155.9 ps of skew and 631.0 ps of insertion, with 690 of the top's
+registers after 560 ps on leaf buffers 133 to 150 um from their driver, and route-9 76.6 ps
+and 551.6 ps.
 
 The tree builder balances the partitions' clock pins against the top's register tree without
 the partitions' own insertion, so on route-8 their registers came 62 ps after the top's. The
@@ -165,15 +164,18 @@ partitions' clk_core pins bring their registers to the top's median.
 A leaf buffer further than 80 um from its driver (``FHR_LEAF_DRIVER_REACH``) then hangs on the
 register tree as a clock gate does, through a hook buffer of its own with repeaters, at the
 arrival that puts its registers at the tree's median, and joins the gates' pins in the
-correction and the pad rounds. This follows route-10 and has been tried to the global route
-only.
+correction and the pad rounds. No pin hangs on the net of a hooked leaf buffer, since that
+net moves with its hook. This follows route-10 and was first routed in route-11, which hung 79
+leaf buffers so. Far hook buffers within 6 um of one another step along their branch
+(``FHR_HOOK_SPREAD``): route-10's four BUFx12 within 5 um gave a VDD drop of 1.75%, and
+route-11, with 44 of 119 stepped, reads 1.46%.
 
 Each clock gate and SRAM clock pin hangs on the register tree through a buffer of its own. A
 gate whose registers need an early clock hangs on an upper net, through a buffer beside that
 net's driver and a BUFx8 repeater every 70 um (``FHR_CLOCK_REPEATER_UM``) standing outside the
 macros and the keep-out; the net is chosen by its arrival plus 0.3 ps a micron of branch. The
 tree step then routes globally and sets chains of pad buffers beside early pins, and moves the
-hooks of late pins to earlier nets. Route-7's unrepeated branches of up to 315 um read up to
+hooks of late pins to earlier nets, in up to eight rounds. Route-7's unrepeated branches of up to 315 um read up to
 261 ps of wire at FF and spread the gated registers over 276.5 ps.
 
 Resets

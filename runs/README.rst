@@ -167,6 +167,18 @@ hold at the fast corner. Each run that decided something has a record here.
      - 0
      - 0 (router); sign-off routing and DRC clean
      - fhr_lane 4,351, barbuda_fhr 15,312
+   * - route-11
+     - ``make signoff`` of dee4ff1 at 12 threads, resumed at the top's tree step after a stop
+       on signal 11 (the earlier stages from 4518950): the partition bit for bit as route-10's,
+       signoff-28 (release bars) and signoff-29 SIGNOFF PASS; the top's signoff-30 passes every
+       check of the design and fails only on three stale pending rows and the record count;
+       own-clocks misses on insertion (604.4 ps, skew 99.5 ps)
+     - fhr_lane +136.3; barbuda_fhr +15.3 (clk_core, sign-off)
+     - 0
+     - fhr_lane +8.1; barbuda_fhr +7.1 at FF (sign-off)
+     - 0
+     - 0 (router); sign-off routing and DRC clean
+     - fhr_lane 4,351, barbuda_fhr 15,380
 
 Hold is shown before the clock tree for the placed runs, which the tree step repairs.
 Testbench runs:
@@ -215,6 +227,7 @@ Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `route-1 <route-1.r
 `route-8 <route-8.rst>`_ (with signoff-18, signoff-19 and check-20),
 `route-9 <route-9.rst>`_ (with signoff-21 and check-22),
 `route-10 <route-10.rst>`_ (with signoff-23 to signoff-25 and check-26),
+`route-11 <route-11.rst>`_ (with check-27 and signoff-28 to signoff-31),
 `bench-1 <bench-1.rst>`_,
 `bench-2 <bench-2.rst>`_, `coverage-1 <coverage-1.rst>`_, `bench-3 <bench-3.rst>`_,
 `bench-5 <bench-5.rst>`_.

@@ -11,19 +11,19 @@ barbuda_fhr,bench_skew_fifo_overflows,0
 barbuda_fhr,bench_skew_frames,210
 barbuda_fhr,bench_skew_lane_skew_ps,180703
 barbuda_fhr,bench_skew_port_offset_ppm,100
-barbuda_fhr,cell_area_um2,15415.3
+barbuda_fhr,cell_area_um2,15380.3
 barbuda_fhr,core_area_um2,99451.3
 barbuda_fhr,die_area_um2,100847
-barbuda_fhr,excepted_endpoints,2297
+barbuda_fhr,excepted_endpoints,2295
 barbuda_fhr,exceptions,29
-barbuda_fhr,hold_slack_ns,0.007459
+barbuda_fhr,hold_slack_ns,0.007144
 barbuda_fhr,max_delays_ns,1
 barbuda_fhr,period_ns,1
-barbuda_fhr,power_mw,181.357
-barbuda_fhr,setup_slack_ns,0.034257
-barbuda_fhr,synth_cells,94843
-barbuda_fhr,timed_endpoints,75017
-barbuda_fhr,wire_length_um,1.08896e+06
+barbuda_fhr,power_mw,182.429
+barbuda_fhr,setup_slack_ns,0.015278
+barbuda_fhr,synth_cells,94848
+barbuda_fhr,timed_endpoints,75040
+barbuda_fhr,wire_length_um,1.10943e+06
 fhr_lane,bench_cycles,48162
 fhr_lane,bench_end_to_end_blocks_per_kcycle,1550.1
 fhr_lane,bench_line_rate_blocks_per_kcycle,1562.6
