@@ -257,8 +257,9 @@ uncertainty 10 ps, so jitter must stay inside those.
    * - ``clk_core``
      - 1000 MHz
      - 1.000
-     - SoC PLL, at most 1000 MHz. The relay's capacity, the rate adapter's fill target and
-       the latency budget are derived at this frequency. Runs through every reset and
+     - SoC PLL, at 1000 MHz. The relay's capacity, the rate adapter's fill target and the
+       latency budget are derived at this frequency. A slower clock is not supported, since
+       the transmit path can then underflow and restart. Runs through every reset and
        whenever any part of the block is out of reset
    * - ``rx_clk0`` to ``rx_clk3``
      - 322.27 MHz

@@ -328,7 +328,8 @@ Partition timing
 
    * - step
      - cycles
-   * - pin word holding a block's last bit to the RX FIFO write
+   * - pin word holding a block's last bit to the RX FIFO write, from the rx_clk edge that
+       samples that word
      - 2 rx_clk
    * - RX FIFO write to the block being readable on clk_core
      - 3 clk_core edges, plus up to one cycle of phase
@@ -355,7 +356,8 @@ six entries. ``txb_ready`` is low while ``core_rst_n`` or the transmit reset (as
 clk_core) is asserted, and rises 2 cycles after the transmit reset release reaches clk_core, so
 the first write after it is always taken. ``rxs_lane_id`` changes only while marker lock is low,
 so it is stable when the lock is seen. No BIP pulse is given in reset or in the two cycles after
-the receive reset is released.
+the receive reset is released. ``rxb_valid`` is low from the first clk_core edge that samples
+``core_rst_n`` low.
 
 Resets
 ------
@@ -475,7 +477,8 @@ transmit path:
   with eight idle characters (``{56'h0, 8'h1E, 2'b01}``), at the new block phase. Lane 0's
   boundaries fall on bit 0 of the word presented from edge E+1 and every 66 bits after it.
 - The idle pattern continues until the transmit path has written a whole first row, and the
-  data then begins on all 20 lanes in the same round, markers counted from there.
+  data then begins on all 20 lanes in the same round, markers counted from there. The first
+  marker after a start carries the parity of the blocks sent since the start.
 - A started slot that finds its FIFO empty sends the idle pattern in that position, counts it
   as a data block, and the transmit path restarts.
 
@@ -543,7 +546,10 @@ first (6 cycles per block of ``AM_INTERVAL`` when that is 85 or less). The accep
 therefore about 512 ns. Alignment is lost, and ``REALIGNS`` counts once, when a slot loses
 marker lock, a marker comes early or late on any lane, or a lane's region overflows. It is
 regained within one marker interval plus the skew. A slipped or repeated block that keeps lock
-is found at that lane's next marker, and frames in between fail their FCS.
+is found at that lane's next marker, and frames in between fail their FCS. The descrambler
+starts from zero after reset and keeps its state across a realignment, so the first 58 payload
+bits after reset and the first pair after every alignment are wrong, and a frame whose start
+block is the first block after an alignment is lost.
 
 Relay rules
 -----------
@@ -592,6 +598,10 @@ entry. A start inside a frame closes the open frame as cut, and the new frame's 
 leave as error blocks. A section that runs past the eCPRI payload end is cut there. The relay
 takes frames of any length, but section positions are tracked only up to 16,376 bytes.
 
+In the table, other control blocks are blocks of type 0x1E with any characters but eight
+idles, and ordered sets (0x4B). A bad block is a block with an invalid sync header, or a
+control block of any type not named in the block type table under Lane formats or here.
+
 Register port
 -------------
 
@@ -609,6 +619,7 @@ stay stable until ``reg_ack`` rises. ``reg_ack`` rises on the third clk_reg edge
 ``reg_req`` drops. A write takes effect before ``reg_ack`` rises, so a read issued after it
 returns the new value. A read takes its value 2 core cycles after the request reaches clk_core.
 ``reg_rdata`` keeps the data of the last completed access until the next one completes.
+``reg_rdata`` reads 0 while the port side is in reset and until the next access completes.
 
 For a write, ``reg_rdata`` returns the contents of the address as they were just before the
 write took effect. For a counter that is its count up to the clear, so the read data of a
@@ -820,9 +831,11 @@ edge that ends the symbol.
 
 The write window opens ``WIN_OPEN`` clk_smp cycles after a strobe and closes ``WIN_CLOSE``
 cycles before the next one. A value of 0 is taken as 1, and the sum of the two must stay below
-8,768, or the window never opens in symbols 1 to 13. A local section is accepted when the
-window is open and the zero sweep is done in the cycle its first PRB byte arrives. A section
-that is not accepted is still relayed, writes nothing and counts once in ``SECTIONS_LATE``.
+8,768, or the window never opens in symbols 1 to 13. Symbol 0 after the timer starts has a
+window as well, counted from the start as from a strobe, and its sections play after the first
+strobe. A local section is accepted when the window is open and the zero sweep is done in the
+cycle its first PRB byte arrives. A section that is not accepted is still relayed, writes
+nothing and counts once in ``SECTIONS_LATE``.
 
 ``WIN_CLOSE`` must be at least 42 (171 ns). Below that, the clear of an abandoned readout can
 be cut off by the swap, and the words it did not reach play in the next symbol of that buffer.
@@ -830,10 +843,11 @@ The reset value of 74 (301 ns) also leaves time for a 106-PRB section accepted j
 close to be written, and for its FCS to mute the symbol.
 
 PRB p of an accepted section is written as PRB ``startPrbu`` + p of the symbol. PRBs beyond
-``numPrbu`` or beyond PRB 105 are dropped and not counted. The input buffer holds four PRBs. A
-section that overruns it loses its remaining PRBs and counts once in ``WRITES_DROPPED``. The
-first grid write of a PRB comes 9 core cycles after its last byte arrives, when nothing is
-queued.
+``numPrbu`` or beyond PRB 105 are dropped and not counted. A section that starts beyond PRB 105
+writes nothing and lets no bad frame mute. Outside the window it counts in ``SECTIONS_LATE`` as
+any section does. The input buffer holds four PRBs. A section that overruns it loses its
+remaining PRBs and counts once in ``WRITES_DROPPED``. The first grid write of a PRB comes 9
+core cycles after its last byte arrives, when nothing is queued.
 
 AXI4-Stream outputs
 -------------------
@@ -848,10 +862,10 @@ The first element leaves about 6 core cycles plus 4 clk_smp cycles after the str
 clk_core. ``tvalid`` can drop inside a packet only if the readout FIFO runs empty, which does
 not happen at the nominal clocks. Before the first swap after a reset no packet is played.
 
-A frame with a bad FCS that had an accepted section for antenna A mutes A's symbol: the
-symbol plays as a packet of 1,272 zero elements, and ``SYMBOLS_MUTED`` counts once per antenna
-and symbol. The mute applies only while the frame's buffer is still being written. A bad frame
-that ends after its buffer has swapped mutes nothing.
+A frame with a bad FCS, under 64 bytes or cut short, that had an accepted section for antenna A
+mutes A's symbol: the symbol plays as a packet of 1,272 zero elements, and ``SYMBOLS_MUTED``
+counts once per antenna and symbol. The mute applies only while the frame's buffer is still
+being written. A bad frame that ends after its buffer has swapped mutes nothing.
 
 Two rules keep the packet count right across resets and late readers:
 
@@ -963,7 +977,9 @@ Grid, window and readout
    * - local section and a window edge
      - decided once, in the cycle the section's first PRB byte arrives. An accepted section
        writes all its PRBs, also after the close. A section that is not accepted writes
-       nothing and counts in ``SECTIONS_LATE``
+       nothing and counts in ``SECTIONS_LATE``. A section with no PRB byte before the payload
+       end and the FCS writes nothing. Whether it counts in ``SECTIONS_LATE`` and whether it
+       lets a bad frame mute is free
    * - local section during the zero sweep
      - not accepted, counted in ``SECTIONS_LATE``
    * - PRB write and the swap of its buffer
@@ -999,7 +1015,9 @@ Grid, window and readout
      - withdrawn at the first clk_smp edge, with no ``tlast``
    * - symbol strobe and ``smp_rst_n``
      - no strobe reaches clk_core from the first clk_smp edge of the reset, and the clear of
-       the strobe toggle is never taken for one
+       the strobe toggle is never taken for one. A strobe given less than one clk_smp cycle
+       before ``smp_rst_n`` is asserted may be lost. The buffer being written then plays after
+       the first strobe after the reset
 
 Transmit
 ~~~~~~~~

@@ -294,8 +294,8 @@ gathers its words into an 81-bit store and cuts a block whenever 66 bits are hel
 leave in a 4-4-4-4-4-4-4-5 pattern of rx_clk cycles.
 
 - Block lock. While searching, a bad sync header slips the gearbox by one bit. 64 good headers
-  in a row give lock. While locked, the 16th bad header in a window of 64 drops it, and losing
-  block lock drops marker lock at once.
+  in a row give lock. While locked, the 16th bad header in each fixed window of 64 headers,
+  as clause 82 counts them, drops it, and losing block lock drops marker lock at once.
 - Marker lock. A marker is a control block whose bytes 4 to 6 are the complement of bytes 0
   to 2, which hold one lane's codes. The first marker sets a candidate lane, and the same lane's
   marker exactly ``cfg_am_interval`` data blocks later gives lock. While locked, the block at
@@ -450,7 +450,8 @@ shorter than 64 bytes leaves with the inverted FCS and an error block in place o
 block, and a frame cut short by an unexpected block or a realignment ends with an error block.
 After a realignment inside a frame the relay inserts one pair, an error block and an idle
 block. The descrambler starts from zero after reset, so the first 58 payload bits are wrong,
-which in practice falls inside idles.
+which in practice falls inside idles. The same holds for the first pair after every alignment,
+so a frame whose start block is the first block after an alignment is lost.
 
 Section bytes of local frames leave on ``lx_*`` through an 8-entry queue, at most 16 bytes a
 beat and one section a beat. Sections of one PRB back to back with no gaps in the input would
