@@ -70,7 +70,8 @@ bench-run:
 	$(RUN_DIR)/bench +test=$(TEST) $(BENCH_ARGS) | tee $(RUN_DIR).$(TEST).log
 	grep -q "^BENCH PASS" $(RUN_DIR).$(TEST).log
 
-# The skew run over 20 marker intervals and three seeds, and the long-frame run
+# The skew run over 20 marker intervals and three seeds, the slip run over three intervals and three
+# seeds, and the long-frame run
 sweep:
 	scripts/bench_sweep.sh
 

@@ -1287,8 +1287,15 @@ The main bench (``barbuda_fhr_tb``) has these runs:
 
 Without its second plusarg each of the last three runs does only its own part. The ``long``
 run sends frames of 16,600 to 17,003 bytes whose terminate block holds 0 to 3 bytes, every
-other one with a bad FCS. It is not in the sign-off configuration and is run with ``make
-bench-run TEST=long``.
+other one with a bad FCS. The ``slip`` run has the skew and rate offset of ``skew``. In
+traffic, one PCS lane drops one data block and another sends one twice, each keeping block
+lock. After each, ``STATUS[0]`` must read low, with ``REALIGNS`` one higher, within 400 ns of
+that lane's next marker leaving the north model, and high again within one marker interval
+plus the skew plus 400 ns, with no further count. A marker with three bit errors in three
+code bytes must then keep alignment and marker lock. The 400 ns cover the marker's 66 bits,
+the partition, the deskew, the status synchronizer and one register read. Neither run is in
+the sign-off configuration. Both are run with ``make bench-run TEST=NAME`` and by ``make
+sweep``, which also runs ``slip`` at ``AM_INTERVAL`` 60, 127 and 200 with three seeds.
 
 Results
 ~~~~~~~
@@ -1558,9 +1565,9 @@ Each counterexample is a bench case:
        window restarts
      - ``relock``
    * - slip without lock loss
-     - one block of one lane dropped. ``realign`` at that lane's next marker, FCS errors only
-       between the slip and that marker
-     - ``relock``
+     - one block of one lane dropped, then one repeated on another. ``realign`` at that lane's
+       next marker, FCS errors only between the slip and that marker
+     - ``slip``
    * - two lanes of one step in one pair behind a write burst
      - lanes 0 and 1 of one partition a few blocks behind the rest. Order kept, one pair a
        cycle whenever both blocks wait
@@ -1607,8 +1614,9 @@ again, which passed (5 alignments, 3 realigns, latency from ``rxb_valid`` to ``a
      - leaves to the top-level bench
    * - ``fhr_lane_tb``
      - block and marker lock from random offsets, lane ids, a BIP fault, marker lock loss and
-       return, transmit order, markers, BIP3, stagger, underflow, ``tx_rst_n`` and
-       ``rx_rst_n`` alone in traffic
+       return, a dropped and a repeated block that move the mark with the marker, transmit
+       order, markers, BIP3, stagger, underflow, ``tx_rst_n`` and ``rx_rst_n`` alone in
+       traffic
      - ``core_rst_n`` in traffic, resets at their minimum from a random state, block lock
        loss from bad headers, other lane indexes, scan mode
    * - ``fhr_async_fifo_tb``

@@ -1,8 +1,8 @@
 #!/bin/bash
 # Runs of the system bench beyond the sign-off bench's twelve: the skew run over 20 marker
-# intervals and three seeds, and the long-frame run. Each run passes when it
-# prints BENCH PASS and no BENCH FAIL and ends without error; the script fails on any other
-# run, and on a bench that does not build.
+# intervals and three seeds, the lane slip run over three intervals and three seeds, and the
+# long-frame run. Each run passes when it prints BENCH PASS and no BENCH FAIL and ends without
+# error; the script fails on any other run, and on a bench that does not build.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 out=build/sweep
@@ -39,6 +39,11 @@ build barbuda_fhr_tb
 for ami in 90 100 120 127 128 129 140 145 149 150 151 160 170 200 255 300 350 400 450 511; do
   for seed in 1 2 3; do
     run barbuda_fhr_tb "skew,ami=$ami,seed=$seed" +test=skew +ami=$ami +seed=$seed
+  done
+done
+for ami in 60 127 200; do
+  for seed in 1 2 3; do
+    run barbuda_fhr_tb "slip,ami=$ami,seed=$seed" +test=slip +ami=$ami +seed=$seed
   done
 done
 run barbuda_fhr_tb long +test=long

@@ -646,7 +646,7 @@ module barbuda_fhr_tb;
     ami = 127;
     case (test_name)
       "latency": ami = 511;
-      "skew", "relock": begin
+      "skew", "relock", "slip": begin
         ppm = (seed % 2 == 1) ? 100 : -100;
         skew_bits = 940;
       end
@@ -761,6 +761,7 @@ module barbuda_fhr_tb;
       "markers": test_markers();
       "interval": test_interval();
       "long": test_long();
+      "slip": test_slip();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -1450,6 +1451,128 @@ module barbuda_fhr_tb;
       fail($sformatf("only %0d frames checked", u_south.frames_checked));
   endtask
 
+  // LANE SLIP
+  // Time from a marker leaving the north model to STATUS read back: the marker's 66 bits, the
+  // lane partition, the deskew, the status synchronizer and one register read.
+  localparam real STATUS_LATENCY_NS = 400.0;
+
+  task automatic test_slip();
+    int lane;
+    bring_up();
+    traffic_run = 1'b1;
+    #(1000.0);
+    $display("slip: AM_INTERVAL %0d, skew %0.1f ns", am_interval, applied_skew_ns());
+    lane = $urandom_range(0, LANES - 1);
+    slip_case(lane, 1'b0);
+    slip_case((lane + 7) % LANES, 1'b1);
+    marker_error_case((lane + 11) % LANES);
+    traffic_run = 1'b0;
+    drain(20000.0);
+    if (u_south.frames_checked < 100)
+      fail($sformatf("only %0d frames checked", u_south.frames_checked));
+  endtask
+
+  // One data block of one lane dropped or sent twice, a third of an interval after a marker
+  task automatic slip_case(int lane, bit repeated);
+    string what;
+    int realigns;
+    int value;
+    int marker;
+    logic [31:0] status;
+    realtime slip_start;
+    realtime marker_time;
+    realtime down_time;
+    realtime up_time;
+    real interval_ns;
+    real limit_ns;
+
+    what = repeated ? "repeated block" : "dropped block";
+    interval_ns = (am_interval + 1) * 66.0 * rx_period / 16.0;
+    read_counter(REG_REALIGNS, realigns);
+    u_reg.read(REG_STATUS, status);
+    if (!status[0])
+      fail($sformatf("STATUS.aligned low before the %s", what));
+
+    marker = u_north.markers_sent[lane];
+    wait (u_north.markers_sent[lane] > marker);
+    #(interval_ns / 3.0);
+    disturb_begin();
+    slip_start = $realtime;
+    if (repeated)
+      u_north.repeat_blocks[lane] = 1;
+    else
+      u_north.drop_blocks[lane] = 1;
+
+    marker_time = 0.0;
+    down_time = 0.0;
+    up_time = 0.0;
+    fork
+      begin
+        wait (u_north.drop_blocks[lane] == 0 && u_north.repeat_blocks[lane] == 0);
+        marker = u_north.slip_marker[lane];
+        wait (u_north.markers_sent[lane] > marker);
+        marker_time = $realtime;
+      end
+      while (up_time == 0.0 && $realtime - slip_start < 8.0 * interval_ns) begin
+        u_reg.read(REG_STATUS, status);
+        if (!status[0] && down_time == 0.0) begin
+          down_time = $realtime;
+          read_counter(REG_REALIGNS, value);
+          if (value != realigns + 1)
+            fail($sformatf("REALIGNS reads %0d as STATUS.aligned falls after the %s, expected %0d", value,
+                           what, realigns + 1));
+        end else if (status[0] && down_time != 0.0) begin
+          up_time = $realtime;
+        end
+      end
+    join
+
+    $display("slip: %s on lane %0d at %0.0f ns, its next marker %0.0f ns later; STATUS.aligned read low %0.0f ns and high again %0.0f ns after that marker",
+             what, lane, slip_start, marker_time - u_north.slip_time[lane], down_time - marker_time,
+             up_time - marker_time);
+    limit_ns = interval_ns + applied_skew_ns() + STATUS_LATENCY_NS;
+    if (down_time == 0.0)
+      fail($sformatf("STATUS.aligned stayed high for %0.0f ns after the %s", 8.0 * interval_ns, what));
+    else if (down_time > marker_time + STATUS_LATENCY_NS)
+      fail($sformatf("STATUS.aligned fell %0.0f ns after lane %0d's next marker following the %s, limit %0.0f ns",
+                     down_time - marker_time, lane, what, STATUS_LATENCY_NS));
+    if (down_time != 0.0 && up_time == 0.0)
+      fail($sformatf("no alignment within %0.0f ns of the %s", 8.0 * interval_ns, what));
+    else if (up_time > marker_time + limit_ns)
+      fail($sformatf("alignment back %0.0f ns after lane %0d's next marker following the %s, limit %0.0f ns",
+                     up_time - marker_time, lane, what, limit_ns));
+
+    wait_aligned(4.0 * interval_ns);
+    disturb_finish();
+    #(1000.0 + interval_ns);
+    check_realigns(realigns + 1, $sformatf("after the %s", what));
+  endtask
+
+  // Three bit errors, in three of the six code bytes of one marker
+  task automatic marker_error_case(int lane);
+    int realigns;
+    int marker;
+    logic [31:0] status;
+    real interval_ns;
+
+    interval_ns = (am_interval + 1) * 66.0 * rx_period / 16.0;
+    read_counter(REG_REALIGNS, realigns);
+    marker = u_north.markers_sent[lane];
+    wait (u_north.markers_sent[lane] > marker);
+    #(interval_ns / 3.0);
+    u_north.marker_flips[lane] = (66'(1) << 5) | (66'(1) << 19) | (66'(1) << 52);
+    wait (u_north.marker_flips[lane] == '0);
+    marker = u_north.markers_sent[lane];
+    while (u_north.markers_sent[lane] < marker + 3) begin
+      u_reg.read(REG_STATUS, status);
+      if (!status[0])
+        fail($sformatf("STATUS.aligned low after a marker with three bit errors on lane %0d", lane));
+    end
+    check_am_lock(lane, 1'b1, "after a marker with three bit errors");
+    check_realigns(realigns, "after a marker with three bit errors");
+    $display("slip: marker with three bit errors on lane %0d kept alignment", lane);
+  endtask
+
   // MARKER LOCK
   task automatic wait_marker(int lane, int count);
     wait (u_north.markers_sent[lane] >= count);
@@ -1463,8 +1586,8 @@ module barbuda_fhr_tb;
       fail($sformatf("AM_LOCK reads %05h %s on lane %0d", lock, what, lane));
   endtask
 
-  // A spoiled marker is still removed by its position. Its bits also spoil the BIP carried by the
-  // next marker, since BIP3 covers the previous marker.
+  // A spoiled marker, one code byte inverted, is still removed at its position. Its bits also
+  // spoil the BIP carried by the next marker, since BIP3 covers the previous marker.
   task automatic marker_cases();
     int lane;
     int marker;

@@ -17,6 +17,11 @@ module fhr_tb_north (
   int phys_delay [4];               // bits of the 80-bit stream, below 80
   int slip_bits [LANES];            // zero bits still to insert on a PCS lane
   int corrupt_markers [LANES];      // markers still to spoil on a PCS lane
+  logic [65:0] marker_flips [LANES]; // bits to invert in the next marker of a PCS lane
+  int drop_blocks [LANES];          // data blocks still to leave out of a PCS lane
+  int repeat_blocks [LANES];        // data blocks still to send twice on a PCS lane
+  int slip_marker [LANES];          // markers sent on a PCS lane before its last drop or repeat
+  realtime slip_time [LANES];
   int spoil_headers [LANES];        // data blocks still to send with a bad sync header
   int header_pattern [LANES];       // blocks still to send with 15 bad sync headers in every 64
   int gap_min = 1;
@@ -62,6 +67,11 @@ module fhr_tb_north (
       lane_map[lane] = (7 * lane + 3) % LANES;
       slip_bits[lane] = 0;
       corrupt_markers[lane] = 0;
+      marker_flips[lane] = '0;
+      drop_blocks[lane] = 0;
+      repeat_blocks[lane] = 0;
+      slip_marker[lane] = 0;
+      slip_time[lane] = 0.0;
       spoil_headers[lane] = 0;
       header_pattern[lane] = 0;
       markers_sent[lane] = 0;
@@ -128,6 +138,8 @@ module fhr_tb_north (
           corrupt_markers[row_lane]--;
           block[9:2] = ~block[9:2];
         end
+        block ^= marker_flips[row_lane];
+        marker_flips[row_lane] = '0;
         lane_push(row_lane, block, -2);
         if (header_pattern[row_lane] > 0)
           header_pattern[row_lane]--;
@@ -193,6 +205,22 @@ module fhr_tb_north (
         tag = lane_tag_ring[lane][lane_head[lane]];
         lane_head[lane] = (lane_head[lane] + 1) % RING;
         lane_fill[lane]--;
+
+        // Whole blocks only, so the lane keeps its block lock. A frame's start block is never
+        // dropped or repeated, to keep its bookkeeping.
+        if (tag == -1 && drop_blocks[lane] > 0) begin
+          drop_blocks[lane]--;
+          slip_marker[lane] = markers_sent[lane];
+          slip_time[lane] = $realtime;
+          continue;
+        end
+        if (tag == -1 && repeat_blocks[lane] > 0) begin
+          repeat_blocks[lane]--;
+          slip_marker[lane] = markers_sent[lane];
+          slip_time[lane] = $realtime;
+          lane_buffer[lane] = lane_buffer[lane] | (256'(block) << lane_count[lane]);
+          lane_count[lane] += 66;
+        end
         lane_buffer[lane] = lane_buffer[lane] | (256'(block) << lane_count[lane]);
         if (tag == -2)
           markers_sent[lane]++;

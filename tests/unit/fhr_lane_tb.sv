@@ -7,6 +7,7 @@ module fhr_lane_tb;
   localparam int BAD_BIP_MARKER = 20;
   localparam int MIXED_SLOT = 1;                 // markers 1 to 10 alternate between lane 0 and its own code
   localparam int LOSS_SLOT = 3;                  // markers 30 to 32 spoilt (lock holds), 50 to 53 spoilt (lock lost)
+  localparam int SLIP_SLOT = 4;                  // data block 10 after marker 40 dropped, after marker 60 sent twice
   localparam logic [65:0] IDLE = {56'h0, 8'h1E, 2'b01};
 
   localparam logic [23:0] CODE [20] = '{
@@ -123,6 +124,17 @@ module fhr_lane_tb;
       block = random_block();
       rx_parity[s] ^= parity_of(block);
       rx_until_marker[s]--;
+
+      // Whole blocks, so block lock holds. The marks stay after the markers.
+      if (s == SLIP_SLOT && rx_markers[s] == 40 && rx_until_marker[s] == INTERVAL - 10) return;
+      if (s == SLIP_SLOT && rx_markers[s] == 60 && rx_until_marker[s] == INTERVAL - 10) begin
+        rx_expect[s][rx_put[s] % 8192] = {1'b0, block};
+        rx_marker_before[s][rx_put[s] % 8192] = rx_markers[s];
+        rx_put[s]++;
+        rx_bits[s][rx_count[s] +: 66] = block;
+        rx_count[s] += 66;
+      end
+
       rx_expect[s][rx_put[s] % 8192] = {rx_after_marker[s], block};
       rx_marker_before[s][rx_put[s] % 8192] = rx_markers[s];
       rx_put[s]++;
@@ -341,7 +353,9 @@ module fhr_lane_tb;
       if (!rxs_block_lock[s] || !rxs_am_lock[s]) fail($sformatf("rx slot %0d not locked", s));
       if (rxs_lane_id[5 * s +: 5] != 5'(4 * s + 3)) fail($sformatf("rx slot %0d lane id %0d", s, rxs_lane_id[5 * s +: 5]));
       if (rx_received[s] < 2000 || rx_marks[s] < 60) fail($sformatf("rx slot %0d: too few blocks", s));
-      if (bip_errors[s] != (s == BAD_BIP_SLOT ? 1 : 0)) fail($sformatf("rx slot %0d: %0d BIP errors", s, bip_errors[s]));
+      // The markers right after the slips carry a BIP over blocks that did not arrive as sent
+      if (s == SLIP_SLOT ? bip_errors[s] > 2 : bip_errors[s] != (s == BAD_BIP_SLOT ? 1 : 0))
+        fail($sformatf("rx slot %0d: %0d BIP errors", s, bip_errors[s]));
       if (rx_relocks[s] != (s == LOSS_SLOT ? 2 : 1)) fail($sformatf("rx slot %0d: %0d locks", s, rx_relocks[s]));
       if (s == MIXED_SLOT && rx_lock_marker[s][0] != 11)
         fail($sformatf("rx slot %0d: locked on marker %0d, expected 11", s, rx_lock_marker[s][0]));
