@@ -457,9 +457,12 @@ clause 82 counts it.
 
 A receive slot takes a block as a marker when its header is ``2'b01``, bytes 4 to 6 are the
 complement of bytes 0 to 2, and bytes 0 to 2 are one lane's codes. Once locked, it removes the
-block at every expected marker position whether it is a marker or not, and compares BIP3 only
-at a good marker of its own lane. On receive a slot's logical lane is taken from its markers,
-in any order.
+block at every expected marker position when that block is a marker or has at least three of
+the six code bytes of its own lane's marker (M0 to M2 and their complements), so up to three
+bit errors keep the marker. Any other block at that position is passed on as data, and a good
+marker of its own lane at another position is removed and restarts the count. BIP3 is compared
+at every good marker of its own lane. On receive a slot's logical lane is taken from its
+markers, in any order.
 
 On transmit PCS lane L is sent by partition L mod 4 on slot L div 4, and its blocks start
 floor(13L/5) bits after those of lane 0. The south lanes follow the transmit reset of the

@@ -299,15 +299,19 @@ leave in a 4-4-4-4-4-4-4-5 pattern of rx_clk cycles.
 - Marker lock. A marker is a control block whose bytes 4 to 6 are the complement of bytes 0
   to 2, which hold one lane's codes. The first marker sets a candidate lane, and the same lane's
   marker exactly ``cfg_am_interval`` data blocks later gives lock. While locked, the block at
-  every expected position is removed, good or not, so the count never shifts, and the fourth
+  every expected position is removed if it is any lane's marker or has at least three of the
+  six code bytes of its own lane's, so a marker with up to three bit errors keeps the count. Any
+  other block there is passed on unmarked, and the lane's own marker at another position is
+  removed and restarts the count. A slipped or repeated block that keeps block lock therefore
+  moves the mark by one block, and the deskew sees it at that lane's next marker. The fourth
   failing marker in a row drops lock.
 - BIP. The running parity covers the previous marker and the data blocks since it, sync
   headers included, as clause 82 counts it, and is compared with BIP3 of each good marker of
   the locked lane.
 
 While it holds marker lock, each slot writes its data blocks into its own asynchronous FIFO,
-``FIFO_DEPTH`` entries of ``{mark, lane[4:0], block[65:0]}``. The first block after a marker
-position carries mark = 1. On clk_core a round-robin arbiter passes at most one block a cycle
+``FIFO_DEPTH`` entries of ``{mark, lane[4:0], block[65:0]}``. The first block after a removed
+marker carries mark = 1. On clk_core a round-robin arbiter passes at most one block a cycle
 from the five FIFOs to the top. It grants the first non-empty FIFO after the slot granted last,
 registers the grant and reads that FIFO in the next cycle. The slot being read is left out of
 the next grant, so one slot is read at most every other cycle. At line rate the five slots
