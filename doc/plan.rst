@@ -1301,6 +1301,20 @@ the partition, the deskew, the status synchronizer and one register read. Neithe
 the sign-off configuration. Both are run with ``make bench-run TEST=NAME`` and by ``make
 sweep``, which also runs ``slip`` at ``AM_INTERVAL`` 60, 127 and 200 with three seeds.
 
+Three short runs cover frames that start and end within a few pairs. ``make sweep`` runs them
+with seeds 1 and 2, and none is in the sign-off configuration.
+
+- ``runts`` sends plain and VLAN frames of 8 to 64 bytes and eCPRI IQ frames with a forwarded
+  eAxC ID from 24 bytes (28 with VLAN) to 64, each length with its start block on an even and
+  on an odd PCS lane. Every byte that leaves is compared, including the inverted FCS and the
+  error block, and ``FRAMES`` and ``FCS_ERRORS`` must count each frame once.
+- ``frames_local`` sends 40 local frames, each followed after 0 to 4 idles by a frame whose
+  start block is first in its pair and followed there by an idle, an error block or a
+  terminate with 0 to 7 bytes. ``FRAMES_LOCAL`` must count exactly 40, and ``FRAMES``,
+  ``FRAMES_CUT`` and ``FCS_ERRORS`` their exact numbers.
+- ``short_frames`` sends 80 frames of a start block, one data block and a terminate with 0 to
+  7 bytes, one or two idles apart. ``FRAMES`` and ``FCS_ERRORS`` must both count 80.
+
 Results
 ~~~~~~~
 

@@ -1,8 +1,9 @@
 #!/bin/bash
 # Runs of the system bench beyond the sign-off bench's twelve: the skew run over 20 marker
-# intervals and three seeds, the lane slip run over three intervals and three seeds, and the
-# long-frame run. Each run passes when it prints BENCH PASS and no BENCH FAIL and ends without
-# error; the script fails on any other run, and on a bench that does not build.
+# intervals and three seeds, the lane slip run over three intervals and three seeds, the
+# long-frame run and the short-frame runs. Each run passes when it prints BENCH PASS and no
+# BENCH FAIL and ends without error; the script fails on any other run, and on a bench that
+# does not build.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 out=build/sweep
@@ -47,4 +48,11 @@ for ami in 60 127 200; do
   done
 done
 run barbuda_fhr_tb long +test=long
+# Runts of every kind on both lane parities, local frames each followed by a frame closed in its
+# start pair, and frames of 8 to 15 bytes
+for test in runts frames_local short_frames; do
+  for seed in 1 2; do
+    run barbuda_fhr_tb "$test,seed=$seed" +test=$test +seed=$seed
+  done
+done
 exit $status

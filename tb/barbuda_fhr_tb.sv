@@ -762,6 +762,9 @@ module barbuda_fhr_tb;
       "interval": test_interval();
       "long": test_long();
       "slip": test_slip();
+      "runts": test_runts();
+      "frames_local": test_frames_local();
+      "short_frames": test_short_frames();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -2556,6 +2559,198 @@ module barbuda_fhr_tb;
   task automatic test_long();
     bring_up();
     long_frames('{17000, 17003, 17001, 17002, 16600, 16603, 16801, 16802});
+  endtask
+
+  // RUNTS OF EVERY KIND
+  // Kinds: 0 plain, 1 VLAN, 2 eCPRI IQ with a forwarded eAxC ID, 3 the same with a VLAN tag. The
+  // expected bytes are the rewritten frame with its regenerated FCS, inverted and cut to the data
+  // blocks for a frame under 64 bytes.
+  function automatic fhr_frame kind_frame(int kind, int length);
+    fhr_frame frame;
+    int offset;
+    int entry;
+    frame = new();
+    frame.serial = length;
+    offset = kind % 2 == 1 ? 4 : 0;
+    for (int i = 0; i < length - 4; i++)
+      frame.bytes.push_back(8'($urandom));
+    if (offset > 0 && length - 4 >= 16) begin
+      frame.bytes[12] = 8'h81;
+      frame.bytes[13] = 8'h00;
+      frame.bytes[14] = 8'($urandom_range(0, 15));
+    end
+    if (length - 4 >= 14 + offset) begin
+      frame.bytes[12 + offset] = kind >= 2 ? 8'hAE : 8'h08;
+      frame.bytes[13 + offset] = kind >= 2 ? 8'hFE : 8'h00;
+    end
+    if (kind >= 2) begin
+      frame.bytes[14 + offset] = 8'h10;
+      frame.bytes[15 + offset] = 8'h00;
+      frame.bytes[16 + offset] = 8'h00;
+      frame.bytes[17 + offset] = 8'(length - 22 - offset);
+      frame.bytes[18 + offset] = 8'h30;
+      frame.bytes[19 + offset] = 8'h04 + 8'($urandom_range(0, 3));
+    end
+    append_fcs(frame.bytes, 1'b0);
+
+    frame.expected = frame.bytes;
+    for (int i = 0; i < 4; i++)
+      void'(frame.expected.pop_back());
+    for (int i = 0; i < 12 && i < length - 4; i++)
+      frame.expected[i] = i < 6 ? cfg_dest_mac[47 - 8 * i -: 8] : cfg_src_mac[47 - 8 * (i - 6) -: 8];
+    if (kind >= 2) begin
+      entry = eaxc_lookup({frame.bytes[18 + offset], frame.bytes[19 + offset]});
+      frame.expected[18 + offset] = eaxc_forward[entry][15:8];
+      frame.expected[19 + offset] = eaxc_forward[entry][7:0];
+    end
+    append_fcs(frame.expected, length < 64);
+    if (length < 64)
+      while (frame.expected.size() > length - length % 8)
+        void'(frame.expected.pop_back());
+    return frame;
+  endfunction
+
+  // Frames compared in order at the south port, then the counters
+  task automatic send_vector_frames(fhr_frame frames [$], string what);
+    realtime start;
+    foreach (frames[i]) begin
+      pace(2);
+      u_south.vector_frames.push_back(frames[i]);
+      u_north.send(frames[i]);
+    end
+    start = $realtime;
+    while ((u_north.backlog() > 0 || u_south.vector_frames.size() > 0) && $realtime - start < 20000.0)
+      #(100.0);
+    if (u_south.vector_frames.size() > 0)
+      fail($sformatf("%0d %s never left the south port", u_south.vector_frames.size(), what));
+    u_south.vector_frames.delete();
+    #(500.0);
+  endtask
+
+  task automatic check_increase(logic [11:0] address, string name, int first, int increase, string what);
+    int value;
+    read_counter(address, value);
+    $display("%s: %0d to %0d over %s", name, first, value, what);
+    if (value != first + increase)
+      fail($sformatf("%s went from %0d to %0d over %s, %0d expected", name, first, value, what, increase));
+  endtask
+
+  task automatic test_runts();
+    fhr_frame frames [$];
+    fhr_frame frame;
+    int shortest [4] = '{8, 8, 24, 28};
+    int frames_before;
+    int errors_before;
+    int runts;
+    int checked;
+
+    bring_up();
+    read_counter(REG_FRAMES, frames_before);
+    read_counter(REG_FCS_ERRORS, errors_before);
+    runts = 0;
+    for (int kind = 0; kind < 4; kind++)
+      for (int length = shortest[kind]; length <= 64; length++)
+        for (int parity = 0; parity < 2; parity++) begin
+          frame = kind_frame(kind, length);
+          frame.start_parity = parity;
+          frames.push_back(frame);
+          if (length < 64)
+            runts++;
+        end
+    frames.shuffle();
+    checked = u_south.vector_checked;
+    send_vector_frames(frames, "runts");
+    check_increase(REG_FRAMES, "FRAMES", frames_before, frames.size(), "the runts");
+    check_increase(REG_FCS_ERRORS, "FCS_ERRORS", errors_before, runts, "the runts");
+    $display("runts: %0d of %0d frames of 8 to 64 bytes as expected, %0d under 64 bytes",
+             u_south.vector_checked - checked, frames.size(), runts);
+  endtask
+
+  // LOCAL FRAME, THEN A FRAME CLOSED IN ITS START PAIR
+  // The start block is first in its pair, and an idle, an error block or a terminate with 0 to 7
+  // bytes follows it there.
+  task automatic test_frames_local();
+    fhr_frame frames [$];
+    fhr_frame frame;
+    fhr_section sections [$];
+    int frames_before;
+    int local_before;
+    int cut_before;
+    int errors_before;
+    int cuts;
+
+    bring_up();
+    read_counter(REG_FRAMES, frames_before);
+    read_counter(REG_FRAMES_LOCAL, local_before);
+    read_counter(REG_FRAMES_CUT, cut_before);
+    read_counter(REG_FCS_ERRORS, errors_before);
+    cuts = 0;
+    while (!local_safe())
+      @(posedge clk_smp);
+    for (int i = 0; i < 40; i++) begin
+      sections.delete();
+      sections.push_back(random_section(2));
+      frame = ecpri_frame(next_serial, i % 2, 16'h1000 + 16'(i % 4), 0, sections, 1'b0);
+      next_serial++;
+      make_expected(frame);
+      grid_write(frame, packets_started[frame.antenna]);
+      frame.gap_after = i % 5;
+      frames.push_back(frame);
+
+      case (i % 10)
+        0, 1: begin
+          frame = new();
+          frame.blocks.push_back(start_block());
+          frame.blocks.push_back(IDLE_BLOCK);
+          cuts++;
+        end
+        2, 3: begin
+          frame = new();
+          frame.blocks.push_back(start_block());
+          frame.blocks.push_back(ERROR_BLOCK);
+          cuts++;
+        end
+        default: frame = runt_frame(i % 8);
+      endcase
+      frame.serial = -1;
+      frame.start_parity = 0;
+      frames.push_back(frame);
+    end
+    send_vector_frames(frames, "frames");
+    check_increase(REG_FRAMES_LOCAL, "FRAMES_LOCAL", local_before, 40, "40 local frames");
+    check_increase(REG_FRAMES, "FRAMES", frames_before, 80, "80 frames");
+    check_increase(REG_FRAMES_CUT, "FRAMES_CUT", cut_before, cuts, "the frames closed by an idle or error block");
+    check_increase(REG_FCS_ERRORS, "FCS_ERRORS", errors_before, 40 - cuts, "the runts");
+    $display("frames_local: 40 local frames, each followed by a frame closed in its start pair (%0d cut)", cuts);
+  endtask
+
+  // FRAMES OF 8 TO 15 BYTES
+  task automatic test_short_frames();
+    fhr_frame frames [$];
+    fhr_frame frame;
+    int frames_before;
+    int errors_before;
+    int early;
+
+    bring_up();
+    read_counter(REG_FRAMES, frames_before);
+    read_counter(REG_FCS_ERRORS, errors_before);
+    for (int i = 0; i < 80; i++) begin
+      frame = runt_frame(8 + i % 8);
+      frame.gap_after = $urandom_range(1, 2);
+      frames.push_back(frame);
+    end
+    send_vector_frames(frames, "short frames");
+    check_increase(REG_FRAMES, "FRAMES", frames_before, 80, "80 short frames");
+    check_increase(REG_FCS_ERRORS, "FCS_ERRORS", errors_before, 80, "80 short frames");
+    // Start and data block in one pair, then a terminate with under four bytes
+    early = 0;
+    foreach (frames[i])
+      if (frames[i].start_lane % 2 == 0 && frames[i].bytes.size() < 12)
+        early++;
+    $display("short_frames: 80 frames of 8 to 15 bytes, %0d with the CRC ending in the start pair", early);
+    if (early < 5)
+      fail("too few frames with the CRC ending in the start pair");
   endtask
 
   // FRAMES AT THE LIMITS

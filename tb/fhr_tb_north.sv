@@ -101,11 +101,18 @@ module fhr_tb_north (
   endfunction
 
   // AGGREGATE STREAM
+  function automatic bit wrong_parity(int lane);
+    if (frames.size() == 0)
+      return 1'b0;
+    return frames[0].start_parity >= 0 && lane % 2 != frames[0].start_parity;
+  endfunction
+
   function automatic logic [65:0] next_block(input int lane, output int tag);
     fhr_frame frame;
     tag = -1;
     if (frame_pending.size() == 0) begin
-      if (gap_left > 0 || hold || frames.size() == 0 || step_start_lane && lane != start_lane_next) begin
+      if (gap_left > 0 || hold || frames.size() == 0 || step_start_lane && lane != start_lane_next ||
+          wrong_parity(lane)) begin
         if (gap_left > 0)
           gap_left--;
         return IDLE_BLOCK;
@@ -114,10 +121,14 @@ module fhr_tb_north (
 
       // A frame within 66 rows before a north marker, or 8 rows after one, meets the transmit reserve
       frame.north_marker_near = am_interval - rows_since_marker <= 66 || rows_since_marker < 8;
-      frame_blocks(frame, frame_pending);
+      if (frame.blocks.size() > 0)
+        frame_pending = frame.blocks;
+      else
+        frame_blocks(frame, frame_pending);
       tag = frame.serial;
       frame.queued_time = $realtime;
-      gap_left = $urandom_range(gap_min, gap_max);
+      frame.start_lane = lane;
+      gap_left = frame.gap_after >= 0 ? frame.gap_after : $urandom_range(gap_min, gap_max);
       start_lane_next = (lane + 7) % LANES;
       frames_sent++;
     end

@@ -254,6 +254,9 @@ package fhr_tb_pkg;
     realtime queued_time = 0.0;
     int start_lane = -1;
     bit north_marker_near;
+    int start_parity = -1;            // PCS lane parity of the start block, -1 for any
+    int gap_after = -1;               // idle blocks after the frame, -1 for the north model's range
+    logic [65:0] blocks [$];          // sent in place of the frame's own blocks when not empty
   endclass
 
   // eAxC lookup as the relay does it: lowest valid index wins

@@ -250,8 +250,8 @@ module fhr_tb_south (
     if (match)
       vector_checked++;
     else
-      fail($sformatf("south: vector frame %0d differs from model_frames_out (%0d bytes, %0d expected, error end %0d)",
-                     frame.serial, frame_bytes.size(), frame.expected.size(), error_end));
+      fail($sformatf("south: vector frame %0d differs from model_frames_out (%0d bytes, %0d expected, error end %0d, start lane %0d)",
+                     frame.serial, frame_bytes.size(), frame.expected.size(), error_end, frame.start_lane));
   endfunction
 
   function automatic void frame_cut(string reason);
