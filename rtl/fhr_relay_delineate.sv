@@ -205,14 +205,18 @@ module fhr_relay_delineate (
     end
   end
 
+  // A start in block 1 opens a frame after any end in this pair, while a start in block 0 opens the
+  // frame that this pair may end, so the two starts clear on either side of the set.
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       end_done <= 1'b0;
     end else if (s2_advance) begin
-      if (s2_fstart[1] || s2_fstart[0]) begin
+      if (s2_fstart[1]) begin
         end_done <= 1'b0;
       end else if (pair_end) begin
         end_done <= 1'b1;
+      end else if (s2_fstart[0]) begin
+        end_done <= 1'b0;
       end
     end
   end
