@@ -130,7 +130,17 @@ module fhr_relay_rewrite (
     end
   end
 
-  assign s4_frame_local   = s4_header ? (s4_iq && s4_hit && s4_local) : frame_local;
+  // A pair that begins with a start holds no byte of the previous frame
+  always_comb begin
+    if (s4_header) begin
+      s4_frame_local = s4_iq && s4_hit && s4_local;
+    end else if (s4_fstart[0]) begin
+      s4_frame_local = 1'b0;
+    end else begin
+      s4_frame_local = frame_local;
+    end
+  end
+
   assign s4_frame_antenna = s4_header ? s4_antenna : frame_antenna;
 
   // STAGE 5
