@@ -95,6 +95,7 @@ module fhr_relay (
   logic [1:0]           s2_fdata;
   logic [1:0]           s2_fstart;
   logic [1:0][10:0]     s2_idx;
+  logic [4:0]           s2_cover;
   logic                 s3_valid;
   logic [1:0][65:0]     s3_block;
   logic [13:0]          s3_rows;
@@ -136,6 +137,7 @@ module fhr_relay (
     .s2_fdata      (s2_fdata),
     .s2_fstart     (s2_fstart),
     .s2_idx        (s2_idx),
+    .s2_cover      (s2_cover),
     .s3_valid      (s3_valid),
     .s3_block      (s3_block),
     .s3_rows       (s3_rows),
@@ -244,11 +246,15 @@ module fhr_relay (
     .core_rst_n       (core_rst_n),
     .cfg_dest_mac     (cfg_dest_mac),
     .cfg_src_mac      (cfg_src_mac),
+    .s2_fdata         (s2_fdata),
+    .s2_idx           (s2_idx),
+    .s2_cover         (s2_cover),
     .s3_valid         (s3_valid),
     .s3_block         (s3_block),
     .s3_fstart        (s3_fstart),
     .s3_block0        (s3_block0),
     .s3_block1        (s3_block1),
+    .s3_cover         (s3_cover),
     .s3_word          (s3_word),
     .s3_header        (s3_header),
     .s3_iq            (s3_iq),

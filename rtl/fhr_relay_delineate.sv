@@ -20,6 +20,7 @@ module fhr_relay_delineate (
   output logic [1:0]           s2_fdata,
   output logic [1:0]           s2_fstart,
   output logic [1:0][10:0]     s2_idx,
+  output logic [4:0]           s2_cover,       // bytes under the FCS in the pair
   // stage 3
   output logic                 s3_valid,
   output logic [1:0][65:0]     s3_block,
@@ -184,7 +185,8 @@ module fhr_relay_delineate (
     end
   end
 
-  assign covered = covered0 + covered1;
+  assign covered  = covered0 + covered1;
+  assign s2_cover = covered;
 
   // A terminate with under four data bytes closes the CRC one pair early, except for a frame too
   // short for that pair to have seen it.

@@ -9,7 +9,7 @@ module fhr_relay_fcs_sum (
   input  logic [4:0]   s3_cover,
   input  logic [127:0] s3_word,      // covered bytes at the top of the word, zeros below
   // stage 4
-  input  logic [31:0]  s4_extra,     // further term of this pair, folded into the register a cycle later
+  input  logic [31:0]  s4_extra,     // further term of this pair
   // stage 6
   output logic [31:0]  s6_crc        // register value after the last covered byte, valid with the end pair
 );
@@ -47,7 +47,7 @@ module fhr_relay_fcs_sum (
   // RUNNING CRC
   // The covered bytes sit at the top of the word, so the zeros below them add nothing and only the
   // register term depends on the count: A^16 for a full pair, A^8 or A^16 of the initial value for
-  // the first pair, A^cover for the last pair.
+  // the first pair, A^cover for the last pair, of the initial value when it is also the first.
   localparam logic [31:0] ONES = 32'hFFFF_FFFF;
 
   logic [31:0] running;
@@ -56,6 +56,8 @@ module fhr_relay_fcs_sum (
   logic [31:0] advance_16;
   logic [31:0] start_8;
   logic [31:0] start_16;
+  logic [31:0] start_4;
+  logic [31:0] start_12;
   logic [31:0] advance_4;
   logic [31:0] advance_8;
   logic [31:0] advance_12;
@@ -69,6 +71,8 @@ module fhr_relay_fcs_sum (
   fhr_relay_crc #(.BYTES(16)) u_advance_16 (.crc_in(state), .data(128'd0), .crc_out(advance_16));
   fhr_relay_crc #(.BYTES(8))  u_start_8    (.crc_in(ONES),  .data(64'd0),  .crc_out(start_8));
   fhr_relay_crc #(.BYTES(16)) u_start_16   (.crc_in(ONES),  .data(128'd0), .crc_out(start_16));
+  fhr_relay_crc #(.BYTES(4))  u_start_4    (.crc_in(ONES),  .data(32'd0),  .crc_out(start_4));
+  fhr_relay_crc #(.BYTES(12)) u_start_12   (.crc_in(ONES),  .data(96'd0),  .crc_out(start_12));
   fhr_relay_crc #(.BYTES(4))  u_advance_4  (.crc_in(state), .data(32'd0),  .crc_out(advance_4));
   fhr_relay_crc #(.BYTES(8))  u_advance_8  (.crc_in(state), .data(64'd0),  .crc_out(advance_8));
   fhr_relay_crc #(.BYTES(12)) u_advance_12 (.crc_in(state), .data(96'd0),  .crc_out(advance_12));
@@ -79,11 +83,15 @@ module fhr_relay_fcs_sum (
     end else begin
       register_term = advance_16;
     end
-    case (s4_cover[3:2])
-      2'd0:    coarse = state;
-      2'd1:    coarse = advance_4;
-      2'd2:    coarse = advance_8;
-      default: coarse = advance_12;
+    case ({s4_first, s4_cover[3:2]})
+      3'd0:    coarse = state;
+      3'd1:    coarse = advance_4;
+      3'd2:    coarse = advance_8;
+      3'd3:    coarse = advance_12;
+      3'd4:    coarse = ONES;
+      3'd5:    coarse = start_4;
+      3'd6:    coarse = start_8;
+      default: coarse = start_12;
     endcase
   end
 
@@ -102,6 +110,7 @@ module fhr_relay_fcs_sum (
   end
 
   // LAST PAIR
+  // The extra term of the last pair is still in the extra register here, so it is added to the result.
   logic [31:0] s5_coarse;
   logic [31:0] s5_data;
   logic [1:0]  s5_fine;
@@ -130,7 +139,7 @@ module fhr_relay_fcs_sum (
   end
 
   always_ff @(posedge clk_core) begin
-    s6_crc <= fine ^ s5_data;
+    s6_crc <= fine ^ s5_data ^ extra;
   end
 
 endmodule

@@ -4,12 +4,17 @@ module fhr_relay_rewrite (
   input  logic             core_rst_n,
   input  logic [47:0]      cfg_dest_mac,
   input  logic [47:0]      cfg_src_mac,
+  // stage 2
+  input  logic [1:0]       s2_fdata,
+  input  logic [1:0][10:0] s2_idx,
+  input  logic [4:0]       s2_cover,
   // stage 3
   input  logic             s3_valid,
   input  logic [1:0][65:0] s3_block,
   input  logic [1:0]       s3_fstart,
   input  logic [1:0]       s3_block0,
   input  logic [1:0]       s3_block1,
+  input  logic [4:0]       s3_cover,
   input  logic [127:0]     s3_word,
   input  logic             s3_header,
   input  logic             s3_iq,
@@ -40,17 +45,55 @@ module fhr_relay_rewrite (
 
   for (genvar j = 0; j < 2; j++) begin : g_mac
     always_comb begin
-      mac_block[j]                = s3_block[j];
-      rewrite_word[64 * j +: 64]  = s3_word[64 * j +: 64];
+      mac_block[j] = s3_block[j];
       if (s3_block0[j]) begin
-        mac_block[j][65:2]         = block0_bytes;
-        rewrite_word[64 * j +: 64] = block0_bytes;
+        mac_block[j][65:2] = block0_bytes;
       end
       if (s3_block1[j]) begin
-        mac_block[j][33:2]         = block1_bytes;
-        rewrite_word[64 * j +: 32] = block1_bytes;
+        mac_block[j][33:2] = block1_bytes;
       end
     end
+  end
+
+  // MAC BYTES IN THE FCS WORD
+  // The new bytes are placed in frame order and shifted as the delineation shifts the covered bytes
+  // to the top of the word. In a pair that ends the CRC that shift is not a whole block.
+  logic [15:0][7:0] mac_view;
+  logic [15:0]      mac_view_mask;
+  logic [4:0]       shift;
+  logic [255:0]     mac_shifted;
+  logic [31:0]      mask_shifted;
+  logic [127:0]     s3_mac_word;
+  logic [15:0]      s3_mac_mask;
+
+  always_comb begin
+    mac_view      = '0;
+    mac_view_mask = '0;
+    if ((s2_fdata[0] && s2_idx[0] == 11'd0) || (s2_fdata[1] && s2_idx[1] == 11'd0)) begin
+      mac_view[7:0]      = block0_bytes;
+      mac_view_mask[7:0] = 8'hFF;
+    end
+    if (s2_fdata[0] && s2_idx[0] == 11'd1) begin
+      mac_view[3:0]      = block1_bytes;
+      mac_view_mask[3:0] = 4'hF;
+    end
+    if (s2_fdata[1] && s2_idx[1] == 11'd1) begin
+      mac_view[11:8]      = block1_bytes;
+      mac_view_mask[11:8] = 4'hF;
+    end
+  end
+
+  assign shift        = 5'd16 - s2_cover;
+  assign mac_shifted  = {128'd0, mac_view} << {shift, 3'b000};
+  assign mask_shifted = {16'd0, mac_view_mask} << shift;
+
+  always_ff @(posedge clk_core) begin
+    s3_mac_word <= mac_shifted[127:0];
+    s3_mac_mask <= mask_shifted[15:0];
+  end
+
+  for (genvar b = 0; b < 16; b++) begin : g_word
+    assign rewrite_word[8 * b +: 8] = s3_mac_mask[b] ? s3_mac_word[8 * b +: 8] : s3_word[8 * b +: 8];
   end
 
   // STAGE 4
@@ -62,6 +105,8 @@ module fhr_relay_rewrite (
   logic [15:0]      s4_eaxc_id;
   logic [1:0]       s4_fstart;
   logic             s4_valid;
+  logic [5:0]       id_byte;
+  logic [15:0]      s4_id_at;         // word byte of the eAxC ID's first byte
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
@@ -80,13 +125,16 @@ module fhr_relay_rewrite (
     s4_slot    <= s3_slot;
     s4_eaxc_id <= s3_eaxc_id;
     s4_fstart  <= s3_fstart;
+    s4_id_at   <= 16'd1 << id_byte;
   end
+
+  // The ID's word position, with the shift of a pair that ends the CRC
+  assign id_byte = {2'b00, s3_slot, s3_vlan, 2'b10} + 6'd16 - {1'b0, s3_cover};
 
   // eAxC ID
   logic             change;
   logic [15:0]      difference;
   logic [127:0]     difference_word;
-  logic [6:0]       difference_at;
   logic [1:0][65:0] eaxc_block;
   logic             frame_local;
   logic [1:0]       frame_antenna;
@@ -94,8 +142,14 @@ module fhr_relay_rewrite (
   assign change     = s4_header && s4_iq && s4_hit;
   assign difference = change ? (s4_eaxc_id ^ s4_forward) : 16'd0;
 
-  assign difference_at   = {s4_slot, s4_vlan, 5'b10000};
-  assign difference_word = {112'd0, difference[7:0], difference[15:8]} << difference_at;
+  for (genvar b = 0; b < 16; b++) begin : g_difference
+    if (b == 0) begin : g_first
+      assign difference_word[7:0] = s4_id_at[0] ? difference[15:8] : 8'd0;
+    end else begin : g_next
+      assign difference_word[8 * b +: 8] = s4_id_at[b] ? difference[15:8] :
+                                           s4_id_at[b - 1] ? difference[7:0] : 8'd0;
+    end
+  end
 
   fhr_relay_crc #(.BYTES(16)) u_eaxc_crc (
     .crc_in  (32'd0),
