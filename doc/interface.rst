@@ -845,12 +845,14 @@ be cut off by the swap, and the words it did not reach play in the next symbol o
 The reset value of 74 (301 ns) also leaves time for a 106-PRB section accepted just before the
 close to be written, and for its FCS to mute the symbol.
 
-PRB p of an accepted section is written as PRB ``startPrbu`` + p of the symbol. PRBs beyond
-``numPrbu`` or beyond PRB 105 are dropped and not counted. A section that starts beyond PRB 105
-writes nothing and lets no bad frame mute. Outside the window it counts in ``SECTIONS_LATE`` as
-any section does. The input buffer holds four PRBs. A section that overruns it loses its
-remaining PRBs and counts once in ``WRITES_DROPPED``. The first grid write of a PRB comes 9
-core cycles after its last byte arrives, when nothing is queued.
+PRB p of an accepted section is written as PRB ``startPrbu`` + p of the symbol, for any section
+sizes at the full relay rate of two blocks a cycle. PRBs beyond ``numPrbu`` or beyond PRB 105 are
+dropped and not counted. A section that starts beyond PRB 105 writes nothing and lets no bad
+frame mute. Outside the window it counts in ``SECTIONS_LATE`` as any section does. The input
+buffer holds four PRBs. A section that overruns it loses its remaining PRBs and counts once in
+``WRITES_DROPPED``. Apart from these and the writes after a swap, no PRB of an accepted section
+is lost. The first grid write of a PRB comes 9 core cycles after its last byte arrives, when
+nothing is queued.
 
 AXI4-Stream outputs
 -------------------

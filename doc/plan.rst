@@ -458,12 +458,18 @@ block. The descrambler starts from zero after reset, so the first 58 payload bit
 which in practice falls inside idles. The same holds for the first pair after every alignment,
 so a frame whose start block is the first block after an alignment is lost.
 
-Section bytes of local frames leave on ``lx_*`` through an 8-entry queue, at most 16 bytes a
-beat and one section a beat. Sections of one PRB back to back with no gaps in the input would
-make more beats than cycles and the queue would drop entries. With the 22% of idle input
-cycles at line rate, the unit testbench sees no loss with 4 to 12 one-PRB sections per frame,
-and sections of two PRBs or more keep up at any rate. The frame block index saturates at 2,047
-blocks (16,376 bytes).
+Section bytes of local frames leave on ``lx_*`` in one beat for each pair that holds any, at
+most 16 bytes, two stages after stage 6. A pair that ends one section and opens the next is
+sent whole. The bytes below ``lx_split`` end the open section and the rest open the next one,
+whose header bytes are cut out. The extract stream therefore takes two blocks every cycle
+whatever the section sizes, and needs no queue.
+
+We sized it from the worst case. After a realignment at the 512 ns skew limit the reorder
+drains about 800 blocks of backlog at two blocks a cycle, which lasts about 1,800 cycles.
+One-PRB sections (34 bytes) back to back span 2.1 pairs each but touch 2.75 pairs with their
+PRB bytes on average. A stream of one section a beat would therefore fall behind by about one
+beat in four cycles and need about 400 entries of 190 bits, while the joined beat keeps pace
+with no storage. The frame block index saturates at 2,047 blocks (16,376 bytes).
 
 Rate adaptation and distribution. ``fhr_txpath`` has two stages (adapt, then scramble and
 distribute). It deletes single idle blocks or inserts pairs of idle blocks in the gaps to hold
@@ -488,8 +494,12 @@ the far end relocks.
 
 Local extract. The relay passes the PRB bytes of local sections, up to 16 a cycle. They are
 packed into 28-byte PRBs in a buffer of four PRBs and decompressed six resource elements a
-cycle, one PRB every two cycles. An element is saturate16(sign_extend(mantissa) << exponent),
-and four elements make a 128-bit grid word. PRB n of the symbol fills words 3n to 3n + 2.
+cycle, one PRB every two cycles. In a joined beat the bytes of the ending section complete its
+last PRB, and the new section starts at offset 0 of the next slot. If the ending section is not
+being written, or its PRB is not whole, the new section starts at offset 0 of the same slot.
+One-PRB sections at two blocks a cycle bring a PRB every 2.1 cycles, within the decompressor's
+rate. An element is saturate16(sign_extend(mantissa) << exponent), and four elements make a
+128-bit grid word. PRB n of the symbol fills words 3n to 3n + 2.
 
 At line rate the relay delivers at most 12.5 section bytes a cycle on average, against the 14
 a cycle that the decompressor takes, so the buffer only absorbs bursts. From empty it takes 36

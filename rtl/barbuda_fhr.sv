@@ -348,6 +348,7 @@ module barbuda_fhr (
   logic [4:0]        lx_count;
   logic              lx_valid;
   logic              lx_sop;
+  logic [4:0]        lx_split;
   logic [1:0]        lx_antenna;
   logic [9:0]        lx_start_prb;
   logic [7:0]        lx_num_prb;
@@ -383,6 +384,7 @@ module barbuda_fhr (
     .lx_count           (lx_count),
     .lx_valid           (lx_valid),
     .lx_sop             (lx_sop),
+    .lx_split           (lx_split),
     .lx_antenna         (lx_antenna),
     .lx_start_prb       (lx_start_prb),
     .lx_num_prb         (lx_num_prb),
@@ -455,6 +457,7 @@ module barbuda_fhr (
     .lx_count         (lx_count),
     .lx_valid         (lx_valid),
     .lx_sop           (lx_sop),
+    .lx_split         (lx_split),
     .lx_antenna       (lx_antenna),
     .lx_start_prb     (lx_start_prb),
     .lx_num_prb       (lx_num_prb),

@@ -7,6 +7,7 @@ module fhr_extract_prb_align (
   input  logic [4:0]   lx_count,
   input  logic         lx_valid,
   input  logic         lx_sop,
+  input  logic [4:0]   lx_split,         // with lx_sop: bytes below it end the open section
   input  logic [1:0]   lx_antenna,
   input  logic [9:0]   lx_start_prb,
   input  logic [7:0]   lx_num_prb,
@@ -37,6 +38,8 @@ module fhr_extract_prb_align (
   logic [4:0]   in_count;
   logic         in_valid;
   logic         in_sop;
+  logic         in_join;
+  logic [4:0]   in_split;
   logic [1:0]   in_antenna;
   logic [9:0]   in_start_prb;
   logic [7:0]   in_num_prb;
@@ -48,6 +51,7 @@ module fhr_extract_prb_align (
   always_ff @(posedge clk) begin
     in_data      <= lx_data;
     in_count     <= lx_count;
+    in_split     <= lx_split;
     in_antenna   <= lx_antenna;
     in_start_prb <= lx_start_prb;
     in_num_prb   <= lx_num_prb;
@@ -56,11 +60,13 @@ module fhr_extract_prb_align (
     if (!rst_n) begin
       in_valid     <= 1'b0;
       in_sop       <= 1'b0;
+      in_join      <= 1'b0;
       in_frame_end <= 1'b0;
       in_window    <= 1'b0;
     end else begin
       in_valid     <= lx_valid;
       in_sop       <= lx_valid && lx_sop;
+      in_join      <= lx_valid && lx_sop && lx_split != 5'd0;
       in_frame_end <= lx_frame_end;
       in_window    <= win_open && grid_ready;
     end
@@ -83,6 +89,8 @@ module fhr_extract_prb_align (
   logic [4:0]   sec_count;
   logic         sec_valid;
   logic         sec_sop;
+  logic         sec_join;
+  logic [4:0]   sec_split;
   logic         sec_accept_new;
   logic [7:0]   sec_room;
   logic [7:0]   sec_num_prb;
@@ -97,6 +105,7 @@ module fhr_extract_prb_align (
   always_ff @(posedge clk) begin
     sec_data       <= in_data;
     sec_count      <= in_count;
+    sec_split      <= in_split;
     sec_room       <= room;
     sec_num_prb    <= num_prb;
     sec_start_over <= start_over;
@@ -109,11 +118,13 @@ module fhr_extract_prb_align (
     if (!rst_n) begin
       sec_valid       <= 1'b0;
       sec_sop         <= 1'b0;
+      sec_join        <= 1'b0;
       sec_frame_end   <= 1'b0;
       ev_section_late <= 1'b0;
     end else begin
       sec_valid       <= in_valid;
       sec_sop         <= in_sop;
+      sec_join        <= in_join;
       sec_frame_end   <= in_frame_end;
       ev_section_late <= in_sop && !in_window;
     end
@@ -130,7 +141,8 @@ module fhr_extract_prb_align (
   // SLOT CONTROL
   // The writer fills slot write_slot from write_offset. A slot is occupied from its
   // completion until the decompressor takes it. A partial PRB left by a short section
-  // is dropped by restarting the same slot at offset 0.
+  // is dropped by restarting the same slot at offset 0. In a join beat the bytes below
+  // sec_split end the open section and the rest open the next one at offset 0.
   logic [1:0] write_slot;
   logic [4:0] write_offset;
   logic [2:0] occupied;
@@ -157,36 +169,72 @@ module fhr_extract_prb_align (
   logic       carry;
   logic       overrun;
   logic [4:0] count_now;
+  logic [4:0] skip_now;
+  logic [6:0] slot_base;
   logic [6:0] byte_position;
   logic [7:0] wrote_now;
+  logic       opens;
+  logic       open_accept;
 
-  assign offset_now    = sec_sop ? 5'd0 : write_offset;
-  assign accept_now    = sec_sop ? (sec_accept_new && !sec_start_over) : accept;
-  assign remaining_now = sec_sop ? (sec_start_over ? 7'd0 : sec_limit) : remaining;
-  assign prb_now       = sec_sop ? sec_first_prb : prb;
-  assign antenna_now   = sec_sop ? sec_antenna : antenna;
-  assign buffer_now    = sec_sop ? sec_buffer : buffer;
+  assign opens       = sec_sop && !sec_join;
+  assign open_accept = sec_accept_new && !sec_start_over;
+
+  assign offset_now    = opens ? 5'd0 : write_offset;
+  assign accept_now    = opens ? open_accept : accept;
+  assign remaining_now = opens ? (sec_start_over ? 7'd0 : sec_limit) : remaining;
+  assign prb_now       = opens ? sec_first_prb : prb;
+  assign antenna_now   = opens ? sec_antenna : antenna;
+  assign buffer_now    = opens ? sec_buffer : buffer;
 
   // A slot taken by the decompressor in this cycle counts as free
   logic next_free;
 
   assign next_free = (occupied < 3'(SLOTS - 1)) || (occupied == 3'(SLOTS - 1) && release_slot);
 
-  assign sum       = sec_sop ? {1'b0, sec_count} : {1'b0, write_offset} + {1'b0, sec_count};
+  assign sum       = opens ? {1'b0, sec_count} : {1'b0, write_offset} + {1'b0, sec_count};
   assign slot_busy = (occupied == 3'(SLOTS)) && !release_slot;
   assign write_ok  = sec_valid && accept_now && !slot_busy;
-  assign complete  = write_ok && (sum >= 6'd28);
   assign spill     = (sum > 6'd28);
-  assign last_prb  = sec_sop ? sec_limit_one : (remaining == 7'd1);
-  assign carry     = complete && spill && !last_prb && next_free;
-  assign overrun   = sec_valid && accept_now && (slot_busy || (complete && spill && !last_prb && !carry));
+  assign last_prb  = opens ? sec_limit_one : (remaining == 7'd1);
 
-  assign count_now     = !write_ok ? 5'd0 : (complete && !carry) ? 5'd28 - offset_now : sec_count;
-  assign byte_position = 7'd28 * {5'd0, write_slot} + {2'b00, offset_now};
+  // Join beat
+  logic [5:0] tail_sum;
+  logic       tail_complete;
+  logic       head_room;
+  logic       head_write;
+  logic [4:0] head_count;
+
+  assign tail_sum      = {1'b0, write_offset} + {1'b0, sec_split};
+  assign tail_complete = write_ok && (tail_sum >= 6'd28);
+  assign head_room     = tail_complete ? (tail_sum == 6'd28 && next_free) : !slot_busy;
+  assign head_write    = open_accept && head_room;
+  assign head_count    = sec_count - sec_split;
+
+  logic run_complete;
+
+  assign run_complete = write_ok && (sum >= 6'd28);
+  assign complete     = sec_join ? tail_complete : run_complete;
+  assign carry        = !sec_join && run_complete && spill && !last_prb && next_free;
+  assign overrun      = sec_join ? (sec_valid && accept && slot_busy) || (open_accept && !head_room) :
+                                   sec_valid && accept_now && (slot_busy || (run_complete && spill && !last_prb && !carry));
+
+  // A head written alone is placed sec_split bytes early, and its leading bytes are masked
+  assign count_now = sec_join ? (head_write ? sec_count : tail_complete ? 5'd28 - write_offset : 5'd0) :
+                     !write_ok ? 5'd0 : (complete && !carry) ? 5'd28 - offset_now : sec_count;
+  assign skip_now  = (sec_join && !tail_complete) ? sec_split : 5'd0;
+  assign slot_base = 7'd28 * {5'd0, write_slot};
+
+  always_comb begin
+    if (sec_join && !tail_complete) begin
+      byte_position = (write_slot == 2'd0) ? 7'd112 - {2'b00, sec_split} : slot_base - {2'b00, sec_split};
+    end else begin
+      byte_position = slot_base + {2'b00, offset_now};
+    end
+  end
 
   always_comb begin
     wrote_now = frame_wrote;
-    if (sec_sop && accept_now) begin
+    if (sec_sop && open_accept) begin
       wrote_now[{sec_antenna, sec_buffer}] = 1'b1;
     end
   end
@@ -206,7 +254,11 @@ module fhr_extract_prb_align (
       ev_overrun   <= 1'b0;
     end else begin
       if (complete) begin
-        write_slot   <= write_slot + 2'd1;
+        write_slot <= write_slot + 2'd1;
+      end
+      if (sec_join) begin
+        write_offset <= head_write ? head_count : 5'd0;
+      end else if (complete) begin
         write_offset <= carry ? 5'(sum - 6'd28) : 5'd0;
       end else if (write_ok) begin
         write_offset <= sum[4:0];
@@ -216,15 +268,23 @@ module fhr_extract_prb_align (
 
       occupied <= occupied + {2'b00, complete} - {2'b00, release_slot};
 
-      accept    <= accept_now && !overrun && !(complete && last_prb) && !sec_frame_end;
-      if (complete) begin
-        remaining <= sec_sop ? sec_limit_less : remaining - 7'd1;
+      if (sec_join) begin
+        accept    <= head_write && !sec_frame_end;
+        remaining <= sec_start_over ? 7'd0 : sec_limit;
+        prb       <= sec_first_prb;
+        antenna   <= sec_antenna;
+        buffer    <= sec_buffer;
       end else begin
-        remaining <= remaining_now;
+        accept <= accept_now && !overrun && !(complete && last_prb) && !sec_frame_end;
+        if (complete) begin
+          remaining <= opens ? sec_limit_less : remaining - 7'd1;
+        end else begin
+          remaining <= remaining_now;
+        end
+        prb     <= prb_now + {6'd0, complete};
+        antenna <= antenna_now;
+        buffer  <= buffer_now;
       end
-      prb       <= prb_now + {6'd0, complete};
-      antenna   <= antenna_now;
-      buffer    <= buffer_now;
 
       // Frame end follows any bytes of the same beat
       if (sec_frame_end) begin
@@ -259,12 +319,14 @@ module fhr_extract_prb_align (
   // BYTE RING
   logic [127:0] ring_data;
   logic [4:0]   ring_count;
+  logic [4:0]   ring_skip;
   logic [6:0]   ring_position;
   logic         ring_complete;
 
   always_ff @(posedge clk) begin
     ring_data     <= sec_data;
     ring_count    <= count_now;
+    ring_skip     <= skip_now;
     ring_position <= byte_position;
     if (!rst_n) begin
       ring_complete <= 1'b0;
@@ -305,7 +367,7 @@ module fhr_extract_prb_align (
 
     assign index        = 4'(l) - lane_offset;
     assign rotated      = rotate_stage[4][8 * l +: 8];
-    assign lane_used[l] = ({1'b0, index} < ring_count);
+    assign lane_used[l] = ({1'b0, index} >= ring_skip) && ({1'b0, index} < ring_count);
     assign group        = (4'(l) >= lane_offset) ? group_first : group_second;
 
     for (genvar g = 0; g < RING_BYTES / 16; g++) begin : g_group

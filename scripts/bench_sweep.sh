@@ -1,9 +1,9 @@
 #!/bin/bash
 # Runs of the system bench beyond the sign-off bench's twelve: the skew run over 20 marker
 # intervals and three seeds, the lane slip run over three intervals and three seeds, the
-# long-frame run and the short-frame runs. Each run passes when it prints BENCH PASS and no
-# BENCH FAIL and ends without error; the script fails on any other run, and on a bench that
-# does not build.
+# long-frame run, the short-frame runs and the one-PRB section burst after a realignment over
+# eight seeds. Each run passes when it prints BENCH PASS and no BENCH FAIL and ends without
+# error; the script fails on any other run, and on a bench that does not build.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 out=build/sweep
@@ -54,5 +54,9 @@ for test in runts frames_local short_frames; do
   for seed in 1 2; do
     run barbuda_fhr_tb "$test,seed=$seed" +test=$test +seed=$seed
   done
+done
+# Odd seeds draw 400 to 450 ns of lane skew, even seeds 120 to 180 ns
+for seed in 1 2 3 4 5 6 7 8; do
+  run barbuda_fhr_tb "burst,seed=$seed" +test=burst +seed=$seed
 done
 exit $status

@@ -640,6 +640,7 @@ module barbuda_fhr_tb;
   // TEST SETTINGS
   int ppm = 97;
   int skew_bits = 0;
+  real skew_floor_ns = 180.0;
 
   task automatic configure_test();
     int value;
@@ -653,6 +654,13 @@ module barbuda_fhr_tb;
       "grid": win_close = 500;
       "interval": ami = 520;
       "long": ami = 300;
+      // Odd seeds draw 400 to 450 ns of skew, even seeds 120 to 180 ns, with no port offset
+      "burst": begin
+        ppm = 0;
+        value = (seed % 2 == 1) ? $urandom_range(400, 450) : $urandom_range(120, 180);
+        skew_bits = int'(value * 16.0 / rx_period);
+        skew_floor_ns = 0.0;
+      end
       default: ;
     endcase
     if ($value$plusargs("ppm=%d", value))
@@ -765,6 +773,7 @@ module barbuda_fhr_tb;
       "runts": test_runts();
       "frames_local": test_frames_local();
       "short_frames": test_short_frames();
+      "burst": test_burst();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -1965,6 +1974,93 @@ module barbuda_fhr_tb;
              u_axis1.packets_nonzero, u_axis2.packets_nonzero, u_axis3.packets_nonzero);
   endtask
 
+  // SECTION BURST
+  // After a realignment the reorder drains the skew backlog at two blocks a cycle. A local frame of
+  // 106 one-PRB sections follows every marker round until the port aligns, each frame for the
+  // next antenna, so the frame that is relayed first comes out of that backlog.
+  task automatic test_burst();
+    fhr_section sections [$];
+    fhr_section section;
+    fhr_frame sent [$];
+    fhr_frame relayed [$];
+    fhr_frame frame;
+    logic [31:0] status;
+    int key [$];
+    int dropped;
+    int late;
+
+    bring_up();
+    wait_packets(0, 1);
+    repeat (300) @(posedge clk_smp);
+    link_stop();
+
+    for (int i = 0; i < 32; i++) begin
+      sections.delete();
+      for (int prb = 0; prb < SYMBOL_PRBS; prb++) begin
+        section = new();
+        section.section_id = prb + 1;
+        section.randomize_data(prb, 1);
+        sections.push_back(section);
+      end
+      frame = ecpri_frame(next_serial, 1'b0, 16'h1000 + 16'(i % 4), 0, sections, 1'b0);
+      next_serial++;
+      expect_frame(frame);
+      sent.push_back(frame);
+      u_north.marker_frames.push_back(frame);
+    end
+
+    // Realign, and stop the frames once the port is aligned
+    link_clocks(1'b1);
+    #(reset_length(RESET_RX | 8'(1 << RESET_TX)));
+    drive_resets(RESET_RX | 8'(1 << RESET_TX), 1'b1);
+    do
+      u_reg.read(REG_STATUS, status);
+    while (!status[0]);
+    u_north.marker_frames.delete();
+    wait_aligned(100000.0);
+    disturb_finish();
+
+    // Frames never sent leave the scoreboard
+    foreach (sent[i])
+      if (sent[i].queued_time == 0.0) begin
+        scoreboard.delete(sent[i].serial);
+        void'(scoreboard_order.pop_back());
+      end
+    #(5000.0);
+    foreach (sent[i])
+      if (serial_relayed.exists(sent[i].serial))
+        relayed.push_back(sent[i]);
+    if (relayed.size() == 0)
+      fail("no burst frame left the south port");
+    if (smp_cycles - last_packet_cycle[0] > 8768 - 1500)
+      fail("burst frames relayed too late in the symbol");
+    foreach (relayed[i]) begin
+      key.push_back(4096 * packets_started[relayed[i].antenna] + relayed[i].antenna);
+      grid_write(relayed[i], packets_started[relayed[i].antenna]);
+    end
+    if (key.size() > 4)
+      fail($sformatf("%0d burst frames relayed, more than one per antenna", key.size()));
+
+    // Every PRB of each relayed frame at its place
+    foreach (key[i]) begin
+      while (!prbs_written.exists(key[i]))
+        @(posedge clk_smp);
+      $display("burst: frame %0d on antenna %0d: %0d PRBs written, %0d missing, %0d foreign", relayed[i].serial,
+               relayed[i].antenna, prbs_written[key[i]], prbs_missing[key[i]], prbs_foreign[key[i]]);
+      if (prbs_written[key[i]] != SYMBOL_PRBS)
+        fail($sformatf("antenna %0d: %0d of %0d PRBs written as sent", relayed[i].antenna, prbs_written[key[i]],
+                       SYMBOL_PRBS));
+    end
+    read_counter(REG_WRITES_DROPPED, dropped);
+    read_counter(REG_SECTIONS_LATE, late);
+    $display("burst: lane skew %0.1f ns, %0d frames relayed, WRITES_DROPPED %0d, SECTIONS_LATE %0d",
+             applied_skew_ns(), relayed.size(), dropped, late);
+    if (dropped != 0)
+      fail($sformatf("WRITES_DROPPED reads %0d", dropped));
+    if (late != 0)
+      fail($sformatf("SECTIONS_LATE reads %0d", late));
+  endtask
+
   // HANDSHAKE
   task automatic test_handshake();
     logic [31:0] data;
@@ -2912,7 +3008,7 @@ module barbuda_fhr_tb;
     // under 180 ns (179.5 ns at seed 3): the latest lane then slips a bit further at a time
     // until the skew reaches 180 ns
     if (skew_bits > 0)
-      while (applied_skew_ns() < 180.0) begin
+      while (applied_skew_ns() < skew_floor_ns) begin
         int latest;
         latest = latest_lane(4'hF);
         lane_delay_bits[latest]++;

@@ -49,6 +49,9 @@ module fhr_tb_axis #(
     int mismatches;
     logic [31:0] want;
     int packet;
+    bit same;
+    bit zero;
+    bit expected_zero;
 
     packet = packet_index;
     packets_checked[ANTENNA]++;
@@ -74,6 +77,29 @@ module fhr_tb_axis #(
         if (checking && mismatches <= 3)
           fail($sformatf("axis%0d: packet %0d element %0d is %08h, expected %08h", ANTENNA, packet, e,
                          received[e], want));
+      end
+    end
+    if (grid.written && !grid.muted) begin
+      prbs_written[key] = 0;
+      prbs_missing[key] = 0;
+      prbs_foreign[key] = 0;
+      for (int prb = 0; prb < GRID_ELEMENTS / 12; prb++) begin
+        same = 1'b1;
+        zero = 1'b1;
+        expected_zero = 1'b1;
+        for (int e = 12 * prb; e < 12 * prb + 12; e++) begin
+          same &= received[e] == grid.element[e];
+          zero &= received[e] == 32'h0;
+          expected_zero &= grid.element[e] == 32'h0;
+        end
+        if (expected_zero)
+          continue;
+        if (same)
+          prbs_written[key]++;
+        else if (zero)
+          prbs_missing[key]++;
+        else
+          prbs_foreign[key]++;
       end
     end
     if (padding)

@@ -33,6 +33,7 @@ module fhr_tb_north (
 
   // TRAFFIC
   fhr_frame frames [$];
+  fhr_frame marker_frames [$];      // each leaves two idles after the next marker round
   logic [65:0] frame_pending [$];
   int pending_serial = -1;
   int gap_left;
@@ -157,6 +158,10 @@ module fhr_tb_north (
       end
       rows_since_marker = 0;
       rounds_made++;
+      if (marker_frames.size() > 0 && frame_pending.size() == 0) begin
+        frames.push_front(marker_frames.pop_front());
+        gap_left = 2;
+      end
     end else if (rounds_made == decoy_round && rows_since_marker == 8) begin
       // Markers out of place take a whole row, so no frame loses a block
       for (int row_lane = 0; row_lane < LANES; row_lane++) begin

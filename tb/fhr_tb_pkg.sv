@@ -416,6 +416,7 @@ package fhr_tb_pkg;
   fhr_frame scoreboard [int];       // frames sent north and not yet seen south, by serial
   int scoreboard_order [$];
   bit serial_seen [int];
+  bit serial_relayed [int];         // frames that left the south port as expected or bad
   realtime south_marker_times [$];
 
   function automatic void expect_frame(fhr_frame frame);
@@ -444,6 +445,9 @@ package fhr_tb_pkg;
   endclass
 
   fhr_grid expected_grid [int];     // key 4096 * packet index + antenna
+  int prbs_written [int];           // same key: PRBs of a written packet as expected
+  int prbs_missing [int];           // zero where data was expected
+  int prbs_foreign [int];           // neither the expected data nor zero
   bit lenient_packet [int];         // same key: the packet may end early in zero padding
   int packets_started [4];
   int packets_checked [4];

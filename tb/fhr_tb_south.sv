@@ -173,6 +173,7 @@ module fhr_tb_south (
     frame = scoreboard[serial];
     scoreboard.delete(serial);
     serial_seen[serial] = 1'b1;
+    serial_relayed[serial] = 1'b1;
     if (scoreboard_order.size() > 0)
       void'(scoreboard_order.pop_front());
 

@@ -6,6 +6,7 @@ module fhr_prb_path (
   input  logic [4:0]       lx_count,
   input  logic             lx_valid,
   input  logic             lx_sop,
+  input  logic [4:0]       lx_split,
   input  logic [1:0]       lx_antenna,
   input  logic [9:0]       lx_start_prb,
   input  logic [7:0]       lx_num_prb,
@@ -35,6 +36,8 @@ module fhr_prb_path (
 
   // The relay hands over at most one 16-byte word a beat
   always_comb assume (lx_count <= 5'd16);
+  always_comb assume (lx_split <= lx_count);
+  always_comb assume (lx_split == 5'd0 || lx_sop);
 
   fhr_extract_prb_align u_prb_align (
     .clk             (clk),
@@ -43,6 +46,7 @@ module fhr_prb_path (
     .lx_count        (lx_count),
     .lx_valid        (lx_valid),
     .lx_sop          (lx_sop),
+    .lx_split        (lx_split),
     .lx_antenna      (lx_antenna),
     .lx_start_prb    (lx_start_prb),
     .lx_num_prb      (lx_num_prb),

@@ -16,6 +16,7 @@ module fhr_extract_tb;
   logic [4:0]       lx_count = '0;
   logic             lx_valid = 1'b0;
   logic             lx_sop = 1'b0;
+  logic [4:0]       lx_split = '0;
   logic [1:0]       lx_antenna = '0;
   logic [9:0]       lx_start_prb = '0;
   logic [7:0]       lx_num_prb = '0;
@@ -56,6 +57,7 @@ module fhr_extract_tb;
     .lx_count         (lx_count),
     .lx_valid         (lx_valid),
     .lx_sop           (lx_sop),
+    .lx_split         (lx_split),
     .lx_antenna       (lx_antenna),
     .lx_start_prb     (lx_start_prb),
     .lx_num_prb       (lx_num_prb),
@@ -289,6 +291,81 @@ module fhr_extract_tb;
     end
     if (frame_end) begin
       for (int a = 0; a < 4; a++) frame_wrote[a] = 1'b0;
+    end
+  endtask
+
+  // Sends one-PRB sections back to back, one 16-byte pair of the wire a cycle, as the relay
+  // does: a pair that ends one section and opens the next is one beat split at lx_split.
+  // Every seventh section starts past PRB 105, so the next one opens after a section that
+  // writes nothing.
+  task automatic send_joined(input int antenna, input int count);
+    byte unsigned on_wire [$];
+    int           owner [$];              // section of each on_wire byte, -1 outside PRB bytes
+    int           first [$];              // on_wire index of each section's first PRB byte
+    int           start [$];
+    logic [31:0]  elements [$];
+    int           n;
+    int           opened;
+    int           split;
+    bit           accepted;
+    for (int lead = $urandom_range(15, 0); lead > 0; lead--) begin
+      on_wire.push_back(8'h00);
+      owner.push_back(-1);
+    end
+    for (int k = 0; k < count; k++) begin
+      section_bytes.delete();
+      section_elements.delete();
+      make_prb(0);
+      start.push_back((k % 7 == 6) ? 200 : k);
+      for (int h = 0; h < 6; h++) begin
+        on_wire.push_back(8'h00);
+        owner.push_back(-1);
+      end
+      first.push_back(on_wire.size());
+      for (int b = 0; b < 28; b++) begin
+        on_wire.push_back(section_bytes[b]);
+        owner.push_back(k);
+      end
+      for (int e = 0; e < 12; e++) elements.push_back(section_elements[e]);
+    end
+    @(negedge clk_core);
+    for (int pair = 0; 16 * pair < on_wire.size(); pair++) begin
+      n = 0;
+      opened = -1;
+      split = 0;
+      lx_data = '0;
+      for (int i = 0; i < 16 && 16 * pair + i < on_wire.size(); i++) begin
+        if (owner[16 * pair + i] >= 0) begin
+          if (first[owner[16 * pair + i]] == 16 * pair + i) begin
+            opened = owner[16 * pair + i];
+            split = n;
+          end
+          lx_data[8 * n +: 8] = on_wire[16 * pair + i];
+          n++;
+        end
+      end
+      if (n > 0) begin
+        lx_valid     = 1'b1;
+        lx_sop       = (opened >= 0);
+        lx_split     = 5'(split);
+        lx_antenna   = 2'(antenna);
+        lx_start_prb = 10'(opened >= 0 ? start[opened] : 0);
+        lx_num_prb   = 8'd1;
+        lx_count     = 5'(n);
+      end
+      @(posedge clk_core);
+      if (opened >= 0) begin
+        accepted = win_open && grid_ready;
+        if (!accepted) model_late++;
+        if (accepted) frame_wrote[antenna] = 1'b1;
+        if (accepted && start[opened] <= 105) begin
+          for (int e = 0; e < 12; e++) model_grid[antenna][start[opened] * 12 + e] = elements[12 * opened + e];
+        end
+      end
+      @(negedge clk_core);
+      lx_valid = 1'b0;
+      lx_sop   = 1'b0;
+      lx_split = '0;
     end
   endtask
 
@@ -565,6 +642,14 @@ module fhr_extract_tb;
     wait_ns(100);
     send_section(2, 20, 3, 3, 0, 0, 0);
     end_frame(1'b0);
+    dropped_before = count_dropped;
+    send_joined(3, 106);
+    end_frame(1'b0);
+    wait_ns(50);
+    if (count_dropped != dropped_before) begin
+      $display("ERROR one-PRB sections in joined beats dropped %0d writes", count_dropped - dropped_before);
+      errors++;
+    end
     wait_swap();
     wait_ns(50);
     if (count_muted != muted_before) begin

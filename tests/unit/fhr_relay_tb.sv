@@ -53,6 +53,7 @@ module fhr_relay_tb;
   logic [4:0]        lx_count;
   logic              lx_valid;
   logic              lx_sop;
+  logic [4:0]        lx_split;
   logic [1:0]        lx_antenna;
   logic [9:0]        lx_start_prb;
   logic [7:0]        lx_num_prb;
@@ -511,7 +512,14 @@ module fhr_relay_tb;
   always @(posedge clk_core) begin
     if (core_rst_n && lx_valid) begin
       if (lx_sop) begin
+        // Bytes below lx_split end the open section
+        if (lx_split != 5'd0 && lx_open == null) begin
+          fail("lx join beat with no open section");
+        end
         if (lx_open != null) begin
+          for (int i = 0; i < int'(lx_split); i++) begin
+            lx_open.bytes.push_back(lx_data[8 * i +: 8]);
+          end
           lx_compare(lx_open);
         end
         lx_open           = new();
@@ -522,7 +530,7 @@ module fhr_relay_tb;
       if (lx_open == null) begin
         fail("lx bytes before a start of section");
       end else begin
-        for (int i = 0; i < int'(lx_count); i++) begin
+        for (int i = lx_sop ? int'(lx_split) : 0; i < int'(lx_count); i++) begin
           lx_open.bytes.push_back(lx_data[8 * i +: 8]);
         end
       end
