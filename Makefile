@@ -71,7 +71,7 @@ bench-run:
 	grep -q "^BENCH PASS" $(RUN_DIR).$(TEST).log
 
 # The skew run over 20 marker intervals and three seeds, the slip run over three intervals and three
-# seeds, the long-frame run and the short-frame runs
+# seeds, the long-frame run, the short-frame runs, the section burst and the marker-hole runs
 sweep:
 	scripts/bench_sweep.sh
 

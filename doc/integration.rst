@@ -608,5 +608,6 @@ The design is not signed off. What is open for the integrator, from route-11:
 - The abstract blocks every used layer over the block's area, and whether it leaves the
   keep-out open to the SoC has not been checked.
 - The relay latency is 78.2 ns in the latency run (signoff-30) against 80 ns, and the rate
-  adapter's fill target stands 2 blocks above the last value that underflows; the corner at
-  477 ns of lane skew, beyond the 180 ns required, underflows.
+  adapter's fill target stands 2 blocks above the last value that underflows. The north-marker
+  reserve keeps its own 10 blocks beyond the hole, and every rate-margin corner passes on the
+  RTL, 477 ns of lane skew included.

@@ -728,9 +728,9 @@ lane positions):
      - 77,130
      - 78,743
    * - ``marker_round_latency_ps``, fill target 43
-     - 86,094
-     - 85,866
-     - 88,353
+     - 92,306
+     - 92,072
+     - 94,559
 
 The worst frames sit on lanes 17 to 19 after a shift into the next row, and the worst figures
 come in steps of about one tx_clk cycle, because the end-of-row gap and the slot's read
@@ -745,9 +745,10 @@ The relay pipeline holds descramble, FCS check, parse, lookup, rewrite, FCS rege
 adaptation and scramble in 9 of the 10 cycles allowed, 7 in ``fhr_relay`` (rewrite and FCS
 regeneration in 5 of them) and 2 in ``fhr_txpath``.
 
-A frame that meets a south marker round waits one round (12.8 ns). So does a start block sent
-while the north-marker reserve is held, in the 64 rows before each north marker. We count both
-as contention, and the latency run reports their figure separately.
+A frame that meets a south marker round waits one round (12.8 ns). A start block sent while the
+north-marker reserve is held, in the 64 rows before each north marker, waits for the reserve of
+30 blocks (19.2 ns). We count both as contention, and the latency run reports their figure
+separately.
 
 Rate adapter
 ~~~~~~~~~~~~
@@ -773,8 +774,8 @@ One table is for the target and one for the target minus 3.
   when F stays within 3 blocks of the target. A window that closes as the reserve ends can
   show a false surplus, because the hole takes about 20 cycles to reach F, and the next window
   drops it.
-- The north-marker reserve adds 20 blocks to both table values, which is exactly one row of
-  line time.
+- The north-marker reserve adds 30 blocks to both table values, one row of line time for the
+  hole and 10 blocks more (``HOLE_EXTRA``), see North-marker reserve.
 - While no relay pair has reached the adapter for 16 cycles, the insert threshold is looked
   up for one block of line time more (``IDLE_RAISE``). The raise ends with the first pair, and
   the deletions then take the extra block back.
@@ -853,8 +854,8 @@ first clean value, 42, agrees with the 38 blocks of F derived above, since its i
 threshold is 39 blocks for lanes 0 to 18 and 40 for lane 19.
 
 We set ``FILL_TARGET`` to 43, 2 blocks (1.3 ns) above the last failing value. Each block of
-target costs about 0.64 ns of latency. A TX FIFO then holds about 1.3 blocks in steady flow, 2.3
-with the reserve and 3.3 just after a south marker round met during the reserve, so a TX FIFO
+target costs about 0.64 ns of latency. A TX FIFO then holds about 1.3 blocks in steady flow, 2.8
+with the reserve and 3.8 just after a south marker round met during the reserve, so a TX FIFO
 depth of 6 has room. If the path from ``txb_*`` to the FIFO gains or loses a register, the
 6-cycle history and the target must follow it.
 
@@ -944,9 +945,9 @@ At 44 the idle slack rose to 2.37 blocks, but the latency run exceeded 80 ns on 
 The adapter therefore raises the insert threshold alone, by one block of line time, once no
 relay pair has reached it for 16 cycles (``IDLE_RAISE``, ``IDLE_QUIET``). That moves the reads
 on inserted idles and after a start by one core cycle, and leaves the relay stream and the
-latency as they were. These are the corners at ``FILL_TARGET`` 43 with the raise, as
-``scripts/rate_margin.sh`` printed them in bench-5, with the smallest slack in blocks for each
-kind of read:
+latency as they were. These are the corners at ``FILL_TARGET`` 43 with the raise and the
+north-marker reserve of 30 blocks, as ``scripts/rate_margin.sh`` prints them, with the smallest
+slack in blocks for each kind of read:
 
 .. list-table::
    :header-rows: 1
@@ -960,77 +961,117 @@ kind of read:
    * - +100 ppm, 180 ns, AM_INTERVAL 127
      - 2.60
      - 2.37
-     - 2.50
+     - 5.51
      - PASS
    * - -100 ppm
      - 2.41
      - 2.37
-     - 7.28
+     - 7.46
      - PASS
    * - 477 ns of skew, +100 and -100 ppm
      - 2.44, 2.46
      - 2.37, 2.37
-     - 4.77, 4.76
+     - 5.63, 4.76
      - PASS
    * - AM_INTERVAL 34, +100 and -100 ppm
      - 2.39, 2.42
      - 2.39, 2.37
-     - 12.63, 11.00
+     - 20.77, 19.56
      - PASS
    * - AM_INTERVAL 64, +100 and -100 ppm
      - 2.44, 2.42
      - 2.37, 2.37
-     - 7.49, 8.46
+     - 17.08, 20.53
      - PASS
    * - 64-byte frames back to back, +100 and -100 ppm
      - 2.48, 2.41
      - 2.37, 2.37
-     - 2.33, 5.61
+     - 6.21, 5.61
      - PASS
    * - 10,000-byte frames back to back, +100 and -100 ppm
      - 2.38, 2.37
      - 2.37, 2.37
-     - 7.91, 5.35
+     - 7.91, 9.03
      - PASS
    * - 10,000-byte frames, 477 ns of skew, -100 ppm
-     - 0.69
-     - 0.88
-     - 0.04
-     - MISS, 24 underflows
+     - 2.41
+     - 2.37
+     - 5.15
+     - PASS
    * - latency run, seeds 1 to 3
      - 2.44 to 2.58
      - 2.37
      - 6.88 to 10.37
      - PASS (78.2, 77.1 and 78.7 ns)
 
-Every corner of the required 180 ns of skew now passes. With the relay stream the lowest
-slack is 2.33 blocks against the 1.06 needed, and on inserted idles and after a start it is
-2.37 blocks against 0.85. The relay figures and the latency are the same as without the raise.
-
-At the largest skew that alignment accepts the relay stream is short. With 10,000-byte frames
-at -100 ppm and 477 ns of skew, seed 16 underflows 24 times, with 138 losses and restarts,
-with or without the raise. Seed 17 of the same run and 9,600-byte frames on seed 16 passed
-without the raise, with 2.19 and 1.60 blocks left. At 291 ns the same case passed with 4.58
-blocks. The 180 ns that the specification requires is met, and the accepted skew beyond it is
-not yet safe for long frames.
+Every corner passes, including the largest skew that alignment accepts. With the relay stream
+the lowest slack is 4.76 blocks against the 1.06 needed, and on inserted idles and after a
+start it is 2.37 blocks against 0.85. The relay latency depends neither on the raise nor on
+the reserve's extra blocks.
 
 North-marker reserve
 ~~~~~~~~~~~~~~~~~~~~
 
 Removing a north marker round leaves a hole of 20 blocks (12.8 ns) in the relay stream, usually
 inside a frame, where no idle may be inserted. The deskew gives the rows left to the next hole
-(``agg_rows_to_marker``). From 64 rows before it the target is raised by 20, so the first gap in
-that window inserts a round of idles, and the hole then uses the reserve up.
+(``agg_rows_to_marker``). From 64 rows before it both table values are raised by 30 blocks, so
+the gaps in that window insert idles until F reaches the raised insert threshold of 70, and the
+hole then uses the reserve up.
 
 - 64 rows are 1,280 blocks, so any frame of up to about 10,000 bytes leaves a gap inside the
-  window.
-- One gap yields at least 16 blocks of reserve from the queue of 8 pairs, plus 2 for every
-  cycle without an arriving pair, and the rest comes from the next gap. A reserve short by 4
-  blocks uses 2.6 ns of the fill margin.
+  window. Frames of more than about 5,000 bytes can leave only one, which must then build the
+  whole reserve.
+- A gap inserts until F reaches the raised insert threshold or the insertion queue is full.
+  The pairs that arrive meanwhile wait in the queue of 8, so one gap inserts at most 8 pairs
+  plus one for every cycle without an arriving pair. At 0.78 arriving pairs a cycle that is
+  about 10 pairs, one row. In the marker-hole runs one gap inserted 6 to 11 pairs.
+- Ahead of the window F lies between the insert threshold of 40 and the delete threshold, and
+  it swings by about 4 blocks with the stagger phase. At +100 ppm F sits near the top of that
+  band, so the gap stops at the raised threshold, often on a peak of the swing. A raise of one
+  row alone lets F leave the hole below the normal insert threshold (31 to 37, the lowest value
+  in the 300 cycles after the reserve ends, at +100 ppm), inside a frame that allows no
+  insert, and the TX FIFOs underflow.
+- ``HOLE_EXTRA`` (10 blocks) covers that stop and the swing. At +100 ppm F then leaves the hole
+  at 37 to 44. At -100 ppm F comes to the window near 40, the full queue ends the insert about
+  20 blocks higher, and F leaves the hole near 40 as in steady flow at that offset (38 to 46).
+- Fill margin. In the marker-hole runs the lowest relay read within 1.5 us after a hole keeps
+  2.49 blocks of slack against the 1.06 needed, in the case of 150 ns of skew at -97 ppm. With
+  ``HOLE_EXTRA`` at 6 the same case left 0.06 blocks just after a hole.
 - A frame longer than the window that spans a hole underflows the FIFOs and causes a counted
   restart.
 - With ``AM_INTERVAL`` below 64 the reserve is held all the time, and all frames meet a
   marker round.
+
+The marker-hole runs (``+test=holes``) send long frames with short gaps over 8 marker
+intervals:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - case
+     - TX_RESTARTS, reserve of 20
+     - TX_RESTARTS, reserve of 30
+     - relay slack (blocks), reserve of 30
+   * - 8,995-byte frames one or two idle blocks apart, ``AM_INTERVAL`` 1,061, +100 ppm,
+       seed 5
+     - 9
+     - 0
+     - 5.01
+   * - the same at -100 ppm, seed 105
+     - 9
+     - 0
+     - 6.28
+   * - mixed frames up to 6 kB, zero to two idle blocks apart, ``AM_INTERVAL`` 1,071,
+       -94 ppm, 100 ns of skew, seed 3
+     - 1
+     - 0
+     - 6.35
+   * - 2,630 to 3,630-byte frames, one or two idle blocks apart, ``AM_INTERVAL`` 1,268,
+       -97 ppm, 150 ns of skew, seed 8
+     - 8
+     - 0
+     - 1.95
 
 Floorplan
 ---------
@@ -1346,7 +1387,7 @@ command's coverage check. The ``long`` run is from bench-4, after the fixes of r
      - pass, 524 frames, 182 local, 5,642 PRBs
      - 48 us
    * - ``latency``
-     - pass, ``relay_latency_ps`` 78,212, ``marker_round_latency_ps`` 86,094
+     - pass, ``relay_latency_ps`` 78,212, ``marker_round_latency_ps`` 92,306
      - 23 us
    * - ``skew`` (seeds 1 and 2)
      - pass, skew 180,703 and 183,004 ps, 0 FCS errors, 0 overflows, 210 frames each
@@ -1478,7 +1519,7 @@ Figures
      - latency
      - worst start-block latency of the frames that met a marker round
      - reported
-     - 86,094
+     - 92,306
    * - ``skew_lane_skew_ps``, ``skew_port_offset_ppm``
      - skew
      - the skew and port offset applied

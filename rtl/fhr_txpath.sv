@@ -33,6 +33,7 @@ module fhr_txpath #(
   localparam int IDLE_QUIET  = 16;    // cycles without a relay pair that start the raise
   localparam int ROUND       = 20;
   localparam int ENTRY       = 135;
+  localparam int HOLE_EXTRA  = 10;    // reserve blocks beyond the hole's row
 
   localparam logic [65:0] IDLE_BLOCK = {56'd0, 8'h1E, 2'b01};
 
@@ -96,6 +97,9 @@ module fhr_txpath #(
   assign idle_supply = (quiet_cycles == 5'(IDLE_QUIET)) && !rel_valid;
 
   // NORTH MARKER RESERVE
+  // Both thresholds rise by the hole's row plus HOLE_EXTRA. A long frame leaves one gap in the
+  // window, whose insert can stop at a peak of the estimate's stagger swing, so the extra blocks
+  // are needed for F to leave the hole above the normal insert threshold.
   logic reserve;
   logic marker_row;
   logic reserve_next;
@@ -179,9 +183,9 @@ module fhr_txpath #(
 
   assign lane_sum   = 6'(lane_next) + {1'b0, queue_count, 1'b0};
   assign lane_input = (lane_sum >= 6'(ROUND)) ? 5'(lane_sum - 6'(ROUND)) : 5'(lane_sum);
-  assign target     = 10'(NEED[7*lane_input +: 7]) + (reserve ? 10'(ROUND) : 10'd0);
+  assign target     = 10'(NEED[7*lane_input +: 7]) + (reserve ? 10'(ROUND + HOLE_EXTRA) : 10'd0);
   assign target_low = 10'(idle_supply ? NEED_IDLE[7*lane_input +: 7] : NEED_LOW[7*lane_input +: 7]) +
-                      (reserve ? 10'(ROUND) : 10'd0);
+                      (reserve ? 10'(ROUND + HOLE_EXTRA) : 10'd0);
   assign margin     = signed'(11'(fill_estimate)) - signed'(11'(target_last));
 
   // The blocks emitted in this cycle count towards the next decision, so an insert

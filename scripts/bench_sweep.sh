@@ -1,9 +1,10 @@
 #!/bin/bash
 # Runs of the system bench beyond the sign-off bench's twelve: the skew run over 20 marker
 # intervals and three seeds, the lane slip run over three intervals and three seeds, the
-# long-frame run, the short-frame runs and the one-PRB section burst after a realignment over
-# eight seeds. Each run passes when it prints BENCH PASS and no BENCH FAIL and ends without
-# error; the script fails on any other run, and on a bench that does not build.
+# long-frame run, the short-frame runs, the one-PRB section burst after a realignment over
+# eight seeds and the marker-hole runs. Each run passes when it prints BENCH PASS and no BENCH
+# FAIL and ends without error; the script fails on any other run, and on a bench that does not
+# build.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 out=build/sweep
@@ -59,4 +60,14 @@ done
 for seed in 1 2 3 4 5 6 7 8; do
   run barbuda_fhr_tb "burst,seed=$seed" +test=burst +seed=$seed
 done
+
+# Long frames whose reserve window before a north marker holds one gap: 8,995 bytes at +100 and
+# -100 ppm, mixed frames of up to 6 kB at -94 ppm with 100 ns of skew, and 2,630 to 3,630 bytes
+# at -97 ppm with 150 ns of skew
+run barbuda_fhr_tb "holes,seed=5" +test=holes +seed=5
+run barbuda_fhr_tb "holes,ppm=-100,seed=105" +test=holes +ppm=-100 +seed=105
+run barbuda_fhr_tb "holes,mixed,skew=100ns,seed=3" +test=holes +seed=3 +mixed +frame_min=64 +frame_bytes=6000 \
+  +gap_min=0 +ami=1071 +ppm=-94 +skew_bits=516
+run barbuda_fhr_tb "holes,skew=150ns,seed=8" +test=holes +seed=8 +frame_min=2630 +frame_bytes=3630 +ami=1268 \
+  +ppm=-97 +skew_bits=784
 exit $status

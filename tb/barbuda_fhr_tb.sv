@@ -661,6 +661,11 @@ module barbuda_fhr_tb;
         skew_bits = int'(value * 16.0 / rx_period);
         skew_floor_ns = 0.0;
       end
+      "holes": begin
+        ppm = 100;
+        ami = 1061;
+        skew_floor_ns = 0.0;
+      end
       default: ;
     endcase
     if ($value$plusargs("ppm=%d", value))
@@ -774,6 +779,7 @@ module barbuda_fhr_tb;
       "frames_local": test_frames_local();
       "short_frames": test_short_frames();
       "burst": test_burst();
+      "holes": test_holes();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -982,6 +988,69 @@ module barbuda_fhr_tb;
       fail($sformatf("only %0d frames checked", u_south.frames_checked));
     if (overflows != 0)
       fail($sformatf("%0d losses, restarts or realignments in the skew run", overflows));
+  endtask
+
+  // MARKER HOLES
+  // Long frames with short gaps, so that most reserve windows before a north marker hold one
+  // gap. Every TX FIFO underflow restarts the south port and counts in TX_RESTARTS.
+  task automatic test_holes();
+    int rounds;
+    int frame_bytes;
+    int frame_min;
+    int first_round;
+    int length;
+    int restarts;
+    int realigns;
+    int losses;
+    bit mixed;
+    rounds = 8;
+    frame_bytes = 8995;
+    frame_min = 0;
+    void'($value$plusargs("rounds=%d", rounds));
+    void'($value$plusargs("frame_bytes=%d", frame_bytes));
+    void'($value$plusargs("frame_min=%d", frame_min));
+    mixed = $test$plusargs("mixed");
+    u_north.gap_min = 1;
+    u_north.gap_max = 2;
+    void'($value$plusargs("gap_min=%d", u_north.gap_min));
+    void'($value$plusargs("gap_max=%d", u_north.gap_max));
+    traffic_bad_percent = 0;
+    traffic_max_prbs = 106;
+    bring_up();
+
+    // Plain frames of frame_min to frame_bytes, and with +mixed also VLAN and relayed eCPRI
+    // frames of up to two full sections
+    first_round = u_north.rounds_made;
+    while (u_north.rounds_made < first_round + rounds) begin
+      pace(2);
+      if (mixed && $urandom_range(0, 1) == 1) begin
+        send_frame(traffic_frame($urandom_range(0, 1), 1'b0));
+      end else begin
+        length = frame_min > 0 ? $urandom_range(frame_min, frame_bytes) : frame_bytes;
+        send_frame(plain_frame(next_serial, mixed ? $urandom_range(0, 1) : 1'b0, length, 1'b0));
+        next_serial++;
+      end
+    end
+    drain(20000.0);
+    final_checks();
+
+    read_counter(REG_TX_RESTARTS, restarts);
+    read_counter(REG_REALIGNS, realigns);
+    losses = u_south.frames_lost + u_south.duplicates + u_south.frames_cut + u_south.sync_losses +
+             u_south.idle_restarts;
+    $display("holes: %0d frames over %0d marker rounds, %0d spanning a north marker, skew %0.1f ns, %0d ppm",
+             u_north.frames_sent, u_north.rounds_made - first_round, u_north.frames_spanning_marker,
+             applied_skew_ns(), ppm);
+    $display("holes: TX_RESTARTS %0d, REALIGNS %0d, %0d frames checked, %0d losses at the south model",
+             restarts, realigns, u_south.frames_checked, losses);
+    if (restarts != 0)
+      fail($sformatf("TX_RESTARTS reads %0d", restarts));
+    if (realigns != 0)
+      fail($sformatf("REALIGNS reads %0d", realigns));
+    if (losses != 0)
+      fail($sformatf("%0d frames lost, cut or resent, or south restarts", losses));
+    if (u_north.frames_spanning_marker == 0)
+      fail("no frame spanned a north marker");
   endtask
 
   // RESETS
