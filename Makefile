@@ -27,6 +27,7 @@ ci-function:
 	$(MAKE) -j1 static-selftest
 	$(MAKE) -j1 rate-margin-selftest
 	$(MAKE) -j1 reset-sweep-selftest
+	$(MAKE) -j1 reset-sweep-clear-selftest
 	$(MAKE) -j1 handoff-check-selftest
 	$(MAKE) -j1 reset-sweep
 	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench,coverage,mutants
@@ -69,6 +70,7 @@ bench-run:
 	  > $(RUN_DIR).build.log 2>&1
 	$(RUN_DIR)/bench +test=$(TEST) $(BENCH_ARGS) | tee $(RUN_DIR).$(TEST).log
 	grep -q "^BENCH PASS" $(RUN_DIR).$(TEST).log
+	! grep -q "^MISS  clear_edge" $(RUN_DIR).$(TEST).log
 
 # The skew run over 20 marker intervals and three seeds, the slip run over three intervals and three
 # seeds, the long-frame run, the short-frame runs, the section burst and the marker-hole runs

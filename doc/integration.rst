@@ -360,7 +360,7 @@ held for its minimum length in cycles of a running clock, with the clocks in the
      - resets the register port handshake. The register contents are kept
 
 The interface description, section Resets, gives each of these at the ports. The 64 ns of
-``core_rst_n`` cover one clk_reg cycle and three clk_core cycles, so a clk_reg slower than
+``core_rst_n`` cover two clk_reg cycles and five clk_core cycles, so a clk_reg slower than
 50 MHz needs a longer core reset. The lengths of ``rx_rstN_n`` and ``tx_rst_n`` may be counted
 at the nominal period while their clocks are stopped. With ``scan_mode`` high every synchronizer
 passes its reset port straight through.

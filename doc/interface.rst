@@ -362,10 +362,14 @@ the receive reset is released. ``rxb_valid`` is low from the first clk_core edge
 Resets
 ------
 
-Every reset port is active low and asynchronous. It is asserted at once into a synchronizer in
-its own domain, which releases on the second edge of that domain's clock after the port rises.
-``core_rst_n`` then passes one more register to the top's logic and two more to the
-partitions. The resets can be asserted and released in any order. No port accepts a transfer
+Every reset port is active low and asynchronous. A synchronizer in its own domain takes it at
+once and passes it on at the next edge of that domain's clock, so the domain's logic is cleared
+from the second edge after the port falls. It releases on the second edge after the port rises.
+The receive and transmit resets are passed on at once instead, because ``rx_clkN`` and
+``tx_clk`` may be stopped in reset. ``core_rst_n`` then passes one more register to the top's
+logic and two more to the partitions. Where a reset also clears logic of another domain, a
+synchronizer of that domain carries it with the same timing, so every flop is cleared on an edge
+of its own clock. The resets can be asserted and released in any order. No port accepts a transfer
 while the logic behind it is in reset: ``reg_ack`` stays low, ``m_axis*_tvalid`` stays low
 except for the padding described under AXI4-Stream outputs, and ``tx_data*`` send zeros and
 then the idle pattern. Each crossing between two domains is held empty on both sides while
@@ -406,7 +410,7 @@ resets are then counted at the nominal period. The reset tests run at exactly th
      - 32 tx_clk cycles
    * - ``smp_rst_n``
      - The symbol timer, the readout FIFOs and the AXI4-Stream outputs are cleared.
-       ``m_axis*_tvalid`` fall at the first clk_smp edge, and an open packet ends without
+       ``m_axis*_tvalid`` fall at the second clk_smp edge, and an open packet ends without
        ``tlast``. The window is held closed on clk_core, so local sections count in
        ``SECTIONS_LATE``, and each reader abandons its readout and clears its buffer. No
        strobe is given. The timer starts symbol 0 at the release.
@@ -416,8 +420,9 @@ resets are then counted at the nominal period. The reset tests run at exactly th
        kept. A request in flight is dropped and, if ``reg_req`` is still high, captured again.
      - 32 clk_reg cycles
 
-``core_rst_n`` reaches the register port through a clk_reg synchronizer, so its 64 ns cover one
-clk_reg cycle plus three clk_core cycles with room. With ``scan_mode`` high every synchronizer
+``core_rst_n`` reaches the register port through a clk_reg synchronizer, and the cleared
+request toggle must cross back before the core side leaves reset, so its 64 ns cover two
+clk_reg cycles plus five clk_core cycles with room. With ``scan_mode`` high every synchronizer
 passes its reset port straight through.
 
 Lane formats
@@ -635,8 +640,11 @@ acknowledged. A counter is 16-bit and saturating in bits 15:0, and a counter32 i
 its pulse, and a throughput event two cycles after the cycle it counts.
 
 While the clk_core or clk_reg logic is in reset no request is captured and ``reg_ack`` stays
-low. A ``reg_ack`` that was high falls at the first clk_reg edge after the reset reaches the
-port side. A request in flight is abandoned on both sides.
+low. The reset reaches the port side at the first clk_reg edge after ``reg_rst_n`` falls, or
+after the second clk_core edge that follows the fall of ``core_rst_n``. From the next clk_reg
+edge ``reg_ack`` is low, and a ``reg_ack`` that was high falls there. A request in flight whose
+``reg_ack`` has not risen by then is abandoned on both sides. An access whose ``reg_ack`` rose
+first is complete, and a write of it is then undone by ``core_rst_n`` like any other.
 
 - After ``core_rst_n`` alone every register is at its reset value, except the static
   configuration of the section Configuration during traffic. If ``reg_req`` is still
@@ -860,7 +868,7 @@ AXI4-Stream outputs
 Each antenna plays one packet per symbol: 1,272 beats, element 0 first, with ``tlast`` on the
 1,272nd. A beat is one element ``{Q, I}``. The outputs follow AXI4-Stream: once ``tvalid`` is
 high, ``tdata`` and ``tlast`` hold until ``tready`` takes the beat. The only exception is
-``smp_rst_n``, the reset of this interface, which drops ``tvalid`` at the first clk_smp edge.
+``smp_rst_n``, the reset of this interface, which drops ``tvalid`` at the second clk_smp edge.
 
 At each strobe after the zero sweep the buffers swap, and the buffer just written is played.
 The first element leaves about 6 core cycles plus 4 clk_smp cycles after the strobe reaches
@@ -1017,9 +1025,9 @@ Grid, window and readout
    * - beat waiting when ``core_rst_n`` is asserted
      - held until taken, and the packet is padded to its end
    * - beat waiting when ``smp_rst_n`` is asserted
-     - withdrawn at the first clk_smp edge, with no ``tlast``
+     - withdrawn at the second clk_smp edge, with no ``tlast``
    * - symbol strobe and ``smp_rst_n``
-     - no strobe reaches clk_core from the first clk_smp edge of the reset, and the clear of
+     - no strobe reaches clk_core from the second clk_smp edge of the reset, and the clear of
        the strobe toggle is never taken for one. A strobe given less than one clk_smp cycle
        before ``smp_rst_n`` is asserted may be lost. The buffer being written then plays after
        the first strobe after the reset
@@ -1055,7 +1063,8 @@ Resets during transfers
    * - requests
      - outcome
    * - ``core_rst_n`` or ``reg_rst_n`` during a register access
-     - the access is abandoned and ``reg_ack`` does not rise for it. If ``reg_req`` is still
+     - the access is abandoned and ``reg_ack`` does not rise for it, unless ``reg_ack`` rises
+       before the reset reaches the port side (see Register port). If ``reg_req`` is still
        high when both sides are out of reset it is performed again and acknowledged once
    * - ``smp_rst_n``, ``rx_rstN_n`` or ``tx_rst_n`` during a register access
      - no effect on the access

@@ -182,8 +182,12 @@ Resets
 ------
 
 Every reset port is asynchronous. It is synchronised once in its own domain by
-``fhr_reset_sync`` (assert at once, release on the second edge), and each functional flop
-behind it has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. The
+``fhr_reset_sync`` (assert on the next edge, release on the second edge), and each functional
+flop behind it has a synchronous reset, because no ASAP7 scan flop has an asynchronous one.
+Only the first stage of the synchronizer has a clear pin, so its output changes on clock edges
+and can clear flops through their data. Where a reset clears logic of another domain, an
+``fhr_reset_sync`` of that domain carries it, and it reaches that side one synchronizer stage
+ahead of any pointer or toggle that it clears on the near side. The
 core reset is distributed to the partitions through pipeline flops, and the transmit reset
 reaches all four partitions on the same tx_clk edge.
 
@@ -191,7 +195,9 @@ A recovered or transmit clock may be stopped for the whole of its reset, so a fl
 synchronous reset on that clock keeps its power-up value until the clock starts. Two outputs
 therefore follow their reset without a clock edge: the lane transmit reset is the tx_clk flop
 gated with the synchronized ``tx_rst_n``, and the lock levels that ``fhr_lane_status`` brings
-into clk_core read 0 while the receive reset is seen there.
+into clk_core read 0 while the receive reset is seen there. For this the receive and transmit
+synchronizers assert their outputs at once (``ASSERT_AT_ONCE``), and these outputs clear only
+flops of their own clock and the first stages of other domains' synchronizers.
 
 Each FIFO and toggle handshake between two domains brings each side's reset into the other
 side through its own ``fhr_reset_sync``, so both halves are cleared and held empty while either
@@ -606,10 +612,10 @@ Crossings
    * - lane transmit reset (``lane_reset_held_n`` gated with the synchronized ``tx_rst_n``)
        into each partition's clk_core side
      - 4
-     - reset synchronizers, asserted at once. Each pulse must last at least 4 tx_clk edges and
-       end while ``txb_ready`` is low and ``txb_level`` is 0. The project's own bench runs check
-       this inside the partitions (``tb/fhr_tb_lane_reset.sv``), which the sign-off bench
-       cannot do
+     - reset synchronizers, asserted on the next clk_core edge. Each pulse must last at least
+       4 tx_clk edges and end while ``txb_ready`` is low and ``txb_level`` is 0. The project's
+       own bench runs check this inside the partitions (``tb/fhr_tb_lane_reset.sv``), which
+       the sign-off bench cannot do
 
 Each Gray bus keeps its bits within 150 ps of each other, and its crossing path is at most
 1.0 ns. Both are measured from routed parasitics by the project's crossing report.

@@ -55,8 +55,9 @@ module fhr_async_fifo #(
   logic [3:0]       rd_gray;
 
   // RESETS
-  // Each side is cleared while either reset is asserted. The far reset asserts at once
-  // and releases two edges later.
+  // Each side is cleared while either reset is asserted. The far reset clears this side one or
+  // two edges after it is asserted, never later than the far pointer's clear, which takes two
+  // stages to cross, can change the fill.
   logic rd_rst_at_wr_n;
   logic wr_rst_at_rd_n;
   logic wr_clear;

@@ -45,7 +45,7 @@ module fhr_lane #(
   logic        rx_reset;
   logic [79:0] rx_word;
 
-  fhr_reset_sync u_rx_reset (
+  fhr_reset_sync #(.ASSERT_AT_ONCE(1'b1)) u_rx_reset (
     .clk        (rx_clk),
     .rst_n      (rx_rst_n),
     .scan_mode  (scan_mode),

@@ -57,7 +57,9 @@ module fhr_regs (
   localparam logic [31:0] ID_VALUE = 32'h4648_0001;
 
   // RESET CROSSINGS
-  // Each side of the handshake is cleared while either reset is asserted.
+  // Each side of the handshake is cleared while either reset is asserted. A reset reaches the
+  // other side's clear one stage ahead of the toggle that it clears, so a cleared toggle is
+  // never taken for a request or an answer.
   logic core_rst_at_reg_n;
   logic reg_rst_at_core_n;
   logic port_clear;

@@ -18,7 +18,7 @@ module fhr_tx_control #(
   logic tx_rst_sync_n;
   logic start_sync;
 
-  fhr_reset_sync u_tx_rst_sync (
+  fhr_reset_sync #(.ASSERT_AT_ONCE(1'b1)) u_tx_rst_sync (
     .clk        (tx_clk),
     .rst_n      (tx_rst_n),
     .scan_mode  (scan_mode),

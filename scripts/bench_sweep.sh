@@ -2,9 +2,9 @@
 # Runs of the system bench beyond the sign-off bench's twelve: the skew run over 20 marker
 # intervals and three seeds, the lane slip run over three intervals and three seeds, the
 # long-frame run, the short-frame runs, the one-PRB section burst after a realignment over
-# eight seeds and the marker-hole runs. Each run passes when it prints BENCH PASS and no BENCH
-# FAIL and ends without error; the script fails on any other run, and on a bench that does not
-# build.
+# eight seeds, the marker-hole runs and the reset run with its clears watched. Each run passes
+# when it prints BENCH PASS, no BENCH FAIL and no clear off its clock's edges, and ends without
+# error; the script fails on any other run, and on a bench that does not build.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 out=build/sweep
@@ -27,7 +27,8 @@ run() {
   local bench=$1 name=$2
   shift 2
   local log="$out/$bench.$name.log"
-  if "$out/$bench/bench" "$@" >"$log" 2>&1 && grep -q "^BENCH PASS" "$log" && ! grep -q "BENCH FAIL" "$log"; then
+  if "$out/$bench/bench" "$@" >"$log" 2>&1 && grep -q "^BENCH PASS" "$log" && ! grep -q "BENCH FAIL" "$log" &&
+     ! grep -q "^MISS  clear_edge" "$log"; then
     echo "PASS $bench $name"
   else
     echo "FAIL $bench $name (see $log)"
@@ -70,4 +71,6 @@ run barbuda_fhr_tb "holes,mixed,skew=100ns,seed=3" +test=holes +seed=3 +mixed +f
   +gap_min=0 +ami=1071 +ppm=-94 +skew_bits=516
 run barbuda_fhr_tb "holes,skew=150ns,seed=8" +test=holes +seed=8 +frame_min=2630 +frame_bytes=3630 +ami=1268 \
   +ppm=-97 +skew_bits=784
+
+run barbuda_fhr_tb clear-edges +test=resets +seed=1
 exit $status

@@ -7,7 +7,7 @@ RESET_SWEEP_ARGS ?=
 RESET_SWEEP_TOP_NETLIST ?= $(TOP_FINAL)/6_final.v
 RESET_SWEEP_LANE_NETLIST ?= $(LANE_FINAL)/6_final.v
 
-.PHONY: reset-sweep reset-sweep-gates reset-sweep-selftest
+.PHONY: reset-sweep reset-sweep-gates reset-sweep-selftest reset-sweep-clear-selftest
 
 # RESET SWEEP
 # Every reset at its minimum length from random starts, and in every cycle of a transfer of each
@@ -34,3 +34,22 @@ reset-sweep-selftest:
 	  grep -Eq -- "$$expected" $(RESET_SWEEP_BUILD)/selftest.txt || { echo "not reported: $$expected"; exit 1; }; \
 	done < $(RESET_SWEEP_CASES)/reset_sweep_skip_hold.txt
 	@echo "RESET SWEEP SELF-TEST PASSED: the sweep failed on the left-out reset and reported its misses"
+
+# Every reset synchronizer asserting at once, on a patched copy of the RTL. The register handshake
+# cases must report both handshake clears changing off their own clock's edges.
+RESET_SWEEP_AT_ONCE := $(RESET_SWEEP_BUILD)/at_once
+
+reset-sweep-clear-selftest:
+	rm -rf $(RESET_SWEEP_AT_ONCE)
+	mkdir -p $(RESET_SWEEP_AT_ONCE)
+	cp -r $(RESET_SWEEP_ROOT)/rtl $(RESET_SWEEP_AT_ONCE)/rtl
+	patch -d $(RESET_SWEEP_AT_ONCE)/rtl -p1 --fuzz=0 --no-backup-if-mismatch --quiet \
+	  < $(RESET_SWEEP_CASES)/reset_sync_at_once.patch
+	! $(RESET_SWEEP) --form rtl --rtl $(RESET_SWEEP_AT_ONCE)/rtl --jobs $(RESET_SWEEP_JOBS) \
+	  --build $(RESET_SWEEP_AT_ONCE)/build --report $(RESET_SWEEP_AT_ONCE)/report.txt --group reg \
+	  > $(RESET_SWEEP_AT_ONCE)/selftest.log 2>&1
+	for clear in port_clear file_clear; do \
+	  grep -Eq "^MISS  reg: clear_edge .*: $$clear changed at .* off its clock's edges" $(RESET_SWEEP_AT_ONCE)/report.txt \
+	    || { echo "not reported: $$clear off its clock's edges"; exit 1; }; \
+	done
+	@echo "RESET SWEEP CLEAR SELF-TEST PASSED: the sweep failed on clears asserted at once and reported them"

@@ -142,6 +142,10 @@ def build_bench(args, build):
                 raise CannotRun(f"netlist {path} does not exist")
         design = cell_models(build, args.netlist) + [pathlib.Path(path) for path in args.netlist]
     sources = [models] + design + [ROOT / path for path in MODELS] + [ROOT / f"tb/{BENCH}.sv"]
+
+    # The clear checks bind to RTL modules, which a netlist does not keep
+    if args.form == "rtl":
+        sources.append(ROOT / "tb/fhr_tb_clear_check.sv")
     binary = build / "obj" / "bench"
     log = build / "build.log"
 

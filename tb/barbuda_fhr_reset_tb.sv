@@ -393,8 +393,8 @@ module barbuda_fhr_reset_tb;
   endfunction
 
   // PORT CHECKS DURING RESET
-  // reg_ack: low from the first clk_reg edge after a clk_core or clk_reg reset is asserted
-  // until two clk_reg edges after its release, while the port side is still in reset.
+  // reg_ack: low from the second clk_reg edge after a clk_core or clk_reg reset reaches the port
+  // side until two clk_reg edges after its release, while the port side is still in reset.
   int ack_quiet = 0;
 
   always @(posedge clk_reg) begin
@@ -406,14 +406,15 @@ module barbuda_fhr_reset_tb;
 
   always @(negedge clk_reg) begin
     for (int r = R_CORE; r <= R_REG; r += R_REG) begin
-      if (held[r] && reg_cycles > reg_edge_at_assert[r] && $realtime - held_since[r] > 12.0 && reg_ack !== 1'b0)
+      if (held[r] && reg_cycles > reg_edge_at_assert[r] + 1 && $realtime - held_since[r] > 12.0 + reg_period &&
+          reg_ack !== 1'b0)
         miss($sformatf("reg_ack high while %s is asserted", reset_name[r]));
     end
     if (!held[R_REG] && !held[R_CORE] && ack_quiet > 1 && reg_ack !== 1'b0)
       miss("reg_ack high in the two clk_reg cycles after a reset of the register port ends");
   end
 
-  // tvalid: low from the first clk_smp edge after smp_rst_n is asserted. Beats taken while the
+  // tvalid: low from the second clk_smp edge after smp_rst_n is asserted. Beats taken while the
   // core side is in reset carry zeros, since they are padding.
   logic [3:0] tvalid;
   logic [3:0] tlast;
@@ -429,7 +430,7 @@ module barbuda_fhr_reset_tb;
   assign tdata[3] = m_axis3_tdata;
 
   always @(negedge clk_smp) begin
-    if (held[R_SMP] && $realtime - held_since[R_SMP] > smp_period && tvalid !== 4'b0000)
+    if (held[R_SMP] && $realtime - held_since[R_SMP] > 2.0 * smp_period && tvalid !== 4'b0000)
       miss($sformatf("m_axis tvalid %b while smp_rst_n is asserted", tvalid));
   end
 
@@ -1213,9 +1214,9 @@ module barbuda_fhr_reset_tb;
     logic [31:0] data;
     wait (reg_case_done);
     u_reg.read(REG_SCRATCH, data);
-    // A clk_core reset reaches the port side within one clk_core edge, after which the first
-    // reg_ack cannot rise
-    if (mask[R_CORE] && scratch_acked_at <= start + 1.5) begin
+    // A clk_core reset reaches the port side on the first clk_reg edge after its two clk_core
+    // edges, and no reg_ack rises after that edge
+    if (mask[R_CORE] && scratch_acked_at <= start + 2.0 * core_period + reg_period) begin
       if (data !== 32'h0)
         miss($sformatf("SCRATCH reads %08h after core_rst_n met a finished write", data));
       case_note = "write finished before the reset, cleared by it";

@@ -367,9 +367,12 @@ module barbuda_fhr_tb;
   // Port checks during reset
   task automatic reset_monitors(logic [7:0] mask, real length);
     fork
-      // The check is armed just after the second clk_reg edge, since the monitor samples reg_ack
+      // The check is armed just after the second clk_reg edge once the reset has reached the
+      // port's synchronizer (two clk_core edges for core_rst_n), since the monitor samples reg_ack
       // before that edge's own update
       if (mask[RESET_CORE] || mask[RESET_REG]) begin
+        if (mask[RESET_CORE])
+          repeat (2) @(posedge clk_core);
         repeat (2) @(posedge clk_reg);
         #(0.001);
         if (!core_rst_n || !reg_rst_n) begin
@@ -378,8 +381,9 @@ module barbuda_fhr_tb;
           u_reg.ack_low_check = 1'b0;
         end
       end
+      // tvalid falls at the second clk_smp edge, which the monitor sees at the third
       if (mask[RESET_SMP]) begin
-        repeat (2) @(posedge clk_smp);
+        repeat (3) @(posedge clk_smp);
         u_axis0.in_reset_check = !smp_rst_n;
         u_axis1.in_reset_check = !smp_rst_n;
         u_axis2.in_reset_check = !smp_rst_n;

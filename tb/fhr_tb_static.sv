@@ -38,8 +38,9 @@ module fhr_tb_static (
   localparam string NAME [3] = '{"AM_INTERVAL", "WIN_OPEN", "WIN_CLOSE"};
 
   // CONSUMER RESETS AT THE REGISTER FILE
-  // Each reset port passes two clk_core flops, as in fhr_reset_sync. AM_INTERVAL is held while
-  // every rx and tx reset is seen, the window offsets while smp_rst_n is.
+  // Each reset port passes two clk_core flops, as in fhr_reset_sync, of which only the first is
+  // cleared at once. AM_INTERVAL is held while every rx and tx reset is seen, the window offsets
+  // while smp_rst_n is.
   logic [5:0] port_n;
   logic [5:0] core_meta_n;
   logic [5:0] core_seen_n;
@@ -51,11 +52,13 @@ module fhr_tb_static (
     always @(posedge clk_core or negedge port_n[n]) begin
       if (!port_n[n]) begin
         core_meta_n[n] <= 1'b0;
-        core_seen_n[n] <= 1'b0;
       end else begin
         core_meta_n[n] <= 1'b1;
-        core_seen_n[n] <= core_meta_n[n];
       end
+    end
+
+    always @(posedge clk_core) begin
+      core_seen_n[n] <= core_meta_n[n];
     end
   end
 

@@ -106,9 +106,11 @@ Each miss but the record figure stands in `signoff/pending` with its figure and 
 - Mutants: top survivors 11 (PRB aligner lane-11 write), 14 (parser `header_pos` reset
   value) and 92 (the idle raise's quiet counter, which only `make own-rate-margin` catches);
   `make formal` proves 11 and 14 invisible at the outputs. Partition survivors 0 and 9, and
-  93, 95, 98 and 106 (signoff-24, signoff-28): the RX FIFO synchronizer stage is proved invisible under
-  the minimum reset lengths, `meta_n` stuck at 1 stays an undecided proof, and the others
-  have not been traced.
+  93, 95, 98 and 106 (signoff-24, signoff-28): the lost clear of the RX FIFO reset
+  synchronizer's second stage is now the design, since that stage has no clear pin, and
+  `make formal` proves the RX FIFO's outputs the same with it as with a clear at once under the
+  minimum reset lengths. `meta_n` stuck at 1 stays an undecided proof, the others have not been
+  traced, and the mutants have not been drawn again since the reset synchronizers changed.
 - The closing swaps' own session reads setup -2,388.6 ps after its hold swaps (route-11), from
   its parasitics after `replace_cell`; the sign-off run, which extracts the swapped layout
   anew, reads +15.3 ps. The routed fix-up (`FHR_TOP_ECO_FIX=1`) stays off.
@@ -151,8 +153,9 @@ The project's own checks, each with a self-test on a bad input in CI:
 | `make own-scan` | a shift simulation through every scan chain at both levels |
 | `make own-static` | two bench runs that fail when a value excepted as static changes while its consumer runs |
 | `make own-rate-margin` | the rate adapter's TX FIFO read slack at its corners, and the latency at the same fill target |
-| `make formal` | equivalence proofs that three surviving mutants change no output, with bad cases that must give a counterexample (about 18 minutes, in `make signoff`, not in CI) |
-| `make reset-sweep`, `make reset-sweep-gates` | every reset at its minimum length, alone and together, from random starts and in each cycle of a transfer of every crossing, on RTL (in CI) and on the final netlists |
+| `make formal` | equivalence proofs that two surviving mutants, and the RX FIFO write side's reset taken at an edge, change no output, with bad cases that must give a counterexample (about 18 minutes, in `make signoff`, not in CI) |
+| `make reset-sweep`, `make reset-sweep-gates` | every reset at its minimum length, alone and together, from random starts and in each cycle of a transfer of every crossing, on RTL (in CI) and on the final netlists. On RTL every reset view that clears flops through their data must change only on its own clock's edges |
+| `make reset-sweep-clear-selftest` | the register handshake cases on RTL whose reset synchronizers all assert at once, which must report `port_clear` and `file_clear` off their clock's edges (in CI) |
 
 The SDC sets no clock-path slew limit, so no clock slew script is needed. `build/` holds every
 result and is never committed. Placement and routing repeat exactly only at the thread count
