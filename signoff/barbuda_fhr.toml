@@ -170,43 +170,58 @@ reason = "readout FIFO words, read only once the synchronized write pointer show
 [[crossing]]
 scheme = "reset"
 from = ["tx_rst_n"]
-to = ["u_tx_control.u_tx_rst_at_core.meta_n", "u_tx_control.u_tx_rst_at_core.sync_n", "u_tx_control.u_tx_rst_sync.meta_n", "u_tx_control.u_tx_rst_sync.sync_n"]
+to = ["u_tx_control.u_tx_rst_at_core.meta_n", "u_tx_control.u_tx_rst_sync.meta_n", "u_tx_control.u_tx_rst_sync.sync_n"]
 modes = ["func"]
-reason = "asserted at once and released through a reset synchronizer in each domain that it clears"
+reason = "taken at once and released through a reset synchronizer in each domain that it clears; the tx_clk one clears both stages at once, since tx_clk can stop in reset, and the clk_core one clears only its first stage"
 
 [[crossing]]
 scheme = "reset"
 from = ["smp_rst_n"]
-to = ["u_smp_rst_sync.meta_n", "u_smp_rst_sync.sync_n"]
+to = ["u_smp_rst_sync.meta_n"]
 modes = ["func"]
-reason = "asserted at once and released through the clk_smp reset synchronizer"
+reason = "taken at once by the first stage of the clk_smp reset synchronizer and passed on at a clk_smp edge"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
-to = ["u_reg_rst_sync.meta_n", "u_reg_rst_sync.sync_n"]
+to = ["u_reg_rst_sync.meta_n"]
 modes = ["func"]
-reason = "asserted at once and released through the clk_reg reset synchronizer"
+reason = "taken at once by the first stage of the clk_reg reset synchronizer and passed on at a clk_reg edge"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_rst_sync.meta_n", "u_core_rst_sync.sync_n"]
+to = ["u_core_rst_sync.meta_n"]
 modes = ["func"]
-reason = "asserted at once and released through the clk_core reset synchronizer"
+reason = "taken at once by the first stage of the clk_core reset synchronizer and passed on at a clk_core edge"
 
 [[crossing]]
 scheme = "reset"
 from = ["top_core_rst_n", "u_reg_rst_sync.sync_n", "u_smp_rst_sync.sync_n"]
+to = ["u_regs.u_core_rst_at_reg.meta_n", "u_regs.u_reg_rst_at_core.meta_n", "u_symbol_timer.u_sync.meta"]
 modes = ["func"]
-reason = "each synchronized reset clears both halves of its toggle handshakes, through the other side's reset synchronizer"
+reason = "each synchronized reset clears both halves of its toggle handshake: the register port's through the clear pin of the other side's reset synchronizer, whose second stage passes it on at that side's clock edge, and the symbol strobe's through a two-flop synchronizer of smp_rst_n on clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["top_core_rst_n", "u_smp_rst_sync.sync_n"]
+to = ["u_extract.g_antenna[*].u_fifo.u_wr_rst_at_rd.meta_n", "u_extract.g_antenna[*].u_fifo.u_rd_rst_at_wr.meta_n"]
+modes = ["func"]
+reason = "each synchronized reset clears the far half of the readout FIFOs only through the clear pin of a reset synchronizer's first stage on that side, whose second stage passes it on at that side's clock edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["top_core_rst_n", "u_smp_rst_sync.sync_n"]
+to = ["u_extract.u_core_rst_sync.meta", "u_extract.u_smp_rst_sync.meta"]
+modes = ["func"]
+reason = "the readers on clk_core and the AXI4-Stream outputs on clk_smp see the other side's reset as a level through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["rx_rst*_n", "smp_rst_n"]
-to = ["g_consumer_rst[*].u_sync.meta_n", "g_consumer_rst[*].u_sync.sync_n"]
+to = ["g_consumer_rst[*].u_sync.meta_n"]
 modes = ["func"]
-reason = "asserted at once and released through a clk_core reset synchronizer each, which tells the register block that the consumers of the static configuration are held; tx_rst_n's is the same two flops as u_tx_control.u_tx_rst_at_core, which synthesis keeps in its place, under the tx_rst_n entry above"
+reason = "taken at once by the first stage of a clk_core reset synchronizer each, passed on at a clk_core edge, which tells the register block that the consumers of the static configuration are held; tx_rst_n's is the same two flops as u_tx_control.u_tx_rst_at_core, which synthesis keeps in its place, under the tx_rst_n entry above"
 
 [[crossing]]
 scheme = "static"

@@ -141,22 +141,23 @@ reason = "the SerDes reset is asserted at once and released through the receive 
 [[crossing]]
 scheme = "reset"
 from = ["tx_rst_n"]
-to = ["g_tx[*].u_fifo.u_rd_rst_at_wr.meta_n", "g_tx[*].u_fifo.u_rd_rst_at_wr.sync_n"]
+to = ["g_tx[*].u_fifo.u_rd_rst_at_wr.meta_n"]
 modes = ["func"]
-reason = "the transmit reset reaches the core side of each TX FIFO only through a reset synchronizer"
+reason = "the transmit reset reaches the core side of each TX FIFO only through the clear pin of a reset synchronizer's first stage, and the second stage passes it on at a clk_core edge; synthesis shares these flops with u_tx_reset_core, which holds txb_ready"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["g_rx[*].u_fifo.u_rd_rst_at_wr.meta_n", "g_rx[*].u_fifo.u_rd_rst_at_wr.sync_n", "g_tx[*].u_fifo.u_wr_rst_at_rd.meta_n", "g_tx[*].u_fifo.u_wr_rst_at_rd.sync_n"]
+to = ["g_rx[*].u_fifo.u_rd_rst_at_wr.meta_n", "g_tx[*].u_fifo.u_wr_rst_at_rd.meta_n"]
 modes = ["func"]
-reason = "the core reset reaches the lane-clock side of each FIFO only through a reset synchronizer"
+reason = "the core reset reaches the lane-clock side of each FIFO only through the clear pin of a reset synchronizer's first stage, and the second stage passes it on at a lane clock edge"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_rx_reset.sync_n"]
+to = ["u_status.u_rx_reset.meta_n"]
 modes = ["func"]
-reason = "the synchronized receive reset clears the core side of the RX FIFOs through their own reset synchronizers"
+reason = "the synchronized receive reset reaches clk_core only through the clear pin of a reset synchronizer's first stage, which synthesis shares among the lane status and the core sides of the five RX FIFOs (g_rx[*].u_fifo.u_wr_rst_at_rd); its second stage clears them at a clk_core edge"
 
 [[crossing]]
 scheme = "static"
