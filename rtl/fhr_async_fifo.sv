@@ -56,8 +56,8 @@ module fhr_async_fifo #(
 
   // RESETS
   // Each side is cleared while either reset is asserted. The far reset clears this side one or
-  // two edges after it is asserted, never later than the far pointer's clear, which takes two
-  // stages to cross, can change the fill.
+  // two edges after it is asserted, and so before the far pointer, which the same reset clears,
+  // has crossed its two stages to change the fill.
   logic rd_rst_at_wr_n;
   logic wr_rst_at_rd_n;
   logic wr_clear;

@@ -1,3 +1,8 @@
-connect -port mutant_0 ALOAD 1'1
+read_slang --top fhr_rx_fifo_path --single-unit ../../rtl/fhr_reset_sync.sv ../../rtl/fhr_sync.sv ../../rtl/fhr_clock_gate.sv ../../rtl/fhr_async_fifo.sv ../../rtl/fhr_lane_rx_arbiter.sv icg_model.sv fhr_rx_fifo_path.sv
+proc
+flatten
+memory
+opt_clean
+rename fhr_rx_fifo_path gate
 rename -enumerate -pattern visible_% w:u_fifo.u_rd_rst_at_wr.meta_n %ci1 t:$aldff %i
 connect -port visible_0 ALOAD 1'1

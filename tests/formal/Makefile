@@ -12,7 +12,8 @@ $(MITERS):
 	./prove.sh $@ $@_mutant.ys proved $(OUT) $(PDR_SECONDS)
 	./prove.sh $@ ../cases/formal_$@_visible.ys fails $(OUT) $(PDR_SECONDS)
 
-# Designs with two clocks are compared at each step of a global clock
+# Designs with two clocks are compared at each step of a global clock. rx_reset_sync compares
+# the RTL with a copy whose RX FIFO write side takes the core reset at once.
 $(CLOCKED_MITERS):
 	./prove.sh $@ $@_mutant.ys proved $(OUT) $(PDR_SECONDS) miter_clocks.ys
 	./prove.sh $@ ../cases/formal_$@_visible.ys fails $(OUT) $(PDR_SECONDS) miter_clocks.ys

@@ -5,13 +5,3 @@ memory
 opt_clean
 rename fhr_rx_fifo_path gold
 design -stash gold
-
-read_slang --top fhr_rx_fifo_path --single-unit ../../rtl/fhr_reset_sync.sv ../../rtl/fhr_sync.sv ../../rtl/fhr_clock_gate.sv ../../rtl/fhr_async_fifo.sv ../../rtl/fhr_lane_rx_arbiter.sv icg_model.sv fhr_rx_fifo_path.sv
-proc
-flatten
-memory
-opt_clean
-rename fhr_rx_fifo_path gate
-
-# Second stage of the synchronizer that carries the core reset to the write side
-rename -enumerate -pattern mutant_% w:u_fifo.u_rd_rst_at_wr.sync_n %ci1 t:$aldff %i
