@@ -119,8 +119,8 @@ reason = "rd_empty and rd_fill are registered from the same synchronized write p
 
 [[coverage.exclude]]
 module = "fhr_extract_prb_align"
-text = ["remaining <= sec_sop ? sec_limit_less : remaining - 7'd1;"]
-reason = "a PRB completes on the first beat of a section only if that beat holds 28 bytes, and lx_count is at most 16"
+text = ["remaining <= opens ? sec_limit_less : remaining - 7'd1;"]
+reason = "a PRB completes on the beat that opens a section only if that beat holds 28 bytes, and lx_count is at most 16"
 
 [[coverage.exclude]]
 module = "fhr_relay_delineate"
