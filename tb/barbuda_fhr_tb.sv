@@ -1530,8 +1530,7 @@ module barbuda_fhr_tb;
     deskew_cases();
     marker_cases();
     header_cases();
-    traffic_run = 1'b0;
-    drain(20000.0);
+    drop_cases();
     if (u_south.frames_checked < 150)
       fail($sformatf("only %0d frames checked", u_south.frames_checked));
   endtask
@@ -1777,6 +1776,44 @@ module barbuda_fhr_tb;
     read_counter(REG_REALIGNS, value);
     if (value != realigns + 1)
       fail($sformatf("REALIGNS went from %0d to %0d over a burst of bad sync headers", realigns, value));
+  endtask
+
+  // DROPPED BLOCK ON EVERY LANE
+  // Each lane's next marker comes one block early and restarts the BIP there. That marker counts
+  // a BIP error unless the dropped block's own BIP is zero, and the marker after it counts none.
+  task automatic drop_cases();
+    int expected [LANES];
+    int value;
+    real interval_ns;
+
+    interval_ns = (am_interval + 1) * 66.0 * rx_period / 16.0;
+    traffic_run = 1'b0;
+    drain(20000.0);
+    for (int i = 0; i < LANES; i++)
+      u_reg.write(REG_BIP_ERRORS + 12'(i), 32'h0);
+
+    disturb_begin();
+    for (int lane = 0; lane < LANES; lane++)
+      u_north.drop_blocks[lane] = 1;
+    for (int lane = 0; lane < LANES; lane++)
+      wait (u_north.drop_blocks[lane] == 0);
+    for (int lane = 0; lane < LANES; lane++)
+      wait (u_north.markers_sent[lane] >= u_north.slip_marker[lane] + 2);
+    wait_aligned(4.0 * interval_ns);
+    disturb_finish();
+    #(500.0);
+
+    for (int i = 0; i < LANES; i++)
+      expected[i] = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      expected[lane_status_bit(lane)] = u_north.drop_bip[lane] != 0;
+    for (int i = 0; i < LANES; i++) begin
+      read_counter(REG_BIP_ERRORS + 12'(i), value);
+      if (value != expected[i])
+        fail($sformatf("BIP_ERRORS[%0d] reads %0d after a dropped block on every lane, expected %0d", i, value,
+                       expected[i]));
+    end
+    $display("drop: one block dropped on every lane, %0d BIP errors expected", expected.sum());
   endtask
 
   // DESKEW CASES

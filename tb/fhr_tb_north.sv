@@ -22,6 +22,7 @@ module fhr_tb_north (
   int repeat_blocks [LANES];        // data blocks still to send twice on a PCS lane
   int slip_marker [LANES];          // markers sent on a PCS lane before its last drop or repeat
   realtime slip_time [LANES];
+  logic [7:0] drop_bip [LANES];     // BIP of the last block left out of a PCS lane
   int spoil_headers [LANES];        // data blocks still to send with a bad sync header
   int header_pattern [LANES];       // blocks still to send with 15 bad sync headers in every 64
   int gap_min = 1;
@@ -73,6 +74,7 @@ module fhr_tb_north (
       repeat_blocks[lane] = 0;
       slip_marker[lane] = 0;
       slip_time[lane] = 0.0;
+      drop_bip[lane] = '0;
       spoil_headers[lane] = 0;
       header_pattern[lane] = 0;
       markers_sent[lane] = 0;
@@ -226,6 +228,7 @@ module fhr_tb_north (
         // dropped or repeated, to keep its bookkeeping.
         if (tag == -1 && drop_blocks[lane] > 0) begin
           drop_blocks[lane]--;
+          drop_bip[lane] = block_bip(block);
           slip_marker[lane] = markers_sent[lane];
           slip_time[lane] = $realtime;
           continue;
