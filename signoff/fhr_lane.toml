@@ -155,9 +155,9 @@ reason = "the core reset reaches the lane-clock side of each FIFO only through t
 [[crossing]]
 scheme = "reset"
 from = ["u_rx_reset.sync_n"]
-to = ["u_status.u_rx_reset.meta_n"]
+to = ["g_rx[*].u_fifo.u_wr_rst_at_rd.meta_n"]
 modes = ["func"]
-reason = "the synchronized receive reset reaches clk_core only through the clear pin of a reset synchronizer's first stage, which synthesis shares among the lane status and the core sides of the five RX FIFOs (g_rx[*].u_fifo.u_wr_rst_at_rd); its second stage clears them at a clk_core edge"
+reason = "the synchronized receive reset reaches clk_core only through the clear pin of a reset synchronizer's first stage, which synthesis shares among the lane status (u_status.u_rx_reset) and the core sides of the five RX FIFOs and keeps under one FIFO's name; its second stage clears them at a clk_core edge"
 
 [[crossing]]
 scheme = "static"
