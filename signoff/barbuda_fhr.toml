@@ -197,10 +197,10 @@ reason = "taken at once by the first stage of the clk_core reset synchronizer an
 
 [[crossing]]
 scheme = "reset"
-from = ["top_core_rst_n", "u_reg_rst_sync.sync_n", "u_smp_rst_sync.sync_n"]
-to = ["u_regs.u_core_rst_at_reg.meta_n", "u_regs.u_reg_rst_at_core.meta_n", "u_symbol_timer.u_sync.meta"]
+from = ["top_core_rst_n", "u_reg_rst_sync.sync_n"]
+to = ["u_regs.u_core_rst_at_reg.meta_n", "u_regs.u_reg_rst_at_core.meta_n"]
 modes = ["func"]
-reason = "each synchronized reset clears both halves of its toggle handshake: the register port's through the clear pin of the other side's reset synchronizer, whose second stage passes it on at that side's clock edge, and the symbol strobe's through a two-flop synchronizer of smp_rst_n on clk_core"
+reason = "each synchronized reset clears both halves of the register port's toggle handshake, the far half through the clear pin of that side's reset synchronizer, whose second stage passes it on at that side's clock edge"
 
 [[crossing]]
 scheme = "reset"
