@@ -1529,6 +1529,7 @@ module barbuda_fhr_tb;
     #(1000.0);
     deskew_cases();
     marker_cases();
+    near_marker_cases();
     header_cases();
     drop_cases();
     if (u_south.frames_checked < 150)
@@ -1722,6 +1723,52 @@ module barbuda_fhr_tb;
     read_counter(REG_REALIGNS, value);
     if (value != realigns + 1)
       fail($sformatf("REALIGNS went from %0d to %0d over a marker lock loss", realigns, value));
+  endtask
+
+  // A marker with only two of its six code bytes right, the complement of M2 among the wrong ones,
+  // is passed on as data unmarked, so the deskew loses alignment once. One lane at a time, so that
+  // each slot of partition 0 has to show it on its own.
+  task automatic near_marker_cases();
+    int lane;
+    int marker;
+    int realigns;
+    logic [31:0] status;
+    realtime sent_time;
+    realtime down_time;
+    real interval_ns;
+
+    interval_ns = (am_interval + 1) * 66.0 * rx_period / 16.0;
+    traffic_run = 1'b1;
+    #(1000.0);
+    for (int position = 0; position < 5; position++) begin
+      lane = u_north.lane_map[position];
+      read_counter(REG_REALIGNS, realigns);
+      marker = u_north.markers_sent[lane];
+      wait (u_north.markers_sent[lane] > marker);
+      #(interval_ns / 3.0);
+      disturb_begin();
+      u_north.marker_flips[lane] = u_north.code_byte_flips(6'b10_1011);
+      wait (u_north.marker_flips[lane] == '0);
+      marker = u_north.markers_sent[lane];
+      wait (u_north.markers_sent[lane] > marker);
+      sent_time = $realtime;
+
+      down_time = 0.0;
+      while (down_time == 0.0 && $realtime - sent_time < 2.0 * interval_ns) begin
+        u_reg.read(REG_STATUS, status);
+        if (!status[0])
+          down_time = $realtime;
+      end
+      if (down_time == 0.0)
+        fail($sformatf("STATUS.aligned stayed high after a marker with two right code bytes on lane %0d (slot %0d)",
+                       lane, lane_status_bit(lane)));
+      wait_aligned(4.0 * interval_ns);
+      disturb_finish();
+      #(1000.0);
+      check_am_lock(lane, 1'b1, "after a marker with two right code bytes");
+      check_realigns(realigns + 1, $sformatf("after a marker with two right code bytes on lane %0d", lane));
+    end
+    $display("near marker: a marker with two right code bytes passed on as data on each slot of partition 0");
   endtask
 
   // SYNC HEADER CASES

@@ -95,6 +95,16 @@ module fhr_tb_north (
     rx_data3 = '0;
   end
 
+  // Flips the lowest bit of each chosen code byte of a marker: M0 to M2, then their complements
+  function automatic logic [65:0] code_byte_flips(logic [5:0] bytes);
+    logic [65:0] flips;
+    flips = '0;
+    for (int b = 0; b < 6; b++)
+      if (bytes[b])
+        flips[(b < 3 ? 2 : 10) + 8 * b] = 1'b1;
+    return flips;
+  endfunction
+
   task automatic send(fhr_frame frame);
     frames.push_back(frame);
   endtask
