@@ -7,12 +7,11 @@ and plays its own antennas' symbols to the iFFT on the east edge. The radio-unit
 one instance. Port and register behaviour is in the interface description, and the design
 itself in the specification.
 
-Figures from the layout come from route-11, ``make signoff`` of both levels from commit
-dee4ff1 (resumed at the top's tree step; the partition and the top's placement from 4518950),
-and its sign-off runs signoff-28 and signoff-29 (partition) and signoff-30 and signoff-31
-(top); the partition came out as route-10's and route-7's. The hand-off views were built from
-route-11 by ``make handoff``; the comparison of views and flat timing below is route-9's where
-it says so. A figure that a later run did not measure again keeps the run that
+Figures from the layout come from route-12, ``make signoff`` of both levels with the layout
+of commit 410f9f9, and its closing sign-off runs signoff-35 (partition) and signoff-38 (top).
+The hand-off views and the comparison of views and flat timing below were last made on
+route-11, the layout before it, by ``make handoff`` and ``make handoff-check``, and have not
+been made on route-12; they are route-9's where it says so. A figure that a later run did not measure again keeps the run that
 made it. Coordinates are in um from the block's south-west
 corner.
 
@@ -289,7 +288,7 @@ The rate adapter absorbs up to 100 ppm between the north and south ports, which 
 tests both ways.
 
 The clock trees are balanced inside the block; clk_core's insertion at the top misses by
-9.4 ps on route-11. Flat timing of route-11 through both levels' netlists reads:
+1.3 ps on route-12. Flat timing of route-12 through both levels' netlists reads:
 
 .. list-table::
    :header-rows: 1
@@ -300,24 +299,24 @@ The clock trees are balanced inside the block; clk_core's insertion at the top m
      - skew, SS and FF (ps)
      - target (ps)
    * - ``clk_core``
-     - 604.4 (miss), 396.4
-     - 99.5, 71.3
+     - 596.3 (miss), 390.0
+     - 98.7, 75.9
      - 595, skew 100
    * - ``tx_clk``
-     - 338.6, 228.8
-     - 31.8, 27.7
+     - 342.3, 235.0
+     - 54.4, 46.8
      - 595, skew 100
    * - ``rx_clkN``
-     - 205.4, 123.1
-     - 19.7, 12.8
+     - 200.3, 120.5
+     - 24.8, 14.6
      - 350, skew 80
 
-At SS the top's ungated clk_core registers spread from 521.8 to 604.4 ps, its clock-gated
-registers from 516.0 to 563.4 ps and its SRAM clock pins from 505.0 to 561.3 ps, and each
-partition's registers lie within 20.4 ps (531.4 to 573.0 ps over all four). The SoC sees the
-block's clk_core insertion of up to 604.4 ps at SS. Hold at FF is +7.1 ps on the partition's
-views in signoff-30 and +7.1 ps flat; the clock-pin slew at TT (34.3 ps) and the port skew
-(24.6 ps) pass.
+At SS the top's ungated clk_core registers spread from 530.2 to 596.3 ps, its clock-gated
+registers from 525.2 to 576.8 ps and its SRAM clock pins from 497.6 to 567.4 ps, and each
+partition's registers lie within 21.3 ps (551.5 to 594.2 ps over all four). The SoC sees the
+block's clk_core insertion of up to 596.3 ps at SS. Hold at FF is +4.1 ps on the partition's
+views in signoff-38 and +4.1 ps flat; the clock-pin slew at TT (56.1 ps) and the port skew
+(11.4 ps) pass.
 
 Resets
 ------
@@ -591,23 +590,19 @@ SS, on a scan path from ``u_lane3``; the rest compares as on route-9. On route-1
 Open items
 ----------
 
-The design is not signed off. What is open for the integrator, from route-11:
+The design is not signed off. What is open for the integrator, from route-12:
 
-- The top's run of ``make signoff`` (signoff-30) passes every check of the design and fails
-  only on pending rows that route-11 made stale and on one recorded count; electrical is OPEN
-  on the tool's row for the west ports alone. With those rows out, signoff-31 ends in SIGNOFF OPEN with the tool's row alone open.
-  The partition gives
-  SIGNOFF PASS, with the release bars too.
-- Flat clk_core insertion is 604.4 ps at SS against 595 ps (own clock report); the skew, 99.5 ps
-  at SS and 71.3 ps at FF, is within 100 ps. Flat setup and hold pass in both modes (clk_core
-  hold +7.1 ps at FF).
-- ``make handoff`` built the views from route-11, and ``make handoff-check`` passes on them
-  (runs/route-11/handoff-check.txt). The top's clk_core reads the same slack on the
-  partition's views as flat in both modes at SS and FF (hold +7.1 ps at FF, setup +15.3 ps at
-  SS; route-10: -0.8 against +6.8 ps).
+- The top's closing run signoff-38 ends in SIGNOFF FAIL on levels alone, which check-39 passes once the partition's run has ended, with electrical open on the 'tool:' row. The partition's closing run
+  signoff-35 ends in SIGNOFF PASS.
+- Flat clk_core insertion is 596.3 ps at SS against 595 ps (own clock report); the skew, 98.7 ps
+  at SS and 75.9 ps at FF, is within 100 ps. Flat setup and hold pass in both modes (clk_core
+  setup +7.5 ps at SS, hold +4.1 ps at FF).
+- The hand-off views have not been built from route-12. ``make handoff`` and ``make
+  handoff-check`` passed on route-11 (runs/route-11/handoff-check.txt), where the top's clk_core
+  read the same slack on the partition's views as flat.
 - The abstract blocks every used layer over the block's area, and whether it leaves the
   keep-out open to the SoC has not been checked.
-- The relay latency is 78.2 ns in the latency run (signoff-30) against 80 ns, and the rate
+- The relay latency is 78.2 ns in the latency run (signoff-38) against 80 ns, and the rate
   adapter's fill target stands 2 blocks above the last value that underflows. The north-marker
   reserve keeps its own 10 blocks beyond the hole, and every rate-margin corner passes on the
   RTL, 477 ns of lane skew included.

@@ -121,8 +121,8 @@ of skew and 595 ps of insertion delay, and rx_clk has 80 ps and 350 ps. We split
 insertion delay as at most 320 ps from the top pin to a partition pin and at most 250 ps inside
 the partition, and the top's own registers are balanced to the sum.
 
-The last layout, route-11 (``make signoff`` of commit dee4ff1, resumed at the top's tree step),
-reads, flat through both netlists (own clock report):
+The last layout, route-12 (``make signoff`` with the layout of commit 410f9f9), reads, flat
+through both netlists (own clock report):
 
 .. list-table::
    :header-rows: 1
@@ -133,25 +133,23 @@ reads, flat through both netlists (own clock report):
      - skew, SS and FF (ps)
      - target (ps)
    * - ``clk_core``
-     - 604.4 (miss), 396.4
-     - 99.5, 71.3
+     - 596.3 (miss), 390.0
+     - 98.7, 75.9
      - 595, skew 100
    * - ``tx_clk``
-     - 338.6, 228.8
-     - 31.8, 27.7
+     - 342.3, 235.0
+     - 54.4, 46.8
      - 595, skew 100
    * - ``rx_clkN``
-     - 205.4, 123.1
-     - 19.7, 12.8
+     - 200.3, 120.5
+     - 24.8, 14.6
      - 350, skew 80
 
-Inside the partition clk_core takes 213.4 ps at SS with 20.2 ps of skew. At SS the top's
-ungated registers spread from 521.8 to 604.4 ps, its clock-gated registers from 516.0 to
-563.4 ps, its SRAM clock pins from 505.0 to 561.3 ps, and the partitions' registers from 531.4
-to 573.0 ps (runs/route-11.rst). 74 of the top's registers come after 600 ps; they have not
-been traced. Route-10 read 155.9 ps of skew and 631.0 ps of insertion, with 690 of the top's
-registers after 560 ps on leaf buffers 133 to 150 um from their driver, and route-9 76.6 ps
-and 551.6 ps.
+Inside the partition clk_core takes 220.6 ps at SS with 21.1 ps of skew. At SS the top's
+ungated registers spread from 530.2 to 596.3 ps, its clock-gated registers from 525.2 to
+576.8 ps, its SRAM clock pins from 497.6 to 567.4 ps, and the partitions' registers from 551.5
+to 594.2 ps (runs/route-12.rst). Route-11 read 99.5 ps of skew and 604.4 ps of insertion,
+route-10 155.9 ps and 631.0 ps, and route-9 76.6 ps and 551.6 ps.
 
 The tree builder balances the partitions' clock pins against the top's register tree without
 the partitions' own insertion, so on route-8 their registers came 62 ps after the top's. The
@@ -165,10 +163,9 @@ A leaf buffer further than 80 um from its driver (``FHR_LEAF_DRIVER_REACH``) the
 register tree as a clock gate does, through a hook buffer of its own with repeaters, at the
 arrival that puts its registers at the tree's median, and joins the gates' pins in the
 correction and the pad rounds. No pin hangs on the net of a hooked leaf buffer, since that
-net moves with its hook. This follows route-10 and was first routed in route-11, which hung 79
-leaf buffers so. Far hook buffers within 6 um of one another step along their branch
-(``FHR_HOOK_SPREAD``): route-10's four BUFx12 within 5 um gave a VDD drop of 1.75%, and
-route-11, with 44 of 119 stepped, reads 1.46%.
+net moves with its hook. Route-11 hung 79 leaf buffers so and route-12 seven. Far hook buffers
+within 6 um of one another step along their branch (``FHR_HOOK_SPREAD``): route-10's four
+BUFx12 within 5 um gave a VDD drop of 1.75%, and route-11, with 44 of 119 stepped, read 1.46%.
 
 Each clock gate and SRAM clock pin hangs on the register tree through a buffer of its own. A
 gate whose registers need an early clock hangs on an upper net, through a buffer beside that
@@ -1118,10 +1115,12 @@ for the clock tree and repair, because the first plan that left it out came out 
 
 The routed partition of run route-1 held 4,184 um2 of cells, 49.6% of its core, and route-4
 held 4,332.4 um2 (51.4%), so the margin of 1.2 was more than the tree and repair took. Route-6
-resized the partition to 58%. The height stays at 80.19 um, which the west column and the pin
-edge set, and the core is 93.312 x 80.19 um (7,482.7 um2, 1,728 sites wide). With its margins
-the partition is 95.472 x 82.35 um, 11.88 um narrower than the outline above. The own floorplan
-check of route-6 and route-7 reads 4,381.1 um2 of cells and taps in that core, 58.55%, against 57% to 59%.
+resized the partition to 58%, and route-12 widened it again for the logic that the mended marker
+lock, reset synchronizers and relay added (4,490.4 um2 of cells and taps, 60.0% of the route-6
+core). The height stays at 80.19 um, which the west column and the pin edge set, and the core
+is 96.552 x 80.19 um (7,742.5 um2, 1,788 sites wide). With its margins the partition is
+98.712 x 82.35 um, 8.64 um narrower than the outline above. The own floorplan check of route-12
+reads 4,490.4 um2 of cells and taps in that core, 58.00%, against 57% to 59%.
 The die keeps its 259.2 x 389.07 um, and the relay band takes the width that the partition gave
 up, because the deskew column follows the partition while the grid stays against the east
 edge.

@@ -179,6 +179,16 @@ hold at the fast corner. Each run that decided something has a record here.
      - 0
      - 0 (router); sign-off routing and DRC clean
      - fhr_lane 4,351, barbuda_fhr 15,380
+   * - route-12
+     - ``make signoff`` with the layout of 410f9f9, the seven RTL mends and the partition 3.24 um
+       wider, from an empty ``build/``: the partition's signoff-35 SIGNOFF PASS; the top's
+       signoff-38 SIGNOFF FAIL on levels alone, which check-39 passes once the partition's run has ended, with electrical open on the 'tool:' row; own-clocks misses on insertion (596.3 ps, skew 98.7 ps)
+     - fhr_lane +173.2; barbuda_fhr +7.5 (clk_core, sign-off)
+     - 0
+     - fhr_lane +7.2; barbuda_fhr +4.1 at FF (sign-off)
+     - 0
+     - 0 (router); sign-off routing and DRC clean
+     - fhr_lane 4,460, barbuda_fhr 14,664
 
 Hold is shown before the clock tree for the placed runs, which the tree step repairs.
 Testbench runs:
@@ -228,6 +238,7 @@ Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `route-1 <route-1.r
 `route-9 <route-9.rst>`_ (with signoff-21 and check-22),
 `route-10 <route-10.rst>`_ (with signoff-23 to signoff-25 and check-26),
 `route-11 <route-11.rst>`_ (with check-27 and signoff-28 to signoff-31),
+`route-12 <route-12.rst>`_ (with signoff-32 to check-39),
 `bench-1 <bench-1.rst>`_,
 `bench-2 <bench-2.rst>`_, `coverage-1 <coverage-1.rst>`_, `bench-3 <bench-3.rst>`_,
 `bench-5 <bench-5.rst>`_.

@@ -2,7 +2,7 @@ name,figure,value
 barbuda_fhr,bench_cycles,48162
 barbuda_fhr,bench_end_to_end_blocks_per_kcycle,1550.1
 barbuda_fhr,bench_line_rate_blocks_per_kcycle,1562.6
-barbuda_fhr,bench_marker_round_latency_ps,86094
+barbuda_fhr,bench_marker_round_latency_ps,92306
 barbuda_fhr,bench_prb_per_kcycle,500
 barbuda_fhr,bench_relay_blocks_per_kcycle,2000
 barbuda_fhr,bench_relay_latency_ps,78212
@@ -11,19 +11,19 @@ barbuda_fhr,bench_skew_fifo_overflows,0
 barbuda_fhr,bench_skew_frames,210
 barbuda_fhr,bench_skew_lane_skew_ps,180703
 barbuda_fhr,bench_skew_port_offset_ppm,100
-barbuda_fhr,cell_area_um2,15380.3
+barbuda_fhr,cell_area_um2,14664.3
 barbuda_fhr,core_area_um2,99451.3
 barbuda_fhr,die_area_um2,100847
-barbuda_fhr,excepted_endpoints,2295
+barbuda_fhr,excepted_endpoints,2267
 barbuda_fhr,exceptions,29
-barbuda_fhr,hold_slack_ns,0.007144
+barbuda_fhr,hold_slack_ns,0.004133
 barbuda_fhr,max_delays_ns,1
 barbuda_fhr,period_ns,1
-barbuda_fhr,power_mw,182.429
-barbuda_fhr,setup_slack_ns,0.015278
-barbuda_fhr,synth_cells,94848
-barbuda_fhr,timed_endpoints,75040
-barbuda_fhr,wire_length_um,1.10943e+06
+barbuda_fhr,power_mw,157.946
+barbuda_fhr,setup_slack_ns,0.007451
+barbuda_fhr,synth_cells,91420
+barbuda_fhr,timed_endpoints,71466
+barbuda_fhr,wire_length_um,1.07204e+06
 fhr_lane,bench_cycles,48162
 fhr_lane,bench_end_to_end_blocks_per_kcycle,1550.1
 fhr_lane,bench_line_rate_blocks_per_kcycle,1562.6
@@ -34,16 +34,16 @@ fhr_lane,bench_skew_fifo_overflows,0
 fhr_lane,bench_skew_frames,210
 fhr_lane,bench_skew_lane_skew_ps,180703
 fhr_lane,bench_skew_port_offset_ppm,100
-fhr_lane,cell_area_um2,4350.76
-fhr_lane,core_area_um2,7482.69
-fhr_lane,die_area_um2,7862.12
-fhr_lane,excepted_endpoints,5994
+fhr_lane,cell_area_um2,4460.01
+fhr_lane,core_area_um2,7742.5
+fhr_lane,die_area_um2,8128.93
+fhr_lane,excepted_endpoints,6442
 fhr_lane,exceptions,31
-fhr_lane,hold_slack_ns,0.008062
+fhr_lane,hold_slack_ns,0.007197
 fhr_lane,max_delays_ns,1
 fhr_lane,period_ns,1
-fhr_lane,power_mw,5.30324
-fhr_lane,setup_slack_ns,0.136335
-fhr_lane,synth_cells,27323
-fhr_lane,timed_endpoints,22419
-fhr_lane,wire_length_um,143394
+fhr_lane,power_mw,5.41742
+fhr_lane,setup_slack_ns,0.173173
+fhr_lane,synth_cells,28165
+fhr_lane,timed_endpoints,22904
+fhr_lane,wire_length_um,146083
