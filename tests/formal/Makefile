@@ -1,6 +1,6 @@
 OUT ?= ../../build/formal
 PDR_SECONDS ?= 1800
-MITERS := parse_header_pos prb_lane11
+MITERS := parse_header_pos prb_lane11 marker_lock_hunt
 CLOCKED_MITERS := rx_reset_sync
 
 .PHONY: all relay_count $(MITERS) $(CLOCKED_MITERS)

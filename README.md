@@ -100,7 +100,7 @@ Each miss but the record figure stands in `signoff/pending` with its figure and 
   joins only the port and its partition pin, 1.01 um of wire, and the partition's own run
   passes port_buffers. `rx_rst0_n` to `rx_rst3_n` keep their port buffers, since they also
   feed the top's consumer reset synchronizers, and are left to the sign-off command.
-- Mutants: top survivors 10 (PRB aligner lane-11 index) and 14 (parser `header_pos` reset value), which `make formal` proves invisible at the outputs, and control survivor 93 (the idle raise's quiet counter, which only `make own-rate-margin` catches). Partition survivors 0, 7 and 31 and control survivors 94, 96 and 106 (signoff-35). Survivor 31 and the CI run's top survivor 11 get checks in the relock run (5d99461, ff13ca5); signoff-35 and signoff-38 ran before 5d99461. Survivor 7 is untraced at the ports, and 0, 94, 96 and 106 have not been traced
+- Mutants: top survivors 10 (PRB aligner lane-11 index) and 14 (parser `header_pos` reset value), which `make formal` proves invisible at the outputs, and control survivor 93 (the idle raise's quiet counter, which only `make own-rate-margin` catches). Partition survivors 0, 7 and 31 and control survivors 94, 96 and 106 (signoff-35). Survivor 31 and the CI run's top survivor 11 get checks in the relock run (5d99461, ff13ca5); signoff-35 and signoff-38 ran before 5d99461. Control survivor 94 (marker lock `candidate` stuck at 1 at the expected marker position) changes nothing while `AM_INTERVAL` is 1 or more, which `make formal` proves. Survivor 7 is untraced at the ports, and 0, 96 and 106 have not been traced
 - The hand-off views were last built and checked on route-11 (`make handoff`, `make
   handoff-check`); they have not been built from route-12.
 - Release 1.0 is not made: route-12 misses own-clocks (insertion), and `signoff run
@@ -139,7 +139,7 @@ The project's own checks, each with a self-test on a bad input in CI:
 | `make own-scan` | a shift simulation through every scan chain at both levels |
 | `make own-static` | two bench runs that fail when a value excepted as static changes while its consumer runs |
 | `make own-rate-margin` | the rate adapter's TX FIFO read slack at its corners, and the latency at the same fill target |
-| `make formal` | equivalence proofs that two surviving mutants, and the RX FIFO write side's reset taken at an edge, change no output, with bad cases that must give a counterexample (the RX FIFO proof alone takes about 23 minutes; in `make signoff`, not in CI) |
+| `make formal` | equivalence proofs that three surviving mutants, and the RX FIFO write side's reset taken at an edge, change no output, with bad cases that must give a counterexample (the RX FIFO proof alone takes about 23 minutes; in `make signoff`, not in CI) |
 | `make reset-sweep`, `make reset-sweep-gates` | every reset at its minimum length, alone and together, from random starts and in each cycle of a transfer of every crossing, on RTL (in CI) and on the final netlists. On RTL every reset view that clears flops through their data must change only on its own clock's edges |
 | `make reset-sweep-clear-selftest` | the register handshake cases on RTL whose reset synchronizers all assert at once, which must report `port_clear` and `file_clear` off their clock's edges (in CI) |
 
