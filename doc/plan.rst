@@ -1341,7 +1341,9 @@ The main bench (``barbuda_fhr_tb``) has these runs:
    * - ``interval +frames``
      - ``AM_INTERVAL`` 520, with marker lock on every slot one interval after the candidate
        markers past a marker of another lane, the traffic of ``bip``, a frame cut on
-       partition 1 and at least 4 south marker rounds. Then 22 runt frames of 0 to 63 bytes
+       partition 1 and at least 4 south marker rounds. At least 50 start blocks of frames that
+       meet no marker round in that traffic are timed, and none may exceed the 80 ns relay
+       latency plus 8 ns for the adapter's queue of 8 pairs behind inserted idles. Then 22 runt frames of 0 to 63 bytes
        against their expected bytes and counters, a frame closed by an idle block whose 29
        later blocks must leave as error blocks, frames of 17,004 and 17,007 bytes, and
        sections that run past PRB 105 or start beyond it

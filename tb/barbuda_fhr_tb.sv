@@ -2662,7 +2662,10 @@ module barbuda_fhr_tb;
   task automatic test_interval();
     decoy_bring_up();
     clear_counters();
+    u_south.measure_latency = 1'b1;
     mixed_traffic(200, 5);
+    u_south.measure_latency = 1'b0;
+    check_latency("interval", 50);
     check_bad_frames(5, 5);
     cut_frames(1);
     check_layouts();
@@ -2671,6 +2674,24 @@ module barbuda_fhr_tb;
       fail("too few south marker rounds");
     if ($test$plusargs("frames"))
       frame_cases();
+  endtask
+
+  // RELAY LATENCY
+  // Frames that meet a marker round are left out. A start block can still wait behind inserted
+  // idles in the adapter's queue of 8 pairs, a cycle a pair, so the bound is 8 ns above the
+  // latency run's.
+  localparam real RELAY_LATENCY_NS = 80.0;
+  localparam real INSERT_QUEUE_NS = 8.0;
+
+  task automatic check_latency(string what, int samples_min);
+    real limit_ns;
+    limit_ns = RELAY_LATENCY_NS + INSERT_QUEUE_NS;
+    $display("%s: %0d frames timed without a marker round, worst start-block latency %0.3f ns", what,
+             u_south.latency_samples, u_south.latency_worst);
+    if (u_south.latency_samples < samples_min)
+      fail($sformatf("only %0d frames timed", u_south.latency_samples));
+    else if (u_south.latency_worst > limit_ns)
+      fail($sformatf("start-block latency %0.3f ns, over %0.1f ns", u_south.latency_worst, limit_ns));
   endtask
 
   // RUNT FRAMES
