@@ -100,7 +100,7 @@ Each miss but the record figure stands in `signoff/pending` with its figure and 
   joins only the port and its partition pin, 1.01 um of wire, and the partition's own run
   passes port_buffers. `rx_rst0_n` to `rx_rst3_n` keep their port buffers, since they also
   feed the top's consumer reset synchronizers, and are left to the sign-off command.
-- Mutants: top survivors 10 (PRB aligner lane-11 index) and 14 (parser `header_pos` reset value), which `make formal` proves invisible at the outputs, and control survivor 93 (the idle raise's quiet counter, which only `make own-rate-margin` catches). Partition survivors 0, 7 and 31 and control survivors 94, 96 and 106 (signoff-35). Survivor 31 and the CI run's top survivor 11 get checks in the relock run (5d99461, ff13ca5); signoff-35 and signoff-38 ran before 5d99461. Control survivor 94 (marker lock `candidate` stuck at 1 at the expected marker position) changes nothing while `AM_INTERVAL` is 1 or more, which `make formal` proves. Control survivor 106 (the Gray write pointer of slot 3's RX FIFO stepping on the inverted write condition) hands every slot-3 PCS lane to the reader about 41 ns late, which the deskew absorbs as lane skew; the interval run now times start blocks and fails on it. Survivor 7 is untraced at the ports, and 0 and 96 have not been traced
+- Mutants: top survivors 10 (PRB aligner lane-11 index) and 14 (parser `header_pos` reset value), which `make formal` proves invisible at the outputs, and control survivor 93 (the idle raise's quiet counter, which only `make own-rate-margin` catches). Partition survivors 0, 7 and 31 and control survivors 94, 96 and 106 (signoff-35). Survivor 31 and the CI run's top survivor 11 get checks in the relock run (5d99461, ff13ca5); signoff-35 and signoff-38 ran before 5d99461. Control survivor 94 (marker lock `candidate` stuck at 1 at the expected marker position) changes nothing while `AM_INTERVAL` is 1 or more, which `make formal` proves. Control survivor 106 (the Gray write pointer of slot 3's RX FIFO stepping on the inverted write condition) hands every slot-3 PCS lane to the reader about 41 ns late, which the deskew absorbs as lane skew; the interval run now times start blocks and fails on it. Survivor 7 is untraced at the ports, and 0 and 96 have not been traced. The partition's mutant check run again after these two changes (`--only lock,mutants` on the route-12 layout) catches 28 of 30 and 18 of 20, with survivors 0, 7, 94 and 96
 - The hand-off views were last built and checked on route-11 (`make handoff`, `make
   handoff-check`); they have not been built from route-12.
 - Release 1.0 is not made: route-12 misses own-clocks (insertion), and `signoff run
