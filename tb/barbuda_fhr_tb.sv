@@ -1108,6 +1108,8 @@ module barbuda_fhr_tb;
       recover(which == RESET_CORE);
     end
 
+    core_reset_before_round();
+
     // All together
     #(($urandom % 1000) * 1.0);
     reset_pulse(RESET_ALL);
@@ -1118,6 +1120,46 @@ module barbuda_fhr_tb;
     traffic_run = 1'b0;
     drain(20000.0);
     check_counters_clean();
+  endtask
+
+  // CORE RESET AHEAD OF A MARKER ROUND
+  // The receive resets stay high, so the lanes keep marker lock and the port must align on the
+  // round that follows the release, long before the next one. +core_round_lead=NS replaces the
+  // three leads with one, and a negative lead lets the round meet the reset.
+  task automatic core_reset_before_round();
+    int lane;
+    int count;
+    int value;
+    real round_ns;
+    realtime round_start;
+    logic [31:0] status;
+    real leads [$];
+
+    leads = '{20.0, 10.0, 2.0};
+    if ($value$plusargs("core_round_lead=%d", value))
+      leads = '{real'(value)};
+    round_ns = (am_interval + 1) * 66.0 / 16.0 * rx_period;
+    traffic_run = 1'b0;
+    disturb_begin();
+    foreach (leads[i]) begin
+      lane = u_north.lane_map[0];
+      count = u_north.markers_sent[lane];
+      wait (u_north.markers_sent[lane] != count);
+      round_start = $realtime + round_ns;
+      #(round_start - leads[i] - reset_min[RESET_CORE] - $realtime);
+      grid_disturbed();
+      core_rst_n = 1'b0;
+      #(reset_min[RESET_CORE]);
+      core_rst_n = 1'b1;
+
+      // Past the 512-cycle window, well before the next round
+      #(round_start + 700.0 - $realtime);
+      u_reg.read(REG_STATUS, status);
+      if (!status[0])
+        fail($sformatf("core_rst_n alone released %0.1f ns before a marker round, STATUS %08h %0.0f ns after the round",
+                       leads[i], status, $realtime - round_start));
+    end
+    recover(1'b1);
   endtask
 
   task automatic check_counters_clean();
