@@ -1305,9 +1305,12 @@ The main bench (``barbuda_fhr_tb``) has these runs:
      - the first register access after ``core_rst_n`` with and without ``scan_mode``, which
        must save exactly two clk_reg edges, then each reset alone at its minimum length in
        traffic with an access in the first clk_reg cycle after it, then ``core_rst_n`` alone
-       three times with the receive resets held high, released 20, 10 and 2 ns before a marker
-       round starts at the north pins, after which ``STATUS[0]`` must read 1 within 700 ns of
-       the round, then all resets together, each followed by recovery to checked traffic. ``AM_INTERVAL`` must read its written value
+       three times with the receive resets held high, around a marker round of the PCS lane
+       that the run sends 58 ns ahead of the other 19. Released 10 ns before that lane's round,
+       the port must be aligned 700 ns after it. Asserted just after its marker and released
+       before the other markers, the round is incomplete. ``REALIGNS`` must read 0 a round
+       later every time. Then all resets together, each followed by recovery to checked
+       traffic. ``AM_INTERVAL`` must read its written value
        after ``core_rst_n`` alone and 16,383 after all resets together
    * - ``registers``
      - reset values, masks, read-only and unmapped addresses, counters and their clearing,

@@ -681,6 +681,14 @@ module barbuda_fhr_tb;
     rx_period = tx_period / (1.0 + ppm * 1.0e-6);
     choose_config();
     apply_skew();
+
+    // One PCS lane 300 bits (58 ns) ahead of the other 19
+    if (test_name == "resets")
+      for (int lane = 0; lane < LANES; lane++)
+        if (lane != u_north.lane_map[1]) begin
+          lane_delay_bits[lane] = 300;
+          u_north.slip_bits[lane] = 300;
+        end
   endtask
 
   // Lane skew
@@ -1108,7 +1116,7 @@ module barbuda_fhr_tb;
       recover(which == RESET_CORE);
     end
 
-    core_reset_before_round();
+    core_reset_around_round();
 
     // All together
     #(($urandom % 1000) * 1.0);
@@ -1122,27 +1130,31 @@ module barbuda_fhr_tb;
     check_counters_clean();
   endtask
 
-  // CORE RESET AHEAD OF A MARKER ROUND
-  // The receive resets stay high, so the lanes keep marker lock and the port must align on the
-  // round that follows the release, long before the next one. +core_round_lead=NS replaces the
-  // three leads with one, and a negative lead lets the round meet the reset.
-  task automatic core_reset_before_round();
+  // CORE RESET AROUND A MARKER ROUND
+  // The receive resets stay high, so the lanes keep marker lock. A positive lead releases the
+  // reset that long before the leading lane's round starts at the north pins, and the port must
+  // align on that round. With -68 and -72 the reset falls just after the leading lane's marker
+  // and ends before the other lanes' markers, so the round is incomplete. In every case no marker
+  // comes early or late at the pins, so REALIGNS must read 0 a round later. +core_round_lead=NS
+  // replaces the three leads with one.
+  task automatic core_reset_around_round();
     int lane;
     int count;
     int value;
     real round_ns;
     realtime round_start;
     logic [31:0] status;
+    logic [31:0] realigns;
     real leads [$];
 
-    leads = '{20.0, 10.0, 2.0};
+    leads = '{10.0, -68.0, -72.0};
     if ($value$plusargs("core_round_lead=%d", value))
       leads = '{real'(value)};
     round_ns = (am_interval + 1) * 66.0 / 16.0 * rx_period;
+    lane = u_north.lane_map[1];
     traffic_run = 1'b0;
     disturb_begin();
     foreach (leads[i]) begin
-      lane = u_north.lane_map[0];
       count = u_north.markers_sent[lane];
       wait (u_north.markers_sent[lane] != count);
       round_start = $realtime + round_ns;
@@ -1155,9 +1167,17 @@ module barbuda_fhr_tb;
       // Past the 512-cycle window, well before the next round
       #(round_start + 700.0 - $realtime);
       u_reg.read(REG_STATUS, status);
-      if (!status[0])
+      if (leads[i] >= 0.0 && !status[0])
         fail($sformatf("core_rst_n alone released %0.1f ns before a marker round, STATUS %08h %0.0f ns after the round",
                        leads[i], status, $realtime - round_start));
+
+      // Past the next round
+      #(round_start + round_ns + 700.0 - $realtime);
+      u_reg.read(REG_REALIGNS, realigns);
+      u_reg.read(REG_STATUS, status);
+      if (realigns != 0 || !status[0])
+        fail($sformatf("core_rst_n alone released %0.1f ns before a marker round, REALIGNS %0d, STATUS %08h a round later",
+                       leads[i], realigns, status));
     end
     recover(1'b1);
   endtask
