@@ -19,7 +19,7 @@ barbuda_fhr,exceptions,29
 barbuda_fhr,hold_slack_ns,0.004133
 barbuda_fhr,max_delays_ns,1
 barbuda_fhr,period_ns,1
-barbuda_fhr,power_mw,157.946
+barbuda_fhr,power_mw,179.616
 barbuda_fhr,setup_slack_ns,0.007451
 barbuda_fhr,synth_cells,91420
 barbuda_fhr,timed_endpoints,71466
