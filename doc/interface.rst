@@ -1006,7 +1006,8 @@ Grid, window and readout
    * - bad frame end and the swap
      - a bad frame mutes antenna A's symbol if its end reaches the extract no later than the
        swap cycle of the buffer it wrote for A. Ending later it mutes nothing. It never mutes
-       a symbol that it did not write
+       a symbol that it did not write, except through a section with no PRB byte before the
+       payload end and the FCS (see local section and a window edge)
    * - two bad frames for one antenna and symbol
      - one count in ``SYMBOLS_MUTED``
    * - dropped PRB and input overrun in one cycle
@@ -1064,7 +1065,8 @@ Resets during transfers
      - outcome
    * - ``core_rst_n`` or ``reg_rst_n`` during a register access
      - the access is abandoned and ``reg_ack`` does not rise for it, unless ``reg_ack`` rises
-       before the reset reaches the port side (see Register port). If ``reg_req`` is still
+       no later than the clk_reg edge at which the reset reaches the port side (see Register
+       port). If ``reg_req`` is still
        high when both sides are out of reset it is performed again and acknowledged once
    * - ``smp_rst_n``, ``rx_rstN_n`` or ``tx_rst_n`` during a register access
      - no effect on the access
