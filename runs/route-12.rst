@@ -158,8 +158,28 @@ From the run of ``make signoff`` (``route-12/make-signoff.txt``, ``route-12/own-
      - pass
      - reset-sweep-gates passes (491 of 491). own-ports and own-ir missed in the run of `make signoff`, since they read the sign-off reports while signoff-35 and signoff-38 rewrote them, and pass when run again after: 644 ports, 1.01 um; VDD 0.44% + 1.15% = 1.59%, VSS 0.41% + 1.22% = 1.62%
 
-Not run on route-12: ``make handoff`` and ``make handoff-check``, and ``signoff run
---release`` of either level.
+Later runs on route-12
+----------------------
+
+- signoff-40 (``signoff run signoff/barbuda_fhr.toml --record -j 3`` at 54f0b87, with no
+  partition run beside it, ``route-12/signoff-40.txt``) is the top's closing run in one piece:
+  SIGNOFF OPEN, 28 checks passing, with electrical open on the 'tool:' row alone, tried again
+  with signoff 1.6d. Its figures are signoff-38's but for power, 179.6 mW, which now adds each
+  partition's own run (5.42 mW each) and goes into runs/signoff.csv.
+- handoff-41 (``make handoff`` and ``make handoff-check`` at 2 threads,
+  ``route-12/handoff-41.txt``) built the views from route-12 and checked them. The top timed on
+  the partition's views reads as flat: clk_core setup +7.5 ps at SS, hold +4.1 ps at FF.
+- release-42 (``signoff run signoff/fhr_lane.toml --release -j 4`` at 8f8e6b5,
+  ``route-12/release-42.txt``) gives SIGNOFF PASS for the partition, with mutant survivors 0,
+  7, 94 and 96. The top's ``--release`` run was not made, since the 'tool:' row keeps it open.
+- Route-13 (``route-12/make-signoff-13.txt``) ran ``make signoff THREADS=12 SIDE_THREADS=3``
+  again at 54f0b87 from an empty ``build/``. The partition's final DEF came out the same as
+  route-12's but for its header, and its sign-off run passes. The top's databases are the same
+  up to the tree step (``4_2_tree.odb``) and differ from the repair after it (``4_cts.odb``) on,
+  so the top does not repeat exactly at a fixed thread count. That top routes to one M3
+  corner-spacing violation (routing and drc fail), misses own-clocks by more (601.6 ps, skew
+  106.5 ps) and reads setup +23.5 ps and hold +2.5 ps. Its record check fails on power only,
+  since its commit predates signoff-40's figure.
 
 Listed weaknesses
 -----------------
