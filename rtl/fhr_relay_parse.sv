@@ -103,11 +103,18 @@ module fhr_relay_parse (
   assign header_init = 14'd10 + (vlan ? 14'd4 : 14'd0) + (slot ? 14'd8 : 14'd0);
   assign end_offset  = 17'd2 + (vlan ? 17'd4 : 17'd0) + (slot ? 17'd8 : 17'd0) - 17'd16;
 
+  // Payload end inside this pair
+  logic [4:0] end_low;
+
+  assign end_low = 5'(payload_size[3:0]) + {1'b0, slot, vlan, 2'b10};
+
   logic [15:0] s3_payload_size;
   logic [16:0] s3_end_offset;
   logic [13:0] s3_header_init;
   logic [13:0] s3_header_next;
   logic        s3_header_first;
+  logic        s3_end_here;
+  logic [3:0]  s3_end_pos;
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
@@ -127,6 +134,8 @@ module fhr_relay_parse (
     s3_header_init  <= header_init;
     s3_header_next  <= header_init - 14'd16;
     s3_header_first <= header_init < 14'd16;
+    s3_end_here     <= payload_size[15:4] == '0 && !end_low[4];
+    s3_end_pos      <= end_low[3:0];
   end
 
   // SECTION TRACKER
@@ -148,6 +157,8 @@ module fhr_relay_parse (
   logic [13:0]      corr_step;      // corr - 16
 
   logic             active_now;
+  logic             end_seen;       // payload end in this pair or an earlier one
+  logic [4:0]       end_pos;
   logic             header_here;
   logic [3:0]       h;
   logic [4:0]       e;
@@ -177,9 +188,11 @@ module fhr_relay_parse (
 
   assign active_now  = s3_header ? s3_iq : active;
   assign h           = s3_header ? s3_header_init[3:0] : to_header[3:0];
-  assign header_here = s3_valid && active_now &&
+  assign end_seen    = s3_header ? s3_end_here : end_near;
+  assign end_pos     = s3_header ? {1'b0, s3_end_pos} : to_end[4:0];
+  assign header_here = s3_valid && active_now && !(end_seen && 5'(h) >= end_pos) &&
                        (s3_header ? s3_header_first : (corr_stage == 2'd0 && !num_wait && to_header[13:4] == '0));
-  assign e           = (!s3_header && end_near && to_end[4:0] < s3_length) ? to_end[4:0] : s3_length;
+  assign e           = (end_seen && end_pos < s3_length) ? end_pos : s3_length;
   assign head_low    = 5'(h) + 5'd6;
   assign tail_high   = (header_here && 5'(h) < e) ? 5'(h) : e;
   assign tail        = s3_valid && active_now && !s3_header && in_data && (!header_here || h != 4'd0) &&
@@ -254,10 +267,10 @@ module fhr_relay_parse (
         to_header <= advanced;
       end
 
-      // The payload end is taken from the pair after the one holding the payload size
+      // Payload end from the next pair on
       if (s3_valid && s3_header) begin
-        to_end   <= (end_sum[16:14] != 3'd0) ? 14'h3FFF : end_sum[13:0];
-        end_near <= 1'b0;
+        to_end   <= s3_end_here ? 14'd0 : (end_sum[16:14] != 3'd0) ? 14'h3FFF : end_sum[13:0];
+        end_near <= s3_end_here || end_sum[16:4] == '0;
       end else if (s3_valid && active_now) begin
         to_end   <= end_near ? 14'd0 : to_end - 14'd16;
         end_near <= end_near || to_end[13:5] == '0;

@@ -57,6 +57,11 @@ for test in runts frames_local short_frames; do
     run barbuda_fhr_tb "$test,seed=$seed" +test=$test +seed=$seed
   done
 done
+# Zero padding after short eCPRI payloads and the same message cut to 20 to 63 bytes, after a
+# local frame in the same window
+for seed in 1 2; do
+  run barbuda_fhr_tb "padding,seed=$seed" +test=padding +seed=$seed
+done
 # Odd seeds draw 400 to 450 ns of lane skew, even seeds 120 to 180 ns
 for seed in 1 2 3 4 5 6 7 8; do
   run barbuda_fhr_tb "burst,seed=$seed" +test=burst +seed=$seed

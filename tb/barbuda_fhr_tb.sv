@@ -792,6 +792,7 @@ module barbuda_fhr_tb;
       "short_frames": test_short_frames();
       "burst": test_burst();
       "holes": test_holes();
+      "padding": test_padding();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -3087,6 +3088,148 @@ module barbuda_fhr_tb;
     $display("short_frames: 80 frames of 8 to 15 bytes, %0d with the CRC ending in the start pair", early);
     if (early < 5)
       fail("too few frames with the CRC ending in the start pair");
+  endtask
+
+  // PADDING AFTER THE ECPRI PAYLOAD
+  // Zeros after the payload end read as a section of 106 PRBs at PRB 0, so one that is taken
+  // overwrites PRB 0 of the antenna's first frame in the window. Each antenna has its own lane
+  // parity and VLAN choice. The first window carries payloads of 4 to 14 bytes padded to 64
+  // bytes, and one-PRB sections followed by a zero header that starts 0 to 6 bytes before the
+  // payload end. The second carries the 8-byte payload cut to 20 to 63 bytes.
+  function automatic fhr_frame padded_message(int antenna, bit vlan, int payload, fhr_section sections [$],
+                                              int length);
+    fhr_frame frame;
+    int offset;
+    frame = ecpri_frame(next_serial, vlan, 16'h1000 + 16'(antenna), 0, sections, 1'b0);
+    next_serial++;
+    offset = vlan ? 4 : 0;
+    repeat (4) void'(frame.bytes.pop_back());
+    while (frame.bytes.size() < length - 4)
+      frame.bytes.push_back(8'h00);
+    frame.bytes[16 + offset] = 8'(payload >> 8);
+    frame.bytes[17 + offset] = 8'(payload);
+    append_fcs(frame.bytes, 1'b0);
+    make_expected(frame);
+    return frame;
+  endfunction
+
+  // The cut frame's last four bytes stand as its FCS
+  function automatic fhr_frame cut_message(fhr_frame message, int length);
+    fhr_frame frame;
+    frame = new();
+    frame.serial = length;
+    frame.start_parity = message.start_parity;
+    frame.bad_fcs = 1'b1;
+    for (int i = 0; i < length; i++)
+      frame.bytes.push_back(message.bytes[i]);
+    for (int i = 0; i < length - 4; i++)
+      frame.expected.push_back(message.expected[i]);
+    append_fcs(frame.expected, 1'b1);
+    while (frame.expected.size() > length - length % 8)
+      void'(frame.expected.pop_back());
+    return frame;
+  endfunction
+
+  // A local frame for each antenna, then its messages, all in one window. Nothing past a payload
+  // end may be written, and the cut messages must mute nothing.
+  task automatic padding_window(bit cut);
+    fhr_frame frames [$];
+    fhr_frame frame;
+    fhr_frame message;
+    fhr_section sections [$];
+    fhr_section section;
+    int packet [4];
+    int key;
+    int muted_before;
+    int errors_before;
+    int muted;
+    int runts;
+    bit vlan;
+    int parity;
+
+    read_counter(REG_SYMBOLS_MUTED, muted_before);
+    read_counter(REG_FCS_ERRORS, errors_before);
+    runts = 0;
+    while (!local_safe())
+      @(posedge clk_smp);
+    for (int a = 0; a < 4; a++) begin
+      vlan = a % 2;
+      parity = a / 2;
+      packet[a] = packets_started[a];
+
+      // Three PRBs at PRB 0
+      sections.delete();
+      section = new();
+      section.section_id = 40 + a;
+      section.randomize_data(0, 3);
+      sections.push_back(section);
+      frame = padded_message(a, vlan, 8 + 6 + 3 * 28, sections, 0);
+      frame.start_parity = parity;
+      grid_write(frame, packet[a]);
+      frames.push_back(frame);
+      sections.delete();
+
+      // The 8-byte payload cut short. With a VLAN tag the 27-byte cut is left out, because only
+      // the first byte of its eAxC ID comes before the FCS.
+      if (cut) begin
+        message = padded_message(a, vlan, 8, sections, 64);
+        message.start_parity = parity;
+        for (int length = 20; length < 64; length++)
+          if (!(vlan && length == 27)) begin
+            frames.push_back(cut_message(message, length));
+            runts++;
+          end
+        continue;
+      end
+
+      // Payload end at, after or inside the first section header
+      for (int payload = 4; payload <= 14; payload++) begin
+        frame = padded_message(a, vlan, payload, sections, 64);
+        frame.start_parity = parity;
+        frames.push_back(frame);
+      end
+
+      // One PRB at PRB 10, then a zero header that starts 0 to 6 bytes before the payload end
+      for (int early = 0; early <= 6; early++) begin
+        sections.delete();
+        section = new();
+        section.section_id = 50 + a;
+        section.randomize_data(10, 1);
+        sections.push_back(section);
+        frame = padded_message(a, vlan, 8 + 34 + early, sections, 18 + 4 * vlan + 8 + 2 * 34 + 4);
+        frame.start_parity = parity;
+        grid_write(frame, packet[a]);
+        frames.push_back(frame);
+      end
+    end
+    send_vector_frames(frames, "padded frames");
+    check_increase(REG_FCS_ERRORS, "FCS_ERRORS", errors_before, runts, "the cut messages");
+    read_counter(REG_SYMBOLS_MUTED, muted);
+    $display("padding: %0d frames, %0d of them cut, SYMBOLS_MUTED %0d to %0d", frames.size(), runts, muted_before,
+             muted);
+    if (muted != muted_before)
+      fail($sformatf("SYMBOLS_MUTED went from %0d to %0d", muted_before, muted));
+
+    // PRBs 0 to 2, and 10 where sent, of every antenna
+    for (int a = 0; a < 4; a++) begin
+      while (packets_started[a] <= packet[a] + 1)
+        @(posedge clk_smp);
+      key = 4096 * packet[a] + a;
+      if (!prbs_written.exists(key)) begin
+        fail($sformatf("antenna %0d: packet %0d not checked", a, packet[a]));
+        continue;
+      end
+      $display("padding: antenna %0d: %0d PRBs written, %0d missing, %0d foreign", a, prbs_written[key],
+               prbs_missing[key], prbs_foreign[key]);
+      if (prbs_missing[key] != 0 || prbs_foreign[key] != 0 || prbs_written[key] != (cut ? 3 : 4))
+        fail($sformatf("antenna %0d: %0d of %0d PRBs written as sent", a, prbs_written[key], cut ? 3 : 4));
+    end
+  endtask
+
+  task automatic test_padding();
+    bring_up();
+    padding_window(1'b0);
+    padding_window(1'b1);
   endtask
 
   // FRAMES AT THE LIMITS
