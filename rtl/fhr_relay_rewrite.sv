@@ -37,6 +37,8 @@ module fhr_relay_rewrite (
   // MAC ADDRESSES
   logic [63:0]      block0_bytes;     // frame bytes 0-7 in payload order
   logic [31:0]      block1_bytes;     // frame bytes 8-11
+  logic [63:0]      s3_block0_bytes;
+  logic [31:0]      s3_block1_bytes;
   logic [1:0][65:0] mac_block;
 
   assign block0_bytes = {cfg_src_mac[39:32], cfg_src_mac[47:40], cfg_dest_mac[7:0], cfg_dest_mac[15:8],
@@ -47,10 +49,10 @@ module fhr_relay_rewrite (
     always_comb begin
       mac_block[j] = s3_block[j];
       if (s3_block0[j]) begin
-        mac_block[j][65:2] = block0_bytes;
+        mac_block[j][65:2] = s3_block0_bytes;
       end
       if (s3_block1[j]) begin
-        mac_block[j][33:2] = block1_bytes;
+        mac_block[j][33:2] = s3_block1_bytes;
       end
     end
   end
@@ -58,6 +60,8 @@ module fhr_relay_rewrite (
   // MAC BYTES IN THE FCS WORD
   // The new bytes are placed in frame order and shifted as the delineation shifts the covered bytes
   // to the top of the word. In a pair that ends the CRC that shift is not a whole block.
+  // The bytes sent are registered at the same edge as this word, so that a register write
+  // between two edges cannot give the FCS other MAC bytes than the frame.
   logic [15:0][7:0] mac_view;
   logic [15:0]      mac_view_mask;
   logic [4:0]       shift;
@@ -88,8 +92,10 @@ module fhr_relay_rewrite (
   assign mask_shifted = {16'd0, mac_view_mask} << shift;
 
   always_ff @(posedge clk_core) begin
-    s3_mac_word <= mac_shifted[127:0];
-    s3_mac_mask <= mask_shifted[15:0];
+    s3_mac_word     <= mac_shifted[127:0];
+    s3_mac_mask     <= mask_shifted[15:0];
+    s3_block0_bytes <= block0_bytes;
+    s3_block1_bytes <= block1_bytes;
   end
 
   for (genvar b = 0; b < 16; b++) begin : g_word

@@ -62,6 +62,10 @@ done
 for seed in 1 2; do
   run barbuda_fhr_tb "padding,seed=$seed" +test=padding +seed=$seed
 done
+# MAC register writes at random times while frames of 64 to 200 bytes pass
+for seed in 1 2; do
+  run barbuda_fhr_tb "mac_writes,seed=$seed" +test=mac_writes +seed=$seed
+done
 # Odd seeds draw 400 to 450 ns of lane skew, even seeds 120 to 180 ns
 for seed in 1 2 3 4 5 6 7 8; do
   run barbuda_fhr_tb "burst,seed=$seed" +test=burst +seed=$seed

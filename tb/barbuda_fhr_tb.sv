@@ -793,6 +793,7 @@ module barbuda_fhr_tb;
       "burst": test_burst();
       "holes": test_holes();
       "padding": test_padding();
+      "mac_writes": test_mac_writes();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -3230,6 +3231,78 @@ module barbuda_fhr_tb;
     bring_up();
     padding_window(1'b0);
     padding_window(1'b1);
+  endtask
+
+  // MAC WRITES IN TRAFFIC
+  // Frames of 64 to 200 bytes, one idle block apart, while the host writes a random MAC register
+  // with a new value at random times. The write of a register can land while any pair of a frame
+  // passes the rewrite.
+  function automatic void mac_allow(int register, logic [31:0] value);
+    u_south.mac_values[{30'd0, 2'(register), value}] = 1'b1;
+  endfunction
+
+  task automatic test_mac_writes();
+    logic [11:0] addresses [4] = '{REG_DEST_MAC_HI, REG_DEST_MAC_LO, REG_SRC_MAC_HI, REG_SRC_MAC_LO};
+    fhr_frame frame;
+    int writes;
+    int register;
+    logic [31:0] value;
+    int frames_before;
+    int errors_before;
+    int frames_sent;
+    int checked;
+    bit writing;
+
+    writes = 300;
+    void'($value$plusargs("writes=%d", writes));
+    u_north.gap_min = 1;
+    u_north.gap_max = 1;
+    bring_up();
+    mac_allow(0, {16'd0, cfg_dest_mac[47:32]});
+    mac_allow(1, cfg_dest_mac[31:0]);
+    mac_allow(2, {16'd0, cfg_src_mac[47:32]});
+    mac_allow(3, cfg_src_mac[31:0]);
+    u_south.mac_open = 1'b1;
+    read_counter(REG_FRAMES, frames_before);
+    read_counter(REG_FCS_ERRORS, errors_before);
+    checked = u_south.frames_checked;
+    frames_sent = 0;
+    writing = 1'b1;
+    fork
+      while (writing) begin
+        pace(2);
+        frame = plain_frame(next_serial, $urandom_range(0, 3) == 0, $urandom_range(64, 200), 1'b0);
+        next_serial = next_serial == 65535 ? 1 : next_serial + 1;
+        send_frame(frame);
+        frames_sent++;
+      end
+      begin
+        #(2000.0);
+        for (int w = 0; w < writes; w++) begin
+          #(real'($urandom_range(0, 400)));
+          register = $urandom_range(0, 3);
+          value = $urandom;
+          if (register % 2 == 0)
+            value[31:16] = '0;
+          mac_allow(register, value);
+          u_reg.write(addresses[register], value);
+          case (register)
+            0: cfg_dest_mac[47:32] = value[15:0];
+            1: cfg_dest_mac[31:0] = value;
+            2: cfg_src_mac[47:32] = value[15:0];
+            default: cfg_src_mac[31:0] = value;
+          endcase
+        end
+        #(2000.0);
+        writing = 1'b0;
+      end
+    join
+    drain(20000.0);
+    check_increase(REG_FRAMES, "FRAMES", frames_before, frames_sent, "the frames relayed during the writes");
+    check_increase(REG_FCS_ERRORS, "FCS_ERRORS", errors_before, 0, "the frames relayed during the writes");
+    $display("mac_writes: %0d MAC writes, %0d of %0d frames relayed with a good FCS, %0d with a bad FCS",
+             writes, u_south.frames_checked - checked, frames_sent, u_south.fcs_errors);
+    u_south.mac_open = 1'b0;
   endtask
 
   // FRAMES AT THE LIMITS

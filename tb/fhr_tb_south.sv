@@ -84,6 +84,12 @@ module fhr_tb_south (
   fhr_frame vector_frames [$];      // compared in order, ahead of the scoreboard
   int vector_checked;
 
+  // MAC FIELDS WRITTEN IN TRAFFIC
+  // Key {register, value}, registers DEST_MAC_HI, DEST_MAC_LO, SRC_MAC_HI and SRC_MAC_LO as 0 to 3
+  bit mac_open = 1'b0;
+  bit mac_values [longint];
+  int mac_frames;
+
   // FRAME PARSER
   bit in_frame;
   byte unsigned frame_bytes [$];
@@ -198,6 +204,8 @@ module fhr_tb_south (
       return;
     end
 
+    if (mac_open && !mac_taken(frame))
+      return;
     match = frame_bytes.size() == frame.expected.size();
     for (int i = 0; match && i < frame_bytes.size(); i++)
       match = frame_bytes[i] == frame.expected[i];
@@ -236,6 +244,32 @@ module fhr_tb_south (
           latency_worst = latency;
       end
     end
+  endfunction
+
+  // Each MAC field of the frame must hold a value written whole to its register. The expected
+  // frame then takes those fields and the FCS regenerated over them.
+  function automatic bit mac_taken(fhr_frame frame);
+    logic [47:0] dest;
+    logic [47:0] src;
+    if (frame_bytes.size() < 12 || frame.expected.size() < 16)
+      return 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      dest = {dest[39:0], frame_bytes[i]};
+      src = {src[39:0], frame_bytes[6 + i]};
+    end
+    if (!mac_values.exists({30'd0, 2'd0, 16'd0, dest[47:32]}) || !mac_values.exists({30'd0, 2'd1, dest[31:0]}) ||
+        !mac_values.exists({30'd0, 2'd2, 16'd0, src[47:32]}) || !mac_values.exists({30'd0, 2'd3, src[31:0]})) begin
+      fail($sformatf("south: frame %0d carries a MAC field never written whole (DA %012h, SA %012h)",
+                     frame.serial, dest, src));
+      return 1'b0;
+    end
+    for (int i = 0; i < 4; i++)
+      void'(frame.expected.pop_back());
+    for (int i = 0; i < 12; i++)
+      frame.expected[i] = frame_bytes[i];
+    append_fcs(frame.expected, frame.bad_fcs);
+    mac_frames++;
+    return 1'b1;
   endfunction
 
   // A vector frame with a bad received FCS keeps a length that is a multiple of 8, so every byte is listed
