@@ -123,7 +123,8 @@ module fhr_relay_delineate (
   logic            s2_need_next;
 
   // A pair that ends on a data block waits here until the next pair shows whether a terminate with
-  // fewer than four data bytes follows, because the FCS would then start inside this pair.
+  // fewer than four data bytes follows, because the FCS would then start inside this pair. That
+  // holds for a pair that opens with a start too, where the data block is the frame's block 0.
   assign hold       = s2_valid && s2_need_next && !s1_valid && !flush;
   assign s2_advance = s2_valid && !hold;
 
@@ -148,7 +149,7 @@ module fhr_relay_delineate (
       s2_idx       <= idx;
       s2_term_k    <= s1_term_k;
       s2_open      <= open_after;
-      s2_need_next <= fdata[1] && !fstart[0];
+      s2_need_next <= fdata[1];
     end
   end
 

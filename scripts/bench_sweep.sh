@@ -66,6 +66,10 @@ done
 for seed in 1 2; do
   run barbuda_fhr_tb "mac_writes,seed=$seed" +test=mac_writes +seed=$seed
 done
+# Runts of 8 to 11 bytes, each starting on an even PCS lane, at 50 to 180 ns of lane skew
+for seed in 1 2 4 5; do
+  run barbuda_fhr_tb "short_runts,seed=$seed" +test=short_runts +seed=$seed
+done
 # Odd seeds draw 400 to 450 ns of lane skew, even seeds 120 to 180 ns
 for seed in 1 2 3 4 5 6 7 8; do
   run barbuda_fhr_tb "burst,seed=$seed" +test=burst +seed=$seed

@@ -665,6 +665,12 @@ module barbuda_fhr_tb;
         skew_bits = int'(value * 16.0 / rx_period);
         skew_floor_ns = 0.0;
       end
+      // Lane skew of 50 to 180 ns, which moves the gaps of the reorder's output between pairs
+      "short_runts": begin
+        value = $urandom_range(50, 180);
+        skew_bits = int'(value * 16.0 / rx_period);
+        skew_floor_ns = 0.0;
+      end
       "holes": begin
         ppm = 100;
         ami = 1061;
@@ -794,6 +800,7 @@ module barbuda_fhr_tb;
       "holes": test_holes();
       "padding": test_padding();
       "mac_writes": test_mac_writes();
+      "short_runts": test_short_runts();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -3303,6 +3310,36 @@ module barbuda_fhr_tb;
     $display("mac_writes: %0d MAC writes, %0d of %0d frames relayed with a good FCS, %0d with a bad FCS",
              writes, u_south.frames_checked - checked, frames_sent, u_south.fcs_errors);
     u_south.mac_open = 1'b0;
+  endtask
+
+  // RUNTS OF 8 TO 11 BYTES WITH A START ON AN EVEN PCS LANE
+  // The start block and data block 0 share a pair, and the terminate with 0 to 3 bytes opens the
+  // next one. Enough of them are sent that a pair of the reorder's output is often followed by a gap.
+  task automatic test_short_runts();
+    fhr_frame frames [$];
+    fhr_frame frame;
+    int count;
+    int frames_before;
+    int errors_before;
+    int checked;
+
+    count = 400;
+    void'($value$plusargs("frames=%d", count));
+    bring_up();
+    read_counter(REG_FRAMES, frames_before);
+    read_counter(REG_FCS_ERRORS, errors_before);
+    for (int i = 0; i < count; i++) begin
+      frame = runt_frame($urandom_range(8, 11));
+      frame.start_parity = 0;
+      frame.gap_after = $urandom_range(1, 3);
+      frames.push_back(frame);
+    end
+    checked = u_south.vector_checked;
+    send_vector_frames(frames, "short runts");
+    check_increase(REG_FRAMES, "FRAMES", frames_before, count, "the short runts");
+    check_increase(REG_FCS_ERRORS, "FCS_ERRORS", errors_before, count, "the short runts");
+    $display("short_runts: %0d of %0d runts of 8 to 11 bytes with the inverted FCS in data block 0",
+             u_south.vector_checked - checked, count);
   endtask
 
   // FRAMES AT THE LIMITS

@@ -320,6 +320,8 @@ module fhr_relay_tb;
   longint      cycle = 0;
   longint      start_cycles[$];
   int          start_rows[$];
+  int          start_wait[$];    // cycles that a start pair waits for the next pair
+  bit          start_cut[$];     // a realignment ended that wait
   int          next_start = 0;
   int          gap_percent = 22;
 
@@ -336,14 +338,23 @@ module fhr_relay_tb;
     return out;
   endfunction
 
+  // A pair with a start block and then a data block waits in the delineation until the next pair
+  // arrives, in case that one opens with a short terminate, or until a realignment flushes it.
   task automatic feed();
     int          realign_next = 0;
     logic [13:0] rows;
+    bit          waiting = 1'b0;
+    longint      wait_from;
     while (fed_blocks < blocks.size()) begin
       @(negedge clk_core);
       agg_valid <= 1'b0;
       realign   <= 1'b0;
       if (realign_next < realign_at.size() && realign_at[realign_next] == fed_blocks) begin
+        if (waiting) begin
+          start_wait[start_wait.size() - 1] = int'(cycle - wait_from) - 1;
+          start_cut[start_cut.size() - 1] = 1'b1;
+          waiting = 1'b0;
+        end
         realign_next++;
         realign <= 1'b1;
         aligned <= 1'b0;
@@ -358,11 +369,21 @@ module fhr_relay_tb;
         rows                = 14'($urandom);
         agg_rows_to_marker <= rows;
         agg_pair           <= 4'((fed_blocks / 2) % 10);
+        if (waiting) begin
+          start_wait[start_wait.size() - 1] = int'(cycle - wait_from) - 1;
+          waiting = 1'b0;
+        end
         for (int j = 0; j < 2; j++) begin
           if (next_start < start_blocks.size() && start_blocks[next_start] == fed_blocks + j) begin
             next_start++;
             start_cycles.push_back(cycle);
             start_rows.push_back(int'(rows));
+            start_wait.push_back(0);
+            start_cut.push_back(1'b0);
+            if (j == 0 && blocks[fed_blocks + 1][1:0] == 2'b10) begin
+              waiting   = 1'b1;
+              wait_from = cycle;
+            end
           end
         end
         fed_blocks += 2;
@@ -379,6 +400,7 @@ module fhr_relay_tb;
   byte unsigned out_bytes[$];
   int           frames_checked = 0;
   int           latency_max = 0;
+  int           starts_waited = 0;
   int           ev_counts[4] = '{0, 0, 0, 0};
 
   task automatic close_frame(input bit terminated);
@@ -448,9 +470,16 @@ module fhr_relay_tb;
           out_bytes.delete();
           if (start_cycles.size() != 0) begin
             int latency;
-            latency = int'(cycle - start_cycles.pop_front());
-            if (latency != 7) begin
-              fail($sformatf("start block latency %0d cycles (%0d)", latency, cycle));
+            int wait_cycles;
+            bit cut_wait;
+            latency     = int'(cycle - start_cycles.pop_front());
+            wait_cycles = start_wait.pop_front();
+            cut_wait    = start_cut.pop_front();
+            if (wait_cycles > 0) begin
+              starts_waited++;
+            end
+            if (cut_wait ? (latency < 7 || latency > 7 + wait_cycles) : latency != 7 + wait_cycles) begin
+              fail($sformatf("start block latency %0d cycles, %0d waiting (%0d)", latency, wait_cycles, cycle));
             end
             if (int'(rel_rows_to_marker) != start_rows.pop_front()) begin
               fail("rel_rows_to_marker not delayed with its pair");
@@ -629,6 +658,7 @@ module fhr_relay_tb;
     end
     $display("frames %0d, bad FCS %0d, local %0d, cut %0d, lx items %0d", frames_checked, expect_bad,
              expect_local, expect_cut, lx_checked);
+    $display("start blocks that waited for the next pair %0d", starts_waited);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
