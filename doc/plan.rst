@@ -448,10 +448,11 @@ below, so one XOR network serves any count. The forward eAxC ID is known only in
 the CRC term of the eAxC change is registered and added to the regeneration CRC a cycle later,
 which by linearity gives the same result and keeps the lookup out of the CRC loop. In the pair
 that ends the CRC that term is added to the result instead, and both the MAC bytes and the eAxC
-term are shifted with the covered bytes. A start block always takes exactly 7 cycles. A pair
-inside a frame whose second block is a data block waits in stage 2 for the next pair, because
-that pair may open with a terminate whose FCS starts in the waiting pair. Gaps in ``agg_valid``
-after such a pair add to its latency, but never to a start block's.
+term are shifted with the covered bytes. A start block takes 7 cycles with no gap in
+``agg_valid`` behind it. A pair whose second block is a data block of a frame waits in stage 2
+for the next pair, because that pair may open with a terminate whose FCS starts in the waiting
+pair. That pair can hold the frame's start block in its first half, so a gap after it adds to the
+latency of that start block too.
 
 The frame rules are in the interface description. In short, a frame received with a bad FCS or
 shorter than 64 bytes leaves with the inverted FCS and an error block in place of its terminate
