@@ -85,5 +85,19 @@ run barbuda_fhr_tb "holes,mixed,skew=100ns,seed=3" +test=holes +seed=3 +mixed +f
 run barbuda_fhr_tb "holes,skew=150ns,seed=8" +test=holes +seed=8 +frame_min=2630 +frame_bytes=3630 +ami=1268 \
   +ppm=-97 +skew_bits=784
 
+# Nine 1,584-byte frames with no idle block between them from 75 rows before each north marker,
+# every terminate sharing its pair with the next start, at both offsets, 0 to 180 ns of skew and
+# AM_INTERVAL 600 to 1,200; and random frames of up to 9,600 bytes zero to two idle blocks apart
+run barbuda_fhr_tb "joined,seed=1" +test=joined +seed=1
+run barbuda_fhr_tb "joined,ppm=-100,seed=2" +test=joined +ppm=-100 +seed=2
+run barbuda_fhr_tb "joined,ami=600,skew=180ns,seed=3" +test=joined +ami=600 +skew_bits=940 +seed=3
+run barbuda_fhr_tb "joined,ppm=-100,ami=600,skew=180ns,seed=4" +test=joined +ppm=-100 +ami=600 +skew_bits=940 \
+  +seed=4
+run barbuda_fhr_tb "joined,ami=1200,skew=90ns,seed=5" +test=joined +ami=1200 +skew_bits=470 +seed=5
+run barbuda_fhr_tb "joined,ppm=-100,ami=1200,skew=180ns,seed=6" +test=joined +ppm=-100 +ami=1200 +skew_bits=940 \
+  +seed=6
+run barbuda_fhr_tb "holes,joined,skew=115ns,seed=4" +test=holes +seed=4 +frame_min=64 +frame_bytes=9600 +gap_min=0 \
+  +gap_max=2 +ami=705 +ppm=-90 +skew_bits=593
+
 run barbuda_fhr_tb clear-edges +test=resets +seed=1
 exit $status

@@ -676,6 +676,11 @@ module barbuda_fhr_tb;
         ami = 1061;
         skew_floor_ns = 0.0;
       end
+      "joined": begin
+        ppm = 100;
+        ami = 900;
+        skew_floor_ns = 0.0;
+      end
       default: ;
     endcase
     if ($value$plusargs("ppm=%d", value))
@@ -801,6 +806,7 @@ module barbuda_fhr_tb;
       "padding": test_padding();
       "mac_writes": test_mac_writes();
       "short_runts": test_short_runts();
+      "joined": test_joined();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -1063,6 +1069,69 @@ module barbuda_fhr_tb;
              u_north.frames_sent, u_north.rounds_made - first_round, u_north.frames_spanning_marker,
              applied_skew_ns(), ppm);
     $display("holes: TX_RESTARTS %0d, REALIGNS %0d, %0d frames checked, %0d losses at the south model",
+             restarts, realigns, u_south.frames_checked, losses);
+    if (restarts != 0)
+      fail($sformatf("TX_RESTARTS reads %0d", restarts));
+    if (realigns != 0)
+      fail($sformatf("REALIGNS reads %0d", realigns));
+    if (losses != 0)
+      fail($sformatf("%0d frames lost, cut or resent, or south restarts", losses));
+    if (u_north.frames_spanning_marker == 0)
+      fail("no frame spanned a north marker");
+  endtask
+
+  // FRAMES JOINED ACROSS THE MARKER RESERVE
+  // From about 75 rows before each north marker round, nine frames of 1,584 bytes follow one
+  // another with no idle block. Each ends in a terminate with no data byte, and the first starts
+  // on an odd PCS lane, so every terminate shares its pair with the next start.
+  task automatic test_joined();
+    fhr_frame frame;
+    int rounds;
+    int first_round;
+    int joined_round;
+    int rows_left;
+    int restarts;
+    int realigns;
+    int losses;
+    rounds = 8;
+    void'($value$plusargs("rounds=%d", rounds));
+    u_north.gap_min = 1;
+    u_north.gap_max = 3;
+    traffic_bad_percent = 0;
+    bring_up();
+
+    first_round = u_north.rounds_made;
+    joined_round = -1;
+    while (u_north.rounds_made < first_round + rounds) begin
+      rows_left = ami - u_north.rows_since_marker;
+      if (rows_left <= 100 && joined_round != u_north.rounds_made) begin
+        pace(1);
+        while (ami - u_north.rows_since_marker > 75)
+          @(posedge rx_clk0);
+        for (int i = 0; i < 9; i++) begin
+          frame = plain_frame(next_serial, 1'b0, 1584, 1'b0);
+          next_serial++;
+          frame.start_parity = (i == 0) ? 1 : -1;
+          frame.gap_after = (i < 8) ? 0 : $urandom_range(1, 3);
+          send_frame(frame);
+        end
+        joined_round = u_north.rounds_made;
+      end
+      pace(2);
+      send_frame(plain_frame(next_serial, 1'b0, $urandom_range(64, 1518), 1'b0));
+      next_serial++;
+    end
+    drain(20000.0);
+    final_checks();
+
+    read_counter(REG_TX_RESTARTS, restarts);
+    read_counter(REG_REALIGNS, realigns);
+    losses = u_south.frames_lost + u_south.duplicates + u_south.frames_cut + u_south.sync_losses +
+             u_south.idle_restarts;
+    $display("joined: %0d frames over %0d marker rounds, %0d spanning a north marker, skew %0.1f ns, %0d ppm, AM_INTERVAL %0d",
+             u_north.frames_sent, u_north.rounds_made - first_round, u_north.frames_spanning_marker,
+             applied_skew_ns(), ppm, ami);
+    $display("joined: TX_RESTARTS %0d, REALIGNS %0d, %0d frames checked, %0d losses at the south model",
              restarts, realigns, u_south.frames_checked, losses);
     if (restarts != 0)
       fail($sformatf("TX_RESTARTS reads %0d", restarts));

@@ -186,12 +186,25 @@ module fhr_txpath_tb #(
   int          credit = 0;
   int          pair_count = 0;
   int          hole_rows = 300;
+  bit          joined_frames = 0;
 
   task automatic queue_frame();
     int length;
     int gap;
     length = $urandom_range(2, frame_limit);
     gap = $urandom_range(1, gap_limit);
+
+    // An even frame with no gap after a start on an odd block puts every terminate first in
+    // its pair and the next start second
+    if (joined_frames) begin
+      length = length & ~1;
+      gap = 0;
+      if (source_block.size() % 2 == 0) begin
+        source_block.push_back(IDLE);
+        source_frame.push_back(0);
+      end
+    end
+
     source_block.push_back(START);
     source_frame.push_back(1);
     for (int n = 0; n < length; n++) begin
@@ -438,6 +451,13 @@ module fhr_txpath_tb #(
     expect_clean("long frames", frames_mark);
     frame_limit = 300;
     gap_limit = 12;
+
+    // Frames with no idle block between them, every boundary inside a pair
+    frames_mark = frames_checked;
+    joined_frames = 1;
+    #40000;
+    expect_clean("joined frames", frames_mark);
+    joined_frames = 0;
 
     // Traffic stops between frames: idles are inserted without underflow
     frames_mark = frames_checked;
