@@ -273,6 +273,8 @@ module fhr_txpath #(
   // ADAPT (stage 1)
   logic             waiting;        // drop input until a frame boundary
   logic             in_gap;         // the last pair left no frame open
+  logic             joined;         // the pair ends a frame and starts the next
+  logic             start_held;     // the held pair's start waits behind inserted idles
   logic             row_pending;
   logic             from_queue;
   logic             source_valid;
@@ -305,9 +307,16 @@ module fhr_txpath #(
   assign boundary  = in_gap || is_start(source_data[0][9:0]) || is_start(source_data[1][9:0]);
   assign drop_pair = waiting && !boundary;
 
+  // A pair that ends one frame and starts the next is sent in two halves, the end with an idle
+  // and then an idle with the start, so that the reserve can insert between frames that have
+  // no idle block between them.
+  assign joined = source_valid && !in_gap && !waiting && !start_held && (source_data[0][1:0] == 2'b01) &&
+                  !is_start(source_data[0][9:0]) && is_start(source_data[1][9:0]);
+
   // Before the start only the first row is built, since nothing is read yet and the
   // FIFOs must keep room for the blocks that arrive while the start crosses to tx_clk.
-  assign insert    = ready && fill_low && (in_gap || waiting) && (tx_start_core || row_pending) &&
+  assign insert    = ready && fill_low && (in_gap || waiting || joined || start_held) &&
+                     (tx_start_core || row_pending) &&
                      (!rel_valid || (queue_count != 4'(QUEUE_DEPTH)));
   assign take_pair = ready && source_valid && (!insert || drop_pair);
   assign adapting  = tx_start_core && !waiting;
@@ -325,6 +334,8 @@ module fhr_txpath #(
         end else if (is_start(source_data[1][9:0])) begin
           keep = 2'b10;
         end
+      end else if (start_held) begin
+        keep = 2'b11;
       end else begin
         keep[0] = !(adapting && source_idle[0] && (excess != 6'd0));
         keep[1] = !(adapting && source_idle[1] && (excess > 6'(keep[0] ? 0 : 1)));
@@ -377,9 +388,22 @@ module fhr_txpath #(
   end
 
   always_ff @(posedge clk_core) begin
+    if (!ready) begin
+      start_held <= 1'b0;
+    end else if (insert && joined) begin
+      start_held <= 1'b1;
+    end else if (take_pair) begin
+      start_held <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
     if (insert) begin
-      a_data[0] <= IDLE_BLOCK;
+      a_data[0] <= joined ? source_data[0] : IDLE_BLOCK;
       a_data[1] <= IDLE_BLOCK;
+    end else if (start_held) begin
+      a_data[0] <= IDLE_BLOCK;
+      a_data[1] <= source_data[1];
     end else begin
       a_data[0] <= keep[0] ? source_data[0] : source_data[1];
       a_data[1] <= source_data[1];
