@@ -772,6 +772,12 @@ One table is for the target and one for the target minus 3.
 - A pair of idles is inserted in a gap when F is below the table value of the target minus 3.
   The decision is registered, and it adds the blocks emitted in the cycle that it is made, so
   an insert stops on the pair that reaches the threshold instead of one pair later.
+- Every frame boundary is a gap. A gap is a pair after which no frame is open, or a pair that
+  holds a frame's last control block (terminate or error block) first and the next start
+  second. The second kind comes with an inter-packet gap of 8 bytes, and from a port that
+  deleted the idle between two frames. Such a pair is sent in two halves, the last block with
+  an idle and then an idle with the start, and the inserted pairs go between them. The halves
+  count as one inserted pair, and the start stays in the second block of its pair.
 - When F stays more than 3 blocks above the target's table value over 16 cycles, by at least
   E blocks, the next E full idle blocks (``rel_idle``) are deleted. Any deletion restarts the
   window, and nothing is deleted before the start. Every full window sets E afresh, and to 0
@@ -1022,9 +1028,10 @@ inside a frame, where no idle may be inserted. The deskew gives the rows left to
 the gaps in that window insert idles until F reaches the raised insert threshold of 70, and the
 hole then uses the reserve up.
 
-- 64 rows are 1,280 blocks, so any frame of up to about 10,000 bytes leaves a gap inside the
-  window. Frames of more than about 5,000 bytes can leave only one, which must then build the
-  whole reserve.
+- 64 rows are 1,280 blocks, so any frame of up to about 10,000 bytes leaves a frame boundary
+  inside the window, and every boundary is a gap whatever the spacing of the frames (see Rate
+  adapter). Frames of more than about 5,000 bytes can leave only one, which must then build
+  the whole reserve.
 - A gap inserts until F reaches the raised insert threshold or the insertion queue is full.
   The pairs that arrive meanwhile wait in the queue of 8, so one gap inserts at most 8 pairs
   plus one for every cycle without an arriving pair. At 0.78 arriving pairs a cycle that is
@@ -1076,6 +1083,15 @@ intervals:
      - 8
      - 0
      - 1.95
+
+The joined-frame runs (``+test=joined``) send, from about 75 rows before each north marker
+round, nine 1,584-byte frames with no idle block between them, each terminate carrying no data
+byte and sharing its pair with the next start. The rest of each interval carries frames of 64
+to 1,518 bytes one to three idle blocks apart. Over 8 marker rounds at +100 and -100 ppm, 0 to
+180 ns of skew and ``AM_INTERVAL`` 600 to 1,200, TX_RESTARTS reads 0 and every frame is
+relayed, and the smallest relay read slack (``+margin``) is 5.16 blocks. So is every frame of a
+marker-hole run with frames of up to 9,600 bytes zero to two idle blocks apart
+(``AM_INTERVAL`` 705, -90 ppm, 115 ns of skew, seed 4), with 10.27 blocks of relay slack.
 
 Floorplan
 ---------
