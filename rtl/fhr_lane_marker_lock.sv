@@ -20,13 +20,13 @@ module fhr_lane_marker_lock
   logic [1:0]  fails;                // failing markers in a row
   logic [7:0]  parity;
   logic        mark;                 // next written block follows a marker
+  logic        missed;               // last block was a failing marker at the expected position
 
   // MARKER DECODE
   logic        is_marker;
   logic [4:0]  found_lane;
   logic        at_marker;
   logic        marker_good;
-  logic        marker_seen;          // taken as the marker at the expected position
   logic        marker_moved;         // own marker away from the expected position
   logic        remove;
 
@@ -46,38 +46,17 @@ module fhr_lane_marker_lock
     end
   end
 
-  // OWN CODE MATCH
-  logic [23:0] own_code;
-  logic [5:0]  byte_right;
-  logic [2:0]  bytes_right;
-  logic        near_own;
-
-  always_comb begin
-    logic [23:0] code;
-    code        = marker_code(lane);
-    own_code    = {code[7:0], code[15:8], code[23:16]};
-    bytes_right = '0;
-    for (int b = 0; b < 3; b++) begin
-      byte_right[b]     = block[2 + 8*b +: 8] == own_code[8*b +: 8];
-      byte_right[3 + b] = block[34 + 8*b +: 8] == ~own_code[8*b +: 8];
-    end
-    for (int b = 0; b < 6; b++) begin
-      bytes_right = bytes_right + 3'(byte_right[b]);
-    end
-    near_own = bytes_right >= 3'd3;
-  end
-
   assign at_marker    = (am_lock || candidate) && count == cfg_am_interval;
   assign marker_good  = is_marker && found_lane == lane;
-  assign marker_seen  = is_marker || near_own;
   assign marker_moved = am_lock && !at_marker && marker_good;
-  assign remove       = at_marker ? marker_seen : marker_moved;
+  assign remove       = at_marker || marker_moved;
 
   // LOCK STATE
-  // While locked, the block at the expected position is removed only if it is a marker or holds
-  // three or more of this lane's six code bytes. Any other block there is passed on unmarked,
-  // and this lane's marker elsewhere restarts the count, so a slipped or repeated block moves
-  // the mark and the deskew sees it.
+  // While locked, the block at the expected position is removed whatever it holds. The lane's own
+  // marker elsewhere is removed too and restarts the count, so a dropped block marks the next
+  // block early. A repeated block puts a data block at the expected position and the marker one
+  // block later, and that data block is already gone, so the block after the marker is written
+  // unmarked for the deskew to see the slip.
   always_ff @(posedge clk) begin
     if (reset || !block_lock) begin
       am_lock   <= 1'b0;
@@ -86,11 +65,13 @@ module fhr_lane_marker_lock
       fails     <= '0;
       parity    <= '0;
       mark      <= 1'b0;
+      missed    <= 1'b0;
     end else if (block_valid) begin
+      missed <= at_marker && am_lock && !marker_good;
       if (at_marker) begin
         count  <= '0;
         parity <= block_parity(block);
-        mark   <= marker_seen;
+        mark   <= 1'b1;
         if (am_lock) begin
           if (marker_good) begin
             fails <= '0;
@@ -110,7 +91,7 @@ module fhr_lane_marker_lock
       end else if (marker_moved) begin
         count  <= '0;
         parity <= block_parity(block);
-        mark   <= 1'b1;
+        mark   <= !missed;
         fails  <= '0;
       end else if (!am_lock && !candidate) begin
         if (is_marker) begin

@@ -49,6 +49,10 @@ for ami in 60 127 200; do
     run barbuda_fhr_tb "slip,ami=$ami,seed=$seed" +test=slip +ami=$ami +seed=$seed
   done
 done
+# One marker replaced by an idle block or random data, then three and four in a row
+for ami in 60 127 250; do
+  run barbuda_fhr_tb "bad_marker,ami=$ami" +test=bad_marker +ami=$ami +seed=$ami
+done
 run barbuda_fhr_tb long +test=long
 # Runts of every kind on both lane parities, local frames each followed by a frame closed in its
 # start pair, and frames of 8 to 15 bytes

@@ -807,6 +807,7 @@ module barbuda_fhr_tb;
       "mac_writes": test_mac_writes();
       "short_runts": test_short_runts();
       "joined": test_joined();
+      "bad_marker": test_bad_marker();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -1798,6 +1799,110 @@ module barbuda_fhr_tb;
     $display("slip: marker with three bit errors on lane %0d kept alignment", lane);
   endtask
 
+  // BAD MARKERS
+  // A marker replaced by a block that resembles no marker is removed at its position and counts
+  // one failing marker. Its bits are not those that the next marker's BIP3 covers.
+  task automatic test_bad_marker();
+    int lane;
+    int marker;
+    int realigns;
+    int fcs_errors;
+    real interval_ns;
+    bring_up();
+    interval_ns = (am_interval + 1) * 66.0 * rx_period / 16.0;
+    traffic_run = 1'b1;
+    #(1000.0);
+    $display("bad_marker: AM_INTERVAL %0d, skew %0.1f ns", am_interval, applied_skew_ns());
+    lane = $urandom_range(0, LANES - 1);
+    bad_marker_case(lane, IDLE_BLOCK, 1, "idle block");
+    bad_marker_case((lane + 9) % LANES, data_block({$urandom, $urandom}), 1, "data block");
+    bad_marker_case((lane + 13) % LANES, IDLE_BLOCK, 3, "idle block");
+
+    traffic_run = 1'b0;
+    drain(20000.0);
+    read_counter(REG_REALIGNS, realigns);
+    read_counter(REG_FCS_ERRORS, fcs_errors);
+    $display("bad_marker: REALIGNS %0d, FCS_ERRORS %0d, south %0d frames checked, %0d bad FCS, %0d lost, %0d cut",
+             realigns, fcs_errors, u_south.frames_checked, u_south.fcs_errors, u_south.frames_lost,
+             u_south.frames_cut);
+    if (realigns != 0)
+      fail($sformatf("REALIGNS reads %0d after the bad markers, expected 0", realigns));
+    if (fcs_errors != 0 || u_south.fcs_errors != 0)
+      fail($sformatf("FCS_ERRORS reads %0d and the south model saw %0d bad FCS", fcs_errors, u_south.fcs_errors));
+    if (u_south.frames_lost != 0 || u_south.frames_cut != 0)
+      fail($sformatf("%0d frames lost and %0d cut", u_south.frames_lost, u_south.frames_cut));
+    if (u_south.frames_checked < 100)
+      fail($sformatf("only %0d frames checked", u_south.frames_checked));
+
+    // The fourth in a row loses marker lock
+    lane = (lane + 17) % LANES;
+    traffic_run = 1'b1;
+    marker = u_north.markers_sent[lane];
+    wait (u_north.markers_sent[lane] > marker);
+    #(interval_ns / 3.0);
+    marker = u_north.markers_sent[lane];
+    disturb_begin();
+    for (int i = 0; i < 4; i++)
+      swap_marker(lane, IDLE_BLOCK);
+    wait_marker(lane, marker + 4);
+    check_am_lock(lane, 1'b0, "after four idle blocks in place of its markers");
+    traffic_run = 1'b0;
+    wait_aligned(100000.0);
+    disturb_finish();
+    read_counter(REG_REALIGNS, realigns);
+    if (realigns != 1)
+      fail($sformatf("REALIGNS reads %0d after a marker lock loss, expected 1", realigns));
+  endtask
+
+  // Next marker of a PCS lane sent as the given block
+  task automatic swap_marker(int lane, logic [65:0] block);
+    u_north.marker_swap[lane] = block;
+    u_north.marker_swap_armed[lane] = 1'b1;
+    wait (!u_north.marker_swap_armed[lane]);
+  endtask
+
+  task automatic bad_marker_case(int lane, logic [65:0] block, int count, string what);
+    int marker;
+    int realigns;
+    int realigns_after;
+    int bip_before;
+    int bip_after;
+    int bip_expected;
+    logic [11:0] bip_address;
+    logic [31:0] status;
+    real interval_ns;
+
+    interval_ns = (am_interval + 1) * 66.0 * rx_period / 16.0;
+    bip_address = REG_BIP_ERRORS + 12'(lane_status_bit(lane));
+    read_counter(REG_REALIGNS, realigns);
+    read_counter(bip_address, bip_before);
+    marker = u_north.markers_sent[lane];
+    wait (u_north.markers_sent[lane] > marker);
+    #(interval_ns / 3.0);
+    for (int i = 0; i < count; i++)
+      swap_marker(lane, block);
+    bip_expected = block_bip(block) != block_bip(u_north.marker_swapped[lane]);
+
+    // Until two good markers have followed
+    marker = u_north.markers_sent[lane];
+    status = 32'h1;
+    while (u_north.markers_sent[lane] < marker + 3 && status[0])
+      u_reg.read(REG_STATUS, status);
+    if (!status[0])
+      fail($sformatf("STATUS.aligned low after %0d %s in place of lane %0d's marker", count, what, lane));
+    wait (u_north.markers_sent[lane] >= marker + 3);
+    #(500.0);
+    check_am_lock(lane, 1'b1, $sformatf("after %0d %s in place of its marker", count, what));
+    check_realigns(realigns, $sformatf("after %0d %s in place of lane %0d's marker", count, what, lane));
+    read_counter(bip_address, bip_after);
+    read_counter(REG_REALIGNS, realigns_after);
+    if (bip_after - bip_before != bip_expected)
+      fail($sformatf("BIP_ERRORS of lane %0d went from %0d to %0d, expected %0d more", lane, bip_before,
+                     bip_after, bip_expected));
+    $display("bad_marker: %0d %s in place of lane %0d's marker; REALIGNS %0d, BIP_ERRORS +%0d",
+             count, what, lane, realigns_after, bip_after - bip_before);
+  endtask
+
   // MARKER LOCK
   task automatic wait_marker(int lane, int count);
     wait (u_north.markers_sent[lane] >= count);
@@ -1866,15 +1971,14 @@ module barbuda_fhr_tb;
   endtask
 
   // A marker with only two of its six code bytes right, the complement of M2 among the wrong ones,
-  // is passed on as data unmarked, so the deskew loses alignment once. One lane at a time, so that
-  // each slot of partition 0 has to show it on its own.
+  // is still removed at its position and keeps alignment. One lane at a time, so that each slot of
+  // partition 0 has to show it on its own.
   task automatic near_marker_cases();
     int lane;
     int marker;
     int realigns;
     logic [31:0] status;
     realtime sent_time;
-    realtime down_time;
     real interval_ns;
 
     interval_ns = (am_interval + 1) * 66.0 * rx_period / 16.0;
@@ -1886,29 +1990,22 @@ module barbuda_fhr_tb;
       marker = u_north.markers_sent[lane];
       wait (u_north.markers_sent[lane] > marker);
       #(interval_ns / 3.0);
-      disturb_begin();
       u_north.marker_flips[lane] = u_north.code_byte_flips(6'b10_1011);
       wait (u_north.marker_flips[lane] == '0);
       marker = u_north.markers_sent[lane];
       wait (u_north.markers_sent[lane] > marker);
       sent_time = $realtime;
 
-      down_time = 0.0;
-      while (down_time == 0.0 && $realtime - sent_time < 2.0 * interval_ns) begin
+      status = 32'h1;
+      while (status[0] && $realtime - sent_time < 2.0 * interval_ns)
         u_reg.read(REG_STATUS, status);
-        if (!status[0])
-          down_time = $realtime;
-      end
-      if (down_time == 0.0)
-        fail($sformatf("STATUS.aligned stayed high after a marker with two right code bytes on lane %0d (slot %0d)",
+      if (!status[0])
+        fail($sformatf("STATUS.aligned fell after a marker with two right code bytes on lane %0d (slot %0d)",
                        lane, lane_status_bit(lane)));
-      wait_aligned(4.0 * interval_ns);
-      disturb_finish();
-      #(1000.0);
       check_am_lock(lane, 1'b1, "after a marker with two right code bytes");
-      check_realigns(realigns + 1, $sformatf("after a marker with two right code bytes on lane %0d", lane));
+      check_realigns(realigns, $sformatf("after a marker with two right code bytes on lane %0d", lane));
     end
-    $display("near marker: a marker with two right code bytes passed on as data on each slot of partition 0");
+    $display("near marker: a marker with two right code bytes removed on each slot of partition 0");
   endtask
 
   // SYNC HEADER CASES

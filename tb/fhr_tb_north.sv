@@ -18,6 +18,9 @@ module fhr_tb_north (
   int slip_bits [LANES];            // zero bits still to insert on a PCS lane
   int corrupt_markers [LANES];      // markers still to spoil on a PCS lane
   logic [65:0] marker_flips [LANES]; // bits to invert in the next marker of a PCS lane
+  bit marker_swap_armed [LANES];    // send marker_swap in place of the next marker of a PCS lane
+  logic [65:0] marker_swap [LANES];
+  logic [65:0] marker_swapped [LANES]; // marker last replaced on a PCS lane
   int drop_blocks [LANES];          // data blocks still to leave out of a PCS lane
   int repeat_blocks [LANES];        // data blocks still to send twice on a PCS lane
   int slip_marker [LANES];          // markers sent on a PCS lane before its last drop or repeat
@@ -70,6 +73,9 @@ module fhr_tb_north (
       slip_bits[lane] = 0;
       corrupt_markers[lane] = 0;
       marker_flips[lane] = '0;
+      marker_swap_armed[lane] = 1'b0;
+      marker_swap[lane] = '0;
+      marker_swapped[lane] = '0;
       drop_blocks[lane] = 0;
       repeat_blocks[lane] = 0;
       slip_marker[lane] = 0;
@@ -164,6 +170,11 @@ module fhr_tb_north (
         end
         block ^= marker_flips[row_lane];
         marker_flips[row_lane] = '0;
+        if (marker_swap_armed[row_lane]) begin
+          marker_swapped[row_lane] = block;
+          block = marker_swap[row_lane];
+          marker_swap_armed[row_lane] = 1'b0;
+        end
         lane_push(row_lane, block, -2);
         if (header_pattern[row_lane] > 0)
           header_pattern[row_lane]--;

@@ -119,7 +119,7 @@ module fhr_lane_tb;
         block = marker(0, rx_parity[s]);
       rx_parity[s] = parity_of(block);
       rx_until_marker[s] = INTERVAL;
-      rx_after_marker[s] = 1;
+      rx_after_marker[s] = !(s == SLIP_SLOT && rx_markers[s] == 61);
     end else begin
       block = random_block();
       rx_parity[s] ^= parity_of(block);
@@ -135,10 +135,14 @@ module fhr_lane_tb;
         rx_count[s] += 66;
       end
 
-      rx_expect[s][rx_put[s] % 8192] = {rx_after_marker[s], block};
-      rx_marker_before[s][rx_put[s] % 8192] = rx_markers[s];
-      rx_put[s]++;
-      rx_after_marker[s] = 0;
+      // After the repeat the last block before marker 61 sits at the expected position and is
+      // removed, and the late marker leaves the next block unmarked
+      if (!(s == SLIP_SLOT && rx_markers[s] == 60 && rx_until_marker[s] == 0)) begin
+        rx_expect[s][rx_put[s] % 8192] = {rx_after_marker[s], block};
+        rx_marker_before[s][rx_put[s] % 8192] = rx_markers[s];
+        rx_put[s]++;
+        rx_after_marker[s] = 0;
+      end
     end
     rx_bits[s][rx_count[s] +: 66] = block;
     rx_count[s] += 66;
