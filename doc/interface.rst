@@ -462,12 +462,12 @@ clause 82 counts it.
 
 A receive slot takes a block as a marker when its header is ``2'b01``, bytes 4 to 6 are the
 complement of bytes 0 to 2, and bytes 0 to 2 are one lane's codes. Once locked, it removes the
-block at every expected marker position when that block is a marker or has at least three of
-the six code bytes of its own lane's marker (M0 to M2 and their complements), so up to three
-bit errors keep the marker. Any other block at that position is passed on as data, and a good
-marker of its own lane at another position is removed and restarts the count. BIP3 is compared
-at every good marker of its own lane. On receive a slot's logical lane is taken from its
-markers, in any order.
+block at every expected marker position, good or not, and a block there that is not its own
+lane's marker counts as a failing marker. The fourth failing marker in a row drops marker lock.
+A good marker of its own lane at another position is also removed and restarts the count. BIP3
+is compared at every good marker of its own lane, so a bad marker counts a BIP error at the
+next one when its BIP-8 differs from that of the marker that was sent. On receive a slot's
+logical lane is taken from its markers, in any order.
 
 On transmit PCS lane L is sent by partition L mod 4 on slot L div 4, and its blocks start
 floor(13L/5) bits after those of lane 0. The south lanes follow the transmit reset of the
@@ -553,8 +553,9 @@ numbers and the last lane has recorded its marker of one set, within 512 core cy
 first (6 cycles per block of ``AM_INTERVAL`` when that is 85 or less). The accepted lane skew is
 therefore about 512 ns. Alignment is lost, and ``REALIGNS`` counts once, when a slot loses
 marker lock, a marker comes early or late on any lane, or a lane's region overflows. It is
-regained within one marker interval plus the skew. A slipped or repeated block that keeps lock
-is found at that lane's next marker, and frames in between fail their FCS. The descrambler
+regained within one marker interval plus the skew. Up to three bad markers in a row on a lane
+are removed and leave alignment and frames as they were. A slipped or repeated block that keeps
+lock is found at that lane's next marker, and frames in between fail their FCS. The descrambler
 starts from zero after reset and keeps its state across a realignment, so the first 58 payload
 bits after reset and the first pair after every alignment are wrong, and a frame whose start
 block is the first block after an alignment is lost.

@@ -302,12 +302,13 @@ leave in a 4-4-4-4-4-4-4-5 pattern of rx_clk cycles.
 - Marker lock. A marker is a control block whose bytes 4 to 6 are the complement of bytes 0
   to 2, which hold one lane's codes. The first marker sets a candidate lane, and the same lane's
   marker exactly ``cfg_am_interval`` data blocks later gives lock. While locked, the block at
-  every expected position is removed if it is any lane's marker or has at least three of the
-  six code bytes of its own lane's, so a marker with up to three bit errors keeps the count. Any
-  other block there is passed on unmarked, and the lane's own marker at another position is
-  removed and restarts the count. A slipped or repeated block that keeps block lock therefore
-  moves the mark by one block, and the deskew sees it at that lane's next marker. The fourth
-  failing marker in a row drops lock.
+  every expected position is removed, good or not, and the next block is marked. The lane's own
+  marker at another position is removed as well, restarts the count and marks the next block.
+  After a dropped block the marker comes one block early, so the mark moves one block ahead.
+  After a repeated block a data block sits at the expected position and is removed, and the
+  marker follows it. The block after such a late marker is written unmarked, so the deskew
+  sees an unmarked block where the mark is due. Either slip is therefore found at that lane's
+  next marker. The fourth failing marker in a row drops lock.
 - BIP. The running parity covers the previous marker and the data blocks since it, sync
   headers included, as clause 82 counts it, and is compared with BIP3 of each good marker of
   the locked lane.
@@ -1381,6 +1382,14 @@ code bytes must then keep alignment and marker lock. The 400 ns cover the marker
 the partition, the deskew, the status synchronizer and one register read. Neither run is in
 the sign-off configuration. Both are run with ``make bench-run TEST=NAME`` and by ``make
 sweep``, which also runs ``slip`` at ``AM_INTERVAL`` 60, 127 and 200 with three seeds.
+
+The ``bad_marker`` run replaces in traffic the marker of one PCS lane by an idle block, that of
+another lane by a data block of random bytes, and three markers in a row of a third lane by
+idle blocks. ``STATUS[0]`` must stay high, ``AM_LOCK`` set and ``REALIGNS`` at 0, and every
+frame must arrive whole. ``BIP_ERRORS`` of the lane must count one at the next marker when the
+block's BIP-8 differs from that of the marker it replaced. Four idle blocks in a row on a
+fourth lane must then drop its marker lock and count one realignment. ``make sweep`` runs it at
+``AM_INTERVAL`` 60, 127 and 250, and it is not in the sign-off configuration.
 
 Three short runs cover frames that start and end within a few pairs. ``make sweep`` runs them
 with seeds 1 and 2, and none is in the sign-off configuration.
