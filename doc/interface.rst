@@ -237,7 +237,8 @@ transmit FIFOs have six entries.
      - out
      - 1
      - clk_core
-     - first block after a removed marker on this lane
+     - first block after a removed marker on this lane, except after this lane's own marker
+       one block past a failing marker at the expected position
    * - ``rxb_valid``
      - out
      - 1
