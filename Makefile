@@ -138,6 +138,8 @@ top-early: top-synth
 
 # SIGN-OFF
 # Both levels from the checkout to GDS, the sign-off command on each and the project's own
-# checks. Every step runs after a miss too, and the target fails on any miss.
+# checks. Every step runs after a miss too, and the target fails on any miss. RECORD=1 renews
+# the recorded figures, which a new layout moves.
+RECORD ?=
 signoff:
-	THREADS=$(THREADS) SIDE_THREADS=$(SIDE_THREADS) scripts/signoff_all.sh
+	THREADS=$(THREADS) SIDE_THREADS=$(SIDE_THREADS) RECORD=$(RECORD) scripts/signoff_all.sh

@@ -28,10 +28,11 @@ step() {
   echo "== $(date -u +%H:%M) $(cat "$logs/$name.result")"
 }
 
-# Only SIGNOFF PASS counts: an open item is a miss here too.
+# Only SIGNOFF PASS counts: an open item is a miss here too. A new layout moves the recorded
+# figures, so RECORD=1 renews them in runs/signoff.csv, to be committed with the layout's record.
 verdict() {
   local config=$1 jobs=$2 output
-  output=$(signoff run "$config" -j "$jobs" 2>&1)
+  output=$(signoff run "$config" -j "$jobs" ${RECORD:+--record} 2>&1)
   echo "$output"
   [[ $(tail -1 <<< "$output") == "SIGNOFF PASS"* ]]
 }
