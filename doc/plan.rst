@@ -1405,6 +1405,24 @@ with seeds 1 and 2, and none is in the sign-off configuration.
 - ``short_frames`` sends 80 frames of a start block, one data block and a terminate with 0 to
   7 bytes, one or two idles apart. ``FRAMES`` and ``FCS_ERRORS`` must both count 80.
 
+Three more runs cover the rewrite, the runt FCS and the payload end. None is in the sign-off
+configuration.
+
+- ``mac_writes`` relays frames of 64 to 200 bytes, one idle apart, while the host makes 300
+  writes of new values to random MAC registers at random times. Every frame must leave with a
+  good FCS over the bytes sent, and each MAC field must hold a value that was written to its
+  register whole. ``make sweep`` runs it with seeds 1 and 2.
+- ``short_runts`` sends 400 runts of 8 to 11 bytes, each a start block on an even PCS lane,
+  data block 0 and a terminate with 0 to 3 bytes, one to three idles apart, with 50 to 180 ns
+  of lane skew. Data block 0 must carry the inverted FCS of the rewritten frame and the
+  terminate must leave as an error block. The reorder leaves a gap after the start pair only at
+  some skews, so ``make sweep`` runs seeds 1, 2, 4 and 5, which draw such skews.
+- ``padding`` gives each antenna a local frame with three PRBs at PRB 0, then eCPRI IQ messages
+  for the same eAxC ID with payload sizes of 4 to 14 bytes padded with zeros to 64 bytes, and
+  one-PRB sections followed by a zero header that starts 0 to 6 bytes before the payload end.
+  Nothing past a payload end may be written. A second window sends the 8-byte payload cut to 20
+  to 63 bytes, which must mute nothing. ``make sweep`` runs it with seeds 1 and 2.
+
 Results
 ~~~~~~~
 

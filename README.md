@@ -123,7 +123,7 @@ Icarus Verilog and Python 3. `make model` also needs the Debian package rumur.
 | `make lane-abstract`, `make top-eco` | each level to GDS through its closing ECO |
 | `make lane-final-report`, `make top-final-report` | slack by clock from the extracted parasitics, one corner a session, areas and a layout picture |
 | `make model`, `make unit` | the Murphi models of alignment and reorder; the unit smoke tests |
-| `make sweep` | the skew run at 20 marker intervals from 90 to 511 with seeds 1 to 3, the lane slip run at three intervals with seeds 1 to 3, the main bench's long-frame run, the runt, local-count and short-frame runs with seeds 1 and 2, the one-PRB section burst after a realignment with seeds 1 to 8, four marker-hole runs and the reset run with its clears watched (89 runs) |
+| `make sweep` | the skew run at 20 marker intervals from 90 to 511 with seeds 1 to 3, the lane slip run at three intervals with seeds 1 to 3, the bad-marker run at three intervals, the main bench's long-frame run, the runt, local-count and short-frame runs with seeds 1 and 2, the padding and MAC-write runs with seeds 1 and 2, the short-runt run with four seeds, the one-PRB section burst after a realignment with seeds 1 to 8, five marker-hole runs, six joined-frame runs and the reset run with its clears watched (107 runs) |
 
 The project's own checks, each with a self-test on a bad input in CI:
 
