@@ -1756,14 +1756,14 @@ again, which passed (5 alignments, 3 realigns, latency from ``rxb_valid`` to ``a
      - the counterexample cases of the Murphi models, with real partitions
    * - ``fhr_relay_tb``
      - frames with and without VLAN, matching and local or not, 1 to 4 sections, bad FCS,
-       cuts by an error block and by realignment, every output byte, the 7-cycle start
-       latency, ``lx_*``, events
+       cuts by an error block and by realignment, every output byte, the start latency of 7
+       cycles plus any wait of a start pair for its next pair, ``lx_*``, events
      - runt frames, frames over 16,376 bytes, table changes during a frame, reset in
        traffic, ``realign`` while ``aligned`` stays high
    * - ``fhr_txpath_tb``
      - start, idles only, 100 ppm both ways, long frames, north silence, ``core_rst_n`` at
        4 and 64 ns, ``tx_rst_n`` at random phases from 2 to 40 cycles, one underflow
-       restart, against 20 modelled lanes
+       restart, frames joined with no idle block between them, against 20 modelled lanes
      - the real transmit slots, BIP and marker contents
    * - ``fhr_extract_tb``
      - twelve symbols against a reference grid: saturation, PRB limits, late sections, muting,
