@@ -1740,7 +1740,8 @@ again, which passed (5 alignments, 3 realigns, latency from ``rxb_valid`` to ``a
      - leaves to the top-level bench
    * - ``fhr_lane_tb``
      - block and marker lock from random offsets, lane ids, a BIP fault, marker lock loss and
-       return, a dropped and a repeated block that move the mark with the marker, transmit
+       return, a dropped block that moves the mark with the marker, a repeated block that
+       leaves the block after the late marker unmarked, transmit
        order, markers, BIP3, stagger, underflow, ``tx_rst_n`` and ``rx_rst_n`` alone in
        traffic
      - ``core_rst_n`` in traffic, resets at their minimum from a random state, block lock
