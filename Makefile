@@ -80,7 +80,7 @@ sweep:
 # STATIC CROSSINGS AND RATE ADAPTER
 # The sign-off runs print a static value that changes under a running consumer; these two runs
 # fail on it. The rate adapter's fill margin is measured at its corners.
-.PHONY: own-static own-rate-margin static-selftest rate-margin-selftest
+.PHONY: own-static own-rate-margin static-selftest rate-margin-selftest marker-lock-selftest
 own-static:
 	status=0; \
 	for test in resets grid; do \
@@ -110,6 +110,40 @@ rate-margin-selftest:
 	    || { echo "not reported: idle miss at $$name"; exit 1; }; \
 	done
 	@echo "RATE MARGIN SELF-TEST PASSED: the script failed on the adapter without its idle raise"
+
+# The marker lock with two mutants that plusargs switch on, on a patched copy of the RTL: failing
+# markers counted in cycles with no block, and missed never set. Each run must fail, with the
+# mutant in the slot that the sign-off draw chose and then in every slot.
+MARKER_LOCK_SELFTEST ?= build/marker-lock-selftest
+MARKER_LOCK_RTL := rtl/fhr_lane_pkg.sv $(filter-out rtl/fhr_lane_pkg.sv,$(wildcard rtl/*.sv))
+REPEAT_LANES_ARGS := +test=repeat_lanes +ami=60 +skew_bits=940 +ppm=100 +seed=1
+
+marker-lock-selftest:
+	rm -rf $(MARKER_LOCK_SELFTEST)
+	mkdir -p $(MARKER_LOCK_SELFTEST)
+	cp -r rtl $(MARKER_LOCK_SELFTEST)/rtl
+	patch -d $(MARKER_LOCK_SELFTEST)/rtl -p1 --fuzz=0 --no-backup-if-mismatch --quiet \
+	  < tests/cases/marker_lock_mutants.patch
+	scripts/sim_models.sh $(MARKER_LOCK_SELFTEST)/models.sv
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	  --top-module barbuda_fhr_tb --Mdir $(MARKER_LOCK_SELFTEST)/obj -o bench $(MARKER_LOCK_SELFTEST)/models.sv \
+	  $(addprefix $(MARKER_LOCK_SELFTEST)/,$(MARKER_LOCK_RTL)) \
+	  tb/fhr_tb_pkg.sv $(filter-out tb/fhr_tb_pkg.sv tb/barbuda_fhr%,$(wildcard tb/*.sv)) tb/barbuda_fhr_tb.sv \
+	  > $(MARKER_LOCK_SELFTEST)/build.log 2>&1
+	for slot in 'u_lane1.g_rx[0]' .; do \
+	  $(MARKER_LOCK_SELFTEST)/obj/bench +test=relock "+mutant_fails=$$slot" > $(MARKER_LOCK_SELFTEST)/relock.log 2>&1; \
+	  grep -q "^BENCH FAIL" $(MARKER_LOCK_SELFTEST)/relock.log \
+	    && grep "^relock: three bad markers on every lane, AM_LOCK" $(MARKER_LOCK_SELFTEST)/relock.log | grep -v "fffff$$" \
+	    || { echo "relock passed with fails counted in every cycle in $$slot"; exit 1; }; \
+	done
+	for slot in 'u_lane2.g_rx[1]' .; do \
+	  $(MARKER_LOCK_SELFTEST)/obj/bench $(REPEAT_LANES_ARGS) "+mutant_missed=$$slot" \
+	    > $(MARKER_LOCK_SELFTEST)/repeat_lanes.log 2>&1; \
+	  grep -q "^BENCH FAIL" $(MARKER_LOCK_SELFTEST)/repeat_lanes.log \
+	    && grep "^repeat_lanes: repeated block missed on lanes: [0-9]" $(MARKER_LOCK_SELFTEST)/repeat_lanes.log \
+	    || { echo "repeat_lanes passed with missed stuck at 0 in $$slot"; exit 1; }; \
+	done
+	@echo "MARKER LOCK SELF-TEST PASSED: relock and repeat_lanes failed on both mutants"
 
 static-selftest:
 	scripts/static_selftest.sh

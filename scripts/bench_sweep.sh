@@ -53,6 +53,9 @@ done
 for ami in 60 127 250; do
   run barbuda_fhr_tb "bad_marker,ami=$ami" +test=bad_marker +ami=$ami +seed=$ami
 done
+# A repeated block on every PCS lane in turn, with 180 ns of skew at both port offsets
+run barbuda_fhr_tb "repeat_lanes,ami=60,seed=1" +test=repeat_lanes +ami=60 +skew_bits=940 +ppm=100 +seed=1
+run barbuda_fhr_tb "repeat_lanes,ami=60,ppm=-100,seed=2" +test=repeat_lanes +ami=60 +skew_bits=940 +ppm=-100 +seed=2
 run barbuda_fhr_tb long +test=long
 # Runts of every kind on both lane parities, local frames each followed by a frame closed in its
 # start pair, and frames of 8 to 15 bytes

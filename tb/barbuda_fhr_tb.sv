@@ -808,6 +808,7 @@ module barbuda_fhr_tb;
       "short_runts": test_short_runts();
       "joined": test_joined();
       "bad_marker": test_bad_marker();
+      "repeat_lanes": test_repeat_lanes();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -1673,6 +1674,7 @@ module barbuda_fhr_tb;
     near_marker_cases();
     header_cases();
     drop_cases();
+    bad_marker_rounds();
     if (u_south.frames_checked < 150)
       fail($sformatf("only %0d frames checked", u_south.frames_checked));
   endtask
@@ -1797,6 +1799,72 @@ module barbuda_fhr_tb;
     check_am_lock(lane, 1'b1, "after a marker with three bit errors");
     check_realigns(realigns, "after a marker with three bit errors");
     $display("slip: marker with three bit errors on lane %0d kept alignment", lane);
+  endtask
+
+  // REPEATED BLOCK ON EVERY LANE
+  // One lane at a time, so that every slot of every partition has to find the repeat on its own
+  task automatic test_repeat_lanes();
+    int lane;
+    int errors_before;
+    string missed;
+    bring_up();
+    traffic_run = 1'b1;
+    #(1000.0);
+    $display("repeat_lanes: AM_INTERVAL %0d, skew %0.1f ns", am_interval, applied_skew_ns());
+    missed = "";
+    for (int position = 0; position < LANES; position++) begin
+      lane = u_north.lane_map[position];
+      errors_before = errors;
+      slip_case(lane, 1'b1);
+      if (errors != errors_before)
+        missed = {missed, $sformatf(" %0d (slot %0d)", lane, lane_status_bit(lane))};
+    end
+    $display("repeat_lanes: repeated block missed on lanes:%s", missed == "" ? " none" : missed);
+    traffic_run = 1'b0;
+    drain(20000.0);
+    if (u_south.frames_checked < 100)
+      fail($sformatf("only %0d frames checked", u_south.frames_checked));
+  endtask
+
+  // Three bad markers in a row on all 20 lanes at once, then a good one. Every slot meets a cycle
+  // with no block from its gearbox just before each marker, which must not count as a failing
+  // marker.
+  task automatic bad_marker_rounds();
+    int marker [LANES];
+    int realigns;
+    logic [31:0] status;
+    logic [31:0] lock;
+    string lost;
+
+    traffic_run = 1'b1;
+    read_counter(REG_REALIGNS, realigns);
+    wait_marker(0, u_north.markers_sent[0] + 1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      marker[lane] = u_north.markers_sent[lane];
+      u_north.corrupt_markers[lane] = 3;
+    end
+
+    status = 32'h1;
+    for (int lane = 0; lane < LANES; lane++)
+      while (u_north.markers_sent[lane] < marker[lane] + 4 && status[0])
+        u_reg.read(REG_STATUS, status);
+    if (!status[0])
+      fail("STATUS.aligned low after three bad markers on every lane");
+    for (int lane = 0; lane < LANES; lane++)
+      wait (u_north.markers_sent[lane] >= marker[lane] + 4);
+    #(500.0);
+    u_reg.read(REG_AM_LOCK, lock);
+    lost = "";
+    for (int lane = 0; lane < LANES; lane++)
+      if (!lock[lane_status_bit(lane)])
+        lost = {lost, $sformatf(" %0d (slot %0d)", lane, lane_status_bit(lane))};
+    if (lost != "")
+      fail($sformatf("AM_LOCK reads %05h after three bad markers and a good one on every lane, lost on lanes:%s",
+                     lock, lost));
+    check_realigns(realigns, "after three bad markers on every lane");
+    $display("relock: three bad markers on every lane, AM_LOCK %05h", lock);
+    traffic_run = 1'b0;
+    drain(20000.0);
   endtask
 
   // BAD MARKERS
