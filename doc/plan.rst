@@ -1339,7 +1339,8 @@ The main bench (``barbuda_fhr_tb``) has these runs:
        with its first marker spoiled so that it locks one interval late. Then the deskew
        cases of the Murphi counterexamples, review case R3, and marker lock on one lane:
        three bad markers keep the lock, four lose it, and a bad marker after the first good
-       one drops the candidate
+       one drops the candidate. Last, three bad markers in a row on all 20 lanes at once, which
+       must leave every lane locked, the port aligned and every frame whole
    * - ``txstart``
      - ``tx_rst_n`` alone four times in traffic at random phases
    * - ``grid``
@@ -1390,6 +1391,12 @@ frame must arrive whole. ``BIP_ERRORS`` of the lane must count one at the next m
 block's BIP-8 differs from that of the marker it replaced. Four idle blocks in a row on a
 fourth lane must then drop its marker lock and count one realignment. ``make sweep`` runs it at
 ``AM_INTERVAL`` 60, 127 and 250, and it is not in the sign-off configuration.
+
+The ``repeat_lanes`` run sends one data block twice on each of the 20 PCS lanes in turn, so
+that every receive slot of every partition has to find a repeat on its own. Each repeat is
+judged as in the ``slip`` run. ``make sweep`` runs it at ``AM_INTERVAL`` 60 with 180 ns of skew,
+at +100 and -100 ppm. It takes about 100 us of simulated time, which is too long for the
+sign-off configuration.
 
 Three short runs cover frames that start and end within a few pairs. ``make sweep`` runs them
 with seeds 1 and 2, and none is in the sign-off configuration.
