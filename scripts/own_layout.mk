@@ -105,6 +105,14 @@ own-layout-selftest:
 	grep -q "^MISS  lane 0 tx_data (line) in reset, tx_clk edges 1 to 32 after assertion: 1 of 32 samples unknown (at most 0), first at edge 1, last at edge 1" \
 	  $(OWN_SELFTEST)/xcheck_lane_late.txt
 	grep -q "^PASS  lane 0 tx_data (line) after release" $(OWN_SELFTEST)/xcheck_lane_late.txt
+	! $(OWN_XCHECK_NETLIST) --netlist $(OWN_LAYOUT_CASES)/xcheck_lane_held.v --lane-index 0 --cycles 400 \
+	  --build $(OWN_SELFTEST)/xcheck_lane_held --report $(OWN_SELFTEST)/xcheck_lane_held.txt \
+	  > $(OWN_SELFTEST)/xcheck_lane_held.log 2>&1
+	grep -q "^NOTE  lane 0 count_reg: loads 0 (QN 1) at its clock edge at .* ns, the same in all 2 combinations" \
+	  $(OWN_SELFTEST)/xcheck_lane_held.txt
+	grep -q "^PASS  lane 0 txb_ready (control)" $(OWN_SELFTEST)/xcheck_lane_held.txt
+	grep -q "^MISS  lane 0 txs_underflow (control): 448 of 448 samples unknown" $(OWN_SELFTEST)/xcheck_lane_held.txt
+	! grep -q "held_reg\|stuck_reg" $(OWN_SELFTEST)/xcheck_lane_held.txt
 	! $(OWN_SCAN) --top scan_case --netlist $(OWN_LAYOUT_CASES)/scan_case_bad.v --chains "0:clk_a 1:clk_b" \
 	  --margin 64 --build $(OWN_SELFTEST)/scan --report $(OWN_SELFTEST)/scan.txt > $(OWN_SELFTEST)/scan.log 2>&1
 	grep -q "^PASS  chain 0 (scan_case clk_a): 3 flops" $(OWN_SELFTEST)/scan.txt

@@ -135,7 +135,7 @@ The project's own checks, each with a self-test on a bad input in CI:
 | `make own-floorplan` | partition utilization (57% to 59%), channels between partitions, SLVT share |
 | `make own-ports` | each west port of the top alone on its net with its partition pin, within 3 um, and that partition's own run passing port_buffers (stands in for the sign-off command's port_buffers at the top) |
 | `make own-ir` | the IR drop of both levels added per rail, from the sign-off reports |
-| `make own-xcheck` | four-state Icarus simulations of the top's RTL and the partition's netlist: no control output unknown after reset, `tx_data` defined from the first tx_clk edge in reset |
+| `make own-xcheck` | four-state Icarus simulations of the top's RTL and the partition's netlist: no control output unknown after reset, `tx_data` defined from the first tx_clk edge in reset. A netlist flop still unknown when the check starts is loaded at an earlier clock edge only where its next state is the same for every 0/1 value of its unknown inputs (at most 16) |
 | `make own-scan` | a shift simulation through every scan chain at both levels |
 | `make own-static` | two bench runs that fail when a value excepted as static changes while its consumer runs |
 | `make own-rate-margin` | the rate adapter's TX FIFO read slack at its corners, and the latency at the same fill target |
