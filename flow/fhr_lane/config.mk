@@ -37,11 +37,11 @@ export TYPICAL_LIB_FILES = $(foreach vt,L R SL,$(subst PLACEHOLDER,$(vt),$(TC_NL
                            $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# The global route of the present RTL holds 4,492 um2 of cells and taps. At the specification's
-# 58% that is 7,745 um2. The height of 80.19 um (297 rows) follows the west column, so the core
-# is 96.552 x 80.19 um (1,788 sites), 7,743 um2.
-export DIE_AREA = 0 0 98.712 82.35
-export CORE_AREA = 1.08 1.08 97.632 81.27
+# The final layout of the present RTL holds 4,289 um2 of cells and taps (route-14). At the
+# specification's 58% that is 7,394 um2. The height of 80.19 um (297 rows) follows the west
+# column, so the core is 92.232 x 80.19 um (1,708 sites), 7,396 um2.
+export DIE_AREA = 0 0 94.392 82.35
+export CORE_AREA = 1.08 1.08 93.312 81.27
 export FOOTPRINT_TCL = $(FHR_ROOT)/flow/fhr_lane/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FHR_ROOT)/flow/lib/floorplan_hook.tcl
 export PDN_TCL = $(FHR_ROOT)/flow/fhr_lane/pdn.tcl
