@@ -144,11 +144,11 @@ and says where no run covers a part of the fix.
        58%.
      - moderate
      - The core is sized from the post-scan area times 1.2 (planned 111 x 80 um). Recomputed
-       from the first synthesis at ``FIFO_DEPTH`` 4 it was 105.19 x 80.19 um. Route-12 sizes
-       it to 58%, 96.552 x 80.19 um, and the die stays 259.2 x 389.07 um.
+       from the first synthesis at ``FIFO_DEPTH`` 4 it was 105.19 x 80.19 um. Route-15 sizes
+       it to 58%, 92.232 x 80.19 um, and the die stays 259.2 x 389.07 um.
      - the floorplan check in CI on the placed partition, and the own floorplan check on the
-       final layout, which holds utilization to 57% to 59%: 58.00% of the 7,742.5 um2 core
-       (route-12)
+       final layout, which holds utilization to 57% to 59%: ROUTE15_UTIL of the 7,396.1 um2 core
+       (route-15)
    * - R10
      - ``core_rst_n`` alone, in the middle of an AXI packet, while the iFFT keeps running.
        If the AXI register and element counter were reset with the core, the packet would

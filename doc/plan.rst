@@ -1133,12 +1133,13 @@ for the clock tree and repair, because the first plan that left it out came out 
 
 The routed partition of run route-1 held 4,184 um2 of cells, 49.6% of its core, and route-4
 held 4,332.4 um2 (51.4%), so the margin of 1.2 was more than the tree and repair took. Route-6
-resized the partition to 58%, and route-12 widened it again for the logic that the mended marker
-lock, reset synchronizers and relay added (4,490.4 um2 of cells and taps, 60.0% of the route-6
-core). The height stays at 80.19 um, which the west column and the pin edge set, and the core
-is 96.552 x 80.19 um (7,742.5 um2, 1,788 sites wide). With its margins the partition is
-98.712 x 82.35 um, 8.64 um narrower than the outline above. The own floorplan check of route-12
-reads 4,490.4 um2 of cells and taps in that core, 58.00%, against 57% to 59%.
+resized the partition to 58%, route-12 widened it for the logic that the mended marker lock,
+reset synchronizers and relay added (4,490.4 um2 of cells and taps), and route-15 narrowed it
+again after the marker lock's next mend removed about 200 um2 (route-14's final layout held
+4,288.7 um2, 55.4% of the route-12 core). The height stays at 80.19 um, which the west column
+and the pin edge set, and the core is 92.232 x 80.19 um (7,396.1 um2, 1,708 sites wide). With
+its margins the partition is 94.392 x 82.35 um, 12.96 um narrower than the outline above. The
+own floorplan check of route-15 reads ROUTE15_UTIL against 57% to 59%.
 The die keeps its 259.2 x 389.07 um, and the relay band takes the width that the partition gave
 up, because the deskew column follows the partition while the grid stays against the east
 edge.

@@ -190,6 +190,18 @@ hold at the fast corner. Each run that decided something has a record here.
      - 0 (router); sign-off routing and DRC clean
      - fhr_lane 4,460, barbuda_fhr 14,664
 
+   * - route-14
+     - ``make signoff`` at 8066b7c with the twelve RTL mends, from an empty ``build/``, cut off
+       by the machine's stop during the top's closing ECO: the partition's signoff-43 SIGNOFF
+       PASS, its utilization 55.39% (below 57%); own-xcheck missed on an X-pessimism of the
+       check; the top's sign-off not run
+     - fhr_lane +105.8 (sign-off); barbuda_fhr not judged
+     - 0
+     - fhr_lane +8.5 (sign-off)
+     - 0
+     - 0 (router, both levels)
+     - fhr_lane 4,258
+
 Hold is shown before the clock tree for the placed runs, which the tree step repairs.
 Testbench runs:
 
@@ -238,7 +250,8 @@ Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `route-1 <route-1.r
 `route-9 <route-9.rst>`_ (with signoff-21 and check-22),
 `route-10 <route-10.rst>`_ (with signoff-23 to signoff-25 and check-26),
 `route-11 <route-11.rst>`_ (with check-27 and signoff-28 to signoff-31),
-`route-12 <route-12.rst>`_ (with signoff-32 to check-39),
+`route-12 <route-12.rst>`_ (with signoff-32 to check-39, signoff-40, handoff-41, release-42 and route-13),
+`route-14 <route-14.rst>`_ (with signoff-43),
 `bench-1 <bench-1.rst>`_,
 `bench-2 <bench-2.rst>`_, `coverage-1 <coverage-1.rst>`_, `bench-3 <bench-3.rst>`_,
 `bench-5 <bench-5.rst>`_.

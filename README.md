@@ -145,11 +145,12 @@ The project's own checks, each with a self-test on a bad input in CI:
 | `make marker-lock-selftest` | the `relock` and `repeat_lanes` runs on RTL whose marker lock counts failing markers in cycles with no block, or never sets `missed`, in one slot and then in all 20, which must fail (not in CI, since it builds its own bench) |
 
 The SDC sets no clock-path slew limit, so no clock slew script is needed. `build/` holds every
-result and is never committed. Placement and routing repeat exactly only at the thread count
-that a run used: `make signoff` builds both levels at one count (`THREADS`, 12 unless set), as
-route-10 to route-12 did, with the RTL checks and the partition's sign-off run beside the layout
-on `SIDE_THREADS` (3). Route-11's partition came out bit for bit as route-10's and route-7's, all
-built at 12 threads.
+result and is never committed. `make signoff` builds both levels at one thread count
+(`THREADS`, 12 unless set), as route-10 to route-15 did, with the RTL checks and the partition's
+sign-off run beside the layout on `SIDE_THREADS` (3). The partition's layout repeats exactly at
+that count: route-7, route-10 and route-11 gave the same partition, and so did route-12 and
+route-13. The top's does not: route-13 repeated route-12 from the same commit and its top
+databases differ from the repair after the tree step on (runs/route-12.rst).
 
 ## Where things are
 
