@@ -1,5 +1,7 @@
 OUT ?= ../../build/formal
-PDR_SECONDS ?= 1800
+# The RX FIFO reset proof took about 23 minutes on one machine, and 2,264 s on another beside a
+# layout (route-15), where a limit of 1,800 s left it undecided twice. An undecided proof fails.
+PDR_SECONDS ?= 5400
 MITERS := parse_header_pos prb_lane11 marker_lock_hunt
 CLOCKED_MITERS := rx_reset_sync
 

@@ -139,7 +139,7 @@ The project's own checks, each with a self-test on a bad input in CI:
 | `make own-scan` | a shift simulation through every scan chain at both levels |
 | `make own-static` | two bench runs that fail when a value excepted as static changes while its consumer runs |
 | `make own-rate-margin` | the rate adapter's TX FIFO read slack at its corners, and the latency at the same fill target |
-| `make formal` | equivalence proofs that three surviving mutants, and the RX FIFO write side's reset taken at an edge, change no output, with bad cases that must give a counterexample (the RX FIFO proof alone takes about 23 minutes; in `make signoff`, not in CI) |
+| `make formal` | equivalence proofs that three surviving mutants, and the RX FIFO write side's reset taken at an edge, change no output, with bad cases that must give a counterexample (the RX FIFO proof alone takes 23 to 38 minutes, and each proof is undecided, so failing, after 90 minutes; in `make signoff`, not in CI) |
 | `make reset-sweep`, `make reset-sweep-gates` | every reset at its minimum length, alone and together, from random starts and in each cycle of a transfer of every crossing, on RTL (in CI) and on the final netlists. On RTL every reset view that clears flops through their data must change only on its own clock's edges |
 | `make reset-sweep-clear-selftest` | the register handshake cases on RTL whose reset synchronizers all assert at once, which must report `port_clear` and `file_clear` off their clock's edges (in CI) |
 | `make marker-lock-selftest` | the `relock` and `repeat_lanes` runs on RTL whose marker lock counts failing markers in cycles with no block, or never sets `missed`, in one slot and then in all 20, which must fail (not in CI, since it builds its own bench) |
