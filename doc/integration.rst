@@ -9,9 +9,14 @@ itself in the specification.
 
 Figures from the layout come from route-12, ``make signoff`` of both levels with the layout
 of commit 410f9f9, and its closing sign-off runs signoff-35 (partition) and signoff-38 (top).
-The hand-off views and the comparison of views and flat timing below were last made on
-route-11, the layout before it, by ``make handoff`` and ``make handoff-check``, and have not
-been made on route-12; they are route-9's where it says so. A figure that a later run did not measure again keeps the run that
+The RTL has changed since: five more mends (runs/route-15.rst) and a partition narrowed to
+94.392 x 82.35 um, whose route-15 layout passes its sign-off run (signoff-44). No top layout of
+the present RTL is finished, so the top's figures here are of the route-12 design; the die
+outline stays, and the north row of ports, spread from 2 um east of the partition
+to 2 um short of the east edge, will start 4.32 um further west than the table below gives. The hand-off views and the comparison of
+views and flat timing below were last made on route-11 by ``make handoff`` and ``make
+handoff-check``; they are route-9's where it says so. A figure that a later run did not
+measure again keeps the run that
 made it. Coordinates are in um from the block's south-west
 corner.
 
@@ -590,14 +595,17 @@ SS, on a scan path from ``u_lane3``; the rest compares as on route-9. On route-1
 Open items
 ----------
 
-The design is not signed off. What is open for the integrator, from route-12:
+The design is not signed off. What is open for the integrator:
+
+- The present RTL has no finished top layout and no top sign-off run (route-14 was cut off,
+  route-15's top was stopped in detailed routing). The items below are route-12's.
 
 - The top's closing run signoff-38 ends in SIGNOFF FAIL on levels alone, which check-39 passes once the partition's run has ended, with electrical open on the 'tool:' row. The partition's closing run
   signoff-35 ends in SIGNOFF PASS.
 - Flat clk_core insertion is 596.3 ps at SS against 595 ps (own clock report); the skew, 98.7 ps
   at SS and 75.9 ps at FF, is within 100 ps. Flat setup and hold pass in both modes (clk_core
   setup +7.5 ps at SS, hold +4.1 ps at FF).
-- The hand-off views have not been built from route-12. ``make handoff`` and ``make
+- The hand-off views have not been built from route-12 or later. ``make handoff`` and ``make
   handoff-check`` passed on route-11 (runs/route-11/handoff-check.txt), where the top's clk_core
   read the same slack on the partition's views as flat.
 - The abstract blocks every used layer over the block's area, and whether it leaves the

@@ -34,16 +34,16 @@ fhr_lane,bench_skew_fifo_overflows,0
 fhr_lane,bench_skew_frames,210
 fhr_lane,bench_skew_lane_skew_ps,180703
 fhr_lane,bench_skew_port_offset_ppm,100
-fhr_lane,cell_area_um2,4460.01
-fhr_lane,core_area_um2,7742.5
-fhr_lane,die_area_um2,8128.93
-fhr_lane,excepted_endpoints,6442
+fhr_lane,cell_area_um2,4263.99
+fhr_lane,core_area_um2,7396.08
+fhr_lane,die_area_um2,7773.18
+fhr_lane,excepted_endpoints,5980
 fhr_lane,exceptions,31
-fhr_lane,hold_slack_ns,0.007197
+fhr_lane,hold_slack_ns,0.007635
 fhr_lane,max_delays_ns,1
 fhr_lane,period_ns,1
-fhr_lane,power_mw,5.41742
-fhr_lane,setup_slack_ns,0.173173
-fhr_lane,synth_cells,28165
-fhr_lane,timed_endpoints,22904
-fhr_lane,wire_length_um,146083
+fhr_lane,power_mw,5.19443
+fhr_lane,setup_slack_ns,0.155832
+fhr_lane,synth_cells,26597
+fhr_lane,timed_endpoints,22443
+fhr_lane,wire_length_um,135175

@@ -1,0 +1,102 @@
+route-15: the twelve mends laid out with the partition at 58%
+==============================================================
+
+Route-15 is ``make signoff RECORD=1 THREADS=12 SIDE_THREADS=3`` in a clone of commit 5f9bfd5
+with a ``build/`` that started empty on a new machine, at 20:33 UTC on 2026-12-29. It lays out
+both levels from the RTL of route-14 (runs/route-14.rst), whose run was cut off by the
+machine's stop, with the partition's core narrowed from 1,788 to 1,708 sites (92.232 x
+80.19 um). The commits between 8066b7c and 5f9bfd5 change the bench, the sweep, the netlist
+four-state check and documents, and no RTL or constraint.
+
+RTL changes since route-12
+--------------------------
+
+Each mends a defect found by simulation at the top's ports, with a test that failed before the
+mend (commit messages give the story):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - defect
+     - mend
+     - test (make sweep)
+   * - a reserve window with no idle block between frames builds no reserve, and the TX FIFOs
+       underflow at the north marker hole
+     - a pair that ends one frame and starts the next is a gap: an insert there sends the end
+       with an idle and then an idle with the start (331a878)
+     - ``joined``, six runs: TX_RESTARTS 8 and 168 frames lost in each before, none after; the
+       transmit path's unit bench: 2 underflows before, none after
+   * - a MAC register write in traffic sends a frame whose FCS covers the old MAC bytes
+     - the bytes sent and the bytes of the FCS word come from one register sample in stage 3
+       (77e5073)
+     - ``mac_writes``, seeds 1 and 2: 18 and 33 frames with a bad FCS of about 7,700 before,
+       none after
+   * - runts of 8 to 11 bytes leave wrong FCS bytes when the reorder's output has a gap after
+       their first pair
+     - a start pair whose second block is data waits in stage 2 for the next pair
+       (0252958)
+     - ``short_runts``, seeds 1, 2, 4 and 5: 373, 306, 280 and 331 of 400 runts right
+       before, 400 after; the relay unit bench's start latency check: 13 misses before
+   * - Ethernet padding after a short eCPRI payload is taken as a section
+     - the payload end is applied in the pair of the payload size and the next, and no
+       section header opens at or past it (6d6d9e2)
+     - ``padding``, seeds 1 and 2: PRBs missing and foreign and SYMBOLS_MUTED 4 before, none
+       after
+   * - a bad marker that resembles no marker reaches the RX FIFO and realigns the port
+     - a locked lane removes the block at every expected marker position, good or not; a
+       moved marker right after a failing one leaves the next block unmarked (ddb5a1a)
+     - ``bad_marker`` at three intervals: REALIGNS 3 and 90 to 367 frames lost before, 0 and
+       0 after; ``relock`` with three bad markers on all 20 lanes and ``repeat_lanes``
+       (bc30c05) for the two marker lock mutants that the first tests left alive
+
+Beside the layout
+-----------------
+
+The RTL checks passed: own-static (20:33 to 20:54), own-rate-margin (16 of 16 corners, to
+21:22) and reset-sweep (to 21:35). ``make formal`` missed at 22:17: the RX FIFO reset proof
+was undecided at its limit of 1,800 s. Run again alone at 23:45 it was undecided at 1,800 s
+once more, and with a limit of 5,400 s (``make -C tests/formal rx_reset_sync relay_count
+PDR_SECONDS=5400``) it was proved in 2,264 s, its bad case gave its counterexample and the
+bound proof and its self-test behaved as before. The other three proofs and their bad cases
+passed in each run. 4165128 raises the limit to 5,400 s. A CI rehearsal (``.ci/run`` in a
+clean clone of 5f9bfd5 with an empty ``HOME``, at the lowest priority beside the layout) passed
+in 6,425 s; its mutant check found top survivors 10 and 15 and control survivors 93 and 95.
+
+Partition
+---------
+
+The partition's layout took 78 minutes at 12 threads (20:33 to 21:51), beside the CI
+rehearsal. Global routing had no overflow (M2 at 47.3%) and its repair inserted 59 hold
+buffers; detailed routing ended with no violation. The closing ECO took setup from +171.4 to
++155.8 ps and hold from +3.5 to +7.2 ps with 3 swaps. The final database holds 28,429 cells,
+4,294.4 um2 of cells and taps over the 7,396.1 um2 core, 58.06% (own floorplan figure on the
+partition alone, ``route-15/own-floorplan-lane.txt``), and 23.0% of its cells are SLVT.
+Slack by clock from the extracted parasitics is in ``route-15/fhr_lane-final-report-slow.txt``
+and ``-fast.txt``; the picture is ``route-15/fhr_lane.png``.
+
+signoff-44, the partition's run of ``make signoff`` (``signoff run signoff/fhr_lane.toml
+--record -j 3``, 22:17 to 01:18, ``route-15/lane-signoff-44.txt``), gives SIGNOFF PASS, 26
+checks, with the 23 figures recorded in runs/signoff.csv. Setup +155.8 ps at SS (route-12:
++173.2), hold +7.6 ps at FF (+7.2), IR drop 0.51% (0.44%), 5.19 mW (5.42), 4,264 um2 of cells
+(4,460), 135,180 um of wire, coverage 100% of lines and branches, mutants 96.7% and 85.0%.
+Survivors: 0 (a TX gearbox tail bit) and the control mutants 95 (marker lock ``candidate``
+stuck at 1 at the expected position, which ``make formal`` proves invisible while
+``AM_INTERVAL`` is 1 or more; it was 94 before), 97 (``tx_reset`` stuck at 0 in the TX
+gearbox's rephase) and 108 (``block_valid`` inverted as the condition of the marker lock's
+``missed`` flop).
+
+own-xcheck on the partition's final netlist started at 01:18.
+
+Top
+---
+
+Synthesis ran from 21:51. The tree step put two delay buffers ahead of the register tree (the
+top's median on the placement estimate from 464.5 to 516.8 ps against the partitions'
+registers at 533.2 ps; route-12: 565.3 ps), hung 24 leaf buffers by hooks of their own and
+placed 79 far hook buffers, 42 of them stepped for room. The global route read the top's
+median at 580.8 ps (route-12: 646.6 ps). Global routing had no overflow (23:14) and its repair
+inserted 385 hold buffers. Detailed routing started at about 23:20 and ran slower than
+route-12's 56 minutes on this machine beside the partition's sign-off run: 30,342 violations
+after the first pass (00:04), 3,416 after the first optimization iteration, 2,149 after the
+second (01:20).

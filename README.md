@@ -10,50 +10,54 @@ and one lane partition `fhr_lane` placed four times.
 
 ![Top level of route-12, placement: the four lane partitions on the west edge with the keep-out between lanes 1 and 2, the eight deskew SRAMs beside them and the sixteen grid SRAMs in four columns](runs/route-12/barbuda_fhr_placement.png)
 
-The design is **not signed off**. Route-12 (runs/route-12.rst) lays out both levels again
-from the RTL that mends seven defects (below), with `make signoff` at `THREADS=12` and
-`SIDE_THREADS=3` in a clone whose `build/` started empty. Its layout is that of commit 410f9f9;
-the commits after it change sign-off configuration, testbench and documents only. The lane
-partition `fhr_lane`, now 96.552 x 80.19 um of core at 58.00% utilization, gives
-SIGNOFF PASS in its closing run signoff-35 (`signoff run --record`), after its crossing
-entry of the synchronized receive reset was made to name the flop that synthesis keeps
-(signoff-32, the run of `make signoff`, failed on that entry and on the record). The top's
-closing run signoff-38 (`signoff run --record`, after its own crossing entry was narrowed
-likewise) ends in SIGNOFF FAIL on levels alone, with electrical open on the 'tool:' row for the west data ports, where `make own-ports` stands in. The levels check found no run of the partition that had judged its GDS, because signoff-35 was still rewriting its reports when signoff-38 started; check-39 (`--only lock,levels`) passes right after. Every other check of the top passes.
-
-One own check misses: own-clocks, on clk_core insertion alone (596.3 ps at SS against 595 ps;
-skew 98.7 ps at SS and 75.9 ps at FF, within 100 ps). own-rate-margin now passes all 16
-corners. Release 1.0 is not made.
+The design is **not signed off**. The RTL now mends twelve defects found by simulation at the
+top's ports (seven in route-12, five since), and no layout of it has a top-level sign-off run.
+Route-15 (runs/route-15.rst) builds both levels from it by `make signoff RECORD=1` at
+`THREADS=12` and `SIDE_THREADS=3`, in a clone of commit 5f9bfd5 whose `build/` started empty.
+Its partition `fhr_lane`, 92.232 x 80.19 um of core at 58.06% utilization, gives SIGNOFF PASS
+in signoff-44 (`signoff run --record`). Its top level had not finished detailed routing when
+this record was made, and that run was stopped there; the top's figures below are route-12's,
+whose RTL lacks the five later mends. Route-14 (runs/route-14.rst), the first layout of the
+twelve mends, was cut off by the machine's stop before the top's sign-off. `make formal`
+passes with its proof limit raised to 5,400 s (4165128); own-rate-margin passes all 16 corners.
+Release 1.0 is not made.
 
 The RTL is frozen. Later RTL changes need a reason from a report, a review finding or a failing
-test, and each is recorded in runs/. Seventeen have been made since the freeze: two for the
+test, and each is recorded in runs/. Twenty-two have been made since the freeze: two for the
 gatesim failures of signoff-1 and signoff-2 (runs/route-2.rst), three for the failing skew and
 long runs and the rtl check (runs/route-3.rst), three in route-6 (runs/route-6.rst), two for
-`make own-static` and `make own-rate-margin` (runs/bench-5.rst), built first in route-7, and
-seven in route-12 for simulated and read defects, each with a bench test that failed before
-(runs/route-12.rst): the transmit FIFOs' underflow after a north marker hole, a lane slip
-found late, PRBs lost in one-PRB section bursts, wrong FCS bytes in runts, FRAMES_LOCAL and
-FRAMES counted twice for short frames, and reset clears asserted off the far clock's edges.
+`make own-static` and `make own-rate-margin` (runs/bench-5.rst), built first in route-7,
+seven in route-12 for simulated and read defects (runs/route-12.rst), and five since, laid out
+in route-14 and route-15 (runs/route-15.rst), each with a bench test that failed before: the
+transmit FIFOs' underflow when no idle block lies between frames in the north-marker reserve
+window, a MAC register write that sends a frame whose FCS covers the old MAC bytes, wrong FCS
+bytes in runts of 8 to 11 bytes after a gap in the reorder's output, Ethernet padding after a
+short eCPRI payload taken as a section, and a bad marker that reached the RX FIFO and realigned
+the port.
 
 ## Targets and measured results
 
-Every figure is route-12's (runs/route-12.rst): the closing sign-off runs signoff-35
-(partition, `--record`) and signoff-38 (top, `--record`), and the own checks of the run of
-`make signoff` with the layout of 410f9f9.
+The partition's figures are route-15's (runs/route-15.rst): signoff-44 (`--record`) and the own
+floorplan check on the partition alone. The RTL figures of the top (throughput, latency,
+coverage, mutants) are those of the CI rehearsal of 5f9bfd5 (`signoff run --only
+lock,design,bench,coverage,mutants`, ci-15 in runs/route-15.rst). The top's layout figures and
+the flat own checks are route-12's (runs/route-12.rst: signoff-38 with `--record`, and the own
+checks of the run of `make signoff` with the layout of 410f9f9); that layout was built from RTL
+without the five latest mends.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| relay throughput, `relay_blocks_per_kcycle` | at least 2,000 | 2,000.0 | signoff-38, workload |
-| decompression, `prb_per_kcycle` | at least 500 | 500.0 | signoff-38, workload |
-| relay latency, `relay_latency_ps` | at most 80,000 | 78,212 | signoff-38, latency |
-| skew run: lane skew, port offset | 180 ns, 100 ppm | 180.7 ns, 100 ppm | signoff-38, skew seed 1 |
-| skew run: FCS errors, FIFO overflows, frames | 0, 0, at least 200 | 0, 0, 210 on RTL; the gate-level runs of both final netlists pass (24 of 24 at the top, 16 of 16 in the partition) | signoff-38, signoff-35, bench and gatesim |
-| coverage, lines and branches | at least 90% | top 99.8% and 99.0%, partition 100% and 100% | signoff-38, signoff-35 |
-| mutants caught, main bench alone | 85% of 30, 70% of 20 | top 93.3% and 95.0%, partition 90.0% and 85.0% | signoff-38, signoff-35 |
-| fhr_lane full sign-off run | SIGNOFF PASS | SIGNOFF PASS, 26 checks; setup +173.2 ps, hold +7.2 ps | signoff-35 |
-| barbuda_fhr full sign-off run | SIGNOFF PASS | SIGNOFF FAIL on levels alone, which check-39 passes; electrical open on the 'tool:' row alone | signoff-38 |
-| partition utilization | 58%, accepted 57% to 59% | 58.00% | route-12, own-floorplan |
-| fhr_lane static IR drop | at most 1.5% | 0.44%, 5.42 mW | signoff-35 |
+| relay throughput, `relay_blocks_per_kcycle` | at least 2,000 | 2,000.0 | ci-15, workload |
+| decompression, `prb_per_kcycle` | at least 500 | 500.0 | ci-15, workload |
+| relay latency, `relay_latency_ps` | at most 80,000 | 78,212 | ci-15, latency |
+| skew run: lane skew, port offset | 180 ns, 100 ppm | 180.7 ns, 100 ppm | ci-15, skew seed 1 |
+| skew run: FCS errors, FIFO overflows, frames | 0, 0, at least 200 | 0, 0, 210 on RTL; the gate-level runs of the route-15 partition netlist pass (16 of 16); the top's last gate-level run is route-12's (24 of 24) | ci-15, signoff-44, signoff-38, bench and gatesim |
+| coverage, lines and branches | at least 90% | top 99.4% and 98.5%, partition 100% and 100% | ci-15, signoff-44 |
+| mutants caught, main bench alone | 85% of 30, 70% of 20 | top 93.3% and 90.0%, partition 96.7% and 85.0% | ci-15, signoff-44 |
+| fhr_lane full sign-off run | SIGNOFF PASS | SIGNOFF PASS, 26 checks; setup +155.8 ps, hold +7.6 ps | signoff-44 |
+| barbuda_fhr full sign-off run | SIGNOFF PASS | not run on the present RTL; route-12's top: SIGNOFF FAIL on levels alone, which check-39 passes, with electrical open on the 'tool:' row alone | signoff-38 |
+| partition utilization | 58%, accepted 57% to 59% | 58.06% | route-15, own floorplan check on the partition |
+| fhr_lane static IR drop | at most 1.5% | 0.51%, 5.19 mW | signoff-44 |
 | top static IR drop | at most 1.5% (top's share) | VDD 1.15%, VSS 1.22% | signoff-38 |
 | static IR drop, both levels added | at most 3% | VDD 1.59%, VSS 1.62% | route-12, own-ir |
 | top setup at sign-off, func and shift | not negative | +7.5 ps func SS, +117.6 ps shift SS | signoff-38 |
@@ -69,44 +73,55 @@ Every figure is route-12's (runs/route-12.rst): the closing sign-off runs signof
 | flat tx_clk, rx_clk insertion and skew | 595 and 100 ps, 350 and 80 ps | pass; tx_clk 342.3 ps and 54.4 ps, rx_clk 200.3 ps and 24.8 ps at SS | route-12, own-clocks |
 | Gray bus crossings, flat, 88 buses | bit skew at most 150 ps, path at most 1.0 ns | all within both at SS and FF (worst 137.1 ps and 254.2 ps) | route-12, own-crossings |
 | channels between partitions | at most 12 um | 6.21 and 5.92 um | route-12, own-floorplan |
-| SLVT share | at most 32% | partition 20.7%, top 9.9%, chip 15.6% | route-12, own-floorplan |
+| SLVT share | at most 32% | partition 23.0% (route-15); top 9.9% and chip 15.6% (route-12) | route-15 and route-12, own-floorplan |
 | scan shift, final netlists | every chain | all 16 top chains and 3 partition chains | route-12, own-scan |
 | four-state, top RTL and partition netlist | no control output unknown after reset | pass; `tx_data` defined from the first tx_clk edge in reset | route-12, own-xcheck |
-| reset sweep, RTL and final netlists | no transfer lost, no port accepting in reset, clears on their own clock's edges | 511 of 511 cases on RTL, 491 of 491 on the final netlists | route-12, reset-sweep and reset-sweep-gates |
-| static crossings hold under running consumers | no change while the consumer runs | pass | route-12, own-static |
-| rate adapter fill margin | 0.85 blocks at every read | 16 of 16 corners, at least 2.37 blocks | route-12, own-rate-margin |
+| reset sweep, RTL and final netlists | no transfer lost, no port accepting in reset, clears on their own clock's edges | 511 of 511 cases on RTL (route-15); 491 of 491 on route-12's final netlists | route-15 reset-sweep, route-12 reset-sweep-gates |
+| static crossings hold under running consumers | no change while the consumer runs | pass | route-15, own-static |
+| rate adapter fill margin | 0.85 blocks at every read | 16 of 16 corners, at least 2.37 blocks | route-15, own-rate-margin |
 | west ports, own stand-in for port_buffers | each alone with its partition pin | 644 of 644 pass, 1.01 um | route-12, own-ports |
 
 ## Open items
 
 Each miss but the record figure stands in `signoff/pending` with its figure and cause.
 
+- The top level of the present RTL has no finished layout and no sign-off run: route-14 was cut
+  off during the top's closing ECO, and route-15's top was stopped in detailed routing
+  (runs/route-15.rst). The flat own checks (own-sta, own-clocks, own-crossings, own-scan,
+  own-ports, own-ir, reset-sweep-gates) and the channel and chip SLVT figures of own-floorplan
+  were last run on route-12.
 - The flat clk_core insertion (own-clocks): 596.3 ps at SS against 595 ps on route-12
-  (route-9: 551.6 ps, route-10: 631.0 ps, route-11: 604.4 ps); the skew passes (98.7 ps at SS,
-  75.9 ps at FF). The register tree is delayed until its median meets the partitions'
-  registers, and the global route read that median at 646.6 ps once the leaf hooks, far hooks
-  and pads had loaded the upper nets.
+  (route-9: 551.6 ps, route-10: 631.0 ps, route-11: 604.4 ps, route-13: 601.6 ps); the skew
+  passed on route-12 (98.7 ps at SS, 75.9 ps at FF). The register tree is delayed until its
+  median meets the partitions' registers. In route-15 the partitions' registers sit at
+  533.2 ps on the placement estimate (route-12: 565.3 ps) and the global route read the top's
+  median at 580.8 ps (646.6 ps), but no flat figure exists yet.
 - The correction rounds of the tree step on the placement estimate do not settle once the leaf
-  hooks are in; the pad rounds on the global route bring the pins to within 28.1 ps of their
-  targets.
-- Route-12's sign-off runs are the closing runs with `--record`, not the runs of `make
-  signoff`: the partition's run of `make signoff` (signoff-32) failed on a crossing entry that
-  named a flop synthesis does not keep, and the top's was replaced by signoff-36, which failed
-  on a crossing entry that named a crossing that does not exist; both entries were mended
-  (c16a253, dbb45e8) and checked with `--only lock,crossings` first.
+  hooks are in; the pad rounds on the global route brought route-12's pins to within 28.1 ps of
+  their targets.
 - Sign-off tool limit, a 'tool:' row: the command takes the partitions' pins for logic and so
   finds the 640 west data ports unbuffered; signoff 1.6d gives the same on route-8 to route-12.
-  `make own-ports` stands in: each of these ports' nets, and those of `rx_clk0` to `rx_clk3`,
-  joins only the port and its partition pin, 1.01 um of wire, and the partition's own run
-  passes port_buffers. `rx_rst0_n` to `rx_rst3_n` keep their port buffers, since they also
-  feed the top's consumer reset synchronizers, and are left to the sign-off command.
-- Mutants: top survivors 10 (PRB aligner lane-11 index) and 14 (parser `header_pos` reset value), which `make formal` proves invisible at the outputs, and control survivor 93 (the idle raise's quiet counter, which only `make own-rate-margin` catches). Partition survivors 0, 7 and 31 and control survivors 94, 96 and 106 (signoff-35). Survivor 31 and the CI run's top survivor 11 get checks in the relock run (5d99461, ff13ca5); signoff-35 and signoff-38 ran before 5d99461. Control survivor 94 (marker lock `candidate` stuck at 1 at the expected marker position) changes nothing while `AM_INTERVAL` is 1 or more, which `make formal` proves. Control survivor 106 (the Gray write pointer of slot 3's RX FIFO stepping on the inverted write condition) hands every slot-3 PCS lane to the reader about 41 ns late, which the deskew absorbs as lane skew; the interval run now times start blocks and fails on it. Survivor 7 is untraced at the ports, and 0 and 96 have not been traced. The partition's mutant check run again after these two changes (`--only lock,mutants` on the route-12 layout) catches 28 of 30 and 18 of 20, with survivors 0, 7, 94 and 96
+  It could not be tried again on the present RTL, since no top run was made. `make own-ports`
+  stands in: each of these ports' nets, and those of `rx_clk0` to `rx_clk3`, joins only the
+  port and its partition pin (1.01 um of wire on route-12), and the partition's own run passes
+  port_buffers. `rx_rst0_n` to `rx_rst3_n` keep their port buffers, since they also feed the
+  top's consumer reset synchronizers, and are left to the sign-off command.
+- Mutants, top (CI rehearsal of 5f9bfd5): survivors 10 (PRB aligner lane-11 index) and 15
+  (parser `header_pos` reset value), which `make formal` proves invisible at the outputs, and
+  control survivors 93 (the idle raise's quiet counter, which only `make own-rate-margin`
+  catches) and 95 (marker lock `missed` never set in slot 1 of lane 2, which the
+  `repeat_lanes` run of `make sweep` and `make marker-lock-selftest` catch, and the sign-off
+  bench does not). Partition (signoff-44): survivor 0 (a TX gearbox tail bit, not traced) and
+  control survivors 95 (`candidate` stuck at 1 at the expected marker position, which `make
+  formal` proves invisible while `AM_INTERVAL` is 1 or more), 97 (`tx_reset` stuck at 0 in the
+  TX gearbox's rephase, not traced) and 108 (`block_valid` inverted as the condition of the
+  marker lock's `missed` flop, not traced; no bench run has been tried against it).
 - The hand-off views were last built and checked on route-11 (`make handoff`, `make
-  handoff-check`); they have not been built from route-12.
-- Release 1.0 is not made: route-12 misses own-clocks (insertion), and `signoff run
-  --release` of the top cannot pass while the 'tool:' row stays open. Neither level's
-  `--release` run was made on route-12.
-- The weaknesses found while mending the seven defects are listed in runs/route-12.rst.
+  handoff-check`); they have not been built from route-12 or later.
+- Release 1.0 is not made: the top has no sign-off run on the present RTL, and `signoff run
+  --release` of the top cannot pass while the 'tool:' row stays open.
+- The weaknesses found while mending the defects are listed in runs/route-12.rst and
+  runs/route-15.rst.
 
 ## Use
 
