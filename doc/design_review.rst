@@ -147,7 +147,7 @@ and says where no run covers a part of the fix.
        from the first synthesis at ``FIFO_DEPTH`` 4 it was 105.19 x 80.19 um. Route-15 sizes
        it to 58%, 92.232 x 80.19 um, and the die stays 259.2 x 389.07 um.
      - the floorplan check in CI on the placed partition, and the own floorplan check on the
-       final layout, which holds utilization to 57% to 59%: ROUTE15_UTIL of the 7,396.1 um2 core
+       final layout, which holds utilization to 57% to 59%: 58.06% of the 7,396.1 um2 core
        (route-15)
    * - R10
      - ``core_rst_n`` alone, in the middle of an AXI packet, while the iFFT keeps running.

@@ -1139,7 +1139,7 @@ again after the marker lock's next mend removed about 200 um2 (route-14's final 
 4,288.7 um2, 55.4% of the route-12 core). The height stays at 80.19 um, which the west column
 and the pin edge set, and the core is 92.232 x 80.19 um (7,396.1 um2, 1,708 sites wide). With
 its margins the partition is 94.392 x 82.35 um, 12.96 um narrower than the outline above. The
-own floorplan check of route-15 reads ROUTE15_UTIL against 57% to 59%.
+own floorplan check of route-15 reads 4,294.4 um2 of cells and taps in that core, 58.06%, against 57% to 59%.
 The die keeps its 259.2 x 389.07 um, and the relay band takes the width that the partition gave
 up, because the deskew column follows the partition while the grid stays against the east
 edge.

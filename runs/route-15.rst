@@ -59,9 +59,11 @@ was undecided at its limit of 1,800 s. Run again alone at 23:45 it was undecided
 once more, and with a limit of 5,400 s (``make -C tests/formal rx_reset_sync relay_count
 PDR_SECONDS=5400``) it was proved in 2,264 s, its bad case gave its counterexample and the
 bound proof and its self-test behaved as before. The other three proofs and their bad cases
-passed in each run. 4165128 raises the limit to 5,400 s. A CI rehearsal (``.ci/run`` in a
+passed in each run. 4165128 raises the limit to 5,400 s. ci-15, a CI rehearsal (``.ci/run`` in a
 clean clone of 5f9bfd5 with an empty ``HOME``, at the lowest priority beside the layout) passed
-in 6,425 s; its mutant check found top survivors 10 and 15 and control survivors 93 and 95.
+in 6,425 s (``route-15/ci-15.txt``). Its top run read coverage 99.4% of lines and 98.5% of
+branches, mutants 93.3% and 90.0% with survivors 10 and 15 and control survivors 93 and 95,
+relay latency 78,212 ps and marker round latency 93,660 ps.
 
 Partition
 ---------
@@ -100,3 +102,35 @@ inserted 385 hold buffers. Detailed routing started at about 23:20 and ran slowe
 route-12's 56 minutes on this machine beside the partition's sign-off run: 30,342 violations
 after the first pass (00:04), 3,416 after the first optimization iteration, 2,149 after the
 second (01:20).
+
+Listed weaknesses
+-----------------
+
+Found while making the five mends and their tests, and not mended:
+
+- A frame longer than the 64-row reserve window can still underflow the TX FIFOs at the north
+  marker hole, as the plan says. A pair that holds data of one frame and the next frame's start
+  is not split, since that would cut a frame. Inserted pairs delay a joined start: the
+  transmit path's unit bench reads a worst start latency of 44.2 ns (43.8 ns before 331a878).
+- ``short_runts`` finds the old fault only at some lane skews (seeds 3 and 6 passed on the old
+  RTL, so the sweep runs seeds 1, 2, 4 and 5). ``mac_writes`` accepts any value ever written
+  to a MAC register, so it does not check the order of writes. The marker round latency of the
+  bench moved from 92,306 to 93,660 ps.
+- A section header that straddles the eCPRI payload end still opens a section (the interface
+  allows it; the bench's model needs the whole header). Some cut lengths of the padding run are
+  not compared (the 27-byte cut with VLAN, and cuts that end in the eAxC bytes, 20 to 23
+  bytes), and a partial PRB at the payload end in the first two pairs is not tested.
+- The relock run's near-marker case now expects the block to be removed; it was not run against
+  the RTL before ddb5a1a with that expectation. A repeated block at ``AM_INTERVAL`` 127, seed
+  2, returns alignment 2,006 ns after the marker (446 ns before ddb5a1a).
+- Top control survivor 95 (``missed`` stuck at 0 in one slot) is caught by the
+  ``repeat_lanes`` run of ``make sweep`` and by ``make marker-lock-selftest``, not by the
+  sign-off bench. Partition survivors 0, 97 and 108 are not traced.
+- The netlist four-state check's load step (019d762) rests on Yosys's cell models at zero
+  delay and takes the unknown inputs of a flop's cone as independent; about 3,486 FIFO flops
+  per lane stay unknown through reset and are not judged; the check's result depended on
+  synthesis structure before that step.
+- The top does not repeat exactly at a fixed thread count (route-13 against route-12), so a
+  top layout of the same commit can differ from this record's.
+- The sign-off bench's runs took 67 s (partition) and 99 s (CI rehearsal) on this loaded
+  machine against 40 s.
