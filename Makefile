@@ -111,8 +111,9 @@ rate-margin-selftest:
 	done
 	@echo "RATE MARGIN SELF-TEST PASSED: the script failed on the adapter without its idle raise"
 
-# The marker lock with two mutants that plusargs switch on, on a patched copy of the RTL: failing
-# markers counted in cycles with no block, and missed never set. Each run must fail, with the
+# The marker lock with three mutants that plusargs switch on, on a patched copy of the RTL: failing
+# markers counted in cycles with no block, missed never set, and missed set only in cycles with
+# no block. Each run must fail, with the
 # mutant in the slot that the sign-off draw chose and then in every slot.
 MARKER_LOCK_SELFTEST ?= build/marker-lock-selftest
 MARKER_LOCK_RTL := rtl/fhr_lane_pkg.sv $(filter-out rtl/fhr_lane_pkg.sv,$(wildcard rtl/*.sv))
@@ -143,7 +144,14 @@ marker-lock-selftest:
 	    && grep "^repeat_lanes: repeated block missed on lanes: [0-9]" $(MARKER_LOCK_SELFTEST)/repeat_lanes.log \
 	    || { echo "repeat_lanes passed with missed stuck at 0 in $$slot"; exit 1; }; \
 	done
-	@echo "MARKER LOCK SELF-TEST PASSED: relock and repeat_lanes failed on both mutants"
+	for slot in 'g_rx[2]' .; do \
+	  $(MARKER_LOCK_SELFTEST)/obj/bench $(REPEAT_LANES_ARGS) "+mutant_missed_cond=$$slot" \
+	    > $(MARKER_LOCK_SELFTEST)/repeat_lanes_cond.log 2>&1; \
+	  grep -q "^BENCH FAIL" $(MARKER_LOCK_SELFTEST)/repeat_lanes_cond.log \
+	    && grep "^repeat_lanes: repeated block missed on lanes: [0-9]" $(MARKER_LOCK_SELFTEST)/repeat_lanes_cond.log \
+	    || { echo "repeat_lanes passed with missed updated only in cycles with no block in $$slot"; exit 1; }; \
+	done
+	@echo "MARKER LOCK SELF-TEST PASSED: relock and repeat_lanes failed on the three mutants"
 
 static-selftest:
 	scripts/static_selftest.sh

@@ -88,7 +88,9 @@ stuck at 1 at the expected position, which ``make formal`` proves invisible whil
 gearbox's rephase) and 108 (``block_valid`` inverted as the condition of the marker lock's
 ``missed`` flop).
 
-own-xcheck on the partition's final netlist started at 01:18.
+own-xcheck (01:18 to 01:24) passes: the top's RTL, and the partition's final netlist in each
+of lanes 0 to 3, where 16 marker-lock count flops per lane are loaded by the resolution step
+and 3,486 flops stay unknown when the check starts (the same counts as route-14's netlist).
 
 Top
 ---
@@ -125,7 +127,11 @@ Found while making the five mends and their tests, and not mended:
   2, returns alignment 2,006 ns after the marker (446 ns before ddb5a1a).
 - Top control survivor 95 (``missed`` stuck at 0 in one slot) is caught by the
   ``repeat_lanes`` run of ``make sweep`` and by ``make marker-lock-selftest``, not by the
-  sign-off bench. Partition survivors 0, 97 and 108 are not traced.
+  sign-off bench. Partition survivors 0 and 97 are not traced. Partition control survivor 108 (``missed`` set only in
+  cycles with no block) is caught by ``repeat_lanes`` (a patched bench with the mutant in slot
+  2 of every lane missed the repeat on lanes 7, 16, 17 and 18, and in every slot on all 20;
+  the same bench without it passes), which ``make marker-lock-selftest`` now holds; the
+  sign-off bench still lets it live.
 - The netlist four-state check's load step (019d762) rests on Yosys's cell models at zero
   delay and takes the unknown inputs of a flop's cone as independent; about 3,486 FIFO flops
   per lane stay unknown through reset and are not judged; the check's result depended on

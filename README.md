@@ -115,7 +115,9 @@ Each miss but the record figure stands in `signoff/pending` with its figure and 
   control survivors 95 (`candidate` stuck at 1 at the expected marker position, which `make
   formal` proves invisible while `AM_INTERVAL` is 1 or more), 97 (`tx_reset` stuck at 0 in the
   TX gearbox's rephase, not traced) and 108 (`block_valid` inverted as the condition of the
-  marker lock's `missed` flop, not traced; no bench run has been tried against it).
+  marker lock's `missed` flop), which the `repeat_lanes` run of `make sweep` catches (slot 2
+  alone: the repeat missed on four lanes; every slot: on all 20) and `make
+  marker-lock-selftest` now checks, and the sign-off bench does not.
 - The hand-off views were last built and checked on route-11 (`make handoff`, `make
   handoff-check`); they have not been built from route-12 or later.
 - Release 1.0 is not made: the top has no sign-off run on the present RTL, and `signoff run
@@ -157,7 +159,7 @@ The project's own checks, each with a self-test on a bad input in CI:
 | `make formal` | equivalence proofs that three surviving mutants, and the RX FIFO write side's reset taken at an edge, change no output, with bad cases that must give a counterexample (the RX FIFO proof alone takes 23 to 38 minutes, and each proof is undecided, so failing, after 90 minutes; in `make signoff`, not in CI) |
 | `make reset-sweep`, `make reset-sweep-gates` | every reset at its minimum length, alone and together, from random starts and in each cycle of a transfer of every crossing, on RTL (in CI) and on the final netlists. On RTL every reset view that clears flops through their data must change only on its own clock's edges |
 | `make reset-sweep-clear-selftest` | the register handshake cases on RTL whose reset synchronizers all assert at once, which must report `port_clear` and `file_clear` off their clock's edges (in CI) |
-| `make marker-lock-selftest` | the `relock` and `repeat_lanes` runs on RTL whose marker lock counts failing markers in cycles with no block, or never sets `missed`, in one slot and then in all 20, which must fail (not in CI, since it builds its own bench) |
+| `make marker-lock-selftest` | the `relock` and `repeat_lanes` runs on RTL whose marker lock counts failing markers in cycles with no block, never sets `missed`, or sets `missed` only in cycles with no block, in one slot and then in all 20, which must fail (not in CI, since it builds its own bench) |
 
 The SDC sets no clock-path slew limit, so no clock slew script is needed. `build/` holds every
 result and is never committed. `make signoff` builds both levels at one thread count
