@@ -598,7 +598,7 @@ Open items
 The design is not signed off. What is open for the integrator:
 
 - The present RTL has no finished top layout and no top sign-off run (route-14 was cut off,
-  route-15's top was stopped in detailed routing). The items below are route-12's.
+  route-15's top layout has no finished sign-off run). The items below are route-12's.
 
 - The top's closing run signoff-38 ends in SIGNOFF FAIL on levels alone, which check-39 passes once the partition's run has ended, with electrical open on the 'tool:' row. The partition's closing run
   signoff-35 ends in SIGNOFF PASS.

@@ -206,12 +206,12 @@ hold at the fast corner. Each run that decided something has a record here.
      - ``make signoff RECORD=1`` at 5f9bfd5, the twelve RTL mends and the partition core
        narrowed to 1,708 sites, from an empty ``build/``: the partition's signoff-44 SIGNOFF
        PASS at 58.06% utilization; ``make formal`` undecided at 1,800 s, proved with 5,400 s;
-       the top stopped in detailed routing
-     - fhr_lane +155.8 (sign-off); barbuda_fhr not judged
+       the top routed with no violation and closed by its ECO, its sign-off run signoff-45 stopped unfinished
+     - fhr_lane +155.8 (sign-off); barbuda_fhr +27.6 (clk_core, closing ECO, not sign-off)
      - 0
-     - fhr_lane +7.6 at FF (sign-off)
+     - fhr_lane +7.6 at FF (sign-off); barbuda_fhr +6.1 (closing ECO)
      - 0
-     - 0 (router, partition); the top's routing not finished
+     - 0 (router, both levels)
      - fhr_lane 4,264
 
 Hold is shown before the clock tree for the placed runs, which the tree step repairs.
@@ -264,7 +264,7 @@ Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `route-1 <route-1.r
 `route-11 <route-11.rst>`_ (with check-27 and signoff-28 to signoff-31),
 `route-12 <route-12.rst>`_ (with signoff-32 to check-39, signoff-40, handoff-41, release-42 and route-13),
 `route-14 <route-14.rst>`_ (with signoff-43),
-`route-15 <route-15.rst>`_ (with ci-15 and signoff-44),
+`route-15 <route-15.rst>`_ (with ci-15, signoff-44 and the unfinished signoff-45),
 `bench-1 <bench-1.rst>`_,
 `bench-2 <bench-2.rst>`_, `coverage-1 <coverage-1.rst>`_, `bench-3 <bench-3.rst>`_,
 `bench-5 <bench-5.rst>`_.

@@ -100,10 +100,18 @@ top's median on the placement estimate from 464.5 to 516.8 ps against the partit
 registers at 533.2 ps; route-12: 565.3 ps), hung 24 leaf buffers by hooks of their own and
 placed 79 far hook buffers, 42 of them stepped for room. The global route read the top's
 median at 580.8 ps (route-12: 646.6 ps). Global routing had no overflow (23:14) and its repair
-inserted 385 hold buffers. Detailed routing started at about 23:20 and ran slower than
-route-12's 56 minutes on this machine beside the partition's sign-off run: 30,342 violations
-after the first pass (00:04), 3,416 after the first optimization iteration, 2,149 after the
-second (01:20).
+inserted 385 hold buffers. Detailed routing took 2 hours 4 minutes at 12 threads (route-12:
+56 minutes), beside the partition's sign-off run and the proofs on a slower machine: 30,342
+violations after the first pass, 3,416 and 2,149 after the next two iterations, and none at
+its end (01:26). The closing ECO read setup +27.6 ps (route-12: +7.5 ps) and took hold from
++3.8 to +6.1 ps with 14 swaps in its own session, and shift setup from -157.9 to +55.3 ps with
+89 swaps. The top's layout ended at 01:50.
+
+signoff-45, the top's run of ``make signoff`` (``signoff run signoff/barbuda_fhr.toml --record
+-j 9``), and the flat checks beside it started at 01:50. They were stopped unfinished when this
+record was landed, since the session's time for landing had come: the top has a routed and
+closed layout with no sign-off verdict, and its flat checks (own-sta, own-clocks,
+own-crossings, own-floorplan, own-scan, reset-sweep-gates, own-ports, own-ir) have no result.
 
 Listed weaknesses
 -----------------

@@ -15,8 +15,9 @@ top's ports (seven in route-12, five since), and no layout of it has a top-level
 Route-15 (runs/route-15.rst) builds both levels from it by `make signoff RECORD=1` at
 `THREADS=12` and `SIDE_THREADS=3`, in a clone of commit 5f9bfd5 whose `build/` started empty.
 Its partition `fhr_lane`, 92.232 x 80.19 um of core at 58.06% utilization, gives SIGNOFF PASS
-in signoff-44 (`signoff run --record`). Its top level had not finished detailed routing when
-this record was made, and that run was stopped there; the top's figures below are route-12's,
+in signoff-44 (`signoff run --record`). Its top level was routed with no violation and closed
+by its ECO (setup +27.6 ps, hold +6.1 ps, shift setup +55.3 ps on the flow's own timing), but
+its sign-off run and the flat checks were stopped unfinished when this record was landed; the top's figures below are route-12's,
 whose RTL lacks the five later mends. Route-14 (runs/route-14.rst), the first layout of the
 twelve mends, was cut off by the machine's stop before the top's sign-off. `make formal`
 passes with its proof limit raised to 5,400 s (4165128); own-rate-margin passes all 16 corners.
@@ -86,8 +87,8 @@ without the five latest mends.
 Each miss but the record figure stands in `signoff/pending` with its figure and cause.
 
 - The top level of the present RTL has no finished layout and no sign-off run: route-14 was cut
-  off during the top's closing ECO, and route-15's top was stopped in detailed routing
-  (runs/route-15.rst). The flat own checks (own-sta, own-clocks, own-crossings, own-scan,
+  off during the top's closing ECO, and route-15's top layout is finished but its sign-off run
+  and flat checks were stopped unfinished (runs/route-15.rst). The flat own checks (own-sta, own-clocks, own-crossings, own-scan,
   own-ports, own-ir, reset-sweep-gates) and the channel and chip SLVT figures of own-floorplan
   were last run on route-12.
 - The flat clk_core insertion (own-clocks): 596.3 ps at SS against 595 ps on route-12
