@@ -10,10 +10,11 @@ itself in the specification.
 Figures from the layout come from route-12, ``make signoff`` of both levels with the layout
 of commit 410f9f9, and its closing sign-off runs signoff-35 (partition) and signoff-38 (top).
 The RTL has changed since: five more mends (runs/route-15.rst) and a partition narrowed to
-94.392 x 82.35 um, whose route-15 layout passes its sign-off run (signoff-44). No top layout of
-the present RTL is finished, so the top's figures here are of the route-12 design; the die
-outline stays, and the north row of ports, spread from 2 um east of the partition
-to 2 um short of the east edge, will start 4.32 um further west than the table below gives. The hand-off views and the comparison of
+94.392 x 82.35 um, whose route-15 layout passes its sign-off run (signoff-44). The top layout
+of the present RTL (route-15) has no finished sign-off run, so the top's figures here are of
+the route-12 design; the die outline stays, and the north row of ports, spread from 2 um east
+of the partition to 2 um short of the east edge, starts 4.32 um further west in route-15 than
+the table below gives. The hand-off views and the comparison of
 views and flat timing below were last made on route-11 by ``make handoff`` and ``make
 handoff-check``; they are route-9's where it says so. A figure that a later run did not
 measure again keeps the run that
