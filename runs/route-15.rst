@@ -109,7 +109,7 @@ its end (01:26). The closing ECO read setup +27.6 ps (route-12: +7.5 ps) and too
 
 signoff-45, the top's run of ``make signoff`` (``signoff run signoff/barbuda_fhr.toml --record
 -j 9``), and the flat checks beside it started at 01:50. They were stopped unfinished when this
-record was landed, since the session's time for landing had come: the top has a routed and
+record was committed: the top has a routed and
 closed layout with no sign-off verdict, and its flat checks (own-sta, own-clocks,
 own-crossings, own-floorplan, own-scan, reset-sweep-gates, own-ports, own-ir) have no result.
 

@@ -17,7 +17,7 @@ Route-15 (runs/route-15.rst) builds both levels from it by `make signoff RECORD=
 Its partition `fhr_lane`, 92.232 x 80.19 um of core at 58.06% utilization, gives SIGNOFF PASS
 in signoff-44 (`signoff run --record`). Its top level was routed with no violation and closed
 by its ECO (setup +27.6 ps, hold +6.1 ps, shift setup +55.3 ps on the flow's own timing), but
-its sign-off run and the flat checks were stopped unfinished when this record was landed; the top's figures below are route-12's,
+its sign-off run and the flat checks were stopped unfinished when this record was committed; the top's figures below are route-12's,
 whose RTL lacks the five later mends. Route-14 (runs/route-14.rst), the first layout of the
 twelve mends, was cut off by the machine's stop before the top's sign-off. `make formal`
 passes with its proof limit raised to 5,400 s (4165128); own-rate-margin passes all 16 corners.
