@@ -105,7 +105,11 @@ inserted 385 hold buffers. Detailed routing took 2 hours 4 minutes at 12 threads
 violations after the first pass, 3,416 and 2,149 after the next two iterations, and none at
 its end (01:26). The closing ECO read setup +27.6 ps (route-12: +7.5 ps) and took hold from
 +3.8 to +6.1 ps with 14 swaps in its own session, and shift setup from -157.9 to +55.3 ps with
-89 swaps. The top's layout ended at 01:50.
+89 swaps. The top's layout ended at 01:50. ``make top-final-report`` on the final database
+(``route-15/barbuda_fhr-final-report-slow.txt`` and ``-fast.txt``, one corner a session)
+reads clk_core setup +27.6 ps at the slow corner and hold +6.7 ps at the fast corner, no
+negative slack in any clock, 105,656 cells and 14,705 um2 of cells. The pictures are
+``route-15/barbuda_fhr.png`` and ``route-15/barbuda_fhr_placement.png``.
 
 signoff-45, the top's run of ``make signoff`` (``signoff run signoff/barbuda_fhr.toml --record
 -j 9``), and the flat checks beside it started at 01:50. They were stopped unfinished when this

@@ -8,7 +8,7 @@ four antennas into a symbol grid that four AXI4-Stream outputs play to the iFFT.
 ASAP7 with clk_core at 1.0 GHz, four recovered lane clocks, 24 SRAMs, a top level `barbuda_fhr`
 and one lane partition `fhr_lane` placed four times.
 
-![Top level of route-12, placement: the four lane partitions on the west edge with the keep-out between lanes 1 and 2, the eight deskew SRAMs beside them and the sixteen grid SRAMs in four columns](runs/route-12/barbuda_fhr_placement.png)
+![Top level of route-15, placement: the four lane partitions on the west edge with the keep-out between lanes 1 and 2, the eight deskew SRAMs beside them and the sixteen grid SRAMs in four columns](runs/route-15/barbuda_fhr_placement.png)
 
 The design is **not signed off**. The RTL now mends twelve defects found by simulation at the
 top's ports (seven in route-12, five since), and no layout of it has a top-level sign-off run.
