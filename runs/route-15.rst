@@ -114,8 +114,16 @@ negative slack in any clock, 105,656 cells and 14,705 um2 of cells. The pictures
 signoff-45, the top's run of ``make signoff`` (``signoff run signoff/barbuda_fhr.toml --record
 -j 9``), and the flat checks beside it started at 01:50. They were stopped unfinished when this
 record was committed: the top has a routed and
-closed layout with no sign-off verdict, and its flat checks (own-sta, own-clocks,
-own-crossings, own-floorplan, own-scan, reset-sweep-gates, own-ports, own-ir) have no result.
+closed layout with no sign-off verdict. own-sta passed (01:50 to 02:03,
+``route-15/own-sta.txt``): clk_core setup +27.6 ps at SS and hold +6.7 ps at FF, shift mode
+passing too. own-clocks at SS (``route-15/own-clocks-slow.txt``) misses on clk_core skew,
+110.0 ps against 100 ps, while its insertion passes at 564.5 ps (route-12: 596.3 ps, a miss,
+with 98.7 ps of skew): the top's 24 SRAM clock pins arrive first (454.5 ps), the top's
+registers last (477.7 to 564.5 ps), and the partitions' registers at 491.4 to 531.2 ps.
+tx_clk (327.5 ps, 43.0 ps) and rx_clk0 to rx_clk3 (199.5 ps, 14.7 ps) pass, and inside the
+partition clk_core reads 211.1 ps of insertion and 25.4 ps of skew. Its fast corner, and
+own-crossings, own-floorplan, own-scan, reset-sweep-gates, own-ports and own-ir, have no
+result.
 
 Listed weaknesses
 -----------------

@@ -41,8 +41,8 @@ the port.
 The partition's figures are route-15's (runs/route-15.rst): signoff-44 (`--record`) and the own
 floorplan check on the partition alone. The RTL figures of the top (throughput, latency,
 coverage, mutants) are those of the CI rehearsal of 5f9bfd5 (`signoff run --only
-lock,design,bench,coverage,mutants`, ci-15 in runs/route-15.rst). The top's layout figures and
-the flat own checks are route-12's (runs/route-12.rst: signoff-38 with `--record`, and the own
+lock,design,bench,coverage,mutants`, ci-15 in runs/route-15.rst). The top's sign-off figures and
+the flat own checks other than own-sta and own-clocks are route-12's (runs/route-12.rst: signoff-38 with `--record`, and the own
 checks of the run of `make signoff` with the layout of 410f9f9); that layout was built from RTL
 without the five latest mends.
 
@@ -69,9 +69,9 @@ without the five latest mends.
 | top cells | at most 174,000 logic cells | 83,982 | signoff-38 |
 | die area | at most 100,900 um2 | 100,847 um2 (259.2 x 389.07 um) | signoff-38 |
 | top detailed route | no violation | 0 violations, 56 min at 12 threads | route-12 |
-| flat setup and hold, both netlists, SS and FF | not negative | pass; clk_core setup +7.5 ps SS, hold +4.1 ps FF; shift setup +178.2 ps SS | route-12, own-sta |
-| flat clk_core insertion and skew | at most 595 ps and 100 ps | 596.3 ps (miss) and 98.7 ps at SS, 390.0 ps and 75.9 ps at FF | route-12, own-clocks |
-| flat tx_clk, rx_clk insertion and skew | 595 and 100 ps, 350 and 80 ps | pass; tx_clk 342.3 ps and 54.4 ps, rx_clk 200.3 ps and 24.8 ps at SS | route-12, own-clocks |
+| flat setup and hold, both netlists, SS and FF | not negative | pass; clk_core setup +27.6 ps SS, hold +6.7 ps FF, both modes | route-15, own-sta |
+| flat clk_core insertion and skew | at most 595 ps and 100 ps | 564.5 ps and 110.0 ps (miss) at SS; FF not finished | route-15, own-clocks |
+| flat tx_clk, rx_clk insertion and skew | 595 and 100 ps, 350 and 80 ps | pass; tx_clk 327.5 ps and 43.0 ps, rx_clk 199.5 ps and 14.7 ps at SS | route-15, own-clocks |
 | Gray bus crossings, flat, 88 buses | bit skew at most 150 ps, path at most 1.0 ns | all within both at SS and FF (worst 137.1 ps and 254.2 ps) | route-12, own-crossings |
 | channels between partitions | at most 12 um | 6.21 and 5.92 um | route-12, own-floorplan |
 | SLVT share | at most 32% | partition 23.0% (route-15); top 9.9% and chip 15.6% (route-12) | route-15 and route-12, own-floorplan |
@@ -86,17 +86,17 @@ without the five latest mends.
 
 Each miss but the record figure stands in `signoff/pending` with its figure and cause.
 
-- The top level of the present RTL has no finished layout and no sign-off run: route-14 was cut
-  off during the top's closing ECO, and route-15's top layout is finished but its sign-off run
-  and flat checks were stopped unfinished (runs/route-15.rst). The flat own checks (own-sta, own-clocks, own-crossings, own-scan,
-  own-ports, own-ir, reset-sweep-gates) and the channel and chip SLVT figures of own-floorplan
-  were last run on route-12.
-- The flat clk_core insertion (own-clocks): 596.3 ps at SS against 595 ps on route-12
-  (route-9: 551.6 ps, route-10: 631.0 ps, route-11: 604.4 ps, route-13: 601.6 ps); the skew
-  passed on route-12 (98.7 ps at SS, 75.9 ps at FF). The register tree is delayed until its
-  median meets the partitions' registers. In route-15 the partitions' registers sit at
-  533.2 ps on the placement estimate (route-12: 565.3 ps) and the global route read the top's
-  median at 580.8 ps (646.6 ps), but no flat figure exists yet.
+- The top level of the present RTL has no finished sign-off run: route-14 was cut off during
+  the top's closing ECO, and route-15's top layout is finished (routed with no violation) but
+  its sign-off run signoff-45 and the flat checks were stopped unfinished (runs/route-15.rst).
+  own-sta passed and own-clocks missed at SS (below); own-crossings, own-scan, own-ports,
+  own-ir, reset-sweep-gates and the channel and chip SLVT figures of own-floorplan were last
+  run on route-12.
+- The flat clk_core skew (own-clocks, route-15 at SS): 110.0 ps against 100 ps, while the
+  insertion, 564.5 ps, now passes (route-12 missed the insertion at 596.3 ps with 98.7 ps of
+  skew). The earliest sinks are the top's SRAM clock pins (454.5 ps), the latest the top's
+  registers (564.5 ps; their own spread is 86.8 ps), and the partitions' registers sit at 491.4
+  to 531.2 ps. tx_clk and rx_clk pass; the fast corner was not finished.
 - The correction rounds of the tree step on the placement estimate do not settle once the leaf
   hooks are in; the pad rounds on the global route brought route-12's pins to within 28.1 ps of
   their targets.
