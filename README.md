@@ -68,7 +68,7 @@ without the five latest mends.
 | top port skew at port registers | 50 ps | 11.4 ps | signoff-38 |
 | top cells | at most 174,000 logic cells | 83,982 | signoff-38 |
 | die area | at most 100,900 um2 | 100,847 um2 (259.2 x 389.07 um) | signoff-38 |
-| top detailed route | no violation | 0 violations, 56 min at 12 threads | route-12 |
+| top detailed route | no violation | 0 violations, 2 h 4 min at 12 threads | route-15 |
 | flat setup and hold, both netlists, SS and FF | not negative | pass; clk_core setup +27.6 ps SS, hold +6.7 ps FF, both modes | route-15, own-sta |
 | flat clk_core insertion and skew | at most 595 ps and 100 ps | 564.5 ps and 110.0 ps (miss) at SS; FF not finished | route-15, own-clocks |
 | flat tx_clk, rx_clk insertion and skew | 595 and 100 ps, 350 and 80 ps | pass; tx_clk 327.5 ps and 43.0 ps, rx_clk 199.5 ps and 14.7 ps at SS | route-15, own-clocks |
