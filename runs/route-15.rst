@@ -150,7 +150,8 @@ Found while making the five mends and their tests, and not mended:
   sign-off bench. Partition survivors 0 and 97 are not traced. Partition control survivor 108 (``missed`` set only in
   cycles with no block) is caught by ``repeat_lanes`` (a patched bench with the mutant in slot
   2 of every lane missed the repeat on lanes 7, 16, 17 and 18, and in every slot on all 20;
-  the same bench without it passes), which ``make marker-lock-selftest`` now holds; the
+  the same bench without it passes), which ``make marker-lock-selftest`` now holds (run end to end after d11c385: MARKER LOCK
+  SELF-TEST PASSED, the three mutants failing in both their slot and every slot); the
   sign-off bench still lets it live.
 - The netlist four-state check's load step (019d762) rests on Yosys's cell models at zero
   delay and takes the unknown inputs of a flop's cone as independent; about 3,486 FIFO flops
