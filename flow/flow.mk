@@ -150,13 +150,14 @@ top-final-report:
 # CLOSING ECO
 # Threshold swaps on the routed database, against its extracted parasitics, as a variant of
 # its own whose 6_1_fill.odb the stock final steps then take to 6_final and GDS. At the top,
-# swaps for shift-mode setup come first (eco_shift.tcl), each step with a database of its own.
-# FHR_TOP_ECO_ROUTE=1 puts a routed ECO ahead of them (eco_route.tcl): buffers at the
+# swaps on the SRAM clock branches (eco_clock.tcl) and then swaps for shift-mode setup
+# (eco_shift.tcl) come first, each step with a database of its own.
+# FHR_TOP_ECO_ROUTE=1 puts a routed ECO in place of the clock swaps (eco_route.tcl): buffers at the
 # partitions' clock pins, two clock tree edits, repair of slew, setup and hold with new cells,
 # and the router on the changed nets. It never ran to its end (runs/eco-1.rst), and the tree
 # step now makes its clock edits (tree_edits.tcl), so it is off by default.
 FHR_TOP_ECO_ROUTE ?= 0
-TOP_ECO_BASE = $(if $(filter 1,$(FHR_TOP_ECO_ROUTE)),6_0_eco_routed,6_0_eco_start)
+TOP_ECO_BASE = $(if $(filter 1,$(FHR_TOP_ECO_ROUTE)),6_0_eco_routed,6_0_eco_clock)
 
 FHR_ECO_ARGS = FLOW_VARIANT=eco FHR_ECO_MAX_SLEW=290 FHR_ECO_HOLD_MARGIN=6 FHR_ECO_SETUP_MARGIN=5
 FHR_ECO_ROUTE_ARGS = FLOW_VARIANT=eco FHR_ECO_SLEW_MARGIN=15 FHR_ECO_SETUP_MARGIN=15 \
@@ -169,6 +170,7 @@ FHR_ECO_FIX_ARGS = FLOW_VARIANT=eco FHR_ECO_INPUT=6_0_eco_swapped FHR_ECO_SPEF=6
                    FHR_ECO_DRC_REPORT=$(TOP_BUILD)/reports/asap7/barbuda_fhr/$(FLOW_VARIANT)/5_route_drc.rpt \
                    FHR_ECO_HOLD_MARGIN=5 FHR_ECO_NEIGHBOUR=1 FHR_ECO_SLEW_MARGIN=2 \
                    FHR_ECO_TIMING_TCL=$(FHR_ROOT)/flow/barbuda_fhr/route_hook.tcl
+FHR_ECO_CLOCK_ARGS = FLOW_VARIANT=eco FHR_ECO_MAX_SLEW=290 FHR_ECO_CLOCK=clk_core FHR_ECO_CLOCK_MARGIN=2
 FHR_ECO_SHIFT_ARGS = FLOW_VARIANT=eco FHR_ECO_SETUP_MARGIN=5 FHR_ECO_HOLD_MARGIN=6 \
                      FHR_ECO_SHIFT_SDC=$(FHR_ROOT)/constraints/barbuda_fhr.shift.sdc
 
@@ -205,6 +207,14 @@ $(TOP_FINAL)/6_0_eco_start.odb: $(TOP_RESULTS)/6_final.odb
 $(TOP_FINAL)/6_0_eco_routed.odb: $(TOP_FINAL)/6_0_eco_start.odb
 	rm -f $@
 	$(TOP_ORFS) $(FHR_ECO_ROUTE_ARGS) run RUN_SCRIPT=$(FHR_ROOT)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
+	test -s $@
+
+# SRAM clock pins that the tree step left ahead of the top's earliest register are delayed by
+# threshold swaps on their own branches (eco_clock.tcl), so that they stay inside the clock's skew.
+$(TOP_FINAL)/6_0_eco_clock.odb: $(TOP_FINAL)/6_0_eco_start.odb
+	rm -f $@
+	$(TOP_ORFS) $(FHR_ECO_CLOCK_ARGS) FHR_ECO_INPUT=6_0_eco_start \
+	  run RUN_SCRIPT=$(FHR_ROOT)/flow/lib/eco_clock.tcl RUN_LOG_NAME_STEM=6_0_eco_clock
 	test -s $@
 
 $(TOP_FINAL)/6_0_eco_shift.odb: $(TOP_FINAL)/$(TOP_ECO_BASE).odb
