@@ -16,6 +16,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FHR_SDC)
 read_spef $::env(RESULTS_DIR)/$start.spef
 
+set block [ord::get_db_block]
 set clock $::env(FHR_ECO_CLOCK)
 set margin $::env(FHR_ECO_CLOCK_MARGIN)
 set max_slew $::env(FHR_ECO_MAX_SLEW)
@@ -148,6 +149,48 @@ set times [lsort -real [lmap pin [concat $registers $srams] {fhr_arrival $pin}]]
 puts [format "ECO clock after: %d swaps, %d SRAM pins still under the floor; %s sinks from %.1f to %.1f ps (%.1f ps); setup %.1f ps, hold %.1f ps" \
         $swaps $unmet $clock [lindex $times 0] [lindex $times end] \
         [expr {[lindex $times end] - [lindex $times 0]}] [worst_slack -max] [worst_slack -min]]
+
+# SUPPLY HOT SPOTS
+# Route-16's sign-off run found the top's static IR drop over 1.5% at two spots beside a grid
+# SRAM, where the rows end at the macro: VDD 1.507% at (169.7, 283.8) and VSS 1.560% at
+# (178.6, 306.7). Clock cells dominate the standard cells' current there (about 200 uW in 8 x
+# 8 um at the VDD spot, two thirds of it internal power). Within FHR_ECO_IR_REACH um of each
+# spot in FHR_ECO_IR_SPOTS (x y pairs in um), the SLVT clock cells below the tree's upper nodes
+# (leaf buffers, the tree step's hook, repeater and pad buffers, and the tree builder's dummy
+# loads) take FHR_ECO_IR_FLAVOR, whose internal power is lower (RVT: about 0.63 times SLVT's
+# for BUFx12 at TT). The upper nodes (clkbuf_N_M) are left as they are: with the level-7
+# nodes swapped too, a trial on route-16 read hold -2.3 ps at FF. The leaf-level swaps read
+# hold +3.9 ps at FF there, which the closing swaps take up.
+set ir_swaps 0
+if {[info exists ::env(FHR_ECO_IR_SPOTS)] && [llength $::env(FHR_ECO_IR_SPOTS)]} {
+  set reach [expr {$::env(FHR_ECO_IR_REACH) * [$block getDbUnitsPerMicron]}]
+  set flavor $::env(FHR_ECO_IR_FLAVOR)
+  puts [format "ECO supply spots before: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![string match clk* $name] || [regexp {^clkbuf_[0-9]+_} $name] ||
+        ![regsub {_ASAP7_75t_SL$} $master "_ASAP7_75t_$flavor" target]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set near 0
+    foreach {sx sy} $::env(FHR_ECO_IR_SPOTS) {
+      set sx [expr {$sx * [$block getDbUnitsPerMicron]}]
+      set sy [expr {$sy * [$block getDbUnitsPerMicron]}]
+      if {abs($x - $sx) <= $reach && abs($y - $sy) <= $reach} {
+        set near 1
+      }
+    }
+    if {!$near || [get_lib_cells -quiet */$target] eq ""} {
+      continue
+    }
+    fhr_replace $inst $target
+    incr ir_swaps
+    puts "ECO supply spots: $name $master -> $target"
+  }
+  puts [format "ECO supply spots after: %d swaps; setup %.1f ps, hold %.1f ps" $ir_swaps [worst_slack -max] [worst_slack -min]]
+}
 
 orfs_write_db $::env(RESULTS_DIR)/6_0_eco_clock.odb
 file copy -force $::env(RESULTS_DIR)/$start.sdc $::env(RESULTS_DIR)/6_0_eco_clock.sdc
