@@ -26,7 +26,7 @@ module fhr_txpath #(
   output logic             ev_idle_deleted     // one pulse per deleted block
 );
 
-  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_DEPTH = 16;
   localparam int HYSTERESIS  = 3;
   localparam int HISTORY     = 6;
   localparam int IDLE_RAISE  = 1;     // blocks of line time added while no relay pair arrives
@@ -129,7 +129,7 @@ module fhr_txpath #(
   logic [HISTORY-1:0][1:0] history;
   logic [3:0]           history_sum;
   logic [9:0]           fill_estimate;
-  logic [3:0]           queue_count;
+  logic [4:0]           queue_count;
   logic [4:0]           lane_next;
   logic [1:0]           emit_count;
   logic [1:0]           a_count;
@@ -152,7 +152,7 @@ module fhr_txpath #(
   // so the insert decision is blind to one cycle of its own output only.
   logic [9:0] fill_next;
 
-  assign fill_next = 10'(level_sum) + 10'(history_sum) + 10'(a_count) + {5'd0, queue_count, 1'b0};
+  assign fill_next = 10'(level_sum) + 10'(history_sum) + 10'(a_count) + {4'd0, queue_count, 1'b0};
 
   always_ff @(posedge clk_core) begin
     if (!ready) begin
@@ -181,8 +181,9 @@ module fhr_txpath #(
   logic [5:0]  excess;
   logic [1:0]  deleted;
 
-  assign lane_sum   = 6'(lane_next) + {1'b0, queue_count, 1'b0};
-  assign lane_input = (lane_sum >= 6'(ROUND)) ? 5'(lane_sum - 6'(ROUND)) : 5'(lane_sum);
+  assign lane_sum   = 6'(lane_next) + {queue_count, 1'b0};
+  assign lane_input = (lane_sum >= 6'(2 * ROUND)) ? 5'(lane_sum - 6'(2 * ROUND)) :
+                      (lane_sum >= 6'(ROUND))     ? 5'(lane_sum - 6'(ROUND)) : 5'(lane_sum);
   assign target     = 10'(NEED[7*lane_input +: 7]) + (reserve ? 10'(ROUND + HOLE_EXTRA) : 10'd0);
   assign target_low = 10'(idle_supply ? NEED_IDLE[7*lane_input +: 7] : NEED_LOW[7*lane_input +: 7]) +
                       (reserve ? 10'(ROUND + HOLE_EXTRA) : 10'd0);
@@ -235,11 +236,13 @@ module fhr_txpath #(
   end
 
   // INSERTION QUEUE
-  // Pairs that arrive while idles are being inserted wait here, so a whole round
-  // can be inserted in a short gap.
+  // Pairs that arrive while idles are being inserted wait here. A window with one frame boundary
+  // must build the whole reserve in that one gap: from the insert threshold that is 30 blocks
+  // and the stagger swing, about 18 pairs, of which 16 waiting pairs let about 20 be inserted at
+  // 0.78 arriving pairs a cycle.
   logic [ENTRY-1:0] queue_entry [QUEUE_DEPTH];
-  logic [2:0]       queue_write;
-  logic [2:0]       queue_read;
+  logic [3:0]       queue_write;
+  logic [3:0]       queue_read;
   logic [ENTRY-1:0] queue_head;
   logic [ENTRY-1:0] input_entry;
   logic             queue_push;
@@ -261,12 +264,12 @@ module fhr_txpath #(
       queue_count <= '0;
     end else begin
       if (queue_push) begin
-        queue_write <= queue_write + 3'd1;
+        queue_write <= queue_write + 4'd1;
       end
       if (queue_pop) begin
-        queue_read <= queue_read + 3'd1;
+        queue_read <= queue_read + 4'd1;
       end
-      queue_count <= queue_count + 4'(queue_push) - 4'(queue_pop);
+      queue_count <= queue_count + 5'(queue_push) - 5'(queue_pop);
     end
   end
 
@@ -293,7 +296,7 @@ module fhr_txpath #(
   logic [4:0]       a_lane_second;
   logic             a_row_done;
 
-  assign from_queue      = (queue_count != 4'd0);
+  assign from_queue      = (queue_count != 5'd0);
   assign source          = from_queue ? queue_head : input_entry;
   assign source_valid    = from_queue || rel_valid;
   assign source_data[0]  = source[65:0];
@@ -317,7 +320,7 @@ module fhr_txpath #(
   // FIFOs must keep room for the blocks that arrive while the start crosses to tx_clk.
   assign insert    = ready && fill_low && (in_gap || waiting || joined || start_held) &&
                      (tx_start_core || row_pending) &&
-                     (!rel_valid || (queue_count != 4'(QUEUE_DEPTH)));
+                     (!rel_valid || (queue_count != 5'(QUEUE_DEPTH)));
   assign take_pair = ready && source_valid && (!insert || drop_pair);
   assign adapting  = tx_start_core && !waiting;
 
