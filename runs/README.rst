@@ -213,6 +213,27 @@ hold at the fast corner. Each run that decided something has a record here.
      - 0
      - 0 (router, both levels)
      - fhr_lane 4,264
+   * - route-16
+     - route-15's layouts with the top's closing ECO run again at 99ab286, whose new clock
+       step delays five early SRAM clock pins (8 swaps): own-clocks passes (flat clk_core skew
+       86.7 ps at SS), own-sta passes; signoff-47 SIGNOFF FAIL on ir (VDD 1.507%, VSS 1.560%)
+       and rtl (which passes 7 of 7 when run again alone), electrical open on the 'tool:' row
+     - barbuda_fhr +27.6 (sign-off)
+     - 0
+     - barbuda_fhr +6.7 at FF (sign-off)
+     - 0
+     - 0 (router); sign-off drc passes
+     - barbuda_fhr 14,705
+   * - route-17
+     - route-16 with the clock step's second part at 5ba7a51: 65 SLVT leaf-level clock cells
+       within 10 um of the two drop spots to RVT: signoff-48 SIGNOFF OPEN, every check
+       passing but electrical, open on the 'tool:' row alone (IR drop VDD 1.470%, VSS 1.485%)
+     - barbuda_fhr +27.5 (sign-off)
+     - 0
+     - barbuda_fhr +6.8 at FF (sign-off)
+     - 0
+     - 0 (router); sign-off drc passes
+     - barbuda_fhr 14,705
 
 Hold is shown before the clock tree for the placed runs, which the tree step repairs.
 Testbench runs:
@@ -265,6 +286,8 @@ Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `route-1 <route-1.r
 `route-12 <route-12.rst>`_ (with signoff-32 to check-39, signoff-40, handoff-41, release-42 and route-13),
 `route-14 <route-14.rst>`_ (with signoff-43),
 `route-15 <route-15.rst>`_ (with ci-15, signoff-44 and the unfinished signoff-45),
+`route-16 <route-16.rst>`_ (with signoff-47 and the stopped signoff-46),
+`route-17 <route-17.rst>`_ (with signoff-48),
 `bench-1 <bench-1.rst>`_,
 `bench-2 <bench-2.rst>`_, `coverage-1 <coverage-1.rst>`_, `bench-3 <bench-3.rst>`_,
 `bench-5 <bench-5.rst>`_.
