@@ -134,6 +134,12 @@ export FHR_BALANCE_BUFFER = BUFx4_ASAP7_75t_SL
 # SLVT tree buffers: LVT ones gave the partition 274 ps of clk_core insertion against its
 # 250 ps share, SLVT 242 ps, with the same 20 ps of skew at the placement estimate.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+# Register clusters of up to 30 sinks within 60 um. Left to choose, the tree builder took clusters
+# of 10 on the placement with the 16-pair insertion queue, and 150 leaf buffers stood over 80 um
+# from their drivers (route-15: 24), which the tree step hooks far up the tree: the top's
+# median came to 685.9 ps on the global route. With 30 and 60 there are 23.
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 60
 # Hold is repaired with 15 ps to spare: flat timing reads a partition's hold 4 to 6 ps worse than
 # its own view, and the SRAM inputs carry their own 50 ps hold in Liberty.
 export HOLD_SLACK_MARGIN = 15
