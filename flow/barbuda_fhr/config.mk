@@ -104,8 +104,11 @@ export FHR_PARTITION_CLOCK_LATENCY = 204
 # The delay aims the top's median this far ahead of the partitions' registers, and pads on the
 # global route bring the partitions' pins to it (clock.tcl). A trial that aimed at them read the
 # top's registers 45 ps after the partitions' on the global route, since the hooks, pads and
-# edits that follow load the register tree and add to it.
-export FHR_PARTITION_CLOCK_MARGIN = 20
+# edits that follow load the register tree and add to it. On the clusters below the register
+# tree grew about 113 ps from the estimate to the global route (route-15: 64 ps), so the margin is
+# 75 ps: one delay buffer, the top's median at 592.9 ps on the global route. With 20 ps there
+# were three and 646.3 ps; with none the partitions' registers stood 77 ps after the median.
+export FHR_PARTITION_CLOCK_MARGIN = 75
 # Tree edits after the tree (tree_edits.tcl): a partition clock pin further than 20 um from its
 # driver gets a BUFx12 beside it, a register clock pin 25 um from an upper tree net's driver moves
 # to a leaf net, registers more than 60 um from their leaf buffer get a leaf buffer of their own,
