@@ -2,9 +2,9 @@
 # Runs of the system bench beyond the sign-off bench's twelve: the skew run over 20 marker
 # intervals and three seeds, the lane slip run over three intervals and three seeds, the
 # long-frame run, the short-frame runs, the one-PRB section burst after a realignment over
-# eight seeds, the marker-hole runs and the reset run with its clears watched. Each run passes
-# when it prints BENCH PASS, no BENCH FAIL and no clear off its clock's edges, and ends without
-# error; the script fails on any other run, and on a bench that does not build.
+# eight seeds, the marker-hole and one-gap runs and the reset run with its clears watched. Each
+# run passes when it prints BENCH PASS, no BENCH FAIL and no clear off its clock's edges, and ends
+# without error; the script fails on any other run, and on a bench that does not build.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 out=build/sweep
@@ -105,6 +105,15 @@ run barbuda_fhr_tb "joined,ppm=-100,ami=1200,skew=180ns,seed=6" +test=joined +pp
   +seed=6
 run barbuda_fhr_tb "holes,joined,skew=115ns,seed=4" +test=holes +seed=4 +frame_min=64 +frame_bytes=9600 +gap_min=0 \
   +gap_max=2 +ami=705 +ppm=-90 +skew_bits=593
+
+# One idle block as the only frame boundary in each reserve window, a 907-block frame across the
+# hole, F at the insert threshold as the window opens, -100 ppm and 70.5 ns of skew, over 12 marker
+# rounds at AM_INTERVAL 1,360, 1,200 and 2,000. With 8 queued pairs these underflowed after a hole
+# or left under 1.06 blocks of relay read slack.
+run barbuda_fhr_tb "one_gap,seed=9" +test=one_gap +seed=9
+run barbuda_fhr_tb "one_gap,seed=12" +test=one_gap +seed=12
+run barbuda_fhr_tb "one_gap,ami=1200,seed=2" +test=one_gap +ami=1200 +seed=2
+run barbuda_fhr_tb "one_gap,ami=2000,seed=2" +test=one_gap +ami=2000 +seed=2
 
 run barbuda_fhr_tb clear-edges +test=resets +seed=1
 exit $status

@@ -681,6 +681,13 @@ module barbuda_fhr_tb;
         ami = 900;
         skew_floor_ns = 0.0;
       end
+      // 70.5 ns of lane skew
+      "one_gap": begin
+        ppm = -100;
+        ami = 1360;
+        skew_bits = 364;
+        skew_floor_ns = 0.0;
+      end
       default: ;
     endcase
     if ($value$plusargs("ppm=%d", value))
@@ -807,6 +814,7 @@ module barbuda_fhr_tb;
       "mac_writes": test_mac_writes();
       "short_runts": test_short_runts();
       "joined": test_joined();
+      "one_gap": test_one_gap();
       "bad_marker": test_bad_marker();
       "repeat_lanes": test_repeat_lanes();
       default: fail($sformatf("unknown test %s", test_name));
@@ -1143,6 +1151,194 @@ module barbuda_fhr_tb;
       fail($sformatf("%0d frames lost, cut or resent, or south restarts", losses));
     if (u_north.frames_spanning_marker == 0)
       fail("no frame spanned a north marker");
+  endtask
+
+  // ONE BOUNDARY IN THE RESERVE WINDOW
+  // The north stream is laid out block by block from the first frame on. Before every north
+  // marker a 911-block frame ends in the pair of the next start 66 rows before the hole, just
+  // outside the reserve window. The next frame ends 26 rows before the hole with one idle block,
+  // paired with the next start, and this is the only boundary in the window. A 907-block frame
+  // then runs across the hole and a 368-block frame follows with no idle block. The boundary
+  // moves one pair along the row each round, so that it meets every phase of the relay's pair
+  // arrivals.
+  //
+  // From the hole on, frames follow one another with no idle block until a pause of 60 idle
+  // blocks, 200 rows after it, and then frames of up to 9,600 bytes zero to two idle blocks apart
+  // fill the interval. The pause comes after the south marker round, so its 20 blocks and the
+  // reserve's surplus are deleted at once, down to the target. With idles in every gap they are
+  // deleted only to the delete threshold, and at AM_INTERVAL 1,360 the -100 ppm drift then leaves
+  // F above the insert threshold when the next window opens.
+  localparam real RELAY_SLACK_BLOCKS = 1.06;
+  localparam int FILL_AT_THRESHOLD = 42;     // insert threshold of 40 and two blocks of stagger swing
+
+  fhr_frame placed_frames [$];
+  longint placed_start [$];
+
+  task automatic place_frame(int blocks, int gap, inout longint cursor);
+    fhr_frame frame;
+    int length;
+    length = 8 * (blocks - 2) + $urandom_range(0, 7);
+    if (length > 9600)
+      length = 9600;
+    frame = plain_frame(next_serial, 1'b0, length, 1'b0);
+    next_serial++;
+    frame.gap_after = gap;
+    pace(2);
+    send_frame(frame);
+    placed_frames.push_back(frame);
+    placed_start.push_back(cursor);
+    cursor += blocks + gap;
+  endtask
+
+  // Frames of 600 to 1,202 blocks up to the next placed start, the last followed by last_gap idle blocks
+  task automatic place_fill(inout longint cursor, input longint next_start, input int gap_max, input int last_gap);
+    longint left;
+    int blocks;
+    int gap;
+    while (cursor < next_start) begin
+      left = next_start - cursor;
+      gap = $urandom_range(0, gap_max);
+      if (left > 2400 + last_gap) begin
+        blocks = $urandom_range(600, 1202);
+      end else if (left > 1202 + last_gap) begin
+        blocks = (left - gap - last_gap) / 2;
+      end else begin
+        gap = last_gap;
+        blocks = left - gap;
+      end
+      place_frame(blocks, gap, cursor);
+    end
+  endtask
+
+  task automatic test_one_gap();
+    int rounds;
+    int joined_row;
+    int gap_row;
+    int pause_row;
+    int pause_blocks;
+    longint interval_blocks;
+    longint cursor;
+    longint hole;
+    longint first_hole;
+    int misplaced;
+    int restarts;
+    int realigns;
+    int losses;
+    int fcs;
+    int record;
+    int met;
+    real worst;
+    real offset;
+    real south_offset;
+    string south;
+    rounds = 12;
+    joined_row = 66;
+    gap_row = 26;
+    pause_row = 200;
+    pause_blocks = 60;
+    void'($value$plusargs("rounds=%d", rounds));
+    void'($value$plusargs("joined_row=%d", joined_row));
+    void'($value$plusargs("gap_row=%d", gap_row));
+    void'($value$plusargs("pause_row=%d", pause_row));
+    void'($value$plusargs("pause_blocks=%d", pause_blocks));
+    traffic_bad_percent = 0;
+    hole_watch = 1'b1;
+    interval_blocks = 20 * ami;
+    if (interval_blocks - 20 * pause_row - pause_blocks - 20 * joined_row - 911 < 1300 ||
+        20 * (pause_row - gap_row) - 907 - 368 < 1300 || gap_row >= joined_row) begin
+      fail($sformatf("AM_INTERVAL %0d leaves no room for the layout", ami));
+      return;
+    end
+    bring_up();
+
+    // Hole m falls before data block m * interval_blocks of the north stream. The first frame
+    // starts the next row, since nothing else is queued.
+    @(posedge rx_clk0);
+    cursor = u_north.data_blocks_sent;
+    first_hole = cursor / interval_blocks + 1;
+    if (first_hole * interval_blocks - 20 * joined_row - 911 - cursor < 1300)
+      first_hole++;
+    for (longint m = first_hole; m < first_hole + rounds; m++) begin
+      hole = m * interval_blocks;
+      if (m > first_hole)
+        place_fill(cursor, hole - interval_blocks + 20 * pause_row, 0, pause_blocks);
+      place_fill(cursor, hole - 20 * joined_row - 910, 2, $urandom_range(0, 2));
+      place_frame(911, 0, cursor);
+      place_frame(20 * (joined_row - gap_row) - 1 + 2 * ((m - first_hole) % 10), 1, cursor);
+      place_frame(907, 0, cursor);
+      place_frame(368, 0, cursor);
+    end
+    drain(20000.0);
+    final_checks();
+
+    misplaced = 0;
+    foreach (placed_frames[i])
+      if (placed_frames[i].start_block != placed_start[i]) begin
+        misplaced++;
+        if (misplaced <= 3)
+          $display("one_gap: frame %0d started at block %0d, placed at %0d", placed_frames[i].serial,
+                   placed_frames[i].start_block, placed_start[i]);
+      end
+
+    // Each hole's reserve window, found by the time the north model made the marker round
+    worst = 1.0e9;
+    met = 0;
+    for (longint m = first_hole; m < first_hole + rounds; m++) begin
+      record = -1;
+      for (int r = 0; r < hole_time.size(); r++) begin
+        offset = hole_time[r] - u_north.round_times[m - 1];
+        if (offset >= 0.0 && offset < 2000.0)
+          record = r;
+      end
+      if (record < 0) begin
+        fail($sformatf("no reserve window seen before hole %0d", m));
+        continue;
+      end
+      south_offset = 1.0e9;
+      foreach (south_marker_times[i]) begin
+        offset = south_marker_times[i] - hole_time[record];
+        if ((offset < 0.0 ? -offset : offset) < (south_offset < 0.0 ? -south_offset : south_offset))
+          south_offset = offset;
+      end
+      if (south_offset < 20000.0 && south_offset > -20000.0)
+        south = $sformatf("south marker round %0.0f ns from the hole", south_offset);
+      else
+        south = "no south marker round within 20 us";
+      $display("one_gap: hole %0d at %0.0f ns: F %0d at the window, %0d pairs inserted from F %0d, up to %0d before the hole, lowest %0d after it, relay slack %0.2f blocks, %0d slot underflows, %s",
+               m, hole_time[record], window_fill[record], window_pairs[record], insert_fill[record],
+               window_fill_high[record], hole_fill_low[record], hole_slack[record], hole_underflows[record],
+               south);
+      if (hole_slack[record] < worst)
+        worst = hole_slack[record];
+      if (window_fill[record] <= FILL_AT_THRESHOLD && window_pairs[record] > 0)
+        met++;
+    end
+
+    read_counter(REG_TX_RESTARTS, restarts);
+    read_counter(REG_REALIGNS, realigns);
+    read_counter(REG_FCS_ERRORS, fcs);
+    losses = u_south.frames_lost + u_south.duplicates + u_south.frames_cut + u_south.sync_losses +
+             u_south.idle_restarts;
+    $display("one_gap: %0d frames over %0d marker rounds, %0d spanning a north marker, skew %0.1f ns, %0d ppm, AM_INTERVAL %0d",
+             u_north.frames_sent, rounds, u_north.frames_spanning_marker, applied_skew_ns(), ppm, ami);
+    $display("one_gap: TX_RESTARTS %0d, REALIGNS %0d, FCS_ERRORS %0d, %0d frames checked, %0d losses and %0d FCS errors at the south model",
+             restarts, realigns, fcs, u_south.frames_checked, losses, u_south.fcs_errors);
+    $display("one_gap: %0d of %0d windows opened with F at the insert threshold, lowest relay slack after a hole %0.2f blocks",
+             met, rounds, worst);
+    if (misplaced != 0)
+      fail($sformatf("%0d frames started away from their placed block", misplaced));
+    if (restarts != 0)
+      fail($sformatf("TX_RESTARTS reads %0d", restarts));
+    if (realigns != 0)
+      fail($sformatf("REALIGNS reads %0d", realigns));
+    if (fcs != 0 || u_south.fcs_errors != 0)
+      fail($sformatf("FCS_ERRORS reads %0d, %0d bad FCS at the south model", fcs, u_south.fcs_errors));
+    if (losses != 0)
+      fail($sformatf("%0d frames lost, cut or resent, or south restarts", losses));
+    if (worst < RELAY_SLACK_BLOCKS)
+      fail($sformatf("relay read slack after a hole %0.2f blocks, below %0.2f", worst, RELAY_SLACK_BLOCKS));
+    if (2 * met < rounds)
+      fail($sformatf("only %0d of %0d reserve windows opened with F at the insert threshold", met, rounds));
   endtask
 
   // RESETS

@@ -14,6 +14,11 @@ package fhr_tb_margin_pkg;
   realtime relay_since;
   realtime start_time = -1.0e9;
   bit reported = 1'b0;
+  bit enabled = 1'b0;               // set by +margin
+
+  function automatic bit timing();
+    return enabled || fhr_tb_pkg::hole_watch;
+  endfunction
 endpackage
 
 // ADAPTER STATE
@@ -21,16 +26,30 @@ endpackage
 // 100 ns, with no pause of 16 cycles, which covers the blocks in flight. Otherwise, during
 // start-up and while the north port is down, the south lanes run on inserted idles alone.
 module fhr_tb_margin_adapter (
-  input  logic clk_core,
-  input  logic adapting,
-  input  logic rel_valid,
-  input  logic tx_start_core
+  input  logic       clk_core,
+  input  logic       adapting,
+  input  logic       rel_valid,
+  input  logic       tx_start_core,
+  input  logic       reserve,
+  input  logic       insert,
+  input  logic [9:0] fill_estimate
 );
   import fhr_tb_margin_pkg::*;
+  import fhr_tb_pkg::hole_time, fhr_tb_pkg::window_fill, fhr_tb_pkg::insert_fill, fhr_tb_pkg::window_pairs,
+         fhr_tb_pkg::window_fill_high, fhr_tb_pkg::hole_fill_low, fhr_tb_pkg::hole_slack,
+         fhr_tb_pkg::hole_underflows;
 
   int quiet = 16;
   bit flowing;
   logic started;
+  bit in_window;
+  int window_cycles;
+  int hole_cycles;
+  int last;
+
+  initial
+    if ($test$plusargs("margin"))
+      enabled = 1'b1;
 
   always @(posedge clk_core) begin
     if (rel_valid)
@@ -46,6 +65,46 @@ module fhr_tb_margin_adapter (
     started = tx_start_core;
   end
 
+  // RESERVE WINDOWS
+  always @(posedge clk_core) begin
+    if (timing()) begin
+      if (reserve && !in_window) begin
+        hole_time.push_back(-1.0);
+        window_fill.push_back(fill_estimate);
+        insert_fill.push_back(-1);
+        window_pairs.push_back(0);
+        window_fill_high.push_back(0);
+        hole_fill_low.push_back(1023);
+        hole_slack.push_back(1.0e9);
+        hole_underflows.push_back(0);
+        window_cycles = 0;
+      end
+      last = hole_time.size() - 1;
+      if (reserve && last >= 0) begin
+        window_cycles++;
+        if (window_cycles <= 32 && fill_estimate < window_fill[last])
+          window_fill[last] = fill_estimate;
+        if (insert) begin
+          window_pairs[last]++;
+          if (insert_fill[last] < 0)
+            insert_fill[last] = fill_estimate;
+        end
+        if (insert_fill[last] >= 0 && fill_estimate > window_fill_high[last])
+          window_fill_high[last] = fill_estimate;
+      end
+      if (!reserve && in_window && last >= 0) begin
+        hole_time[last] = $realtime;
+        hole_cycles = 300;
+      end
+      if (hole_cycles > 0 && last >= 0) begin
+        hole_cycles--;
+        if (fill_estimate < hole_fill_low[last])
+          hole_fill_low[last] = fill_estimate;
+      end
+      in_window = reserve;
+    end
+  end
+
 endmodule
 
 // TX FIFO READ SLACK
@@ -54,7 +113,7 @@ endmodule
 // at edge E therefore needed the write before edge E-3, and the time left before that edge is
 // the read's slack. The smallest slack of a run, in blocks of the line rate (320 bits a tx_clk
 // cycle), is the fill that the adapter could have lost without an underflow. The monitor runs
-// with +margin only.
+// with +margin, or in a run that sets hole_watch.
 module fhr_tb_margin #(
   parameter int WIDTH = 66,
   parameter int DEPTH = 6
@@ -68,13 +127,10 @@ module fhr_tb_margin #(
 );
   import fhr_tb_margin_pkg::*;
 
-  bit enabled;
   real trace_below = 0.0;           // +margin_trace=BLOCKS prints every read under that slack
 
-  initial begin
-    enabled = $test$plusargs("margin");
+  initial
     void'($value$plusargs("margin_trace=%f", trace_below));
-  end
 
   if (WIDTH == 66) begin : g_transmit
     realtime written [DEPTH];
@@ -84,12 +140,12 @@ module fhr_tb_margin #(
     int kind;
 
     always @(posedge wr_clk) begin
-      if (enabled && wr_take)
+      if (timing() && wr_take)
         written[wr_address] = $realtime;
     end
 
     always @(posedge rd_clk) begin
-      if (enabled) begin
+      if (timing()) begin
         edge_time[0] = edge_time[1];
         edge_time[1] = edge_time[2];
         edge_time[2] = edge_time[3];
@@ -115,12 +171,15 @@ module fhr_tb_margin #(
             worst_ns[kind] = slack;
             worst_blocks[kind] = blocks;
           end
+          if (kind == 0 && fhr_tb_pkg::after_hole() &&
+              blocks < fhr_tb_pkg::hole_slack[fhr_tb_pkg::hole_slack.size() - 1])
+            fhr_tb_pkg::hole_slack[fhr_tb_pkg::hole_slack.size() - 1] = blocks;
         end
       end
     end
 
     final begin
-      if (enabled && !reported) begin
+      if (timing() && !reported) begin
         reported = 1'b1;
         $display("margin: %0d TX FIFO reads with the relay stream, %0d on idles alone, %0d after a start, %0d with under one block of slack",
                  reads[0], reads[1], reads[2], reads_under_block);
@@ -148,13 +207,11 @@ module fhr_tb_margin_slot (
 );
   import fhr_tb_margin_pkg::*;
 
-  bit enabled;
-
-  initial enabled = $test$plusargs("margin");
-
   always @(posedge clk) begin
-    if (enabled && !reset && underflow) begin
+    if (timing() && !reset && underflow) begin
       underflows++;
+      if (fhr_tb_pkg::after_hole())
+        fhr_tb_pkg::hole_underflows[fhr_tb_pkg::hole_underflows.size() - 1]++;
       if ($test$plusargs("margin_trace"))
         $display("[%0t] margin: underflow at %m", $time);
     end
@@ -167,7 +224,10 @@ bind fhr_txpath fhr_tb_margin_adapter u_margin (
   .clk_core      (clk_core),
   .adapting      (adapting),
   .rel_valid     (rel_valid),
-  .tx_start_core (tx_start_core)
+  .tx_start_core (tx_start_core),
+  .reserve       (reserve),
+  .insert        (insert),
+  .fill_estimate (fill_estimate)
 );
 
 bind fhr_async_fifo fhr_tb_margin #(.WIDTH(WIDTH), .DEPTH(DEPTH)) u_margin (

@@ -53,6 +53,7 @@ module fhr_tb_north (
   int frames_spanning_marker;
   int markers_sent [LANES];         // markers whose first bit has left on each PCS lane
   int rounds_made = 0;
+  realtime round_times [$];         // when each marker round was made
 
   // PER-LANE STREAMS
   localparam int RING = 64;
@@ -147,6 +148,7 @@ module fhr_tb_north (
       tag = frame.serial;
       frame.queued_time = $realtime;
       frame.start_lane = lane;
+      frame.start_block = data_blocks_sent + lane;
       gap_left = frame.gap_after >= 0 ? frame.gap_after : $urandom_range(gap_min, gap_max);
       start_lane_next = (lane + 7) % LANES;
       frames_sent++;
@@ -181,6 +183,7 @@ module fhr_tb_north (
       end
       rows_since_marker = 0;
       rounds_made++;
+      round_times.push_back($realtime);
       if (marker_frames.size() > 0 && frame_pending.size() == 0) begin
         frames.push_front(marker_frames.pop_front());
         gap_left = 2;

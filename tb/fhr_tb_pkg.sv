@@ -253,6 +253,7 @@ package fhr_tb_pkg;
     realtime north_time = 0.0;        // first bit of the start block at the north pins
     realtime queued_time = 0.0;
     int start_lane = -1;
+    longint start_block = -1;         // position of the start block among the north data blocks
     bit north_marker_near;
     int start_parity = -1;            // PCS lane parity of the start block, -1 for any
     int gap_after = -1;               // idle blocks after the frame, -1 for the north model's range
@@ -430,6 +431,25 @@ package fhr_tb_pkg;
       if (times[i] >= first && times[i] <= last)
         return 1'b1;
     return 1'b0;
+  endfunction
+
+  // RESERVE WINDOWS
+  // One entry per window before a north marker hole, as the transmit path sees it. The TX FIFO
+  // margin monitor fills them while hole_watch is set, so a bench without that monitor has none.
+  localparam real HOLE_SPAN_NS = 1500.0;
+  bit hole_watch = 1'b0;
+  realtime hole_time [$];           // first relay pair after the hole, -1 while the window is open
+  int window_fill [$];              // lowest F in the window's first 32 cycles
+  int insert_fill [$];              // F at the first insert in the window, -1 for none
+  int window_pairs [$];             // idle pairs inserted in the window
+  int window_fill_high [$];         // highest F from the first insert to the hole
+  int hole_fill_low [$];            // lowest F in the 300 cycles after the hole
+  real hole_slack [$];              // lowest relay read slack within HOLE_SPAN_NS after the hole, in blocks
+  int hole_underflows [$];          // slot underflows within HOLE_SPAN_NS after the hole
+
+  function automatic bit after_hole();
+    return hole_time.size() > 0 && hole_time[hole_time.size() - 1] >= 0.0 &&
+           $realtime - hole_time[hole_time.size() - 1] < HOLE_SPAN_NS;
   endfunction
 
   // GRID EXPECTATIONS
