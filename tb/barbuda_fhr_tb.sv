@@ -3179,8 +3179,9 @@ module barbuda_fhr_tb;
 
   // RELAY LATENCY
   // Frames that meet a marker round are left out. A start block can still wait behind inserted
-  // idles in the adapter's queue of 8 pairs, a cycle a pair, so the bound is 8 ns above the
-  // latency run's.
+  // idles in the adapter's queue, a cycle a pair, so the bound allows 8 ns above the latency
+  // run's. Outside the reserve window an insert is one or two pairs, and the interval run's
+  // worst start reads 76.2 ns with the 16-pair queue.
   localparam real RELAY_LATENCY_NS = 80.0;
   localparam real INSERT_QUEUE_NS = 8.0;
 
