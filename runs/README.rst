@@ -234,6 +234,17 @@ hold at the fast corner. Each run that decided something has a record here.
      - 0
      - 0 (router); sign-off drc passes
      - barbuda_fhr 14,705
+   * - route-18
+     - the top of the 16-pair insertion queue (f375487) on route-15's partition, with the tree
+       builder's clusters (ec157f8) and the register tree's delay margin (4c96ceb) set from
+       clock tree trials; stopped in its detailed route (33,726 violations after the first
+       pass); no sign-off run
+     - barbuda_fhr +0.8 (clk_core, global route repair)
+     - 0
+     - barbuda_fhr +15.0 (global route repair)
+     - 0
+     - not finished
+     - not recorded
 
 Hold is shown before the clock tree for the placed runs, which the tree step repairs.
 Testbench runs:
@@ -288,6 +299,7 @@ Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `route-1 <route-1.r
 `route-15 <route-15.rst>`_ (with ci-15, signoff-44 and the unfinished signoff-45),
 `route-16 <route-16.rst>`_ (with signoff-47 and the stopped signoff-46),
 `route-17 <route-17.rst>`_ (with signoff-48),
+`route-18 <route-18.rst>`_ (with rtl-18, unfinished),
 `bench-1 <bench-1.rst>`_,
 `bench-2 <bench-2.rst>`_, `coverage-1 <coverage-1.rst>`_, `bench-3 <bench-3.rst>`_,
 `bench-5 <bench-5.rst>`_.
