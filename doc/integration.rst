@@ -7,18 +7,17 @@ and plays its own antennas' symbols to the iFFT on the east edge. The radio-unit
 one instance. Port and register behaviour is in the interface description, and the design
 itself in the specification.
 
-Figures from the layout come from route-12, ``make signoff`` of both levels with the layout
-of commit 410f9f9, and its closing sign-off runs signoff-35 (partition) and signoff-38 (top).
-The RTL has changed since: five more mends (runs/route-15.rst) and a partition narrowed to
-94.392 x 82.35 um, whose route-15 layout passes its sign-off run (signoff-44). The top layout
-of the present RTL (route-15) has no finished sign-off run, so the top's figures here are of
-the route-12 design; the die outline stays, and the north row of ports, spread from 2 um east
-of the partition to 2 um short of the east edge, starts 4.32 um further west in route-15 than
-the table below gives. The hand-off views and the comparison of
-views and flat timing below were last made on route-11 by ``make handoff`` and ``make
-handoff-check``; they are route-9's where it says so. A figure that a later run did not
-measure again keeps the run that
-made it. Coordinates are in um from the block's south-west
+Figures from the layout come from route-17 (runs/route-17.rst): the partition of route-15
+(``make signoff`` at commit 5f9bfd5, its sign-off run signoff-44 passing) and the top of route-15
+with the closing ECO's clock step of route-16 and route-17, whose sign-off run is signoff-48.
+Route-17 is a layout of the RTL before the transmit path's 16-pair insertion queue; the layout
+of the present RTL, route-18 (runs/route-18.rst), keeps the die, the partition and the pins,
+and has no sign-off run yet.
+The die outline is route-12's, and the north row of ports, spread from 2 um east of the
+partition to 2 um short of the east edge, starts 4.32 um further west than the table below
+gives. The hand-off views and the comparison of views and flat timing below were last made on
+route-11 by ``make handoff`` and ``make handoff-check``; they are route-9's where it says so.
+A figure that a later run did not measure again keeps the run that made it. Coordinates are in um from the block's south-west
 corner.
 
 Pins and edges
@@ -293,8 +292,8 @@ The skew run tests 180 ns of skew between the north lanes, and the alignment acc
 The rate adapter absorbs up to 100 ppm between the north and south ports, which the skew run
 tests both ways.
 
-The clock trees are balanced inside the block; clk_core's insertion at the top misses by
-1.3 ps on route-12. Flat timing of route-12 through both levels' netlists reads:
+The clock trees are balanced inside the block. Flat timing of route-17 through both levels'
+netlists reads:
 
 .. list-table::
    :header-rows: 1
@@ -305,24 +304,23 @@ The clock trees are balanced inside the block; clk_core's insertion at the top m
      - skew, SS and FF (ps)
      - target (ps)
    * - ``clk_core``
-     - 596.3 (miss), 390.0
-     - 98.7, 75.9
+     - 564.0, 370.8
+     - 86.3, 68.6
      - 595, skew 100
    * - ``tx_clk``
-     - 342.3, 235.0
-     - 54.4, 46.8
+     - 327.5, 216.2
+     - 43.0, 33.5
      - 595, skew 100
    * - ``rx_clkN``
-     - 200.3, 120.5
-     - 24.8, 14.6
+     - 199.5, 120.2
+     - 14.7, 10.1
      - 350, skew 80
 
-At SS the top's ungated clk_core registers spread from 530.2 to 596.3 ps, its clock-gated
-registers from 525.2 to 576.8 ps and its SRAM clock pins from 497.6 to 567.4 ps, and each
-partition's registers lie within 21.3 ps (551.5 to 594.2 ps over all four). The SoC sees the
-block's clk_core insertion of up to 596.3 ps at SS. Hold at FF is +4.1 ps on the partition's
-views in signoff-38 and +4.1 ps flat; the clock-pin slew at TT (56.1 ps) and the port skew
-(11.4 ps) pass.
+At SS the top's registers spread from 477.7 to 564.0 ps, its SRAM clock pins from 479.7 to
+524.3 ps and each partition's registers lie within 25.5 ps (491.4 to 531.2 ps over all four).
+The SoC sees the block's clk_core insertion of up to 564.0 ps at SS. Hold at FF is +6.8 ps on
+the partition's views in signoff-48 and +6.8 ps flat; the clock-pin slew at TT (51.5 ps) and
+the port skew (48.1 ps against 50 ps) pass.
 
 Resets
 ------
@@ -598,20 +596,19 @@ Open items
 
 The design is not signed off. What is open for the integrator:
 
-- The present RTL has no finished top layout and no top sign-off run (route-14 was cut off,
-  route-15's top layout has no finished sign-off run). The items below are route-12's.
-
-- The top's closing run signoff-38 ends in SIGNOFF FAIL on levels alone, which check-39 passes once the partition's run has ended, with electrical open on the 'tool:' row. The partition's closing run
-  signoff-35 ends in SIGNOFF PASS.
-- Flat clk_core insertion is 596.3 ps at SS against 595 ps (own clock report); the skew, 98.7 ps
-  at SS and 75.9 ps at FF, is within 100 ps. Flat setup and hold pass in both modes (clk_core
-  setup +7.5 ps at SS, hold +4.1 ps at FF).
-- The hand-off views have not been built from route-12 or later. ``make handoff`` and ``make
-  handoff-check`` passed on route-11 (runs/route-11/handoff-check.txt), where the top's clk_core
-  read the same slack on the partition's views as flat.
+- The present RTL's top layout (route-18) has no sign-off run; the figures here are route-17's.
+- The top's closing run signoff-48 ends in SIGNOFF OPEN: electrical is open on the 'tool:' row
+  alone, since the command takes the partitions' pins for logic and finds the 640 west data
+  ports unbuffered; ``make own-ports`` shows each of them alone on its net with its partition
+  pin. The partition's closing run signoff-44 ends in SIGNOFF PASS.
+- The top's port skew at its clk_core port registers is 48.1 ps at SS against 50 ps.
+- The hand-off views have not been built and checked from the present layout. ``make
+  handoff`` and ``make handoff-check`` passed on route-11 (runs/route-11/handoff-check.txt),
+  where the top's clk_core read the same slack on the partition's views as flat.
 - The abstract blocks every used layer over the block's area, and whether it leaves the
   keep-out open to the SoC has not been checked.
-- The relay latency is 78.2 ns in the latency run (signoff-38) against 80 ns, and the rate
-  adapter's fill target stands 2 blocks above the last value that underflows. The north-marker
-  reserve keeps its own 10 blocks beyond the hole, and every rate-margin corner passes on the
+- The relay latency is 78.2 ns in the latency run (signoff-48, and on the present RTL) against
+  80 ns, and the rate adapter's fill target stands 2 blocks above the last value that
+  underflows. The north-marker reserve keeps its own 10 blocks beyond the hole and is built in
+  one gap by the 16-pair insertion queue, and every rate-margin corner passes on the present
   RTL, 477 ns of lane skew included.

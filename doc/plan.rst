@@ -121,8 +121,8 @@ of skew and 595 ps of insertion delay, and rx_clk has 80 ps and 350 ps. We split
 insertion delay as at most 320 ps from the top pin to a partition pin and at most 250 ps inside
 the partition, and the top's own registers are balanced to the sum.
 
-The last layout, route-12 (``make signoff`` with the layout of commit 410f9f9), reads, flat
-through both netlists (own clock report):
+The latest layout with a top sign-off run, route-17 (runs/route-17.rst, the RTL before the
+16-pair insertion queue), reads, flat through both netlists (own clock report):
 
 .. list-table::
    :header-rows: 1
@@ -133,31 +133,36 @@ through both netlists (own clock report):
      - skew, SS and FF (ps)
      - target (ps)
    * - ``clk_core``
-     - 596.3 (miss), 390.0
-     - 98.7, 75.9
+     - 564.0, 370.8
+     - 86.3, 68.6
      - 595, skew 100
    * - ``tx_clk``
-     - 342.3, 235.0
-     - 54.4, 46.8
+     - 327.5, 216.2
+     - 43.0, 33.5
      - 595, skew 100
    * - ``rx_clkN``
-     - 200.3, 120.5
-     - 24.8, 14.6
+     - 199.5, 120.2
+     - 14.7, 10.1
      - 350, skew 80
 
-Inside the partition clk_core takes 220.6 ps at SS with 21.1 ps of skew. At SS the top's
-ungated registers spread from 530.2 to 596.3 ps, its clock-gated registers from 525.2 to
-576.8 ps, its SRAM clock pins from 497.6 to 567.4 ps, and the partitions' registers from 551.5
-to 594.2 ps (runs/route-12.rst). Route-11 read 99.5 ps of skew and 604.4 ps of insertion,
-route-10 155.9 ps and 631.0 ps, and route-9 76.6 ps and 551.6 ps.
+At SS the top's registers spread from 477.7 to 564.0 ps, its SRAM clock pins from 479.7 to
+524.3 ps and the partitions' registers from 491.4 to 531.2 ps. Inside the partition clk_core
+takes 211.1 ps at SS with 25.4 ps of skew. Route-15, the same layout before the ECO's clock step,
+read 110.0 ps of skew at SS with its SRAM pins from 454.5 ps; route-12 read 98.7 ps of skew
+and 596.3 ps of insertion, route-11 99.5 ps and 604.4 ps, route-10 155.9 ps and 631.0 ps.
 
 The tree builder balances the partitions' clock pins against the top's register tree without
 the partitions' own insertion, so on route-8 their registers came 62 ps after the top's. The
 tree step therefore delays the register tree ahead of its root (the tree builder's
 ``clkbuf_regs_0_clk_core``) with BUFx4 buffers until, on the placement estimate, the top's
-median stands 20 ps ahead of the partitions' registers (their clk_core pins plus 204 ps, the
+median stands 75 ps ahead of the partitions' registers (their clk_core pins plus 204 ps, the
 partition's median insertion at SS), and on the global route pad buffers beside the
-partitions' clk_core pins bring their registers to the top's median.
+partitions' clk_core pins bring their registers to the top's median. The margin covers the
+register tree's growth from the estimate to the global route, which is larger than the pins':
+on the placement of route-18 it was about 113 ps, and a margin of 20 ps put the top's median at
+646.3 ps on the global route. The tree builder clusters the registers by up to 30 within 60 um
+(``CTS_CLUSTER_SIZE``, ``CTS_CLUSTER_DIAMETER``); left to choose, it took clusters of 10 on that
+placement and left 150 leaf buffers over 80 um from their drivers.
 
 A leaf buffer further than 80 um from its driver (``FHR_LEAF_DRIVER_REACH``) then hangs on the
 register tree as a clock gate does, through a hook buffer of its own with repeaters, at the
@@ -174,6 +179,15 @@ macros and the keep-out; the net is chosen by its arrival plus 0.3 ps a micron o
 tree step then routes globally and sets chains of pad buffers beside early pins, and moves the
 hooks of late pins to earlier nets, in up to eight rounds. Route-7's unrepeated branches of up to 315 um read up to
 261 ps of wire at FF and spread the gated registers over 276.5 ps.
+
+The pad rounds end on the global route's estimate, and some pins still change in the last
+round: on route-15 the routed SRAM pins came up to 70 ps ahead of the register tree's median
+and set the flat skew. The top's closing ECO therefore has a clock step (eco_clock.tcl): every
+SRAM clock pin that arrives before the top's earliest register is delayed by threshold swaps
+on its own branch, which move no wire. The same step gives the SLVT clock cells below the
+upper tree nodes within 10 um of listed IR drop spots the RVT flavor, whose internal power is
+lower; route-17's spots are the two where route-16's sign-off run read the top's drop over
+1.5%, where the rows end at a grid SRAM among a cluster of clock cells.
 
 Resets
 ------
@@ -481,7 +495,7 @@ distribute). It deletes single idle blocks or inserts pairs of idle blocks in th
 the TX FIFOs at their fill target, scrambles the stream, and writes aggregate block n to
 transmit PCS lane n mod 20. Lanes 2k and 2k+1 are always in different partitions, so each
 partition takes at most one block a cycle. Pairs that arrive while idles are inserted wait in
-a queue of 8 pairs, and each waiting pair adds a cycle of latency until the queue drains.
+a queue of 16 pairs, and each waiting pair adds a cycle of latency until the queue drains.
 
 Start and restart. While any ``txb_ready`` is low nothing is written and the lane counter is
 held at 0. When all four are high, writing starts at lane 0 at a frame boundary, with idle pairs
@@ -1034,9 +1048,10 @@ hole then uses the reserve up.
   adapter). Frames of more than about 5,000 bytes can leave only one, which must then build
   the whole reserve.
 - A gap inserts until F reaches the raised insert threshold or the insertion queue is full.
-  The pairs that arrive meanwhile wait in the queue of 8, so one gap inserts at most 8 pairs
-  plus one for every cycle without an arriving pair. At 0.78 arriving pairs a cycle that is
-  about 10 pairs, one row. In the marker-hole runs one gap inserted 6 to 11 pairs.
+  The pairs that arrive meanwhile wait in the queue, so one gap inserts at most 16 pairs plus
+  one for every cycle without an arriving pair, about 20 pairs (40 blocks) at 0.78 arriving
+  pairs a cycle. From the insert threshold the reserve needs 30 blocks and the stagger swing,
+  about 18 pairs, which sets the queue at 16 pairs: one gap builds the whole reserve.
 - Ahead of the window F lies between the insert threshold of 40 and the delete threshold, and
   it swings by about 4 blocks with the stagger phase. At +100 ppm F sits near the top of that
   band, so the gap stops at the raised threshold, often on a peak of the swing. A raise of one
@@ -1044,11 +1059,15 @@ hole then uses the reserve up.
   in the 300 cycles after the reserve ends, at +100 ppm), inside a frame that allows no
   insert, and the TX FIFOs underflow.
 - ``HOLE_EXTRA`` (10 blocks) covers that stop and the swing. At +100 ppm F then leaves the hole
-  at 37 to 44. At -100 ppm F comes to the window near 40, the full queue ends the insert about
-  20 blocks higher, and F leaves the hole near 40 as in steady flow at that offset (38 to 46).
+  at 37 to 44. At -100 ppm F comes to the window near 40, and one gap takes it to the raised
+  insert threshold. In the one-gap runs (one idle block as the only frame boundary in each
+  window, -100 ppm, 70.5 ns of skew, 48 holes) F came to the window at 34 to 46, the gap
+  inserted 8 to 16 pairs and took F to 70 to 87, and F read 34 to 50 at its lowest after the
+  hole. With a queue of 8 the same runs underflowed or kept less than 1.06 blocks of slack.
 - Fill margin. In the marker-hole runs the lowest relay read within 1.5 us after a hole keeps
-  2.49 blocks of slack against the 1.06 needed, in the case of 150 ns of skew at -97 ppm. With
-  ``HOLE_EXTRA`` at 6 the same case left 0.06 blocks just after a hole.
+  2.49 blocks of slack against the 1.06 needed, in the case of 150 ns of skew at -97 ppm, and
+  in the one-gap runs 2.97 blocks. With ``HOLE_EXTRA`` at 6 the first case left 0.06 blocks
+  just after a hole. These are the lowest values seen in runs, not a bound.
 - A frame longer than the window that spans a hole underflows the FIFOs and causes a counted
   restart.
 - With ``AM_INTERVAL`` below 64 the reserve is held all the time, and all frames meet a
@@ -1368,7 +1387,7 @@ The main bench (``barbuda_fhr_tb``) has these runs:
        markers past a marker of another lane, the traffic of ``bip``, a frame cut on
        partition 1 and at least 4 south marker rounds. At least 50 start blocks of frames that
        meet no marker round in that traffic are timed, and none may exceed the 80 ns relay
-       latency plus 8 ns for the adapter's queue of 8 pairs behind inserted idles. Then 22 runt frames of 0 to 63 bytes
+       latency plus 8 ns for a start block that waits behind inserted idles in the adapter's queue. Then 22 runt frames of 0 to 63 bytes
        against their expected bytes and counters, a frame closed by an idle block whose 29
        later blocks must leave as error blocks, frames of 17,004 and 17,007 bytes, and
        sections that run past PRB 105 or start beyond it

@@ -10,104 +10,108 @@ and one lane partition `fhr_lane` placed four times.
 
 ![Top level of route-15, placement: the four lane partitions on the west edge with the keep-out between lanes 1 and 2, the eight deskew SRAMs beside them and the sixteen grid SRAMs in four columns](runs/route-15/barbuda_fhr_placement.png)
 
-The design is **not signed off**. The RTL now mends twelve defects found by simulation at the
-top's ports (seven in route-12, five since), and no layout of it has a top-level sign-off run.
-Route-15 (runs/route-15.rst) builds both levels from it by `make signoff RECORD=1` at
-`THREADS=12` and `SIDE_THREADS=3`, in a clone of commit 5f9bfd5 whose `build/` started empty.
-Its partition `fhr_lane`, 92.232 x 80.19 um of core at 58.06% utilization, gives SIGNOFF PASS
-in signoff-44 (`signoff run --record`). Its top level was routed with no violation and closed
-by its ECO (setup +27.6 ps, hold +6.1 ps, shift setup +55.3 ps on the flow's own timing), but
-its sign-off run and the flat checks were stopped unfinished when this record was committed; the top's figures below are route-12's,
-whose RTL lacks the five later mends. Route-14 (runs/route-14.rst), the first layout of the
-twelve mends, was cut off by the machine's stop before the top's sign-off. `make formal`
-passes with its proof limit raised to 5,400 s (4165128); own-rate-margin passes all 16 corners.
+The design is **not signed off**. The RTL mends thirteen defects found by simulation at the
+top's ports: seven in route-12, five laid out in route-15, and the 16-pair insertion queue of the
+transmit path (f375487), which lets one frame boundary in the north-marker reserve window build
+the whole reserve. The latest layout with sign-off runs at both levels is route-17
+(runs/route-17.rst), of the RTL before the queue change: its partition `fhr_lane` (route-15,
+92.232 x 80.19 um of core at 58.06% utilization) gives SIGNOFF PASS in signoff-44, and its top
+gives SIGNOFF OPEN in signoff-48, open on the 'tool:' row alone, with every own check passing.
+The present RTL is being laid out in route-18 (runs/route-18.rst) on route-15's partition, which
+it does not change. Its clock tree needed new settings (register clusters of 30 within 60 um,
+and the register tree aimed 75 ps ahead of the partitions), its global route has no overflow,
+and its detailed route, closing ECO and sign-off runs are not made. `make formal` passes with
+its proof limit of 5,400 s (4165128); own-rate-margin passes all 16 corners on the present RTL.
 Release 1.0 is not made.
 
 The RTL is frozen. Later RTL changes need a reason from a report, a review finding or a failing
-test, and each is recorded in runs/. Twenty-two have been made since the freeze: two for the
+test, and each is recorded in runs/. Twenty-three have been made since the freeze: two for the
 gatesim failures of signoff-1 and signoff-2 (runs/route-2.rst), three for the failing skew and
 long runs and the rtl check (runs/route-3.rst), three in route-6 (runs/route-6.rst), two for
 `make own-static` and `make own-rate-margin` (runs/bench-5.rst), built first in route-7,
-seven in route-12 for simulated and read defects (runs/route-12.rst), and five since, laid out
-in route-14 and route-15 (runs/route-15.rst), each with a bench test that failed before: the
-transmit FIFOs' underflow when no idle block lies between frames in the north-marker reserve
-window, a MAC register write that sends a frame whose FCS covers the old MAC bytes, wrong FCS
-bytes in runts of 8 to 11 bytes after a gap in the reorder's output, Ethernet padding after a
-short eCPRI payload taken as a section, and a bad marker that reached the RX FIFO and realigned
-the port.
+seven in route-12 for simulated and read defects (runs/route-12.rst), five laid out in
+route-14 and route-15 (runs/route-15.rst), and one in route-18 (runs/route-18.rst), each with a
+bench test that failed before: the transmit FIFOs' underflow when no idle block lies between
+frames in the north-marker reserve window, a MAC register write that sends a frame whose FCS
+covers the old MAC bytes, wrong FCS bytes in runts of 8 to 11 bytes after a gap in the
+reorder's output, Ethernet padding after a short eCPRI payload taken as a section, a bad marker
+that reached the RX FIFO and realigned the port, and the transmit FIFOs' underflow when the
+reserve window holds one frame boundary and the insertion queue filled before the reserve was
+built.
 
 ## Targets and measured results
 
 The partition's figures are route-15's (runs/route-15.rst): signoff-44 (`--record`) and the own
-floorplan check on the partition alone. The RTL figures of the top (throughput, latency,
-coverage, mutants) are those of the CI rehearsal of 5f9bfd5 (`signoff run --only
-lock,design,bench,coverage,mutants`, ci-15 in runs/route-15.rst). The top's sign-off figures and
-the flat own checks other than own-sta and own-clocks are route-12's (runs/route-12.rst: signoff-38 with `--record`, and the own
-checks of the run of `make signoff` with the layout of 410f9f9); that layout was built from RTL
-without the five latest mends.
+floorplan check on the partition alone. The top's sign-off figures and the flat own checks are
+route-17's (runs/route-17.rst: signoff-48 with `--record`), a layout of the RTL before the
+16-pair insertion queue. The RTL figures of the top (throughput, latency, coverage, mutants) are
+those of the present RTL, from rtl-18 (`signoff run --only lock,design,bench,coverage,mutants`
+in a clone of ec157f8, runs/route-18.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| relay throughput, `relay_blocks_per_kcycle` | at least 2,000 | 2,000.0 | ci-15, workload |
-| decompression, `prb_per_kcycle` | at least 500 | 500.0 | ci-15, workload |
-| relay latency, `relay_latency_ps` | at most 80,000 | 78,212 | ci-15, latency |
-| skew run: lane skew, port offset | 180 ns, 100 ppm | 180.7 ns, 100 ppm | ci-15, skew seed 1 |
-| skew run: FCS errors, FIFO overflows, frames | 0, 0, at least 200 | 0, 0, 210 on RTL; the gate-level runs of the route-15 partition netlist pass (16 of 16); the top's last gate-level run is route-12's (24 of 24) | ci-15, signoff-44, signoff-38, bench and gatesim |
-| coverage, lines and branches | at least 90% | top 99.4% and 98.5%, partition 100% and 100% | ci-15, signoff-44 |
-| mutants caught, main bench alone | 85% of 30, 70% of 20 | top 93.3% and 90.0%, partition 96.7% and 85.0% | ci-15, signoff-44 |
+| relay throughput, `relay_blocks_per_kcycle` | at least 2,000 | 2,000.0 | rtl-18, workload |
+| decompression, `prb_per_kcycle` | at least 500 | 500.0 | rtl-18, workload |
+| relay latency, `relay_latency_ps` | at most 80,000 | 78,212 | rtl-18, latency |
+| skew run: lane skew, port offset | 180 ns, 100 ppm | 180.7 ns, 100 ppm | rtl-18, skew seed 1 |
+| skew run: FCS errors, FIFO overflows, frames | 0, 0, at least 200 | 0, 0, 210 on RTL; the gate-level runs of the route-15 partition netlist (16 of 16) and of route-17's top netlist (24 of 24) pass | rtl-18, signoff-44, signoff-48, bench and gatesim |
+| coverage, lines and branches | at least 90% | top 99.4% and 98.5%, partition 100% and 100% | rtl-18, signoff-44 |
+| mutants caught, main bench alone | 85% of 30, 70% of 20 | top 93.3% and 90.0%, partition 96.7% and 85.0% | rtl-18, signoff-44 |
 | fhr_lane full sign-off run | SIGNOFF PASS | SIGNOFF PASS, 26 checks; setup +155.8 ps, hold +7.6 ps | signoff-44 |
-| barbuda_fhr full sign-off run | SIGNOFF PASS | not run on the present RTL; route-12's top: SIGNOFF FAIL on levels alone, which check-39 passes, with electrical open on the 'tool:' row alone | signoff-38 |
+| barbuda_fhr full sign-off run | SIGNOFF PASS | route-17, the RTL before the 16-pair queue: SIGNOFF OPEN, every check passing but electrical, which is open on the 'tool:' row alone; the present RTL: not run | signoff-48 |
 | partition utilization | 58%, accepted 57% to 59% | 58.06% | route-15, own floorplan check on the partition |
 | fhr_lane static IR drop | at most 1.5% | 0.51%, 5.19 mW | signoff-44 |
-| top static IR drop | at most 1.5% (top's share) | VDD 1.15%, VSS 1.22% | signoff-38 |
-| static IR drop, both levels added | at most 3% | VDD 1.59%, VSS 1.62% | route-12, own-ir |
-| top setup at sign-off, func and shift | not negative | +7.5 ps func SS, +117.6 ps shift SS | signoff-38 |
-| top hold at sign-off, every corner | not negative | +33.8 ps SS, +18.3 ps TT, +4.1 ps FF, both modes | signoff-38 |
-| top slew at sign-off | 320 ps | no pin over (electrical's slew items pass) | signoff-38 |
-| top clock-pin slew | 60 ps at TT | 56.1 ps | signoff-38 |
-| top port skew at port registers | 50 ps | 11.4 ps | signoff-38 |
-| top cells | at most 174,000 logic cells | 83,982 | signoff-38 |
-| die area | at most 100,900 um2 | 100,847 um2 (259.2 x 389.07 um) | signoff-38 |
-| top detailed route | no violation | 0 violations, 2 h 4 min at 12 threads | route-15 |
-| flat setup and hold, both netlists, SS and FF | not negative | pass; clk_core setup +27.6 ps SS, hold +6.7 ps FF, both modes | route-15, own-sta |
-| flat clk_core insertion and skew | at most 595 ps and 100 ps | 564.5 ps and 110.0 ps (miss) at SS; FF not finished | route-15, own-clocks |
-| flat tx_clk, rx_clk insertion and skew | 595 and 100 ps, 350 and 80 ps | pass; tx_clk 327.5 ps and 43.0 ps, rx_clk 199.5 ps and 14.7 ps at SS | route-15, own-clocks |
-| Gray bus crossings, flat, 88 buses | bit skew at most 150 ps, path at most 1.0 ns | all within both at SS and FF (worst 137.1 ps and 254.2 ps) | route-12, own-crossings |
-| channels between partitions | at most 12 um | 6.21 and 5.92 um | route-12, own-floorplan |
-| SLVT share | at most 32% | partition 23.0% (route-15); top 9.9% and chip 15.6% (route-12) | route-15 and route-12, own-floorplan |
-| scan shift, final netlists | every chain | all 16 top chains and 3 partition chains | route-12, own-scan |
-| four-state, top RTL and partition netlist | no control output unknown after reset | pass; `tx_data` defined from the first tx_clk edge in reset | route-12, own-xcheck |
-| reset sweep, RTL and final netlists | no transfer lost, no port accepting in reset, clears on their own clock's edges | 511 of 511 cases on RTL (route-15); 491 of 491 on route-12's final netlists | route-15 reset-sweep, route-12 reset-sweep-gates |
-| static crossings hold under running consumers | no change while the consumer runs | pass | route-15, own-static |
-| rate adapter fill margin | 0.85 blocks at every read | 16 of 16 corners, at least 2.37 blocks | route-15, own-rate-margin |
-| west ports, own stand-in for port_buffers | each alone with its partition pin | 644 of 644 pass, 1.01 um | route-12, own-ports |
+| top static IR drop | at most 1.5% (top's share) | VDD 1.470%, VSS 1.485% | signoff-48 |
+| static IR drop, both levels added | at most 3% | VDD 1.98%, VSS 1.68% | route-17, own-ir |
+| top setup at sign-off, func and shift | not negative | +27.5 ps func SS, +55.3 ps shift SS | signoff-48 |
+| top hold at sign-off, every corner | not negative | +19.9 ps SS, +13.0 ps TT, +6.8 ps FF, both modes | signoff-48 |
+| top slew at sign-off | 320 ps | no pin over (electrical's slew items pass) | signoff-48 |
+| top clock-pin slew | 60 ps at TT | 51.5 ps | signoff-48 |
+| top port skew at port registers | 50 ps | 48.1 ps | signoff-48 |
+| top cells | at most 174,000 logic cells | 84,319 (route-17); the present RTL synthesizes to 98,063 cells in all (route-15's RTL: 91,857) | signoff-48, route-18 |
+| die area | at most 100,900 um2 | 100,847 um2 (259.2 x 389.07 um) | signoff-48 |
+| top detailed route | no violation | 0 violations, 2 h 4 min at 12 threads (route-17's routing is route-15's) | route-15 |
+| flat setup and hold, both netlists, SS and FF | not negative | pass; clk_core setup +27.5 ps SS, hold +6.8 ps FF, both modes | route-17, own-sta |
+| flat clk_core insertion and skew | at most 595 ps and 100 ps | pass; 564.0 ps and 86.3 ps at SS, 370.8 ps and 68.6 ps at FF | route-17, own-clocks |
+| flat tx_clk, rx_clk insertion and skew | 595 and 100 ps, 350 and 80 ps | pass; tx_clk 327.5 ps and 43.0 ps, rx_clk 199.5 ps and 14.7 ps at SS | route-17, own-clocks |
+| Gray bus crossings, flat, 88 buses | bit skew at most 150 ps, path at most 1.0 ns | all within both at SS and FF (worst 80.0 ps and 170.4 ps) | route-17, own-crossings |
+| channels between partitions | at most 12 um | 6.21 and 5.92 um | route-17, own-floorplan |
+| SLVT share | at most 32% | partition 23.0%, top 10.4%, chip 16.9% | route-17, own-floorplan |
+| scan shift, final netlists | every chain | all 16 top chains and 3 partition chains | route-17, own-scan |
+| four-state, top RTL and partition netlist | no control output unknown after reset | pass; `tx_data` defined from the first tx_clk edge in reset | route-18, own-xcheck (the present RTL, route-15's partition netlist) |
+| reset sweep, RTL and final netlists | no transfer lost, no port accepting in reset, clears on their own clock's edges | 511 of 511 cases on the present RTL; pass on route-16's final netlists, whose cells route-17 changes only in threshold flavor | route-18 reset-sweep, route-16 reset-sweep-gates |
+| static crossings hold under running consumers | no change while the consumer runs | pass | route-18, own-static (the present RTL) |
+| rate adapter fill margin | 0.85 blocks at every read | 16 of 16 corners on the present RTL, at least 2.37 blocks | route-18, own-rate-margin |
+| west ports, own stand-in for port_buffers | each alone with its partition pin | 644 of 644 pass, 1.01 um | route-17, own-ports |
 
 ## Open items
 
-Each miss but the record figure stands in `signoff/pending` with its figure and cause.
+The sign-off command's open row stands in `signoff/pending` with its figure and cause.
 
-- The top level of the present RTL has no finished sign-off run: route-14 was cut off during
-  the top's closing ECO, and route-15's top layout is finished (routed with no violation) but
-  its sign-off run signoff-45 and the flat checks were stopped unfinished (runs/route-15.rst).
-  own-sta passed and own-clocks missed at SS (below); own-crossings, own-scan, own-ports,
-  own-ir, reset-sweep-gates and the channel and chip SLVT figures of own-floorplan were last
-  run on route-12.
-- The flat clk_core skew (own-clocks, route-15 at SS): 110.0 ps against 100 ps, while the
-  insertion, 564.5 ps, now passes (route-12 missed the insertion at 596.3 ps with 98.7 ps of
-  skew). The earliest sinks are the top's SRAM clock pins (454.5 ps), the latest the top's
-  registers (564.5 ps; their own spread is 86.8 ps), and the partitions' registers sit at 491.4
-  to 531.2 ps. tx_clk and rx_clk pass; the fast corner was not finished.
-- The correction rounds of the tree step on the placement estimate do not settle once the leaf
-  hooks are in; the pad rounds on the global route brought route-12's pins to within 28.1 ps of
-  their targets.
+- The top level of the present RTL has no routed layout and no sign-off run: route-18 was
+  stopped in its detailed route (runs/route-18.rst). The top's sign-off and flat figures above
+  are route-17's, of the RTL before the 16-pair insertion queue.
+- A one-gap run with seed 5 (`+test=one_gap +seed=5`) loses 105 frames with 5 transmit
+  restarts on the present RTL, away from any marker hole: after a pause of 60 idle blocks the
+  adapter deleted 27 idles at once and F stayed about 4 blocks under the insert threshold
+  until the FIFOs ran empty. The cause is not traced, and the run is not in `make sweep`.
+- The tree step's clock pin rounds on the placement estimate do not settle once the leaf hooks
+  are in (route-18: misses of 77 to 144 ps over six rounds), and its figures on the global route
+  read 60 to 75 ps later than the flat check on the routed layout (route-15), so the register
+  tree's delay margin and the tree builder's clusters were set from trials on route-18's
+  placement, not from flat timing.
+- The closing ECO's IR spots (two points beside a grid SRAM, with a reach of 10 um) are
+  route-16's; a new top layout needs its own from its sign-off run.
+- signoff-47's rtl check failed in the full run and passed alone on the same netlist, and
+  signoff-48 passed it in the full run; the cause of the failure is not known.
 - Sign-off tool limit, a 'tool:' row: the command takes the partitions' pins for logic and so
-  finds the 640 west data ports unbuffered; signoff 1.6d gives the same on route-8 to route-12.
-  It could not be tried again on the present RTL, since no top run was made. `make own-ports`
-  stands in: each of these ports' nets, and those of `rx_clk0` to `rx_clk3`, joins only the
-  port and its partition pin (1.01 um of wire on route-12), and the partition's own run passes
+  finds the 640 west data ports unbuffered; signoff 1.6d gives the same on route-8 to route-17
+  (tried again in signoff-46 to signoff-48). `make own-ports` stands in: each of these ports'
+  nets, and those of `rx_clk0` to `rx_clk3`, joins only the port and its partition pin (1.01 um
+  of wire on route-17), and the partition's own run passes
   port_buffers. `rx_rst0_n` to `rx_rst3_n` keep their port buffers, since they also feed the
   top's consumer reset synchronizers, and are left to the sign-off command.
-- Mutants, top (CI rehearsal of 5f9bfd5): survivors 10 (PRB aligner lane-11 index) and 15
+- Mutants, top (rtl-18, the present RTL): survivors 10 (PRB aligner lane-11 index) and 15
   (parser `header_pos` reset value), which `make formal` proves invisible at the outputs, and
   control survivors 93 (the idle raise's quiet counter, which only `make own-rate-margin`
   catches) and 95 (marker lock `missed` never set in slot 1 of lane 2, which the
@@ -120,11 +124,11 @@ Each miss but the record figure stands in `signoff/pending` with its figure and 
   alone: the repeat missed on four lanes; every slot: on all 20) and `make
   marker-lock-selftest` now checks, and the sign-off bench does not.
 - The hand-off views were last built and checked on route-11 (`make handoff`, `make
-  handoff-check`); they have not been built from route-12 or later.
+  handoff-check`); they have not been checked from a later layout.
 - Release 1.0 is not made: the top has no sign-off run on the present RTL, and `signoff run
   --release` of the top cannot pass while the 'tool:' row stays open.
-- The weaknesses found while mending the defects are listed in runs/route-12.rst and
-  runs/route-15.rst.
+- The weaknesses found while mending the defects and closing the layouts are listed in
+  runs/route-12.rst and runs/route-15.rst to runs/route-18.rst.
 
 ## Use
 
@@ -141,7 +145,7 @@ Icarus Verilog and Python 3. `make model` also needs the Debian package rumur.
 | `make lane-abstract`, `make top-eco` | each level to GDS through its closing ECO |
 | `make lane-final-report`, `make top-final-report` | slack by clock from the extracted parasitics, one corner a session, areas and a layout picture |
 | `make model`, `make unit` | the Murphi models of alignment and reorder; the unit smoke tests |
-| `make sweep` | the skew run at 20 marker intervals from 90 to 511 with seeds 1 to 3, the lane slip run at three intervals with seeds 1 to 3, the bad-marker run at three intervals, the repeated-block run on every lane at both port offsets, the main bench's long-frame run, the runt, local-count and short-frame runs with seeds 1 and 2, the padding and MAC-write runs with seeds 1 and 2, the short-runt run with four seeds, the one-PRB section burst after a realignment with seeds 1 to 8, five marker-hole runs, six joined-frame runs and the reset run with its clears watched (109 runs) |
+| `make sweep` | the skew run at 20 marker intervals from 90 to 511 with seeds 1 to 3, the lane slip run at three intervals with seeds 1 to 3, the bad-marker run at three intervals, the repeated-block run on every lane at both port offsets, the main bench's long-frame run, the runt, local-count and short-frame runs with seeds 1 and 2, the padding and MAC-write runs with seeds 1 and 2, the short-runt run with four seeds, the one-PRB section burst after a realignment with seeds 1 to 8, five marker-hole runs, six joined-frame runs, four one-gap runs and the reset run with its clears watched (113 runs) |
 
 The project's own checks, each with a self-test on a bad input in CI:
 
