@@ -51,7 +51,7 @@ fewer than half the windows open with F at the insert threshold. On the worst ho
 
 Over the 48 holes of the four runs with 16 pairs, F came to the window at 34 to 46, the gap
 inserted 8 to 16 pairs and took F to 70 to 87, and F read 34 to 50 at its lowest after the
-hole. The issue's traffic alone (frames zero to two idle blocks apart, without the pause) never
+hole. The traffic without the pause (frames zero to two idle blocks apart) never
 failed with 8 pairs in 30 rounds (worst slack 4.31 blocks), since F reached the window about 5
 blocks above the insert threshold; with the pause four of 16 seeds failed at 70.5 ns and
 AM_INTERVAL 1,360, and none of 24 runs at 180 ns, so the sweep has no 180 ns run of it.
