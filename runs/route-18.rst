@@ -56,7 +56,11 @@ failed with 8 pairs in 30 rounds (worst slack 4.31 blocks), since F reached the 
 blocks above the insert threshold; with the pause four of 16 seeds failed at 70.5 ns and
 AM_INTERVAL 1,360, and none of 24 runs at 180 ns, so the sweep has no 180 ns run of it.
 ``holes,ppm=-100,seed=105``, ``joined,ppm=-100,ami=1200,skew=180ns,seed=6`` and ``interval``
-with ``+frames`` pass on the changed bench.
+with ``+frames`` pass on the changed bench. On the commit after it (af12ca3), from 21:10 to 21:41,
+``signoff run --only lock,design,bench`` passed 22 of 22 bench runs, ``make reset-sweep`` 511 of
+511, ``make rate-margin-selftest`` passed, and four corners of ``make own-rate-margin``
+(ppm+100, ppm-100, skew480-100, latency1) read the same figures as before. The full sweep was
+not run on it; CI runs it.
 
 Beside the layout, on the RTL of f375487:
 
