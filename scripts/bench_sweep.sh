@@ -2,9 +2,10 @@
 # Runs of the system bench beyond the sign-off bench's twelve: the skew run over 20 marker
 # intervals and three seeds, the lane slip run over three intervals and three seeds, the
 # long-frame run, the short-frame runs, the one-PRB section burst after a realignment over
-# eight seeds, the marker-hole and one-gap runs and the reset run with its clears watched. Each
-# run passes when it prints BENCH PASS, no BENCH FAIL and no clear off its clock's edges, and ends
-# without error; the script fails on any other run, and on a bench that does not build.
+# eight seeds, the marker-hole, one-gap and align-start runs and the reset run with its clears
+# watched. Each run passes when it prints BENCH PASS, no BENCH FAIL and no clear off its clock's
+# edges, and ends without error; the script fails on any other run, and on a bench that does not
+# build.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 out=build/sweep
@@ -114,6 +115,14 @@ run barbuda_fhr_tb "one_gap,seed=9" +test=one_gap +seed=9
 run barbuda_fhr_tb "one_gap,seed=12" +test=one_gap +seed=12
 run barbuda_fhr_tb "one_gap,ami=1200,seed=2" +test=one_gap +ami=1200 +seed=2
 run barbuda_fhr_tb "one_gap,ami=2000,seed=2" +test=one_gap +ami=2000 +seed=2
+
+# Frames from two idle blocks after the lane-19 marker of the set that aligns the port, while the
+# transmit side still runs on inserted idles, at nominal rates. At AM_INTERVAL 118 the south
+# model sees a start block with a bad preamble where the first frame starts and counts one
+# damaged frame, with TX_RESTARTS 0. AM_INTERVAL 136 with 362 ns of skew passed seeds 1 to 200.
+run barbuda_fhr_tb "align_start,seed=1" +test=align_start +seed=1
+run barbuda_fhr_tb "align_start,ami=118,seed=1" +test=align_start +ami=118 +seed=1
+run barbuda_fhr_tb "align_start,ami=118,skew=231ns,seed=75" +test=align_start +ami=118 +skew_ns=231 +seed=75
 
 run barbuda_fhr_tb clear-edges +test=resets +seed=1
 exit $status

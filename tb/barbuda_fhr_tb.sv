@@ -441,7 +441,7 @@ module barbuda_fhr_tb;
       fail("south receiver model did not align");
   endtask
 
-  task automatic bring_up();
+  task automatic power_up();
     #(50.0 + 50.0 * ($urandom % 100) / 100.0);
     core_rst_n = 1'b1;
     #(reset_min[RESET_REG]);
@@ -459,6 +459,10 @@ module barbuda_fhr_tb;
     u_reg.write(REG_AM_INTERVAL, 32'(am_interval));
     drive_resets(RESET_RX | 8'(1 << RESET_TX), 1'b1);
     write_relay_config(1'b1);
+  endtask
+
+  task automatic bring_up();
+    power_up();
     wait_aligned(200000.0);
     #(1000.0);
     u_south.checking = 1'b1;
@@ -688,6 +692,12 @@ module barbuda_fhr_tb;
         skew_bits = 364;
         skew_floor_ns = 0.0;
       end
+      "align_start": begin
+        ppm = 0;
+        ami = 136;
+        skew_bits = int'(362.0 * 16.0 / tx_period);
+        skew_floor_ns = 0.0;
+      end
       default: ;
     endcase
     if ($value$plusargs("ppm=%d", value))
@@ -697,6 +707,8 @@ module barbuda_fhr_tb;
     if ($value$plusargs("skew_bits=%d", value))
       skew_bits = value;
     rx_period = tx_period / (1.0 + ppm * 1.0e-6);
+    if ($value$plusargs("skew_ns=%d", value))
+      skew_bits = int'(value * 16.0 / rx_period);
     choose_config();
     apply_skew();
 
@@ -817,6 +829,7 @@ module barbuda_fhr_tb;
       "one_gap": test_one_gap();
       "bad_marker": test_bad_marker();
       "repeat_lanes": test_repeat_lanes();
+      "align_start": test_align_start();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -1339,6 +1352,106 @@ module barbuda_fhr_tb;
       fail($sformatf("relay read slack after a hole %0.2f blocks, below %0.2f", worst, RELAY_SLACK_BLOCKS));
     if (2 * met < rounds)
       fail($sformatf("only %0d of %0d reserve windows opened with F at the insert threshold", met, rounds));
+  endtask
+
+  // FRAMES FROM THE ALIGNING MARKER SET
+  // The north port sends idles until every PCS lane holds marker lock, and the frames follow
+  // the next marker set, which is the one that aligns the port. They start two idle blocks after
+  // its lane-19 marker, while the transmit side has run on inserted idles since tx_rst_n.
+  task automatic test_align_start();
+    fhr_section sections [$];
+    fhr_section section;
+    fhr_frame frame;
+    logic [31:0] lock;
+    logic [31:0] status;
+    realtime start;
+    int frames;
+    int restarts;
+    int realigns;
+    int fcs;
+    int cut;
+    int losses;
+    frames = SYMBOL_PRBS;
+    void'($value$plusargs("frames=%d", frames));
+    traffic_bad_percent = 0;
+    hole_watch = 1'b1;
+
+    // One local eAxC entry
+    for (int i = 1; i < 16; i++) begin
+      eaxc_valid[i] = 1'b0;
+      eaxc_local[i] = 1'b0;
+      eaxc_match[i] = '0;
+      eaxc_antenna[i] = '0;
+      eaxc_forward[i] = '0;
+    end
+
+    // Frames of 10 blocks, one PRB each, queued behind the hold
+    u_north.hold = 1'b1;
+    for (int i = 0; i < frames; i++) begin
+      section = new();
+      section.section_id = i + 1;
+      section.randomize_data(i % SYMBOL_PRBS, 1);
+      sections.delete();
+      sections.push_back(section);
+      frame = ecpri_frame(next_serial, 1'b0, 16'h1000, 0, sections, 1'b0);
+      next_serial++;
+      frame.gap_after = 1;
+      send_frame(frame);
+    end
+    power_up();
+
+    // Release at the first marker set after every lane holds marker lock
+    start = $realtime;
+    do
+      u_reg.read(REG_AM_LOCK, lock);
+    while ((lock[19:0] != 20'hFFFFF || !u_south.aligned) && $realtime - start < 200000.0);
+    if (lock[19:0] != 20'hFFFFF || !u_south.aligned) begin
+      fail($sformatf("no marker lock on every lane after 200 us, AM_LOCK %05h, south model aligned %0d",
+                     lock[19:0], u_south.aligned));
+      return;
+    end
+    u_south.checking = 1'b1;
+    u_north.release_at_marker = 1'b1;
+    wait (!u_north.release_at_marker);
+
+    // STATUS[0] must rise before the north model makes the next marker round
+    do
+      u_reg.read(REG_STATUS, status);
+    while (!status[0] && u_north.rounds_made == u_north.release_round);
+    if (!status[0])
+      fail($sformatf("the port did not align on marker round %0d, which the frames follow",
+                     u_north.release_round));
+    wait_aligned(100000.0);
+    drain(20000.0);
+    final_checks();
+
+    read_counter(REG_TX_RESTARTS, restarts);
+    read_counter(REG_REALIGNS, realigns);
+    read_counter(REG_FCS_ERRORS, fcs);
+    read_counter(REG_FRAMES_CUT, cut);
+    losses = u_south.frames_lost + u_south.duplicates + u_south.frames_cut + u_south.sync_losses +
+             u_south.idle_restarts;
+    $display("align_start: skew %0.1f ns, %0d ppm, AM_INTERVAL %0d, frames after marker round %0d at %0.0f ns",
+             applied_skew_ns(), ppm, ami, u_north.release_round,
+             u_north.round_times[u_north.release_round - 1]);
+    $display("align_start: TX_RESTARTS %0d, REALIGNS %0d, FCS_ERRORS %0d, FRAMES_CUT %0d",
+             restarts, realigns, fcs, cut);
+    $display("align_start: %0d of %0d frames checked, %0d lost, %0d cut, %0d FCS errors at the south model",
+             u_south.frames_checked, frames, u_south.frames_lost, u_south.frames_cut, u_south.fcs_errors);
+    if (relay_slack_low < 1.0e9)
+      $display("align_start: lowest relay read slack %0.2f blocks", relay_slack_low);
+    else
+      $display("align_start: no relay read slack measured");
+    if (restarts != 0)
+      fail($sformatf("TX_RESTARTS reads %0d", restarts));
+    if (realigns != 0)
+      fail($sformatf("REALIGNS reads %0d", realigns));
+    if (fcs != 0 || u_south.fcs_errors != 0)
+      fail($sformatf("FCS_ERRORS reads %0d, %0d bad FCS at the south model", fcs, u_south.fcs_errors));
+    if (losses != 0)
+      fail($sformatf("%0d frames lost, cut or resent, or south restarts", losses));
+    if (u_south.frames_checked != frames)
+      fail($sformatf("%0d of %0d frames checked at the south model", u_south.frames_checked, frames));
   endtask
 
   // RESETS

@@ -171,6 +171,8 @@ module fhr_tb_margin #(
             worst_ns[kind] = slack;
             worst_blocks[kind] = blocks;
           end
+          if (kind == 0 && blocks < fhr_tb_pkg::relay_slack_low)
+            fhr_tb_pkg::relay_slack_low = blocks;
           if (kind == 0 && fhr_tb_pkg::after_hole() &&
               blocks < fhr_tb_pkg::hole_slack[fhr_tb_pkg::hole_slack.size() - 1])
             fhr_tb_pkg::hole_slack[fhr_tb_pkg::hole_slack.size() - 1] = blocks;

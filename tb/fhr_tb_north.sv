@@ -31,6 +31,8 @@ module fhr_tb_north (
   int gap_min = 1;
   int gap_max = 3;
   bit hold = 1'b0;                  // send idles only
+  bit release_at_marker = 1'b0;     // end the hold two idle blocks after the next marker round
+  int release_round = -1;           // marker round that ended the hold
   bit step_start_lane = 1'b0;       // start each frame on the lane after the last one, plus 7
   int decoy_round = -1;             // marker round followed, 8 rows on, by another lane's marker on every lane
   int start_lane_next;
@@ -186,6 +188,12 @@ module fhr_tb_north (
       round_times.push_back($realtime);
       if (marker_frames.size() > 0 && frame_pending.size() == 0) begin
         frames.push_front(marker_frames.pop_front());
+        gap_left = 2;
+      end
+      if (release_at_marker) begin
+        release_at_marker = 1'b0;
+        release_round = rounds_made;
+        hold = 1'b0;
         gap_left = 2;
       end
     end else if (rounds_made == decoy_round && rows_since_marker == 8) begin

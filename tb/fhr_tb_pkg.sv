@@ -446,6 +446,7 @@ package fhr_tb_pkg;
   int hole_fill_low [$];            // lowest F in the 300 cycles after the hole
   real hole_slack [$];              // lowest relay read slack within HOLE_SPAN_NS after the hole, in blocks
   int hole_underflows [$];          // slot underflows within HOLE_SPAN_NS after the hole
+  real relay_slack_low = 1.0e9;     // lowest read slack of the run with the relay stream, in blocks
 
   function automatic bit after_hole();
     return hole_time.size() > 0 && hole_time[hole_time.size() - 1] >= 0.0 &&
