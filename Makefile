@@ -91,8 +91,8 @@ own-static:
 own-rate-margin:
 	scripts/rate_margin.sh
 
-# The adapter without its idle raise, on a patched copy of the RTL. Two short corners must each
-# miss on the idle reads, and the script must fail.
+# The adapter with the former insert threshold and without its idle raise, on a patched copy of
+# the RTL. Two short corners must each miss on the idle reads, and the script must fail.
 RATE_MARGIN_SELFTEST ?= build/rate-margin-selftest
 RATE_MARGIN_BAD_CORNERS := ppm+100,latency1
 
@@ -101,7 +101,7 @@ rate-margin-selftest:
 	mkdir -p $(RATE_MARGIN_SELFTEST)
 	cp -r rtl $(RATE_MARGIN_SELFTEST)/rtl
 	patch -d $(RATE_MARGIN_SELFTEST)/rtl -p1 --fuzz=0 --no-backup-if-mismatch --quiet \
-	  < tests/cases/rate_margin_no_raise.patch
+	  < tests/cases/rate_margin_low_idle.patch
 	! RATE_MARGIN_OUT=$(RATE_MARGIN_SELFTEST) scripts/rate_margin.sh --quick \
 	  --corners $(RATE_MARGIN_BAD_CORNERS) $(RATE_MARGIN_SELFTEST)/rtl \
 	  > $(RATE_MARGIN_SELFTEST)/selftest.log 2>&1
@@ -109,7 +109,7 @@ rate-margin-selftest:
 	  grep "^MISS $$name: .*;.* idle below 0\.85" $(RATE_MARGIN_SELFTEST)/selftest.log \
 	    || { echo "not reported: idle miss at $$name"; exit 1; }; \
 	done
-	@echo "RATE MARGIN SELF-TEST PASSED: the script failed on the adapter without its idle raise"
+	@echo "RATE MARGIN SELF-TEST PASSED: the script failed on the adapter with the former insert threshold and no idle raise"
 
 # The marker lock with three mutants that plusargs switch on, on a patched copy of the RTL: failing
 # markers counted in cycles with no block, missed never set, and missed set only in cycles with

@@ -27,7 +27,8 @@ module fhr_txpath #(
 );
 
   localparam int QUEUE_DEPTH = 16;
-  localparam int HYSTERESIS  = 3;
+  localparam int HYSTERESIS  = 1;     // insert threshold below the target
+  localparam int DELETE_ABOVE = 2;    // surplus over the target that deletes idles
   localparam int HISTORY     = 6;
   localparam int IDLE_RAISE  = 1;     // blocks of line time added while no relay pair arrives
   localparam int IDLE_QUIET  = 16;    // cycles without a relay pair that start the raise
@@ -211,6 +212,8 @@ module fhr_txpath #(
   // window never counts a level from before its own deletions. Every full window
   // replaces the excess, because a window that closes as the reserve falls can show
   // a surplus that the marker hole, still on its way to the levels, takes back.
+  // Deletions stop one block above the target, since the window is shorter than the
+  // relay stream's gap every 8 rows and can miss the low point that the gap brings.
   always_ff @(posedge clk_core) begin
     if (!tx_start_core || target_change) begin
       window_count <= '0;
@@ -224,8 +227,8 @@ module fhr_txpath #(
       window_count <= window_count + 4'd1;
       if (window_count == 4'd15) begin
         window_min <= 11'sd1023;
-        if (window_min > 11'sd3) begin
-          excess <= (window_min > 11'sd63) ? 6'd63 : 6'(window_min);
+        if (window_min > signed'(11'(DELETE_ABOVE))) begin
+          excess <= (window_min > 11'sd64) ? 6'd63 : 6'(window_min - 11'sd1);
         end else begin
           excess <= '0;
         end

@@ -1182,7 +1182,7 @@ module barbuda_fhr_tb;
   // deleted only to the delete threshold, and at AM_INTERVAL 1,360 the -100 ppm drift then leaves
   // F above the insert threshold when the next window opens.
   localparam real RELAY_SLACK_BLOCKS = 1.06;
-  localparam int FILL_AT_THRESHOLD = 42;     // insert threshold of 40 and two blocks of stagger swing
+  localparam int FILL_AT_THRESHOLD = 45;     // insert threshold of 43 and two blocks of stagger swing
 
   fhr_frame placed_frames [$];
   longint placed_start [$];

@@ -370,8 +370,8 @@ module fhr_txpath_tb #(
   end
 
   // ADAPTER WINDOW
-  // A full window without a deletion sets the excess from its own minimum margin, or
-  // clears it when the margin is 3 blocks or less, whatever earlier windows showed.
+  // A full window without a deletion sets the excess from its own minimum margin less one
+  // block, or clears it when the margin is 2 blocks or less, whatever earlier windows showed.
   bit window_closed = 0;
   int window_margin = 0;
   int window_expect = 0;
@@ -387,7 +387,7 @@ module fhr_txpath_tb #(
                     dut.window_count == 4'd15;
     if (window_closed) begin
       window_margin = int'(dut.window_min);
-      window_expect = (window_margin > 63) ? 63 : (window_margin > 3) ? window_margin : 0;
+      window_expect = (window_margin > 64) ? 63 : (window_margin > 2) ? window_margin - 1 : 0;
       if (window_expect == 0 && dut.excess != 6'd0) begin
         windows_cleared++;
       end
