@@ -1365,6 +1365,7 @@ module barbuda_fhr_tb;
     logic [31:0] lock;
     logic [31:0] status;
     realtime start;
+    realtime aligned_time;
     int frames;
     int restarts;
     int realigns;
@@ -1410,6 +1411,14 @@ module barbuda_fhr_tb;
                      lock[19:0], u_south.aligned));
       return;
     end
+
+    // A port that is already aligned here took an earlier set, and the frames would not follow
+    // the aligning one
+    u_reg.read(REG_STATUS, status);
+    if (status[0]) begin
+      fail("STATUS[0] already set before the release, so the frames do not follow the aligning set");
+      return;
+    end
     u_south.checking = 1'b1;
     u_north.release_at_marker = 1'b1;
     wait (!u_north.release_at_marker);
@@ -1418,6 +1427,7 @@ module barbuda_fhr_tb;
     do
       u_reg.read(REG_STATUS, status);
     while (!status[0] && u_north.rounds_made == u_north.release_round);
+    aligned_time = $realtime;
     if (!status[0])
       fail($sformatf("the port did not align on marker round %0d, which the frames follow",
                      u_north.release_round));
@@ -1434,6 +1444,7 @@ module barbuda_fhr_tb;
     $display("align_start: skew %0.1f ns, %0d ppm, AM_INTERVAL %0d, frames after marker round %0d at %0.0f ns",
              applied_skew_ns(), ppm, ami, u_north.release_round,
              u_north.round_times[u_north.release_round - 1]);
+    $display("align_start: STATUS[0] read as set at %0.0f ns", aligned_time);
     $display("align_start: TX_RESTARTS %0d, REALIGNS %0d, FCS_ERRORS %0d, FRAMES_CUT %0d",
              restarts, realigns, fcs, cut);
     $display("align_start: %0d of %0d frames checked, %0d lost, %0d cut, %0d FCS errors at the south model",
