@@ -121,9 +121,12 @@ run barbuda_fhr_tb "one_gap,ami=2000,seed=2" +test=one_gap +ami=2000 +seed=2
 run barbuda_fhr_tb "one_gap,seed=5" +test=one_gap +seed=5
 
 # Frames from two idle blocks after the lane-19 marker of the set that aligns the port, while the
-# transmit side still runs on inserted idles, at nominal rates and 362 ns of skew
+# transmit side still runs on inserted idles, at nominal rates. With the insert threshold 3 blocks
+# under the target, seed 123 at 368 ns and AM_INTERVAL 155 ended the wait with F under it and
+# underflowed inside the first frame.
 run barbuda_fhr_tb "align_start,seed=1" +test=align_start +seed=1
 run barbuda_fhr_tb "align_start,seed=2" +test=align_start +seed=2
+run barbuda_fhr_tb "align_start,ami=155,skew=368ns,seed=123" +test=align_start +ami=155 +skew_ns=368 +seed=123
 
 run barbuda_fhr_tb clear-edges +test=resets +seed=1
 exit $status
