@@ -728,7 +728,7 @@ pay it, so the worst lane carries it. The gap is fixed by the partition, so we h
 budget rather than remove it.
 
 The latency run on the integrated RTL gives these figures (240 frames, start blocks on all 20
-lane positions):
+lane positions; the row of fill target 43 is route-19's, on 7161f0e):
 
 .. list-table::
    :header-rows: 1
@@ -743,22 +743,23 @@ lane positions):
      - 79,923
      - 82,271
    * - ``relay_latency_ps``, fill target 43 in line time
-     - 78,212
+     - 79,648
      - 77,130
-     - 78,743
+     - 76,065
    * - ``marker_round_latency_ps``, fill target 43
-     - 92,306
-     - 92,072
-     - 94,559
+     - 95,403
+     - 92,828
+     - 97,662
 
-The worst frames sit on lanes 17 to 19 after a shift into the next row, and the worst figures
-come in steps of about one tx_clk cycle, because the end-of-row gap and the slot's read
-instant both move in whole tx_clk cycles. The worst measured figure is 2.4 ns above the high
-total. We have not split that difference between the segments. The likely places are the part
-of the deskew's row-order wait that the stagger does not hide and the band of 6 blocks between
-the adapter's insert and delete thresholds, since in the latency run the north port is the
-faster one and the fill sits near the delete threshold. Any further cycle on this path costs
-most of the 1.3 ns that is left.
+Over seeds 1 to 40 of the latency run (route-19) the worst figure is 79,902 ps. The worst frames sit on
+lanes 17 to 19 after a shift into the next row, and the worst figures come in steps of about
+one tx_clk cycle, because the end-of-row gap and the slot's read instant both move in whole
+tx_clk cycles. The worst measured figure is 3.6 ns above the high total. We have not split that
+difference between the segments. The likely places are the part of the deskew's row-order wait
+that the stagger does not hide and the band between the adapter's insert threshold and its
+deletion level, since in the latency run the north port is the faster one and the fill sits
+near the top of that band. Any further cycle on this path costs more than the 0.1 ns that is
+left.
 
 The relay pipeline holds descramble, FCS check, parse, lookup, rewrite, FCS regeneration, rate
 adaptation and scramble in 9 of the 10 cycles allowed, 7 in ``fhr_relay`` (rewrite and FCS
@@ -782,9 +783,9 @@ gap of the stagger. The same count can therefore stand for different amounts of 
 depending on the lane that the next input block will take (``lane_next`` plus 2 for every
 queued pair). The target ``FILL_TARGET`` is given in line time, in blocks of 3.3 bits, and two
 tables of 20 entries convert it for each lane into the block count whose reads span that time.
-One table is for the target and one for the target minus 3.
+One table is for the target and one for the target minus 1.
 
-- A pair of idles is inserted in a gap when F is below the table value of the target minus 3.
+- A pair of idles is inserted in a gap when F is below the table value of the target minus 1.
   The decision is registered, and it adds the blocks emitted in the cycle that it is made, so
   an insert stops on the pair that reaches the threshold instead of one pair later.
 - Every frame boundary is a gap. A gap is a pair after which no frame is open, or a pair that
@@ -793,12 +794,12 @@ One table is for the target and one for the target minus 3.
   deleted the idle between two frames. Such a pair is sent in two halves, the last block with
   an idle and then an idle with the start, and the inserted pairs go between them. The halves
   count as one inserted pair, and the start stays in the second block of its pair.
-- When F stays more than 3 blocks above the target's table value over 16 cycles, by at least
-  E blocks, the next E full idle blocks (``rel_idle``) are deleted. Any deletion restarts the
-  window, and nothing is deleted before the start. Every full window sets E afresh, and to 0
-  when F stays within 3 blocks of the target. A window that closes as the reserve ends can
-  show a false surplus, because the hole takes about 20 cycles to reach F, and the next window
-  drops it.
+- When F stays more than 2 blocks above the target's table value over 16 cycles, by at least
+  E blocks, the next E - 1 full idle blocks (``rel_idle``) are deleted, so that F is left one
+  block above the target. Any deletion restarts the window, and nothing is deleted before the
+  start. Every full window sets E afresh, and to 0 when F stays within 2 blocks of the target.
+  A window that closes as the reserve ends can show a false surplus, because the hole takes
+  about 20 cycles to reach F, and the next window drops it.
 - The north-marker reserve adds 30 blocks to both table values, one row of line time for the
   hole and 10 blocks more (``HOLE_EXTRA``), see North-marker reserve.
 - While no relay pair has reached the adapter for 16 cycles, the insert threshold is looked
@@ -806,9 +807,27 @@ One table is for the target and one for the target minus 3.
   the deletions then take the extra block back.
 
 At ``FILL_TARGET`` 43 the target runs from 41 blocks for lane 0 to 44 for lanes 3 to 19, and
-the insert threshold is 40 blocks for every lane. Note that a count of 40 is two whole rows,
-which spans the same line time from any lane, so the tables change the insert threshold only
-for targets that are not near a multiple of 20 blocks.
+the insert threshold from 41 for lane 0 and 42 for lane 1 to 43 for lanes 2 to 19. A window
+deletes once F stays above 46 blocks (lanes 3 to 19) and leaves it at 45.
+
+The insert threshold and the deletions' floor are set by the gaps of the relay stream inside a
+frame, where no idle can be inserted. Besides gaps of 1 to 3 cycles at the end of each row, the
+stream pauses for 7 to 10 cycles every 8 rows (102.4 ns, the period of the receive gearbox, in
+which each PCS lane delivers 8 blocks in 33 rx_clk cycles). F swings by about 12 blocks with
+the row, and the long pause takes it another 6 to 10 blocks lower. The deletion window of 16
+cycles is shorter than that period, so it can close without the pause and read F higher than
+its low point. In ``+test=one_gap +seed=5`` (-100 ppm, 70.6 ns of skew, frames of up to 1,202
+blocks zero to two idle blocks apart), with the insert threshold 3 blocks under the target and
+deletions down to the target itself, the south port restarted 5 times and lost 105 frames, and
+the tightest relay read kept 0.01 blocks of slack. After a south marker round, the deletions
+in the next long gap took F to the target, and the pauses inside the following frames took it
+to 31 and 32. A start has the same weakness, since the first frame begins with F at the insert
+threshold built on inserted idles. The insert threshold one block under the target keeps F 3
+blocks higher at -100 ppm and after a start, and the deletions' floor one block above the
+target keeps it one block higher after a surplus. Deleting from 2 blocks above the target
+lowers the top of the band by one block, which keeps the latency within 80 ns (see the latency
+table above). The same run then passes with 1.48 blocks of relay read slack; with the insert
+threshold raised alone it kept 0.38 blocks.
 
 F counts a block from the cycle it leaves the adapter, but a read only about 9 core cycles
 after the slot takes it, so in steady flow F is about 14 blocks above the true fill. The target
@@ -842,7 +861,8 @@ is derived at the line rate of 1.5625 blocks per ns:
 
 We found the underflow threshold by sweeping ``FILL_TARGET`` in the transmit path unit
 testbench (``-GFILL_TARGET``) and in the bench's skew runs at +100 and -100 ppm, with the
-tables and the registered insert decision as built:
+tables and the registered insert decision as built and the insert threshold then 3 blocks under
+the target:
 
 .. list-table::
    :header-rows: 1
@@ -968,11 +988,15 @@ At 44 the idle slack rose to 2.37 blocks, but the latency run exceeded 80 ns on 
 (81.4, 80.8 and 80.1 ns), against at most 79.6 ns at 43.
 
 The adapter therefore raises the insert threshold alone, by one block of line time, once no
-relay pair has reached it for 16 cycles (``IDLE_RAISE``, ``IDLE_QUIET``). That moves the reads
-on inserted idles and after a start by one core cycle, and leaves the relay stream and the
-latency as they were. These are the corners at ``FILL_TARGET`` 43 with the raise and the
-north-marker reserve of 30 blocks, as ``scripts/rate_margin.sh`` prints them, with the smallest
-slack in blocks for each kind of read:
+relay pair has reached it for 16 cycles (``IDLE_RAISE``, ``IDLE_QUIET``). That moved the reads
+on inserted idles and after a start by one core cycle, and left the relay stream and the
+latency as they were. With the insert threshold one block under the target the raise no longer
+moves the slack in the corners below: without it ppm+100 and latency1 read the same 3.93 blocks
+on inserted idles, and with the former threshold as well 0.80 blocks, which is the bad adapter
+of ``make rate-margin-selftest``. These are the corners at ``FILL_TARGET`` 43 with the raise
+and the north-marker reserve of 30 blocks, as ``scripts/rate_margin.sh`` printed them in
+route-19 (``make own-rate-margin`` on 7161f0e), with the smallest slack in blocks for each kind
+of read:
 
 .. list-table::
    :header-rows: 1
@@ -984,55 +1008,56 @@ slack in blocks for each kind of read:
      - relay
      - result
    * - +100 ppm, 180 ns, AM_INTERVAL 127
-     - 2.60
-     - 2.37
+     - 4.16
+     - 3.93
      - 5.51
      - PASS
    * - -100 ppm
-     - 2.41
-     - 2.37
-     - 7.46
+     - 3.97
+     - 3.93
+     - 7.42
      - PASS
    * - 477 ns of skew, +100 and -100 ppm
-     - 2.44, 2.46
-     - 2.37, 2.37
-     - 5.63, 4.76
+     - 4.00, 4.02
+     - 3.93, 3.93
+     - 4.73, 6.49
      - PASS
    * - AM_INTERVAL 34, +100 and -100 ppm
-     - 2.39, 2.42
-     - 2.39, 2.37
-     - 20.77, 19.56
+     - 3.95, 3.98
+     - 3.95, 3.94
+     - 21.68, 21.13
      - PASS
    * - AM_INTERVAL 64, +100 and -100 ppm
-     - 2.44, 2.42
-     - 2.37, 2.37
-     - 17.08, 20.53
+     - 4.01, 3.98
+     - 3.93, 3.93
+     - 16.75, 20.53
      - PASS
    * - 64-byte frames back to back, +100 and -100 ppm
-     - 2.48, 2.41
-     - 2.37, 2.37
-     - 6.21, 5.61
+     - 4.05, 3.98
+     - 3.93, 3.93
+     - 7.76, 6.62
      - PASS
    * - 10,000-byte frames back to back, +100 and -100 ppm
-     - 2.38, 2.37
-     - 2.37, 2.37
-     - 7.91, 9.03
+     - 3.95, 3.93
+     - 3.93, 3.93
+     - 7.91, 10.13
      - PASS
    * - 10,000-byte frames, 477 ns of skew, -100 ppm
-     - 2.41
-     - 2.37
-     - 5.15
+     - 3.98
+     - 3.93
+     - 5.83
      - PASS
    * - latency run, seeds 1 to 3
-     - 2.44 to 2.58
-     - 2.37
-     - 6.88 to 10.37
-     - PASS (78.2, 77.1 and 78.7 ns)
+     - 4.01 to 4.14
+     - 3.93
+     - 6.72 to 9.58
+     - PASS (79.6, 77.1 and 76.1 ns)
 
 Every corner passes, including the largest skew that alignment accepts. With the relay stream
-the lowest slack is 4.76 blocks against the 1.06 needed, and on inserted idles and after a
-start it is 2.37 blocks against 0.85. The relay latency depends neither on the raise nor on
-the reserve's extra blocks.
+the lowest slack is 4.73 blocks against the 1.06 needed, and on inserted idles and after a
+start it is 3.93 blocks against 0.85. The relay latency does not depend on the reserve's extra
+blocks. The corners do not hold the relay stream's pause every 8 rows at its worst phase
+against the south reads: ``+test=one_gap +seed=5``, which does, keeps 1.48 blocks over the run.
 
 North-marker reserve
 ~~~~~~~~~~~~~~~~~~~~
@@ -1052,22 +1077,24 @@ hole then uses the reserve up.
   one for every cycle without an arriving pair, about 20 pairs (40 blocks) at 0.78 arriving
   pairs a cycle. From the insert threshold the reserve needs 30 blocks and the stagger swing,
   about 18 pairs, which sets the queue at 16 pairs: one gap builds the whole reserve.
-- Ahead of the window F lies between the insert threshold of 40 and the delete threshold, and
+- Ahead of the window F lies between the insert threshold of 43 and the deletion level, and
   it swings by about 4 blocks with the stagger phase. At +100 ppm F sits near the top of that
   band, so the gap stops at the raised threshold, often on a peak of the swing. A raise of one
   row alone lets F leave the hole below the normal insert threshold (31 to 37, the lowest value
-  in the 300 cycles after the reserve ends, at +100 ppm), inside a frame that allows no
-  insert, and the TX FIFOs underflow.
-- ``HOLE_EXTRA`` (10 blocks) covers that stop and the swing. At +100 ppm F then leaves the hole
-  at 37 to 44. At -100 ppm F comes to the window near 40, and one gap takes it to the raised
-  insert threshold. In the one-gap runs (one idle block as the only frame boundary in each
-  window, -100 ppm, 70.5 ns of skew, 48 holes) F came to the window at 34 to 46, the gap
-  inserted 8 to 16 pairs and took F to 70 to 87, and F read 34 to 50 at its lowest after the
-  hole. With a queue of 8 the same runs underflowed or kept less than 1.06 blocks of slack.
-- Fill margin. In the marker-hole runs the lowest relay read within 1.5 us after a hole keeps
-  2.49 blocks of slack against the 1.06 needed, in the case of 150 ns of skew at -97 ppm, and
-  in the one-gap runs 2.97 blocks. With ``HOLE_EXTRA`` at 6 the first case left 0.06 blocks
-  just after a hole. These are the lowest values seen in runs, not a bound.
+  in the 300 cycles after the reserve ends, at +100 ppm, with the insert threshold then at
+  40), inside a frame that allows no insert, and the TX FIFOs underflow.
+- ``HOLE_EXTRA`` (10 blocks) covers that stop and the swing. At +100 ppm F then left the hole
+  at 37 to 44 with the insert threshold at 40. At -100 ppm F comes to the window near the
+  insert threshold, and one gap takes it to the raised insert threshold. In the five one-gap
+  runs of ``make sweep`` (one idle block as the only frame boundary in each window, -100 ppm,
+  70.5 ns of skew, 60 holes) F came to the window at 34 to 49, the gap inserted 9 to 17 pairs
+  and took F to 74 to 89, and F read 36 to 52 at its lowest after the hole. With a queue of 8
+  the same runs underflowed or kept less than 1.06 blocks of slack.
+- Fill margin. The lowest relay read within 1.5 us after a hole keeps 2.97 blocks of slack
+  against the 1.06 needed in the one-gap runs, and kept 2.49 blocks in the marker-hole runs
+  with the insert threshold at 40, in the case of 150 ns of skew at -97 ppm. With
+  ``HOLE_EXTRA`` at 6 that case left 0.06 blocks just after a hole. These are the lowest
+  values seen in runs, not a bound.
 - A frame longer than the window that spans a hole underflows the FIFOs and causes a counted
   restart.
 - With ``AM_INTERVAL`` below 64 the reserve is held all the time, and all frames meet a

@@ -1,0 +1,124 @@
+Route-19: the rate adapter's fill over the relay stream's gaps, laid out at both levels
+=====================================================================================
+
+Route-19 is ``make lane-abstract NUM_CORES=12`` and then ``make top-eco NUM_CORES=12`` in a
+clone with an empty ``build/``, started at 09:52 UTC on 2026-12-31. The partition was built
+from commit 5dffa7a and the top from 7161f0e, which changes ``rtl/fhr_txpath.sv`` alone, outside
+the partition. Both levels are laid out from synthesis.
+
+RTL change
+----------
+
+The rate adapter's fill did not cover the gaps that the relay stream brings inside a frame,
+where no idle can be inserted. Besides short gaps at the end of each row, the stream pauses for
+7 to 10 cycles every 8 rows (102.4 ns, the receive gearbox's period). Two runs lost frames:
+
+- ``+test=one_gap +seed=5`` (-100 ppm, 70.6 ns of skew, frames of up to 1,202 blocks zero to
+  two idle blocks apart): TX_RESTARTS 5, 105 frames lost, 0.01 blocks of relay read slack. A
+  south marker round left a surplus that the next long gap deleted down to the target, over a
+  16-cycle window that closed between two pauses, and the pauses inside the next frames took F
+  to 31 and 32.
+- ``+test=align_start +seed=123 +skew_ns=368 +ami=155`` (nominal rates): TX_RESTARTS 1, 10 of
+  106 frames lost. The frames follow the marker set that aligns the port. The adapter was still
+  waiting for a boundary on its own idles, the start pair ended the wait with F at 38, under the
+  insert threshold of 40, and a gap of two cycles inside that frame emptied a TX FIFO 41 ns
+  after the alignment.
+
+7161f0e sets ``HYSTERESIS`` to 1, so that the insert threshold is 43 blocks for lanes 2 to 19
+(41 and 42 for lanes 0 and 1) instead of 40, and a deletion window acts once F stays more than
+2 blocks above the target (``DELETE_ABOVE``) and leaves F one block above it. The top of the
+band falls by one block, so the latency stays within 80 ns.
+
+Trials, each in a Verilator build with ``-CFLAGS -O0`` of a copy of the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - adapter
+     - one_gap seed 5
+     - relay read slack, seed 5 (blocks)
+     - latency seeds 1 to 40, worst (ps)
+   * - insert 3 under the target, delete above 3 to the target (5dffa7a)
+     - 5 restarts, 105 lost
+     - 0.01
+     - 79,617
+   * - insert 1 under, delete above 3 to the target
+     - pass
+     - 0.38
+     - 79,617
+   * - insert at the target, delete above 3 to the target
+     - pass
+     - 0.38
+     - 80,013 on seed 1 (seeds 1 to 3 run)
+   * - insert 1 under, delete above 3 to 1 above
+     - pass
+     - 1.48
+     - 80,067
+   * - insert 1 under, delete above 2 to 1 above (7161f0e)
+     - pass
+     - 1.48
+     - 79,902
+
+``FILL_TARGET`` 45 also passes both runs, but its latency run reads 80,013 ps on seed 1.
+
+Tests
+-----
+
+The bench's ``align_start`` run (6bedf95, 122c859) holds the north port on idles until every
+PCS lane has marker lock, checks that the port is not yet aligned, and sends the frames two idle
+blocks after the lane-19 marker of the next set. It fails on a restart, a lost or cut frame, an
+FCS error or fewer than 106 frames at the south port. ``make sweep`` runs it at seeds 1 and 2
+and at the failing seed above, and ``one_gap`` at seed 5, 120 runs in all.
+
+On the RTL before 7161f0e both failing runs fail as described. On 7161f0e, in ``-O0`` builds:
+
+- ``one_gap`` seed 5 passes (357 frames, worst relay slack after a hole 4.25 blocks).
+- ``align_start`` seed 123 passes: 106 of 106 frames, TX_RESTARTS 0.
+- 160 ``align_start`` runs, seeds 100 to 259 with skew of 120 to 450 ns and ``AM_INTERVAL`` of
+  100 to 200 stepped by the seed, gave no restart on either RTL. The one run at
+  ``AM_INTERVAL`` 118 fails on both, see the weaknesses below. The restart is rare: a draw of
+  the same kind gave one in 160 on the RTL before 7161f0e, the run above.
+- The 116 runs of ``make sweep`` as of 7161f0e pass (11:24 to 11:41, its list run on one ``-O0``
+  bench three at a time, ``route-19/sweep-o0.txt``), and ``align_start`` seed 123 passes on
+  94e7780. ``make sweep`` itself, with its optimized bench, was not run here.
+- The latency run over seeds 1 to 40 reads at most 79,902 ps (5dffa7a: 79,617 ps).
+- The transmit path's unit bench passes once its check of the deletion rule follows it
+  (``make unit``, 7 of 7). Its worst start latency reads 45.5 to 57.1 ns by scenario.
+
+``make own-rate-margin`` on 7161f0e (11:21 to 11:49, ``route-19/rate-margin.txt``) passes all 16
+corners:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - smallest slack (blocks)
+     - start
+     - idle
+     - relay
+   * - 5dffa7a (route-18)
+     - 2.37
+     - 2.37
+     - 4.76
+   * - 7161f0e
+     - 3.93
+     - 3.93
+     - 4.73
+
+The latency corners read 79,648, 77,130 and 76,065 ps (route-18: 78,212, 77,130 and 78,743).
+
+Listed weaknesses
+-----------------
+
+- ``+test=align_start +ami=118 +seed=1`` fails on 7161f0e as on the RTL before it: all 106
+  frames arrive, but FRAMES_CUT reads 1 and the south model sees a start block with a bad
+  preamble. The descrambler's state is written only on taken blocks, so the first block after an
+  alignment is descrambled from a state of zero, and at ``AM_INTERVAL`` 118 its bits decode as a
+  start block, which the delineation opens and the next idle cuts. The fault depends on the
+  marker interval and round, not on the seed or the skew. It is not mended, and the run is not
+  in ``make sweep``.
+- The adapter's idle raise no longer moves the slack in the rate-margin corners: without it
+  ppm+100 and latency1 keep 3.93 blocks on inserted idles, as with it. The self-test's bad
+  adapter therefore also restores the former insert threshold.
+- The latency's worst figure over 40 seeds is 79,902 ps, 98 ps inside the bound.

@@ -25,19 +25,21 @@ its proof limit of 5,400 s (4165128); own-rate-margin passes all 16 corners on t
 Release 1.0 is not made.
 
 The RTL is frozen. Later RTL changes need a reason from a report, a review finding or a failing
-test, and each is recorded in runs/. Twenty-three have been made since the freeze: two for the
+test, and each is recorded in runs/. Twenty-four have been made since the freeze: two for the
 gatesim failures of signoff-1 and signoff-2 (runs/route-2.rst), three for the failing skew and
 long runs and the rtl check (runs/route-3.rst), three in route-6 (runs/route-6.rst), two for
 `make own-static` and `make own-rate-margin` (runs/bench-5.rst), built first in route-7,
 seven in route-12 for simulated and read defects (runs/route-12.rst), five laid out in
-route-14 and route-15 (runs/route-15.rst), and one in route-18 (runs/route-18.rst), each with a
-bench test that failed before: the transmit FIFOs' underflow when no idle block lies between
+route-14 and route-15 (runs/route-15.rst), one in route-18 (runs/route-18.rst) and one in
+route-19 (runs/route-19.rst), each with a bench test that failed before: the transmit FIFOs' underflow when no idle block lies between
 frames in the north-marker reserve window, a MAC register write that sends a frame whose FCS
 covers the old MAC bytes, wrong FCS bytes in runts of 8 to 11 bytes after a gap in the
 reorder's output, Ethernet padding after a short eCPRI payload taken as a section, a bad marker
 that reached the RX FIFO and realigned the port, and the transmit FIFOs' underflow when the
 reserve window holds one frame boundary and the insertion queue filled before the reserve was
-built.
+built, and the transmit FIFOs' underflow inside a frame when the relay stream's pause every 8
+rows meets a fill at the insert threshold, after a start or at -100 ppm, or just after a
+deletion.
 
 ## Targets and measured results
 
@@ -81,7 +83,7 @@ in a clone of ec157f8, runs/route-18.rst).
 | four-state, top RTL and partition netlist | no control output unknown after reset | pass; `tx_data` defined from the first tx_clk edge in reset | route-18, own-xcheck (the present RTL, route-15's partition netlist) |
 | reset sweep, RTL and final netlists | no transfer lost, no port accepting in reset, clears on their own clock's edges | 511 of 511 cases on the present RTL; pass on route-16's final netlists, whose cells route-17 changes only in threshold flavor | route-18 reset-sweep, route-16 reset-sweep-gates |
 | static crossings hold under running consumers | no change while the consumer runs | pass | route-18, own-static (the present RTL) |
-| rate adapter fill margin | 0.85 blocks at every read | 16 of 16 corners on the present RTL, at least 2.37 blocks | route-18, own-rate-margin |
+| rate adapter fill margin | 0.85 blocks at every read | 16 of 16 corners on the present RTL, at least 3.93 blocks; `+test=one_gap +seed=5` keeps 1.48 blocks on relay reads | route-19, own-rate-margin and sweep |
 | west ports, own stand-in for port_buffers | each alone with its partition pin | 644 of 644 pass, 1.01 um | route-17, own-ports |
 
 ## Open items
@@ -91,10 +93,13 @@ The sign-off command's open row stands in `signoff/pending` with its figure and 
 - The top level of the present RTL has no routed layout and no sign-off run: route-18 was
   stopped in its detailed route (runs/route-18.rst). The top's sign-off and flat figures above
   are route-17's, of the RTL before the 16-pair insertion queue.
-- A one-gap run with seed 5 (`+test=one_gap +seed=5`) loses 105 frames with 5 transmit
-  restarts on the present RTL, away from any marker hole: after a pause of 60 idle blocks the
-  adapter deleted 27 idles at once and F stayed about 4 blocks under the insert threshold
-  until the FIFOs ran empty. The cause is not traced, and the run is not in `make sweep`.
+- `+test=align_start +ami=118 +seed=1` fails on the present RTL: every frame arrives, but
+  FRAMES_CUT reads 1 and the south port sends a start block with a bad preamble, cut by the
+  next idle. The descrambler's state is written only on taken blocks, so the first block after
+  an alignment is descrambled from a state of zero, and at that marker interval its bits decode
+  as a start block (runs/route-19.rst). It is not mended, and the run is not in `make sweep`.
+- The rate adapter's idle raise no longer moves the fill margin in the rate-margin corners, and
+  the latency run's worst figure over 40 seeds is 79,902 ps, 98 ps inside its bound.
 - The tree step's clock pin rounds on the placement estimate do not settle once the leaf hooks
   are in (route-18: misses of 77 to 144 ps over six rounds), and its figures on the global route
   read 60 to 75 ps later than the flat check on the routed layout (route-15), so the register
@@ -145,7 +150,7 @@ Icarus Verilog and Python 3. `make model` also needs the Debian package rumur.
 | `make lane-abstract`, `make top-eco` | each level to GDS through its closing ECO |
 | `make lane-final-report`, `make top-final-report` | slack by clock from the extracted parasitics, one corner a session, areas and a layout picture |
 | `make model`, `make unit` | the Murphi models of alignment and reorder; the unit smoke tests |
-| `make sweep` | the skew run at 20 marker intervals from 90 to 511 with seeds 1 to 3, the lane slip run at three intervals with seeds 1 to 3, the bad-marker run at three intervals, the repeated-block run on every lane at both port offsets, the main bench's long-frame run, the runt, local-count and short-frame runs with seeds 1 and 2, the padding and MAC-write runs with seeds 1 and 2, the short-runt run with four seeds, the one-PRB section burst after a realignment with seeds 1 to 8, five marker-hole runs, six joined-frame runs, four one-gap runs and the reset run with its clears watched (113 runs) |
+| `make sweep` | the skew run at 20 marker intervals from 90 to 511 with seeds 1 to 3, the lane slip run at three intervals with seeds 1 to 3, the bad-marker run at three intervals, the repeated-block run on every lane at both port offsets, the main bench's long-frame run, the runt, local-count and short-frame runs with seeds 1 and 2, the padding and MAC-write runs with seeds 1 and 2, the short-runt run with four seeds, the one-PRB section burst after a realignment with seeds 1 to 8, five marker-hole runs, six joined-frame runs, five one-gap runs, three runs with frames straight after the aligning marker set and the reset run with its clears watched (117 runs) |
 
 The project's own checks, each with a self-test on a bad input in CI:
 
