@@ -108,6 +108,21 @@ corners:
 
 The latency corners read 79,648, 77,130 and 76,065 ps (route-18: 78,212, 77,130 and 78,743).
 
+Also on the present RTL, beside the layout:
+
+- ``make rate-margin-selftest`` passes: the bad adapter misses on idle reads at ppm+100 and
+  latency1 (0.80 blocks, ``route-19/rate-margin-selftest.txt``).
+- ``make reset-sweep`` passes 511 of 511 (``route-19/reset-sweep.txt``), ``make own-static``
+  passes (``route-19/own-static.txt``), and ``make own-xcheck`` passes on the top's RTL and
+  route-19's partition netlist, with the same 3,486 flops per lane left unknown
+  (``route-19/own-xcheck.txt``).
+- rtl-19, ``signoff run signoff/barbuda_fhr.toml --only lock,design,bench,coverage,mutants -j 2``
+  in a clone of 94e7780 (11:55 to 13:34, ``route-19/rtl-checks.txt``), passes its five checks:
+  bench 22 of 22 (relay latency 79,648 ps, marker round latency 95,403 ps, 2,000 blocks and 500
+  PRBs per 1,000 cycles, skew run 180.7 ns and 210 frames), coverage 99.4% of lines and 98.5%
+  of branches, mutants 93.3% and 90.0% with the same survivors as rtl-18 (10 and 15, control 93
+  and 95).
+
 Listed weaknesses
 -----------------
 
@@ -122,3 +137,26 @@ Listed weaknesses
   ppm+100 and latency1 keep 3.93 blocks on inserted idles, as with it. The self-test's bad
   adapter therefore also restores the former insert threshold.
 - The latency's worst figure over 40 seeds is 79,902 ps, 98 ps inside the bound.
+
+Partition
+---------
+
+The partition's layout took 86 minutes at 12 threads (09:52 to 11:18), beside the RTL
+trials. Detailed routing took 56 minutes and ended with no violation. The closing ECO read setup
++171.4 ps and hold +3.5 ps before its swaps, as in route-15, and the final database holds
+4,294.4 um2 of cells and taps, route-15's figure.
+
+Top
+---
+
+Synthesis of 7161f0e gave 98,025 cells and 54,612.9 um2 (route-18: 98,063 cells and
+54,612.8 um2). The tree builder's register clusters of 30 within 60 um left 8 leaf buffers
+further than 80 um from their drivers (route-18's trial: 23). The partitions' clock pins came
+17 ps earlier than in route-18 on the placement estimate, with their registers at 535.4 ps, so
+the 75 ps margin put no delay buffer ahead of the register tree. On the global route the top's
+median read 526.6 ps (route-18: 592.9 ps), its 16,804 sinks 474.3 to 561.4 ps (10% to 90%:
+519.4 to 537.5 ps), and the partitions' registers 547.8 to 566.4 ps. The last pad rounds left
+a worst miss of 39.8 ps on 7 pins. Global routing had no overflow (M3 at 49.4%, M2 at 24.9%),
+and its repair inserted 359 buffers for long wires and 23 for setup, ending at +2.2 ps on
+``u_txpath.queue_entry``, and 405 hold buffers (hold +15.0 ps). Detailed routing started at
+13:03 at 12 threads.

@@ -10,19 +10,18 @@ and one lane partition `fhr_lane` placed four times.
 
 ![Top level of route-15, placement: the four lane partitions on the west edge with the keep-out between lanes 1 and 2, the eight deskew SRAMs beside them and the sixteen grid SRAMs in four columns](runs/route-15/barbuda_fhr_placement.png)
 
-The design is **not signed off**. The RTL mends thirteen defects found by simulation at the
-top's ports: seven in route-12, five laid out in route-15, and the 16-pair insertion queue of the
-transmit path (f375487), which lets one frame boundary in the north-marker reserve window build
-the whole reserve. The latest layout with sign-off runs at both levels is route-17
-(runs/route-17.rst), of the RTL before the queue change: its partition `fhr_lane` (route-15,
-92.232 x 80.19 um of core at 58.06% utilization) gives SIGNOFF PASS in signoff-44, and its top
-gives SIGNOFF OPEN in signoff-48, open on the 'tool:' row alone, with every own check passing.
-The present RTL is being laid out in route-18 (runs/route-18.rst) on route-15's partition, which
-it does not change. Its clock tree needed new settings (register clusters of 30 within 60 um,
-and the register tree aimed 75 ps ahead of the partitions), its global route has no overflow,
-and its detailed route, closing ECO and sign-off runs are not made. `make formal` passes with
-its proof limit of 5,400 s (4165128); own-rate-margin passes all 16 corners on the present RTL.
-Release 1.0 is not made.
+The design is **not signed off**. The RTL mends fourteen defects found by simulation at the
+top's ports: seven in route-12, five laid out in route-15, the 16-pair insertion queue of the
+transmit path (f375487) and the rate adapter's insert threshold and deletion level (7161f0e),
+which keep the TX FIFOs' fill over the relay stream's pause every 8 rows. The latest layout
+with sign-off runs at both levels is route-17 (runs/route-17.rst), of the RTL before both
+transmit path changes: its partition `fhr_lane` (route-15, 92.232 x 80.19 um of core at 58.06%
+utilization) gives SIGNOFF PASS in signoff-44, and its top gives SIGNOFF OPEN in signoff-48,
+open on the 'tool:' row alone, with every own check passing. The present RTL is laid out in
+route-19 (runs/route-19.rst) from an empty build: its partition is route-15's again and
+SIGNOFF_LANE. Its top's global route has no overflow and reads +2.2 ps of setup after repair,
+and TOP_STATE. `make formal` passes with its proof limit of 5,400 s (4165128); own-rate-margin
+passes all 16 corners on the present RTL. Release 1.0 is not made.
 
 The RTL is frozen. Later RTL changes need a reason from a report, a review finding or a failing
 test, and each is recorded in runs/. Twenty-four have been made since the freeze: two for the
@@ -46,19 +45,19 @@ deletion.
 The partition's figures are route-15's (runs/route-15.rst): signoff-44 (`--record`) and the own
 floorplan check on the partition alone. The top's sign-off figures and the flat own checks are
 route-17's (runs/route-17.rst: signoff-48 with `--record`), a layout of the RTL before the
-16-pair insertion queue. The RTL figures of the top (throughput, latency, coverage, mutants) are
-those of the present RTL, from rtl-18 (`signoff run --only lock,design,bench,coverage,mutants`
-in a clone of ec157f8, runs/route-18.rst).
+16-pair insertion queue and the rate adapter's change. The RTL figures of the top (throughput, latency, coverage, mutants) are
+those of the present RTL, from rtl-19 (`signoff run --only lock,design,bench,coverage,mutants`
+in a clone of 94e7780, runs/route-19.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| relay throughput, `relay_blocks_per_kcycle` | at least 2,000 | 2,000.0 | rtl-18, workload |
-| decompression, `prb_per_kcycle` | at least 500 | 500.0 | rtl-18, workload |
-| relay latency, `relay_latency_ps` | at most 80,000 | 78,212 | rtl-18, latency |
-| skew run: lane skew, port offset | 180 ns, 100 ppm | 180.7 ns, 100 ppm | rtl-18, skew seed 1 |
-| skew run: FCS errors, FIFO overflows, frames | 0, 0, at least 200 | 0, 0, 210 on RTL; the gate-level runs of the route-15 partition netlist (16 of 16) and of route-17's top netlist (24 of 24) pass | rtl-18, signoff-44, signoff-48, bench and gatesim |
-| coverage, lines and branches | at least 90% | top 99.4% and 98.5%, partition 100% and 100% | rtl-18, signoff-44 |
-| mutants caught, main bench alone | 85% of 30, 70% of 20 | top 93.3% and 90.0%, partition 96.7% and 85.0% | rtl-18, signoff-44 |
+| relay throughput, `relay_blocks_per_kcycle` | at least 2,000 | 2,000.0 | rtl-19, workload |
+| decompression, `prb_per_kcycle` | at least 500 | 500.0 | rtl-19, workload |
+| relay latency, `relay_latency_ps` | at most 80,000 | 79,648; worst of latency seeds 1 to 40 79,902 | rtl-19, latency; route-19 |
+| skew run: lane skew, port offset | 180 ns, 100 ppm | 180.7 ns, 100 ppm | rtl-19, skew seed 1 |
+| skew run: FCS errors, FIFO overflows, frames | 0, 0, at least 200 | 0, 0, 210 on RTL; the gate-level runs of the route-15 partition netlist (16 of 16) and of route-17's top netlist (24 of 24) pass | rtl-19, signoff-44, signoff-48, bench and gatesim |
+| coverage, lines and branches | at least 90% | top 99.4% and 98.5%, partition 100% and 100% | rtl-19, signoff-44 |
+| mutants caught, main bench alone | 85% of 30, 70% of 20 | top 93.3% and 90.0%, partition 96.7% and 85.0% | rtl-19, signoff-44 |
 | fhr_lane full sign-off run | SIGNOFF PASS | SIGNOFF PASS, 26 checks; setup +155.8 ps, hold +7.6 ps | signoff-44 |
 | barbuda_fhr full sign-off run | SIGNOFF PASS | route-17, the RTL before the 16-pair queue: SIGNOFF OPEN, every check passing but electrical, which is open on the 'tool:' row alone; the present RTL: not run | signoff-48 |
 | partition utilization | 58%, accepted 57% to 59% | 58.06% | route-15, own floorplan check on the partition |
@@ -116,7 +115,7 @@ The sign-off command's open row stands in `signoff/pending` with its figure and 
   of wire on route-17), and the partition's own run passes
   port_buffers. `rx_rst0_n` to `rx_rst3_n` keep their port buffers, since they also feed the
   top's consumer reset synchronizers, and are left to the sign-off command.
-- Mutants, top (rtl-18, the present RTL): survivors 10 (PRB aligner lane-11 index) and 15
+- Mutants, top (rtl-19, the present RTL): survivors 10 (PRB aligner lane-11 index) and 15
   (parser `header_pos` reset value), which `make formal` proves invisible at the outputs, and
   control survivors 93 (the idle raise's quiet counter, which only `make own-rate-margin`
   catches) and 95 (marker lock `missed` never set in slot 1 of lane 2, which the
