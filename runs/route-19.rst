@@ -137,6 +137,9 @@ Listed weaknesses
   ppm+100 and latency1 keep 3.93 blocks on inserted idles, as with it. The self-test's bad
   adapter therefore also restores the former insert threshold.
 - The latency's worst figure over 40 seeds is 79,902 ps, 98 ps inside the bound.
+- The top's control survivor 93 (the idle raise's quiet counter inverted) was caught only by
+  ``make own-rate-margin``, and with the raise no longer moving the slack nothing catches it.
+- The partition's new survivor 29, see Partition.
 
 Partition
 ---------
@@ -145,6 +148,16 @@ The partition's layout took 86 minutes at 12 threads (09:52 to 11:18), beside th
 trials. Detailed routing took 56 minutes and ended with no violation. The closing ECO read setup
 +171.4 ps and hold +3.5 ps before its swaps, as in route-15, and the final database holds
 4,294.4 um2 of cells and taps, route-15's figure.
+
+signoff-49, ``signoff run signoff/fhr_lane.toml --record -j 3`` (11:18 to 14:46,
+``route-19/lane-signoff-49.txt``), gives SIGNOFF PASS, 26 checks. Its layout figures equal
+signoff-44's: 28,429 placed cells, 4,264.0 um2 of cells, 58.06%, 135,175 um of wire, setup
++155.8 ps at SS and hold +7.6 ps at FF, IR drop 0.51%. Power reads 5.194 mW (5.194 in
+runs/signoff.csv before, which changes in its fifth digit). Coverage is 100% of lines and
+branches. Mutants read 93.3% and 85.0% (signoff-44: 96.7% and 85.0%), with a new survivor,
+29: bit 1 of the TX FIFO's Gray decode of the read index on the write side
+(``g_tx[0].u_fifo.rd_index_at_wr``) inverted. The survivors 0 and control 95, 97 and 108 stand
+as before. Survivor 29 is not traced and has no better test yet.
 
 Top
 ---

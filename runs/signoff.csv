@@ -42,7 +42,7 @@ fhr_lane,exceptions,31
 fhr_lane,hold_slack_ns,0.007635
 fhr_lane,max_delays_ns,1
 fhr_lane,period_ns,1
-fhr_lane,power_mw,5.19443
+fhr_lane,power_mw,5.19417
 fhr_lane,setup_slack_ns,0.155832
 fhr_lane,synth_cells,26597
 fhr_lane,timed_endpoints,22443

@@ -19,7 +19,7 @@ transmit path changes: its partition `fhr_lane` (route-15, 92.232 x 80.19 um of 
 utilization) gives SIGNOFF PASS in signoff-44, and its top gives SIGNOFF OPEN in signoff-48,
 open on the 'tool:' row alone, with every own check passing. The present RTL is laid out in
 route-19 (runs/route-19.rst) from an empty build: its partition is route-15's again and
-SIGNOFF_LANE. Its top's global route has no overflow and reads +2.2 ps of setup after repair,
+gives SIGNOFF PASS in signoff-49. Its top's global route has no overflow and reads +2.2 ps of setup after repair,
 and TOP_STATE. `make formal` passes with its proof limit of 5,400 s (4165128); own-rate-margin
 passes all 16 corners on the present RTL. Release 1.0 is not made.
 
@@ -42,7 +42,8 @@ deletion.
 
 ## Targets and measured results
 
-The partition's figures are route-15's (runs/route-15.rst): signoff-44 (`--record`) and the own
+The partition's figures are route-19's (runs/route-19.rst): signoff-49 (`--record`), whose layout
+repeats route-15's, and the own
 floorplan check on the partition alone. The top's sign-off figures and the flat own checks are
 route-17's (runs/route-17.rst: signoff-48 with `--record`), a layout of the RTL before the
 16-pair insertion queue and the rate adapter's change. The RTL figures of the top (throughput, latency, coverage, mutants) are
@@ -55,13 +56,13 @@ in a clone of 94e7780, runs/route-19.rst).
 | decompression, `prb_per_kcycle` | at least 500 | 500.0 | rtl-19, workload |
 | relay latency, `relay_latency_ps` | at most 80,000 | 79,648; worst of latency seeds 1 to 40 79,902 | rtl-19, latency; route-19 |
 | skew run: lane skew, port offset | 180 ns, 100 ppm | 180.7 ns, 100 ppm | rtl-19, skew seed 1 |
-| skew run: FCS errors, FIFO overflows, frames | 0, 0, at least 200 | 0, 0, 210 on RTL; the gate-level runs of the route-15 partition netlist (16 of 16) and of route-17's top netlist (24 of 24) pass | rtl-19, signoff-44, signoff-48, bench and gatesim |
-| coverage, lines and branches | at least 90% | top 99.4% and 98.5%, partition 100% and 100% | rtl-19, signoff-44 |
-| mutants caught, main bench alone | 85% of 30, 70% of 20 | top 93.3% and 90.0%, partition 96.7% and 85.0% | rtl-19, signoff-44 |
-| fhr_lane full sign-off run | SIGNOFF PASS | SIGNOFF PASS, 26 checks; setup +155.8 ps, hold +7.6 ps | signoff-44 |
+| skew run: FCS errors, FIFO overflows, frames | 0, 0, at least 200 | 0, 0, 210 on RTL; the gate-level runs of the route-19 partition netlist (16 of 16) and of route-17's top netlist (24 of 24) pass | rtl-19, signoff-49, signoff-48, bench and gatesim |
+| coverage, lines and branches | at least 90% | top 99.4% and 98.5%, partition 100% and 100% | rtl-19, signoff-49 |
+| mutants caught, main bench alone | 85% of 30, 70% of 20 | top 93.3% and 90.0%, partition 93.3% and 85.0% | rtl-19, signoff-49 |
+| fhr_lane full sign-off run | SIGNOFF PASS | SIGNOFF PASS, 26 checks; setup +155.8 ps, hold +7.6 ps | signoff-49 |
 | barbuda_fhr full sign-off run | SIGNOFF PASS | route-17, the RTL before the 16-pair queue: SIGNOFF OPEN, every check passing but electrical, which is open on the 'tool:' row alone; the present RTL: not run | signoff-48 |
 | partition utilization | 58%, accepted 57% to 59% | 58.06% | route-15, own floorplan check on the partition |
-| fhr_lane static IR drop | at most 1.5% | 0.51%, 5.19 mW | signoff-44 |
+| fhr_lane static IR drop | at most 1.5% | 0.51%, 5.19 mW | signoff-49 |
 | top static IR drop | at most 1.5% (top's share) | VDD 1.470%, VSS 1.485% | signoff-48 |
 | static IR drop, both levels added | at most 3% | VDD 1.98%, VSS 1.68% | route-17, own-ir |
 | top setup at sign-off, func and shift | not negative | +27.5 ps func SS, +55.3 ps shift SS | signoff-48 |
@@ -117,10 +118,13 @@ The sign-off command's open row stands in `signoff/pending` with its figure and 
   top's consumer reset synchronizers, and are left to the sign-off command.
 - Mutants, top (rtl-19, the present RTL): survivors 10 (PRB aligner lane-11 index) and 15
   (parser `header_pos` reset value), which `make formal` proves invisible at the outputs, and
-  control survivors 93 (the idle raise's quiet counter, which only `make own-rate-margin`
-  catches) and 95 (marker lock `missed` never set in slot 1 of lane 2, which the
+  control survivors 93 (the idle raise's quiet counter, which no check catches since the
+  insert threshold moved to one block under the target, because the raise no longer changes
+  the fill margin) and 95 (marker lock `missed` never set in slot 1 of lane 2, which the
   `repeat_lanes` run of `make sweep` and `make marker-lock-selftest` catch, and the sign-off
-  bench does not). Partition (signoff-44): survivor 0 (a TX gearbox tail bit, not traced) and
+  bench does not). Partition (signoff-49): survivors 0 (a TX gearbox tail bit, not traced) and
+  29 (a bit of the TX FIFO's Gray decode of the read index on the write side inverted, new in
+  signoff-49, not traced and with no better test yet) and
   control survivors 95 (`candidate` stuck at 1 at the expected marker position, which `make
   formal` proves invisible while `AM_INTERVAL` is 1 or more), 97 (`tx_reset` stuck at 0 in the
   TX gearbox's rephase, not traced) and 108 (`block_valid` inverted as the condition of the
