@@ -1,5 +1,5 @@
 Route-19: the rate adapter's fill over the relay stream's gaps, laid out at both levels
-=====================================================================================
+=======================================================================================
 
 Route-19 is ``make lane-abstract NUM_CORES=12`` and then ``make top-eco NUM_CORES=12`` in a
 clone with an empty ``build/``, started at 09:52 UTC on 2026-12-31. The partition was built
@@ -152,8 +152,8 @@ trials. Detailed routing took 56 minutes and ended with no violation. The closin
 signoff-49, ``signoff run signoff/fhr_lane.toml --record -j 3`` (11:18 to 14:46,
 ``route-19/lane-signoff-49.txt``), gives SIGNOFF PASS, 26 checks. Its layout figures equal
 signoff-44's: 28,429 placed cells, 4,264.0 um2 of cells, 58.06%, 135,175 um of wire, setup
-+155.8 ps at SS and hold +7.6 ps at FF, IR drop 0.51%. Power reads 5.194 mW (5.194 in
-runs/signoff.csv before, which changes in its fifth digit). Coverage is 100% of lines and
++155.8 ps at SS and hold +7.6 ps at FF, IR drop 0.51%. Power reads 5.194 mW, which runs/signoff.csv
+records with a change in its fifth digit. Coverage is 100% of lines and
 branches. Mutants read 93.3% and 85.0% (signoff-44: 96.7% and 85.0%), with a new survivor,
 29: bit 1 of the TX FIFO's Gray decode of the read index on the write side
 (``g_tx[0].u_fifo.rd_index_at_wr``) inverted. The survivors 0 and control 95, 97 and 108 stand
@@ -172,4 +172,18 @@ median read 526.6 ps (route-18: 592.9 ps), its 16,804 sinks 474.3 to 561.4 ps (1
 a worst miss of 39.8 ps on 7 pins. Global routing had no overflow (M3 at 49.4%, M2 at 24.9%),
 and its repair inserted 359 buffers for long wires and 23 for setup, ending at +2.2 ps on
 ``u_txpath.queue_entry``, and 405 hold buffers (hold +15.0 ps). Detailed routing started at
-13:03 at 12 threads.
+13:03 at 12 threads. Its passes left 34,000, 4,038 and 2,306 violations (route-15: 30,342,
+3,416 and 2,149), and the fourth pass read 1,689 at 40% when this record was committed
+(15:03). The summary lines of the tree step, the global route and the passes so far are in
+``route-19/top-route.txt``.
+
+Not made
+--------
+
+The top has no routed database yet. Its closing ECO, whose IR spots are route-16's and must be
+taken again from this layout's drop, its final reports and pictures, its sign-off run, the
+flat checks (own-sta, own-clocks, own-crossings, own-floorplan, own-scan, own-ports, own-ir,
+reset-sweep-gates), the skew run on its netlist and the hand-off views (``make handoff``,
+``make handoff-check``) are not made, and the end of the session stops the route. The last
+finished top layout is route-17 (commit 5ba7a51). The 16-pair queue and the rate adapter's
+change have no top layout with a sign-off verdict.

@@ -19,8 +19,8 @@ transmit path changes: its partition `fhr_lane` (route-15, 92.232 x 80.19 um of 
 utilization) gives SIGNOFF PASS in signoff-44, and its top gives SIGNOFF OPEN in signoff-48,
 open on the 'tool:' row alone, with every own check passing. The present RTL is laid out in
 route-19 (runs/route-19.rst) from an empty build: its partition is route-15's again and
-gives SIGNOFF PASS in signoff-49. Its top's global route has no overflow and reads +2.2 ps of setup after repair,
-and TOP_STATE. `make formal` passes with its proof limit of 5,400 s (4165128); own-rate-margin
+gives SIGNOFF PASS in signoff-49. Its top's global route has no overflow and reads +2.2 ps
+of setup after repair, and its detailed route, closing ECO and sign-off run are not finished. `make formal` passes with its proof limit of 5,400 s (4165128); own-rate-margin
 passes all 16 corners on the present RTL. Release 1.0 is not made.
 
 The RTL is frozen. Later RTL changes need a reason from a report, a review finding or a failing
@@ -90,9 +90,13 @@ in a clone of 94e7780, runs/route-19.rst).
 
 The sign-off command's open row stands in `signoff/pending` with its figure and cause.
 
-- The top level of the present RTL has no routed layout and no sign-off run: route-18 was
-  stopped in its detailed route (runs/route-18.rst). The top's sign-off and flat figures above
-  are route-17's, of the RTL before the 16-pair insertion queue.
+- The top level of the present RTL has no routed layout and no sign-off run. Route-19's top
+  (runs/route-19.rst) was still in its detailed route when this was committed, about 1,700
+  violations into its fourth pass, and a stop of the build ends it. Its closing ECO with IR
+  spots of its own, its sign-off run, the flat checks with the crossing report and the skew
+  run, and the hand-off views are not made. The last finished top layout is route-17, built
+  at commit 5ba7a51, and the top's sign-off and flat figures above are its, of the RTL before
+  the 16-pair insertion queue and the rate adapter's change.
 - `+test=align_start +ami=118 +seed=1` fails on the present RTL: every frame arrives, but
   FRAMES_CUT reads 1 and the south port sends a start block with a bad preamble, cut by the
   next idle. The descrambler's state is written only on taken blocks, so the first block after
@@ -101,8 +105,9 @@ The sign-off command's open row stands in `signoff/pending` with its figure and 
 - The rate adapter's idle raise no longer moves the fill margin in the rate-margin corners, and
   the latency run's worst figure over 40 seeds is 79,902 ps, 98 ps inside its bound.
 - The tree step's clock pin rounds on the placement estimate do not settle once the leaf hooks
-  are in (route-18: misses of 77 to 144 ps over six rounds), and its figures on the global route
-  read 60 to 75 ps later than the flat check on the routed layout (route-15), so the register
+  are in (route-18: misses of 77 to 144 ps over six rounds; route-19: 79 to 132 ps), and its
+  figures on the global route read 60 to 75 ps later than the flat check on the routed layout
+  (route-15), so the register
   tree's delay margin and the tree builder's clusters were set from trials on route-18's
   placement, not from flat timing.
 - The closing ECO's IR spots (two points beside a grid SRAM, with a reach of 10 um) are
