@@ -10,9 +10,9 @@ itself in the specification.
 Figures from the layout come from route-17 (runs/route-17.rst): the partition of route-15
 (``make signoff`` at commit 5f9bfd5, its sign-off run signoff-44 passing) and the top of route-15
 with the closing ECO's clock step of route-16 and route-17, whose sign-off run is signoff-48.
-Route-17 is a layout of the RTL before the transmit path's 16-pair insertion queue; the layout
-of the present RTL, route-18 (runs/route-18.rst), keeps the die, the partition and the pins,
-and has no sign-off run yet.
+Route-17 is a layout of the RTL before the transmit path's 16-pair insertion queue and the rate
+adapter's change. The layout of the present RTL, route-19 (runs/route-19.rst), keeps the die,
+the partition and the pins, and its top is not yet routed and has no sign-off run.
 The die outline is route-12's, and the north row of ports, spread from 2 um east of the
 partition to 2 um short of the east edge, starts 4.32 um further west than the table below
 gives. The hand-off views and the comparison of views and flat timing below were last made on
@@ -596,7 +596,8 @@ Open items
 
 The design is not signed off. What is open for the integrator:
 
-- The present RTL's top layout (route-18) has no sign-off run; the figures here are route-17's.
+- The present RTL's top layout (route-19) is not finished and has no sign-off run, so the
+  figures here are route-17's.
 - The top's closing run signoff-48 ends in SIGNOFF OPEN: electrical is open on the 'tool:' row
   alone, since the command takes the partitions' pins for logic and finds the 640 west data
   ports unbuffered; ``make own-ports`` shows each of them alone on its net with its partition
@@ -607,8 +608,8 @@ The design is not signed off. What is open for the integrator:
   where the top's clk_core read the same slack on the partition's views as flat.
 - The abstract blocks every used layer over the block's area, and whether it leaves the
   keep-out open to the SoC has not been checked.
-- The relay latency is 78.2 ns in the latency run (signoff-48, and on the present RTL) against
-  80 ns, and the rate adapter's fill target stands 2 blocks above the last value that
-  underflows. The north-marker reserve keeps its own 10 blocks beyond the hole and is built in
+- The relay latency is 79.6 ns in the sign-off bench's latency run on the present RTL
+  (rtl-19), and at most 79.9 ns over 40 seeds, against 80 ns. The rate adapter's fill target
+  stands 2 blocks above the last value that underflowed in the skew runs. The north-marker reserve keeps its own 10 blocks beyond the hole and is built in
   one gap by the 16-pair insertion queue, and every rate-margin corner passes on the present
   RTL, 477 ns of lane skew included.

@@ -1065,7 +1065,7 @@ North-marker reserve
 Removing a north marker round leaves a hole of 20 blocks (12.8 ns) in the relay stream, usually
 inside a frame, where no idle may be inserted. The deskew gives the rows left to the next hole
 (``agg_rows_to_marker``). From 64 rows before it both table values are raised by 30 blocks, so
-the gaps in that window insert idles until F reaches the raised insert threshold of 70, and the
+the gaps in that window insert idles until F reaches the raised insert threshold of 73, and the
 hole then uses the reserve up.
 
 - 64 rows are 1,280 blocks, so any frame of up to about 10,000 bytes leaves a frame boundary
