@@ -12,7 +12,7 @@ Figures from the layout come from route-17 (runs/route-17.rst): the partition of
 with the closing ECO's clock step of route-16 and route-17, whose sign-off run is signoff-48.
 Route-17 is a layout of the RTL before the transmit path's 16-pair insertion queue and the rate
 adapter's change. The layout of the present RTL, route-19 (runs/route-19.rst), keeps the die,
-the partition and the pins, and its top is not yet routed and has no sign-off run.
+the partition and the pins, and its top is routed but has no closing ECO and no sign-off run.
 The die outline is route-12's, and the north row of ports, spread from 2 um east of the
 partition to 2 um short of the east edge, starts 4.32 um further west than the table below
 gives. The hand-off views and the comparison of views and flat timing below were last made on

@@ -254,14 +254,13 @@ hold at the fast corner. Each run that decided something has a record here.
      - 0
      - 4,264
    * - route-19
-     - the top of 7161f0e (the rate adapter's insert threshold and deletion level); detailed
-       route unfinished (34,000, 4,038 and 2,306 violations after its first three passes); no
-       sign-off run
+     - the top of 7161f0e (the rate adapter's insert threshold and deletion level), routed; no
+       closing ECO and no sign-off run
      - barbuda_fhr +2.2 (clk_core, global route repair)
      - 0
      - barbuda_fhr +15.0 (global route repair)
      - 0
-     - not finished
+     - 0
      - not recorded
 
 Hold is shown before the clock tree for the placed runs, which the tree step repairs.
@@ -318,7 +317,7 @@ Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `route-1 <route-1.r
 `route-16 <route-16.rst>`_ (with signoff-47 and the stopped signoff-46),
 `route-17 <route-17.rst>`_ (with signoff-48),
 `route-18 <route-18.rst>`_ (with rtl-18, unfinished),
-`route-19 <route-19.rst>`_ (with rtl-19 and signoff-49, the top unfinished),
+`route-19 <route-19.rst>`_ (with rtl-19 and signoff-49, the top routed without its closing ECO),
 `bench-1 <bench-1.rst>`_,
 `bench-2 <bench-2.rst>`_, `coverage-1 <coverage-1.rst>`_, `bench-3 <bench-3.rst>`_,
 `bench-5 <bench-5.rst>`_.

@@ -172,18 +172,19 @@ median read 526.6 ps (route-18: 592.9 ps), its 16,804 sinks 474.3 to 561.4 ps (1
 a worst miss of 39.8 ps on 7 pins. Global routing had no overflow (M3 at 49.4%, M2 at 24.9%),
 and its repair inserted 359 buffers for long wires and 23 for setup, ending at +2.2 ps on
 ``u_txpath.queue_entry``, and 405 hold buffers (hold +15.0 ps). Detailed routing started at
-13:03 at 12 threads. Its passes left 34,000, 4,038 and 2,306 violations (route-15: 30,342,
-3,416 and 2,149), and the fourth pass read 1,689 at 40% when this record was committed
-(15:03). The summary lines of the tree step, the global route and the passes so far are in
-``route-19/top-route.txt``.
+13:03 at 12 threads and took 2 hours 14 minutes: 34,000, 4,038, 2,306, 66, 7 and 7
+violations after its passes (route-15: 30,342, 3,416 and 2,149 after the first three), and none
+at its end (15:16). The summary lines of the tree step, the global route and the detailed route
+are in ``route-19/top-route.txt``.
 
 Not made
 --------
 
-The top has no routed database yet. Its closing ECO, whose IR spots are route-16's and must be
-taken again from this layout's drop, its final reports and pictures, its sign-off run, the
+The top's closing ECO, whose IR spots are route-16's and must be taken again from this
+layout's drop, its final reports and pictures, its sign-off run, the
 flat checks (own-sta, own-clocks, own-crossings, own-floorplan, own-scan, own-ports, own-ir,
 reset-sweep-gates), the skew run on its netlist and the hand-off views (``make handoff``,
-``make handoff-check``) are not made, and the end of the session stops the route. The last
+``make handoff-check``) are not made. The flow's own report of the routed database was running
+when this record was committed, and the end of the session stops it. The last
 finished top layout is route-17 (commit 5ba7a51). The 16-pair queue and the rate adapter's
 change have no top layout with a sign-off verdict.
