@@ -141,8 +141,11 @@ module fhr_tb_north (
       end
       frame = frames.pop_front();
 
-      // A frame within 66 rows before a north marker, or 8 rows after one, meets the transmit reserve
-      frame.north_marker_near = am_interval - rows_since_marker <= 66 || rows_since_marker < 8;
+      // A frame meets a north marker round when one falls from 1 us before its start block to 66
+      // rows after it: the transmit reserve is held for 64 rows before a north marker, and in the
+      // 1 us after one the adapter may not yet have deleted all of the reserve that it inserted.
+      frame.north_marker_near = am_interval - rows_since_marker <= 66 ||
+                                round_times.size() > 0 && $realtime - round_times[$] <= 1000.0;
       if (frame.blocks.size() > 0)
         frame_pending = frame.blocks;
       else
