@@ -33,8 +33,8 @@ and says where no run covers a part of the fix.
        reorder order (13/5 bit per lane, 49 bits for lane 19). The relay pipeline is held to
        10 core cycles and the budget is taken for the last lane.
      - ``latency``: start blocks on all 20 lane positions, after idle insertions and deletions
-       (18,564 and 61 in signoff-11), with every lane's start checked against the stagger by the
-       south receiver model. ``relay_latency_ps`` 78,212 in signoff-11
+       (18,700 and 197 in rtl-20), with every lane's start checked against the stagger by the
+       south receiver model. ``relay_latency_ps`` 79,648 in rtl-20
    * - R2
      - A start block that meets a south marker round leaves one round (12.8 ns) late. The
        removed north marker leaves a one-round hole in the input, usually inside a long frame,
@@ -44,7 +44,7 @@ and says where no run covers a part of the fix.
        north marker, whose position is known from the deskew, so the first gap there inserts a
        round of idles. A marker round is counted as contention and its latency is reported
        separately.
-     - ``latency`` (``marker_round_latency_ps`` 86,094 in signoff-11) and ``markers``
+     - ``latency`` (``marker_round_latency_ps`` 95,403 in rtl-20) and ``markers``
        (``AM_INTERVAL`` 127, at least 10 frames across a north marker and 10 meeting a south
        round, ``TX_RESTARTS`` at 0 and no fall back to the idle pattern). ``markers`` had 14 and
        13 such frames in signoff-11. ``make own-rate-margin`` measures the adapter's read

@@ -609,7 +609,7 @@ The design is not signed off. What is open for the integrator:
 - The abstract blocks every used layer over the block's area, and whether it leaves the
   keep-out open to the SoC has not been checked.
 - The relay latency is 79.6 ns in the sign-off bench's latency run on the present RTL
-  (rtl-19), and at most 79.9 ns over 40 seeds, against 80 ns. The rate adapter's fill target
+  (rtl-20), and at most 79.6 ns over 40 seeds, against 80 ns. The rate adapter's fill target
   stands 2 blocks above the last value that underflowed in the skew runs. The north-marker reserve keeps its own 10 blocks beyond the hole and is built in
   one gap by the 16-pair insertion queue, and every rate-margin corner passes on the present
   RTL, 477 ns of lane skew included.

@@ -728,7 +728,7 @@ pay it, so the worst lane carries it. The gap is fixed by the partition, so we h
 budget rather than remove it.
 
 The latency run on the integrated RTL gives these figures (240 frames, start blocks on all 20
-lane positions; the row of fill target 43 is route-19's, on 7161f0e):
+lane positions; route-20, on ab3342a):
 
 .. list-table::
    :header-rows: 1
@@ -738,27 +738,23 @@ lane positions; the row of fill target 43 is route-19's, on 7161f0e):
      - 1
      - 2
      - 3
-   * - ``relay_latency_ps``, fill target 48 in blocks
-     - 80,013
-     - 79,923
-     - 82,271
    * - ``relay_latency_ps``, fill target 43 in line time
      - 79,648
      - 77,130
-     - 76,065
+     - 75,880
    * - ``marker_round_latency_ps``, fill target 43
      - 95,403
      - 92,828
      - 97,662
 
-Over seeds 1 to 40 of the latency run (route-19) the worst figure is 79,902 ps. The worst frames sit on
+Over seeds 1 to 40 of the latency run (route-20) the worst figure is 79,648 ps. The worst frames sit on
 lanes 17 to 19 after a shift into the next row, and the worst figures come in steps of about
 one tx_clk cycle, because the end-of-row gap and the slot's read instant both move in whole
-tx_clk cycles. The worst measured figure is 3.6 ns above the high total. We have not split that
+tx_clk cycles. The worst measured figure is 3.3 ns above the high total. We have not split that
 difference between the segments. The likely places are the part of the deskew's row-order wait
 that the stagger does not hide and the band between the adapter's insert threshold and its
 deletion level, since in the latency run the north port is the faster one and the fill sits
-near the top of that band. Any further cycle on this path costs more than the 0.1 ns that is
+near the top of that band. Any further cycle on this path costs more than the 0.35 ns that is
 left.
 
 The relay pipeline holds descramble, FCS check, parse, lookup, rewrite, FCS regeneration, rate
@@ -767,8 +763,9 @@ regeneration in 5 of them) and 2 in ``fhr_txpath``.
 
 A frame that meets a south marker round waits one round (12.8 ns). A start block sent while the
 north-marker reserve is held, in the 64 rows before each north marker, waits for the reserve of
-30 blocks (19.2 ns). We count both as contention, and the latency run reports their figure
-separately.
+30 blocks (19.2 ns). A start block sent in the 1 us after a north round can still wait for the
+part of the reserve that the adapter has not yet deleted. We count all three as contention, and
+the latency run reports their figure separately.
 
 Rate adapter
 ~~~~~~~~~~~~
@@ -1497,7 +1494,8 @@ command's coverage check. The ``long`` run is from bench-4, after the fixes of r
      - pass, 524 frames, 182 local, 5,642 PRBs
      - 48 us
    * - ``latency``
-     - pass, ``relay_latency_ps`` 78,212, ``marker_round_latency_ps`` 92,306
+     - pass; on the present RTL (rtl-20), ``relay_latency_ps`` 79,648 and
+       ``marker_round_latency_ps`` 95,403
      - 23 us
    * - ``skew`` (seeds 1 and 2)
      - pass, skew 180,703 and 183,004 ps, 0 FCS errors, 0 overflows, 210 frames each
@@ -1624,12 +1622,12 @@ Figures
      - worst start-block latency over all lane positions, after insertions and deletions,
        no marker round met
      - at most 80,000
-     - 78,212
+     - 79,648 (rtl-20)
    * - ``marker_round_latency_ps``
      - latency
      - worst start-block latency of the frames that met a marker round
      - reported
-     - 92,306
+     - 95,403 (rtl-20)
    * - ``skew_lane_skew_ps``, ``skew_port_offset_ppm``
      - skew
      - the skew and port offset applied
@@ -1651,8 +1649,8 @@ The ports cannot show the two capacities, because the north port never delivers 
 count the waiting cycles and the work done in them. Both capacities sit exactly at their
 bounds, because the reorder takes two blocks a cycle and the decompressor one PRB every two
 cycles. A frame counts as having met a marker round when a north marker round falls from
-100 ns before its start block to 66 rows after it, or a south marker round from 1 us before it
-to its departure. In signoff-11, 148 frames of the latency run met no marker round and 92 met
+1 us before its start block to 66 rows after it, or a south marker round from 1 us before it
+to its departure. In rtl-20, 118 frames of the latency run met no marker round and 122 met
 one.
 
 Model checking

@@ -318,6 +318,7 @@ Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `route-1 <route-1.r
 `route-17 <route-17.rst>`_ (with signoff-48),
 `route-18 <route-18.rst>`_ (with rtl-18, unfinished),
 `route-19 <route-19.rst>`_ (with rtl-19 and signoff-49, the top routed without its closing ECO),
+`route-20 <route-20.rst>`_ (with rtl-20),
 `bench-1 <bench-1.rst>`_,
 `bench-2 <bench-2.rst>`_, `coverage-1 <coverage-1.rst>`_, `bench-3 <bench-3.rst>`_,
 `bench-5 <bench-5.rst>`_.

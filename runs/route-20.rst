@@ -1,0 +1,40 @@
+Route-20: the present RTL laid out again from an empty build, and the latency run's marker window
+===================================================================================================
+
+Route-20 is ``make top-route NUM_CORES=12`` in a clone of ab3342a with an empty ``build/``,
+started at 22:42 UTC on 2026-12-31. The build of route-19 did not survive, so both levels are
+laid out again from synthesis with route-19's settings: the partition through its closing ECO
+and views (``make lane-abstract``), then the top. ab3342a differs from 7161f0e, the RTL of
+route-19's top, only in the bench and the documents.
+
+The latency run's marker window
+-------------------------------
+
+The reserve that the rate adapter inserts before a north hole stays in the TX FIFOs after the
+round, until deletion windows between frames remove it. A start block that passes the adapter
+in that time waits for the part not yet deleted. Runs of the latency run's kind at +100 and
+-100 ppm, ``AM_INTERVAL`` 1,200, zero skew and 300 frames of 64 to 400 bytes showed three
+frames over 300 seeds at 80,285 to 81,329 ps, 115 to 679 ns after a north round, which the
+bench counted as meeting no marker round, since its window for north rounds reached only 8 rows
+(102.4 ns) before the start block. ab3342a widens that window to 1 us before the start block
+(66 rows after it, as before), as the plan's Verification and Latency budget sections now
+say.
+
+On ab3342a, with one Verilator build at ``-CFLAGS -O0`` (``route-20/latency-seeds.txt``):
+
+- The latency run passes at seeds 1 to 40. The worst ``relay_latency_ps`` is 79,648 (seed 1),
+  352 ps inside the bound; over the same seeds with the former window it was 79,902 (route-19).
+  111 to 122 of the 240 frames meet no marker round in each seed (118 at seed 1, against 148
+  in signoff-11 with the former window and an earlier RTL).
+- Seeds 1 to 3 read 79,648, 77,130 and 75,880 ps (route-19: 79,648, 77,130 and 76,065), and
+  ``marker_round_latency_ps`` 95,403, 92,828 and 97,662, as before.
+- ``+test=interval +frames`` times 98 frames outside any marker round (at least 50 needed),
+  worst 76.2 ns, and passes.
+
+rtl-20, ``signoff run signoff/barbuda_fhr.toml --only lock,design,bench,coverage,mutants -j 2
+--out build/rtl-20`` in a clone of ab3342a (started 22:59): bench 22 of 22, ``relay_latency_ps``
+79,648, ``marker_round_latency_ps`` 95,403, 118 frames without a marker round and 122 with,
+18,700 idles inserted and 197 deleted in the latency run.
+
+Not re-read: the run records of earlier routes keep the figures of their own runs, under the
+former window.

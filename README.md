@@ -54,7 +54,7 @@ in a clone of 94e7780, runs/route-19.rst).
 |---|---|---|---|
 | relay throughput, `relay_blocks_per_kcycle` | at least 2,000 | 2,000.0 | rtl-19, workload |
 | decompression, `prb_per_kcycle` | at least 500 | 500.0 | rtl-19, workload |
-| relay latency, `relay_latency_ps` | at most 80,000 | 79,648; worst of latency seeds 1 to 40 79,902 | rtl-19, latency; route-19 |
+| relay latency, `relay_latency_ps` | at most 80,000 | 79,648; worst of latency seeds 1 to 40 79,648 | rtl-20, latency; route-20 |
 | skew run: lane skew, port offset | 180 ns, 100 ppm | 180.7 ns, 100 ppm | rtl-19, skew seed 1 |
 | skew run: FCS errors, FIFO overflows, frames | 0, 0, at least 200 | 0, 0, 210 on RTL; the gate-level runs of the route-19 partition netlist (16 of 16) and of route-17's top netlist (24 of 24) pass | rtl-19, signoff-49, signoff-48, bench and gatesim |
 | coverage, lines and branches | at least 90% | top 99.4% and 98.5%, partition 100% and 100% | rtl-19, signoff-49 |
@@ -102,7 +102,7 @@ The sign-off command's open row stands in `signoff/pending` with its figure and 
   an alignment is descrambled from a state of zero, and at that marker interval its bits decode
   as a start block (runs/route-19.rst). It is not mended, and the run is not in `make sweep`.
 - The rate adapter's idle raise no longer moves the fill margin in the rate-margin corners, and
-  the latency run's worst figure over 40 seeds is 79,902 ps, 98 ps inside its bound.
+  the latency run's worst figure over 40 seeds is 79,648 ps, 352 ps inside its bound.
 - The tree step's clock pin rounds on the placement estimate do not settle once the leaf hooks
   are in (route-18: misses of 77 to 144 ps over six rounds; route-19: 79 to 132 ps), and its
   figures on the global route read 60 to 75 ps later than the flat check on the routed layout
