@@ -32,9 +32,12 @@ On ab3342a, with one Verilator build at ``-CFLAGS -O0`` (``route-20/latency-seed
   worst 76.2 ns, and passes.
 
 rtl-20, ``signoff run signoff/barbuda_fhr.toml --only lock,design,bench,coverage,mutants -j 2
---out build/rtl-20`` in a clone of ab3342a (started 22:59): bench 22 of 22, ``relay_latency_ps``
-79,648, ``marker_round_latency_ps`` 95,403, 118 frames without a marker round and 122 with,
-18,700 idles inserted and 197 deleted in the latency run.
+--out build/rtl-20`` in a clone of ab3342a (22:59 to 00:58, ``route-20/rtl-checks.txt``), passes
+its five checks: bench 22 of 22, ``relay_latency_ps`` 79,648, ``marker_round_latency_ps``
+95,403, 118 frames without a marker round and 122 with, 18,700 idles inserted and 197 deleted
+in the latency run; coverage 99.4% of lines and 98.5% of branches; mutants 93.3% and 90.0%
+with rtl-19's survivors (10 and 15, control 93 and 95). The figures other than the latency
+run's counts equal rtl-19's.
 
 Not re-read: the run records of earlier routes keep the figures of their own runs, under the
 former window.

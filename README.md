@@ -47,18 +47,18 @@ repeats route-15's, and the own
 floorplan check on the partition alone. The top's sign-off figures and the flat own checks are
 route-17's (runs/route-17.rst: signoff-48 with `--record`), a layout of the RTL before the
 16-pair insertion queue and the rate adapter's change. The RTL figures of the top (throughput, latency, coverage, mutants) are
-those of the present RTL, from rtl-19 (`signoff run --only lock,design,bench,coverage,mutants`
-in a clone of 94e7780, runs/route-19.rst).
+those of the present RTL, from rtl-20 (`signoff run --only lock,design,bench,coverage,mutants`
+in a clone of ab3342a, runs/route-20.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| relay throughput, `relay_blocks_per_kcycle` | at least 2,000 | 2,000.0 | rtl-19, workload |
-| decompression, `prb_per_kcycle` | at least 500 | 500.0 | rtl-19, workload |
+| relay throughput, `relay_blocks_per_kcycle` | at least 2,000 | 2,000.0 | rtl-20, workload |
+| decompression, `prb_per_kcycle` | at least 500 | 500.0 | rtl-20, workload |
 | relay latency, `relay_latency_ps` | at most 80,000 | 79,648; worst of latency seeds 1 to 40 79,648 | rtl-20, latency; route-20 |
-| skew run: lane skew, port offset | 180 ns, 100 ppm | 180.7 ns, 100 ppm | rtl-19, skew seed 1 |
-| skew run: FCS errors, FIFO overflows, frames | 0, 0, at least 200 | 0, 0, 210 on RTL; the gate-level runs of the route-19 partition netlist (16 of 16) and of route-17's top netlist (24 of 24) pass | rtl-19, signoff-49, signoff-48, bench and gatesim |
-| coverage, lines and branches | at least 90% | top 99.4% and 98.5%, partition 100% and 100% | rtl-19, signoff-49 |
-| mutants caught, main bench alone | 85% of 30, 70% of 20 | top 93.3% and 90.0%, partition 93.3% and 85.0% | rtl-19, signoff-49 |
+| skew run: lane skew, port offset | 180 ns, 100 ppm | 180.7 ns, 100 ppm | rtl-20, skew seed 1 |
+| skew run: FCS errors, FIFO overflows, frames | 0, 0, at least 200 | 0, 0, 210 on RTL; the gate-level runs of the route-19 partition netlist (16 of 16) and of route-17's top netlist (24 of 24) pass | rtl-20, signoff-49, signoff-48, bench and gatesim |
+| coverage, lines and branches | at least 90% | top 99.4% and 98.5%, partition 100% and 100% | rtl-20, signoff-49 |
+| mutants caught, main bench alone | 85% of 30, 70% of 20 | top 93.3% and 90.0%, partition 93.3% and 85.0% | rtl-20, signoff-49 |
 | fhr_lane full sign-off run | SIGNOFF PASS | SIGNOFF PASS, 26 checks; setup +155.8 ps, hold +7.6 ps | signoff-49 |
 | barbuda_fhr full sign-off run | SIGNOFF PASS | route-17, the RTL before the 16-pair queue: SIGNOFF OPEN, every check passing but electrical, which is open on the 'tool:' row alone; the present RTL: not run | signoff-48 |
 | partition utilization | 58%, accepted 57% to 59% | 58.06% | route-15, own floorplan check on the partition |
@@ -120,7 +120,7 @@ The sign-off command's open row stands in `signoff/pending` with its figure and 
   of wire on route-17), and the partition's own run passes
   port_buffers. `rx_rst0_n` to `rx_rst3_n` keep their port buffers, since they also feed the
   top's consumer reset synchronizers, and are left to the sign-off command.
-- Mutants, top (rtl-19, the present RTL): survivors 10 (PRB aligner lane-11 index) and 15
+- Mutants, top (rtl-20, the present RTL): survivors 10 (PRB aligner lane-11 index) and 15
   (parser `header_pos` reset value), which `make formal` proves invisible at the outputs, and
   control survivors 93 (the idle raise's quiet counter, which no check catches since the
   insert threshold moved to one block under the target, because the raise no longer changes
