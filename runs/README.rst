@@ -262,6 +262,15 @@ hold at the fast corner. Each run that decided something has a record here.
      - 0
      - 0
      - not recorded
+   * - route-20
+     - both levels of the present RTL again from an empty build; the partition repeats
+       route-15's, the top at detailed routing; no closing ECO and no sign-off run
+     - barbuda_fhr +1.0 (clk_core, global route repair)
+     - 0
+     - barbuda_fhr +15.0 (global route repair)
+     - 0
+     - not finished
+     - not recorded
 
 Hold is shown before the clock tree for the placed runs, which the tree step repairs.
 Testbench runs:
@@ -318,7 +327,7 @@ Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `route-1 <route-1.r
 `route-17 <route-17.rst>`_ (with signoff-48),
 `route-18 <route-18.rst>`_ (with rtl-18, unfinished),
 `route-19 <route-19.rst>`_ (with rtl-19 and signoff-49, the top routed without its closing ECO),
-`route-20 <route-20.rst>`_ (with rtl-20),
+`route-20 <route-20.rst>`_ (with rtl-20 and the unfinished signoff-50),
 `bench-1 <bench-1.rst>`_,
 `bench-2 <bench-2.rst>`_, `coverage-1 <coverage-1.rst>`_, `bench-3 <bench-3.rst>`_,
 `bench-5 <bench-5.rst>`_.

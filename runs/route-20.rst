@@ -41,3 +41,48 @@ run's counts equal rtl-19's.
 
 Not re-read: the run records of earlier routes keep the figures of their own runs, under the
 former window.
+
+Partition
+---------
+
+The partition's layout took 90 minutes at 12 threads (22:42 to 00:12) and repeats route-15's
+and route-19's: the closing ECO read setup +155.8 ps and hold +7.2 ps after 3 swaps, as
+before. Its views were written for each corner in a session of its own.
+
+Its sign-off run, signoff-50 (``signoff run signoff/fhr_lane.toml --record -j 3`` in the route-20 clone
+at ffdbc79), started at 01:43 beside the top's detailed route. By 03:42 it had passed lock,
+placement, size, structure, design, lvs, grid, equiv, crossings, routing, parasitics,
+electrical, corners and slack, and it was still running when this record was committed; the
+end of the session stops it. signoff-49 (route-19) gave SIGNOFF PASS on the same layout. The
+top's sign-off run needs this build's own partition verdict (its check levels reads the
+partition's run in the build), so the run must be made again.
+
+Top
+---
+
+Synthesis gave route-19's netlist (54,612.9 um2), and the tree step printed route-19's summary
+lines word for word: median 526.6 ps on the global route, 16,804 sinks from 474.3 to 561.4 ps,
+the partitions' registers at 547.8 to 566.4 ps. From the global route on, the run departs from
+route-19's at the same thread count: a total routing demand of 1,935,183 against 1,935,581,
+336 buffers from the slew and capacitance repair against 359, setup +1.0 ps on
+``u_txpath.queue_entry`` after one buffer and 23 resizes against +2.2 ps, and 387 hold
+buffers against 405 (hold +15.0 ps in both). Route-19's databases are lost, so the first
+stage that differs is not known. Global routing had no overflow.
+
+Detailed routing started at 02:04 at 12 threads: 33,668 and 3,933 violations after its first
+two passes (route-19: 34,000 and 4,038), 31 and 48 minutes each.
+
+Not made
+--------
+
+The top's final stage (``make top-final``, queued to follow the route), its closing ECO with
+IR spots taken from this layout's drop (``FHR_ECO_IR_SPOTS`` in ``flow/flow.mk`` still holds
+route-16's two spots), its final reports and pictures, the partition's sign-off run in this
+build, the top's sign-off run, the flat checks (own-sta, own-clocks, own-crossings,
+own-floorplan, own-scan, own-ports, own-ir, reset-sweep-gates), the skew run on its netlist and
+the hand-off views (``make handoff``, ``make handoff-check``). The last finished top layout is
+route-17 (commit 5ba7a51).
+
+The build lies outside the checkout. A checkout made later whose layout inputs have the same
+content can take the build up again only if make does not see newer dates on them; otherwise
+make redoes every stage from synthesis.

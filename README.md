@@ -17,10 +17,10 @@ which keep the TX FIFOs' fill over the relay stream's pause every 8 rows. The la
 with sign-off runs at both levels is route-17 (runs/route-17.rst), of the RTL before both
 transmit path changes: its partition `fhr_lane` (route-15, 92.232 x 80.19 um of core at 58.06%
 utilization) gives SIGNOFF PASS in signoff-44, and its top gives SIGNOFF OPEN in signoff-48,
-open on the 'tool:' row alone, with every own check passing. The present RTL is laid out in
-route-19 (runs/route-19.rst) from an empty build: its partition is route-15's again and
-gives SIGNOFF PASS in signoff-49. Its top's detailed route ends with no violation, and its
-closing ECO and sign-off run are not made. `make formal` passes with its proof limit of 5,400 s (4165128); own-rate-margin
+open on the 'tool:' row alone, with every own check passing. The present RTL is laid out
+again in route-20 (runs/route-20.rst) from an empty build, since route-19's build did not
+survive: its partition is route-15's again, which gave SIGNOFF PASS in signoff-49 (route-19),
+and its top is at detailed routing. The top's closing ECO and sign-off run are not made. `make formal` passes with its proof limit of 5,400 s (4165128); own-rate-margin
 passes all 16 corners on the present RTL. Release 1.0 is not made.
 
 The RTL is frozen. Later RTL changes need a reason from a report, a review finding or a failing
@@ -90,10 +90,11 @@ in a clone of ab3342a, runs/route-20.rst).
 
 The sign-off command's open row stands in `signoff/pending` with its figure and cause.
 
-- The top level of the present RTL has no finished layout and no sign-off run. Route-19's top
-  (runs/route-19.rst) is routed with no violation, but its closing ECO with IR spots of its
-  own, its sign-off run, the flat checks with the crossing report and the skew run, and the
-  hand-off views are not made. The last finished top layout is route-17, built
+- The top level of the present RTL has no finished layout and no sign-off run. Route-20's top
+  (runs/route-20.rst) is at detailed routing; its closing ECO with IR spots of its own, the
+  partition's sign-off run in that build (which the top's check levels reads), the top's
+  sign-off run, the flat checks with the crossing report and the skew run, and the hand-off
+  views are not made. The last finished top layout is route-17, built
   at commit 5ba7a51, and the top's sign-off and flat figures above are its, of the RTL before
   the 16-pair insertion queue and the rate adapter's change.
 - `+test=align_start +ami=118 +seed=1` fails on the present RTL: every frame arrives, but
