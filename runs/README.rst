@@ -243,7 +243,7 @@ hold at the fast corner. Each run that decided something has a record here.
      - 0
      - barbuda_fhr +15.0 (global route repair)
      - 0
-     - not finished
+     - 0
      - not recorded
    * - route-19
      - fhr_lane from an empty build, the same layout as route-15's
@@ -264,12 +264,12 @@ hold at the fast corner. Each run that decided something has a record here.
      - not recorded
    * - route-20
      - both levels of the present RTL again from an empty build; the partition repeats
-       route-15's, the top at detailed routing; no closing ECO and no sign-off run
+       route-15's, the top routed; no closing ECO and no sign-off run
      - barbuda_fhr +1.0 (clk_core, global route repair)
      - 0
      - barbuda_fhr +15.0 (global route repair)
      - 0
-     - not finished
+     - 0
      - not recorded
 
 Hold is shown before the clock tree for the placed runs, which the tree step repairs.

@@ -50,10 +50,10 @@ and route-19's: the closing ECO read setup +155.8 ps and hold +7.2 ps after 3 sw
 before. Its views were written for each corner in a session of its own.
 
 Its sign-off run, signoff-50 (``signoff run signoff/fhr_lane.toml --record -j 3`` in the route-20 clone
-at ffdbc79), started at 01:43 beside the top's detailed route. By 03:42 it had passed lock,
+at ffdbc79), started at 01:43 beside the top's detailed route. By 04:20 it had passed lock,
 placement, size, structure, design, lvs, grid, equiv, crossings, routing, parasitics,
-electrical, corners and slack, and it was still running when this record was committed; the
-end of the session stops it. signoff-49 (route-19) gave SIGNOFF PASS on the same layout. The
+electrical, corners, slack and bench, and it was still running when this record was committed;
+the end of the session stops it. signoff-49 (route-19) gave SIGNOFF PASS on the same layout. The
 top's sign-off run needs this build's own partition verdict (its check levels reads the
 partition's run in the build), so the run must be made again.
 
@@ -69,13 +69,17 @@ route-19's at the same thread count: a total routing demand of 1,935,183 against
 buffers against 405 (hold +15.0 ps in both). Route-19's databases are lost, so the first
 stage that differs is not known. Global routing had no overflow.
 
-Detailed routing started at 02:04 at 12 threads: 33,668 and 3,933 violations after its first
-two passes (route-19: 34,000 and 4,038), 31 and 48 minutes each.
+Detailed routing started at 02:04 at 12 threads and took 2 hours 9 minutes: 33,668, 3,933,
+2,422, 90, 2 and 2 violations after its passes (route-19: 34,000, 4,038, 2,306, 66, 7 and 7),
+and none at its end (04:14). The summary lines of the tree step, the global route and the
+detailed route are in ``route-20/top-route.txt``. The flow's final stage (``make top-final``)
+followed, and was at its report when this record was committed; the end of the session stops
+it.
 
 Not made
 --------
 
-The top's final stage (``make top-final``, queued to follow the route), its closing ECO with
+The top's final stage (stopped at its report), its closing ECO with
 IR spots taken from this layout's drop (``FHR_ECO_IR_SPOTS`` in ``flow/flow.mk`` still holds
 route-16's two spots), its final reports and pictures, the partition's sign-off run in this
 build, the top's sign-off run, the flat checks (own-sta, own-clocks, own-crossings,

@@ -20,7 +20,8 @@ utilization) gives SIGNOFF PASS in signoff-44, and its top gives SIGNOFF OPEN in
 open on the 'tool:' row alone, with every own check passing. The present RTL is laid out
 again in route-20 (runs/route-20.rst) from an empty build, since route-19's build did not
 survive: its partition is route-15's again, which gave SIGNOFF PASS in signoff-49 (route-19),
-and its top is at detailed routing. The top's closing ECO and sign-off run are not made. `make formal` passes with its proof limit of 5,400 s (4165128); own-rate-margin
+and its top's detailed route ends with no violation. The top's closing ECO and sign-off run
+are not made. `make formal` passes with its proof limit of 5,400 s (4165128); own-rate-margin
 passes all 16 corners on the present RTL. Release 1.0 is not made.
 
 The RTL is frozen. Later RTL changes need a reason from a report, a review finding or a failing
@@ -91,7 +92,7 @@ in a clone of ab3342a, runs/route-20.rst).
 The sign-off command's open row stands in `signoff/pending` with its figure and cause.
 
 - The top level of the present RTL has no finished layout and no sign-off run. Route-20's top
-  (runs/route-20.rst) is at detailed routing; its closing ECO with IR spots of its own, the
+  (runs/route-20.rst) is routed with no violation; its closing ECO with IR spots of its own, the
   partition's sign-off run in that build (which the top's check levels reads), the top's
   sign-off run, the flat checks with the crossing report and the skew run, and the hand-off
   views are not made. The last finished top layout is route-17, built
