@@ -473,6 +473,12 @@ figures.
      - 1.622%
      - route-8, own IR check
 
+These figures are those of route-8's layout. A ``make signoff`` run of commit 2161af8 read the
+top's VSS drop at 1.675% (11.7 mV), over its share, at a clock buffer in the channel between the
+antenna 0 and 1 grid SRAM columns, whose rails were fed from one strap pair at their middle. The
+top's grid now adds M5 straps there and at the rows east of the grid (barbuda-fhr
+specification, Power); no sign-off run has judged the block with them yet.
+
 The power is 181.4 mW at TT on the workload's activity (signoff-19), with each partition at the
 5.30 mW of its own run (signoff-18). It is an estimate, as below.
 

@@ -184,10 +184,10 @@ The pad rounds end on the global route's estimate, and some pins still change in
 round: on route-15 the routed SRAM pins came up to 70 ps ahead of the register tree's median
 and set the flat skew. The top's closing ECO therefore has a clock step (eco_clock.tcl): every
 SRAM clock pin that arrives before the top's earliest register is delayed by threshold swaps
-on its own branch, which move no wire. The same step gives the SLVT clock cells below the
+on its own branch, which move no wire. The same step can give the SLVT clock cells below the
 upper tree nodes within 10 um of listed IR drop spots the RVT flavor, whose internal power is
-lower; route-17's spots are the two where route-16's sign-off run read the top's drop over
-1.5%, where the rows end at a grid SRAM among a cluster of clock cells.
+lower; the flow lists no spots, since the top's grid has channel straps where the tree's upper
+nodes stand (Power, below).
 
 Resets
 ------
@@ -1273,6 +1273,21 @@ Both levels have M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch, and the
 supply pins are its M6 straps. The top adds M7 straps at 10.8 um, which join its own grid and
 the partitions' M6 pins to an M8 and M9 mesh at 21.6 um over the whole block. The SRAMs' M4
 supply pins are joined by the M5 straps that cross them. The keep-out has no straps.
+
+The top's rows end at the grid SRAMs' 2 um row halos, so near a halo their rails are fed only by
+the M5 straps between that end and the rows' other end. In the channel between the antenna 0
+and 1 columns, whose rows span 10 um, the regular pitch puts a single pair at the middle, so a
+rail end lies up to 5.3 um from its strap, twice the 2.7 um of a rail between two pairs; that
+channel is where the tree's upper clock buffers stand. The top's grid therefore adds a pair of
+M5 straps of the same width and spacing halfway between each row end at a halo and the nearest
+regular pair wherever that gap is over 2.7 um: two pairs in that channel and one at the west
+end of the rows east of the grid, each over the whole core height. On route-21's tree-stage
+placement, the flow's own drop estimate (``make top-ir-estimate``: analyze_power_grid at the
+slow corner with the clock network's power alone, which is not the sign-off figure) reads the
+channel's worst drop as VDD 4.18 mV and VSS 3.97 mV with the added pairs, against 8.98 mV and
+7.61 mV with them deleted, which were the top's worst. With them, the top's worst in that
+estimate is a cluster of gated FIFO clock buffers in the channel between the antenna 2 and 3
+columns (VDD 5.26 mV, VSS 5.54 mV), which the added pairs do not reach.
 
 Static IR drop is at most 3% per rail in total. Because the drops of the two levels add, it is
 split as 1.5% inside a partition and 1.5% in the top. The analysis counts 2.0 mW for each

@@ -147,6 +147,29 @@ lane-final-report:
 top-final-report:
 	$(call final_report,$(TOP_ORFS),$(TOP_BUILD))
 
+# STATIC DROP ESTIMATE
+# analyze_power_grid on a top database of the base variant (flow/lib/ir_estimate.tcl, which says
+# what it counts), to judge a grid change before a sign-off run, and its summary. IR_STAGE and
+# IR_SDC name the database and its SDC; IR_LEGALIZE=1 legalises the tree step's new cells first,
+# IR_ACTIVITY sets the activity of every net but the clocks, and IR_STRIP deletes the M5 strap
+# pairs centred at the x positions listed (um). IR_BOXES lists NAME:X0,Y0,X1,Y1 regions.
+IR_STAGE ?= 4_2_tree
+IR_SDC ?= 4_cts.sdc
+IR_LEGALIZE ?= 1
+IR_ACTIVITY ?=
+IR_STRIP ?=
+IR_NAME ?= $(IR_STAGE)
+IR_OUT = $(FHR_ROOT)/build/ir_estimate/$(IR_NAME)
+IR_BOXES ?=
+.PHONY: top-ir-estimate
+top-ir-estimate:
+	rm -rf $(IR_OUT)
+	$(TOP_ORFS) NUM_CORES=1 FHR_IR_INPUT=$(IR_STAGE) FHR_IR_SDC=$(IR_SDC) FHR_IR_OUT=$(IR_OUT) \
+	  FHR_IR_LEGALIZE=$(IR_LEGALIZE) FHR_IR_ACTIVITY=$(IR_ACTIVITY) FHR_IR_STRIP="$(IR_STRIP)" \
+	  run RUN_SCRIPT=$(FHR_ROOT)/flow/lib/ir_estimate.tcl RUN_LOG_NAME_STEM=ir_estimate_$(IR_NAME)
+	python3 $(FHR_ROOT)/scripts/ir_estimate.py $(IR_OUT) --map $(foreach box,$(IR_BOXES),--box $(box)) \
+	  | tee $(IR_OUT)/summary.txt
+
 # CLOSING ECO
 # Threshold swaps on the routed database, against its extracted parasitics, as a variant of
 # its own whose 6_1_fill.odb the stock final steps then take to 6_final and GDS. At the top,
@@ -170,8 +193,12 @@ FHR_ECO_FIX_ARGS = FLOW_VARIANT=eco FHR_ECO_INPUT=6_0_eco_swapped FHR_ECO_SPEF=6
                    FHR_ECO_DRC_REPORT=$(TOP_BUILD)/reports/asap7/barbuda_fhr/$(FLOW_VARIANT)/5_route_drc.rpt \
                    FHR_ECO_HOLD_MARGIN=5 FHR_ECO_NEIGHBOUR=1 FHR_ECO_SLEW_MARGIN=2 \
                    FHR_ECO_TIMING_TCL=$(FHR_ROOT)/flow/barbuda_fhr/route_hook.tcl
+# FHR_ECO_IR_SPOTS (x y pairs in um) gives the clock cells near each spot a flavor of lower
+# internal power (eco_clock.tcl). It is empty by default: the top's grid has channel straps
+# (channel_straps.tcl) where the rails near the tree's upper nodes were fed from one side.
+FHR_ECO_IR_SPOTS ?=
 FHR_ECO_CLOCK_ARGS = FLOW_VARIANT=eco FHR_ECO_MAX_SLEW=290 FHR_ECO_CLOCK=clk_core FHR_ECO_CLOCK_MARGIN=2 \
-                     FHR_ECO_IR_SPOTS="169.668 283.77 178.578 306.72" FHR_ECO_IR_REACH=10 FHR_ECO_IR_FLAVOR=R
+                     FHR_ECO_IR_SPOTS="$(FHR_ECO_IR_SPOTS)" FHR_ECO_IR_REACH=10 FHR_ECO_IR_FLAVOR=R
 FHR_ECO_SHIFT_ARGS = FLOW_VARIANT=eco FHR_ECO_SETUP_MARGIN=5 FHR_ECO_HOLD_MARGIN=6 \
                      FHR_ECO_SHIFT_SDC=$(FHR_ROOT)/constraints/barbuda_fhr.shift.sdc
 

@@ -151,16 +151,13 @@ puts [format "ECO clock after: %d swaps, %d SRAM pins still under the floor; %s 
         [expr {[lindex $times end] - [lindex $times 0]}] [worst_slack -max] [worst_slack -min]]
 
 # SUPPLY HOT SPOTS
-# Route-16's sign-off run found the top's static IR drop over 1.5% at two spots beside a grid
-# SRAM, where the rows end at the macro: VDD 1.507% at (169.7, 283.8) and VSS 1.560% at
-# (178.6, 306.7). Clock cells dominate the standard cells' current there (about 200 uW in 8 x
-# 8 um at the VDD spot, two thirds of it internal power). Within FHR_ECO_IR_REACH um of each
-# spot in FHR_ECO_IR_SPOTS (x y pairs in um), the SLVT clock cells below the tree's upper nodes
-# (leaf buffers, the tree step's hook, repeater and pad buffers, and the tree builder's dummy
-# loads) take FHR_ECO_IR_FLAVOR, whose internal power is lower (RVT: about 0.63 times SLVT's
-# for BUFx12 at TT). The upper nodes (clkbuf_N_M) are left as they are: with the level-7
-# nodes swapped too, a trial on route-16 read hold -2.3 ps at FF. The leaf-level swaps read
-# hold +3.9 ps at FF there, which the closing swaps take up.
+# An option for a layout whose sign-off run reads the static drop over its limit at a few spots
+# among clock cells: within FHR_ECO_IR_REACH um of each spot in FHR_ECO_IR_SPOTS (x y pairs in
+# um), the SLVT clock cells below the tree's upper nodes (leaf buffers, the tree step's hook,
+# repeater and pad buffers, and the tree builder's dummy loads) take FHR_ECO_IR_FLAVOR, whose
+# internal power is lower (RVT: about 0.63 times SLVT's for BUFx12 at TT). The upper nodes
+# (clkbuf_N_M) are left as they are: with the level-7 nodes swapped too, a trial on route-16 read
+# hold -2.3 ps at FF. The flow gives no spots (flow.mk), so by default this step swaps nothing.
 set ir_swaps 0
 if {[info exists ::env(FHR_ECO_IR_SPOTS)] && [llength $::env(FHR_ECO_IR_SPOTS)]} {
   set reach [expr {$::env(FHR_ECO_IR_REACH) * [$block getDbUnitsPerMicron]}]

@@ -17,11 +17,16 @@ which keep the TX FIFOs' fill over the relay stream's pause every 8 rows. The la
 with sign-off runs at both levels is route-17 (runs/route-17.rst), of the RTL before both
 transmit path changes: its partition `fhr_lane` (route-15, 92.232 x 80.19 um of core at 58.06%
 utilization) gives SIGNOFF PASS in signoff-44, and its top gives SIGNOFF OPEN in signoff-48,
-open on the 'tool:' row alone, with every own check passing. The present RTL is laid out
-again in route-20 (runs/route-20.rst) from an empty build, since route-19's build did not
-survive: its partition is route-15's again, which gave SIGNOFF PASS in signoff-49 (route-19),
-and its top's detailed route ends with no violation. The top's closing ECO and sign-off run
-are not made. `make formal` passes with its proof limit of 5,400 s (4165128); own-rate-margin
+open on the 'tool:' row alone, with every own check passing. The present RTL was laid
+out again in route-20 (runs/route-20.rst), whose top's detailed route ended with no violation.
+A `make signoff` run of its commit, 2161af8, from a clean checkout failed on the top's static
+drop alone of the items outside the pending list: VSS 1.675% (11.7 mV) at
+clkbuf_4_14_0_clk_core_regs (178.578, 316.98), against the top's 1.5% share. That spot lies in
+the channel between the antenna 0 and 1 grid columns, where the rails were fed by a single M5
+strap pair at their middle; the top's grid now adds M5 straps there and east of the grid (barbuda-fhr
+specification, Power). Route-21 (runs/route-21.rst) lays both levels out again with them: its partition is
+route-15's again, and its top has not reached the closing ECO, so no sign-off run has judged
+the new grid. `make formal` passes with its proof limit of 5,400 s (4165128); own-rate-margin
 passes all 16 corners on the present RTL. Release 1.0 is not made.
 
 The RTL is frozen. Later RTL changes need a reason from a report, a review finding or a failing
@@ -64,7 +69,7 @@ in a clone of ab3342a, runs/route-20.rst).
 | barbuda_fhr full sign-off run | SIGNOFF PASS | route-17, the RTL before the 16-pair queue: SIGNOFF OPEN, every check passing but electrical, which is open on the 'tool:' row alone; the present RTL: not run | signoff-48 |
 | partition utilization | 58%, accepted 57% to 59% | 58.06% | route-15, own floorplan check on the partition |
 | fhr_lane static IR drop | at most 1.5% | 0.51%, 5.19 mW | signoff-49 |
-| top static IR drop | at most 1.5% (top's share) | VDD 1.470%, VSS 1.485% | signoff-48 |
+| top static IR drop | at most 1.5% (top's share) | route-17: VDD 1.470%, VSS 1.485%; the present RTL with the former grid (2161af8): VSS 1.675% (11.7 mV at clkbuf_4_14_0_clk_core_regs, (178.578, 316.98)), over; with the channel straps: not run | signoff-48; `make signoff` of 2161af8 |
 | static IR drop, both levels added | at most 3% | VDD 1.98%, VSS 1.68% | route-17, own-ir |
 | top setup at sign-off, func and shift | not negative | +27.5 ps func SS, +55.3 ps shift SS | signoff-48 |
 | top hold at sign-off, every corner | not negative | +19.9 ps SS, +13.0 ps TT, +6.8 ps FF, both modes | signoff-48 |
@@ -91,13 +96,12 @@ in a clone of ab3342a, runs/route-20.rst).
 
 The sign-off command's open row stands in `signoff/pending` with its figure and cause.
 
-- The top level of the present RTL has no finished layout and no sign-off run. Route-20's top
-  (runs/route-20.rst) is routed with no violation; its closing ECO with IR spots of its own, the
-  partition's sign-off run in that build (which the top's check levels reads), the top's
-  sign-off run, the flat checks with the crossing report and the skew run, and the hand-off
-  views are not made. The last finished top layout is route-17, built
-  at commit 5ba7a51, and the top's sign-off and flat figures above are its, of the RTL before
-  the 16-pair insertion queue and the rate adapter's change.
+- The top level of the present RTL has no finished layout here and no sign-off run with the
+  present grid. Route-21 (runs/route-21.rst) lays it out with the channel straps; its top's
+  closing ECO, the top's sign-off run, the flat checks with the crossing report and the skew
+  run, and the hand-off views are not made. The last finished top layout made here is route-17,
+  built at commit 5ba7a51, and the top's sign-off and flat figures above are its, of the RTL
+  before the 16-pair insertion queue and the rate adapter's change.
 - `+test=align_start +ami=118 +seed=1` fails on the present RTL: every frame arrives, but
   FRAMES_CUT reads 1 and the south port sends a start block with a bad preamble, cut by the
   next idle. The descrambler's state is written only on taken blocks, so the first block after
@@ -111,8 +115,12 @@ The sign-off command's open row stands in `signoff/pending` with its figure and 
   (route-15), so the register
   tree's delay margin and the tree builder's clusters were set from trials on route-18's
   placement, not from flat timing.
-- The closing ECO's IR spots (two points beside a grid SRAM, with a reach of 10 um) are
-  route-16's; a new top layout needs its own from its sign-off run.
+- The top's static drop of the present RTL is over its share with the former grid: a `make
+  signoff` run of 2161af8 read VSS 1.675% (11.7 mV) at clkbuf_4_14_0_clk_core_regs
+  (178.578, 316.98), against 1.5%. The channel straps that the grid adds since are judged only
+  by the flow's own estimate on route-21's tree-stage placement (runs/route-21.rst), which is
+  not the sign-off figure; the top's sign-off run on them is not made. The closing ECO's IR spot
+  swaps (eco_clock.tcl) are now off unless `FHR_ECO_IR_SPOTS` lists spots.
 - signoff-47's rtl check failed in the full run and passed alone on the same netlist, and
   signoff-48 passed it in the full run; the cause of the failure is not known.
 - Sign-off tool limit, a 'tool:' row: the command takes the partitions' pins for logic and so
@@ -157,6 +165,7 @@ Icarus Verilog and Python 3. `make model` also needs the Debian package rumur.
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/handoff`, from each level's final files (it builds no layout) |
 | `make handoff-check` | loads each hand-off view once in the tool that would use it, and writes the top's timing on the partition's views beside flat timing |
 | `make lane-abstract`, `make top-eco` | each level to GDS through its closing ECO |
+| `make top-ir-estimate` | the flow's own static drop estimate on a top database (analyze_power_grid at the slow corner on the STA's power, optionally with listed strap pairs deleted), to judge a grid change before a sign-off run; it is not the sign-off figure and judges nothing |
 | `make lane-final-report`, `make top-final-report` | slack by clock from the extracted parasitics, one corner a session, areas and a layout picture |
 | `make model`, `make unit` | the Murphi models of alignment and reorder; the unit smoke tests |
 | `make sweep` | the skew run at 20 marker intervals from 90 to 511 with seeds 1 to 3, the lane slip run at three intervals with seeds 1 to 3, the bad-marker run at three intervals, the repeated-block run on every lane at both port offsets, the main bench's long-frame run, the runt, local-count and short-frame runs with seeds 1 and 2, the padding and MAC-write runs with seeds 1 and 2, the short-runt run with four seeds, the one-PRB section burst after a realignment with seeds 1 to 8, five marker-hole runs, six joined-frame runs, five one-gap runs, three runs with frames straight after the aligning marker set and the reset run with its clears watched (117 runs) |
