@@ -168,7 +168,7 @@ top-ir-estimate:
 	  FHR_IR_LEGALIZE=$(IR_LEGALIZE) FHR_IR_ACTIVITY=$(IR_ACTIVITY) FHR_IR_STRIP="$(IR_STRIP)" \
 	  run RUN_SCRIPT=$(FHR_ROOT)/flow/lib/ir_estimate.tcl RUN_LOG_NAME_STEM=ir_estimate_$(IR_NAME)
 	python3 $(FHR_ROOT)/scripts/ir_estimate.py $(IR_OUT) --map $(foreach box,$(IR_BOXES),--box $(box)) \
-	  | tee $(IR_OUT)/summary.txt
+	  > $(IR_OUT)/summary.txt; status=$$?; cat $(IR_OUT)/summary.txt; exit $$status
 
 # CLOSING ECO
 # Threshold swaps on the routed database, against its extracted parasitics, as a variant of
