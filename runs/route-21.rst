@@ -96,5 +96,15 @@ Top
 Synthesis gave route-20's netlist (54,612.9 um2). The placement departs from route-20's: the
 tree step's first summary line reads 614 nets and a median of 462.8 ps (route-20: 615 and
 465.6 ps), and on the global route the clk_core sinks spread from 499.5 to 600.8 ps, 10% to 90%
-from 550.2 to 577.7 ps (route-20: 474.3 to 561.4 ps and 519.4 to 537.5 ps). The tree steps of the
-two attempts read the same first line.
+from 550.2 to 577.7 ps (route-20: 474.3 to 561.4 ps and 519.4 to 537.5 ps). The partitions'
+clock pins come 17 ps later on the placement estimate (348.7, 333.3, 333.3 and 348.6 ps against
+331.6, 316.2, 316.1 and 331.4 ps), so the register tree step put one buffer ahead of the top's
+registers to follow them (route-20: none), and the tree step found 27 leaf buffers further than
+80 um from their driver (route-20: 8). The tree steps of the two attempts read the same first
+line. Whether the later tree moves the port timing is not known before a sign-off run.
+
+The global route (05:54) had no overflow. The added pairs take 0.8% of M5's routing resource
+(1,369,376 against route-20's 1,380,929), and M5's usage is 35.34% (route-20: 35.13%). The
+repair after it inserted 372 buffers (route-20: 336) and read setup +10.1 ps (+1.0 ps), and the
+hold repair 546 buffers (387), for hold +15.0 ps as before. Detailed routing started at 05:54 at
+12 threads.
