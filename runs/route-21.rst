@@ -83,12 +83,20 @@ is unchanged by the pairs and far from anything a sign-off run has read, so its 
 is taken to be far above the workload's. Neither estimate has been compared with a sign-off run
 on the same layout.
 
+The sign-off command's own power and drop could not be read before routing: ``signoff run`` of a
+copy of ``signoff/barbuda_fhr.toml`` pointing at the global-route database (``--only power,ir
+-j 1``, 05:58 to 06:31) ended with both checks in error, since its extraction found no routed
+net. A second such run, on a copy with the added pairs deleted, was stopped.
+
 Partition
 ---------
 
 The partition's layout took 63 minutes (02:16 to 03:19) and repeats route-15's: its closing ECO
-read setup +155.8 ps and hold +7.2 ps after 3 swaps. Its sign-off run in this build
-(``signoff run signoff/fhr_lane.toml -j 3``, no ``--record``) started at 03:19 beside the top.
+read setup +155.8 ps and hold +7.2 ps after 3 swaps. Its sign-off run in this build, signoff-51
+(``signoff run signoff/fhr_lane.toml -j 3``, no ``--record``, 03:19 to 06:29 beside the top,
+``route-21/lane-signoff-51.txt``), gives SIGNOFF PASS with 27 checks passed, and its check record
+finds all 25 figures of signoff-49's record again (setup +155.8 ps, hold +7.6 ps, 5.19 mW). This
+is the partition verdict that the top's check levels reads in this build.
 
 Top
 ---

@@ -25,8 +25,8 @@ clkbuf_4_14_0_clk_core_regs (178.578, 316.98), against the top's 1.5% share. Tha
 the channel between the antenna 0 and 1 grid columns, where the rails were fed by a single M5
 strap pair at their middle; the top's grid now adds M5 straps there and east of the grid (barbuda-fhr
 specification, Power). Route-21 (runs/route-21.rst) lays both levels out again with them: its partition is
-route-15's again, and its top has not reached the closing ECO, so no sign-off run has judged
-the new grid. `make formal` passes with its proof limit of 5,400 s (4165128); own-rate-margin
+route-15's again and gives SIGNOFF PASS in that build (signoff-51), and its top has not reached
+the closing ECO, so no sign-off run has judged the new grid. `make formal` passes with its proof limit of 5,400 s (4165128); own-rate-margin
 passes all 16 corners on the present RTL. Release 1.0 is not made.
 
 The RTL is frozen. Later RTL changes need a reason from a report, a review finding or a failing
@@ -65,7 +65,7 @@ in a clone of ab3342a, runs/route-20.rst).
 | skew run: FCS errors, FIFO overflows, frames | 0, 0, at least 200 | 0, 0, 210 on RTL; the gate-level runs of the route-19 partition netlist (16 of 16) and of route-17's top netlist (24 of 24) pass | rtl-20, signoff-49, signoff-48, bench and gatesim |
 | coverage, lines and branches | at least 90% | top 99.4% and 98.5%, partition 100% and 100% | rtl-20, signoff-49 |
 | mutants caught, main bench alone | 85% of 30, 70% of 20 | top 93.3% and 90.0%, partition 93.3% and 85.0% | rtl-20, signoff-49 |
-| fhr_lane full sign-off run | SIGNOFF PASS | SIGNOFF PASS, 26 checks; setup +155.8 ps, hold +7.6 ps | signoff-49 |
+| fhr_lane full sign-off run | SIGNOFF PASS | SIGNOFF PASS, 26 checks; setup +155.8 ps, hold +7.6 ps; signoff-51 (route-21) gives it again with the same recorded figures | signoff-49, signoff-51 |
 | barbuda_fhr full sign-off run | SIGNOFF PASS | route-17, the RTL before the 16-pair queue: SIGNOFF OPEN, every check passing but electrical, which is open on the 'tool:' row alone; the present RTL: not run | signoff-48 |
 | partition utilization | 58%, accepted 57% to 59% | 58.06% | route-15, own floorplan check on the partition |
 | fhr_lane static IR drop | at most 1.5% | 0.51%, 5.19 mW | signoff-49 |
