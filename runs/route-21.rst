@@ -116,3 +116,18 @@ The global route (05:54) had no overflow. The added pairs take 0.8% of M5's rout
 repair after it inserted 372 buffers (route-20: 336) and read setup +10.1 ps (+1.0 ps), and the
 hold repair 546 buffers (387), for hold +15.0 ps as before. Detailed routing started at 05:54 at
 12 threads.
+Detailed routing took 1 hour 35 minutes at 12 threads (05:54 to 07:29): 34,586, 3,859, 2,517,
+77, 5 and 5 violations after its passes (route-20: 33,668, 3,933, 2,422, 90, 2 and 2), and
+none at its end (``route-21/top-route.txt``). The flow's final stage (``make top-final``)
+followed and wrote ``6_final.odb``, its GDS and SPEF in the base variant.
+
+Not made
+--------
+
+The top's closing ECO (``make top-eco``, with no IR spot swaps), its final reports and
+pictures, the top's sign-off run (the first to judge the added straps), the flat checks
+(own-sta, own-clocks, own-crossings, own-floorplan, own-scan, own-ports, own-ir,
+reset-sweep-gates), the skew run on its netlist and the hand-off views. The end of the session
+stops the build here; it lies outside the checkout, in a clone of 24948e9 whose layout inputs
+keep their dates from before the build, and a checkout that takes it up again must not give
+those inputs newer dates, or make redoes every stage.

@@ -25,8 +25,8 @@ clkbuf_4_14_0_clk_core_regs (178.578, 316.98), against the top's 1.5% share. Tha
 the channel between the antenna 0 and 1 grid columns, where the rails were fed by a single M5
 strap pair at their middle; the top's grid now adds M5 straps there and east of the grid (barbuda-fhr
 specification, Power). Route-21 (runs/route-21.rst) lays both levels out again with them: its partition is
-route-15's again and gives SIGNOFF PASS in that build (signoff-51), and its top has not reached
-the closing ECO, so no sign-off run has judged the new grid. `make formal` passes with its proof limit of 5,400 s (4165128); own-rate-margin
+route-15's again and gives SIGNOFF PASS in that build (signoff-51), and its top is routed with no
+violation but has no closing ECO, so no sign-off run has judged the new grid. `make formal` passes with its proof limit of 5,400 s (4165128); own-rate-margin
 passes all 16 corners on the present RTL. Release 1.0 is not made.
 
 The RTL is frozen. Later RTL changes need a reason from a report, a review finding or a failing
