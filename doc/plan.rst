@@ -189,6 +189,18 @@ upper tree nodes within 10 um of listed IR drop spots the RVT flavor, whose inte
 lower; the flow lists no spots, since the top's grid has channel straps where the tree's upper
 nodes stand (Power, below).
 
+The closing ECO's swap sessions load both corners, and the sign-off command times one corner at
+a time: with both loaded the fast corner's slews read lower than sign-off reads them, and the
+typical corner, where the clock-pin slew is judged (60 ps), is not loaded at all. The ECO
+therefore ends with sessions of one corner each
+(eco_corner.tcl): at the typical corner the driver of each register clock pin over 57 ps takes
+the SLVT flavor, and a pin whose driver has it already is listed; the routed fix-up
+(eco_fix.tcl) buffers the nets within 2% of their slew or capacitance limit at either corner
+and moves the listed clock pins to the nearest other leaf net of their tree, or gives them a
+buffer of their own, and routes only the changed nets and their neighbours' again; then at the
+fast corner the cells on functional hold paths within 6 ps take the RVT flavor, and at the slow
+corner a hold swap whose cell has less than 10 ps of setup slack is undone.
+
 Resets
 ------
 

@@ -189,7 +189,7 @@ FHR_ECO_ROUTE_ARGS = FLOW_VARIANT=eco FHR_ECO_SLEW_MARGIN=15 FHR_ECO_SETUP_MARGI
                      FHR_ECO_PIN_BUFFER=BUFx12_ASAP7_75t_SL FHR_ECO_PIN_OFFSET=1 \
                      FHR_ECO_SECOND_ROUND=40 FHR_ECO_NEIGHBOUR=1 \
                      FHR_ECO_TIMING_TCL=$(FHR_ROOT)/flow/barbuda_fhr/route_hook.tcl
-FHR_ECO_FIX_ARGS = FLOW_VARIANT=eco FHR_ECO_INPUT=6_0_eco_swapped FHR_ECO_SPEF=6_0_eco_shift.spef \
+FHR_ECO_FIX_ARGS = FLOW_VARIANT=eco FHR_ECO_INPUT=6_0_eco_clock_slew FHR_ECO_SPEF=6_0_eco_shift.spef \
                    FHR_ECO_DRC_REPORT=$(TOP_BUILD)/reports/asap7/barbuda_fhr/$(FLOW_VARIANT)/5_route_drc.rpt \
                    FHR_ECO_HOLD_MARGIN=5 FHR_ECO_NEIGHBOUR=1 FHR_ECO_SLEW_MARGIN=2 \
                    FHR_ECO_TIMING_TCL=$(FHR_ROOT)/flow/barbuda_fhr/route_hook.tcl
@@ -263,21 +263,62 @@ $(TOP_FINAL)/6_0_eco_swapped.odb: $(TOP_FINAL)/6_0_eco_shift.odb
 	  run RUN_SCRIPT=$(FHR_ROOT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -s $@
 
-# The fix-up is off by default (FHR_TOP_ECO_FIX=1 runs it): on route-6 it changed one buffer, and
-# its router then worked through the whole die and still had 583 violations after an hour. The
-# swapped database goes to the final steps, and the layout is read again against the partition's
-# current LEF (relef.tcl).
-FHR_TOP_ECO_FIX ?= 0
+# Threshold swaps in sessions of one corner each (eco_corner.tcl), as the sign-off command times
+# them: clock-pin slew at the typical corner first, whose pins that no flavor mends are listed
+# for the routed fix-up; after it, functional hold at the fast corner and the slow corner's
+# setup guard over the hold swaps.
+FHR_ECO_CORNER_ARGS = FLOW_VARIANT=eco FHR_ECO_HOLD_MARGIN=6 FHR_ECO_SETUP_MARGIN=5 FHR_ECO_CLOCK_SLEW=57 \
+                      FHR_ECO_HOLD_LIST=$(TOP_FINAL)/6_0_eco_hold.swaps \
+                      FHR_ECO_SINK_PINS=$(TOP_FINAL)/6_0_eco_clock_slew.pins
 
-$(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/6_0_eco_swapped.odb
-	rm -f $(TOP_FINAL)/6_1_fill.odb
+# eco_corner STEP CORNER INPUT OUTPUT SPEF
+define eco_corner
+	rm -f $(TOP_FINAL)/$(4).odb
+	$(TOP_ORFS) $(FHR_ECO_CORNER_ARGS) CORNERS=$(2) FHR_ECO_CORNER_STEP=$(1) \
+	  FHR_ECO_INPUT=$(3) FHR_ECO_OUTPUT=$(4) FHR_ECO_SPEF=$(5) \
+	  run RUN_SCRIPT=$(FHR_ROOT)/flow/lib/eco_corner.tcl RUN_LOG_NAME_STEM=$(4)
+	test -s $(TOP_FINAL)/$(4).odb
+endef
+
+$(TOP_FINAL)/6_0_eco_clock_slew.odb: $(TOP_FINAL)/6_0_eco_swapped.odb
+	$(call eco_corner,clock_slew,typical,6_0_eco_swapped,6_0_eco_clock_slew,6_0_eco_shift.spef)
+
+# The routed fix-up (eco_fix.tcl) follows: repair_design buffers each net whose slew or
+# capacitance comes within 2% of its limit at either corner, with the extraction read for each
+# corner, which the flavor swaps cannot mend where the wire alone makes the slew; the listed
+# clock pins move to a nearer leaf net; and only the changed nets and those of their neighbours
+# are routed again. Its database is then extracted for the steps after it (eco_extract.tcl).
+# FHR_TOP_ECO_FIX=0 leaves the fix-up out.
+FHR_TOP_ECO_FIX ?= 1
+
+$(TOP_FINAL)/6_0_eco_fixed.odb: $(TOP_FINAL)/6_0_eco_clock_slew.odb
+	rm -f $@
 ifeq ($(FHR_TOP_ECO_FIX),1)
-	$(TOP_ORFS) $(FHR_ECO_FIX_ARGS) run RUN_SCRIPT=$(FHR_ROOT)/flow/lib/eco_fix.tcl RUN_LOG_NAME_STEM=6_0_eco_fix
+	$(TOP_ORFS) $(FHR_ECO_FIX_ARGS) FHR_ECO_SINK_PINS=$(TOP_FINAL)/6_0_eco_clock_slew.pins \
+	  FHR_ECO_SINK_BUFFER=BUFx12_ASAP7_75t_SL FHR_ECO_OUTPUT=6_0_eco_fixed \
+	  run RUN_SCRIPT=$(FHR_ROOT)/flow/lib/eco_fix.tcl RUN_LOG_NAME_STEM=6_0_eco_fix
+	test -s $@
+	$(TOP_ORFS) FLOW_VARIANT=eco FHR_ECO_INPUT=6_0_eco_fixed \
+	  run RUN_SCRIPT=$(FHR_ROOT)/flow/lib/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract
+	test -s $(TOP_FINAL)/6_0_eco_fixed.spef
 else
-	cp $(TOP_FINAL)/6_0_eco_swapped.odb $(TOP_FINAL)/6_1_fill.odb
-	cp $(TOP_FINAL)/6_0_eco_swapped.sdc $(TOP_FINAL)/6_1_fill.sdc
+	cp $(TOP_FINAL)/6_0_eco_clock_slew.odb $@
+	cp $(TOP_FINAL)/6_0_eco_clock_slew.sdc $(TOP_FINAL)/6_0_eco_fixed.sdc
+	cp $(TOP_FINAL)/6_0_eco_shift.spef $(TOP_FINAL)/6_0_eco_fixed.spef
 endif
-	test -s $(TOP_FINAL)/6_1_fill.odb
+
+$(TOP_FINAL)/6_0_eco_hold_fast.odb: $(TOP_FINAL)/6_0_eco_fixed.odb
+	$(call eco_corner,hold,fast,6_0_eco_fixed,6_0_eco_hold_fast,6_0_eco_fixed.spef)
+
+$(TOP_FINAL)/6_0_eco_hold.odb: $(TOP_FINAL)/6_0_eco_hold_fast.odb
+	$(call eco_corner,guard,slow,6_0_eco_hold_fast,6_0_eco_hold,6_0_eco_fixed.spef)
+
+# The last database goes to the final steps, and the layout is read again against the
+# partition's current LEF (relef.tcl).
+$(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/6_0_eco_hold.odb
+	rm -f $(TOP_FINAL)/6_1_fill.odb
+	cp $(TOP_FINAL)/6_0_eco_hold.odb $(TOP_FINAL)/6_1_fill.odb
+	cp $(TOP_FINAL)/6_0_eco_hold.sdc $(TOP_FINAL)/6_1_fill.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco FHR_RELEF_STAGE=6_1_fill FHR_RELEF_STEP=def \
 	  run RUN_SCRIPT=$(FHR_ROOT)/flow/lib/relef.tcl RUN_LOG_NAME_STEM=6_0_relef_def
 	$(TOP_ORFS) FLOW_VARIANT=eco FHR_RELEF_STAGE=6_1_fill FHR_RELEF_STEP=db \

@@ -34,6 +34,10 @@ export SYNTH_CANONICALIZE_TCL = $(FHR_ROOT)/flow/barbuda_fhr/synth_keep.tcl
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_VIEWS)/fhr_lane_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_VIEWS)/fhr_lane_fast.lib
+# The typical corner serves the closing ECO's clock-pin slew step alone; the platform lists its
+# Liberty for one Vt only.
+export TYPICAL_LIB_FILES = $(foreach vt,L R SL,$(subst PLACEHOLDER,$(vt),$(TC_NLDM_LIB_FILES_T))) \
+                           $(SRAM_LIBS) $(LANE_VIEWS)/fhr_lane_typical.lib
 
 # FLOORPLAN
 # Four partitions of 82.35 um, two 6 um channels, the 40 um keep-out with 2.7 um of clearance on

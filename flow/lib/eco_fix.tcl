@@ -60,19 +60,30 @@ foreach {entry sources x0 y0 x1 y1 layer} [regexp -all -inline \
 puts "ECO: [llength $rerouted] nets with router violations lose their wires: [join $rerouted {, }]"
 
 # FAR CLOCK SINKS
-# A register clock pin further than the reach from its tree buffer moves to the nearest leaf net
-# of the same tree, or gets a buffer of its own where its own net's buffer is the nearest. The tree builder names the nets clknet_leaf_N_ROOT and clknet_L_N__leaf_ROOT.
-if {[info exists ::env(FHR_ECO_SINK_REACH)]} {
+# A register clock pin further than the reach from its tree buffer, or listed in the file that
+# FHR_ECO_SINK_PINS names (the clock pins over the slew limit whose driver has no stronger
+# flavor), moves to the nearest leaf net of the same tree, or gets a buffer of its own where its
+# own net's buffer is the nearest. The tree builder names the nets clknet_leaf_N_ROOT and
+# clknet_L_N__leaf_ROOT.
+set sink_pins {}
+if {[info exists ::env(FHR_ECO_SINK_PINS)]} {
+  set file [open $::env(FHR_ECO_SINK_PINS)]
+  set sink_pins [regexp -all -inline {\S+} [read $file]]
+  close $file
+  puts "ECO: [llength $sink_pins] listed clock pins: [join $sink_pins {, }]"
+}
+if {[info exists ::env(FHR_ECO_SINK_REACH)] || [llength $sink_pins]} {
   set leaves [dict create]
   foreach net [$block getNets] {
     if {[regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> root] && [fhr_driver $net] ne ""} {
       dict lappend leaves $root $net
     }
   }
-  set reach [expr {$::env(FHR_ECO_SINK_REACH) * $units}]
+  set reach [expr {[info exists ::env(FHR_ECO_SINK_REACH)] ? $::env(FHR_ECO_SINK_REACH) * $units : 1e12}]
   set sink_buffer [[ord::get_db] findMaster $::env(FHR_ECO_SINK_BUFFER)]
   set moved 0
   set buffered 0
+  set handled {}
   foreach net [$block getNets] {
     if {![regexp {^clknet_(?:leaf_\d+|\d+_\d+__leaf)_(.+)$} [$net getName] -> root] || ![dict exists $leaves $root]} {
       continue
@@ -87,9 +98,12 @@ if {[info exists ::env(FHR_ECO_SINK_REACH)]} {
         continue
       }
       lassign [fhr_xy $iterm] x y
-      if {abs($x - $dx) + abs($y - $dy) <= $reach} {
+      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      if {(abs($x - $dx) + abs($y - $dy) <= $reach && $name ni $sink_pins) || $name in $handled} {
         continue
       }
+      # A pin is handled once: a moved pin is not taken up again on the net it moved to.
+      lappend handled $name
       set best ""
       set best_distance 0
       foreach leaf [dict get $leaves $root] {
@@ -104,7 +118,6 @@ if {[info exists ::env(FHR_ECO_SINK_REACH)]} {
         continue
       }
       set distance [expr {double(abs($x - $dx) + abs($y - $dy)) / $units}]
-      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
       if {$best ne $net} {
         $iterm disconnect
         $iterm connect $best
@@ -159,5 +172,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+set output [expr {[info exists ::env(FHR_ECO_OUTPUT)] ? $::env(FHR_ECO_OUTPUT) : "6_1_fill"}]
+orfs_write_db $::env(RESULTS_DIR)/$output.odb
+orfs_write_sdc $::env(RESULTS_DIR)/$output.sdc
