@@ -7,16 +7,15 @@ and plays its own antennas' symbols to the iFFT on the east edge. The radio-unit
 one instance. Port and register behaviour is in the interface description, and the design
 itself in the specification.
 
-Figures from the layout come from route-17 (runs/route-17.rst): the partition of route-15
-(``make signoff`` at commit 5f9bfd5, its sign-off run signoff-44 passing) and the top of route-15
-with the closing ECO's clock step of route-16 and route-17, whose sign-off run is signoff-48.
-Route-17 is a layout of the RTL before the transmit path's 16-pair insertion queue and the rate
-adapter's change. The layout of the present RTL, route-19 (runs/route-19.rst), keeps the die,
-the partition and the pins, and its top is routed but has no closing ECO and no sign-off run.
-The die outline is route-12's, and the north row of ports, spread from 2 um east of the
-partition to 2 um short of the east edge, starts 4.32 um further west than the table below
-gives. The hand-off views and the comparison of views and flat timing below were last made on
-route-11 by ``make handoff`` and ``make handoff-check``; they are route-9's where it says so.
+Figures from the layout come from route-21 (runs/route-21.rst), the layout of the present RTL:
+its partition is route-15's layout again (signoff-49, and signoff-51 in route-21's build, both
+passing), and its top is the one that the closing ECO of the flow at commit c911f7b finished,
+whose sign-off run signoff-52 fails on the slew at FF of one data net, the clock-pin slew at TT
+of two clk_smp pins and rtl (Open items, below). The die outline is route-12's, and the north
+row of ports, spread from 2 um east of the partition to 2 um short of the east edge, starts
+4.32 um further west than the table below gives. The hand-off views and the comparison of
+views and flat timing below were made on route-21 by ``make handoff`` and ``make
+handoff-check``; they are route-9's or route-11's where it says so.
 A figure that a later run did not measure again keeps the run that made it. Coordinates are in um from the block's south-west
 corner.
 
@@ -292,8 +291,8 @@ The skew run tests 180 ns of skew between the north lanes, and the alignment acc
 The rate adapter absorbs up to 100 ppm between the north and south ports, which the skew run
 tests both ways.
 
-The clock trees are balanced inside the block. Flat timing of route-17 through both levels'
-netlists reads:
+The clock trees are balanced inside the block. Flat timing of route-21 through both levels'
+netlists (own-clocks, runs/route-21/own-clocks.txt) reads:
 
 .. list-table::
    :header-rows: 1
@@ -304,23 +303,24 @@ netlists reads:
      - skew, SS and FF (ps)
      - target (ps)
    * - ``clk_core``
-     - 564.0, 370.8
-     - 86.3, 68.6
+     - 530.6, 354.0
+     - 75.2, 65.2
      - 595, skew 100
    * - ``tx_clk``
-     - 327.5, 216.2
-     - 43.0, 33.5
+     - 350.1, 241.0
+     - 64.2, 54.9
      - 595, skew 100
    * - ``rx_clkN``
      - 199.5, 120.2
      - 14.7, 10.1
      - 350, skew 80
 
-At SS the top's registers spread from 477.7 to 564.0 ps, its SRAM clock pins from 479.7 to
-524.3 ps and each partition's registers lie within 25.5 ps (491.4 to 531.2 ps over all four).
-The SoC sees the block's clk_core insertion of up to 564.0 ps at SS. Hold at FF is +6.8 ps on
-the partition's views in signoff-48 and +6.8 ps flat; the clock-pin slew at TT (51.5 ps) and
-the port skew (48.1 ps against 50 ps) pass.
+At SS the top's registers spread from 472.5 to 530.6 ps, its SRAM clock pins from 455.4 to
+499.6 ps and each partition's registers lie within 26.3 ps (467.3 to 518.2 ps over all four).
+The SoC sees the block's clk_core insertion of up to 530.6 ps at SS. Hold at FF is +7.1 ps on
+the partition's views in signoff-52 and +7.1 ps flat; the port skew passes (clk_core 22.2 ps
+against 50 ps), and the clock-pin slew at TT does not: 61.2 ps against 60 ps at two clk_smp
+pins (Open items).
 
 Resets
 ------
@@ -459,28 +459,26 @@ figures.
      - run
    * - lane partition
      - 1.5%
-     - 0.217%
-     - 0.204%
-     - signoff-18
+     - 0.511%
+     - 0.193%
+     - signoff-49 (route-15's layout, which route-21 repeats)
    * - top
      - 1.5%
-     - 1.419%
-     - 1.418%
-     - signoff-19
+     - 0.998%
+     - 1.049%
+     - signoff-52 (route-21)
    * - both levels added
      - 3%
-     - 1.635%
-     - 1.622%
-     - route-8, own IR check
+     - 1.509%
+     - 1.242%
+     - route-21, own IR check
 
-These figures are those of route-8's layout. A ``make signoff`` run of commit 2161af8 read the
-top's VSS drop at 1.675% (11.7 mV), over its share, at a clock buffer in the channel between the
-antenna 0 and 1 grid SRAM columns, whose rails were fed from one strap pair at their middle. The
-top's grid now adds M5 straps there and at the rows east of the grid (barbuda-fhr
-specification, Power); no sign-off run has judged the block with them yet.
+The top's worst VDD point is at clkbuf_leaf_23_clk_core_regs (100.818, 112.05) and its worst
+VSS point at (100.845, 80.46). The top's grid has M5 channel straps where the rows end at a grid
+SRAM halo far from a regular strap pair (barbuda-fhr specification, Power).
 
-The power is 181.4 mW at TT on the workload's activity (signoff-19), with each partition at the
-5.30 mW of its own run (signoff-18). It is an estimate, as below.
+The power is 172.2 mW at TT on the workload's activity (signoff-52), with each partition at the
+5.19 mW of its own run (signoff-49). It is an estimate, as below.
 
 SRAM models
 -----------
@@ -593,25 +591,26 @@ there, and tx_clk hold reads 7.4 ps less on the views than flat at SS (24.9 agai
 In the shift mode clk_core setup reads +686.3 ps on the views against +180.2 ps flat, so only
 flat timing covers that path. On route-10 (runs/route-10/handoff-timing.txt) clk_core hold
 reads less on the views than flat, -0.8 against +6.8 ps at FF and +11.0 against +23.4 ps at
-SS, on a scan path from ``u_lane3``; the rest compares as on route-9. On route-11
-(runs/route-11/handoff-timing.txt) clk_core reads the same both ways again (hold +7.1 ps at FF,
-+28.5 ps at SS), and the rest compares as on route-10.
+SS, on a scan path from ``u_lane3``; the rest compares as on route-9. On route-11 and route-21
+(runs/route-21/handoff-timing.txt) clk_core, clk_reg and clk_smp read the same both ways again
+(route-21: clk_core hold +7.1 ps at FF, +26.1 ps at SS), and the partitions' own clocks read up
+to 110.1 ps more hold on the views than flat (rx_clk2 and rx_clk3 at SS), so flat timing
+judges their hold.
 
 Open items
 ----------
 
 The design is not signed off. What is open for the integrator:
 
-- The present RTL's top layout (route-19) is not finished and has no sign-off run, so the
-  figures here are route-17's.
-- The top's closing run signoff-48 ends in SIGNOFF OPEN: electrical is open on the 'tool:' row
-  alone, since the command takes the partitions' pins for logic and finds the 640 west data
-  ports unbuffered; ``make own-ports`` shows each of them alone on its net with its partition
-  pin. The partition's closing run signoff-44 ends in SIGNOFF PASS.
-- The top's port skew at its clk_core port registers is 48.1 ps at SS against 50 ps.
-- The hand-off views have not been built and checked from the present layout. ``make
-  handoff`` and ``make handoff-check`` passed on route-11 (runs/route-11/handoff-check.txt),
-  where the top's clk_core read the same slack on the partition's views as flat.
+- The top of route-21 is not signed off. Its sign-off run signoff-52 fails three checks: the
+  slew at FF on the 119 loads of one data net (21 pins over 320 ps, worst 334.4 ps), the
+  clock-pin slew at TT at two clk_smp register pins (worst 61.2 ps against 60 ps), and rtl,
+  whose register matching failed in that full run. electrical is also open on the 'tool:' row,
+  since the command takes the partitions' pins for logic and finds the 640 west data ports
+  unbuffered; ``make own-ports`` shows each of them alone on its net with its partition pin.
+  The partition's runs signoff-49 and signoff-51 end in SIGNOFF PASS.
+- The hand-off views were built and checked from route-21's top as signoff-52 judged it, a top
+  that fails its sign-off run (runs/route-21/handoff-check.txt).
 - The abstract blocks every used layer over the block's area, and whether it leaves the
   keep-out open to the SoC has not been checked.
 - The relay latency is 79.6 ns in the sign-off bench's latency run on the present RTL

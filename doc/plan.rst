@@ -1299,7 +1299,10 @@ slow corner with the clock network's power alone, which is not the sign-off figu
 channel's worst drop as VDD 4.18 mV and VSS 3.97 mV with the added pairs, against 8.98 mV and
 7.61 mV with them deleted, which were the top's worst. With them, the top's worst in that
 estimate is a cluster of gated FIFO clock buffers in the channel between the antenna 2 and 3
-columns (VDD 5.26 mV, VSS 5.54 mV), which the added pairs do not reach.
+columns (VDD 5.26 mV, VSS 5.54 mV), which the added pairs do not reach. The top's sign-off run
+on route-21 with the added pairs, signoff-52, reads VDD 1.00% (6.98 mV) at a clock leaf buffer
+at (100.818, 112.05) and VSS 1.05% (7.34 mV) at (100.845, 80.46), west of the grid SRAM
+columns, against the top's 1.5% share.
 
 Static IR drop is at most 3% per rail in total. Because the drops of the two levels add, it is
 split as 1.5% inside a partition and 1.5% in the top. The analysis counts 2.0 mW for each

@@ -273,13 +273,15 @@ hold at the fast corner. Each run that decided something has a record here.
      - not recorded
    * - route-21
      - both levels of the present RTL with the top's channel straps; the partition repeats
-       route-15's (signoff-51 SIGNOFF PASS), the top routed; no closing ECO and no top sign-off run
-     - barbuda_fhr +10.1 (global route repair)
+       route-15's (signoff-51 SIGNOFF PASS); the top to GDS by the closing ECO of c911f7b:
+       signoff-52 SIGNOFF FAIL (slew at FF, clock-pin slew at TT, rtl), its drop passing
+       (VDD 1.00%, VSS 1.05%); the second closing ECO stopped in its router
+     - barbuda_fhr +5.5 (sign-off)
      - 0
-     - barbuda_fhr +15.0 (global route repair)
+     - barbuda_fhr +7.1 (sign-off)
      - 0
-     - 0
-     - not recorded
+     - 0 (router), sign-off DRC clean
+     - barbuda_fhr 15,351
 
 Hold is shown before the clock tree for the placed runs, which the tree step repairs.
 Testbench runs:
@@ -337,7 +339,7 @@ Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `route-1 <route-1.r
 `route-18 <route-18.rst>`_ (with rtl-18, unfinished),
 `route-19 <route-19.rst>`_ (with rtl-19 and signoff-49, the top routed without its closing ECO),
 `route-20 <route-20.rst>`_ (with rtl-20 and the unfinished signoff-50),
-`route-21 <route-21.rst>`_ (the top's channel straps, with signoff-51),
+`route-21 <route-21.rst>`_ (the top's channel straps, with signoff-51 and signoff-52),
 `bench-1 <bench-1.rst>`_,
 `bench-2 <bench-2.rst>`_, `coverage-1 <coverage-1.rst>`_, `bench-3 <bench-3.rst>`_,
 `bench-5 <bench-5.rst>`_.

@@ -121,13 +121,159 @@ Detailed routing took 1 hour 35 minutes at 12 threads (05:54 to 07:29): 34,586, 
 none at its end (``route-21/top-route.txt``). The flow's final stage (``make top-final``)
 followed and wrote ``6_final.odb``, its GDS and SPEF in the base variant.
 
-Not made
+Closing ECO, first attempt
+--------------------------
+
+The build was taken up again in a new session from a clone of c911f7b with the layout inputs
+dated before the build. ``make top-eco NUM_CORES=12`` (11:49 to 12:05, with no IR spot swaps)
+made the clock step's 31 swaps (two SRAM pins stay under the floor; clk_core sinks 478.2 to
+557.1 ps in its session), the shift step's 20 swaps (shift setup -31.9 to +92.8 ps) and the
+closing swaps: 6 for slew, 22 for setup and 67 for hold in four rounds. That session printed a
+worst setup slack of -689.7 ps after its first hold round, as route-16's did; a session of its
+own on the final database reads +5.5 ps. ``make top-final-report`` (one corner a session) read
+clk_core setup +5.5 ps at the slow corner and, at the fast corner, clk_smp hold -0.6 ps at
+``m_axis2_tdata[31]``, where the swap session, with both corners loaded, had read +4.1 ps.
+
+signoff-52 (``signoff run signoff/barbuda_fhr.toml --record -j 10`` on that database, 12:06
+to 13:57, beside the trials below, ``route-21/signoff-52.txt``) is the first sign-off run on the added straps.
+It exported the layout at its start, at 12:05, and its checks read that export; a trial of the
+hold step rewrote ``6_final.odb`` at 12:20 (five output buffers to RVT) while it ran, and the
+run's report lists that later file's hash.
+Its ir check passes: VDD 1.00% (6.98 mV) at clkbuf_leaf_23_clk_core_regs (100.818, 112.05)
+and VSS 1.05% (7.34 mV) at clkbuf_leaf_464_clk_core_regs (100.872, 80.46), against 1.5%;
+the channel between the antenna 0 and 1 columns is no longer the worst spot. Its slack check
+passes (42 items): setup +5.5 ps func SS and +92.8 ps shift SS, hold +7.1 ps FF, +15.1 ps TT
+and +26.1 ps SS in both modes, so sign-off reads port hold at FF higher than both of the flow's
+readings at ``m_axis2_tdata[31]`` (-0.6 ps alone, +4.1 ps with both corners). The port skew passes (clk_core 22.2 ps against 50 ps, clk_smp
+52.0 ps against 203.5 ps), and so do gatesim (24 of 24 gate-level runs, the skew run
+included), bench, power (172.2 mW), routing, lvs, drc and mutants. Three checks fail:
+
+- electrical, slew at FF in both modes: 21 pins over 320 ps, worst 334.4 ps at ``_096452_/C``.
+  They are loads of ``net16116``, which a BUFx24 (``place16125``, already SLVT) drives to 119
+  pins over 114 um of M2 to M5; the far pins see 111 ps of wire at FF, where the loads'
+  capacitance is larger than at SS (91.6 against 76.1 fF). A session with the fast corner alone
+  reads the same 334.4 ps; the closing swaps, with both corners loaded, read 299 ps there.
+- clocks, clock-pin slew at TT: 61.2 ps at ``u_extract.g_antenna[1].u_axis.m_axis_tdata[22]``
+  (limit 60 ps), 2 of 17,170 pins, on ``clknet_leaf_2_clk_smp``, whose BUFx12 driver (already
+  SLVT) reaches 30 pins up to 40 um away. The flow never loaded the typical corner.
+- rtl: 2,650 of 17,168 registers' next states differ from the RTL, with 2,635 registers left
+  unmatched, 76 undecided and 15 differing (``rtl/points.txt`` of the run). signoff-47's rtl
+  check failed the same way in a full run with other work beside it and passed alone on the
+  same netlist (route-16); signoff-48, alone on the machine, passed it. This run had the ECO
+  trials below beside it, and its rtl check was not run again alone.
+
+Cause and change
+----------------
+
+The closing ECO judged both corners in one session, and the fast corner's slew and the port
+budgets' reference arrivals there differ from what a session with one corner reads, which is
+how the sign-off command times each corner; the typical corner, where the clock-pin slew is
+judged, was not loaded at all. The closing ECO now ends with sessions of one corner each
+(``flow/lib/eco_corner.tcl``, and ``TYPICAL_LIB_FILES`` in the top's configuration):
+
+1. at the typical corner, the driver of each register clock pin over 57 ps takes the SLVT
+   flavor; a pin whose driver has it already is listed;
+2. the routed fix-up (``eco_fix.tcl``, now on by default): repair_design buffers the nets
+   within 2% of their slew or capacitance limit at either corner, with the extraction read for
+   each corner, the listed clock pins move to the nearest other leaf net of their tree or get
+   a buffer of their own, and the changed nets and those of their neighbours within 1 um are
+   routed again; the result is extracted in a session of its own (``eco_extract.tcl``);
+3. at the fast corner, cells on the functional hold paths within 6 ps take the RVT flavor,
+   the launching flop too;
+4. at the slow corner, a hold swap whose cell has less than 10 ps of setup slack is undone.
+
+Second closing ECO
+------------------
+
+``make top-eco NUM_CORES=6`` with these steps starts from the first attempt's swapped
+database (its clock, shift and closing swaps are kept). A first version of the chain ran the
+hold step and the guard on that database: in a session with the fast corner alone it reads
+hold -0.6 ps, ten swaps (five output buffers and five ``u_axis`` flops of antenna 2) took it to
++6.1 ps, and the slow corner's guard kept all ten (setup +5.5 ps). The hold step and the guard
+now follow the fix-up, since its moved clock pins change the hold paths.
+
+At the typical corner five register clock pins read over 57 ps, all behind SLVT leaf
+buffers, so the step swapped nothing and listed them: ``u_extract.g_antenna[1].u_axis.
+m_axis_tdata[22]`` (61.2 ps), ``u_extract.g_antenna[2].u_fifo.g_wr_gray_sync[1].u_sync.meta``
+(60.6 ps), the two flops of ``u_extract.g_antenna[2].u_fifo.g_rd_gray_sync[3]`` (58.4 and 58.3
+ps) and ``u_extract.u_decompress.mantissas[4]`` (57.1 ps). The fix-up moved four of them to a
+nearer leaf net (40.2 to 32.9 um, 55.0 to 6.5 um, 54.7 to 6.8 um and 58.6 to 22.1 um from their
+leaf buffer) and gave the fifth a BUFx12 of its own halfway along its 31.6 um; repair_design
+inserted 5 buffers in the 6 nets over 2% of their slew limit, ``net16116`` among them. The
+edits changed 454 nets, of which 448 lost their wires (the edits' neighbours within 1 um
+included). The router stopped ten minutes into its first pass on DRT-1231 (no access point for
+the SE pin of ``u_deskew.g_pair[1].u_pair.in_data[1]``, an SDFHx1 at (99.52, 242.19) whose
+nearest cells within 3 um are all old ones; where the fix-up's five repair buffers stood was not
+recorded, since its database was never written), and as the
+fix-up does, that pin's net, the scan enable ``net23009``, lost its wires and the router ran
+again. That run stood at 712 violations at 40% of its first pass after 23 minutes, with
+27 GB in use, and was stopped at 14:57: it could not end with a sign-off run inside the
+session, and it left too little memory for the flat checks below. No database of the second
+closing ECO is finished, and ``6_final.*`` in the ECO's results folder is not a finished layout
+of either chain.
+
+Two earlier starts of the fix-up were stopped: one before the clock-pin slew step existed
+(repair_design alone), which met the same DRT-1231 on the same pin and had begun the same
+retry, and one that took a moved clock pin up a second time on the net it had moved to, which
+the fix-up no longer does. The clock-pin slew step's first run read the SRAMs' clock pins too
+and gave their branches back the SLVT flavor that the clock step had taken away; it was
+stopped, and the step now leaves the SRAMs' and partitions' pins out.
+
+
+Own checks on the layout that signoff-52 judged
+-----------------------------------------------
+
+signoff-52's own export of the top (its ``layout/final.odb`` and ``final.v``, the database of
+12:05) with the ECO's SPEF and GDS was copied to a folder of its own, and the own checks ran on
+it with ``TOP_FINAL`` pointed there (14:50 to 15:37), beside the second closing ECO until it
+was stopped. All pass:
+
+- own-floorplan, own-ports and own-ir (``route-21/own-floorplan-ports-ir.txt``): partition
+  58.06%, channels 6.21 and 5.92 um, SLVT 23.0% in the partition, 10.2% in the top's own cells
+  and 16.7% over the chip; 644 west ports alone with their partition pins (1.01 um); drop of
+  both levels added VDD 0.511% + 0.998% = 1.509% and VSS 0.193% + 1.049% = 1.242%, against 3%.
+- own-sta (``route-21/own-sta.txt``): clk_core setup +5.5 ps at SS and hold +7.1 ps at FF in
+  both modes, shift setup +144.4 ps at SS, no negative slack in any clock.
+- own-clocks (``route-21/own-clocks.txt``): clk_core insertion 530.6 ps and skew 75.2 ps at SS
+  (the top's registers 472.5 to 530.6 ps, its SRAM pins 455.4 to 499.6 ps, the partitions'
+  registers 467.3 to 518.2 ps), 354.0 and 65.2 ps at FF; tx_clk 350.1 and 64.2 ps, rx_clk0 to
+  rx_clk3 199.5 and 14.7 ps at SS; inside the partition clk_core 211.1 and 25.4 ps.
+- own-crossings, the crossing report (``route-21/own-crossings.txt``): all 88 Gray buses within
+  150 ps of bit skew and 1 ns of path at SS and FF, worst 95.6 ps and 186.8 ps (antenna 3's
+  write pointer, clk_core to clk_smp).
+- own-scan (``route-21/own-scan.txt``): all 16 top chains and the partition's 3 chains shift.
+- reset-sweep-gates (``route-21/reset-sweep-gates.txt``): 491 cases pass on the final netlists
+  of both levels (1,591 s).
+
+The skew run on this top's netlist is signoff-52's gatesim (24 of 24 gate-level runs pass).
+``make top-final-report`` on the same database (``route-21/barbuda_fhr-final-report-slow.txt``
+and ``-fast.txt``, one corner a session) reads clk_core setup +5.5 ps at the slow corner and
+clk_smp hold -0.6 ps at the fast corner, at ``m_axis2_tdata[31]``, where signoff-52 reads no
+hold under +7.1 ps; 110,220 cells and 15,351 um2 of cells. The pictures are
+``route-21/barbuda_fhr.png`` and ``route-21/barbuda_fhr_placement.png``.
+
+Hand-off
 --------
 
-The top's closing ECO (``make top-eco``, with no IR spot swaps), its final reports and
-pictures, the top's sign-off run (the first to judge the added straps), the flat checks
-(own-sta, own-clocks, own-crossings, own-floorplan, own-scan, own-ports, own-ir,
-reset-sweep-gates), the skew run on its netlist and the hand-off views. The end of the session
-stops the build here; it lies outside the checkout, in a clone of 24948e9 whose layout inputs
-keep their dates from before the build, and a checkout that takes it up again must not give
-those inputs newer dates, or make redoes every stage.
+``make handoff`` and ``make handoff-check`` (3 threads, ``TOP_FINAL`` at the same database,
+14:57 to 15:37) built the views and passed their load check (``route-21/handoff-check.txt``).
+The top timed on the partition's views (``route-21/handoff-timing.txt``) reads clk_core,
+clk_reg and clk_smp as flat does in both modes at SS and FF (clk_core setup +5.5 ps at SS, hold
++7.1 ps at FF). The partitions' own clocks read less setup and more hold on the views than
+flat, up to 557.8 ps less setup (rx_clk2 at SS) and 110.1 ps more hold (rx_clk2 and rx_clk3 at
+SS), as on route-11; flat timing covers those. The views are of a top that fails its sign-off
+run.
+
+Listed weaknesses
+-----------------
+
+- The top of the present RTL has no layout that passes its sign-off run: route-21's fails the
+  slew at FF, the clock-pin slew at TT and rtl (signoff-52). The second closing ECO, which
+  buffers the slow net and moves the clock pins, did not finish: its router met DRT-1231 on an
+  SE pin beside none of its edits, and its retry, with the scan enable net's wires off, stood at
+  712 violations at 40% of its first pass.
+- The flow's own timing of port hold at the fast corner disagrees with sign-off's by about
+  7 ps (-0.6 ps alone, +4.1 ps with both corners loaded, against no hold under +7.1 ps in
+  signoff-52); the cause is not traced.
+- The rtl check failed again in a full run with other work beside it (signoff-52); it was not
+  run again alone on this netlist.

@@ -8,26 +8,27 @@ four antennas into a symbol grid that four AXI4-Stream outputs play to the iFFT.
 ASAP7 with clk_core at 1.0 GHz, four recovered lane clocks, 24 SRAMs, a top level `barbuda_fhr`
 and one lane partition `fhr_lane` placed four times.
 
-![Top level of route-15, placement: the four lane partitions on the west edge with the keep-out between lanes 1 and 2, the eight deskew SRAMs beside them and the sixteen grid SRAMs in four columns](runs/route-15/barbuda_fhr_placement.png)
+![Top level of route-21 as signoff-52 judged it, placement: the four lane partitions on the west edge with the keep-out between lanes 1 and 2, the eight deskew SRAMs beside them and the sixteen grid SRAMs in four columns](runs/route-21/barbuda_fhr_placement.png)
 
 The design is **not signed off**. The RTL mends fourteen defects found by simulation at the
 top's ports: seven in route-12, five laid out in route-15, the 16-pair insertion queue of the
 transmit path (f375487) and the rate adapter's insert threshold and deletion level (7161f0e),
-which keep the TX FIFOs' fill over the relay stream's pause every 8 rows. The latest layout
-with sign-off runs at both levels is route-17 (runs/route-17.rst), of the RTL before both
-transmit path changes: its partition `fhr_lane` (route-15, 92.232 x 80.19 um of core at 58.06%
-utilization) gives SIGNOFF PASS in signoff-44, and its top gives SIGNOFF OPEN in signoff-48,
-open on the 'tool:' row alone, with every own check passing. The present RTL was laid
-out again in route-20 (runs/route-20.rst), whose top's detailed route ended with no violation.
-A `make signoff` run of its commit, 2161af8, from a clean checkout failed on the top's static
-drop alone of the items outside the pending list: VSS 1.675% (11.7 mV) at
-clkbuf_4_14_0_clk_core_regs (178.578, 316.98), against the top's 1.5% share. That spot lies in
-the channel between the antenna 0 and 1 grid columns, where the rails were fed by a single M5
-strap pair at their middle; the top's grid now adds M5 straps there and east of the grid (barbuda-fhr
-specification, Power). Route-21 (runs/route-21.rst) lays both levels out again with them: its partition is
-route-15's again and gives SIGNOFF PASS in that build (signoff-51), and its top is routed with no
-violation but has no closing ECO, so no sign-off run has judged the new grid. `make formal` passes with its proof limit of 5,400 s (4165128); own-rate-margin
-passes all 16 corners on the present RTL. Release 1.0 is not made.
+which keep the TX FIFOs' fill over the relay stream's pause every 8 rows. The latest layout,
+route-21 (runs/route-21.rst), is of the present RTL, with M5 channel straps in the top's grid
+where rows end at a grid SRAM far from a regular strap pair (barbuda-fhr specification, Power).
+Its partition `fhr_lane` (route-15's layout again, 92.232 x 80.19 um of core at 58.06%
+utilization) gives SIGNOFF PASS in signoff-51. Its top, finished by the closing ECO of the flow
+at c911f7b, gives SIGNOFF FAIL in signoff-52: the static drop passes (VDD 1.00%, VSS 1.05%,
+against the top's 1.5% share), and three checks fail: the slew at FF on one data net
+(334.4 ps against 320 ps), the clock-pin slew at TT on two clk_smp pins (61.2 ps against
+60 ps), and rtl, whose register matching failed in that run as it did in signoff-47. The
+closing ECO now ends with sessions of one corner each and a routed fix-up for what a threshold
+swap cannot mend; its run on route-21 was stopped in its router's first pass, so no layout of
+it is finished. The last finished top layout is therefore route-21's at commit c911f7b; the last
+top sign-off run with no failing check is signoff-48, of
+route-17 (commit 5ba7a51, the RTL before both transmit path changes), open on the 'tool:' row
+alone. `make formal` passes with its proof limit of 5,400 s (4165128); own-rate-margin passes
+all 16 corners on the present RTL. Release 1.0 is not made.
 
 The RTL is frozen. Later RTL changes need a reason from a report, a review finding or a failing
 test, and each is recorded in runs/. Twenty-four have been made since the freeze: two for the
@@ -49,59 +50,63 @@ deletion.
 ## Targets and measured results
 
 The partition's figures are route-19's (runs/route-19.rst): signoff-49 (`--record`), whose layout
-repeats route-15's, and the own
-floorplan check on the partition alone. The top's sign-off figures and the flat own checks are
-route-17's (runs/route-17.rst: signoff-48 with `--record`), a layout of the RTL before the
-16-pair insertion queue and the rate adapter's change. The RTL figures of the top (throughput, latency, coverage, mutants) are
-those of the present RTL, from rtl-20 (`signoff run --only lock,design,bench,coverage,mutants`
-in a clone of ab3342a, runs/route-20.rst).
+repeats route-15's and route-21's (signoff-51 finds its recorded figures again), and the own
+floorplan check on the partition alone. The top's sign-off figures are route-21's
+(runs/route-21.rst: signoff-52 with `--record`), the present RTL's layout as the flow at c911f7b
+finished it, and the top's RTL figures (throughput, latency, coverage, mutants) come from the
+same run. The own checks on the layout were run on the database that signoff-52 judged.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| relay throughput, `relay_blocks_per_kcycle` | at least 2,000 | 2,000.0 | rtl-20, workload |
-| decompression, `prb_per_kcycle` | at least 500 | 500.0 | rtl-20, workload |
-| relay latency, `relay_latency_ps` | at most 80,000 | 79,648; worst of latency seeds 1 to 40 79,648 | rtl-20, latency; route-20 |
-| skew run: lane skew, port offset | 180 ns, 100 ppm | 180.7 ns, 100 ppm | rtl-20, skew seed 1 |
-| skew run: FCS errors, FIFO overflows, frames | 0, 0, at least 200 | 0, 0, 210 on RTL; the gate-level runs of the route-19 partition netlist (16 of 16) and of route-17's top netlist (24 of 24) pass | rtl-20, signoff-49, signoff-48, bench and gatesim |
-| coverage, lines and branches | at least 90% | top 99.4% and 98.5%, partition 100% and 100% | rtl-20, signoff-49 |
-| mutants caught, main bench alone | 85% of 30, 70% of 20 | top 93.3% and 90.0%, partition 93.3% and 85.0% | rtl-20, signoff-49 |
+| relay throughput, `relay_blocks_per_kcycle` | at least 2,000 | 2,000.0 | signoff-52, workload |
+| decompression, `prb_per_kcycle` | at least 500 | 500.0 | signoff-52, workload |
+| relay latency, `relay_latency_ps` | at most 80,000 | 79,648; worst of latency seeds 1 to 40 79,648 | signoff-52, latency; route-20 |
+| skew run: lane skew, port offset | 180 ns, 100 ppm | 180.7 ns, 100 ppm | signoff-52, skew seed 1 |
+| skew run: FCS errors, FIFO overflows, frames | 0, 0, at least 200 | 0, 0, 210 on RTL; the gate-level runs of the route-19 partition netlist (16 of 16) and of route-21's top netlist as signoff-52 judged it (24 of 24) pass | signoff-52, signoff-49, bench and gatesim |
+| coverage, lines and branches | at least 90% | top 99.4% and 98.5%, partition 100% and 100% | signoff-52, signoff-49 |
+| mutants caught, main bench alone | 85% of 30, 70% of 20 | top 93.3% and 90.0%, partition 93.3% and 85.0% | signoff-52, signoff-49 |
 | fhr_lane full sign-off run | SIGNOFF PASS | SIGNOFF PASS, 26 checks; setup +155.8 ps, hold +7.6 ps; signoff-51 (route-21) gives it again with the same recorded figures | signoff-49, signoff-51 |
-| barbuda_fhr full sign-off run | SIGNOFF PASS | route-17, the RTL before the 16-pair queue: SIGNOFF OPEN, every check passing but electrical, which is open on the 'tool:' row alone; the present RTL: not run | signoff-48 |
+| barbuda_fhr full sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; electrical (slew at FF), clocks (clock-pin slew at TT) and rtl (register matching) fail, and electrical's 'tool:' row is open | signoff-52 |
 | partition utilization | 58%, accepted 57% to 59% | 58.06% | route-15, own floorplan check on the partition |
 | fhr_lane static IR drop | at most 1.5% | 0.51%, 5.19 mW | signoff-49 |
-| top static IR drop | at most 1.5% (top's share) | route-17: VDD 1.470%, VSS 1.485%; the present RTL with the former grid (2161af8): VSS 1.675% (11.7 mV at clkbuf_4_14_0_clk_core_regs, (178.578, 316.98)), over; with the channel straps: not run | signoff-48; `make signoff` of 2161af8 |
-| static IR drop, both levels added | at most 3% | VDD 1.98%, VSS 1.68% | route-17, own-ir |
-| top setup at sign-off, func and shift | not negative | +27.5 ps func SS, +55.3 ps shift SS | signoff-48 |
-| top hold at sign-off, every corner | not negative | +19.9 ps SS, +13.0 ps TT, +6.8 ps FF, both modes | signoff-48 |
-| top slew at sign-off | 320 ps | no pin over (electrical's slew items pass) | signoff-48 |
-| top clock-pin slew | 60 ps at TT | 51.5 ps | signoff-48 |
-| top port skew at port registers | 50 ps | 48.1 ps | signoff-48 |
-| top cells | at most 174,000 logic cells | 84,319 (route-17); the present RTL synthesizes to 98,063 cells in all (route-15's RTL: 91,857) | signoff-48, route-18 |
-| die area | at most 100,900 um2 | 100,847 um2 (259.2 x 389.07 um) | signoff-48 |
-| top detailed route | no violation | 0 violations, 2 h 4 min at 12 threads (route-17's routing is route-15's) | route-15 |
-| flat setup and hold, both netlists, SS and FF | not negative | pass; clk_core setup +27.5 ps SS, hold +6.8 ps FF, both modes | route-17, own-sta |
-| flat clk_core insertion and skew | at most 595 ps and 100 ps | pass; 564.0 ps and 86.3 ps at SS, 370.8 ps and 68.6 ps at FF | route-17, own-clocks |
-| flat tx_clk, rx_clk insertion and skew | 595 and 100 ps, 350 and 80 ps | pass; tx_clk 327.5 ps and 43.0 ps, rx_clk 199.5 ps and 14.7 ps at SS | route-17, own-clocks |
-| Gray bus crossings, flat, 88 buses | bit skew at most 150 ps, path at most 1.0 ns | all within both at SS and FF (worst 80.0 ps and 170.4 ps) | route-17, own-crossings |
-| channels between partitions | at most 12 um | 6.21 and 5.92 um | route-17, own-floorplan |
-| SLVT share | at most 32% | partition 23.0%, top 10.4%, chip 16.9% | route-17, own-floorplan |
-| scan shift, final netlists | every chain | all 16 top chains and 3 partition chains | route-17, own-scan |
+| top static IR drop | at most 1.5% (top's share) | VDD 1.00% (6.98 mV at clkbuf_leaf_23_clk_core_regs, (100.818, 112.05)), VSS 1.05% (7.34 mV at _119963_, (100.845, 80.46)) | signoff-52 |
+| static IR drop, both levels added | at most 3% | VDD 1.51%, VSS 1.24% | route-21, own-ir (signoff-52, signoff-51) |
+| top setup at sign-off, func and shift | not negative | +5.5 ps func SS, +92.8 ps shift SS | signoff-52 |
+| top hold at sign-off, every corner | not negative | +26.1 ps SS, +15.1 ps TT, +7.1 ps FF, both modes | signoff-52 |
+| top slew at sign-off | 320 ps | **miss** at FF: 21 pins over, worst 334.4 ps at `_096452_/C` (net16116, 119 loads); SS 299.2 ps and TT 309.9 ps pass | signoff-52 |
+| top clock-pin slew | 60 ps at TT | **miss**: 61.2 ps at `u_extract.g_antenna[1].u_axis.m_axis_tdata[22]`, 2 of 17,170 pins over | signoff-52 |
+| top port skew at port registers | 50 ps (clk_core), 5% of the period | clk_core 22.2 ps, clk_smp 52.0 ps of 203.5 ps | signoff-52 |
+| top cells | at most 174,000 logic cells | 90,058 logic cells, 110,220 placed | signoff-52 |
+| die area | at most 100,900 um2 | 100,847 um2 (259.2 x 389.07 um) | signoff-52 |
+| top detailed route | no violation | 0 violations, 1 h 35 min at 12 threads; the sign-off run's routing check passes | route-21, signoff-52 |
+| flat setup and hold, both netlists, SS and FF | not negative | pass; clk_core setup +5.5 ps SS, hold +7.1 ps FF, both modes | route-21, own-sta |
+| flat clk_core insertion and skew | at most 595 ps and 100 ps | pass; 530.6 ps and 75.2 ps at SS, 354.0 ps and 65.2 ps at FF | route-21, own-clocks |
+| flat tx_clk, rx_clk insertion and skew | 595 and 100 ps, 350 and 80 ps | pass; tx_clk 350.1 ps and 64.2 ps, rx_clk 199.5 ps and 14.7 ps at SS | route-21, own-clocks |
+| Gray bus crossings, flat, 88 buses | bit skew at most 150 ps, path at most 1.0 ns | all within both at SS and FF (worst 95.6 ps and 186.8 ps, clk_core to clk_smp) | route-21, own-crossings |
+| channels between partitions | at most 12 um | 6.21 and 5.92 um | route-21, own-floorplan |
+| SLVT share | at most 32% | partition 23.0%, top 10.2%, chip 16.7% | route-21, own-floorplan |
+| scan shift, final netlists | every chain | all 16 top chains and 3 partition chains | route-21, own-scan |
 | four-state, top RTL and partition netlist | no control output unknown after reset | pass; `tx_data` defined from the first tx_clk edge in reset | route-18, own-xcheck (the present RTL, route-15's partition netlist) |
-| reset sweep, RTL and final netlists | no transfer lost, no port accepting in reset, clears on their own clock's edges | 511 of 511 cases on the present RTL; pass on route-16's final netlists, whose cells route-17 changes only in threshold flavor | route-18 reset-sweep, route-16 reset-sweep-gates |
+| reset sweep, RTL and final netlists | no transfer lost, no port accepting in reset, clears on their own clock's edges | 511 of 511 cases on the present RTL; 491 of 491 on route-21's final netlists | route-18 reset-sweep, route-21 reset-sweep-gates |
 | static crossings hold under running consumers | no change while the consumer runs | pass | route-18, own-static (the present RTL) |
 | rate adapter fill margin | 0.85 blocks at every read | 16 of 16 corners on the present RTL, at least 3.93 blocks; `+test=one_gap +seed=5` keeps 1.48 blocks on relay reads | route-19, own-rate-margin and sweep |
-| west ports, own stand-in for port_buffers | each alone with its partition pin | 644 of 644 pass, 1.01 um | route-17, own-ports |
+| west ports, own stand-in for port_buffers | each alone with its partition pin | 644 of 644 pass, 1.01 um | route-21, own-ports |
 
 ## Open items
 
 The sign-off command's open row stands in `signoff/pending` with its figure and cause.
 
-- The top level of the present RTL has no finished layout here and no sign-off run with the
-  present grid. Route-21 (runs/route-21.rst) lays it out with the channel straps; its top's
-  closing ECO, the top's sign-off run, the flat checks with the crossing report and the skew
-  run, and the hand-off views are not made. The last finished top layout made here is route-17,
-  built at commit 5ba7a51, and the top's sign-off and flat figures above are its, of the RTL
-  before the 16-pair insertion queue and the rate adapter's change.
+- The top of the present RTL is not signed off. Route-21's top, as the closing ECO of the flow
+  at c911f7b finished it, fails three checks of signoff-52 (runs/route-21.rst): the slew at FF
+  on the 119 loads of `net16116` (21 pins over 320 ps, worst 334.4 ps at `_096452_/C`, 111 ps
+  of it on the wire), the clock-pin slew at TT at `u_extract.g_antenna[1].u_axis.
+  m_axis_tdata[22]` (61.2 ps) and, by the flow's own reading at TT,
+  `u_extract.g_antenna[2].u_fifo.g_wr_gray_sync[1].u_sync.meta` (60.6 ps), behind the SLVT leaf buffer of `clknet_leaf_2_clk_smp`, and rtl (below). The
+  first two come from swap sessions that read both corners at once and never the typical one.
+  The closing ECO now ends with the steps of eco_corner.tcl and the routed fix-up (eco_fix.tcl),
+  which buffers such nets and moves such clock pins; its run on route-21 was stopped in its router's first pass, so these misses stand. The own
+  checks on the layout, the crossing report, reset-sweep-gates and `make handoff` with `make
+  handoff-check` ran on the database that signoff-52 judged and pass (table above).
 - `+test=align_start +ami=118 +seed=1` fails on the present RTL: every frame arrives, but
   FRAMES_CUT reads 1 and the south port sends a start block with a bad preamble, cut by the
   next idle. The descrambler's state is written only on taken blocks, so the first block after
@@ -115,22 +120,23 @@ The sign-off command's open row stands in `signoff/pending` with its figure and 
   (route-15), so the register
   tree's delay margin and the tree builder's clusters were set from trials on route-18's
   placement, not from flat timing.
-- The top's static drop of the present RTL is over its share with the former grid: a `make
-  signoff` run of 2161af8 read VSS 1.675% (11.7 mV) at clkbuf_4_14_0_clk_core_regs
-  (178.578, 316.98), against 1.5%. The channel straps that the grid adds since are judged only
-  by the flow's own estimate on route-21's tree-stage placement (runs/route-21.rst), which is
-  not the sign-off figure; the top's sign-off run on them is not made. The closing ECO's IR spot
-  swaps (eco_clock.tcl) are now off unless `FHR_ECO_IR_SPOTS` lists spots.
-- signoff-47's rtl check failed in the full run and passed alone on the same netlist, and
-  signoff-48 passed it in the full run; the cause of the failure is not known.
+- The closing ECO's IR spot swaps (eco_clock.tcl), which gave the clock cells near listed drop
+  spots the RVT flavor, stay in the tree and run only when `FHR_ECO_IR_SPOTS` lists spots; the
+  flow at 2161af8 and before ran them at route-16's two spots. The top's grid has the channel
+  straps instead, and signoff-52 reads its drop at 1.00% (VDD) and 1.05% (VSS).
+- The top's rtl check fails in full runs with other work beside them: signoff-47 and
+  signoff-52 read 2,650 registers' next states as differing from the RTL, most of them left
+  without a partner (signoff-52: 2,635 unmatched, 76 undecided, 15 differing); signoff-47's
+  netlist passed it alone, and signoff-48, alone on the machine, passed it. The cause is not
+  known, and signoff-52's netlist was not run again alone.
 - Sign-off tool limit, a 'tool:' row: the command takes the partitions' pins for logic and so
-  finds the 640 west data ports unbuffered; signoff 1.6d gives the same on route-8 to route-17
-  (tried again in signoff-46 to signoff-48). `make own-ports` stands in: each of these ports'
+  finds the 640 west data ports unbuffered; signoff 1.6d gives the same on route-8 to route-21
+  (tried again in signoff-46 to signoff-48 and signoff-52). `make own-ports` stands in: each of these ports'
   nets, and those of `rx_clk0` to `rx_clk3`, joins only the port and its partition pin (1.01 um
-  of wire on route-17), and the partition's own run passes
+  of wire on route-21), and the partition's own run passes
   port_buffers. `rx_rst0_n` to `rx_rst3_n` keep their port buffers, since they also feed the
   top's consumer reset synchronizers, and are left to the sign-off command.
-- Mutants, top (rtl-20, the present RTL): survivors 10 (PRB aligner lane-11 index) and 15
+- Mutants, top (signoff-52, the present RTL, as in rtl-20): survivors 10 (PRB aligner lane-11 index) and 15
   (parser `header_pos` reset value), which `make formal` proves invisible at the outputs, and
   control survivors 93 (the idle raise's quiet counter, which no check catches since the
   insert threshold moved to one block under the target, because the raise no longer changes
@@ -145,12 +151,14 @@ The sign-off command's open row stands in `signoff/pending` with its figure and 
   marker lock's `missed` flop), which the `repeat_lanes` run of `make sweep` catches (slot 2
   alone: the repeat missed on four lanes; every slot: on all 20) and `make
   marker-lock-selftest` now checks, and the sign-off bench does not.
-- The hand-off views were last built and checked on route-11 (`make handoff`, `make
-  handoff-check`); they have not been checked from a later layout.
-- Release 1.0 is not made: the top has no sign-off run on the present RTL, and `signoff run
+- The hand-off views were built and checked on route-21 as signoff-52 judged it (`make
+  handoff`, `make handoff-check` with `TOP_FINAL` at that database), a top that fails its
+  sign-off run. On the views the partitions' own clocks read up to 110 ps more hold than flat
+  (rx_clk2 and rx_clk3 at SS), so only flat timing judges their hold.
+- Release 1.0 is not made: the top's sign-off run on the present RTL fails, and `signoff run
   --release` of the top cannot pass while the 'tool:' row stays open.
 - The weaknesses found while mending the defects and closing the layouts are listed in
-  runs/route-12.rst and runs/route-15.rst to runs/route-18.rst.
+  runs/route-12.rst, runs/route-15.rst to runs/route-18.rst and runs/route-21.rst.
 
 ## Use
 
