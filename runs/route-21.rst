@@ -160,7 +160,8 @@ included), bench, power (172.2 mW), routing, lvs, drc and mutants. Three checks 
   unmatched, 76 undecided and 15 differing (``rtl/points.txt`` of the run). signoff-47's rtl
   check failed the same way in a full run with other work beside it and passed alone on the
   same netlist (route-16); signoff-48, alone on the machine, passed it. This run had the ECO
-  trials below beside it, and its rtl check was not run again alone.
+  trials below beside it. Its check's folder holds ``read_slang-optimised``, which the passing
+  runs' folders do not.
 
 Cause and change
 ----------------
@@ -252,6 +253,12 @@ clk_smp hold -0.6 ps at the fast corner, at ``m_axis2_tdata[31]``, where signoff
 hold under +7.1 ps; 110,220 cells and 15,351 um2 of cells. The pictures are
 ``route-21/barbuda_fhr.png`` and ``route-21/barbuda_fhr_placement.png``.
 
+``signoff run signoff/barbuda_fhr.toml --only rtl --out build/signoff-rtl -j 4`` (15:41 to
+16:00, alone on the machine, ``route-21/rtl-only.txt``) passes 7 of 7 items on the ECO folder's
+``6_final.odb``, which is signoff-52's database with the five output buffers of the hold
+trial in the RVT flavor, the same logic: 64 of 55,519 compare points rest on 20,000 random
+cycles.
+
 Hand-off
 --------
 
@@ -275,5 +282,6 @@ Listed weaknesses
 - The flow's own timing of port hold at the fast corner disagrees with sign-off's by about
   7 ps (-0.6 ps alone, +4.1 ps with both corners loaded, against no hold under +7.1 ps in
   signoff-52); the cause is not traced.
-- The rtl check failed again in a full run with other work beside it (signoff-52); it was not
-  run again alone on this netlist.
+- The rtl check failed again in a full run with other work beside it (signoff-52), and passes
+  alone on the same logic (``route-21/rtl-only.txt``); the cause is not known, so a full run
+  of the top with other work beside it may fail rtl again.

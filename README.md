@@ -126,9 +126,10 @@ The sign-off command's open row stands in `signoff/pending` with its figure and 
   straps instead, and signoff-52 reads its drop at 1.00% (VDD) and 1.05% (VSS).
 - The top's rtl check fails in full runs with other work beside them: signoff-47 and
   signoff-52 read 2,650 registers' next states as differing from the RTL, most of them left
-  without a partner (signoff-52: 2,635 unmatched, 76 undecided, 15 differing); signoff-47's
-  netlist passed it alone, and signoff-48, alone on the machine, passed it. The cause is not
-  known, and signoff-52's netlist was not run again alone.
+  without a partner (signoff-52: 2,635 unmatched, 76 undecided, 15 differing). Alone on the
+  machine it passes on the same logic (signoff-47's netlist; route-21's, `--only rtl`, 7 of 7
+  items, runs/route-21/rtl-only.txt), and signoff-48, alone on the machine, passed it in full.
+  The cause is not known.
 - Sign-off tool limit, a 'tool:' row: the command takes the partitions' pins for logic and so
   finds the 640 west data ports unbuffered; signoff 1.6d gives the same on route-8 to route-21
   (tried again in signoff-46 to signoff-48 and signoff-52). `make own-ports` stands in: each of these ports'
