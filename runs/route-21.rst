@@ -279,6 +279,8 @@ Listed weaknesses
   buffers the slow net and moves the clock pins, did not finish: its router met DRT-1231 on an
   SE pin beside none of its edits, and its retry, with the scan enable net's wires off, stood at
   712 violations at 40% of its first pass.
+- The fix-up's retry after DRT-1231 takes the wires off the pin's net and runs the router again
+  without routing that net globally again; what made the retry's 712 violations was not traced.
 - The flow's own timing of port hold at the fast corner disagrees with sign-off's by about
   7 ps (-0.6 ps alone, +4.1 ps with both corners loaded, against no hold under +7.1 ps in
   signoff-52); the cause is not traced.
