@@ -197,7 +197,9 @@ therefore ends with sessions of one corner each
 the SLVT flavor, and a pin whose driver has it already is listed; the routed fix-up
 (eco_fix.tcl) buffers the nets within 2% of their slew or capacitance limit at either corner
 and moves the listed clock pins to the nearest other leaf net of their tree, or gives them a
-buffer of their own, and routes only the changed nets and their neighbours' again; then at the
+buffer of their own, and routes every net again from the kept global route, since routing the
+changed nets alone among the old wires stopped on pins without access point (DRT-1231) of nets
+that no edit touched (runs/route-21.rst); then at the
 fast corner the cells on functional hold paths within 6 ps take the RVT flavor, and at the slow
 corner a hold swap whose cell has less than 10 ps of setup slack is undone.
 

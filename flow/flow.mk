@@ -192,7 +192,17 @@ FHR_ECO_ROUTE_ARGS = FLOW_VARIANT=eco FHR_ECO_SLEW_MARGIN=15 FHR_ECO_SETUP_MARGI
 FHR_ECO_FIX_ARGS = FLOW_VARIANT=eco FHR_ECO_INPUT=6_0_eco_clock_slew FHR_ECO_SPEF=6_0_eco_shift.spef \
                    FHR_ECO_DRC_REPORT=$(TOP_BUILD)/reports/asap7/barbuda_fhr/$(FLOW_VARIANT)/5_route_drc.rpt \
                    FHR_ECO_HOLD_MARGIN=5 FHR_ECO_NEIGHBOUR=1 FHR_ECO_SLEW_MARGIN=2 \
+                   FHR_ECO_RIP_NETS="$(FHR_TOP_ECO_RIP_NETS)" FHR_ECO_REROUTE_ALL=$(FHR_TOP_ECO_REROUTE_ALL) \
                    FHR_ECO_TIMING_TCL=$(FHR_ROOT)/flow/barbuda_fhr/route_hook.tcl
+# Nets that the fix-up's router stopped on (DRT-1231, a pin without access point) though no cell
+# near them changed; they lose their wires ahead of its route. On route-21 they are the scan
+# enables at the SE pins of u_deskew.g_pair[1].u_pair.in_data[1] (net23009) and
+# u_txpath.queue_entry[816] (net22913).
+FHR_TOP_ECO_RIP_NETS ?= net23009 net22913
+# With those nets off, a third stop came in the router's third pass, at a D pin
+# (u_relay.u_rewrite.s3_mac_word[82]). The fix-up therefore routes every net again from the
+# kept global route (FHR_TOP_ECO_REROUTE_ALL=1), as long as a full detailed route.
+FHR_TOP_ECO_REROUTE_ALL ?= 1
 # FHR_ECO_IR_SPOTS (x y pairs in um) gives the clock cells near each spot a flavor of lower
 # internal power (eco_clock.tcl). It is empty by default: the top's grid has channel straps
 # (channel_straps.tcl) where the rails near the tree's upper nodes were fed from one side.

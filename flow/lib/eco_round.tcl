@@ -173,6 +173,28 @@ proc fhr_end_round {label} {
       dict set changed $name 1
     }
   }
+  # Nets named in FHR_ECO_RIP_NETS lose their wires as well: nets whose pins the router found
+  # without access (DRT-1231) in an earlier try of the same round, though no cell near them
+  # changed. A retry in the same session, after the error, is not clean (see below).
+  if {[info exists ::env(FHR_ECO_RIP_NETS)]} {
+    foreach name $::env(FHR_ECO_RIP_NETS) {
+      if {[$block findNet $name] eq "NULL"} {
+        error "ECO $label: FHR_ECO_RIP_NETS names $name, which is not a net"
+      }
+      dict set changed $name 1
+    }
+  }
+  # FHR_ECO_REROUTE_ALL=1 takes the wires off every net and keeps the global route's guides,
+  # so that the router's pin access sees no old wire. On route-21's top, routing the changed nets
+  # alone among the old wires stopped three times on DRT-1231 at pins of untouched nets, from
+  # 12 to 80 minutes into the route.
+  if {[info exists ::env(FHR_ECO_REROUTE_ALL)] && $::env(FHR_ECO_REROUTE_ALL)} {
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
   set destroyed 0
   foreach name [dict keys $changed] {
     set net [$block findNet $name]
@@ -199,7 +221,10 @@ proc fhr_end_round {label} {
     if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
       error $message
     }
-    # The pins without access: their nets lose their wires and the router runs again
+    # The pins without access: their nets lose their wires and the router runs again. On the
+    # top's route-21 two such retries stood at 712 violations at 40% and 1,060 at 10% of their
+    # first pass, where a fresh session had none at 10%: name the nets in FHR_ECO_RIP_NETS, or
+    # set FHR_ECO_REROUTE_ALL, and run the step again.
     set nets {}
     foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
       set iterm [$block findITerm $pin]
