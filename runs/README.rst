@@ -275,7 +275,7 @@ hold at the fast corner. Each run that decided something has a record here.
      - both levels of the present RTL with the top's channel straps; the partition repeats
        route-15's (signoff-51 SIGNOFF PASS); the top to GDS by the closing ECO of c911f7b:
        signoff-52 SIGNOFF FAIL (slew at FF, clock-pin slew at TT, rtl), its drop passing
-       (VDD 1.00%, VSS 1.05%); the second closing ECO stopped in its router
+       (VDD 1.00%, VSS 1.05%); the fix-up's layout, routed again in full, finished with no sign-off run
      - barbuda_fhr +5.5 (sign-off)
      - 0
      - barbuda_fhr +7.1 (sign-off)

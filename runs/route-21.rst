@@ -221,6 +221,54 @@ and gave their branches back the SLVT flavor that the clock step had taken away;
 stopped, and the step now leaves the SRAMs' and partitions' pins out.
 
 
+Closing ECO, later tries of the fix-up
+--------------------------------------
+
+A new session took the build up again from a clone of b0d16ba. The fix-up's step was run
+with its database written just before the router (``eco_fix.tcl`` with ``detailed_route``
+replaced by a dump, 18:17 to 18:24): the six new cells are the five repair buffers
+``wire32765`` and ``load_slew32766`` (BUFx16f, (135.9, 219.2) and (136.4, 234.1)),
+``wire32767``, ``wire32768`` and ``wire32769`` (BUFx2, (228.9, 138.0), (131.9, 231.1) and
+(100.5, 125.0)) and ``clkbuf_eco_sink_1`` (227.7, 150.1), none within 100 um of the SE pin
+that stopped the second try, and that pin's net ``net23009`` kept its wires.
+
+- Third try (``make top-eco``, 8 threads, 18:25 to 19:48), with ``net23009`` taking no
+  wires from the start (``FHR_ECO_RIP_NETS``, new): the router's pin access took 13 minutes,
+  and its first pass went past the old stop and stood at 589 violations at 20%, 712 at 40%,
+  then stopped on DRT-1231 at about 60%, 31 minutes into the pass, at the SE pin of
+  ``u_txpath.queue_entry[816]`` (scan enable ``net22913``). Its retry in the same session stood
+  at 1,060 violations at 10% of its first pass, where the fresh session had none, and was
+  stopped: a retry after the error does not start clean.
+- Fourth try (14 threads, 19:48 to 21:08), with both scan enables taking no wires: its first
+  pass ended at 2,319 violations and its second at 432, and it stopped on DRT-1231 10% into
+  its third pass at the D pin of ``u_relay.u_rewrite.s3_mac_word[82]`` (net ``_017525_``).
+
+Both SE pins belong to an SDFHx1 directly below or above the BUFx16f that drives its scan
+enable; 205 of the top's 17,155 SE pins (178 nets) stand so, so that placement alone does not
+single them out, and the third stop is at a D pin. What makes the router find these pins
+without access, among old wires that no edit touched, is not traced. Each try read pin access
+for 13 to 14 minutes at 8 threads, against 4.5 minutes at 12 threads for the base route, and
+its first pass was slower than that route's.
+
+The fix-up now routes every net again from the kept global route
+(``FHR_TOP_ECO_REROUTE_ALL=1``, ``eco_round.tcl``), as the base route did, so that no old
+wire stands at any pin.
+
+- Fifth try (14 threads, 21:09 to 23:33), with every net's wires off and the global route's
+  guides kept: the edits as before (6 cells, 113,570 nets lose their wires), pin access in
+  6 minutes, and a detailed route of 1 hour 54 minutes: 34,578, 4,085, 2,557, 59, 5 and 5
+  violations after its passes and none at its end, with 0 antenna violations
+  (``route-21/eco-fix-route.txt``). The extraction, the fast corner's hold step (hold -1.1 ps
+  before, 17 swaps to RVT: 6 output buffers, a placement buffer and 10 flops, +6.7 ps after) and the slow corner's
+  guard (all 17 swaps kept, setup +5.8 ps, hold +25.7 ps) followed, and the final stage wrote
+  ``6_final.odb``, its SPEF and GDS (``make top-eco NUM_CORES=14``, 23:33).
+
+This layout is finished, but no sign-off run has judged it: a full run of the top takes over
+1 hour 40 minutes alone on the machine, longer than the session had left. The figures above are
+the flow's own, in sessions of one corner each; the sign-off figures of route-21 in the README
+remain signoff-52's, of the layout before the fix-up. Its own checks (own-sta, own-clocks,
+own-crossings and the rest), the skew run and the hand-off views were not run on it either.
+
 Own checks on the layout that signoff-52 judged
 -----------------------------------------------
 
@@ -274,13 +322,13 @@ run.
 Listed weaknesses
 -----------------
 
-- The top of the present RTL has no layout that passes its sign-off run: route-21's fails the
-  slew at FF, the clock-pin slew at TT and rtl (signoff-52). The second closing ECO, which
-  buffers the slow net and moves the clock pins, did not finish: its router met DRT-1231 on an
-  SE pin beside none of its edits, and its retry, with the scan enable net's wires off, stood at
-  712 violations at 40% of its first pass.
-- The fix-up's retry after DRT-1231 takes the wires off the pin's net and runs the router again
-  without routing that net globally again; what made the retry's 712 violations was not traced.
+- The top of the present RTL has no layout that passes its sign-off run: route-21's before the
+  fix-up fails the slew at FF, the clock-pin slew at TT and rtl (signoff-52). The layout that
+  the fix-up finished, which buffers the slow net and moves the clock pins, has no sign-off run.
+- Routing the fix-up's changed nets among the old wires stopped three times on DRT-1231 at
+  pins of nets that no edit touched (two SE pins, one D pin); the cause is not traced, and a
+  retry after the error in the same session does not start clean. The fix-up now routes every
+  net again, which takes as long as the base route (1 hour 54 minutes at 14 threads).
 - The flow's own timing of port hold at the fast corner disagrees with sign-off's by about
   7 ps (-0.6 ps alone, +4.1 ps with both corners loaded, against no hold under +7.1 ps in
   signoff-52); the cause is not traced.

@@ -23,8 +23,10 @@ against the top's 1.5% share), and three checks fail: the slew at FF on one data
 (334.4 ps against 320 ps), the clock-pin slew at TT on two clk_smp pins (61.2 ps against
 60 ps), and rtl, whose register matching failed in that run as it did in signoff-47. The
 closing ECO now ends with sessions of one corner each and a routed fix-up for what a threshold
-swap cannot mend; its run on route-21 was stopped in its router's first pass, so no layout of
-it is finished. The last finished top layout is therefore route-21's at commit c911f7b; the last
+swap cannot mend. Its routed fix-up, which stopped three times on DRT-1231 when it routed the
+changed nets among the old wires, now routes every net again; on route-21 it finished with no
+router violation, but no sign-off run has judged that layout. The last judged top layout is
+therefore route-21's at commit c911f7b; the last
 top sign-off run with no failing check is signoff-48, of
 route-17 (commit 5ba7a51, the RTL before both transmit path changes), open on the 'tool:' row
 alone. `make formal` passes with its proof limit of 5,400 s (4165128); own-rate-margin passes
@@ -104,7 +106,7 @@ The sign-off command's open row stands in `signoff/pending` with its figure and 
   `u_extract.g_antenna[2].u_fifo.g_wr_gray_sync[1].u_sync.meta` (60.6 ps), behind the SLVT leaf buffer of `clknet_leaf_2_clk_smp`, and rtl (below). The
   first two come from swap sessions that read both corners at once and never the typical one.
   The closing ECO now ends with the steps of eco_corner.tcl and the routed fix-up (eco_fix.tcl),
-  which buffers such nets and moves such clock pins; its run on route-21 was stopped in its router's first pass, so these misses stand. The own
+  which buffers such nets and moves such clock pins; its layout of route-21 is finished but has no sign-off run, so these misses stand. The own
   checks on the layout, the crossing report, reset-sweep-gates and `make handoff` with `make
   handoff-check` ran on the database that signoff-52 judged and pass (table above).
 - `+test=align_start +ami=118 +seed=1` fails on the present RTL: every frame arrives, but
